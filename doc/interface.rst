@@ -1,0 +1,557 @@
+Quenda-CORR interface
+=====================
+
+This document specifies what is seen at the ports and registers of ``quenda_corr``.
+It is written so that the block can be verified from it alone. The arithmetic
+of the correlation is given in `Profile arithmetic`_ and is computed in the same
+way by the reference model.
+
+Ports
+-----
+
+All ports of one interface are timed on the clock named in the table. Inputs are
+sampled on the rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - Core clock, 120 MHz
+   * - ``rst_n``
+     - in
+     -
+     - Core reset, active low, asserted asynchronously
+   * - ``ring_clk``
+     - in
+     -
+     - Register ring clock, 25 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     -
+     - Ring reset, active low, asserted asynchronously
+   * - ``adc_valid``
+     - in
+     - ``clk``
+     - A sample is present on ``adc_i`` and ``adc_q``
+   * - ``adc_i[11:0]``, ``adc_q[11:0]``
+     - in
+     - ``clk``
+     - In-phase and quadrature sample, two's complement
+   * - ``m_axis_tdata[63:0]``
+     - out
+     - ``clk``
+     - One range bin: I in bits 31:0 and Q in bits 63:32, each sign-extended
+       from 30 bits
+   * - ``m_axis_tvalid``
+     - out
+     - ``clk``
+     - AXI4-Stream valid
+   * - ``m_axis_tready``
+     - in
+     - ``clk``
+     - AXI4-Stream ready
+   * - ``m_axis_tlast``
+     - out
+     - ``clk``
+     - Last beat of a profile (channel 1, last bin)
+   * - ``m_axis_tuser[1:0]``
+     - out
+     - ``clk``
+     - Bit 0 is the virtual channel of the beat. Bit 1 marks bin 0 of each
+       channel.
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - in
+     - ``ring_clk``
+     - Ring bytes from the upstream node
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - ``ring_clk``
+     - Ring bytes to the downstream node
+   * - ``test_mode``
+     - in
+     - static
+     - Scan test mode. Must be 0 in functional operation.
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - Scan shift enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``clk``
+     - Scan chain inputs and outputs
+   * - ``mbist_en``
+     - in
+     - async
+     - Memory BIST request, synchronized inside
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - ``clk``
+     - Memory BIST result
+
+The lane count is the parameter ``LANES``. A profile has ``BINS = 6*LANES`` bins
+in each channel, 384 at the planned ``LANES`` of 64.
+
+Operation
+---------
+
+Software loads a code and a configuration over the register ring, commits them
+and issues a start. The core then counts every valid sample. The first valid
+sample after the start has been accepted by the core is chip 0 of repetition 0
+of the first interval. The SoC starts the sample stream only after ``STATUS``
+shows ``RUNNING``, so the code phase is known.
+
+An interval is ``L*M`` consecutive samples, where ``L`` is the code length in
+chips and ``M`` the number of code repetitions. Intervals follow each other with
+no gap. At the end of each interval the block sends one profile on the stream
+and the next interval is already being accumulated.
+
+Samples are expected every sixth ``clk`` cycle on average. The spacing of two
+samples may vary, but a sample must never arrive for a sample buffer that the
+core has not yet finished replaying (see `Overrun`_).
+
+Profile arithmetic
+------------------
+
+Samples are numbered ``t = 0, 1, 2, ...`` from the first valid sample after the
+start. Interval ``i`` holds the samples from ``t0 = i*L*M`` onwards. Within the
+interval the sample ``t0 + u`` has repetition ``k = u div L``, chip index
+``n = u mod L`` and segment ``s = n div 64``. The interval uses the code
+``c[0..L-1]``, offset ``OFFSET``, and sign rows ``S0`` and ``S1`` that were in
+force when it started (see `Commit and code swap`_).
+
+For bin ``b`` (0 to ``BINS-1``) the range is ``r = OFFSET + b``. The partial sum
+of bin ``b`` over one segment is
+
+.. code-block:: text
+
+   P(b, k, s) = sum over n = 64*s .. 64*s+63 of  x(n) * (c[(n - r) mod L] ? -1 : +1)
+
+separately for I and Q, where ``x(n)`` is the sample of chip index ``n`` in
+repetition ``k``.
+
+Each partial sum is signed by the sign row of its channel at the repetition
+that transmitted the chip under the middle of the segment. That repetition is
+
+.. code-block:: text
+
+   h(b, k, s) = (k + floor((64*s + 32 - r) / L)) mod M
+
+and the accumulated bin of channel ``ch`` is
+
+.. code-block:: text
+
+   A(ch, b) = sum over k = 0..M-1, s = 0..L/64-1 of  (Sch[h(b, k, s)] ? -1 : +1) * P(b, k, s)
+
+taken modulo 2^30 and read as a 30-bit two's-complement number. A sign row bit
+of 0 adds and a bit of 1 subtracts. Bit ``j`` of a sign row belongs to
+repetition ``j``. The first repetitions of an interval see echoes that were
+sent at the end of the previous one, and ``h`` then wraps to the last
+repetitions of the same sign rows.
+
+Note that the sign of a whole segment is taken at its middle, so at most 32
+chips of one bin and segment carry the sign of the neighbouring repetition.
+With one constant row and one alternating row and an even ``M`` the leakage
+between channels stays below ``32/L`` of a target's amplitude.
+
+Profile stream
+--------------
+
+Each profile is ``2*BINS`` beats: channel 0 bins 0 to ``BINS-1``, then channel
+1 bins 0 to ``BINS-1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - ``tdata[29:0]``
+     - ``A(ch, b)`` I part
+   * - ``tdata[31:30]``
+     - copies of bit 29
+   * - ``tdata[61:32]``
+     - ``A(ch, b)`` Q part
+   * - ``tdata[63:62]``
+     - copies of bit 61
+   * - ``tuser[0]``
+     - ``ch``
+   * - ``tuser[1]``
+     - 1 when ``b`` is 0
+   * - ``tlast``
+     - 1 on channel 1, bin ``BINS-1``
+
+The stream follows AXI4-Stream. Once ``m_axis_tvalid`` is high it stays high,
+with stable ``tdata``, ``tuser`` and ``tlast``, until ``m_axis_tready`` is high
+on a rising edge, except when the core is reset or enters BIST. The block never
+waits for ``m_axis_tready`` before asserting ``m_axis_tvalid``.
+
+Profiles leave in the order of their intervals. A profile starts only after the
+last bin of its interval has been written. From an interval's last sample to
+the first beat of its profile there are at most 460 ``clk`` cycles when
+``m_axis_tready`` is high and the previous profile has been sent.
+
+Accumulator buffers and dropped intervals
+-----------------------------------------
+
+There are two accumulator buffers. An interval accumulates into one buffer
+while the previous interval's profile drains from the other. The buffer of an
+interval is chosen when its context is chosen (see `Commit and code swap`_). If
+the other buffer is still draining at that moment, because ``m_axis_tready``
+was low for long, the interval is dropped whole. Its samples are counted, so
+the code phase is kept, but nothing is accumulated and no profile is sent. The
+sticky flag ``DROPPED`` is set and ``DROP_COUNT`` counts the interval. No
+profile ever mixes two intervals.
+
+The shortest interval, ``L*M`` = 256 chips, lasts 1,536 cycles and leaves about
+600 cycles for ``m_axis_tready`` to be low in each interval before a drop.
+
+Overrun
+-------
+
+Samples are written into two sample buffers of 64 samples in turn. A buffer is
+replayed for 384 cycles once it is full. An overrun occurs when a sample
+arrives for a buffer that is full and not yet replayed to the end. The core then
+abandons the interval in progress (no profile is sent for it and a profile
+already draining is completed), sets the sticky flag ``OVERRUN``, clears
+``RUNNING`` and ignores samples until the next ``START``.
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+A frame is nine bytes on ``ring_in_data``, one byte on each ``ring_clk`` cycle
+in which ``ring_in_valid`` is high. Frames are separated by at least one cycle
+with ``ring_in_valid`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - bit 7 ``SERVED``, bits 6:0 hop count
+   * - 1
+     - bits 1:0 operation (0 read, 1 write, 2 and 3 refused), bits 7:2 zero
+   * - 2, 3
+     - register address, high byte first
+   * - 4 to 7
+     - data, most significant byte first
+   * - 8
+     - bit 0 ``ERROR``, set by the serving node; bits 7:1 zero
+
+Every byte passes through the node in exactly one ``ring_clk`` cycle, so
+``ring_out_valid`` is ``ring_in_valid`` delayed by one cycle. The node changes a
+frame as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte 0 as received
+     - Node action
+   * - ``SERVED`` = 1
+     - Forwards the frame unchanged
+   * - ``SERVED`` = 0, hop count above 0
+     - Decrements the hop count and forwards the rest unchanged
+   * - ``SERVED`` = 0, hop count 0
+     - Serves the frame: sends byte 0 with ``SERVED`` set, replaces bytes 4 to
+       7 with the read data for a read (with the received bytes for a write),
+       and replaces byte 8 with its status
+
+A controller therefore addresses the ``n``-th node downstream with hop count
+``n``, and a frame that returns with ``SERVED`` = 0 found no node.
+
+A write takes effect on the ``ring_clk`` edge that receives byte 7. A read
+returns the register's value at the edge that receives byte 4. A frame that
+ends before byte 7 performs no operation and is forwarded as received, with
+byte 0 changed as above. Bytes after byte 8 are forwarded unchanged.
+
+An access is refused, with ``ERROR`` set and no effect, when the address is not
+in the register map, its two low bits are not zero, the operation is not a read
+or write, a read-only register is written or a write-only register is read, or
+the rules below refuse it.
+
+Registers
+~~~~~~~~~
+
+All registers are in the ``ring_clk`` domain, so a read never waits for the
+core. Status from the core is copied into them continuously, and a change in
+the core is seen in ``STATUS`` within 20 ``ring_clk`` cycles. Unused bits read
+as 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - bits 31:16 0x5143, bits 15:8 0x01, bits 7:0 ``LANES``
+   * - 0x0004
+     - ``COMMAND``
+     - WO
+     - bit 0 ``START``, bit 1 ``STOP``, bit 2 ``COMMIT``, bit 3 ``SWAP``
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - bit 0 ``RUNNING``, bit 1 ``CORE_IN_RESET``, bit 2 ``COMMIT_PENDING``,
+       bit 3 ``CODE_VALID``, bit 4 ``CODE_BUSY``, bit 5 ``ACTIVE_BUFFER``,
+       bit 6 ``BIST_ACTIVE``, bit 7 ``BIST_DONE``, bit 8 ``BIST_FAIL``
+   * - 0x000C
+     - ``STICKY``
+     - RW1C
+     - bit 0 ``OVERRUN``, bit 1 ``DROPPED``, bit 2 ``CORE_RESET_SEEN``,
+       bit 3 ``REFUSED``
+   * - 0x0010
+     - ``DROP_COUNT``
+     - RO
+     - bits 15:0 dropped intervals since the last core reset, wrapping
+   * - 0x0014
+     - ``BIST_FAIL_MAP``
+     - RO
+     - bits 11:0 one fail bit a macro, in the order of `Memory BIST`_
+   * - 0x0020
+     - ``CODE_LENGTH``
+     - RW
+     - bits 5:0 ``L/64 - 1``
+   * - 0x0024
+     - ``REPETITIONS``
+     - RW
+     - bits 5:0 ``M - 1``
+   * - 0x0028
+     - ``OFFSET``
+     - RW
+     - bits 11:0 range offset in chips
+   * - 0x0030, 0x0034
+     - ``SIGN0_LO``, ``SIGN0_HI``
+     - RW
+     - sign row of channel 0, repetitions 0 to 31 and 32 to 63
+   * - 0x0038, 0x003C
+     - ``SIGN1_LO``, ``SIGN1_HI``
+     - RW
+     - sign row of channel 1
+   * - 0x0100 + 8*w
+     - ``CODE_LO[w]``
+     - WO
+     - chips ``64*w`` to ``64*w + 31`` of the loadable code buffer, bit 0 first
+   * - 0x0104 + 8*w
+     - ``CODE_HI[w]``
+     - WO
+     - chips ``64*w + 32`` to ``64*w + 63``; this write sends word ``w``
+
+``w`` runs from 0 to 63. The configuration registers from 0x0020 to 0x003C are
+pending values: the core reads them only through a commit. ``REFUSED`` is set
+whenever the node refuses an access.
+
+Status fields
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``RUNNING``
+     - The core counts samples. Set when a start reaches the core, cleared by
+       a stop, an overrun, a core reset or BIST.
+   * - ``CORE_IN_RESET``
+     - ``rst_n`` is low, or was released less than a few cycles ago
+   * - ``COMMIT_PENDING``
+     - A commit was accepted and the core has not yet taken it
+   * - ``CODE_VALID``
+     - A commit with ``SWAP`` was accepted since the last core reset, ring
+       reset or BIST
+   * - ``CODE_BUSY``
+     - A code word is on its way to the core
+   * - ``ACTIVE_BUFFER``
+     - The code buffer that the core correlates with; words are written into
+       the other one
+   * - ``BIST_ACTIVE``, ``BIST_DONE``, ``BIST_FAIL``
+     - The core's memory BIST state, as on ``mbist_done`` and ``mbist_fail``
+
+Commands
+~~~~~~~~
+
+A ``COMMAND`` write must set exactly one of ``START``, ``STOP`` and ``COMMIT``.
+``SWAP`` is read only with ``COMMIT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Accepted when
+     - Effect
+   * - ``START``
+     - not ``RUNNING``, ``CODE_VALID``, core not in reset, no BIST
+     - The core starts counting samples from chip 0 of the first interval.
+   * - ``STOP``
+     - core not in reset, no BIST
+     - The samples of the interval in progress are still taken and its
+       profile is sent. ``RUNNING`` clears after its last sample, and later
+       samples are ignored.
+   * - ``COMMIT``
+     - no ``COMMIT_PENDING``, no ``CODE_BUSY``, core not in reset, no BIST,
+       and ``L*M`` of the pending values at least 256
+     - The pending configuration, and with ``SWAP`` the loaded code buffer,
+       become the core's for the next interval. ``COMMIT_PENDING`` is set
+       until the core has taken it.
+
+``START`` and ``STOP`` travel to the core on one handshake, and either is
+refused while the previous one is still on its way. ``COMMIT`` has a handshake
+of its own. Every other ``COMMAND`` write is refused.
+
+Commit and code swap
+~~~~~~~~~~~~~~~~~~~~
+
+Each interval is processed with one context: ``L``, ``M``, ``OFFSET``, the sign
+rows, the code buffer and the accumulator buffer. The context of an interval is
+chosen once, 64 cycles before the replay of its first segment starts, which is
+before the first code word of that interval is read. A commit that reaches the
+core before that moment is used by that interval. A commit that reaches it
+later waits for the following interval. A core that is not running takes a
+commit at once, once the replay of its last segment has ended.
+
+From an accepted commit until the core has taken it (``COMMIT_PENDING``),
+writes to the configuration registers, code writes and further commits are
+refused. The core takes the commit, and ``COMMIT_PENDING`` clears, only when
+the interval that uses it starts its replay, so that the old code buffer is
+never written while it is read. After that the buffer that was active becomes
+the loadable one.
+
+Code loading
+~~~~~~~~~~~~
+
+A ``CODE_LO[w]`` write stores 32 chips on the ring side. A ``CODE_HI[w]`` write
+sends the whole 64-chip word ``w`` to the loadable buffer of the core, and
+``CODE_BUSY`` is set until the core has written it. A ``CODE_HI`` write while
+``CODE_BUSY`` is set, while the core is in reset or in BIST, or while a commit
+is pending is refused. A frame of the ring takes ten ``ring_clk`` cycles, which
+is longer than a word's transfer, so a controller that sends one write a frame
+is never refused for ``CODE_BUSY``.
+
+Code words cannot be read back. The code of chip index ``n`` is bit ``n mod 64``
+of word ``n div 64``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core (``clk`` domain)
+     - Ring side (``ring_clk`` domain)
+   * - ``rst_n`` low alone
+     - Stops at once, drops ``m_axis_tvalid``, discards both accumulator
+       buffers and the interval in progress, ignores samples, clears
+       ``RUNNING``. The code buffers are no longer valid.
+     - Keeps forwarding frames. ``CORE_IN_RESET`` is set while the core is in
+       reset, ``CORE_RESET_SEEN`` is set, ``CODE_VALID`` and
+       ``COMMIT_PENDING`` clear, and a code word in flight is lost.
+       ``START``, ``COMMIT`` and ``CODE_HI`` writes are refused while the core
+       is in reset.
+   * - ``ring_rst_n`` low alone
+     - Keeps running with the context that it last took. A commit, start,
+       stop or code word that had not reached the core is lost.
+     - Stops forwarding (``ring_out_valid`` low), returns every register to
+       its reset value, and after release ignores ``ring_in_*`` until
+       ``ring_in_valid`` has been low for one cycle.
+
+After a core reset the core waits for a start, and a start is refused until a
+code has been written and committed with ``SWAP`` again. The pending
+configuration registers keep their values over a core reset. After a ring reset
+``CODE_VALID`` is 0, so a core that has stopped needs a new code and commit
+before it can start again.
+
+Each reset is synchronized into the other domain, in its assertion and its
+release, and clears that domain's half of every crossing synchronously, so a
+reset of one domain never produces a spurious transfer in the other.
+
+A request that reaches either domain in the first cycle after its reset is
+released is handled normally, except that the ring node first needs
+``ring_in_valid`` low for one cycle after its reset.
+
+Register reset values
+~~~~~~~~~~~~~~~~~~~~~
+
+``CODE_LENGTH``, ``REPETITIONS``, ``OFFSET`` and the sign rows reset to 0.
+``STICKY`` resets to 0 and ``DROP_COUNT`` to 0.
+
+Memory BIST
+-----------
+
+Raising ``mbist_en`` runs a March C- test on all twelve macros through their
+BIST ports at the ``clk`` rate. While ``mbist_en`` is high the core is held idle
+as in a core reset: ``RUNNING`` clears, ``m_axis_tvalid`` drops and samples are
+ignored. ``mbist_done`` rises when the test ends and stays high until
+``mbist_en`` falls; ``mbist_fail`` is valid while ``mbist_done`` is high. The
+test leaves every macro cleared, so ``CODE_VALID`` clears and a code must be
+loaded and committed again before a start. ``BIST_FAIL_MAP`` keeps the result
+of the last test until the next one starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Macro
+   * - 0, 1
+     - code buffer 0 and 1
+   * - 2, 3
+     - sample buffer 0 and 1
+   * - 4 to 11
+     - accumulator channel 0 buffer 0 I, Q, buffer 1 I, Q, then channel 1 in
+       the same order
+
+Test
+----
+
+``test_mode`` is 0 in functional use. With ``test_mode`` at 1 the ring
+registers are clocked from ``clk``, the reset synchronizers are bypassed, and
+the eight scan chains shift on ``clk`` while ``scan_en`` is 1. The scan outputs
+are 0 in functional mode.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A configuration write and a commit
+     - Frames are served in order. A configuration write after an accepted
+       commit and before the core has taken it is refused.
+   * - A code write and a commit
+     - A commit while ``CODE_BUSY`` is refused. A code write while
+       ``COMMIT_PENDING`` is refused.
+   * - A commit and an interval start
+     - Decided by the moment the commit reaches the core against the moment
+       the next context is chosen, as in `Commit and code swap`_.
+   * - A start or stop while another is on its way
+     - The second is refused.
+   * - A stop and a commit
+     - Independent. A commit that reaches the core before the next context is
+       chosen is used by that interval; if none follows, the commit is taken
+       when the replay of the last segment ends.
+   * - BIST and traffic
+     - BIST wins. Traffic is stopped as by a core reset and the profile in
+       progress is cut.
+   * - A core reset and a handshake
+     - The handshake is cleared on both sides. The request is lost and the
+       ring side reports the core reset.
+   * - A ring reset and a handshake
+     - The handshake is cleared on both sides. The core keeps its last
+       context.
+   * - Drain and a new interval
+     - Independent. An interval that finds no free buffer is dropped.
