@@ -1,0 +1,317 @@
+import random
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+
+import quenda_corr_model as model  # noqa: E402
+
+
+def chip_sign(chip):
+    return -1 if chip else 1
+
+
+def row_sign(row, repetition):
+    return -1 if (row >> repetition) & 1 else 1
+
+
+def echo(length, repetitions, code, row, target, amplitude, count=None):
+    # periodic transmission with the row's sign on each repetition, delayed by target
+    count = length * repetitions if count is None else count
+    samples = []
+    for t in range(count):
+        sent = t - target
+        sign = row_sign(row, (sent // length) % repetitions) * chip_sign(code[sent % length])
+        samples.append((sign * amplitude[0], sign * amplitude[1]))
+    return np.array(samples, dtype=np.int64)
+
+
+def direct(samples, code, repetitions, offset, rows, lanes, held=None):
+    # the interface formula, term by term
+    length = len(code)
+    bins = 6 * lanes
+    result = np.zeros((2, 2, bins), dtype=np.int64)
+    for b in range(bins):
+        r = offset + b
+        for k in range(repetitions):
+            for s in range(length // 64):
+                partial = [0, 0]
+                for n in range(64 * s, 64 * s + 64):
+                    weight = chip_sign(code[(n - r) % length])
+                    partial[0] += weight * int(samples[k * length + n][0])
+                    partial[1] += weight * int(samples[k * length + n][1])
+                if held is None:
+                    h = (k + (64 * s + 32 - r) // length) % repetitions
+                else:
+                    h = held(b, k, s)
+                for channel in (0, 1):
+                    sign = row_sign(rows[channel], h)
+                    result[channel, 0, b] += sign * partial[0]
+                    result[channel, 1, b] += sign * partial[1]
+    half = 1 << 29
+    result = ((result + half) % (1 << 30)) - half
+    return result[:, 0, :], result[:, 1, :]
+
+
+def random_code(rng, length):
+    return [rng.getrandbits(1) for _ in range(length)]
+
+
+# single echo
+
+@pytest.mark.parametrize("channel", [0, 1])
+def test_echo_gain_on_matching_channel(channel):
+    rng = random.Random(11)
+    length, repetitions, offset = 256, 4, 100
+    code = random_code(rng, length)
+    rows = (0x0, 0xA)
+    target = offset + 156
+    amplitude = (700, -300)
+    samples = echo(length, repetitions, code, rows[channel], target, amplitude)
+
+    i, q = model.profile(samples, code, repetitions, offset, *rows)
+
+    assert i[channel, 156] == length * repetitions * amplitude[0]
+    assert q[channel, 156] == length * repetitions * amplitude[1]
+    assert i[1 - channel, 156] == 0
+    assert q[1 - channel, 156] == 0
+
+
+def test_echo_gain_with_equal_rows():
+    rng = random.Random(12)
+    length, repetitions, offset = 128, 2, 0
+    code = random_code(rng, length)
+    samples = echo(length, repetitions, code, 0, 70, (-1000, 2000))
+
+    i, q = model.profile(samples, code, repetitions, offset, 0, 0)
+
+    assert list(i[:, 70]) == [-1000 * 256, -1000 * 256]
+    assert list(q[:, 70]) == [2000 * 256, 2000 * 256]
+
+
+# 30-bit wrap
+
+def test_wrap30_helper():
+    assert model.wrap30((1 << 29) - 1) == (1 << 29) - 1
+    assert model.wrap30(1 << 29) == -(1 << 29)
+    assert model.wrap30(-(1 << 29)) == -(1 << 29)
+    assert model.wrap30(-(1 << 29) - 1) == (1 << 29) - 1
+
+
+def test_largest_sum_wraps():
+    # every sample -2048, every chip subtracting, every sign adding
+    length, repetitions = 4096, 64
+    samples = np.full((length * repetitions, 2), -2048, dtype=np.int64)
+    samples[:, 1] = 5
+    code = [1] * length
+
+    i, q = model.profile(samples, code, repetitions, 0, 0, (1 << 64) - 1, lanes=48)
+
+    assert np.all(i == -(1 << 29))
+    assert np.all(q[0] == -5 * length * repetitions)
+    assert np.all(q[1] == 5 * length * repetitions)
+    stream = model.beats(i, q)
+    assert stream[0].tdata == ((-5 * 262144) & 0xFFFFFFFF) << 32 | 0xE0000000
+
+
+def test_sign_extension_in_beats():
+    i = np.zeros((2, 288), dtype=np.int64)
+    q = np.zeros((2, 288), dtype=np.int64)
+    i[0, 1] = -1
+    q[0, 1] = (1 << 29) - 1
+    i[1, 0] = -(1 << 29)
+    q[1, 0] = -2
+
+    stream = model.beats(i, q)
+
+    assert stream[1].tdata == 0x1FFFFFFF_FFFFFFFF
+    assert stream[288].tdata == 0xFFFFFFFE_E0000000
+
+
+# sign rule
+
+@pytest.mark.parametrize("length, repetitions, offset, b, k, s, expected", [
+    (128, 4, 0, 32, 0, 0, 0),
+    (128, 4, 0, 33, 0, 0, 3),
+    (128, 4, 0, 40, 0, 1, 0),
+    (128, 4, 0, 40, 2, 0, 1),
+    (128, 4, 200, 0, 2, 1, 1),
+    (128, 4, 300, 0, 2, 0, 3),
+    (128, 4, 300, 0, 0, 1, 2),
+    (64, 1, 4095, 383, 0, 0, 0),
+    (512, 64, 0, 256, 0, 3, 63),
+    (512, 64, 0, 256, 0, 4, 0),
+])
+def test_held_repetition(length, repetitions, offset, b, k, s, expected):
+    held = model.mid_segment_repetition(384, repetitions, length, offset)
+
+    assert held[k, s, b] == expected
+
+
+def test_single_sample_takes_sign_of_segment_middle():
+    # chip 0 of repetition 0: bin 32 holds it at repetition 0, bin 33 at repetition 1
+    length, repetitions = 128, 2
+    samples = np.zeros((length * repetitions, 2), dtype=np.int64)
+    samples[0] = (1000, -7)
+
+    i, q = model.profile(samples, [0] * length, repetitions, 0, 0x0, 0x2)
+
+    assert i[0, 32] == 1000 and q[0, 32] == -7
+    assert i[0, 33] == 1000 and q[0, 33] == -7
+    assert i[1, 32] == 1000 and q[1, 32] == -7
+    assert i[1, 33] == -1000 and q[1, 33] == 7
+
+
+def test_single_sample_with_code_chip():
+    # chip index 10 of repetition 1 in bin 3 uses chip 7
+    length, repetitions = 64, 4
+    code = [0] * length
+    code[7] = 1
+    samples = np.zeros((length * repetitions, 2), dtype=np.int64)
+    samples[length + 10] = (-2048, 2047)
+
+    i, q = model.profile(samples, code, repetitions, 0, 0b0010, 0b1101)
+
+    assert (i[0, 3], q[0, 3]) == (-2048, 2047)
+    assert (i[1, 3], q[1, 3]) == (2048, -2047)
+    assert (i[0, 4], q[0, 4]) == (2048, -2047)
+
+
+@pytest.mark.parametrize("repetitions", [4, 64])
+def test_review_case_alternating_row_at_half_length(repetitions):
+    # old rule: the sign of the received repetition, which cancels this target
+    rng = random.Random(13)
+    length = 512
+    code = random_code(rng, length)
+    alternating = sum(1 << j for j in range(1, repetitions, 2))
+    amplitude = (900, 400)
+    samples = echo(length, repetitions, code, alternating, 256, amplitude)
+
+    i, q = model.profile(samples, code, repetitions, 0, 0, alternating)
+
+    assert i[1, 256] == length * repetitions * amplitude[0]
+    assert q[1, 256] == length * repetitions * amplitude[1]
+    assert i[0, 256] == 0 and q[0, 256] == 0
+
+    old = 0
+    for k in range(repetitions):
+        weight = row_sign(alternating, k)
+        for n in range(length):
+            t = k * length + n
+            old += weight * chip_sign(code[(n - 256) % length]) * int(samples[t][0])
+    assert old == 0
+
+
+def test_unaligned_target_loses_chips_past_middle():
+    # bin 100 at L = 512: 28 chips of segment 1 carry the other sign
+    rng = random.Random(14)
+    length, repetitions = 512, 4
+    code = random_code(rng, length)
+    samples = echo(length, repetitions, code, 0xA, 100, (1000, 0))
+
+    i, q = model.profile(samples, code, repetitions, 0, 0x0, 0xA)
+
+    assert i[1, 100] == (length - 2 * 28) * repetitions * 1000
+    assert i[0, 100] == 0
+
+
+# lane count
+
+def test_lanes_48_gives_288_bins():
+    rng = random.Random(15)
+    length, repetitions = 128, 2
+    code = random_code(rng, length)
+    samples = np.array([(rng.randint(-2048, 2047), rng.randint(-2048, 2047))
+                        for _ in range(length * repetitions)])
+
+    i, q = model.profile(samples, code, repetitions, 9, 0x1, 0x2, lanes=48)
+    full_i, full_q = model.profile(samples, code, repetitions, 9, 0x1, 0x2, lanes=64)
+    stream = model.beats(i, q)
+
+    assert i.shape == (2, 288) and q.shape == (2, 288)
+    assert np.array_equal(i, full_i[:, :288]) and np.array_equal(q, full_q[:, :288])
+    assert len(stream) == 576
+    assert [n for n, beat in enumerate(stream) if beat.tlast] == [575]
+    assert [n for n, beat in enumerate(stream) if beat.tuser & 2] == [0, 288]
+    assert [beat.tuser & 1 for beat in stream] == [0] * 288 + [1] * 288
+
+
+@pytest.mark.parametrize("lanes", [47, 65])
+def test_lane_count_out_of_range(lanes):
+    with pytest.raises(ValueError):
+        model.profile(np.zeros((256, 2)), [0] * 256, 1, 0, 0, 0, lanes=lanes)
+
+
+# fast against direct
+
+@pytest.mark.parametrize("seed", range(6))
+def test_fast_matches_direct(seed):
+    rng = random.Random(100 + seed)
+    length = rng.choice([64, 128, 192])
+    repetitions = rng.choice([1, 2, 3, 4]) if length > 64 else rng.choice([2, 4, 5])
+    offset = rng.choice([0, rng.randrange(4096), rng.randrange(length), 4095])
+    lanes = rng.choice([48, rng.randint(48, 64), 64])
+    code = random_code(rng, length)
+    rows = (rng.getrandbits(64), rng.getrandbits(64))
+    samples = np.array([(rng.randint(-2048, 2047), rng.randint(-2048, 2047))
+                        for _ in range(length * repetitions)])
+
+    fast = model.profile(samples, code, repetitions, offset, *rows, lanes=lanes)
+    slow = direct(samples, code, repetitions, offset, rows, lanes)
+
+    assert np.array_equal(fast[0], slow[0])
+    assert np.array_equal(fast[1], slow[1])
+
+
+def test_stream_order_and_fields():
+    rng = random.Random(16)
+    length, repetitions = 64, 4
+    code = random_code(rng, length)
+    samples = np.array([(rng.randint(-2048, 2047), rng.randint(-2048, 2047))
+                        for _ in range(length * repetitions)])
+
+    i, q = model.profile(samples, code, repetitions, 3, 0x3, 0x5)
+    stream = model.beats(i, q)
+
+    assert len(stream) == 768
+    for n, beat in enumerate(stream):
+        channel, b = divmod(n, 384)
+        low = beat.tdata & 0xFFFFFFFF
+        high = beat.tdata >> 32
+        assert low - ((low >> 31) << 32) == i[channel, b]
+        assert high - ((high >> 31) << 32) == q[channel, b]
+        assert (low >> 29) in (0, 7) and (high >> 29) in (0, 7)
+        assert beat.tuser == channel | (2 if b == 0 else 0)
+        assert beat.tlast == (1 if n == 767 else 0)
+
+
+# intervals in a stream
+
+def test_split_intervals_uses_each_config():
+    rng = random.Random(17)
+    first = model.IntervalConfig(tuple(random_code(rng, 128)), 2, 5, 0x1, 0x2)
+    second = model.IntervalConfig(tuple(random_code(rng, 64)), 4, 300, 0x6, 0x9)
+    samples = np.array([(rng.randint(-2048, 2047), rng.randint(-2048, 2047))
+                        for _ in range(256 + 256 + 100)])
+
+    intervals = model.split_intervals(samples, [first, second, first])
+    stream = model.stream_beats(samples, [first, second, first])
+
+    assert [config for config, _ in intervals] == [first, second]
+    assert np.array_equal(intervals[1][1], samples[256:512])
+    expected = (model.beats(*model.interval_profile(samples[:256], first))
+                + model.beats(*model.interval_profile(samples[256:512], second)))
+    assert stream == expected
+
+
+def test_chip_words_round_trip():
+    rng = random.Random(18)
+    code = random_code(rng, 320)
+    words = model.words_from_chips(code)
+
+    assert len(words) == 64 and words[5:] == [0] * 59
+    assert words[1] & 1 == code[64] and (words[4] >> 63) & 1 == code[319]
+    assert model.chips_from_words(words, 320) == tuple(code)
