@@ -315,3 +315,13 @@ def test_chip_words_round_trip():
     assert len(words) == 64 and words[5:] == [0] * 59
     assert words[1] & 1 == code[64] and (words[4] >> 63) & 1 == code[319]
     assert model.chips_from_words(words, 320) == tuple(code)
+
+
+# committed case files
+
+def test_case_files_match_model():
+    import make_case
+
+    folder = Path(__file__).resolve().parent / "cases"
+    for name, text in make_case.case_files().items():
+        assert (folder / name).read_text() == text, name
