@@ -1,0 +1,641 @@
+Quenda-CORR design specification
+================================
+
+Quenda-CORR is the PMCW range correlator of one receive channel of the radar
+SoC. It takes one complex ADC sample every sixth core cycle, correlates the
+samples against a binary transmit code of up to 4,096 chips in 384 range bins,
+accumulates each bin for two virtual transmit channels over up to 64 code
+repetitions, and sends every finished zero-Doppler profile on a 64-bit
+AXI4-Stream. The block ``quenda_corr`` is hardened flat in IHP SG13G2 at
+120 MHz with 12 SRAM macros and about 31,000 placed standard cells (an
+estimate until RTL freeze).
+
+The ports, the registers, the profile arithmetic and the stream format are
+specified in "Quenda-CORR interface", and the reference model
+(``model/quenda_corr_model.py``) computes that arithmetic bit for bit. This
+document describes how the block is built.
+
+Data flow
+---------
+
+A segment is 64 consecutive samples, whatever the lane count. Samples are
+written into one of two sample buffers while the other buffer, which holds the
+previous segment, is replayed six times, once for each group of ``LANES`` bins.
+Lane ``j`` of group ``g`` holds bin ``g*LANES + j``. During a replay each lane
+adds or subtracts each of the 64 samples according to its own code chip, so at
+the end of the replay every lane holds the partial sum of its bin over the
+segment. The partial sums move into the shadow chain in one cycle, the lanes
+restart on the next group, and the shadow chain shifts one bin per cycle into
+the four accumulate loops while the next replay runs.
+
+Six replays of 64 cycles take exactly the 384 cycles in which the next segment
+arrives at one sample every six cycles. The replay engine therefore runs back
+to back with no idle cycle, and any bubble between replays makes it fall behind
+the input.
+
+At replay step ``k`` of segment ``s`` and group ``g``, lane ``j`` needs chip
+``e + k - j`` (modulo ``L``), where ``e = (64*s - OFFSET - g*LANES) mod L`` is
+the group's base chip. The lanes therefore see a window of ``LANES`` chips that
+moves by one chip each cycle. With ``W = e div 64`` and ``m = e mod 64``, the
+window is preloaded from code words ``W-1`` and ``W`` through a funnel shifter.
+The feed register holds words ``W`` and ``W+1`` and supplies chips ``e+1``
+onwards, starting at bit ``m+1`` of word ``W``. Word indices wrap modulo
+``L/64``. A group needs three code reads, and the window of the next group is
+prepared during the current one, so a group change costs no cycle.
+
+Each accumulate loop serves one channel and one half (I or Q). For each bin it
+reads the active accumulator buffer through port A, registers the read data,
+adds the partial sum with the sign of the channel, and writes the sum through
+port B in the next cycle. The first segment of an interval writes the signed
+partial sum without reading, so no clearing pass is needed. After ``M``
+repetitions the buffer is frozen and drained, and the other buffer takes the
+next interval. The drain reads the frozen buffer through port A and feeds a
+skid buffer on the stream. It starts only after the last bin of the interval
+has been written.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit
+     - Function
+   * - ``sample_input``
+     - Input register, segment write address, sample buffer selection,
+       overrun detection
+   * - ``sample_buffer``
+     - Two 64x64 single-port SRAMs, one 24-bit sample a word
+   * - ``replay_sequencer``
+     - Segment, group, step, repetition and interval counters, first-write
+       flags, context selection and buffer swaps
+   * - ``code_store``
+     - Two 64x64 single-port SRAMs for the code, written from the ring and
+       swapped by a commit with ``SWAP``
+   * - ``code_window``
+     - Funnel shifter, preload and feed registers, window of ``LANES`` chips
+   * - ``lane_array``, ``correlator_lane``
+     - ``LANES`` lanes, each with signed I and Q sums and a shadow stage
+   * - ``accumulate_loop``
+     - Registered read, channel sign, 30-bit add and write for one channel
+       and one half
+   * - ``accumulator_memories``
+     - Eight two-port 512x32 SRAMs
+   * - ``profile_drain``
+     - Frozen-buffer reads, AXI4-Stream skid buffer, ``tuser`` and ``tlast``
+   * - ``ring_node``
+     - Frame forwarding and decoding on ``ring_clk``
+   * - ``ring_registers``
+     - Configuration and status registers on ``ring_clk``
+   * - ``ring_bridge``
+     - Four-phase handshakes between ``ring_clk`` and ``clk`` for commands,
+       commits, code words and status
+   * - ``memory_bist``
+     - March C- test of all 12 macros through their BIST ports
+   * - Wrappers
+     - ``sram_1p_64x64``, ``sram_2p_512x32``, ``clock_gate``, ``clock_mux``,
+       ``reset_sync``, ``bit_sync``
+
+The lane count is the parameter ``LANES``, planned at 64. After the first
+synthesis it is set between 48 and 64 to the value whose placed cell count
+comes nearest 31,000. With fewer lanes a profile has ``6*LANES`` bins and the
+window is ``LANES`` chips wide. Segments stay at 64 samples, replays at 64
+cycles and the macros at their sizes, and the shadow chain has 64 cycles for
+``LANES`` bins.
+
+Arithmetic and word widths
+--------------------------
+
+Samples are 12-bit two's complement, from -2,048 to +2,047. A lane adds or
+subtracts 64 of them, so a partial sum lies between -131,072 and +131,072.
+The upper end is reached when all 64 samples are -2,048 and every chip negates
+them. It is 2^17 and does not fit 18 bits, so the lane sums and the shadow
+chain are 19 bits wide.
+
+A bin sums at most ``L/64 * M = 64 * 64 = 4,096`` signed partial sums, so its
+magnitude is at most 4,096 times 2^17, which is 2^29. A 30-bit two's-complement
+accumulator holds every reachable value except +2^29. That value needs every
+sample at -2,048 and every chip and sign negating it for all 4,096 segments
+(``L`` = 4,096, ``M`` = 64). It wraps to -2^29, and the model wraps in the same
+way because the interface takes the sum modulo 2^30. Each half is stored in
+the low 30 bits of a 32-bit accumulator word.
+
+The range of a bin is ``r = OFFSET + b``, at most 4,095 + 383 = 4,478, so it
+needs 13 bits. The repetition that sets the sign of a partial sum is
+``h(b, k, s)`` of the interface, the repetition that sent the chip under the
+middle of the segment. Because ``OFFSET`` may exceed ``L``, the term
+``floor((64*s + 32 - r) / L)`` reaches -70 at ``L`` = 64, and the loops reduce
+``k`` plus that term modulo ``M``.
+
+Taking the sign at the middle of the segment leaves at most 32 chips of a
+segment with the sign of the neighbouring repetition. With one constant and
+one alternating sign row and an even ``M``, a target gives nothing in the
+other channel at its own bin, and the alternating channel loses ``2w/L`` of
+its gain, where ``w`` (at most 32) is the number of chips past the middle that
+came from the other repetition. At ``L`` = 512 a target at bin 100 keeps 456 of
+512 chips a repetition, and a target at bin 256 keeps all of them.
+
+Memories
+--------
+
+Every macro is behind its wrapper, with ``*_DLY`` tied to 1 and unused data
+bits masked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 14 26
+
+   * - Instances
+     - Macro
+     - Words x bits
+     - Use
+   * - ``u_code_mem0``, ``u_code_mem1``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 64 x 64
+     - Code, 64 chips a word, one active and one loadable
+   * - ``u_sample_mem0``, ``u_sample_mem1``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 64 x 64
+     - Segment being written and segment being replayed
+   * - ``u_acc_c0_b0_i``, ``u_acc_c0_b0_q``, ``u_acc_c0_b1_i``,
+       ``u_acc_c0_b1_q``, ``u_acc_c1_b0_i``, ``u_acc_c1_b0_q``,
+       ``u_acc_c1_b1_i``, ``u_acc_c1_b1_q``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 512 x 32
+     - Channel, buffer and half, bins 0 to 383 of 512 words
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Width x height (um)
+     - Area (um2)
+     - Count
+     - Total (um2)
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 150,650
+     - 8
+     - 1,205,201
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - 50,489
+     - 4
+     - 201,957
+   * - All macros
+     -
+     -
+     - 12
+     - 1,407,158
+
+The macros take 1.407 mm2. At the slow corner the 512x32 read takes 6.6 ns and
+the 64x64 read 5.2 ns, so every read is captured in a register placed beside
+the output pins of its macro with nothing else on that path. The data hold
+time of the macros is about 1 ns at the slow corner, so one or two delay cells
+are expected on every write path into them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 8.333 ns (120 MHz)
+     - Core, memories and BIST
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 40 ns (25 MHz)
+     - Register ring, asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Assertion
+     - Release
+   * - ``rst_n``
+     - ``clk``
+     - Asynchronous
+     - Two-flop ``reset_sync`` on ``clk``
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - Asynchronous
+     - Two-flop ``reset_sync`` on ``ring_clk``
+
+Each reset is also synchronized into the other domain, in its assertion and
+its release. There it clears that domain's half of every crossing
+synchronously, so no flop that feeds running logic in one domain is cleared
+asynchronously by the reset of the other. Commands, commits, code words and
+status snapshots cross on four-phase handshakes through ``bit_sync``, and the
+holding registers of a crossing have no reset. What each reset does at the ports and registers is given in the
+interface specification.
+
+In test mode the reset synchronizers are bypassed and the ring registers are
+clocked from ``clk`` through ``clock_mux``, so scan sees a single clock.
+``mbist_en`` is synchronized into ``clk``, and the core is held idle as in a
+core reset for the whole test. The functional and BIST enables of every macro
+are held low in the cycle before and after each ``BIST_EN`` change, and the
+wrappers assert that rule in simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - ``clk`` 8.333 ns, ``ring_clk`` 40 ns
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
+   * - ``shift``
+     - ``clk`` 40 ns, ring domain through ``clock_mux``
+     - ``test_mode`` 1
+   * - ``mbist``
+     - ``clk`` 8.333 ns, ``ring_clk`` 40 ns
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
+
+The ``shift`` mode holds only ``test_mode`` and leaves ``scan_en`` free, so the
+shift paths and the capture paths are both timed at 40 ns. This includes the
+capture paths between the ring and core domains, which run on one clock in test
+mode. Hold is checked in every mode at the slow and the fast corner.
+
+Clock gating uses ``clock_gate`` around ``sg13g2_slgcp_1`` with ``scan_en`` on
+its test enable. The lanes, the shadow chain, the window, each accumulate loop,
+the drain and the ring registers have their own enables.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle with a width-to-height ratio of 1.6. It is computed
+at RTL freeze from the standard-cell area after scan insertion ``A_cells`` and
+the macro area ``A_macros`` so that the starting utilization is 52% over the
+core area less the 150 x 150 um keep-out:
+
+.. code-block:: text
+
+   (A_cells + A_macros) / (W*H - 150*150) = 0.52,   W = 1.6*H
+
+   H = sqrt(((A_cells + A_macros) / 0.52 + 22,500) / 1.6)
+
+``W`` and ``H`` are the width and height of the core area. With the estimate
+of 0.65 mm2 of cells and 1.407 mm2 of macros this gives ``H`` of about 1,577 um
+and ``W`` of about 2,523 um (estimate). The outline is set at RTL freeze from
+the frozen netlist, and the tap positions are fixed with it. The southwest corner holds the keep-out for the SoC's process and
+temperature monitor, with no cells and no Metal1 to Metal4.
+
+Regions
+~~~~~~~
+
+Data flows from west to east. Over a macro only Metal5 is free for signals, and
+Metal5 runs horizontally, so a macro row blocks north-south routing and is
+crossed only from west to east. The macros are therefore placed in facing
+pairs, the upper macro R0 with its pins down and the lower macro MX with its
+pins up, around a channel of about 50 um that holds the logic of that pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Region
+     - Contents
+   * - East, two columns by two rows
+     - Accumulator pairs (buffers 0 and 1 of one channel and half). I halves
+       in the west column, Q halves in the east column, channel 0 in the north
+       row and channel 1 in the south row, each with its accumulate loop in
+       its channel
+   * - East edge, between the rows
+     - Drain and AXI4-Stream output registers
+   * - Northeast, above the accumulators
+     - Ring node, ring registers and bridge
+   * - Northwest
+     - Sample buffer pair and code memory pair, with the input register at
+       the west end of the sample channel
+   * - Corridor east of the northwest pairs
+     - Funnel shifter and window preload
+   * - West, south of the pairs and north of the keep-out
+     - Lane array, with the shadow chain leaving on its east side toward the
+       accumulator channels
+
+The two accumulator columns take 1,371 um of the width, which leaves about
+1,150 um for the west regions at the estimated outline. The two northwest
+pairs stack to about 360 um. The lane dumps reach the east column's channels
+through the west column's channels or over its macros on Metal5, and the drain
+of the I halves reaches the east edge in the same way. Metal5 over the macros
+is shared between grid straps and these signal channels, and the share is set
+in the power grid script.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West, north of the keep-out
+     - ``adc_valid``, ``adc_i[11:0]``, ``adc_q[11:0]``, ``clk``, ``rst_n``
+     - 27
+   * - East
+     - ``m_axis_*``, ``ring_in_*``, ``ring_out_*``, ``ring_clk``,
+       ``ring_rst_n``
+     - 89
+   * - South, east of the keep-out
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``,
+       ``mbist_en``, ``mbist_done``, ``mbist_fail``
+     - 21
+   * - North
+     - Supply taps only
+     - 0
+
+Every port has a buffer beside its pin.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - Metal1
+     - Standard-cell rails and signals
+   * - Metal2 to Metal4
+     - Signals, blocked over the macros and in the keep-out
+   * - Metal5
+     - Horizontal signals and grid straps, shared over the macros
+   * - TopMetal1
+     - Grid straps and the supply pins
+   * - TopMetal2
+     - Not used (the SoC grid)
+
+Power
+-----
+
+The SoC's TopMetal2 grid feeds each rail (VDD and VSS) at five taps, three
+along the north edge and two along the south edge. The supply pins of the block
+are those five tap pads a rail on TopMetal1, and the sign-off voltage sources
+are the same ten points. The grid uses the Metal1 rails, Metal5 straps that
+also cross the Metal4 supply pins of the macros, and TopMetal1 straps that
+spread the current sideways from the taps. Nothing of the block uses TopMetal2.
+
+The grid is sized for 1.25 times the power of the peak workload, which is
+full-scale noise with a random code, both channels updating every cycle while
+a profile drains. The testbench's sustained run provides that workload's
+activity. Static drop and current density both scale with current, so the
+limits are checked at the workload's own power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - At 1.25 times peak power
+     - At peak power
+   * - Static IR drop, each rail
+     - 2% of the supply
+     - 1.6%
+   * - Strap and via current density
+     - 70% of the DC limit of the technology LEF
+     - 56%
+
+The peak power is estimated at about 100 mW, and with 10% TopMetal1 and Metal5
+coverage a rail the static drop at 1.25 times that power is estimated at about
+12 mV against 24 mV, which is 2% of 1.2 V (estimates).
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Register to register on ``clk``
+     - 8.333 ns less 0.25 ns setup uncertainty, 8.083 ns, with 5% OCV at the
+       slow corner (1.08 V, 125 C)
+   * - Hold, every mode
+     - 0.05 ns uncertainty, slow and fast corner
+   * - ``adc_*`` inputs
+     - 3.7 ns input delay on ``clk``
+   * - ``m_axis_*``
+     - 4.6 ns output delay, and 4.6 ns input delay on ``m_axis_tready``, on
+       ``clk``
+   * - ``ring_in_*``, ``ring_out_*``
+     - 20 ns on ``ring_clk``
+   * - Scan shift and capture
+     - 40 ns period in the ``shift`` mode
+   * - Lane
+     - Sample broadcast to every lane and a 19-bit add in one cycle
+   * - Accumulate loop
+     - Registered read data, sign, 30-bit add across about 680 um of macro
+       width, write setup
+
+Port budgets count from the mean clock arrival at the registers.
+
+SRAM read capture
+~~~~~~~~~~~~~~~~~
+
+The slowest register path is the 512x32 read into its capture register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Clock period
+     - 8.333
+   * - Read, slow corner
+     - -6.6
+   * - OCV, 5% of the read and of the clock branches below their common
+       point (about 1.5 ns each way, estimate)
+     - -0.48
+   * - Capture flop setup
+     - -0.29
+   * - Setup uncertainty
+     - -0.25
+   * - Left for wire and skew
+     - 0.71
+
+About 0.7 ns is left, and a slow clock edge at the macro lengthens the read.
+The capture registers are therefore placed beside the output pins, and the
+clock slew at the SRAM clock pins is held to about 0.2 ns.
+
+Latency
+~~~~~~~
+
+The interface allows 460 cycles from an interval's last sample to the first
+beat of its profile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Running total
+   * - Input register
+     - 1
+     - 1
+   * - Last write into the sample buffer before the replay starts
+     - 1
+     - 2
+   * - Six replays
+     - 384
+     - 386
+   * - Sample read, broadcast and lane add
+     - 3
+     - 389
+   * - Shadow load and 63 shifts
+     - 64
+     - 453
+   * - Registered read, add and write of the last bin
+     - 2
+     - 455
+   * - Drain start and first beat
+     - 2
+     - 457
+
+The last bin is written 455 cycles after the last sample, and the first beat
+follows at 457, three cycles inside the limit. The testbench measures the
+latency at the ports, up to the first beat, which bounds the latency to the
+last bin written because the drain starts only after that write.
+
+Context and commit timing
+-------------------------
+
+Every segment carries a context through the replay, the shadow chain and the
+accumulate loops: its interval and repetition, the code buffer, ``L``, ``M``,
+``OFFSET``, both sign rows, the first-write and last-segment flags and the
+accumulator buffer. Each stage uses the context of the segment it works on.
+The tail of one interval and the head of the next overlap by about 450 cycles
+and never share a setting.
+
+The context of an interval is chosen once, at the start of the last group of
+the replay of the previous segment. That is 64 cycles before the replay of the
+interval's first segment starts, and before any code read for the window of
+its group 0, which is prepared during that last group. A commit that reaches
+the core before that cycle is used by the interval, and a later commit waits
+for the next one. The accumulator buffer is chosen at the same moment, and the
+interval is dropped if the other buffer is still draining. The core takes the
+commit and clears ``COMMIT_PENDING`` when the interval starts its replay. By
+then the old code buffer has been read for the last time (its last window is
+prepared during group 4 of the previous segment), so it can be opened to code
+writes.
+
+The sign of each bin and segment is taken at the repetition that sent the chip
+under the middle of the segment, ``h(b, k, s)`` of the interface. The
+accumulate loops compute ``h`` from the repetition ``k`` and segment ``s`` in
+the context and the range of the bin.
+
+Verification
+------------
+
+The testbench is self-checking and written from the interface specification.
+It compares every profile beat with the reference model, computed from the
+same stimulus. Its runs take less than 40 seconds together in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Stimulus and checks
+   * - ``workload``
+     - Sustained full-scale noise with a random code, both channels, with
+       ``m_axis_tready`` high. Every profile matches the model, and no overrun
+       or drop is flagged. Reports ``cycles_per_sample`` (at most 6) and
+       ``latency_cycles`` (at most 460), and gives the activity for power.
+   * - ``alignment``
+     - Random codes over all 64 window alignments, offset 0 included
+   * - ``reconfig``
+     - Back-to-back intervals with new code, offset and signs committed
+       between them, including commits just before and just after the
+       context is chosen
+   * - ``stalls``
+     - The shortest allowed interval (``L*M`` = 256) with ``m_axis_tready``
+       high, and stalls long enough to force a counted drop with no mixed
+       profile
+   * - ``ring``
+     - Register and code loading through the ring, hop counts 0, 1 and 2 and
+       served frames, and every refusal, including code and configuration
+       writes and commits while ``COMMIT_PENDING``
+   * - ``core_reset``
+     - Core reset alone in mid-traffic, during a code write, a commit and a
+       drain, with a ring access in the first cycle after release.
+       ``CODE_VALID`` clears, ``START`` is refused until a code is committed
+       with ``SWAP``, and after the restart the next profile starts with
+       ``tuser[1]`` and matches the model.
+   * - ``ring_reset``
+     - Ring reset alone in mid-traffic, during a code write and a commit, and
+       released in mid-frame. The core keeps running on its context, no
+       register changes from the partial frame, and an access in the first
+       cycle after release is served.
+   * - ``bist``
+     - Memory BIST entered and left during traffic, with the wrapper
+       assertions on
+   * - ``overrun``
+     - Samples arriving faster than the replay. ``OVERRUN`` is set,
+       ``RUNNING`` clears and no profile of the abandoned interval is sent.
+   * - ``hadamard``
+     - Echoes that straddle a repetition boundary, including a target at bin
+       256 with ``L`` = 512 and an alternating row on channel 1
+   * - ``long_range``
+     - ``OFFSET`` near 4,095, so that ``r`` exceeds ``L``
+   * - ``model_case``
+     - The committed case files in ``tests/cases`` (``L`` = 256, ``M`` = 2,
+       ``OFFSET`` = 37, two intervals), profile compared word for word
+
+A simulation of the project's own runs the RTL at ``LANES`` = 48 against the
+model beside the trial synthesis. The model's tests (``tests/test_model.py``)
+check it against a direct evaluation of the interface formula and against
+worked cases, and ``model/make_case.py --check`` holds the case files to the
+model.
+
+The project's own scripts cover what the sign-off command does not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Script
+     - Check
+   * - Scan shift
+     - A pattern shifted through every chain of the final netlist
+   * - Memory BIST
+     - The March C- test on the final netlist passes on all 12 macros
+   * - Four-state reset check
+     - No control output is unknown after reset
+   * - Floorplan and scan targets
+     - Utilization, keep-out, pin sides, macro orientation, scan chains,
+       routing layers and tap positions of the placed design
+   * - Current density
+     - Strap and via current at the workload's power under 56% of the DC
+       limit
+
+Measured figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``LANES``
+     - Set at RTL freeze from the trial synthesis
+   * - Placed standard cells
+     - Set at RTL freeze
+   * - Outline and tap positions
+     - Set at RTL freeze
