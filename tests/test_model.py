@@ -205,6 +205,20 @@ def test_review_case_alternating_row_at_half_length(repetitions):
     assert old == 0
 
 
+def test_leak_between_general_rows():
+    # rows (+,+,-,-) and (+,-,-,+): the whole-repetition sign leaked 400 times the amplitude
+    rng = random.Random(19)
+    length, repetitions = 512, 4
+    code = random_code(rng, length)
+    samples = echo(length, repetitions, code, 0b0110, 100, (1000, 0))
+
+    i, q = model.profile(samples, code, repetitions, 0, 0b1100, 0b0110)
+
+    # two of the four repetition boundaries change the sign of channel 1
+    assert i[0, 100] == -112 * 1000
+    assert i[1, 100] == (length * repetitions - 2 * 2 * 28) * 1000
+
+
 def test_unaligned_target_loses_chips_past_middle():
     # bin 100 at L = 512: 28 chips of segment 1 carry the other sign
     rng = random.Random(14)
