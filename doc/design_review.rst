@@ -1,0 +1,179 @@
+Quenda-CORR design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working from the requirements and the plan alone. They worked concrete cases
+through the design step by step, recomputed its budgets, and reported only
+faults that they could show with a failing case. The plan was fixed before the
+RTL was written. The changes that followed, the interface and its sign rule
+among them, were reviewed again in the same way, and those cases are the rows
+R2-1 to R2-6.
+
+Run names refer to the testbench runs and project scripts listed under
+Verification in the design specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - Offset 0, ``L`` = 128, group 0. Lane 0 needs chip 1 at step 1, but the
+       feed came from the next word and gave chip 64. Every alignment with
+       ``m`` below 63 was wrong.
+     - serious
+     - The window is preloaded from words ``W-1`` and ``W`` and fed from
+       ``W`` and ``W+1``, starting at bit ``m+1``.
+     - ``alignment``
+   * - DR-2
+     - The last segment of an interval is replayed until about 386 cycles
+       after its last sample and written until 455. A swap when the next
+       interval started gave most of that replay the new code and offset, the
+       tail the new signs and buffer, and opened the old code buffer to
+       writes while it was still read.
+     - serious
+     - Every segment carries its own context through replay, shadow chain and
+       loops. The old code buffer opens to writes only after its last window.
+     - ``reconfig``
+   * - DR-3
+     - With ``L*M`` = 64 an interval lasts 384 cycles and its profile needs
+       768 beats, so the interval after next wrote a buffer that was still
+       draining and profiles mixed two intervals.
+     - serious
+     - A commit needs ``L*M`` of at least 256. A draining buffer is never
+       written, and an interval that finds no free buffer is dropped whole and
+       counted.
+     - ``stalls``
+   * - DR-4
+     - ``LANES`` = 48 and ``L`` = 4,096. A 48-sample segment covered chips
+       4,080 to 4,127 across a repetition, and a short closing segment
+       overran the replay.
+     - serious
+     - Segments stay at 64 samples and replays at 64 cycles for every
+       ``LANES``. Only the bins per group and the window width change.
+     - ``LANES`` = 48 simulation
+   * - DR-5
+     - A write sent with hop count 1 reached the second node at 0 and was
+       forwarded still at 0, so every later node performed it too and a read
+       returned the last node's data.
+     - serious
+     - The serving node sets ``SERVED``. Served frames are neither taken nor
+       decremented.
+     - ``ring``
+   * - DR-6
+     - Entering or leaving BIST could access a macro in the cycle next to a
+       ``BIST_EN`` change, because ``mbist_en`` was not synchronized and
+       nothing stopped the datapath. The core then resumed on cleared
+       memories.
+     - serious
+     - ``mbist_en`` is synchronized, the core is held idle for the whole
+       test, the memory enables are held low around each change and the
+       wrappers assert the rule. BIST clears ``CODE_VALID``.
+     - ``bist``, memory BIST on the final netlist
+   * - DR-7
+     - After an odd number of code writes the request toggle was 1. A ring
+       reset returned it to 0, the core saw a new request and wrote a cleared
+       holding register into code word 0. A core reset lost the applied
+       configuration.
+     - serious
+     - Each reset reaches the other domain and clears both halves of every
+       crossing. Holding registers have no reset, the pending configuration
+       survives a core reset, and ``CORE_RESET_SEEN`` records it (see also
+       R2-4 and R2-5).
+     - ``core_reset``, ``ring_reset``
+   * - DR-8
+     - A ring reset released in mid-frame took the next data byte as a
+       header and caused a stray register write.
+     - serious
+     - Frames are separated by an idle cycle, and after a reset the node
+       ignores ``ring_in_*`` until ``ring_in_valid`` has been low for one
+       cycle.
+     - ``ring_reset``
+   * - DR-9
+     - After a core reset chip 0 was whatever sample came first. At ``L`` =
+       4,096 a phase error of 1,000 chips moves bin 10 to bin 3,106.
+     - serious
+     - The core idles until ``START``, and the first valid sample after it is
+       chip 0. The SoC starts the stream once ``RUNNING`` is seen.
+     - ``core_reset``
+   * - DR-10
+     - ``L`` = 512, ``M`` = 4, sign rows (+,+,-,-) and (+,-,-,+). A target
+       sent only on channel 1 at bin 100 gave 400 times its amplitude on
+       channel 0 under the whole-repetition sign.
+     - serious
+     - First kept, because the sign is applied to whole partial sums. The
+       mid-segment rule of R2-1 cuts the leak here to -112 times the amplitude and
+       leaves no leak at the target's bin for one constant and one
+       alternating row with an even ``M``. Other rows still leak, as the
+       interface states.
+     - ``hadamard``, model tests
+   * - DR-11
+     - A core reset dropped ``m_axis_tvalid`` before ``tlast``, and the
+       receiver merged two profiles.
+     - minor
+     - ``m_axis_tuser[1]`` marks bin 0 of each channel.
+     - ``core_reset``
+   * - DR-12
+     - The sketched outline of 2,560 x 1,600 um gave 2.057 mm2 over 4.074 mm2,
+       which is 50.5% and not 52%.
+     - minor
+     - The outline is computed from the utilization formula at RTL freeze,
+       about 2,523 x 1,577 um on the estimate.
+     - Floorplan and scan target check
+   * - DR-13
+     - SRAM read capture. 8.333 ns less the 6.6 ns read, OCV, 0.29 ns setup
+       and 0.25 ns uncertainty leaves about 0.7 ns, not 0.9, and less with a
+       slow clock edge at the macro.
+     - minor
+     - Capture registers sit beside the output pins with nothing in between,
+       and the clock slew at the SRAM clock pins is held to about 0.2 ns.
+     - Routed slow-corner timing of the capture paths
+   * - R2-1
+     - ``L`` = 512, alternating sign row on channel 1, target at bin 256. The
+       first 256 samples of each repetition carry chips sent with the
+       previous repetition's sign, so the whole-repetition sign cancels the
+       target completely.
+     - serious
+     - Each partial sum takes the sign of the repetition that sent the chip
+       under the middle of its segment.
+     - ``hadamard``, model tests
+   * - R2-2
+     - A commit just before an interval boundary reached the core after the
+       group-0 window of the new interval had been read from the old code,
+       so one profile mixed old and new code.
+     - serious
+     - The context of an interval is chosen once, before the first code read
+       of its group-0 window.
+     - ``reconfig``
+   * - R2-3
+     - A code word written after a commit with ``SWAP`` and before the core
+       took it overwrote the code waiting to become active.
+     - serious
+     - Code and configuration writes and commits are refused while
+       ``COMMIT_PENDING``.
+     - ``ring``
+   * - R2-4
+     - After a core reset alone the core could restart with an old code, or
+       with one that a word lost in flight had left damaged.
+     - serious
+     - A core reset clears ``CODE_VALID``, and ``START`` is refused until a
+       new code is committed with ``SWAP``.
+     - ``core_reset``
+   * - R2-5
+     - A ring reset cleared flops that feed the running core asynchronously.
+     - serious
+     - Each reset is synchronized into the other domain in assertion and
+       release and clears that domain's half of each crossing synchronously.
+       Crossings use four-phase handshakes.
+     - ``ring_reset``, crossing check of sign-off
+   * - R2-6
+     - Scan capture paths between the ring and core domains were never timed
+       for hold, because the shift mode held ``scan_en`` at 1.
+     - serious
+     - The shift mode holds only ``test_mode``, so shift and capture are both
+       timed.
+     - Shift-mode timing at both corners
