@@ -1,0 +1,287 @@
+module quenda_corr #(
+  parameter int LANES = 64
+) (
+  // clocks and resets
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+
+  // samples
+  input  logic        adc_valid,
+  input  logic [11:0] adc_i,
+  input  logic [11:0] adc_q,
+
+  // profile stream
+  output logic [63:0] m_axis_tdata,
+  output logic        m_axis_tvalid,
+  input  logic        m_axis_tready,
+  output logic        m_axis_tlast,
+  output logic [1:0]  m_axis_tuser,
+
+  // register ring
+  input  logic        ring_in_valid,
+  input  logic [7:0]  ring_in_data,
+  output logic        ring_out_valid,
+  output logic [7:0]  ring_out_data,
+
+  // test
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out,
+  input  logic        mbist_en,
+  output logic        mbist_done,
+  output logic        mbist_fail
+);
+
+  logic        core_reset_n;
+  logic        ring_clock;
+  logic        ring_reset_n;
+  logic        mbist_request;
+
+  logic [15:0] access_address;
+  logic [31:0] access_write_data;
+  logic        access_write;
+  logic        access_refused;
+  logic [31:0] read_data;
+  logic        read_allowed;
+  logic        write_allowed;
+
+  logic        core_in_reset;
+  logic        command_busy;
+  logic        commit_pending;
+  logic        code_busy;
+  logic        copy_running;
+  logic        copy_active_buffer;
+  logic [15:0] copy_drop_count;
+  logic        copy_bist_active;
+  logic        copy_bist_done;
+  logic        copy_bist_fail;
+  logic [11:0] copy_bist_fail_map;
+  logic        overrun_event;
+  logic        drop_event;
+
+  logic        start_request;
+  logic        stop_request;
+  logic        commit_request;
+  logic        commit_swap;
+  logic [5:0]  code_length;
+  logic [5:0]  repetitions;
+  logic [11:0] offset;
+  logic [63:0] sign_0;
+  logic [63:0] sign_1;
+  logic        code_request;
+  logic [5:0]  code_address;
+  logic [63:0] code_data;
+
+  logic        start_pulse;
+  logic        stop_pulse;
+  logic        commit_valid;
+  logic [5:0]  commit_code_length;
+  logic [5:0]  commit_repetitions;
+  logic [11:0] commit_offset;
+  logic [63:0] commit_sign_0;
+  logic [63:0] commit_sign_1;
+  logic        commit_swap_core;
+  logic        commit_taken;
+  logic        code_write_valid;
+  logic [5:0]  code_write_address;
+  logic [63:0] code_write_data;
+  logic        code_write_done;
+  logic        status_running;
+  logic        status_active_buffer;
+  logic [7:0]  status_overrun_count;
+  logic [15:0] status_drop_count;
+  logic        mbist_active;
+  logic [11:0] mbist_fail_map;
+
+  // clocks and resets
+  reset_sync u_core_reset_sync (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (core_reset_n)
+  );
+
+  // scan shifts the ring domain on clk
+  clock_mux u_ring_clock_mux (
+    .clk_0   (ring_clk),
+    .clk_1   (clk),
+    .select  (test_mode),
+    .clk_out (ring_clock)
+  );
+
+  reset_sync u_ring_reset_sync (
+    .clk         (ring_clock),
+    .reset_in_n  (ring_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (ring_reset_n)
+  );
+
+  bit_sync u_mbist_sync (
+    .clk      (clk),
+    .reset_n  (core_reset_n),
+    .data_in  (mbist_en),
+    .data_out (mbist_request)
+  );
+
+  // register ring
+  ring_node u_ring_node (
+    .clk               (ring_clock),
+    .rst_n             (ring_reset_n),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data),
+    .access_address    (access_address),
+    .access_write_data (access_write_data),
+    .access_write      (access_write),
+    .access_refused    (access_refused),
+    .read_data         (read_data),
+    .read_allowed      (read_allowed),
+    .write_allowed     (write_allowed)
+  );
+
+  ring_registers #(
+    .LANES (LANES)
+  ) u_ring_registers (
+    .clk                (ring_clock),
+    .rst_n              (ring_reset_n),
+    .scan_en            (scan_en),
+    .access_address     (access_address),
+    .access_write_data  (access_write_data),
+    .access_write       (access_write),
+    .access_refused     (access_refused),
+    .read_data          (read_data),
+    .read_allowed       (read_allowed),
+    .write_allowed      (write_allowed),
+    .core_in_reset      (core_in_reset),
+    .command_busy       (command_busy),
+    .commit_pending     (commit_pending),
+    .code_busy          (code_busy),
+    .copy_running       (copy_running),
+    .copy_active_buffer (copy_active_buffer),
+    .copy_drop_count    (copy_drop_count),
+    .copy_bist_active   (copy_bist_active),
+    .copy_bist_done     (copy_bist_done),
+    .copy_bist_fail     (copy_bist_fail),
+    .copy_bist_fail_map (copy_bist_fail_map),
+    .overrun_event      (overrun_event),
+    .drop_event         (drop_event),
+    .start_request      (start_request),
+    .stop_request       (stop_request),
+    .commit_request     (commit_request),
+    .commit_swap        (commit_swap),
+    .code_length        (code_length),
+    .repetitions        (repetitions),
+    .offset             (offset),
+    .sign_0             (sign_0),
+    .sign_1             (sign_1),
+    .code_request       (code_request),
+    .code_address       (code_address),
+    .code_data          (code_data)
+  );
+
+  ring_bridge u_ring_bridge (
+    .clk                  (clk),
+    .rst_n                (core_reset_n),
+    .core_reset_port_n    (rst_n),
+    .ring_clock           (ring_clock),
+    .ring_reset_n         (ring_reset_n),
+    .ring_reset_port_n    (ring_rst_n),
+    .scan_en              (scan_en),
+    .start_request        (start_request),
+    .stop_request         (stop_request),
+    .commit_request       (commit_request),
+    .commit_swap          (commit_swap),
+    .code_length          (code_length),
+    .repetitions          (repetitions),
+    .offset               (offset),
+    .sign_0               (sign_0),
+    .sign_1               (sign_1),
+    .code_request         (code_request),
+    .code_address         (code_address),
+    .code_data            (code_data),
+    .core_in_reset        (core_in_reset),
+    .command_busy         (command_busy),
+    .commit_pending       (commit_pending),
+    .code_busy            (code_busy),
+    .copy_running         (copy_running),
+    .copy_active_buffer   (copy_active_buffer),
+    .copy_drop_count      (copy_drop_count),
+    .copy_bist_active     (copy_bist_active),
+    .copy_bist_done       (copy_bist_done),
+    .copy_bist_fail       (copy_bist_fail),
+    .copy_bist_fail_map   (copy_bist_fail_map),
+    .overrun_event        (overrun_event),
+    .drop_event           (drop_event),
+    .start_pulse          (start_pulse),
+    .stop_pulse           (stop_pulse),
+    .commit_valid         (commit_valid),
+    .commit_code_length   (commit_code_length),
+    .commit_repetitions   (commit_repetitions),
+    .commit_offset        (commit_offset),
+    .commit_sign_0        (commit_sign_0),
+    .commit_sign_1        (commit_sign_1),
+    .commit_swap_core     (commit_swap_core),
+    .commit_taken         (commit_taken),
+    .code_write_valid     (code_write_valid),
+    .code_write_address   (code_write_address),
+    .code_write_data      (code_write_data),
+    .code_write_done      (code_write_done),
+    .status_running       (status_running),
+    .status_active_buffer (status_active_buffer),
+    .status_overrun_count (status_overrun_count),
+    .status_drop_count    (status_drop_count),
+    .mbist_active         (mbist_active),
+    .mbist_done           (mbist_done),
+    .mbist_fail           (mbist_fail),
+    .mbist_fail_map       (mbist_fail_map)
+  );
+
+  // correlator
+  correlator_core #(
+    .LANES (LANES)
+  ) u_core (
+    .clk                  (clk),
+    .rst_n                (core_reset_n),
+    .test_mode            (test_mode),
+    .scan_en              (scan_en),
+    .adc_valid            (adc_valid),
+    .adc_i                (adc_i),
+    .adc_q                (adc_q),
+    .m_axis_tdata         (m_axis_tdata),
+    .m_axis_tvalid        (m_axis_tvalid),
+    .m_axis_tready        (m_axis_tready),
+    .m_axis_tlast         (m_axis_tlast),
+    .m_axis_tuser         (m_axis_tuser),
+    .start_pulse          (start_pulse),
+    .stop_pulse           (stop_pulse),
+    .commit_valid         (commit_valid),
+    .commit_code_length   (commit_code_length),
+    .commit_repetitions   (commit_repetitions),
+    .commit_offset        (commit_offset),
+    .commit_sign_0        (commit_sign_0),
+    .commit_sign_1        (commit_sign_1),
+    .commit_swap          (commit_swap_core),
+    .commit_taken         (commit_taken),
+    .code_write_valid     (code_write_valid),
+    .code_write_address   (code_write_address),
+    .code_write_data      (code_write_data),
+    .code_write_done      (code_write_done),
+    .status_running       (status_running),
+    .status_active_buffer (status_active_buffer),
+    .status_overrun_count (status_overrun_count),
+    .status_drop_count    (status_drop_count),
+    .mbist_request        (mbist_request),
+    .mbist_active         (mbist_active),
+    .mbist_done           (mbist_done),
+    .mbist_fail           (mbist_fail),
+    .mbist_fail_map       (mbist_fail_map)
+  );
+
+  // chains are stitched in the layout
+  assign scan_out = 8'd0;
+
+endmodule
