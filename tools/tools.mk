@@ -1,0 +1,23 @@
+# Command lines of the tools. Synthesis is gatesyn, place and route laypnr, equivalence eqcheck,
+# and the layout picture OpenROAD's GUI.
+
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
+
+# $(call run_synthesis,OUT_DIR)
+run_synthesis = gatesyn tools/synth.tcl $(1) $(THREADS) $(DESIGN_NAME) $(RTL_FILES) > $(1)/synth.log 2>&1
+
+# $(call run_layout,SCRIPT,LOG)
+run_layout = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
+# $(call run_image,SCRIPT,LOG)
+run_image = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(1) > $(2) 2>&1
+
+# $(call run_reference,OUT_DIR,LOG): the RTL as reference, without the scan outputs it ties low
+run_reference = gatesyn ref --top $(DESIGN_NAME) --threads $(THREADS) $(addprefix --lib ,$(LIB_FILES)) \
+  --remove-port scan_out --findings $(1)/reference.findings -o $(1)/reference.v $(RTL_FILES) > $(2) 2>&1
+
+# $(call run_equivalence,DIR): the job file and its inputs lie in DIR, which must be no link
+run_equivalence = (cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1)
+
+# $(call run_layout_python,SCRIPT): a Python script on OpenROAD's database
+run_layout_python = openroad -python -exit $(1)
