@@ -1,0 +1,19 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# cells and macros over the upper straps; the rails would hide the rows
+foreach layer {Metal1 Metal2 Metal3 Metal4} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
+
+# the whole die, given as an area, since the default view writes no file offscreen
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+save_image -area $area -width 1600 $::env(IMAGE_FILE)
+exit

@@ -1,0 +1,72 @@
+# Macros stand in facing pairs, the upper one R0 with its pins down and the lower one MX with its
+# pins up, around a channel that holds that pair's logic. Over a macro only Metal5 is free, so a
+# macro row is crossed from west to east only.
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro pattern $pattern matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+proc snap {value origin step} {
+  expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+
+set channel $::env(MACRO_CHANNEL)
+
+# accumulators, east block of two columns by two rows
+# I halves in the west column and Q halves in the east one; channel 0 in the north row and channel 1
+# in the south row. The two buffers of a pair take turns every interval and carry the same traffic,
+# so buffer 0 is the upper macro of each pair, in the order of the fail map.
+set acc_master [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
+set acc_width [expr {double([$acc_master getWidth]) / $dbu}]
+set acc_height [expr {double([$acc_master getHeight]) / $dbu}]
+set acc_pitch [expr {ceil(($acc_height + $channel) / $row_height) * $row_height}]
+set column_gap 40.0
+set row_gap 80.0
+set east_column [snap [expr {$x1 - $acc_width}] $x0 $site_width]
+set west_column [snap [expr {$east_column - $column_gap - $acc_width}] $x0 $site_width]
+set south_row $y0
+set north_row [snap [expr {$south_row + $acc_pitch + $acc_height + $row_gap}] $y0 $row_height]
+foreach {channel_index row_y} [list 0 $north_row 1 $south_row] {
+  foreach {half column_x} [list i $west_column q $east_column] {
+    place_macro -macro_name [find_macro "*u_acc_c${channel_index}_b1_${half}*"] \
+      -location [list $column_x $row_y] -orientation MX
+    place_macro -macro_name [find_macro "*u_acc_c${channel_index}_b0_${half}*"] \
+      -location [list $column_x [expr {$row_y + $acc_pitch}]] -orientation R0
+  }
+}
+set east_block_top [expr {$north_row + $acc_pitch + $acc_height}]
+set drain_low [expr {$south_row + $acc_pitch + $acc_height}]
+set drain_high $north_row
+
+# code and sample pairs, northwest
+# The code pair takes the north edge, next to the ring writes and the funnel corridor; the sample
+# pair sits below it, next to the lanes that its replay is broadcast to. The input register stands
+# at the west end of the sample channel.
+set small_master [[ord::get_db] findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
+set small_height [expr {double([$small_master getHeight]) / $dbu}]
+set small_pitch [expr {ceil(($small_height + $channel) / $row_height) * $row_height}]
+set pair_gap [expr {3 * $row_height}]
+set code_upper [snap [expr {$y1 - $small_height}] $y0 $row_height]
+set code_lower [expr {$code_upper - $small_pitch}]
+set sample_upper [snap [expr {$code_lower - $pair_gap - $small_height}] $y0 $row_height]
+set sample_lower [expr {$sample_upper - $small_pitch}]
+place_macro -macro_name [find_macro "*u_code_mem0*"] -location [list $x0 $code_upper] -orientation R0
+place_macro -macro_name [find_macro "*u_code_mem1*"] -location [list $x0 $code_lower] -orientation MX
+place_macro -macro_name [find_macro "*u_sample_mem0*"] -location [list $x0 $sample_upper] -orientation R0
+place_macro -macro_name [find_macro "*u_sample_mem1*"] -location [list $x0 $sample_lower] -orientation MX
+set sample_channel [expr {$sample_lower + $small_height + 0.5 * ($sample_upper - $sample_lower - $small_height)}]
+set northwest_bottom $sample_lower
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}

@@ -1,0 +1,43 @@
+export DESIGN_NAME = quenda_corr
+export PLATFORM = ihp-sg13g2
+
+# libraries
+STDCELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export TECH_LEF = $(STDCELL_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(STDCELL_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+export LIB_FILES = $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export SETRC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# cells that synthesis and repair leave alone: scan flops come from the scan swap, delay cells
+# from hold repair, and clock gates from the clock_gate wrapper
+export DONT_USE_CELLS = sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# constraints
+export SDC_FILE = constraints/func.sdc
+export TIMING_MODES = func shift mbist
+
+# floorplan
+export PLACE_SITE = CoreSite
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN_X = 9.6
+export CORE_MARGIN_Y = 11.34
+export KEEPOUT_SIZE = 150
+export MACRO_CHANNEL = 50
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# scan
+export SCAN_CHAINS = 8
+export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+  sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+
+# place
+export PLACE_DENSITY = 0.55
+export SETUP_SLACK_MARGIN = 0.0
