@@ -1,0 +1,132 @@
+THREADS ?= 6
+BUILD_DIR ?= build
+export FLOW_DIR := $(BUILD_DIR)/flow
+export THREADS
+
+include flow/settings.mk
+include tools/tools.mk
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+LIBRARIES := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(SETRC_FILE)
+
+# A stage is redone when the content of its inputs changes: its stamp file is rewritten only
+# when their hash changes, and the stage depends on the stamp alone.
+STAMP = python3 scripts/content_stamp.py --text "$(TOOL_VERSIONS)" --text "$(LIBRARIES)"
+
+# $(call timed,STAGE_DIR,COMMANDS): run the commands, keep their wall time, and show the log on failure
+timed = start=$$(date +%s); if $(2); then \
+  echo "$$(( $$(date +%s) - start )) s" > $(1)/runtime.txt; \
+  else status=$$?; tail -n 30 $(3); exit $$status; fi
+
+.PHONY: flow synth floorplan place timing image equiv FORCE
+.DELETE_ON_ERROR:
+
+flow: place timing
+
+FORCE:
+
+# synthesis
+
+SYNTH_DIR := $(FLOW_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/settings.mk
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "synthesis, log in $(SYNTH_DIR)/synth.log"
+	@$(call timed,$(SYNTH_DIR),$(call run_synthesis,$(SYNTH_DIR)),$(SYNTH_DIR)/synth.log)
+	@cat $(SYNTH_DIR)/synth_counts.txt
+
+synth: $(SYNTH_NETLIST)
+
+# floorplan, scan swap, macros, pins and power grid
+
+FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
+FLOORPLAN_ODB := $(FLOORPLAN_DIR)/floorplan.odb
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/read_libraries.tcl flow/scan_swap.tcl \
+  flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl
+
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) tools/tools.mk flow/settings.mk
+
+$(FLOORPLAN_ODB): $(FLOORPLAN_DIR)/inputs.sha
+	@echo "floorplan, log in $(FLOORPLAN_DIR)/floorplan.log"
+	@$(call timed,$(FLOORPLAN_DIR),$(call run_layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log),$(FLOORPLAN_DIR)/floorplan.log)
+	@cat $(FLOORPLAN_DIR)/outline.txt
+
+floorplan: $(FLOORPLAN_ODB)
+
+# placement, scan chains and repair
+
+PLACE_DIR := $(FLOW_DIR)/place
+PLACE_ODB := $(PLACE_DIR)/place.odb
+PLACE_DEF := $(PLACE_DIR)/place.def
+PLACE_SCRIPTS := flow/place.tcl flow/read_libraries.tcl flow/scan_chains.tcl
+
+$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_ODB) FORCE
+	@$(STAMP) $@ $(FLOORPLAN_ODB) $(PLACE_SCRIPTS) $(CONSTRAINTS) tools/tools.mk flow/settings.mk
+
+$(PLACE_ODB): $(PLACE_DIR)/inputs.sha
+	@echo "placement, log in $(PLACE_DIR)/place.log"
+	@$(call timed,$(PLACE_DIR),$(call run_layout,flow/place.tcl,$(PLACE_DIR)/place.log),$(PLACE_DIR)/place.log)
+
+$(PLACE_DEF): $(PLACE_ODB)
+
+place: $(PLACE_ODB)
+
+# placed timing in every mode, slow corner
+
+TIMING_DIR := $(FLOW_DIR)/timing
+TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/timing_$(mode).txt)
+
+$(TIMING_DIR)/inputs.sha: $(PLACE_ODB) FORCE
+	@$(STAMP) $@ $(PLACE_ODB) flow/timing.tcl flow/read_libraries.tcl $(CONSTRAINTS) tools/tools.mk flow/settings.mk
+
+$(TIMING_DIR)/timing_%.txt: $(TIMING_DIR)/inputs.sha
+	@echo "timing of mode $*, log in $(TIMING_DIR)/timing_$*.log"
+	@export TIMING_MODE=$*; $(call run_layout,flow/timing.tcl,$(TIMING_DIR)/timing_$*.log) \
+	  || { tail -n 30 $(TIMING_DIR)/timing_$*.log; exit 1; }
+
+$(TIMING_DIR)/summary.txt: $(TIMING_REPORTS)
+	@cat $^ > $@
+
+timing: $(TIMING_DIR)/summary.txt
+	@cat $<
+
+# picture of the placed design
+
+IMAGE_FILE := $(PLACE_DIR)/place.png
+
+$(PLACE_DIR)/image.sha: $(PLACE_DEF) FORCE
+	@$(STAMP) $@ $(PLACE_DEF) flow/image.tcl tools/tools.mk
+
+$(IMAGE_FILE): $(PLACE_DIR)/image.sha
+	@export IMAGE_DEF=$(PLACE_DEF) IMAGE_FILE=$(abspath $@); \
+	  $(call run_image,flow/image.tcl,$(PLACE_DIR)/image.log) || { tail -n 30 $(PLACE_DIR)/image.log; exit 1; }
+	@test -s $@ || { echo "no picture written, see $(PLACE_DIR)/image.log"; exit 1; }
+
+image: $(IMAGE_FILE)
+
+# equivalence of the placed netlist with the RTL, scan held off and the scan outputs left out
+
+EQUIV_DIR := $(FLOW_DIR)/equiv
+
+$(EQUIV_DIR)/inputs.sha: $(PLACE_ODB) $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(PLACE_ODB) $(SYNTH_NETLIST) $(RTL_FILES) flow/equiv_netlist.tcl tools/equiv.yaml.in tools/tools.mk
+
+$(EQUIV_DIR)/result.txt: $(EQUIV_DIR)/inputs.sha
+	@rm -rf $(EQUIV_DIR)/inputs && mkdir -p $(EQUIV_DIR)/inputs
+	@$(call run_reference,$(EQUIV_DIR)/inputs,$(EQUIV_DIR)/reference.log) || { tail -n 30 $(EQUIV_DIR)/reference.log; exit 1; }
+	@export EQUIV_NETLIST=$(EQUIV_DIR)/inputs/netlist.v; \
+	  $(call run_layout,flow/equiv_netlist.tcl,$(EQUIV_DIR)/netlist.log) || { tail -n 30 $(EQUIV_DIR)/netlist.log; exit 1; }
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	@sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBERTY@|$(foreach lib,$(LIB_FILES),'$(lib)',)|" -e 's|,\]|]|' tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
+	@echo "equivalence, log in $(EQUIV_DIR)/eqcheck.log"
+	@$(call timed,$(EQUIV_DIR),$(call run_equivalence,$$(realpath $(EQUIV_DIR))),$(EQUIV_DIR)/eqcheck.log)
+	@tail -n 3 $(EQUIV_DIR)/eqcheck.log > $@
+
+equiv: $(EQUIV_DIR)/result.txt
+	@cat $<
