@@ -19,10 +19,10 @@ timed = start=$$(date +%s); if $(2); then \
   echo "$$(( $$(date +%s) - start )) s" > $(1)/runtime.txt; \
   else status=$$?; tail -n 30 $(3); exit $$status; fi
 
-.PHONY: flow synth floorplan place timing image equiv FORCE
+.PHONY: flow synth floorplan place timing image equiv check-floorplan check-floorplan-bad FORCE
 .DELETE_ON_ERROR:
 
-flow: place timing
+flow: place timing check-floorplan
 
 FORCE:
 
@@ -108,6 +108,25 @@ $(IMAGE_FILE): $(PLACE_DIR)/image.sha
 	@test -s $@ || { echo "no picture written, see $(PLACE_DIR)/image.log"; exit 1; }
 
 image: $(IMAGE_FILE)
+
+# floorplan and scan targets on the placed design
+
+check_floorplan = $(call run_layout_python,scripts/check_floorplan.py) --def $(1) \
+  --taps $(FLOORPLAN_DIR)/taps.txt --outline $(FLOORPLAN_DIR)/outline.txt
+
+check-floorplan: $(PLACE_DEF)
+	@$(call check_floorplan,$(PLACE_DEF)) > $(PLACE_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|^check_floorplan" $(PLACE_DIR)/check_floorplan.log; exit $$status
+
+# the same check on a copy with the macro u_acc_c0_b0_i flipped, which it must refuse
+check-floorplan-bad: $(PLACE_DEF)
+	@sed -E '/u_acc_c0_b0_i\.u_macro .*\+ (FIXED|PLACED|FIRM)/ s/\) N ;/) FS ;/' $(PLACE_DEF) > $(PLACE_DIR)/flipped.def
+	@! cmp -s $(PLACE_DEF) $(PLACE_DIR)/flipped.def || { echo "no macro was flipped"; exit 1; }
+	@if $(call check_floorplan,$(PLACE_DIR)/flipped.def) > $(PLACE_DIR)/check_flipped.log 2>&1; then \
+	  echo "check_floorplan passed a flipped macro"; exit 1; fi
+	@grep "^FAIL macro pair c0 i" $(PLACE_DIR)/check_flipped.log \
+	  || { echo "check_floorplan failed for another reason, see $(PLACE_DIR)/check_flipped.log"; exit 1; }
+	@echo "check-floorplan-bad: the flipped macro was refused"
 
 # equivalence of the placed netlist with the RTL, scan held off and the scan outputs left out
 
