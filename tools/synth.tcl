@@ -33,7 +33,7 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_cell_usage -flat > $out_dir/synth_cells.txt
 report_checks -path_count 20 > $out_dir/synth_paths.txt
-write_netlist $out_dir/synth.v
+write_netlist $out_dir/$top.v
 
 # counts for the run record: all cells, and logic without buffers and ties
 set counts [dict create total 0 buffers 0 ties 0 registers 0 macros 0]
