@@ -29,7 +29,7 @@ FORCE:
 # synthesis
 
 SYNTH_DIR := $(FLOW_DIR)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/settings.mk

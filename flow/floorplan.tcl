@@ -1,5 +1,5 @@
 source flow/read_libraries.tcl
-read_verilog $::env(FLOW_DIR)/synth/synth.v
+read_verilog $::env(FLOW_DIR)/synth/$::env(DESIGN_NAME).v
 link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
 source $::env(SETRC_FILE)
@@ -61,8 +61,8 @@ puts [format "core %.2f x %.2f um, utilization %.2f%%" $core_width $core_height 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+make_tracks TopMetal1
+make_tracks TopMetal2
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 source flow/macro_place.tcl

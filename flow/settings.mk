@@ -1,16 +1,18 @@
 export DESIGN_NAME = quenda_corr
 export PLATFORM = ihp-sg13g2
 
-# libraries
-STDCELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+# libraries, as sign-off reads them: the platform's cells and technology, and each macro from the
+# platform where it has one, else from the PDK
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_CELLS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
-export TECH_LEF = $(STDCELL_DIR)/lef/sg13g2_tech.lef
-export SC_LEF = $(STDCELL_DIR)/lef/sg13g2_stdcell.lef
-export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
-export LIB_FILES = $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
-export SETRC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(SRAM_DIR)/$(1)))
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(call macro_view,lef/$(cell).lef))
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach cell,$(SRAM_CELLS),$(call macro_view,lib/$(cell)_slow_1p08V_125C.lib))
+export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
 
 # cells that synthesis and repair leave alone: scan flops come from the scan swap, delay cells
 # from hold repair, and clock gates from the clock_gate wrapper
