@@ -5,10 +5,9 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# cells and macros over the upper straps; the rails would hide the rows
-foreach layer {Metal1 Metal2 Metal3 Metal4} {
-  gui::set_display_controls "Layers/$layer" visible false
-}
+# cells, macros and pins; the supply straps would hide them
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
 
 # the whole die, given as an area, since the default view writes no file offscreen
 set block [ord::get_db_block]
