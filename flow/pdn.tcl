@@ -8,8 +8,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: Metal1 rails and TopMetal1 straps, which carry the current north and south from the
 # taps. The rails reach TopMetal1 through via stacks four cuts wide, to leave Metal2 to Metal4 free.
+# Each rail takes 20% of TopMetal1, which carries no signals, since the current of the whole block
+# enters at five taps a rail.
 set top_width 10.0
-set top_pitch 100.0
+set top_pitch 50.0
 set top_offset 20.0
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins

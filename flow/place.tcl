@@ -10,6 +10,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 write_db $stage_dir/global_place.odb
 
 source flow/scan_chains.tcl
+global_connect
 
 # every port gets a buffer, and the scan enable and test mode nets get trees, although the
 # functional constraints hold them constant
