@@ -16,6 +16,7 @@ UTILIZATION_TARGET = 52.0
 UTILIZATION_TOLERANCE = 2.0
 CHANNEL_RANGE = (40.0, 70.0)
 SCAN_ENABLE_FANOUT = 16
+TAP_TOLERANCE = 25.0
 
 failures = []
 
@@ -395,7 +396,7 @@ def check_taps(block, taps_file):
                 problems.append(f"{len(found[edge])} pins on the {edge} edge")
                 continue
             for place, middle in zip(places, sorted(found[edge])):
-                if abs(place - middle) > 50.0:
+                if abs(place - middle) > TAP_TOLERANCE:
                     problems.append(f"{edge} pin at x {middle:.2f}, {abs(place - middle):.1f} um from {place:.2f}")
         report(not problems, f"taps {net_name}", "; ".join(problems) if problems else
                "north at " + ", ".join(f"{x:.2f}" for x in sorted(found["north"])) +
