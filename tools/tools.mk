@@ -17,7 +17,7 @@ run_reference = gatesyn ref --top $(DESIGN_NAME) --threads $(THREADS) $(addprefi
   --remove-port scan_out --findings $(1)/reference.findings -o $(1)/reference.v $(RTL_FILES) > $(2) 2>&1
 
 # $(call run_equivalence,DIR): the job file and its inputs lie in DIR, which must be no link
-run_equivalence = (cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1)
+run_equivalence = (cd $(1) && eqcheck --config job.yaml > equivalence.log 2>&1)
 
 # $(call run_layout_python,SCRIPT): a Python script on OpenROAD's database
 run_layout_python = openroad -python -exit $(1)
