@@ -143,9 +143,9 @@ $(EQUIV_DIR)/result.txt: $(EQUIV_DIR)/inputs.sha
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 	@sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' \
 	  -e "s|@LIBERTY@|$(foreach lib,$(LIB_FILES),'$(lib)',)|" -e 's|,\]|]|' tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
-	@echo "equivalence, log in $(EQUIV_DIR)/eqcheck.log"
-	@$(call timed,$(EQUIV_DIR),$(call run_equivalence,$$(realpath $(EQUIV_DIR))),$(EQUIV_DIR)/eqcheck.log)
-	@tail -n 3 $(EQUIV_DIR)/eqcheck.log > $@
+	@echo "equivalence, log in $(EQUIV_DIR)/equivalence.log"
+	@$(call timed,$(EQUIV_DIR),$(call run_equivalence,$$(realpath $(EQUIV_DIR))),$(EQUIV_DIR)/equivalence.log)
+	@tail -n 3 $(EQUIV_DIR)/equivalence.log > $@
 
 equiv: $(EQUIV_DIR)/result.txt
 	@cat $<
