@@ -24,6 +24,26 @@ sdc = ["constraints/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# test ports in the functional modes: the tester's budget, a quarter of the period each way
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# the test controller samples the results like the profile stream
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 4.6]
+
+# every port is driven and sampled by the tester in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
