@@ -1,4 +1,4 @@
-THREADS ?= 6
+THREADS ?= 8
 BUILD_DIR ?= build
 export FLOW_DIR := $(BUILD_DIR)/flow
 export THREADS
@@ -6,7 +6,9 @@ export THREADS
 include flow/settings.mk
 include tools/tools.mk
 
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
+# RTL_DIR may point at an export of a given commit's rtl/, so that a run builds committed RTL
+RTL_DIR ?= rtl
+RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 LIBRARIES := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(SETRC_FILE)
 
@@ -19,10 +21,10 @@ timed = start=$$(date +%s); if $(2); then \
   echo "$$(( $$(date +%s) - start )) s" > $(1)/runtime.txt; \
   else status=$$?; tail -n 30 $(3); exit $$status; fi
 
-.PHONY: flow synth floorplan place timing image equiv check-floorplan check-floorplan-bad FORCE
+.PHONY: flow synth floorplan place timing image equiv check-floorplan check-floorplan-bad check-flow check-flow-bad early ci-flow run-layout FORCE
 .DELETE_ON_ERROR:
 
-flow: place timing check-floorplan
+flow: place timing check-flow check-floorplan
 
 FORCE:
 
@@ -128,6 +130,47 @@ check-floorplan-bad: $(PLACE_DEF)
 	  || { echo "check_floorplan failed for another reason, see $(PLACE_DIR)/check_flipped.log"; exit 1; }
 	@echo "check-floorplan-bad: the flipped macro was refused"
 
+# flow checks on the placed design: constraints that match nothing, unconstrained endpoints,
+# illegal macros and unconnected supplies, in every mode
+check_flow = export CHECK_DEF=$(1) CHECK_SDC_DIR=$(2); $(call run_layout,flow/check_flow.tcl,$(3))
+
+check-flow: $(PLACE_DEF)
+	@$(call check_flow,$(PLACE_DEF),constraints,$(PLACE_DIR)/check_flow.log); \
+	  status=$$?; grep -E "^(PASS|FAIL)|^check_flow" $(PLACE_DIR)/check_flow.log || tail -n 30 $(PLACE_DIR)/check_flow.log; exit $$status
+
+# each planted fault must fail its own check: $(call expect_failure,NAME,DEF,SDC_DIR,FAIL LINE)
+BAD_DIR := $(FLOW_DIR)/check_bad
+expect_failure = if TIMING_MODES=func $(call check_flow,$(2),$(3),$(BAD_DIR)/$(1).log); then \
+  echo "check_flow passed the planted fault $(1)"; exit 1; fi; \
+  grep -q "^FAIL $(4):" $(BAD_DIR)/$(1).log || { echo "check_flow did not fail on $(1) as expected, see $(BAD_DIR)/$(1).log"; exit 1; }; \
+  echo "check-flow-bad: $(1) refused ($$(grep -m1 "^FAIL $(4):" $(BAD_DIR)/$(1).log))"
+
+check-flow-bad: $(PLACE_DEF)
+	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)/unconstrained $(BAD_DIR)/unmatched
+	@cp constraints/*.sdc $(BAD_DIR)/unconstrained/ && cp constraints/*.sdc $(BAD_DIR)/unmatched/
+	@sed -i '/set_output_delay.*m_axis_tdata/d' $(BAD_DIR)/unconstrained/mission.sdc
+	@sed -i 's/get_ports m_axis_tready/get_ports m_axis_tready_n/' $(BAD_DIR)/unmatched/mission.sdc
+	@sed -E '/u_code_mem1\.u_macro RM_/ s/\( [0-9]+ [0-9]+ \)/( 0 0 )/' $(PLACE_DEF) > $(BAD_DIR)/macro.def
+	@sed -E 's/ \( \* VDDARRAY! \)//' $(PLACE_DEF) > $(BAD_DIR)/supply.def
+	@! cmp -s $(PLACE_DEF) $(BAD_DIR)/macro.def && ! cmp -s $(PLACE_DEF) $(BAD_DIR)/supply.def \
+	  && ! cmp -s constraints/mission.sdc $(BAD_DIR)/unconstrained/mission.sdc \
+	  && ! cmp -s constraints/mission.sdc $(BAD_DIR)/unmatched/mission.sdc || { echo "a fault was not planted"; exit 1; }
+	@$(call expect_failure,unconstrained,$(PLACE_DEF),$(BAD_DIR)/unconstrained,endpoints func)
+	@$(call expect_failure,unmatched,$(PLACE_DEF),$(BAD_DIR)/unmatched,constraints func)
+	@$(call expect_failure,macro,$(BAD_DIR)/macro.def,constraints,macros)
+	@$(call expect_failure,supply,$(BAD_DIR)/supply.def,constraints,supply pins)
+
+# sign-off's early run on the placed design: constraints of every mode against the limits
+EARLY_DIR := $(FLOW_DIR)/early
+
+early: $(PLACE_DEF)
+	@echo "early sign-off, log in $(EARLY_DIR).log"
+	@signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE_DEF) --out $(EARLY_DIR) > $(EARLY_DIR).log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|N/A|SIGNOFF)" $(EARLY_DIR).log || tail -n 30 $(EARLY_DIR).log; exit $$status
+
+# what CI runs: the flow through placement, its checks and their planted faults, and equivalence
+ci-flow: check-flow check-flow-bad check-floorplan check-floorplan-bad equiv early
+
 # equivalence of the placed netlist with the RTL, scan held off and the scan outputs left out
 
 EQUIV_DIR := $(FLOW_DIR)/equiv
@@ -149,3 +192,7 @@ $(EQUIV_DIR)/result.txt: $(EQUIV_DIR)/inputs.sha
 
 equiv: $(EQUIV_DIR)/result.txt
 	@cat $<
+
+# a layout script of one's own on the flow's settings, for study: make run-layout SCRIPT=FILE.tcl
+run-layout:
+	@$(call run_layout,$(SCRIPT),$(basename $(SCRIPT)).log); status=$$?; tail -n 40 $(basename $(SCRIPT)).log; exit $$status
