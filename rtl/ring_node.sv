@@ -113,7 +113,7 @@ module ring_node (
     if (!rst_n) begin
       refused <= 1'b0;
     end else if (byte_4 && serving) begin
-      refused <= !(operation_read && read_allowed) && !operation_write;
+      refused <= !(operation_read && read_allowed);
     end else if (byte_7 && serving && operation_write) begin
       refused <= !write_allowed;
     end
