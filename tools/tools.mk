@@ -21,3 +21,6 @@ run_equivalence = (cd $(1) && eqcheck --config job.yaml > equivalence.log 2>&1)
 
 # $(call run_layout_python,SCRIPT): a Python script on OpenROAD's database
 run_layout_python = openroad -python -exit $(1)
+
+# $(call run_gds,DEF,GDS,LOG): the routed DEF merged with the cells' layouts in KLayout
+run_gds = klayout -zz -r flow/def_to_gds.py -rd def_file=$(1) -rd gds_file=$(2) > $(3) 2>&1
