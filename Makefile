@@ -10,18 +10,29 @@ include tools/tools.mk
 RTL_DIR ?= rtl
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-LIBRARIES := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(SETRC_FILE)
+LIBRARIES := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(FAST_LIB_FILES) $(SETRC_FILE)
 
 # A stage is redone when the content of its inputs changes: its stamp file is rewritten only
 # when their hash changes, and the stage depends on the stamp alone.
 STAMP = python3 scripts/content_stamp.py --text "$(TOOL_VERSIONS)" --text "$(LIBRARIES)"
+
+# the settings that each stage reads, with those of the stages before it; a stage's stamp holds
+# their values and its tool's command line, so that a later stage's setting leaves it alone
+SYNTH_SETTINGS := DESIGN_NAME DONT_USE_CELLS THREADS
+FLOORPLAN_SETTINGS := $(SYNTH_SETTINGS) SDC_FILE PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO \
+  CORE_MARGIN_X CORE_MARGIN_Y KEEPOUT_SIZE MACRO_CHANNEL IO_PLACER_H IO_PLACER_V \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_MAP
+PLACE_SETTINGS := $(FLOORPLAN_SETTINGS) PLACE_DENSITY SETUP_SLACK_MARGIN
+CTS_SETTINGS := $(PLACE_SETTINGS) TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW HOLD_SLACK_MARGIN
+ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTING_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS DETAILED_ROUTE_ITERATIONS RCX_RULES
+settings = --text "$(foreach name,$(1),$(name)=$($(name)))"
 
 # $(call timed,STAGE_DIR,COMMANDS): run the commands, keep their wall time, and show the log on failure
 timed = start=$$(date +%s); if $(2); then \
   echo "$$(( $$(date +%s) - start )) s" > $(1)/runtime.txt; \
   else status=$$?; tail -n 30 $(3); exit $$status; fi
 
-.PHONY: flow synth floorplan place timing image equiv check-floorplan check-floorplan-bad check-flow check-flow-bad early ci-flow run-layout FORCE
+.PHONY: flow synth floorplan place timing image equiv check-floorplan check-floorplan-bad check-flow check-flow-bad early ci-flow cts global-route route run-layout FORCE
 .DELETE_ON_ERROR:
 
 flow: place timing check-flow check-floorplan
@@ -34,7 +45,7 @@ SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/settings.mk
+	@$(STAMP) $@ $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(call settings,$(SYNTH_SETTINGS)) --text '$(value run_synthesis)'
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synthesis, log in $(SYNTH_DIR)/synth.log"
@@ -51,7 +62,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/read_libraries.tcl flow/scan_swap.t
   flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) tools/tools.mk flow/settings.mk
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) $(call settings,$(FLOORPLAN_SETTINGS)) --text '$(value run_layout)'
 
 $(FLOORPLAN_ODB): $(FLOORPLAN_DIR)/inputs.sha
 	@echo "floorplan, log in $(FLOORPLAN_DIR)/floorplan.log"
@@ -68,7 +79,7 @@ PLACE_DEF := $(PLACE_DIR)/place.def
 PLACE_SCRIPTS := flow/place.tcl flow/read_libraries.tcl flow/scan_chains.tcl
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_ODB) FORCE
-	@$(STAMP) $@ $(FLOORPLAN_ODB) $(PLACE_SCRIPTS) $(CONSTRAINTS) tools/tools.mk flow/settings.mk
+	@$(STAMP) $@ $(FLOORPLAN_ODB) $(PLACE_SCRIPTS) $(CONSTRAINTS) $(call settings,$(PLACE_SETTINGS)) --text '$(value run_layout)'
 
 $(PLACE_ODB): $(PLACE_DIR)/inputs.sha
 	@echo "placement, log in $(PLACE_DIR)/place.log"
@@ -84,7 +95,7 @@ TIMING_DIR := $(FLOW_DIR)/timing
 TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/timing_$(mode).txt)
 
 $(TIMING_DIR)/inputs.sha: $(PLACE_ODB) FORCE
-	@$(STAMP) $@ $(PLACE_ODB) flow/timing.tcl flow/read_libraries.tcl $(CONSTRAINTS) tools/tools.mk flow/settings.mk
+	@$(STAMP) $@ $(PLACE_ODB) flow/timing.tcl flow/read_libraries.tcl $(CONSTRAINTS) $(call settings,$(PLACE_SETTINGS)) --text '$(value run_layout)'
 
 $(TIMING_DIR)/timing_%.txt: $(TIMING_DIR)/inputs.sha
 	@echo "timing of mode $*, log in $(TIMING_DIR)/timing_$*.log"
@@ -96,6 +107,52 @@ $(TIMING_DIR)/summary.txt: $(TIMING_REPORTS)
 
 timing: $(TIMING_DIR)/summary.txt
 	@cat $<
+
+# clock tree, with setup and hold repair in every mode at both corners
+
+CTS_DIR := $(FLOW_DIR)/cts
+CTS_ODB := $(CTS_DIR)/cts.odb
+SCENE_SCRIPTS := flow/read_libraries.tcl flow/read_scenes.tcl
+
+$(CTS_DIR)/inputs.sha: $(PLACE_ODB) FORCE
+	@$(STAMP) $@ $(PLACE_ODB) flow/cts.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) $(call settings,$(CTS_SETTINGS)) --text '$(value run_layout)'
+
+$(CTS_ODB): $(CTS_DIR)/inputs.sha
+	@echo "clock tree, log in $(CTS_DIR)/cts.log"
+	@$(call timed,$(CTS_DIR),$(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log),$(CTS_DIR)/cts.log)
+
+cts: $(CTS_ODB)
+	@cat $(CTS_DIR)/cts.slack.txt
+
+# global route, repair on its wires, antennas and fill; it fails on overflow
+
+GLOBAL_ROUTE_DIR := $(FLOW_DIR)/global_route
+GLOBAL_ROUTE_ODB := $(GLOBAL_ROUTE_DIR)/global_route.odb
+
+$(GLOBAL_ROUTE_DIR)/inputs.sha: $(CTS_ODB) FORCE
+	@$(STAMP) $@ $(CTS_ODB) flow/global_route.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS)) --text '$(value run_layout)'
+
+$(GLOBAL_ROUTE_ODB): $(GLOBAL_ROUTE_DIR)/inputs.sha
+	@echo "global route, log in $(GLOBAL_ROUTE_DIR)/global_route.log"
+	@$(call timed,$(GLOBAL_ROUTE_DIR),$(call run_layout,flow/global_route.tcl,$(GLOBAL_ROUTE_DIR)/global_route.log),$(GLOBAL_ROUTE_DIR)/global_route.log)
+
+global-route: $(GLOBAL_ROUTE_ODB)
+	@cat $(GLOBAL_ROUTE_DIR)/global_route.slack.txt
+
+# detailed route
+
+ROUTE_DIR := $(FLOW_DIR)/route
+ROUTE_ODB := $(ROUTE_DIR)/route.odb
+
+$(ROUTE_DIR)/inputs.sha: $(GLOBAL_ROUTE_ODB) FORCE
+	@$(STAMP) $@ $(GLOBAL_ROUTE_ODB) flow/detailed_route.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS)) --text '$(value run_layout)'
+
+$(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha
+	@echo "detailed route, log in $(ROUTE_DIR)/route.log"
+	@$(call timed,$(ROUTE_DIR),$(call run_layout,flow/detailed_route.tcl,$(ROUTE_DIR)/route.log),$(ROUTE_DIR)/route.log)
+
+route: $(ROUTE_ODB)
+	@cat $(ROUTE_DIR)/route.slack.txt
 
 # picture of the placed design
 

@@ -1,18 +1,24 @@
 export DESIGN_NAME = quenda_corr
 export PLATFORM = ihp-sg13g2
 
-# libraries, as sign-off reads them: the platform's cells and technology, and each macro from the
-# platform where it has one, else from the PDK
+# libraries: the platform's cells and technology, and the macros from the PDK's SRAM library, whose
+# views sign-off is given too. The platform's copy of the 64x64 Liberty states the output load
+# limit in farads in a file counted in pF, which would bar any load.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_CELLS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
-macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(SRAM_DIR)/$(1)))
+macro_view = $(SRAM_DIR)/$(1)
 export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(call macro_view,lef/$(cell).lef))
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach cell,$(SRAM_CELLS),$(call macro_view,lib/$(cell)_slow_1p08V_125C.lib))
 export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
+
+# both corners from the clock tree on; the macros' fast views are characterized at -55 C
+export SLOW_LIB_FILES = $(LIB_FILES)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach cell,$(SRAM_CELLS),$(call macro_view,lib/$(cell)_fast_1p32V_m55C.lib))
 
 # cells that synthesis and repair leave alone: scan flops come from the scan swap, delay cells
 # from hold repair, and clock gates from the clock_gate wrapper
@@ -43,3 +49,21 @@ export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_s
 # place
 export PLACE_DENSITY = 0.55
 export SETUP_SLACK_MARGIN = 0.0
+
+# clock tree and its repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SLEW = 0.2
+export CTS_MAX_SKEW = 0.2
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing: signals on Metal2 to Metal5, with capacity held back where the detailed router needs it
+export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 20
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export DETAILED_ROUTE_ITERATIONS = 64
+export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# finish: the cells' drawn layouts for the GDS
+export GDS_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach cell,$(SRAM_CELLS),$(call macro_view,gds/$(cell).gds))

@@ -1,0 +1,69 @@
+source flow/read_libraries.tcl
+read_db $::env(FLOW_DIR)/route/route.odb
+set ::clock_tree_built 1
+source flow/read_scenes.tcl
+source $::env(SETRC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use sg13g2_dlygate*
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set stage_dir $::env(FLOW_DIR)/eco
+foreach {layer share} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_reports $stage_dir before
+
+# Repair on the extracted wires. The cells that were there keep their places: only new and resized
+# cells move in legalization, and only the nets they touch are routed again.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
+global_route -end_incremental
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+write_db $stage_dir/eco.odb
+
+check_antennas -report_file $stage_dir/antenna.txt
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_reports $stage_dir eco
