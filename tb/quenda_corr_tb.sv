@@ -249,6 +249,7 @@ module quenda_corr_tb;
   int total_cut = 0;
   int total_drops = 0;
   longint total_beats = 0;
+  bit [63:0] beat_checksum = 64'h0;
   int total_refusals = 0;
 
   // model case
@@ -554,6 +555,7 @@ module quenda_corr_tb;
       fail($sformatf("%s is not sign-extended from 30 bits: 0x%016h", beat_name(index), m_axis_tdata));
     got.push_back(m_axis_tdata);
     total_beats = total_beats + 1;
+    beat_checksum = {beat_checksum[62:0], beat_checksum[63]} ^ m_axis_tdata;
     if (last) begin
       finish_profile(1'b0);
       got = {};
@@ -563,6 +565,7 @@ module quenda_corr_tb;
   endfunction
 
   function automatic void sink_step(bit ready);
+    if (scan_out != 8'h00) fail($sformatf("scan_out is 0x%02h in functional mode (Test)", scan_out));
     if (core_cut) begin
       if (m_axis_tvalid) fail("m_axis_tvalid is still high after rst_n was asserted (Resets)");
       cut_profile();
@@ -624,11 +627,14 @@ module quenda_corr_tb;
   bit ring_check_now = 1'b0;
   bit ring_in_at_edge = 1'b0;
 
+  int ring_edges_since_reset = 0;
+
   always @(posedge ring_clk) begin
     ring_check_now = ring_armed && ring_rst_n;
     ring_in_at_edge = ring_in_valid;
     if (!ring_rst_n) ring_armed = 1'b0;
     else if (!ring_in_valid) ring_armed = 1'b1;
+    ring_edges_since_reset = ring_rst_n ? ring_edges_since_reset + 1 : 0;
   end
 
   always @(negedge ring_clk) begin
@@ -638,7 +644,8 @@ module quenda_corr_tb;
           fail(ring_rst_n ? "ring_out_valid is high before the node has seen ring_in_valid low after its reset (Resets)"
                           : "ring_out_valid is high while ring_rst_n is low (Resets)");
       end else if (ring_out_valid != ring_in_at_edge) begin
-        fail($sformatf("ring_out_valid is %b one ring_clk cycle after ring_in_valid was %b (Frames)", ring_out_valid, ring_in_at_edge));
+        fail($sformatf("ring_out_valid is %b one ring_clk cycle after ring_in_valid was %b, on the ring_clk edge %0d after ring_rst_n rose (Frames, Resets)",
+                       ring_out_valid, ring_in_at_edge, ring_edges_since_reset));
       end
     end
   end
@@ -972,6 +979,12 @@ module quenda_corr_tb;
     bin_count = 6 * lanes;
   endtask
 
+  // the first cycle after a ring reset is tested on its own in the ring_reset run
+  task automatic release_ring_reset();
+    ring_rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+  endtask
+
   task automatic power_up();
     Setting blank;
     repeat (4) @(negedge ring_clk);
@@ -981,8 +994,7 @@ module quenda_corr_tb;
     @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    @(negedge ring_clk);
+    release_ring_reset();
     read_id();
     blank = new();
     blank.length = 64;
@@ -1002,8 +1014,8 @@ module quenda_corr_tb;
   task automatic finish_run();
     bit [31:0] value;
     quiet(200);
-    $display("summary %s: LANES %0d, %0d profiles checked, %0d beats, %0d dropped, %0d cut, %0d refusals",
-             test_name, lanes, total_profiles, total_beats, total_drops, total_cut, total_refusals);
+    $display("summary %s, seed %0d: LANES %0d, %0d profiles checked, %0d beats (checksum %016h), %0d dropped, %0d cut, %0d refusals",
+             test_name, seed, lanes, total_profiles, total_beats, beat_checksum, total_drops, total_cut, total_refusals);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1490,14 +1502,6 @@ module quenda_corr_tb;
       fail($sformatf("ring: %0d bytes of a frame cut by the ring reset were forwarded (Resets)", reply.size()));
     check_reset_values(1'b1);
 
-    // a frame in the first cycle after the required idle cycle
-    @(negedge ring_clk);
-    #(2.0 + random_below(15));
-    ring_rst_n = 1'b0;
-    repeat (3) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    reg_write(OFFSET, 32'h0000_05A5);
-    expect_register(OFFSET, 32'hFFFF_FFFF, 32'h5A5, "an access right after a ring reset is handled normally");
     wait_status(RUNNING | CODE_VALID | COMMIT_PENDING, RUNNING, 30, "the core keeps running over a ring reset");
     wait_intervals(2, 2 * 3072 + 3000, "ring reset, profiles after it");
 
@@ -1514,8 +1518,7 @@ module quenda_corr_tb;
       end
     join
     repeat (4) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    @(negedge ring_clk);
+    release_ring_reset();
     check_reset_values(1'b1);
     // words 0 and 1 stay as written before the reset
     load_words(second, 2, 3);
@@ -1544,8 +1547,7 @@ module quenda_corr_tb;
     committed_index = history.size() - 1;
     active_code = history[history.size() - 1];
     repeat (4) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    @(negedge ring_clk);
+    release_ring_reset();
     wait_status(RUNNING | CODE_VALID | COMMIT_PENDING, RUNNING, 30, "a ring reset clears CODE_VALID and COMMIT_PENDING");
     wait_intervals(next_interval + 2, 3 * 3072 + 3000, "ring reset in a commit");
     $display("note: the commit cut by the ring reset was %0s", session_floor == committed_index ? "taken" : "lost");
@@ -1562,6 +1564,19 @@ module quenda_corr_tb;
     setup_setting(setting);
     start_core(512);
     wait_intervals(1, 3072 + 3000, "ring reset, restart");
+
+    // a frame in the first cycle after the required idle cycle, with the core running
+    samples_wanted = 100000;
+    feeding = 1'b1;
+    @(negedge ring_clk);
+    #(2.0 + random_below(15));
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    reg_write(OFFSET, 32'h0000_05A5);
+    expect_register(OFFSET, 32'hFFFF_FFFF, 32'h5A5, "an access right after a ring reset is handled normally");
+    samples_wanted = (samples.size() / 512 + 1) * 512;
+    wait_intervals(samples_wanted / 512, 3072 + 3000, "ring reset, profiles after the last reset");
   endtask
 
   task automatic run_bist();
@@ -1753,8 +1768,8 @@ module quenda_corr_tb;
 
   // watchdog
   initial begin
-    #20ms;
-    fail("watchdog: the run did not end within 20 ms");
+    #5ms;
+    fail("watchdog: the run did not end within 5 ms");
   end
 
   initial begin
