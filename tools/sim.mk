@@ -1,0 +1,17 @@
+# Command lines of the simulator (poppy) for the project's own benches. The sign-off bench is built
+# by the sign-off command itself.
+
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_MODELS := $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+SIM_VERSION := $(shell poppy --version 2>&1 | head -1)
+
+# $(call run_four_state,OUT_DIR,TOP,SOURCES): four-state run from unknown registers and memories,
+# with the kit's models and no specify blocks; exit 1 on $error or a failed assertion
+run_four_state = (cd $(1) && poppy sim --top $(2) --seed 1 -DFUNCTIONAL -nospecify \
+  $(KIT_MODELS) $(3) > run.log 2>&1)
