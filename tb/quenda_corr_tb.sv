@@ -1012,7 +1012,6 @@ module quenda_corr_tb;
   endtask
 
   task automatic finish_run();
-    bit [31:0] value;
     quiet(200);
     $display("summary %s, seed %0d: LANES %0d, %0d profiles checked, %0d beats (checksum %016h), %0d dropped, %0d cut, %0d refusals",
              test_name, seed, lanes, total_profiles, total_beats, beat_checksum, total_drops, total_cut, total_refusals);
