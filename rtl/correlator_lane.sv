@@ -14,28 +14,44 @@ module correlator_lane (
   output logic [18:0] shadow_q
 );
 
-  logic [18:0] sum_i;
-  logic [18:0] sum_q;
-  logic [18:0] base_i;
-  logic [18:0] base_q;
-  logic [18:0] term_i;
-  logic [18:0] term_q;
+  // The low 12 bits add in the step itself; the high 7 bits take that step's
+  // carry and sign one step later, so the add in the broadcast cycle is 12 bits long.
+  logic [11:0] low_i;
+  logic [11:0] low_q;
+  logic [6:0]  high_i;
+  logic [6:0]  high_q;
+  logic        carry_i;
+  logic        carry_q;
+  logic        sign_i;
+  logic        sign_q;
+  logic [12:0] low_sum_i;
+  logic [12:0] low_sum_q;
+  logic [6:0]  settled_i;
+  logic [6:0]  settled_q;
 
   // chip 1 subtracts: add the inverted sample and a carry
-  assign base_i = restart ? 19'd0 : sum_i;
-  assign base_q = restart ? 19'd0 : sum_q;
-  assign term_i = {{7{sample_i[11]}}, sample_i} ^ {19{chip}};
-  assign term_q = {{7{sample_q[11]}}, sample_q} ^ {19{chip}};
+  assign low_sum_i = {1'b0, restart ? 12'd0 : low_i} + {1'b0, sample_i ^ {12{chip}}} + {12'd0, chip};
+  assign low_sum_q = {1'b0, restart ? 12'd0 : low_q} + {1'b0, sample_q ^ {12{chip}}} + {12'd0, chip};
+
+  // high part with the pending carry in and sign out
+  assign settled_i = high_i + {{6{sign_i && !carry_i}}, sign_i ^ carry_i};
+  assign settled_q = high_q + {{6{sign_q && !carry_q}}, sign_q ^ carry_q};
 
   always_ff @(posedge lane_clk) begin
-    sum_i <= base_i + term_i + {18'd0, chip};
-    sum_q <= base_q + term_q + {18'd0, chip};
+    low_i <= low_sum_i[11:0];
+    low_q <= low_sum_q[11:0];
+    carry_i <= low_sum_i[12];
+    carry_q <= low_sum_q[12];
+    sign_i <= sample_i[11] ^ chip;
+    sign_q <= sample_q[11] ^ chip;
+    high_i <= restart ? 7'd0 : settled_i;
+    high_q <= restart ? 7'd0 : settled_q;
   end
 
   // shadow chain, bins leave from lane 0
   always_ff @(posedge shadow_clk) begin
-    shadow_i <= dump ? sum_i : next_shadow_i;
-    shadow_q <= dump ? sum_q : next_shadow_q;
+    shadow_i <= dump ? {settled_i, low_i} : next_shadow_i;
+    shadow_q <= dump ? {settled_q, low_q} : next_shadow_q;
   end
 
 endmodule

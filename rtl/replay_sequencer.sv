@@ -86,10 +86,12 @@ module replay_sequencer #(
     logic       use_commit;
   } segment_context_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SETUP_IDLE,
     SETUP_DIVIDE_RANGE,
+    SETUP_RANGE_DONE,
     SETUP_DIVIDE_SIGN,
+    SETUP_SIGN_DONE,
     SETUP_MULTIPLY
   } setup_phase_t;
 
@@ -146,8 +148,16 @@ module replay_sequencer #(
   logic        lane_valid_1;
   logic        lane_restart_1;
   logic        lane_buffer_1;
+  logic        lane_valid_2;
+  logic        lane_restart_2;
 
-  // bin emission and sign tracker
+  // group tokens, bin emission and sign tracker
+  logic        token_valid;
+  logic [2:0]  token_group;
+  logic        token_accumulate;
+  logic        token_first;
+  logic        token_last;
+  logic        token_buffer;
   logic        emit_active;
   logic [5:0]  emit_lane;
   logic [8:0]  emit_address;
@@ -418,7 +428,7 @@ module replay_sequencer #(
         end
       end
 
-      if ((setup_phase == SETUP_DIVIDE_RANGE) && (setup_step == 3'd0)) begin
+      if (setup_phase == SETUP_RANGE_DONE) begin
         next.sign_remainder <= range_remainder;
         if ((setup_low_offset != 6'd0) && (setup_low_offset <= 6'd32)) begin
           next.base_word <= (range_remainder == 6'd0) ? 6'(setup_words - 7'd1) : range_remainder - 6'd1;
@@ -427,8 +437,8 @@ module replay_sequencer #(
         end
       end
 
-      if ((setup_phase == SETUP_DIVIDE_SIGN) && (setup_step == 3'd0)) begin
-        next.sign_quotient <= (remainder_next == 7'd0) ? 6'd0 : 6'(setup_repetitions - remainder_next);
+      if (setup_phase == SETUP_SIGN_DONE) begin
+        next.sign_quotient <= (setup_remainder == 7'd0) ? 6'd0 : 6'(setup_repetitions - setup_remainder);
         next_ready <= 1'b1;
       end
 
@@ -482,8 +492,8 @@ module replay_sequencer #(
   assign trial_fits = trial >= setup_divisor;
   assign remainder_next = trial_fits ? trial - setup_divisor : trial;
   assign quotient_next = setup_quotient | (trial_fits ? (7'd1 << setup_step) : 7'd0);
-  assign range_remainder = (remainder_next == 7'd0) ? 6'd0 : 6'(setup_words - remainder_next);
-  assign sign_dividend = quotient_next + ((remainder_next != 7'd0) ? 7'd1 : 7'd0);
+  assign range_remainder = (setup_remainder == 7'd0) ? 6'd0 : 6'(setup_words - setup_remainder);
+  assign sign_dividend = setup_quotient + ((setup_remainder != 7'd0) ? 7'd1 : 7'd0);
   assign product_next = {setup_product[11:0], 1'b0} + (setup_repetitions[setup_step] ? {6'd0, setup_words} : 13'd0);
   assign range_quotient = {1'b0, chosen_offset} + 13'd31;
 
@@ -524,18 +534,21 @@ module replay_sequencer #(
             setup_quotient <= quotient_next;
             setup_step <= setup_step - 3'd1;
             if (setup_step == 3'd0) begin
-              setup_step <= 3'd6;
-              setup_remainder <= '0;
-              setup_quotient <= '0;
-              if (setup_phase == SETUP_DIVIDE_RANGE) begin
-                setup_phase <= SETUP_DIVIDE_SIGN;
-                setup_dividend <= sign_dividend;
-                setup_divisor <= setup_repetitions;
-              end else begin
-                setup_phase <= SETUP_MULTIPLY;
-                setup_product <= '0;
-              end
+              setup_phase <= (setup_phase == SETUP_DIVIDE_RANGE) ? SETUP_RANGE_DONE : SETUP_SIGN_DONE;
             end
+          end
+          SETUP_RANGE_DONE: begin
+            setup_phase <= SETUP_DIVIDE_SIGN;
+            setup_step <= 3'd6;
+            setup_dividend <= sign_dividend;
+            setup_divisor <= setup_repetitions;
+            setup_remainder <= '0;
+            setup_quotient <= '0;
+          end
+          SETUP_SIGN_DONE: begin
+            setup_phase <= SETUP_MULTIPLY;
+            setup_step <= 3'd6;
+            setup_product <= '0;
           end
           SETUP_MULTIPLY: begin
             setup_product <= product_next;
@@ -560,9 +573,9 @@ module replay_sequencer #(
   assign group_word = !group_step_back[6] ? prepared_word
     : (prepared_word == 6'd0) ? replay.last_word : prepared_word - 6'd1;
 
-  assign prepare_group = active && (group != 3'd5) && (step == 6'd2) && !abandon;
+  assign prepare_group = active && (group != 3'd5) && (step == 6'd3) && !abandon;
   assign prepare_segment = next_valid && next_ready && !next_prepared && window_idle && !discard_next
-    && (!active || ((group == 3'd5) && (step >= 6'd2)));
+    && (!active || ((group == 3'd5) && (step >= 6'd3)));
 
   always_comb begin
     window_prepare = prepare_group || prepare_segment;
@@ -591,12 +604,14 @@ module replay_sequencer #(
     end
   end
 
-  // lanes see step k two edges after its read request, the window one edge before that
+  // the lanes add step k three edges after its read request, the window moves one edge before that
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_valid_1 <= 1'b0;
       lane_restart_1 <= 1'b0;
       lane_buffer_1 <= 1'b0;
+      lane_valid_2 <= 1'b0;
+      lane_restart_2 <= 1'b0;
       lane_enable <= 1'b0;
       lane_restart <= 1'b0;
       sample_select <= 1'b0;
@@ -604,6 +619,7 @@ module replay_sequencer #(
       window_shift <= 1'b0;
     end else if (clear) begin
       lane_valid_1 <= 1'b0;
+      lane_valid_2 <= 1'b0;
       lane_enable <= 1'b0;
       window_load <= 1'b0;
       window_shift <= 1'b0;
@@ -611,11 +627,13 @@ module replay_sequencer #(
       lane_valid_1 <= active;
       lane_restart_1 <= (step == 6'd0);
       lane_buffer_1 <= replay_buffer;
-      lane_enable <= lane_valid_1;
-      lane_restart <= lane_restart_1;
+      lane_valid_2 <= lane_valid_1;
+      lane_restart_2 <= lane_restart_1;
       sample_select <= lane_buffer_1;
-      window_load <= active && (step == 6'd0);
-      window_shift <= active && (step != 6'd0);
+      window_load <= lane_valid_1 && lane_restart_1;
+      window_shift <= lane_valid_1 && !lane_restart_1;
+      lane_enable <= lane_valid_2;
+      lane_restart <= lane_restart_2;
     end
   end
 
@@ -623,6 +641,30 @@ module replay_sequencer #(
   // steps down once when the range crosses 33 mod 64
   assign range_next = tracker_range + 6'd1;
 
+  // a group's bins reach the chain output five edges after its last read request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_valid <= 1'b0;
+      token_group <= '0;
+      token_accumulate <= 1'b0;
+      token_first <= 1'b0;
+      token_last <= 1'b0;
+      token_buffer <= 1'b0;
+    end else if (clear) begin
+      token_valid <= 1'b0;
+    end else begin
+      token_valid <= group_end;
+      if (group_end) begin
+        token_group <= group;
+        token_accumulate <= replay.accumulate;
+        token_first <= replay.first;
+        token_last <= replay.last;
+        token_buffer <= replay.accumulator_buffer;
+      end
+    end
+  end
+
+  // the replay context still holds the segment of a group 0 token
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       emit_active <= 1'b0;
@@ -658,16 +700,16 @@ module replay_sequencer #(
         end
       end
 
-      if (group_end) begin
+      if (token_valid) begin
         emit_active <= 1'b1;
         emit_lane <= '0;
-        emit_address <= 9'(group) * 9'(LANES);
-        emit_group <= group;
-        emit_accumulate <= replay.accumulate;
-        emit_first <= replay.first;
-        emit_last <= replay.last;
-        emit_buffer <= replay.accumulator_buffer;
-        if (group == 3'd0) begin
+        emit_address <= 9'(token_group) * 9'(LANES);
+        emit_group <= token_group;
+        emit_accumulate <= token_accumulate;
+        emit_first <= token_first;
+        emit_last <= token_last;
+        emit_buffer <= token_buffer;
+        if (token_group == 3'd0) begin
           tracker_quotient <= replay.sign_quotient;
           tracker_remainder <= replay.sign_remainder;
           tracker_range <= replay.range_low;
@@ -680,7 +722,7 @@ module replay_sequencer #(
 
   // sign rows of the interval whose bins are leaving
   always_ff @(posedge clk) begin
-    if (group_end && (group == 3'd0) && replay.first) begin
+    if (token_valid && (token_group == 3'd0) && token_first) begin
       bin_sign_0 <= applied_sign_0;
       bin_sign_1 <= applied_sign_1;
     end

@@ -10,7 +10,7 @@ module sample_buffer (
   input  logic [1:0]  read_request,
   input  logic [5:0]  read_address,
 
-  // capture of the buffer in replay, to the lanes
+  // capture of the buffer in replay, registered toward the lanes
   input  logic        sample_select,
   output logic [11:0] sample_i,
   output logic [11:0] sample_q,
@@ -100,9 +100,11 @@ module sample_buffer (
     .bist_bit_mask      ({64{1'b1}})
   );
 
-  // broadcast to the lanes
-  assign sample_i = sample_select ? read_data[1][11:0] : read_data[0][11:0];
-  assign sample_q = sample_select ? read_data[1][23:12] : read_data[0][23:12];
+  // broadcast register, so the lanes get a whole cycle for their add
+  always_ff @(posedge clk) begin
+    sample_i <= sample_select ? read_data[1][11:0] : read_data[0][11:0];
+    sample_q <= sample_select ? read_data[1][23:12] : read_data[0][23:12];
+  end
 
   // bist compare
   always_ff @(posedge clk or negedge rst_n) begin

@@ -62,7 +62,7 @@ module sram_1p_64x64 #(
   // the macro allows no access in the cycle before or after a BIST_EN change
   bist_switch_quiet : assert property (
     @(posedge clk) disable iff (!reset_n)
-    $changed(bist_enable) |-> !memory_enable && !$past(memory_enable) && !bist_memory_enable && !$past(bist_memory_enable)
+    (bist_enable == $past(bist_enable)) || (!memory_enable && !$past(memory_enable) && !bist_memory_enable && !$past(bist_memory_enable))
   );
 
 endmodule

@@ -86,8 +86,8 @@ module sram_2p_512x32 #(
   // the macro allows no access in the cycle before or after a BIST_EN change
   bist_switch_quiet : assert property (
     @(posedge clk) disable iff (!reset_n)
-    $changed(bist_enable) |-> !read_enable && !$past(read_enable) && !write_enable && !$past(write_enable)
-      && !bist_a_memory_enable && !$past(bist_a_memory_enable) && !bist_b_memory_enable && !$past(bist_b_memory_enable)
+    (bist_enable == $past(bist_enable)) || (!read_enable && !$past(read_enable) && !write_enable && !$past(write_enable)
+      && !bist_a_memory_enable && !$past(bist_a_memory_enable) && !bist_b_memory_enable && !$past(bist_b_memory_enable))
   );
 
 endmodule
