@@ -4,6 +4,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
 import odb
 from openroad import Design, Tech
@@ -403,12 +404,37 @@ def check_taps(block, taps_file):
                ", south at " + ", ".join(f"{x:.2f}" for x in sorted(found["south"])))
 
 
+def check_sources(block, taps_file, config_file):
+    """The sign-off configuration feeds each rail at the middle of each of its tap pads."""
+    with open(config_file, "rb") as handle:
+        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    for net_name in ("VDD", "VSS"):
+        wanted = []
+        for line in open(taps_file):
+            net, edge, *box = line.split()
+            if net == net_name:
+                left, bottom, right, top = (float(value) for value in box)
+                wanted.append(((left + right) / 2, (bottom + top) / 2))
+        given = sources.get(net_name, [])
+        problems = []
+        if len(given) != len(wanted):
+            problems.append(f"{len(given)} sources for {len(wanted)} taps")
+        for layer, x, y in given:
+            if layer != TAP_LAYER:
+                problems.append(f"source at {x} {y} on {layer}")
+            if not any(abs(x - tap_x) < 0.01 and abs(y - tap_y) < 0.01 for tap_x, tap_y in wanted):
+                problems.append(f"source at {x} {y} on no tap")
+        report(not problems, f"sign-off sources {net_name}", "; ".join(problems) if problems else
+               f"{len(given)} points, one at the middle of each tap")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--taps", required=True, help="tap record of the floorplan")
     parser.add_argument("--outline", required=True, help="outline record of the floorplan")
     parser.add_argument("--settings", default="flow/settings.mk")
+    parser.add_argument("--signoff", default="signoff/quenda_corr.toml", help="sign-off configuration")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -430,6 +456,7 @@ def main():
     check_scan(block, settings)
     check_layers(block, settings)
     check_taps(block, args.taps)
+    check_sources(block, args.taps, args.signoff)
 
     if failures:
         print(f"check_floorplan: FAIL ({len(failures)}: {', '.join(failures)})")

@@ -6,11 +6,15 @@ synth = "build/flow/synth/quenda_corr.v"
 def = "build/flow/final/quenda_corr.def"
 gds = "build/flow/final/quenda_corr.gds"
 
+# The views of the PDK's SRAM library, which the flow reads too. The platform's copy of the 64x64
+# Liberty gives the output load limit in farads in a file counted in pF.
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[mode]]
 name = "func"
@@ -50,6 +54,49 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# fed only at the five tap pads of each rail on TopMetal1, at the middle of each pad, as the
+# floorplan stage placed them (taps.txt); check_floorplan holds these points to that record
 [power]
 workload = "test=workload"
 mode = "func"
+sources.VDD = [["TopMetal1", 429.6, 1635.52], ["TopMetal1", 1279.6, 1635.52], ["TopMetal1", 2179.6, 1635.52], ["TopMetal1", 629.6, 5.0], ["TopMetal1", 1979.6, 5.0]]
+sources.VSS = [["TopMetal1", 454.6, 1635.52], ["TopMetal1", 1304.6, 1635.52], ["TopMetal1", 2154.6, 1635.52], ["TopMetal1", 654.6, 5.0], ["TopMetal1", 1954.6, 5.0]]
+
+# crossings between clk and ring_clk, and the asynchronous inputs; scan shift has one clock
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+to = ["u_mbist_sync.stage_1"]
+reason = "the tester's memory test request, an outside pin synchronized into clk by a two-flop bit_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.code_acknowledge", "u_ring_bridge.code_request_ring", "u_ring_bridge.command_acknowledge", "u_ring_bridge.command_request_ring", "u_ring_bridge.commit_acknowledge", "u_ring_bridge.commit_request_ring", "u_ring_bridge.status_acknowledge", "u_ring_bridge.status_request"]
+reason = "request and acknowledge of the four-phase handshakes of the ring bridge, each through a two-flop bit_sync of the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["rst_n", "ring_rst_n"]
+reason = "each reset is asserted asynchronously and released through a two-flop reset_sync in its own domain, and reaches the other domain only through a bit_sync that tells the bridge the other side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.commit_code_length", "u_ring_bridge.commit_repetitions", "u_ring_bridge.commit_offset", "u_ring_bridge.commit_sign_0", "u_ring_bridge.commit_sign_1", "u_ring_bridge.commit_swap_core"]
+reason = "the committed configuration is held in ring_clk registers from the commit request until its acknowledge returns, and the core takes it only while commit_valid, which follows from the synchronized commit request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.code_write_data", "u_ring_bridge.code_write_address"]
+reason = "a code word and its address are held in ring_clk registers for the whole code write handshake, and the code store writes them only while code_write_valid, which follows from the synchronized code request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.command_stop_hold"]
+reason = "the stop flag is held in ring_clk from the command request to its acknowledge, and the core reads it only in the cycle that the synchronized command request starts a start or stop pulse"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.status_hold"]
+reason = "the status snapshot is loaded in clk only while no status request is out, held until its acknowledge, and read on the ring side only when the synchronized status request captures it"
