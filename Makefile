@@ -20,11 +20,11 @@ STAMP = python3 scripts/content_stamp.py --text "$(TOOL_VERSIONS)" --text "$(LIB
 # their values and its tool's command line, so that a later stage's setting leaves it alone
 SYNTH_SETTINGS := DESIGN_NAME DONT_USE_CELLS THREADS
 FLOORPLAN_SETTINGS := $(SYNTH_SETTINGS) SDC_FILE PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO \
-  CORE_MARGIN_X CORE_MARGIN_Y KEEPOUT_SIZE MACRO_CHANNEL IO_PLACER_H IO_PLACER_V \
+  CORE_MARGIN_X CORE_MARGIN_Y KEEPOUT_SIZE MACRO_CHANNEL COLUMN_GAP IO_PLACER_H IO_PLACER_V \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_MAP
-PLACE_SETTINGS := $(FLOORPLAN_SETTINGS) PLACE_DENSITY SETUP_SLACK_MARGIN
+PLACE_SETTINGS := $(FLOORPLAN_SETTINGS) PLACE_DENSITY MOUTH_DENSITY SETUP_SLACK_MARGIN
 CTS_SETTINGS := $(PLACE_SETTINGS) TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW HOLD_SLACK_MARGIN
-ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTING_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS DETAILED_ROUTE_ITERATIONS RCX_RULES
+ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTING_ADJUSTMENTS OPEN_AREA_ADJUSTMENT ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS DETAILED_ROUTE_ITERATIONS RCX_RULES
 settings = --text "$(foreach name,$(1),$(name)=$($(name)))"
 
 # $(call timed,STAGE_DIR,COMMANDS): run the commands, keep their wall time, and show the log on failure
@@ -32,7 +32,7 @@ timed = start=$$(date +%s); if $(2); then \
   echo "$$(( $$(date +%s) - start )) s" > $(1)/runtime.txt; \
   else status=$$?; tail -n 30 $(3); exit $$status; fi
 
-.PHONY: flow synth floorplan place timing image equiv check-floorplan check-floorplan-bad check-flow check-flow-bad early ci-flow cts global-route route run-layout FORCE
+.PHONY: flow synth floorplan place timing image equiv check-floorplan check-floorplan-bad check-flow check-flow-bad early ci-flow cts global-route route eco finish gds routed-image layout signoff run-layout FORCE
 .DELETE_ON_ERROR:
 
 flow: place timing check-flow check-floorplan
@@ -130,7 +130,7 @@ GLOBAL_ROUTE_DIR := $(FLOW_DIR)/global_route
 GLOBAL_ROUTE_ODB := $(GLOBAL_ROUTE_DIR)/global_route.odb
 
 $(GLOBAL_ROUTE_DIR)/inputs.sha: $(CTS_ODB) FORCE
-	@$(STAMP) $@ $(CTS_ODB) flow/global_route.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS)) --text '$(value run_layout)'
+	@$(STAMP) $@ $(CTS_ODB) flow/global_route.tcl $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS)) --text '$(value run_layout)'
 
 $(GLOBAL_ROUTE_ODB): $(GLOBAL_ROUTE_DIR)/inputs.sha
 	@echo "global route, log in $(GLOBAL_ROUTE_DIR)/global_route.log"
@@ -145,7 +145,7 @@ ROUTE_DIR := $(FLOW_DIR)/route
 ROUTE_ODB := $(ROUTE_DIR)/route.odb
 
 $(ROUTE_DIR)/inputs.sha: $(GLOBAL_ROUTE_ODB) FORCE
-	@$(STAMP) $@ $(GLOBAL_ROUTE_ODB) flow/detailed_route.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS)) --text '$(value run_layout)'
+	@$(STAMP) $@ $(GLOBAL_ROUTE_ODB) flow/detailed_route.tcl $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS)) --text '$(value run_layout)'
 
 $(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha
 	@echo "detailed route, log in $(ROUTE_DIR)/route.log"
@@ -153,6 +153,73 @@ $(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha
 
 route: $(ROUTE_ODB)
 	@cat $(ROUTE_DIR)/route.slack.txt
+
+# ECO round on the extracted routed design: last setup and hold repairs, new cells routed alone
+
+ECO_DIR := $(FLOW_DIR)/eco
+ECO_ODB := $(ECO_DIR)/eco.odb
+
+$(ECO_DIR)/inputs.sha: $(ROUTE_ODB) FORCE
+	@$(STAMP) $@ $(ROUTE_ODB) flow/eco.tcl $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS)) --text '$(value run_layout)'
+
+$(ECO_ODB): $(ECO_DIR)/inputs.sha
+	@echo "ECO round, log in $(ECO_DIR)/eco.log"
+	@$(call timed,$(ECO_DIR),$(call run_layout,flow/eco.tcl,$(ECO_DIR)/eco.log),$(ECO_DIR)/eco.log)
+
+eco: $(ECO_ODB)
+	@cat $(ECO_DIR)/eco.slack.txt
+
+# final database, DEF and netlist
+
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
+
+$(FINAL_DIR)/inputs.sha: $(ECO_ODB) FORCE
+	@$(STAMP) $@ $(ECO_ODB) flow/finish.tcl flow/read_libraries.tcl --text '$(value run_layout)'
+
+$(FINAL_DEF): $(FINAL_DIR)/inputs.sha
+	@echo "finish, log in $(FINAL_DIR)/finish.log"
+	@$(call timed,$(FINAL_DIR),$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log),$(FINAL_DIR)/finish.log)
+
+finish: $(FINAL_DEF)
+	@grep -E "^finish:|violations" $(FINAL_DIR)/finish.log | tail -n 3
+
+# GDS: the DEF streamed with the cells' layouts
+
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN_NAME).gds
+
+$(FINAL_DIR)/gds.sha: $(FINAL_DEF) FORCE
+	@$(STAMP) $@ $(FINAL_DEF) flow/def_to_gds.py $(GDS_FILES) --text '$(value run_gds)'
+
+$(FINAL_GDS): $(FINAL_DIR)/gds.sha
+	@echo "GDS, log in $(FINAL_DIR)/gds.log"
+	@export PLATFORM_DIR=$(PLATFORM_DIR); $(call run_gds,$(FINAL_DEF),$@,$(FINAL_DIR)/gds.log) \
+	  || { tail -n 30 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep "^def_to_gds" $(FINAL_DIR)/gds.log
+
+gds: $(FINAL_GDS)
+
+# picture of the routed design
+
+ROUTED_IMAGE := $(FINAL_DIR)/$(DESIGN_NAME).png
+
+$(FINAL_DIR)/image.sha: $(FINAL_DEF) FORCE
+	@$(STAMP) $@ $(FINAL_DEF) flow/image.tcl --text '$(value run_image)'
+
+$(ROUTED_IMAGE): $(FINAL_DIR)/image.sha
+	@export IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=800 IMAGE_ROUTED=1; \
+	  $(call run_image,flow/image.tcl,$(FINAL_DIR)/image.log) || { tail -n 30 $(FINAL_DIR)/image.log; exit 1; }
+	@test -s $@ || { echo "no picture written, see $(FINAL_DIR)/image.log"; exit 1; }
+
+routed-image: $(ROUTED_IMAGE)
+
+layout: gds routed-image
+
+# a whole sign-off run from this checkout, after the flow to GDS
+signoff: layout
+	@echo "sign-off, log in $(FLOW_DIR)/so_full.log"
+	@signoff run signoff/$(DESIGN_NAME).toml --out $(FLOW_DIR)/so_full > $(FLOW_DIR)/so_full.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|N/A|SIGNOFF)" $(FLOW_DIR)/so_full.log || tail -n 30 $(FLOW_DIR)/so_full.log; exit $$status
 
 # picture of the placed design
 
@@ -162,7 +229,7 @@ $(PLACE_DIR)/image.sha: $(PLACE_DEF) FORCE
 	@$(STAMP) $@ $(PLACE_DEF) flow/image.tcl tools/tools.mk
 
 $(IMAGE_FILE): $(PLACE_DIR)/image.sha
-	@export IMAGE_DEF=$(PLACE_DEF) IMAGE_FILE=$(abspath $@); \
+	@export IMAGE_DEF=$(PLACE_DEF) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=1600; \
 	  $(call run_image,flow/image.tcl,$(PLACE_DIR)/image.log) || { tail -n 30 $(PLACE_DIR)/image.log; exit 1; }
 	@test -s $@ || { echo "no picture written, see $(PLACE_DIR)/image.log"; exit 1; }
 
@@ -177,7 +244,8 @@ check-floorplan: $(PLACE_DEF)
 	@$(call check_floorplan,$(PLACE_DEF)) > $(PLACE_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)|^check_floorplan" $(PLACE_DIR)/check_floorplan.log; exit $$status
 
-# the same check on a copy with the macro u_acc_c0_b0_i flipped, which it must refuse
+# the same check on a copy with the macro u_acc_c0_b0_i flipped, and on a sign-off configuration
+# with a power source moved off its tap, which it must both refuse
 check-floorplan-bad: $(PLACE_DEF)
 	@sed -E '/u_acc_c0_b0_i\.u_macro .*\+ (FIXED|PLACED|FIRM)/ s/\) N ;/) FS ;/' $(PLACE_DEF) > $(PLACE_DIR)/flipped.def
 	@! cmp -s $(PLACE_DEF) $(PLACE_DIR)/flipped.def || { echo "no macro was flipped"; exit 1; }
@@ -186,6 +254,13 @@ check-floorplan-bad: $(PLACE_DEF)
 	@grep "^FAIL macro pair c0 i" $(PLACE_DIR)/check_flipped.log \
 	  || { echo "check_floorplan failed for another reason, see $(PLACE_DIR)/check_flipped.log"; exit 1; }
 	@echo "check-floorplan-bad: the flipped macro was refused"
+	@sed -E '0,/\["TopMetal1", [0-9.]+, 1635.52\]/ s//["TopMetal1", 400.0, 1635.52]/' signoff/$(DESIGN_NAME).toml > $(PLACE_DIR)/moved_source.toml
+	@! cmp -s signoff/$(DESIGN_NAME).toml $(PLACE_DIR)/moved_source.toml || { echo "no source was moved"; exit 1; }
+	@if $(call check_floorplan,$(PLACE_DEF)) --signoff $(PLACE_DIR)/moved_source.toml > $(PLACE_DIR)/check_moved_source.log 2>&1; then \
+	  echo "check_floorplan passed a power source off its tap"; exit 1; fi
+	@grep "^FAIL sign-off sources VDD" $(PLACE_DIR)/check_moved_source.log \
+	  || { echo "check_floorplan failed for another reason, see $(PLACE_DIR)/check_moved_source.log"; exit 1; }
+	@echo "check-floorplan-bad: the power source off its tap was refused"
 
 # flow checks on the placed design: constraints that match nothing, unconstrained endpoints,
 # illegal macros and unconnected supplies, in every mode

@@ -3,13 +3,9 @@ read_db $::env(FLOW_DIR)/global_route/global_route.odb
 set ::clock_tree_built 1
 source flow/read_scenes.tcl
 source $::env(SETRC_FILE)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source flow/routing_layers.tcl
 set stage_dir $::env(FLOW_DIR)/route
 
-# the guides again, from the same capacity as the global route stage
-foreach {layer share} $::env(ROUTING_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $share
-}
 global_route -allow_congestion
 
 # Metal1 stays with the cells' pins and the rails
@@ -20,3 +16,4 @@ write_db $stage_dir/route.odb
 check_antennas -report_file $stage_dir/antenna.txt
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_reports $stage_dir route
+write_port_skew $stage_dir/route.port_skew.txt

@@ -5,11 +5,8 @@ source flow/read_scenes.tcl
 source $::env(SETRC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use sg13g2_dlygate*
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source flow/routing_layers.tcl
 set stage_dir $::env(FLOW_DIR)/eco
-foreach {layer share} $::env(ROUTING_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $share
-}
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_reports $stage_dir before
@@ -60,10 +57,13 @@ global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+if {[llength $changed]} {
+  detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
 write_db $stage_dir/eco.odb
 
 check_antennas -report_file $stage_dir/antenna.txt
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_reports $stage_dir eco
+write_port_skew $stage_dir/eco.port_skew.txt

@@ -5,13 +5,8 @@ source flow/read_scenes.tcl
 source $::env(SETRC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use sg13g2_dlygate*
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source flow/routing_layers.tcl
 set stage_dir $::env(FLOW_DIR)/global_route
-
-# capacity held back on each layer for the detailed router
-foreach {layer share} $::env(ROUTING_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $share
-}
 
 proc route_globally {stage_dir name} {
   global_route -allow_congestion -congestion_report_file $stage_dir/$name.congestion.rpt

@@ -28,7 +28,7 @@ set acc_master [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
 set acc_width [expr {double([$acc_master getWidth]) / $dbu}]
 set acc_height [expr {double([$acc_master getHeight]) / $dbu}]
 set acc_pitch [expr {ceil(($acc_height + $channel) / $row_height) * $row_height}]
-set column_gap 40.0
+set column_gap $::env(COLUMN_GAP)
 set row_gap 80.0
 set east_column [snap [expr {$x1 - $acc_width}] $x0 $site_width]
 set west_column [snap [expr {$east_column - $column_gap - $acc_width}] $x0 $site_width]

@@ -6,6 +6,28 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set stage_dir $::env(FLOW_DIR)/place
 
+# Everything that the northwest pairs exchange with the rest of the block leaves their channels at
+# the east end, on the two horizontal layers. Cells placed at full density in that mouth take the
+# tracks with their pins, so the last 80 um of each channel and the first 40 um beyond it are
+# held to a lower density.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc macro_box {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $::dbu}}]
+    }
+  }
+  error "no macro matches $pattern"
+}
+foreach {upper lower} {*u_code_mem0* *u_code_mem1* *u_sample_mem0* *u_sample_mem1*} {
+  lassign [macro_box $upper] west channel_top east top
+  lassign [macro_box $lower] west bottom east channel_bottom
+  create_blockage -region [list [expr {$east - 80.0}] $channel_bottom [expr {$east + 40.0}] $channel_top] \
+    -max_density $::env(MOUTH_DENSITY)
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 write_db $stage_dir/global_place.odb
 
