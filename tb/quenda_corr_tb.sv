@@ -243,6 +243,7 @@ module quenda_corr_tb;
   longint previous_profile_end = 0;
   bit [63:0] alignments_seen = 64'h0;
   bit keep_profiles = 1'b0;
+  bit report_takes = 1'b0;
   bit [63:0] kept[$];
 
   int total_profiles = 0;
@@ -496,6 +497,9 @@ module quenda_corr_tb;
         fail($sformatf("COMMIT_PENDING still read as 1 at %0.1f ns, long after interval %0d that uses the commit started its replay (64th sample at %0.1f ns)",
                        history[chosen].pending_seen, interval, start));
     end
+    if (report_takes && chosen > session_floor)
+      $display("note: the commit accepted %0d cycles from the 64th sample of interval %0d is first used by it",
+               int'((history[chosen].accepted - sample_time[interval * interval_samples + 63]) / period_ns), interval);
     session_floor = chosen;
     alignments_seen[modulo(history[chosen].offset, 64)] = 1'b1;
 
@@ -1101,6 +1105,7 @@ module quenda_corr_tb;
     realtime first;
     setting = random_setting(128, 4);
     setup_setting(setting);
+    report_takes = 1'b1;
     start_core(1000000);
     wait_samples(1);
     first = sample_time[0];
