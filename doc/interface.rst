@@ -478,9 +478,13 @@ Each reset is synchronized into the other domain, in its assertion and its
 release, and clears that domain's half of every crossing synchronously, so a
 reset of one domain never produces a spurious transfer in the other.
 
-A request that reaches either domain in the first cycle after its reset is
-released is handled normally, except that the ring node first needs
-``ring_in_valid`` low for one cycle after its reset.
+Each domain leaves reset on the second rising edge of its clock after its reset
+pin rises, because the release passes through a two-stage synchronizer. A
+request in the first cycle after that is handled normally. The ring node also
+needs ``ring_in_valid`` low on one rising edge after it leaves reset, so the
+first frame that it takes can start on the fourth rising edge of ``ring_clk``
+after ``ring_rst_n`` rises. A frame that starts earlier is neither served nor
+forwarded.
 
 Register reset values
 ~~~~~~~~~~~~~~~~~~~~~

@@ -633,11 +633,12 @@ module quenda_corr_tb;
 
   int ring_edges_since_reset = 0;
 
+  // the node leaves reset on the second edge after ring_rst_n rises, then needs one idle edge
   always @(posedge ring_clk) begin
     ring_check_now = ring_armed && ring_rst_n;
     ring_in_at_edge = ring_in_valid;
     if (!ring_rst_n) ring_armed = 1'b0;
-    else if (!ring_in_valid) ring_armed = 1'b1;
+    else if (ring_edges_since_reset >= 2 && !ring_in_valid) ring_armed = 1'b1;
     ring_edges_since_reset = ring_rst_n ? ring_edges_since_reset + 1 : 0;
   end
 
@@ -1569,7 +1570,7 @@ module quenda_corr_tb;
     start_core(512);
     wait_intervals(1, 3072 + 3000, "ring reset, restart");
 
-    // a frame in the first cycle after the required idle cycle, with the core running
+    // a frame in the first cycle after the node's reset ends and its idle cycle, with the core running
     samples_wanted = 100000;
     feeding = 1'b1;
     @(negedge ring_clk);
@@ -1577,6 +1578,7 @@ module quenda_corr_tb;
     ring_rst_n = 1'b0;
     repeat (3) @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    repeat (2) @(negedge ring_clk);
     reg_write(OFFSET, 32'h0000_05A5);
     expect_register(OFFSET, 32'hFFFF_FFFF, 32'h5A5, "an access right after a ring reset is handled normally");
     samples_wanted = (samples.size() / 512 + 1) * 512;
