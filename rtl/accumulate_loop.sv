@@ -24,9 +24,13 @@ module accumulate_loop (
 
   logic        gated_clk;
   logic [18:0] signed_partial;
-  logic        first;
-  logic        buffer;
+  logic        take_0;
+  logic        take_1;
   logic [29:0] stored;
+  logic [19:0] low_sum;
+  logic [10:0] high_up;
+  logic [10:0] high_down;
+  logic [10:0] high_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,12 +54,25 @@ module accumulate_loop (
   always_ff @(posedge gated_clk) begin
     signed_partial <= bin_negate ? 19'd0 - partial : partial;
     write_address <= bin_address;
-    first <= bin_first;
-    buffer <= bin_buffer;
+    take_0 <= !bin_first && !bin_buffer;
+    take_1 <= !bin_first && bin_buffer;
   end
 
   // the first segment of an interval writes without reading
-  assign stored = first ? 30'd0 : (buffer ? read_data_1[29:0] : read_data_0[29:0]);
-  assign write_data = stored + {{11{signed_partial[18]}}, signed_partial};
+  assign stored = ({30{take_0}} & read_data_0[29:0]) | ({30{take_1}} & read_data_1[29:0]);
+  // the high 11 bits only move by one, so both moves are ready before the low carry
+  assign low_sum = {1'b0, stored[18:0]} + {1'b0, signed_partial};
+  assign high_up = stored[29:19] + 11'd1;
+  assign high_down = stored[29:19] - 11'd1;
+
+  always_comb begin
+    case ({low_sum[19], signed_partial[18]})
+      2'b10: high_sum = high_up;
+      2'b01: high_sum = high_down;
+      default: high_sum = stored[29:19];
+    endcase
+  end
+
+  assign write_data = {high_sum, low_sum[18:0]};
 
 endmodule

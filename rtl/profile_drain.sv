@@ -24,7 +24,7 @@ module profile_drain #(
 );
 
   localparam int BINS = 6 * LANES;
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 5;
 
   logic        draining;
   logic        drain_buffer;
@@ -69,7 +69,7 @@ module profile_drain #(
   assign start_now = freeze && !draining;
   assign source_buffer = draining ? drain_buffer : freeze_buffer;
   assign pop = m_axis_tvalid && m_axis_tready;
-  assign issue = ((draining && !issue_done) || start_now) && ((occupancy != 3'(DEPTH)) || pop) && !clear;
+  assign issue = ((draining && !issue_done) || start_now) && (occupancy != 3'(DEPTH)) && !clear;
   assign profile_sent = pop && entry_last[0];
 
   always_comb begin
@@ -112,7 +112,7 @@ module profile_drain #(
       if (issue) begin
         if (issue_bin == 9'(BINS - 1)) begin
           issue_bin <= '0;
-          issue_channel <= 1'b1;
+          issue_channel <= !issue_channel;
           if (issue_channel) begin
             issue_done <= 1'b1;
           end
@@ -121,9 +121,8 @@ module profile_drain #(
         end
       end
 
+      // the read position is back at zero once the last read is issued
       if (profile_sent) begin
-        issue_channel <= 1'b0;
-        issue_bin <= '0;
         issue_done <= 1'b0;
         if (queued) begin
           drain_buffer <= queued_buffer;
@@ -159,7 +158,8 @@ module profile_drain #(
   assign push_i = read_data[{push_channel, push_buffer, 1'b0}][29:0];
   assign push_q = read_data[{push_channel, push_buffer, 1'b1}][29:0];
 
-  // skid fifo, sized for the four cycles from issue to the port
+  // skid fifo, sized for the five cycles from issue to a taken beat, so that
+  // m_axis_tready reaches no read request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;

@@ -212,6 +212,7 @@ module replay_sequencer #(
   logic        next_buffer;
   logic [5:0]  next_step;
   logic        commit_free;
+  logic        dropped;
   logic [1:0]  buffer_free;
   logic [5:0]  chosen_length;
   logic [5:0]  chosen_repetitions;
@@ -795,9 +796,13 @@ module replay_sequencer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      dropped <= 1'b0;
       drop_count <= '0;
-    end else if (choose && !chosen.accumulate) begin
-      drop_count <= drop_count + 16'd1;
+    end else begin
+      dropped <= choose && !chosen.accumulate;
+      if (dropped) begin
+        drop_count <= drop_count + 16'd1;
+      end
     end
   end
 
