@@ -100,9 +100,13 @@ module ring_registers #(
   logic        command_allowed;
   logic        code_high_allowed;
   logic        write_accepted;
-  logic        storage_write;
-  logic        storage_enable;
-  logic        storage_clk;
+  logic        short_write;
+  logic        short_clk;
+  logic        sign_0_low_clk;
+  logic        sign_0_high_clk;
+  logic        sign_1_low_clk;
+  logic        sign_1_high_clk;
+  logic        code_low_clk;
 
   // address decode
   assign select_id = (access_address == ADDRESS_ID);
@@ -206,29 +210,24 @@ module ring_registers #(
   assign sign_0 = {sign_0_high, sign_0_low};
   assign sign_1 = {sign_1_high, sign_1_low};
 
-  // pending configuration and low code half
-  assign storage_write = write_accepted && (select_configuration || select_code_low);
+  // Every gate is also open in reset, so that a simulation that starts with the reset already low
+  // still runs the reset branch of these registers.
 
-  // open in reset as well, so that a simulation starting with the reset already low still clears them
-  assign storage_enable = storage_write || !rst_n;
+  // short configuration registers, one gate
+  assign short_write = write_accepted && (select_code_length || select_repetitions || select_offset);
 
-  clock_gate u_clock_gate (
+  clock_gate u_short_clock_gate (
     .clk         (clk),
-    .enable      (storage_enable),
+    .enable      (short_write || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (storage_clk)
+    .gated_clk   (short_clk)
   );
 
-  always_ff @(posedge storage_clk or negedge rst_n) begin
+  always_ff @(posedge short_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_length <= 6'd0;
       repetitions <= 6'd0;
       offset <= 12'd0;
-      sign_0_low <= 32'd0;
-      sign_0_high <= 32'd0;
-      sign_1_low <= 32'd0;
-      sign_1_high <= 32'd0;
-      code_low <= 32'd0;
     end else begin
       if (select_code_length) begin
         code_length <= access_write_data[5:0];
@@ -239,21 +238,82 @@ module ring_registers #(
       if (select_offset) begin
         offset <= access_write_data[11:0];
       end
-      if (select_sign_0_low) begin
-        sign_0_low <= access_write_data;
-      end
-      if (select_sign_0_high) begin
-        sign_0_high <= access_write_data;
-      end
-      if (select_sign_1_low) begin
-        sign_1_low <= access_write_data;
-      end
-      if (select_sign_1_high) begin
-        sign_1_high <= access_write_data;
-      end
-      if (select_code_low) begin
-        code_low <= access_write_data;
-      end
+    end
+  end
+
+  // sign rows and the low code half, a gate each
+  clock_gate u_sign_0_low_clock_gate (
+    .clk         (clk),
+    .enable      ((write_accepted && select_sign_0_low) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sign_0_low_clk)
+  );
+
+  always_ff @(posedge sign_0_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sign_0_low <= 32'd0;
+    end else begin
+      sign_0_low <= access_write_data;
+    end
+  end
+
+  clock_gate u_sign_0_high_clock_gate (
+    .clk         (clk),
+    .enable      ((write_accepted && select_sign_0_high) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sign_0_high_clk)
+  );
+
+  always_ff @(posedge sign_0_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sign_0_high <= 32'd0;
+    end else begin
+      sign_0_high <= access_write_data;
+    end
+  end
+
+  clock_gate u_sign_1_low_clock_gate (
+    .clk         (clk),
+    .enable      ((write_accepted && select_sign_1_low) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sign_1_low_clk)
+  );
+
+  always_ff @(posedge sign_1_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sign_1_low <= 32'd0;
+    end else begin
+      sign_1_low <= access_write_data;
+    end
+  end
+
+  clock_gate u_sign_1_high_clock_gate (
+    .clk         (clk),
+    .enable      ((write_accepted && select_sign_1_high) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sign_1_high_clk)
+  );
+
+  always_ff @(posedge sign_1_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sign_1_high <= 32'd0;
+    end else begin
+      sign_1_high <= access_write_data;
+    end
+  end
+
+  clock_gate u_code_low_clock_gate (
+    .clk         (clk),
+    .enable      ((write_accepted && select_code_low) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (code_low_clk)
+  );
+
+  always_ff @(posedge code_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_low <= 32'd0;
+    end else begin
+      code_low <= access_write_data;
     end
   end
 
