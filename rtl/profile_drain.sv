@@ -41,6 +41,7 @@ module profile_drain #(
   logic        issue;
   logic        pop;
   logic        push;
+  logic [2:0]  push_slot;
   logic        profile_sent;
   logic        push_first;
   logic        push_last;
@@ -157,6 +158,7 @@ module profile_drain #(
   assign push_last = tag_last[2];
   assign push_i = read_data[{push_channel, push_buffer, 1'b0}][29:0];
   assign push_q = read_data[{push_channel, push_buffer, 1'b1}][29:0];
+  assign push_slot = pop ? count - 3'd1 : count;
 
   // skid fifo, sized for the five cycles from issue to a taken beat, so that
   // m_axis_tready reaches no read request
@@ -185,7 +187,7 @@ module profile_drain #(
     if (!rst_n) begin
       head_i <= '0;
       head_q <= '0;
-    end else if (push && (pop ? (count == 3'd1) : (count == 3'd0))) begin
+    end else if (push && (push_slot == 3'd0)) begin
       head_i <= push_i;
       head_q <= push_q;
     end else if (pop) begin
@@ -196,7 +198,7 @@ module profile_drain #(
 
   always_ff @(posedge gated_clk) begin
     for (int e = 1; e < DEPTH; e++) begin
-      if (push && (pop ? (3'(e) == count - 3'd1) : (3'(e) == count))) begin
+      if (push && (push_slot == 3'(e))) begin
         entry_i[e] <= push_i;
         entry_q[e] <= push_q;
       end else if (pop && (e < DEPTH - 1)) begin
@@ -215,7 +217,7 @@ module profile_drain #(
       end
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
-        if (push && (pop ? (3'(e) == count - 3'd1) : (3'(e) == count))) begin
+        if (push && (push_slot == 3'(e))) begin
           entry_channel[e] <= push_channel;
           entry_first[e] <= push_first;
           entry_last[e] <= push_last;

@@ -489,13 +489,13 @@ module replay_sequencer #(
 
   // interval setup: q = (offset+31)/64 = a*D+c, then k*D+s-q for k = s = 0 is
   // quotient -a-(c!=0) mod M and remainder -c mod D
-  assign trial = {setup_remainder[5:0], setup_dividend[setup_step]};
+  assign trial = {setup_remainder[5:0], setup_dividend[6]};
   assign trial_fits = trial >= setup_divisor;
   assign remainder_next = trial_fits ? trial - setup_divisor : trial;
-  assign quotient_next = setup_quotient | (trial_fits ? (7'd1 << setup_step) : 7'd0);
+  assign quotient_next = {setup_quotient[5:0], trial_fits};
   assign range_remainder = (setup_remainder == 7'd0) ? 6'd0 : 6'(setup_words - setup_remainder);
   assign sign_dividend = setup_quotient + ((setup_remainder != 7'd0) ? 7'd1 : 7'd0);
-  assign product_next = {setup_product[11:0], 1'b0} + (setup_repetitions[setup_step] ? {6'd0, setup_words} : 13'd0);
+  assign product_next = {setup_product[11:0], 1'b0} + (setup_dividend[6] ? {6'd0, setup_words} : 13'd0);
   assign range_quotient = {1'b0, chosen_offset} + 13'd31;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -533,6 +533,7 @@ module replay_sequencer #(
           SETUP_DIVIDE_SIGN: begin
             setup_remainder <= remainder_next;
             setup_quotient <= quotient_next;
+            setup_dividend <= {setup_dividend[5:0], 1'b0};
             setup_step <= setup_step - 3'd1;
             if (setup_step == 3'd0) begin
               setup_phase <= (setup_phase == SETUP_DIVIDE_RANGE) ? SETUP_RANGE_DONE : SETUP_SIGN_DONE;
@@ -549,10 +550,12 @@ module replay_sequencer #(
           SETUP_SIGN_DONE: begin
             setup_phase <= SETUP_MULTIPLY;
             setup_step <= 3'd6;
+            setup_dividend <= setup_repetitions;
             setup_product <= '0;
           end
           SETUP_MULTIPLY: begin
             setup_product <= product_next;
+            setup_dividend <= {setup_dividend[5:0], 1'b0};
             setup_step <= setup_step - 3'd1;
             if (setup_step == 3'd0) begin
               setup_phase <= SETUP_IDLE;
