@@ -12,7 +12,7 @@ LENGTH = 256
 REPETITIONS = 2
 OFFSET = 37
 INTERVALS = 2
-LANES = 64
+LANES = 48
 SEED = 20260
 
 ECHO_BIN = 200
@@ -55,6 +55,7 @@ def case_files():
         f"{OFFSET:03x}",
         f"{config.sign0:016x}",
         f"{config.sign1:016x}",
+        f"{LANES:02x}",
     ]
     files = {"model_case_config.hex": lines}
 

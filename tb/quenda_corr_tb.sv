@@ -516,9 +516,9 @@ module quenda_corr_tb;
 
     if (case_check && interval < 2 && !partial) begin
       for (int index = 0; index < got.size(); index++) begin
-        if (got[index] != case_profile[interval * 768 + index])
+        if (got[index] != case_profile[interval * 2 * bin_count + index])
           fail($sformatf("model case interval %0d, %s: got 0x%016h, the model's file has 0x%016h",
-                         interval, beat_name(index), got[index], case_profile[interval * 768 + index]));
+                         interval, beat_name(index), got[index], case_profile[interval * 2 * bin_count + index]));
       end
     end
 
@@ -1729,7 +1729,7 @@ module quenda_corr_tb;
     Setting setting;
     string folder;
     string names[4] = '{"config", "code", "samples", "profile"};
-    bit [63:0] config_words [0:4];
+    bit [63:0] config_words [0:5];
     bit [63:0] code_words [0:63];
     int handle;
     int length;
@@ -1739,7 +1739,7 @@ module quenda_corr_tb;
       if (handle == 0) fail($sformatf("the model case file %s/model_case_%s.hex cannot be read", folder, names[n]));
       $fclose(handle);
     end
-    for (int index = 0; index < 5; index++) config_words[index] = {64{1'b1}};
+    for (int index = 0; index < 6; index++) config_words[index] = {64{1'b1}};
     for (int index = 0; index < word_count; index++) code_words[index] = 64'h0;
     for (int index = 0; index < 524288; index++) case_samples[index] = 25'h100_0000;
     for (int index = 0; index < 1536; index++) case_profile[index] = {64{1'b1}};
@@ -1747,8 +1747,9 @@ module quenda_corr_tb;
     $readmemh({folder, "/model_case_code.hex"}, code_words);
     $readmemh({folder, "/model_case_samples.hex"}, case_samples);
     $readmemh({folder, "/model_case_profile.hex"}, case_profile);
-    if (config_words[4] == {64{1'b1}} || config_words[0] > 63 || config_words[1] > 63 || config_words[2] > 4095)
-      fail("the model case configuration file does not hold five valid lines");
+    if (config_words[5] == {64{1'b1}} || config_words[0] > 63 || config_words[1] > 63 || config_words[2] > 4095
+        || config_words[5] < 48 || config_words[5] > 64)
+      fail("the model case configuration file does not hold six valid lines");
     setting = new();
     setting.copy_from(pending_config);
     setting.length = 64 * (int'(config_words[0]) + 1);
@@ -1761,11 +1762,11 @@ module quenda_corr_tb;
     if (length < 256) fail("the model case has L*M below 256");
     if (case_samples[2 * length - 1][24] || case_samples[0][24])
       fail($sformatf("the model case samples file has fewer than %0d lines", 2 * length));
-    if (case_profile[1535] == {64{1'b1}} && case_profile[1534] == {64{1'b1}})
-      fail("the model case profile file has fewer than 1536 lines");
+    if (case_profile[4 * config_words[5] * 6 - 1] == {64{1'b1}} && case_profile[4 * config_words[5] * 6 - 2] == {64{1'b1}})
+      fail("the model case profile file has fewer lines than two profiles");
     $display("note: model case L %0d M %0d offset %0d", setting.length, setting.repetitions, setting.offset);
-    if (lanes == 64) case_check = 1'b1;
-    else $display("note: LANES is %0d, so the profiles are checked against the bench's own reference only, not the model's file for 64 lanes", lanes);
+    if (lanes == int'(config_words[5])) case_check = 1'b1;
+    else $display("note: LANES is %0d and the model case was made for %0d, so the profiles are checked against the bench's own reference only", lanes, int'(config_words[5]));
     setup_setting(setting);
     pattern = 2;
     start_core(2 * length);
