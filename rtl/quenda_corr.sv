@@ -1,5 +1,5 @@
 module quenda_corr #(
-  parameter int LANES = 64
+  parameter int LANES = 48
 ) (
   // clocks and resets
   input  logic        clk,
