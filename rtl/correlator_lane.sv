@@ -14,8 +14,8 @@ module correlator_lane (
   output logic [18:0] shadow_q
 );
 
-  // The low 12 bits add in the step itself; the high 7 bits take that step's
-  // carry and sign one step later, so the add in the broadcast cycle is 12 bits long.
+  // the low 12 bits add in the step itself and the high 7 bits take that step's
+  // carry and sign one step later, so the add after the broadcast is 12 bits long
   logic [11:0] low_i;
   logic [11:0] low_q;
   logic [6:0]  high_i;
