@@ -63,54 +63,54 @@ module ring_bridge (
 
   localparam int STATUS_WIDTH = 41;
 
-  logic core_ready_ring;
-  logic ring_ready_core;
-  logic ring_in_reset;
+  logic         core_ready_ring;
+  logic         ring_ready_core;
+  logic         ring_in_reset;
 
-  logic command_wait;
-  logic command_request_ring;
-  logic command_stop_hold;
-  logic command_acknowledge_sync;
-  logic [1:0] command_settle;
-  logic command_request_sync;
-  logic command_acknowledge;
+  logic         command_wait;
+  logic         command_request_ring;
+  logic         command_stop_hold;
+  logic         command_acknowledge_sync;
+  logic [1:0]   command_settle;
+  logic         command_request_sync;
+  logic         command_acknowledge;
 
-  logic commit_wait;
-  logic commit_request_ring;
-  logic commit_acknowledge_sync;
-  logic [1:0] commit_settle;
-  logic commit_request_sync;
-  logic commit_acknowledge;
-  logic commit_clk;
+  logic         commit_wait;
+  logic         commit_request_ring;
+  logic         commit_acknowledge_sync;
+  logic [1:0]   commit_settle;
+  logic         commit_request_sync;
+  logic         commit_acknowledge;
+  logic         commit_clk;
 
-  logic code_wait;
-  logic code_request_ring;
-  logic code_acknowledge_sync;
-  logic code_request_sync;
-  logic code_acknowledge;
-  logic code_clk;
+  logic         code_wait;
+  logic         code_request_ring;
+  logic         code_acknowledge_sync;
+  logic         code_request_sync;
+  logic         code_acknowledge;
+  logic         code_clk;
 
   logic [STATUS_WIDTH-1:0] status_live;
   logic [STATUS_WIDTH-1:0] status_hold;
-  logic status_started;
-  logic status_load;
-  logic status_loaded;
-  logic status_request;
-  logic status_acknowledge_sync;
-  logic status_clk;
-  logic status_request_sync;
-  logic status_acknowledge;
-  logic status_capture;
-  logic status_primed;
-  logic [7:0] copy_overrun_count;
-  logic hold_running;
-  logic hold_active_buffer;
-  logic [7:0] hold_overrun_count;
-  logic [15:0] hold_drop_count;
-  logic hold_bist_active;
-  logic hold_bist_done;
-  logic hold_bist_fail;
-  logic [11:0] hold_bist_fail_map;
+  logic         status_started;
+  logic         status_load;
+  logic         status_loaded;
+  logic         status_request;
+  logic         status_acknowledge_sync;
+  logic         status_clk;
+  logic         status_request_sync;
+  logic         status_acknowledge;
+  logic         status_capture;
+  logic         status_primed;
+  logic [7:0]   copy_overrun_count;
+  logic         hold_running;
+  logic         hold_active_buffer;
+  logic [7:0]   hold_overrun_count;
+  logic [15:0]  hold_drop_count;
+  logic         hold_bist_active;
+  logic         hold_bist_done;
+  logic         hold_bist_fail;
+  logic [11:0]  hold_bist_fail_map;
 
   // each reset as seen by the other domain
   bit_sync #(

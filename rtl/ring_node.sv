@@ -18,25 +18,25 @@ module ring_node (
 
   localparam logic [3:0] LAST_INDEX = 4'd9;
 
-  logic       armed;
-  logic [3:0] byte_index;
-  logic       serving;
-  logic       operation_read;
-  logic       operation_write;
-  logic       refused;
+  logic        armed;
+  logic [3:0]  byte_index;
+  logic        serving;
+  logic        operation_read;
+  logic        operation_write;
+  logic        refused;
   logic [23:0] data_shift;
 
-  logic       byte_valid;
-  logic       byte_0;
-  logic       byte_1;
-  logic       address_byte;
-  logic       byte_4;
-  logic       read_byte;
-  logic       byte_7;
-  logic       byte_8;
-  logic       served_in;
-  logic [6:0] hop_count_in;
-  logic [7:0] byte_out;
+  logic        byte_valid;
+  logic        byte_0;
+  logic        byte_1;
+  logic        address_byte;
+  logic        byte_4;
+  logic        read_byte;
+  logic        byte_7;
+  logic        byte_8;
+  logic        served_in;
+  logic [6:0]  hop_count_in;
+  logic [7:0]  byte_out;
 
   // after reset, wait for a gap so a frame tail is never taken as a header
   always_ff @(posedge clk or negedge rst_n) begin
