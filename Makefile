@@ -20,11 +20,11 @@ STAMP = python3 scripts/content_stamp.py --text "$(TOOL_VERSIONS)" --text "$(LIB
 # their values and its tool's command line, so that a later stage's setting leaves it alone
 SYNTH_SETTINGS := DESIGN_NAME DONT_USE_CELLS THREADS
 FLOORPLAN_SETTINGS := $(SYNTH_SETTINGS) SDC_FILE PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO \
-  CORE_MARGIN_X CORE_MARGIN_Y KEEPOUT_SIZE MACRO_CHANNEL COLUMN_GAP IO_PLACER_H IO_PLACER_V \
+  CORE_MARGIN_X CORE_MARGIN_Y KEEPOUT_SIZE MACRO_CHANNEL COLUMN_GAP EDGE_CHANNEL IO_PLACER_H IO_PLACER_V \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_MAP
 PLACE_SETTINGS := $(FLOORPLAN_SETTINGS) PLACE_DENSITY MOUTH_DENSITY SETUP_SLACK_MARGIN
 CTS_SETTINGS := $(PLACE_SETTINGS) TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW HOLD_SLACK_MARGIN
-ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTING_ADJUSTMENTS OPEN_AREA_ADJUSTMENT ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS DETAILED_ROUTE_ITERATIONS RCX_RULES
+ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTING_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS DETAILED_ROUTE_ITERATIONS RCX_RULES
 settings = --text "$(foreach name,$(1),$(name)=$($(name)))"
 
 # $(call timed,STAGE_DIR,COMMANDS): run the commands, keep their wall time, and show the log on failure
@@ -254,7 +254,7 @@ check-floorplan-bad: $(PLACE_DEF)
 	@grep "^FAIL macro pair c0 i" $(PLACE_DIR)/check_flipped.log \
 	  || { echo "check_floorplan failed for another reason, see $(PLACE_DIR)/check_flipped.log"; exit 1; }
 	@echo "check-floorplan-bad: the flipped macro was refused"
-	@sed -E '0,/\["TopMetal1", [0-9.]+, 1635.52\]/ s//["TopMetal1", 400.0, 1635.52]/' signoff/$(DESIGN_NAME).toml > $(PLACE_DIR)/moved_source.toml
+	@sed -E '0,/\["TopMetal1", [0-9.]+, / s//["TopMetal1", 400.0, /' signoff/$(DESIGN_NAME).toml > $(PLACE_DIR)/moved_source.toml
 	@! cmp -s signoff/$(DESIGN_NAME).toml $(PLACE_DIR)/moved_source.toml || { echo "no source was moved"; exit 1; }
 	@if $(call check_floorplan,$(PLACE_DEF)) --signoff $(PLACE_DIR)/moved_source.toml > $(PLACE_DIR)/check_moved_source.log 2>&1; then \
 	  echo "check_floorplan passed a power source off its tap"; exit 1; fi

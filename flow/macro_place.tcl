@@ -30,7 +30,10 @@ set acc_height [expr {double([$acc_master getHeight]) / $dbu}]
 set acc_pitch [expr {ceil(($acc_height + $channel) / $row_height) * $row_height}]
 set column_gap $::env(COLUMN_GAP)
 set row_gap 80.0
-set east_column [snap [expr {$x1 - $acc_width}] $x0 $site_width]
+# the east column stands back from the core's edge, and the northwest pairs from the west edge, so
+# that wires can pass the ends of the macro rows on their way north and south
+set edge_channel $::env(EDGE_CHANNEL)
+set east_column [snap [expr {$x1 - $edge_channel - $acc_width}] $x0 $site_width]
 set west_column [snap [expr {$east_column - $column_gap - $acc_width}] $x0 $site_width]
 set south_row $y0
 set north_row [snap [expr {$south_row + $acc_pitch + $acc_height + $row_gap}] $y0 $row_height]
@@ -58,10 +61,11 @@ set code_upper [snap [expr {$y1 - $small_height}] $y0 $row_height]
 set code_lower [expr {$code_upper - $small_pitch}]
 set sample_upper [snap [expr {$code_lower - $pair_gap - $small_height}] $y0 $row_height]
 set sample_lower [expr {$sample_upper - $small_pitch}]
-place_macro -macro_name [find_macro "*u_code_mem0*"] -location [list $x0 $code_upper] -orientation R0
-place_macro -macro_name [find_macro "*u_code_mem1*"] -location [list $x0 $code_lower] -orientation MX
-place_macro -macro_name [find_macro "*u_sample_mem0*"] -location [list $x0 $sample_upper] -orientation R0
-place_macro -macro_name [find_macro "*u_sample_mem1*"] -location [list $x0 $sample_lower] -orientation MX
+set pairs_west [snap [expr {$x0 + $edge_channel}] $x0 $site_width]
+place_macro -macro_name [find_macro "*u_code_mem0*"] -location [list $pairs_west $code_upper] -orientation R0
+place_macro -macro_name [find_macro "*u_code_mem1*"] -location [list $pairs_west $code_lower] -orientation MX
+place_macro -macro_name [find_macro "*u_sample_mem0*"] -location [list $pairs_west $sample_upper] -orientation R0
+place_macro -macro_name [find_macro "*u_sample_mem1*"] -location [list $pairs_west $sample_lower] -orientation MX
 set sample_channel [expr {$sample_lower + $small_height + 0.5 * ($sample_upper - $sample_lower - $small_height)}]
 set northwest_bottom $sample_lower
 

@@ -6,10 +6,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set stage_dir $::env(FLOW_DIR)/place
 
-# Everything that the northwest pairs exchange with the rest of the block leaves their channels at
-# the east end, on the two horizontal layers. Cells placed at full density in that mouth take the
-# tracks with their pins, so the last 80 um of each channel and the first 40 um beyond it are
-# held to a lower density.
+# Everything that a macro pair exchanges with the rest of the block leaves its channel at the ends,
+# on the two horizontal layers. Cells placed at full density at a mouth take those tracks with their
+# pins, so the last 80 um of each channel and the first 40 um beyond each end are held to a lower
+# density.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc macro_box {pattern} {
@@ -21,11 +21,36 @@ proc macro_box {pattern} {
   }
   error "no macro matches $pattern"
 }
-foreach {upper lower} {*u_code_mem0* *u_code_mem1* *u_sample_mem0* *u_sample_mem1*} {
+set core_box [lmap value [list [[$block getCoreArea] xMin] [[$block getCoreArea] xMax]] {expr {double($value) / $dbu}}]
+foreach {upper lower} {
+  *u_code_mem0* *u_code_mem1* *u_sample_mem0* *u_sample_mem1*
+  *u_acc_c0_b0_i* *u_acc_c0_b1_i* *u_acc_c0_b0_q* *u_acc_c0_b1_q*
+  *u_acc_c1_b0_i* *u_acc_c1_b1_i* *u_acc_c1_b0_q* *u_acc_c1_b1_q*
+} {
   lassign [macro_box $upper] west channel_top east top
   lassign [macro_box $lower] west bottom east channel_bottom
-  create_blockage -region [list [expr {$east - 80.0}] $channel_bottom [expr {$east + 40.0}] $channel_top] \
-    -max_density $::env(MOUTH_DENSITY)
+  foreach {from to} [list [expr {$west - 40.0}] [expr {$west + 80.0}] [expr {$east - 80.0}] [expr {$east + 40.0}]] {
+    set from [expr {max($from, [lindex $core_box 0])}]
+    set to [expr {min($to, [lindex $core_box 1])}]
+    create_blockage -region [list $from $channel_bottom $to $channel_top] -max_density $::env(MOUTH_DENSITY)
+  }
+}
+
+# The code window stands in the corridor east of the northwest pairs, between the mouth of the code
+# channel, which feeds its funnel, and the lanes. Left free, the placer puts it under the sample pair
+# for the shorter straight line, and the funnel's wires then crowd the sample channel, since nothing
+# crosses a macro pair north to south.
+lassign [macro_box *u_code_mem0*] west code_top east top
+lassign [macro_box *u_sample_mem1*] west sample_bottom pairs_east top
+lassign [macro_box *u_acc_c0_b0_i*] column_west bottom east top
+set window_region [odb::dbRegion_create $block code_window]
+$window_region setRegionType INCLUSIVE
+odb::dbBox_create $window_region {*}[lmap value [list [expr {$pairs_east + 10.0}] [expr {$sample_bottom - 100.0}] \
+  [expr {$column_west - 10.0}] $code_top] {expr {round($value * $dbu)}}]
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_code_window.* [$inst getName]]} {
+    $window_region addInst $inst
+  }
 }
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
