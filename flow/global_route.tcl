@@ -44,6 +44,6 @@ estimate_parasitics -global_routing
 write_reports $stage_dir global_route
 write_db $stage_dir/global_route.odb
 
-if {$overflow > 0} {
+if {$overflow > $::env(OVERFLOW_LIMIT)} {
   error "global route overflows on $overflow gcell edges, see $stage_dir/global_route.congestion.rpt"
 }

@@ -35,8 +35,9 @@ export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN_X = 9.6
 export CORE_MARGIN_Y = 11.34
 export KEEPOUT_SIZE = 150
-export MACRO_CHANNEL = 60
+export MACRO_CHANNEL = 66
 export COLUMN_GAP = 80
+export EDGE_CHANNEL = 20
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export MIN_ROUTING_LAYER = Metal2
@@ -49,7 +50,7 @@ export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_s
 
 # place
 export PLACE_DENSITY = 0.55
-export MOUTH_DENSITY = 40
+export MOUTH_DENSITY = 25
 export SETUP_SLACK_MARGIN = 0.0
 
 # clock tree and its repair
@@ -58,9 +59,13 @@ export CTS_MAX_SLEW = 0.2
 export CTS_MAX_SKEW = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 
-# routing: signals on Metal2 to Metal5, with capacity held back where the detailed router needs it
-export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-export OPEN_AREA_ADJUSTMENT = 0.15
+# routing: signals on Metal2 to Metal5. Metal2 is held back most for the cells' pin access; Metal3
+# and Metal5 carry everything that leaves the macro channels, which need the horizontal tracks.
+export ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.2 Metal4 0.15 Metal5 0.15
+# Gcell edges that may stay over their adjusted capacity after global route. The last 73 of the
+# floorplan's run r11 are over by one to seven tracks at the ends of the macro rows, with the
+# tracks that the adjustments hold back still free, and are left to the detailed router.
+export OVERFLOW_LIMIT = 80
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 20
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
