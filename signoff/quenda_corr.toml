@@ -59,8 +59,8 @@ reason = "scan chains are stitched by location after the first global placement"
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["TopMetal1", 429.6, 1635.52], ["TopMetal1", 1279.6, 1635.52], ["TopMetal1", 2179.6, 1635.52], ["TopMetal1", 629.6, 5.0], ["TopMetal1", 1979.6, 5.0]]
-sources.VSS = [["TopMetal1", 454.6, 1635.52], ["TopMetal1", 1304.6, 1635.52], ["TopMetal1", 2154.6, 1635.52], ["TopMetal1", 654.6, 5.0], ["TopMetal1", 1954.6, 5.0]]
+sources.VDD = [["TopMetal1", 429.60, 1646.86], ["TopMetal1", 1329.60, 1646.86], ["TopMetal1", 2179.60, 1646.86], ["TopMetal1", 679.60, 5.00], ["TopMetal1", 1979.60, 5.00]]
+sources.VSS = [["TopMetal1", 454.60, 1646.86], ["TopMetal1", 1304.60, 1646.86], ["TopMetal1", 2204.60, 1646.86], ["TopMetal1", 654.60, 5.00], ["TopMetal1", 1954.60, 5.00]]
 
 # crossings between clk and ring_clk, and the asynchronous inputs; scan shift has one clock
 
