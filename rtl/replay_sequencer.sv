@@ -103,6 +103,13 @@ module replay_sequencer #(
   logic [63:0] applied_sign_1;
   logic        applied_buffer;
 
+  // commit taken at the choice, applied when its interval starts
+  logic [5:0]  staged_code_length;
+  logic [5:0]  staged_repetitions;
+  logic [11:0] staged_offset;
+  logic [63:0] staged_sign_0;
+  logic [63:0] staged_sign_1;
+
   // replay state, the request now in the sample buffer registers
   logic        active;
   logic [2:0]  group;
@@ -399,11 +406,11 @@ module replay_sequencer #(
         next_prepared <= 1'b0;
         if (next.first && next.use_commit) begin
           commit_taken <= 1'b1;
-          applied_code_length <= commit_code_length;
-          applied_repetitions <= commit_repetitions;
-          applied_offset <= commit_offset;
-          applied_sign_0 <= commit_sign_0;
-          applied_sign_1 <= commit_sign_1;
+          applied_code_length <= staged_code_length;
+          applied_repetitions <= staged_repetitions;
+          applied_offset <= staged_offset;
+          applied_sign_0 <= staged_sign_0;
+          applied_sign_1 <= staged_sign_1;
           applied_buffer <= next.code_buffer;
         end
       end
@@ -721,6 +728,18 @@ module replay_sequencer #(
           tracker_last_repetition <= replay.last_repetition;
         end
       end
+    end
+  end
+
+  // The whole commit is copied at the choice, because a ring reset and a new commit may change the
+  // bridge's offer before the interval that took it starts its replay.
+  always_ff @(posedge clk) begin
+    if (choose && commit_free) begin
+      staged_code_length <= commit_code_length;
+      staged_repetitions <= commit_repetitions;
+      staged_offset <= commit_offset;
+      staged_sign_0 <= commit_sign_0;
+      staged_sign_1 <= commit_sign_1;
     end
   end
 
