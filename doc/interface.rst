@@ -477,6 +477,10 @@ before it can start again.
 Each reset is synchronized into the other domain, in its assertion and its
 release, and clears that domain's half of every crossing synchronously, so a
 reset of one domain never produces a spurious transfer in the other.
+Because the other domain sees each reset through a two-stage synchronizer,
+``rst_n`` must stay low for at least three ``ring_clk`` cycles (120 ns) and
+``ring_rst_n`` for at least three ``clk`` cycles. A shorter pulse resets its
+own domain but may be missed by the other one.
 
 Each domain leaves reset on the second rising edge of its clock after its reset
 pin rises, because the release passes through a two-stage synchronizer. A
