@@ -3,8 +3,8 @@ Quenda-CORR design specification
 
 Quenda-CORR is the PMCW range correlator of one receive channel of the radar
 SoC. It takes one complex ADC sample every sixth core cycle, correlates the
-samples against a binary transmit code of up to 4,096 chips in 384 range bins,
-accumulates each bin for two virtual transmit channels over up to 64 code
+samples against a binary transmit code of up to 4,096 chips in ``6*LANES``
+range bins (288 at the chosen ``LANES`` of 48), accumulates each bin for two virtual transmit channels over up to 64 code
 repetitions, and sends every finished zero-Doppler profile on a 64-bit
 AXI4-Stream. The block ``quenda_corr`` is hardened flat in IHP SG13G2 at
 120 MHz with 12 SRAM macros and about 31,000 placed standard cells (an
@@ -97,12 +97,14 @@ Units
      - ``sram_1p_64x64``, ``sram_2p_512x32``, ``clock_gate``, ``clock_mux``,
        ``reset_sync``, ``bit_sync``
 
-The lane count is the parameter ``LANES``, planned at 64. After the first
-synthesis it is set between 48 and 64 to the value whose placed cell count
-comes nearest 31,000. With fewer lanes a profile has ``6*LANES`` bins and the
-window is ``LANES`` chips wide. Segments stay at 64 samples, replays at 64
-cycles and the macros at their sizes, and the shadow chain has 64 cycles for
-``LANES`` bins.
+The lane count is the parameter ``LANES``, planned at 64 and set after the
+first synthesis, between 48 and 64, to the value whose placed cell count comes
+nearest 31,000. The trial synthesis gave 37,778 cells at 64 lanes, which placed
+as 44,917, and 30,973 cells at 48 lanes. Every lane count of the range places
+above 31,000, so ``LANES`` is 48 (run record ``r00``). A profile then has
+``6*LANES`` = 288 bins in each channel and the window is 48 chips wide.
+Segments stay at 64 samples, replays at 64 cycles and the macros at their
+sizes, and the shadow chain has 64 cycles for 48 bins.
 
 Arithmetic and word widths
 --------------------------
@@ -598,8 +600,9 @@ same stimulus. Its runs take less than 40 seconds together in Verilator.
      - The committed case files in ``tests/cases`` (``L`` = 256, ``M`` = 2,
        ``OFFSET`` = 37, two intervals), profile compared word for word
 
-A simulation of the project's own runs the RTL at ``LANES`` = 48 against the
-model beside the trial synthesis. The model's tests (``tests/test_model.py``)
+Because ``LANES`` is 48, every run of the bench exercises the lane count of
+the plan review's finding DR-4, and the model case is made for 48 lanes. The
+model's tests (``tests/test_model.py``)
 check it against a direct evaluation of the interface formula and against
 worked cases, and ``model/make_case.py --check`` holds the case files to the
 model.
@@ -634,7 +637,7 @@ Measured figures
    * - Figure
      - Value
    * - ``LANES``
-     - Set at RTL freeze from the trial synthesis
+     - 48, from the trial synthesis (run record ``r00``)
    * - Placed standard cells
      - Set at RTL freeze
    * - Outline and tap positions
