@@ -94,6 +94,28 @@ foreach net_name {VDD VSS} {
   report_check [expr {!$broken}] "grid $net_name" [expr {$broken ? $message : "connected"}]
 }
 
+# the supply wires and vias against the router's rules; signal nets are not routed yet, so their
+# opens are left out
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set rules_file [file rootname $::env(CHECK_DEF)].grid_rules.rpt
+detailed_route -check_only -output_drc $rules_file
+set markers [dict create]
+if {[file exists $rules_file]} {
+  set report [open $rules_file]
+  set kind ""
+  foreach line [split [read $report] \n] {
+    if {[regexp {^violation type: (.*)$} $line -> kind]} {
+      continue
+    }
+    if {$kind ne "" && $kind ne "Open" && [regexp {on Layer (\S+)} $line -> layer]} {
+      dict incr markers "$kind on $layer"
+    }
+  }
+  close $report
+}
+report_check [expr {[dict size $markers] == 0}] "grid rules" \
+  [expr {[dict size $markers] ? [join [lmap {name count} $markers {string cat "$count $name"}] {, }] : "no marker on the supply wires and vias"}]
+
 if {[llength $failures]} {
   puts "check_flow: FAIL ([join $failures {, }])"
   exit 1

@@ -22,13 +22,16 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 # Metal5 straps that spread the current sideways between the TopMetal1 straps, 7.5% of Metal5 per
 # rail. They run along the rails, each centred on a rail of its own net every 14 rows, so that no
 # strap covers a via stack of the other net. They stand in a grid of their own because the rail
-# check of a grid takes a strap layer parallel to the rails for a missing connection.
+# check of a grid takes a strap layer parallel to the rails for a missing connection. Their vias to
+# TopMetal1 meet the one row of two cuts that the rail below has in its stack, so they are held to
+# an odd count of rows and an even count of columns: centred like that stack, their cuts then fall
+# on its cuts, where other counts would abut them, which the router's checker counts as cut shorts.
 set strap_width 4.0
 set strap_pitch [expr {14 * $row_height}]
 define_pdn_grid -name spread -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid spread -layer Metal5 -width $strap_width -pitch $strap_pitch \
   -offset $row_height -spacing [expr {7 * $row_height - $strap_width}]
-add_pdn_connect -grid spread -layers {Metal5 TopMetal1}
+add_pdn_connect -grid spread -layers {Metal5 TopMetal1} -max_rows 3 -max_columns 10
 
 # Macro grids: Metal5 straps across the macros' Metal4 supply pins.
 # Over a macro, Metal5 is the only signal layer, and it carries the lane dumps and the drain of the
