@@ -328,3 +328,21 @@ equiv: $(EQUIV_DIR)/result.txt
 # a layout script of one's own on the flow's settings, for study: make run-layout SCRIPT=FILE.tcl
 run-layout:
 	@$(call run_layout,$(SCRIPT),$(basename $(SCRIPT)).log); status=$$?; tail -n 40 $(basename $(SCRIPT)).log; exit $$status
+
+# the project's own benches and checks
+
+include tools/sim.mk
+include tests/tests.mk
+
+# the sign-off command's function checks on the sources
+
+FUNCTION_DIR := $(BUILD_DIR)/signoff/function
+
+signoff-function:
+	@signoff run signoff/quenda_corr.toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
+
+# what CI runs, the test command of the README
+
+.PHONY: ci signoff-function
+ci: model-test xcheck xcheck-bad signoff-function ci-flow
+	@echo "ci: model tests, four-state check, sign-off function checks and the flow through placement passed"
