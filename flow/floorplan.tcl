@@ -115,7 +115,11 @@ cut_rows_around $column_gap_box
 set edge_channel_box [list [expr {$east_column + $acc_width}] $y0 $x1 $east_block_top]
 create_blockage -region $edge_channel_box
 cut_rows_around $edge_channel_box
-cut_rows
+
+# Rows stop 10 um short of a macro's sides. Where a rail ran up to the edge, its via stack to a
+# TopMetal1 strap just outside met the vias of the macro's own Metal5 straps, which reach out to
+# that strap, and their cuts overlapped.
+cut_rows -halo_width_x 10
 
 source flow/pins.tcl
 source flow/pdn.tcl

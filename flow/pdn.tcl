@@ -19,19 +19,18 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
-# Metal5 straps that spread the current sideways between the TopMetal1 straps, 7.5% of Metal5 per
-# rail. They run along the rails, each centred on a rail of its own net every 14 rows, so that no
-# strap covers a via stack of the other net. They stand in a grid of their own because the rail
-# check of a grid takes a strap layer parallel to the rails for a missing connection. Their vias to
-# TopMetal1 meet the one row of two cuts that the rail below has in its stack, so they are held to
-# an odd count of rows and an even count of columns: centred like that stack, their cuts then fall
-# on its cuts, where other counts would abut them, which the router's checker counts as cut shorts.
-set strap_width 4.0
+# Metal5 straps that spread the current sideways between the TopMetal1 straps, one of each net
+# every 14 rows. Each lies midway between two rails and covers neither, since a strap over a rail
+# meets that rail's via stack, and the two via arrays to TopMetal1 then overlap off each other's
+# cut grid (shorts for the router's checker) wherever a macro edge shifts one of them. 2.6 um
+# leaves 0.28 um to the rails' via pads on Metal5. They stand in a grid of their own because the
+# rail check of a grid takes a strap layer parallel to the rails for a missing connection.
+set strap_width 2.6
 set strap_pitch [expr {14 * $row_height}]
 define_pdn_grid -name spread -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid spread -layer Metal5 -width $strap_width -pitch $strap_pitch \
-  -offset $row_height -spacing [expr {7 * $row_height - $strap_width}]
-add_pdn_connect -grid spread -layers {Metal5 TopMetal1} -max_rows 3 -max_columns 10
+  -offset [expr {1.5 * $row_height}] -spacing [expr {7 * $row_height - $strap_width}]
+add_pdn_connect -grid spread -layers {Metal5 TopMetal1}
 
 # Macro grids: Metal5 straps across the macros' Metal4 supply pins.
 # Over a macro, Metal5 is the only signal layer, and it carries the lane dumps and the drain of the
@@ -41,6 +40,7 @@ add_pdn_connect -grid spread -layers {Metal5 TopMetal1} -max_rows 3 -max_columns
 #     460 stay free for signals.
 #   64x64, 64.36 um or 153 tracks: VDD! at 6 (its pins end at 38.8), VSS! at 26, VDDARRAY! at 50.
 #     Three straps take some 30 tracks, and about 120 stay free.
+set macro_strap_width 4.0
 set macro_straps {
   RM_IHPSG13_2P_512x32_c2_bm_bist 219.77 {VDD 10 VDD 30 VSS 70 VSS 150 VDD 110 VDD 190}
   RM_IHPSG13_1P_64x64_c2_bm_bist 64.36 {VDD 6 VSS 26 VDD 50}
@@ -48,14 +48,14 @@ set macro_straps {
 foreach {cell height straps} $macro_straps {
   foreach orient {R0 MX} {
     set grid ${cell}_$orient
-    define_pdn_grid -name $grid -macro -cells $cell -orient $orient -grid_over_boundary \
+    define_pdn_grid -name $grid -macro -cells $cell -orient $orient \
       -voltage_domains CORE -halo {0 0 0 0}
     foreach {net offset} $straps {
       # MX turns the pin edge to the top
       if {$orient eq "MX"} {
         set offset [expr {$height - $offset}]
       }
-      add_pdn_stripe -grid $grid -layer Metal5 -width $strap_width -pitch $height \
+      add_pdn_stripe -grid $grid -layer Metal5 -width $macro_strap_width -pitch $height \
         -offset $offset -number_of_straps 1 -nets $net
     }
     add_pdn_connect -grid $grid -layers {Metal4 Metal5}
