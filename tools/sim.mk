@@ -3,9 +3,10 @@
 
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_2P_CORE := $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 KIT_MODELS := $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
   $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SRAM_2P_CORE) \
   $(SRAM_VERILOG)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 
@@ -15,3 +16,10 @@ SIM_VERSION := $(shell poppy --version 2>&1 | head -1)
 # with the kit's models and no specify blocks; exit 1 on $error or a failed assertion
 run_four_state = (cd $(1) && poppy sim --top $(2) --seed 1 -DFUNCTIONAL -nospecify \
   $(KIT_MODELS) $(3) > run.log 2>&1)
+
+# $(call run_gate_level,OUT_DIR,TOP,SOURCES AND PLUSARGS,MODELS): the same on a netlist, with the
+# models given, on SIM_THREADS threads, stopped after SIM_SECONDS of wall time (exit 124)
+SIM_SECONDS ?= 900
+SIM_THREADS ?= 2
+run_gate_level = (cd $(1) && timeout $(SIM_SECONDS) poppy sim --threads $(SIM_THREADS) --top $(2) --seed 1 -DFUNCTIONAL -nospecify \
+  $(4) $(3) > run.log 2>&1)
