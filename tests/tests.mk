@@ -32,3 +32,57 @@ xcheck-bad:
 	@if $(call run_four_state,$(XCHECK_BAD_DIR),xcheck_tb,$(addprefix $(abspath $(XCHECK_BAD_DIR)/tree)/,$(DESIGN_FILES)) $(abspath tests/xcheck_tb.sv)); then \
 	  echo "xcheck-bad: the planted fault was not found"; exit 1; \
 	else grep -q "XCHECK FAIL" $(XCHECK_BAD_DIR)/run.log && echo "xcheck-bad: the planted fault was found, as expected"; fi
+
+# gate-level checks on GATE_NETLIST, by default the routed netlist; the placed one is
+# $(FLOW_DIR)/place/place.v. The chains are those of the stitching record.
+
+GATE_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_NAME).v
+SCAN_RECORD ?= $(FLOW_DIR)/place/scan_chains.txt
+CHECKS_DIR := $(BUILD_DIR)/checks
+
+.PHONY: scan-shift scan-shift-bad
+
+need_file = test -s $(1) || { echo "FAIL $(2): $(1) is missing"; exit 1; }
+scan_lengths = $$(awk '$$1 == "chain" {printf "+chain_%d=%d ", $$2, $$4}' $(abspath $(SCAN_RECORD)))
+
+# scan shift through all eight chains, test_mode and scan_en high, clk alone
+
+SCAN_DIR := $(CHECKS_DIR)/scan_shift
+
+scan-shift:
+	@$(call need_file,$(GATE_NETLIST),scan shift) && $(call need_file,$(SCAN_RECORD),scan shift)
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@echo "scan-shift: $(GATE_NETLIST), chains of $(SCAN_RECORD)"
+	@flops=$$(grep -cE '^ *sg13g2_sdf' $(GATE_NETLIST)); chained=$$(awk '$$1 == "chain" {sum += $$4} END {print sum + 0}' $(SCAN_RECORD)); \
+	  if [ "$$flops" -eq "$$chained" ]; then echo "PASS scan flops: $$flops in the netlist, all in the chain record"; \
+	  else echo "FAIL scan flops: $$flops in the netlist, $$chained in the chain record"; exit 1; fi
+	@$(call run_gate_level,$(SCAN_DIR),scan_shift_tb,$(abspath $(GATE_NETLIST) tests/scan_shift_tb.sv) $(scan_lengths),$(KIT_MODELS)); \
+	  status=$$?; grep -E "^(PASS|FAIL|SCAN)|SCAN FAIL" $(SCAN_DIR)/run.log || tail -n 20 $(SCAN_DIR)/run.log; \
+	  grep -q "^SCAN PASS" $(SCAN_DIR)/run.log && test $$status -eq 0 \
+	  || { echo "FAIL scan shift: the simulator ended with exit $$status, see $(SCAN_DIR)/run.log"; exit 1; }
+
+# the same on two copies of the netlist, each of which must fail: the inputs of chains 0 and 1
+# swapped, which keeps their lengths but gives each the other's data, and the first scan flop of
+# the netlist with its scan input tied low, which cuts one chain
+
+SCAN_BAD_DIR := $(CHECKS_DIR)/scan_shift_bad
+run_scan_bad = $(call run_gate_level,$(SCAN_BAD_DIR)/$(1),scan_shift_tb,$(abspath $(SCAN_BAD_DIR)/$(1)/netlist.v tests/scan_shift_tb.sv) $(scan_lengths),$(KIT_MODELS))
+
+scan-shift-bad:
+	@$(call need_file,$(GATE_NETLIST),scan shift) && $(call need_file,$(SCAN_RECORD),scan shift)
+	@rm -rf $(SCAN_BAD_DIR) && mkdir -p $(SCAN_BAD_DIR)/swapped $(SCAN_BAD_DIR)/cut
+	@$(PYTHON_TEST) scripts/plant_netlist_fault.py $(GATE_NETLIST) $(SCAN_BAD_DIR)/swapped/netlist.v --swap-nets 'scan_in[0]' 'scan_in[1]'
+	@if $(call run_scan_bad,swapped); then echo "scan-shift-bad: the swapped chain inputs were not found"; exit 1; fi
+	@grep "^FAIL" $(SCAN_BAD_DIR)/swapped/run.log || { tail -n 20 $(SCAN_BAD_DIR)/swapped/run.log; exit 1; }
+	@test "$$(grep -c '^FAIL scan shift chain [01]:' $(SCAN_BAD_DIR)/swapped/run.log)" -eq 2 \
+	  && test "$$(grep -c '^FAIL' $(SCAN_BAD_DIR)/swapped/run.log)" -eq 2 \
+	  || { echo "scan-shift-bad: the failures are not exactly chains 0 and 1"; exit 1; }
+	@echo "scan-shift-bad: chains 0 and 1 with swapped inputs failed, as expected"
+	@flop=$$(grep -m 1 -E '^ *sg13g2_sdf' $(GATE_NETLIST) | awk '{print $$2}'); \
+	  $(PYTHON_TEST) scripts/plant_netlist_fault.py $(GATE_NETLIST) $(SCAN_BAD_DIR)/cut/netlist.v --tie SCD "$$flop" 0
+	@if $(call run_scan_bad,cut); then echo "scan-shift-bad: the cut chain was not found"; exit 1; fi
+	@grep "^FAIL" $(SCAN_BAD_DIR)/cut/run.log || { tail -n 20 $(SCAN_BAD_DIR)/cut/run.log; exit 1; }
+	@test "$$(grep -c '^FAIL scan shift chain' $(SCAN_BAD_DIR)/cut/run.log)" -eq 1 \
+	  && test "$$(grep -c '^FAIL' $(SCAN_BAD_DIR)/cut/run.log)" -eq 1 \
+	  || { echo "scan-shift-bad: the cut did not fail exactly one chain"; exit 1; }
+	@echo "scan-shift-bad: the cut chain failed alone, as expected"
