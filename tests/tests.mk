@@ -40,7 +40,7 @@ GATE_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_NAME).v
 SCAN_RECORD ?= $(FLOW_DIR)/place/scan_chains.txt
 CHECKS_DIR := $(BUILD_DIR)/checks
 
-.PHONY: scan-shift scan-shift-bad
+.PHONY: scan-shift scan-shift-bad bist-netlist bist-netlist-bad
 
 need_file = test -s $(1) || { echo "FAIL $(2): $(1) is missing"; exit 1; }
 scan_lengths = $$(awk '$$1 == "chain" {printf "+chain_%d=%d ", $$2, $$4}' $(abspath $(SCAN_RECORD)))
@@ -86,3 +86,35 @@ scan-shift-bad:
 	  && test "$$(grep -c '^FAIL' $(SCAN_BAD_DIR)/cut/run.log)" -eq 1 \
 	  || { echo "scan-shift-bad: the cut did not fail exactly one chain"; exit 1; }
 	@echo "scan-shift-bad: the cut chain failed alone, as expected"
+
+# memory BIST from reset, its result on the pins and in STATUS and BIST_FAIL_MAP over the ring
+
+BIST_DIR := $(CHECKS_DIR)/bist
+
+bist-netlist:
+	@$(call need_file,$(GATE_NETLIST),memory BIST)
+	@rm -rf $(BIST_DIR) && mkdir -p $(BIST_DIR)
+	@echo "bist-netlist: $(GATE_NETLIST)"
+	@$(call run_gate_level,$(BIST_DIR),bist_tb,$(abspath $(GATE_NETLIST) tests/bist_tb.sv),$(KIT_MODELS)); \
+	  status=$$?; grep -E "^(PASS|FAIL|BIST)|BIST FAIL" $(BIST_DIR)/run.log || tail -n 20 $(BIST_DIR)/run.log; \
+	  grep -q "^BIST PASS" $(BIST_DIR)/run.log && test $$status -eq 0 \
+	  || { echo "FAIL memory BIST: the simulator ended with exit $$status, see $(BIST_DIR)/run.log"; exit 1; }
+
+# the same with one stuck cell in accumulator channel 1 buffer 0 Q, bit 9 of BIST_FAIL_MAP, from a
+# copy of the PDK's two-port model made here
+
+BIST_BAD_DIR := $(CHECKS_DIR)/bist_bad
+STUCK_MODEL := $(BIST_BAD_DIR)/stuck_sram_2p.sv
+
+bist-netlist-bad:
+	@$(call need_file,$(GATE_NETLIST),memory BIST)
+	@rm -rf $(BIST_BAD_DIR) && mkdir -p $(BIST_BAD_DIR)
+	@$(PYTHON_TEST) scripts/make_stuck_sram.py --model $(SRAM_2P_CORE) --output $(STUCK_MODEL) \
+	  --instance u_acc_c1_b0_q --address 100 --bit 7 --value 1
+	@if $(call run_gate_level,$(BIST_BAD_DIR),bist_tb,$(abspath $(GATE_NETLIST) tests/bist_tb.sv),$(filter-out $(SRAM_2P_CORE),$(KIT_MODELS)) $(abspath $(STUCK_MODEL))); then \
+	  echo "bist-netlist-bad: the stuck cell was not found"; exit 1; fi
+	@grep -q "^stuck cell: .*u_acc_c1_b0_q" $(BIST_BAD_DIR)/run.log || { echo "bist-netlist-bad: no macro took the stuck cell"; exit 1; }
+	@grep "^FAIL" $(BIST_BAD_DIR)/run.log || { tail -n 20 $(BIST_BAD_DIR)/run.log; exit 1; }
+	@grep -q "^FAIL mbist_fail = 1" $(BIST_BAD_DIR)/run.log && grep -q "^FAIL BIST_FAIL_MAP read 0x00000200," $(BIST_BAD_DIR)/run.log \
+	  || { echo "bist-netlist-bad: the failure is not mbist_fail with bit 9 alone"; exit 1; }
+	@echo "bist-netlist-bad: the stuck cell gave mbist_fail = 1 and bit 9 alone in BIST_FAIL_MAP, as expected"
