@@ -40,7 +40,7 @@ GATE_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_NAME).v
 SCAN_RECORD ?= $(FLOW_DIR)/place/scan_chains.txt
 CHECKS_DIR := $(BUILD_DIR)/checks
 
-.PHONY: scan-shift scan-shift-bad bist-netlist bist-netlist-bad
+.PHONY: scan-shift scan-shift-bad bist-netlist bist-netlist-bad xcheck-netlist xcheck-netlist-bad
 
 need_file = test -s $(1) || { echo "FAIL $(2): $(1) is missing"; exit 1; }
 scan_lengths = $$(awk '$$1 == "chain" {printf "+chain_%d=%d ", $$2, $$4}' $(abspath $(SCAN_RECORD)))
@@ -118,3 +118,32 @@ bist-netlist-bad:
 	@grep -q "^FAIL mbist_fail = 1" $(BIST_BAD_DIR)/run.log && grep -q "^FAIL BIST_FAIL_MAP read 0x00000200," $(BIST_BAD_DIR)/run.log \
 	  || { echo "bist-netlist-bad: the failure is not mbist_fail with bit 9 alone"; exit 1; }
 	@echo "bist-netlist-bad: the stuck cell gave mbist_fail = 1 and bit 9 alone in BIST_FAIL_MAP, as expected"
+
+# the four-state reset check of the RTL, on the netlist
+
+XCHECK_NETLIST_DIR := $(CHECKS_DIR)/xcheck_netlist
+
+xcheck-netlist:
+	@$(call need_file,$(GATE_NETLIST),four-state reset check)
+	@rm -rf $(XCHECK_NETLIST_DIR) && mkdir -p $(XCHECK_NETLIST_DIR)
+	@$(call run_gate_level,$(XCHECK_NETLIST_DIR),xcheck_tb,$(abspath $(GATE_NETLIST) tests/xcheck_tb.sv),$(KIT_MODELS)); \
+	  status=$$?; tail -n 3 $(XCHECK_NETLIST_DIR)/run.log; \
+	  if grep -q "^XCHECK PASS" $(XCHECK_NETLIST_DIR)/run.log && test $$status -eq 0; then \
+	    echo "PASS four-state reset check: no control output unknown after reset on $(GATE_NETLIST)"; \
+	  else echo "FAIL four-state reset check on $(GATE_NETLIST): exit $$status, see $(XCHECK_NETLIST_DIR)/run.log"; exit 1; fi
+
+# the same on a copy whose stream valid flop has its reset tied off
+
+XCHECK_NETLIST_BAD_DIR := $(CHECKS_DIR)/xcheck_netlist_bad
+XCHECK_FAULT_FLOP := u_core.u_profile_drain.m_axis_tvalid$$_DFF_PP0_
+
+xcheck-netlist-bad:
+	@$(call need_file,$(GATE_NETLIST),four-state reset check)
+	@rm -rf $(XCHECK_NETLIST_BAD_DIR) && mkdir -p $(XCHECK_NETLIST_BAD_DIR)
+	@$(PYTHON_TEST) scripts/plant_netlist_fault.py $(GATE_NETLIST) $(XCHECK_NETLIST_BAD_DIR)/no_reset.v \
+	  --tie RESET_B '$(XCHECK_FAULT_FLOP)' 1
+	@if $(call run_gate_level,$(XCHECK_NETLIST_BAD_DIR),xcheck_tb,$(abspath $(XCHECK_NETLIST_BAD_DIR)/no_reset.v tests/xcheck_tb.sv),$(KIT_MODELS)); then \
+	  echo "xcheck-netlist-bad: the flop without reset was not found"; exit 1; fi
+	@grep -q "XCHECK FAIL" $(XCHECK_NETLIST_BAD_DIR)/run.log && grep -q "^XCHECK unknown core output .*tvalid=x" $(XCHECK_NETLIST_BAD_DIR)/run.log \
+	  || { tail -n 20 $(XCHECK_NETLIST_BAD_DIR)/run.log; echo "xcheck-netlist-bad: failed for another reason"; exit 1; }
+	@echo "xcheck-netlist-bad: m_axis_tvalid without its reset was unknown after reset, as expected"
