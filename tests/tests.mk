@@ -40,7 +40,8 @@ GATE_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_NAME).v
 SCAN_RECORD ?= $(FLOW_DIR)/place/scan_chains.txt
 CHECKS_DIR := $(BUILD_DIR)/checks
 
-.PHONY: scan-shift scan-shift-bad bist-netlist bist-netlist-bad xcheck-netlist xcheck-netlist-bad
+.PHONY: scan-shift scan-shift-bad bist-netlist bist-netlist-bad xcheck-netlist xcheck-netlist-bad \
+  current-density current-density-bad
 
 need_file = test -s $(1) || { echo "FAIL $(2): $(1) is missing"; exit 1; }
 scan_lengths = $$(awk '$$1 == "chain" {printf "+chain_%d=%d ", $$2, $$4}' $(abspath $(SCAN_RECORD)))
@@ -147,3 +148,35 @@ xcheck-netlist-bad:
 	@grep -q "XCHECK FAIL" $(XCHECK_NETLIST_BAD_DIR)/run.log && grep -q "^XCHECK unknown core output .*tvalid=x" $(XCHECK_NETLIST_BAD_DIR)/run.log \
 	  || { tail -n 20 $(XCHECK_NETLIST_BAD_DIR)/run.log; echo "xcheck-netlist-bad: failed for another reason"; exit 1; }
 	@echo "xcheck-netlist-bad: m_axis_tvalid without its reset was unknown after reset, as expected"
+
+# strap and via current density of sign-off's static IR run, on the routed DEF
+
+IR_DIR ?= $(FLOW_DIR)/so_full/ir
+CURRENT_DEF ?= $(FLOW_DIR)/final/$(DESIGN_NAME).def
+CURRENT_DIR := $(CHECKS_DIR)/current_density
+check_current_density = $(call run_layout_python,scripts/check_current_density.py)
+
+current-density:
+	@rm -rf $(CURRENT_DIR) && mkdir -p $(CURRENT_DIR)
+	@$(check_current_density) --ir-dir $(IR_DIR) --def $(CURRENT_DEF) > $(CURRENT_DIR)/check.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|^check_current_density" $(CURRENT_DIR)/check.log || tail -n 20 $(CURRENT_DIR)/check.log; exit $$status
+
+# a small grid of the project's own must pass, and the same with one Metal5 segment raised over
+# its limit must fail there
+
+CURRENT_BAD_DIR := $(CHECKS_DIR)/current_density_bad
+CURRENT_SAMPLE := tests/current_density
+
+current-density-bad:
+	@rm -rf $(CURRENT_BAD_DIR) && mkdir -p $(CURRENT_BAD_DIR)
+	@$(check_current_density) --ir-dir $(CURRENT_SAMPLE) --def $(CURRENT_SAMPLE)/grid.def --lef $(TECH_LEF) > $(CURRENT_BAD_DIR)/sample.log 2>&1 \
+	  || { tail -n 20 $(CURRENT_BAD_DIR)/sample.log; echo "current-density-bad: the sample grid did not pass"; exit 1; }
+	@cp $(CURRENT_SAMPLE)/VSS.current.csv $(CURRENT_BAD_DIR)/
+	@sed '/^Metal5,50.0000,100.0000,Metal5,100.0000,100.0000,/ s/,[^,]*$$/,5.000e-03/' $(CURRENT_SAMPLE)/VDD.current.csv > $(CURRENT_BAD_DIR)/VDD.current.csv
+	@! cmp -s $(CURRENT_SAMPLE)/VDD.current.csv $(CURRENT_BAD_DIR)/VDD.current.csv || { echo "current-density-bad: no current was raised"; exit 1; }
+	@if $(check_current_density) --ir-dir $(CURRENT_BAD_DIR) --def $(CURRENT_SAMPLE)/grid.def --lef $(TECH_LEF) > $(CURRENT_BAD_DIR)/over_limit.log 2>&1; then \
+	  echo "current-density-bad: a segment over the limit was passed"; exit 1; fi
+	@grep "^FAIL current density VDD Metal5:" $(CURRENT_BAD_DIR)/over_limit.log \
+	  || { tail -n 20 $(CURRENT_BAD_DIR)/over_limit.log; echo "current-density-bad: failed for another reason"; exit 1; }
+	@test "$$(grep -c '^FAIL' $(CURRENT_BAD_DIR)/over_limit.log)" -eq 1 || { echo "current-density-bad: more than the raised segment failed"; exit 1; }
+	@echo "current-density-bad: the sample grid passed, and its Metal5 segment at 5 mA failed, as expected"
