@@ -202,12 +202,13 @@ gds: $(FINAL_GDS)
 # picture of the routed design
 
 ROUTED_IMAGE := $(FINAL_DIR)/$(DESIGN_NAME).png
+ROUTED_IMAGE_WIDTH := 540
 
 $(FINAL_DIR)/image.sha: $(FINAL_DEF) FORCE
-	@$(STAMP) $@ $(FINAL_DEF) flow/image.tcl --text '$(value run_image)'
+	@$(STAMP) $@ $(FINAL_DEF) flow/image.tcl --text '$(value run_image)' --text $(ROUTED_IMAGE_WIDTH)
 
 $(ROUTED_IMAGE): $(FINAL_DIR)/image.sha
-	@export IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=800 IMAGE_ROUTED=1; \
+	@export IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=$(ROUTED_IMAGE_WIDTH) IMAGE_ROUTED=1; \
 	  $(call run_image,flow/image.tcl,$(FINAL_DIR)/image.log) || { tail -n 30 $(FINAL_DIR)/image.log; exit 1; }
 	@test -s $@ || { echo "no picture written, see $(FINAL_DIR)/image.log"; exit 1; }
 
