@@ -335,6 +335,10 @@ run-layout:
 include tools/sim.mk
 include tests/tests.mk
 
+# the views for chip integration
+
+include flow/handoff.mk
+
 # the sign-off command's function checks on the sources
 
 FUNCTION_DIR := $(BUILD_DIR)/signoff/function
