@@ -20,6 +20,10 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental -allow_congestion
+
+# Sign-off extracts the slow corner with 12% more resistance and capacitance than these rules
+# give, so slew and load keep 15% in hand.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
 

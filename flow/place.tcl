@@ -65,6 +65,13 @@ buffer_ports
 foreach port {test_mode scan_en mbist_en} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_port -net_name ${port}_buffered
 }
+
+# The scan outputs are constant in the functional constraints, so the port buffering passes them
+# by, and their gates would drive the pins alone.
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  insert_buffer -buffer_cell sg13g2_buf_4 -net "scan_out\[$chain\]" -buffer_name scan_out_port_$chain \
+    -net_name scan_out_gated_$chain
+}
 repair_design -case_ports
 detailed_placement
 

@@ -1,0 +1,170 @@
+Runs
+====
+
+Each run of the back end is listed here with the last stage it reached and its figures there.
+Timing is in ns: setup is the worst slack of the func mode at the slow corner, hold the worst
+slack over all modes and corners (at the fast corner unless noted), both from the flow's own
+reports unless the sign-off command is named. Overflow counts gcell edges over their adjusted
+capacity at the end of the global route stage. DRC counts the detailed router's markers at the
+end of routing. Area is the standard-cell area without fill, from the legalizer at the stage
+reached. The commit is the one holding the flow that ran; runs marked "not kept" were stopped and
+their change taken back before it was committed. The RTL is named by its commit too, since the
+runs build an export of committed RTL (``RTL_DIR``), never the work tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Commit
+   * - r01
+     - 98e6a24
+     - clock tree
+     - +0.676
+     - 0
+     - +0.058
+     - 
+     - 
+     - 
+     - 7bdd322
+   * - r02
+     - 98e6a24
+     - global route
+     - +0.313
+     - 0
+     - +0.047
+     - 1,516
+     - 
+     - 
+     - 7bdd322
+   * - r03
+     - 98e6a24
+     - global route, stopped
+     - -0.606 (before repair)
+     - -1.333
+     - -0.679
+     - 2,255 (first route)
+     - 
+     - 
+     - not kept
+   * - r04
+     - 98e6a24
+     - global route
+     - +0.540
+     - 0
+     - +0.015
+     - 894
+     - 
+     - 805,245
+     - 10ee40c
+   * - r05
+     - 98e6a24
+     - global route
+     - +0.624
+     - 0
+     - -0.027
+     - 363
+     - 
+     - 
+     - not kept
+   * - r06
+     - 89e9d55
+     - global route
+     - +0.594
+     - 0
+     - -0.003
+     - 415
+     - 
+     - 836,074
+     - not kept
+   * - r07
+     - 89e9d55
+     - global route, stopped
+     - +0.325 (before repair)
+     - 0
+     - -0.124
+     - 597 (first route)
+     - 
+     - 
+     - not kept
+   * - r08
+     - 89e9d55
+     - global route
+     - +0.174
+     - 0
+     - +0.017
+     - 158
+     - 
+     - 
+     - not kept
+   * - r09
+     - 89e9d55
+     - global route, stopped
+     - -2.670 (before repair)
+     - -551.4
+     - -0.407
+     - 11,961 (first route)
+     - 
+     - 852,799
+     - not kept
+   * - r10
+     - 89e9d55
+     - global route
+     - +0.637
+     - 0
+     - +0.029
+     - 152
+     - 
+     - 
+     - 667ce31
+   * - r11
+     - 89e9d55
+     - detailed route
+     - +0.738 (extracted)
+     - 0
+     - -0.551 (slow, extracted)
+     - 73
+     - 31,088
+     - 
+     - 49f76b0
+   * - r12
+     - 89e9d55
+     - global route
+     - +0.497
+     - 0
+     - +0.027
+     - 87
+     - 
+     - 861,651
+     - 1f87ead
+   * - r13
+     - 89e9d55
+     - GDS
+     - +0.484 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 31
+     - 0
+     - 861,334
+     - 8e9da8c
+
+Records
+-------
+
+- ``r01_first_tree.rst``: the first clock tree, the SRAM views and the port budgets.
+- ``r02_first_global_route.rst``: the first global route and the causes of its congestion.
+- ``r03_r09_congestion.rst``: the floorplan and capacity changes judged at global route.
+- ``r10_r11_edge_channels.rst``: the edge channels, the routing capacity, and the power grid's
+  via shorts found by the first detailed route.
+- ``r12_r13_first_gds.rst``: the grid made clean, the first ECO round and GDS, and the first
+  sign-off timing.
+
+``quenda_corr_routed.png`` is the routed layout of the last run that reached GDS (signal layers
+Metal2 to Metal5, supply wires and fill hidden).
