@@ -93,9 +93,10 @@ $(HANDOFF_WORK)/check.txt: $(HANDOFF_VIEWS)
 	@for net in VDD VSS; do grep -q "^check_power_grid $$net: all shapes connected" $(HANDOFF_DIR)/grid.txt \
 	  || { echo "no connected grid of $$net in $(HANDOFF_DIR)/grid.txt"; exit 1; }; done
 	@$(call run_handoff,check,$(HANDOFF_WORK)/check.log)
-	@$(call run_handoff,netlist,$(HANDOFF_WORK)/netlist.log)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call run_handoff,netlist,$(HANDOFF_WORK)/netlist_$(corner).log,\
+	  HANDOFF_CORNER=$(corner) HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$(corner))");)
 	@cat $(HANDOFF_WORK)/gds_check.log > $@.part
-	@grep -h "^check:" $(HANDOFF_WORK)/check.log $(HANDOFF_WORK)/netlist.log >> $@.part
+	@grep -h "^check:" $(HANDOFF_WORK)/check.log $(addprefix $(HANDOFF_WORK)/netlist_,$(addsuffix .log,$(HANDOFF_CORNERS))) >> $@.part
 	@mv $@.part $@
 
 handoff: $(HANDOFF_WORK)/check.txt

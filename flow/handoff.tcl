@@ -66,6 +66,16 @@ if {$step eq "abstract"} {
   source flow/read_scenes.tcl
   write_sdc -mode func $out/$name.sdc
 
+  # The driving cells are written with the slow library's name, which no other corner has, so they
+  # keep the cell alone as the constraints give it.
+  set file [open $out/$name.sdc r]
+  set text [read $file]
+  close $file
+  regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+  set file [open $out/$name.sdc w]
+  puts -nonewline $file $text
+  close $file
+
   write_abstract_lef -bloat_occupied_layers $out/$name.lef
 
   # fill cells hold no devices and are left out; decap and antenna cells stay for LVS
@@ -298,9 +308,10 @@ if {$step eq "abstract"} {
   }
 
 } elseif {$step eq "netlist"} {
-  # the netlist links, takes the constraints and every corner's parasitics
+  # the netlist with the constraints and the parasitics of one corner, as the integrator times it
+  set corner $::env(HANDOFF_CORNER)
   read_cell_views
-  foreach lib $::env(LIB_FILES) {
+  foreach lib $::env(HANDOFF_LIB_FILES) {
     read_liberty $lib
   }
   read_verilog $out/$name.v
@@ -316,13 +327,12 @@ if {$step eq "abstract"} {
   if {![llength $clocks]} {
     error "handoff: $name.sdc creates no clock"
   }
-  puts "check: $name.v links with its $cell_count cells, and $name.sdc creates the clocks $clocks"
-  foreach corner $corners {
-    read_spef $out/${name}_$corner.spef
-    set dangling [check_annotation $out/${name}_$corner.spef]
-    puts [format "check: %s.spef annotates every loaded net (%d drivers without load), setup %.3f and hold %.3f with slow cells" \
-      ${name}_$corner $dangling [worst_slack -max] [worst_slack -min]]
-  }
+  set spef $out/${name}_$corner.spef
+  read_spef $spef
+  set dangling [check_annotation $spef]
+  puts [format "check: %s corner, %s.v with %d cells, %s.sdc with clocks %s, %s on every loaded net\
+    (%d drivers without load): setup %.3f, hold %.3f" $corner $name $cell_count $name $clocks [file tail $spef] \
+    $dangling [worst_slack -max] [worst_slack -min]]
 
 } else {
   error "handoff: unknown step $step"
