@@ -70,7 +70,7 @@ def box_rect(box):
 
 def net_shapes(net):
     """Metal of the net by layer, its vias as (cut layer, cuts, metal below, metal above, origin),
-    and the reach of each via by cut layer."""
+    the reach of each via by cut layer, and the supply pins of standard cells by layer."""
     metal = defaultdict(Shapes)
     vias = []
     for wire in net.getSWires():
@@ -94,13 +94,14 @@ def net_shapes(net):
             for box in pin.getBoxes():
                 metal[box.getTechLayer().getName()].add(box_rect(box))
 
-    # supply pins of macros, which the grid reaches on their own metal
+    # Macro supply pins carry grid current between straps, so they count as grid metal. The
+    # supply pins of standard cells carry only their own cell's current.
+    cell_pins = defaultdict(Shapes)
     for terminal in net.getITerms():
-        if not terminal.getInst().getMaster().isBlock():
-            continue
+        macro = terminal.getInst().getMaster().isBlock()
         for layer, rect in terminal.getGeometries():
             if layer.getType() == "ROUTING":
-                metal[layer.getName()].add((rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+                (metal if macro else cell_pins)[layer.getName()].add((rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
 
     # the solver joins the nearest nodes of the two metals, which may lie a little outside the via
     reach = defaultdict(Shapes)
@@ -108,7 +109,7 @@ def net_shapes(net):
         rects = below + above
         reach[cut].add((min(rect[0] for rect in rects) - VIA_REACH, min(rect[1] for rect in rects) - VIA_REACH,
                         max(rect[2] for rect in rects) + VIA_REACH, max(rect[3] for rect in rects) + VIA_REACH), index)
-    return metal, vias, reach
+    return metal, vias, reach, cell_pins
 
 
 def distance(rects, point):
@@ -165,9 +166,10 @@ class Grid:
     def check(self, net_name, segments):
         """The worst share of the limit on each layer, with its words, and the segments on no shape."""
         net = self.block.findNet(net_name)
-        metal, vias, reach = net_shapes(net)
+        metal, vias, reach, cell_pins = net_shapes(net)
         units = self.units
         worst, off_shape, unknown = {}, defaultdict(int), set()
+        in_cells = defaultdict(lambda: [0, 0.0])
         spans = defaultdict(list)
         via_current = defaultdict(float)
 
@@ -199,6 +201,13 @@ class Grid:
                             spans[layer_0, index, axis].append((low, high, milliamperes))
                             counted = True
                 if counted:
+                    continue
+                # links that the solver draws between cells' own pins and the rails
+                ends_in_cells = [any(True for _ in cell_pins[layer_0].holding(point)) for point in (point_0, point_1)]
+                ends_on_grid = [any(True for _ in metal[layer_0].holding(point)) for point in (point_0, point_1)]
+                if not held and any(ends_in_cells) and all(cell or grid for cell, grid in zip(ends_in_cells, ends_on_grid)):
+                    in_cells[layer_0][0] += 1
+                    in_cells[layer_0][1] = max(in_cells[layer_0][1], milliamperes)
                     continue
                 if held:
                     width = min(min(rect[2] - rect[0], rect[3] - rect[1]) for _, rect, _ in held) / units
@@ -242,7 +251,7 @@ class Grid:
             cut, cuts, _, _, (x, y) = vias[index]
             judge(cut, milliamperes / (cuts * self.limits[cut]),
                   f"{milliamperes:.3g} mA through {cuts} cuts at ({x / units:g}, {y / units:g})")
-        return worst, off_shape, unknown, len(via_current)
+        return worst, off_shape, unknown, in_cells, len(via_current)
 
 
 def main():
@@ -288,7 +297,7 @@ def main():
             report(False, name, f"{path} holds no segment")
             continue
 
-        worst, off_shape, unknown, via_count = grid.check(net, segments)
+        worst, off_shape, unknown, in_cells, via_count = grid.check(net, segments)
         if unknown:
             report(False, name, f"no current limit or no such layer for {', '.join(sorted(unknown))}")
         for layer in sorted(worst, key=lambda layer: grid.layers[layer].getNumber()):
@@ -299,6 +308,9 @@ def main():
                 note = f"; {off_shape[layer]} segments on no shape of the net, each taken at {taken}"
             report(100 * ratio <= args.share, f"{name} {layer}",
                    f"worst {100 * ratio:.1f}% of the DC limit at {args.scale:g} times the current, {text}{note}; allowed {args.share:g}%")
+        for layer, (count, largest) in in_cells.items():
+            print(f"note: {name} {layer}: {count} segments lie in standard cells' supply pins or join them to the rails, and are no straps, "
+                  f"the largest with {largest:.3g} mA")
         print(f"check_current_density: {net}, {len(segments)} segments and {via_count} vias from {path}")
 
     if failures:

@@ -159,7 +159,7 @@ check_current_density = $(call run_layout_python,scripts/check_current_density.p
 current-density:
 	@rm -rf $(CURRENT_DIR) && mkdir -p $(CURRENT_DIR)
 	@$(check_current_density) --ir-dir $(IR_DIR) --def $(CURRENT_DEF) > $(CURRENT_DIR)/check.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL)|^check_current_density" $(CURRENT_DIR)/check.log || tail -n 20 $(CURRENT_DIR)/check.log; exit $$status
+	  status=$$?; grep -E "^(PASS|FAIL|note:)|^check_current_density" $(CURRENT_DIR)/check.log || tail -n 20 $(CURRENT_DIR)/check.log; exit $$status
 
 # a small grid of the project's own must pass, and the same with one Metal5 segment raised over
 # its limit must fail there
