@@ -208,8 +208,8 @@ if {$step eq "abstract"} {
   }
   read_def $::env(HANDOFF_DEF)
 
-  # The constraints come from a copy without set_driving_cell, which the model would count into
-  # every arc behind the clock port.
+  # The constraints come from a copy without set_driving_cell, so that no model counts the clock
+  # port's driving cell into its arcs.
   set ::clock_tree_built 1
   read_sdc $work/constraints/func.sdc
 
