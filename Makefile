@@ -349,5 +349,5 @@ signoff-function:
 # what CI runs, the test command of the README
 
 .PHONY: ci signoff-function
-ci: model-test xcheck xcheck-bad signoff-function ci-flow
-	@echo "ci: model tests, four-state check, sign-off function checks and the flow through placement passed"
+ci: model-test xcheck xcheck-bad signoff-function ci-flow ci-gates
+	@echo "ci: model tests, four-state checks, sign-off function checks, the flow through placement and the gate-level checks passed"

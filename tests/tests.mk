@@ -180,3 +180,15 @@ current-density-bad:
 	  || { tail -n 20 $(CURRENT_BAD_DIR)/over_limit.log; echo "current-density-bad: failed for another reason"; exit 1; }
 	@test "$$(grep -c '^FAIL' $(CURRENT_BAD_DIR)/over_limit.log)" -eq 1 || { echo "current-density-bad: more than the raised segment failed"; exit 1; }
 	@echo "current-density-bad: the sample grid passed, and its Metal5 segment at 5 mA failed, as expected"
+
+# the gate-level checks on the placed netlist and the planted faults, for CI
+
+ci-gates:
+	@$(MAKE) --no-print-directory scan-shift scan-shift-bad bist-netlist bist-netlist-bad \
+	  xcheck-netlist xcheck-netlist-bad current-density-bad GATE_NETLIST=$(FLOW_DIR)/place/place.v
+
+# the project's own checks that follow a whole sign-off run on the final layout
+
+own-checks: scan-shift bist-netlist xcheck-netlist current-density
+
+.PHONY: ci-gates own-checks
