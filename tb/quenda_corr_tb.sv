@@ -1592,6 +1592,7 @@ module quenda_corr_tb;
     setting = random_setting(256, 2);
     setup_setting(setting);
     start_core(100000);
+    load_code(random_setting(256, 2));
     wait_intervals(1, 6000, "bist, first interval");
     while (got.size() < 200) @(negedge clk);
     @(posedge clk);
@@ -1627,10 +1628,24 @@ module quenda_corr_tb;
     wait_status(BIST_ACTIVE | BIST_DONE | BIST_FAIL, 32'h0, 30, "BIST status clears when mbist_en falls");
     expect_register(BIST_FAIL_MAP, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL_MAP keeps the last result");
     reg_refused(1, COMMAND, START);
+
+    // both code buffers were loaded before the test and must now read as cleared, so commits with
+    // SWAP and no code words correlate with a code of zeros
+    for (int w = 0; w < word_count; w++) loadable_code[w] = 64'h0;
     setting = random_setting(256, 2);
-    setup_setting(setting);
-    start_core(2 * 512);
-    wait_intervals(2, 2 * 3072 + 3000, "bist, after restart");
+    write_config(setting);
+    commit(1'b1);
+    wait_taken(60);
+    start_core(4 * 512);
+    wait_samples(100);
+    commit(1'b1);
+    wait_taken(4000);
+    setting = random_setting(256, 2);
+    load_code(setting);
+    commit(1'b1);
+    wait_taken(4000);
+    wait_intervals(4, 4 * 3072 + 3000, "bist, after restart");
+    if (history[session_floor].code[0] != setting.code[0]) fail("the last interval after the test did not use the loaded code");
     expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
   endtask
 
@@ -1694,6 +1709,7 @@ module quenda_corr_tb;
 
   task automatic run_long_range();
     Setting setting;
+    int gap;
     setting = random_setting(4096, 1);
     setting.offset = 3000;
     setup_setting(setting);
@@ -1723,6 +1739,25 @@ module quenda_corr_tb;
     wait_taken(60);
     start_core(256);
     wait_intervals(1, 1536 + 3000, "long range, restart after the stop");
+
+    // a START as soon as RUNNING clears, while the stopped interval is still replayed
+    samples_wanted = 3 * 256;
+    feeding = 1'b1;
+    wait_samples(2 * 256 + 100);
+    reg_write(COMMAND, STOP);
+    wait_samples(samples_wanted);
+    wait_status(RUNNING, 32'h0, 30, "STOP: RUNNING clears after the last sample of the interval");
+    reg_write(COMMAND, START);
+    gap = int'((byte7_time - sample_time[samples_wanted - 1]) / period_ns);
+    $display("note: START accepted %0d cycles after the last sample of the stopped interval", gap);
+    if (gap > 250) fail($sformatf("the START came %0d cycles after the last sample, after the replay of the stopped interval", gap));
+    wait_intervals(3, 3000, "long range, the stopped interval after a new START");
+    wait_status(RUNNING, RUNNING, 30, "Commands: START sets RUNNING");
+    begin_session(256);
+    samples_wanted = 2 * 256;
+    feeding = 1'b1;
+    wait_intervals(2, 2 * 1536 + 3000, "long range, a START while the stopped interval is replayed");
+    expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
   endtask
 
   task automatic run_model_case();
