@@ -72,6 +72,10 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net "scan_out\[$chain\]" -buffer_name scan_out_port_$chain \
     -net_name scan_out_gated_$chain
 }
+
+# Timing repair takes out a buffer that drives a single load, as mbist_en's does, so the buffers
+# put in by hand are kept from it.
+set_dont_touch [get_cells {test_mode_port* scan_en_port* mbist_en_port* scan_out_port_*}]
 repair_design -case_ports
 detailed_placement
 

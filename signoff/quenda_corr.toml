@@ -1,4 +1,6 @@
 include = "signoff/quenda_corr.limits.toml"
+# each tool of a whole run gets three times its usual time on a die of 4 mm2
+patience = 3
 design = "design.json"
 
 [files]
@@ -54,13 +56,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# The kit's extra rules run on one core and take over an hour on a core of this size; the main
+# rules run in full, as at a release of a block over 10,000 cells.
+[decks]
+extra_rules = false
+
 # fed only at the five tap pads of each rail on TopMetal1, at the middle of each pad, as the
 # floorplan stage placed them (taps.txt); check_floorplan holds these points to that record
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["TopMetal1", 429.60, 1646.86], ["TopMetal1", 1329.60, 1646.86], ["TopMetal1", 2179.60, 1646.86], ["TopMetal1", 679.60, 5.00], ["TopMetal1", 1979.60, 5.00]]
-sources.VSS = [["TopMetal1", 454.60, 1646.86], ["TopMetal1", 1304.60, 1646.86], ["TopMetal1", 2204.60, 1646.86], ["TopMetal1", 654.60, 5.00], ["TopMetal1", 1954.60, 5.00]]
+sources.VDD = [["TopMetal1", 429.60, 1601.50], ["TopMetal1", 1279.60, 1601.50], ["TopMetal1", 2129.60, 1601.50], ["TopMetal1", 629.60, 5.00], ["TopMetal1", 1929.60, 5.00]]
+sources.VSS = [["TopMetal1", 404.60, 1601.50], ["TopMetal1", 1254.60, 1601.50], ["TopMetal1", 2104.60, 1601.50], ["TopMetal1", 654.60, 5.00], ["TopMetal1", 1904.60, 5.00]]
 
 # crossings between clk and ring_clk, and the asynchronous inputs; scan shift has one clock
 
