@@ -154,6 +154,36 @@ runs build an export of committed RTL (``RTL_DIR``), never the work tree.
      - 0
      - 861,334
      - 8e9da8c
+   * - r14
+     - 89e9d55
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - b9dcd87
+   * - r15
+     - ffc732a
+     - GDS
+     - +0.516 (sign-off)
+     - 0
+     - +0.043 (sign-off)
+     - 3
+     - 0
+     - 735,218
+     - b9dcd87
+   * - r16
+     - ffc732a
+     - GDS, whole sign-off
+     - +0.562 (ECO round)
+     - 0
+     - +0.100 (ECO round)
+     - 2
+     - 0
+     - 734,324
+     - 6eabeaa
 
 Records
 -------
@@ -165,6 +195,9 @@ Records
   via shorts found by the first detailed route.
 - ``r12_r13_first_gds.rst``: the grid made clean, the first ECO round and GDS, and the first
   sign-off timing.
+- ``r14_r16_lanes48.rst``: the 48-lane RTL, its sign-off timing and the port buffer kept from
+  repair.
+- ``r16_signoff.rst``: the whole sign-off run of r16.
 
 ``quenda_corr_routed.png`` is the routed layout of the last run that reached GDS (signal layers
 Metal2 to Metal5, supply wires and fill hidden).
