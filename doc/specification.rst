@@ -289,10 +289,36 @@ core area less the 150 x 150 um keep-out:
 
    H = sqrt(((A_cells + A_macros) / 0.52 + 22,500) / 1.6)
 
-``W`` and ``H`` are the width and height of the core area. With the estimate
-of 0.65 mm2 of cells and 1.407 mm2 of macros this gives ``H`` of about 1,577 um
-and ``W`` of about 2,523 um (estimate). The outline is set at RTL freeze from
-the frozen netlist, and the tap positions are fixed with it. The southwest corner holds the keep-out for the SoC's process and
+``W`` and ``H`` are the width and height of the core area. With the plan's
+estimate of 0.65 mm2 of cells the formula gives about 2,523 um by 1,577 um.
+
+The RTL at 48 lanes (run r15) gives 668,169 um2 of standard cells after scan
+insertion and 1,407,158 um2 of macros, 2,075,327 um2 in all. The formula then
+gives a core of 2,533.92 um by 1,583.82 um, snapped to the placement sites, and
+with core margins of 9.60 um on the sides and 11.34 um at the top and bottom
+the die is 2,553.12 um by 1,606.50 um (4.102 mm2). The tap positions are fixed
+with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - Tap centres, x in um
+   * - VDD
+     - north
+     - 429.6, 1,279.6, 2,129.6
+   * - VDD
+     - south
+     - 629.6, 1,929.6
+   * - VSS
+     - north
+     - 404.6, 1,254.6, 2,104.6
+   * - VSS
+     - south
+     - 654.6, 1,904.6
+
+Each tap is a 10 um square on TopMetal1 at the die edge. The southwest corner holds the keep-out for the SoC's process and
 temperature monitor, with no cells and no Metal1 to Metal4.
 
 Regions
