@@ -62,10 +62,13 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing: signals on Metal2 to Metal5. Metal2 is held back most for the cells' pin access; Metal3
 # and Metal5 carry everything that leaves the macro channels, which need the horizontal tracks.
 export ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.2 Metal4 0.15 Metal5 0.15
-# Gcell edges that may stay over their adjusted capacity after global route. Three edges at the
-# code channel's mouth stay one track over, with the tracks that the adjustments hold back still
-# free there, and are left to the detailed router.
+
+# Gcell edges that may stay over their adjusted capacity after global route. Two or three edges at
+# the code channel's mouth stay one track over, with the tracks that the adjustments hold back
+# still free there, and are left to the detailed router.
 export OVERFLOW_LIMIT = 3
+
+# antennas, fill without decap cells, detailed route and extraction
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 20
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
