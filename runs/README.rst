@@ -199,5 +199,9 @@ Records
   repair.
 - ``r16_signoff.rst``: the whole sign-off run of r16.
 
+``signoff.csv`` holds the main figures of the last whole sign-off, written by ``signoff run
+--record``; a later run fails its ``record`` check when a figure moves by more than 2%, and the
+file is then written and committed again.
+
 ``quenda_corr_routed.png`` is the routed layout of the last run that reached GDS (signal layers
 Metal2 to Metal5, supply wires and fill hidden).
