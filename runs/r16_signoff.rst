@@ -5,7 +5,7 @@ r16 is r15 with the hand-placed port buffers kept from timing repair. It was bui
 ffc732a, which was also the RTL of the work tree when sign-off ran, and signed off with
 ``make signoff`` (``signoff run signoff/quenda_corr.toml``) in 19 min 48 s of wall time. Every
 check passed except ``record``, which failed because ``runs/signoff.csv`` held no figures yet. A
-second whole run with ``--record`` (18 min 30 s) wrote that file and ended with::
+second whole run with ``--record`` (18 min 40 s) wrote that file and ended with::
 
   N/A   record       15 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS quenda_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
