@@ -12,3 +12,7 @@ puts "finish: $antennas antenna violations"
 write_db $stage_dir/$name.odb
 write_def $stage_dir/$name.def
 write_verilog $stage_dir/$name.v
+
+if {$antennas > 0 || [file size $stage_dir/drc.rpt] > 0} {
+  error "finish: $antennas antenna violations and router markers in $stage_dir/drc.rpt"
+}
