@@ -24,6 +24,16 @@ runs build an export of committed RTL (``RTL_DIR``), never the work tree.
      - DRC
      - Area (um2)
      - Commit
+   * - r00
+     - c27c311 (64 and 48 lanes)
+     - placement (64 lanes)
+     - +0.83 (before the tree)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - c27c311
    * - r01
      - 98e6a24
      - clock tree
@@ -188,6 +198,7 @@ runs build an export of committed RTL (``RTL_DIR``), never the work tree.
 Records
 -------
 
+- ``r00_lanes_trial.rst``: the trial synthesis at 64 and 48 lanes and the choice of 48.
 - ``r01_first_tree.rst``: the first clock tree, the SRAM views and the port budgets.
 - ``r02_first_global_route.rst``: the first global route and the causes of its congestion.
 - ``r03_r09_congestion.rst``: the floorplan and capacity changes judged at global route.
@@ -205,3 +216,6 @@ file is then written and committed again.
 
 ``quenda_corr_routed.png`` is the routed layout of the last run that reached GDS (signal layers
 Metal2 to Metal5, supply wires and fill hidden).
+
+r16 was built again from a clean checkout of commit 4619517 with ``make layout``, to GDS in
+5 min 40 s; its final DEF was the same file, byte for byte.
