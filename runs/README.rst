@@ -25,7 +25,7 @@ runs build an export of committed RTL (``RTL_DIR``), never the work tree.
      - Area (um2)
      - Commit
    * - r00
-     - c27c311 (64 and 48 lanes)
+     - 64 and 48 lanes, before c27c311
      - placement (64 lanes)
      - +0.83 (before the tree)
      - 0
@@ -33,7 +33,7 @@ runs build an export of committed RTL (``RTL_DIR``), never the work tree.
      - 
      - 
      - 
-     - c27c311
+     - a69782f
    * - r01
      - 98e6a24
      - clock tree
