@@ -613,7 +613,9 @@ same stimulus. Its runs take less than 40 seconds together in Verilator.
        cycle after release is served.
    * - ``bist``
      - Memory BIST entered and left during traffic, with the wrapper
-       assertions on
+       assertions on. After the test both code buffers read as cleared:
+       commits with ``SWAP`` and no code words give profiles of an all-zero
+       code.
    * - ``overrun``
      - Samples arriving faster than the replay. ``OVERRUN`` is set,
        ``RUNNING`` clears and no profile of the abandoned interval is sent.
@@ -621,17 +623,19 @@ same stimulus. Its runs take less than 40 seconds together in Verilator.
      - Echoes that straddle a repetition boundary, including a target at bin
        256 with ``L`` = 512 and an alternating row on channel 1
    * - ``long_range``
-     - ``OFFSET`` near 4,095, so that ``r`` exceeds ``L``
+     - ``OFFSET`` near 4,095, so that ``r`` exceeds ``L``, and a ``STOP``
+       followed by a ``START`` while the stopped interval is still replayed
    * - ``model_case``
      - The committed case files in ``tests/cases`` (``L`` = 256, ``M`` = 2,
        ``OFFSET`` = 37, two intervals), profile compared word for word
 
 Because ``LANES`` is 48, every run of the bench exercises the lane count of
 the plan review's finding DR-4, and the model case is made for 48 lanes. The
-model's tests (``tests/test_model.py``)
-check it against a direct evaluation of the interface formula and against
-worked cases, and ``model/make_case.py --check`` holds the case files to the
-model.
+model's tests (``tests/test_model.py``) check it against a direct evaluation
+of the interface formula and against worked cases, and
+``model/make_case.py --check`` holds the case files to the model. The mutants
+that survive the bench, and why no port shows them, are in "Quenda-CORR
+verification".
 
 The project's own scripts cover what the sign-off command does not:
 
@@ -646,7 +650,7 @@ The project's own scripts cover what the sign-off command does not:
    * - Memory BIST
      - The March C- test on the final netlist passes on all 12 macros
    * - Four-state reset check
-     - No control output is unknown after reset
+     - No control output is unknown after reset, on the RTL and on a netlist
    * - Floorplan and scan targets
      - Utilization, keep-out, pin sides, macro orientation, scan chains,
        routing layers and tap positions of the placed design
