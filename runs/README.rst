@@ -186,10 +186,10 @@ runs build an export of committed RTL (``RTL_DIR``), never the work tree.
      - b9dcd87
    * - r16
      - ffc732a
-     - GDS, whole sign-off
-     - +0.562 (ECO round)
+     - GDS, whole sign-off passed
+     - +0.478 (sign-off)
      - 0
-     - +0.100 (ECO round)
+     - +0.024 (sign-off, shift)
      - 2
      - 0
      - 734,324
