@@ -36,6 +36,12 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+puts [format "utilization target gives a core of %.2f x %.2f um" $core_width $core_height]
+
+# the outline frozen with the RTL, which the tap positions follow
+if {$::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
 set x0 $::env(CORE_MARGIN_X)
 set y0 $::env(CORE_MARGIN_Y)
 set x1 [expr {$x0 + $core_width}]

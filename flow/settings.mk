@@ -32,6 +32,8 @@ export TIMING_MODES = func shift mbist
 export PLACE_SITE = CoreSite
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.625
+# the core that the utilization target gave the RTL at its freeze (run r15); empty to recompute
+export CORE_SIZE = 2533.92 1583.82
 export CORE_MARGIN_X = 9.6
 export CORE_MARGIN_Y = 11.34
 export KEEPOUT_SIZE = 150
