@@ -220,7 +220,8 @@ layout: gds routed-image
 signoff: layout
 	@echo "sign-off, log in $(FLOW_DIR)/so_full.log"
 	@signoff run signoff/$(DESIGN_NAME).toml --out $(FLOW_DIR)/so_full > $(FLOW_DIR)/so_full.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(FLOW_DIR)/so_full.log || tail -n 30 $(FLOW_DIR)/so_full.log; exit $$status
+	  status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(FLOW_DIR)/so_full.log || tail -n 30 $(FLOW_DIR)/so_full.log; \
+	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # picture of the placed design
 
