@@ -101,6 +101,35 @@ The sign-off command said so in its notes:
 - glitch power, since the activity comes from a run without cell delays;
 - the insides of the SRAM macros, which are the kit's black boxes.
 
-Nothing in the flow measured the current density of the straps and vias against 70% of the
-technology LEF's limit, and no simulation of scan shift through the chains or of the BIST on the
-final netlist was run by this stage of the work.
+The project's own checks were run afterwards on the same final netlist and on the currents of the
+recorded run (``make own-checks``), and all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift
+     - 8 chains of 862 and 863 flops, zeros, ones and random data, 5,242 shift cycles at 40 ns
+   * - Memory BIST
+     - ``mbist_done`` 5,136 cycles after ``mbist_en``, ``mbist_fail`` 0, ``BIST_FAIL_MAP`` 0
+   * - Four-state reset check
+     - no control output unknown after reset
+   * - Current density at 1.25 times the current
+     - worst 64.3% of the DC limit (VSS Metal4 at x = 404.3 um beside a north tap), VDD 50.9%
+       (Metal5), every via under 39%
+
+Excerpt of the current-density check::
+
+  PASS current density VSS Metal4: worst 64.3% of the DC limit at 1.25 times the current,
+       3.61 mA across 2.81 um at (404.305, 1553.12); allowed 70%
+  PASS current density VDD Metal5: worst 50.9% of the DC limit at 1.25 times the current,
+       4.07 mA across 4.00 um at (434.245, 1577.12); allowed 70%
+  check_current_density PASS: VDD and VSS within 70% of the DC limit at 1.25 times the current
+
+An earlier layout of the same RTL (before the spread straps moved midway between the rails) read
+83.3% on VSS Metal4 at the same tap, so the margin there depends on the straps next to the taps.
+
+The core size was then fixed in the settings at the value that the utilization target gives this
+RTL (commit a70b045). The flow of that commit, run from synthesis in a build folder of its own,
+gave a final DEF equal byte for byte to r16's.
