@@ -127,8 +127,8 @@ Excerpt of the current-density check::
        4.07 mA across 4.00 um at (434.245, 1577.12); allowed 70%
   check_current_density PASS: VDD and VSS within 70% of the DC limit at 1.25 times the current
 
-An earlier layout of the same RTL (before the spread straps moved midway between the rails) read
-83.3% on VSS Metal4 at the same tap, so the margin there depends on the straps next to the taps.
+An earlier routed layout, with the grid as it stood before r15, read 83.3% on VSS Metal4 at the
+same tap, so the margin there depends on the straps next to the taps.
 
 The core size was then fixed in the settings at the value that the utilization target gives this
 RTL (commit a70b045). The flow of that commit, run from synthesis in a build folder of its own,
