@@ -1,7 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the planned 31,000 placed cells
+# twice the planned 31,000 cells; the 48-lane RTL gives 31,634 after synthesis and about 39,900
+# placed with the tree, repair buffers and ties
 cells = 62000
 
 [[timing.clock]]
@@ -67,3 +68,10 @@ max = 460
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 6
+
+# the outline frozen with the RTL: die 2,553.12 x 1,606.50 um, core 2,533.92 x 1,583.82 um (1.6:1)
+# at 52% utilization of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+min = 4101500
+max = 4101700
