@@ -393,15 +393,16 @@ A ``COMMAND`` write must set exactly one of ``START``, ``STOP`` and ``COMMIT``.
      - Accepted when
      - Effect
    * - ``START``
-     - not ``RUNNING``, ``CODE_VALID``, core not in reset, no BIST
+     - not ``RUNNING``, ``CODE_VALID``, core not in reset, ``BIST_ACTIVE`` 0
      - The core starts counting samples from chip 0 of the first interval.
    * - ``STOP``
-     - core not in reset, no BIST
+     - core not in reset, ``BIST_ACTIVE`` 0
      - The samples of the interval in progress are still taken and its
        profile is sent. ``RUNNING`` clears after its last sample, and later
        samples are ignored.
    * - ``COMMIT``
-     - no ``COMMIT_PENDING``, no ``CODE_BUSY``, core not in reset, no BIST,
+     - no ``COMMIT_PENDING``, no ``CODE_BUSY``, core not in reset,
+       ``BIST_ACTIVE`` 0,
        and ``L*M`` of the pending values at least 256
      - The pending configuration, and with ``SWAP`` the loaded code buffer,
        become the core's for the next interval. ``COMMIT_PENDING`` is set
@@ -504,9 +505,8 @@ BIST ports at the ``clk`` rate. While ``mbist_en`` is high the core is held idle
 as in a core reset: ``RUNNING`` clears, ``m_axis_tvalid`` drops and samples are
 ignored. ``mbist_done`` rises when the test ends and stays high until
 ``mbist_en`` falls; ``mbist_fail`` is valid while ``mbist_done`` is high. The
-test leaves every macro cleared, so ``CODE_VALID`` clears and a code must be
-loaded and committed again before a start. ``BIST_FAIL_MAP`` keeps the result
-of the last test until the next one starts.
+test leaves every macro cleared. ``BIST_FAIL_MAP`` keeps the result of the last
+test until the next one starts.
 
 .. list-table::
    :header-rows: 1
@@ -520,6 +520,34 @@ of the last test until the next one starts.
    * - 4 to 11
      - accumulator channel 0 buffer 0 I, Q, buffer 1 I, Q, then channel 1 in
        the same order
+
+The ring side learns of the test through ``BIST_ACTIVE``. It reads 1 from the
+first status copy taken after the core sees the request until the core has been
+released from the test. The core is released when ``mbist_en`` falls after
+``mbist_done`` has risen, or a few ``clk`` cycles after ``mbist_en`` falls
+during the test. Every request that the core sees is shown in at least one
+status copy, however short the request, so none is missed by the ring side.
+``BIST_ACTIVE`` reads 1 within 20 ``ring_clk`` cycles after ``mbist_en`` rises,
+and reads 0 again within 30 ``ring_clk`` cycles after ``mbist_en`` falls.
+
+While ``BIST_ACTIVE`` reads 1, ``START``, ``STOP``, ``COMMIT`` and ``CODE_HI``
+writes are refused as described in `Frames`_, and ``CODE_VALID`` clears. A
+``START`` after any test is therefore refused until a code has been loaded and
+committed with ``SWAP`` again.
+
+A ``START`` written within a few ``ring_clk`` cycles after a short request, before
+any status copy can show it, finds ``BIST_ACTIVE`` still 0 and is not refused at
+the frame. The core then drops it, since the test has cleared the configuration
+and code that it would run with: ``RUNNING`` stays 0, and the status copies that
+follow show ``BIST_ACTIVE`` and a cleared ``CODE_VALID``. The core drops every
+``START`` that reaches it after a request until it has taken a ``COMMIT`` with
+``SWAP``. So no ``START`` after a test sets ``RUNNING`` with a configuration or
+code that the test has cleared, and software that finds ``RUNNING`` at 0 after
+an accepted ``START`` reads the cause in ``STATUS``.
+
+When ``mbist_en`` falls before the test has ended, the march stops and
+``mbist_done`` and ``mbist_fail`` stay low. The macros are then left partly
+written, and the rules above apply as after a whole test.
 
 Test
 ----

@@ -8,6 +8,60 @@ Verification in the design specification. Sign-off builds the same bench on
 the RTL, measures line and branch coverage over all runs, and draws mutants of
 the RTL that the runs must catch.
 
+Memory BIST and commands
+------------------------
+
+The ``bist`` run checks the rules of the interface specification (Memory BIST)
+for three kinds of request, each followed by ``START`` writes. A ``START``
+written more than 20 ``ring_clk`` cycles after ``mbist_en`` rose must be
+refused. An earlier one may be accepted, but must not set ``RUNNING``.
+``STATUS`` is then read back to back until 30 ``ring_clk`` cycles after the last
+accepted ``START``, and every read must show ``RUNNING`` at 0. After every
+request ``STATUS`` must read ``RUNNING``, ``CODE_VALID``, ``BIST_ACTIVE``,
+``BIST_DONE`` and ``BIST_FAIL`` at 0 within 30 ``ring_clk`` cycles after
+``mbist_en`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Request
+     - Stimulus and checks
+   * - Whole test
+     - Raised during traffic. ``START``, ``STOP``, ``COMMIT`` and ``CODE_HI``
+       are refused during the test, and ``BIST_ACTIVE`` reads 1 before and
+       after ``mbist_done`` rises. A ``START`` in the first frame after
+       ``mbist_en`` falls is refused, and so is one after ``BIST_ACTIVE`` has
+       cleared.
+   * - Ended during the march
+     - ``mbist_en`` falls 300 to 500 ``clk`` cycles after it rose, on a running
+       core. ``STATUS`` is read back to back during the test, and every read
+       from 20 ``ring_clk`` cycles after the rise must show ``BIST_ACTIVE``.
+       Three ``START`` writes follow back to back, the first taking effect one
+       to three ``clk`` cycles after the fall, and all are refused.
+       ``mbist_done`` and ``mbist_fail`` stay low.
+   * - Two to four ``clk`` cycles
+     - Four requests on an idle core with a committed code, each followed by
+       three ``START`` frames back to back. For three of them the first frame
+       starts after the fall. For the last one the first ``START`` takes effect
+       one to three ``clk`` cycles after the fall, before any status copy can
+       show the request. ``mbist_done`` and ``mbist_fail`` stay low. A code is
+       then loaded and committed with ``SWAP``, and a ``START`` must set
+       ``RUNNING`` and give one interval that matches the model.
+
+A short request may show in a single status copy, which a read every ten
+``ring_clk`` cycles can miss. Such a request is therefore judged by the
+outcome of the ``START`` writes and the cleared ``CODE_VALID`` rather than by a
+read of ``BIST_ACTIVE``.
+
+The case has known weaknesses. With the core's drop of a late ``START`` taken
+out of a copy of the RTL, the ``bist`` run failed for six of the seeds 1 to 8
+and passed for seeds 2 and 5, whose only accepted ``START`` reached the core
+while it was still held by the request. Sign-off runs seed 1 alone, which
+fails on that fault. A dropped ``START`` is judged by ``RUNNING`` alone, since
+no samples are sent after it, and the first read comes about 27 ``ring_clk``
+cycles after the write, so a ``RUNNING`` pulse shorter than that would pass.
+
 Surviving mutants
 -----------------
 
@@ -45,8 +99,7 @@ The numbers are those of the mutant draw with the default seed.
        macro output. The window takes a word three edges after its own read
        request, and a write-through reaches that word only if the write was
        accepted in the same cycle as a read of the same buffer, which the
-       store never does. Idle cycles have the memory enable low. The later
-       draw sets this mutant aside as a read that no output uses.
+       store never does. Idle cycles have the memory enable low.
    * - 17
      - ``sram_1p_64x64.sv:37``: the BIST read enable of sample buffer 1 is
        stuck at 1.
@@ -64,6 +117,16 @@ The numbers are those of the mutant draw with the default seed.
        finds, which the bench cannot make, or the contents left by a test
        that ``mbist_en`` ends early, which the interface specification does
        not state.
+   * - 102
+     - ``sample_input.sv:76``: ``clear`` is taken as 0 in the logic of
+       ``segments_needed`` alone, which then follows ``interval_length``
+       during a core reset or a memory test as well.
+     - None, from the RTL. ``segments_needed`` is read only through
+       ``interval_complete``, which needs ``length_known``. The clear branch
+       clears ``length_known``, and it is set again only in the cycle that
+       also loads ``segments_needed`` from a new interval's length, so a value
+       taken during the clear is always overwritten before it is read. This
+       mutant was not rebuilt by hand.
    * - 107
      - ``replay_sequencer.sv:348``: a context is chosen again while one is
        already waiting.
@@ -91,7 +154,8 @@ The numbers are those of the mutant draw with the default seed.
        256, so every interval has at least four segments. A checker bound to
        the sequencer found no extra load with another value in any run.
 
-The mutant run with these checks leaves mutants 1
-and 17 of the 30 drawn over all modules and mutants 95 and 110 of the 20 drawn
-in control logic. Mutant 2 was set aside by rule and redrawn as a mutant that
-the ``stalls`` run catches.
+The mutant run with these checks leaves mutants 1, 2 and 17 of the 30 drawn
+over all modules and mutants 95, 102 and 110 of the 20 drawn in control logic.
+Mutant 101 was set aside by rule and redrawn. Mutant 102 entered the draw with
+the memory test's start rule (Memory BIST and commands), which moved the draw
+over the changed RTL.

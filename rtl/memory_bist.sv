@@ -207,7 +207,7 @@ module memory_bist (
   assign bist_check_large = check_large[1];
   assign bist_expect = expect_value[1];
 
-  assign mbist_active = mbist_request;
+  assign mbist_active = core_hold;
   assign mbist_fail_map = fail_bits;
   assign mbist_fail = mbist_done && (fail_bits != 12'd0);
   assign core_hold = mbist_request || ((state != BIST_IDLE) && (state != BIST_DONE));

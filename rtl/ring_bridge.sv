@@ -93,6 +93,8 @@ module ring_bridge (
   logic [STATUS_WIDTH-1:0] status_live;
   logic [STATUS_WIDTH-1:0] status_hold;
   logic         status_started;
+  logic         bist_seen;
+  logic         start_barred;
   logic         status_load;
   logic         status_loaded;
   logic         status_request;
@@ -193,8 +195,21 @@ module ring_bridge (
       stop_pulse <= 1'b0;
     end else begin
       command_acknowledge <= command_request_sync && !ring_in_reset;
-      start_pulse <= command_request_sync && !command_acknowledge && !ring_in_reset && !command_stop_hold;
+      start_pulse <= command_request_sync && !command_acknowledge && !ring_in_reset && !command_stop_hold && !start_barred;
       stop_pulse <= command_request_sync && !command_acknowledge && !ring_in_reset && command_stop_hold;
+    end
+  end
+
+  // A START that the ring took before any status copy could show a test finds the core's
+  // configuration and code cleared by that test. The core drops such a START until it has taken a
+  // COMMIT with SWAP after the test, as the ring side refuses one until CODE_VALID is set again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_barred <= 1'b0;
+    end else if (mbist_active) begin
+      start_barred <= 1'b1;
+    end else if (commit_valid && commit_taken && commit_swap_core) begin
+      start_barred <= 1'b0;
     end
   end
 
@@ -344,7 +359,7 @@ module ring_bridge (
     status_active_buffer,
     status_overrun_count,
     status_drop_count,
-    mbist_active,
+    mbist_active || bist_seen,
     mbist_done,
     mbist_fail,
     mbist_fail_map
@@ -370,6 +385,18 @@ module ring_bridge (
 
   always_ff @(posedge status_clk) begin
     status_hold <= status_live;
+  end
+
+  // A test too short for any snapshot to see it must still reach the ring, which refuses commands
+  // while it reads BIST. So the bit stays set until a snapshot taken after the release has loaded it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_seen <= 1'b0;
+    end else if (mbist_active) begin
+      bist_seen <= 1'b1;
+    end else if (status_load) begin
+      bist_seen <= 1'b0;
+    end
   end
 
   assign {

@@ -1585,9 +1585,118 @@ module quenda_corr_tb;
     wait_intervals(samples_wanted / 512, 3072 + 3000, "ring reset, profiles after the last reset");
   endtask
 
+  // memory BIST as seen over the ring
+  realtime bist_rise = 0.0;
+  realtime bist_fall = 0.0;
+  bit bist_shown = 1'b0;
+  bit bist_cut_short = 1'b0;
+
+  always @(negedge clk) begin
+    if (bist_cut_short && (mbist_done || mbist_fail))
+      fail($sformatf("mbist_done %b mbist_fail %b for a test that mbist_en ended early (Memory BIST)", mbist_done, mbist_fail));
+  end
+
+  task automatic raise_bist();
+    mbist_en = 1'b1;
+    bist_rise = $realtime;
+    bist_fall = 0.0;
+    bist_shown = 1'b0;
+  endtask
+
+  task automatic drop_bist();
+    mbist_en = 1'b0;
+    bist_fall = $realtime;
+  endtask
+
+  // once read as 1, BIST_ACTIVE must stay set until mbist_en falls
+  task automatic read_bist_status(output bit [31:0] value);
+    bit shown_before;
+    bit requested;
+    shown_before = bist_shown;
+    reg_read(STATUS, value);
+    requested = mbist_en || bist_fall > byte4_time;
+    if (value & BIST_ACTIVE) begin
+      bist_shown = 1'b1;
+    end else if (requested && (shown_before || byte4_time > bist_rise + 20.0 * RING_PERIOD)) begin
+      fail($sformatf("STATUS reads 0x%03h, BIST_ACTIVE clear %0d ring_clk cycles after mbist_en rose, with mbist_en still high (Memory BIST)",
+                     value, int'((byte4_time - bist_rise) / RING_PERIOD)));
+    end
+  endtask
+
+  // A START written more than 20 ring_clk cycles after the request must find BIST_ACTIVE or a
+  // cleared CODE_VALID. An earlier one may also be accepted, but the core must drop it.
+  task automatic start_after_bist(input string what, input bit must_refuse, output bit accepted);
+    bit error;
+    int delay;
+    string outcome;
+    reg_try(COMMAND, START, error);
+    accepted = !error;
+    delay = int'((byte7_time - bist_fall) / period_ns);
+    outcome = error ? "refused" : "accepted";
+    $display("note: %s, a START written %0d clk cycles after mbist_en fell was %s", what, delay, outcome);
+    if (accepted && (must_refuse || byte7_time > bist_rise + 20.0 * RING_PERIOD + 3.0 * period_ns))
+      fail($sformatf("%s, a START written %0d clk cycles after mbist_en fell was accepted, with CODE_VALID to be cleared by the test (Memory BIST)",
+                     what, delay));
+  endtask
+
+  // A START frame posted just after a falling ring_clk edge starts on the next one, and byte 7 is taken
+  // on the rising edge 7.5 cycles later. The fall of mbist_en is placed gap clk cycles before that
+  // edge, after a request of width cycles when width is above 0.
+  task automatic start_at_fall(input string what, input int width, input int gap, input bit must_refuse, output bit accepted);
+    realtime byte7_edge;
+    byte7_edge = 8.5 * RING_PERIOD - 1.0;
+    @(negedge ring_clk);
+    #1.0;
+    fork
+      start_after_bist(what, must_refuse, accepted);
+      begin
+        if (width > 0) begin
+          #(byte7_edge - (gap + width) * period_ns);
+          raise_bist();
+          #(width * period_ns);
+        end else begin
+          #(byte7_edge - gap * period_ns);
+        end
+        drop_bist();
+      end
+    join
+  endtask
+
+  // BIST_ACTIVE reads 0 within 30 ring_clk cycles after mbist_en falls, with CODE_VALID still clear
+  task automatic wait_bist_clear(input string rule);
+    int left;
+    left = 30 - int'(($realtime - bist_fall) / RING_PERIOD);
+    wait_status(BIST_ACTIVE | BIST_DONE | BIST_FAIL | CODE_VALID | RUNNING, 32'h0, left, rule);
+  endtask
+
+  // STATUS read back to back until 30 ring_clk cycles after the last accepted START
+  task automatic expect_start_dropped(input string what, input realtime written);
+    bit [31:0] value;
+    do begin
+      read_bist_status(value);
+      if (value & RUNNING)
+        fail($sformatf("%s, STATUS reads 0x%03h %0d ring_clk cycles after a START accepted %0d clk cycles after mbist_en fell, RUNNING must stay 0 (Memory BIST)",
+                       what, value, int'((byte4_time - written) / RING_PERIOD), int'((written - bist_fall) / period_ns)));
+    end while (byte4_time < written + 30.0 * RING_PERIOD);
+  endtask
+
+  task automatic load_and_commit(output Setting setting);
+    setting = random_setting(256, 1);
+    load_code(setting);
+    write_config(setting);
+    commit(1'b1);
+    wait_taken(60);
+    expect_register(STATUS, RUNNING | CODE_VALID | BIST_ACTIVE, CODE_VALID, "a committed code with SWAP sets CODE_VALID");
+  endtask
+
   task automatic run_bist();
     Setting setting;
     longint limit;
+    longint fall_cycle;
+    bit [31:0] value;
+    bit accepted;
+    int width;
+    realtime written;
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) fail("mbist_done or mbist_fail is not 0 before any test (Memory BIST)");
     setting = random_setting(256, 2);
     setup_setting(setting);
@@ -1595,18 +1704,23 @@ module quenda_corr_tb;
     load_code(random_setting(256, 2));
     wait_intervals(1, 6000, "bist, first interval");
     while (got.size() < 200) @(negedge clk);
+
+    // whole test during traffic
     @(posedge clk);
     #(1.0 + random_below(4));
-    mbist_en = 1'b1;
+    raise_bist();
     bist_cut = 1'b1;
     feeding = 1'b0;
     junk = 1'b1;
     repeat (12) @(negedge clk);
     if (bist_cut) fail("m_axis_tvalid is still high 12 cycles after mbist_en rose (Memory BIST)");
     wait_status(RUNNING | BIST_ACTIVE | CODE_VALID, BIST_ACTIVE, 30, "Memory BIST: the core is held idle and CODE_VALID clears");
+    bist_shown = 1'b1;
     reg_refused(1, COMMAND, START);
     reg_refused(1, COMMAND, COMMIT | SWAP);
     reg_refused(1, CODE_BASE + 4, 32'h0);
+    reg_refused(1, COMMAND, STOP);
+    read_bist_status(value);
     limit = cycle + 400000;
     while (!mbist_done) begin
       @(negedge clk);
@@ -1620,14 +1734,23 @@ module quenda_corr_tb;
     end
     wait_status(BIST_ACTIVE | BIST_DONE | BIST_FAIL | CODE_VALID | RUNNING, BIST_ACTIVE | BIST_DONE, 30, "Memory BIST status");
     expect_register(BIST_FAIL_MAP, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL_MAP with good memories");
+    read_bist_status(value);
+
+    // a START in the first frame after mbist_en falls
     @(negedge clk);
     #(random_below(4));
-    mbist_en = 1'b0;
-    repeat (12) @(negedge clk);
-    if (mbist_done) fail("mbist_done is still high 12 cycles after mbist_en fell (Memory BIST)");
-    wait_status(BIST_ACTIVE | BIST_DONE | BIST_FAIL, 32'h0, 30, "BIST status clears when mbist_en falls");
+    drop_bist();
+    junk = 1'b0;
+    fork
+      begin
+        repeat (12) @(negedge clk);
+        if (mbist_done) fail("mbist_done is still high 12 cycles after mbist_en fell (Memory BIST)");
+      end
+      start_after_bist("after the whole test", 1'b1, accepted);
+    join
+    wait_bist_clear("Memory BIST: BIST_ACTIVE clears when mbist_en falls after the test");
     expect_register(BIST_FAIL_MAP, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL_MAP keeps the last result");
-    reg_refused(1, COMMAND, START);
+    start_after_bist("after the whole test, with BIST_ACTIVE clear", 1'b1, accepted);
 
     // both code buffers were loaded before the test and must now read as cleared, so commits with
     // SWAP and no code words correlate with a code of zeros
@@ -1646,6 +1769,58 @@ module quenda_corr_tb;
     wait_taken(4000);
     wait_intervals(4, 4 * 3072 + 3000, "bist, after restart");
     if (history[session_floor].code[0] != setting.code[0]) fail("the last interval after the test did not use the loaded code");
+    expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
+    no_more_profiles = 1'b1;
+
+    // mbist_en falls during the march, on a running core
+    bist_cut_short = 1'b1;
+    @(posedge clk);
+    #(1.0 + random_below(4));
+    raise_bist();
+    junk = 1'b1;
+    fall_cycle = cycle + 300 + random_below(200);
+    while (cycle + 60 < fall_cycle) read_bist_status(value);
+    while (cycle < fall_cycle) @(negedge clk);
+    junk = 1'b0;
+    start_at_fall("after a test cut short", 0, 1 + random_below(3), 1'b1, accepted);
+    repeat (2) start_after_bist("after a test cut short", 1'b1, accepted);
+    wait_bist_clear("Memory BIST: BIST_ACTIVE clears when mbist_en falls during the test");
+    start_after_bist("after a test cut short, with BIST_ACTIVE clear", 1'b1, accepted);
+
+    // Short requests on an idle core with a valid code, each followed by three STARTs. The first frame
+    // starts after the fall, except for the last request, where its write lands just after the fall.
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      string what;
+      load_and_commit(setting);
+      repeat (random_below(48)) @(negedge clk);
+      width = 2 + random_below(3);
+      what = $sformatf("after a request of %0d clk cycles", width);
+      written = 0.0;
+      if (pulse < 3) begin
+        @(posedge clk);
+        #(1.0 + random_below(4));
+        raise_bist();
+        repeat (width) @(posedge clk);
+        #(1.0 + random_below(4));
+        drop_bist();
+        start_after_bist(what, 1'b0, accepted);
+      end else begin
+        start_at_fall(what, width, 1 + random_below(3), 1'b0, accepted);
+      end
+      if (accepted) written = byte7_time;
+      repeat (2) begin
+        start_after_bist(what, 1'b0, accepted);
+        if (accepted) written = byte7_time;
+      end
+      if (written > 0.0) expect_start_dropped(what, written);
+      wait_bist_clear("Memory BIST: every request is shown in a status copy, so CODE_VALID clears");
+    end
+    bist_cut_short = 1'b0;
+
+    // the core serves again once a code is committed
+    load_and_commit(setting);
+    start_core(256);
+    wait_intervals(1, 1536 + 3000, "bist, after the short requests");
     expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
   endtask
 
