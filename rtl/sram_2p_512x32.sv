@@ -83,11 +83,14 @@ module sram_2p_512x32 #(
     read_data <= macro_read_data;
   end
 
-  // the macro allows no access in the cycle before or after a BIST_EN change
+  // The macro allows no access in the cycle before or after a BIST_EN change. The reset must also
+  // have been high in the previous cycle, because $past has no real sample before the first edge.
+  // Some simulators read it as zero there, while the registers have not yet seen the reset.
   bist_switch_quiet : assert property (
     @(posedge clk) disable iff (!reset_n)
+    $past(reset_n) |->
     (bist_enable == $past(bist_enable)) || (!read_enable && !$past(read_enable) && !write_enable && !$past(write_enable)
       && !bist_a_memory_enable && !$past(bist_a_memory_enable) && !bist_b_memory_enable && !$past(bist_b_memory_enable))
-  );
+  ) else $error("%m: access within a cycle of a BIST_EN change");
 
 endmodule

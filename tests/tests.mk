@@ -33,6 +33,32 @@ xcheck-bad:
 	  echo "xcheck-bad: the planted fault was not found"; exit 1; \
 	else grep -q "XCHECK FAIL" $(XCHECK_BAD_DIR)/run.log && echo "xcheck-bad: the planted fault was found, as expected"; fi
 
+# memory BIST on the RTL, with no access next to a BIST_EN change, and the same on a copy whose
+# BIST_EN rises with the first march access, which only the SRAM wrappers' assertion can catch
+
+SRAM_RULE_DIR := $(TESTS_DIR)/sram_rule
+SRAM_RULE_BAD_DIR := $(TESTS_DIR)/sram_rule_bad
+SRAM_RULE_MESSAGE := access within a cycle of a BIST_EN change
+
+.PHONY: sram-rule sram-rule-bad
+
+sram-rule:
+	@rm -rf $(SRAM_RULE_DIR) && mkdir -p $(SRAM_RULE_DIR)
+	@$(call run_gate_level,$(SRAM_RULE_DIR),bist_tb,$(abspath $(DESIGN_FILES) tests/bist_tb.sv),$(KIT_MODELS)); \
+	  status=$$?; tail -n 1 $(SRAM_RULE_DIR)/run.log; \
+	  if grep "$(SRAM_RULE_MESSAGE)" $(SRAM_RULE_DIR)/run.log; then echo "sram-rule: an access next to a BIST_EN change"; exit 1; fi; \
+	  grep -q "^BIST PASS" $(SRAM_RULE_DIR)/run.log && test $$status -eq 0
+
+sram-rule-bad:
+	@rm -rf $(SRAM_RULE_BAD_DIR) && mkdir -p $(SRAM_RULE_BAD_DIR)/tree
+	@cp -r rtl $(SRAM_RULE_BAD_DIR)/tree/
+	@cd $(SRAM_RULE_BAD_DIR)/tree && patch -p1 -s < $(abspath tests/faults/bist_enable_with_access.patch)
+	@if $(call run_gate_level,$(SRAM_RULE_BAD_DIR),bist_tb,$(addprefix $(abspath $(SRAM_RULE_BAD_DIR)/tree)/,$(DESIGN_FILES)) $(abspath tests/bist_tb.sv),$(KIT_MODELS)); then \
+	  echo "sram-rule-bad: the planted access was not found"; exit 1; fi
+	@grep -q "$(SRAM_RULE_MESSAGE)" $(SRAM_RULE_BAD_DIR)/run.log && grep -q "^BIST PASS" $(SRAM_RULE_BAD_DIR)/run.log \
+	  || { tail -n 20 $(SRAM_RULE_BAD_DIR)/run.log; echo "sram-rule-bad: failed for another reason"; exit 1; }
+	@echo "sram-rule-bad: the assertion caught BIST_EN rising with an access in $$(grep -c '$(SRAM_RULE_MESSAGE)' $(SRAM_RULE_BAD_DIR)/run.log) wrappers, as expected"
+
 # gate-level checks on GATE_NETLIST, by default the routed netlist; the placed one is
 # $(FLOW_DIR)/place/place.v. The chains are those of the stitching record.
 
