@@ -22,7 +22,7 @@ SYNTH_SETTINGS := DESIGN_NAME DONT_USE_CELLS THREADS
 FLOORPLAN_SETTINGS := $(SYNTH_SETTINGS) SDC_FILE PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE \
   CORE_MARGIN_X CORE_MARGIN_Y KEEPOUT_SIZE MACRO_CHANNEL COLUMN_GAP EDGE_CHANNEL IO_PLACER_H IO_PLACER_V \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_MAP
-PLACE_SETTINGS := $(FLOORPLAN_SETTINGS) PLACE_DENSITY MOUTH_DENSITY SETUP_SLACK_MARGIN
+PLACE_SETTINGS := $(FLOORPLAN_SETTINGS) PLACE_DENSITY MOUTH_DENSITY PIN_EDGE_KEEP SETUP_SLACK_MARGIN TREE_FANOUT
 CTS_SETTINGS := $(PLACE_SETTINGS) TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW HOLD_SLACK_MARGIN
 ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTING_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS DETAILED_ROUTE_ITERATIONS RCX_RULES
 settings = --text "$(foreach name,$(1),$(name)=$($(name)))"
@@ -76,7 +76,7 @@ floorplan: $(FLOORPLAN_ODB)
 PLACE_DIR := $(FLOW_DIR)/place
 PLACE_ODB := $(PLACE_DIR)/place.odb
 PLACE_DEF := $(PLACE_DIR)/place.def
-PLACE_SCRIPTS := flow/place.tcl flow/read_libraries.tcl flow/scan_chains.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/read_libraries.tcl flow/scan_chains.tcl flow/buffer_trees.tcl
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_ODB) FORCE
 	@$(STAMP) $@ $(FLOORPLAN_ODB) $(PLACE_SCRIPTS) $(CONSTRAINTS) $(call settings,$(PLACE_SETTINGS)) --text '$(value run_layout)'
@@ -115,11 +115,11 @@ CTS_ODB := $(CTS_DIR)/cts.odb
 SCENE_SCRIPTS := flow/read_libraries.tcl flow/read_scenes.tcl
 
 $(CTS_DIR)/inputs.sha: $(PLACE_ODB) FORCE
-	@$(STAMP) $@ $(PLACE_ODB) flow/cts.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) $(call settings,$(CTS_SETTINGS)) --text '$(value run_layout)'
+	@$(STAMP) $@ $(PLACE_ODB) flow/cts.tcl flow/cts_repair.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) $(call settings,$(CTS_SETTINGS)) --text '$(value run_layout)'
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha
 	@echo "clock tree, log in $(CTS_DIR)/cts.log"
-	@$(call timed,$(CTS_DIR),$(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log),$(CTS_DIR)/cts.log)
+	@$(call timed,$(CTS_DIR),$(call run_layout,flow/cts.tcl,$(CTS_DIR)/tree.log) && $(call run_layout,flow/cts_repair.tcl,$(CTS_DIR)/cts.log),$(CTS_DIR)/cts.log)
 
 cts: $(CTS_ODB)
 	@cat $(CTS_DIR)/cts.slack.txt
@@ -151,30 +151,54 @@ $(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha
 	@echo "detailed route, log in $(ROUTE_DIR)/route.log"
 	@$(call timed,$(ROUTE_DIR),$(call run_layout,flow/detailed_route.tcl,$(ROUTE_DIR)/route.log),$(ROUTE_DIR)/route.log)
 
-route: $(ROUTE_ODB)
-	@cat $(ROUTE_DIR)/route.slack.txt
+# Parasitics of a routed DEF at each corner, and the timing of its database with them in every mode:
+# $(eval $(call routed_timing,STAGE_DIR,NAME))
+define routed_timing
+$(1)/extract.sha: $(1)/$(2).odb FORCE
+	@$$(STAMP) $$@ $(1)/$(2).def flow/extract.tcl flow/read_libraries.tcl $$(call settings,RCX_RULES CAPACITANCE_SLOW CAPACITANCE_FAST) --text '$$(value run_extraction)'
+
+$(1)/slow.spef: $(1)/extract.sha
+	@echo "extraction of $(2), log in $(1)/extract.log"
+	@export EXTRACT_DEF=$(1)/$(2).def EXTRACT_DIR=$(1); $$(call run_extraction,flow/extract.tcl,$(1)/extract.log) \
+	  || { tail -n 30 $(1)/extract.log; rm -f $(1)/slow.spef; exit 1; }
+
+$(1)/timing.sha: $(1)/slow.spef FORCE
+	@$$(STAMP) $$@ $(1)/$(2).odb $(1)/slow.spef $(1)/fast.spef flow/routed_timing.tcl flow/tree_report.tcl $$(SCENE_SCRIPTS) $$(CONSTRAINTS) $$(call settings,TIMING_MODES) --text '$$(value run_layout)'
+
+$(1)/$(2).slack.txt: $(1)/timing.sha
+	@echo "timing of $(2) with its parasitics, log in $(1)/timing.log"
+	@export TIMING_STAGE=$(1) TIMING_NAME=$(2); $$(call run_layout,flow/routed_timing.tcl,$(1)/timing.log) \
+	  || { tail -n 30 $(1)/timing.log; rm -f $$@; exit 1; }
+endef
+
+$(eval $(call routed_timing,$(ROUTE_DIR),route))
+
+route: $(ROUTE_DIR)/route.slack.txt
+	@cat $<
 
 # ECO round on the extracted routed design: last setup and hold repairs, new cells routed alone
 
 ECO_DIR := $(FLOW_DIR)/eco
 ECO_ODB := $(ECO_DIR)/eco.odb
 
-$(ECO_DIR)/inputs.sha: $(ROUTE_ODB) FORCE
-	@$(STAMP) $@ $(ROUTE_ODB) flow/eco.tcl $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS)) --text '$(value run_layout)'
+$(ECO_DIR)/inputs.sha: $(ROUTE_ODB) $(ROUTE_DIR)/slow.spef FORCE
+	@$(STAMP) $@ $(ROUTE_ODB) $(ROUTE_DIR)/slow.spef $(ROUTE_DIR)/fast.spef flow/eco.tcl $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS) ECO_HOLD_MARGIN) --text '$(value run_layout)'
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha
 	@echo "ECO round, log in $(ECO_DIR)/eco.log"
 	@$(call timed,$(ECO_DIR),$(call run_layout,flow/eco.tcl,$(ECO_DIR)/eco.log),$(ECO_DIR)/eco.log)
 
-eco: $(ECO_ODB)
-	@cat $(ECO_DIR)/eco.slack.txt
+$(eval $(call routed_timing,$(ECO_DIR),eco))
+
+eco: $(ECO_DIR)/eco.slack.txt
+	@cat $<
 
 # final database, DEF and netlist
 
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
 
-$(FINAL_DIR)/inputs.sha: $(ECO_ODB) FORCE
+$(FINAL_DIR)/inputs.sha: $(ECO_ODB) $(ECO_DIR)/eco.slack.txt $(ROUTE_DIR)/route.slack.txt FORCE
 	@$(STAMP) $@ $(ECO_ODB) flow/finish.tcl flow/read_libraries.tcl --text '$(value run_layout)'
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
@@ -216,10 +240,12 @@ routed-image: $(ROUTED_IMAGE)
 
 layout: gds routed-image
 
-# a whole sign-off run from this checkout, after the flow to GDS
+# a whole sign-off run from this checkout, after the flow to GDS; SIGNOFF_FLAGS may add --record
+# or --release
+SIGNOFF_FLAGS ?=
 signoff: layout
 	@echo "sign-off, log in $(FLOW_DIR)/so_full.log"
-	@signoff run signoff/$(DESIGN_NAME).toml --out $(FLOW_DIR)/so_full > $(FLOW_DIR)/so_full.log 2>&1; \
+	@signoff run signoff/$(DESIGN_NAME).toml --out $(FLOW_DIR)/so_full $(SIGNOFF_FLAGS) > $(FLOW_DIR)/so_full.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(FLOW_DIR)/so_full.log || tail -n 30 $(FLOW_DIR)/so_full.log; \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 

@@ -11,21 +11,3 @@ set stage_dir $::env(FLOW_DIR)/cts
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW)
 write_db $stage_dir/tree.odb
-
-# port budgets follow the tree
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
-write_reports $stage_dir tree
-
-# hold repair may use the delay cells
-unset_dont_use sg13g2_dlygate*
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-check_placement
-
-estimate_parasitics -placement
-write_reports $stage_dir cts
-write_db $stage_dir/cts.odb
-write_port_skew $stage_dir/cts.port_skew.txt

@@ -12,8 +12,6 @@ global_route -allow_congestion
 detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 write_db $stage_dir/route.odb
+write_def $stage_dir/route.def
 
 check_antennas -report_file $stage_dir/antenna.txt
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_reports $stage_dir route
-write_port_skew $stage_dir/route.port_skew.txt

@@ -1,15 +1,13 @@
 source flow/read_libraries.tcl
 read_db $::env(FLOW_DIR)/route/route.odb
 set ::clock_tree_built 1
+set ::parasitics_dir $::env(FLOW_DIR)/route
 source flow/read_scenes.tcl
 source $::env(SETRC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use sg13g2_dlygate*
 source flow/routing_layers.tcl
 set stage_dir $::env(FLOW_DIR)/eco
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_reports $stage_dir before
 
 # Repair on the extracted wires. The cells that were there keep their places: only new and resized
 # cells move in legalization, and only the nets they touch are routed again.
@@ -21,11 +19,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental -allow_congestion
 
-# Sign-off extracts the slow corner with 12% more resistance and capacitance than these rules
-# give, so slew and load keep 15% in hand.
-repair_design -slew_margin 15 -cap_margin 15
+# The new cells' wires are estimates until the next extraction, so slew and load keep 5% in hand.
+# Hold is repaired to the margin that the block keeps for the integrator.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -66,8 +64,6 @@ if {[llength $changed]} {
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 }
 write_db $stage_dir/eco.odb
+write_def $stage_dir/eco.def
 
 check_antennas -report_file $stage_dir/antenna.txt
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_reports $stage_dir eco
-write_port_skew $stage_dir/eco.port_skew.txt

@@ -8,7 +8,9 @@ unset_dont_use sg13g2_dlygate*
 source flow/routing_layers.tcl
 set stage_dir $::env(FLOW_DIR)/global_route
 
+# The router writes no report where nothing overflows, so an old one is removed first.
 proc route_globally {stage_dir name} {
+  file delete $stage_dir/$name.congestion.rpt
   global_route -allow_congestion -congestion_report_file $stage_dir/$name.congestion.rpt
   set overflow 0
   if {[file exists $stage_dir/$name.congestion.rpt]} {

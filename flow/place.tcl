@@ -9,7 +9,9 @@ set stage_dir $::env(FLOW_DIR)/place
 # Everything that a macro pair exchanges with the rest of the block leaves its channel at the ends,
 # on the two horizontal layers. Cells placed at full density at a mouth take those tracks with their
 # pins, so the last 80 um of each channel and the first 40 um beyond each end are held to a lower
-# density.
+# density. The rows along the macros' pin edges are left out of these zones: the legalizer keeps
+# cells out of a zone that is full, and the tie cells of the pins there then went to the zone's
+# inner end, whose horizontal tracks their wires crowded.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc macro_box {pattern} {
@@ -32,7 +34,8 @@ foreach {upper lower} {
   foreach {from to} [list [expr {$west - 40.0}] [expr {$west + 80.0}] [expr {$east - 80.0}] [expr {$east + 40.0}]] {
     set from [expr {max($from, [lindex $core_box 0])}]
     set to [expr {min($to, [lindex $core_box 1])}]
-    create_blockage -region [list $from $channel_bottom $to $channel_top] -max_density $::env(MOUTH_DENSITY)
+    create_blockage -region [list $from [expr {$channel_bottom + $::env(PIN_EDGE_KEEP)}] $to \
+      [expr {$channel_top - $::env(PIN_EDGE_KEEP)}]] -max_density $::env(MOUTH_DENSITY)
   }
 }
 
@@ -53,8 +56,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Timing repair gives each constant macro pin a tie cell of its own, after global placement. With
+# the rows along the pin edges full, legalization pushed those ties up to 190 um along the channel,
+# and their wires filled its horizontal tracks. The rows within PIN_EDGE_KEEP of each pin edge are
+# therefore kept empty during global placement and freed for the ties.
+set pin_edge_blockages {}
+set keep [expr {round($::env(PIN_EDGE_KEEP) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {R0 MY}} {
+    set edge [list [$box xMin] [expr {[$box yMin] - $keep}] [$box xMax] [$box yMin]]
+  } else {
+    set edge [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keep}]]
+  }
+  lappend pin_edge_blockages [odb::dbBlockage_create $block {*}$edge]
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 write_db $stage_dir/global_place.odb
+foreach blockage $pin_edge_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 source flow/scan_chains.tcl
 global_connect
@@ -76,6 +101,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 # Timing repair takes out a buffer that drives a single load, as mbist_en's does, so the buffers
 # put in by hand are kept from it.
 set_dont_touch [get_cells {test_mode_port* scan_en_port* mbist_en_port* scan_out_port_*}]
+
+source flow/buffer_trees.tcl
 repair_design -case_ports
 detailed_placement
 

@@ -13,11 +13,31 @@ foreach mode $::env(TIMING_MODES) {
   define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
 }
 
+# A port budget counts from the register whose clock arrival is nearest the mean in the scenes
+# that already have the clock. Shift clocks the ring's registers from clk too, so a mode read after
+# it could take one of them, which mbist then clocks from ring_clk, and its inputs counted from an
+# ideal clock (1.5 ns of hold misses on the routed design). Shift is therefore read last.
 proc read_constraints {} {
-  foreach mode $::env(TIMING_MODES) {
+  foreach mode [concat [lsearch -all -inline -not -exact $::env(TIMING_MODES) shift] shift] {
     read_sdc -mode $mode constraints/$mode.sdc
   }
   set_mode [lindex $::env(TIMING_MODES) 0]
+}
+
+# Each scene reads its corner's extracted parasitics, and reading them again after an ECO replaces
+# them. A routed stage reads them before the constraints, which measure the clock arrivals.
+proc read_parasitics {spef_dir} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    set spef $spef_dir/[lindex [split $name _] end].spef
+    if {![file exists $spef]} {
+      error "no parasitics $spef for scene $name"
+    }
+    read_spef -corner $name $spef
+  }
+}
+if {[info exists ::parasitics_dir]} {
+  read_parasitics $::parasitics_dir
 }
 read_constraints
 

@@ -37,7 +37,11 @@ export CORE_SIZE = 2533.92 1583.82
 export CORE_MARGIN_X = 9.6
 export CORE_MARGIN_Y = 11.34
 export KEEPOUT_SIZE = 150
-export MACRO_CHANNEL = 66
+# Each macro pair's channel carries its logic and everything that the pair's pins exchange with the
+# rest of the block, which leaves at the channel's ends. At 66 um the horizontal tracks of the north
+# accumulator channel ran short where its wires turn into the column gap (57 gcell edges over);
+# 106 um routes without overflow.
+export MACRO_CHANNEL = 106
 export COLUMN_GAP = 80
 export EDGE_CHANNEL = 35
 export IO_PLACER_H = Metal3
@@ -53,7 +57,11 @@ export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_s
 # place
 export PLACE_DENSITY = 0.55
 export MOUTH_DENSITY = 25
+# depth in um beside each macro pin edge that global placement leaves to the pins' tie cells
+export PIN_EDGE_KEEP = 15.12
 export SETUP_SLACK_MARGIN = 0.0
+# loads of each buffer in the reset and scan enable trees, Liberty's fanout limit
+export TREE_FANOUT = 8
 
 # clock tree and its repair
 export CTS_CLUSTER_SIZE = 8
@@ -65,10 +73,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # and Metal5 carry everything that leaves the macro channels, which need the horizontal tracks.
 export ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.2 Metal4 0.15 Metal5 0.15
 
-# Gcell edges that may stay over their adjusted capacity after global route. Two or three edges at
-# the code channel's mouth stay one track over, with the tracks that the adjustments hold back
-# still free there, and are left to the detailed router.
-export OVERFLOW_LIMIT = 3
+# gcell edges that may stay over their adjusted capacity after global route
+export OVERFLOW_LIMIT = 0
 
 # antennas, fill without decap cells, detailed route and extraction
 export ANTENNA_CELL = sg13g2_antennanp
@@ -76,6 +82,14 @@ export ANTENNA_MARGIN = 20
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export DETAILED_ROUTE_ITERATIONS = 64
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The rules are nominal only: the slow corner takes their capacitance times 1.12 and the fast times
+# 0.88, the spread of the PDK's other rule sets, as sign-off does.
+export CAPACITANCE_SLOW = 1.12
+export CAPACITANCE_FAST = 0.88
+
+# hold slack that the ECO round repairs to on extracted wires: the 0.05 ns that the block keeps for
+# the integrator at sign-off, and 0.02 ns by which the flow's slack may differ from sign-off's
+export ECO_HOLD_MARGIN = 0.07
 
 # finish: the cells' drawn layouts for the GDS
 export GDS_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
