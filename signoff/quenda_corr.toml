@@ -107,3 +107,43 @@ reason = "the stop flag is held in ring_clk from the command request to its ackn
 scheme = "qualified"
 from = ["u_ring_bridge.status_hold"]
 reason = "the status snapshot is loaded in clk only while no status request is out, held until its acknowledge, and read on the ring side only when the synchronized status request captures it"
+
+# faults of the project's own checks on the final netlist, its scan record and the sample grid
+[[fault]]
+name = "scan_chain_cut"
+build = "make plant-scan-cut"
+command = "make scan-shift"
+says = "FAIL scan shift chain"
+needs = ["build/flow/final/quenda_corr.v", "build/flow/place/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "scan_inputs_swapped"
+build = "make plant-scan-swap"
+command = "make scan-shift"
+says = "FAIL scan shift chain"
+needs = ["build/flow/final/quenda_corr.v", "build/flow/place/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "stuck_sram_cell"
+patch = "tests/faults/stuck_sram_cell.patch"
+build = "make plant-stuck-sram"
+command = "make bist-netlist"
+says = "FAIL mbist_fail = 1"
+needs = ["build/flow/final/quenda_corr.v"]
+release = true
+
+[[fault]]
+name = "stream_valid_without_reset"
+build = "make plant-valid-reset"
+command = "make xcheck-netlist"
+says = "FAIL four-state reset check"
+needs = ["build/flow/final/quenda_corr.v"]
+release = true
+
+[[fault]]
+name = "grid_current_over_limit"
+build = "make plant-current-over"
+command = "make current-density-sample"
+says = "FAIL current density VDD"

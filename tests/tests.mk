@@ -218,3 +218,40 @@ ci-gates:
 own-checks: scan-shift bist-netlist xcheck-netlist current-density
 
 .PHONY: ci-gates own-checks
+
+# Faults that sign-off plants in a copy of the project, each of which one of the checks above must
+# refuse: the built files are damaged in place, which is only ever done in that copy.
+
+.PHONY: plant-scan-cut plant-scan-swap plant-stuck-sram plant-valid-reset plant-current-over current-density-sample
+
+plant-scan-cut:
+	@flop=$$(grep -m 1 -E '^ *sg13g2_sdf' $(GATE_NETLIST) | awk '{print $$2}'); \
+	  $(PYTHON_TEST) scripts/plant_netlist_fault.py $(GATE_NETLIST) $(GATE_NETLIST).planted --tie SCD "$$flop" 0
+	@mv $(GATE_NETLIST).planted $(GATE_NETLIST)
+
+plant-scan-swap:
+	@$(PYTHON_TEST) scripts/plant_netlist_fault.py $(GATE_NETLIST) $(GATE_NETLIST).planted --swap-nets 'scan_in[0]' 'scan_in[1]'
+	@mv $(GATE_NETLIST).planted $(GATE_NETLIST)
+
+# the stuck copy of the two-port model that tests/faults/stuck_sram_cell.patch gives the simulator
+plant-stuck-sram:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON_TEST) scripts/make_stuck_sram.py --model $(SRAM_2P_CORE) --output $(CHECKS_DIR)/stuck_sram_2p.sv \
+	  --instance u_acc_c1_b0_q --address 100 --bit 7 --value 1
+
+plant-valid-reset:
+	@$(PYTHON_TEST) scripts/plant_netlist_fault.py $(GATE_NETLIST) $(GATE_NETLIST).planted --tie RESET_B '$(XCHECK_FAULT_FLOP)' 1
+	@mv $(GATE_NETLIST).planted $(GATE_NETLIST)
+
+# the sample grid's check, and its VDD currents raised tenfold, which takes the worst segment over
+# its limit
+current-density-sample:
+	@rm -rf $(CURRENT_BAD_DIR) && mkdir -p $(CURRENT_BAD_DIR)
+	@$(check_current_density) --ir-dir $(CURRENT_SAMPLE) --def $(CURRENT_SAMPLE)/grid.def --lef $(TECH_LEF) > $(CURRENT_BAD_DIR)/sample.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|^check_current_density" $(CURRENT_BAD_DIR)/sample.log || tail -n 20 $(CURRENT_BAD_DIR)/sample.log; exit $$status
+
+plant-current-over:
+	@awk -F, -v OFS=, 'NR > 1 && $$NF ~ /^[0-9.eE+-]+$$/ { $$NF = sprintf("%.6e", 10 * $$NF) } { print }' \
+	  $(CURRENT_SAMPLE)/VDD.current.csv > $(CURRENT_SAMPLE)/VDD.current.csv.planted
+	@! cmp -s $(CURRENT_SAMPLE)/VDD.current.csv $(CURRENT_SAMPLE)/VDD.current.csv.planted
+	@mv $(CURRENT_SAMPLE)/VDD.current.csv.planted $(CURRENT_SAMPLE)/VDD.current.csv
