@@ -7,8 +7,11 @@ samples against a binary transmit code of up to 4,096 chips in ``6*LANES``
 range bins (288 at the chosen ``LANES`` of 48), accumulates each bin for two virtual transmit channels over up to 64 code
 repetitions, and sends every finished zero-Doppler profile on a 64-bit
 AXI4-Stream. The block ``quenda_corr`` is hardened flat in IHP SG13G2 at
-120 MHz with 12 SRAM macros and about 31,000 placed standard cells (an
-estimate until RTL freeze).
+120 MHz with 12 SRAM macros and about 39,900 placed standard cells. The
+48-lane RTL that the lane trial chose (run record ``r00``) gives 31,634 cells
+after synthesis at its freeze (run r15), and the clock tree, repair buffers and
+tie cells bring that to about 39,900 placed. The plan's estimate of 31,000
+placed cells counted logic alone.
 
 The ports, the registers, the profile arithmetic and the stream format are
 specified in "Quenda-CORR interface", and the reference model
@@ -328,7 +331,11 @@ Data flows from west to east. Over a macro only Metal5 is free for signals, and
 Metal5 runs horizontally, so a macro row blocks north-south routing and is
 crossed only from west to east. The macros are therefore placed in facing
 pairs, the upper macro R0 with its pins down and the lower macro MX with its
-pins up, around a channel of about 50 um that holds the logic of that pair.
+pins up, around a channel that holds the logic of that pair. The plan's
+channel of about 50 um is 106 um in the layout: everything that a pair's pins
+exchange with the rest of the block leaves the channel at its ends, and at
+66 um the north accumulator channel ran out of horizontal tracks where its
+wires turn into the gap between the columns (run r17).
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +480,36 @@ Timing
        width, write setup
 
 Port budgets count from the mean clock arrival at the registers.
+
+Hold margin
+~~~~~~~~~~~
+
+The 0.05 ns hold uncertainty belongs to the integrator: it covers the
+difference between the clock arrival that the SoC's tree gives the block's
+``clk`` and ``ring_clk`` ports and the arrival that the port budgets assume.
+The block keeps a further 0.05 ns of hold slack at sign-off in every mode and
+corner, for the errors that the integrator's timing adds on top of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Source
+     - Allowance
+   * - The hand-off's parasitics against sign-off's, on the same netlist and
+       constraints (integration notes, Timing at the boundary)
+     - 0.015 ns
+   * - The timing models' arcs against the timing of the netlist that they
+       stand for at the top
+     - 0.020 ns
+   * - Crosstalk and the supply drop, which neither sign-off nor the views
+       time
+     - 0.015 ns
+   * - Total
+     - 0.05 ns
+
+The flow's last repair round works on the extracted parasitics of each corner,
+whose slack lies within 0.02 ns of sign-off's, so it repairs hold to 0.07 ns.
 
 SRAM read capture
 ~~~~~~~~~~~~~~~~~
@@ -668,7 +705,9 @@ Measured figures
      - Value
    * - ``LANES``
      - 48, from the trial synthesis (run record ``r00``)
+   * - Cells after synthesis
+     - 31,634 at RTL freeze (run r15)
    * - Placed standard cells
-     - Set at RTL freeze
+     - About 39,900 (39,897 in run r16)
    * - Outline and tap positions
      - Set at RTL freeze

@@ -7,7 +7,10 @@ slack over all modes and corners (at the fast corner unless noted), both from th
 reports unless the sign-off command is named. Overflow counts gcell edges over their adjusted
 capacity at the end of the global route stage. DRC counts the detailed router's markers at the
 end of routing. Area is the standard-cell area without fill, from the legalizer at the stage
-reached. The commit is the one holding the flow that ran; runs marked "not kept" were stopped and
+reached. Up to r16 the flow's routed figures were timed on estimated wires:
+the routed stages ran an extraction whose result the timer did not read, and
+those rows were first labelled as extracted. From r17 each routed stage is
+timed on the extracted parasitics of each corner. The commit is the one holding the flow that ran; runs marked "not kept" were stopped and
 their change taken back before it was committed. The RTL is named by its commit too, since the
 runs build an export of committed RTL (``RTL_DIR``), never the work tree.
 
@@ -137,9 +140,9 @@ runs build an export of committed RTL (``RTL_DIR``), never the work tree.
    * - r11
      - 89e9d55
      - detailed route
-     - +0.738 (extracted)
+     - +0.738 (estimated)
      - 0
-     - -0.551 (slow, extracted)
+     - -0.551 (slow, estimated)
      - 73
      - 31,088
      - 

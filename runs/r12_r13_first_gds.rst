@@ -28,11 +28,11 @@ router's final check, supply wires included, ended with no marker.
      - +0.545
      - +0.027 / -0.014
      - 27 edges over first, 31 last
-   * - detailed route, extracted
+   * - detailed route, estimated (labelled extracted before r17)
      - +0.771
      - -0.660 / -0.269
      - 0 router markers, 0 antenna violations
-   * - ECO round, extracted
+   * - ECO round, estimated (labelled extracted before r17)
      - +0.618
      - +0.193 / +0.100
      - 18 hold buffers, 937 cells resized, 0 router markers
@@ -53,7 +53,8 @@ the slow corner::
 
 The estimates before routing put the clock tree's latency at about 2.0 ns and the extraction at
 about 1.1 to 1.9 ns, so the balance between register and macro clock pins moved once the wires
-were real. The ECO round repairs on extracted wires, so it closed these.
+were real. The ECO round was meant to repair on extracted wires; the timer in fact kept its
+estimates (found in r17), and the round closed these on them.
 
 Sign-off's electrical check failed on two counts::
 

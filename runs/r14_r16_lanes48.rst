@@ -26,11 +26,11 @@ without a change, and the global route came close to clean:
      - +0.451
      - +0.046 / +0.010
      - 4 edges over first, 3 last, each by one track
-   * - detailed route, extracted
+   * - detailed route, estimated (labelled extracted before r17)
      - +0.738
      - -0.586 / -0.236
      - 0 router markers
-   * - ECO round, extracted
+   * - ECO round, estimated (labelled extracted before r17)
      - +0.557
      - +0.209 / +0.101
      - 0 router markers, 0 antenna violations
