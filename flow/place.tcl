@@ -105,6 +105,7 @@ set_dont_touch [get_cells {test_mode_port* scan_en_port* mbist_en_port* scan_out
 source flow/buffer_trees.tcl
 repair_design -case_ports
 detailed_placement
+global_connect
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
