@@ -32,7 +32,7 @@ timed = start=$$(date +%s); if $(2); then \
   echo "$$(( $$(date +%s) - start )) s" > $(1)/runtime.txt; \
   else status=$$?; tail -n 30 $(3); exit $$status; fi
 
-.PHONY: flow synth floorplan place timing image equiv check-floorplan check-floorplan-bad check-flow check-flow-bad early ci-flow cts global-route route eco finish gds routed-image layout signoff run-layout FORCE
+.PHONY: antenna-strict flow synth floorplan place timing image equiv check-floorplan check-floorplan-bad check-flow check-flow-bad early ci-flow cts global-route route eco finish gds routed-image layout signoff run-layout FORCE
 .DELETE_ON_ERROR:
 
 flow: place timing check-flow check-floorplan
@@ -222,6 +222,25 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha
 	@grep "^def_to_gds" $(FINAL_DIR)/gds.log
 
 gds: $(FINAL_GDS)
+
+# The kit's antenna deck counts a gate as protected when any diode shares its net, even one that only
+# a higher metal joins. A copy made at run time drops that credit, so that each gate's ratio counts
+# its wires up to every layer. It runs on one core for about half an hour.
+
+ANTENNA_DIR := $(FLOW_DIR)/antenna_strict
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
+antenna-strict: $(FINAL_GDS)
+	@rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" $(KIT_ANTENNA_DECK) > $(ANTENNA_DIR)/strict.drc
+	@grep -q "put('has_diode', 0)" $(ANTENNA_DIR)/strict.drc && grep -q '"d" => diode, var =>' $(ANTENNA_DIR)/strict.drc \
+	  || { echo "antenna-strict: the kit's deck no longer has the lines to change"; exit 1; }
+	@echo "stricter antenna deck on $(FINAL_GDS), log in $(ANTENNA_DIR)/antenna.log"
+	@klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(FINAL_GDS)) -rd topcell=$(DESIGN_NAME) \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 || { tail -n 20 $(ANTENNA_DIR)/antenna.log; exit 1; }
+	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); items = len(re.findall('<item>', text)); \
+	  print(f'antenna-strict: {items} markers in {sys.argv[1]}'); sys.exit(1 if items else 0)" $(ANTENNA_DIR)/antenna.lyrdb
 
 # picture of the routed design
 

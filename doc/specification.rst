@@ -652,7 +652,9 @@ same stimulus. Its runs take less than 40 seconds together in Verilator.
      - Memory BIST entered and left during traffic, with the wrapper
        assertions on. After the test both code buffers read as cleared:
        commits with ``SWAP`` and no code words give profiles of an all-zero
-       code.
+       code. A test ended during the march and requests of a few cycles,
+       each followed by ``START`` writes, check the start rule of the
+       interface specification (Memory BIST).
    * - ``overrun``
      - Samples arriving faster than the replay. ``OVERRUN`` is set,
        ``RUNNING`` clears and no profile of the abandoned interval is sent.
