@@ -332,7 +332,8 @@ Metal5 runs horizontally, so a macro row blocks north-south routing and is
 crossed only from west to east. The macros are therefore placed in facing
 pairs, the upper macro R0 with its pins down and the lower macro MX with its
 pins up, around a channel that holds the logic of that pair. The plan's
-channel of about 50 um is 106 um in the layout: everything that a pair's pins
+channel of about 50 um is 109 um in the layout (106 um rounded up to whole
+rows): everything that a pair's pins
 exchange with the rest of the block leaves the channel at its ends, and at
 66 um the north accumulator channel ran out of horizontal tracks where its
 wires turn into the gap between the columns (run r17).
