@@ -120,7 +120,7 @@ proc build_tree {root_net iterms name leaf_cell upper_cell} {
     foreach group $groups {
       set cell_name ${name}_tree_${level}_$index
       set inst [odb::dbInst_create $block $master $cell_name]
-      set net [odb::dbNet_create $block $cell_name]
+      set net [odb::dbNet_create $block ${name}_tree_net_${level}_$index]
       [output_iterm $inst] connect $net
       set x 0
       set y 0
@@ -167,7 +167,7 @@ proc build_buffer_tree {root_net name leaf_cell upper_cell} {
   if {[llength $odd]} {
     set master [$db findMaster sg13g2_inv_4]
     set inverter [odb::dbInst_create $block $master ${name}_inverted]
-    set net [odb::dbNet_create $block ${name}_inverted]
+    set net [odb::dbNet_create $block ${name}_inverted_net]
     [$inverter findITerm A] connect $root_net
     [output_iterm $inverter] connect $net
     foreach iterm [$root_net getITerms] {
