@@ -3,6 +3,7 @@ set out $::env(HANDOFF_DIR)
 set work $out/work
 set step $::env(HANDOFF_STEP)
 set corners {slow typ fast}
+set modes $::env(TIMING_MODES)
 
 proc read_cell_views {} {
   read_lef $::env(TECH_LEF)
@@ -55,26 +56,68 @@ proc clock_to_output {file_name} {
   return $longest
 }
 
+# the functional constraints keep the plain name, the other modes carry theirs
+proc sdc_file {mode} {
+  if {$mode eq [lindex $::modes 0]} {
+    return $::out/$::name.sdc
+  }
+  return $::out/${::name}_$mode.sdc
+}
+
+# worst setup and hold of the design in one scene
+proc slack_line {label scene} {
+  format "%-13s setup %7.3f %9.3f  hold %7.3f %9.3f" $label \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]
+}
+
+# Clock arrival at the register and macro clock pins, midway between early and late, as the port
+# budgets count it. Clock gates are left out: their arrival is not an insertion delay.
+proc clock_arrival_lines {corner} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    lappend pins registers $pin
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        lappend pins macros $pin
+      }
+    }
+  }
+  set times {}
+  foreach {kind pin} $pins {
+    set cell [get_property $pin instance]
+    if {1 in [lmap output [get_pins -quiet -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.e]+):([-0-9.e]+)} $text] {
+      dict set times [list $clock $kind] [get_full_name $pin] [expr {($early + $late) / 2}]
+    }
+  }
+  set lines {}
+  foreach key [lsort [dict keys $times]] {
+    lassign $key clock kind
+    set values [dict values [dict get $times $key]]
+    lappend lines [format "%-5s %-9s %-9s %5d  mean %6.3f  min %6.3f  max %6.3f ns" $corner $clock $kind \
+      [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  if {![llength $lines]} {
+    error "handoff: no clock arrival at any register at the $corner corner"
+  }
+  return $lines
+}
+
 if {$step eq "abstract"} {
   source flow/read_libraries.tcl
   read_def $::env(HANDOFF_DEF)
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-
-  # constraints as the flow reads them after the clock tree, both corners loaded
-  set ::clock_tree_built 1
-  source flow/read_scenes.tcl
-  write_sdc -mode func $out/$name.sdc
-
-  # The driving cells are written with the slow library's name, which no other corner has, so they
-  # keep the cell alone as the constraints give it.
-  set file [open $out/$name.sdc r]
-  set text [read $file]
-  close $file
-  regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
-  set file [open $out/$name.sdc w]
-  puts -nonewline $file $text
-  close $file
 
   write_abstract_lef -bloat_occupied_layers $out/$name.lef
 
@@ -208,13 +251,9 @@ if {$step eq "abstract"} {
   }
   read_def $::env(HANDOFF_DEF)
 
-  # The constraints come from a copy without set_driving_cell, so that no model counts the clock
-  # port's driving cell into its arcs.
-  set ::clock_tree_built 1
-  read_sdc $work/constraints/func.sdc
-
   # The platform's rules are nominal only. The RC corner scales the extracted capacitance by the
-  # unit of the SPEF file, and the timer reads it back from there.
+  # unit of the SPEF file, and the timer reads it back from there. Vias keep the technology LEF's
+  # resistance, as sign-off's extraction sets them.
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set raw_spef $work/$step.raw.spef
   write_spef $raw_spef
@@ -237,17 +276,71 @@ if {$step eq "abstract"} {
     error "handoff: no capacitance unit of 1 pF in $raw_spef"
   }
   file delete $raw_spef
+
+  # The port budgets count from the mean clock arrival, which the constraints measure while they
+  # are read, so the wires are read first. The constraints come from a copy without
+  # set_driving_cell, so that no model counts the clock port's driving cell into its arcs.
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $work/constraints/[lindex $modes 0].sdc
   read_spef $spef
   puts "$step: [check_annotation $spef] drivers without load and parasitics"
 
-  set slacks [format "%-5s setup %7.3f %9.3f  hold %7.3f %9.3f" $step \
-    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+  set scene [sta::cmd_scene]
+  set slacks [slack_line $step [$scene name]]
   puts $slacks
   set file [open $work/$step.slack.txt w]
   puts $file $slacks
   close $file
 
+  set file [open $work/$step.clocks.txt w]
+  puts $file [join [clock_arrival_lines $step] \n]
+  close $file
+
   write_timing_model -library_name ${name}_$step $out/${name}_$step.lib
+
+} elseif {$step eq "constraints"} {
+  # every mode at every corner with its own parasitics, so that each port budget counts from the
+  # register whose clock arrival is nearest the mean at all three corners
+  read_cell_views
+  foreach corner $corners {
+    foreach lib $::env(HANDOFF_LIBS_$corner) {
+      read_liberty $lib
+    }
+  }
+  read_def $::env(HANDOFF_DEF)
+  foreach corner $corners {
+    read_spef -name $corner $out/${name}_$corner.spef
+  }
+  foreach mode $modes {
+    set_mode $mode
+  }
+  foreach mode $modes {
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty $::env(HANDOFF_LIBS_$corner) -spef $corner
+    }
+  }
+  # shift last, as in the flow, so that no other mode's budgets count from a register that only
+  # shift clocks from clk
+  set ::clock_tree_built 1
+  foreach mode [concat [lsearch -all -inline -not -exact $modes shift] shift] {
+    read_sdc -mode $mode constraints/$mode.sdc
+  }
+
+  foreach mode $modes {
+    set file_name [sdc_file $mode]
+    write_sdc -mode $mode $file_name
+
+    # The driving cells are written with one corner's library name, which the others lack, so
+    # they keep the cell alone as the constraints give it.
+    set file [open $file_name r]
+    set text [read $file]
+    close $file
+    regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+    set file [open $file_name w]
+    puts -nonewline $file $text
+    close $file
+  }
 
 } elseif {$step eq "check"} {
   # the abstract against the tap record
@@ -308,8 +401,12 @@ if {$step eq "abstract"} {
   }
 
 } elseif {$step eq "netlist"} {
-  # the netlist with the constraints and the parasitics of one corner, as the integrator times it
+  # The netlist with the constraints and the parasitics of one corner, as the integrator times it.
+  # Sign-off's own parasitics of the layout stand in for the hand-off's to time the netlist and the
+  # constraints alone.
   set corner $::env(HANDOFF_CORNER)
+  set spef $::env(HANDOFF_SPEF)
+  set label $::env(HANDOFF_LABEL)
   read_cell_views
   foreach lib $::env(HANDOFF_LIB_FILES) {
     read_liberty $lib
@@ -322,17 +419,35 @@ if {$step eq "abstract"} {
   if {[llength [get_cells *]] != $cell_count} {
     error "handoff: $name.v has [llength [get_cells *]] cells, the layout $cell_count without fill"
   }
-  read_sdc $out/$name.sdc
-  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
-  if {![llength $clocks]} {
-    error "handoff: $name.sdc creates no clock"
+
+  # each mode's constraints as delivered, with the parasitics read after them as sign-off does
+  foreach mode $modes {
+    set_mode $mode
   }
-  set spef $out/${name}_$corner.spef
+  foreach mode $modes {
+    define_scene $mode -mode $mode -liberty $::env(HANDOFF_LIB_FILES)
+  }
+  foreach mode $modes {
+    read_sdc -mode $mode [sdc_file $mode]
+  }
   read_spef $spef
   set dangling [check_annotation $spef]
-  puts [format "check: %s corner, %s.v with %d cells, %s.sdc with clocks %s, %s on every loaded net\
-    (%d drivers without load): setup %.3f, hold %.3f" $corner $name $cell_count $name $clocks [file tail $spef] \
-    $dangling [worst_slack -max] [worst_slack -min]]
+  set lines {}
+  foreach mode $modes {
+    set_mode $mode
+    set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+    if {![llength $clocks]} {
+      error "handoff: [file tail [sdc_file $mode]] creates no clock"
+    }
+    lappend lines [format "check: %s corner, %s.v with %d cells, %s with clocks %s, %s on every loaded net\
+      (%d drivers without load): setup %.3f, hold %.3f" $corner $name $cell_count [file tail [sdc_file $mode]] \
+      $clocks [file tail $spef] $dangling [worst_slack -max -scene $mode] [worst_slack -min -scene $mode]]
+    lappend slacks [slack_line "$mode $corner" $mode]
+  }
+  puts [join $lines \n]
+  set file [open $work/netlist_${label}_$corner.slack.txt w]
+  puts $file [join $slacks \n]
+  close $file
 
 } else {
   error "handoff: unknown step $step"

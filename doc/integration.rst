@@ -1,0 +1,684 @@
+Quenda-CORR integration notes
+=============================
+
+``quenda_corr`` is the PMCW range correlator of one receive channel of the
+radar SoC. It takes one complex 12-bit sample every sixth cycle of its 120 MHz
+core clock ``clk``, sends each finished range profile on a 64-bit AXI4-Stream,
+and is configured over a register ring on its own 25 MHz clock ``ring_clk``.
+The block is hardened flat in IHP SG13G2 with 12 SRAM macros, about 39,900
+placed standard cells (41,561 in run r17), eight scan chains and a March C-
+memory BIST. Its function, ports and registers are specified in "Quenda-CORR
+interface", and its construction in "Quenda-CORR design specification".
+
+``make handoff`` writes the views below from the final layout into
+``build/handoff/``, and reads each one back before it ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``quenda_corr.gds``
+     - Layout, one top cell over the abstract's outline, without metal fill
+   * - ``quenda_corr.lef``
+     - Abstract with the signal pins, the supply taps and the obstructions
+   * - ``quenda_corr_slow.lib``, ``quenda_corr_typ.lib``,
+       ``quenda_corr_fast.lib``
+     - Timing models of the functional mode, one for each corner
+   * - ``quenda_corr.v``
+     - Netlist of the layout without fill cells
+   * - ``quenda_corr_slow.spef``, ``quenda_corr_typ.spef``,
+       ``quenda_corr_fast.spef``
+     - Parasitics of the layout, one file for each corner
+   * - ``quenda_corr.sdc``, ``quenda_corr_shift.sdc``,
+       ``quenda_corr_mbist.sdc``
+     - Constraints of the modes ``func``, ``shift`` and ``mbist``
+   * - ``taps.txt``
+     - Net, edge and box of each supply tap
+   * - ``grid.txt``
+     - Supply straps by net, layer and width, their vias and a
+       connectivity check of each rail
+   * - ``clock_arrival.txt``
+     - Clock arrival at the register and macro clock pins at each corner
+   * - ``power.txt``
+     - Workload power, static drop and current density of each rail
+   * - ``timing.txt``
+     - Slacks of the delivered views against sign-off's
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - Macros
+     - Capacitance of the SPEF
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12 times nominal
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 0.88 times nominal
+
+Every measured figure in this document names the run that it comes from.
+
+Outline and layers
+------------------
+
+Outline
+~~~~~~~
+
+The block is a rectangle of 2,553.12 um by 1,606.50 um (4.102 mm2) with its
+origin at the lower left corner, and it is placed R0. The core is inset by
+9.60 um on the west and east sides and by 11.34 um on the north and south
+sides. The outline is fixed in the flow's settings, and the tap positions
+follow from it.
+
+Keep-out
+~~~~~~~~
+
+The southwest corner is kept free for the SoC's process and temperature
+monitor. Over a square of 150 um by 150 um from the core's corner, from
+(9.60, 11.34) to (159.60, 161.34) um, no cell is placed and no row is made.
+Metal1 to Metal4 are obstructed over the box from the die's corner, (0, 0)
+to (159.60, 161.34) um, which leaves the monitor's area open to the west and
+south edges of the block.
+
+Metal5 and the layers above are not kept out. The block's Metal5 spread straps
+and TopMetal1 straps of both rails cross the keep-out, and the router may take
+Metal5 signals across it.
+
+Layers
+~~~~~~
+
+Signals are routed on Metal2 to Metal5. Over a macro only Metal5 is free for
+signals, and Metal5 runs horizontally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Layer
+     - Use in the block
+     - Open to the SoC over the block
+   * - Metal1
+     - Standard-cell rails and cell wiring
+     - Keep-out only
+   * - Metal2 to Metal4
+     - Signals and signal pins, the macros' own layers and their Metal4
+       supply pins
+     - Keep-out only
+   * - Metal5
+     - Horizontal signals and supply straps
+     - No
+   * - TopMetal1
+     - Supply straps and the ten supply taps
+     - The taps only
+   * - TopMetal2
+     - Not used
+     - Yes, for the SoC grid
+
+Abstract
+~~~~~~~~
+
+The abstract is written with ``write_abstract_lef -bloat_occupied_layers``.
+Each layer that holds any shape of the block is obstructed over the whole
+outline, except at the pins. These are Metal1 to Metal5 and TopMetal1, and
+``make handoff`` stops if the abstract obstructs any other set of layers.
+TopMetal2 carries no obstruction.
+
+The abstract therefore does not show the keep-out. Its Metal1 to Metal4
+obstructions cover the keep-out like the rest of the outline, and the monitor's
+placement and routing there must take the keep-out box given above instead.
+
+Pins
+----
+
+Every signal pin is 0.20 um wide along its edge and 0.72 um deep, on Metal3 on
+the west and east edges and on Metal2 on the south edge. The north edge has
+supply taps alone. The scan input and output of each chain stand side by side
+on the south edge, in chain order from west to east.
+
+Pins of the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below are generated from the final DEF by ``make pin-table``, and
+``make handoff`` stops if they differ from the layout that it delivers. Each
+row gives the port, its direction, its layer, its centre in um from the die's
+lower left corner, its extent along and across the edge, and the clock that its
+delay is set against.
+
+.. include:: pins.rst
+
+Timing at the boundary
+----------------------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held constant
+   * - ``func``
+     - ``clk`` 8.333 ns, ``ring_clk`` 40 ns
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` synchronizer output 0
+   * - ``mbist``
+     - ``clk`` 8.333 ns, ``ring_clk`` 40 ns
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` synchronizer output 1
+   * - ``shift``
+     - ``clk`` 40 ns, which also clocks the ring registers
+     - ``test_mode`` 1
+
+``clk`` and ``ring_clk`` are asynchronous to each other. Every crossing between
+them passes through a two-flop synchronizer or is held stable behind one, and
+the constraints bound each crossing path to one core period (8.333 ns) with no
+hold check. The SoC needs no relation between the two clocks.
+
+Every mode is timed with a setup uncertainty of 0.25 ns, a hold uncertainty of
+0.05 ns and an on-chip variation of 5% on cell and net delays, early and late.
+Sign-off checks setup and hold at the slow, typical and fast corners.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the share of the period taken outside the block, given as the
+largest and smallest input or output delay. Budgets count from the mean clock
+arrival at the block's registers. For an input, the largest delay is the latest
+time after that clock edge at which the SoC may change the pin, and the
+smallest the earliest. For an output, the largest delay is the time that the
+SoC needs between the pin and the next edge, and the smallest is its hold
+requirement. The same budgets are stated in the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 14 22 22
+
+   * - Ports
+     - Dir
+     - Clock
+     - ``func`` and ``mbist``, max / min (ns)
+     - ``shift``, max / min (ns)
+   * - ``adc_valid``, ``adc_i[11:0]``, ``adc_q[11:0]``
+     - in
+     - ``clk``
+     - 3.7 / 0.0
+     - 10.0 / 0.0
+   * - ``m_axis_tready``
+     - in
+     - ``clk``
+     - 4.6 / 0.0
+     - 10.0 / 0.0
+   * - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser[1:0]``
+     - out
+     - ``clk``
+     - 4.6 / 0.0
+     - 10.0 / 0.0
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - ``clk``
+     - 4.6 / 0.0
+     - 10.0 / 0.0
+   * - ``scan_in[7:0]``
+     - in
+     - ``clk``
+     - 2.083 / 0.0 (25% of the period)
+     - 10.0 / 0.0
+   * - ``scan_out[7:0]``
+     - out
+     - ``clk``
+     - 2.083 / 0.0 (25% of the period)
+     - 10.0 / 0.0
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - held at 0
+     - 10.0 / 0.0
+   * - ``test_mode``
+     - in
+     - static
+     - held at 0
+     - held at 1
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - in
+     - ``ring_clk``
+     - 20.0 / 0.0
+     - 10.0 / 0.0 on ``clk``
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - ``ring_clk``
+     - 20.0 / 0.0
+     - 10.0 / 0.0 on ``clk``
+   * - ``rst_n``, ``ring_rst_n``, ``mbist_en``
+     - in
+     - asynchronous
+     - at most 8.333 to the synchronizers, no hold check
+     - 10.0 / 0.0 on ``clk``
+   * - ``ring_clk``
+     - in
+     - clock
+     - 40 ns clock
+     - 10.0 / 0.0 on ``clk``, reaches the clock mux alone
+
+In the ``shift`` mode the tester drives and samples every port on ``clk``, and
+a quarter of the 40 ns period each way leaves half of it for the tester and the
+package. The scan ports have a quarter of the core period each way in the
+functional modes so that the chain ends stay near their pins, although they are
+idle there.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The SoC's clock tree balances the clock at its own port registers against the
+mean clock arrival at the block's registers. The figures below are from
+``clock_arrival.txt`` of the hand-off of run r17, on the delivered SPEF of each
+corner, in the ``func`` mode. Each arrival is taken midway between early and
+late, and clock gates are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, sinks
+     - slow, mean (min to max)
+     - typ, mean (min to max)
+     - fast, mean (min to max)
+   * - ``clk``, 6,385 registers
+     - 1.839 ns (1.760 to 2.032)
+     - 1.200 ns (1.139 to 1.345)
+     - 0.827 ns (0.776 to 0.949)
+   * - ``clk``, 40 macro clock pins
+     - 1.833 ns (1.760 to 1.897)
+     - 1.195 ns (1.139 to 1.229)
+     - 0.823 ns (0.776 to 0.852)
+   * - ``ring_clk``, 538 registers
+     - 1.272 ns (1.167 to 1.360)
+     - 0.807 ns (0.740 to 0.858)
+     - 0.544 ns (0.497 to 0.572)
+
+The delivered constraints do not refer to the mean itself. For each clock they
+count the port budgets from the clock pin of one register of the block, the one
+whose arrival lies nearest the mean at all three corners.
+
+Port electrical
+~~~~~~~~~~~~~~~
+
+The constraints of every mode take each input as driven by ``sg13g2_buf_4``
+(output ``X``), clock ports included, and put a load of 0.020 pF on every input
+and output. Every port has a buffer beside its pin.
+
+Asynchronous inputs and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Synchronizer
+     - Domain
+   * - ``rst_n``
+     - Two-flop ``reset_sync``, asserted asynchronously and released
+       synchronously
+     - ``clk``, and through a ``bit_sync`` into ``ring_clk``
+   * - ``ring_rst_n``
+     - Two-flop ``reset_sync``, asserted asynchronously and released
+       synchronously
+     - ``ring_clk``, and through a ``bit_sync`` into ``clk``
+   * - ``mbist_en``
+     - Two-flop ``bit_sync`` (``u_mbist_sync``)
+     - ``clk``
+
+The functional constraints give these ports an input delay of 0 on their own
+clock, bound them to one core period (8.333 ns, without clock latency) to the
+first synchronizer stage, and remove their hold checks. In test mode the reset
+synchronizers are bypassed, and ``rst_n`` and ``ring_rst_n`` drive the
+registers directly, so they are timed as ordinary inputs in the ``shift``
+mode.
+
+The shortest reset pulses and the first cycles after a release are given in
+"Quenda-CORR interface", Resets. A pulse shorter than that resets its own
+domain but may be missed by the other one.
+
+Hold margin
+~~~~~~~~~~~
+
+The block keeps 0.05 ns of hold slack at sign-off beyond the hold uncertainty
+of 0.05 ns, in every mode and corner. The uncertainty is the integrator's, for
+the difference between the SoC's clock arrival at the block's ports and the
+arrival that the budgets count from. The further 0.05 ns covers the hand-off's
+parasitics, the timing models' arcs and the effects that neither sign-off nor
+the views time, and its derivation is in the design specification (Budgets,
+Hold margin). The flow's last repair round works on the extracted wires of the
+routed layout at the slow and fast corners and repairs hold to 0.07 ns, since
+its slack lies within 0.02 ns of sign-off's.
+
+In run r17 sign-off reads a worst hold slack of +0.118 ns at the fast corner in
+every mode, and a worst setup slack of +0.554 ns (``func`` and ``mbist``,
+slow corner).
+
+Agreement of the views with sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` times the delivered netlist with the delivered constraints in
+every mode at every corner, once with sign-off's parasitics and once with the
+delivered SPEF, and stops if a slack differs from sign-off's by more than the
+tolerance. ``timing.txt`` lists every pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views timed
+     - Setup tolerance
+     - Hold tolerance
+   * - Netlist and constraints on sign-off's parasitics
+     - 0.005 ns
+     - 0.005 ns
+   * - Netlist and constraints on the delivered SPEF
+     - 0.100 ns
+     - 0.015 ns
+   * - Timing models
+     - none, slack shown for comparison
+     - none, slack shown for comparison
+
+The delivered SPEF is extracted by the flow with the platform's nominal rules
+and the corner's capacitance factor, while sign-off extracts the layout
+itself, so the slacks on the delivered SPEF are held to wider tolerances. On
+sign-off's own parasitics the difference comes from the constraints as
+written out, in which a reference register stands in for the mean arrival.
+
+The timing models differ from sign-off for these reasons:
+
+- They are written from the ``func`` constraints alone, so the ``shift`` and
+  ``mbist`` modes are not in them.
+- Their constraints have no driving cell, since the model would count it into
+  every arc, clock ports included. Sign-off drives every input from
+  ``sg13g2_buf_4``.
+- ``test_mode`` and ``scan_en`` are held at 0 in the ``func`` mode, which
+  deselects the scan input of every flop and holds ``scan_out[7:0]`` at 0. The
+  scan ports, ``scan_en`` and ``test_mode`` have no arcs in the models.
+- A Liberty model cannot hold path exceptions. The bounds of one core period
+  from ``rst_n``, ``ring_rst_n`` and ``mbist_en``, the bounds between ``clk``
+  and ``ring_clk``, and the removed hold checks exist only in the delivered
+  constraints. The crossings lie inside the block, but the bounds on the
+  asynchronous inputs must be applied at the SoC level from those
+  constraints.
+
+Power
+-----
+
+Taps
+~~~~
+
+The block is fed only at five taps a rail, which the SoC's TopMetal2 grid
+reaches from above. Each tap is a 10 um square on TopMetal1 at the die edge,
+centred at y = 1,601.50 um on the north edge and at y = 5.00 um on the south
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Edge
+     - Centres, x in um
+   * - VDD
+     - north
+     - 429.60, 1,279.60, 2,129.60
+   * - VDD
+     - south
+     - 629.60, 1,929.60
+   * - VSS
+     - north
+     - 404.60, 1,254.60, 2,104.60
+   * - VSS
+     - south
+     - 654.60, 1,904.60
+
+Each tap stands on the end of a TopMetal1 strap of its rail. The sign-off
+voltage sources are the centres of these ten taps, so the drop of the SoC grid
+down to the taps comes on top of the block's figures below.
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 12 12 42
+
+   * - Layer
+     - Part
+     - Width (um)
+     - Direction
+     - Placement
+   * - Metal1
+     - Cell rails
+     - 0.44
+     - horizontal
+     - On every row boundary, VDD and VSS in turn
+   * - Metal5
+     - Spread straps
+     - 2.6
+     - horizontal
+     - One of each rail every 14 rows (52.92 um), midway between two rails,
+       VDD and VSS 26.46 um apart
+   * - Metal5
+     - Macro straps
+     - 4.0
+     - horizontal
+     - Across the Metal4 supply pins of each macro, six on a 512x32 macro
+       and three on a 64x64 macro
+   * - TopMetal1
+     - Core straps
+     - 10.0
+     - vertical
+     - One of each rail every 50 um, VDD centres at x = 29.60 um plus
+       multiples of 50 um and VSS straps midway between them, over the whole
+       height of the die
+
+The rails reach the TopMetal1 straps through via stacks of up to four cuts
+across, which leave Metal2 to Metal4 free. The spread straps connect to
+TopMetal1 alone. The macro straps connect down to the macros' Metal4 supply
+pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and up to TopMetal1. Each rail
+takes 20% of TopMetal1. ``grid.txt`` gives the straps as built, with their
+counts, pitches and vias, and the connectivity check of each rail.
+
+Power, drop and current density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is sized for 1.25 times the power of the peak workload, which is
+full-scale noise with a random code, both channels updating every cycle while a
+profile drains. The testbench's sustained workload run gives the activity.
+Static drop and current density scale with current, so the figures at 1.25
+times are scaled from the run at the workload's power. Glitch power is not
+counted.
+
+The figures are those of run r17: its sign-off run's static IR analysis at the
+workload's power, scaled to 1.25 times, and ``make current-density`` on the
+currents of that analysis, both written to ``power.txt`` of the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Value (run r17)
+     - Limit
+   * - Power at the workload
+     - 83.77 mW, of which macros 30.95 mW and clock 9.44 mW
+     -
+   * - Power at 1.25 times the workload
+     - 104.72 mW
+     -
+   * - Static drop at 1.25 times, VDD
+     - 8.68 mV, 0.723% of 1.2 V (8.67 mV at cells, 8.21 mV at macros)
+     - 2%
+   * - Static drop at 1.25 times, VSS
+     - 9.28 mV, 0.773% of 1.2 V (9.28 mV at cells, 8.66 mV at macros)
+     - 2%
+
+Strap and via current density at 1.25 times, worst segment or via array of each
+layer, in percent of the DC limit (limit 70%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - VDD
+     - VSS
+   * - Metal1 (rails)
+     - 23.4%
+     - 27.6%
+   * - Via1, Via2, Via3
+     - 10.3%
+     - 10.4%
+   * - Metal4
+     - 39.0%
+     - 65.2% (beside the north tap at x = 404.60 um)
+   * - Via4
+     - 11.4%
+     - 19.1%
+   * - Metal5
+     - 51.2%
+     - 56.6%
+   * - TopVia1
+     - 18.1%
+     - 37.3%
+   * - TopMetal1
+     - 17.5%
+     - 16.2%
+
+The DC limits are those of the technology LEF. ``power.txt`` of the hand-off
+gives the drop of each rail at 1.25 times, split into the worst drop at
+standard-cell and at macro supply pins, and the worst current density of each
+rail.
+
+Test
+----
+
+Scan
+~~~~
+
+``test_mode`` is 0 in functional use and static during a test. With
+``test_mode`` at 1 the ring registers are clocked from ``clk`` through the
+clock mux, the reset synchronizers are bypassed, and the scan outputs are
+enabled. With ``test_mode`` at 0 every ``scan_out`` is 0. ``scan_en`` at 1
+shifts the chains and at 0 captures. It also holds every clock gate open during
+shift.
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, for ``k`` from 0 to 7.
+Shift and capture are both timed at 40 ns (25 MHz) on ``clk`` in the ``shift``
+mode, with the port budgets above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value (run r17)
+   * - Chains
+     - 8: chain 0 of 862 flops, chains 1 to 7 of 863 (6,903 in all)
+   * - Scan shift on the final netlist
+     - Zeros, ones and random data through every chain, 5,242 shift cycles
+       at 40 ns, passed
+
+Memory BIST
+~~~~~~~~~~~
+
+Raising ``mbist_en`` runs a March C- test of all 12 macros through their BIST
+ports at the ``clk`` rate, with ``test_mode`` and ``scan_en`` at 0 as the
+``mbist`` constraints assume. ``mbist_en`` is asynchronous and is synchronized
+inside. While it is high the core is held idle as in a core reset.
+``mbist_done`` rises when the test ends and stays high until ``mbist_en``
+falls, and ``mbist_fail`` is valid while ``mbist_done`` is high. Lowering
+``mbist_en`` releases the core. The test leaves every macro cleared, so a code
+must be loaded and committed again before the next start. The rules for a
+request that ends early and for commands during the test are given in
+"Quenda-CORR interface", Memory BIST.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Where
+     - Meaning
+   * - ``mbist_done``
+     - pin
+     - Test ended
+   * - ``mbist_fail``
+     - pin
+     - At least one macro failed
+   * - ``BIST_ACTIVE``
+     - ``STATUS`` bit 6 (0x0008)
+     - The core is held by a test request
+   * - ``BIST_DONE``, ``BIST_FAIL``
+     - ``STATUS`` bits 7 and 8
+     - As on ``mbist_done`` and ``mbist_fail``
+   * - ``BIST_FAIL_MAP``
+     - 0x0014, bits 11:0
+     - One fail bit a macro, kept until the next test starts
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value (run r17)
+   * - Test duration, ``mbist_en`` rising to ``mbist_done`` rising
+     - 5,136 ``clk`` cycles
+   * - Result on the final netlist
+     - ``mbist_fail`` 0, ``BIST_FAIL_MAP`` 0
+
+Left to the chip
+----------------
+
+Fill and DRC
+~~~~~~~~~~~~
+
+The GDS holds the standard-cell fillers but no metal fill. The density rules
+were not checked on the block, and the SoC must add metal fill over the block
+and check density at the chip level.
+
+The kit's extra DRC rules were not run on the block. They run on one core and
+take over an hour on a core of this size, so sign-off ran the main rules in
+full, as is done at a release of a block over 10,000 cells. The chip-level DRC
+must include the extra rules over the block.
+
+The insides of the SRAM macros are the kit's black boxes and were not checked
+by the block's sign-off.
+
+What each view leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Not in it
+   * - GDS
+     - Metal fill
+   * - Abstract
+     - Everything inside the outline except the pins. The keep-out is not
+       shown, and Metal1 to Metal5 and TopMetal1 are obstructed over the
+       whole outline.
+   * - Timing models
+     - The ``shift`` and ``mbist`` modes, the driving cell, arcs of the scan
+       ports, ``scan_en`` and ``test_mode``, and every path exception
+   * - Netlist
+     - Fill cells, which hold no devices. The macros are instances of the
+       kit's cells.
+   * - SPEF
+     - Resistance corners. Each corner has the nominal resistance of the
+       platform's rules, with the via resistance of the technology LEF, and
+       only the capacitance is scaled (1.12 slow, 1.0 typical, 0.88 fast)
+       through the file's capacitance unit. Drivers with no load, such as
+       the accumulators' unused read ports, have no parasitics.
+   * - Constraints
+     - The library name of the driving cell, which differs by corner, and
+       the clock arrival calculation, which is replaced by the reference
+       register of each clock
