@@ -197,6 +197,16 @@ runs build an export of committed RTL (``RTL_DIR``), never the work tree.
      - 0
      - 734,324
      - 6eabeaa
+   * - r17
+     - d85d3d8
+     - GDS, whole sign-off passed
+     - +0.554 (sign-off; +0.553 flow, extracted)
+     - 0
+     - +0.118 (sign-off; +0.118 flow, extracted)
+     - 0
+     - 0
+     - 757,548
+     - 7f58b69
 
 Records
 -------
@@ -212,6 +222,10 @@ Records
 - ``r14_r16_lanes48.rst``: the 48-lane RTL, its sign-off timing and the port buffer kept from
   repair.
 - ``r16_signoff.rst``: the whole sign-off run of r16.
+- ``r17_closure.rst``: timing on extracted wires in the flow, the hold margin, the reset and scan
+  enable trees, the global route without overflow, the memory test's start rule, and the whole
+  sign-off run of r17.
+- ``release_1.0.rst``: the release run of r17 and the hand-off.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by ``signoff run
 --record``; a later run fails its ``record`` check when a figure moves by more than 2%, and the

@@ -147,3 +147,9 @@ name = "grid_current_over_limit"
 build = "make plant-current-over"
 command = "make current-density-sample"
 says = "FAIL current density VDD"
+
+# the hold slack that the block keeps for the integrator beyond the 0.05 ns uncertainty, in every
+# mode and corner (design specification, Budgets, Hold margin)
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
