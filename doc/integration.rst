@@ -388,9 +388,13 @@ tolerance. ``timing.txt`` lists every pair.
      - none, slack shown for comparison
      - none, slack shown for comparison
 
-The delivered SPEF is extracted by the flow with the platform's nominal rules
-and the corner's capacitance factor, while sign-off extracts the layout
-itself, so the slacks on the delivered SPEF are held to wider tolerances. On
+The delivered SPEF is extracted by the router with the platform's nominal
+rules and the corner's capacitance factor, while sign-off extracts the layout
+with its own extractor. The router's extraction gives a median of 4.8% more
+capacitance a net. In run r17 setup reads up to 0.081 ns less on the
+delivered SPEF than at sign-off (slow corner), and hold up to 0.009 ns more.
+The hold side is optimistic, and the block's hold margin allows 0.015 ns for
+it. The slacks on the delivered SPEF are therefore held to wider tolerances. On
 sign-off's own parasitics the difference comes from the constraints as
 written out, in which a reference register stands in for the mean arrival.
 

@@ -711,6 +711,8 @@ Measured figures
    * - Cells after synthesis
      - 31,634 at RTL freeze (run r15)
    * - Placed standard cells
-     - About 39,900 (39,897 in run r16)
+     - About 39,900 (39,897 in run r16), and 41,561 in run r17, whose ECO
+       added 1,507 hold buffers for the hold margin (31,676 after synthesis
+       with the memory test's start rule)
    * - Outline and tap positions
      - Set at RTL freeze
