@@ -60,7 +60,7 @@ sampled on the rising edge.
    * - ``m_axis_tlast``
      - out
      - ``clk``
-     - Last beat of a profile (channel 1, last bin)
+     - Last beat of a channel's packet (last bin of channel 0 or 1)
    * - ``m_axis_tuser[1:0]``
      - out
      - ``clk``
@@ -164,7 +164,10 @@ Profile stream
 --------------
 
 Each profile is ``2*BINS`` beats: channel 0 bins 0 to ``BINS-1``, then channel
-1 bins 0 to ``BINS-1``.
+1 bins 0 to ``BINS-1``. Each channel is an AXI4-Stream packet of its own, ended
+by ``tlast`` on its bin ``BINS-1``, so that a DMA in packet mode writes each
+virtual transmit channel to a buffer of its own. Release 1.0 set ``tlast`` on
+channel 1 only.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +187,7 @@ Each profile is ``2*BINS`` beats: channel 0 bins 0 to ``BINS-1``, then channel
    * - ``tuser[1]``
      - 1 when ``b`` is 0
    * - ``tlast``
-     - 1 on channel 1, bin ``BINS-1``
+     - 1 on bin ``BINS-1`` of each channel
 
 The stream follows AXI4-Stream. Once ``m_axis_tvalid`` is high it stays high,
 with stable ``tdata``, ``tuser`` and ``tlast``, until ``m_axis_tready`` is high
@@ -297,7 +300,8 @@ as 0 and are ignored on write.
    * - 0x0000
      - ``ID``
      - RO
-     - bits 31:16 0x5143, bits 15:8 0x01, bits 7:0 ``LANES``
+     - bits 31:16 0x5143, bits 15:8 ``REVISION``, bits 7:0 ``LANES``;
+       ``REVISION`` is 0x02 (0x01 in release 1.0)
    * - 0x0004
      - ``COMMAND``
      - WO

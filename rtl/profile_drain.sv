@@ -71,7 +71,7 @@ module profile_drain #(
   assign source_buffer = draining ? drain_buffer : freeze_buffer;
   assign pop = m_axis_tvalid && m_axis_tready;
   assign issue = ((draining && !issue_done) || start_now) && (occupancy != 3'(DEPTH)) && !clear;
-  assign profile_sent = pop && entry_last[0];
+  assign profile_sent = pop && entry_last[0] && entry_channel[0];
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -148,7 +148,7 @@ module profile_drain #(
     tag_channel <= {tag_channel[1:0], issue_channel};
     tag_buffer <= {tag_buffer[1:0], source_buffer};
     tag_first <= {tag_first[1:0], issue_bin == 9'd0};
-    tag_last <= {tag_last[1:0], issue_channel && (issue_bin == 9'(BINS - 1))};
+    tag_last <= {tag_last[1:0], issue_bin == 9'(BINS - 1)};
   end
 
   assign push = tag_valid[2];
