@@ -32,6 +32,8 @@ timed = start=$$(date +%s); if $(2); then \
   echo "$$(( $$(date +%s) - start )) s" > $(1)/runtime.txt; \
   else status=$$?; tail -n 30 $(3); exit $$status; fi
 
+
+.PHONY: base change repair
 .PHONY: antenna-strict flow synth floorplan place timing image equiv check-floorplan check-floorplan-bad check-flow check-flow-bad early ci-flow cts global-route route eco finish gds routed-image layout signoff run-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -182,28 +184,122 @@ ECO_DIR := $(FLOW_DIR)/eco
 ECO_ODB := $(ECO_DIR)/eco.odb
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_ODB) $(ROUTE_DIR)/slow.spef FORCE
-	@$(STAMP) $@ $(ROUTE_ODB) $(ROUTE_DIR)/slow.spef $(ROUTE_DIR)/fast.spef flow/eco.tcl $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS) ECO_HOLD_MARGIN) --text '$(value run_layout)'
+	@$(STAMP) $@ $(ROUTE_ODB) $(ROUTE_DIR)/slow.spef $(ROUTE_DIR)/fast.spef flow/eco.tcl flow/keep_fill.tcl $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS) ECO_HOLD_MARGIN) --text '$(value run_layout)'
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha
 	@echo "ECO round, log in $(ECO_DIR)/eco.log"
-	@$(call timed,$(ECO_DIR),$(call run_layout,flow/eco.tcl,$(ECO_DIR)/eco.log),$(ECO_DIR)/eco.log)
+	@export ECO_INPUT=$(ROUTE_DIR) ECO_INPUT_NAME=route ECO_DIR=$(ECO_DIR); \
+	  $(call timed,$(ECO_DIR),$(call run_layout,flow/eco.tcl,$(ECO_DIR)/eco.log),$(ECO_DIR)/eco.log)
 
 $(eval $(call routed_timing,$(ECO_DIR),eco))
 
 eco: $(ECO_DIR)/eco.slack.txt
 	@cat $<
 
-# final database, DEF and netlist
+# Release 1.1 is a functional change made on the routed database of release 1.0, whose placement
+# it keeps. That database is rebuilt first, by the flow of the 1.0 commit from its own files, in a
+# copy of that commit (git archive, so the checkout needs its history).
+
+BASE_COMMIT := ccfcae3
+BASE_DIR := $(BUILD_DIR)/base
+BASE_FLOW := $(BASE_DIR)/source/build/flow
+BASE_FINAL := $(BASE_FLOW)/final/$(DESIGN_NAME)
+BASE_ODB := $(BASE_FINAL).odb
+
+$(BASE_DIR)/inputs.sha: FORCE
+	@mkdir -p $(BASE_DIR) && $(STAMP) $@ --text "$(BASE_COMMIT) THREADS=$(THREADS)"
+
+$(BASE_ODB): $(BASE_DIR)/inputs.sha
+	@echo "release 1.0 rebuilt from commit $(BASE_COMMIT), log in $(BASE_DIR)/base.log"
+	@rm -rf $(BASE_DIR)/source && mkdir -p $(BASE_DIR)/source
+	@git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
+	@$(call timed,$(BASE_DIR),env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_DIR)/source finish THREADS=$(THREADS) > $(BASE_DIR)/base.log 2>&1,$(BASE_DIR)/base.log)
+
+base: $(BASE_ODB)
+
+# the changed points, the patch of their cones and the spare groups' sites
+
+CHANGE_DIR := $(FLOW_DIR)/change
+CHANGE_ODB := $(CHANGE_DIR)/change.odb
+CHANGED_POINTS := $(CHANGE_DIR)/changed_points.txt
+PATCH := $(CHANGE_DIR)/patch.tcl
+SPARE_SITES := $(CHANGE_DIR)/spare_sites.txt
+SPARE_SETTINGS := SPARE_PITCH_X SPARE_PITCH_Y SPARE_MACRO_CLEARANCE SPARE_REACH SPARE_RADIUS
+
+$(CHANGE_DIR)/points.sha: $(SYNTH_NETLIST) $(BASE_ODB) FORCE
+	@mkdir -p $(CHANGE_DIR) && $(STAMP) $@ $(SYNTH_NETLIST) $(BASE_FINAL).v tools/changed.yaml.in tools/changed_points.py \
+	  scripts/eco_patch.py $(LIB_FILES) --text '$(value run_changed_points)'
+
+$(PATCH): $(CHANGE_DIR)/points.sha
+	@rm -rf $(CHANGE_DIR)/equivalence && mkdir -p $(CHANGE_DIR)/equivalence/inputs
+	@cp $(SYNTH_NETLIST) $(CHANGE_DIR)/equivalence/inputs/synthesis.v
+	@cp $(BASE_FINAL).v $(CHANGE_DIR)/equivalence/inputs/layout.v
+	@sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBERTY@|$(foreach lib,$(LIB_FILES),'$(lib)',)|" -e 's|,\]|]|' tools/changed.yaml.in > $(CHANGE_DIR)/equivalence/job.yaml
+	@$(call run_changed_points,$$(realpath $(CHANGE_DIR)/equivalence),$(CHANGED_POINTS)) \
+	  || { tail -n 20 $(CHANGE_DIR)/equivalence/equivalence.log; exit 1; }
+	@python3 scripts/eco_patch.py --netlist $(SYNTH_NETLIST) --points $(CHANGED_POINTS) --liberty $(LIB_FILES) \
+	  --prefix eco --out $@ | tee $(CHANGE_DIR)/patch.txt
+
+$(CHANGE_DIR)/sites.sha: $(BASE_ODB) FORCE
+	@mkdir -p $(CHANGE_DIR) && $(STAMP) $@ $(BASE_FINAL).def scripts/spare_sites.py $(call settings,$(SPARE_SETTINGS))
+
+$(SPARE_SITES): $(CHANGE_DIR)/sites.sha
+	@python3 scripts/spare_sites.py --def $(BASE_FINAL).def --lef $(ADDITIONAL_LEFS) --pitch-x $(SPARE_PITCH_X) \
+	  --pitch-y $(SPARE_PITCH_Y) --clearance $(SPARE_MACRO_CLEARANCE) --reach $(SPARE_REACH) --radius $(SPARE_RADIUS) --out $@
+
+# the patch and the spares placed into free sites with every 1.0 cell locked, and the nets whose
+# pins changed routed again
+
+$(CHANGE_DIR)/inputs.sha: $(PATCH) $(SPARE_SITES) FORCE
+	@$(STAMP) $@ $(BASE_ODB) $(PATCH) $(SPARE_SITES) flow/change.tcl flow/keep_fill.tcl flow/read_libraries.tcl \
+	  flow/routing_layers.tcl $(call settings,$(ROUTE_SETTINGS)) --text '$(value run_layout)'
+
+$(CHANGE_ODB): $(CHANGE_DIR)/inputs.sha
+	@echo "functional change and spares, log in $(CHANGE_DIR)/change.log"
+	@export CHANGE_BASE_ODB=$(BASE_ODB); \
+	  $(call timed,$(CHANGE_DIR),$(call run_layout,flow/change.tcl,$(CHANGE_DIR)/change.log),$(CHANGE_DIR)/change.log)
+	@grep "^change:" $(CHANGE_DIR)/change.log
+
+$(eval $(call routed_timing,$(CHANGE_DIR),change))
+
+change: $(CHANGE_DIR)/change.slack.txt
+	@cat $<
+
+# setup and hold repair on the change's extracted wires, as in the ECO round
+
+REPAIR_DIR := $(FLOW_DIR)/repair
+REPAIR_ODB := $(REPAIR_DIR)/eco.odb
+
+$(REPAIR_DIR)/inputs.sha: $(CHANGE_ODB) $(CHANGE_DIR)/slow.spef FORCE
+	@mkdir -p $(REPAIR_DIR) && $(STAMP) $@ $(CHANGE_ODB) $(CHANGE_DIR)/slow.spef $(CHANGE_DIR)/fast.spef flow/eco.tcl flow/keep_fill.tcl \
+	  $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS) ECO_HOLD_MARGIN) --text '$(value run_layout)'
+
+$(REPAIR_ODB): $(REPAIR_DIR)/inputs.sha
+	@echo "repair of the change, log in $(REPAIR_DIR)/eco.log"
+	@export ECO_INPUT=$(CHANGE_DIR) ECO_INPUT_NAME=change ECO_DIR=$(REPAIR_DIR); \
+	  $(call timed,$(REPAIR_DIR),$(call run_layout,flow/eco.tcl,$(REPAIR_DIR)/eco.log),$(REPAIR_DIR)/eco.log)
+
+$(eval $(call routed_timing,$(REPAIR_DIR),eco))
+
+repair: $(REPAIR_DIR)/eco.slack.txt
+	@cat $<
+
+# final database, DEF and netlist, and the lists of spare and new cells
 
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
+SPARE_LIST := $(FINAL_DIR)/spare_cells.txt
+ADDED_LIST := $(FINAL_DIR)/added_cells.txt
 
-$(FINAL_DIR)/inputs.sha: $(ECO_ODB) $(ECO_DIR)/eco.slack.txt $(ROUTE_DIR)/route.slack.txt FORCE
-	@$(STAMP) $@ $(ECO_ODB) flow/finish.tcl flow/read_libraries.tcl --text '$(value run_layout)'
+$(FINAL_DIR)/inputs.sha: $(REPAIR_ODB) $(REPAIR_DIR)/eco.slack.txt $(CHANGE_DIR)/change.slack.txt FORCE
+	@$(STAMP) $@ $(REPAIR_ODB) flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py --text '$(value run_layout)'
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 	@echo "finish, log in $(FINAL_DIR)/finish.log"
-	@$(call timed,$(FINAL_DIR),$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log),$(FINAL_DIR)/finish.log)
+	@export FINISH_INPUT=$(REPAIR_ODB); \
+	  $(call timed,$(FINAL_DIR),$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log),$(FINAL_DIR)/finish.log)
+	@python3 scripts/eco_lists.py --def $@ --base $(BASE_FINAL).def --spares $(SPARE_LIST) --added $(ADDED_LIST)
 
 finish: $(FINAL_DEF)
 	@grep -E "^finish:|violations" $(FINAL_DIR)/finish.log | tail -n 3

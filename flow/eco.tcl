@@ -1,13 +1,13 @@
 source flow/read_libraries.tcl
-read_db $::env(FLOW_DIR)/route/route.odb
+read_db $::env(ECO_INPUT)/$::env(ECO_INPUT_NAME).odb
 set ::clock_tree_built 1
-set ::parasitics_dir $::env(FLOW_DIR)/route
+set ::parasitics_dir $::env(ECO_INPUT)
 source flow/read_scenes.tcl
 source $::env(SETRC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use sg13g2_dlygate*
 source flow/routing_layers.tcl
-set stage_dir $::env(FLOW_DIR)/eco
+set stage_dir $::env(ECO_DIR)
 
 # Repair on the extracted wires. The cells that were there keep their places: only new and resized
 # cells move in legalization, and only the nets they touch are routed again.
@@ -16,7 +16,8 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-remove_fillers
+source flow/keep_fill.tcl
+set fill [take_out_fill]
 global_route -start_incremental -allow_congestion
 
 # The new cells' wires are estimates until the next extraction, so slew and load keep 5% in hand.
@@ -56,7 +57,8 @@ foreach net [dict values $nets] {
 }
 puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
 global_route -end_incremental
-filler_placement $::env(FILL_CELLS)
+set displaced [put_back_fill $fill ECO_REPAIR_FILL_]
+puts "eco: $displaced fill cells gave way"
 global_connect
 check_placement
 if {[llength $changed]} {

@@ -1,5 +1,5 @@
 source flow/read_libraries.tcl
-read_db $::env(FLOW_DIR)/eco/eco.odb
+read_db $::env(FINISH_INPUT)
 set stage_dir $::env(FLOW_DIR)/final
 set name $::env(DESIGN_NAME)
 

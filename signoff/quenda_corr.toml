@@ -153,3 +153,22 @@ says = "FAIL current density VDD"
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.05
+
+
+# Release 1.1 is a functional change on the routed database of release 1.0, rebuilt by `make base`.
+# The exceptions are the gates of the old cones that the change left without a load and removed
+# (flow/change.tcl writes their list, change/removed_cells.txt), and the spare flip-flops, which are
+# new sinks of no clock: their clock pins are tied low until a metal-only change joins them to a tree.
+[frozen]
+start = "build/base/source/build/flow/final/quenda_corr.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = [
+  "rebuffer9034", "remap12143", "remap12142", "rebuffer12712", "rebuffer12690", "rebuffer12689",
+  "_26872_", "_26873_", "_26874_", "_26875_", "_26876_", "_26877_",
+  "_26879_", "_26880_", "_26881_", "_26882_", "_26883_", "_26884_",
+  "_26886_", "_36945_", "_36946_", "_48082_", "_49610_", "_49611_",
+  "_49613_", "_49614_", "_49615_", "_49616_", "_49617_", "_49618_",
+  "_49619_", "_49620_", "_49633_", "_49634_", "_49707_", "_49708_",
+  "_49709_", "_49711_",
+  "spare_*_flop"]
+reason = "gates of the old cones swept after the functional change (removed), and spare flip-flops added with their clocks tied low"
