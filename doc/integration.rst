@@ -369,8 +369,10 @@ Agreement of the views with sign-off
 
 ``make handoff`` times the delivered netlist with the delivered constraints in
 every mode at every corner, once with sign-off's parasitics and once with the
-delivered SPEF, and stops if a slack differs from sign-off's by more than the
-tolerance. ``timing.txt`` lists every pair.
+delivered SPEF. It also times the session that wrote each timing model a second
+time, after reading the ``func`` constraints as given over the models' copy. It
+stops if a slack differs from sign-off's by more than the tolerance, and
+``timing.txt`` lists every pair.
 
 .. list-table::
    :header-rows: 1
@@ -382,21 +384,30 @@ tolerance. ``timing.txt`` lists every pair.
      - 0.005 ns
      - 0.005 ns
    * - Netlist and constraints on the delivered SPEF
-     - 0.100 ns
-     - 0.015 ns
-   * - Timing models
+     - 0.010 ns
+     - 0.010 ns
+   * - Timing models' sessions, with the models' constraints
      - none, slack shown for comparison
      - none, slack shown for comparison
+   * - Timing models' sessions, with the constraints as given
+     - 0.010 ns
+     - 0.010 ns
 
-The delivered SPEF is extracted by the router with the platform's nominal
-rules and the corner's capacitance factor, while sign-off extracts the layout
-with its own extractor. The router's extraction gives a median of 4.8% more
-capacitance a net. In run r17 setup reads up to 0.081 ns less on the
-delivered SPEF than at sign-off (slow corner), and hold up to 0.009 ns more.
-The hold side is optimistic, and the block's hold margin allows 0.015 ns for
-it. The slacks on the delivered SPEF are therefore held to wider tolerances. On
-sign-off's own parasitics the difference comes from the constraints as
-written out, in which a reference register stands in for the mean arrival.
+Sign-off and the flow's routed stages extract the layout with OpenROAD's
+extractor and the platform's nominal rules, and the delivered SPEF is extracted
+the same way. Each corner's file is the nominal extraction with the corner's
+capacitance factor in its capacitance unit. In the hand-off of run r17 the
+three files are those of sign-off's run apart from their date line, and every
+slack on them lies within 0.003 ns of sign-off's in every mode and corner. That
+difference is the same on sign-off's own parasitics, and comes from the
+constraints as written out, in which a reference register stands in for the
+mean arrival. A slow SPEF with the typical capacitance reads ``func`` setup
+0.016 ns above sign-off's, and ``make handoff-bad`` checks that the tolerance
+refuses it.
+
+The hand-off of release 1.0 delivered the router's own extraction instead, which
+gives a median of 4.8% more capacitance a net. On it setup read up to 0.081 ns
+below sign-off's (slow corner) and hold up to 0.009 ns above.
 
 The timing models differ from sign-off for these reasons:
 
@@ -404,7 +415,14 @@ The timing models differ from sign-off for these reasons:
   ``mbist`` modes are not in them.
 - Their constraints have no driving cell, since the model would count it into
   every arc, clock ports included. Sign-off drives every input from
-  ``sg13g2_buf_4``.
+  ``sg13g2_buf_4``, and at the SoC the real driver takes its place. In run r17
+  the sessions that wrote the models read the worst setup slack 0.061 ns above
+  sign-off's at the typical corner and 0.036 ns above at the fast corner. Both
+  paths start at ``m_axis_tready``, whose driving cell and the slower edge that
+  it gives the port's buffer make up most of the difference (0.055 ns at the
+  typical corner). The slow corner's setup and every hold slack lie within
+  0.001 ns of sign-off's. With the constraints as given, the same sessions read
+  sign-off's slacks to 0.001 ns at every corner.
 - ``test_mode`` and ``scan_en`` are held at 0 in the ``func`` mode, which
   deselects the scan input of every flop and holds ``scan_out[7:0]`` at 0. The
   scan ports, ``scan_en`` and ``test_mode`` have no arcs in the models.

@@ -19,11 +19,12 @@ HANDOFF_IR_DIR ?= $(HANDOFF_SIGNOFF_DIR)/ir
 HANDOFF_CURRENT_LOG ?= $(CURRENT_DIR)/check.log
 
 # Largest differences, in ns, between the hand-off's slacks and sign-off's at each mode and corner:
-# on sign-off's parasitics, and on the hand-off's own, whose extraction differs (integration notes,
-# Timing at the boundary)
+# on sign-off's parasitics, and on the delivered SPEF and in the model sessions with the constraints
+# as given. The delivered SPEF is extracted as sign-off's is, and 0.010 still refuses the slow file
+# with the typical capacitance (integration notes, Timing at the boundary).
 HANDOFF_SDC_TOLERANCE ?= 0.005
-HANDOFF_HOLD_TOLERANCE ?= 0.015
-HANDOFF_SETUP_TOLERANCE ?= 0.100
+HANDOFF_HOLD_TOLERANCE ?= 0.010
+HANDOFF_SETUP_TOLERANCE ?= 0.010
 
 # corners of the timing models and parasitics
 HANDOFF_CORNERS := slow typ fast
@@ -48,15 +49,16 @@ HANDOFF_SDC := $(HANDOFF_DIR)/$(DESIGN_NAME).sdc $(foreach mode,$(filter-out $(f
 HANDOFF_REPORTS := $(addprefix $(HANDOFF_DIR)/,clock_arrival.txt power.txt timing.txt)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/taps.txt $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_CORNER_VIEWS) $(HANDOFF_SDC)
 
-# $(call run_handoff,STEP,LOG,VARIABLES): one session of flow/handoff.tcl
+# $(call run_handoff,STEP,LOG,VARIABLES[,RUNNER]): one session of flow/handoff.tcl, in the layout tool
+# unless another command line is named
 run_handoff = export HANDOFF_STEP=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_DEF) $(3); \
-  $(call run_layout,flow/handoff.tcl,$(2)) || { tail -n 30 $(2); exit 1; }
+  $(call $(or $(4),run_layout),flow/handoff.tcl,$(2)) || { tail -n 30 $(2); exit 1; }
 
 .PHONY: handoff handoff-bad pin-table
 
 $(HANDOFF_WORK)/inputs.sha: $(HANDOFF_DEF) $(HANDOFF_GDS) FORCE
 	@$(STAMP) $@ $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_TAPS) flow/handoff.tcl flow/read_libraries.tcl $(CONSTRAINTS) \
-	  $(call settings,$(HANDOFF_SETTINGS)) --text '$(value run_layout)'
+	  $(call settings,$(HANDOFF_SETTINGS)) --text '$(value run_layout)' --text '$(value run_extraction)'
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(HANDOFF_WORK)/inputs.sha
 	@cp $(HANDOFF_GDS) $@
@@ -77,16 +79,27 @@ $(HANDOFF_WORK)/constraints/func.sdc: $(HANDOFF_WORK)/inputs.sha
 	@for file in $(CONSTRAINTS); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 	@! grep -n set_driving_cell $(@D)/*.sdc || { echo "set_driving_cell left in $(@D)"; rm -f $@; exit 1; }
 
-# timing model and parasitics of one corner, in a session with only that corner's libraries
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(HANDOFF_WORK)/inputs.sha $(HANDOFF_WORK)/constraints/func.sdc
+# Parasitics of every corner from one extraction by the extractor of the flow's routed stages, which
+# is sign-off's. The router's own gave a median of 4.8% more capacitance a net, and setup up to
+# 0.081 ns below sign-off's (run r17).
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
+
+$(HANDOFF_SPEF) &: $(HANDOFF_WORK)/inputs.sha
+	@echo "hand-off parasitics, log in $(HANDOFF_WORK)/extract.log"
+	@rm -f $(HANDOFF_SPEF)
+	@$(call run_handoff,extract,$(HANDOFF_WORK)/extract.log,$(foreach corner,$(HANDOFF_CORNERS),\
+	  HANDOFF_CAPACITANCE_$(corner)=$(HANDOFF_CAPACITANCE_$(corner))),run_extraction)
+
+# timing model of one corner, in a session with only that corner's libraries
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_WORK)/inputs.sha $(HANDOFF_WORK)/constraints/func.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef
 	@echo "hand-off $* corner, log in $(HANDOFF_WORK)/$*.log"
-	@rm -f $(HANDOFF_DIR)/$(DESIGN_NAME)_$*.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$*.spef
-	@$(call run_handoff,$*,$(HANDOFF_WORK)/$*.log,HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$*)" HANDOFF_CAPACITANCE_SCALE=$(HANDOFF_CAPACITANCE_$*))
+	@rm -f $@
+	@$(call run_handoff,$*,$(HANDOFF_WORK)/$*.log,HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$*)")
 	@cat $(HANDOFF_WORK)/$*.slack.txt
 
 # constraints of every mode, with the port budgets counted from a register that the parasitics of
 # all corners place near the mean clock arrival
-$(HANDOFF_SDC) &: $(HANDOFF_WORK)/inputs.sha $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
+$(HANDOFF_SDC) &: $(HANDOFF_WORK)/inputs.sha $(HANDOFF_SPEF)
 	@echo "hand-off constraints, log in $(HANDOFF_WORK)/constraints.log"
 	@rm -f $(HANDOFF_SDC)
 	@$(call run_handoff,constraints,$(HANDOFF_WORK)/constraints.log,$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))"))
@@ -197,7 +210,8 @@ endef
 export handoff_power_report
 
 # Slacks of the delivered netlist and constraints against sign-off's at each mode and corner, on
-# sign-off's parasitics and on the delivered ones, and those of the sessions that wrote the models
+# sign-off's parasitics and on the delivered ones, and those of the sessions that wrote the models,
+# with the models' constraints and with the functional constraints as given
 define handoff_timing_report
 import json, re, sys
 report_json, work, run, out = sys.argv[1:5]
@@ -216,16 +230,16 @@ def read(name):
         at = words.index("setup")
         slacks[tuple(words[:at])] = (float(words[at + 1]), float(words[words.index("hold") + 1]))
     return slacks
-delivered, reference, model = {}, {}, {}
+delivered, reference, model, given = {}, {}, {}, {}
 for corner in corners:
     delivered.update(read(f"{work}/netlist_own_{corner}.slack.txt"))
     reference.update(read(f"{work}/netlist_signoff_{corner}.slack.txt"))
-    model.update({(modes[0], key[0]): value for key, value in read(f"{work}/{corner}.slack.txt").items()})
+    sessions = read(f"{work}/{corner}.slack.txt")
+    model[corner], given[corner] = sessions[(corner,)], sessions[(corner, "given")]
 lines = [f"slack in ns of run {run}: sign-off; the delivered netlist and constraints on sign-off's parasitics",
-         "and on the delivered SPEF; and the session that wrote the timing model (functional mode, no driving",
-         f"cells). Tolerances: {tolerances[0]:.3f} on sign-off's parasitics; {tolerances[1]:.3f} hold and "
-         f"{tolerances[2]:.3f} setup on the delivered SPEF", "",
-         f"{'mode':6} {'corner':6} {'check':5} {'sign-off':>9} {'on its':>9} {'diff':>7} {'on SPEF':>9} {'diff':>7} {'model':>9}"]
+         f"and on the delivered SPEF. Tolerances: {tolerances[0]:.3f} on sign-off's parasitics; {tolerances[1]:.3f} hold",
+         f"and {tolerances[2]:.3f} setup on the delivered SPEF", "",
+         f"{'mode':6} {'corner':6} {'check':5} {'sign-off':>9} {'on its':>9} {'diff':>7} {'on SPEF':>9} {'diff':>7}"]
 failed = []
 for mode in modes:
     for corner in corners:
@@ -233,13 +247,23 @@ for mode in modes:
             expected = signoff(kind, mode, corner)
             own = reference[(mode, corner)][number]
             ours = delivered[(mode, corner)][number]
-            shown = f"{model[(mode, corner)][number]:9.3f}" if (mode, corner) in model else f"{'-':>9}"
             lines.append(f"{mode:6} {corner:6} {kind:5} {expected:9.3f} {own:9.3f} {own - expected:+7.3f} "
-                         f"{ours:9.3f} {ours - expected:+7.3f} {shown}")
+                         f"{ours:9.3f} {ours - expected:+7.3f}")
             if abs(own - expected) > tolerances[0]:
                 failed.append(f"{kind} {mode} {corner} on sign-off's parasitics: {own:.3f} against {expected:.3f}")
             if abs(ours - expected) > tolerances[2 if kind == "setup" else 1]:
                 failed.append(f"{kind} {mode} {corner} on the delivered SPEF: {ours:.3f} against {expected:.3f}")
+lines += ["", f"slack in ns of the sessions that wrote the timing models, {modes[0]} mode, on the delivered SPEF: with",
+          "the models' constraints, which leave out the driving cells, and with the constraints as given.",
+          f"Tolerances on the latter: {tolerances[1]:.3f} hold and {tolerances[2]:.3f} setup", "",
+          f"{'corner':6} {'check':5} {'sign-off':>9} {'model':>9} {'diff':>7} {'given':>9} {'diff':>7}"]
+for corner in corners:
+    for number, kind in enumerate(("setup", "hold")):
+        expected = signoff(kind, modes[0], corner)
+        ours, full = model[corner][number], given[corner][number]
+        lines.append(f"{corner:6} {kind:5} {expected:9.3f} {ours:9.3f} {ours - expected:+7.3f} {full:9.3f} {full - expected:+7.3f}")
+        if abs(full - expected) > tolerances[2 if kind == "setup" else 1]:
+            failed.append(f"{kind} {modes[0]} {corner} in the model session with the constraints as given: {full:.3f} against {expected:.3f}")
 open(out, "w").write("\n".join(lines) + "\n")
 if failed:
     sys.exit("\n".join([f"hand-off slacks off sign-off's, see {out}:"] + failed))
@@ -247,8 +271,9 @@ print(f"check: hand-off slacks within tolerance of sign-off's in {len(modes)} mo
 endef
 export handoff_timing_report
 
-# $(call handoff_timing_check,REPORT,OUT): compare with the slacks of sign-off's REPORT
-handoff_timing_check = python3 -c "$$handoff_timing_report" $(1) $(HANDOFF_WORK) $(HANDOFF_RUN) $(2) "$(TIMING_MODES)" \
+# $(call handoff_timing_check,REPORT,OUT[,WORK]): compare with the slacks of sign-off's REPORT, those
+# of the hand-off taken from WORK
+handoff_timing_check = python3 -c "$$handoff_timing_report" $(1) $(or $(3),$(HANDOFF_WORK)) $(HANDOFF_RUN) $(2) "$(TIMING_MODES)" \
   "$(HANDOFF_CORNERS)" $(HANDOFF_SDC_TOLERANCE) $(HANDOFF_HOLD_TOLERANCE) $(HANDOFF_SETUP_TOLERANCE)
 
 # $(call handoff_pins_check,FILE): FILE is the pin table of the layout handed off
@@ -319,3 +344,13 @@ handoff-bad: $(HANDOFF_WORK)/check.txt
 	  echo "handoff-bad: a sign-off hold slack 20 ps away was passed"; exit 1; fi
 	@grep -q "^hold shift fast on sign-off's parasitics" $(HANDOFF_BAD_DIR)/timing.log || { cat $(HANDOFF_BAD_DIR)/timing.log; echo "handoff-bad: failed for another reason"; exit 1; }
 	@echo "handoff-bad: a sign-off hold slack 20 ps away was refused"
+	@sed '0,/^\*C_UNIT .*/ s//*C_UNIT 1 PF/' $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef > $(HANDOFF_BAD_DIR)/slow.spef
+	@! cmp -s $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef $(HANDOFF_BAD_DIR)/slow.spef || { echo "handoff-bad: the slow SPEF kept its capacitance"; exit 1; }
+	@cp $(HANDOFF_WORK)/*.slack.txt $(HANDOFF_BAD_DIR)/
+	@$(call run_handoff,netlist,$(HANDOFF_BAD_DIR)/netlist.log,HANDOFF_CORNER=slow HANDOFF_LIB_FILES="$(HANDOFF_LIBS_slow)" \
+	  HANDOFF_LABEL=bad HANDOFF_SPEF=$(HANDOFF_BAD_DIR)/slow.spef)
+	@mv $(HANDOFF_WORK)/netlist_bad_slow.slack.txt $(HANDOFF_BAD_DIR)/netlist_own_slow.slack.txt
+	@if $(call handoff_timing_check,$(HANDOFF_SIGNOFF_DIR)/report.json,$(HANDOFF_BAD_DIR)/spef_timing.txt,$(HANDOFF_BAD_DIR)) \
+	  > $(HANDOFF_BAD_DIR)/spef.log 2>&1; then echo "handoff-bad: a slow SPEF with the typical capacitance was passed"; exit 1; fi
+	@grep -q "^setup func slow on the delivered SPEF" $(HANDOFF_BAD_DIR)/spef.log || { cat $(HANDOFF_BAD_DIR)/spef.log; echo "handoff-bad: failed for another reason"; exit 1; }
+	@echo "handoff-bad: a slow SPEF with the typical capacitance was refused"

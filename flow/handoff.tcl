@@ -240,6 +240,38 @@ if {$step eq "abstract"} {
     error "handoff: supply grid of $failed not connected, see $work"
   }
 
+} elseif {$step eq "extract"} {
+  # Sign-off's extractor and rules, run in OpenROAD on the DEF. The rules are nominal only, so the
+  # slow and fast files take the nominal extraction with their capacitance unit scaled, and
+  # resistance stays nominal. Vias keep the technology LEF's resistance, as sign-off sets them.
+  read_cell_views
+  read_def $::env(HANDOFF_DEF)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $work/nominal.spef
+  write_spef $nominal
+
+  foreach corner $corners {
+    set source [open $nominal r]
+    set target [open $out/${name}_$corner.spef w]
+    set found 0
+    while {[gets $source line] >= 0} {
+      if {$line eq "*C_UNIT 1 PF"} {
+        puts $target "*C_UNIT $::env(HANDOFF_CAPACITANCE_$corner) PF"
+        set found 1
+        break
+      }
+      puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    if {!$found} {
+      error "handoff: no capacitance unit of 1 pF in $nominal"
+    }
+  }
+  file delete $nominal
+
 } elseif {$step in $corners} {
   # one corner alone, since with several loaded every view gets the slow clock-to-output
   read_cell_views
@@ -250,32 +282,7 @@ if {$step eq "abstract"} {
     error "handoff: [llength [get_libs *]] libraries loaded for the $step corner"
   }
   read_def $::env(HANDOFF_DEF)
-
-  # The platform's rules are nominal only. The RC corner scales the extracted capacitance by the
-  # unit of the SPEF file, and the timer reads it back from there. Vias keep the technology LEF's
-  # resistance, as sign-off's extraction sets them.
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set raw_spef $work/$step.raw.spef
-  write_spef $raw_spef
   set spef $out/${name}_$step.spef
-  set source [open $raw_spef r]
-  set target [open $spef w]
-  set found 0
-  while {[gets $source line] >= 0} {
-    if {$line eq "*C_UNIT 1 PF"} {
-      puts $target "*C_UNIT $::env(HANDOFF_CAPACITANCE_SCALE) PF"
-      set found 1
-      break
-    }
-    puts $target $line
-  }
-  fcopy $source $target
-  close $source
-  close $target
-  if {!$found} {
-    error "handoff: no capacitance unit of 1 pF in $raw_spef"
-  }
-  file delete $raw_spef
 
   # The port budgets count from the mean clock arrival, which the constraints measure while they
   # are read, so the wires are read first. The constraints come from a copy without
@@ -287,17 +294,22 @@ if {$step eq "abstract"} {
   puts "$step: [check_annotation $spef] drivers without load and parasitics"
 
   set scene [sta::cmd_scene]
-  set slacks [slack_line $step [$scene name]]
-  puts $slacks
-  set file [open $work/$step.slack.txt w]
-  puts $file $slacks
-  close $file
+  set slacks [list [slack_line $step [$scene name]]]
 
   set file [open $work/$step.clocks.txt w]
   puts $file [join [clock_arrival_lines $step] \n]
   close $file
 
   write_timing_model -library_name ${name}_$step $out/${name}_$step.lib
+
+  # The functional constraints as given, read over the model's copy, put the driving cells back,
+  # so that the slack shows what leaving them out moves.
+  read_sdc constraints/[lindex $modes 0].sdc
+  lappend slacks [slack_line "$step given" [$scene name]]
+  puts [join $slacks \n]
+  set file [open $work/$step.slack.txt w]
+  puts $file [join $slacks \n]
+  close $file
 
 } elseif {$step eq "constraints"} {
   # every mode at every corner with its own parasitics, so that each port budget counts from the
