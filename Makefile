@@ -472,7 +472,11 @@ equiv: $(EQUIV_DIR)/result.txt
 run-layout:
 	@$(call run_layout,$(SCRIPT),$(basename $(SCRIPT)).log); status=$$?; tail -n 40 $(basename $(SCRIPT)).log; exit $$status
 
-# the project's own benches and checks
+# the project's own benches and checks; the scan chains and supply taps of the final layout are
+# those of release 1.0, which the change keeps
+
+SCAN_RECORD := $(BASE_FLOW)/place/scan_chains.txt
+HANDOFF_TAPS := $(BASE_FLOW)/floorplan/taps.txt
 
 include tools/sim.mk
 include tests/tests.mk

@@ -114,7 +114,7 @@ name = "scan_chain_cut"
 build = "make plant-scan-cut"
 command = "make scan-shift"
 says = "FAIL scan shift chain"
-needs = ["build/flow/final/quenda_corr.v", "build/flow/place/scan_chains.txt"]
+needs = ["build/flow/final/quenda_corr.v", "build/base/source/build/flow/place/scan_chains.txt"]
 release = true
 
 [[fault]]
@@ -122,7 +122,7 @@ name = "scan_inputs_swapped"
 build = "make plant-scan-swap"
 command = "make scan-shift"
 says = "FAIL scan shift chain"
-needs = ["build/flow/final/quenda_corr.v", "build/flow/place/scan_chains.txt"]
+needs = ["build/flow/final/quenda_corr.v", "build/base/source/build/flow/place/scan_chains.txt"]
 release = true
 
 [[fault]]

@@ -80,9 +80,11 @@ scan-shift:
 	@$(call need_file,$(GATE_NETLIST),scan shift) && $(call need_file,$(SCAN_RECORD),scan shift)
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	@echo "scan-shift: $(GATE_NETLIST), chains of $(SCAN_RECORD)"
-	@flops=$$(grep -cE '^ *sg13g2_sdf' $(GATE_NETLIST)); chained=$$(awk '$$1 == "chain" {sum += $$4} END {print sum + 0}' $(SCAN_RECORD)); \
-	  if [ "$$flops" -eq "$$chained" ]; then echo "PASS scan flops: $$flops in the netlist, all in the chain record"; \
-	  else echo "FAIL scan flops: $$flops in the netlist, $$chained in the chain record"; exit 1; fi
+	@flops=$$(awk -v list=$(SPARE_LIST) 'BEGIN {while ((getline line < list) > 0) {split(line, field, " "); spare[field[1]] = 1}} \
+	  /^ *sg13g2_sdf/ {name = $$2; sub(/^\\/, "", name); if (name in spare) spares++; else flops++} END {print flops + 0, spares + 0}' $(GATE_NETLIST)); \
+	  set -- $$flops; chained=$$(awk '$$1 == "chain" {sum += $$4} END {print sum + 0}' $(SCAN_RECORD)); \
+	  if [ "$$1" -eq "$$chained" ]; then echo "PASS scan flops: $$1 in the netlist, all in the chain record, and $$2 spare flip-flops"; \
+	  else echo "FAIL scan flops: $$1 in the netlist besides $$2 spares, $$chained in the chain record"; exit 1; fi
 	@$(call run_gate_level,$(SCAN_DIR),scan_shift_tb,$(abspath $(GATE_NETLIST) tests/scan_shift_tb.sv) $(scan_lengths),$(KIT_MODELS)); \
 	  status=$$?; grep -E "^(PASS|FAIL|SCAN)|SCAN FAIL" $(SCAN_DIR)/run.log || tail -n 20 $(SCAN_DIR)/run.log; \
 	  grep -q "^SCAN PASS" $(SCAN_DIR)/run.log && test $$status -eq 0 \
