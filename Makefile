@@ -184,7 +184,7 @@ ECO_DIR := $(FLOW_DIR)/eco
 ECO_ODB := $(ECO_DIR)/eco.odb
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_ODB) $(ROUTE_DIR)/slow.spef FORCE
-	@$(STAMP) $@ $(ROUTE_ODB) $(ROUTE_DIR)/slow.spef $(ROUTE_DIR)/fast.spef flow/eco.tcl flow/keep_fill.tcl $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS) ECO_HOLD_MARGIN) --text '$(value run_layout)'
+	@$(STAMP) $@ $(ROUTE_ODB) $(ROUTE_DIR)/slow.spef $(ROUTE_DIR)/fast.spef flow/eco.tcl flow/keep_fill.tcl $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN) --text '$(value run_layout)'
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha
 	@echo "ECO round, log in $(ECO_DIR)/eco.log"
@@ -273,7 +273,7 @@ REPAIR_ODB := $(REPAIR_DIR)/eco.odb
 
 $(REPAIR_DIR)/inputs.sha: $(CHANGE_ODB) $(CHANGE_DIR)/slow.spef FORCE
 	@mkdir -p $(REPAIR_DIR) && $(STAMP) $@ $(CHANGE_ODB) $(CHANGE_DIR)/slow.spef $(CHANGE_DIR)/fast.spef flow/eco.tcl flow/keep_fill.tcl \
-	  $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS) ECO_HOLD_MARGIN) --text '$(value run_layout)'
+	  $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN) --text '$(value run_layout)'
 
 $(REPAIR_ODB): $(REPAIR_DIR)/inputs.sha
 	@echo "repair of the change, log in $(REPAIR_DIR)/eco.log"

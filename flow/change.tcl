@@ -64,12 +64,25 @@ proc eco_connect {inst pin net} {
   touch $net
 }
 
+# An input port meets logic only through its port buffer, so a cone takes the buffer's output.
 proc eco_port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "change: no port $name"
   }
-  return [$bterm getNet]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf* [$master getName]]} {
+        set net [[[$iterm getInst] getFirstOutput] getNet]
+        touch $net
+        return $net
+      }
+    }
+    error "change: input $name has no port buffer"
+  }
+  return $net
 }
 
 # A cone input on a register's Q_N, which the scan flops lack, gets an inverter on Q.
@@ -241,62 +254,58 @@ foreach net $tie_nets {
 }
 puts "change: [llength $spares] spare cells in $groups groups"
 
-# New cells start at the middle of the pins that they join, spares at their site. The cells of 1.0
-# stay locked in legalization.
-proc pin_centre {inst} {
+# Cone cells start at the middle of the old cells that their outputs reach (the changed registers),
+# so that each cone sits by its registers and only its inputs run far. Spares start at their site.
+set cone_cells [dict create]
+foreach inst $new_cells {
+  if {![string match spare_* [$inst getName]]} {
+    dict set cone_cells [$inst getName] $inst
+  }
+}
+
+proc sink_centre {inst} {
+  set seen [dict create [$inst getName] 1]
+  set pending [list $inst]
   set xs {}
   set ys {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set owner [$other getInst]
-      if {$owner ne $inst && [$owner isPlaced]} {
-        set box [$owner getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
       }
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach load [$net getITerms] {
+        set owner [$load getInst]
+        if {![$load isInputSignal] || [dict exists $seen [$owner getName]]} {
+          continue
+        }
+        dict set seen [$owner getName] 1
+        if {[dict exists $::cone_cells [$owner getName]]} {
+          lappend pending $owner
+        } elseif {[$owner isPlaced]} {
+          set box [$owner getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
     }
   }
   if {![llength $xs]} {
-    return {}
+    error "change: [$inst getName] reaches no placed cell"
   }
   return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
-set spare_places [dict create]
 foreach entry $spares {
-  dict set spare_places [[lindex $entry 0] getName] [lrange $entry 1 2]
+  lassign $entry inst x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }
-set unplaced $new_cells
-for {set round 0} {$round < 8 && [llength $unplaced]} {incr round} {
-  set waiting {}
-  foreach inst $unplaced {
-    set name [$inst getName]
-    if {[dict exists $spare_places $name]} {
-      set place [dict get $spare_places $name]
-    } else {
-      set place [pin_centre $inst]
-    }
-    if {[llength $place]} {
-      $inst setLocation {*}$place
-      $inst setPlacementStatus PLACED
-    } else {
-      lappend waiting $inst
-    }
-  }
-  set unplaced $waiting
-}
-if {[llength $unplaced]} {
-  error "change: [llength $unplaced] new cells have no placed neighbour"
+foreach inst [dict values $cone_cells] {
+  $inst setLocation {*}[sink_centre $inst]
+  $inst setPlacementStatus PLACED
 }
 
 source flow/keep_fill.tcl

@@ -21,9 +21,10 @@ set fill [take_out_fill]
 global_route -start_incremental -allow_congestion
 
 # The new cells' wires are estimates until the next extraction, so slew and load keep 5% in hand.
-# Hold is repaired to the margin that the block keeps for the integrator.
+# Setup is repaired with a margin that only paths of new logic fall below, and hold to the margin
+# that the block keeps for the integrator.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
 
 set changed {}

@@ -90,6 +90,7 @@ export CAPACITANCE_FAST = 0.88
 # hold slack that the ECO round repairs to on extracted wires: the 0.05 ns that the block keeps for
 # the integrator at sign-off, and 0.02 ns by which the flow's slack may differ from sign-off's
 export ECO_HOLD_MARGIN = 0.07
+export ECO_SETUP_MARGIN = 0.3
 
 # finish: the cells' drawn layouts for the GDS
 export GDS_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
