@@ -66,7 +66,10 @@ def case_files():
         f"{(int(q) & 0xFFF) << 12 | (int(i) & 0xFFF):06x}" for i, q in samples
     ]
 
-    files["model_case_profile.hex"] = [f"{beat.tdata:016x}" for beat in stream]
+    # one beat a line: the first digit is tlast and tuser (tlast << 2 | tuser), then tdata
+    files["model_case_profile.hex"] = [
+        f"{beat.tlast << 2 | beat.tuser:01x}{beat.tdata:016x}" for beat in stream
+    ]
 
     return {name: HEADER + "\n".join(body) + "\n" for name, body in files.items()}
 

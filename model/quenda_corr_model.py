@@ -7,6 +7,10 @@ ACC_BITS = 30
 SAMPLE_MIN = -2048
 SAMPLE_MAX = 2047
 
+# register ID: bits 31:16 0x5143, bits 15:8 REVISION (0x02 from release 1.1), bits 7:0 LANES
+ID_TAG = 0x5143
+REVISION = 0x02
+
 
 @dataclass(frozen=True)
 class IntervalConfig:
@@ -120,7 +124,18 @@ def interval_profile(samples, config, lanes=64):
                    config.sign0, config.sign1, lanes)
 
 
+def id_register(lanes):
+    """Value of register ID for a block of the given lane count."""
+    if not 48 <= lanes <= 64:
+        raise ValueError("LANES must be 48 to 64")
+    return ID_TAG << 16 | REVISION << 8 | lanes
+
+
 def beats(i, q):
+    """The beats of one profile: channel 0 bins 0 to BINS-1, then channel 1.
+
+    Each channel is a packet of its own, ended by tlast on its bin BINS-1.
+    """
     bins = i.shape[1]
     stream = []
     for channel in (0, 1):
@@ -128,7 +143,7 @@ def beats(i, q):
             low = int(i[channel, b]) & 0xFFFFFFFF
             high = int(q[channel, b]) & 0xFFFFFFFF
             tuser = channel | (2 if b == 0 else 0)
-            tlast = 1 if channel == 1 and b == bins - 1 else 0
+            tlast = 1 if b == bins - 1 else 0
             stream.append(Beat((high << 32) | low, tuser, tlast))
     return stream
 
