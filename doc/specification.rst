@@ -632,12 +632,14 @@ same stimulus. Its runs take less than 40 seconds together in Verilator.
        context is chosen
    * - ``stalls``
      - The shortest allowed interval (``L*M`` = 256) with ``m_axis_tready``
-       high, and stalls long enough to force a counted drop with no mixed
+       high, ``m_axis_tready`` low on the last beat of each channel's
+       packet, and stalls long enough to force a counted drop with no mixed
        profile
    * - ``ring``
      - Register and code loading through the ring, hop counts 0, 1 and 2 and
        served frames, and every refusal, including code and configuration
-       writes and commits while ``COMMIT_PENDING``
+       writes and commits while ``COMMIT_PENDING``. ``ID`` reads 0x5143,
+       ``REVISION`` 0x02 and ``LANES``.
    * - ``core_reset``
      - Core reset alone in mid-traffic, during a code write, a commit and a
        drain, with a ring access in the first cycle after release.
@@ -654,8 +656,11 @@ same stimulus. Its runs take less than 40 seconds together in Verilator.
        assertions on. After the test both code buffers read as cleared:
        commits with ``SWAP`` and no code words give profiles of an all-zero
        code. A test ended during the march and requests of a few cycles,
-       each followed by ``START`` writes, check the start rule of the
-       interface specification (Memory BIST).
+       each followed by ``START`` writes at gaps from 1 to 18 cycles after
+       the request falls, check the start rule of the interface
+       specification (Memory BIST): a dropped ``START`` leaves ``RUNNING``
+       at 0, no beat on the stream while samples arrive, ``CODE_VALID``
+       clear and ``STICKY`` clear, and a taken one gives a profile.
    * - ``overrun``
      - Samples arriving faster than the replay. ``OVERRUN`` is set,
        ``RUNNING`` clears and no profile of the abandoned interval is sent.
@@ -667,7 +672,8 @@ same stimulus. Its runs take less than 40 seconds together in Verilator.
        followed by a ``START`` while the stopped interval is still replayed
    * - ``model_case``
      - The committed case files in ``tests/cases`` (``L`` = 256, ``M`` = 2,
-       ``OFFSET`` = 37, two intervals), profile compared word for word
+       ``OFFSET`` = 37, two intervals), profile compared word for word with
+       ``tuser`` and ``tlast``
 
 Because ``LANES`` is 48, every run of the bench exercises the lane count of
 the plan review's finding DR-4, and the model case is made for 48 lanes. The

@@ -8,18 +8,77 @@ Verification in the design specification. Sign-off builds the same bench on
 the RTL, measures line and branch coverage over all runs, and draws mutants of
 the RTL that the runs must catch.
 
+The bench also runs in the four-state simulator on any tree of RTL:
+``make bench-tree BENCH_TREE=DIR`` runs every run of ``design.json`` on the
+files of ``DIR/rtl`` (``BENCH_TESTS`` and ``BENCH_SEEDS`` choose runs and
+seeds), for an export of a commit's ``rtl/`` or a copy with a planted fault.
+
+Release 1.1: packets and revision
+---------------------------------
+
+Release 1.1 ends each channel's packet with ``tlast`` and sets ``REVISION``
+(bits 15:8 of ``ID``) to 0x02. The checks:
+
+- The stream checker of every run expects ``tlast`` on bin ``BINS-1`` of
+  channel 0 and of channel 1 and on no other beat, with ``tuser`` as before.
+  It checks both beats held stable while ``m_axis_tready`` is low, and the
+  ``stalls`` run holds ``m_axis_tready`` low for three cycles on the last beat
+  of each channel's packet over two profiles, failing unless both were held.
+- The reference model (``model/quenda_corr_model.py``) sets ``tlast`` on the
+  last bin of each channel and gives ``ID`` with ``REVISION`` 0x02
+  (``id_register``). ``model/make_case.py`` writes each beat of the model case
+  with ``tlast`` and ``tuser`` in the first hex digit of its line, and
+  ``model_case`` compares them with the ports beat by beat, besides ``tdata``.
+  ``tests/test_model.py`` cuts the model's stream at every ``tlast`` and
+  checks two packets of ``BINS`` beats a profile, one channel each.
+- ``ring`` reads ``ID`` whole (0x5143, ``REVISION`` 0x02 and ``LANES``), also
+  served in a frame with bytes after byte 8, and ``ring_reset`` reads it after
+  each ring reset. The other runs read only 0x5143 and ``LANES`` at power-up,
+  so that they reach the stream checks whatever the revision.
+
+Seen to fail on the RTL of release 1.0 (``rtl/`` of commit ccfcae3, exported
+with ``git archive`` into a folder of its own and run with ``make bench-tree``,
+seed 1): eleven runs failed at beat 287, bin 287 of channel 0, with ``tlast``
+0 where 1 is expected, and ``ring`` failed on ``ID`` 0x51430130, whose
+``REVISION`` is 0x01. With the stream checker's ``tlast`` comparison taken out
+of a copy of the bench, ``model_case`` on the same RTL failed at the same beat
+on the model file's ``tlast``. In a copy of the model with the ``tlast`` of
+release 1.0, seven of the model's tests failed and ``model/make_case.py
+--check`` found the case files stale. All twelve runs pass on the RTL of
+release 1.1, in the sign-off bench and in ``make bench-tree``.
+
 Memory BIST and commands
 ------------------------
 
 The ``bist`` run checks the rules of the interface specification (Memory BIST)
 for three kinds of request, each followed by ``START`` writes. A ``START``
 written more than 20 ``ring_clk`` cycles after ``mbist_en`` rose must be
-refused. An earlier one may be accepted, but must not set ``RUNNING``.
-``STATUS`` is then read back to back until 30 ``ring_clk`` cycles after the last
-accepted ``START``, and every read must show ``RUNNING`` at 0. After every
+refused. An earlier one may be accepted, but must not run. After every
 request ``STATUS`` must read ``RUNNING``, ``CODE_VALID``, ``BIST_ACTIVE``,
 ``BIST_DONE`` and ``BIST_FAIL`` at 0 within 30 ``ring_clk`` cycles after
 ``mbist_en`` falls.
+
+The ``START`` writes after a short request, accepted or refused, are judged by
+all that the ports show (``judge_start_dropped``):
+
+- ``STATUS`` is read back to back from the frame after the last ``START``
+  (its first read about seven ``ring_clk`` cycles after the write) until 30
+  ``ring_clk`` cycles after it. No read may show ``RUNNING``; every read from
+  20 ``ring_clk`` cycles after ``mbist_en`` rose must show ``CODE_VALID`` at 0,
+  and every read from 30 cycles after it fell must show ``BIST_ACTIVE``,
+  ``BIST_DONE`` and ``BIST_FAIL`` at 0.
+- From the ``START`` on, samples arrive every sixth ``clk`` cycle, as for a
+  running core, and no beat may leave on the stream for 1,500 ``clk`` cycles:
+  time for a whole interval and its profile at the ``L*M`` of 64 that a
+  cleared configuration (``CODE_LENGTH`` and ``REPETITIONS`` at 0) gives.
+- ``STICKY``, cleared before the request, must then show ``REFUSED`` only if a
+  ``START`` was refused, and no ``OVERRUN`` or ``DROPPED``, and
+  ``DROP_COUNT`` must be unchanged.
+
+A ``START`` that must be taken, after a commit with ``SWAP``, must set
+``RUNNING`` within 30 ``ring_clk`` cycles and give a profile that matches the
+model, and ``STATUS`` must then show ``RUNNING`` and ``CODE_VALID`` with no
+BIST bit and ``STICKY`` stay clear.
 
 .. list-table::
    :header-rows: 1
@@ -41,26 +100,56 @@ request ``STATUS`` must read ``RUNNING``, ``CODE_VALID``, ``BIST_ACTIVE``,
        to three ``clk`` cycles after the fall, and all are refused.
        ``mbist_done`` and ``mbist_fail`` stay low.
    * - Two to four ``clk`` cycles
-     - Four requests on an idle core with a committed code, each followed by
-       three ``START`` frames back to back. For three of them the first frame
-       starts after the fall. For the last one the first ``START`` takes effect
-       one to three ``clk`` cycles after the fall, before any status copy can
-       show the request. ``mbist_done`` and ``mbist_fail`` stay low. A code is
-       then loaded and committed with ``SWAP``, and a ``START`` must set
-       ``RUNNING`` and give one interval that matches the model.
+     - Ten requests on an idle core, each after a code is loaded and committed
+       with ``SWAP``. After two of them three ``START`` frames follow back to
+       back, the first starting after the fall. After each of the other eight
+       a single ``START`` takes effect 1, 2, 3, 4, 6, 9, 13 or 18 ``clk``
+       cycles after the fall, each gap once, in an order drawn from the seed,
+       before any status copy can show the request. So every seed has
+       ``START`` writes that reach the core while the request may still hold
+       it and others that reach it after its release, which the interface
+       specification puts a few ``clk`` cycles after the fall. The run fails
+       unless at least two of those 4 or more cycles after the fall were
+       accepted (five are, on every seed from 1 to 8). ``mbist_done`` and
+       ``mbist_fail`` stay low. A code is then loaded and committed with
+       ``SWAP``, and a ``START`` must be taken as above.
 
 A short request may show in a single status copy, which a read every ten
 ``ring_clk`` cycles can miss. Such a request is therefore judged by the
 outcome of the ``START`` writes and the cleared ``CODE_VALID`` rather than by a
 read of ``BIST_ACTIVE``.
 
-The case has known weaknesses. With the core's drop of a late ``START`` taken
-out of a copy of the RTL, the ``bist`` run failed for six of the seeds 1 to 8
-and passed for seeds 2 and 5, whose only accepted ``START`` reached the core
-while it was still held by the request. Sign-off runs seed 1 alone, which
-fails on that fault. A dropped ``START`` is judged by ``RUNNING`` alone, since
-no samples are sent after it, and the first read comes about 27 ``ring_clk``
-cycles after the write, so a ``RUNNING`` pulse shorter than that would pass.
+The planted fault ``tests/faults/start_after_bist_taken.patch`` takes the
+core's drop of a late ``START`` out of a copy of the RTL. Before the gaps
+above, the run failed on it for six of the seeds 1 to 8 and passed for seeds 2
+and 5, whose only accepted ``START`` reached the core while the request still
+held it, and a dropped ``START`` was judged by ``RUNNING`` alone, first read
+about 27 ``ring_clk`` cycles after the write. Now every seed fails on it.
+``make bist-start-bad`` applies the patch to a copy of ``rtl/``, runs ``bist``
+on seeds 1 to 8 in the four-state simulator, and passes only if each seed
+fails with ``(Memory BIST: a START after a request must not run)``; each
+failed on a ``STATUS`` read with ``RUNNING``, 17 to 27 ``ring_clk`` cycles
+after a ``START`` accepted 2 to 40 ``clk`` cycles after the fall. With the
+``RUNNING`` check taken out of a copy of the bench, seeds 1, 2 and 5 failed on
+the stream instead, on the first beat of the profile that the cleared
+configuration gave. ``make bist-start`` runs the same seeds on the RTL, and
+all pass. The two targets took 10 and 12 seconds of wall time, and 29
+seconds together on a loaded machine.
+
+The case still has known weaknesses:
+
+- It judges the rule at the ports. A ``START`` that set ``RUNNING`` for less
+  than the time between two status copies (about six ``ring_clk`` cycles),
+  and counted no whole interval before it cleared, would leave nothing in
+  ``STATUS``, the stream or ``STICKY``, and pass.
+- Which ``START`` reaches the core after its release depends on the RTL's
+  synchronizers and the length of its hold, which the interface states only
+  as a few ``clk`` cycles. On this RTL the gaps of 4 cycles or more do, and
+  the demand for two accepted ones fails if a change of the status copy's
+  timing gets them refused, which the interface would allow; the gaps then
+  need review.
+- Sign-off runs seed 1 alone; ``make bist-start`` and ``make
+  bist-start-bad`` cover seeds 1 to 8.
 
 Surviving mutants
 -----------------
@@ -71,9 +160,14 @@ bench. Where the mutant could be seen at the ports within the interface
 specification, a directed check was added to an existing run. Where it could
 not, the reason is given below, and the rebuilt mutant gave a port trace (every
 output on every ``clk`` and ``ring_clk`` edge) equal to that of the design in
-all twelve runs.
+all twelve runs. The four survivors of this draw, 2, 17, 95 and 102, were
+rebuilt again for the bench of release 1.1 and run in the four-state
+simulator on seed 1: each passed all twelve runs with a port trace equal to
+the design's.
 
-The numbers are those of the mutant draw with the default seed.
+The numbers are those of the mutant draw with the default seed over the RTL
+of release 1.1, as ``make signoff-function`` runs it (``signoff run
+signoff/quenda_corr.toml --only lock,design,bench,coverage,mutants``).
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +180,12 @@ The numbers are those of the mutant draw with the default seed.
      - ``replay_sequencer.sv:353``: the ``sign_remainder`` field of the
        replay context is not reset (synthesis splits the ``replay`` register
        by field).
-     - None. The field is read only by the continuation of a running segment
-       and by the sign tracker at a group 0 token. Both need a segment that
+     - None. Proved to change no output by the sign-off command in both
+       mutant runs of release 1.1, and replaced by mutant 30 (caught by
+       ``stalls``). At release 1.0 its proof did not finish in time and it
+       stood as a survivor, which it becomes again whenever the proof runs
+       out of time. The reason: the field is read only by the continuation
+       of a running segment and by the sign tracker at a group 0 token. Both need a segment that
        has started since the reset, and every segment start loads the whole
        context from ``next``. A reset still sets ``replay.last`` and clears
        ``active``, so the old value is overwritten before any read. A checker
@@ -118,16 +216,26 @@ The numbers are those of the mutant draw with the default seed.
        that ``mbist_en`` ends early, which the interface specification does
        not state.
    * - 102
-     - ``sample_input.sv:76``: ``clear`` is taken as 0 in the logic of
-       ``segments_needed`` alone, which then follows ``interval_length``
-       during a core reset or a memory test as well.
-     - None, from the RTL. ``segments_needed`` is read only through
-       ``interval_complete``, which needs ``length_known``. The clear branch
-       clears ``length_known``, and it is set again only in the cycle that
-       also loads ``segments_needed`` from a new interval's length, so a value
-       taken during the clear is always overwritten before it is read. This
-       mutant was not rebuilt by hand.
-   * - 107
+     - ``sample_input.sv:76``: ``clear`` (the memory test's hold of the core)
+       is taken as 0 in the logic of ``segments_needed`` alone, which then
+       follows ``interval_length`` while the core is held as well.
+     - None. Rebuilt by hand (``segments_needed`` in a block of its own
+       without the ``clear`` branch) and run through the twelve runs on seed
+       1: all twelve passed, and the port trace was equal to the design's in
+       all twelve. The mutant acts only when the hold begins in the one cycle
+       of the interval length pulse on a running core, which no run of the
+       bench produced. A directed run outside the bench, which timed
+       ``mbist_en`` from the sequencer's state, produced it four times with
+       a newly committed length: ``segments_needed`` then held 8 or 12
+       where the design kept 4, with ``length_known`` cleared, and through
+       the restart that followed and two profiles the port trace stayed
+       equal to the design's. The value is never read: ``segments_needed``
+       is read only through ``interval_complete``, which needs
+       ``length_known``, and the clear branch clears ``length_known``, which
+       is set again only in the cycle that loads ``segments_needed`` from a
+       new interval's length. The mutant is equivalent at the ports, so no
+       test can catch it; the sign-off command's proof did not finish.
+   * - 108
      - ``replay_sequencer.sv:348``: a context is chosen again while one is
        already waiting.
      - Caught by ``long_range``. A ``START`` is sent as soon as ``RUNNING``
@@ -135,17 +243,17 @@ The numbers are those of the mutant draw with the default seed.
        stopped interval is still replayed. The mutant chooses again when that
        replay reaches its last group, and the first profile of the new start
        no longer matches the reference.
-   * - 108
+   * - 109
      - ``memory_bist.sv:128``: the BIST never enables the four 64x64 macros.
      - Caught by ``bist``. Both code buffers hold codes before the test. The
        interface specification (Memory BIST) states that the test leaves
        every macro cleared, so after it two commits with ``SWAP`` and no code
        words must correlate with a code of zeros, one on each buffer. The
        mutant keeps the old codes and the first profile fails.
-   * - 110
+   * - 110 of release 1.0
      - ``replay_sequencer.sv:748``: the sign rows of the leaving bins are
        loaded at every group token of an interval's first segment instead of
-       at group 0 alone.
+       at group 0 alone. Not drawn at release 1.1.
      - None. The rows are loaded from the applied sign rows, which change
        only when an interval's first segment starts, when the core takes a
        commit with no replay running, or when BIST clears the core (which also
@@ -154,8 +262,17 @@ The numbers are those of the mutant draw with the default seed.
        256, so every interval has at least four segments. A checker bound to
        the sequencer found no extra load with another value in any run.
 
-The mutant run with these checks leaves mutants 1, 2 and 17 of the 30 drawn
-over all modules and mutants 95, 102 and 110 of the 20 drawn in control logic.
-Mutant 101 was set aside by rule and redrawn. Mutant 102 entered the draw with
-the memory test's start rule (Memory BIST and commands), which moved the draw
-over the changed RTL.
+The mutant run with these checks leaves mutants 2 and 17 of the 30 drawn over
+all modules and mutants 95 and 102 of the 20 drawn in control logic. Mutant 1
+was proved and replaced by 30, and mutant 101 was set aside by rule and
+redrawn. The draw moved with the RTL of release 1.1, not with the bench: the
+changed ``profile_drain.sv`` brought a new control mutant, 106
+(``profile_drain.sv:211``, ``entry_channel[4]`` stuck at 1, caught by
+``model_case``), which moved the later numbers up by one and took the old
+mutant 110 out of the draw. The mutants check alone (``signoff run
+signoff/quenda_corr.toml --only mutants``) on an export of commit ccfcae3,
+with the RTL and bench of release 1.0, drew the mutants with the numbers of
+release 1.0 and left 1, 2, 17, 95, 102 and 110; on this tree it drew and
+judged as ``make signoff-function`` did. Mutant 102 had entered the draw at
+release 1.0 with the memory test's start rule (Memory BIST and commands),
+which moved the draw over the changed RTL.

@@ -18,6 +18,9 @@ module quenda_corr_tb;
   localparam int SIGN1_HI      = 'h003C;
   localparam int CODE_BASE     = 'h0100;
 
+  // ID bits 15:8, 0x02 from release 1.1 (0x01 in release 1.0)
+  localparam bit [7:0] REVISION = 8'h02;
+
   localparam bit [31:0] START  = 32'h1;
   localparam bit [31:0] STOP   = 32'h2;
   localparam bit [31:0] COMMIT = 32'h4;
@@ -255,7 +258,8 @@ module quenda_corr_tb;
 
   // model case
   bit case_check = 1'b0;
-  bit [63:0] case_profile [0:1535];
+  // each line: tlast << 2 | tuser in the first digit, then tdata
+  bit [66:0] case_profile [0:1535];
   bit [24:0] case_samples [0:524287];
 
   // stimulus
@@ -391,7 +395,10 @@ module quenda_corr_tb;
   endfunction
 
   // stream sink
+  // 0 ready, 1 random, 2 low, 3 low for three cycles on the last beat of each channel's packet
   int ready_mode = 0;
+  int last_wait = 0;
+  int last_held[2] = '{0, 0};
   int ready_percent = 60;
   int low_budget = 300;
   int low_used = 0;
@@ -399,6 +406,8 @@ module quenda_corr_tb;
   bit core_cut = 1'b0;
   bit bist_cut = 1'b0;
   bit [63:0] got[$];
+  bit [2:0] got_side[$];
+  string beat_forbidden = "";
   bit first_seen = 1'b0;
   longint first_edge = 0;
   bit previous_valid = 1'b0;
@@ -516,9 +525,14 @@ module quenda_corr_tb;
 
     if (case_check && interval < 2 && !partial) begin
       for (int index = 0; index < got.size(); index++) begin
-        if (got[index] != case_profile[interval * 2 * bin_count + index])
+        bit [66:0] line;
+        line = case_profile[interval * 2 * bin_count + index];
+        if (got[index] != line[63:0])
           fail($sformatf("model case interval %0d, %s: got 0x%016h, the model's file has 0x%016h",
-                         interval, beat_name(index), got[index], case_profile[interval * 2 * bin_count + index]));
+                         interval, beat_name(index), got[index], line[63:0]));
+        if (got_side[index] != line[66:64])
+          fail($sformatf("model case interval %0d, %s: got tlast %b tuser %b, the model's file has tlast %b tuser %b",
+                         interval, beat_name(index), got_side[index][2], got_side[index][1:0], line[66], line[65:64]));
       end
     end
 
@@ -540,6 +554,7 @@ module quenda_corr_tb;
   function automatic void cut_profile();
     if (got.size() > 0) finish_profile(1'b1);
     got = {};
+    got_side = {};
     first_seen = 1'b0;
     no_more_profiles = 1'b1;
     previous_valid = 1'b0;
@@ -551,18 +566,21 @@ module quenda_corr_tb;
     bit last;
     index = got.size();
     user = {index % bin_count == 0, index >= bin_count};
-    last = index == 2 * bin_count - 1;
+    // one packet a channel: tlast on bin BINS-1 of channel 0 and of channel 1
+    last = index % bin_count == bin_count - 1;
     if (m_axis_tuser != user || m_axis_tlast != last)
       fail($sformatf("%s carries tuser %b tlast %b, expected tuser %b tlast %b (Profile stream)",
                      beat_name(index), m_axis_tuser, m_axis_tlast, user, last));
+    if (case_check) got_side.push_back({m_axis_tlast, m_axis_tuser});
     if (m_axis_tdata[31:30] != {2{m_axis_tdata[29]}} || m_axis_tdata[63:62] != {2{m_axis_tdata[61]}})
       fail($sformatf("%s is not sign-extended from 30 bits: 0x%016h", beat_name(index), m_axis_tdata));
     got.push_back(m_axis_tdata);
     total_beats = total_beats + 1;
     beat_checksum = {beat_checksum[62:0], beat_checksum[63]} ^ m_axis_tdata;
-    if (last) begin
+    if (index == 2 * bin_count - 1) begin
       finish_profile(1'b0);
       got = {};
+      got_side = {};
       first_seen = 1'b0;
       low_used = 0;
     end
@@ -595,7 +613,7 @@ module quenda_corr_tb;
     end
     if (m_axis_tvalid) begin
       if (no_more_profiles && !bist_cut)
-        fail("a beat is presented with no interval that can still have a profile");
+        fail(beat_forbidden != "" ? beat_forbidden : "a beat is presented with no interval that can still have a profile");
       if (got.size() == 0 && !first_seen) begin
         first_seen = 1'b1;
         first_edge = cycle + 1;
@@ -620,7 +638,16 @@ module quenda_corr_tb;
       end
     end else if (ready_mode == 2) begin
       ready = 1'b0;
+    end else if (ready_mode == 3) begin
+      if (m_axis_tvalid && got.size() % bin_count == bin_count - 1 && last_wait < 3) begin
+        ready = 1'b0;
+        last_wait = last_wait + 1;
+      end else begin
+        last_wait = 0;
+      end
     end
+    if (!ready && m_axis_tvalid && got.size() % bin_count == bin_count - 1 && got.size() < 2 * bin_count)
+      last_held[got.size() / bin_count] += 1;
     if (sink_armed) sink_step(ready);
     m_axis_tready = ready;
   end
@@ -976,12 +1003,23 @@ module quenda_corr_tb;
   task automatic read_id();
     bit [31:0] value;
     reg_read(ID, value);
-    if (value[31:16] != 16'h5143 || value[15:8] != 8'h01)
-      fail($sformatf("ID reads 0x%08h, expected 0x5143_01xx (Registers)", value));
+    if (value[31:16] != 16'h5143)
+      fail($sformatf("ID reads 0x%08h, expected 0x5143 in bits 31:16 (Registers)", value));
     lanes = value[7:0];
     if (lanes < 48 || lanes > 64)
       fail($sformatf("ID gives LANES = %0d, outside 48 to 64", lanes));
     bin_count = 6 * lanes;
+  endtask
+
+  // the whole of ID: 0x5143, REVISION and the LANES read at power-up
+  task automatic check_id(input string rule);
+    bit [31:0] value;
+    reg_read(ID, value);
+    if (value[15:8] != REVISION)
+      fail($sformatf("ID reads 0x%08h, whose REVISION (bits 15:8) is 0x%02h, expected 0x%02h (Registers, %s)",
+                     value, value[15:8], REVISION, rule));
+    if (value != {16'h5143, REVISION, 8'(lanes)})
+      fail($sformatf("ID reads 0x%08h, expected 0x%08h (Registers, %s)", value, {16'h5143, REVISION, 8'(lanes)}, rule));
   endtask
 
   // the first cycle after a ring reset is tested on its own in the ring_reset run
@@ -1165,8 +1203,15 @@ module quenda_corr_tb;
     latency_rule = 1'b0;
     ready_mode = 1;
     wait_intervals(9, 6 * 1536 + 3000, "stalls, random backpressure");
+    // m_axis_tready low on the last beat of each channel's packet: tlast is held with the beat
+    ready_mode = 3;
+    wait_intervals(11, 2 * 1536 + 3000, "stalls, m_axis_tready low on the last beats");
+    if (last_held[0] == 0 || last_held[1] == 0)
+      fail($sformatf("m_axis_tready was low on the last beat of channel 0 in %0d and of channel 1 in %0d cycles, not on both",
+                     last_held[0], last_held[1]));
+    $display("note: m_axis_tready was low on the last beat of channel 0 in %0d and of channel 1 in %0d cycles", last_held[0], last_held[1]);
     ready_mode = 0;
-    wait_intervals(10, 1536 + 3000, "stalls, m_axis_tready high again");
+    wait_intervals(12, 1536 + 3000, "stalls, m_axis_tready high again");
 
     // long stall from just after a profile has gone
     ready_mode = 2;
@@ -1194,7 +1239,7 @@ module quenda_corr_tb;
 
   task automatic check_reset_values(input bit running);
     wait_status(~ACTIVE_BUFFER, running ? RUNNING : 32'h0, 30, "Register reset values, with the core status copied in");
-    expect_register(ID, 32'hFFFF_FF00, 32'h5143_0100, "Registers");
+    check_id("after a ring reset");
     expect_register(STICKY, 32'hFFFF_FFFF, 32'h0, "Register reset values");
     expect_register(DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "Register reset values");
     expect_register(BIST_FAIL_MAP, 32'hFFFF_FFFF, 32'h0, "Register reset values");
@@ -1235,7 +1280,7 @@ module quenda_corr_tb;
     Setting second;
 
     // reset values, except the core's ACTIVE_BUFFER and a core reset seen at power-up
-    expect_register(ID, 32'hFFFF_FF00, 32'h5143_0100, "Registers");
+    check_id("ID with REVISION 0x02");
     expect_register(STATUS, ~ACTIVE_BUFFER, 32'h0, "Register reset values");
     expect_register(STICKY, ~CORE_RESET_SEEN, 32'h0, "Register reset values");
     expect_register(DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "Register reset values");
@@ -1317,7 +1362,7 @@ module quenda_corr_tb;
     want[0] = 8'h80;
     want[4] = 8'h51;
     want[5] = 8'h43;
-    want[6] = 8'h01;
+    want[6] = REVISION;
     want[7] = 8'(lanes);
     expect_frame(frame, want, "a read of ID with three bytes after byte 8");
     build_frame(frame, 1'b0, 0, 1, OFFSET, 32'h0000_0456, 8'h00);
@@ -1669,15 +1714,45 @@ module quenda_corr_tb;
     wait_status(BIST_ACTIVE | BIST_DONE | BIST_FAIL | CODE_VALID | RUNNING, 32'h0, left, rule);
   endtask
 
-  // STATUS read back to back until 30 ring_clk cycles after the last accepted START
-  task automatic expect_start_dropped(input string what, input realtime written);
+  // A START that follows a short request must not run, whether the frame refused it or the core
+  // dropped it (Memory BIST). From the last START, samples flow every sixth cycle as for a running
+  // core. STATUS is read back to back until 30 ring_clk cycles after that START, and must never show
+  // RUNNING, must show CODE_VALID clear from 20 ring_clk cycles after mbist_en rose, and BIST_ACTIVE,
+  // BIST_DONE and BIST_FAIL clear from 30 ring_clk cycles after it fell. No beat may leave on the
+  // stream until 1,500 clk cycles after the START, time for a whole interval and its profile at the
+  // L*M of 64 of a cleared configuration. STICKY must then show no OVERRUN or DROPPED, and REFUSED
+  // only if a START was refused, and DROP_COUNT must be unchanged. The failures of a START that ran
+  // name DROP_RULE.
+  localparam string DROP_RULE = "Memory BIST: a START after a request must not run";
+
+  task automatic judge_start_dropped(input string what, input realtime first, input realtime last, input bit any_refused,
+                                     input bit [31:0] drops_before);
     bit [31:0] value;
+    longint watch_end;
+    string start;
+    start = first > 0.0 ? $sformatf("a START accepted %0d clk cycles after mbist_en fell", int'((first - bist_fall) / period_ns))
+                        : "the refused STARTs";
+    junk = 1'b1;
+    beat_forbidden = $sformatf("%s, a beat left on the stream after %s (%s)", what, start, DROP_RULE);
+    watch_end = cycle + 1500;
     do begin
       read_bist_status(value);
       if (value & RUNNING)
-        fail($sformatf("%s, STATUS reads 0x%03h %0d ring_clk cycles after a START accepted %0d clk cycles after mbist_en fell, RUNNING must stay 0 (Memory BIST)",
-                       what, value, int'((byte4_time - written) / RING_PERIOD), int'((written - bist_fall) / period_ns)));
-    end while (byte4_time < written + 30.0 * RING_PERIOD);
+        fail($sformatf("%s, STATUS reads 0x%03h %0d ring_clk cycles after %s, RUNNING must stay 0 (%s)",
+                       what, value, int'((byte4_time - (first > 0.0 ? first : last)) / RING_PERIOD), start, DROP_RULE));
+      if ((value & CODE_VALID) && byte4_time > bist_rise + 20.0 * RING_PERIOD)
+        fail($sformatf("%s, STATUS reads 0x%03h %0d ring_clk cycles after mbist_en rose, CODE_VALID must be clear once the request is shown (Memory BIST)",
+                       what, value, int'((byte4_time - bist_rise) / RING_PERIOD)));
+      if ((value & (BIST_ACTIVE | BIST_DONE | BIST_FAIL)) && byte4_time > bist_fall + 30.0 * RING_PERIOD)
+        fail($sformatf("%s, STATUS reads 0x%03h %0d ring_clk cycles after mbist_en fell, BIST_ACTIVE, BIST_DONE and BIST_FAIL must be clear (Memory BIST)",
+                       what, value, int'((byte4_time - bist_fall) / RING_PERIOD)));
+    end while (byte4_time < last + 30.0 * RING_PERIOD);
+    while (cycle < watch_end) @(negedge clk);
+    junk = 1'b0;
+    beat_forbidden = "";
+    expect_register(STICKY, 32'hF, any_refused ? REFUSED : 32'h0,
+                    $sformatf("%s, STICKY after %s: REFUSED only for a refused START, no OVERRUN or DROPPED (%s)", what, start, DROP_RULE));
+    expect_register(DROP_COUNT, 32'hFFFF, drops_before, $sformatf("%s, DROP_COUNT after %s (%s)", what, start, DROP_RULE));
   endtask
 
   task automatic load_and_commit(output Setting setting);
@@ -1696,7 +1771,8 @@ module quenda_corr_tb;
     bit [31:0] value;
     bit accepted;
     int width;
-    realtime written;
+    int short_gaps[8] = '{1, 2, 3, 4, 6, 9, 13, 18};
+    int late_accepted;
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) fail("mbist_done or mbist_fail is not 0 before any test (Memory BIST)");
     setting = random_setting(256, 2);
     setup_setting(setting);
@@ -1787,41 +1863,73 @@ module quenda_corr_tb;
     wait_bist_clear("Memory BIST: BIST_ACTIVE clears when mbist_en falls during the test");
     start_after_bist("after a test cut short, with BIST_ACTIVE clear", 1'b1, accepted);
 
-    // Short requests on an idle core with a valid code, each followed by three STARTs. The first frame
-    // starts after the fall, except for the last request, where its write lands just after the fall.
-    for (int pulse = 0; pulse < 4; pulse++) begin
+    // Short requests on an idle core with a committed code. After the first two, three START frames
+    // follow back to back, the first starting after the fall. After each of the other eight a single
+    // START takes effect gap clk cycles after the fall, with the gaps of short_gaps in an order of the
+    // seed's, so that every seed has STARTs that reach the core both while it may still be held (one to
+    // three cycles) and after it is released, a few cycles after the fall, but before any status copy
+    // can show the request. Each is judged by judge_start_dropped.
+    foreach (short_gaps[g]) begin
+      int other;
+      int keep;
+      other = random_below(g + 1);
+      keep = short_gaps[g];
+      short_gaps[g] = short_gaps[other];
+      short_gaps[other] = keep;
+    end
+    late_accepted = 0;
+    for (int pulse = 0; pulse < 10; pulse++) begin
       string what;
+      realtime first;
+      bit any_refused;
+      bit [31:0] drops_before;
+      int gap;
       load_and_commit(setting);
+      clear_sticky();
+      reg_read(DROP_COUNT, drops_before);
       repeat (random_below(48)) @(negedge clk);
       width = 2 + random_below(3);
-      what = $sformatf("after a request of %0d clk cycles", width);
-      written = 0.0;
-      if (pulse < 3) begin
+      first = 0.0;
+      any_refused = 1'b0;
+      if (pulse < 2) begin
+        what = $sformatf("after a request of %0d clk cycles", width);
         @(posedge clk);
         #(1.0 + random_below(4));
         raise_bist();
         repeat (width) @(posedge clk);
         #(1.0 + random_below(4));
         drop_bist();
-        start_after_bist(what, 1'b0, accepted);
+        repeat (3) begin
+          start_after_bist(what, 1'b0, accepted);
+          if (accepted && first == 0.0) first = byte7_time;
+          if (!accepted) any_refused = 1'b1;
+        end
       end else begin
-        start_at_fall(what, width, 1 + random_below(3), 1'b0, accepted);
+        gap = short_gaps[pulse - 2];
+        what = $sformatf("after a request of %0d clk cycles with a START %0d clk cycles after its fall", width, gap);
+        start_at_fall(what, width, gap, 1'b0, accepted);
+        if (accepted) first = byte7_time;
+        if (!accepted) any_refused = 1'b1;
+        if (accepted && gap >= 4) late_accepted = late_accepted + 1;
       end
-      if (accepted) written = byte7_time;
-      repeat (2) begin
-        start_after_bist(what, 1'b0, accepted);
-        if (accepted) written = byte7_time;
-      end
-      if (written > 0.0) expect_start_dropped(what, written);
+      judge_start_dropped(what, first, byte7_time, any_refused, drops_before);
       wait_bist_clear("Memory BIST: every request is shown in a status copy, so CODE_VALID clears");
     end
     bist_cut_short = 1'b0;
+    $display("note: %0d STARTs accepted 4 or more clk cycles after a short request fell", late_accepted);
+    if (late_accepted < 2)
+      fail($sformatf("only %0d of the STARTs 4 to 18 clk cycles after a short request were accepted, so the case did not exercise the core's drop of a START after its release (Memory BIST)",
+                     late_accepted));
 
-    // the core serves again once a code is committed
+    // the core serves again once a code is committed: the START is taken, STATUS shows RUNNING and
+    // CODE_VALID with no BIST bit, the interval's profile matches the reference and STICKY stays clear
     load_and_commit(setting);
+    clear_sticky();
     start_core(256);
     wait_intervals(1, 1536 + 3000, "bist, after the short requests");
-    expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
+    expect_register(STATUS, RUNNING | CODE_VALID | BIST_ACTIVE | BIST_DONE | BIST_FAIL, RUNNING | CODE_VALID,
+                    "a START after a commit with SWAP runs (Memory BIST)");
+    expect_register(STICKY, 32'hF, 32'h0, "a START after a commit with SWAP is accepted, with no overrun or drop");
   endtask
 
   task automatic run_overrun();
@@ -1952,7 +2060,7 @@ module quenda_corr_tb;
     for (int index = 0; index < 6; index++) config_words[index] = {64{1'b1}};
     for (int index = 0; index < word_count; index++) code_words[index] = 64'h0;
     for (int index = 0; index < 524288; index++) case_samples[index] = 25'h100_0000;
-    for (int index = 0; index < 1536; index++) case_profile[index] = {64{1'b1}};
+    for (int index = 0; index < 1536; index++) case_profile[index] = {67{1'b1}};
     $readmemh({folder, "/model_case_config.hex"}, config_words);
     $readmemh({folder, "/model_case_code.hex"}, code_words);
     $readmemh({folder, "/model_case_samples.hex"}, case_samples);
@@ -1972,8 +2080,10 @@ module quenda_corr_tb;
     if (length < 256) fail("the model case has L*M below 256");
     if (case_samples[2 * length - 1][24] || case_samples[0][24])
       fail($sformatf("the model case samples file has fewer than %0d lines", 2 * length));
-    if (case_profile[4 * config_words[5] * 6 - 1] == {64{1'b1}} && case_profile[4 * config_words[5] * 6 - 2] == {64{1'b1}})
+    if (case_profile[4 * config_words[5] * 6 - 1] == {67{1'b1}} && case_profile[4 * config_words[5] * 6 - 2] == {67{1'b1}})
       fail("the model case profile file has fewer lines than two profiles");
+    if (case_profile[6 * config_words[5] - 1][66:64] != 3'b100 || case_profile[12 * config_words[5] - 1][66:64] != 3'b101)
+      fail("the model case profile file does not end each channel's packet with tlast (give each line tlast and tuser in its first digit)");
     $display("note: model case L %0d M %0d offset %0d", setting.length, setting.repetitions, setting.offset);
     if (lanes == int'(config_words[5])) case_check = 1'b1;
     else $display("note: LANES is %0d and the model case was made for %0d, so the profiles are checked against the bench's own reference only", lanes, int'(config_words[5]));

@@ -2,7 +2,7 @@ TESTS_DIR := $(BUILD_DIR)/tests
 DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 PYTHON_TEST := /usr/bin/python3
 
-.PHONY: model-test xcheck xcheck-bad
+.PHONY: model-test xcheck xcheck-bad bench-tree bist-start bist-start-bad
 
 # reference model
 
@@ -10,6 +10,66 @@ model-test:
 	@mkdir -p $(TESTS_DIR)/model
 	$(PYTHON_TEST) -m pytest -q -p no:cacheprovider tests/test_model.py
 	$(PYTHON_TEST) model/make_case.py --check
+
+# The sign-off bench (design.json's bench) in the four-state simulator, one run on the RTL files of
+# design.json under TREE, which is the project's root or a folder holding another rtl/ (an export of
+# a commit's rtl/, or a copy with a planted fault); its log is OUT_DIR/TEST.SEED.log.
+# $(call run_bench,OUT_DIR,TREE,TEST,SEED)
+BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(p.split('=', 1)[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
+run_bench = (cd $(1) && poppy sim --threads 1 --build-threads 1 --top $(BENCH_TOP) --seed 1 -DFUNCTIONAL -nospecify \
+  $(KIT_MODELS) $(addprefix $(abspath $(2))/,$(DESIGN_FILES)) $(abspath $(BENCH_FILES)) \
+  +test=$(3) +seed=$(4) +model_case_dir=$(abspath tests/cases) > $(3).$(4).log 2>&1)
+
+# every run of the bench on another tree of RTL, each passing with BENCH PASS:
+# make bench-tree BENCH_TREE=DIR [BENCH_TESTS="ring bist"] [BENCH_SEEDS="1 2"]
+
+BENCH_TREE ?= .
+BENCH_TESTS ?= $(BENCH_RUNS)
+BENCH_SEEDS ?= 1
+BENCH_TREE_DIR := $(TESTS_DIR)/bench_tree
+
+bench-tree:
+	@rm -rf $(BENCH_TREE_DIR) && mkdir -p $(BENCH_TREE_DIR)
+	@echo "bench-tree: the RTL under $(BENCH_TREE)"
+	@failed=""; for test in $(BENCH_TESTS); do for seed in $(BENCH_SEEDS); do \
+	  log=$(BENCH_TREE_DIR)/$$test.$$seed.log; \
+	  if $(call run_bench,$(BENCH_TREE_DIR),$(BENCH_TREE),$$test,$$seed) && grep -q "^BENCH PASS" $$log; then \
+	    echo "$$test seed $$seed: BENCH PASS"; \
+	  else echo "$$test seed $$seed: $$(grep -m 1 -h '^BENCH FAIL' $$log || echo "no verdict, see $$log")"; failed="$$failed $$test/$$seed"; fi; \
+	done; done; test -z "$$failed" || { echo "bench-tree: failed:$$failed"; exit 1; }
+
+# The memory test's start rule (interface specification, Memory BIST): the bist run on seeds 1 to 8
+# must pass on the RTL, and must fail on every seed, for a START after a request that ran, on a copy
+# of the RTL whose core no longer drops such a START.
+
+BIST_START_SEEDS ?= 1 2 3 4 5 6 7 8
+BIST_START_DIR := $(TESTS_DIR)/bist_start
+BIST_START_BAD_DIR := $(TESTS_DIR)/bist_start_bad
+BIST_START_RULE := (Memory BIST: a START after a request must not run)
+
+bist-start:
+	@rm -rf $(BIST_START_DIR) && mkdir -p $(BIST_START_DIR)
+	@failed=""; for seed in $(BIST_START_SEEDS); do \
+	  log=$(BIST_START_DIR)/bist.$$seed.log; \
+	  if $(call run_bench,$(BIST_START_DIR),.,bist,$$seed) && grep -q "^BENCH PASS" $$log; then echo "bist seed $$seed: BENCH PASS"; \
+	  else echo "bist seed $$seed: $$(grep -m 1 -h '^BENCH FAIL' $$log || echo "no verdict, see $$log")"; failed="$$failed $$seed"; fi; \
+	done; test -z "$$failed" || { echo "bist-start: seeds$$failed failed"; exit 1; }
+	@echo "bist-start: the bist run passed on seeds $(BIST_START_SEEDS)"
+
+bist-start-bad:
+	@rm -rf $(BIST_START_BAD_DIR) && mkdir -p $(BIST_START_BAD_DIR)/tree
+	@cp -r rtl $(BIST_START_BAD_DIR)/tree/
+	@cd $(BIST_START_BAD_DIR)/tree && patch -p1 -s < $(abspath tests/faults/start_after_bist_taken.patch)
+	@wrong=""; for seed in $(BIST_START_SEEDS); do \
+	  log=$(BIST_START_BAD_DIR)/bist.$$seed.log; \
+	  if $(call run_bench,$(BIST_START_BAD_DIR),$(BIST_START_BAD_DIR)/tree,bist,$$seed); then \
+	    echo "bist seed $$seed: passed on the planted fault"; wrong="$$wrong $$seed"; \
+	  elif grep -q "^BENCH FAIL bist: .*$(BIST_START_RULE)" $$log; then echo "bist seed $$seed: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+	  else echo "bist seed $$seed: failed for another reason: $$(grep -m 1 -h '^BENCH FAIL' $$log || tail -n 1 $$log)"; wrong="$$wrong $$seed"; fi; \
+	done; test -z "$$wrong" || { echo "bist-start-bad: seeds$$wrong did not fail on the START that ran"; exit 1; }
+	@echo "bist-start-bad: every seed of $(BIST_START_SEEDS) failed on the START that the core no longer drops, as expected"
 
 # no control output unknown after reset, on the RTL
 
