@@ -495,5 +495,5 @@ signoff-function:
 # what CI runs, the test command of the README
 
 .PHONY: ci signoff-function
-ci: model-test xcheck xcheck-bad sram-rule sram-rule-bad signoff-function ci-flow ci-gates
+ci: model-test xcheck xcheck-bad sram-rule sram-rule-bad bist-start bist-start-bad signoff-function ci-flow ci-gates
 	@echo "ci: model tests, four-state checks, sign-off function checks, the flow through placement and the gate-level checks passed"

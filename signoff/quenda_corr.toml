@@ -56,10 +56,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
-# The kit's extra rules run on one core and take over an hour on a core of this size; the main
-# rules run in full, as at a release of a block over 10,000 cells.
+# The kit's whole deck, its extra rules too, as a block handed off for tapeout runs it. On the
+# 1.0 layout they passed in 32 minutes (patience 3 allows for it).
 [decks]
-extra_rules = false
+extra_rules = true
 
 # fed only at the five tap pads of each rail on TopMetal1, at the middle of each pad, as the
 # floorplan stage placed them (taps.txt); check_floorplan holds these points to that record
@@ -140,6 +140,13 @@ build = "make plant-valid-reset"
 command = "make xcheck-netlist"
 says = "FAIL four-state reset check"
 needs = ["build/flow/final/quenda_corr.v"]
+release = true
+
+[[fault]]
+name = "start_after_bist_taken"
+patch = "tests/faults/start_after_bist_taken.patch"
+command = "make bist-start"
+says = "a START after a request must not run"
 release = true
 
 [[fault]]
