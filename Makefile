@@ -338,20 +338,9 @@ antenna-strict: $(FINAL_GDS)
 	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); items = len(re.findall('<item>', text)); \
 	  print(f'antenna-strict: {items} markers in {sys.argv[1]}'); sys.exit(1 if items else 0)" $(ANTENNA_DIR)/antenna.lyrdb
 
-# picture of the routed design
+# pictures of the routed design, and of it with the added cells and spare groups marked
 
-ROUTED_IMAGE := $(FINAL_DIR)/$(DESIGN_NAME).png
-ROUTED_IMAGE_WIDTH := 540
-
-$(FINAL_DIR)/image.sha: $(FINAL_DEF) FORCE
-	@$(STAMP) $@ $(FINAL_DEF) flow/image.tcl --text '$(value run_image)' --text $(ROUTED_IMAGE_WIDTH)
-
-$(ROUTED_IMAGE): $(FINAL_DIR)/image.sha
-	@export IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=$(ROUTED_IMAGE_WIDTH) IMAGE_ROUTED=1; \
-	  $(call run_image,flow/image.tcl,$(FINAL_DIR)/image.log) || { tail -n 30 $(FINAL_DIR)/image.log; exit 1; }
-	@test -s $@ || { echo "no picture written, see $(FINAL_DIR)/image.log"; exit 1; }
-
-routed-image: $(ROUTED_IMAGE)
+include flow/images.mk
 
 layout: gds routed-image
 
