@@ -31,7 +31,8 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cells()
 if len(top) != 1:
-    sys.exit(f"def_to_gds: {len(top)} top cells in {def_file}")
+    print(f"def_to_gds: {len(top)} top cells in {def_file}", file=sys.stderr)
+    sys.exit(1)
 top = top[0]
 
 # every cell below the top must have its drawn layout
@@ -40,7 +41,8 @@ missing = sorted({layout.cell(index).name for index in top.each_child_cell()} - 
 vias = [name for name in missing if name.startswith("VIA_")]
 missing = [name for name in missing if not name.startswith("VIA_")]
 if missing:
-    sys.exit(f"def_to_gds: no layout for {len(missing)} cells, such as {missing[:5]}")
+    print(f"def_to_gds: no layout for {len(missing)} cells, such as {missing[:5]}", file=sys.stderr)
+    sys.exit(1)
 
 layout.write(gds_file)
 print(f"def_to_gds: {top.name} with {len(list(top.each_child_cell()))} cells and {len(vias)} vias written to {gds_file}")
