@@ -198,7 +198,8 @@ eco: $(ECO_DIR)/eco.slack.txt
 
 # Release 1.1 is a functional change made on the routed database of release 1.0, whose placement
 # it keeps. That database is rebuilt first, by the flow of the 1.0 commit from its own files, in a
-# copy of that commit (git archive, so the checkout needs its history).
+# copy of that commit (git archive, so the checkout needs its history). The inner make is called
+# by name, so that make -n does not start it.
 
 BASE_COMMIT := ccfcae3
 BASE_DIR := $(BUILD_DIR)/base
@@ -213,7 +214,7 @@ $(BASE_ODB): $(BASE_DIR)/inputs.sha
 	@echo "release 1.0 rebuilt from commit $(BASE_COMMIT), log in $(BASE_DIR)/base.log"
 	@rm -rf $(BASE_DIR)/source && mkdir -p $(BASE_DIR)/source
 	@git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
-	@$(call timed,$(BASE_DIR),env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_DIR)/source finish THREADS=$(THREADS) > $(BASE_DIR)/base.log 2>&1,$(BASE_DIR)/base.log)
+	@$(call timed,$(BASE_DIR),env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(BASE_DIR)/source finish THREADS=$(THREADS) > $(BASE_DIR)/base.log 2>&1,$(BASE_DIR)/base.log)
 
 base: $(BASE_ODB)
 
