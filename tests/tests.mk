@@ -273,7 +273,8 @@ current-density-bad:
 
 ci-gates:
 	@$(MAKE) --no-print-directory scan-shift scan-shift-bad bist-netlist bist-netlist-bad \
-	  xcheck-netlist xcheck-netlist-bad current-density-bad GATE_NETLIST=$(FLOW_DIR)/place/place.v
+	  xcheck-netlist xcheck-netlist-bad current-density-bad GATE_NETLIST=$(FLOW_DIR)/place/place.v \
+	  SCAN_RECORD=$(FLOW_DIR)/place/scan_chains.txt
 
 # the project's own checks that follow a whole sign-off run on the final layout
 
