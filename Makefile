@@ -225,7 +225,7 @@ CHANGE_ODB := $(CHANGE_DIR)/change.odb
 CHANGED_POINTS := $(CHANGE_DIR)/changed_points.txt
 PATCH := $(CHANGE_DIR)/patch.tcl
 SPARE_SITES := $(CHANGE_DIR)/spare_sites.txt
-SPARE_SETTINGS := SPARE_PITCH_X SPARE_PITCH_Y SPARE_MACRO_CLEARANCE SPARE_REACH SPARE_RADIUS
+SPARE_SETTINGS := SPARE_PITCH_X SPARE_PITCH_Y SPARE_REACH SPARE_RADIUS SPARE_ROOM SPARE_LONGEST SPARE_WINDOW
 
 $(CHANGE_DIR)/points.sha: $(SYNTH_NETLIST) $(BASE_ODB) FORCE
 	@mkdir -p $(CHANGE_DIR) && $(STAMP) $@ $(SYNTH_NETLIST) $(BASE_FINAL).v tools/changed.yaml.in tools/changed_points.py \
@@ -246,8 +246,8 @@ $(CHANGE_DIR)/sites.sha: $(BASE_ODB) FORCE
 	@mkdir -p $(CHANGE_DIR) && $(STAMP) $@ $(BASE_FINAL).def scripts/spare_sites.py $(call settings,$(SPARE_SETTINGS))
 
 $(SPARE_SITES): $(CHANGE_DIR)/sites.sha
-	@python3 scripts/spare_sites.py --def $(BASE_FINAL).def --lef $(ADDITIONAL_LEFS) --pitch-x $(SPARE_PITCH_X) \
-	  --pitch-y $(SPARE_PITCH_Y) --clearance $(SPARE_MACRO_CLEARANCE) --reach $(SPARE_REACH) --radius $(SPARE_RADIUS) --out $@
+	@python3 scripts/spare_sites.py --def $(BASE_FINAL).def --pitch-x $(SPARE_PITCH_X) --pitch-y $(SPARE_PITCH_Y) \
+	  --reach $(SPARE_REACH) --radius $(SPARE_RADIUS) --room $(SPARE_ROOM) --longest $(SPARE_LONGEST) --window $(SPARE_WINDOW) --out $@
 
 # the patch and the spares placed into free sites with every 1.0 cell locked, and the nets whose
 # pins changed routed again

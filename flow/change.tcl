@@ -298,10 +298,27 @@ proc sink_centre {inst} {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
+# A group whose site lies in a region (the code window) joins it, since the legalizer keeps
+# every other cell out of a region.
+proc region_at {x y} {
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $region
+      }
+    }
+  }
+  return NULL
+}
+
 foreach entry $spares {
   lassign $entry inst x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  set region [region_at $x $y]
+  if {$region ne "NULL"} {
+    $region addInst $inst
+  }
 }
 foreach inst [dict values $cone_cells] {
   $inst setLocation {*}[sink_centre $inst]

@@ -1,110 +1,122 @@
 #!/usr/bin/env python3
-"""Places for the spare groups, from a placed DEF and the macros' LEF.
+"""Places for the spare groups, from the placed and filled DEF of the start layout.
 
-The groups stand on a staggered lattice over the rows. A lattice point under a macro moves to the
-nearest free point within the reach, so that channels between macro rows get groups too. Where a
-logic cell is still farther than the radius from every group, groups are added at such cells
-until none is.
+The groups stand on a staggered lattice over the rows. A point moves to the nearest place within
+the reach where the start layout's fill leaves room for a group: enough free sites on the rows
+around it, and one gap long enough for the flip-flop. So a point under a macro moves into a
+channel, and one in a crowded spot to a quieter one nearby. Where a logic cell is still farther
+than the radius from every group, groups are added where they reach the most such cells.
 """
 
 import argparse
-import math
 import re
 import sys
 
 import numpy
 
-
-def macro_sizes(lefs):
-    sizes = {}
-    for path in lefs:
-        text = open(path).read()
-        for match in re.finditer(r'^MACRO\s+(\S+)(.*?)^END\s+\1', text, re.S | re.M):
-            size = re.search(r'\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)', match.group(2))
-            if size:
-                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
-    return sizes
+FILL_WIDTHS = {'sg13g2_fill_1': 0.48, 'sg13g2_fill_2': 0.96, 'sg13g2_fill_4': 1.92, 'sg13g2_fill_8': 3.84}
+GRID = 5.0
 
 
-def read_def(path, sizes):
+def read_def(path):
     text = open(path).read()
     dbu = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
     rows = []
     for match in re.finditer(r'^ROW \S+ \S+ (\d+) (\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)', text, re.M):
         x, y, count, step = int(match.group(1)), int(match.group(2)), int(match.group(4)), int(match.group(6))
         rows.append((x / dbu, y / dbu, (x + count * step) / dbu))
-    macros = []
     cells = []
+    fill = {}
     components = text[text.index('\nCOMPONENTS'):text.index('\nEND COMPONENTS')]
-    for match in re.finditer(r'- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (\d+) (\d+) \) (\S+)', components):
+    for match in re.finditer(r'- (\S+) (\S+) [^;]*?\+ (?:PLACED|FIXED|FIRM) \( (\d+) (\d+) \)', components):
         master = match.group(2)
-        if master in sizes:
-            width, height = sizes[master]
-            if match.group(5) in ('E', 'W', 'FE', 'FW'):
-                width, height = height, width
-            x, y = int(match.group(3)) / dbu, int(match.group(4)) / dbu
-            macros.append((x, y, x + width, y + height))
-        elif not re.match(r'sg13g2_(fill|decap|antennanp|tie)', master):
-            cells.append((int(match.group(3)) / dbu, int(match.group(4)) / dbu))
-    return rows, macros, cells
+        x, y = int(match.group(3)) / dbu, int(match.group(4)) / dbu
+        if master in FILL_WIDTHS:
+            fill.setdefault(y, []).append((x, x + FILL_WIDTHS[master]))
+        elif master.startswith('sg13g2_') and not re.match(r'sg13g2_(decap|antennanp|tie)', master):
+            cells.append((x, y))
+    return rows, numpy.array(cells), fill
+
+
+def room_map(rows, fill, x_low, x_high, window, room, longest):
+    """True at each grid point where the rows within the window hold room for a group."""
+    row_ys = sorted({row[1] for row in rows})
+    width = int(numpy.ceil(x_high - x_low)) + 1
+    free = numpy.zeros((len(row_ys), width))
+    long_runs = numpy.zeros((len(row_ys), width))
+    for index, y in enumerate(row_ys):
+        merged = []
+        for start, end in sorted(fill.get(y, [])):
+            if merged and start <= merged[-1][1] + 1e-6:
+                merged[-1][1] = max(merged[-1][1], end)
+            else:
+                merged.append([start, end])
+        for start, end in merged:
+            first, last = int(round(start - x_low)), int(round(end - x_low))
+            free[index, first:last] = 1.0
+            if end - start >= longest:
+                long_runs[index, first:last] = 1.0
+    free_sum = numpy.concatenate([numpy.zeros((len(row_ys), 1)), numpy.cumsum(free, axis=1)], axis=1)
+    long_sum = numpy.concatenate([numpy.zeros((len(row_ys), 1)), numpy.cumsum(long_runs, axis=1)], axis=1)
+
+    xs = numpy.arange(x_low, x_high, GRID)
+    ys = numpy.arange(min(row_ys), max(row_ys), GRID)
+    row_array = numpy.array(row_ys)
+    left = numpy.clip(numpy.round(xs - window - x_low).astype(int), 0, width)
+    right = numpy.clip(numpy.round(xs + window - x_low).astype(int), 0, width)
+    fits = numpy.zeros((len(ys), len(xs)), dtype=bool)
+    for iy, y in enumerate(ys):
+        near = numpy.nonzero(numpy.abs(row_array + 1.89 - y) <= window)[0]
+        if not len(near):
+            continue
+        total = (free_sum[near][:, right] - free_sum[near][:, left]).sum(axis=0)
+        run = (long_sum[near][:, right] - long_sum[near][:, left]).max(axis=0)
+        fits[iy] = (total >= room) & (run >= longest)
+    return xs, ys, fits
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='def_file', required=True)
-    parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--pitch-x', type=float, required=True)
     parser.add_argument('--pitch-y', type=float, required=True)
-    parser.add_argument('--clearance', type=float, required=True)
     parser.add_argument('--reach', type=float, required=True)
     parser.add_argument('--radius', type=float, required=True)
+    parser.add_argument('--room', type=float, required=True, help='free row length a group needs, um')
+    parser.add_argument('--longest', type=float, required=True, help='longest cell of a group, um')
+    parser.add_argument('--window', type=float, required=True, help='half width and height of the area searched, um')
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
 
-    rows, macros, cells = read_def(arguments.def_file, macro_sizes(arguments.lef))
-    if not rows or not macros:
-        sys.exit('spare_sites: no rows or no macros read')
+    rows, cells, fill = read_def(arguments.def_file)
+    if not rows or not len(cells) or not fill:
+        sys.exit('spare_sites: no rows, cells or fill read')
     x_low = min(row[0] for row in rows)
     x_high = max(row[2] for row in rows)
     y_low = min(row[1] for row in rows)
     y_high = max(row[1] for row in rows)
-    margin = arguments.clearance
-
-    def free(x, y):
-        if x < x_low + margin or x > x_high - margin or y < y_low + margin or y > y_high - margin:
-            return False
-        return not any(box[0] - margin < x < box[2] + margin and box[1] - margin < y < box[3] + margin
-                       for box in macros)
+    xs, ys, fits = room_map(rows, fill, x_low, x_high, arguments.window, arguments.room, arguments.longest)
+    grid_x, grid_y = numpy.meshgrid(xs, ys)
+    room_x, room_y = grid_x[fits], grid_y[fits]
 
     points = []
-    step = 5.0
     row = 0
     y = y_low + arguments.pitch_y / 2
     while y < y_high:
         x = x_low + arguments.pitch_x / 4 + (arguments.pitch_x / 2 if row % 2 else 0)
         column = 0
         while x < x_high:
-            place = (x, y) if free(x, y) else None
-            if place is None:
-                best = None
-                reach = int(arguments.reach / step)
-                for dy in [k * step for k in range(-reach, reach + 1)]:
-                    for dx in [k * step for k in range(-reach, reach + 1)]:
-                        if free(x + dx, y + dy):
-                            distance = math.hypot(dx, dy)
-                            if best is None or distance < best[0]:
-                                best = (distance, x + dx, y + dy)
-                if best:
-                    place = best[1:]
-            if place:
-                points.append((row, column, place[0], place[1]))
+            distance = numpy.hypot(room_x - x, room_y - y)
+            best = int(numpy.argmin(distance))
+            if distance[best] <= arguments.reach:
+                points.append((row, column, float(room_x[best]), float(room_y[best])))
             x += arguments.pitch_x
             column += 1
         y += arguments.pitch_y
         row += 1
+    lattice = len(points)
 
     # holes
-    cells = numpy.array(cells)
     added = 0
     while True:
         groups = numpy.array([point[2:] for point in points])
@@ -112,20 +124,22 @@ def main():
         far = cells[nearest > arguments.radius]
         if not len(far):
             break
-        candidates = far
+        close = numpy.min(numpy.hypot(room_x[:, None] - far[None, :, 0], room_y[:, None] - far[None, :, 1]), axis=1) <= arguments.radius
+        if not close.any():
+            sys.exit(f'spare_sites: {len(far)} cells lie beyond {arguments.radius} um and no place with room is near them')
+        candidates = numpy.stack([room_x[close], room_y[close]], axis=1)
         reached = numpy.hypot(candidates[:, None, 0] - far[None, :, 0], candidates[:, None, 1] - far[None, :, 1]) <= arguments.radius
         best = candidates[int(numpy.argmax(reached.sum(axis=1)))]
         points.append((row, added, float(best[0]), float(best[1])))
         added += 1
-    nearest_max = float(nearest.max())
 
     with open(arguments.out, 'w') as out:
         out.write('# generated by scripts/spare_sites.py: row column x_um y_um of each spare group\n')
         for row, column, x, y in points:
             out.write(f'{row} {column} {x:.2f} {y:.2f}\n')
-    print(f'spare_sites: {len(points)} groups, {len(points) - added} on the lattice of {arguments.pitch_x} x '
-          f'{arguments.pitch_y} um and {added} in its holes; every one of {len(cells)} logic cells lies within '
-          f'{nearest_max:.1f} um of a group')
+    print(f'spare_sites: {len(points)} groups, {lattice} on the lattice of {arguments.pitch_x} x {arguments.pitch_y} um '
+          f'and {added} in its holes; every one of {len(cells)} logic cells lies within {float(nearest.max()):.1f} um '
+          f'of a group')
 
 
 if __name__ == '__main__':
