@@ -655,6 +655,49 @@ request that ends early and for commands during the test are given in
    * - Result on the final netlist
      - ``mbist_fail`` 0, ``BIST_FAIL_MAP`` 0
 
+Spare cells
+-----------
+
+The block carries 103 groups of spare cells for later changes in metal only.
+Each group holds two inverters (``sg13g2_inv_1``), a two-input NAND
+(``sg13g2_nand2_1``) and NOR (``sg13g2_nor2_1``), a multiplexer
+(``sg13g2_mux2_1``), an XOR (``sg13g2_xor2_1``), a buffer (``sg13g2_buf_1``) and
+a scan flip-flop with reset (``sg13g2_sdfrbpq_1``), named
+``spare_<row>_<column>_<kind>``. Every input is tied low through the group's
+three tie cells (``spare_<row>_<column>_tie0`` to ``tie2``), the outputs are
+open, and all of them are marked ``dont_touch``. The flip-flops are on no scan
+chain and no clock tree.
+
+The groups stand on a staggered lattice of 220 by 170 um, each moved to where
+the rows held room for it, with more groups where a logic cell would otherwise
+be farther than 120 um from one. Channels between the macro rows hold groups
+too. ``scripts/eco_lists.py`` writes the list of spare cells with their
+places from the final DEF (``build/flow/final/spare_cells.txt``, generated).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value (run r18)
+   * - Groups, spare logic cells, tie cells
+     - 103, 824, 309
+   * - Spare logic cells against the layout's logic cells
+     - 2.1% of 39,499
+   * - Distance from a logic cell to the middle of the nearest group
+     - median 71 um, 86.7% within 100 um, at most 125 um
+
+A metal-only change uses a spare by cutting its input from the tie net and
+joining it to the nets it needs. A spare flip-flop gets its clock from the
+nearest leaf net of the ``clk`` tree (``clknet_leaf_*``): its ``CLK`` pin is cut
+from the tie net and joined to a leaf whose buffer drives fewer than eight
+sinks, since the library allows eight, or to the group's buffer driven from
+such a leaf. Its ``RESET_B``, tied low so that it holds 0, is joined to the
+nearest net of the core reset tree (``core_reset_tree_net_*``) for the ``clk``
+domain. ``SCE`` and ``SCD`` stay tied low, so the flip-flop stays out of scan
+and its output must be observed through the logic that it drives. Every such
+change must be timed again at both corners, with the added load on the leaf
+and the reset net.
+
 Left to the chip
 ----------------
 
