@@ -130,6 +130,10 @@ CHECKS_DIR := $(BUILD_DIR)/checks
   current-density current-density-bad
 
 need_file = test -s $(1) || { echo "FAIL $(2): $(1) is missing"; exit 1; }
+
+# the first scan flop of the netlist that is not a spare, whose scan input a planted fault cuts
+first_chained_flop = awk -v list=$(SPARE_LIST) 'BEGIN {while ((getline line < list) > 0) {split(line, field, " "); spare[field[1]] = 1}} \
+  /^ *sg13g2_sdf/ {name = $$2; sub(/^\\/, "", name); if (!(name in spare)) {print $$2; exit}}' $(GATE_NETLIST)
 scan_lengths = $$(awk '$$1 == "chain" {printf "+chain_%d=%d ", $$2, $$4}' $(abspath $(SCAN_RECORD)))
 
 # scan shift through all eight chains, test_mode and scan_en high, clk alone
@@ -167,7 +171,7 @@ scan-shift-bad:
 	  && test "$$(grep -c '^FAIL' $(SCAN_BAD_DIR)/swapped/run.log)" -eq 2 \
 	  || { echo "scan-shift-bad: the failures are not exactly chains 0 and 1"; exit 1; }
 	@echo "scan-shift-bad: chains 0 and 1 with swapped inputs failed, as expected"
-	@flop=$$(grep -m 1 -E '^ *sg13g2_sdf' $(GATE_NETLIST) | awk '{print $$2}'); \
+	@flop=$$($(first_chained_flop)); test -n "$$flop" || { echo "no chained scan flop in $(GATE_NETLIST)"; exit 1; }; \
 	  $(PYTHON_TEST) scripts/plant_netlist_fault.py $(GATE_NETLIST) $(SCAN_BAD_DIR)/cut/netlist.v --tie SCD "$$flop" 0
 	@if $(call run_scan_bad,cut); then echo "scan-shift-bad: the cut chain was not found"; exit 1; fi
 	@grep "^FAIL" $(SCAN_BAD_DIR)/cut/run.log || { tail -n 20 $(SCAN_BAD_DIR)/cut/run.log; exit 1; }
@@ -288,7 +292,7 @@ own-checks: scan-shift bist-netlist xcheck-netlist current-density
 .PHONY: plant-scan-cut plant-scan-swap plant-stuck-sram plant-valid-reset plant-current-over current-density-sample
 
 plant-scan-cut:
-	@flop=$$(grep -m 1 -E '^ *sg13g2_sdf' $(GATE_NETLIST) | awk '{print $$2}'); \
+	@flop=$$($(first_chained_flop)); test -n "$$flop" || { echo "no chained scan flop in $(GATE_NETLIST)"; exit 1; }; \
 	  $(PYTHON_TEST) scripts/plant_netlist_fault.py $(GATE_NETLIST) $(GATE_NETLIST).planted --tie SCD "$$flop" 0
 	@mv $(GATE_NETLIST).planted $(GATE_NETLIST)
 
