@@ -6,7 +6,8 @@ radar SoC. It takes one complex 12-bit sample every sixth cycle of its 120 MHz
 core clock ``clk``, sends each finished range profile on a 64-bit AXI4-Stream,
 and is configured over a register ring on its own 25 MHz clock ``ring_clk``.
 The block is hardened flat in IHP SG13G2 with 12 SRAM macros, about 39,900
-placed standard cells (41,561 in run r17), eight scan chains and a March C-
+placed standard cells (42,866 in run r18, 1,133 of them spare cells and their
+ties), eight scan chains and a March C-
 memory BIST. Its function, ports and registers are specified in "Quenda-CORR
 interface", and its construction in "Quenda-CORR design specification".
 
@@ -67,6 +68,20 @@ interface", and its construction in "Quenda-CORR design specification".
      - 0.88 times nominal
 
 Every measured figure in this document names the run that it comes from.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of run r18. Against release 1.0 (run r17) it changes
+the function in two places, as "Quenda-CORR interface" states: ``m_axis_tlast``
+ends each channel's packet, on bin ``BINS-1`` of channel 0 as well as of
+channel 1, and bits 15:8 of ``ID`` read ``REVISION`` 0x02. The change was made
+on the routed layout of 1.0. Every cell of 1.0 keeps its place, and the
+outline, the pins and their order, the supply taps and the clock trees are
+those of 1.0, so an abstract or a floorplan made for 1.0 still fits. The
+timing views, the netlist, the SPEF and the GDS must be taken anew. The block
+also carries spare cells (`Spare cells`_), and the delivered SPEF is now
+sign-off's extraction (`Agreement of the views with sign-off`_).
 
 Outline and layers
 ------------------
@@ -280,7 +295,7 @@ Clock insertion delay
 
 The SoC's clock tree balances the clock at its own port registers against the
 mean clock arrival at the block's registers. The figures below are from
-``clock_arrival.txt`` of the hand-off of run r17, on the delivered SPEF of each
+``clock_arrival.txt`` of the hand-off of run r18, on the delivered SPEF of each
 corner, in the ``func`` mode. Each arrival is taken midway between early and
 late, and clock gates are left out.
 
@@ -292,17 +307,17 @@ late, and clock gates are left out.
      - typ, mean (min to max)
      - fast, mean (min to max)
    * - ``clk``, 6,385 registers
-     - 1.839 ns (1.760 to 2.032)
-     - 1.200 ns (1.139 to 1.345)
-     - 0.827 ns (0.776 to 0.949)
+     - 1.825 ns (1.745 to 2.018)
+     - 1.191 ns (1.129 to 1.333)
+     - 0.822 ns (0.772 to 0.941)
    * - ``clk``, 40 macro clock pins
-     - 1.833 ns (1.760 to 1.897)
-     - 1.195 ns (1.139 to 1.229)
-     - 0.823 ns (0.776 to 0.852)
+     - 1.820 ns (1.745 to 1.881)
+     - 1.186 ns (1.129 to 1.220)
+     - 0.818 ns (0.772 to 0.848)
    * - ``ring_clk``, 538 registers
-     - 1.272 ns (1.167 to 1.360)
-     - 0.807 ns (0.740 to 0.858)
-     - 0.544 ns (0.497 to 0.572)
+     - 1.259 ns (1.151 to 1.339)
+     - 0.800 ns (0.731 to 0.846)
+     - 0.539 ns (0.492 to 0.567)
 
 The delivered constraints do not refer to the mean itself. For each clock they
 count the port budgets from the clock pin of one register of the block, the one
@@ -360,9 +375,8 @@ Hold margin). The flow's last repair round works on the extracted wires of the
 routed layout at the slow and fast corners and repairs hold to 0.07 ns, since
 its slack lies within 0.02 ns of sign-off's.
 
-In run r17 sign-off reads a worst hold slack of +0.118 ns at the fast corner in
-every mode, and a worst setup slack of +0.554 ns (``func`` and ``mbist``,
-slow corner).
+In run r18 sign-off reads a worst hold slack of +0.120 ns at the fast corner in
+every mode, and a worst setup slack of +0.553 ns (``func``, slow corner).
 
 Agreement of the views with sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -396,14 +410,14 @@ stops if a slack differs from sign-off's by more than the tolerance, and
 Sign-off and the flow's routed stages extract the layout with OpenROAD's
 extractor and the platform's nominal rules, and the delivered SPEF is extracted
 the same way. Each corner's file is the nominal extraction with the corner's
-capacitance factor in its capacitance unit. In the hand-off of run r17 the
+capacitance factor in its capacitance unit. In the hand-off of run r18 the
 three files are those of sign-off's run apart from their date line, and every
-slack on them lies within 0.003 ns of sign-off's in every mode and corner. That
+slack on them lies within 0.004 ns of sign-off's in every mode and corner. That
 difference is the same on sign-off's own parasitics, and comes from the
 constraints as written out, in which a reference register stands in for the
 mean arrival. A slow SPEF with the typical capacitance reads ``func`` setup
-0.016 ns above sign-off's, and ``make handoff-bad`` checks that the tolerance
-refuses it.
+0.027 ns above sign-off's in run r18 (0.016 ns in r17), and
+``make handoff-bad`` checks that the tolerance refuses it.
 
 The hand-off of release 1.0 delivered the router's own extraction instead, which
 gives a median of 4.8% more capacitance a net. On it setup read up to 0.081 ns
@@ -415,14 +429,15 @@ The timing models differ from sign-off for these reasons:
   ``mbist`` modes are not in them.
 - Their constraints have no driving cell, since the model would count it into
   every arc, clock ports included. Sign-off drives every input from
-  ``sg13g2_buf_4``, and at the SoC the real driver takes its place. In run r17
-  the sessions that wrote the models read the worst setup slack 0.061 ns above
-  sign-off's at the typical corner and 0.036 ns above at the fast corner. Both
-  paths start at ``m_axis_tready``, whose driving cell and the slower edge that
-  it gives the port's buffer make up most of the difference (0.055 ns at the
-  typical corner). The slow corner's setup and every hold slack lie within
-  0.001 ns of sign-off's. With the constraints as given, the same sessions read
-  sign-off's slacks to 0.001 ns at every corner.
+  ``sg13g2_buf_4``, and at the SoC the real driver takes its place. In run r18
+  the sessions that wrote the models read the worst setup slack 0.011 ns above
+  sign-off's at the slow corner, 0.050 ns above at the typical corner and
+  0.031 ns above at the fast corner, and every hold slack within 0.001 ns of
+  sign-off's. With the constraints as given, the same sessions read sign-off's
+  slacks to 0.001 ns at every corner, so the difference is the driving cells'
+  alone. In run r17, whose worst paths also started at ``m_axis_tready``, the
+  driving cell and the slower edge that it gives the port's buffer made up
+  0.055 of the 0.061 ns at the typical corner.
 - ``test_mode`` and ``scan_en`` are held at 0 in the ``func`` mode, which
   deselects the scan input of every flop and holds ``scan_out[7:0]`` at 0. The
   scan ports, ``scan_en`` and ``test_mode`` have no arcs in the models.
@@ -521,7 +536,7 @@ Static drop and current density scale with current, so the figures at 1.25
 times are scaled from the run at the workload's power. Glitch power is not
 counted.
 
-The figures are those of run r17: its sign-off run's static IR analysis at the
+The figures are those of run r18: its sign-off run's static IR analysis at the
 workload's power, scaled to 1.25 times, and ``make current-density`` on the
 currents of that analysis, both written to ``power.txt`` of the hand-off.
 
@@ -530,13 +545,13 @@ currents of that analysis, both written to ``power.txt`` of the hand-off.
    :widths: 44 28 28
 
    * - Figure
-     - Value (run r17)
+     - Value (run r18)
      - Limit
    * - Power at the workload
-     - 83.77 mW, of which macros 30.95 mW and clock 9.44 mW
+     - 83.80 mW, of which macros 30.95 mW and clock 9.45 mW
      -
    * - Power at 1.25 times the workload
-     - 104.72 mW
+     - 104.75 mW
      -
    * - Static drop at 1.25 times, VDD
      - 8.68 mV, 0.723% of 1.2 V (8.67 mV at cells, 8.21 mV at macros)
@@ -555,8 +570,8 @@ layer, in percent of the DC limit (limit 70%):
      - VDD
      - VSS
    * - Metal1 (rails)
-     - 23.4%
-     - 27.6%
+     - 23.5%
+     - 27.7%
    * - Via1, Via2, Via3
      - 10.3%
      - 10.4%
@@ -602,7 +617,7 @@ mode, with the port budgets above.
    :header-rows: 1
 
    * - Figure
-     - Value (run r17)
+     - Value (run r18)
    * - Chains
      - 8: chain 0 of 862 flops, chains 1 to 7 of 863 (6,903 in all)
    * - Scan shift on the final netlist
@@ -649,7 +664,7 @@ request that ends early and for commands during the test are given in
    :header-rows: 1
 
    * - Figure
-     - Value (run r17)
+     - Value (run r18)
    * - Test duration, ``mbist_en`` rising to ``mbist_done`` rising
      - 5,136 ``clk`` cycles
    * - Result on the final netlist
@@ -708,10 +723,9 @@ The GDS holds the standard-cell fillers but no metal fill. The density rules
 were not checked on the block, and the SoC must add metal fill over the block
 and check density at the chip level.
 
-The kit's extra DRC rules were not run on the block. They run on one core and
-take over an hour on a core of this size, so sign-off ran the main rules in
-full, as is done at a release of a block over 10,000 cells. The chip-level DRC
-must include the extra rules over the block.
+The block's sign-off runs the kit's whole DRC deck, the extra rules included.
+On the GDS of run r18 it found no marker, and the DRC check took 37 minutes
+(2,244 s) in the whole sign-off run, against 32 minutes on release 1.0's GDS.
 
 The insides of the SRAM macros are the kit's black boxes and were not checked
 by the block's sign-off.

@@ -207,6 +207,16 @@ runs build an export of committed RTL (``RTL_DIR``), never the work tree.
      - 0
      - 757,548
      - 7f58b69
+   * - r18
+     - 1f89463 (release 1.1), as a functional ECO on r17
+     - GDS, whole sign-off passed
+     - +0.553 (sign-off; +0.552 flow, extracted)
+     - 0
+     - +0.120 (sign-off; +0.120 flow, extracted)
+     - 
+     - 0
+     - 774,373
+     - 77ff813
 
 Records
 -------
@@ -226,13 +236,18 @@ Records
   enable trees, the global route without overflow, the memory test's start rule, and the whole
   sign-off run of r17.
 - ``release_1.0.rst``: the release run of r17 and the hand-off.
+- ``r18_functional_eco.rst``: release 1.1 as a functional ECO with spare cells on the routed
+  layout of r17.
+- ``release_1.1.rst``: the release run of r18 and the hand-off.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by ``signoff run
 --record``; a later run fails its ``record`` check when a figure moves by more than 2%, and the
 file is then written and committed again.
 
-``quenda_corr_routed.png`` is the routed layout of the last run that reached GDS (signal layers
-Metal2 to Metal5, supply wires and fill hidden).
+``quenda_corr_routed.png`` is the routed layout of the last run that reached GDS, r18 (signal
+layers Metal2 to Metal5, supply wires and fill hidden, macros named), and
+``quenda_corr_marked.png`` the same layout with the cells that the ECO added and the spare groups
+marked (``make routed-image marked-image``).
 
 r16 was built again from a clean checkout of commit 4619517 with ``make layout``, to GDS in
 5 min 40 s; its final DEF was the same file, byte for byte.
