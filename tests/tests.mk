@@ -11,16 +11,10 @@ model-test:
 	$(PYTHON_TEST) -m pytest -q -p no:cacheprovider tests/test_model.py
 	$(PYTHON_TEST) model/make_case.py --check
 
-# The sign-off bench (design.json's bench) in the four-state simulator, one run on the RTL files of
-# design.json under TREE, which is the project's root or a folder holding another rtl/ (an export of
-# a commit's rtl/, or a copy with a planted fault); its log is OUT_DIR/TEST.SEED.log.
-# $(call run_bench,OUT_DIR,TREE,TEST,SEED)
+# the sign-off bench (design.json's bench) in the four-state simulator, run_bench of tools/sim.mk
 BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(p.split('=', 1)[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
-run_bench = (cd $(1) && poppy sim --threads 1 --build-threads 1 --top $(BENCH_TOP) --seed 1 -DFUNCTIONAL -nospecify \
-  $(KIT_MODELS) $(addprefix $(abspath $(2))/,$(DESIGN_FILES)) $(abspath $(BENCH_FILES)) \
-  +test=$(3) +seed=$(4) +model_case_dir=$(abspath tests/cases) > $(3).$(4).log 2>&1)
 
 # every run of the bench on another tree of RTL, each passing with BENCH PASS:
 # make bench-tree BENCH_TREE=DIR [BENCH_TESTS="ring bist"] [BENCH_SEEDS="1 2"]
