@@ -726,6 +726,9 @@ and check density at the chip level.
 The block's sign-off runs the kit's whole DRC deck, the extra rules included.
 On the GDS of run r18 it found no marker, and the DRC check took 37 minutes
 (2,244 s) in the whole sign-off run, against 32 minutes on release 1.0's GDS.
+The sign-off command leaves the extra rules out of a release run of a block
+over 10,000 cells, so for release 1.1 they count from the whole run before it,
+on the same GDS file.
 
 The insides of the SRAM macros are the kit's black boxes and were not checked
 by the block's sign-off.
