@@ -43,6 +43,7 @@ module correlator_core #(
   output logic        status_active_buffer,
   output logic [7:0]  status_overrun_count,
   output logic [15:0] status_drop_count,
+  output logic        status_profile_busy,
 
   // memory bist
   input  logic        mbist_request,
@@ -406,6 +407,7 @@ module correlator_core #(
     .freeze          (freeze),
     .freeze_buffer   (freeze_buffer),
     .buffer_draining (buffer_draining),
+    .profile_busy    (status_profile_busy),
     .read_request    (drain_read_request),
     .read_address    (drain_read_address),
     .read_data       (accumulator_read_data),

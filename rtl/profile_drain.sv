@@ -10,6 +10,8 @@ module profile_drain #(
   input  logic            freeze,
   input  logic            freeze_buffer,
   output logic [1:0]      buffer_draining,
+  // a finished interval's profile is held until its last beat is taken
+  output logic            profile_busy,
 
   // port a reads act at the next edge, index 2*channel+buffer
   output logic [3:0]      read_request,
@@ -80,6 +82,7 @@ module profile_drain #(
   end
 
   assign read_address = issue_bin;
+  assign profile_busy = draining;
 
   always_comb begin
     buffer_draining[0] = (draining && !drain_buffer) || (queued && !queued_buffer);

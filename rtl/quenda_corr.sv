@@ -93,6 +93,8 @@ module quenda_corr #(
   logic        status_active_buffer;
   logic [7:0]  status_overrun_count;
   logic [15:0] status_drop_count;
+  logic        status_profile_busy;
+  logic        copy_profile_busy;
   logic        mbist_active;
   logic [11:0] mbist_fail_map;
 
@@ -165,6 +167,7 @@ module quenda_corr #(
     .copy_drop_count    (copy_drop_count),
     .copy_bist_active   (copy_bist_active),
     .copy_bist_done     (copy_bist_done),
+    .copy_profile_busy  (copy_profile_busy),
     .copy_bist_fail     (copy_bist_fail),
     .copy_bist_fail_map (copy_bist_fail_map),
     .overrun_event      (overrun_event),
@@ -212,6 +215,7 @@ module quenda_corr #(
     .copy_drop_count      (copy_drop_count),
     .copy_bist_active     (copy_bist_active),
     .copy_bist_done       (copy_bist_done),
+    .copy_profile_busy    (copy_profile_busy),
     .copy_bist_fail       (copy_bist_fail),
     .copy_bist_fail_map   (copy_bist_fail_map),
     .overrun_event        (overrun_event),
@@ -234,6 +238,7 @@ module quenda_corr #(
     .status_active_buffer (status_active_buffer),
     .status_overrun_count (status_overrun_count),
     .status_drop_count    (status_drop_count),
+    .status_profile_busy  (status_profile_busy),
     .mbist_active         (mbist_active),
     .mbist_done           (mbist_done),
     .mbist_fail           (mbist_fail),
@@ -274,6 +279,7 @@ module quenda_corr #(
     .status_active_buffer (status_active_buffer),
     .status_overrun_count (status_overrun_count),
     .status_drop_count    (status_drop_count),
+    .status_profile_busy  (status_profile_busy),
     .mbist_request        (mbist_request),
     .mbist_active         (mbist_active),
     .mbist_done           (mbist_done),

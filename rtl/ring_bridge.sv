@@ -31,6 +31,7 @@ module ring_bridge (
   output logic [15:0] copy_drop_count,
   output logic        copy_bist_active,
   output logic        copy_bist_done,
+  output logic        copy_profile_busy,
   output logic        copy_bist_fail,
   output logic [11:0] copy_bist_fail_map,
   output logic        overrun_event,
@@ -55,13 +56,14 @@ module ring_bridge (
   input  logic        status_active_buffer,
   input  logic [7:0]  status_overrun_count,
   input  logic [15:0] status_drop_count,
+  input  logic        status_profile_busy,
   input  logic        mbist_active,
   input  logic        mbist_done,
   input  logic        mbist_fail,
   input  logic [11:0] mbist_fail_map
 );
 
-  localparam int STATUS_WIDTH = 41;
+  localparam int STATUS_WIDTH = 42;
 
   logic         core_ready_ring;
   logic         ring_ready_core;
@@ -109,6 +111,7 @@ module ring_bridge (
   logic         hold_active_buffer;
   logic [7:0]   hold_overrun_count;
   logic [15:0]  hold_drop_count;
+  logic         hold_profile_busy;
   logic         hold_bist_active;
   logic         hold_bist_done;
   logic         hold_bist_fail;
@@ -355,6 +358,7 @@ module ring_bridge (
 
   // status snapshot, core side
   assign status_live = {
+    status_profile_busy,
     status_running,
     status_active_buffer,
     status_overrun_count,
@@ -400,6 +404,7 @@ module ring_bridge (
   end
 
   assign {
+    hold_profile_busy,
     hold_running,
     hold_active_buffer,
     hold_overrun_count,
@@ -466,6 +471,7 @@ module ring_bridge (
       copy_bist_done <= 1'b0;
       copy_bist_fail <= 1'b0;
       copy_bist_fail_map <= 12'd0;
+      copy_profile_busy <= 1'b0;
     end else if (core_in_reset) begin
       status_primed <= 1'b0;
       overrun_event <= 1'b0;
@@ -478,6 +484,7 @@ module ring_bridge (
       copy_bist_done <= 1'b0;
       copy_bist_fail <= 1'b0;
       copy_bist_fail_map <= 12'd0;
+      copy_profile_busy <= 1'b0;
     end else if (status_capture) begin
       status_primed <= 1'b1;
       overrun_event <= status_primed && (hold_overrun_count != copy_overrun_count);
@@ -490,6 +497,7 @@ module ring_bridge (
       copy_bist_done <= hold_bist_done;
       copy_bist_fail <= hold_bist_fail;
       copy_bist_fail_map <= hold_bist_fail_map;
+      copy_profile_busy <= hold_profile_busy;
     end else begin
       overrun_event <= 1'b0;
       drop_event <= 1'b0;

@@ -24,6 +24,7 @@ module ring_registers #(
   input  logic [15:0] copy_drop_count,
   input  logic        copy_bist_active,
   input  logic        copy_bist_done,
+  input  logic        copy_profile_busy,
   input  logic        copy_bist_fail,
   input  logic [11:0] copy_bist_fail_map,
   input  logic        overrun_event,
@@ -58,7 +59,7 @@ module ring_registers #(
   localparam logic [15:0] ADDRESS_SIGN_1_LOW = 16'h0038;
   localparam logic [15:0] ADDRESS_SIGN_1_HIGH = 16'h003C;
 
-  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [7:0] REVISION = 8'h03;
   localparam logic [31:0] ID_VALUE = {16'h5143, REVISION, 8'(LANES)};
 
   logic        select_id;
@@ -140,7 +141,8 @@ module ring_registers #(
 
   // read side
   assign status_word = {
-    23'd0,
+    22'd0,
+    copy_profile_busy,
     copy_bist_fail,
     copy_bist_done,
     copy_bist_active,
