@@ -7,9 +7,12 @@ ACC_BITS = 30
 SAMPLE_MIN = -2048
 SAMPLE_MAX = 2047
 
-# register ID: bits 31:16 0x5143, bits 15:8 REVISION (0x02 from release 1.1), bits 7:0 LANES
+# register ID: bits 31:16 0x5143, bits 15:8 REVISION (0x03 from release 1.2), bits 7:0 LANES
 ID_TAG = 0x5143
-REVISION = 0x02
+REVISION = 0x03
+
+# register STATUS, bit 9 from release 1.2
+PROFILE_BUSY = 1 << 9
 
 
 @dataclass(frozen=True)
@@ -129,6 +132,55 @@ def id_register(lanes):
     if not 48 <= lanes <= 64:
         raise ValueError("LANES must be 48 to 64")
     return ID_TAG << 16 | REVISION << 8 | lanes
+
+
+class Drain:
+    """The profiles that the drain holds for the stream, as PROFILE_BUSY shows them.
+
+    An interval's profile is held from the moment it is finished until the handshake of its last
+    beat, the tlast beat of channel 1. Two accumulator buffers allow one profile on the stream and
+    one queued behind it. A core reset or BIST abandons both.
+    """
+
+    def __init__(self, lanes=64):
+        self.bins = 6 * lanes
+        self.held = 0
+        self.taken = 0
+
+    @property
+    def profile_busy(self):
+        return self.held > 0
+
+    def finish(self):
+        if self.held == 2:
+            raise ValueError("both buffers already hold a profile, so the interval was dropped")
+        self.held += 1
+
+    def handshake(self):
+        """Take one beat and return its (channel, bin, tlast)."""
+        if not self.held:
+            raise ValueError("no profile is owed to the stream")
+        channel, b = divmod(self.taken, self.bins)
+        self.taken += 1
+        if self.taken == 2 * self.bins:
+            self.held -= 1
+            self.taken = 0
+        return channel, b, int(b == self.bins - 1)
+
+    def abandon(self):
+        self.held = 0
+        self.taken = 0
+
+
+def profile_busy_trace(events, lanes=64):
+    """PROFILE_BUSY after each event: "finish", "beat" (a handshake) or "abandon"."""
+    drain = Drain(lanes)
+    actions = {"finish": drain.finish, "beat": drain.handshake, "abandon": drain.abandon}
+    trace = []
+    for event in events:
+        actions[event]()
+        trace.append(int(drain.profile_busy))
+    return trace
 
 
 def beats(i, q):

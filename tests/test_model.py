@@ -342,17 +342,86 @@ def test_stream_of_two_intervals_has_four_packets():
 
 # register ID
 
-@pytest.mark.parametrize("lanes, value", [(48, 0x5143_0230), (64, 0x5143_0240)])
-def test_id_register_holds_revision_2(lanes, value):
-    assert model.REVISION == 0x02
+@pytest.mark.parametrize("lanes, value", [(48, 0x5143_0330), (64, 0x5143_0340)])
+def test_id_register_holds_revision_3(lanes, value):
+    assert model.REVISION == 0x03
     assert model.id_register(lanes) == value
-    assert (model.id_register(lanes) >> 8) & 0xFF == 0x02
+    assert (model.id_register(lanes) >> 8) & 0xFF == 0x03
 
 
 @pytest.mark.parametrize("lanes", [47, 65])
 def test_id_register_lane_count_out_of_range(lanes):
     with pytest.raises(ValueError):
         model.id_register(lanes)
+
+
+# PROFILE_BUSY, the drain's hold of finished profiles (release 1.2)
+
+def test_profile_busy_is_status_bit_9():
+    assert model.PROFILE_BUSY == 0x200
+
+
+@pytest.mark.parametrize("lanes", [48, 64])
+def test_profile_busy_until_tlast_of_channel_1(lanes):
+    bins = 6 * lanes
+    drain = model.Drain(lanes)
+    assert not drain.profile_busy
+    drain.finish()
+    assert drain.profile_busy
+
+    # the handshakes follow the model's own beats, and only the tlast of channel 1 ends the hold
+    stream = model.beats(np.zeros((2, bins), dtype=np.int64), np.zeros((2, bins), dtype=np.int64))
+    busy = []
+    for n, beat in enumerate(stream):
+        assert drain.handshake() == (beat.tuser & 1, n % bins, beat.tlast)
+        busy.append(drain.profile_busy)
+    assert busy == [True] * (2 * bins - 1) + [False]
+    assert stream[bins - 1].tlast and busy[bins - 1]
+
+
+def test_profile_busy_stays_set_for_a_queued_profile():
+    bins = 288
+    events = ["finish"] + ["beat"] * 100 + ["finish"] + ["beat"] * (4 * bins - 100)
+    trace = model.profile_busy_trace(events, lanes=48)
+
+    assert trace == [1] * (len(events) - 1) + [0]
+
+
+def test_profile_busy_clears_between_separate_profiles():
+    bins = 288
+    events = (["finish"] + ["beat"] * (2 * bins)) * 2
+    trace = model.profile_busy_trace(events, lanes=48)
+
+    assert [n for n, busy in enumerate(trace) if not busy] == [2 * bins, 4 * bins + 1]
+
+
+@pytest.mark.parametrize("taken", [0, 1, 287, 288, 575])
+def test_core_reset_or_bist_abandons_the_profiles(taken):
+    drain = model.Drain(48)
+    drain.finish()
+    drain.finish()
+    for _ in range(taken):
+        drain.handshake()
+    drain.abandon()
+
+    assert not drain.profile_busy
+    with pytest.raises(ValueError):
+        drain.handshake()
+    drain.finish()
+    assert drain.handshake() == (0, 0, 0)
+
+
+def test_third_finished_profile_finds_no_buffer():
+    drain = model.Drain(48)
+    drain.finish()
+    drain.finish()
+    with pytest.raises(ValueError):
+        drain.finish()
+
+
+def test_no_beat_without_a_profile():
+    with pytest.raises(ValueError):
+        model.profile_busy_trace(["beat"])
 
 
 # intervals in a stream
