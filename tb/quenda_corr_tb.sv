@@ -18,8 +18,8 @@ module quenda_corr_tb;
   localparam int SIGN1_HI      = 'h003C;
   localparam int CODE_BASE     = 'h0100;
 
-  // ID bits 15:8, 0x02 from release 1.1 (0x01 in release 1.0)
-  localparam bit [7:0] REVISION = 8'h02;
+  // ID bits 15:8, 0x03 from release 1.2 (0x02 in release 1.1, 0x01 in release 1.0)
+  localparam bit [7:0] REVISION = 8'h03;
 
   localparam bit [31:0] START  = 32'h1;
   localparam bit [31:0] STOP   = 32'h2;
@@ -35,6 +35,7 @@ module quenda_corr_tb;
   localparam bit [31:0] BIST_ACTIVE    = 32'h040;
   localparam bit [31:0] BIST_DONE      = 32'h080;
   localparam bit [31:0] BIST_FAIL      = 32'h100;
+  localparam bit [31:0] PROFILE_BUSY   = 32'h200;
 
   localparam bit [31:0] OVERRUN         = 32'h1;
   localparam bit [31:0] DROPPED         = 32'h2;
@@ -395,7 +396,8 @@ module quenda_corr_tb;
   endfunction
 
   // stream sink
-  // 0 ready, 1 random, 2 low, 3 low for three cycles on the last beat of each channel's packet
+  // 0 ready, 1 random, 2 low, 3 low for three cycles on the last beat of each channel's packet,
+  // 4 random with no limit
   int ready_mode = 0;
   int last_wait = 0;
   int last_held[2] = '{0, 0};
@@ -415,6 +417,78 @@ module quenda_corr_tb;
   bit [63:0] previous_data = 64'h0;
   bit [1:0] previous_user = 2'b00;
   bit previous_last = 1'b0;
+
+  // PROFILE_BUSY reference, as the times at which each level begins. A profile is surely owed from
+  // its first beat until its last beat is taken, and may be owed from the last sample of an
+  // interval that can still have a profile. Neither holds while the core is in reset or BIST.
+  // Rises of the sure level are taken late and its falls early, and the other way round for the
+  // possible level, so that the clock edges never make a false failure.
+  localparam real BUSY_WINDOW = 20.0 * RING_PERIOD;
+  localparam string BUSY_RULE = "Status fields: PROFILE_BUSY";
+  realtime sure_time[$];
+  bit sure_level[$];
+  realtime maybe_time[$];
+  bit maybe_level[$];
+  realtime ring_reset_seen = -1.0e9;
+  int busy_reads_owed = 0;
+  int busy_reads_idle = 0;
+  int busy_judgement = 0;
+
+  function automatic void note_level(ref realtime times[$], ref bit levels[$], input bit level, input realtime moment);
+    if (levels.size() == 0 || levels[levels.size() - 1] != level) begin
+      times.push_back(moment);
+      levels.push_back(level);
+    end
+    while (times.size() > 1 && times[1] < $realtime - 4000.0) begin
+      void'(times.pop_front());
+      void'(levels.pop_front());
+    end
+  endfunction
+
+  // the level was the one given over the whole of [from, to]
+  function automatic bit level_held(ref realtime times[$], ref bit levels[$], input bit level, input realtime from, input realtime to);
+    bit current;
+    current = 1'b0;
+    foreach (times[index]) begin
+      if (times[index] <= from) current = levels[index];
+      else if (times[index] <= to && levels[index] != level) return 1'b0;
+    end
+    return current == level;
+  endfunction
+
+  function automatic void note_busy_reference();
+    bit held;
+    bit sure;
+    bit maybe;
+    held = !rst_n || mbist_en || core_cut || bist_cut;
+    sure = !held && (got.size() > 0 || first_seen);
+    maybe = !held && (sure || m_axis_tvalid
+                      || (!no_more_profiles && interval_samples > 0 && samples.size() >= (next_interval + 1) * interval_samples));
+    note_level(sure_time, sure_level, sure, $realtime);
+    note_level(maybe_time, maybe_level, maybe, maybe ? $realtime : $realtime + period_ns);
+  endfunction
+
+  // A STATUS read taken at moment shows the core at some time in the 20 ring_clk cycles before it.
+  // PROFILE_BUSY must then read 0 if no profile may have been owed in that window, and 1 if one was
+  // surely owed throughout it. After a ring reset the copy is given 30 ring_clk cycles to show 1.
+  function automatic void judge_profile_busy(input bit [31:0] value, input realtime moment);
+    realtime from;
+    from = moment - BUSY_WINDOW - 6.0 * period_ns;
+    busy_judgement = 0;
+    if (level_held(maybe_time, maybe_level, 1'b0, from, moment)) begin
+      busy_judgement = -1;
+      busy_reads_idle = busy_reads_idle + 1;
+      if (value & PROFILE_BUSY)
+        fail($sformatf("STATUS reads 0x%03h with PROFILE_BUSY set, but no profile was owed to the stream in the 20 ring_clk cycles before the read (%s)",
+                       value, BUSY_RULE));
+    end else if (level_held(sure_time, sure_level, 1'b1, from, moment) && ring_reset_seen < moment - 30.0 * RING_PERIOD) begin
+      busy_judgement = 1;
+      busy_reads_owed = busy_reads_owed + 1;
+      if (!(value & PROFILE_BUSY))
+        fail($sformatf("STATUS reads 0x%03h with PROFILE_BUSY clear, but a profile was owed to the stream throughout the 20 ring_clk cycles before the read, %0d beats of it taken (%s)",
+                       value, got.size(), BUSY_RULE));
+    end
+  endfunction
 
   function automatic string beat_name(int index);
     return $sformatf("beat %0d (channel %0d bin %0d)", index, index / bin_count, index % bin_count);
@@ -638,6 +712,8 @@ module quenda_corr_tb;
       end
     end else if (ready_mode == 2) begin
       ready = 1'b0;
+    end else if (ready_mode == 4) begin
+      ready = random_below(100) < ready_percent;
     end else if (ready_mode == 3) begin
       if (m_axis_tvalid && got.size() % bin_count == bin_count - 1 && last_wait < 3) begin
         ready = 1'b0;
@@ -650,6 +726,7 @@ module quenda_corr_tb;
       last_held[got.size() / bin_count] += 1;
     if (sink_armed) sink_step(ready);
     m_axis_tready = ready;
+    note_busy_reference();
   end
 
   // ring monitor: every byte leaves one ring_clk cycle after it entered
@@ -664,6 +741,7 @@ module quenda_corr_tb;
   always @(posedge ring_clk) begin
     ring_check_now = ring_armed && ring_rst_n;
     ring_in_at_edge = ring_in_valid;
+    if (!ring_rst_n) ring_reset_seen = $realtime;
     if (!ring_rst_n) ring_armed = 1'b0;
     else if (ring_edges_since_reset >= 2 && !ring_in_valid) ring_armed = 1'b1;
     ring_edges_since_reset = ring_rst_n ? ring_edges_since_reset + 1 : 0;
@@ -774,6 +852,7 @@ module quenda_corr_tb;
     if (want_error == 1 && !error)
       fail($sformatf("ring: the %s was accepted but must be refused", what));
     if (error) total_refusals = total_refusals + 1;
+    if (operation == 0 && address == STATUS && !error) judge_profile_busy(value, byte4_time);
   endtask
 
   // ring agent: the only process that drives frames, so that the frame code is built once
@@ -1058,6 +1137,8 @@ module quenda_corr_tb;
     quiet(200);
     $display("summary %s, seed %0d: LANES %0d, %0d profiles checked, %0d beats (checksum %016h), %0d dropped, %0d cut, %0d refusals",
              test_name, seed, lanes, total_profiles, total_beats, beat_checksum, total_drops, total_cut, total_refusals);
+    $display("summary %s: PROFILE_BUSY judged in %0d STATUS reads, %0d with a profile owed and %0d with none",
+             test_name, busy_reads_owed + busy_reads_idle, busy_reads_owed, busy_reads_idle);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1238,7 +1319,7 @@ module quenda_corr_tb;
   endtask
 
   task automatic check_reset_values(input bit running);
-    wait_status(~ACTIVE_BUFFER, running ? RUNNING : 32'h0, 30, "Register reset values, with the core status copied in");
+    wait_status(~(ACTIVE_BUFFER | PROFILE_BUSY), running ? RUNNING : 32'h0, 30, "Register reset values, with the core status copied in");
     check_id("after a ring reset");
     expect_register(STICKY, 32'hFFFF_FFFF, 32'h0, "Register reset values");
     expect_register(DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "Register reset values");
@@ -1280,7 +1361,7 @@ module quenda_corr_tb;
     Setting second;
 
     // reset values, except the core's ACTIVE_BUFFER and a core reset seen at power-up
-    check_id("ID with REVISION 0x02");
+    check_id("ID with REVISION 0x03");
     expect_register(STATUS, ~ACTIVE_BUFFER, 32'h0, "Register reset values");
     expect_register(STICKY, ~CORE_RESET_SEEN, 32'h0, "Register reset values");
     expect_register(DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "Register reset values");
@@ -2093,20 +2174,214 @@ module quenda_corr_tb;
     wait_intervals(2, 2 * 6 * length + 3000, "model case");
   endtask
 
+  // Firmware that stops the core waits for RUNNING 0 and then PROFILE_BUSY 0 before it enters BIST or
+  // resets the core, and must find no packet on the stream when it does (Status fields).
+  localparam string STOP_RULE = "Status fields: STOP, RUNNING 0 and PROFILE_BUSY 0 before BIST or a core reset";
+
+  task automatic wait_profile(input int interval, input int limit_cycles, input string what);
+    longint limit;
+    limit = cycle + limit_cycles;
+    while (next_interval < interval || !first_seen) begin
+      @(negedge clk);
+      if (cycle > limit) fail($sformatf("%s: no beat of the profile of interval %0d within %0d cycles", what, interval, limit_cycles));
+    end
+  endtask
+
+  // nothing may be on the stream, and every profile up to the stopped interval must have been sent
+  task automatic expect_stream_idle(input string what, input string action, input int profiles);
+    if (got.size() > 0 || first_seen || m_axis_tvalid)
+      fail($sformatf("%s: PROFILE_BUSY read 0 and %s would cut the stream, with m_axis_tvalid %b and %0d beats of the profile of interval %0d taken (%s)",
+                     what, action, m_axis_tvalid, got.size(), next_interval, STOP_RULE));
+    if (next_interval != profiles)
+      fail($sformatf("%s: PROFILE_BUSY read 0 with %0d of the %0d profiles of the stopped session sent (%s)",
+                     what, next_interval, profiles, STOP_RULE));
+  endtask
+
+  // The profile of interval stopped-1 is held back by m_axis_tready low from its first beat until the
+  // stopped interval has been finished, so that this one queues behind it. Meanwhile the firmware
+  // writes STOP in the stopped interval, waits for RUNNING 0 and polls PROFILE_BUSY until it reads 0.
+  // The stream then runs with random back-pressure. At least one read must find PROFILE_BUSY set
+  // while the queued profile alone was owed.
+  task automatic stop_and_drain(input string what, input int stopped, input string action);
+    bit [31:0] value;
+    realtime limit;
+    int queued_reads;
+    wait_profile(stopped - 1, 3 * 1536 + 3000, what);
+    ready_mode = 2;
+    wait_samples(stopped * interval_samples + 40 + random_below(120));
+    reg_write(COMMAND, STOP);
+    samples_wanted = (stopped + 1) * interval_samples;
+    queued_reads = 0;
+    fork
+      begin
+        wait_samples(samples_wanted);
+        junk = 1'b1;
+        while (cycle < sample_edge[samples_wanted - 1] + LATENCY_LIMIT + 100) @(negedge clk);
+        ready_mode = 4;
+      end
+      begin
+        wait_status(RUNNING, 32'h0, 1536 / 5 + 30, "STOP: RUNNING clears after the last sample of the interval");
+        limit = $realtime + 6000.0 * RING_PERIOD;
+        forever begin
+          reg_read(STATUS, value);
+          if (!(value & PROFILE_BUSY)) break;
+          if (busy_judgement == 1 && next_interval == stopped && got.size() > 0) queued_reads = queued_reads + 1;
+          if ($realtime > limit) fail($sformatf("%s: PROFILE_BUSY still set 6000 ring_clk cycles after STOP (%s)", what, STOP_RULE));
+        end
+      end
+    join
+    expect_stream_idle(what, action, stopped + 1);
+    $display("note: %s, PROFILE_BUSY read 0 %0d clk cycles after the last beat, with %0d reads of it set while the queued profile was owed",
+             what, int'(cycle - previous_profile_end), queued_reads);
+    if (queued_reads == 0)
+      fail($sformatf("%s: no STATUS read was judged while the queued profile alone was owed, so the case did not show PROFILE_BUSY through the queue (%s)",
+                     what, BUSY_RULE));
+  endtask
+
+  // STATUS read back to back until the given time, with at least two reads judged where no profile
+  // may be owed
+  task automatic read_status_until(input realtime end_time, input string what);
+    bit [31:0] value;
+    int idle_before;
+    idle_before = busy_reads_idle;
+    while ($realtime < end_time) reg_read(STATUS, value);
+    if (busy_reads_idle < idle_before + 2)
+      fail($sformatf("%s: only %0d STATUS reads were judged where no profile may be owed (%s)", what, busy_reads_idle - idle_before, BUSY_RULE));
+  endtask
+
+  task automatic run_drain_stop();
+    Setting setting;
+    bit accepted;
+    longint limit;
+    latency_rule = 1'b0;
+    ready_percent = 60;
+
+    // STOP in interval 1, whose profile queues behind that of interval 0, then a core reset
+    setting = random_setting(128, 2);
+    setup_setting(setting);
+    start_core(100000);
+    stop_and_drain("a STOP before a core reset", 1, "a core reset");
+    assert_core_reset();
+    repeat (4) @(negedge ring_clk);
+    release_core_reset();
+    junk = 1'b0;
+    wait_status(CORE_IN_RESET | RUNNING | PROFILE_BUSY, 32'h0, 30, "CORE_IN_RESET clears a few cycles after rst_n rises");
+
+    // the same in interval 2 with back-pressure from the start, then a whole memory test
+    setting = random_setting(64, 4);
+    setup_setting(setting);
+    ready_mode = 4;
+    start_core(100000);
+    stop_and_drain("a STOP before BIST", 2, "BIST");
+    raise_bist();
+    bist_cut = 1'b1;
+    limit = cycle + 400000;
+    while (!mbist_done) begin
+      @(negedge clk);
+      if (cycle > limit) fail("mbist_done did not rise within 400000 cycles");
+    end
+    if (mbist_fail) fail("mbist_fail with good memories (Memory BIST)");
+    drop_bist();
+    junk = 1'b0;
+    wait_bist_clear("Memory BIST: BIST_ACTIVE clears when mbist_en falls after the test");
+
+    // BIST in the middle of channel 1 abandons the profile, and PROFILE_BUSY reads 0 from 20 ring_clk
+    // cycles after the request
+    load_and_commit(setting);
+    ready_percent = 70;
+    start_core(100000);
+    wait_profile(1, 2 * 1536 + 3000, "a request during a profile");
+    while (got.size() < bin_count + 40) @(negedge clk);
+    @(posedge clk);
+    #(1.0 + random_below(4));
+    raise_bist();
+    bist_cut = 1'b1;
+    feeding = 1'b0;
+    junk = 1'b1;
+    fork
+      begin
+        repeat (300) @(negedge clk);
+        drop_bist();
+      end
+      read_status_until(bist_rise + 50.0 * RING_PERIOD, "a request during a profile");
+    join
+    junk = 1'b0;
+    wait_bist_clear("Memory BIST: BIST_ACTIVE clears when mbist_en falls during the test");
+
+    // and so does a core reset, after it is released
+    load_and_commit(setting);
+    start_core(100000);
+    wait_profile(1, 2 * 1536 + 3000, "a core reset during a profile");
+    while (got.size() < bin_count + 40) @(negedge clk);
+    assert_core_reset();
+    repeat (6) @(negedge ring_clk);
+    release_core_reset();
+    junk = 1'b0;
+    read_status_until($realtime + 50.0 * RING_PERIOD, "a core reset during a profile");
+    ready_mode = 0;
+  endtask
+
   // watchdog
   initial begin
     #5ms;
     fail("watchdog: the run did not end within 5 ms");
   end
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+  function automatic void seed_random(string name);
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed), 32'(seed) * 32'h0101_0101};
-    for (int c = 0; c < test_name.len(); c++) rng_state = (rng_state ^ 64'(test_name[c])) * 64'h0000_0100_0000_01B3;
+    for (int c = 0; c < name.len(); c++) rng_state = (rng_state ^ 64'(name[c])) * 64'h0000_0100_0000_01B3;
     if (rng_state == 64'h0) rng_state = 64'h1;
+  endfunction
+
+  // the next run of a list starts from a core reset, with the bench's modes as at power-up
+  task automatic next_run();
+    quiet(200);
+    assert_core_reset();
+    repeat (4) @(negedge ring_clk);
+    release_core_reset();
+    junk = 1'b0;
+    ready_mode = 0;
+    ready_percent = 60;
+    latency_rule = 1'b1;
+    drops_allowed = 1'b0;
+    keep_profiles = 1'b0;
+    report_takes = 1'b0;
+    case_check = 1'b0;
+    pattern = 0;
+    spacing = 6;
+    wait_status(CORE_IN_RESET | RUNNING, 32'h0, 30, "CORE_IN_RESET clears a few cycles after rst_n rises");
+    clear_sticky();
+  endtask
+
+  initial begin
+    string runs[$];
+    string list;
+    int begin_at;
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    begin_at = 0;
+    for (int c = 0; c <= list.len(); c++) begin
+      if (c == list.len() || list[c] == ",") begin
+        runs.push_back(list.substr(begin_at, c - 1));
+        begin_at = c + 1;
+      end
+    end
+    test_name = runs[0];
+    seed_random(test_name);
     power_up();
     if (test_name != "ring") clear_sticky();
+    foreach (runs[index]) begin
+      if (index > 0) begin
+        next_run();
+        test_name = runs[index];
+        seed_random(test_name);
+      end
+      run_one();
+    end
+    finish_run();
+  end
+
+  task automatic run_one();
     case (test_name)
       "workload": run_workload();
       "alignment": run_alignment();
@@ -2120,9 +2395,9 @@ module quenda_corr_tb;
       "hadamard": run_hadamard();
       "long_range": run_long_range();
       "model_case": run_model_case();
+      "drain_stop": run_drain_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
