@@ -3,6 +3,7 @@
 
 The equivalence checker compares the new synthesis with the routed netlist, registers paired by
 name, and lists every point that differs: a register input as INSTANCE:data, or an output port.
+Registers of the new synthesis without a partner are listed as new registers.
 """
 
 import argparse
@@ -22,16 +23,10 @@ def main():
     verdict = report.get('verdict')
     if verdict == 'EQUIVALENT':
         sys.exit('changed_points: the layout already matches the new synthesis')
-    if verdict != 'NOT-EQUIVALENT':
-        sys.exit(f'changed_points: no answer from the equivalence run ({verdict}: {report.get("why")})')
-    comparison = report['comparison']
-    if comparison.get('differences_truncated'):
-        sys.exit('changed_points: the list of differences was cut short')
-
     pins = {'data': 'D'}
     lines = []
-    for difference in comparison['differences']:
-        golden, candidate = difference['golden'], difference['candidate']
+
+    def take(golden, candidate):
         if golden != candidate:
             sys.exit(f'changed_points: {golden} was paired with {candidate}')
         if ':' in golden:
@@ -39,10 +34,32 @@ def main():
             if kind not in pins:
                 sys.exit(f'changed_points: a change at the {kind} pin of {instance} is not taken')
             lines.append(f'register {instance} {pins[kind]}')
-        elif any(fnmatch.fnmatchcase(golden, pattern) for pattern in arguments.ignore):
-            continue
-        else:
+        elif not any(fnmatch.fnmatchcase(golden, pattern) for pattern in arguments.ignore):
             lines.append(f'output {golden}')
+
+    diagnosis = report.get('diagnosis') or {}
+    unmatched = [entry for entry in diagnosis.get('unmatched', []) if entry.get('design') == 'golden']
+    if verdict == 'NOT-EQUIVALENT' and not unmatched:
+        comparison = report['comparison']
+        if comparison.get('differences_truncated'):
+            sys.exit('changed_points: the list of differences was cut short')
+        for difference in comparison['differences']:
+            take(difference['golden'], difference['candidate'])
+    elif verdict in ('NOT-EQUIVALENT', 'INCONCLUSIVE') and unmatched:
+        # New registers have no partner, so the run lists the points that differ in one sweep;
+        # points that rest on a new register are left to the patch, which must name them.
+        if diagnosis.get('undecided') != 0 or diagnosis.get('failing_found') != len(diagnosis.get('failing', [])):
+            sys.exit(f'changed_points: the sweep left points undecided or unlisted ({verdict}: {report.get("why")})')
+        for entry in diagnosis['failing']:
+            take(entry['golden'], entry['candidate'])
+        for entry in unmatched:
+            if entry.get('cause') != 'no partner':
+                sys.exit(f'changed_points: the new synthesis has the register {entry["register"]} unpaired ({entry.get("cause")})')
+            lines.append(f'new_register {entry["register"]}')
+        for note in diagnosis.get('notes', []):
+            print(f'changed_points: note: {note}')
+    else:
+        sys.exit(f'changed_points: no answer from the equivalence run ({verdict}: {report.get("why")})')
     if not lines:
         sys.exit('changed_points: only ignored outputs differ')
     with open(arguments.out, 'w') as out:
