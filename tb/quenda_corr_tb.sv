@@ -1357,6 +1357,7 @@ module quenda_corr_tb;
     bit [7:0] frame[$];
     bit [7:0] want[$];
     bit [31:0] status_before;
+    int owed_before;
     Setting first;
     Setting second;
 
@@ -1492,6 +1493,12 @@ module quenda_corr_tb;
     expect_register(STATUS, COMMIT_PENDING, COMMIT_PENDING, "the commit is still pending");
     wait_taken(1500);
     wait_status(ACTIVE_BUFFER, (status_before & ACTIVE_BUFFER) ^ ACTIVE_BUFFER, 30, "a taken commit with SWAP swaps the code buffers");
+
+    // STATUS read back to back until one read falls well inside a profile
+    owed_before = busy_reads_owed;
+    while (busy_reads_owed == owed_before && next_interval < 3) reg_read(STATUS, status_before);
+    if (busy_reads_owed == owed_before)
+      fail($sformatf("ring: no STATUS read fell 20 ring_clk cycles inside a profile, so PROFILE_BUSY was never judged set (%s)", BUSY_RULE));
     wait_intervals(3, 3 * 6144 + 3000, "ring");
     if (session_floor != committed_index)
       fail("the interval after the commit did not use the committed setting");
@@ -2321,6 +2328,54 @@ module quenda_corr_tb;
     ready_mode = 0;
   endtask
 
+  // The same sequence when the stopped interval's profile is the only one owed: the profile before it
+  // has been sent under random back-pressure before RUNNING reads 0. The firmware's first PROFILE_BUSY
+  // read then comes before the stopped interval has been finished. Seen to fail on this RTL.
+  task automatic run_stop_single();
+    Setting setting;
+    bit [31:0] value;
+    realtime limit;
+    latency_rule = 1'b0;
+    ready_percent = 60;
+    ready_mode = 4;
+    for (int round = 0; round < 2; round++) begin
+      string what;
+      what = round == 0 ? "a STOP with one profile owed, before a core reset" : "a STOP with one profile owed, before BIST";
+      setting = random_setting(128, 2);
+      setup_setting(setting);
+      start_core(100000);
+      wait_samples(interval_samples + 40 + random_below(120));
+      reg_write(COMMAND, STOP);
+      samples_wanted = 2 * interval_samples;
+      wait_samples(samples_wanted);
+      junk = 1'b1;
+      wait_status(RUNNING, 32'h0, 30, "STOP: RUNNING clears after the last sample of the interval");
+      limit = $realtime + 6000.0 * RING_PERIOD;
+      do begin
+        reg_read(STATUS, value);
+        if ($realtime > limit) fail($sformatf("%s: PROFILE_BUSY still set 6000 ring_clk cycles after STOP (%s)", what, STOP_RULE));
+      end while (value & PROFILE_BUSY);
+      $display("note: %s, PROFILE_BUSY read 0 %0d clk cycles after the last sample, with %0d profiles sent and %0d beats taken",
+               what, int'((byte4_time - sample_time[samples_wanted - 1]) / period_ns), next_interval, got.size());
+      expect_stream_idle(what, round == 0 ? "a core reset" : "BIST", 2);
+      if (round == 0) begin
+        assert_core_reset();
+        repeat (4) @(negedge ring_clk);
+        release_core_reset();
+        junk = 1'b0;
+        wait_status(CORE_IN_RESET | RUNNING | PROFILE_BUSY, 32'h0, 30, "CORE_IN_RESET clears a few cycles after rst_n rises");
+      end else begin
+        raise_bist();
+        bist_cut = 1'b1;
+        repeat (300) @(negedge clk);
+        drop_bist();
+        junk = 1'b0;
+        wait_bist_clear("Memory BIST: BIST_ACTIVE clears when mbist_en falls during the test");
+      end
+    end
+    ready_mode = 0;
+  endtask
+
   // watchdog
   initial begin
     #5ms;
@@ -2396,6 +2451,7 @@ module quenda_corr_tb;
       "long_range": run_long_range();
       "model_case": run_model_case();
       "drain_stop": run_drain_stop();
+      "stop_single": run_stop_single();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
