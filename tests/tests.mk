@@ -65,6 +65,76 @@ bist-start-bad:
 	done; test -z "$$wrong" || { echo "bist-start-bad: seeds$$wrong did not fail on the START that ran"; exit 1; }
 	@echo "bist-start-bad: every seed of $(BIST_START_SEEDS) failed on the START that the core no longer drops, as expected"
 
+# PROFILE_BUSY (STATUS bit 9) and REVISION 0x03: drain_stop and ring on seeds 1 to 8 must pass on the
+# RTL, and each planted fault must fail its run on every seed with its own message
+
+PROFILE_BUSY_SEEDS ?= 1 2 3 4 5 6 7 8
+PROFILE_BUSY_DIR := $(TESTS_DIR)/profile_busy
+PROFILE_BUSY_BAD_DIR := $(TESTS_DIR)/profile_busy_bad
+BUSY_MESSAGE_owed := with PROFILE_BUSY clear, but a profile was owed to the stream throughout the 20 ring_clk cycles before the read
+BUSY_MESSAGE_idle := with PROFILE_BUSY set, but no profile was owed to the stream in the 20 ring_clk cycles before the read (Status fields: PROFILE_BUSY)
+BUSY_MESSAGE_stop := (Status fields: STOP, RUNNING 0 and PROFILE_BUSY 0 before BIST or a core reset)
+BUSY_MESSAGE_revision := whose REVISION (bits 15:8) is 0x02, expected 0x03
+
+# fault:run:message
+PROFILE_BUSY_FAULTS := \
+  profile_busy_stuck_0:drain_stop:owed \
+  profile_busy_stuck_1:drain_stop:idle \
+  profile_busy_first_tlast:drain_stop:owed \
+  profile_busy_without_queue:drain_stop:stop \
+  profile_busy_kept_by_bist:drain_stop:idle \
+  profile_busy_kept_by_reset:drain_stop:idle \
+  revision_left_at_2:ring:revision
+
+.PHONY: profile-busy profile-busy-bad
+
+profile-busy:
+	@rm -rf $(PROFILE_BUSY_DIR) && mkdir -p $(PROFILE_BUSY_DIR)
+	@failed=""; for test in drain_stop ring; do for seed in $(PROFILE_BUSY_SEEDS); do \
+	  log=$(PROFILE_BUSY_DIR)/$$test.$$seed.log; \
+	  if $(call run_bench,$(PROFILE_BUSY_DIR),.,$$test,$$seed) && grep -q "^BENCH PASS" $$log; then \
+	    echo "$$test seed $$seed: BENCH PASS, $$(grep -m 1 -o 'PROFILE_BUSY judged in .*' $$log)"; \
+	  else echo "$$test seed $$seed: $$(grep -m 1 -h '^BENCH FAIL' $$log || echo "no verdict, see $$log")"; failed="$$failed $$test/$$seed"; fi; \
+	done; done; test -z "$$failed" || { echo "profile-busy: failed:$$failed"; exit 1; }
+	@echo "profile-busy: drain_stop and ring passed on seeds $(PROFILE_BUSY_SEEDS)"
+
+# $(call busy_fault,FAULT,RUN,MESSAGE KEY): the run on every seed on a copy of the RTL with the fault
+busy_fault = dir=$(PROFILE_BUSY_BAD_DIR)/$(1); mkdir -p $$dir/tree && cp -r rtl $$dir/tree/ \
+  && (cd $$dir/tree && patch -p1 -s < $(abspath tests/faults/$(1).patch)) || wrong="$$wrong $(1)"; \
+  for seed in $(PROFILE_BUSY_SEEDS); do \
+    log=$$dir/$(2).$$seed.log; \
+    if $(call run_bench,$(PROFILE_BUSY_BAD_DIR)/$(1),$(PROFILE_BUSY_BAD_DIR)/$(1)/tree,$(2),$$seed); then \
+      echo "$(1), $(2) seed $$seed: passed on the planted fault"; wrong="$$wrong $(1)/$$seed"; \
+    elif grep "^BENCH FAIL $(2): " $$log | grep -qF '$(BUSY_MESSAGE_$(3))'; then \
+      echo "$(1), $(2) seed $$seed: $$(grep -m 1 '^BENCH FAIL' $$log | cut -c 1-160)"; \
+    else echo "$(1), $(2) seed $$seed: failed for another reason: $$(grep -m 1 -h '^BENCH FAIL' $$log || tail -n 1 $$log)"; \
+      wrong="$$wrong $(1)/$$seed"; fi; \
+  done;
+
+profile-busy-bad:
+	@rm -rf $(PROFILE_BUSY_BAD_DIR) && mkdir -p $(PROFILE_BUSY_BAD_DIR)
+	@wrong=""; $(foreach entry,$(PROFILE_BUSY_FAULTS),$(call busy_fault,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry))))) \
+	  test -z "$$wrong" || { echo "profile-busy-bad: not failed as expected:$$wrong"; exit 1; }
+	@echo "profile-busy-bad: every planted fault failed its run on seeds $(PROFILE_BUSY_SEEDS) with the expected message"
+
+# the same firmware sequence when the stopped interval's profile is the only one owed, on seeds 1 to 8;
+# it fails on the RTL of release 1.2 (doc/verification.rst, PROFILE_BUSY) and is kept out of CI
+
+STOP_SINGLE_DIR := $(TESTS_DIR)/stop_single
+
+.PHONY: stop-single
+
+stop-single:
+	@rm -rf $(STOP_SINGLE_DIR) && mkdir -p $(STOP_SINGLE_DIR)
+	@failed=""; for seed in $(PROFILE_BUSY_SEEDS); do \
+	  log=$(STOP_SINGLE_DIR)/stop_single.$$seed.log; \
+	  if $(call run_bench,$(STOP_SINGLE_DIR),.,stop_single,$$seed) && grep -q "^BENCH PASS" $$log; then echo "stop_single seed $$seed: BENCH PASS"; \
+	  else echo "stop_single seed $$seed: $$(grep -m 1 -h '^BENCH FAIL' $$log | cut -c 1-240 || echo "no verdict, see $$log")"; failed="$$failed $$seed"; fi; \
+	done; test -z "$$failed" || { echo "stop-single: seeds$$failed failed"; exit 1; }
+	@echo "stop-single: stop_single passed on seeds $(PROFILE_BUSY_SEEDS)"
+
+ci: profile-busy profile-busy-bad
+
 # no control output unknown after reset, on the RTL
 
 XCHECK_DIR := $(TESTS_DIR)/xcheck
@@ -125,8 +195,8 @@ CHECKS_DIR := $(BUILD_DIR)/checks
 
 need_file = test -s $(1) || { echo "FAIL $(2): $(1) is missing"; exit 1; }
 
-# the first scan flop of the netlist that is not a spare, whose scan input a planted fault cuts
-first_chained_flop = awk -v list=$(SPARE_LIST) 'BEGIN {while ((getline line < list) > 0) {split(line, field, " "); spare[field[1]] = 1}} \
+# the first scan flop of the netlist that is not an unused spare, whose scan input a planted fault cuts
+first_chained_flop = awk -v list=$(SPARE_LIST) 'BEGIN {while ((getline line < list) > 0) {split(line, field, " "); if (field[5] != "used") spare[field[1]] = 1}} \
   /^ *sg13g2_sdf/ {name = $$2; sub(/^\\/, "", name); if (!(name in spare)) {print $$2; exit}}' $(GATE_NETLIST)
 scan_lengths = $$(awk '$$1 == "chain" {printf "+chain_%d=%d ", $$2, $$4}' $(abspath $(SCAN_RECORD)))
 
@@ -138,7 +208,7 @@ scan-shift:
 	@$(call need_file,$(GATE_NETLIST),scan shift) && $(call need_file,$(SCAN_RECORD),scan shift)
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	@echo "scan-shift: $(GATE_NETLIST), chains of $(SCAN_RECORD)"
-	@flops=$$(awk -v list=$(SPARE_LIST) 'BEGIN {while ((getline line < list) > 0) {split(line, field, " "); spare[field[1]] = 1}} \
+	@flops=$$(awk -v list=$(SPARE_LIST) 'BEGIN {while ((getline line < list) > 0) {split(line, field, " "); if (field[5] != "used") spare[field[1]] = 1}} \
 	  /^ *sg13g2_sdf/ {name = $$2; sub(/^\\/, "", name); if (name in spare) spares++; else flops++} END {print flops + 0, spares + 0}' $(GATE_NETLIST)); \
 	  set -- $$flops; chained=$$(awk '$$1 == "chain" {sum += $$4} END {print sum + 0}' $(SCAN_RECORD)); \
 	  if [ "$$1" -eq "$$chained" ]; then echo "PASS scan flops: $$1 in the netlist, all in the chain record, and $$2 spare flip-flops"; \
