@@ -33,7 +33,7 @@ timed = start=$$(date +%s); if $(2); then \
   else status=$$?; tail -n 30 $(3); exit $$status; fi
 
 
-.PHONY: base change repair
+.PHONY: base spare
 .PHONY: antenna-strict flow synth floorplan place timing image equiv check-floorplan check-floorplan-bad check-flow check-flow-bad early ci-flow cts global-route route eco finish gds routed-image layout signoff run-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -196,95 +196,99 @@ $(eval $(call routed_timing,$(ECO_DIR),eco))
 eco: $(ECO_DIR)/eco.slack.txt
 	@cat $<
 
-# Release 1.1 is a functional change made on the routed database of release 1.0, whose placement
-# it keeps. That database is rebuilt first, by the flow of the 1.0 commit from its own files, in a
-# copy of that commit (git archive, so the checkout needs its history). The inner make is called
-# by name, so that make -n does not start it.
+# Release 1.2 is a metal-only change on the routed database of release 1.1, whose cells, fill
+# included, it keeps where they are. That database is rebuilt first, by the flow of the 1.1 release
+# commit from its own files, in a copy of that commit (git archive, so the checkout needs its
+# history). The 1.1 flow rebuilds release 1.0 the same way inside its copy; GIT_DIR lets its git
+# archive read this checkout's history. The inner make is called by name, so that make -n does not
+# start it.
 
-BASE_COMMIT := ccfcae3
+BASE_COMMIT := ea8f6c7
 BASE_DIR := $(BUILD_DIR)/base
 BASE_FLOW := $(BASE_DIR)/source/build/flow
 BASE_FINAL := $(BASE_FLOW)/final/$(DESIGN_NAME)
 BASE_ODB := $(BASE_FINAL).odb
+GIT_DIR_ABS := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 
 $(BASE_DIR)/inputs.sha: FORCE
 	@mkdir -p $(BASE_DIR) && $(STAMP) $@ --text "$(BASE_COMMIT) THREADS=$(THREADS)"
 
 $(BASE_ODB): $(BASE_DIR)/inputs.sha
-	@echo "release 1.0 rebuilt from commit $(BASE_COMMIT), log in $(BASE_DIR)/base.log"
+	@echo "release 1.1 rebuilt from commit $(BASE_COMMIT), log in $(BASE_DIR)/base.log"
+	@test -n "$(GIT_DIR_ABS)" || { echo "base: this checkout has no git history to rebuild release 1.1 from"; exit 1; }
 	@rm -rf $(BASE_DIR)/source && mkdir -p $(BASE_DIR)/source
 	@git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
-	@$(call timed,$(BASE_DIR),env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(BASE_DIR)/source finish THREADS=$(THREADS) > $(BASE_DIR)/base.log 2>&1,$(BASE_DIR)/base.log)
+	@$(call timed,$(BASE_DIR),env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(GIT_DIR_ABS) make -C $(BASE_DIR)/source finish gds THREADS=$(THREADS) > $(BASE_DIR)/base.log 2>&1,$(BASE_DIR)/base.log)
 
 base: $(BASE_ODB)
 
-# the changed points, the patch of their cones and the spare groups' sites
+# the changed points: equivalence of the new synthesis with the routed netlist of release 1.1
 
-CHANGE_DIR := $(FLOW_DIR)/change
-CHANGE_ODB := $(CHANGE_DIR)/change.odb
-CHANGED_POINTS := $(CHANGE_DIR)/changed_points.txt
-PATCH := $(CHANGE_DIR)/patch.tcl
-SPARE_SITES := $(CHANGE_DIR)/spare_sites.txt
-SPARE_SETTINGS := SPARE_PITCH_X SPARE_PITCH_Y SPARE_REACH SPARE_RADIUS SPARE_ROOM SPARE_LONGEST SPARE_WINDOW
+SPARE_DIR := $(FLOW_DIR)/spare
+CHANGED_POINTS := $(SPARE_DIR)/changed_points.txt
+SPARE_PATCH := $(SPARE_DIR)/spare_patch.tcl
+SPARE_ODB := $(SPARE_DIR)/spare.odb
+BASE_SCAN_RECORD := $(BASE_DIR)/source/build/base/source/build/flow/place/scan_chains.txt
 
-$(CHANGE_DIR)/points.sha: $(SYNTH_NETLIST) $(BASE_ODB) FORCE
-	@mkdir -p $(CHANGE_DIR) && $(STAMP) $@ $(SYNTH_NETLIST) $(BASE_FINAL).v tools/changed.yaml.in tools/changed_points.py \
-	  scripts/eco_patch.py $(LIB_FILES) --text '$(value run_changed_points)'
+$(SPARE_DIR)/points.sha: $(SYNTH_NETLIST) $(BASE_ODB) FORCE
+	@mkdir -p $(SPARE_DIR) && $(STAMP) $@ $(SYNTH_NETLIST) $(BASE_FINAL).v tools/changed.yaml.in tools/changed_points.py \
+	  $(LIB_FILES) --text '$(value run_changed_points)'
 
-$(PATCH): $(CHANGE_DIR)/points.sha
-	@rm -rf $(CHANGE_DIR)/equivalence && mkdir -p $(CHANGE_DIR)/equivalence/inputs
-	@cp $(SYNTH_NETLIST) $(CHANGE_DIR)/equivalence/inputs/synthesis.v
-	@cp $(BASE_FINAL).v $(CHANGE_DIR)/equivalence/inputs/layout.v
+$(CHANGED_POINTS): $(SPARE_DIR)/points.sha
+	@rm -rf $(SPARE_DIR)/equivalence && mkdir -p $(SPARE_DIR)/equivalence/inputs
+	@cp $(SYNTH_NETLIST) $(SPARE_DIR)/equivalence/inputs/synthesis.v
+	@cp $(BASE_FINAL).v $(SPARE_DIR)/equivalence/inputs/layout.v
 	@sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' \
-	  -e "s|@LIBERTY@|$(foreach lib,$(LIB_FILES),'$(lib)',)|" -e 's|,\]|]|' tools/changed.yaml.in > $(CHANGE_DIR)/equivalence/job.yaml
-	@$(call run_changed_points,$$(realpath $(CHANGE_DIR)/equivalence),$(CHANGED_POINTS)) \
-	  || { tail -n 20 $(CHANGE_DIR)/equivalence/equivalence.log; exit 1; }
-	@python3 scripts/eco_patch.py --netlist $(SYNTH_NETLIST) --points $(CHANGED_POINTS) --liberty $(LIB_FILES) \
-	  --prefix eco --out $@ | tee $(CHANGE_DIR)/patch.txt
+	  -e "s|@LIBERTY@|$(foreach lib,$(LIB_FILES),'$(lib)',)|" -e 's|,\]|]|' tools/changed.yaml.in > $(SPARE_DIR)/equivalence/job.yaml
+	@$(call run_changed_points,$$(realpath $(SPARE_DIR)/equivalence),$@) \
+	  || { tail -n 20 $(SPARE_DIR)/equivalence/equivalence.log; rm -f $@; exit 1; }
 
-$(CHANGE_DIR)/sites.sha: $(BASE_ODB) FORCE
-	@mkdir -p $(CHANGE_DIR) && $(STAMP) $@ $(BASE_FINAL).def scripts/spare_sites.py $(call settings,$(SPARE_SETTINGS))
+# the patch mapped onto the spare cells: pin moves only, the new flip-flops joined to the scan chains
 
-$(SPARE_SITES): $(CHANGE_DIR)/sites.sha
-	@python3 scripts/spare_sites.py --def $(BASE_FINAL).def --pitch-x $(SPARE_PITCH_X) --pitch-y $(SPARE_PITCH_Y) \
-	  --reach $(SPARE_REACH) --radius $(SPARE_RADIUS) --room $(SPARE_ROOM) --longest $(SPARE_LONGEST) --window $(SPARE_WINDOW) --out $@
+$(SPARE_DIR)/plan.sha: $(CHANGED_POINTS) FORCE
+	@$(STAMP) $@ $(CHANGED_POINTS) $(SYNTH_NETLIST) $(BASE_FINAL).v $(BASE_FINAL).def $(BASE_SCAN_RECORD) \
+	  flow/spare_patch.txt scripts/spare_eco.py scripts/eco_patch.py $(LIB_FILES)
 
-# the patch and the spares placed into free sites with every 1.0 cell locked, and the nets whose
-# pins changed routed again
+$(SPARE_PATCH): $(SPARE_DIR)/plan.sha
+	@python3 scripts/spare_eco.py --netlist $(BASE_FINAL).v --def $(BASE_FINAL).def --synthesis $(SYNTH_NETLIST) \
+	  --points $(CHANGED_POINTS) --patch flow/spare_patch.txt --liberty $(LIB_FILES) --scan-record $(BASE_SCAN_RECORD) \
+	  --out-dir $(SPARE_DIR) | tee $(SPARE_DIR)/plan.txt
 
-$(CHANGE_DIR)/inputs.sha: $(PATCH) $(SPARE_SITES) FORCE
-	@$(STAMP) $@ $(BASE_ODB) $(PATCH) $(SPARE_SITES) flow/change.tcl flow/keep_fill.tcl flow/read_libraries.tcl \
-	  flow/routing_layers.tcl $(call settings,$(ROUTE_SETTINGS)) --text '$(value run_layout)'
+# the moves on the routed database of 1.1, and the nets whose pins changed routed again
 
-$(CHANGE_ODB): $(CHANGE_DIR)/inputs.sha
-	@echo "functional change and spares, log in $(CHANGE_DIR)/change.log"
-	@export CHANGE_BASE_ODB=$(BASE_ODB); \
-	  $(call timed,$(CHANGE_DIR),$(call run_layout,flow/change.tcl,$(CHANGE_DIR)/change.log),$(CHANGE_DIR)/change.log)
-	@grep "^change:" $(CHANGE_DIR)/change.log
+$(SPARE_DIR)/inputs.sha: $(SPARE_PATCH) FORCE
+	@$(STAMP) $@ $(BASE_ODB) $(SPARE_PATCH) flow/spare_eco.tcl flow/read_libraries.tcl flow/routing_layers.tcl \
+	  $(call settings,$(ROUTE_SETTINGS)) --text '$(value run_layout)'
 
-$(eval $(call routed_timing,$(CHANGE_DIR),change))
+$(SPARE_ODB): $(SPARE_DIR)/inputs.sha
+	@echo "metal-only change on the spare cells, log in $(SPARE_DIR)/spare.log"
+	@export SPARE_BASE_ODB=$(BASE_ODB); \
+	  $(call timed,$(SPARE_DIR),$(call run_layout,flow/spare_eco.tcl,$(SPARE_DIR)/spare.log),$(SPARE_DIR)/spare.log)
+	@grep "^spare:" $(SPARE_DIR)/spare.log
 
-change: $(CHANGE_DIR)/change.slack.txt
-	@cat $<
+$(eval $(call routed_timing,$(SPARE_DIR),spare))
 
-# setup and hold repair on the change's extracted wires, as in the ECO round
+# the changed netlist proved equal to the new synthesis, the spare flip-flops under the names of the
+# registers they stand for, with scan and test mode held off
 
-REPAIR_DIR := $(FLOW_DIR)/repair
-REPAIR_ODB := $(REPAIR_DIR)/eco.odb
+SPARE_EQUIV_DIR := $(SPARE_DIR)/proof
 
-$(REPAIR_DIR)/inputs.sha: $(CHANGE_ODB) $(CHANGE_DIR)/slow.spef FORCE
-	@mkdir -p $(REPAIR_DIR) && $(STAMP) $@ $(CHANGE_ODB) $(CHANGE_DIR)/slow.spef $(CHANGE_DIR)/fast.spef flow/eco.tcl flow/keep_fill.tcl \
-	  $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN) --text '$(value run_layout)'
+$(SPARE_EQUIV_DIR)/inputs.sha: $(SPARE_ODB) FORCE
+	@mkdir -p $(SPARE_EQUIV_DIR) && $(STAMP) $@ $(SPARE_DIR)/spare.v $(SYNTH_NETLIST) $(SPARE_DIR)/register_names.txt \
+	  scripts/rename_instances.py tools/spare_equiv.yaml.in $(LIB_FILES) --text '$(value run_equivalence)'
 
-$(REPAIR_ODB): $(REPAIR_DIR)/inputs.sha
-	@echo "repair of the change, log in $(REPAIR_DIR)/eco.log"
-	@export ECO_INPUT=$(CHANGE_DIR) ECO_INPUT_NAME=change ECO_DIR=$(REPAIR_DIR); \
-	  $(call timed,$(REPAIR_DIR),$(call run_layout,flow/eco.tcl,$(REPAIR_DIR)/eco.log),$(REPAIR_DIR)/eco.log)
+$(SPARE_EQUIV_DIR)/result.txt: $(SPARE_EQUIV_DIR)/inputs.sha
+	@rm -rf $(SPARE_EQUIV_DIR)/inputs && mkdir -p $(SPARE_EQUIV_DIR)/inputs
+	@cp $(SYNTH_NETLIST) $(SPARE_EQUIV_DIR)/inputs/synthesis.v
+	@python3 scripts/rename_instances.py $(SPARE_DIR)/spare.v $(SPARE_DIR)/register_names.txt $(SPARE_EQUIV_DIR)/inputs/layout.v
+	@sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBERTY@|$(foreach lib,$(LIB_FILES),'$(lib)',)|" -e 's|,\]|]|' tools/spare_equiv.yaml.in > $(SPARE_EQUIV_DIR)/job.yaml
+	@echo "equivalence of the changed netlist, log in $(SPARE_EQUIV_DIR)/equivalence.log"
+	@$(call run_equivalence,$$(realpath $(SPARE_EQUIV_DIR))) || { tail -n 5 $(SPARE_EQUIV_DIR)/equivalence.log; exit 1; }
+	@tail -n 1 $(SPARE_EQUIV_DIR)/equivalence.log > $@
 
-$(eval $(call routed_timing,$(REPAIR_DIR),eco))
-
-repair: $(REPAIR_DIR)/eco.slack.txt
-	@cat $<
+spare: $(SPARE_DIR)/spare.slack.txt $(SPARE_EQUIV_DIR)/result.txt
+	@cat $^
 
 # final database, DEF and netlist, and the lists of spare and new cells
 
@@ -293,14 +297,15 @@ FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
 SPARE_LIST := $(FINAL_DIR)/spare_cells.txt
 ADDED_LIST := $(FINAL_DIR)/added_cells.txt
 
-$(FINAL_DIR)/inputs.sha: $(REPAIR_ODB) $(REPAIR_DIR)/eco.slack.txt $(CHANGE_DIR)/change.slack.txt FORCE
-	@$(STAMP) $@ $(REPAIR_ODB) flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py --text '$(value run_layout)'
+$(FINAL_DIR)/inputs.sha: $(SPARE_ODB) $(SPARE_DIR)/spare.slack.txt $(SPARE_EQUIV_DIR)/result.txt FORCE
+	@$(STAMP) $@ $(SPARE_ODB) $(SPARE_DIR)/spares_used.txt flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py --text '$(value run_layout)'
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 	@echo "finish, log in $(FINAL_DIR)/finish.log"
-	@export FINISH_INPUT=$(REPAIR_ODB); \
+	@export FINISH_INPUT=$(SPARE_ODB); \
 	  $(call timed,$(FINAL_DIR),$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log),$(FINAL_DIR)/finish.log)
-	@python3 scripts/eco_lists.py --def $@ --base $(BASE_FINAL).def --spares $(SPARE_LIST) --added $(ADDED_LIST)
+	@python3 scripts/eco_lists.py --def $@ --base $(BASE_FINAL).def --used $(SPARE_DIR)/spares_used.txt \
+	  --spares $(SPARE_LIST) --added $(ADDED_LIST)
 
 finish: $(FINAL_DEF)
 	@grep -E "^finish:|violations" $(FINAL_DIR)/finish.log | tail -n 3
@@ -462,11 +467,11 @@ equiv: $(EQUIV_DIR)/result.txt
 run-layout:
 	@$(call run_layout,$(SCRIPT),$(basename $(SCRIPT)).log); status=$$?; tail -n 40 $(basename $(SCRIPT)).log; exit $$status
 
-# the project's own benches and checks; the scan chains and supply taps of the final layout are
-# those of release 1.0, which the change keeps
+# the project's own benches and checks; the scan chains are those of release 1.0 with the new
+# flip-flops of the spare change, the supply taps those of release 1.0, which both changes keep
 
-SCAN_RECORD := $(BASE_FLOW)/place/scan_chains.txt
-HANDOFF_TAPS := $(BASE_FLOW)/floorplan/taps.txt
+SCAN_RECORD := $(SPARE_DIR)/scan_chains.txt
+HANDOFF_TAPS := $(BASE_DIR)/source/build/base/source/build/flow/floorplan/taps.txt
 
 include tools/sim.mk
 include tests/tests.mk
