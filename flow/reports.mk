@@ -1,0 +1,23 @@
+# hold cells of a layout by start and end point group and by cause. The inputs default to the final
+# layout, with the parasitics of the stage that feeds it (the repair round, or the spare change
+# where the flow has that instead). HOLD_STAGES names earlier layouts as NAME=DEF, and each cell is
+# dated by the first of them that has it.
+
+HOLD_DEF ?= $(FINAL_DEF)
+HOLD_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
+HOLD_PARASITICS ?= $(firstword $(REPAIR_DIR) $(SPARE_DIR))
+HOLD_STAGES ?= base=$(BASE_FINAL).def
+HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
+REPORTS_DIR := $(FLOW_DIR)/reports
+HOLD_PATHS := $(REPORTS_DIR)/hold_paths.txt
+
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(REPORTS_DIR)
+	@for file in $(HOLD_DEF) $(HOLD_NETLIST) $(HOLD_PARASITICS)/slow.spef $(HOLD_PARASITICS)/fast.spef; do \
+	  test -f $$file || { echo "hold-buffers: $$file is missing"; exit 1; }; done
+	@echo "hold paths of $(HOLD_DEF), log in $(REPORTS_DIR)/hold_buffers.log"
+	@export HOLD_DEF=$(HOLD_DEF) HOLD_PARASITICS=$(HOLD_PARASITICS) HOLD_RAW=$(HOLD_PATHS); \
+	  $(call run_layout,flow/hold_buffers.tcl,$(REPORTS_DIR)/hold_buffers.log) || { tail -n 30 $(REPORTS_DIR)/hold_buffers.log; exit 1; }
+	@python3 scripts/hold_buffer_classes.py --paths $(HOLD_PATHS) --def $(HOLD_DEF) --netlist $(HOLD_NETLIST) \
+	  $(addprefix --stage ,$(HOLD_STAGES)) --margin $(HOLD_MARGIN) --out $(REPORTS_DIR)/hold_buffers.txt
