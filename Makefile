@@ -480,6 +480,10 @@ include tests/tests.mk
 
 include flow/handoff.mk
 
+# studies of the layout for later releases
+
+include flow/reports.mk
+
 # the sign-off command's function checks on the sources
 
 FUNCTION_DIR := $(BUILD_DIR)/signoff/function

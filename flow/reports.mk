@@ -1,11 +1,11 @@
 # hold cells of a layout by start and end point group and by cause. The inputs default to the final
-# layout, with the parasitics of the stage that feeds it (the repair round, or the spare change
-# where the flow has that instead). HOLD_STAGES names earlier layouts as NAME=DEF, and each cell is
+# layout, with the parasitics of the stage that feeds it (the spare change; release 1.1's repair
+# round for its own layout). HOLD_STAGES names earlier layouts as NAME=DEF, and each cell is
 # dated by the first of them that has it.
 
 HOLD_DEF ?= $(FINAL_DEF)
 HOLD_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
-HOLD_PARASITICS ?= $(firstword $(REPAIR_DIR) $(SPARE_DIR))
+HOLD_PARASITICS ?= $(SPARE_DIR)
 HOLD_STAGES ?= base=$(BASE_FINAL).def
 HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
 REPORTS_DIR := $(FLOW_DIR)/reports
