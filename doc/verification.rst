@@ -3,7 +3,9 @@ Quenda-CORR verification
 
 ``quenda_corr`` is verified at its ports by the self-checking testbench
 ``tb/quenda_corr_tb.sv``, which is written from the interface specification
-and runs twelve times with ``+test=NAME``. The runs are listed under
+and runs twelve times with ``+test=NAME``. A comma-separated list of names
+runs the cases in turn in one simulation, each after a core reset and with a
+seed of its own name. The runs are listed under
 Verification in the design specification. Sign-off builds the same bench on
 the RTL, measures line and branch coverage over all runs, and draws mutants of
 the RTL that the runs must catch.
@@ -46,6 +48,186 @@ on the model file's ``tlast``. In a copy of the model with the ``tlast`` of
 release 1.0, seven of the model's tests failed and ``model/make_case.py
 --check`` found the case files stale. All twelve runs pass on the RTL of
 release 1.1, in the sign-off bench and in ``make bench-tree``.
+
+Release 1.2: PROFILE_BUSY and revision
+--------------------------------------
+
+Release 1.2 (RTL of commit c1b459a) adds ``PROFILE_BUSY`` in ``STATUS`` bit 9
+and sets ``REVISION`` to 0x03. ``PROFILE_BUSY`` is 1 from the moment the drain
+holds a finished interval's profile until the handshake of that profile's last
+beat (the ``tlast`` of channel 1), stays 1 while another profile is queued, and
+is 0 after a core reset or BIST. It reaches ``STATUS`` through the status copy,
+within 20 ``ring_clk`` cycles. The interface specification of that commit still
+lists ``STATUS`` up to bit 8 and ``REVISION`` 0x02.
+
+The reference model gives ``REVISION`` 0x03 (``id_register``) and the drain's
+hold as ``Drain`` (``finish``, ``handshake``, ``abandon`` and
+``profile_busy``). ``tests/test_model.py`` follows it beat by beat over the
+model's own stream, through a queued profile and after an abandon.
+
+Checks on every STATUS read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream checker keeps two levels of the drain state in time. A profile is
+surely owed from its first beat until its last beat is taken. A profile may be
+owed from the last sample of an interval that can still have a profile until
+its last beat is taken. Neither level holds while ``rst_n`` is low, while
+``mbist_en`` is high, or while the sink waits for a cut stream to fall. Every
+``STATUS`` read that the node serves, in every run, is judged on the 20
+``ring_clk`` cycles before the edge that takes byte 4, widened by six ``clk``
+cycles for the synchronizers:
+
+- ``PROFILE_BUSY`` must read 0 when no profile may have been owed at any time
+  in that window.
+- ``PROFILE_BUSY`` must read 1 when a profile was surely owed throughout it,
+  unless ``ring_rst_n`` was low within 30 ``ring_clk`` cycles of the read.
+
+Other reads are not judged. Each run prints how many reads were judged each
+way. ``ring`` checks ``ID`` whole with ``REVISION`` 0x03, and after its last
+commit reads ``STATUS`` back to back until one read falls well inside a
+profile.
+
+The drain_stop case
+~~~~~~~~~~~~~~~~~~~
+
+``drain_stop`` follows the firmware sequence of the release: ``STOP``, wait for
+``RUNNING`` 0, then poll ``STATUS`` until ``PROFILE_BUSY`` reads 0, then BIST
+or a core reset. When ``PROFILE_BUSY`` reads 0, ``m_axis_tvalid`` must be low,
+no beat of a profile may be taken, and every interval up to the stopped one
+must have its profile, which the stream checker compares with the bench's
+reference. ``L*M`` is 256 in every part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Stimulus and checks
+   * - STOP, core reset
+     - ``m_axis_tready`` is held low from the first beat of interval 0's
+       profile until 560 ``clk`` cycles after the last sample of interval 1,
+       in which ``STOP`` is written. Interval 1's profile is queued, and
+       ``m_axis_tready`` is then random at 60 %. At least one poll must find
+       ``PROFILE_BUSY`` set 20 ``ring_clk`` cycles into the queued profile.
+       ``CORE_IN_RESET``, ``RUNNING`` and ``PROFILE_BUSY`` read 0 after the
+       release.
+   * - STOP, BIST
+     - The same with 60 % back-pressure from the start and ``STOP`` in
+       interval 2, then a whole memory test.
+   * - BIST during a profile
+     - ``mbist_en`` rises 40 beats into channel 1 and falls 300 ``clk`` cycles
+       later. ``STATUS`` is read back to back for 50 ``ring_clk`` cycles, and
+       at least two reads must be judged where no profile may be owed.
+   * - Core reset during a profile
+     - The same with ``rst_n``, the reads starting at its release.
+
+The bench may have twelve runs at most, so the sign-off bench runs
+``drain_stop`` after ``core_reset`` in one simulation
+(``+test=core_reset,drain_stop``). ``core_reset`` keeps its stimulus.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make profile-busy`` runs ``drain_stop`` and ``ring`` on seeds 1 to 8 in the
+four-state simulator. ``make profile-busy-bad`` applies each patch of
+``tests/faults`` below to a copy of ``rtl/`` and passes only if its run fails
+on each of the eight seeds with the message given. CI runs both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Patch
+     - Change
+     - Run and message
+   * - ``profile_busy_stuck_0``
+     - ``PROFILE_BUSY`` stuck at 0
+     - ``drain_stop``: read clear while a profile was owed throughout the
+       window
+   * - ``profile_busy_stuck_1``
+     - stuck at 1
+     - ``drain_stop``: read set with no profile owed
+   * - ``profile_busy_first_tlast``
+     - cleared at the handshake of channel 0's ``tlast``
+     - ``drain_stop``: read clear while a profile was owed
+   * - ``profile_busy_without_queue``
+     - cleared at the last beat although a profile is queued
+     - ``drain_stop``: the sequence would cut the stream (the stopped
+       interval's profile is on it)
+   * - ``profile_busy_kept_by_bist``
+     - not cleared when BIST abandons the stream
+     - ``drain_stop``: read set with no profile owed
+   * - ``profile_busy_kept_by_reset``
+     - not cleared by a core reset
+     - ``drain_stop``: read set with no profile owed
+   * - ``revision_left_at_2``
+     - ``REVISION`` 0x02
+     - ``ring``: ``REVISION`` 0x02, expected 0x03
+
+Every fault failed on every seed as expected. On seed 1, ``ring`` also fails
+on both stuck faults, ``bist`` on both stuck faults, the first-``tlast`` fault
+and the kept-by-BIST fault, and ``core_reset`` on stuck at 1 and the
+kept-by-reset fault. No fault survived.
+
+Results at commit acdf7b4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Command
+     - Result
+   * - ``make model-test``
+     - 55 passed, case files unchanged
+   * - ``make profile-busy``
+     - 16 of 16 runs pass, 24 s
+   * - ``make profile-busy-bad``
+     - 56 of 56 runs fail as expected, 30 s
+   * - ``make stop-single``
+     - 8 of 8 seeds fail (see below)
+   * - ``signoff run signoff/quenda_corr.toml --only lock,design,bench,coverage,mutants``
+     - PASS for all five checks in 251 s; 7.0 s of simulation for the twelve
+       runs, lines 98.8 %, branches 97.6 %, mutants 27 of 30 and 18 of 20
+
+The mutant draw over the RTL of release 1.2 holds the same mutants as that of
+release 1.1. Mutant 1 stood as a survivor again because its proof did not
+finish in time, as foreseen under `Surviving mutants`_.
+
+A firmware sequence that loses a profile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``RUNNING`` clears at the stopped interval's last sample, but the drain holds
+its profile only when the replay of the last segment has written the last bin,
+about 400 ``clk`` cycles later. If every earlier profile has been sent by then,
+``PROFILE_BUSY`` reads 0 in between, as its definition says, and BIST or a core
+reset abandons a profile that ``STOP`` promises. ``drain_stop`` avoids this by
+holding the earlier profile back, so that the stopped one is queued.
+
+``stop_single`` runs the sequence with the earlier profile sent under 60 %
+back-pressure. On every seed from 1 to 8 the first poll, 74 ``clk`` cycles
+after the last sample, read ``PROFILE_BUSY`` 0 with one of the two profiles
+sent and none on the stream, and the run failed. A copy of the bench that polled
+``STATUS`` after ``RUNNING`` read 0 with ``m_axis_tready`` high found
+``PROFILE_BUSY`` 0 in every read up to 458 ``clk`` cycles after the last
+sample, and that read came when 39 beats of the profile had already been
+taken, because of the copy's delay. A core reset then would cut a packet.
+
+``make stop-single`` runs it on seeds 1 to 8 and fails until this is closed
+in the specification or the RTL, for example by a ``PROFILE_BUSY`` that rises
+when the interval's last sample is taken, or by firmware that waits 460
+``clk`` cycles and 20 ``ring_clk`` cycles after ``RUNNING`` reads 0 before it
+polls. It is not in the sign-off bench or in CI.
+
+Known weaknesses of these checks:
+
+- The sure level falls at each profile's last beat, so reads within 20
+  ``ring_clk`` cycles after a queued profile takes over are not judged.
+- The possible level begins at an interval's last sample, so a
+  ``PROFILE_BUSY`` that rose early, before the drain holds the profile, passes.
+- ``STATUS`` is read at most once every ten ``ring_clk`` cycles, so a
+  ``PROFILE_BUSY`` that drops for a shorter time can pass.
+- Outside ``drain_stop``, ``reconfig`` and ``alignment``, at most two reads a
+  run are judged with a profile owed (one in ``ring``, none in ``workload``).
 
 Memory BIST and commands
 ------------------------
