@@ -301,7 +301,7 @@ as 0 and are ignored on write.
      - ``ID``
      - RO
      - bits 31:16 0x5143, bits 15:8 ``REVISION``, bits 7:0 ``LANES``;
-       ``REVISION`` is 0x02 (0x01 in release 1.0)
+       ``REVISION`` is 0x03 (0x01 in release 1.0, 0x02 in release 1.1)
    * - 0x0004
      - ``COMMAND``
      - WO
@@ -311,7 +311,8 @@ as 0 and are ignored on write.
      - RO
      - bit 0 ``RUNNING``, bit 1 ``CORE_IN_RESET``, bit 2 ``COMMIT_PENDING``,
        bit 3 ``CODE_VALID``, bit 4 ``CODE_BUSY``, bit 5 ``ACTIVE_BUFFER``,
-       bit 6 ``BIST_ACTIVE``, bit 7 ``BIST_DONE``, bit 8 ``BIST_FAIL``
+       bit 6 ``BIST_ACTIVE``, bit 7 ``BIST_DONE``, bit 8 ``BIST_FAIL``,
+       bit 9 ``PROFILE_BUSY``
    * - 0x000C
      - ``STICKY``
      - RW1C
@@ -383,6 +384,35 @@ Status fields
        the other one
    * - ``BIST_ACTIVE``, ``BIST_DONE``, ``BIST_FAIL``
      - The core's memory BIST state, as on ``mbist_done`` and ``mbist_fail``
+   * - ``PROFILE_BUSY``
+     - A profile is owed to the stream: set when the drain takes a finished
+       interval's profile, and cleared by the handshake of the last beat of
+       the last profile owed (``tlast`` of channel 1). A core reset or BIST
+       clears it, since both abandon the stream. Added in release 1.2.
+
+``PROFILE_BUSY`` comes from the status copy like the other core fields, so it
+follows the drain within 20 ``ring_clk`` cycles. It does not cover an interval
+whose samples are all in but whose accumulation is still running: the drain
+takes a profile only once its last bin has been written, up to 460 ``clk``
+cycles after the interval's last sample (`Profile stream`_).
+
+Stopping before BIST or a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+BIST and a core reset cut a packet that is on its way. Firmware that wants
+every profile of a stopped run, with no packet cut, takes these steps:
+
+1. Write ``STOP`` and wait for ``RUNNING`` to read 0.
+2. Wait at least 460 ``clk`` cycles and then 20 ``ring_clk`` cycles (4.6 us
+   at the nominal clocks), so that the profile of the last interval has
+   reached the drain and the status copy shows it.
+3. Wait for ``PROFILE_BUSY`` to read 0. Under back-pressure on
+   ``m_axis_tready`` this takes as long as the stream needs.
+4. Raise ``mbist_en`` or pull ``rst_n`` low.
+
+Without step 2 a ``PROFILE_BUSY`` read can find 0 in the gap between the last
+sample and the drain, and the profile of the last interval is lost. It is then
+never started, so no packet is cut, but the stream misses a profile.
 
 Commands
 ~~~~~~~~

@@ -86,7 +86,8 @@ Units
    * - ``accumulator_memories``
      - Eight two-port 512x32 SRAMs
    * - ``profile_drain``
-     - Frozen-buffer reads, AXI4-Stream skid buffer, ``tuser`` and ``tlast``
+     - Frozen-buffer reads, AXI4-Stream skid buffer, ``tuser`` and ``tlast``,
+       and the drain state that ``STATUS`` shows as ``PROFILE_BUSY``
    * - ``ring_node``
      - Frame forwarding and decoding on ``ring_clk``
    * - ``ring_registers``
@@ -639,7 +640,7 @@ same stimulus. Its runs take less than 40 seconds together in Verilator.
      - Register and code loading through the ring, hop counts 0, 1 and 2 and
        served frames, and every refusal, including code and configuration
        writes and commits while ``COMMIT_PENDING``. ``ID`` reads 0x5143,
-       ``REVISION`` 0x02 and ``LANES``.
+       ``REVISION`` 0x03 and ``LANES``.
    * - ``core_reset``
      - Core reset alone in mid-traffic, during a code write, a commit and a
        drain, with a ring access in the first cycle after release.
