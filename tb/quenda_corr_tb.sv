@@ -2329,18 +2329,22 @@ module quenda_corr_tb;
   endtask
 
   // The same sequence when the stopped interval's profile is the only one owed: the profile before it
-  // has been sent under random back-pressure before RUNNING reads 0. The firmware's first PROFILE_BUSY
-  // read then comes before the stopped interval has been finished. Seen to fail on this RTL.
-  task automatic run_stop_single();
+  // has been sent under random back-pressure before RUNNING reads 0. Without a wait the firmware's
+  // first PROFILE_BUSY read comes before the stopped interval has been finished, which fails on this
+  // RTL. With wait_first it polls only 460 clk cycles and then 20 ring_clk cycles after RUNNING read
+  // 0, when the drain holds that profile and the status copy shows it, and at least one poll must
+  // find PROFILE_BUSY set.
+  task automatic run_stop_single(input bit wait_first);
     Setting setting;
     bit [31:0] value;
     realtime limit;
+    int busy_polls;
     latency_rule = 1'b0;
     ready_percent = 60;
     ready_mode = 4;
     for (int round = 0; round < 2; round++) begin
       string what;
-      what = round == 0 ? "a STOP with one profile owed, before a core reset" : "a STOP with one profile owed, before BIST";
+      what = {"a STOP with one profile owed", wait_first ? " and a wait" : "", round == 0 ? ", before a core reset" : ", before BIST"};
       setting = random_setting(128, 2);
       setup_setting(setting);
       start_core(100000);
@@ -2350,14 +2354,22 @@ module quenda_corr_tb;
       wait_samples(samples_wanted);
       junk = 1'b1;
       wait_status(RUNNING, 32'h0, 30, "STOP: RUNNING clears after the last sample of the interval");
+      if (wait_first) begin
+        repeat (LATENCY_LIMIT) @(negedge clk);
+        repeat (20) @(negedge ring_clk);
+      end
       limit = $realtime + 6000.0 * RING_PERIOD;
+      busy_polls = 0;
       do begin
         reg_read(STATUS, value);
+        if (value & PROFILE_BUSY) busy_polls = busy_polls + 1;
         if ($realtime > limit) fail($sformatf("%s: PROFILE_BUSY still set 6000 ring_clk cycles after STOP (%s)", what, STOP_RULE));
       end while (value & PROFILE_BUSY);
-      $display("note: %s, PROFILE_BUSY read 0 %0d clk cycles after the last sample, with %0d profiles sent and %0d beats taken",
-               what, int'((byte4_time - sample_time[samples_wanted - 1]) / period_ns), next_interval, got.size());
+      $display("note: %s, PROFILE_BUSY read 0 %0d clk cycles after the last sample, with %0d profiles sent and %0d beats taken, after %0d polls that found it set",
+               what, int'((byte4_time - sample_time[samples_wanted - 1]) / period_ns), next_interval, got.size(), busy_polls);
       expect_stream_idle(what, round == 0 ? "a core reset" : "BIST", 2);
+      if (wait_first && busy_polls == 0)
+        fail($sformatf("%s: no poll found PROFILE_BUSY set after the wait, so the stopped interval's profile was never shown (%s)", what, BUSY_RULE));
       if (round == 0) begin
         assert_core_reset();
         repeat (4) @(negedge ring_clk);
@@ -2451,7 +2463,8 @@ module quenda_corr_tb;
       "long_range": run_long_range();
       "model_case": run_model_case();
       "drain_stop": run_drain_stop();
-      "stop_single": run_stop_single();
+      "stop_single": run_stop_single(1'b0);
+      "stop_wait": run_stop_single(1'b1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
