@@ -65,8 +65,8 @@ bist-start-bad:
 	done; test -z "$$wrong" || { echo "bist-start-bad: seeds$$wrong did not fail on the START that ran"; exit 1; }
 	@echo "bist-start-bad: every seed of $(BIST_START_SEEDS) failed on the START that the core no longer drops, as expected"
 
-# PROFILE_BUSY (STATUS bit 9) and REVISION 0x03: drain_stop and ring on seeds 1 to 8 must pass on the
-# RTL, and each planted fault must fail its run on every seed with its own message
+# PROFILE_BUSY (STATUS bit 9) and REVISION 0x03: drain_stop, stop_wait and ring on seeds 1 to 8 must
+# pass on the RTL, and each planted fault must fail its run on every seed with its own message
 
 PROFILE_BUSY_SEEDS ?= 1 2 3 4 5 6 7 8
 PROFILE_BUSY_DIR := $(TESTS_DIR)/profile_busy
@@ -79,6 +79,7 @@ BUSY_MESSAGE_revision := whose REVISION (bits 15:8) is 0x02, expected 0x03
 # fault:run:message
 PROFILE_BUSY_FAULTS := \
   profile_busy_stuck_0:drain_stop:owed \
+  profile_busy_stuck_0:stop_wait:owed \
   profile_busy_stuck_1:drain_stop:idle \
   profile_busy_first_tlast:drain_stop:owed \
   profile_busy_without_queue:drain_stop:stop \
@@ -90,20 +91,20 @@ PROFILE_BUSY_FAULTS := \
 
 profile-busy:
 	@rm -rf $(PROFILE_BUSY_DIR) && mkdir -p $(PROFILE_BUSY_DIR)
-	@failed=""; for test in drain_stop ring; do for seed in $(PROFILE_BUSY_SEEDS); do \
+	@failed=""; for test in drain_stop stop_wait ring; do for seed in $(PROFILE_BUSY_SEEDS); do \
 	  log=$(PROFILE_BUSY_DIR)/$$test.$$seed.log; \
 	  if $(call run_bench,$(PROFILE_BUSY_DIR),.,$$test,$$seed) && grep -q "^BENCH PASS" $$log; then \
 	    echo "$$test seed $$seed: BENCH PASS, $$(grep -m 1 -o 'PROFILE_BUSY judged in .*' $$log)"; \
 	  else echo "$$test seed $$seed: $$(grep -m 1 -h '^BENCH FAIL' $$log || echo "no verdict, see $$log")"; failed="$$failed $$test/$$seed"; fi; \
 	done; done; test -z "$$failed" || { echo "profile-busy: failed:$$failed"; exit 1; }
-	@echo "profile-busy: drain_stop and ring passed on seeds $(PROFILE_BUSY_SEEDS)"
+	@echo "profile-busy: drain_stop, stop_wait and ring passed on seeds $(PROFILE_BUSY_SEEDS)"
 
 # $(call busy_fault,FAULT,RUN,MESSAGE KEY): the run on every seed on a copy of the RTL with the fault
-busy_fault = dir=$(PROFILE_BUSY_BAD_DIR)/$(1); mkdir -p $$dir/tree && cp -r rtl $$dir/tree/ \
+busy_fault = dir=$(PROFILE_BUSY_BAD_DIR)/$(1).$(2); mkdir -p $$dir/tree && cp -r rtl $$dir/tree/ \
   && (cd $$dir/tree && patch -p1 -s < $(abspath tests/faults/$(1).patch)) || wrong="$$wrong $(1)"; \
   for seed in $(PROFILE_BUSY_SEEDS); do \
     log=$$dir/$(2).$$seed.log; \
-    if $(call run_bench,$(PROFILE_BUSY_BAD_DIR)/$(1),$(PROFILE_BUSY_BAD_DIR)/$(1)/tree,$(2),$$seed); then \
+    if $(call run_bench,$(PROFILE_BUSY_BAD_DIR)/$(1).$(2),$(PROFILE_BUSY_BAD_DIR)/$(1).$(2)/tree,$(2),$$seed); then \
       echo "$(1), $(2) seed $$seed: passed on the planted fault"; wrong="$$wrong $(1)/$$seed"; \
     elif grep "^BENCH FAIL $(2): " $$log | grep -qF '$(BUSY_MESSAGE_$(3))'; then \
       echo "$(1), $(2) seed $$seed: $$(grep -m 1 '^BENCH FAIL' $$log | cut -c 1-160)"; \
@@ -117,8 +118,9 @@ profile-busy-bad:
 	  test -z "$$wrong" || { echo "profile-busy-bad: not failed as expected:$$wrong"; exit 1; }
 	@echo "profile-busy-bad: every planted fault failed its run on seeds $(PROFILE_BUSY_SEEDS) with the expected message"
 
-# the same firmware sequence when the stopped interval's profile is the only one owed, on seeds 1 to 8;
-# it fails on the RTL of release 1.2 (doc/verification.rst, PROFILE_BUSY) and is kept out of CI
+# the same firmware sequence with no wait after RUNNING 0, when the stopped interval's profile is the
+# only one owed, on seeds 1 to 8; it fails on the RTL of release 1.2 (doc/verification.rst) and is kept
+# out of CI
 
 STOP_SINGLE_DIR := $(TESTS_DIR)/stop_single
 
