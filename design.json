@@ -45,7 +45,7 @@
       "+test=reconfig",
       "+test=stalls",
       "+test=ring",
-      "+test=core_reset,drain_stop",
+      "+test=core_reset,drain_stop,stop_wait",
       "+test=ring_reset",
       "+test=bist",
       "+test=overrun",
