@@ -118,24 +118,28 @@ profile-busy-bad:
 	  test -z "$$wrong" || { echo "profile-busy-bad: not failed as expected:$$wrong"; exit 1; }
 	@echo "profile-busy-bad: every planted fault failed its run on seeds $(PROFILE_BUSY_SEEDS) with the expected message"
 
-# the same firmware sequence with no wait after RUNNING 0, when the stopped interval's profile is the
-# only one owed, on seeds 1 to 8; it fails on the RTL of release 1.2 (doc/verification.rst) and is kept
-# out of CI
+# the firmware sequence without the wait after RUNNING 0 loses the stopped interval's profile when it is
+# the only one owed (interface specification, Stopping before BIST or a core reset): stop_single must
+# fail on every seed from 1 to 8 with that loss
 
 STOP_SINGLE_DIR := $(TESTS_DIR)/stop_single
+STOP_SINGLE_MESSAGE := PROFILE_BUSY read 0 with 1 of the 2 profiles of the stopped session sent
 
 .PHONY: stop-single
 
 stop-single:
 	@rm -rf $(STOP_SINGLE_DIR) && mkdir -p $(STOP_SINGLE_DIR)
-	@failed=""; for seed in $(PROFILE_BUSY_SEEDS); do \
+	@wrong=""; for seed in $(PROFILE_BUSY_SEEDS); do \
 	  log=$(STOP_SINGLE_DIR)/stop_single.$$seed.log; \
-	  if $(call run_bench,$(STOP_SINGLE_DIR),.,stop_single,$$seed) && grep -q "^BENCH PASS" $$log; then echo "stop_single seed $$seed: BENCH PASS"; \
-	  else echo "stop_single seed $$seed: $$(grep -m 1 -h '^BENCH FAIL' $$log | cut -c 1-240 || echo "no verdict, see $$log")"; failed="$$failed $$seed"; fi; \
-	done; test -z "$$failed" || { echo "stop-single: seeds$$failed failed"; exit 1; }
-	@echo "stop-single: stop_single passed on seeds $(PROFILE_BUSY_SEEDS)"
+	  if $(call run_bench,$(STOP_SINGLE_DIR),.,stop_single,$$seed); then \
+	    echo "stop_single seed $$seed: passed, so PROFILE_BUSY covered the stopped interval with no wait"; wrong="$$wrong $$seed"; \
+	  elif grep "^BENCH FAIL stop_single: " $$log | grep -qF '$(STOP_SINGLE_MESSAGE)'; then \
+	    echo "stop_single seed $$seed: $$(grep -m 1 -o 'PROFILE_BUSY read 0 with .* sent' $$log)"; \
+	  else echo "stop_single seed $$seed: failed for another reason: $$(grep -m 1 -h '^BENCH FAIL' $$log || tail -n 1 $$log)"; wrong="$$wrong $$seed"; fi; \
+	done; test -z "$$wrong" || { echo "stop-single: seeds$$wrong did not lose the profile as expected"; exit 1; }
+	@echo "stop-single: with no wait after RUNNING 0 the stopped interval's profile was lost on every seed of $(PROFILE_BUSY_SEEDS), as expected"
 
-ci: profile-busy profile-busy-bad
+ci: profile-busy profile-busy-bad stop-single
 
 # no control output unknown after reset, on the RTL
 
