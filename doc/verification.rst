@@ -57,8 +57,9 @@ and sets ``REVISION`` to 0x03. ``PROFILE_BUSY`` is 1 from the moment the drain
 holds a finished interval's profile until the handshake of that profile's last
 beat (the ``tlast`` of channel 1), stays 1 while another profile is queued, and
 is 0 after a core reset or BIST. It reaches ``STATUS`` through the status copy,
-within 20 ``ring_clk`` cycles. The interface specification of that commit still
-lists ``STATUS`` up to bit 8 and ``REVISION`` 0x02.
+within 20 ``ring_clk`` cycles. The interface specification gives the firmware
+sequence before BIST or a core reset under Stopping before BIST or a core
+reset.
 
 The reference model gives ``REVISION`` 0x03 (``id_register``) and the drain's
 hold as ``Drain`` (``finish``, ``handshake``, ``abandon`` and
@@ -87,51 +88,61 @@ way. ``ring`` checks ``ID`` whole with ``REVISION`` 0x03, and after its last
 commit reads ``STATUS`` back to back until one read falls well inside a
 profile.
 
-The drain_stop case
-~~~~~~~~~~~~~~~~~~~
+Stop cases
+~~~~~~~~~~
 
-``drain_stop`` follows the firmware sequence of the release: ``STOP``, wait for
-``RUNNING`` 0, then poll ``STATUS`` until ``PROFILE_BUSY`` reads 0, then BIST
-or a core reset. When ``PROFILE_BUSY`` reads 0, ``m_axis_tvalid`` must be low,
-no beat of a profile may be taken, and every interval up to the stopped one
-must have its profile, which the stream checker compares with the bench's
-reference. ``L*M`` is 256 in every part.
+Each case writes ``STOP`` in an interval, waits for ``RUNNING`` 0, polls
+``STATUS`` until ``PROFILE_BUSY`` reads 0, and then raises ``mbist_en`` or
+pulls ``rst_n`` low. When ``PROFILE_BUSY`` reads 0, ``m_axis_tvalid`` must be
+low, no beat of a profile may be taken, and every interval up to the stopped
+one must have its profile, which the stream checker compares with the bench's
+reference. ``L*M`` is 256 throughout, and ``m_axis_tready`` is random at 60 %
+unless the table says otherwise.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
-   * - Part
+   * - Case and part
      - Stimulus and checks
-   * - STOP, core reset
+   * - ``drain_stop``, before a core reset
      - ``m_axis_tready`` is held low from the first beat of interval 0's
        profile until 560 ``clk`` cycles after the last sample of interval 1,
-       in which ``STOP`` is written. Interval 1's profile is queued, and
-       ``m_axis_tready`` is then random at 60 %. At least one poll must find
-       ``PROFILE_BUSY`` set 20 ``ring_clk`` cycles into the queued profile.
-       ``CORE_IN_RESET``, ``RUNNING`` and ``PROFILE_BUSY`` read 0 after the
-       release.
-   * - STOP, BIST
-     - The same with 60 % back-pressure from the start and ``STOP`` in
-       interval 2, then a whole memory test.
-   * - BIST during a profile
-     - ``mbist_en`` rises 40 beats into channel 1 and falls 300 ``clk`` cycles
-       later. ``STATUS`` is read back to back for 50 ``ring_clk`` cycles, and
-       at least two reads must be judged where no profile may be owed.
-   * - Core reset during a profile
+       in which ``STOP`` is written, so that interval 1's profile is queued.
+       The poll starts as soon as ``RUNNING`` reads 0, since the queued
+       profile covers the wait of the interface specification. At least one
+       poll must find ``PROFILE_BUSY`` set 20 ``ring_clk`` cycles into the
+       queued profile. ``CORE_IN_RESET``, ``RUNNING`` and ``PROFILE_BUSY``
+       read 0 after the release.
+   * - ``drain_stop``, before BIST
+     - The same with ``STOP`` in interval 2, then a whole memory test.
+   * - ``drain_stop``, BIST during a profile
+     - ``mbist_en`` rises 40 beats into channel 1 (70 % ready) and falls 300
+       ``clk`` cycles later. ``STATUS`` is read back to back for 50
+       ``ring_clk`` cycles, and at least two reads must be judged where no
+       profile may be owed.
+   * - ``drain_stop``, core reset during a profile
      - The same with ``rst_n``, the reads starting at its release.
+   * - ``stop_wait``
+     - ``STOP`` in interval 1, after interval 0's profile has been sent. The
+       poll starts 460 ``clk`` and then 20 ``ring_clk`` cycles after
+       ``RUNNING`` reads 0, and at least one poll must find ``PROFILE_BUSY``
+       set. Once before a core reset and once before a memory test cut short.
+   * - ``stop_single``
+     - As ``stop_wait`` with no wait. Not in the sign-off bench (see below).
 
 The bench may have twelve runs at most, so the sign-off bench runs
-``drain_stop`` after ``core_reset`` in one simulation
-(``+test=core_reset,drain_stop``). ``core_reset`` keeps its stimulus.
+``drain_stop`` and ``stop_wait`` after ``core_reset`` in one simulation
+(``+test=core_reset,drain_stop,stop_wait``). ``core_reset`` keeps its
+stimulus.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
-``make profile-busy`` runs ``drain_stop`` and ``ring`` on seeds 1 to 8 in the
-four-state simulator. ``make profile-busy-bad`` applies each patch of
-``tests/faults`` below to a copy of ``rtl/`` and passes only if its run fails
-on each of the eight seeds with the message given. CI runs both.
+``make profile-busy`` runs ``drain_stop``, ``stop_wait`` and ``ring`` on seeds
+1 to 8 in the four-state simulator. ``make profile-busy-bad`` applies each
+patch of ``tests/faults`` below to a copy of ``rtl/`` and passes only if each
+of its runs fails on each of the eight seeds with the message given.
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +153,8 @@ on each of the eight seeds with the message given. CI runs both.
      - Run and message
    * - ``profile_busy_stuck_0``
      - ``PROFILE_BUSY`` stuck at 0
-     - ``drain_stop``: read clear while a profile was owed throughout the
-       window
+     - ``drain_stop`` and ``stop_wait``: read clear while a profile was owed
+       throughout the window
    * - ``profile_busy_stuck_1``
      - stuck at 1
      - ``drain_stop``: read set with no profile owed
@@ -169,7 +180,31 @@ on both stuck faults, ``bist`` on both stuck faults, the first-``tlast`` fault
 and the kept-by-BIST fault, and ``core_reset`` on stuck at 1 and the
 kept-by-reset fault. No fault survived.
 
-Results at commit acdf7b4:
+A stop with no wait
+~~~~~~~~~~~~~~~~~~~
+
+``RUNNING`` clears at the stopped interval's last sample, but the drain holds
+its profile only when the replay of the last segment has written the last bin,
+about 400 ``clk`` cycles later. If every earlier profile has been sent by then,
+``PROFILE_BUSY`` reads 0 in between, and BIST or a core reset abandons the
+profile. ``stop_single`` shows it: on every seed from 1 to 8 the first poll,
+74 ``clk`` cycles after the last sample, read ``PROFILE_BUSY`` 0 with one of
+the two profiles sent and none on the stream. ``make stop-single`` passes only
+if every seed fails in this way, so that it notices a ``PROFILE_BUSY`` that
+covers the gap.
+
+Skipping the wait can also cut a packet. A copy of the bench that read
+``STATUS`` back to back after ``RUNNING`` read 0, with ``m_axis_tready`` high,
+found ``PROFILE_BUSY`` 0 in every read up to 458 ``clk`` cycles after the last
+sample. By that read 39 beats of the profile had been taken, because the copy
+lags the drain, so firmware that polled first at that moment would have reset
+the core in the middle of the packet.
+
+Results
+~~~~~~~
+
+Run at commit beaccfb in the four-state simulator, and by the sign-off
+command in Verilator:
 
 .. list-table::
    :header-rows: 1
@@ -180,43 +215,20 @@ Results at commit acdf7b4:
    * - ``make model-test``
      - 55 passed, case files unchanged
    * - ``make profile-busy``
-     - 16 of 16 runs pass, 24 s
+     - 24 of 24 runs pass, 30 s
    * - ``make profile-busy-bad``
-     - 56 of 56 runs fail as expected, 30 s
+     - 64 of 64 runs fail as expected, 46 s
    * - ``make stop-single``
-     - 8 of 8 seeds fail (see below)
+     - 8 of 8 seeds lose the profile as expected, 8 s
    * - ``signoff run signoff/quenda_corr.toml --only lock,design,bench,coverage,mutants``
-     - PASS for all five checks in 251 s; 7.0 s of simulation for the twelve
-       runs, lines 98.8 %, branches 97.6 %, mutants 27 of 30 and 18 of 20
+     - PASS for all five checks in 265 s, with 8.4 s of simulation for the
+       twelve runs, lines 98.8 %, branches 97.6 %, mutants 27 of 30 and 18 of
+       20
 
 The mutant draw over the RTL of release 1.2 holds the same mutants as that of
 release 1.1. Mutant 1 stood as a survivor again because its proof did not
-finish in time, as foreseen under `Surviving mutants`_.
-
-A firmware sequence that loses a profile
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``RUNNING`` clears at the stopped interval's last sample, but the drain holds
-its profile only when the replay of the last segment has written the last bin,
-about 400 ``clk`` cycles later. If every earlier profile has been sent by then,
-``PROFILE_BUSY`` reads 0 in between, as its definition says, and BIST or a core
-reset abandons a profile that ``STOP`` promises. ``drain_stop`` avoids this by
-holding the earlier profile back, so that the stopped one is queued.
-
-``stop_single`` runs the sequence with the earlier profile sent under 60 %
-back-pressure. On every seed from 1 to 8 the first poll, 74 ``clk`` cycles
-after the last sample, read ``PROFILE_BUSY`` 0 with one of the two profiles
-sent and none on the stream, and the run failed. A copy of the bench that polled
-``STATUS`` after ``RUNNING`` read 0 with ``m_axis_tready`` high found
-``PROFILE_BUSY`` 0 in every read up to 458 ``clk`` cycles after the last
-sample, and that read came when 39 beats of the profile had already been
-taken, because of the copy's delay. A core reset then would cut a packet.
-
-``make stop-single`` runs it on seeds 1 to 8 and fails until this is closed
-in the specification or the RTL, for example by a ``PROFILE_BUSY`` that rises
-when the interval's last sample is taken, or by firmware that waits 460
-``clk`` cycles and 20 ``ring_clk`` cycles after ``RUNNING`` reads 0 before it
-polls. It is not in the sign-off bench or in CI.
+finish in time, as foreseen under `Surviving mutants`_. CI runs
+``profile-busy``, ``profile-busy-bad`` and ``stop-single``.
 
 Known weaknesses of these checks:
 
@@ -226,7 +238,7 @@ Known weaknesses of these checks:
   ``PROFILE_BUSY`` that rose early, before the drain holds the profile, passes.
 - ``STATUS`` is read at most once every ten ``ring_clk`` cycles, so a
   ``PROFILE_BUSY`` that drops for a shorter time can pass.
-- Outside ``drain_stop``, ``reconfig`` and ``alignment``, at most two reads a
+- Outside the stop cases, ``reconfig`` and ``alignment``, at most two reads a
   run are judged with a profile owed (one in ``ring``, none in ``workload``).
 
 Memory BIST and commands
