@@ -484,6 +484,10 @@ include flow/handoff.mk
 
 include flow/reports.mk
 
+# the masks that the metal-only change alters, and the check that no base layer is among them
+
+include flow/masks.mk
+
 # the sign-off command's function checks on the sources
 
 FUNCTION_DIR := $(BUILD_DIR)/signoff/function

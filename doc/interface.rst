@@ -411,8 +411,10 @@ every profile of a stopped run, with no packet cut, takes these steps:
 4. Raise ``mbist_en`` or pull ``rst_n`` low.
 
 Without step 2 a ``PROFILE_BUSY`` read can find 0 in the gap between the last
-sample and the drain, and the profile of the last interval is lost. It is then
-never started, so no packet is cut, but the stream misses a profile.
+sample and the drain, so the profile of the last interval is lost. A read late
+in that gap is worse: the status copy lags the drain by up to 20 ``ring_clk``
+cycles, so it can read 0 while the first packet is already on its way, and
+the packet is cut.
 
 Commands
 ~~~~~~~~

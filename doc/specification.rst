@@ -640,13 +640,19 @@ same stimulus. Its runs take less than 40 seconds together in Verilator.
      - Register and code loading through the ring, hop counts 0, 1 and 2 and
        served frames, and every refusal, including code and configuration
        writes and commits while ``COMMIT_PENDING``. ``ID`` reads 0x5143,
-       ``REVISION`` 0x03 and ``LANES``.
-   * - ``core_reset``
-     - Core reset alone in mid-traffic, during a code write, a commit and a
+       ``REVISION`` 0x03 and ``LANES``, and ``STATUS`` is read while a
+       profile is sent.
+   * - ``core_reset,drain_stop,stop_wait``
+     - Three cases in one run, each from a core reset. ``core_reset``: core
+       reset alone in mid-traffic, during a code write, a commit and a
        drain, with a ring access in the first cycle after release.
        ``CODE_VALID`` clears, ``START`` is refused until a code is committed
        with ``SWAP``, and after the restart the next profile starts with
-       ``tuser[1]`` and matches the model.
+       ``tuser[1]`` and matches the model. ``drain_stop`` and ``stop_wait``:
+       firmware stops the core and waits for ``PROFILE_BUSY`` 0 under
+       back-pressure on ``m_axis_tready``, as the interface specification
+       gives the sequence, before a core reset and BIST. Every profile
+       arrives whole and matches the reference, and no packet is cut.
    * - ``ring_reset``
      - Ring reset alone in mid-traffic, during a code write and a commit, and
        released in mid-frame. The core keeps running on its context, no
@@ -675,6 +681,9 @@ same stimulus. Its runs take less than 40 seconds together in Verilator.
      - The committed case files in ``tests/cases`` (``L`` = 256, ``M`` = 2,
        ``OFFSET`` = 37, two intervals), profile compared word for word with
        ``tuser`` and ``tlast``
+
+Every run judges each ``STATUS`` read's ``PROFILE_BUSY`` against the bench's
+own drain state over the 20 ``ring_clk`` cycles before it.
 
 Because ``LANES`` is 48, every run of the bench exercises the lane count of
 the plan review's finding DR-4, and the model case is made for 48 lanes. The
