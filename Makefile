@@ -243,16 +243,32 @@ $(CHANGED_POINTS): $(SPARE_DIR)/points.sha
 	@$(call run_changed_points,$$(realpath $(SPARE_DIR)/equivalence),$@) \
 	  || { tail -n 20 $(SPARE_DIR)/equivalence/equivalence.log; rm -f $@; exit 1; }
 
+# clock arrival at each leaf of 1.1's trees, on its extracted wires, for the new flip-flops' leaves
+
+LEAF_ARRIVAL := $(SPARE_DIR)/leaf_arrival.txt
+BASE_PARASITICS := $(BASE_FLOW)/repair
+
+$(SPARE_DIR)/leaves.sha: $(BASE_ODB) FORCE
+	@mkdir -p $(SPARE_DIR) && $(STAMP) $@ $(BASE_ODB) $(BASE_PARASITICS)/slow.spef $(BASE_PARASITICS)/fast.spef \
+	  flow/clock_leaves.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) --text '$(value run_layout)'
+
+$(LEAF_ARRIVAL): $(SPARE_DIR)/leaves.sha
+	@echo "clock arrival at the leaves of release 1.1, log in $(SPARE_DIR)/leaves.log"
+	@export LEAF_ODB=$(BASE_ODB) LEAF_PARASITICS=$(BASE_PARASITICS) LEAF_ARRIVAL=$@; \
+	  $(call run_layout,flow/clock_leaves.tcl,$(SPARE_DIR)/leaves.log) || { tail -n 20 $(SPARE_DIR)/leaves.log; rm -f $@; exit 1; }
+
 # the patch mapped onto the spare cells: pin moves only, the new flip-flops joined to the scan chains
 
-$(SPARE_DIR)/plan.sha: $(CHANGED_POINTS) FORCE
-	@$(STAMP) $@ $(CHANGED_POINTS) $(SYNTH_NETLIST) $(BASE_FINAL).v $(BASE_FINAL).def $(BASE_SCAN_RECORD) \
-	  flow/spare_patch.txt scripts/spare_eco.py scripts/eco_patch.py $(LIB_FILES)
+$(SPARE_DIR)/plan.sha: $(CHANGED_POINTS) $(LEAF_ARRIVAL) FORCE
+	@$(STAMP) $@ $(CHANGED_POINTS) $(LEAF_ARRIVAL) $(SYNTH_NETLIST) $(BASE_FINAL).v $(BASE_FINAL).def $(BASE_SCAN_RECORD) \
+	  flow/spare_patch.txt scripts/spare_eco.py scripts/eco_patch.py $(LIB_FILES) $(call settings,SPARE_LEAF_SKEW)
 
 $(SPARE_PATCH): $(SPARE_DIR)/plan.sha
 	@python3 scripts/spare_eco.py --netlist $(BASE_FINAL).v --def $(BASE_FINAL).def --synthesis $(SYNTH_NETLIST) \
 	  --points $(CHANGED_POINTS) --patch flow/spare_patch.txt --liberty $(LIB_FILES) --scan-record $(BASE_SCAN_RECORD) \
-	  --out-dir $(SPARE_DIR) | tee $(SPARE_DIR)/plan.txt
+	  --leaf-arrival $(LEAF_ARRIVAL) --leaf-skew $(SPARE_LEAF_SKEW) --out-dir $(SPARE_DIR) > $(SPARE_DIR)/plan.txt 2>&1 \
+	  || { cat $(SPARE_DIR)/plan.txt; rm -f $@; exit 1; }
+	@cat $(SPARE_DIR)/plan.txt
 
 # the moves on the routed database of 1.1, and the nets whose pins changed routed again
 

@@ -107,3 +107,8 @@ export SPARE_RADIUS = 120
 export SPARE_ROOM = 60
 export SPARE_LONGEST = 17
 export SPARE_WINDOW = 15
+
+# spare change: the largest difference in clock arrival between a new flip-flop's leaf and its scan
+# chain neighbours' (shift, fast corner). A flop's clock-to-output exceeds its hold time by about
+# 0.29 ns at that corner, so a hop keeps over 0.1 ns beyond the uncertainty and the hold goal.
+export SPARE_LEAF_SKEW = 0.05

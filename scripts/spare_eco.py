@@ -168,7 +168,7 @@ def read_def(path):
         elif line.startswith('END COMPONENTS'):
             break
         elif in_components:
-            match = re.match(r'\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', line)
+            match = re.match(r'\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', line)
             if match:
                 name = match.group(1).replace('\\', '')
                 places[name] = (int(match.group(3)) / units, int(match.group(4)) / units)
@@ -214,6 +214,8 @@ def main():
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--scan-record', required=True)
     parser.add_argument('--out-dir', required=True)
+    parser.add_argument('--leaf-arrival', required=True, help='clock arrival at each leaf of the trees (flow/clock_leaves.tcl)')
+    parser.add_argument('--leaf-skew', type=float, default=0.05, help='largest arrival difference, in ns, between a new flop and its chain neighbours')
     parser.add_argument('--seed', type=int, default=1)
     arguments = parser.parse_args()
 
@@ -377,6 +379,14 @@ def main():
         anchor_nets[anchor] = (same, opposite)
         print(f'spare_eco: anchor {anchor}: {len(same)} nets, {len(opposite)} complements')
 
+    arrival = {}
+    for line in open(arguments.leaf_arrival):
+        words = line.split()
+        if words and not words[0].startswith('#'):
+            arrival[words[0]] = float(words[1])
+    if not arrival:
+        fail(f'{arguments.leaf_arrival} gives no leaf')
+
     # clock trees: leaf nets below each source
     clock_leaves = {}
     for clock, source in clocks.items():
@@ -397,6 +407,8 @@ def main():
                                    if cells[load_cell]['pins'][p][0] == 'output')
             if sinks:
                 leaves.append(net)
+        # a net that also feeds buffers sits higher in the tree, with an earlier arrival
+        leaves = [leaf for leaf in leaves if leaf in arrival]
         if not leaves:
             fail(f'the clock {clock} reaches no register')
         clock_leaves[clock] = leaves
@@ -430,6 +442,7 @@ def main():
     # choice of group, then of the nets
     fanout_added = defaultdict(int)
     clock_of = {}
+    tree_of = {}
     used = defaultdict(set)
     mapped = {}
     net_of = {}
@@ -575,6 +588,7 @@ def main():
                         fail(f'every leaf of the clock {signal} has {MAX_FANOUT} loads')
                     connect(instance, pin, best[1])
                     clock_of[instance] = best[1]
+                    tree_of[instance] = set(clock_leaves[signal])
                 elif pin != 'D':
                     connect(instance, pin, input_net(signal, group, f'{flop} {pin}'))
             report.append((instance, f'register {flop}', group))
@@ -659,6 +673,26 @@ def main():
     for chain, length in lengths.items():
         if counted[chain] != length:
             fail(f'chain {chain} has {counted[chain]} flip-flops in the netlist, the record says {length}')
+    def neighbour_leaf(instance, sink, source):
+        """The chain neighbours' leaf, or the leaf with room whose arrival lies nearest theirs."""
+        leaves = [layout.instances[neighbour][1]['CLK'] for neighbour in (sink, source)]
+        if clock_of[instance] in leaves:
+            return clock_of[instance]
+        for leaf in leaves:
+            if leaf in tree_of[instance] and load_count(leaf) < MAX_FANOUT:
+                return leaf
+        if any(leaf not in arrival for leaf in leaves):
+            return None
+        best = None
+        for leaf in tree_of[instance]:
+            if load_count(leaf) >= MAX_FANOUT:
+                continue
+            skew = max(abs(arrival[leaf] - arrival[other]) for other in leaves)
+            key = (round(skew, 3), net_distance(leaf, places[instance]))
+            if skew <= arguments.leaf_skew and (best is None or key < best[0]):
+                best = (key, leaf)
+        return best[1] if best else None
+
     scan_report = []
     taken_hops = set()
     for flop, (group, instance) in mapped.items():
@@ -672,11 +706,13 @@ def main():
                 continue
             if clock_root(layout.instances[source][1]['CLK']) != domain or clock_root(layout.instances[sink][1]['CLK']) != domain:
                 continue
+            if not neighbour_leaf(instance, sink, source):
+                continue
             added = distance(places[source], where) + distance(where, places[sink]) - distance(places[source], places[sink])
             if best is None or added < best[0]:
                 best = (added, source, sink)
         if best is None:
-            fail(f'no scan hop in the clock domain of {instance}')
+            fail(f'no scan hop in the clock domain of {instance} with a clock leaf within {arguments.leaf_skew} ns of its neighbours')
         added, source, sink = best
         taken_hops.add(sink)
         sink_pins = layout.instances[sink][1]
@@ -689,6 +725,16 @@ def main():
             fail('no scan enable net with room for a new flip-flop (anchor scan_enable)')
         connect(instance, 'SCE', enable[1])
         lengths[chain_of[sink]] += 1
+        # The hop to the next flop has no logic, so the new flop takes the clock leaf of a chain
+        # neighbour, or the leaf with room that the clock reaches nearest the same time: a like
+        # arrival leaves no skew for hold to eat.
+        leaf = neighbour_leaf(instance, sink, source)
+        if leaf != clock_of[instance]:
+            index = connections.index((instance, 'CLK', clock_of[instance]))
+            fanout_added[clock_of[instance]] -= 1
+            connections[index] = (instance, 'CLK', leaf)
+            fanout_added[leaf] += 1
+            clock_of[instance] = leaf
         scan_report.append((instance, flop, chain_of[sink], source, sink, added))
 
     # hops of every used spare to its fan-in and fan-out after the change
@@ -744,7 +790,8 @@ def main():
             fan_in, fan_out = reach[instance]
             text.write(f'{instance} {group} fan-in {fan_in:.1f} fan-out {fan_out:.1f}: {role}\n')
         for instance, flop, chain, source, sink, added in scan_report:
-            text.write(f'{instance} scan chain {chain} between {source} and {sink}, {added:.1f} um of added hop\n')
+            text.write(f'{instance} scan chain {chain} between {source} and {sink}, {added:.1f} um of added hop, '
+                       f'clock leaf {clock_of[instance]}\n')
     with open(f'{out}/connections.txt', 'w') as text:
         for instance, pin, net in connections:
             text.write(f'{instance} {pin} {net}\n')
