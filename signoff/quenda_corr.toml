@@ -105,8 +105,8 @@ reason = "the stop flag is held in ring_clk from the command request to its ackn
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_bridge.status_hold"]
-reason = "the status snapshot is loaded in clk only while no status request is out, held until its acknowledge, and read on the ring side only when the synchronized status request captures it"
+from = ["u_ring_bridge.status_hold", "spare_07_06_flop"]
+reason = "the status snapshot, with PROFILE_BUSY held in the spare flip-flop spare_07_06_flop since release 1.2, is loaded in clk only while no status request is out, held until its acknowledge, and read on the ring side only when the synchronized status request captures it"
 
 # faults of the project's own checks on the final netlist, its scan record and the sample grid
 [[fault]]
@@ -114,7 +114,7 @@ name = "scan_chain_cut"
 build = "make plant-scan-cut"
 command = "make scan-shift"
 says = "FAIL scan shift chain"
-needs = ["build/flow/final/quenda_corr.v", "build/base/source/build/flow/place/scan_chains.txt"]
+needs = ["build/flow/final/quenda_corr.v", "build/flow/spare/scan_chains.txt"]
 release = true
 
 [[fault]]
@@ -122,7 +122,7 @@ name = "scan_inputs_swapped"
 build = "make plant-scan-swap"
 command = "make scan-shift"
 says = "FAIL scan shift chain"
-needs = ["build/flow/final/quenda_corr.v", "build/base/source/build/flow/place/scan_chains.txt"]
+needs = ["build/flow/final/quenda_corr.v", "build/flow/spare/scan_chains.txt"]
 release = true
 
 [[fault]]
@@ -162,20 +162,14 @@ figure = "hold_slack_ns"
 min = 0.05
 
 
-# Release 1.1 is a functional change on the routed database of release 1.0, rebuilt by `make base`.
-# The exceptions are the gates of the old cones that the change left without a load and removed
-# (flow/change.tcl writes their list, change/removed_cells.txt), and the spare flip-flops, which are
-# new sinks of no clock: their clock pins are tied low until a metal-only change joins them to a tree.
+# Release 1.2 is a metal-only change on the routed database of release 1.1, rebuilt by `make base`:
+# every cell, fill included, stays as it was, and only the connections of spare cells change. The
+# exceptions are the two spare flip-flops that the change put to use, each now a sink of a clock
+# tree: spare_07_06_flop holds PROFILE_BUSY in the status snapshot (status_hold[41], on the tree of
+# the status clock gate) and spare_08_06_flop is its ring_clk copy (copy_profile_busy, on the ring
+# clock's tree). scripts/spare_eco.py chose them (build/flow/spare/spares_used.txt).
 [frozen]
 start = "build/base/source/build/flow/final/quenda_corr.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = [
-  "rebuffer9034", "remap12143", "remap12142", "rebuffer12712", "rebuffer12690", "rebuffer12689",
-  "_26872_", "_26873_", "_26874_", "_26875_", "_26876_", "_26877_",
-  "_26879_", "_26880_", "_26881_", "_26882_", "_26883_", "_26884_",
-  "_26886_", "_36945_", "_36946_", "_48082_", "_49610_", "_49611_",
-  "_49613_", "_49614_", "_49615_", "_49616_", "_49617_", "_49618_",
-  "_49619_", "_49620_", "_49633_", "_49634_", "_49707_", "_49708_",
-  "_49709_", "_49711_",
-  "spare_*_flop"]
-reason = "gates of the old cones swept after the functional change (removed), and spare flip-flops added with their clocks tied low"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_07_06_flop", "spare_08_06_flop"]
+reason = "the two spare flip-flops that the metal-only change joined to the status clock's tree (status_hold[41]) and to ring_clk's tree (copy_profile_busy), as new sinks"
