@@ -10,7 +10,7 @@ HANDOFF_GDS ?= $(FINAL_GDS)
 HANDOFF_TAPS ?= $(FLOORPLAN_DIR)/taps.txt
 
 # the run that the layout comes from, named in every report and in doc/pins.rst
-HANDOFF_RUN ?= r18
+HANDOFF_RUN ?= r19
 
 # the whole sign-off run of that layout: its slacks and parasitics, its static IR run, and the
 # current density check on that IR run
