@@ -17,17 +17,20 @@ width = int(globals().get("width", 2000))
 threads = int(globals().get("threads", 2))
 lefs = [os.environ["TECH_LEF"], os.environ["SC_LEF"]] + os.environ["ADDITIONAL_LEFS"].split()
 
-# marked instances, the first word of each line of one or more lists
+# marked instances, the first word of each line of one or more lists; a spare list's line with
+# "used" in its fifth word marks a spare in use
 marked_lists = globals().get("marked_list", "").split()
 marked = {}
+in_use = set()
 for path in marked_lists:
     if not os.path.isfile(path):
         fail(f"no list {path}")
     with open(path) as handle:
-        names = [words[0] for words in map(str.split, handle) if words and not words[0].startswith("#")]
-    if not names:
+        lines = [words for words in map(str.split, handle) if words and not words[0].startswith("#")]
+    if not lines:
         fail(f"no instance in {path}")
-    marked.update(dict.fromkeys(names))
+    marked.update(dict.fromkeys(words[0] for words in lines))
+    in_use.update(words[0] for words in lines if len(words) > 4 and words[4] == "used")
 marked = list(marked)
 
 # macro classes and supply pins from the LEF files
@@ -224,7 +227,7 @@ eco = []
 for name in marked:
     leaf = name.replace("\\", "").split(".")[-1]
     parts = leaf.split("_")
-    if leaf.startswith("spare_") and len(parts) >= 4:
+    if leaf.startswith("spare_") and len(parts) >= 4 and name not in in_use:
         groups.setdefault("_".join(parts[:3]), []).append(name)
     else:
         eco.append(name)
@@ -272,8 +275,9 @@ if marked:
     painter.setFont(font(22))
     metrics = pya.QFontMetrics(font(22))
     x = 30
-    for colour, text in ((eco_colour, f"cells added by the ECO: {len(eco)}"),
-                         (spare_colour, f"spare groups: {len(groups)}, with {spare_cells} cells")):
+    changed = f"spare cells in use: {len(eco)}" if in_use else f"cells added by the ECO: {len(eco)}"
+    for colour, text in ((eco_colour, changed),
+                         (spare_colour, f"spare groups: {len(groups)}, with {spare_cells} {'unused ' if in_use else ''}cells")):
         painter.setPen(pen(colour))
         painter.setBrush(pya.QBrush())
         if colour == eco_colour:

@@ -6,10 +6,11 @@ ROUTED_IMAGE_DEF ?= $(FINAL_DEF)
 ROUTED_IMAGE ?= $(FINAL_DIR)/$(DESIGN_NAME).png
 ROUTED_IMAGE_WIDTH ?= 2000
 
-# the same layout dimmed, under the cells that the ECO added and the spare groups; MARKED_LIST
-# takes one or more lists, of instance names or of the spare list's lines
+# the same layout dimmed, under the cells that the ECO added (none since release 1.2), the spare
+# cells in use and the spare groups; MARKED_LIST takes one or more lists, of instance names or of
+# the spare list's lines
 MARKED_IMAGE ?= $(FINAL_DIR)/$(DESIGN_NAME)_marked.png
-MARKED_LIST ?= $(ADDED_LIST) $(SPARE_LIST)
+MARKED_LIST ?= $(SPARE_LIST)
 
 IMAGE_DIR := $(FLOW_DIR)/images
 
