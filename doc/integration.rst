@@ -69,19 +69,36 @@ interface", and its construction in "Quenda-CORR design specification".
 
 Every measured figure in this document names the run that it comes from.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is the layout of run r18. Against release 1.0 (run r17) it changes
-the function in two places, as "Quenda-CORR interface" states: ``m_axis_tlast``
-ends each channel's packet, on bin ``BINS-1`` of channel 0 as well as of
-channel 1, and bits 15:8 of ``ID`` read ``REVISION`` 0x02. The change was made
-on the routed layout of 1.0. Every cell of 1.0 keeps its place, and the
-outline, the pins and their order, the supply taps and the clock trees are
-those of 1.0, so an abstract or a floorplan made for 1.0 still fits. The
-timing views, the netlist, the SPEF and the GDS must be taken anew. The block
-also carries spare cells (`Spare cells`_), and the delivered SPEF is now
-sign-off's extraction (`Agreement of the views with sign-off`_).
+Release 1.2 is the layout of run r19. Against release 1.1 (run r18) it changes
+the function in two places, as "Quenda-CORR interface" states: ``STATUS`` bit 9
+reads ``PROFILE_BUSY``, which tells firmware that a profile is still owed to
+the stream (with the stop sequence before BIST or a core reset in "Quenda-CORR
+interface", Stopping before BIST or a core reset), and ``REVISION`` reads 0x03.
+The change was made in metal and via layers only, on eleven spare cells of
+release 1.1 (`Spare cells`_): every cell, fill included, is where it was in
+1.1, so the base layers of 1.1 stand and only these masks change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks that change
+     - Masks that stay
+   * - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - every base layer (wells, Activ, GatPoly, implants, Cont), Metal1,
+       TopVia1, TopMetal1, TopVia2, TopMetal2
+
+``make mask-list`` compares the 1.1 and 1.2 GDS layer by layer and writes the
+list (``runs/mask_list_1_2.txt``, generated), and fails if a base layer
+differs. The outline, the pins and their order, the supply taps and the clock
+trees are those of 1.1, so an abstract or a floorplan made for 1.1 still fits.
+The timing views, the netlist, the SPEF and the GDS must be taken anew.
+
+Release 1.1 (run r18) ended each channel's packet with ``m_axis_tlast``, set
+``REVISION`` to 0x02 and added the spare cells, as a functional change on the
+routed layout of release 1.0 (run r17) with its placement kept.
 
 Outline and layers
 ------------------
@@ -680,8 +697,8 @@ Each group holds two inverters (``sg13g2_inv_1``), a two-input NAND
 a scan flip-flop with reset (``sg13g2_sdfrbpq_1``), named
 ``spare_<row>_<column>_<kind>``. Every input is tied low through the group's
 three tie cells (``spare_<row>_<column>_tie0`` to ``tie2``), the outputs are
-open, and all of them are marked ``dont_touch``. The flip-flops are on no scan
-chain and no clock tree.
+open, and all of them are marked ``dont_touch``. An unused flip-flop is on no
+scan chain and no clock tree.
 
 The groups stand on a staggered lattice of 220 by 170 um, each moved to where
 the rows held room for it, with more groups where a logic cell would otherwise
@@ -702,16 +719,42 @@ places from the final DEF (``build/flow/final/spare_cells.txt``, generated).
      - median 71 um, 86.7% within 100 um, at most 125 um
 
 A metal-only change uses a spare by cutting its input from the tie net and
-joining it to the nets it needs. A spare flip-flop gets its clock from the
-nearest leaf net of the ``clk`` tree (``clknet_leaf_*``): its ``CLK`` pin is cut
-from the tie net and joined to a leaf whose buffer drives fewer than eight
-sinks, since the library allows eight, or to the group's buffer driven from
-such a leaf. Its ``RESET_B``, tied low so that it holds 0, is joined to the
-nearest net of the core reset tree (``core_reset_tree_net_*``) for the ``clk``
-domain. ``SCE`` and ``SCD`` stay tied low, so the flip-flop stays out of scan
-and its output must be observed through the logic that it drives. Every such
-change must be timed again at both corners, with the added load on the leaf
-and the reset net.
+joining it to the nets it needs, and routes again only the nets whose pins
+changed (``make spare``, ``scripts/spare_eco.py`` on ``flow/spare_patch.txt``).
+A spare flip-flop takes its clock from a leaf of its own clock's tree with
+fewer than eight sinks, since the library allows eight: the leaf of its scan
+chain neighbours, or the leaf whose clock arrival lies within 0.05 ns of
+theirs. Its ``RESET_B`` goes to the reset tree of its domain, or to a spare
+inverter whose input stays tied low where the register has no reset. It joins
+the scan chain whose hop passes nearest, with ``SCE`` from the nearest
+scan-enable leaf, and the scan record follows. Every such change must be timed
+again at both corners.
+
+Release 1.2 uses eleven spares of three groups. The spare list marks each with
+"used" and its role (``build/flow/final/spare_cells.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Use in release 1.2
+   * - ``spare_07_06_flop``, ``spare_07_06_inv_a``
+     - ``status_hold[41]``, the ``PROFILE_BUSY`` bit of the status snapshot,
+       on the status clock gate's tree, in scan chain 6; the inverter holds
+       its reset high
+   * - ``spare_08_06_flop``, ``spare_08_06_nand``, ``spare_08_06_inv_a``,
+       ``spare_08_06_mux``
+     - ``copy_profile_busy``, its ``ring_clk`` copy, with its next state, in
+       scan chain 5
+   * - ``spare_08_07_nand``, ``spare_08_07_mux``, ``spare_08_07_inv_a``
+     - bit 8 of the register read data (``REVISION`` 0x03)
+   * - ``spare_07_06_nand``, ``spare_07_06_mux``
+     - bit 9 of the register read data (``PROFILE_BUSY``)
+
+The other 100 groups are untouched. The three used groups keep their NOR,
+XOR, buffer and second inverter, and ``spare_08_07`` its flip-flop. The ring
+node has one group within 100 um (``spare_08_07``), and the next lies 160 um
+away (``runs/r19_spare_eco.rst``, Spare reach).
 
 Left to the chip
 ----------------

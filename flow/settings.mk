@@ -96,18 +96,6 @@ export ECO_SETUP_MARGIN = 0.3
 export GDS_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach cell,$(SRAM_CELLS),$(call macro_view,gds/$(cell).gds))
 
-# spare groups: a staggered lattice, each point moved up to the reach to where the fill leaves
-# room for a group (40 um of cells, the scan flip-flop 16.8 um long) within the window around it,
-# and more groups where a logic cell would be farther than the radius (doc/integration.rst, Spare
-# cells)
-export SPARE_PITCH_X = 220
-export SPARE_PITCH_Y = 170
-export SPARE_REACH = 60
-export SPARE_RADIUS = 120
-export SPARE_ROOM = 60
-export SPARE_LONGEST = 17
-export SPARE_WINDOW = 15
-
 # spare change: the largest difference in clock arrival between a new flip-flop's leaf and its scan
 # chain neighbours' (shift, fast corner). A flop's clock-to-output exceeds its hold time by about
 # 0.29 ns at that corner, so a hop keeps over 0.1 ns beyond the uncertainty and the hold goal.
