@@ -227,7 +227,11 @@ command in Verilator:
 
 The mutant draw over the RTL of release 1.2 holds the same mutants as that of
 release 1.1. Mutant 1 stood as a survivor again because its proof did not
-finish in time, as foreseen under `Surviving mutants`_. CI runs
+finish in time, as foreseen under `Surviving mutants`_. In the release run of
+release 1.2 (``runs/release_1.2.rst``) 28 of 30 were caught over all modules
+and 18 of 20 in control logic: the survivors were 1 and 17, and 95 and 102,
+and mutant 2 was set aside by rule (it changes only a RAM's idle pins, unused
+reads or order of words, or scan mode) and redrawn. CI runs
 ``profile-busy``, ``profile-busy-bad`` and ``stop-single``.
 
 Known weaknesses of these checks:
