@@ -6,8 +6,8 @@ radar SoC. It takes one complex 12-bit sample every sixth cycle of its 120 MHz
 core clock ``clk``, sends each finished range profile on a 64-bit AXI4-Stream,
 and is configured over a register ring on its own 25 MHz clock ``ring_clk``.
 The block is hardened flat in IHP SG13G2 with 12 SRAM macros, about 39,900
-placed standard cells (42,866 in run r18, 1,133 of them spare cells and their
-ties), eight scan chains and a March C-
+placed standard cells (42,866 in run r19, 1,133 of them spare cells and their
+ties, 11 of those in use), eight scan chains and a March C-
 memory BIST. Its function, ports and registers are specified in "Quenda-CORR
 interface", and its construction in "Quenda-CORR design specification".
 
@@ -312,7 +312,7 @@ Clock insertion delay
 
 The SoC's clock tree balances the clock at its own port registers against the
 mean clock arrival at the block's registers. The figures below are from
-``clock_arrival.txt`` of the hand-off of run r18, on the delivered SPEF of each
+``clock_arrival.txt`` of the hand-off of run r19, on the delivered SPEF of each
 corner, in the ``func`` mode. Each arrival is taken midway between early and
 late, and clock gates are left out.
 
@@ -323,18 +323,18 @@ late, and clock gates are left out.
      - slow, mean (min to max)
      - typ, mean (min to max)
      - fast, mean (min to max)
-   * - ``clk``, 6,385 registers
+   * - ``clk``, 6,386 registers
      - 1.825 ns (1.745 to 2.018)
      - 1.191 ns (1.129 to 1.333)
      - 0.822 ns (0.772 to 0.941)
    * - ``clk``, 40 macro clock pins
-     - 1.820 ns (1.745 to 1.881)
+     - 1.820 ns (1.745 to 1.882)
      - 1.186 ns (1.129 to 1.220)
      - 0.818 ns (0.772 to 0.848)
-   * - ``ring_clk``, 538 registers
-     - 1.259 ns (1.151 to 1.339)
-     - 0.800 ns (0.731 to 0.846)
-     - 0.539 ns (0.492 to 0.567)
+   * - ``ring_clk``, 539 registers
+     - 1.260 ns (1.152 to 1.340)
+     - 0.800 ns (0.732 to 0.846)
+     - 0.539 ns (0.493 to 0.567)
 
 The delivered constraints do not refer to the mean itself. For each clock they
 count the port budgets from the clock pin of one register of the block, the one
@@ -392,8 +392,8 @@ Hold margin). The flow's last repair round works on the extracted wires of the
 routed layout at the slow and fast corners and repairs hold to 0.07 ns, since
 its slack lies within 0.02 ns of sign-off's.
 
-In run r18 sign-off reads a worst hold slack of +0.120 ns at the fast corner in
-every mode, and a worst setup slack of +0.553 ns (``func``, slow corner).
+In run r19 sign-off reads a worst hold slack of +0.120 ns at the fast corner in
+every mode, and a worst setup slack of +0.556 ns (``func``, slow corner).
 
 Agreement of the views with sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -427,13 +427,13 @@ stops if a slack differs from sign-off's by more than the tolerance, and
 Sign-off and the flow's routed stages extract the layout with OpenROAD's
 extractor and the platform's nominal rules, and the delivered SPEF is extracted
 the same way. Each corner's file is the nominal extraction with the corner's
-capacitance factor in its capacitance unit. In the hand-off of run r18 the
+capacitance factor in its capacitance unit. In the hand-off of run r19 the
 three files are those of sign-off's run apart from their date line, and every
-slack on them lies within 0.004 ns of sign-off's in every mode and corner. That
+slack on them lies within 0.005 ns of sign-off's in every mode and corner. That
 difference is the same on sign-off's own parasitics, and comes from the
 constraints as written out, in which a reference register stands in for the
 mean arrival. A slow SPEF with the typical capacitance reads ``func`` setup
-0.027 ns above sign-off's in run r18 (0.016 ns in r17), and
+0.024 ns above sign-off's in run r19 (0.027 ns in r18), and
 ``make handoff-bad`` checks that the tolerance refuses it.
 
 The hand-off of release 1.0 delivered the router's own extraction instead, which
@@ -446,8 +446,8 @@ The timing models differ from sign-off for these reasons:
   ``mbist`` modes are not in them.
 - Their constraints have no driving cell, since the model would count it into
   every arc, clock ports included. Sign-off drives every input from
-  ``sg13g2_buf_4``, and at the SoC the real driver takes its place. In run r18
-  the sessions that wrote the models read the worst setup slack 0.011 ns above
+  ``sg13g2_buf_4``, and at the SoC the real driver takes its place. In run r19
+  the sessions that wrote the models read the worst setup slack 0.008 ns above
   sign-off's at the slow corner, 0.050 ns above at the typical corner and
   0.031 ns above at the fast corner, and every hold slack within 0.001 ns of
   sign-off's. With the constraints as given, the same sessions read sign-off's
@@ -553,7 +553,7 @@ Static drop and current density scale with current, so the figures at 1.25
 times are scaled from the run at the workload's power. Glitch power is not
 counted.
 
-The figures are those of run r18: its sign-off run's static IR analysis at the
+The figures are those of run r19: its sign-off run's static IR analysis at the
 workload's power, scaled to 1.25 times, and ``make current-density`` on the
 currents of that analysis, both written to ``power.txt`` of the hand-off.
 
@@ -562,7 +562,7 @@ currents of that analysis, both written to ``power.txt`` of the hand-off.
    :widths: 44 28 28
 
    * - Figure
-     - Value (run r18)
+     - Value (run r19)
      - Limit
    * - Power at the workload
      - 83.80 mW, of which macros 30.95 mW and clock 9.45 mW
@@ -571,7 +571,7 @@ currents of that analysis, both written to ``power.txt`` of the hand-off.
      - 104.75 mW
      -
    * - Static drop at 1.25 times, VDD
-     - 8.68 mV, 0.723% of 1.2 V (8.67 mV at cells, 8.21 mV at macros)
+     - 8.68 mV, 0.723% of 1.2 V (8.68 mV at cells, 8.21 mV at macros)
      - 2%
    * - Static drop at 1.25 times, VSS
      - 9.28 mV, 0.773% of 1.2 V (9.28 mV at cells, 8.66 mV at macros)
@@ -634,11 +634,12 @@ mode, with the port budgets above.
    :header-rows: 1
 
    * - Figure
-     - Value (run r18)
+     - Value (run r19)
    * - Chains
-     - 8: chain 0 of 862 flops, chains 1 to 7 of 863 (6,903 in all)
+     - 8: chain 0 of 862 flops, chains 1 to 4 and 7 of 863, chains 5 and 6
+       of 864 (6,905 in all)
    * - Scan shift on the final netlist
-     - Zeros, ones and random data through every chain, 5,242 shift cycles
+     - Zeros, ones and random data through every chain, 5,248 shift cycles
        at 40 ns, passed
 
 Memory BIST
@@ -650,7 +651,10 @@ ports at the ``clk`` rate, with ``test_mode`` and ``scan_en`` at 0 as the
 inside. While it is high the core is held idle as in a core reset.
 ``mbist_done`` rises when the test ends and stays high until ``mbist_en``
 falls, and ``mbist_fail`` is valid while ``mbist_done`` is high. Lowering
-``mbist_en`` releases the core. The test leaves every macro cleared, so a code
+``mbist_en`` releases the core. Raising it cuts a packet that is on its way, so
+firmware that must lose none follows the stop sequence of "Quenda-CORR
+interface", Stopping before BIST or a core reset, and waits for
+``PROFILE_BUSY`` to read 0 first. The test leaves every macro cleared, so a code
 must be loaded and committed again before the next start. The rules for a
 request that ends early and for commands during the test are given in
 "Quenda-CORR interface", Memory BIST.
@@ -681,7 +685,7 @@ request that ends early and for commands during the test are given in
    :header-rows: 1
 
    * - Figure
-     - Value (run r18)
+     - Value (run r19)
    * - Test duration, ``mbist_en`` rising to ``mbist_done`` rising
      - 5,136 ``clk`` cycles
    * - Result on the final netlist
@@ -700,7 +704,8 @@ three tie cells (``spare_<row>_<column>_tie0`` to ``tie2``), the outputs are
 open, and all of them are marked ``dont_touch``. An unused flip-flop is on no
 scan chain and no clock tree.
 
-The groups stand on a staggered lattice of 220 by 170 um, each moved to where
+The groups were placed in release 1.1. They stand on a staggered lattice of
+220 by 170 um, each moved to where
 the rows held room for it, with more groups where a logic cell would otherwise
 be farther than 120 um from one. Channels between the macro rows hold groups
 too. ``scripts/eco_lists.py`` writes the list of spare cells with their
@@ -710,11 +715,13 @@ places from the final DEF (``build/flow/final/spare_cells.txt``, generated).
    :header-rows: 1
 
    * - Figure
-     - Value (run r18)
+     - Value (run r19)
    * - Groups, spare logic cells, tie cells
      - 103, 824, 309
    * - Spare logic cells against the layout's logic cells
      - 2.1% of 39,499
+   * - Spare cells in use, spare logic cells left
+     - 11 (release 1.2), 813
    * - Distance from a logic cell to the middle of the nearest group
      - median 71 um, 86.7% within 100 um, at most 125 um
 
@@ -767,11 +774,10 @@ were not checked on the block, and the SoC must add metal fill over the block
 and check density at the chip level.
 
 The block's sign-off runs the kit's whole DRC deck, the extra rules included.
-On the GDS of run r18 it found no marker, and the DRC check took 37 minutes
-(2,244 s) in the whole sign-off run, against 32 minutes on release 1.0's GDS.
-The sign-off command leaves the extra rules out of a release run of a block
-over 10,000 cells, so for release 1.1 they count from the whole run before it,
-on the same GDS file.
+On the GDS of run r19 it found no marker, and the DRC check took 38 minutes
+(2,263 s) in the whole sign-off run. The sign-off command leaves the extra
+rules out of a release run of a block over 10,000 cells, so for releases 1.1
+and 1.2 they count from the whole run before it, on the same GDS file.
 
 The insides of the SRAM macros are the kit's black boxes and were not checked
 by the block's sign-off.
