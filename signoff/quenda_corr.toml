@@ -3,10 +3,14 @@ include = "signoff/quenda_corr.limits.toml"
 patience = 3
 design = "design.json"
 
+# the final layout's folder; -D layout=... judges another build of it
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/quenda_corr.v"
-def = "build/flow/final/quenda_corr.def"
-gds = "build/flow/final/quenda_corr.gds"
+def = "$layout/quenda_corr.def"
+gds = "$layout/quenda_corr.gds"
 
 # The views of the PDK's SRAM library, which the flow reads too. The platform's copy of the 64x64
 # Liberty gives the output load limit in farads in a file counted in pF.
