@@ -6,6 +6,10 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1
 # $(call run_synthesis,OUT_DIR)
 run_synthesis = gatesyn tools/synth.tcl $(1) $(THREADS) $(DESIGN_NAME) $(RTL_FILES) > $(1)/synth.log 2>&1
 
+# The router's hold repair also pads ends that meet the margin, up to about twice it, which gave
+# release 1.1 most of its 2,386 hold cells; this option keeps nothing in hand at those ends.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # $(call run_layout,SCRIPT,LOG)
 run_layout = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
