@@ -21,3 +21,25 @@ hold-buffers:
 	  $(call run_layout,flow/hold_buffers.tcl,$(REPORTS_DIR)/hold_buffers.log) || { tail -n 30 $(REPORTS_DIR)/hold_buffers.log; exit 1; }
 	@python3 scripts/hold_buffer_classes.py --paths $(HOLD_PATHS) --def $(HOLD_DEF) --netlist $(HOLD_NETLIST) \
 	  $(addprefix --stage ,$(HOLD_STAGES)) --margin $(HOLD_MARGIN) --out $(REPORTS_DIR)/hold_buffers.txt
+
+# power of a signed-off layout by class and by module group, from the per-instance table of its
+# sign-off run; POWER_LAYOUT names the layout in the first line of the table
+
+POWER_INSTANCES ?= $(FLOW_DIR)/so_full/power/instances.tsv
+POWER_REPORT ?= $(dir $(POWER_INSTANCES))../report.json
+POWER_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
+POWER_SYNTH ?= $(SYNTH_NETLIST)
+POWER_DEF ?= $(FINAL_DEF)
+POWER_LIBERTY ?= $(LIB_FILES)
+POWER_LAYOUT ?= the final layout in $(FINAL_DIR)
+POWER_SPLIT ?= $(REPORTS_DIR)/power_split.txt
+POWER_NAMES := POWER_INSTANCES POWER_NETLIST POWER_SYNTH POWER_DEF POWER_SPLIT
+
+.PHONY: power-split
+power-split:
+	@for file in $(POWER_INSTANCES) $(POWER_REPORT) $(POWER_NETLIST) $(POWER_SYNTH) $(POWER_DEF) $(POWER_LIBERTY); do \
+	  test -f $$file || { echo "power-split: $$file is missing"; exit 1; }; done
+	@mkdir -p $(dir $(POWER_SPLIT))
+	@python3 scripts/power_split.py --instances $(POWER_INSTANCES) --report $(POWER_REPORT) --netlist $(POWER_NETLIST) \
+	  --synthesis $(POWER_SYNTH) --def $(POWER_DEF) --liberty $(POWER_LIBERTY) --layout "$(POWER_LAYOUT)" \
+	  --command "make power-split $(foreach name,$(POWER_NAMES),$(name)=$($(name))) POWER_LAYOUT='$(POWER_LAYOUT)'" --out $(POWER_SPLIT)
