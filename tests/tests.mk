@@ -189,6 +189,63 @@ sram-rule-bad:
 	  || { tail -n 20 $(SRAM_RULE_BAD_DIR)/run.log; echo "sram-rule-bad: failed for another reason"; exit 1; }
 	@echo "sram-rule-bad: the assertion caught BIST_EN rising with an access in $$(grep -c '$(SRAM_RULE_MESSAGE)' $(SRAM_RULE_BAD_DIR)/run.log) wrappers, as expected"
 
+# Memory faults in copies of the PDK's two-port model: a cell stuck at 0 or at 1 in accumulator
+# channel 1 buffer 0 Q (address 100, bit 7), bit 9 of BIST_FAIL_MAP, and an address fault in
+# channel 0 buffer 1 I (address 100 reaches the row of 101), bit 6. The bench is given the map it
+# must end with (+fail_map), so BIST PASS needs exactly that map at the pins, in STATUS and over the
+# ring.
+
+STUCK_INSTANCE ?= u_acc_c1_b0_q
+ADDRESS_FAULT_INSTANCE ?= u_acc_c0_b1_i
+sram_fault_stuck_0 = --instance $(STUCK_INSTANCE) --address 100 --bit 7 --value 0
+sram_fault_stuck_1 = --instance $(STUCK_INSTANCE) --address 100 --bit 7 --value 1
+sram_fault_address = --instance $(ADDRESS_FAULT_INSTANCE) --fault address --address 100 --row 101
+
+# $(call sram_fault,DIR,SOURCES,FAULT,FAIL MAP,LABEL): bist_tb with FAULT, which exactly one macro
+# must take, ending with BIST_FAIL_MAP at FAIL MAP (three hex digits); LABEL is added to wrong if not
+sram_fault = mkdir -p $(1); \
+  if ! $(PYTHON_TEST) scripts/make_stuck_sram.py --model $(SRAM_2P_CORE) --output $(1)/sram_2p.sv $(sram_fault_$(3)) > $(1)/model.log 2>&1; then \
+    echo "$(5): $$(tail -n 1 $(1)/model.log)"; wrong="$$wrong $(5)"; \
+  else \
+    $(call run_gate_level,$(1),bist_tb,$(2) +fail_map=$(4),$(filter-out $(SRAM_2P_CORE),$(KIT_MODELS)) $(abspath $(1))/sram_2p.sv); status=$$?; \
+    taken=$$(cat $(1)/run.log 2>/dev/null | grep -c -E '^(stuck cell|address fault): '); \
+    if [ "$$taken" -ne 1 ]; then echo "$(5): $$taken macros took the fault ($(sram_fault_$(3))), expected 1"; wrong="$$wrong $(5)"; \
+    elif [ $$status -eq 0 ] && grep -q '^BIST PASS: .*fail map 0x$(4)$$' $(1)/run.log; then \
+      echo "$(5): $$(grep -m 1 '^PASS mbist_fail' $(1)/run.log), $$(grep -m 1 '^PASS BIST_FAIL_MAP read' $(1)/run.log)"; \
+    else echo "$(5): expected fail map 0x$(4), $$(grep -m 1 -h '^FAIL' $(1)/run.log || echo "no verdict (exit $$status), see $(1)/run.log")"; \
+      wrong="$$wrong $(5)"; fi; \
+  fi;
+
+# Sign-off's mutant 95 (tests/faults/mutant_95.patch) holds the BIST data at 0. The stuck-at-0 cell
+# and the address fault must fail the march on the RTL and pass it on the mutant, and the stuck-at-1
+# cell must fail it on both.
+
+BIST_FAULTS_DIR := $(TESTS_DIR)/bist_faults
+BIST_FAULTS_TREE ?= .
+MUTANT_95_PATCH ?= tests/faults/mutant_95.patch
+MUTANT_95_TREE := $(BIST_FAULTS_DIR)/mutant_95/tree
+bist_faults_design = $(addprefix $(abspath $(BIST_FAULTS_TREE))/,$(DESIGN_FILES)) $(abspath tests/bist_tb.sv)
+bist_faults_mutant = $(addprefix $(abspath $(MUTANT_95_TREE))/,$(DESIGN_FILES)) $(abspath tests/bist_tb.sv)
+
+.PHONY: bist-faults bist-netlist-faults
+
+bist-faults:
+	@rm -rf $(BIST_FAULTS_DIR) && mkdir -p $(MUTANT_95_TREE)
+	@echo "bist-faults: the RTL under $(BIST_FAULTS_TREE), and a copy with $(MUTANT_95_PATCH)"
+	@wrong=""; \
+	  $(call sram_fault,$(BIST_FAULTS_DIR)/design.stuck_0,$(bist_faults_design),stuck_0,200,design/stuck_0) \
+	  $(call sram_fault,$(BIST_FAULTS_DIR)/design.stuck_1,$(bist_faults_design),stuck_1,200,design/stuck_1) \
+	  $(call sram_fault,$(BIST_FAULTS_DIR)/design.address,$(bist_faults_design),address,040,design/address) \
+	  if cp -r $(BIST_FAULTS_TREE)/rtl $(MUTANT_95_TREE)/ \
+	    && (cd $(MUTANT_95_TREE) && patch -p1 -s -N -i $(abspath $(MUTANT_95_PATCH)) < /dev/null) \
+	    && ! diff -rq $(BIST_FAULTS_TREE)/rtl $(MUTANT_95_TREE)/rtl > /dev/null; then \
+	    $(call sram_fault,$(BIST_FAULTS_DIR)/mutant_95.stuck_0,$(bist_faults_mutant),stuck_0,000,mutant_95/stuck_0) \
+	    $(call sram_fault,$(BIST_FAULTS_DIR)/mutant_95.stuck_1,$(bist_faults_mutant),stuck_1,200,mutant_95/stuck_1) \
+	    $(call sram_fault,$(BIST_FAULTS_DIR)/mutant_95.address,$(bist_faults_mutant),address,000,mutant_95/address) \
+	  else echo "mutant_95: $(MUTANT_95_PATCH) did not apply to a copy of the RTL, or changed nothing"; wrong="$$wrong mutant_95"; fi; \
+	  test -z "$$wrong" || { echo "bist-faults: not as expected:$$wrong"; exit 1; }
+	@echo "bist-faults: the stuck-at-0 cell and the address fault failed the march on the RTL and passed it on mutant 95, and the stuck-at-1 cell failed it on both, as expected"
+
 # gate-level checks on GATE_NETLIST, by default the routed netlist; the placed one is
 # $(FLOW_DIR)/place/place.v. The chains are those of the stitching record.
 
@@ -281,6 +338,20 @@ bist-netlist-bad:
 	@grep -q "^FAIL mbist_fail = 1" $(BIST_BAD_DIR)/run.log && grep -q "^FAIL BIST_FAIL_MAP read 0x00000200," $(BIST_BAD_DIR)/run.log \
 	  || { echo "bist-netlist-bad: the failure is not mbist_fail with bit 9 alone"; exit 1; }
 	@echo "bist-netlist-bad: the stuck cell gave mbist_fail = 1 and bit 9 alone in BIST_FAIL_MAP, as expected"
+
+# the stuck-at-0 cell and the address fault of bist-faults, on the netlist
+
+BIST_NETLIST_FAULTS_DIR := $(CHECKS_DIR)/bist_faults
+
+bist-netlist-faults:
+	@$(call need_file,$(GATE_NETLIST),memory BIST)
+	@rm -rf $(BIST_NETLIST_FAULTS_DIR) && mkdir -p $(BIST_NETLIST_FAULTS_DIR)
+	@echo "bist-netlist-faults: $(GATE_NETLIST)"
+	@wrong=""; \
+	  $(call sram_fault,$(BIST_NETLIST_FAULTS_DIR)/stuck_0,$(abspath $(GATE_NETLIST) tests/bist_tb.sv),stuck_0,200,stuck_0) \
+	  $(call sram_fault,$(BIST_NETLIST_FAULTS_DIR)/address,$(abspath $(GATE_NETLIST) tests/bist_tb.sv),address,040,address) \
+	  test -z "$$wrong" || { echo "bist-netlist-faults: not as expected:$$wrong"; exit 1; }
+	@echo "bist-netlist-faults: the stuck-at-0 cell gave bit 9 and the address fault bit 6 alone in BIST_FAIL_MAP, with mbist_fail = 1, as expected"
 
 # the four-state reset check of the RTL, on the netlist
 
