@@ -349,6 +349,106 @@ The case still has known weaknesses:
 - Sign-off runs seed 1 alone; ``make bist-start`` and ``make
   bist-start-bad`` cover seeds 1 to 8.
 
+Memory faults
+-------------
+
+The memory test is also run against faulty memories, outside the sign-off
+bench, with ``tests/bist_tb.sv``. It starts the test after reset and reads the
+result at the pins, in ``STATUS`` and in ``BIST_FAIL_MAP`` over the ring,
+before and after ``mbist_en`` falls. ``scripts/make_stuck_sram.py`` writes a
+copy of the PDK's behavioural two-port model with one fault, which only the
+macro whose instance path holds a given name takes, and the run uses the copy
+in place of the kit's model. The bench is given the map that the test must
+leave (``+fail_map``) and passes only if ``mbist_fail`` and exactly that map
+show at every read. A run also fails unless exactly one macro reports the
+fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Fault
+     - Macro and cell
+     - ``BIST_FAIL_MAP``
+   * - Stuck at 0, stuck at 1
+     - ``u_acc_c1_b0_q`` (accumulator channel 1, buffer 0, Q), address 100,
+       bit 7
+     - bit 9 (0x200)
+   * - Address fault
+     - ``u_acc_c0_b1_i`` (channel 0, buffer 1, I): address 100 reaches the row
+       of 101 on both ports, and row 100 is never written or read
+     - bit 6 (0x040)
+
+March C- finds the cell stuck at 0 at its first read of 1, and the address
+fault when the 1 written through address 100 is read back at 101. With the
+BIST data held at 0 (mutant 95) neither is found, because every write and
+every expected value is 0. A coupling fault is not modelled, and the
+single-port 64x64 macros are not given faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 32 44
+
+   * - Target
+     - Design
+     - Faults and the map each must leave
+   * - ``bist-faults``
+     - RTL files of ``design.json``, and a copy of ``rtl/`` with
+       ``tests/faults/mutant_95.patch``
+     - RTL: stuck at 0 and stuck at 1 (0x200), address fault (0x040).
+       Mutant: stuck at 0 and address fault (0), stuck at 1 (0x200).
+   * - ``bist-netlist-faults``
+     - ``GATE_NETLIST``
+     - stuck at 0 (0x200), address fault (0x040)
+   * - ``bist-netlist-bad``
+     - ``GATE_NETLIST``
+     - stuck at 1, which must fail the bench with ``mbist_fail`` 1 and 0x200
+
+The results on the RTL of release 1.2 and on the final netlist of its release
+run (``mbist_fail`` and ``BIST_FAIL_MAP``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Fault
+     - RTL
+     - Mutant 95
+     - Final netlist
+   * - Stuck at 0
+     - 1, 0x200
+     - 0, 0
+     - 1, 0x200
+   * - Stuck at 1
+     - 1, 0x200
+     - 1, 0x200
+     - 1, 0x200
+   * - Address fault
+     - 1, 0x040
+     - 0, 0
+     - 1, 0x040
+
+Every march ended 5,136 ``clk`` cycles after ``mbist_en`` rose. ``make
+bist-faults`` (six runs) took 4 to 5 seconds of wall time, and ``make
+bist-netlist-faults`` (two runs) 5 seconds.
+
+Both targets were seen to fail on bad inputs:
+
+- With ``MUTANT_95_PATCH=tests/faults/start_after_bist_taken.patch``, a
+  change that leaves the march alone, the stuck cell at 0 and the address
+  fault failed the runs of that copy with ``FAIL mbist_fail = 1 with
+  mbist_done, expected 0``.
+- With ``BIST_FAULTS_TREE`` set to a copy of the RTL that holds the mutant,
+  the same two faults failed the design's runs with ``FAIL mbist_fail = 0
+  with mbist_done, expected 1``, and the patch did not apply a second time.
+- An empty patch (``MUTANT_95_PATCH=/dev/null``) failed as one that did not
+  apply or changed nothing.
+- ``STUCK_INSTANCE=u_acc_c1_b0_x``, which names no macro, failed both targets
+  with ``0 macros took the fault``, and ``ADDRESS_FAULT_INSTANCE=u_acc``
+  failed with ``8 macros took the fault``.
+- ``SIM_SECONDS=1`` failed every run with no verdict (exit 124), and a
+  missing ``GATE_NETLIST`` failed with ``FAIL memory BIST: ... is missing``.
+
 Surviving mutants
 -----------------
 
@@ -406,13 +506,23 @@ signoff/quenda_corr.toml --only lock,design,bench,coverage,mutants``).
        design. The core is held idle during the test, and a sample is always
        written before it is read.
    * - 95
-     - ``memory_bist.sv:128``: the BIST data bit never leaves 0, so every
-       march element writes and expects 0.
-     - None. With good memories the test passes either way and leaves every
-       macro cleared. Showing it needs a macro fault that only a 1 pattern
-       finds, which the bench cannot make, or the contents left by a test
-       that ``mbist_en`` ends early, which the interface specification does
-       not state.
+     - ``memory_bist.sv:128``: the case match for ``BIST_MARCH`` is stuck at
+       0 in the logic of ``bist_data``, which keeps its reset value of 0, so
+       every march element writes and expects 0.
+       ``tests/faults/mutant_95.patch`` rebuilds it (the draw with the default
+       seed over the RTL of release 1.2 gives it the same number).
+     - None with good memories, where the test passes either way and leaves
+       every macro cleared. It stays a survivor of the sign-off mutant check,
+       because the bench cannot make a faulty memory, and the interface
+       specification does not state the contents left by a test that
+       ``mbist_en`` ends early. Outside the bench, ``make bist-faults`` runs
+       the march with a faulty copy of the kit's two-port model (`Memory
+       faults`_). On the RTL a cell stuck at 0 and an address fault each give
+       ``mbist_fail`` 1 with their own bit of ``BIST_FAIL_MAP`` (0x200 and
+       0x040). On the mutant both pass with ``mbist_fail`` 0 and a map of 0,
+       and only a cell stuck at 1 fails (0x200), as on the RTL.
+       ``make bist-netlist-faults`` gives the RTL's results for both faults on
+       the final netlist.
    * - 102
      - ``sample_input.sv:76``: ``clear`` (the memory test's hold of the core)
        is taken as 0 in the logic of ``segments_needed`` alone, which then
