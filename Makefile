@@ -22,8 +22,10 @@ SYNTH_SETTINGS := DESIGN_NAME DONT_USE_CELLS THREADS
 FLOORPLAN_SETTINGS := $(SYNTH_SETTINGS) SDC_FILE PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE \
   CORE_MARGIN_X CORE_MARGIN_Y KEEPOUT_SIZE MACRO_CHANNEL COLUMN_GAP EDGE_CHANNEL IO_PLACER_H IO_PLACER_V \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_MAP
-PLACE_SETTINGS := $(FLOORPLAN_SETTINGS) PLACE_DENSITY MOUTH_DENSITY PIN_EDGE_KEEP SETUP_SLACK_MARGIN TREE_FANOUT
-CTS_SETTINGS := $(PLACE_SETTINGS) TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW HOLD_SLACK_MARGIN
+PLACE_SETTINGS := $(FLOORPLAN_SETTINGS) PLACE_DENSITY MOUTH_DENSITY PIN_EDGE_KEEP SETUP_SLACK_MARGIN TREE_FANOUT \
+  SPARE_PITCH_X SPARE_PITCH_Y SPARE_HALO SPARE_RADIUS SPARE_COVERAGE SPARE_GROUPS SPARE_ANCHOR SPARE_ANCHOR_GROUPS
+CTS_SETTINGS := $(PLACE_SETTINGS) TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW HOLD_SLACK_MARGIN HOLD_REPAIR_ARGS \
+  SRAM_CLOCK_ADVANCE_SLOW SRAM_CLOCK_ADVANCE_FAST
 ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTING_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS DETAILED_ROUTE_ITERATIONS RCX_RULES
 settings = --text "$(foreach name,$(1),$(name)=$($(name)))"
 
@@ -33,7 +35,7 @@ timed = start=$$(date +%s); if $(2); then \
   else status=$$?; tail -n 30 $(3); exit $$status; fi
 
 
-.PHONY: base spare
+.PHONY: base recover
 .PHONY: antenna-strict flow synth floorplan place timing image equiv check-floorplan check-floorplan-bad check-flow check-flow-bad early ci-flow cts global-route route eco finish gds routed-image layout signoff run-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -78,7 +80,8 @@ floorplan: $(FLOORPLAN_ODB)
 PLACE_DIR := $(FLOW_DIR)/place
 PLACE_ODB := $(PLACE_DIR)/place.odb
 PLACE_DEF := $(PLACE_DIR)/place.def
-PLACE_SCRIPTS := flow/place.tcl flow/read_libraries.tcl flow/scan_chains.tcl flow/buffer_trees.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/read_libraries.tcl flow/scan_chains.tcl flow/spares.tcl scripts/spare_sites.py \
+  flow/buffer_trees.tcl
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_ODB) FORCE
 	@$(STAMP) $@ $(FLOORPLAN_ODB) $(PLACE_SCRIPTS) $(CONSTRAINTS) $(call settings,$(PLACE_SETTINGS)) --text '$(value run_layout)'
@@ -90,6 +93,12 @@ $(PLACE_ODB): $(PLACE_DIR)/inputs.sha
 $(PLACE_DEF): $(PLACE_ODB)
 
 place: $(PLACE_ODB)
+
+# the spare cells of the placed design, for the gate-level checks on its netlist
+PLACE_SPARE_LIST := $(PLACE_DIR)/spare_cells.txt
+
+$(PLACE_SPARE_LIST): $(PLACE_DEF)
+	@python3 scripts/eco_lists.py --def $< --spares $@ --radius $(SPARE_RADIUS) --anchor $(SPARE_ANCHOR)
 
 # placed timing in every mode, slow corner
 
@@ -110,18 +119,30 @@ $(TIMING_DIR)/summary.txt: $(TIMING_REPORTS)
 timing: $(TIMING_DIR)/summary.txt
 	@cat $<
 
-# clock tree, with setup and hold repair in every mode at both corners
+# clock tree, with setup and hold repair in every mode at both corners; the tree is built on copies
+# of the macros' Liberty files whose clock pins carry the insertion delay that sets them early
 
 CTS_DIR := $(FLOW_DIR)/cts
 CTS_ODB := $(CTS_DIR)/cts.odb
 SCENE_SCRIPTS := flow/read_libraries.tcl flow/read_scenes.tcl
+TREE_LIBRARY_DIR := $(CTS_DIR)/libraries
+SRAM_SLOW_LIBS := $(filter $(SRAM_DIR)/%,$(SLOW_LIB_FILES))
+SRAM_FAST_LIBS := $(filter $(SRAM_DIR)/%,$(FAST_LIB_FILES))
+tree_libraries = python3 scripts/clock_tree_path.py --delay $(SRAM_CLOCK_ADVANCE_SLOW) --out-dir $(TREE_LIBRARY_DIR) $(SRAM_SLOW_LIBS) \
+  && python3 scripts/clock_tree_path.py --delay $(SRAM_CLOCK_ADVANCE_FAST) --out-dir $(TREE_LIBRARY_DIR) $(SRAM_FAST_LIBS)
+tree_environment = LIB_FILES="$(filter-out $(SRAM_SLOW_LIBS),$(LIB_FILES)) $(addprefix $(TREE_LIBRARY_DIR)/,$(notdir $(SRAM_SLOW_LIBS)))" \
+  SLOW_LIB_FILES="$(filter-out $(SRAM_SLOW_LIBS),$(SLOW_LIB_FILES)) $(addprefix $(TREE_LIBRARY_DIR)/,$(notdir $(SRAM_SLOW_LIBS)))" \
+  FAST_LIB_FILES="$(filter-out $(SRAM_FAST_LIBS),$(FAST_LIB_FILES)) $(addprefix $(TREE_LIBRARY_DIR)/,$(notdir $(SRAM_FAST_LIBS)))"
 
 $(CTS_DIR)/inputs.sha: $(PLACE_ODB) FORCE
-	@$(STAMP) $@ $(PLACE_ODB) flow/cts.tcl flow/cts_repair.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) $(call settings,$(CTS_SETTINGS)) --text '$(value run_layout)'
+	@mkdir -p $(CTS_DIR) && $(STAMP) $@ $(PLACE_ODB) flow/cts.tcl flow/cts_repair.tcl scripts/clock_tree_path.py $(SCENE_SCRIPTS) $(CONSTRAINTS) \
+	  $(call settings,$(CTS_SETTINGS)) --text '$(value run_layout)'
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha
 	@echo "clock tree, log in $(CTS_DIR)/cts.log"
-	@$(call timed,$(CTS_DIR),$(call run_layout,flow/cts.tcl,$(CTS_DIR)/tree.log) && $(call run_layout,flow/cts_repair.tcl,$(CTS_DIR)/cts.log),$(CTS_DIR)/cts.log)
+	@$(call timed,$(CTS_DIR),$(tree_libraries) > $(CTS_DIR)/tree.log && env $(tree_environment) \
+	  $(call run_layout,flow/cts.tcl,$(CTS_DIR)/tree.log.tmp) && cat $(CTS_DIR)/tree.log.tmp >> $(CTS_DIR)/tree.log \
+	  && $(call run_layout,flow/cts_repair.tcl,$(CTS_DIR)/cts.log),$(CTS_DIR)/cts.log)
 
 cts: $(CTS_ODB)
 	@cat $(CTS_DIR)/cts.slack.txt
@@ -178,17 +199,40 @@ $(eval $(call routed_timing,$(ROUTE_DIR),route))
 route: $(ROUTE_DIR)/route.slack.txt
 	@cat $<
 
-# ECO round on the extracted routed design: last setup and hold repairs, new cells routed alone
+# recovery on the extracted routed design: cells that the repairs upsized or added are taken back
+# where setup slack allows, and the hold that this costs is repaired; changed cells routed alone
+
+RECOVER_DIR := $(FLOW_DIR)/recover
+RECOVER_ODB := $(RECOVER_DIR)/recover.odb
+
+$(RECOVER_DIR)/inputs.sha: $(ROUTE_ODB) $(ROUTE_DIR)/slow.spef $(ROUTE_DIR)/route.slack.txt FORCE
+	@mkdir -p $(RECOVER_DIR) && $(STAMP) $@ $(ROUTE_ODB) $(ROUTE_DIR)/slow.spef $(ROUTE_DIR)/fast.spef flow/recover.tcl flow/eco_route.tcl \
+	  flow/keep_fill.tcl $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) \
+	  $(call settings,$(ROUTE_SETTINGS) RECOVER_SETUP_MARGIN RECOVER_PERCENT ECO_HOLD_MARGIN HOLD_REPAIR_ARGS) --text '$(value run_layout)'
+
+$(RECOVER_ODB): $(RECOVER_DIR)/inputs.sha
+	@echo "recovery, log in $(RECOVER_DIR)/recover.log"
+	@export ECO_INPUT=$(ROUTE_DIR) ECO_INPUT_NAME=route ECO_DIR=$(RECOVER_DIR); \
+	  $(call timed,$(RECOVER_DIR),$(call run_layout,flow/recover.tcl,$(RECOVER_DIR)/recover.log),$(RECOVER_DIR)/recover.log)
+
+$(eval $(call routed_timing,$(RECOVER_DIR),recover))
+
+recover: $(RECOVER_DIR)/recover.slack.txt
+	@cat $<
+
+# ECO round on the extracted recovered design: last setup and hold repairs, new cells routed alone
 
 ECO_DIR := $(FLOW_DIR)/eco
 ECO_ODB := $(ECO_DIR)/eco.odb
 
-$(ECO_DIR)/inputs.sha: $(ROUTE_ODB) $(ROUTE_DIR)/slow.spef FORCE
-	@$(STAMP) $@ $(ROUTE_ODB) $(ROUTE_DIR)/slow.spef $(ROUTE_DIR)/fast.spef flow/eco.tcl flow/keep_fill.tcl $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) $(call settings,$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN) --text '$(value run_layout)'
+$(ECO_DIR)/inputs.sha: $(RECOVER_ODB) $(RECOVER_DIR)/slow.spef $(RECOVER_DIR)/recover.slack.txt FORCE
+	@mkdir -p $(ECO_DIR) && $(STAMP) $@ $(RECOVER_ODB) $(RECOVER_DIR)/slow.spef $(RECOVER_DIR)/fast.spef flow/eco.tcl flow/eco_route.tcl \
+	  flow/keep_fill.tcl $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) \
+	  $(call settings,$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN HOLD_REPAIR_ARGS) --text '$(value run_layout)'
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha
 	@echo "ECO round, log in $(ECO_DIR)/eco.log"
-	@export ECO_INPUT=$(ROUTE_DIR) ECO_INPUT_NAME=route ECO_DIR=$(ECO_DIR); \
+	@export ECO_INPUT=$(RECOVER_DIR) ECO_INPUT_NAME=recover ECO_DIR=$(ECO_DIR); \
 	  $(call timed,$(ECO_DIR),$(call run_layout,flow/eco.tcl,$(ECO_DIR)/eco.log),$(ECO_DIR)/eco.log)
 
 $(eval $(call routed_timing,$(ECO_DIR),eco))
@@ -196,14 +240,14 @@ $(eval $(call routed_timing,$(ECO_DIR),eco))
 eco: $(ECO_DIR)/eco.slack.txt
 	@cat $<
 
-# Release 1.2 is a metal-only change on the routed database of release 1.1, whose cells, fill
-# included, it keeps where they are. That database is rebuilt first, by the flow of the 1.1 release
-# commit from its own files, in a copy of that commit (git archive, so the checkout needs its
-# history). The 1.1 flow rebuilds release 1.0 the same way inside its copy; GIT_DIR lets its git
-# archive read this checkout's history. The inner make is called by name, so that make -n does not
-# start it.
+# Release 1.3 is a new layout of release 1.2's RTL in 1.2's footprint. Release 1.2's final database
+# is rebuilt first, by the flow of the 1.2 release commit from its own files, in a copy of that
+# commit (git archive, so the checkout needs its history); sign-off compares the new layout's pins,
+# their order and the outline with it. The 1.2 flow rebuilds release 1.1, and within it 1.0, the
+# same way inside its copy; GIT_DIR lets their git archive read this checkout's history. The inner
+# make is called by name, so that make -n does not start it.
 
-BASE_COMMIT := ea8f6c7
+BASE_COMMIT := ac58768
 BASE_DIR := $(BUILD_DIR)/base
 BASE_FLOW := $(BASE_DIR)/source/build/flow
 BASE_FINAL := $(BASE_FLOW)/final/$(DESIGN_NAME)
@@ -214,114 +258,28 @@ $(BASE_DIR)/inputs.sha: FORCE
 	@mkdir -p $(BASE_DIR) && $(STAMP) $@ --text "$(BASE_COMMIT) THREADS=$(THREADS)"
 
 $(BASE_ODB): $(BASE_DIR)/inputs.sha
-	@echo "release 1.1 rebuilt from commit $(BASE_COMMIT), log in $(BASE_DIR)/base.log"
-	@test -n "$(GIT_DIR_ABS)" || { echo "base: this checkout has no git history to rebuild release 1.1 from"; exit 1; }
+	@echo "release 1.2 rebuilt from commit $(BASE_COMMIT), log in $(BASE_DIR)/base.log"
+	@test -n "$(GIT_DIR_ABS)" || { echo "base: this checkout has no git history to rebuild release 1.2 from"; exit 1; }
 	@rm -rf $(BASE_DIR)/source && mkdir -p $(BASE_DIR)/source
 	@git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
 	@$(call timed,$(BASE_DIR),env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(GIT_DIR_ABS) make -C $(BASE_DIR)/source finish gds THREADS=$(THREADS) > $(BASE_DIR)/base.log 2>&1,$(BASE_DIR)/base.log)
 
 base: $(BASE_ODB)
 
-# the changed points: equivalence of the new synthesis with the routed netlist of release 1.1
-
-SPARE_DIR := $(FLOW_DIR)/spare
-CHANGED_POINTS := $(SPARE_DIR)/changed_points.txt
-SPARE_PATCH := $(SPARE_DIR)/spare_patch.tcl
-SPARE_ODB := $(SPARE_DIR)/spare.odb
-BASE_SCAN_RECORD := $(BASE_DIR)/source/build/base/source/build/flow/place/scan_chains.txt
-
-$(SPARE_DIR)/points.sha: $(SYNTH_NETLIST) $(BASE_ODB) FORCE
-	@mkdir -p $(SPARE_DIR) && $(STAMP) $@ $(SYNTH_NETLIST) $(BASE_FINAL).v tools/changed.yaml.in tools/changed_points.py \
-	  $(LIB_FILES) --text '$(value run_changed_points)'
-
-$(CHANGED_POINTS): $(SPARE_DIR)/points.sha
-	@rm -rf $(SPARE_DIR)/equivalence && mkdir -p $(SPARE_DIR)/equivalence/inputs
-	@cp $(SYNTH_NETLIST) $(SPARE_DIR)/equivalence/inputs/synthesis.v
-	@cp $(BASE_FINAL).v $(SPARE_DIR)/equivalence/inputs/layout.v
-	@sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' \
-	  -e "s|@LIBERTY@|$(foreach lib,$(LIB_FILES),'$(lib)',)|" -e 's|,\]|]|' tools/changed.yaml.in > $(SPARE_DIR)/equivalence/job.yaml
-	@$(call run_changed_points,$$(realpath $(SPARE_DIR)/equivalence),$@) \
-	  || { tail -n 20 $(SPARE_DIR)/equivalence/equivalence.log; rm -f $@; exit 1; }
-
-# clock arrival at each leaf of 1.1's trees, on its extracted wires, for the new flip-flops' leaves
-
-LEAF_ARRIVAL := $(SPARE_DIR)/leaf_arrival.txt
-BASE_PARASITICS := $(BASE_FLOW)/repair
-
-$(SPARE_DIR)/leaves.sha: $(BASE_ODB) FORCE
-	@mkdir -p $(SPARE_DIR) && $(STAMP) $@ $(BASE_ODB) $(BASE_PARASITICS)/slow.spef $(BASE_PARASITICS)/fast.spef \
-	  flow/clock_leaves.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) --text '$(value run_layout)'
-
-$(LEAF_ARRIVAL): $(SPARE_DIR)/leaves.sha
-	@echo "clock arrival at the leaves of release 1.1, log in $(SPARE_DIR)/leaves.log"
-	@export LEAF_ODB=$(BASE_ODB) LEAF_PARASITICS=$(BASE_PARASITICS) LEAF_ARRIVAL=$@; \
-	  $(call run_layout,flow/clock_leaves.tcl,$(SPARE_DIR)/leaves.log) || { tail -n 20 $(SPARE_DIR)/leaves.log; rm -f $@; exit 1; }
-
-# the patch mapped onto the spare cells: pin moves only, the new flip-flops joined to the scan chains
-
-$(SPARE_DIR)/plan.sha: $(CHANGED_POINTS) $(LEAF_ARRIVAL) FORCE
-	@$(STAMP) $@ $(CHANGED_POINTS) $(LEAF_ARRIVAL) $(SYNTH_NETLIST) $(BASE_FINAL).v $(BASE_FINAL).def $(BASE_SCAN_RECORD) \
-	  flow/spare_patch.txt scripts/spare_eco.py scripts/eco_patch.py $(LIB_FILES) $(call settings,SPARE_LEAF_SKEW)
-
-$(SPARE_PATCH): $(SPARE_DIR)/plan.sha
-	@python3 scripts/spare_eco.py --netlist $(BASE_FINAL).v --def $(BASE_FINAL).def --synthesis $(SYNTH_NETLIST) \
-	  --points $(CHANGED_POINTS) --patch flow/spare_patch.txt --liberty $(LIB_FILES) --scan-record $(BASE_SCAN_RECORD) \
-	  --leaf-arrival $(LEAF_ARRIVAL) --leaf-skew $(SPARE_LEAF_SKEW) --out-dir $(SPARE_DIR) > $(SPARE_DIR)/plan.txt 2>&1 \
-	  || { cat $(SPARE_DIR)/plan.txt; rm -f $@; exit 1; }
-	@cat $(SPARE_DIR)/plan.txt
-
-# the moves on the routed database of 1.1, and the nets whose pins changed routed again
-
-$(SPARE_DIR)/inputs.sha: $(SPARE_PATCH) FORCE
-	@$(STAMP) $@ $(BASE_ODB) $(SPARE_PATCH) flow/spare_eco.tcl flow/read_libraries.tcl flow/routing_layers.tcl \
-	  $(call settings,$(ROUTE_SETTINGS)) --text '$(value run_layout)'
-
-$(SPARE_ODB): $(SPARE_DIR)/inputs.sha
-	@echo "metal-only change on the spare cells, log in $(SPARE_DIR)/spare.log"
-	@export SPARE_BASE_ODB=$(BASE_ODB); \
-	  $(call timed,$(SPARE_DIR),$(call run_layout,flow/spare_eco.tcl,$(SPARE_DIR)/spare.log),$(SPARE_DIR)/spare.log)
-	@grep "^spare:" $(SPARE_DIR)/spare.log
-
-$(eval $(call routed_timing,$(SPARE_DIR),spare))
-
-# the changed netlist proved equal to the new synthesis, the spare flip-flops under the names of the
-# registers they stand for, with scan and test mode held off
-
-SPARE_EQUIV_DIR := $(SPARE_DIR)/proof
-
-$(SPARE_EQUIV_DIR)/inputs.sha: $(SPARE_ODB) FORCE
-	@mkdir -p $(SPARE_EQUIV_DIR) && $(STAMP) $@ $(SPARE_DIR)/spare.v $(SYNTH_NETLIST) $(SPARE_DIR)/register_names.txt \
-	  scripts/rename_instances.py tools/spare_equiv.yaml.in $(LIB_FILES) --text '$(value run_equivalence)'
-
-$(SPARE_EQUIV_DIR)/result.txt: $(SPARE_EQUIV_DIR)/inputs.sha
-	@rm -rf $(SPARE_EQUIV_DIR)/inputs && mkdir -p $(SPARE_EQUIV_DIR)/inputs
-	@cp $(SYNTH_NETLIST) $(SPARE_EQUIV_DIR)/inputs/synthesis.v
-	@python3 scripts/rename_instances.py $(SPARE_DIR)/spare.v $(SPARE_DIR)/register_names.txt $(SPARE_EQUIV_DIR)/inputs/layout.v
-	@sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' \
-	  -e "s|@LIBERTY@|$(foreach lib,$(LIB_FILES),'$(lib)',)|" -e 's|,\]|]|' tools/spare_equiv.yaml.in > $(SPARE_EQUIV_DIR)/job.yaml
-	@echo "equivalence of the changed netlist, log in $(SPARE_EQUIV_DIR)/equivalence.log"
-	@$(call run_equivalence,$$(realpath $(SPARE_EQUIV_DIR))) || { tail -n 5 $(SPARE_EQUIV_DIR)/equivalence.log; exit 1; }
-	@tail -n 1 $(SPARE_EQUIV_DIR)/equivalence.log > $@
-
-spare: $(SPARE_DIR)/spare.slack.txt $(SPARE_EQUIV_DIR)/result.txt
-	@cat $^
-
-# final database, DEF and netlist, and the lists of spare and new cells
+# final database, DEF and netlist, and the list of spare cells
 
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
 SPARE_LIST := $(FINAL_DIR)/spare_cells.txt
-ADDED_LIST := $(FINAL_DIR)/added_cells.txt
 
-$(FINAL_DIR)/inputs.sha: $(SPARE_ODB) $(SPARE_DIR)/spare.slack.txt $(SPARE_EQUIV_DIR)/result.txt FORCE
-	@$(STAMP) $@ $(SPARE_ODB) $(SPARE_DIR)/spares_used.txt flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py --text '$(value run_layout)'
+$(FINAL_DIR)/inputs.sha: $(ECO_ODB) $(ECO_DIR)/eco.slack.txt FORCE
+	@mkdir -p $(FINAL_DIR) && $(STAMP) $@ $(ECO_ODB) flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py --text '$(value run_layout)'
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 	@echo "finish, log in $(FINAL_DIR)/finish.log"
-	@export FINISH_INPUT=$(SPARE_ODB); \
+	@export FINISH_INPUT=$(ECO_ODB); \
 	  $(call timed,$(FINAL_DIR),$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log),$(FINAL_DIR)/finish.log)
-	@python3 scripts/eco_lists.py --def $@ --base $(BASE_FINAL).def --used $(SPARE_DIR)/spares_used.txt \
-	  --spares $(SPARE_LIST) --added $(ADDED_LIST)
+	@python3 scripts/eco_lists.py --def $@ --spares $(SPARE_LIST) --radius $(SPARE_RADIUS) --anchor $(SPARE_ANCHOR)
 
 finish: $(FINAL_DEF)
 	@grep -E "^finish:|violations" $(FINAL_DIR)/finish.log | tail -n 3
@@ -483,11 +441,7 @@ equiv: $(EQUIV_DIR)/result.txt
 run-layout:
 	@$(call run_layout,$(SCRIPT),$(basename $(SCRIPT)).log); status=$$?; tail -n 40 $(basename $(SCRIPT)).log; exit $$status
 
-# the project's own benches and checks; the scan chains are those of release 1.0 with the new
-# flip-flops of the spare change, the supply taps those of release 1.0, which both changes keep
-
-SCAN_RECORD := $(SPARE_DIR)/scan_chains.txt
-HANDOFF_TAPS := $(BASE_DIR)/source/build/base/source/build/flow/floorplan/taps.txt
+# the project's own benches and checks
 
 include tools/sim.mk
 include tests/tests.mk
@@ -514,5 +468,5 @@ signoff-function:
 # what CI runs, the test command of the README
 
 .PHONY: ci signoff-function
-ci: model-test xcheck xcheck-bad sram-rule sram-rule-bad bist-start bist-start-bad signoff-function ci-flow ci-gates
+ci: model-test xcheck xcheck-bad sram-rule sram-rule-bad bist-start bist-start-bad bist-faults signoff-function ci-flow ci-gates
 	@echo "ci: model tests, four-state checks, sign-off function checks, the flow through placement and the gate-level checks passed"

@@ -15,11 +15,12 @@ write_reports $stage_dir tree
 # hold repair may use the delay cells
 unset_dont_use sg13g2_dlygate*
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
 write_reports $stage_dir cts
 write_db $stage_dir/cts.odb
+write_def $stage_dir/cts.def
 write_port_skew $stage_dir/cts.port_skew.txt

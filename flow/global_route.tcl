@@ -33,7 +33,7 @@ write_db $stage_dir/first.odb
 
 # repair on the routes, then antennas, then fill ahead of detailed routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 route_globally $stage_dir repaired
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
@@ -45,6 +45,7 @@ set overflow [route_globally $stage_dir global_route]
 estimate_parasitics -global_routing
 write_reports $stage_dir global_route
 write_db $stage_dir/global_route.odb
+write_def $stage_dir/global_route.def
 
 if {$overflow > $::env(OVERFLOW_LIMIT)} {
   error "global route overflows on $overflow gcell edges, see $stage_dir/global_route.congestion.rpt"

@@ -82,6 +82,7 @@ foreach blockage $pin_edge_blockages {
 }
 
 source flow/scan_chains.tcl
+source flow/spares.tcl
 global_connect
 
 # every port gets a buffer, and the scan enable and test mode nets get trees, although the

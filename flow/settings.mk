@@ -63,11 +63,29 @@ export SETUP_SLACK_MARGIN = 0.0
 # loads of each buffer in the reset and scan enable trees, Liberty's fanout limit
 export TREE_FANOUT = 8
 
+# spare groups on a lattice over the global placement, and more where logic cells lie farther than
+# the radius from every group; the ring node keeps two groups within the radius
+export SPARE_PITCH_X = 220
+export SPARE_PITCH_Y = 170
+export SPARE_HALO = 10
+export SPARE_RADIUS = 100
+export SPARE_COVERAGE = 90
+export SPARE_GROUPS = 100
+export SPARE_ANCHOR = u_ring_node.
+export SPARE_ANCHOR_GROUPS = 2
+
 # clock tree and its repair
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SLEW = 0.2
 export CTS_MAX_SKEW = 0.2
-export HOLD_SLACK_MARGIN = 0.1
+# hold slack that the repairs before routing aim at, on estimated wires
+export HOLD_SLACK_MARGIN = 0.05
+
+# Insertion delay given to the SRAMs' clock pins while the tree is built, so that the clock reaches
+# them before their registers, by cell at each corner (ns). The code and sample SRAMs have over
+# 4 ns of setup into them, the accumulators about 0.6 ns; the reasons are in flow/cts.tcl.
+export SRAM_CLOCK_ADVANCE_SLOW = RM_IHPSG13_1P_64x64_c2_bm_bist=0.80 RM_IHPSG13_2P_512x32_c2_bm_bist=0.35
+export SRAM_CLOCK_ADVANCE_FAST = RM_IHPSG13_1P_64x64_c2_bm_bist=0.33 RM_IHPSG13_2P_512x32_c2_bm_bist=0.15
 
 # routing: signals on Metal2 to Metal5. Metal2 is held back most for the cells' pin access; Metal3
 # and Metal5 carry everything that leaves the macro channels, which need the horizontal tracks.
@@ -88,15 +106,15 @@ export CAPACITANCE_SLOW = 1.12
 export CAPACITANCE_FAST = 0.88
 
 # hold slack that the ECO round repairs to on extracted wires: the 0.05 ns that the block keeps for
-# the integrator at sign-off, and 0.02 ns by which the flow's slack may differ from sign-off's
-export ECO_HOLD_MARGIN = 0.07
+# the integrator at sign-off, and 0.01 ns by which the flow's slack may differ from sign-off's
+export ECO_HOLD_MARGIN = 0.06
 export ECO_SETUP_MARGIN = 0.3
+
+# recovery after routing: setup slack that smaller cells and removed buffers must leave, over the
+# 0.40 ns kept at sign-off in func and mbist at the slow corner
+export RECOVER_PERCENT = 100
+export RECOVER_SETUP_MARGIN = 0.45
 
 # finish: the cells' drawn layouts for the GDS
 export GDS_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach cell,$(SRAM_CELLS),$(call macro_view,gds/$(cell).gds))
-
-# spare change: the largest difference in clock arrival between a new flip-flop's leaf and its scan
-# chain neighbours' (shift, fast corner). A flop's clock-to-output exceeds its hold time by about
-# 0.29 ns at that corner, so a hop keeps over 0.1 ns beyond the uncertainty and the hold goal.
-export SPARE_LEAF_SKEW = 0.05

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells and cells added since the start layout, from the final DEF."""
+"""Spare cells, their reach and the cells added since a start layout, from the final DEF."""
 
 import argparse
 import math
@@ -23,19 +23,23 @@ def components(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='def_file', required=True)
-    parser.add_argument('--base', required=True, help='DEF of the start layout')
+    parser.add_argument('--base', help='DEF of the start layout of a change, for the list of added cells')
     parser.add_argument('--used', help='spares_used.txt of a metal-only change, whose cells the spare list marks')
     parser.add_argument('--spares', required=True)
-    parser.add_argument('--added', required=True)
+    parser.add_argument('--added', help='list of the cells that are not in the start layout')
+    parser.add_argument('--radius', type=float, default=100.0, help='reach of a spare group, um')
+    parser.add_argument('--anchor', help='prefix of the cells whose groups within the radius are counted')
     arguments = parser.parse_args()
 
     final = components(arguments.def_file)
-    base = components(arguments.base)
+    if bool(arguments.base) != bool(arguments.added):
+        sys.exit('eco_lists: --base and --added go together')
+    base = components(arguments.base) if arguments.base else {}
     spares = {name: cell for name, cell in final.items() if name.startswith('spare_')}
     if not spares:
         sys.exit(f'eco_lists: no spare cells in {arguments.def_file}')
     added = {name: cell for name, cell in final.items()
-             if name not in base and name not in spares and not cell[0].startswith('sg13g2_fill')}
+             if arguments.base and name not in base and name not in spares and not cell[0].startswith('sg13g2_fill')}
 
     used = {}
     if arguments.used:
@@ -53,10 +57,11 @@ def main():
         for name, (cell, x, y) in sorted(spares.items()):
             role = f' used {used[name]}' if name in used else ''
             out.write(f'{name} {cell} {x:.2f} {y:.2f}{role}\n')
-    with open(arguments.added, 'w') as out:
-        out.write(header)
-        for name, (cell, x, y) in sorted(added.items()):
-            out.write(f'{name} {cell} {x:.2f} {y:.2f}\n')
+    if arguments.added:
+        with open(arguments.added, 'w') as out:
+            out.write(header)
+            for name, (cell, x, y) in sorted(added.items()):
+                out.write(f'{name} {cell} {x:.2f} {y:.2f}\n')
 
     groups = defaultdict(list)
     for name, (cell, x, y) in spares.items():
@@ -66,6 +71,8 @@ def main():
     logic = [(x, y) for name, (cell, x, y) in final.items()
              if name not in spares and not re.match(r'sg13g2_(fill|decap|antennanp|tie)', cell)
              and cell.startswith('sg13g2_')]
+    if not logic:
+        sys.exit(f'eco_lists: no logic cells in {arguments.def_file}')
     distances = sorted(min(math.hypot(x - cx, y - cy) for cx, cy in centres) for x, y in logic)
     kinds = sum(1 for cell, x, y in spares.values() if not cell.startswith('sg13g2_tie'))
     print(f'eco_lists: {len(used)} spare cells in use')
@@ -73,7 +80,17 @@ def main():
           f'{kinds / len(logic) * 100:.1f}% of {len(logic)} logic cells; {len(added)} cells added')
     print(f'eco_lists: distance from a logic cell to the nearest group: median {distances[len(distances) // 2]:.0f} um, '
           f'95% within {distances[int(len(distances) * 0.95)]:.0f} um, '
-          f'{sum(d <= 100 for d in distances) / len(distances) * 100:.1f}% within 100 um, at most {distances[-1]:.0f} um')
+          f'{sum(d <= arguments.radius for d in distances) / len(distances) * 100:.1f}% within {arguments.radius:g} um, '
+          f'at most {distances[-1]:.0f} um')
+    if arguments.anchor:
+        anchor = [(x, y) for name, (cell, x, y) in final.items() if name.startswith(arguments.anchor)]
+        if not anchor:
+            sys.exit(f'eco_lists: no cell named {arguments.anchor}* in {arguments.def_file}')
+        centre = (sum(p[0] for p in anchor) / len(anchor), sum(p[1] for p in anchor) / len(anchor))
+        reach = sorted(math.hypot(cx - centre[0], cy - centre[1]) for cx, cy in centres)
+        print(f'eco_lists: groups from the centre of the {len(anchor)} {arguments.anchor} cells: '
+              f'{sum(d <= arguments.radius for d in reach)} within {arguments.radius:g} um, nearest '
+              + ', '.join(f'{d:.0f}' for d in reach[:3]) + ' um')
 
 
 if __name__ == '__main__':

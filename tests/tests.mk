@@ -416,14 +416,14 @@ current-density-bad:
 
 # the gate-level checks on the placed netlist and the planted faults, for CI
 
-ci-gates:
-	@$(MAKE) --no-print-directory scan-shift scan-shift-bad bist-netlist bist-netlist-bad \
+ci-gates: $(PLACE_SPARE_LIST)
+	@$(MAKE) --no-print-directory scan-shift scan-shift-bad bist-netlist bist-netlist-bad bist-netlist-faults \
 	  xcheck-netlist xcheck-netlist-bad current-density-bad GATE_NETLIST=$(FLOW_DIR)/place/place.v \
-	  SCAN_RECORD=$(FLOW_DIR)/place/scan_chains.txt
+	  SCAN_RECORD=$(FLOW_DIR)/place/scan_chains.txt SPARE_LIST=$(PLACE_SPARE_LIST)
 
 # the project's own checks that follow a whole sign-off run on the final layout
 
-own-checks: scan-shift bist-netlist xcheck-netlist current-density
+own-checks: scan-shift bist-netlist bist-netlist-faults xcheck-netlist current-density
 
 .PHONY: ci-gates own-checks
 
