@@ -1,12 +1,12 @@
 # hold cells of a layout by start and end point group and by cause. The inputs default to the final
-# layout, with the parasitics of the stage that feeds it (the spare change; release 1.1's repair
-# round for its own layout). HOLD_STAGES names earlier layouts as NAME=DEF, and each cell is
-# dated by the first of them that has it.
+# layout, with the parasitics of the stage that feeds it (the ECO round). HOLD_STAGES names earlier
+# layouts as NAME=DEF, and each cell is dated by the first of them that has it.
 
 HOLD_DEF ?= $(FINAL_DEF)
 HOLD_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
-HOLD_PARASITICS ?= $(SPARE_DIR)
-HOLD_STAGES ?= base=$(BASE_FINAL).def
+HOLD_PARASITICS ?= $(ECO_DIR)
+HOLD_STAGES ?= placement=$(PLACE_DEF) clock_tree=$(CTS_DIR)/cts.def global_route=$(GLOBAL_ROUTE_DIR)/global_route.def route=$(ROUTE_DIR)/route.def \
+  recovery=$(RECOVER_DIR)/recover.def
 HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
 REPORTS_DIR := $(FLOW_DIR)/reports
 HOLD_PATHS := $(REPORTS_DIR)/hold_paths.txt
@@ -43,3 +43,20 @@ power-split:
 	@python3 scripts/power_split.py --instances $(POWER_INSTANCES) --report $(POWER_REPORT) --netlist $(POWER_NETLIST) \
 	  --synthesis $(POWER_SYNTH) --def $(POWER_DEF) --liberty $(POWER_LIBERTY) --layout "$(POWER_LAYOUT)" \
 	  --command "make power-split $(foreach name,$(POWER_NAMES),$(name)=$($(name))) POWER_LAYOUT='$(POWER_LAYOUT)'" --out $(POWER_SPLIT)
+
+# each SRAM's clock arrival against the registers', and the setup and hold left at its inputs and
+# outputs, in func at the slow and fast corners; the inputs default to the final layout
+
+MACRO_ODB ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
+MACRO_PARASITICS ?= $(ECO_DIR)
+MACRO_REPORT ?= $(REPORTS_DIR)/macro_clocks.txt
+
+.PHONY: macro-clocks
+macro-clocks:
+	@for file in $(MACRO_ODB) $(MACRO_PARASITICS)/slow.spef $(MACRO_PARASITICS)/fast.spef; do \
+	  test -f $$file || { echo "macro-clocks: $$file is missing"; exit 1; }; done
+	@mkdir -p $(dir $(MACRO_REPORT))
+	@export MACRO_ODB=$(MACRO_ODB) MACRO_PARASITICS=$(MACRO_PARASITICS) MACRO_REPORT=$(MACRO_REPORT); \
+	  $(call run_layout,flow/macro_clocks.tcl,$(dir $(MACRO_REPORT))macro_clocks.log) \
+	  || { tail -n 30 $(dir $(MACRO_REPORT))macro_clocks.log; exit 1; }
+	@cat $(MACRO_REPORT)
