@@ -109,8 +109,8 @@ reason = "the stop flag is held in ring_clk from the command request to its ackn
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_bridge.status_hold", "spare_07_06_flop"]
-reason = "the status snapshot, with PROFILE_BUSY held in the spare flip-flop spare_07_06_flop since release 1.2, is loaded in clk only while no status request is out, held until its acknowledge, and read on the ring side only when the synchronized status request captures it"
+from = ["u_ring_bridge.status_hold"]
+reason = "the status snapshot is loaded in clk only while no status request is out, held until its acknowledge, and read on the ring side only when the synchronized status request captures it"
 
 # faults of the project's own checks on the final netlist, its scan record and the sample grid
 [[fault]]
@@ -118,7 +118,7 @@ name = "scan_chain_cut"
 build = "make plant-scan-cut"
 command = "make scan-shift"
 says = "FAIL scan shift chain"
-needs = ["build/flow/final/quenda_corr.v", "build/flow/spare/scan_chains.txt"]
+needs = ["build/flow/final/quenda_corr.v", "build/flow/cts/scan_chains.txt"]
 release = true
 
 [[fault]]
@@ -126,7 +126,7 @@ name = "scan_inputs_swapped"
 build = "make plant-scan-swap"
 command = "make scan-shift"
 says = "FAIL scan shift chain"
-needs = ["build/flow/final/quenda_corr.v", "build/flow/spare/scan_chains.txt"]
+needs = ["build/flow/final/quenda_corr.v", "build/flow/cts/scan_chains.txt"]
 release = true
 
 [[fault]]
@@ -166,14 +166,8 @@ figure = "hold_slack_ns"
 min = 0.05
 
 
-# Release 1.2 is a metal-only change on the routed database of release 1.1, rebuilt by `make base`:
-# every cell, fill included, stays as it was, and only the connections of spare cells change. The
-# exceptions are the two spare flip-flops that the change put to use, each now a sink of a clock
-# tree: spare_07_06_flop holds PROFILE_BUSY in the status snapshot (status_hold[41], on the tree of
-# the status clock gate) and spare_08_06_flop is its ring_clk copy (copy_profile_busy, on the ring
-# clock's tree). scripts/spare_eco.py chose them (build/flow/spare/spares_used.txt).
+# Release 1.3 is a new layout of release 1.2's RTL that takes its place in the SoC: the outline,
+# the pins and their order stay those of release 1.2's final DEF, rebuilt by `make base`.
 [frozen]
 start = "build/base/source/build/flow/final/quenda_corr.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_07_06_flop", "spare_08_06_flop"]
-reason = "the two spare flip-flops that the metal-only change joined to the status clock's tree (status_hold[41]) and to ring_clk's tree (copy_profile_busy), as new sinks"
+keep = ["pins", "pin_order", "outline"]
