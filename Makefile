@@ -23,9 +23,8 @@ FLOORPLAN_SETTINGS := $(SYNTH_SETTINGS) SDC_FILE PLACE_SITE CORE_UTILIZATION COR
   CORE_MARGIN_X CORE_MARGIN_Y KEEPOUT_SIZE MACRO_CHANNEL COLUMN_GAP EDGE_CHANNEL IO_PLACER_H IO_PLACER_V \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_MAP
 PLACE_SETTINGS := $(FLOORPLAN_SETTINGS) PLACE_DENSITY MOUTH_DENSITY PIN_EDGE_KEEP SETUP_SLACK_MARGIN TREE_FANOUT \
-  SPARE_PITCH_X SPARE_PITCH_Y SPARE_HALO SPARE_RADIUS SPARE_COVERAGE SPARE_GROUPS SPARE_ANCHOR SPARE_ANCHOR_GROUPS
-CTS_SETTINGS := $(PLACE_SETTINGS) TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW HOLD_SLACK_MARGIN HOLD_REPAIR_ARGS \
-  SRAM_CLOCK_ADVANCE_SLOW SRAM_CLOCK_ADVANCE_FAST
+  SPARE_PITCH_X SPARE_PITCH_Y SPARE_HALO SPARE_RADIUS SPARE_COVERAGE SPARE_GROUPS SPARE_ANCHOR SPARE_ANCHOR_GROUPS SPARE_ANCHOR_RADIUS
+CTS_SETTINGS := $(PLACE_SETTINGS) TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW HOLD_SLACK_MARGIN HOLD_REPAIR_ARGS SRAM_CLOCK_ADVANCE
 ROUTE_SETTINGS := $(CTS_SETTINGS) ROUTING_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS DETAILED_ROUTE_ITERATIONS RCX_RULES
 settings = --text "$(foreach name,$(1),$(name)=$($(name)))"
 
@@ -119,30 +118,20 @@ $(TIMING_DIR)/summary.txt: $(TIMING_REPORTS)
 timing: $(TIMING_DIR)/summary.txt
 	@cat $<
 
-# clock tree, with setup and hold repair in every mode at both corners; the tree is built on copies
-# of the macros' Liberty files whose clock pins carry the insertion delay that sets them early
+# clock tree, with setup and hold repair in every mode at both corners
 
 CTS_DIR := $(FLOW_DIR)/cts
 CTS_ODB := $(CTS_DIR)/cts.odb
 SCENE_SCRIPTS := flow/read_libraries.tcl flow/read_scenes.tcl
-TREE_LIBRARY_DIR := $(CTS_DIR)/libraries
-SRAM_SLOW_LIBS := $(filter $(SRAM_DIR)/%,$(SLOW_LIB_FILES))
-SRAM_FAST_LIBS := $(filter $(SRAM_DIR)/%,$(FAST_LIB_FILES))
-tree_libraries = python3 scripts/clock_tree_path.py --delay $(SRAM_CLOCK_ADVANCE_SLOW) --out-dir $(TREE_LIBRARY_DIR) $(SRAM_SLOW_LIBS) \
-  && python3 scripts/clock_tree_path.py --delay $(SRAM_CLOCK_ADVANCE_FAST) --out-dir $(TREE_LIBRARY_DIR) $(SRAM_FAST_LIBS)
-tree_environment = LIB_FILES="$(filter-out $(SRAM_SLOW_LIBS),$(LIB_FILES)) $(addprefix $(TREE_LIBRARY_DIR)/,$(notdir $(SRAM_SLOW_LIBS)))" \
-  SLOW_LIB_FILES="$(filter-out $(SRAM_SLOW_LIBS),$(SLOW_LIB_FILES)) $(addprefix $(TREE_LIBRARY_DIR)/,$(notdir $(SRAM_SLOW_LIBS)))" \
-  FAST_LIB_FILES="$(filter-out $(SRAM_FAST_LIBS),$(FAST_LIB_FILES)) $(addprefix $(TREE_LIBRARY_DIR)/,$(notdir $(SRAM_FAST_LIBS)))"
 
 $(CTS_DIR)/inputs.sha: $(PLACE_ODB) FORCE
-	@mkdir -p $(CTS_DIR) && $(STAMP) $@ $(PLACE_ODB) flow/cts.tcl flow/cts_repair.tcl scripts/clock_tree_path.py $(SCENE_SCRIPTS) $(CONSTRAINTS) \
+	@mkdir -p $(CTS_DIR) && $(STAMP) $@ $(PLACE_ODB) flow/cts.tcl flow/sram_clocks.tcl flow/cts_repair.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) \
 	  $(call settings,$(CTS_SETTINGS)) --text '$(value run_layout)'
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha
 	@echo "clock tree, log in $(CTS_DIR)/cts.log"
-	@$(call timed,$(CTS_DIR),$(tree_libraries) > $(CTS_DIR)/tree.log && env $(tree_environment) \
-	  $(call run_layout,flow/cts.tcl,$(CTS_DIR)/tree.log.tmp) && cat $(CTS_DIR)/tree.log.tmp >> $(CTS_DIR)/tree.log \
-	  && $(call run_layout,flow/cts_repair.tcl,$(CTS_DIR)/cts.log),$(CTS_DIR)/cts.log)
+	@$(call timed,$(CTS_DIR),$(call run_layout,flow/cts.tcl,$(CTS_DIR)/tree.log) && $(call run_layout,flow/cts_repair.tcl,$(CTS_DIR)/cts.log),$(CTS_DIR)/cts.log)
+	@grep "^sram_clocks:" $(CTS_DIR)/tree.log
 
 cts: $(CTS_ODB)
 	@cat $(CTS_DIR)/cts.slack.txt

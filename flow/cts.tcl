@@ -8,16 +8,15 @@ set stage_dir $::env(FLOW_DIR)/cts
 
 # Trees for clk and for the ring domain behind the clock mux, built in the functional mode. Liberty
 # limits every net to 8 loads, the clock nets too, so clusters hold 8 sinks at most.
-#
-# The SRAMs' Liberty files read here give their clock pins an insertion delay
-# (SRAM_CLOCK_ADVANCE_SLOW and _FAST), so that the tree clocks them early. An SRAM holds its inputs
-# for about 0.36 ns at the fast corner against a register's clock-to-output of 0.17 ns, so a short
-# path into it misses hold by about 0.25 ns with the clock on time, and needs hold cells. An early
-# SRAM clock takes that from the setup into the SRAM and gives it to the paths out of it. The code
-# and sample SRAMs have over 4 ns of setup in, and take about 0.75 ns at the slow corner (0.3 ns at
-# the fast). The accumulator SRAMs have about 0.6 ns of setup in at the slow corner, of which the
-# advance takes about 0.3 ns (0.12 ns at the fast), so that their paths keep the 0.40 ns that the
-# block keeps at the slow corner. The tree is balanced at the slow corner.
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW)
+
+# An SRAM holds its inputs for about 0.36 ns at the fast corner against a register's clock-to-output
+# of 0.17 ns, so a short path into it misses hold by about 0.25 ns with the clock on time, and
+# needs hold cells. An early SRAM clock takes that from the setup into the SRAM and gives it to the
+# paths out of it. The code and sample SRAMs have over 4 ns of setup in, and take 0.75 ns at the
+# slow corner (about 0.3 ns at the fast). The accumulator SRAMs have about 0.6 ns of setup in at
+# the slow corner, and take 0.25 ns (about 0.1 ns at the fast), so that their paths keep the
+# 0.40 ns that the block keeps at the slow corner with room for recovery.
+source flow/sram_clocks.tcl
 write_db $stage_dir/tree.odb

@@ -64,7 +64,8 @@ export SETUP_SLACK_MARGIN = 0.0
 export TREE_FANOUT = 8
 
 # spare groups on a lattice over the global placement, and more where logic cells lie farther than
-# the radius from every group; the ring node keeps two groups within the radius
+# the radius from every group; the ring node keeps two groups within SPARE_ANCHOR_RADIUS of its
+# centre, so that both stay within the radius of its registers after legalization
 export SPARE_PITCH_X = 220
 export SPARE_PITCH_Y = 170
 export SPARE_HALO = 10
@@ -73,6 +74,7 @@ export SPARE_COVERAGE = 90
 export SPARE_GROUPS = 100
 export SPARE_ANCHOR = u_ring_node.
 export SPARE_ANCHOR_GROUPS = 2
+export SPARE_ANCHOR_RADIUS = 75
 
 # clock tree and its repair
 export CTS_CLUSTER_SIZE = 8
@@ -81,11 +83,9 @@ export CTS_MAX_SKEW = 0.2
 # hold slack that the repairs before routing aim at, on estimated wires
 export HOLD_SLACK_MARGIN = 0.05
 
-# Insertion delay given to the SRAMs' clock pins while the tree is built, so that the clock reaches
-# them before their registers, by cell at each corner (ns). The code and sample SRAMs have over
-# 4 ns of setup into them, the accumulators about 0.6 ns; the reasons are in flow/cts.tcl.
-export SRAM_CLOCK_ADVANCE_SLOW = RM_IHPSG13_1P_64x64_c2_bm_bist=0.80 RM_IHPSG13_2P_512x32_c2_bm_bist=0.35
-export SRAM_CLOCK_ADVANCE_FAST = RM_IHPSG13_1P_64x64_c2_bm_bist=0.33 RM_IHPSG13_2P_512x32_c2_bm_bist=0.15
+# how much earlier than the registers' mean the tree clocks each SRAM, by cell, at the slow corner
+# (ns); the reasons are in flow/cts.tcl
+export SRAM_CLOCK_ADVANCE = RM_IHPSG13_1P_64x64_c2_bm_bist=0.75 RM_IHPSG13_2P_512x32_c2_bm_bist=0.25
 
 # routing: signals on Metal2 to Metal5. Metal2 is held back most for the cells' pin access; Metal3
 # and Metal5 carry everything that leaves the macro channels, which need the horizontal tracks.
@@ -111,9 +111,9 @@ export ECO_HOLD_MARGIN = 0.06
 export ECO_SETUP_MARGIN = 0.3
 
 # recovery after routing: setup slack that smaller cells and removed buffers must leave, over the
-# 0.40 ns kept at sign-off in func and mbist at the slow corner
+# 0.40 ns kept at sign-off in func and mbist at the slow corner, with room for the wires that change
 export RECOVER_PERCENT = 100
-export RECOVER_SETUP_MARGIN = 0.45
+export RECOVER_SETUP_MARGIN = 0.50
 
 # finish: the cells' drawn layouts for the GDS
 export GDS_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \

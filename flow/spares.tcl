@@ -8,7 +8,8 @@ write_def $spare_def
 exec python3 scripts/spare_sites.py --def $spare_def --lef {*}$::env(ADDITIONAL_LEFS) \
   --pitch-x $::env(SPARE_PITCH_X) --pitch-y $::env(SPARE_PITCH_Y) --halo $::env(SPARE_HALO) \
   --radius $::env(SPARE_RADIUS) --coverage $::env(SPARE_COVERAGE) --least-groups $::env(SPARE_GROUPS) \
-  --anchor $::env(SPARE_ANCHOR) --anchor-groups $::env(SPARE_ANCHOR_GROUPS) --out $spare_sites >@ stdout
+  --anchor $::env(SPARE_ANCHOR) --anchor-groups $::env(SPARE_ANCHOR_GROUPS) \
+  --anchor-radius $::env(SPARE_ANCHOR_RADIUS) --out $spare_sites >@ stdout
 
 set spare_masters {inv_a sg13g2_inv_1 inv_b sg13g2_inv_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1 \
   mux sg13g2_mux2_1 xor sg13g2_xor2_1 buf sg13g2_buf_1 flop sg13g2_sdfrbpq_1}
