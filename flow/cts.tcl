@@ -16,7 +16,7 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
 # needs hold cells. An early SRAM clock takes that from the setup into the SRAM and gives it to the
 # paths out of it. The code and sample SRAMs have over 4 ns of setup in, and take 0.75 ns at the
 # slow corner (about 0.3 ns at the fast). The accumulator SRAMs have about 0.6 ns of setup in at
-# the slow corner, and take 0.25 ns (about 0.1 ns at the fast), so that their paths keep the
+# the slow corner, and take 0.30 ns (about 0.12 ns at the fast), so that their paths keep the
 # 0.40 ns that the block keeps at the slow corner with room for recovery.
 source flow/sram_clocks.tcl
 write_db $stage_dir/tree.odb

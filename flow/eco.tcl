@@ -16,5 +16,6 @@ source flow/eco_route.tcl
 eco_begin
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves {*}$::env(HOLD_REPAIR_ARGS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -skip_cell_moves \
+  {*}$::env(HOLD_REPAIR_ARGS)
 eco_end $::env(ECO_DIR) eco

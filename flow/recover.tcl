@@ -14,5 +14,6 @@ source flow/eco_route.tcl
 # that this costs is repaired again.
 eco_begin
 repair_timing -recover_power $::env(RECOVER_PERCENT) -setup_margin $::env(RECOVER_SETUP_MARGIN) -skip_cell_moves
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves {*}$::env(HOLD_REPAIR_ARGS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -skip_cell_moves \
+  {*}$::env(HOLD_REPAIR_ARGS)
 eco_end $::env(ECO_DIR) recover

@@ -80,12 +80,17 @@ export SPARE_ANCHOR_RADIUS = 75
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SLEW = 0.2
 export CTS_MAX_SKEW = 0.2
-# hold slack that the repairs before routing aim at, on estimated wires
-export HOLD_SLACK_MARGIN = 0.05
+# Hold slack that the repairs before routing aim at. At a margin of 0.05 ns the clock tree stage put
+# in 260 cells, of which 101 were not needed on the routed wires, so that stage repairs only misses.
+# Global route read the fast corner's hold 0.021 ns above the routed design's. Hold repair leaves
+# setup slack of HOLD_SETUP_MARGIN wherever it can.
+export HOLD_SLACK_MARGIN = 0.0
+export GLOBAL_ROUTE_HOLD_MARGIN = 0.03
+export HOLD_SETUP_MARGIN = 0.45
 
 # how much earlier than the registers' mean the tree clocks each SRAM, by cell, at the slow corner
 # (ns); the reasons are in flow/cts.tcl
-export SRAM_CLOCK_ADVANCE = RM_IHPSG13_1P_64x64_c2_bm_bist=0.75 RM_IHPSG13_2P_512x32_c2_bm_bist=0.25
+export SRAM_CLOCK_ADVANCE = RM_IHPSG13_1P_64x64_c2_bm_bist=0.75 RM_IHPSG13_2P_512x32_c2_bm_bist=0.30
 
 # routing: signals on Metal2 to Metal5. Metal2 is held back most for the cells' pin access; Metal3
 # and Metal5 carry everything that leaves the macro channels, which need the horizontal tracks.
@@ -108,7 +113,7 @@ export CAPACITANCE_FAST = 0.88
 # hold slack that the ECO round repairs to on extracted wires: the 0.05 ns that the block keeps for
 # the integrator at sign-off, and 0.01 ns by which the flow's slack may differ from sign-off's
 export ECO_HOLD_MARGIN = 0.06
-export ECO_SETUP_MARGIN = 0.3
+export ECO_SETUP_MARGIN = 0.45
 
 # recovery after routing: setup slack that smaller cells and removed buffers must leave, over the
 # 0.40 ns kept at sign-off in func and mbist at the slow corner, with room for the wires that change
