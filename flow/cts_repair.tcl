@@ -15,7 +15,8 @@ write_reports $stage_dir tree
 # hold repair may use the delay cells
 unset_dont_use sg13g2_dlygate*
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  {*}[expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
 detailed_placement
 check_placement
 
