@@ -9,6 +9,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set stage_dir $::env(FLOW_DIR)/cts
 
+source flow/scan_order.tcl
+
 estimate_parasitics -placement
 write_reports $stage_dir tree
 

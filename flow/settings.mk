@@ -68,6 +68,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SLEW = 0.2
 export CTS_MAX_SKEW = 0.2
 export HOLD_SLACK_MARGIN = 0.1
+# largest rise in clock arrival (shift, fast corner) from a flop to the next in its scan chain, as
+# the chains are stitched again on the clock tree
+export SCAN_LEAF_SKEW = 0.02
 
 # routing: signals on Metal2 to Metal5. Metal2 is held back most for the cells' pin access; Metal3
 # and Metal5 carry everything that leaves the macro channels, which need the horizontal tracks.
