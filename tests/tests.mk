@@ -190,10 +190,11 @@ sram-rule-bad:
 	@echo "sram-rule-bad: the assertion caught BIST_EN rising with an access in $$(grep -c '$(SRAM_RULE_MESSAGE)' $(SRAM_RULE_BAD_DIR)/run.log) wrappers, as expected"
 
 # gate-level checks on GATE_NETLIST, by default the routed netlist; the placed one is
-# $(FLOW_DIR)/place/place.v. The chains are those of the stitching record.
+# $(FLOW_DIR)/place/place.v. The chains are those of the stitching record, which the clock tree
+# stage writes anew. The placed netlist goes with $(FLOW_DIR)/place/scan_chains.txt.
 
 GATE_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_NAME).v
-SCAN_RECORD ?= $(FLOW_DIR)/place/scan_chains.txt
+SCAN_RECORD ?= $(FLOW_DIR)/cts/scan_chains.txt
 CHECKS_DIR := $(BUILD_DIR)/checks
 
 .PHONY: scan-shift scan-shift-bad bist-netlist bist-netlist-bad xcheck-netlist xcheck-netlist-bad \
