@@ -92,6 +92,10 @@ export HOLD_SETUP_MARGIN = 0.45
 # (ns); the reasons are in flow/cts.tcl
 export SRAM_CLOCK_ADVANCE = RM_IHPSG13_1P_64x64_c2_bm_bist=0.75 RM_IHPSG13_2P_512x32_c2_bm_bist=0.30
 
+# largest rise in clock arrival (shift, fast corner) from a flop to the next in its scan chain, as
+# the chains are stitched again on the clock tree
+export SCAN_LEAF_SKEW = 0.02
+
 # routing: signals on Metal2 to Metal5. Metal2 is held back most for the cells' pin access; Metal3
 # and Metal5 carry everything that leaves the macro channels, which need the horizontal tracks.
 export ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.2 Metal4 0.15 Metal5 0.15
