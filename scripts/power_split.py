@@ -9,7 +9,7 @@ from collections import Counter, defaultdict
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|[()\[\]{},;.:=#]")
 
 HOLD_NAME = re.compile(r"^hold\d+$")
-TREE_NAME = re.compile(r"^\w+_tree_\d+_\d+$|^\w+_port\d*$|^scan_out_(port|gate)_\d+$")
+TREE_NAME = re.compile(r"^\w+_tree_\d+_\d+$|^\w+_tree_root$|^\w+_repeater_\d+_\d+$|^\w+_port\d*$|^scan_out_(port|gate)_\d+$|^scan_hop\w*$")
 CHANGE_NAME = re.compile(r"^eco_cell_\d+$")
 PREFIX = re.compile(r"^([A-Za-z_]+?)_?\d+$")
 
@@ -52,7 +52,8 @@ Classes, in the order they are applied:
 - hold cells: instances named hold<N> and every sg13g2_dlygate* cell.
 - registers: cells with a flip-flop or latch in Liberty, with the power of their clock pins.
 - scan enable, reset and test ports: the placement's buffer trees (*_tree_<level>_<index>),
-  the test port buffers (*_port) and the scan output gates and buffers (scan_out_*).
+  with their roots and repeaters (*_tree_root, *_repeater_<level>_<index>), the test port
+  buffers (*_port), the scan output gates and buffers (scan_out_*) and scan hop buffers.
 - combinational logic: instances of the synthesis netlist at the cell that synthesis gave them,
   and the cells eco_cell_<N> that the functional change of release 1.1 added.
 - timing repair: synthesis instances at another cell (resized; their whole power, since the
