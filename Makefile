@@ -314,10 +314,10 @@ include flow/images.mk
 
 layout: gds routed-image
 
-# a whole sign-off run from this checkout, after the flow to GDS; SIGNOFF_FLAGS may add --record
-# or --release
+# a whole sign-off run from this checkout, after the flow to GDS and the rebuild of release 1.2,
+# which the frozen check compares with; SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_FLAGS ?=
-signoff: layout
+signoff: layout base
 	@echo "sign-off, log in $(FLOW_DIR)/so_full.log"
 	@signoff run signoff/$(DESIGN_NAME).toml --out $(FLOW_DIR)/so_full $(SIGNOFF_FLAGS) > $(FLOW_DIR)/so_full.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(FLOW_DIR)/so_full.log || tail -n 30 $(FLOW_DIR)/so_full.log; \
