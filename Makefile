@@ -372,7 +372,8 @@ check-flow: $(PLACE_DEF)
 	@$(call check_flow,$(PLACE_DEF),constraints,$(PLACE_DIR)/check_flow.log); \
 	  status=$$?; grep -E "^(PASS|FAIL)|^check_flow" $(PLACE_DIR)/check_flow.log || tail -n 30 $(PLACE_DIR)/check_flow.log; exit $$status
 
-# each planted fault must fail its own check: $(call expect_failure,NAME,DEF,SDC_DIR,FAIL LINE)
+# each planted fault must fail its own check: $(call expect_failure,NAME,DEF,SDC_DIR,FAIL LINE); the
+# clock fault takes a synchronizer flop off its clock, beside the spare flip-flops whose clocks are tied
 BAD_DIR := $(FLOW_DIR)/check_bad
 expect_failure = if TIMING_MODES=func $(call check_flow,$(2),$(3),$(BAD_DIR)/$(1).log); then \
   echo "check_flow passed the planted fault $(1)"; exit 1; fi; \
@@ -386,13 +387,16 @@ check-flow-bad: $(PLACE_DEF)
 	@sed -i 's/get_ports m_axis_tready/get_ports m_axis_tready_n/' $(BAD_DIR)/unmatched/mission.sdc
 	@sed -E '/u_code_mem1\.u_macro RM_/ s/\( [0-9]+ [0-9]+ \)/( 0 0 )/' $(PLACE_DEF) > $(BAD_DIR)/macro.def
 	@sed -E 's/ \( \* VDDARRAY! \)//' $(PLACE_DEF) > $(BAD_DIR)/supply.def
+	@sed -E 's/ \( u_mbist_sync\.stage_2\$$_DFF_PP0_ CLK \)//' $(PLACE_DEF) > $(BAD_DIR)/clock.def
 	@! cmp -s $(PLACE_DEF) $(BAD_DIR)/macro.def && ! cmp -s $(PLACE_DEF) $(BAD_DIR)/supply.def \
+	  && ! cmp -s $(PLACE_DEF) $(BAD_DIR)/clock.def \
 	  && ! cmp -s constraints/mission.sdc $(BAD_DIR)/unconstrained/mission.sdc \
 	  && ! cmp -s constraints/mission.sdc $(BAD_DIR)/unmatched/mission.sdc || { echo "a fault was not planted"; exit 1; }
 	@$(call expect_failure,unconstrained,$(PLACE_DEF),$(BAD_DIR)/unconstrained,endpoints func)
 	@$(call expect_failure,unmatched,$(PLACE_DEF),$(BAD_DIR)/unmatched,constraints func)
 	@$(call expect_failure,macro,$(BAD_DIR)/macro.def,constraints,macros)
 	@$(call expect_failure,supply,$(BAD_DIR)/supply.def,constraints,supply pins)
+	@$(call expect_failure,clock,$(BAD_DIR)/clock.def,constraints,clocks func)
 
 # sign-off's early run on the placed design: constraints of every mode against the limits
 EARLY_DIR := $(FLOW_DIR)/early

@@ -32,8 +32,39 @@ foreach mode $::env(TIMING_MODES) {
   read_sdc $::env(CHECK_SDC_DIR)/$mode.sdc
   report_check [expr {[llength $::unmatched] == 0}] "constraints $mode" \
     [expr {[llength $::unmatched] ? "[llength $::unmatched] queries match nothing: [join [lrange $::unmatched 0 4] {; }]" : "every query matches"}]
-  set clean [check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -loops]
+  set clean [check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -multiple_clock -loops]
   report_check $clean "endpoints $mode" [expr {$clean ? "every endpoint and port timed" : "check_setup warns, see above"}]
+
+  # the spare flip-flops hold their clock pins low by design; any other register without a clock fails
+  with_output_to_variable text {check_setup -verbose -no_clock}
+  set spares 0
+  set others {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s+(\S+)/(\S+)$} $line -> name pin]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin] getNet]}]
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tielo* [[[$iterm getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {[string match spare_*_flop $name] && $tied} {
+      incr spares
+    } else {
+      lappend others $name/$pin
+    }
+  }
+  if {[string match "*unclocked*" $text] && !$spares && ![llength $others]} {
+    set others [list "a warning whose pins were not read: [string trim $text]"]
+  }
+  report_check [expr {[llength $others] == 0}] "clocks $mode" [expr {[llength $others] ? \
+    "[llength $others] register pins without a clock: [join [lrange $others 0 4] {, }]" : \
+    "every register clocked but $spares spare flip-flops, whose clock pins are tied low"}]
 }
 
 # macros: placed and fixed, inside the core, on the manufacturing grid, apart from each other
