@@ -254,9 +254,19 @@ def fanout_through_buffers(net, seen, inverted=False):
     return sinks
 
 
+def tied(iterm):
+    net = iterm.getNet() if iterm else None
+    return net is not None and any(other.isOutputSignal() and other.getInst().getMaster().getName().startswith("sg13g2_tie")
+                                   for other in net.getITerms())
+
+
 def check_scan(block, settings):
     chains = int(settings["SCAN_CHAINS"])
     flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")}
+    # unused spare flip-flops stay out of the chains, with their scan pins tied
+    spares = {inst.getName() for inst in block.getInsts() if inst.getName() in flops and inst.getName().startswith("spare_")
+              and tied(inst.findITerm("SCD")) and tied(inst.findITerm("SCE"))}
+    flops -= spares
     lengths = []
     problems = []
     stitched = set()
@@ -302,7 +312,8 @@ def check_scan(block, settings):
     if flops - stitched:
         problems.append(f"{len(flops - stitched)} scan flops in no chain")
     report(not problems, "scan chains", "; ".join(problems) if problems else
-           f"{chains} chains of {min(lengths)} to {max(lengths)} flops, all {len(flops)} scan flops")
+           f"{chains} chains of {min(lengths)} to {max(lengths)} flops, all {len(flops)} scan flops, "
+           f"and {len(spares)} unused spare flip-flops with their scan pins tied")
 
     enable = block.findBTerm("scan_en").getNet()
     widest = 0
