@@ -8,9 +8,10 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_DEF ?= $(FINAL_DEF)
 HANDOFF_GDS ?= $(FINAL_GDS)
 HANDOFF_TAPS ?= $(FLOORPLAN_DIR)/taps.txt
+HANDOFF_SPARES ?= $(SPARE_LIST)
 
 # the run that the layout comes from, named in every report and in doc/pins.rst
-HANDOFF_RUN ?= r19
+HANDOFF_RUN ?= r22
 
 # the whole sign-off run of that layout: its slacks and parasitics, its static IR run, and the
 # current density check on that IR run
@@ -47,7 +48,7 @@ HANDOFF_CORNER_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOF
 # the functional constraints keep the plain name
 HANDOFF_SDC := $(HANDOFF_DIR)/$(DESIGN_NAME).sdc $(foreach mode,$(filter-out $(firstword $(TIMING_MODES)),$(TIMING_MODES)),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 HANDOFF_REPORTS := $(addprefix $(HANDOFF_DIR)/,clock_arrival.txt power.txt timing.txt)
-HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/taps.txt $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_CORNER_VIEWS) $(HANDOFF_SDC)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/taps.txt $(HANDOFF_DIR)/spare_cells.txt $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_CORNER_VIEWS) $(HANDOFF_SDC)
 
 # $(call run_handoff,STEP,LOG,VARIABLES[,RUNNER]): one session of flow/handoff.tcl, in the layout tool
 # unless another command line is named
@@ -57,7 +58,7 @@ run_handoff = export HANDOFF_STEP=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(
 .PHONY: handoff handoff-bad pin-table
 
 $(HANDOFF_WORK)/inputs.sha: $(HANDOFF_DEF) $(HANDOFF_GDS) FORCE
-	@$(STAMP) $@ $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_TAPS) flow/handoff.tcl flow/read_libraries.tcl $(CONSTRAINTS) \
+	@$(STAMP) $@ $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_TAPS) $(HANDOFF_SPARES) flow/handoff.tcl flow/read_libraries.tcl $(CONSTRAINTS) \
 	  $(call settings,$(HANDOFF_SETTINGS)) --text '$(value run_layout)' --text '$(value run_extraction)'
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(HANDOFF_WORK)/inputs.sha
@@ -65,6 +66,9 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(HANDOFF_WORK)/inputs.sha
 
 $(HANDOFF_DIR)/taps.txt: $(HANDOFF_WORK)/inputs.sha
 	@cp $(HANDOFF_TAPS) $@
+
+$(HANDOFF_DIR)/spare_cells.txt: $(HANDOFF_WORK)/inputs.sha
+	@cp $(HANDOFF_SPARES) $@
 
 # abstract, netlist and grid report
 $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_WORK)/inputs.sha
@@ -276,6 +280,18 @@ export handoff_timing_report
 handoff_timing_check = python3 -c "$$handoff_timing_report" $(1) $(or $(3),$(HANDOFF_WORK)) $(HANDOFF_RUN) $(2) "$(TIMING_MODES)" \
   "$(HANDOFF_CORNERS)" $(HANDOFF_SDC_TOLERANCE) $(HANDOFF_HOLD_TOLERANCE) $(HANDOFF_SETUP_TOLERANCE)
 
+# every cell of the delivered spare list is in the delivered netlist, as the same cell
+define handoff_spare_check
+import re, sys
+netlist = open(sys.argv[2]).read()
+cells = {name.lstrip('\\'): cell for cell, name in re.findall(r'^\s*(sg13g2_\w+)\s+(\S+)\s*\(', netlist, re.M)}
+spares = [line.split()[:2] for line in open(sys.argv[1]) if line.strip() and not line.startswith('#')]
+wrong = [name for name, cell in spares if cells.get(name) != cell]
+print(f'check: {len(spares)} spare cells of {sys.argv[1]} in {sys.argv[2]}, {len(wrong)} missing or of another cell')
+sys.exit(1 if wrong or not spares else 0)
+endef
+export handoff_spare_check
+
 # $(call handoff_pins_check,FILE): FILE is the pin table of the layout handed off
 handoff_pins_check = cmp -s $(1) $(HANDOFF_WORK)/pins.rst \
   || { diff $(1) $(HANDOFF_WORK)/pins.rst | head -n 10; echo "$(1) is not the pin table of $(HANDOFF_DEF): make pin-table"; exit 1; }
@@ -285,6 +301,9 @@ $(HANDOFF_WORK)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/clock_arrival.txt $(H
 	@rm -f $@
 	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "$$view is empty"; exit 1; }; done
 	@cmp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds && cmp $(HANDOFF_TAPS) $(HANDOFF_DIR)/taps.txt
+	@cmp $(HANDOFF_SPARES) $(HANDOFF_DIR)/spare_cells.txt
+	@python3 -c "$$handoff_spare_check" $(HANDOFF_DIR)/spare_cells.txt $(HANDOFF_DIR)/$(DESIGN_NAME).v \
+	  > $(HANDOFF_WORK)/spare_check.log 2>&1 || { cat $(HANDOFF_WORK)/spare_check.log; exit 1; }
 	@python3 -c "$$handoff_gds_check" $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(DESIGN_NAME) \
 	  > $(HANDOFF_WORK)/gds_check.log 2>&1 || { cat $(HANDOFF_WORK)/gds_check.log; exit 1; }
 	@for net in VDD VSS; do grep -q "^check_power_grid $$net: all shapes connected" $(HANDOFF_DIR)/grid.txt \
