@@ -20,7 +20,7 @@ STAMP = python3 scripts/content_stamp.py --text "$(TOOL_VERSIONS)" --text "$(LIB
 # their values and its tool's command line, so that a later stage's setting leaves it alone
 SYNTH_SETTINGS := DESIGN_NAME DONT_USE_CELLS THREADS
 FLOORPLAN_SETTINGS := $(SYNTH_SETTINGS) SDC_FILE PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE \
-  CORE_MARGIN_X CORE_MARGIN_Y KEEPOUT_SIZE MACRO_CHANNEL COLUMN_GAP EDGE_CHANNEL IO_PLACER_H IO_PLACER_V \
+  CORE_MARGIN_X CORE_MARGIN_Y KEEPOUT_SIZE MACRO_CHANNEL COLUMN_GAP EDGE_CHANNEL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_MAP
 PLACE_SETTINGS := $(FLOORPLAN_SETTINGS) PLACE_DENSITY MOUTH_DENSITY PIN_EDGE_KEEP SETUP_SLACK_MARGIN TREE_FANOUT \
   SPARE_PITCH_X SPARE_PITCH_Y SPARE_HALO SPARE_RADIUS SPARE_COVERAGE SPARE_GROUPS SPARE_ANCHOR SPARE_ANCHOR_GROUPS SPARE_ANCHOR_RADIUS
@@ -63,7 +63,7 @@ synth: $(SYNTH_NETLIST)
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 FLOORPLAN_ODB := $(FLOORPLAN_DIR)/floorplan.odb
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/read_libraries.tcl flow/scan_swap.tcl \
-  flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl
+  flow/macro_place.tcl flow/pins.tcl flow/pin_places.tcl flow/pdn.tcl
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) $(call settings,$(FLOORPLAN_SETTINGS)) --text '$(value run_layout)'
@@ -255,6 +255,14 @@ $(BASE_ODB): $(BASE_DIR)/inputs.sha
 	@$(call timed,$(BASE_DIR),env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(GIT_DIR_ABS) make -C $(BASE_DIR)/source finish gds THREADS=$(THREADS) > $(BASE_DIR)/base.log 2>&1,$(BASE_DIR)/base.log)
 
 base: $(BASE_ODB)
+
+# The signal pins stand where release 1.0 placed them and 1.1 and 1.2 kept them. Their places are
+# taken from 1.2's final DEF into flow/pin_places.tcl, which the floorplan stage reads.
+PIN_PLACES := flow/pin_places.tcl
+
+.PHONY: pin-places
+pin-places: $(BASE_ODB)
+	@python3 scripts/pin_places.py --def $(BASE_FINAL).def --source "release 1.2's final DEF (make base)" --out $(PIN_PLACES)
 
 # final database, DEF and netlist, and the list of spare cells
 

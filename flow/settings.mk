@@ -44,8 +44,6 @@ export KEEPOUT_SIZE = 150
 export MACRO_CHANNEL = 106
 export COLUMN_GAP = 80
 export EDGE_CHANNEL = 35
-export IO_PLACER_H = Metal3
-export IO_PLACER_V = Metal2
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
