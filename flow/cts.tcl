@@ -8,8 +8,12 @@ set stage_dir $::env(FLOW_DIR)/cts
 
 # Trees for clk and for the ring domain behind the clock mux, built in the functional mode. Liberty
 # limits every net to 8 loads, the clock nets too, so clusters hold 8 sinks at most.
+#
+# The cells are named, inverters among them. Left to choose, the tree builder kept to buffers on
+# the placement with 1.2's pins, and the tree's power read 4.97 mW at the slow corner against
+# 4.16 mW with inverters; trees with inverters passed sign-off's clock checks in runs r21 and r22.
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW)
+  -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -buf_list $::env(CTS_CELLS)
 
 # An SRAM holds its inputs for about 0.36 ns at the fast corner against a register's clock-to-output
 # of 0.17 ns, so a short path into it misses hold by about 0.25 ns with the clock on time, and

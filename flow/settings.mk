@@ -78,6 +78,8 @@ export SPARE_ANCHOR_RADIUS = 75
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SLEW = 0.2
 export CTS_MAX_SKEW = 0.2
+export CTS_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 # Hold slack that the repairs before routing aim at. At a margin of 0.05 ns the clock tree stage put
 # in 260 cells, of which 101 were not needed on the routed wires, so that stage repairs only misses.
 # Global route read the fast corner's hold 0.021 ns above the routed design's. Hold repair leaves
