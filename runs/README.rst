@@ -315,10 +315,10 @@ Records
 --record``; a later run fails its ``record`` check when a figure moves by more than 2%, and the
 file is then written and committed again.
 
-``quenda_corr_routed.png`` is the routed layout of the last run that reached GDS, r19 (signal
+``quenda_corr_routed.png`` is the routed layout of the last run that reached GDS, r24 (signal
 layers Metal2 to Metal5, supply wires and fill hidden, macros named), and
-``quenda_corr_marked.png`` the same layout with the spare cells in use circled and the spare
-groups marked (``make routed-image marked-image``).
+``quenda_corr_marked.png`` the same layout with the spare groups marked; no spare is in use
+(``make routed-image marked-image``).
 
 r16 was built again from a clean checkout of commit 4619517 with ``make layout``, to GDS in
 5 min 40 s; its final DEF was the same file, byte for byte.
