@@ -6,8 +6,8 @@ radar SoC. It takes one complex 12-bit sample every sixth cycle of its 120 MHz
 core clock ``clk``, sends each finished range profile on a 64-bit AXI4-Stream,
 and is configured over a register ring on its own 25 MHz clock ``ring_clk``.
 The block is hardened flat in IHP SG13G2 with 12 SRAM macros, about 39,900
-placed standard cells (42,866 in run r19, 1,133 of them spare cells and their
-ties, 11 of those in use), eight scan chains and a March C-
+placed standard cells (40,559 in run r24, 1,133 of them spare cells and their
+ties, none in use), eight scan chains and a March C-
 memory BIST. Its function, ports and registers are specified in "Quenda-CORR
 interface", and its construction in "Quenda-CORR design specification".
 
@@ -37,6 +37,8 @@ interface", and its construction in "Quenda-CORR design specification".
      - Constraints of the modes ``func``, ``shift`` and ``mbist``
    * - ``taps.txt``
      - Net, edge and box of each supply tap
+   * - ``spare_cells.txt``
+     - Each spare cell with its cell and place (`Spare cells`_)
    * - ``grid.txt``
      - Supply straps by net, layer and width, their vias and a
        connectivity check of each rail
@@ -69,33 +71,44 @@ interface", and its construction in "Quenda-CORR design specification".
 
 Every measured figure in this document names the run that it comes from.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is the layout of run r19. Against release 1.1 (run r18) it changes
-the function in two places, as "Quenda-CORR interface" states: ``STATUS`` bit 9
-reads ``PROFILE_BUSY``, which tells firmware that a profile is still owed to
-the stream (with the stop sequence before BIST or a core reset in "Quenda-CORR
-interface", Stopping before BIST or a core reset), and ``REVISION`` reads 0x03.
-The change was made in metal and via layers only, on eleven spare cells of
-release 1.1 (`Spare cells`_): every cell, fill included, is where it was in
-1.1, so the base layers of 1.1 stand and only these masks change:
+Release 1.3 is the layout of run r24, a new layout of the RTL of release 1.2
+(commit c1b459a). The function and the registers are those of 1.2. The outline,
+the pins and their order, the supply taps and the power grid are those of 1.2,
+so that the block drops into the SoC in place of 1.2, and sign-off's ``frozen``
+check holds them against 1.2's final DEF. Placement, clock trees, scan chains,
+repair and routing are new, so every layer changes, the base layers included:
+release 1.3 is a full mask set.
 
 .. list-table::
    :header-rows: 1
 
-   * - Masks that change
-     - Masks that stay
-   * - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
-     - every base layer (wells, Activ, GatPoly, implants, Cont), Metal1,
-       TopVia1, TopMetal1, TopVia2, TopMetal2
+   * - View
+     - Against release 1.2
+   * - GDS
+     - New on every layer; same outline and pin shapes
+   * - LEF
+     - New obstructions and antenna figures; same size, pins and pin order
+   * - Liberty, SPEF, netlist
+     - New; same ports
+   * - Constraints
+     - New reference registers of the port budgets (`Clock insertion
+       delay`_); same budgets
+   * - Spare list
+     - New groups and places (`Spare cells`_); no spare is in use
+   * - Taps and grid
+     - Unchanged
 
-``make mask-list`` compares the 1.1 and 1.2 GDS layer by layer and writes the
-list (``runs/mask_list_1_2.txt``, generated), and fails if a base layer
-differs. The outline, the pins and their order, the supply taps and the clock
-trees are those of 1.1, so an abstract or a floorplan made for 1.1 still fits.
-The timing views, the netlist, the SPEF and the GDS must be taken anew.
+What changed in the layout, and why, is in ``runs/r20_r24_new_layout.rst``: hold
+repair adds cells only where a stage's margin is missed, the SRAMs are clocked
+before their registers, the scan chains follow the clock leaves, the resets are
+distributed by trees for their sinks, and cells are sized down after routing
+where setup allows.
 
+Release 1.2 (run r19) added ``PROFILE_BUSY`` in ``STATUS`` bit 9 and set
+``REVISION`` to 0x03, in metal and via layers only on spare cells of 1.1.
 Release 1.1 (run r18) ended each channel's packet with ``m_axis_tlast``, set
 ``REVISION`` to 0x02 and added the spare cells, as a functional change on the
 routed layout of release 1.0 (run r17) with its placement kept.
@@ -312,7 +325,7 @@ Clock insertion delay
 
 The SoC's clock tree balances the clock at its own port registers against the
 mean clock arrival at the block's registers. The figures below are from
-``clock_arrival.txt`` of the hand-off of run r19, on the delivered SPEF of each
+``clock_arrival.txt`` of the hand-off of run r24, on the delivered SPEF of each
 corner, in the ``func`` mode. Each arrival is taken midway between early and
 late, and clock gates are left out.
 
@@ -324,17 +337,21 @@ late, and clock gates are left out.
      - typ, mean (min to max)
      - fast, mean (min to max)
    * - ``clk``, 6,386 registers
-     - 1.825 ns (1.745 to 2.018)
-     - 1.191 ns (1.129 to 1.333)
-     - 0.822 ns (0.772 to 0.941)
+     - 1.752 ns (0.935 to 1.953)
+     - 1.127 ns (0.601 to 1.252)
+     - 0.763 ns (0.409 to 0.857)
    * - ``clk``, 40 macro clock pins
-     - 1.820 ns (1.745 to 1.882)
-     - 1.186 ns (1.129 to 1.220)
-     - 0.818 ns (0.772 to 0.848)
+     - 1.331 ns (0.935 to 1.501)
+     - 0.845 ns (0.601 to 0.951)
+     - 0.566 ns (0.409 to 0.634)
    * - ``ring_clk``, 539 registers
-     - 1.260 ns (1.152 to 1.340)
-     - 0.800 ns (0.732 to 0.846)
-     - 0.539 ns (0.493 to 0.567)
+     - 1.101 ns (0.969 to 1.165)
+     - 0.703 ns (0.621 to 0.746)
+     - 0.475 ns (0.421 to 0.507)
+
+The SRAMs are clocked earlier than the registers on purpose, by 0.25 to
+0.82 ns at the slow corner (``runs/r20_r24_new_layout.rst``, SRAM clocks), so
+the macro clock pins' mean lies 0.42 ns before the registers' there.
 
 The delivered constraints do not refer to the mean itself. For each clock they
 count the port budgets from the clock pin of one register of the block, the one
@@ -388,12 +405,14 @@ the difference between the SoC's clock arrival at the block's ports and the
 arrival that the budgets count from. The further 0.05 ns covers the hand-off's
 parasitics, the timing models' arcs and the effects that neither sign-off nor
 the views time, and its derivation is in the design specification (Budgets,
-Hold margin). The flow's last repair round works on the extracted wires of the
-routed layout at the slow and fast corners and repairs hold to 0.07 ns, since
-its slack lies within 0.02 ns of sign-off's.
+Hold margin). The flow's routed stages work on the extracted wires of the
+layout at the slow and fast corners and repair hold to 0.06 ns, since their
+slack lies within 0.003 ns of sign-off's (``runs/r20_r24_new_layout.rst``,
+Hold margin).
 
-In run r19 sign-off reads a worst hold slack of +0.120 ns at the fast corner in
-every mode, and a worst setup slack of +0.556 ns (``func``, slow corner).
+In run r24 sign-off reads a worst hold slack of +0.061 ns at the fast corner in
+every mode, and a worst setup slack of +0.531 ns (``func`` and ``mbist``, slow
+corner).
 
 Agreement of the views with sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -427,14 +446,14 @@ stops if a slack differs from sign-off's by more than the tolerance, and
 Sign-off and the flow's routed stages extract the layout with OpenROAD's
 extractor and the platform's nominal rules, and the delivered SPEF is extracted
 the same way. Each corner's file is the nominal extraction with the corner's
-capacitance factor in its capacitance unit. In the hand-off of run r19 the
-three files are those of sign-off's run apart from their date line, and every
-slack on them lies within 0.005 ns of sign-off's in every mode and corner. That
+capacitance factor in its capacitance unit. In the hand-off of run r24 every
+slack on the delivered files lies within 0.003 ns of sign-off's in every mode
+and corner. That
 difference is the same on sign-off's own parasitics, and comes from the
 constraints as written out, in which a reference register stands in for the
 mean arrival. A slow SPEF with the typical capacitance reads ``func`` setup
-0.024 ns above sign-off's in run r19 (0.027 ns in r18), and
-``make handoff-bad`` checks that the tolerance refuses it.
+0.175 ns above sign-off's in run r24 (0.024 ns in r19, whose worst path was
+another), and ``make handoff-bad`` checks that the tolerance refuses it.
 
 The hand-off of release 1.0 delivered the router's own extraction instead, which
 gives a median of 4.8% more capacitance a net. On it setup read up to 0.081 ns
@@ -446,13 +465,13 @@ The timing models differ from sign-off for these reasons:
   ``mbist`` modes are not in them.
 - Their constraints have no driving cell, since the model would count it into
   every arc, clock ports included. Sign-off drives every input from
-  ``sg13g2_buf_4``, and at the SoC the real driver takes its place. In run r19
-  the sessions that wrote the models read the worst setup slack 0.008 ns above
-  sign-off's at the slow corner, 0.050 ns above at the typical corner and
-  0.031 ns above at the fast corner, and every hold slack within 0.001 ns of
-  sign-off's. With the constraints as given, the same sessions read sign-off's
-  slacks to 0.001 ns at every corner, so the difference is the driving cells'
-  alone. In run r17, whose worst paths also started at ``m_axis_tready``, the
+  ``sg13g2_buf_4``, and at the SoC the real driver takes its place. In run r24
+  the sessions that wrote the models read the worst setup slack 0.003 ns below
+  sign-off's at the slow corner, 0.054 ns above at the typical corner and
+  0.035 ns above at the fast corner, and the worst hold slack at the fast
+  corner 0.008 ns below sign-off's (+0.053 ns against +0.061 ns). With the
+  constraints as given, the same sessions read sign-off's slacks to 0.003 ns at
+  every corner, so the difference is the driving cells' alone. In run r17, whose worst paths also started at ``m_axis_tready``, the
   driving cell and the slower edge that it gives the port's buffer made up
   0.055 of the 0.061 ns at the typical corner.
 - ``test_mode`` and ``scan_en`` are held at 0 in the ``func`` mode, which
@@ -553,7 +572,7 @@ Static drop and current density scale with current, so the figures at 1.25
 times are scaled from the run at the workload's power. Glitch power is not
 counted.
 
-The figures are those of run r19: its sign-off run's static IR analysis at the
+The figures are those of run r24: its sign-off run's static IR analysis at the
 workload's power, scaled to 1.25 times, and ``make current-density`` on the
 currents of that analysis, both written to ``power.txt`` of the hand-off.
 
@@ -562,19 +581,19 @@ currents of that analysis, both written to ``power.txt`` of the hand-off.
    :widths: 44 28 28
 
    * - Figure
-     - Value (run r19)
+     - Value (run r24)
      - Limit
    * - Power at the workload
-     - 83.80 mW, of which macros 30.95 mW and clock 9.45 mW
+     - 82.40 mW, of which macros 30.95 mW and clock 8.89 mW
      -
    * - Power at 1.25 times the workload
-     - 104.75 mW
+     - 103.00 mW
      -
    * - Static drop at 1.25 times, VDD
-     - 8.68 mV, 0.723% of 1.2 V (8.68 mV at cells, 8.21 mV at macros)
+     - 8.69 mV, 0.724% of 1.2 V (8.69 mV at cells, 8.00 mV at macros)
      - 2%
    * - Static drop at 1.25 times, VSS
-     - 9.28 mV, 0.773% of 1.2 V (9.28 mV at cells, 8.66 mV at macros)
+     - 8.86 mV, 0.739% of 1.2 V (8.86 mV at cells, 8.43 mV at macros)
      - 2%
 
 Strap and via current density at 1.25 times, worst segment or via array of each
@@ -587,26 +606,26 @@ layer, in percent of the DC limit (limit 70%):
      - VDD
      - VSS
    * - Metal1 (rails)
-     - 23.5%
-     - 27.7%
+     - 24.3%
+     - 27.6%
    * - Via1, Via2, Via3
-     - 10.3%
-     - 10.4%
+     - 10.0%
+     - 10.1%
    * - Metal4
-     - 39.0%
-     - 65.2% (beside the north tap at x = 404.60 um)
+     - 38.1%
+     - 63.5% (beside the north tap at x = 404.60 um)
    * - Via4
-     - 11.4%
-     - 19.1%
+     - 11.2%
+     - 18.6%
    * - Metal5
-     - 51.2%
-     - 56.6%
+     - 50.1%
+     - 55.2%
    * - TopVia1
-     - 18.1%
-     - 37.3%
+     - 17.7%
+     - 36.4%
    * - TopMetal1
-     - 17.5%
-     - 16.2%
+     - 17.2%
+     - 15.8%
 
 The DC limits are those of the technology LEF. ``power.txt`` of the hand-off
 gives the drop of each rail at 1.25 times, split into the worst drop at
@@ -634,10 +653,10 @@ mode, with the port budgets above.
    :header-rows: 1
 
    * - Figure
-     - Value (run r19)
+     - Value (run r24)
    * - Chains
-     - 8: chain 0 of 862 flops, chains 1 to 4 and 7 of 863, chains 5 and 6
-       of 864 (6,905 in all)
+     - 8: chains 0 to 6 of 863 flops, chain 7 of 864 (6,905 in all), stitched
+       on the clock tree by clock leaf
    * - Scan shift on the final netlist
      - Zeros, ones and random data through every chain, 5,248 shift cycles
        at 40 ns, passed
@@ -685,7 +704,7 @@ request that ends early and for commands during the test are given in
    :header-rows: 1
 
    * - Figure
-     - Value (run r19)
+     - Value (run r24)
    * - Test duration, ``mbist_en`` rising to ``mbist_done`` rising
      - 5,136 ``clk`` cycles
    * - Result on the final netlist
@@ -700,68 +719,46 @@ Each group holds two inverters (``sg13g2_inv_1``), a two-input NAND
 (``sg13g2_mux2_1``), an XOR (``sg13g2_xor2_1``), a buffer (``sg13g2_buf_1``) and
 a scan flip-flop with reset (``sg13g2_sdfrbpq_1``), named
 ``spare_<row>_<column>_<kind>``. Every input is tied low through the group's
-three tie cells (``spare_<row>_<column>_tie0`` to ``tie2``), the outputs are
-open, and all of them are marked ``dont_touch``. An unused flip-flop is on no
-scan chain and no clock tree.
+three tie cells (``spare_<row>_<column>_tie0`` to ``tie2``), the flip-flop's
+clock and reset too, the outputs are open, and all of them are marked
+``dont_touch``. An unused flip-flop is on no scan chain and no clock tree.
 
-The groups were placed in release 1.1. They stand on a staggered lattice of
-220 by 170 um, each moved to where
-the rows held room for it, with more groups where a logic cell would otherwise
-be farther than 120 um from one. Channels between the macro rows hold groups
-too. ``scripts/eco_lists.py`` writes the list of spare cells with their
-places from the final DEF (``build/flow/final/spare_cells.txt``, generated).
+The groups are placed after the first global placement
+(``scripts/spare_sites.py``): on a staggered lattice of 220 by 170 um, each
+point moved off the macros, their 10 um halo and the south-west keep-out, with
+more groups where logic cells would otherwise lie farther than 100 um from
+every group, until 90% of them are within it, and two groups within 75 um of
+the ring node's centre. Legalization then places each group's cells round its
+point. ``scripts/eco_lists.py`` writes the list of spare cells with their
+places from the final DEF (``build/flow/final/spare_cells.txt``, generated,
+delivered as ``spare_cells.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value (run r19)
+     - Value (run r24)
    * - Groups, spare logic cells, tie cells
      - 103, 824, 309
    * - Spare logic cells against the layout's logic cells
-     - 2.1% of 39,499
-   * - Spare cells in use, spare logic cells left
-     - 11 (release 1.2), 813
+     - 2.2% of 37,196
+   * - Spare cells in use
+     - none
    * - Distance from a logic cell to the middle of the nearest group
-     - median 71 um, 86.7% within 100 um, at most 125 um
+     - median 65 um, 91.2% within 100 um, at most 186 um
+   * - Groups from the middle of the ring node's cells
+     - two within 100 um, at 37 and 39 um
 
 A metal-only change uses a spare by cutting its input from the tie net and
 joining it to the nets it needs, and routes again only the nets whose pins
-changed (``make spare``, ``scripts/spare_eco.py`` on ``flow/spare_patch.txt``).
-A spare flip-flop takes its clock from a leaf of its own clock's tree with
-fewer than eight sinks, since the library allows eight: the leaf of its scan
-chain neighbours, or the leaf whose clock arrival lies within 0.05 ns of
-theirs. Its ``RESET_B`` goes to the reset tree of its domain, or to a spare
-inverter whose input stays tied low where the register has no reset. It joins
-the scan chain whose hop passes nearest, with ``SCE`` from the nearest
-scan-enable leaf, and the scan record follows. Every such change must be timed
-again at both corners.
-
-Release 1.2 uses eleven spares of three groups. The spare list marks each with
-"used" and its role (``build/flow/final/spare_cells.txt``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare
-     - Use in release 1.2
-   * - ``spare_07_06_flop``, ``spare_07_06_inv_a``
-     - ``status_hold[41]``, the ``PROFILE_BUSY`` bit of the status snapshot,
-       on the status clock gate's tree, in scan chain 6; the inverter holds
-       its reset high
-   * - ``spare_08_06_flop``, ``spare_08_06_nand``, ``spare_08_06_inv_a``,
-       ``spare_08_06_mux``
-     - ``copy_profile_busy``, its ``ring_clk`` copy, with its next state, in
-       scan chain 5
-   * - ``spare_08_07_nand``, ``spare_08_07_mux``, ``spare_08_07_inv_a``
-     - bit 8 of the register read data (``REVISION`` 0x03)
-   * - ``spare_07_06_nand``, ``spare_07_06_mux``
-     - bit 9 of the register read data (``PROFILE_BUSY``)
-
-The other 100 groups are untouched. The three used groups keep their NOR,
-XOR, buffer and second inverter, and ``spare_08_07`` its flip-flop. The ring
-node has one group within 100 um (``spare_08_07``), and the next lies 160 um
-away (``runs/r19_spare_eco.rst``, Spare reach).
+changed, as release 1.2 did (``runs/r19_spare_eco.rst``). A spare flip-flop
+takes its clock from a leaf of its own clock's tree with fewer than eight
+sinks, since the library allows eight, whose clock arrival lies within 0.05 ns
+of its scan chain neighbours'. Its ``RESET_B`` goes to the reset tree of its
+domain, or to a spare inverter whose input stays tied low where the register
+has no reset. It joins the scan chain whose hop passes nearest, with ``SCE``
+from the nearest scan-enable leaf, and the scan record follows. Every such
+change must be timed again at both corners.
 
 Left to the chip
 ----------------
@@ -774,10 +771,10 @@ were not checked on the block, and the SoC must add metal fill over the block
 and check density at the chip level.
 
 The block's sign-off runs the kit's whole DRC deck, the extra rules included.
-On the GDS of run r19 it found no marker, and the DRC check took 38 minutes
-(2,263 s) in the whole sign-off run. The sign-off command leaves the extra
-rules out of a release run of a block over 10,000 cells, so for releases 1.1
-and 1.2 they count from the whole run before it, on the same GDS file.
+On the GDS of run r24 it found no marker, and the DRC check took 46 minutes
+(2,742 s) in the whole sign-off run. The sign-off command leaves the extra rules out of a release run of a
+block over 10,000 cells, so for releases 1.1 to 1.3 they count from the whole
+run before it, on the same GDS file.
 
 The insides of the SRAM macros are the kit's black boxes and were not checked
 by the block's sign-off.

@@ -234,6 +234,12 @@ and mutant 2 was set aside by rule (it changes only a RAM's idle pins, unused
 reads or order of words, or scan mode) and redrawn. CI runs
 ``profile-busy``, ``profile-busy-bad`` and ``stop-single``.
 
+Release 1.3 keeps release 1.2's RTL, and the bench is locked. In the record run
+of release 1.3 (``runs/release_1.3.rst``) 27 of 30 were caught over all modules
+and 18 of 20 in control logic: the survivors were 1, 2 and 17, and 95 and 102,
+and mutant 101 was set aside by rule and redrawn. Mutant 2 thus survives where
+the 1.2 release run set it aside, as in earlier draws.
+
 Known weaknesses of these checks:
 
 - The sure level falls at each profile's last beat, so reads within 20
