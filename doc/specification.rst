@@ -510,8 +510,9 @@ corner, for the errors that the integrator's timing adds on top of it:
    * - Total
      - 0.05 ns
 
-The flow's last repair round works on the extracted parasitics of each corner,
-whose slack lies within 0.02 ns of sign-off's, so it repairs hold to 0.07 ns.
+The flow's routed stages work on the extracted parasitics of each corner, whose
+hold slack lay within 0.003 ns of sign-off's in runs r21 to r24, so they repair
+hold to 0.06 ns.
 
 SRAM read capture
 ~~~~~~~~~~~~~~~~~
