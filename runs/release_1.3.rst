@@ -42,6 +42,11 @@ unchanged) and every run below judged the same DEF and GDS files.
      - 840ea5c
      - under a minute
      - ``runs/power_split_1_3.txt`` from the release run's power table
+   * - ``make mask-list``
+     - 840ea5c
+     - 6 min 12 s
+     - fails as it must on a new layout: 18 of 34 layers differ from 1.2's, the base layers
+       (Activ, GatPoly, Cont, pSD, NWell) among them (``runs/mask_list_1_3.txt``, generated)
    * - ``make antenna-strict``
      - 3b7741f, in the working build of the same layout (same DEF, byte for byte)
      - 25 min
@@ -249,6 +254,8 @@ Left open
 - The timing models' fast-corner hold reads 0.008 ns below sign-off's in their own sessions,
   without the driving cells (``doc/integration.rst``).
 - The recovery stage took out no buffer of the repair's 5,247; only sizing down was recovered.
+- One ``sg13g2_decap_4`` (``FILLER_ANT_1``) stands in the layout, placed by the router's antenna
+  repair, although the fill list leaves decap cells out; DRC and LVS passed with it.
 - The next milliwatts lie in the registers: 33.8 mW, 32.0 mW of it internal power, which
   toggles with the clock at every register, and 21.8 mW of it in the lane array. Only clock
   gating in synthesis could cut that; it is not part of this release.
