@@ -1,4 +1,4 @@
-# mask list of the metal-only change: the layers where the final GDS differs from release 1.1's
+# mask list of a metal-only change: the layers where the final GDS differs from the base release's (1.2)
 
 PYTHON_EXE ?= /opt/eda/bin/python3
 MASK_DIR := $(FLOW_DIR)/masks
@@ -15,7 +15,7 @@ mask_list = $(PYTHON_EXE) scripts/mask_list.py --base $(1) --new $(2) --top $(DE
 
 .PHONY: mask-list mask-list-bad mask-list-record
 
-# the rebuild of release 1.1 writes its GDS beside its database
+# the rebuild of release 1.2 writes its GDS beside its database
 $(BASE_FINAL).gds: $(BASE_ODB)
 
 mask-list: $(MASK_BASE_GDS) $(MASK_NEW_GDS)
