@@ -60,6 +60,8 @@ module correlator_core #(
   logic [5:0]       sample_write_address;
   logic [23:0]      sample_write_data;
   logic             segment_done;
+  logic             interval_done;
+  logic             interval_accumulates;
   logic             segment_buffer;
   logic             overrun;
   logic             overrun_discard_waiting;
@@ -149,6 +151,7 @@ module correlator_core #(
     .write_address           (sample_write_address),
     .write_data              (sample_write_data),
     .segment_done            (segment_done),
+    .interval_done           (interval_done),
     .segment_buffer          (segment_buffer),
     .overrun                 (overrun),
     .overrun_discard_waiting (overrun_discard_waiting),
@@ -233,6 +236,7 @@ module correlator_core #(
     .bin_negate_1            (bin_negate_1),
     .freeze                  (freeze),
     .freeze_buffer           (freeze_buffer),
+    .interval_accumulates    (interval_accumulates),
     .drop_count              (status_drop_count)
   );
 
@@ -407,6 +411,8 @@ module correlator_core #(
     .freeze          (freeze),
     .freeze_buffer   (freeze_buffer),
     .buffer_draining (buffer_draining),
+    .interval_done   (interval_done),
+    .interval_accumulates (interval_accumulates),
     .profile_busy    (status_profile_busy),
     .read_request    (drain_read_request),
     .read_address    (drain_read_address),

@@ -10,7 +10,11 @@ module profile_drain #(
   input  logic            freeze,
   input  logic            freeze_buffer,
   output logic [1:0]      buffer_draining,
-  // a finished interval's profile is held until its last beat is taken
+  // the cycle in which an interval's last sample is taken, and whether an accumulator buffer
+  // is taking an interval (then the one whose last sample this is)
+  input  logic            interval_done,
+  input  logic            interval_accumulates,
+  // a profile is owed from its interval's last sample until its last beat is taken
   output logic            profile_busy,
 
   // port a reads act at the next edge, index 2*channel+buffer
@@ -29,6 +33,7 @@ module profile_drain #(
   localparam int DEPTH = 5;
 
   logic        draining;
+  logic        profile_owed;
   logic        drain_buffer;
   logic        queued;
   logic        queued_buffer;
@@ -82,7 +87,22 @@ module profile_drain #(
   end
 
   assign read_address = issue_bin;
-  assign profile_busy = draining;
+  assign profile_busy = draining || profile_owed;
+
+  // A profile is owed from the cycle in which its interval's last sample is taken, and the drain
+  // holds it from the cycle after its last bin is written (the freeze) until its last beat is taken.
+  // This flag covers the gap between the two. Intervals are at least 1,536 cycles long and the
+  // freeze follows the last sample by 455, so no last sample meets a freeze and one flag serves.
+  // An interval that was dropped for want of a free buffer owes none: no buffer accumulates then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      profile_owed <= 1'b0;
+    end else if (clear || freeze) begin
+      profile_owed <= 1'b0;
+    end else if (interval_done && interval_accumulates) begin
+      profile_owed <= 1'b1;
+    end
+  end
 
   always_comb begin
     buffer_draining[0] = (draining && !drain_buffer) || (queued && !queued_buffer);

@@ -63,6 +63,7 @@ module replay_sequencer #(
   output logic        bin_negate_1,
   output logic        freeze,
   output logic        freeze_buffer,
+  output logic        interval_accumulates,
   output logic [15:0] drop_count
 );
 
@@ -493,6 +494,7 @@ module replay_sequencer #(
   end
 
   assign active_code_buffer = applied_buffer;
+  assign interval_accumulates = accumulating[0] || accumulating[1];
 
   // interval setup: q = (offset+31)/64 = a*D+c, then k*D+s-q for k = s = 0 is
   // quotient -a-(c!=0) mod M and remainder -c mod D

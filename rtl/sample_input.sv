@@ -21,6 +21,8 @@ module sample_input (
   output logic [23:0] write_data,
 
   output logic        segment_done,
+  // the interval's last sample is taken at the next edge
+  output logic        interval_done,
   output logic        segment_buffer,
   output logic        overrun,
   output logic        overrun_discard_waiting,
@@ -49,6 +51,7 @@ module sample_input (
   assign segment_complete = accept && (write_address == 6'd63);
   assign interval_complete = segment_complete && length_known && ({1'b0, segments_taken} + 13'd1 == segments_needed);
   assign start_accepted = start_pulse && !running && !clear;
+  assign interval_done = interval_complete;
 
   assign write_request[0] = accept && !write_buffer;
   assign write_request[1] = accept && write_buffer;
