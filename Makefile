@@ -35,7 +35,7 @@ timed = start=$$(date +%s); if $(2); then \
   else status=$$?; tail -n 30 $(3); exit $$status; fi
 
 
-.PHONY: base recover
+.PHONY: base recover spare
 .PHONY: antenna-strict flow synth floorplan place timing image equiv check-floorplan check-floorplan-bad check-flow check-flow-bad early ci-flow cts global-route route eco finish gds routed-image layout signoff run-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -230,14 +230,15 @@ $(eval $(call routed_timing,$(ECO_DIR),eco))
 eco: $(ECO_DIR)/eco.slack.txt
 	@cat $<
 
-# Release 1.3 is a new layout of release 1.2's RTL in 1.2's footprint. Release 1.2's final database
-# is rebuilt first, by the flow of the 1.2 release commit from its own files, in a copy of that
-# commit (git archive, so the checkout needs its history); sign-off compares the new layout's pins,
-# their order and the outline with it. The 1.2 flow rebuilds release 1.1, and within it 1.0, the
-# same way inside its copy; GIT_DIR lets their git archive read this checkout's history. The inner
-# make is called by name, so that make -n does not start it.
+# Release 1.4 is a metal-only change on the routed database of release 1.3, whose cells, fill
+# included, it keeps where they are. That database is rebuilt first, by the flow of the 1.3 release
+# commit from its own files, in a copy of that commit (git archive, so the checkout needs its
+# history). Release 1.3 was a new layout that needs no earlier database, so its copy builds 1.3
+# alone; make base there rebuilds 1.2, and 1.1 and 1.0 within it, the same way. GIT_DIR lets their
+# git archive read this checkout's history. The inner make is called by name, so that make -n does
+# not start it.
 
-BASE_COMMIT := ac58768
+BASE_COMMIT := 09f6405
 BASE_DIR := $(BUILD_DIR)/base
 BASE_FLOW := $(BASE_DIR)/source/build/flow
 BASE_FINAL := $(BASE_FLOW)/final/$(DESIGN_NAME)
@@ -248,36 +249,127 @@ $(BASE_DIR)/inputs.sha: FORCE
 	@mkdir -p $(BASE_DIR) && $(STAMP) $@ --text "$(BASE_COMMIT) THREADS=$(THREADS)"
 
 $(BASE_ODB): $(BASE_DIR)/inputs.sha
-	@echo "release 1.2 rebuilt from commit $(BASE_COMMIT), log in $(BASE_DIR)/base.log"
-	@test -n "$(GIT_DIR_ABS)" || { echo "base: this checkout has no git history to rebuild release 1.2 from"; exit 1; }
+	@echo "release 1.3 rebuilt from commit $(BASE_COMMIT), log in $(BASE_DIR)/base.log"
+	@test -n "$(GIT_DIR_ABS)" || { echo "base: this checkout has no git history to rebuild release 1.3 from"; exit 1; }
 	@rm -rf $(BASE_DIR)/source && mkdir -p $(BASE_DIR)/source
 	@git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
 	@$(call timed,$(BASE_DIR),env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(GIT_DIR_ABS) make -C $(BASE_DIR)/source finish gds THREADS=$(THREADS) > $(BASE_DIR)/base.log 2>&1,$(BASE_DIR)/base.log)
 
 base: $(BASE_ODB)
 
-# The signal pins stand where release 1.0 placed them and 1.1 and 1.2 kept them. Their places are
-# taken from 1.2's final DEF into flow/pin_places.tcl, which the floorplan stage reads.
+# The signal pins stand where release 1.0 placed them and every later release kept them. Their
+# places were taken from 1.2's final DEF into flow/pin_places.tcl, which the floorplan stage reads;
+# make pin-places writes the list again from the rebuilt base.
 PIN_PLACES := flow/pin_places.tcl
 
 .PHONY: pin-places
 pin-places: $(BASE_ODB)
-	@python3 scripts/pin_places.py --def $(BASE_FINAL).def --source "release 1.2's final DEF (make base)" --out $(PIN_PLACES)
+	@python3 scripts/pin_places.py --def $(BASE_FINAL).def --source "release 1.3's final DEF (make base)" --out $(PIN_PLACES)
 
-# final database, DEF and netlist, and the list of spare cells
+# the changed points: equivalence of the new synthesis with the routed netlist of release 1.3
+
+SPARE_DIR := $(FLOW_DIR)/spare
+CHANGED_POINTS := $(SPARE_DIR)/changed_points.txt
+SPARE_PATCH := $(SPARE_DIR)/spare_patch.tcl
+SPARE_ODB := $(SPARE_DIR)/spare.odb
+BASE_SCAN_RECORD := $(BASE_FLOW)/cts/scan_chains.txt
+
+$(SPARE_DIR)/points.sha: $(SYNTH_NETLIST) $(BASE_ODB) FORCE
+	@mkdir -p $(SPARE_DIR) && $(STAMP) $@ $(SYNTH_NETLIST) $(BASE_FINAL).v tools/changed.yaml.in tools/changed_points.py \
+	  $(LIB_FILES) --text '$(value run_changed_points)'
+
+$(CHANGED_POINTS): $(SPARE_DIR)/points.sha
+	@rm -rf $(SPARE_DIR)/equivalence && mkdir -p $(SPARE_DIR)/equivalence/inputs
+	@cp $(SYNTH_NETLIST) $(SPARE_DIR)/equivalence/inputs/synthesis.v
+	@cp $(BASE_FINAL).v $(SPARE_DIR)/equivalence/inputs/layout.v
+	@sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBERTY@|$(foreach lib,$(LIB_FILES),'$(lib)',)|" -e 's|,\]|]|' tools/changed.yaml.in > $(SPARE_DIR)/equivalence/job.yaml
+	@$(call run_changed_points,$$(realpath $(SPARE_DIR)/equivalence),$@) \
+	  || { tail -n 20 $(SPARE_DIR)/equivalence/equivalence.log; rm -f $@; exit 1; }
+
+# clock arrival at each leaf of 1.3's trees, on its extracted wires, for the new flip-flops' leaves
+
+LEAF_ARRIVAL := $(SPARE_DIR)/leaf_arrival.txt
+BASE_PARASITICS := $(BASE_FLOW)/eco
+
+$(SPARE_DIR)/leaves.sha: $(BASE_ODB) FORCE
+	@mkdir -p $(SPARE_DIR) && $(STAMP) $@ $(BASE_ODB) $(BASE_PARASITICS)/slow.spef $(BASE_PARASITICS)/fast.spef \
+	  flow/clock_leaves.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) --text '$(value run_layout)'
+
+$(LEAF_ARRIVAL): $(SPARE_DIR)/leaves.sha
+	@echo "clock arrival at the leaves of release 1.3, log in $(SPARE_DIR)/leaves.log"
+	@export LEAF_ODB=$(BASE_ODB) LEAF_PARASITICS=$(BASE_PARASITICS) LEAF_ARRIVAL=$@; \
+	  $(call run_layout,flow/clock_leaves.tcl,$(SPARE_DIR)/leaves.log) || { tail -n 20 $(SPARE_DIR)/leaves.log; rm -f $@; exit 1; }
+
+# the patch mapped onto the spare cells: pin moves only, the new flip-flops joined to the scan chains
+
+$(SPARE_DIR)/plan.sha: $(CHANGED_POINTS) $(LEAF_ARRIVAL) FORCE
+	@$(STAMP) $@ $(CHANGED_POINTS) $(LEAF_ARRIVAL) $(SYNTH_NETLIST) $(BASE_FINAL).v $(BASE_FINAL).def $(BASE_SCAN_RECORD) \
+	  flow/spare_patch.txt scripts/spare_eco.py scripts/eco_patch.py $(LIB_FILES) $(call settings,SPARE_LEAF_SKEW)
+
+$(SPARE_PATCH): $(SPARE_DIR)/plan.sha
+	@python3 scripts/spare_eco.py --netlist $(BASE_FINAL).v --def $(BASE_FINAL).def --synthesis $(SYNTH_NETLIST) \
+	  --points $(CHANGED_POINTS) --patch flow/spare_patch.txt --liberty $(LIB_FILES) --scan-record $(BASE_SCAN_RECORD) \
+	  --leaf-arrival $(LEAF_ARRIVAL) --leaf-skew $(SPARE_LEAF_SKEW) --out-dir $(SPARE_DIR) > $(SPARE_DIR)/plan.txt 2>&1 \
+	  || { cat $(SPARE_DIR)/plan.txt; rm -f $@; exit 1; }
+	@cat $(SPARE_DIR)/plan.txt
+
+.PHONY: spare-plan
+spare-plan: $(SPARE_PATCH)
+
+# the moves on the routed database of 1.3, and the nets whose pins changed routed again
+
+$(SPARE_DIR)/inputs.sha: $(SPARE_PATCH) FORCE
+	@$(STAMP) $@ $(BASE_ODB) $(SPARE_PATCH) flow/spare_eco.tcl flow/read_libraries.tcl flow/routing_layers.tcl \
+	  $(call settings,$(ROUTE_SETTINGS)) --text '$(value run_layout)'
+
+$(SPARE_ODB): $(SPARE_DIR)/inputs.sha
+	@echo "metal-only change on the spare cells, log in $(SPARE_DIR)/spare.log"
+	@export SPARE_BASE_ODB=$(BASE_ODB); \
+	  $(call timed,$(SPARE_DIR),$(call run_layout,flow/spare_eco.tcl,$(SPARE_DIR)/spare.log),$(SPARE_DIR)/spare.log)
+	@grep "^spare:" $(SPARE_DIR)/spare.log
+
+$(eval $(call routed_timing,$(SPARE_DIR),spare))
+
+# the changed netlist proved equal to the new synthesis, the spare flip-flops under the names of the
+# registers they stand for, with scan and test mode held off
+
+SPARE_EQUIV_DIR := $(SPARE_DIR)/proof
+
+$(SPARE_EQUIV_DIR)/inputs.sha: $(SPARE_ODB) FORCE
+	@mkdir -p $(SPARE_EQUIV_DIR) && $(STAMP) $@ $(SPARE_DIR)/spare.v $(SYNTH_NETLIST) $(SPARE_DIR)/register_names.txt \
+	  scripts/rename_instances.py tools/spare_equiv.yaml.in $(LIB_FILES) --text '$(value run_equivalence)'
+
+$(SPARE_EQUIV_DIR)/result.txt: $(SPARE_EQUIV_DIR)/inputs.sha
+	@rm -rf $(SPARE_EQUIV_DIR)/inputs && mkdir -p $(SPARE_EQUIV_DIR)/inputs
+	@cp $(SYNTH_NETLIST) $(SPARE_EQUIV_DIR)/inputs/synthesis.v
+	@python3 scripts/rename_instances.py $(SPARE_DIR)/spare.v $(SPARE_DIR)/register_names.txt $(SPARE_EQUIV_DIR)/inputs/layout.v
+	@sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBERTY@|$(foreach lib,$(LIB_FILES),'$(lib)',)|" -e 's|,\]|]|' tools/spare_equiv.yaml.in > $(SPARE_EQUIV_DIR)/job.yaml
+	@echo "equivalence of the changed netlist, log in $(SPARE_EQUIV_DIR)/equivalence.log"
+	@$(call run_equivalence,$$(realpath $(SPARE_EQUIV_DIR))) || { tail -n 5 $(SPARE_EQUIV_DIR)/equivalence.log; exit 1; }
+	@tail -n 1 $(SPARE_EQUIV_DIR)/equivalence.log > $@
+
+spare: $(SPARE_DIR)/spare.slack.txt $(SPARE_EQUIV_DIR)/result.txt
+	@cat $^
+
+# final database, DEF and netlist, and the lists of spare and new cells
 
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
 SPARE_LIST := $(FINAL_DIR)/spare_cells.txt
+ADDED_LIST := $(FINAL_DIR)/added_cells.txt
 
-$(FINAL_DIR)/inputs.sha: $(ECO_ODB) $(ECO_DIR)/eco.slack.txt FORCE
-	@mkdir -p $(FINAL_DIR) && $(STAMP) $@ $(ECO_ODB) flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py --text '$(value run_layout)'
+$(FINAL_DIR)/inputs.sha: $(SPARE_ODB) $(SPARE_DIR)/spare.slack.txt $(SPARE_EQUIV_DIR)/result.txt FORCE
+	@mkdir -p $(FINAL_DIR) && $(STAMP) $@ $(SPARE_ODB) $(SPARE_DIR)/spares_used.txt flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py \
+	  $(call settings,SPARE_RADIUS SPARE_ANCHOR) --text '$(value run_layout)'
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 	@echo "finish, log in $(FINAL_DIR)/finish.log"
-	@export FINISH_INPUT=$(ECO_ODB); \
+	@export FINISH_INPUT=$(SPARE_ODB); \
 	  $(call timed,$(FINAL_DIR),$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log),$(FINAL_DIR)/finish.log)
-	@python3 scripts/eco_lists.py --def $@ --spares $(SPARE_LIST) --radius $(SPARE_RADIUS) --anchor $(SPARE_ANCHOR)
+	@python3 scripts/eco_lists.py --def $@ --base $(BASE_FINAL).def --used $(SPARE_DIR)/spares_used.txt \
+	  --spares $(SPARE_LIST) --added $(ADDED_LIST) --radius $(SPARE_RADIUS) --anchor $(SPARE_ANCHOR)
 
 finish: $(FINAL_DEF)
 	@grep -E "^finish:|violations" $(FINAL_DIR)/finish.log | tail -n 3

@@ -74,6 +74,11 @@ export SPARE_ANCHOR = u_ring_node.
 export SPARE_ANCHOR_GROUPS = 2
 export SPARE_ANCHOR_RADIUS = 75
 
+# metal-only change: the largest difference in clock arrival between a new flip-flop's leaf and its
+# scan chain neighbours' (shift, fast corner). A flop's clock-to-output exceeds its hold time by about
+# 0.29 ns at that corner, so a hop keeps over 0.1 ns beyond the uncertainty and the hold goal.
+export SPARE_LEAF_SKEW = 0.05
+
 # clock tree and its repair
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SLEW = 0.2
