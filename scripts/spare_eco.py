@@ -715,8 +715,10 @@ def main():
         for leaf in tree_of[instance]:
             if load_count(leaf) >= MAX_FANOUT:
                 continue
+            # the nearest leaf within the skew: a far one adds its own wire's delay, which the
+            # arrival at its first register does not show
             skew = max(abs(arrival[leaf] - arrival[other]) for other in leaves)
-            key = (round(skew, 3), net_distance(leaf, places[instance]))
+            key = (net_distance(leaf, places[instance]), round(skew, 3))
             if skew <= arguments.leaf_skew and (best is None or key < best[0]):
                 best = (key, leaf)
         return best[1] if best else None

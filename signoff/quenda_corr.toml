@@ -118,7 +118,7 @@ name = "scan_chain_cut"
 build = "make plant-scan-cut"
 command = "make scan-shift"
 says = "FAIL scan shift chain"
-needs = ["build/flow/final/quenda_corr.v", "build/flow/cts/scan_chains.txt"]
+needs = ["build/flow/final/quenda_corr.v", "build/flow/spare/scan_chains.txt"]
 release = true
 
 [[fault]]
@@ -126,7 +126,7 @@ name = "scan_inputs_swapped"
 build = "make plant-scan-swap"
 command = "make scan-shift"
 says = "FAIL scan shift chain"
-needs = ["build/flow/final/quenda_corr.v", "build/flow/cts/scan_chains.txt"]
+needs = ["build/flow/final/quenda_corr.v", "build/flow/spare/scan_chains.txt"]
 release = true
 
 [[fault]]
@@ -166,8 +166,14 @@ figure = "hold_slack_ns"
 min = 0.05
 
 
-# Release 1.3 is a new layout of release 1.2's RTL that takes its place in the SoC: the outline,
-# the pins and their order stay those of release 1.2's final DEF, rebuilt by `make base`.
+# Release 1.4 is a metal-only change on release 1.3's routed database, rebuilt by `make base`:
+# every cell, fill included, stays where it was, and only the spare cells that the change takes
+# into use change their connections. The spare flip-flop joins clk's tree as a new sink.
 [frozen]
 start = "build/base/source/build/flow/final/quenda_corr.def"
-keep = ["pins", "pin_order", "outline"]
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_06_07_flop", "spare_06_07_inv_a", "spare_06_07_inv_b", "spare_06_07_mux", "spare_06_07_nand", "spare_06_07_nor",
+  "spare_07_05_inv_a", "spare_07_05_nand", "spare_07_05_nor", "spare_07_06_inv_a", "spare_07_06_inv_b", "spare_07_06_nand",
+  "spare_07_07_inv_a", "spare_07_07_mux", "spare_08_07_inv_a", "spare_08_07_mux", "spare_09_11_mux", "spare_09_11_nand",
+  "spare_09_12_mux"]
+reason = "the spare cells that the metal-only change takes into use (flow/spare_patch.txt, mapped by scripts/spare_eco.py): the owed flag's flip-flop, which joins clk's tree as a new sink and scan chain 6, and the gates of its next state, of PROFILE_BUSY into the status snapshot and of ID bits 8 to 10"

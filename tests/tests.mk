@@ -247,11 +247,12 @@ bist-faults:
 	@echo "bist-faults: the stuck-at-0 cell and the address fault failed the march on the RTL and passed it on mutant 95, and the stuck-at-1 cell failed it on both, as expected"
 
 # gate-level checks on GATE_NETLIST, by default the routed netlist; the placed one is
-# $(FLOW_DIR)/place/place.v. The chains are those of the stitching record, which the clock tree
-# stage writes anew. The placed netlist goes with $(FLOW_DIR)/place/scan_chains.txt.
+# $(FLOW_DIR)/place/place.v. The chains of the final netlist are those of the base release's
+# stitching record with the new flip-flops of the metal-only change, as its planner writes them.
+# The placed netlist goes with $(FLOW_DIR)/place/scan_chains.txt.
 
 GATE_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_NAME).v
-SCAN_RECORD ?= $(FLOW_DIR)/cts/scan_chains.txt
+SCAN_RECORD ?= $(FLOW_DIR)/spare/scan_chains.txt
 CHECKS_DIR := $(BUILD_DIR)/checks
 
 .PHONY: scan-shift scan-shift-bad bist-netlist bist-netlist-bad xcheck-netlist xcheck-netlist-bad \
