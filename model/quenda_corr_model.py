@@ -7,9 +7,9 @@ ACC_BITS = 30
 SAMPLE_MIN = -2048
 SAMPLE_MAX = 2047
 
-# register ID: bits 31:16 0x5143, bits 15:8 REVISION (0x03 from release 1.2), bits 7:0 LANES
+# register ID: bits 31:16 0x5143, bits 15:8 REVISION (0x04 from release 1.4), bits 7:0 LANES
 ID_TAG = 0x5143
-REVISION = 0x03
+REVISION = 0x04
 
 # register STATUS, bit 9 from release 1.2
 PROFILE_BUSY = 1 << 9
@@ -135,31 +135,45 @@ def id_register(lanes):
 
 
 class Drain:
-    """The profiles that the drain holds for the stream, as PROFILE_BUSY shows them.
+    """The profiles owed to the stream, as PROFILE_BUSY shows them.
 
-    An interval's profile is held from the moment it is finished until the handshake of its last
-    beat, the tlast beat of channel 1. Two accumulator buffers allow one profile on the stream and
-    one queued behind it. A core reset or BIST abandons both.
+    A profile is owed from the last sample of its interval. The drain takes it when the interval's
+    last bin is written (the freeze) and holds it until the handshake of its last beat, the tlast
+    beat of channel 1. Two accumulator buffers allow one profile on the stream and one queued
+    behind it. An interval that was dropped owes none. A core reset or BIST abandons every profile.
     """
 
     def __init__(self, lanes=64):
         self.bins = 6 * lanes
+        self.owed = False
         self.held = 0
         self.taken = 0
 
     @property
     def profile_busy(self):
-        return self.held > 0
+        return self.owed or self.held > 0
 
-    def finish(self):
+    def last_sample(self, accumulates=True):
+        """The last sample of an interval is taken, from an interval that accumulates or was dropped."""
+        if not accumulates:
+            return
+        if self.owed:
+            raise ValueError("the previous interval's last bin is not yet written")
         if self.held == 2:
             raise ValueError("both buffers already hold a profile, so the interval was dropped")
+        self.owed = True
+
+    def finish(self):
+        """The last bin of the owed profile is written and the drain takes it."""
+        if not self.owed:
+            raise ValueError("no interval has taken its last sample")
+        self.owed = False
         self.held += 1
 
     def handshake(self):
         """Take one beat and return its (channel, bin, tlast)."""
         if not self.held:
-            raise ValueError("no profile is owed to the stream")
+            raise ValueError("no profile is held for the stream")
         channel, b = divmod(self.taken, self.bins)
         self.taken += 1
         if self.taken == 2 * self.bins:
@@ -168,14 +182,26 @@ class Drain:
         return channel, b, int(b == self.bins - 1)
 
     def abandon(self):
+        self.owed = False
         self.held = 0
         self.taken = 0
 
 
 def profile_busy_trace(events, lanes=64):
-    """PROFILE_BUSY after each event: "finish", "beat" (a handshake) or "abandon"."""
+    """PROFILE_BUSY after each event.
+
+    The events are "last_sample" (of an interval that accumulates), "drop" (the last sample of a
+    dropped interval), "finish" (its last bin written), "beat" (a handshake) and "abandon" (a core
+    reset or BIST).
+    """
     drain = Drain(lanes)
-    actions = {"finish": drain.finish, "beat": drain.handshake, "abandon": drain.abandon}
+    actions = {
+        "last_sample": drain.last_sample,
+        "drop": lambda: drain.last_sample(accumulates=False),
+        "finish": drain.finish,
+        "beat": drain.handshake,
+        "abandon": drain.abandon,
+    }
     trace = []
     for event in events:
         actions[event]()

@@ -342,11 +342,11 @@ def test_stream_of_two_intervals_has_four_packets():
 
 # register ID
 
-@pytest.mark.parametrize("lanes, value", [(48, 0x5143_0330), (64, 0x5143_0340)])
-def test_id_register_holds_revision_3(lanes, value):
-    assert model.REVISION == 0x03
+@pytest.mark.parametrize("lanes, value", [(48, 0x5143_0430), (64, 0x5143_0440)])
+def test_id_register_holds_revision_4(lanes, value):
+    assert model.REVISION == 0x04
     assert model.id_register(lanes) == value
-    assert (model.id_register(lanes) >> 8) & 0xFF == 0x03
+    assert (model.id_register(lanes) >> 8) & 0xFF == 0x04
 
 
 @pytest.mark.parametrize("lanes", [47, 65])
@@ -355,17 +355,31 @@ def test_id_register_lane_count_out_of_range(lanes):
         model.id_register(lanes)
 
 
-# PROFILE_BUSY, the drain's hold of finished profiles (release 1.2)
+# PROFILE_BUSY, owed from the interval's last sample (release 1.4)
 
 def test_profile_busy_is_status_bit_9():
     assert model.PROFILE_BUSY == 0x200
+
+
+def test_profile_busy_from_the_last_sample():
+    drain = model.Drain(48)
+    assert not drain.profile_busy
+    drain.last_sample()
+    assert drain.profile_busy and drain.owed and drain.held == 0
+
+
+def test_gap_before_the_last_bin_reads_busy():
+    # release 1.3 read 0 between the last sample and the freeze
+    trace = model.profile_busy_trace(["last_sample", "finish"], lanes=48)
+
+    assert trace == [1, 1]
 
 
 @pytest.mark.parametrize("lanes", [48, 64])
 def test_profile_busy_until_tlast_of_channel_1(lanes):
     bins = 6 * lanes
     drain = model.Drain(lanes)
-    assert not drain.profile_busy
+    drain.last_sample()
     drain.finish()
     assert drain.profile_busy
 
@@ -381,7 +395,18 @@ def test_profile_busy_until_tlast_of_channel_1(lanes):
 
 def test_profile_busy_stays_set_for_a_queued_profile():
     bins = 288
-    events = ["finish"] + ["beat"] * 100 + ["finish"] + ["beat"] * (4 * bins - 100)
+    events = (["last_sample", "finish"] + ["beat"] * 100 + ["last_sample", "finish"]
+              + ["beat"] * (4 * bins - 100))
+    trace = model.profile_busy_trace(events, lanes=48)
+
+    assert trace == [1] * (len(events) - 1) + [0]
+
+
+def test_profile_busy_covers_the_next_interval_while_draining():
+    # the next interval's last sample comes before the first profile's last beat
+    bins = 288
+    events = (["last_sample", "finish"] + ["beat"] * (2 * bins - 1) + ["last_sample", "beat", "finish"]
+              + ["beat"] * (2 * bins))
     trace = model.profile_busy_trace(events, lanes=48)
 
     assert trace == [1] * (len(events) - 1) + [0]
@@ -389,16 +414,33 @@ def test_profile_busy_stays_set_for_a_queued_profile():
 
 def test_profile_busy_clears_between_separate_profiles():
     bins = 288
-    events = (["finish"] + ["beat"] * (2 * bins)) * 2
+    events = (["last_sample", "finish"] + ["beat"] * (2 * bins)) * 2
     trace = model.profile_busy_trace(events, lanes=48)
 
-    assert [n for n, busy in enumerate(trace) if not busy] == [2 * bins, 4 * bins + 1]
+    assert [n for n, busy in enumerate(trace) if not busy] == [2 * bins + 1, 4 * bins + 3]
+
+
+def test_dropped_interval_owes_no_profile():
+    bins = 288
+    assert model.profile_busy_trace(["drop"], lanes=48) == [0]
+
+    # dropped while a profile drains, PROFILE_BUSY clears with that profile's last beat
+    events = ["last_sample", "finish"] + ["beat"] * bins + ["drop"] + ["beat"] * bins
+    trace = model.profile_busy_trace(events, lanes=48)
+    assert trace == [1] * (len(events) - 1) + [0]
+
+    drain = model.Drain(48)
+    drain.last_sample(accumulates=False)
+    with pytest.raises(ValueError):
+        drain.finish()
 
 
 @pytest.mark.parametrize("taken", [0, 1, 287, 288, 575])
 def test_core_reset_or_bist_abandons_the_profiles(taken):
     drain = model.Drain(48)
+    drain.last_sample()
     drain.finish()
+    drain.last_sample()
     drain.finish()
     for _ in range(taken):
         drain.handshake()
@@ -407,21 +449,98 @@ def test_core_reset_or_bist_abandons_the_profiles(taken):
     assert not drain.profile_busy
     with pytest.raises(ValueError):
         drain.handshake()
+    drain.last_sample()
     drain.finish()
     assert drain.handshake() == (0, 0, 0)
 
 
-def test_third_finished_profile_finds_no_buffer():
+@pytest.mark.parametrize("held", [0, 1])
+def test_abandon_clears_an_owed_profile(held):
     drain = model.Drain(48)
-    drain.finish()
-    drain.finish()
+    for _ in range(held):
+        drain.last_sample()
+        drain.finish()
+    drain.last_sample()
+    drain.abandon()
+
+    assert not drain.profile_busy
     with pytest.raises(ValueError):
         drain.finish()
 
 
-def test_no_beat_without_a_profile():
+def test_no_interval_accumulates_while_both_buffers_hold_a_profile():
+    drain = model.Drain(48)
+    for _ in range(2):
+        drain.last_sample()
+        drain.finish()
     with pytest.raises(ValueError):
-        model.profile_busy_trace(["beat"])
+        drain.last_sample()
+    drain.last_sample(accumulates=False)
+    assert drain.held == 2 and not drain.owed
+
+
+def test_last_sample_meets_no_earlier_owed_profile():
+    drain = model.Drain(48)
+    drain.last_sample()
+    with pytest.raises(ValueError):
+        drain.last_sample()
+
+
+@pytest.mark.parametrize("events", [["beat"], ["last_sample", "beat"]])
+def test_no_beat_without_a_held_profile(events):
+    with pytest.raises(ValueError):
+        model.profile_busy_trace(events)
+
+
+def test_stop_clears_running_as_the_profile_becomes_owed():
+    # RUNNING and PROFILE_BUSY after each event, taken together as the status copy takes them. The
+    # stopped interval's last sample clears RUNNING and owes its profile, while the previous
+    # profile's last beats are still on the stream.
+    bins = 288
+    events = (["last_sample", "finish"] + ["beat"] * (2 * bins - 10) + ["last_sample"] + ["beat"] * 10
+              + ["finish"] + ["beat"] * (2 * bins))
+    stop = 2 * bins - 8
+    trace = model.profile_busy_trace(events, lanes=48)
+    running = [int(n < stop) for n in range(len(events))]
+    pairs = list(zip(running, trace))
+
+    assert events[stop] == "last_sample"
+    assert (0, 0) not in pairs[:-1]
+    assert pairs[-1] == (0, 0)
+
+
+@pytest.mark.parametrize("seed", range(8))
+def test_no_idle_read_while_a_beat_is_owed(seed):
+    # random legal histories: after every event that leaves PROFILE_BUSY at 0, neither a freeze
+    # nor a beat may come before the next last sample
+    rng = random.Random(300 + seed)
+    bins = 288
+    drain = model.Drain(48)
+    events = []
+    for _ in range(6000):
+        choices = []
+        if not drain.owed:
+            choices += ["last_sample"] * (drain.held < 2) + ["drop"]
+        if drain.owed and drain.held < 2:
+            choices += ["finish"] * 4
+        if drain.held:
+            choices += ["beat"] * 400
+        if rng.random() < 0.001:
+            choices = ["abandon"]
+        event = rng.choice(choices)
+        {"last_sample": drain.last_sample, "drop": lambda: drain.last_sample(accumulates=False),
+         "finish": drain.finish, "beat": drain.handshake, "abandon": drain.abandon}[event]()
+        events.append(event)
+
+    trace = model.profile_busy_trace(events, lanes=48)
+    assert 0 in trace and events.count("beat") > 2 * bins
+    for n, busy in enumerate(trace):
+        if busy:
+            continue
+        for later in events[n + 1:]:
+            if later == "last_sample":
+                break
+            assert later not in ("finish", "beat"), (n, later)
 
 
 # intervals in a stream
