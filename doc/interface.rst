@@ -301,7 +301,8 @@ as 0 and are ignored on write.
      - ``ID``
      - RO
      - bits 31:16 0x5143, bits 15:8 ``REVISION``, bits 7:0 ``LANES``;
-       ``REVISION`` is 0x03 (0x01 in release 1.0, 0x02 in release 1.1)
+       ``REVISION`` is 0x04 (0x01 in release 1.0, 0x02 in release 1.1,
+       0x03 in releases 1.2 and 1.3)
    * - 0x0004
      - ``COMMAND``
      - WO
@@ -385,16 +386,21 @@ Status fields
    * - ``BIST_ACTIVE``, ``BIST_DONE``, ``BIST_FAIL``
      - The core's memory BIST state, as on ``mbist_done`` and ``mbist_fail``
    * - ``PROFILE_BUSY``
-     - A profile is owed to the stream: set when the drain takes a finished
-       interval's profile, and cleared by the handshake of the last beat of
-       the last profile owed (``tlast`` of channel 1). A core reset or BIST
-       clears it, since both abandon the stream. Added in release 1.2.
+     - A profile is owed to the stream. Set at the ``clk`` edge that takes the
+       last sample of an interval that sends a profile, and held through its
+       accumulation and drain until the handshake of the last beat of the
+       last profile owed (``tlast`` of channel 1). A dropped interval and an
+       interval abandoned by an overrun owe none. A core reset or BIST clears
+       it, since both abandon the stream. Added in release 1.2 and set from
+       the last sample since release 1.4.
 
-``PROFILE_BUSY`` comes from the status copy like the other core fields, so it
-follows the drain within 20 ``ring_clk`` cycles. It does not cover an interval
-whose samples are all in but whose accumulation is still running: the drain
-takes a profile only once its last bin has been written, up to 460 ``clk``
-cycles after the interval's last sample (`Profile stream`_).
+Every status copy takes all the core fields of ``STATUS`` in the same ``clk``
+cycle, so ``RUNNING`` and ``PROFILE_BUSY`` of one read always describe the same
+moment in the core, at most 20 ``ring_clk`` cycles old. A stop clears
+``RUNNING`` at the edge that takes the stopped interval's last sample, which is
+the edge that sets ``PROFILE_BUSY`` for its profile. A read that shows both at 0
+therefore shows a stopped core that owed no profile, and no profile can become
+owed after that moment until the next ``START``.
 
 Stopping before BIST or a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,19 +408,27 @@ Stopping before BIST or a core reset
 BIST and a core reset cut a packet that is on its way. Firmware that wants
 every profile of a stopped run, with no packet cut, takes these steps:
 
-1. Write ``STOP`` and wait for ``RUNNING`` to read 0.
-2. Wait at least 460 ``clk`` cycles and then 20 ``ring_clk`` cycles (4.6 us
-   at the nominal clocks), so that the profile of the last interval has
-   reached the drain and the status copy shows it.
-3. Wait for ``PROFILE_BUSY`` to read 0. Under back-pressure on
-   ``m_axis_tready`` this takes as long as the stream needs.
-4. Raise ``mbist_en`` or pull ``rst_n`` low.
+1. Write ``STOP``.
+2. Read ``STATUS`` until one read shows ``RUNNING`` 0 and ``PROFILE_BUSY`` 0.
+   Under back-pressure on ``m_axis_tready`` this takes as long as the stream
+   needs.
+3. Raise ``mbist_en`` or pull ``rst_n`` low.
 
-Without step 2 a ``PROFILE_BUSY`` read can find 0 in the gap between the last
-sample and the drain, so the profile of the last interval is lost. A read late
-in that gap is worse: the status copy lags the drain by up to 20 ``ring_clk``
-cycles, so it can read 0 while the first packet is already on its way, and
-the packet is cut.
+Both bits must be 0 in the same read. A read with ``PROFILE_BUSY`` 0 and
+``RUNNING`` 1 can come from a copy taken before the stopped interval's last
+sample, whose profile is still to come. No wait is needed between the steps,
+because the read of step 2 shows one moment of the core (`Status fields`_).
+
+A part with ``REVISION`` 0x03 (releases 1.2 and 1.3) sets ``PROFILE_BUSY`` only
+when the drain takes the profile, once its last bin has been written, up to 460
+``clk`` cycles after the interval's last sample (`Profile stream`_). Firmware
+for such a part waits, after a read that shows ``RUNNING`` 0, at least 460
+``clk`` cycles and then 20 ``ring_clk`` cycles (4.6 us at the nominal clocks)
+before it polls ``PROFILE_BUSY``, so that the profile of the last interval has
+reached the drain and the status copy shows it. Without that wait a read in the
+gap between the last sample and the drain finds ``PROFILE_BUSY`` at 0, and the
+profile of the last interval is lost or its first packet cut. Parts with
+``REVISION`` 0x02 or lower have no ``PROFILE_BUSY``, and bit 9 reads 0.
 
 Commands
 ~~~~~~~~
@@ -434,8 +448,8 @@ A ``COMMAND`` write must set exactly one of ``START``, ``STOP`` and ``COMMIT``.
    * - ``STOP``
      - core not in reset, ``BIST_ACTIVE`` 0
      - The samples of the interval in progress are still taken and its
-       profile is sent. ``RUNNING`` clears after its last sample, and later
-       samples are ignored.
+       profile is sent. ``RUNNING`` clears at the edge that takes its last
+       sample, and later samples are ignored.
    * - ``COMMIT``
      - no ``COMMIT_PENDING``, no ``CODE_BUSY``, core not in reset,
        ``BIST_ACTIVE`` 0,
