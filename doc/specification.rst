@@ -87,7 +87,8 @@ Units
      - Eight two-port 512x32 SRAMs
    * - ``profile_drain``
      - Frozen-buffer reads, AXI4-Stream skid buffer, ``tuser`` and ``tlast``,
-       and the drain state that ``STATUS`` shows as ``PROFILE_BUSY``
+       and the owed flag and drain state that ``STATUS`` shows as
+       ``PROFILE_BUSY``
    * - ``ring_node``
      - Frame forwarding and decoding on ``ring_clk``
    * - ``ring_registers``
@@ -607,6 +608,63 @@ The sign of each bin and segment is taken at the repetition that sent the chip
 under the middle of the segment, ``h(b, k, s)`` of the interface. The
 accumulate loops compute ``h`` from the repetition ``k`` and segment ``s`` in
 the context and the range of the bin.
+
+Status copy
+-----------
+
+The core fields of ``STATUS`` reach the ring registers through a status copy in
+``ring_bridge``. A holding register takes ``RUNNING``, ``ACTIVE_BUFFER``, the
+BIST state, ``PROFILE_BUSY`` and the overrun and drop counts at one edge of its
+gated clock, and a four-phase handshake hands it to the ring side, which copies
+it whole at one ``ring_clk`` edge. The next load waits until the handshake has
+returned, so the copies show the core in order, each within the 20 ``ring_clk``
+cycles that the interface specification allows.
+
+``PROFILE_BUSY`` is the OR of two states of ``profile_drain``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - State
+     - Set
+     - Cleared
+   * - Owed flag
+     - At the edge that takes the last sample of an interval, when an
+       accumulator buffer is taking that interval
+     - At the freeze, the edge that writes the interval's last bin, and by a
+       core reset or BIST
+   * - Drain state
+     - At the freeze
+     - By the handshake of the last beat of the last profile queued, and by
+       a core reset or BIST
+
+One flag is enough. An interval lasts at least 1,536 cycles and its freeze
+follows its last sample by 455 cycles (`Latency`_), so a last sample never
+meets an owed profile that has not been frozen. The flag asks only whether any
+accumulator buffer is marked as taking an interval, and at a last sample that
+can only be the interval's own buffer. The previous interval's mark was cleared
+at its freeze, more than 1,000 cycles earlier, and the next interval is chosen
+during the replay of this one's last segment. A dropped interval has no buffer
+and sets nothing, and an interval abandoned by an overrun never reaches its
+last sample.
+
+A stop clears ``RUNNING`` at the edge that takes the stopped interval's last
+sample, and that edge sets the owed flag when the interval sends a profile.
+From then until the handshake of its last beat, ``PROFILE_BUSY`` is 1 in every
+cycle, through the freeze and any profile queued ahead of it. Before that edge
+``RUNNING`` is 1. In no core cycle are both bits 0 while a profile is owed, and
+the holding register takes both from the same cycle. A read that shows both at
+0 therefore describes a cycle in which the core was stopped and owed nothing,
+and only a new ``START`` can take another sample after it. The age of the copy
+delays the moment at which firmware sees that state but cannot make it false,
+so the stop sequence of the interface specification (Stopping before BIST or a
+core reset) needs no timed wait.
+
+Releases 1.2 and 1.3 showed the drain state alone. For the 455 cycles from the
+last sample to the freeze a copy could then show ``RUNNING`` 0 and
+``PROFILE_BUSY`` 0 with a profile owed, so firmware for those parts still waits
+before it polls, as the same section of the interface specification gives.
 
 Verification
 ------------
