@@ -45,7 +45,7 @@
       "+test=reconfig",
       "+test=stalls",
       "+test=ring",
-      "+test=core_reset,drain_stop,stop_wait",
+      "+test=core_reset,drain_stop,stop_wait,stop_single",
       "+test=ring_reset",
       "+test=bist",
       "+test=overrun",

@@ -18,8 +18,8 @@ module quenda_corr_tb;
   localparam int SIGN1_HI      = 'h003C;
   localparam int CODE_BASE     = 'h0100;
 
-  // ID bits 15:8, 0x03 from release 1.2 (0x02 in release 1.1, 0x01 in release 1.0)
-  localparam bit [7:0] REVISION = 8'h03;
+  // ID bits 15:8, 0x04 from release 1.4 (0x03 in release 1.2, 0x02 in release 1.1, 0x01 in release 1.0)
+  localparam bit [7:0] REVISION = 8'h04;
 
   localparam bit [31:0] START  = 32'h1;
   localparam bit [31:0] STOP   = 32'h2;
@@ -419,20 +419,44 @@ module quenda_corr_tb;
   bit previous_last = 1'b0;
 
   // PROFILE_BUSY reference, as the times at which each level begins. A profile is surely owed from
-  // its first beat until its last beat is taken, and may be owed from the last sample of an
-  // interval that can still have a profile. Neither holds while the core is in reset or BIST.
-  // Rises of the sure level are taken late and its falls early, and the other way round for the
-  // possible level, so that the clock edges never make a false failure.
+  // the last sample of an interval that accumulates until its last beat is taken, and may be owed
+  // from the last sample of an interval that can still have a profile. The core is surely running
+  // from a START seen in STATUS until the last sample before a STOP. None of these holds while the
+  // core is in reset or BIST. Rises of the sure levels are taken late and their falls early, and the
+  // other way round for the possible level, so that the clock edges never make a false failure.
   localparam real BUSY_WINDOW = 20.0 * RING_PERIOD;
   localparam string BUSY_RULE = "Status fields: PROFILE_BUSY";
+  localparam string ENGAGED_RULE = "Status fields: RUNNING and PROFILE_BUSY";
+
+  // Firmware that stops the core polls STATUS until RUNNING and PROFILE_BUSY read 0 before it enters
+  // BIST or resets the core, and must find no packet on the stream when it does.
+  localparam string STOP_RULE = "Status fields: STOP, RUNNING 0 and PROFILE_BUSY 0 before BIST or a core reset";
   realtime sure_time[$];
   bit sure_level[$];
   realtime maybe_time[$];
   bit maybe_level[$];
+  realtime running_time[$];
+  bit running_level[$];
+  realtime engaged_time[$];
+  bit engaged_level[$];
   realtime ring_reset_seen = -1.0e9;
   int busy_reads_owed = 0;
   int busy_reads_idle = 0;
+  int busy_reads_engaged = 0;
+  int busy_reads_across = 0;
   int busy_judgement = 0;
+
+  // the last sample that the core takes before a STOP clears RUNNING, at its earliest, and the
+  // first interval that DROP_COUNT shows was dropped, after which the session owes no profile
+  int stop_last = -1;
+  bit overrun_possible = 1'b0;
+  int profile_limit = 32'h7FFF_FFFF;
+  int byte7_samples = 0;
+
+  // the firmware's stop sequence ends at the first STATUS read with RUNNING and PROFILE_BUSY 0
+  string stop_what = "";
+  string stop_action = "";
+  int stop_profiles = 0;
 
   function automatic void note_level(ref realtime times[$], ref bit levels[$], input bit level, input realtime moment);
     if (levels.size() == 0 || levels[levels.size() - 1] != level) begin
@@ -456,24 +480,74 @@ module quenda_corr_tb;
     return current == level;
   endfunction
 
+  // The next interval's last sample has been taken, and it accumulates: no drop can happen, and the
+  // sample came before the STOP took effect.
+  function automatic bit interval_finished();
+    int last;
+    if (no_more_profiles || drops_allowed || interval_samples == 0 || next_interval >= profile_limit) return 1'b0;
+    last = (next_interval + 1) * interval_samples - 1;
+    if (stop_last >= 0 && last > stop_last) return 1'b0;
+    return last < samples.size() && cycle >= sample_edge[last];
+  endfunction
+
+  // samples two cycles apart can overrun, which clears RUNNING for the session at no time the bench knows
+  function automatic bit surely_running();
+    if (spacing < 6) overrun_possible = 1'b1;
+    if (no_more_profiles || overrun_possible) return 1'b0;
+    return stop_last < 0 || stop_last >= samples.size() || cycle < sample_edge[stop_last];
+  endfunction
+
   function automatic void note_busy_reference();
     bit held;
     bit sure;
     bit maybe;
+    bit running;
     held = !rst_n || mbist_en || core_cut || bist_cut;
-    sure = !held && (got.size() > 0 || first_seen);
+    sure = !held && (got.size() > 0 || first_seen || interval_finished());
+    running = !held && surely_running();
     maybe = !held && (sure || m_axis_tvalid
-                      || (!no_more_profiles && interval_samples > 0 && samples.size() >= (next_interval + 1) * interval_samples));
+                      || (!no_more_profiles && interval_samples > 0 && next_interval < profile_limit
+                          && samples.size() >= (next_interval + 1) * interval_samples));
     note_level(sure_time, sure_level, sure, $realtime);
+    note_level(running_time, running_level, running, $realtime);
+    note_level(engaged_time, engaged_level, sure || running, $realtime);
     note_level(maybe_time, maybe_level, maybe, maybe ? $realtime : $realtime + period_ns);
   endfunction
 
-  // A STATUS read taken at moment shows the core at some time in the 20 ring_clk cycles before it.
-  // PROFILE_BUSY must then read 0 if no profile may have been owed in that window, and 1 if one was
-  // surely owed throughout it. After a ring reset the copy is given 30 ring_clk cycles to show 1.
+  // A STOP reaches the core a few cycles after byte 7 and acts at the end of the interval it finds,
+  // so one that is written just after an interval's last sample is taken to end that interval.
+  function automatic void note_stop();
+    int taken;
+    int last;
+    if (no_more_profiles || interval_samples == 0) return;
+    taken = byte7_samples > 4 ? byte7_samples - 4 : 0;
+    last = (taken / interval_samples + 1) * interval_samples - 1;
+    if (stop_last < 0 || last < stop_last) stop_last = last;
+  endfunction
+
+  // nothing may be on the stream, and every profile up to the stopped interval must have been sent
+  function automatic void expect_stream_idle(input string what, input string action, input int profiles);
+    if (got.size() > 0 || first_seen || m_axis_tvalid)
+      fail($sformatf("%s: PROFILE_BUSY read 0 and %s would cut the stream, with m_axis_tvalid %b and %0d beats of the profile of interval %0d taken (%s)",
+                     what, action, m_axis_tvalid, got.size(), next_interval, STOP_RULE));
+    if (next_interval != profiles)
+      fail($sformatf("%s: PROFILE_BUSY read 0 with %0d of the %0d profiles of the stopped session sent (%s)",
+                     what, next_interval, profiles, STOP_RULE));
+  endfunction
+
+  // A STATUS read taken at moment shows the core at one clk edge in the 20 ring_clk cycles before it,
+  // widened by six clk cycles for the synchronizers. PROFILE_BUSY must then read 0 if no profile may
+  // have been owed in that window, and 1 if one was surely owed throughout it. RUNNING and
+  // PROFILE_BUSY come from the same edge, so they must not both read 0 if throughout the window the
+  // core was surely running or a profile surely owed, which also judges the reads across the last
+  // sample of a stopped interval. After a ring reset the copy is given 30 ring_clk cycles to show 1.
+  // A read that ends the firmware's stop sequence is judged by what it would lose before the last
+  // rule, so that a lost profile is named as such.
   function automatic void judge_profile_busy(input bit [31:0] value, input realtime moment);
     realtime from;
+    bit settled;
     from = moment - BUSY_WINDOW - 6.0 * period_ns;
+    settled = ring_reset_seen < moment - 30.0 * RING_PERIOD;
     busy_judgement = 0;
     if (level_held(maybe_time, maybe_level, 1'b0, from, moment)) begin
       busy_judgement = -1;
@@ -481,12 +555,21 @@ module quenda_corr_tb;
       if (value & PROFILE_BUSY)
         fail($sformatf("STATUS reads 0x%03h with PROFILE_BUSY set, but no profile was owed to the stream in the 20 ring_clk cycles before the read (%s)",
                        value, BUSY_RULE));
-    end else if (level_held(sure_time, sure_level, 1'b1, from, moment) && ring_reset_seen < moment - 30.0 * RING_PERIOD) begin
+    end else if (level_held(sure_time, sure_level, 1'b1, from, moment) && settled) begin
       busy_judgement = 1;
       busy_reads_owed = busy_reads_owed + 1;
       if (!(value & PROFILE_BUSY))
         fail($sformatf("STATUS reads 0x%03h with PROFILE_BUSY clear, but a profile was owed to the stream throughout the 20 ring_clk cycles before the read, %0d beats of it taken (%s)",
                        value, got.size(), BUSY_RULE));
+    end
+    if (stop_what != "" && !(value & (RUNNING | PROFILE_BUSY))) expect_stream_idle(stop_what, stop_action, stop_profiles);
+    if (level_held(engaged_time, engaged_level, 1'b1, from, moment) && settled) begin
+      busy_reads_engaged = busy_reads_engaged + 1;
+      if (!level_held(sure_time, sure_level, 1'b1, from, moment) && !level_held(running_time, running_level, 1'b1, from, moment))
+        busy_reads_across = busy_reads_across + 1;
+      if (!(value & (RUNNING | PROFILE_BUSY)))
+        fail($sformatf("STATUS reads 0x%03h with RUNNING and PROFILE_BUSY clear, but throughout the 20 ring_clk cycles before the read the core was running or a profile was owed to the stream, %0d beats of it taken (%s)",
+                       value, got.size(), ENGAGED_RULE));
     end
   endfunction
 
@@ -566,6 +649,8 @@ module quenda_corr_tb;
 
     if (interval > next_interval && !drops_allowed)
       fail($sformatf("interval %0d has no profile", next_interval));
+    if (interval >= profile_limit)
+      fail($sformatf("a profile arrived for interval %0d, which DROP_COUNT counts as dropped (Accumulator buffers and dropped intervals)", interval));
     drops_seen = drops_seen + interval - next_interval;
     total_drops = total_drops + interval - next_interval;
 
@@ -820,7 +905,10 @@ module quenda_corr_tb;
         ring_in_data = noise[7:0];
       end
       if (c == 4) byte4_time = $realtime + RING_PERIOD / 2.0;
-      if (c == 7) byte7_time = $realtime + RING_PERIOD / 2.0;
+      if (c == 7) begin
+        byte7_time = $realtime + RING_PERIOD / 2.0;
+        byte7_samples = samples.size();
+      end
     end
   endtask
 
@@ -853,6 +941,7 @@ module quenda_corr_tb;
       fail($sformatf("ring: the %s was accepted but must be refused", what));
     if (error) total_refusals = total_refusals + 1;
     if (operation == 0 && address == STATUS && !error) judge_profile_busy(value, byte4_time);
+    if (operation == 1 && address == COMMAND && (data & STOP) && !error) note_stop();
   endtask
 
   // ring agent: the only process that drives frames, so that the frame code is built once
@@ -1044,6 +1133,9 @@ module quenda_corr_tb;
     no_more_profiles = 1'b0;
     previous_profile_end = 0;
     kept = {};
+    stop_last = -1;
+    overrun_possible = 1'b0;
+    profile_limit = 32'h7FFF_FFFF;
   endfunction
 
   task automatic start_core(int wanted);
@@ -1137,8 +1229,8 @@ module quenda_corr_tb;
     quiet(200);
     $display("summary %s, seed %0d: LANES %0d, %0d profiles checked, %0d beats (checksum %016h), %0d dropped, %0d cut, %0d refusals",
              test_name, seed, lanes, total_profiles, total_beats, beat_checksum, total_drops, total_cut, total_refusals);
-    $display("summary %s: PROFILE_BUSY judged in %0d STATUS reads, %0d with a profile owed and %0d with none",
-             test_name, busy_reads_owed + busy_reads_idle, busy_reads_owed, busy_reads_idle);
+    $display("summary %s: PROFILE_BUSY judged in %0d STATUS reads, %0d with a profile owed and %0d with none; RUNNING with PROFILE_BUSY judged in %0d, %0d of them across the end of RUNNING",
+             test_name, busy_reads_owed + busy_reads_idle, busy_reads_owed, busy_reads_idle, busy_reads_engaged, busy_reads_across);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1264,6 +1356,8 @@ module quenda_corr_tb;
     int stall_interval;
     longint deadline;
     bit [31:0] drop_count;
+    int busy_polls;
+    int owed_reads;
 
     // commits below 256 chips are refused, 256 is the shortest allowed
     reg_write(CODE_LENGTH, 0);
@@ -1316,6 +1410,34 @@ module quenda_corr_tb;
     if (drop_count != 32'(drops_seen))
       fail($sformatf("DROP_COUNT reads %0d, but %0d intervals had no profile", drop_count, drops_seen));
     expect_register(STICKY, OVERRUN, 0, "no overrun at one sample every sixth cycle");
+
+    // A STOP in an interval that is dropped: m_axis_tready is low from the first beat of the next
+    // profile, the interval after it queues, and the one after that, in which STOP is written, finds
+    // no free buffer. Once DROP_COUNT shows the drop the session owes two profiles, and PROFILE_BUSY
+    // must read 0 when they have been sent.
+    ready_mode = 2;
+    stall_interval = samples.size() / 256 + 2;
+    samples_wanted = (stall_interval + 1) * 256;
+    feeding = 1'b1;
+    wait_samples(stall_interval * 256 + 40 + random_below(120));
+    reg_write(COMMAND, STOP);
+    wait_samples(samples_wanted);
+    junk = 1'b1;
+    wait_status(RUNNING, 32'h0, 30, "STOP: RUNNING clears after the last sample of the interval");
+    reg_read(DROP_COUNT, drop_count);
+    if (drop_count != 32'(drops_seen + 1))
+      fail($sformatf("DROP_COUNT reads %0d after a STOP in an interval that found both buffers taken, expected %0d (Accumulator buffers and dropped intervals)",
+                     drop_count, drops_seen + 1));
+    profile_limit = stall_interval;
+    fork
+      begin
+        repeat (random_below(200)) @(negedge clk);
+        ready_mode = 4;
+      end
+      poll_stop("a STOP in a dropped interval", "a core reset", stall_interval, 30, busy_polls, owed_reads);
+    join
+    read_status_until($realtime + 50.0 * RING_PERIOD, "a STOP in a dropped interval");
+    ready_mode = 0;
   endtask
 
   task automatic check_reset_values(input bit running);
@@ -1357,12 +1479,12 @@ module quenda_corr_tb;
     bit [7:0] frame[$];
     bit [7:0] want[$];
     bit [31:0] status_before;
-    int owed_before;
+    bit gap_judged;
     Setting first;
     Setting second;
 
     // reset values, except the core's ACTIVE_BUFFER and a core reset seen at power-up
-    check_id("ID with REVISION 0x03");
+    check_id("ID with REVISION 0x04");
     expect_register(STATUS, ~ACTIVE_BUFFER, 32'h0, "Register reset values");
     expect_register(STICKY, ~CORE_RESET_SEEN, 32'h0, "Register reset values");
     expect_register(DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "Register reset values");
@@ -1494,11 +1616,15 @@ module quenda_corr_tb;
     wait_taken(1500);
     wait_status(ACTIVE_BUFFER, (status_before & ACTIVE_BUFFER) ^ ACTIVE_BUFFER, 30, "a taken commit with SWAP swaps the code buffers");
 
-    // STATUS read back to back until one read falls well inside a profile
-    owed_before = busy_reads_owed;
-    while (busy_reads_owed == owed_before && next_interval < 3) reg_read(STATUS, status_before);
-    if (busy_reads_owed == owed_before)
-      fail($sformatf("ring: no STATUS read fell 20 ring_clk cycles inside a profile, so PROFILE_BUSY was never judged set (%s)", BUSY_RULE));
+    // STATUS read back to back until one read is judged with a profile owed whose first beat has not
+    // yet left, between its interval's last sample and the drain
+    gap_judged = 1'b0;
+    while (!gap_judged && next_interval < 3) begin
+      reg_read(STATUS, status_before);
+      if (busy_judgement == 1 && got.size() == 0 && !first_seen) gap_judged = 1'b1;
+    end
+    if (!gap_judged)
+      fail($sformatf("ring: no STATUS read was judged 20 ring_clk cycles after an interval's last sample and before its profile, so PROFILE_BUSY was never judged set there (%s)", BUSY_RULE));
     wait_intervals(3, 3 * 6144 + 3000, "ring");
     if (session_floor != committed_index)
       fail("the interval after the commit did not use the committed setting");
@@ -2181,10 +2307,6 @@ module quenda_corr_tb;
     wait_intervals(2, 2 * 6 * length + 3000, "model case");
   endtask
 
-  // Firmware that stops the core waits for RUNNING 0 and then PROFILE_BUSY 0 before it enters BIST or
-  // resets the core, and must find no packet on the stream when it does (Status fields).
-  localparam string STOP_RULE = "Status fields: STOP, RUNNING 0 and PROFILE_BUSY 0 before BIST or a core reset";
-
   task automatic wait_profile(input int interval, input int limit_cycles, input string what);
     longint limit;
     limit = cycle + limit_cycles;
@@ -2194,31 +2316,46 @@ module quenda_corr_tb;
     end
   endtask
 
-  // nothing may be on the stream, and every profile up to the stopped interval must have been sent
-  task automatic expect_stream_idle(input string what, input string action, input int profiles);
-    if (got.size() > 0 || first_seen || m_axis_tvalid)
-      fail($sformatf("%s: PROFILE_BUSY read 0 and %s would cut the stream, with m_axis_tvalid %b and %0d beats of the profile of interval %0d taken (%s)",
-                     what, action, m_axis_tvalid, got.size(), next_interval, STOP_RULE));
-    if (next_interval != profiles)
-      fail($sformatf("%s: PROFILE_BUSY read 0 with %0d of the %0d profiles of the stopped session sent (%s)",
-                     what, next_interval, profiles, STOP_RULE));
+  // The firmware's stop sequence after the STOP: STATUS polled until one read shows RUNNING 0 and
+  // PROFILE_BUSY 0, which judge_profile_busy holds to the stream. RUNNING must read 0 within
+  // running_cycles ring_clk cycles. Gives the polls that found PROFILE_BUSY set, and the reads judged
+  // with the session's last profile owed and on the stream.
+  task automatic poll_stop(input string what, input string action, input int profiles, input int running_cycles,
+                           output int busy_polls, output int last_owed_reads);
+    bit [31:0] value;
+    realtime running_limit;
+    realtime limit;
+    stop_what = what;
+    stop_action = action;
+    stop_profiles = profiles;
+    running_limit = $realtime + running_cycles * RING_PERIOD;
+    limit = $realtime + 6000.0 * RING_PERIOD;
+    busy_polls = 0;
+    last_owed_reads = 0;
+    do begin
+      reg_read(STATUS, value);
+      if ((value & RUNNING) && $realtime > running_limit)
+        fail($sformatf("%s: STATUS is 0x%03h, RUNNING still set %0d ring_clk cycles into the poll (STOP: RUNNING clears after the last sample of the interval)",
+                       what, value, running_cycles));
+      if (value & PROFILE_BUSY) busy_polls = busy_polls + 1;
+      if (busy_judgement == 1 && next_interval == profiles - 1 && got.size() > 0) last_owed_reads = last_owed_reads + 1;
+      if ($realtime > limit) fail($sformatf("%s: PROFILE_BUSY still set 6000 ring_clk cycles after STOP (%s)", what, STOP_RULE));
+    end while (value & (RUNNING | PROFILE_BUSY));
+    stop_what = "";
   endtask
 
   // The profile of interval stopped-1 is held back by m_axis_tready low from its first beat until the
   // stopped interval has been finished, so that this one queues behind it. Meanwhile the firmware
-  // writes STOP in the stopped interval, waits for RUNNING 0 and polls PROFILE_BUSY until it reads 0.
-  // The stream then runs with random back-pressure. At least one read must find PROFILE_BUSY set
-  // while the queued profile alone was owed.
+  // writes STOP in the stopped interval and polls. The stream then runs with random back-pressure.
+  // At least one read must find PROFILE_BUSY set while the queued profile alone was owed.
   task automatic stop_and_drain(input string what, input int stopped, input string action);
-    bit [31:0] value;
-    realtime limit;
+    int busy_polls;
     int queued_reads;
     wait_profile(stopped - 1, 3 * 1536 + 3000, what);
     ready_mode = 2;
     wait_samples(stopped * interval_samples + 40 + random_below(120));
     reg_write(COMMAND, STOP);
     samples_wanted = (stopped + 1) * interval_samples;
-    queued_reads = 0;
     fork
       begin
         wait_samples(samples_wanted);
@@ -2226,19 +2363,9 @@ module quenda_corr_tb;
         while (cycle < sample_edge[samples_wanted - 1] + LATENCY_LIMIT + 100) @(negedge clk);
         ready_mode = 4;
       end
-      begin
-        wait_status(RUNNING, 32'h0, 1536 / 5 + 30, "STOP: RUNNING clears after the last sample of the interval");
-        limit = $realtime + 6000.0 * RING_PERIOD;
-        forever begin
-          reg_read(STATUS, value);
-          if (!(value & PROFILE_BUSY)) break;
-          if (busy_judgement == 1 && next_interval == stopped && got.size() > 0) queued_reads = queued_reads + 1;
-          if ($realtime > limit) fail($sformatf("%s: PROFILE_BUSY still set 6000 ring_clk cycles after STOP (%s)", what, STOP_RULE));
-        end
-      end
+      poll_stop(what, action, stopped + 1, 1536 / 5 + 30, busy_polls, queued_reads);
     join
-    expect_stream_idle(what, action, stopped + 1);
-    $display("note: %s, PROFILE_BUSY read 0 %0d clk cycles after the last beat, with %0d reads of it set while the queued profile was owed",
+    $display("note: %s, RUNNING and PROFILE_BUSY read 0 %0d clk cycles after the last beat, with %0d reads of PROFILE_BUSY set while the queued profile was owed",
              what, int'(cycle - previous_profile_end), queued_reads);
     if (queued_reads == 0)
       fail($sformatf("%s: no STATUS read was judged while the queued profile alone was owed, so the case did not show PROFILE_BUSY through the queue (%s)",
@@ -2325,26 +2452,58 @@ module quenda_corr_tb;
     release_core_reset();
     junk = 1'b0;
     read_status_until($realtime + 50.0 * RING_PERIOD, "a core reset during a profile");
+
+    // The same between the first interval's last sample and the drain, where only the owed profile
+    // keeps PROFILE_BUSY set: BIST, then a core reset, abandon that profile.
+    load_and_commit(setting);
+    start_core(100000);
+    wait_samples(interval_samples);
+    while (cycle < sample_edge[interval_samples - 1] + 60 + random_below(200)) @(negedge clk);
+    @(posedge clk);
+    #(1.0 + random_below(4));
+    raise_bist();
+    bist_cut = 1'b1;
+    feeding = 1'b0;
+    junk = 1'b1;
+    fork
+      begin
+        repeat (300) @(negedge clk);
+        drop_bist();
+      end
+      read_status_until(bist_rise + 50.0 * RING_PERIOD, "a request before the drain");
+    join
+    junk = 1'b0;
+    wait_bist_clear("Memory BIST: BIST_ACTIVE clears when mbist_en falls during the test");
+    load_and_commit(setting);
+    start_core(100000);
+    wait_samples(interval_samples);
+    while (cycle < sample_edge[interval_samples - 1] + 60 + random_below(200)) @(negedge clk);
+    assert_core_reset();
+    repeat (6) @(negedge ring_clk);
+    release_core_reset();
+    junk = 1'b0;
+    read_status_until($realtime + 50.0 * RING_PERIOD, "a core reset before the drain");
     ready_mode = 0;
   endtask
 
   // The same sequence when the stopped interval's profile is the only one owed: the profile before it
-  // has been sent under random back-pressure before RUNNING reads 0. Without a wait the firmware's
-  // first PROFILE_BUSY read comes before the stopped interval has been finished, which fails on this
-  // RTL. With wait_first it polls only 460 clk cycles and then 20 ring_clk cycles after RUNNING read
-  // 0, when the drain holds that profile and the status copy shows it, and at least one poll must
-  // find PROFILE_BUSY set.
+  // has been sent under random back-pressure before RUNNING reads 0. Without a wait the firmware polls
+  // from the last sample on, as from release 1.4, and at least one read must be judged across that
+  // sample. With wait_first it waits for RUNNING 0 and then 460 clk and 20 ring_clk cycles before the
+  // poll, as parts of revision 0x03 need, and at least one poll must find PROFILE_BUSY set.
   task automatic run_stop_single(input bit wait_first);
     Setting setting;
-    bit [31:0] value;
-    realtime limit;
     int busy_polls;
+    int owed_reads;
+    int across_before;
     latency_rule = 1'b0;
     ready_percent = 60;
     ready_mode = 4;
     for (int round = 0; round < 2; round++) begin
       string what;
+      string action;
       what = {"a STOP with one profile owed", wait_first ? " and a wait" : "", round == 0 ? ", before a core reset" : ", before BIST"};
+      action = round == 0 ? "a core reset" : "BIST";
       setting = random_setting(128, 2);
       setup_setting(setting);
       start_core(100000);
@@ -2353,23 +2512,20 @@ module quenda_corr_tb;
       samples_wanted = 2 * interval_samples;
       wait_samples(samples_wanted);
       junk = 1'b1;
-      wait_status(RUNNING, 32'h0, 30, "STOP: RUNNING clears after the last sample of the interval");
+      across_before = busy_reads_across;
       if (wait_first) begin
+        wait_status(RUNNING, 32'h0, 30, "STOP: RUNNING clears after the last sample of the interval");
         repeat (LATENCY_LIMIT) @(negedge clk);
         repeat (20) @(negedge ring_clk);
       end
-      limit = $realtime + 6000.0 * RING_PERIOD;
-      busy_polls = 0;
-      do begin
-        reg_read(STATUS, value);
-        if (value & PROFILE_BUSY) busy_polls = busy_polls + 1;
-        if ($realtime > limit) fail($sformatf("%s: PROFILE_BUSY still set 6000 ring_clk cycles after STOP (%s)", what, STOP_RULE));
-      end while (value & PROFILE_BUSY);
-      $display("note: %s, PROFILE_BUSY read 0 %0d clk cycles after the last sample, with %0d profiles sent and %0d beats taken, after %0d polls that found it set",
-               what, int'((byte4_time - sample_time[samples_wanted - 1]) / period_ns), next_interval, got.size(), busy_polls);
-      expect_stream_idle(what, round == 0 ? "a core reset" : "BIST", 2);
+      poll_stop(what, action, 2, 30, busy_polls, owed_reads);
+      $display("note: %s, RUNNING and PROFILE_BUSY read 0 %0d clk cycles after the last sample, after %0d polls that found PROFILE_BUSY set, %0d reads judged across the last sample and %0d with the profile on the stream",
+               what, int'((byte4_time - sample_time[samples_wanted - 1]) / period_ns), busy_polls, busy_reads_across - across_before, owed_reads);
       if (wait_first && busy_polls == 0)
         fail($sformatf("%s: no poll found PROFILE_BUSY set after the wait, so the stopped interval's profile was never shown (%s)", what, BUSY_RULE));
+      if (!wait_first && busy_reads_across == across_before)
+        fail($sformatf("%s: no STATUS read was judged across the last sample of the stopped interval, so the case did not show RUNNING and PROFILE_BUSY through it (%s)",
+                       what, ENGAGED_RULE));
       if (round == 0) begin
         assert_core_reset();
         repeat (4) @(negedge ring_clk);
