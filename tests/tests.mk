@@ -65,39 +65,48 @@ bist-start-bad:
 	done; test -z "$$wrong" || { echo "bist-start-bad: seeds$$wrong did not fail on the START that ran"; exit 1; }
 	@echo "bist-start-bad: every seed of $(BIST_START_SEEDS) failed on the START that the core no longer drops, as expected"
 
-# PROFILE_BUSY (STATUS bit 9) and REVISION 0x03: drain_stop, stop_wait and ring on seeds 1 to 8 must
-# pass on the RTL, and each planted fault must fail its run on every seed with its own message
+# PROFILE_BUSY (STATUS bit 9) and REVISION 0x04: drain_stop, stop_wait, stalls and ring on seeds 1 to
+# 8 must pass on the RTL, and each planted fault must fail its run on every seed with its own message
 
 PROFILE_BUSY_SEEDS ?= 1 2 3 4 5 6 7 8
+PROFILE_BUSY_RUNS := drain_stop stop_wait stalls ring
 PROFILE_BUSY_DIR := $(TESTS_DIR)/profile_busy
 PROFILE_BUSY_BAD_DIR := $(TESTS_DIR)/profile_busy_bad
 BUSY_MESSAGE_owed := with PROFILE_BUSY clear, but a profile was owed to the stream throughout the 20 ring_clk cycles before the read
 BUSY_MESSAGE_idle := with PROFILE_BUSY set, but no profile was owed to the stream in the 20 ring_clk cycles before the read (Status fields: PROFILE_BUSY)
+BUSY_MESSAGE_engaged := with RUNNING and PROFILE_BUSY clear, but throughout the 20 ring_clk cycles before the read the core was running or a profile was owed to the stream
 BUSY_MESSAGE_stop := (Status fields: STOP, RUNNING 0 and PROFILE_BUSY 0 before BIST or a core reset)
-BUSY_MESSAGE_revision := whose REVISION (bits 15:8) is 0x02, expected 0x03
+BUSY_MESSAGE_lost := PROFILE_BUSY read 0 with 1 of the 2 profiles of the stopped session sent
+BUSY_MESSAGE_revision := whose REVISION (bits 15:8) is 0x03, expected 0x04
 
 # fault:run:message
 PROFILE_BUSY_FAULTS := \
   profile_busy_stuck_0:drain_stop:owed \
-  profile_busy_stuck_0:stop_wait:owed \
+  profile_busy_stuck_0:stop_wait:engaged \
   profile_busy_stuck_1:drain_stop:idle \
   profile_busy_first_tlast:drain_stop:owed \
-  profile_busy_without_queue:drain_stop:stop \
+  profile_busy_without_queue:drain_stop:owed \
   profile_busy_kept_by_bist:drain_stop:idle \
   profile_busy_kept_by_reset:drain_stop:idle \
-  revision_left_at_2:ring:revision
+  profile_owed_never_set:ring:owed \
+  profile_owed_never_set:stop_wait:engaged \
+  profile_owed_never_set:stop_single:lost \
+  profile_owed_kept_by_bist:drain_stop:idle \
+  profile_owed_kept_by_reset:drain_stop:idle \
+  profile_owed_by_dropped_interval:stalls:idle \
+  revision_left_at_3:ring:revision
 
 .PHONY: profile-busy profile-busy-bad
 
 profile-busy:
 	@rm -rf $(PROFILE_BUSY_DIR) && mkdir -p $(PROFILE_BUSY_DIR)
-	@failed=""; for test in drain_stop stop_wait ring; do for seed in $(PROFILE_BUSY_SEEDS); do \
+	@failed=""; for test in $(PROFILE_BUSY_RUNS); do for seed in $(PROFILE_BUSY_SEEDS); do \
 	  log=$(PROFILE_BUSY_DIR)/$$test.$$seed.log; \
 	  if $(call run_bench,$(PROFILE_BUSY_DIR),.,$$test,$$seed) && grep -q "^BENCH PASS" $$log; then \
 	    echo "$$test seed $$seed: BENCH PASS, $$(grep -m 1 -o 'PROFILE_BUSY judged in .*' $$log)"; \
 	  else echo "$$test seed $$seed: $$(grep -m 1 -h '^BENCH FAIL' $$log || echo "no verdict, see $$log")"; failed="$$failed $$test/$$seed"; fi; \
 	done; done; test -z "$$failed" || { echo "profile-busy: failed:$$failed"; exit 1; }
-	@echo "profile-busy: drain_stop, stop_wait and ring passed on seeds $(PROFILE_BUSY_SEEDS)"
+	@echo "profile-busy: $(PROFILE_BUSY_RUNS) passed on seeds $(PROFILE_BUSY_SEEDS)"
 
 # $(call busy_fault,FAULT,RUN,MESSAGE KEY): the run on every seed on a copy of the RTL with the fault
 busy_fault = dir=$(PROFILE_BUSY_BAD_DIR)/$(1).$(2); mkdir -p $$dir/tree && cp -r rtl $$dir/tree/ \
@@ -118,28 +127,42 @@ profile-busy-bad:
 	  test -z "$$wrong" || { echo "profile-busy-bad: not failed as expected:$$wrong"; exit 1; }
 	@echo "profile-busy-bad: every planted fault failed its run on seeds $(PROFILE_BUSY_SEEDS) with the expected message"
 
-# the firmware sequence without the wait after RUNNING 0 loses the stopped interval's profile when it is
-# the only one owed (interface specification, Stopping before BIST or a core reset): stop_single must
-# fail on every seed from 1 to 8 with that loss
+# The firmware's stop sequence of release 1.4 (interface specification, Stopping before BIST or a
+# core reset), with no wait after the STOP, when the stopped interval's profile is the only one owed:
+# stop_single must pass on every seed from 1 to 8 on the RTL, and must fail on every seed on the RTL
+# of release 1.2 and 1.3 (rtl/ of commit c1b459a), whose PROFILE_BUSY reads 0 between the last
+# sample and the drain, so that the sequence loses that profile.
 
 STOP_SINGLE_DIR := $(TESTS_DIR)/stop_single
-STOP_SINGLE_MESSAGE := PROFILE_BUSY read 0 with 1 of the 2 profiles of the stopped session sent
+STOP_SINGLE_OLD_DIR := $(TESTS_DIR)/stop_single_old
+STOP_SINGLE_OLD_COMMIT := c1b459a
 
-.PHONY: stop-single
+.PHONY: stop-single stop-single-old
 
 stop-single:
 	@rm -rf $(STOP_SINGLE_DIR) && mkdir -p $(STOP_SINGLE_DIR)
-	@wrong=""; for seed in $(PROFILE_BUSY_SEEDS); do \
+	@failed=""; for seed in $(PROFILE_BUSY_SEEDS); do \
 	  log=$(STOP_SINGLE_DIR)/stop_single.$$seed.log; \
-	  if $(call run_bench,$(STOP_SINGLE_DIR),.,stop_single,$$seed); then \
-	    echo "stop_single seed $$seed: passed, so PROFILE_BUSY covered the stopped interval with no wait"; wrong="$$wrong $$seed"; \
-	  elif grep "^BENCH FAIL stop_single: " $$log | grep -qF '$(STOP_SINGLE_MESSAGE)'; then \
+	  if $(call run_bench,$(STOP_SINGLE_DIR),.,stop_single,$$seed) && grep -q "^BENCH PASS" $$log; then \
+	    echo "stop_single seed $$seed: BENCH PASS, $$(grep -m 1 -o 'RUNNING and PROFILE_BUSY read 0 [0-9]* clk cycles after the last sample' $$log)"; \
+	  else echo "stop_single seed $$seed: $$(grep -m 1 -h '^BENCH FAIL' $$log || echo "no verdict, see $$log")"; failed="$$failed $$seed"; fi; \
+	done; test -z "$$failed" || { echo "stop-single: seeds$$failed failed"; exit 1; }
+	@echo "stop-single: the stop sequence with no wait kept every profile on seeds $(PROFILE_BUSY_SEEDS)"
+
+stop-single-old:
+	@rm -rf $(STOP_SINGLE_OLD_DIR) && mkdir -p $(STOP_SINGLE_OLD_DIR)/tree
+	@git archive $(STOP_SINGLE_OLD_COMMIT) rtl | tar -x -C $(STOP_SINGLE_OLD_DIR)/tree
+	@wrong=""; for seed in $(PROFILE_BUSY_SEEDS); do \
+	  log=$(STOP_SINGLE_OLD_DIR)/stop_single.$$seed.log; \
+	  if $(call run_bench,$(STOP_SINGLE_OLD_DIR),$(STOP_SINGLE_OLD_DIR)/tree,stop_single,$$seed); then \
+	    echo "stop_single seed $$seed: passed on the RTL of $(STOP_SINGLE_OLD_COMMIT)"; wrong="$$wrong $$seed"; \
+	  elif grep "^BENCH FAIL stop_single: " $$log | grep -qF '$(BUSY_MESSAGE_lost)'; then \
 	    echo "stop_single seed $$seed: $$(grep -m 1 -o 'PROFILE_BUSY read 0 with .* sent' $$log)"; \
 	  else echo "stop_single seed $$seed: failed for another reason: $$(grep -m 1 -h '^BENCH FAIL' $$log || tail -n 1 $$log)"; wrong="$$wrong $$seed"; fi; \
-	done; test -z "$$wrong" || { echo "stop-single: seeds$$wrong did not lose the profile as expected"; exit 1; }
-	@echo "stop-single: with no wait after RUNNING 0 the stopped interval's profile was lost on every seed of $(PROFILE_BUSY_SEEDS), as expected"
+	done; test -z "$$wrong" || { echo "stop-single-old: seeds$$wrong did not lose the profile as expected"; exit 1; }
+	@echo "stop-single-old: on the RTL of $(STOP_SINGLE_OLD_COMMIT) the stopped interval's profile was lost on every seed of $(PROFILE_BUSY_SEEDS), as expected"
 
-ci: profile-busy profile-busy-bad stop-single
+ci: profile-busy profile-busy-bad stop-single stop-single-old
 
 # no control output unknown after reset, on the RTL
 
