@@ -41,17 +41,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=alignment",
-      "+test=reconfig",
-      "+test=stalls",
-      "+test=ring",
-      "+test=core_reset,drain_stop,stop_wait,stop_single",
-      "+test=ring_reset",
-      "+test=bist",
-      "+test=overrun",
-      "+test=hadamard",
-      "+test=long_range",
-      "+test=model_case"
+      "+test=alignment,alignment:2",
+      "+test=reconfig,reconfig:2",
+      "+test=stalls,stalls:2",
+      "+test=ring,ring:2",
+      "+test=core_reset,drain_stop,stop_wait,stop_single,core_reset:2,drain_stop:2,stop_wait:2,stop_single:2",
+      "+test=ring_reset,ring_reset:2",
+      "+test=bist,bist:2",
+      "+test=overrun,overrun:2",
+      "+test=hadamard,hadamard:2",
+      "+test=long_range,long_range:2",
+      "+test=model_case,workload:2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -153,7 +153,7 @@ module quenda_corr_tb;
   always @(posedge clk) cycle = cycle + 1;
 
   function automatic void fail(string reason);
-    $display("BENCH FAIL %s: %s (at %0.1f ns, clk cycle %0d)", test_name, reason, $realtime, cycle);
+    $display("BENCH FAIL %s: %s (at %0.1f ns, clk cycle %0d, seed %0d)", test_name, reason, $realtime, cycle, seed);
     $fatal(1, "BENCH FAIL");
   endfunction
 
@@ -1225,12 +1225,12 @@ module quenda_corr_tb;
     pending_config = blank;
   endtask
 
-  task automatic finish_run();
+  task automatic finish_run(input string list);
     quiet(200);
-    $display("summary %s, seed %0d: LANES %0d, %0d profiles checked, %0d beats (checksum %016h), %0d dropped, %0d cut, %0d refusals",
-             test_name, seed, lanes, total_profiles, total_beats, beat_checksum, total_drops, total_cut, total_refusals);
+    $display("summary %s: LANES %0d, %0d profiles checked, %0d beats (checksum %016h), %0d dropped, %0d cut, %0d refusals",
+             list, lanes, total_profiles, total_beats, beat_checksum, total_drops, total_cut, total_refusals);
     $display("summary %s: PROFILE_BUSY judged in %0d STATUS reads, %0d with a profile owed and %0d with none; RUNNING with PROFILE_BUSY judged in %0d, %0d of them across the end of RUNNING",
-             test_name, busy_reads_owed + busy_reads_idle, busy_reads_owed, busy_reads_idle, busy_reads_engaged, busy_reads_across);
+             list, busy_reads_owed + busy_reads_idle, busy_reads_owed, busy_reads_idle, busy_reads_engaged, busy_reads_across);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -2544,12 +2544,6 @@ module quenda_corr_tb;
     ready_mode = 0;
   endtask
 
-  // watchdog
-  initial begin
-    #5ms;
-    fail("watchdog: the run did not end within 5 ms");
-  end
-
   function automatic void seed_random(string name);
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed), 32'(seed) * 32'h0101_0101};
     for (int c = 0; c < name.len(); c++) rng_state = (rng_state ^ 64'(name[c])) * 64'h0000_0100_0000_01B3;
@@ -2576,32 +2570,81 @@ module quenda_corr_tb;
     clear_sticky();
   endtask
 
+  // a case with another seed starts from both resets, as at power-up
+  task automatic next_seed();
+    quiet(200);
+    assert_core_reset();
+    ring_rst_n = 1'b0;
+    junk = 1'b0;
+    ready_mode = 0;
+    ready_percent = 60;
+    latency_rule = 1'b1;
+    drops_allowed = 1'b0;
+    keep_profiles = 1'b0;
+    report_takes = 1'b0;
+    case_check = 1'b0;
+    pattern = 0;
+    spacing = 6;
+    repeat (4) @(negedge ring_clk);
+    power_up();
+  endtask
+
+  // +test=NAME[:SEED],... runs the cases in turn, each with its own seed or that of +seed
   initial begin
     string runs[$];
+    int seeds[$];
     string list;
     int begin_at;
+    int default_seed;
     if (!$value$plusargs("test=%s", list)) list = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("seed=%d", default_seed)) default_seed = 1;
     begin_at = 0;
     for (int c = 0; c <= list.len(); c++) begin
       if (c == list.len() || list[c] == ",") begin
-        runs.push_back(list.substr(begin_at, c - 1));
+        string item;
+        int colon;
+        item = list.substr(begin_at, c - 1);
+        colon = -1;
+        for (int k = 0; k < item.len(); k++) if (item[k] == ":") colon = k;
+        if (colon < 0) begin
+          runs.push_back(item);
+          seeds.push_back(default_seed);
+        end else begin
+          runs.push_back(item.substr(0, colon - 1));
+          seeds.push_back(item.substr(colon + 1, item.len() - 1).atoi());
+        end
         begin_at = c + 1;
       end
     end
+
+    // watchdog, 5 ms a case
+    fork
+      begin
+        #(5.0e6 * runs.size());
+        fail($sformatf("watchdog: the run did not end within %0d ms", 5 * runs.size()));
+      end
+    join_none
+
     test_name = runs[0];
+    seed = seeds[0];
     seed_random(test_name);
     power_up();
     if (test_name != "ring") clear_sticky();
     foreach (runs[index]) begin
       if (index > 0) begin
-        next_run();
         test_name = runs[index];
+        if (seeds[index] != seed) begin
+          seed = seeds[index];
+          next_seed();
+          if (test_name != "ring") clear_sticky();
+        end else begin
+          next_run();
+        end
         seed_random(test_name);
       end
       run_one();
     end
-    finish_run();
+    finish_run(list);
   end
 
   task automatic run_one();
