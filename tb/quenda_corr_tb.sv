@@ -445,6 +445,8 @@ module quenda_corr_tb;
   int busy_reads_engaged = 0;
   int busy_reads_across = 0;
   int busy_judgement = 0;
+  realtime busy_window_start = 0.0;
+  realtime stream_seen = -1.0e9;
 
   // the last sample that the core takes before a STOP clears RUNNING, at its earliest, and the
   // first interval that DROP_COUNT shows was dropped, after which the session owes no profile
@@ -503,6 +505,7 @@ module quenda_corr_tb;
     bit maybe;
     bit running;
     held = !rst_n || mbist_en || core_cut || bist_cut;
+    if (m_axis_tvalid || got.size() > 0 || first_seen) stream_seen = $realtime;
     sure = !held && (got.size() > 0 || first_seen || interval_finished());
     running = !held && surely_running();
     maybe = !held && (sure || m_axis_tvalid
@@ -547,6 +550,7 @@ module quenda_corr_tb;
     realtime from;
     bit settled;
     from = moment - BUSY_WINDOW - 6.0 * period_ns;
+    busy_window_start = from;
     settled = ring_reset_seen < moment - 30.0 * RING_PERIOD;
     busy_judgement = 0;
     if (level_held(maybe_time, maybe_level, 1'b0, from, moment)) begin
@@ -1616,12 +1620,12 @@ module quenda_corr_tb;
     wait_taken(1500);
     wait_status(ACTIVE_BUFFER, (status_before & ACTIVE_BUFFER) ^ ACTIVE_BUFFER, 30, "a taken commit with SWAP swaps the code buffers");
 
-    // STATUS read back to back until one read is judged with a profile owed whose first beat has not
-    // yet left, between its interval's last sample and the drain
+    // STATUS read back to back until one read is judged with a profile owed and nothing on the stream
+    // in its window, between an interval's last sample and the drain
     gap_judged = 1'b0;
     while (!gap_judged && next_interval < 3) begin
       reg_read(STATUS, status_before);
-      if (busy_judgement == 1 && got.size() == 0 && !first_seen) gap_judged = 1'b1;
+      if (busy_judgement == 1 && stream_seen < busy_window_start) gap_judged = 1'b1;
     end
     if (!gap_judged)
       fail($sformatf("ring: no STATUS read was judged 20 ring_clk cycles after an interval's last sample and before its profile, so PROFILE_BUSY was never judged set there (%s)", BUSY_RULE));
