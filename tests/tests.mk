@@ -75,7 +75,6 @@ PROFILE_BUSY_BAD_DIR := $(TESTS_DIR)/profile_busy_bad
 BUSY_MESSAGE_owed := with PROFILE_BUSY clear, but a profile was owed to the stream throughout the 20 ring_clk cycles before the read
 BUSY_MESSAGE_idle := with PROFILE_BUSY set, but no profile was owed to the stream in the 20 ring_clk cycles before the read (Status fields: PROFILE_BUSY)
 BUSY_MESSAGE_engaged := with RUNNING and PROFILE_BUSY clear, but throughout the 20 ring_clk cycles before the read the core was running or a profile was owed to the stream
-BUSY_MESSAGE_stop := (Status fields: STOP, RUNNING 0 and PROFILE_BUSY 0 before BIST or a core reset)
 BUSY_MESSAGE_lost := PROFILE_BUSY read 0 with 1 of the 2 profiles of the stopped session sent
 BUSY_MESSAGE_revision := whose REVISION (bits 15:8) is 0x03, expected 0x04
 
