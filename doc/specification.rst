@@ -613,7 +613,10 @@ Verification
 
 The testbench is self-checking and written from the interface specification.
 It compares every profile beat with the reference model, computed from the
-same stimulus. Its runs take less than 40 seconds together in Verilator.
+same stimulus. Every run except ``workload`` and ``model_case`` repeats its
+cases with seed 2 (``NAME:2``), starting from both resets, and the seed 2 case
+of ``workload`` runs after ``model_case``. The twelve runs take 16 seconds of
+simulation together in Verilator, within the 40 allowed.
 
 .. list-table::
    :header-rows: 1
@@ -636,24 +639,28 @@ same stimulus. Its runs take less than 40 seconds together in Verilator.
      - The shortest allowed interval (``L*M`` = 256) with ``m_axis_tready``
        high, ``m_axis_tready`` low on the last beat of each channel's
        packet, and stalls long enough to force a counted drop with no mixed
-       profile
+       profile. A ``STOP`` in a dropped interval, after which
+       ``PROFILE_BUSY`` must read 0 once the profiles owed have been sent.
    * - ``ring``
      - Register and code loading through the ring, hop counts 0, 1 and 2 and
        served frames, and every refusal, including code and configuration
        writes and commits while ``COMMIT_PENDING``. ``ID`` reads 0x5143,
-       ``REVISION`` 0x03 and ``LANES``, and ``STATUS`` is read while a
-       profile is sent.
-   * - ``core_reset,drain_stop,stop_wait``
-     - Three cases in one run, each from a core reset. ``core_reset``: core
+       ``REVISION`` 0x04 and ``LANES``, and ``STATUS`` is read between an
+       interval's last sample and its profile.
+   * - ``core_reset,drain_stop,stop_wait,stop_single``
+     - Four cases in one run, each from a core reset. ``core_reset``: core
        reset alone in mid-traffic, during a code write, a commit and a
        drain, with a ring access in the first cycle after release.
        ``CODE_VALID`` clears, ``START`` is refused until a code is committed
        with ``SWAP``, and after the restart the next profile starts with
-       ``tuser[1]`` and matches the model. ``drain_stop`` and ``stop_wait``:
-       firmware stops the core and waits for ``PROFILE_BUSY`` 0 under
-       back-pressure on ``m_axis_tready``, as the interface specification
-       gives the sequence, before a core reset and BIST. Every profile
-       arrives whole and matches the reference, and no packet is cut.
+       ``tuser[1]`` and matches the model. ``drain_stop``, ``stop_wait`` and
+       ``stop_single``: firmware stops the core and polls until ``RUNNING``
+       and ``PROFILE_BUSY`` read 0 under back-pressure on ``m_axis_tready``,
+       as the interface specification gives the sequence, before a core
+       reset and BIST, with a queued profile, with the wait that parts of
+       ``REVISION`` 0x03 need, and with no wait. Every profile arrives whole
+       and matches the reference, and no packet is cut. BIST and a core reset
+       between a last sample and the drain leave ``PROFILE_BUSY`` at 0.
    * - ``ring_reset``
      - Ring reset alone in mid-traffic, during a code write and a commit, and
        released in mid-frame. The core keeps running on its context, no
@@ -684,7 +691,9 @@ same stimulus. Its runs take less than 40 seconds together in Verilator.
        ``tuser`` and ``tlast``
 
 Every run judges each ``STATUS`` read's ``PROFILE_BUSY`` against the bench's
-own drain state over the 20 ``ring_clk`` cycles before it.
+own drain state over the 20 ``ring_clk`` cycles before it, and holds
+``RUNNING`` and ``PROFILE_BUSY`` from reading 0 together while the core was
+running or a profile owed.
 
 Because ``LANES`` is 48, every run of the bench exercises the lane count of
 the plan review's finding DR-4, and the model case is made for 48 lanes. The

@@ -5,8 +5,10 @@ Quenda-CORR verification
 ``tb/quenda_corr_tb.sv``, which is written from the interface specification
 and runs twelve times with ``+test=NAME``. A comma-separated list of names
 runs the cases in turn in one simulation, each after a core reset and with a
-seed of its own name. The runs are listed under
-Verification in the design specification. Sign-off builds the same bench on
+seed of its own name. A name may carry its own seed as ``NAME:SEED``, the
+others take ``+seed`` (1 if not given), and a case whose seed differs from that
+of the case before it starts from both resets, as at power-up. The runs are
+listed under Verification in the design specification. Sign-off builds the same bench on
 the RTL, measures line and branch coverage over all runs, and draws mutants of
 the RTL that the runs must catch.
 
@@ -59,7 +61,9 @@ beat (the ``tlast`` of channel 1), stays 1 while another profile is queued, and
 is 0 after a core reset or BIST. It reaches ``STATUS`` through the status copy,
 within 20 ``ring_clk`` cycles. The interface specification gives the firmware
 sequence before BIST or a core reset under Stopping before BIST or a core
-reset.
+reset. Release 1.4 moves the start of ``PROFILE_BUSY`` to the interval's last
+sample (`Release 1.4: PROFILE_BUSY from the last sample`_), and the checks
+below are those of the bench at release 1.4.
 
 The reference model gives ``REVISION`` 0x03 (``id_register``) and the drain's
 hold as ``Drain`` (``finish``, ``handshake``, ``abandon`` and
@@ -69,35 +73,59 @@ model's own stream, through a queued profile and after an abandon.
 Checks on every STATUS read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stream checker keeps two levels of the drain state in time. A profile is
-surely owed from its first beat until its last beat is taken. A profile may be
-owed from the last sample of an interval that can still have a profile until
-its last beat is taken. Neither level holds while ``rst_n`` is low, while
-``mbist_en`` is high, or while the sink waits for a cut stream to fall. Every
-``STATUS`` read that the node serves, in every run, is judged on the 20
-``ring_clk`` cycles before the edge that takes byte 4, widened by six ``clk``
-cycles for the synchronizers:
+The stream checker keeps three levels in time:
+
+- A profile is surely owed from the last sample of an interval that
+  accumulates until its last beat is taken. The bench takes an interval as
+  accumulating in a run that allows no drop, if its last sample came before
+  the ``STOP`` took effect and no earlier interval has been shown dropped by
+  ``DROP_COUNT``. Up to release 1.3 the level began at the profile's first
+  beat.
+- A profile may be owed from the last sample of an interval that can still
+  have a profile until its last beat is taken.
+- The core is surely running from the ``STATUS`` read that shows the
+  ``START`` until the last sample that it takes before a ``STOP``. A ``STOP``
+  written within four samples after an interval's end is taken to end that
+  interval, because it may reach the core before the next sample. A session
+  in which samples come faster than every sixth cycle can overrun, so the
+  level ends for it when they do.
+
+None of the levels holds while ``rst_n`` is low, while ``mbist_en`` is high,
+or while the sink waits for a cut stream to fall. Every ``STATUS`` read that
+the node serves, in every run, is judged on the 20 ``ring_clk`` cycles before
+the edge that takes byte 4, widened by six ``clk`` cycles for the
+synchronizers:
 
 - ``PROFILE_BUSY`` must read 0 when no profile may have been owed at any time
   in that window.
-- ``PROFILE_BUSY`` must read 1 when a profile was surely owed throughout it,
-  unless ``ring_rst_n`` was low within 30 ``ring_clk`` cycles of the read.
+- ``PROFILE_BUSY`` must read 1 when a profile was surely owed throughout it.
+- ``RUNNING`` and ``PROFILE_BUSY`` must not both read 0 when, throughout it,
+  the core was surely running or a profile surely owed.
 
-Other reads are not judged. Each run prints how many reads were judged each
-way. ``ring`` checks ``ID`` whole with ``REVISION`` 0x03, and after its last
-commit reads ``STATUS`` back to back until one read falls well inside a
-profile.
+The last two rules are not applied within 30 ``ring_clk`` cycles after
+``ring_rst_n`` was low. The status copy takes both fields at one ``clk`` edge
+inside the window, and on a ``STOP`` the core clears ``RUNNING`` at the edge
+that takes the last sample, where the owed profile begins. A read whose window
+holds that edge is judged by the third rule alone, and a later read whose
+whole window follows the edge by the second as well. Other reads are not
+judged. Each run prints how many reads were judged each way.
+``ring`` checks ``ID`` whole with ``REVISION`` 0x04, and after its last commit
+reads ``STATUS`` back to back until one read is judged with a profile owed and
+no beat or ``m_axis_tvalid`` in its window, between an interval's last sample
+and the drain.
 
 Stop cases
 ~~~~~~~~~~
 
-Each case writes ``STOP`` in an interval, waits for ``RUNNING`` 0, polls
-``STATUS`` until ``PROFILE_BUSY`` reads 0, and then raises ``mbist_en`` or
-pulls ``rst_n`` low. When ``PROFILE_BUSY`` reads 0, ``m_axis_tvalid`` must be
-low, no beat of a profile may be taken, and every interval up to the stopped
-one must have its profile, which the stream checker compares with the bench's
-reference. ``L*M`` is 256 throughout, and ``m_axis_tready`` is random at 60 %
-unless the table says otherwise.
+Each case writes ``STOP`` in an interval and polls ``STATUS`` until one read
+shows ``RUNNING`` 0 and ``PROFILE_BUSY`` 0, as the interface specification
+gives the sequence from release 1.4, and then raises ``mbist_en`` or pulls
+``rst_n`` low. ``RUNNING`` must read 0 within the time the case gives. The
+read that ends the poll is held to the stream before the third rule above:
+``m_axis_tvalid`` must be low, no beat of a profile may be taken, and every
+interval up to the stopped one must have its profile, which the stream
+checker compares with the bench's reference. ``L*M`` is 256 throughout, and
+``m_axis_tready`` is random at 60 % unless the table says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -109,11 +137,11 @@ unless the table says otherwise.
      - ``m_axis_tready`` is held low from the first beat of interval 0's
        profile until 560 ``clk`` cycles after the last sample of interval 1,
        in which ``STOP`` is written, so that interval 1's profile is queued.
-       The poll starts as soon as ``RUNNING`` reads 0, since the queued
-       profile covers the wait of the interface specification. At least one
-       poll must find ``PROFILE_BUSY`` set 20 ``ring_clk`` cycles into the
-       queued profile. ``CORE_IN_RESET``, ``RUNNING`` and ``PROFILE_BUSY``
-       read 0 after the release.
+       The poll starts at the ``STOP``, and ``RUNNING`` must read 0 within
+       337 ``ring_clk`` cycles. At least one poll must find ``PROFILE_BUSY``
+       set 20 ``ring_clk`` cycles into the queued profile.
+       ``CORE_IN_RESET``, ``RUNNING`` and ``PROFILE_BUSY`` read 0 after the
+       release.
    * - ``drain_stop``, before BIST
      - The same with ``STOP`` in interval 2, then a whole memory test.
    * - ``drain_stop``, BIST during a profile
@@ -123,26 +151,45 @@ unless the table says otherwise.
        profile may be owed.
    * - ``drain_stop``, core reset during a profile
      - The same with ``rst_n``, the reads starting at its release.
+   * - ``drain_stop``, BIST and core reset before the drain
+     - The same two, with ``mbist_en`` raised, and then ``rst_n`` pulled low,
+       60 to 260 ``clk`` cycles after the last sample of interval 0, when
+       only the owed profile holds ``PROFILE_BUSY``. Release 1.4.
    * - ``stop_wait``
-     - ``STOP`` in interval 1, after interval 0's profile has been sent. The
-       poll starts 460 ``clk`` and then 20 ``ring_clk`` cycles after
-       ``RUNNING`` reads 0, and at least one poll must find ``PROFILE_BUSY``
-       set. Once before a core reset and once before a memory test cut short.
+     - ``STOP`` in interval 1, after interval 0's profile has been sent.
+       ``RUNNING`` must read 0 within 30 ``ring_clk`` cycles of the last
+       sample, and the poll starts 460 ``clk`` and then 20 ``ring_clk``
+       cycles later, as parts of ``REVISION`` 0x03 need. At least one poll
+       must find ``PROFILE_BUSY`` set. Once before a core reset and once
+       before a memory test cut short.
    * - ``stop_single``
-     - As ``stop_wait`` with no wait. Not in the sign-off bench (see below).
+     - As ``stop_wait`` with no wait, the poll starting at the last sample.
+       At least one read must be judged across that sample by the third rule.
+   * - ``stalls``, a ``STOP`` in a dropped interval
+     - ``m_axis_tready`` is low from the first beat of the next profile, the
+       interval after it queues, and the one after that, in which ``STOP``
+       is written, finds no free buffer. Once ``RUNNING`` reads 0,
+       ``DROP_COUNT`` must show the drop, and a profile for that interval then
+       fails the run. ``m_axis_tready`` turns random, the poll must end once
+       the two profiles owed have been sent, and 50 ``ring_clk`` cycles of
+       reads must have two judged where no profile may be owed. Release 1.4.
 
 The bench may have twelve runs at most, so the sign-off bench runs
-``drain_stop`` and ``stop_wait`` after ``core_reset`` in one simulation
-(``+test=core_reset,drain_stop,stop_wait``). ``core_reset`` keeps its
-stimulus.
+``drain_stop``, ``stop_wait`` and ``stop_single`` after ``core_reset`` in one
+simulation, with seed 1 and then with seed 2
+(``+test=core_reset,drain_stop,stop_wait,stop_single,core_reset:2,drain_stop:2,stop_wait:2,stop_single:2``).
+``core_reset`` keeps its stimulus.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
-``make profile-busy`` runs ``drain_stop``, ``stop_wait`` and ``ring`` on seeds
-1 to 8 in the four-state simulator. ``make profile-busy-bad`` applies each
-patch of ``tests/faults`` below to a copy of ``rtl/`` and passes only if each
-of its runs fails on each of the eight seeds with the message given.
+``make profile-busy`` runs ``drain_stop``, ``stop_wait``, ``stalls`` and
+``ring`` on seeds 1 to 8 in the four-state simulator. ``make
+profile-busy-bad`` applies each patch of ``tests/faults`` below to a copy of
+``rtl/`` and passes only if each of its runs fails on each of the eight seeds
+with the message given. The patches of release 1.2 were brought onto the RTL
+of release 1.4 with its flag left as it is, and the four ``profile_owed``
+patches act on the flag itself.
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +200,9 @@ of its runs fails on each of the eight seeds with the message given.
      - Run and message
    * - ``profile_busy_stuck_0``
      - ``PROFILE_BUSY`` stuck at 0
-     - ``drain_stop`` and ``stop_wait``: read clear while a profile was owed
-       throughout the window
+     - ``drain_stop``: read clear while a profile was owed throughout the
+       window. ``stop_wait``: ``RUNNING`` and ``PROFILE_BUSY`` read 0 while
+       the core was running or a profile owed
    * - ``profile_busy_stuck_1``
      - stuck at 1
      - ``drain_stop``: read set with no profile owed
@@ -163,42 +211,74 @@ of its runs fails on each of the eight seeds with the message given.
      - ``drain_stop``: read clear while a profile was owed
    * - ``profile_busy_without_queue``
      - cleared at the last beat although a profile is queued
-     - ``drain_stop``: the sequence would cut the stream (the stopped
-       interval's profile is on it)
+     - ``drain_stop``: read clear while a profile was owed
    * - ``profile_busy_kept_by_bist``
      - not cleared when BIST abandons the stream
      - ``drain_stop``: read set with no profile owed
    * - ``profile_busy_kept_by_reset``
      - not cleared by a core reset
      - ``drain_stop``: read set with no profile owed
-   * - ``revision_left_at_2``
-     - ``REVISION`` 0x02
-     - ``ring``: ``REVISION`` 0x02, expected 0x03
+   * - ``profile_owed_never_set``
+     - the flag of release 1.4 never set, so ``PROFILE_BUSY`` is that of
+       release 1.2
+     - ``ring``: read clear while a profile was owed. ``stop_wait``:
+       ``RUNNING`` and ``PROFILE_BUSY`` read 0 while the core was running or
+       a profile owed. ``stop_single``: ``PROFILE_BUSY read 0 with 1 of the 2
+       profiles of the stopped session sent``
+   * - ``profile_owed_kept_by_bist``
+     - the flag not cleared by BIST
+     - ``drain_stop``: read set with no profile owed
+   * - ``profile_owed_kept_by_reset``
+     - the flag not cleared by a core reset
+     - ``drain_stop``: read set with no profile owed
+   * - ``profile_owed_by_dropped_interval``
+     - the flag also set by a dropped interval
+     - ``stalls``: read set with no profile owed
+   * - ``revision_left_at_3``
+     - ``REVISION`` 0x03
+     - ``ring``: ``REVISION`` 0x03, expected 0x04
 
-Every fault failed on every seed as expected. On seed 1, ``ring`` also fails
-on both stuck faults, ``bist`` on both stuck faults, the first-``tlast`` fault
-and the kept-by-BIST fault, and ``core_reset`` on stuck at 1 and the
-kept-by-reset fault. No fault survived.
+Every fault failed on every seed as expected, 112 runs in 77 seconds. Two
+messages differ from release 1.2, because the bench now judges earlier reads.
+Stuck at 0 fails ``stop_wait`` on the third rule, at the first read with
+``RUNNING`` 0, which comes before the wait. The fault without the queue fails
+on the sure level, which no longer falls between a profile and the one queued
+behind it, and so judges the read before the stop sequence ends. The two
+flag faults of BIST and core reset fail on the cases before the drain, which
+release 1.2 did not have. At release 1.2, ``ring`` also failed on seed 1 on
+both stuck faults, ``bist`` on both stuck faults, the first-``tlast`` fault and
+the kept-by-BIST fault, and ``core_reset`` on stuck at 1 and the kept-by-reset
+fault. No fault survived.
 
 A stop with no wait
 ~~~~~~~~~~~~~~~~~~~
 
-``RUNNING`` clears at the stopped interval's last sample, but the drain holds
-its profile only when the replay of the last segment has written the last bin,
-about 400 ``clk`` cycles later. If every earlier profile has been sent by then,
-``PROFILE_BUSY`` reads 0 in between, and BIST or a core reset abandons the
-profile. ``stop_single`` shows it: on every seed from 1 to 8 the first poll,
-74 ``clk`` cycles after the last sample, read ``PROFILE_BUSY`` 0 with one of
-the two profiles sent and none on the stream. ``make stop-single`` passes only
-if every seed fails in this way, so that it notices a ``PROFILE_BUSY`` that
-covers the gap.
+``RUNNING`` clears at the stopped interval's last sample, but up to release
+1.3 the drain held its profile only when the replay of the last segment had
+written the last bin, about 400 ``clk`` cycles later. If every earlier profile
+had been sent by then, ``PROFILE_BUSY`` read 0 in between, and BIST or a core
+reset abandoned the profile. ``stop_single`` showed it: on every seed from 1
+to 8 the first poll, 74 ``clk`` cycles after the last sample, read
+``PROFILE_BUSY`` 0 with one of the two profiles sent and none on the stream,
+and ``make stop-single`` passed only if every seed failed in this way.
 
-Skipping the wait can also cut a packet. A copy of the bench that read
-``STATUS`` back to back after ``RUNNING`` read 0, with ``m_axis_tready`` high,
-found ``PROFILE_BUSY`` 0 in every read up to 458 ``clk`` cycles after the last
-sample. By that read 39 beats of the profile had been taken, because the copy
-lags the drain, so firmware that polled first at that moment would have reset
-the core in the middle of the packet.
+Release 1.4 covers the gap, and the targets are turned round. ``make
+stop-single`` passes only if ``stop_single`` passes on every seed from 1 to 8.
+``make stop-single-old`` exports ``rtl/`` of commit c1b459a (release 1.2 and
+1.3) with ``git archive``, runs the same bench on it, and passes only if every
+seed fails with ``PROFILE_BUSY read 0 with 1 of the 2 profiles of the stopped
+session sent``. That message comes first, at the first read with ``RUNNING``
+0, because a read that ends the stop sequence is held to the stream before the
+third rule of every read. On that RTL ``stop_wait`` now fails on the third
+rule, at the read that first shows ``RUNNING`` 0 before the wait, ``ring``
+fails on ``REVISION`` 0x03, and ``drain_stop`` passes.
+
+Skipping the wait could also cut a packet on release 1.3. A copy of the bench
+that read ``STATUS`` back to back after ``RUNNING`` read 0, with
+``m_axis_tready`` high, found ``PROFILE_BUSY`` 0 in every read up to 458
+``clk`` cycles after the last sample. By that read 39 beats of the profile had been taken, because the copy
+lagged the drain, so firmware that polled first at that moment would have
+reset the core in the middle of the packet.
 
 Results
 ~~~~~~~
@@ -240,16 +320,184 @@ and 18 of 20 in control logic: the survivors were 1, 2 and 17, and 95 and 102,
 and mutant 101 was set aside by rule and redrawn. Mutant 2 thus survives where
 the 1.2 release run set it aside, as in earlier draws.
 
-Known weaknesses of these checks:
+Known weaknesses of these checks, as of release 1.4:
 
-- The sure level falls at each profile's last beat, so reads within 20
+- In a run that allows drops (``stalls`` from its long stall on) the sure
+  level begins at a profile's first beat and falls at its last, as in release
+  1.2, because the bench learns of a drop only from ``DROP_COUNT`` or a later
+  profile. There, reads in the gap before the drain and within 20
   ``ring_clk`` cycles after a queued profile takes over are not judged.
+- For the same reason the possible level stays up after the last sample of a
+  dropped interval until a later profile arrives. A ``PROFILE_BUSY`` set by a
+  dropped interval is caught only where the bench reads ``DROP_COUNT`` once
+  the stream is empty, in the ``STOP`` case of ``stalls``.
 - The possible level begins at an interval's last sample, so a
-  ``PROFILE_BUSY`` that rose early, before the drain holds the profile, passes.
+  ``PROFILE_BUSY`` that rose a few cycles early passes.
 - ``STATUS`` is read at most once every ten ``ring_clk`` cycles, so a
   ``PROFILE_BUSY`` that drops for a shorter time can pass.
-- Outside the stop cases, ``reconfig`` and ``alignment``, at most two reads a
-  run are judged with a profile owed (one in ``ring``, none in ``workload``).
+- The running level ends at the earliest sample at which a ``STOP`` can act.
+  For a ``STOP`` written within four samples after an interval's end the
+  reads across the real end are not judged by the third rule. No case writes
+  one there.
+- ``workload``, ``hadamard`` and ``model_case`` read ``STATUS`` only outside
+  their sessions, so none of their reads is judged with a profile owed or the
+  core running. The other runs judge from 8 (``overrun``) to over a thousand
+  (``alignment``) reads with a profile owed over their two seeds.
+- The read that ends a stop sequence fails first on a cut stream only where
+  the second rule cannot judge it. With the sure level from the last sample
+  the second rule fails first on every such input tried: the fault without
+  the queue, and the RTL of commit c1b459a with ``stop_single`` polling from
+  420 ``clk`` cycles after the last sample with ``m_axis_tready`` high, in a
+  copy of the bench (a read with ``PROFILE_BUSY`` clear and 24 beats taken,
+  on every seed). So the cut-stream message is no longer seen in any target.
+- Sign-off runs seeds 1 and 2. The make targets run the stop cases and
+  ``ring`` on seeds 1 to 8.
+
+Release 1.4: PROFILE_BUSY from the last sample
+----------------------------------------------
+
+Release 1.4 (RTL of commit a2cc5c4) sets ``PROFILE_BUSY`` from the ``clk``
+edge that takes the last sample of an interval that accumulates, the edge at
+which ``RUNNING`` clears on a ``STOP``, until the handshake of the last beat
+of the last profile owed. An interval that is dropped for want of a free
+buffer, or abandoned by an overrun, owes none, and a core reset or BIST clears
+it. ``RUNNING`` and ``PROFILE_BUSY`` reach ``STATUS`` through the same status
+copy, so no read may show both 0 while a profile is owed. ``REVISION`` is
+0x04. The interface specification (Stopping before BIST or a core reset)
+gives the firmware sequence: write ``STOP``, poll ``STATUS`` until one read
+shows ``RUNNING`` 0 and ``PROFILE_BUSY`` 0, then raise ``mbist_en`` or pull
+``rst_n`` low, with no timed wait. Parts with ``REVISION`` 0x03 or lower still
+need the wait.
+
+The bench changes with it, and no check is removed:
+
+- The sure level begins at the interval's last sample, and every read is
+  also judged on ``RUNNING`` with ``PROFILE_BUSY`` (`Checks on every STATUS
+  read`_).
+- Every stop case ends with the poll of release 1.4 (``stop_wait`` after its
+  wait), and the read that ends it is held to the stream. ``stop_single`` joins the sign-off bench in the
+  chained run and must judge a read across the last sample.
+- New cases: BIST and a core reset between an interval's last sample and the
+  drain (``drain_stop``), a ``STOP`` in a dropped interval with ``DROP_COUNT``
+  read back (``stalls``), and a read in the gap before the drain (``ring``).
+  A profile for an interval that ``DROP_COUNT`` counts as dropped fails the
+  run.
+- ``ring`` and ``ring_reset`` check ``ID`` with ``REVISION`` 0x04.
+- Every run that draws random stimulus repeats its cases with seed 2. The
+  run of ``workload`` keeps its single seed and its name, from which sign-off
+  takes the activity for power, and its seed 2 runs after ``model_case``,
+  whose stimulus comes from files. A failure names its seed, and the watchdog
+  allows 5 ms of simulation a case.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each new rule and case was seen to fail on a bad input, on every seed from 1
+to 8 in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Bad input and message
+   * - Sure level from the last sample
+     - ``profile_owed_never_set``: ``ring`` reads ``PROFILE_BUSY`` clear
+       while a profile was owed, with no beat taken
+   * - ``RUNNING`` with ``PROFILE_BUSY``
+     - ``profile_owed_never_set`` and the RTL of commit c1b459a: ``stop_wait``
+       reads both clear at the first read with ``RUNNING`` 0
+   * - Read that ends the stop sequence
+     - The RTL of commit c1b459a and ``profile_owed_never_set``:
+       ``stop_single`` loses the stopped interval's profile
+   * - Cases before the drain
+     - ``profile_owed_kept_by_bist`` and ``profile_owed_kept_by_reset``:
+       ``drain_stop`` reads ``PROFILE_BUSY`` set with no profile owed
+   * - ``STOP`` in a dropped interval
+     - ``profile_owed_by_dropped_interval``: ``stalls`` reads
+       ``PROFILE_BUSY`` set with no profile owed
+   * - A profile for a dropped interval
+     - A copy of the bench that takes the drop one interval early: ``stalls``
+       fails with ``a profile arrived for interval 25, which DROP_COUNT counts
+       as dropped``
+   * - A read across the last sample in ``stop_single``
+     - A copy of the bench that starts the poll 40 ``ring_clk`` cycles after
+       the last sample: ``no STATUS read was judged across the last sample of
+       the stopped interval``
+   * - A read in the gap in ``ring``
+     - A copy of the bench with the sure level of release 1.2: ``no STATUS
+       read was judged 20 ring_clk cycles after an interval's last sample and
+       before its profile``
+   * - ``REVISION`` 0x04
+     - ``revision_left_at_3``: ``ring`` reads ``REVISION`` 0x03
+
+No mutant of the sign-off draw falls in the new logic, so six more were built
+by hand in copies of ``rtl/`` and run through the twelve runs of
+``design.json`` in the four-state simulator. Each was caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Runs that fail
+   * - flag cleared by BIST alone, never by the freeze
+     - 9 of 12, ``PROFILE_BUSY`` set with no profile owed
+   * - flag set whenever a buffer accumulates (``interval_done`` stuck at 1)
+     - 12 of 12, the same
+   * - ``PROFILE_BUSY`` from the flag alone, without the drain
+     - 8 of 12, ``PROFILE_BUSY`` clear while a profile was owed
+   * - ``interval_accumulates`` from buffer 0 alone
+     - 6 of 12, the same or ``RUNNING`` and ``PROFILE_BUSY`` both clear
+   * - ``interval_accumulates`` from buffer 1 alone
+     - 7 of 12, the same
+   * - ``REVISION`` 0x00 (bit 2 inverted)
+     - ``ring`` and ``ring_reset``
+
+The planted faults stand for the other mutants of that logic: the flag never
+set (``interval_done`` or ``interval_accumulates`` stuck at 0), set by a
+dropped interval (``interval_accumulates`` stuck at 1), kept by BIST (``clear``
+stuck at 0), its reset lost, and ``REVISION`` 0x03.
+
+Results of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run at commit d2c7ad0 in the four-state simulator, and by the sign-off
+command in Verilator, on a machine shared with a layout run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Command
+     - Result
+   * - ``make stop-single``
+     - 8 of 8 seeds pass; ``RUNNING`` and ``PROFILE_BUSY`` read 0 1,418 to
+       1,466 ``clk`` cycles after the last sample, after the profile
+   * - ``make stop-single-old``
+     - 8 of 8 seeds fail with the lost profile, as expected (10 s for the
+       two targets)
+   * - ``make profile-busy``
+     - 32 of 32 runs pass, 45 s
+   * - ``make profile-busy-bad``
+     - 112 of 112 runs fail as expected, 106 s (77 s at commit 21472ec on a
+       quieter machine)
+   * - ``make bench-tree`` with every run of ``design.json``
+     - 12 of 12 pass
+   * - ``signoff run signoff/quenda_corr.toml --only design,bench``
+     - PASS at commit 21472ec, 15.7 s of simulation for the twelve runs, of
+       40 allowed (8.9 s with seed 1 alone and without ``stop_single``)
+   * - ``signoff run signoff/quenda_corr.toml --only lock,design,bench,coverage,mutants``
+     - PASS for all five checks in 293 s, with 15.0 s of simulation for the
+       twelve runs, lines 98.8 %, branches 97.6 %, mutants 27 of 30 and 18 of
+       20
+
+CI runs ``profile-busy``, ``profile-busy-bad``, ``stop-single`` and
+``stop-single-old``, 2 to 2.7 minutes together, up to 80 seconds more than at
+release 1.2. ``stop-single-old`` needs the history of the repository up to
+commit c1b459a, which a shallow clone lacks.
+
+The mutant draw and its survivors are given under `Surviving mutants`_.
 
 Memory BIST and commands
 ------------------------
@@ -469,9 +717,10 @@ rebuilt again for the bench of release 1.1 and run in the four-state
 simulator on seed 1: each passed all twelve runs with a port trace equal to
 the design's.
 
-The numbers are those of the mutant draw with the default seed over the RTL
-of release 1.1, as ``make signoff-function`` runs it (``signoff run
-signoff/quenda_corr.toml --only lock,design,bench,coverage,mutants``).
+The numbers are those of the mutant draw with the default seed, as ``make
+signoff-function`` runs it (``signoff run signoff/quenda_corr.toml --only
+lock,design,bench,coverage,mutants``). The draws over the RTL of releases 1.1
+to 1.4 hold the same mutants, and the places below are those of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -481,14 +730,14 @@ signoff/quenda_corr.toml --only lock,design,bench,coverage,mutants``).
      - Change
      - Port effect and test
    * - 1
-     - ``replay_sequencer.sv:353``: the ``sign_remainder`` field of the
+     - ``replay_sequencer.sv:354``: the ``sign_remainder`` field of the
        replay context is not reset (synthesis splits the ``replay`` register
        by field).
      - None. Proved to change no output by the sign-off command in both
        mutant runs of release 1.1, and replaced by mutant 30 (caught by
        ``stalls``). At release 1.0 its proof did not finish in time and it
        stood as a survivor, which it becomes again whenever the proof runs
-       out of time. The reason: the field is read only by the continuation
+       out of time, as in the runs of release 1.3 and 1.4. The reason: the field is read only by the continuation
        of a running segment and by the sign tracker at a group 0 token. Both need a segment that
        has started since the reset, and every segment start loads the whole
        context from ``next``. A reset still sets ``replay.last`` and clears
@@ -530,7 +779,7 @@ signoff/quenda_corr.toml --only lock,design,bench,coverage,mutants``).
        ``make bist-netlist-faults`` gives the RTL's results for both faults on
        the final netlist.
    * - 102
-     - ``sample_input.sv:76``: ``clear`` (the memory test's hold of the core)
+     - ``sample_input.sv:79``: ``clear`` (the memory test's hold of the core)
        is taken as 0 in the logic of ``segments_needed`` alone, which then
        follows ``interval_length`` while the core is held as well.
      - None. Rebuilt by hand (``segments_needed`` in a block of its own
@@ -547,10 +796,13 @@ signoff/quenda_corr.toml --only lock,design,bench,coverage,mutants``).
        is read only through ``interval_complete``, which needs
        ``length_known``, and the clear branch clears ``length_known``, which
        is set again only in the cycle that loads ``segments_needed`` from a
-       new interval's length. The mutant is equivalent at the ports, so no
-       test can catch it; the sign-off command's proof did not finish.
+       new interval's length. Release 1.4 also sets ``PROFILE_BUSY`` from
+       ``interval_complete`` (as ``interval_done``), which reads
+       ``segments_needed`` in the same way. The mutant is equivalent at the
+       ports, so no test can catch it; the sign-off command's proof did not
+       finish.
    * - 108
-     - ``replay_sequencer.sv:348``: a context is chosen again while one is
+     - ``replay_sequencer.sv:349``: a context is chosen again while one is
        already waiting.
      - Caught by ``long_range``. A ``START`` is sent as soon as ``RUNNING``
        reads 0 after a ``STOP`` (85 cycles after the last sample), while the
@@ -590,3 +842,13 @@ release 1.0 and left 1, 2, 17, 95, 102 and 110; on this tree it drew and
 judged as ``make signoff-function`` did. Mutant 102 had entered the draw at
 release 1.0 with the memory test's start rule (Memory BIST and commands),
 which moved the draw over the changed RTL.
+
+The draw over the RTL of release 1.4 did not move: the new flag and its two
+inputs drew no mutant, and the lines added to ``profile_drain.sv``,
+``replay_sequencer.sv`` and ``sample_input.sv`` only moved the places of
+mutants 1, 102, 106 (``profile_drain.sv:234``) and 108. With the bench of
+release 1.4 on both seeds, 27 of 30 were caught over all modules and 18 of 20
+in control logic, the survivors were 1, 2 and 17, and 95 and 102, and mutant
+101 was set aside by rule and redrawn, as in the record run of release 1.3.
+The mutants of the new logic are covered under `Release 1.4: PROFILE_BUSY from
+the last sample`_.
