@@ -414,7 +414,7 @@ include flow/images.mk
 
 layout: gds routed-image
 
-# a whole sign-off run from this checkout, after the flow to GDS and the rebuild of release 1.2,
+# a whole sign-off run from this checkout, after the flow to GDS and the rebuild of release 1.3,
 # which the frozen check compares with; SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_FLAGS ?=
 signoff: layout base
