@@ -168,12 +168,10 @@ min = 0.05
 
 # Release 1.4 is a metal-only change on release 1.3's routed database, rebuilt by `make base`:
 # every cell, fill included, stays where it was, and only the spare cells that the change takes
-# into use change their connections. The spare flip-flop joins clk's tree as a new sink.
+# into use change their connections. The spare flip-flop joins clk's tree as a new sink, the one
+# change that a kept item sees.
 [frozen]
 start = "build/base/source/build/flow/final/quenda_corr.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_06_07_flop", "spare_06_07_inv_a", "spare_06_07_inv_b", "spare_06_07_mux", "spare_06_07_nand", "spare_06_07_nor",
-  "spare_07_05_inv_a", "spare_07_05_nand", "spare_07_05_nor", "spare_07_06_inv_a", "spare_07_06_inv_b", "spare_07_06_nand",
-  "spare_07_07_inv_a", "spare_07_07_mux", "spare_08_07_inv_a", "spare_08_07_mux", "spare_09_11_mux", "spare_09_11_nand",
-  "spare_09_12_mux"]
-reason = "the spare cells that the metal-only change takes into use (flow/spare_patch.txt, mapped by scripts/spare_eco.py): the owed flag's flip-flop, which joins clk's tree as a new sink and scan chain 6, and the gates of its next state, of PROFILE_BUSY into the status snapshot and of ID bits 8 to 10"
+except = ["spare_06_07_flop"]
+reason = "the spare flip-flop that the metal-only change takes in as the owed flag (profile_owed), a new sink of clk's tree and of scan chain 6. The 18 spare gates that the change also uses (flow/spare_patch.txt, mapped by scripts/spare_eco.py; listed in the final spare list) change only their connections, which no kept item covers, so the check names none of them"
