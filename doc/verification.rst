@@ -264,9 +264,11 @@ and ``make stop-single`` passed only if every seed failed in this way.
 
 Release 1.4 covers the gap, and the targets are turned round. ``make
 stop-single`` passes only if ``stop_single`` passes on every seed from 1 to 8.
-``make stop-single-old`` exports ``rtl/`` of commit c1b459a (release 1.2 and
-1.3) with ``git archive``, runs the same bench on it, and passes only if every
-seed fails with ``PROFILE_BUSY read 0 with 1 of the 2 profiles of the stopped
+``make stop-single-old`` builds ``rtl/`` of commit c1b459a (release 1.2 and
+1.3) by taking release 1.4's change back from a copy of the RTL
+(``tests/faults/release_1_3_rtl.patch``, written by ``make release-1-3-patch``,
+which shows the patched copy equal to the commit's ``rtl/``), runs the same
+bench on it, and passes only if every seed fails with ``PROFILE_BUSY read 0 with 1 of the 2 profiles of the stopped
 session sent``. That message comes first, at the first read with ``RUNNING``
 0, because a read that ends the stop sequence is held to the stream before the
 third rule of every read. On that RTL ``stop_wait`` now fails on the third
