@@ -6,8 +6,8 @@ radar SoC. It takes one complex 12-bit sample every sixth cycle of its 120 MHz
 core clock ``clk``, sends each finished range profile on a 64-bit AXI4-Stream,
 and is configured over a register ring on its own 25 MHz clock ``ring_clk``.
 The block is hardened flat in IHP SG13G2 with 12 SRAM macros, about 39,900
-placed standard cells (40,559 in run r24, 1,133 of them spare cells and their
-ties, none in use), eight scan chains and a March C-
+placed standard cells (40,559 in run r25, 1,133 of them spare cells and their
+ties, 19 in use), eight scan chains and a March C-
 memory BIST. Its function, ports and registers are specified in "Quenda-CORR
 interface", and its construction in "Quenda-CORR design specification".
 
@@ -71,8 +71,68 @@ interface", and its construction in "Quenda-CORR design specification".
 
 Every measured figure in this document names the run that it comes from.
 
-Release 1.3
+Release 1.4
 -----------
+
+Release 1.4 is the layout of run r25, a change in metal and via layers only on
+the routed layout of release 1.3 (run r24), for the RTL of commit a2cc5c4.
+``PROFILE_BUSY`` in ``STATUS`` bit 9 is now set from the ``clk`` edge that takes
+the last sample of an interval that sends a profile, and ``REVISION`` reads
+0x04. Every cell, fill included, stands where 1.3 placed it, and 19 of 1.3's
+spare cells take the new logic (`Spare cells`_). The base layers and Metal1
+are 1.3's, and only the masks of Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4
+and Metal5 change (``runs/mask_list_1_4.txt``, ``make mask-list``). Sign-off's
+``frozen`` check holds 1.3's base layers, placement, pins, pin order, outline
+and clock tree against 1.3's final DEF, with the spare flip-flop that joins
+clk's tree as the one exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.3
+   * - GDS
+     - Via1 to Metal5 change; every other layer unchanged
+   * - LEF
+     - Unchanged: same size, pins, pin order and obstructions
+   * - Netlist
+     - New: 19 spare cells connected, the flip-flop ``spare_06_07_flop`` on
+       scan chain 6; same ports
+   * - SPEF
+     - New for the 59 nets that were routed again
+   * - Liberty
+     - New, from the new netlist and SPEF; same ports and arcs
+   * - Constraints
+     - Unchanged
+   * - Spare list
+     - The 19 spares in use are marked ``used`` with their role
+   * - Taps and grid
+     - Unchanged
+
+Firmware sees the change in ``REVISION`` and in the stop sequence before BIST
+or a core reset ("Quenda-CORR interface", Stopping before BIST or a core
+reset):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - ``REVISION``
+     - Releases
+     - Sequence
+   * - 0x04
+     - 1.4
+     - Write ``STOP``, read ``STATUS`` until one read shows ``RUNNING`` 0 and
+       ``PROFILE_BUSY`` 0, then raise ``mbist_en`` or pull ``rst_n`` low.
+   * - 0x03
+     - 1.2, 1.3
+     - Write ``STOP``, wait for ``RUNNING`` 0, wait 460 ``clk`` and then 20
+       ``ring_clk`` cycles, read ``STATUS`` until ``PROFILE_BUSY`` reads 0,
+       then raise ``mbist_en`` or pull ``rst_n`` low.
+   * - 0x02, 0x01
+     - 1.1, 1.0
+     - No ``PROFILE_BUSY``: bit 9 reads 0, and no status bit shows a profile
+       owed.
 
 Release 1.3 is the layout of run r24, a new layout of the RTL of release 1.2
 (commit c1b459a). The function and the registers are those of 1.2. The outline,
@@ -653,10 +713,11 @@ mode, with the port budgets above.
    :header-rows: 1
 
    * - Figure
-     - Value (run r24)
+     - Value (run r25)
    * - Chains
-     - 8: chains 0 to 6 of 863 flops, chain 7 of 864 (6,905 in all), stitched
-       on the clock tree by clock leaf
+     - 8: chains 0 to 5 of 863 flops, chains 6 and 7 of 864 (6,906 in all),
+       stitched on the clock tree by clock leaf in run r24; the owed flag's
+       spare flip-flop joins chain 6 in run r25
    * - Scan shift on the final netlist
      - Zeros, ones and random data through every chain, 5,248 shift cycles
        at 40 ns, passed
@@ -672,8 +733,8 @@ inside. While it is high the core is held idle as in a core reset.
 falls, and ``mbist_fail`` is valid while ``mbist_done`` is high. Lowering
 ``mbist_en`` releases the core. Raising it cuts a packet that is on its way, so
 firmware that must lose none follows the stop sequence of "Quenda-CORR
-interface", Stopping before BIST or a core reset, and waits for
-``PROFILE_BUSY`` to read 0 first. The test leaves every macro cleared, so a code
+interface", Stopping before BIST or a core reset, and waits for a ``STATUS``
+read with ``RUNNING`` 0 and ``PROFILE_BUSY`` 0 first (`Release 1.4`_). The test leaves every macro cleared, so a code
 must be loaded and committed again before the next start. The rules for a
 request that ends early and for commands during the test are given in
 "Quenda-CORR interface", Memory BIST.
@@ -737,13 +798,14 @@ delivered as ``spare_cells.txt``).
    :header-rows: 1
 
    * - Figure
-     - Value (run r24)
+     - Value (run r25)
    * - Groups, spare logic cells, tie cells
      - 103, 824, 309
    * - Spare logic cells against the layout's logic cells
      - 2.2% of 37,196
    * - Spare cells in use
-     - none
+     - 19 in 7 groups (release 1.4): 1 flip-flop, 5 NAND, 2 NOR, 5
+       multiplexers, 6 inverters; 96 groups untouched
    * - Distance from a logic cell to the middle of the nearest group
      - median 65 um, 91.2% within 100 um, at most 186 um
    * - Groups from the middle of the ring node's cells
@@ -751,10 +813,11 @@ delivered as ``spare_cells.txt``).
 
 A metal-only change uses a spare by cutting its input from the tie net and
 joining it to the nets it needs, and routes again only the nets whose pins
-changed, as release 1.2 did (``runs/r19_spare_eco.rst``). A spare flip-flop
-takes its clock from a leaf of its own clock's tree with fewer than eight
-sinks, since the library allows eight, whose clock arrival lies within 0.05 ns
-of its scan chain neighbours'. Its ``RESET_B`` goes to the reset tree of its
+changed, as releases 1.2 and 1.4 did (``runs/r19_spare_eco.rst``,
+``runs/r25_spare_eco.rst``). A spare flip-flop takes its clock from the
+nearest leaf of its own clock's tree with fewer than eight sinks, since the
+library allows eight, whose clock arrival lies within 0.05 ns of its scan
+chain neighbours'. Its ``RESET_B`` goes to the reset tree of its
 domain, or to a spare inverter whose input stays tied low where the register
 has no reset. It joins the scan chain whose hop passes nearest, with ``SCE``
 from the nearest scan-enable leaf, and the scan record follows. Every such
@@ -773,7 +836,7 @@ and check density at the chip level.
 The block's sign-off runs the kit's whole DRC deck, the extra rules included.
 On the GDS of run r24 it found no marker, and the DRC check took 46 minutes
 (2,742 s) in the whole sign-off run. The sign-off command leaves the extra rules out of a release run of a
-block over 10,000 cells, so for releases 1.1 to 1.3 they count from the whole
+block over 10,000 cells, so for releases 1.1 to 1.4 they count from the whole
 run before it, on the same GDS file.
 
 The insides of the SRAM macros are the kit's black boxes and were not checked
