@@ -9,8 +9,8 @@ quenda_corr,exceptions,13
 quenda_corr,hold_slack_ns,0.060522
 quenda_corr,max_delays_ns,8.333
 quenda_corr,period_ns,8.333
-quenda_corr,power_mw,82.4011
-quenda_corr,setup_slack_ns,0.530538
-quenda_corr,synth_cells,31604
-quenda_corr,timed_endpoints,55495
-quenda_corr,wire_length_um,2.39807e+06
+quenda_corr,power_mw,82.4079
+quenda_corr,setup_slack_ns,0.530536
+quenda_corr,synth_cells,31548
+quenda_corr,timed_endpoints,55504
+quenda_corr,wire_length_um,2.4003e+06
