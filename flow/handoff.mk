@@ -11,7 +11,7 @@ HANDOFF_TAPS ?= $(FLOORPLAN_DIR)/taps.txt
 HANDOFF_SPARES ?= $(SPARE_LIST)
 
 # the run that the layout comes from, named in every report and in doc/pins.rst
-HANDOFF_RUN ?= r24
+HANDOFF_RUN ?= r25
 
 # the whole sign-off run of that layout: its slacks and parasitics, its static IR run, and the
 # current density check on that IR run
