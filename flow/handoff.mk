@@ -7,7 +7,9 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 # sign-off is still open: make handoff HANDOFF_DEF=... HANDOFF_GDS=...
 HANDOFF_DEF ?= $(FINAL_DEF)
 HANDOFF_GDS ?= $(FINAL_GDS)
-HANDOFF_TAPS ?= $(FLOORPLAN_DIR)/taps.txt
+# A metal-only release keeps the taps of the release that it changes, whose floorplan the base
+# build holds.
+HANDOFF_TAPS ?= $(BASE_FLOW)/floorplan/taps.txt
 HANDOFF_SPARES ?= $(SPARE_LIST)
 
 # the run that the layout comes from, named in every report and in doc/pins.rst
