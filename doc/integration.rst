@@ -385,7 +385,7 @@ Clock insertion delay
 
 The SoC's clock tree balances the clock at its own port registers against the
 mean clock arrival at the block's registers. The figures below are from
-``clock_arrival.txt`` of the hand-off of run r24, on the delivered SPEF of each
+``clock_arrival.txt`` of the hand-off of run r25, on the delivered SPEF of each
 corner, in the ``func`` mode. Each arrival is taken midway between early and
 late, and clock gates are left out.
 
@@ -396,12 +396,12 @@ late, and clock gates are left out.
      - slow, mean (min to max)
      - typ, mean (min to max)
      - fast, mean (min to max)
-   * - ``clk``, 6,386 registers
-     - 1.752 ns (0.935 to 1.953)
+   * - ``clk``, 6,387 registers
+     - 1.752 ns (0.934 to 1.952)
      - 1.127 ns (0.601 to 1.252)
      - 0.763 ns (0.409 to 0.857)
    * - ``clk``, 40 macro clock pins
-     - 1.331 ns (0.935 to 1.501)
+     - 1.331 ns (0.934 to 1.501)
      - 0.845 ns (0.601 to 0.951)
      - 0.566 ns (0.409 to 0.634)
    * - ``ring_clk``, 539 registers
@@ -470,7 +470,7 @@ layout at the slow and fast corners and repair hold to 0.06 ns, since their
 slack lies within 0.003 ns of sign-off's (``runs/r20_r24_new_layout.rst``,
 Hold margin).
 
-In run r24 sign-off reads a worst hold slack of +0.061 ns at the fast corner in
+In run r25 sign-off reads a worst hold slack of +0.061 ns at the fast corner in
 every mode, and a worst setup slack of +0.531 ns (``func`` and ``mbist``, slow
 corner).
 
@@ -506,7 +506,7 @@ stops if a slack differs from sign-off's by more than the tolerance, and
 Sign-off and the flow's routed stages extract the layout with OpenROAD's
 extractor and the platform's nominal rules, and the delivered SPEF is extracted
 the same way. Each corner's file is the nominal extraction with the corner's
-capacitance factor in its capacitance unit. In the hand-off of run r24 every
+capacitance factor in its capacitance unit. In the hand-off of run r25 every
 slack on the delivered files lies within 0.003 ns of sign-off's in every mode
 and corner. That
 difference is the same on sign-off's own parasitics, and comes from the
@@ -525,7 +525,7 @@ The timing models differ from sign-off for these reasons:
   ``mbist`` modes are not in them.
 - Their constraints have no driving cell, since the model would count it into
   every arc, clock ports included. Sign-off drives every input from
-  ``sg13g2_buf_4``, and at the SoC the real driver takes its place. In run r24
+  ``sg13g2_buf_4``, and at the SoC the real driver takes its place. In run r25
   the sessions that wrote the models read the worst setup slack 0.003 ns below
   sign-off's at the slow corner, 0.054 ns above at the typical corner and
   0.035 ns above at the fast corner, and the worst hold slack at the fast
@@ -632,7 +632,7 @@ Static drop and current density scale with current, so the figures at 1.25
 times are scaled from the run at the workload's power. Glitch power is not
 counted.
 
-The figures are those of run r24: its sign-off run's static IR analysis at the
+The figures are those of run r25: its sign-off run's static IR analysis at the
 workload's power, scaled to 1.25 times, and ``make current-density`` on the
 currents of that analysis, both written to ``power.txt`` of the hand-off.
 
@@ -641,13 +641,13 @@ currents of that analysis, both written to ``power.txt`` of the hand-off.
    :widths: 44 28 28
 
    * - Figure
-     - Value (run r24)
+     - Value (run r25)
      - Limit
    * - Power at the workload
      - 82.40 mW, of which macros 30.95 mW and clock 8.89 mW
      -
    * - Power at 1.25 times the workload
-     - 103.00 mW
+     - 103.01 mW
      -
    * - Static drop at 1.25 times, VDD
      - 8.69 mV, 0.724% of 1.2 V (8.69 mV at cells, 8.00 mV at macros)
@@ -765,7 +765,7 @@ request that ends early and for commands during the test are given in
    :header-rows: 1
 
    * - Figure
-     - Value (run r24)
+     - Value (run r25)
    * - Test duration, ``mbist_en`` rising to ``mbist_done`` rising
      - 5,136 ``clk`` cycles
    * - Result on the final netlist
@@ -834,8 +834,8 @@ were not checked on the block, and the SoC must add metal fill over the block
 and check density at the chip level.
 
 The block's sign-off runs the kit's whole DRC deck, the extra rules included.
-On the GDS of run r24 it found no marker, and the DRC check took 46 minutes
-(2,742 s) in the whole sign-off run. The sign-off command leaves the extra rules out of a release run of a
+On the GDS of run r25 it found no marker, and the DRC check took 41 minutes
+(2,476 s) in the record run of release 1.4 (46 minutes on r24). The sign-off command leaves the extra rules out of a release run of a
 block over 10,000 cells, so for releases 1.1 to 1.4 they count from the whole
 run before it, on the same GDS file.
 
