@@ -527,7 +527,7 @@ The timing models differ from sign-off for these reasons:
   every arc, clock ports included. Sign-off drives every input from
   ``sg13g2_buf_4``, and at the SoC the real driver takes its place. In run r25
   the sessions that wrote the models read the worst setup slack 0.003 ns below
-  sign-off's at the slow corner, 0.054 ns above at the typical corner and
+  sign-off's at the slow corner, 0.042 ns above at the typical corner and
   0.035 ns above at the fast corner, and the worst hold slack at the fast
   corner 0.008 ns below sign-off's (+0.053 ns against +0.061 ns). With the
   constraints as given, the same sessions read sign-off's slacks to 0.003 ns at
