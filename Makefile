@@ -3,13 +3,24 @@ BUILD_DIR ?= build
 export FLOW_DIR := $(BUILD_DIR)/flow
 export THREADS
 
+# the level that make builds: quenda_corr (release 1.4) or its 64-lane derivative, which builds in
+# a folder of its own
+DESIGN ?= quenda_corr
+export CONSTRAINTS_DIR := constraints
+export PIN_SCRIPT := flow/pin_places.tcl
+
 include flow/settings.mk
+ifeq ($(DESIGN),quenda_corr_l64)
+include flow/quenda_corr_l64.mk
+else ifneq ($(DESIGN),quenda_corr)
+$(error DESIGN is quenda_corr or quenda_corr_l64, not $(DESIGN))
+endif
 include tools/tools.mk
 
 # RTL_DIR may point at an export of a given commit's rtl/, so that a run builds committed RTL
 RTL_DIR ?= rtl
-RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv)) $(DERIVATIVE_RTL_FILES)
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc $(CONSTRAINTS_DIR)/*.sdc))
 LIBRARIES := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(FAST_LIB_FILES) $(SETRC_FILE)
 
 # A stage is redone when the content of its inputs changes: its stamp file is rewritten only
@@ -18,7 +29,7 @@ STAMP = python3 scripts/content_stamp.py --text "$(TOOL_VERSIONS)" --text "$(LIB
 
 # the settings that each stage reads, with those of the stages before it; a stage's stamp holds
 # their values and its tool's command line, so that a later stage's setting leaves it alone
-SYNTH_SETTINGS := DESIGN_NAME DONT_USE_CELLS THREADS
+SYNTH_SETTINGS := DESIGN_NAME DONT_USE_CELLS THREADS SYNTH_EFFORT
 FLOORPLAN_SETTINGS := $(SYNTH_SETTINGS) SDC_FILE PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE \
   CORE_MARGIN_X CORE_MARGIN_Y KEEPOUT_SIZE MACRO_CHANNEL COLUMN_GAP EDGE_CHANNEL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_MAP
@@ -63,7 +74,7 @@ synth: $(SYNTH_NETLIST)
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 FLOORPLAN_ODB := $(FLOORPLAN_DIR)/floorplan.odb
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/read_libraries.tcl flow/scan_swap.tcl \
-  flow/macro_place.tcl flow/pins.tcl flow/pin_places.tcl flow/pdn.tcl
+  flow/macro_place.tcl flow/pins.tcl $(PIN_SCRIPT) flow/pdn.tcl
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) $(call settings,$(FLOORPLAN_SETTINGS)) --text '$(value run_layout)'

@@ -19,7 +19,7 @@ foreach mode $::env(TIMING_MODES) {
 # ideal clock (1.5 ns of hold misses on the routed design). Shift is therefore read last.
 proc read_constraints {} {
   foreach mode [concat [lsearch -all -inline -not -exact $::env(TIMING_MODES) shift] shift] {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode $::env(CONSTRAINTS_DIR)/$mode.sdc
   }
   set_mode [lindex $::env(TIMING_MODES) 0]
 }

@@ -1,7 +1,7 @@
 source flow/read_libraries.tcl
 read_db $::env(FLOW_DIR)/place/place.odb
 set mode $::env(TIMING_MODE)
-read_sdc constraints/$mode.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
 source $::env(SETRC_FILE)
 estimate_parasitics -placement
 set report $::env(FLOW_DIR)/timing/timing_$mode
