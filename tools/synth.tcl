@@ -24,12 +24,19 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$rtl_files
 link_design
 
-read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] constraints/func.sdc
+# the functional constraints of the level, which may source those of quenda_corr
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] \
+  -read_dir [file normalize [file dirname $::env(SDC_FILE)]] $::env(SDC_FILE)
 
 # keep the instantiated clock cells, gates and mux, also where an enable is constant
 set_dont_touch [get_cells -hierarchical *u_cell]
 
-synthesize -stages $out_dir/stages
+# a level may ask for more effort than the default
+set effort_option {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort_option [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort_option -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_cell_usage -flat > $out_dir/synth_cells.txt
 report_checks -path_count 20 > $out_dir/synth_paths.txt
