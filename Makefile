@@ -8,6 +8,9 @@ export THREADS
 DESIGN ?= quenda_corr
 export CONSTRAINTS_DIR := constraints
 export PIN_SCRIPT := flow/pin_places.tcl
+export TAP_SCRIPT := flow/taps.tcl
+export INSTANCE_PREFIX :=
+export LANE_PLACEMENT := free
 
 include flow/settings.mk
 ifeq ($(DESIGN),quenda_corr_l64)
@@ -32,9 +35,10 @@ STAMP = python3 scripts/content_stamp.py --text "$(TOOL_VERSIONS)" --text "$(LIB
 SYNTH_SETTINGS := DESIGN_NAME DONT_USE_CELLS THREADS SYNTH_EFFORT
 FLOORPLAN_SETTINGS := $(SYNTH_SETTINGS) SDC_FILE PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE \
   CORE_MARGIN_X CORE_MARGIN_Y KEEPOUT_SIZE MACRO_CHANNEL COLUMN_GAP EDGE_CHANNEL \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_MAP
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_MAP TAP_PLACES TAP_STRAPS TAP_CLEARANCE
 PLACE_SETTINGS := $(FLOORPLAN_SETTINGS) PLACE_DENSITY MOUTH_DENSITY PIN_EDGE_KEEP SETUP_SLACK_MARGIN TREE_FANOUT \
-  SPARE_PITCH_X SPARE_PITCH_Y SPARE_HALO SPARE_RADIUS SPARE_COVERAGE SPARE_GROUPS SPARE_ANCHOR SPARE_ANCHOR_GROUPS SPARE_ANCHOR_RADIUS
+  SPARE_PITCH_X SPARE_PITCH_Y SPARE_HALO SPARE_RADIUS SPARE_COVERAGE SPARE_GROUPS SPARE_ANCHOR SPARE_ANCHOR_GROUPS SPARE_ANCHOR_RADIUS \
+  INSTANCE_PREFIX LANE_PLACEMENT LANE_SPINE_WIDTH LANE_MARGIN LANE_FILL
 CTS_SETTINGS := $(PLACE_SETTINGS) TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW CTS_CELLS HOLD_SLACK_MARGIN HOLD_SETUP_MARGIN \
   HOLD_REPAIR_ARGS SRAM_CLOCK_ADVANCE SCAN_LEAF_SKEW
 ROUTE_SETTINGS := $(CTS_SETTINGS) GLOBAL_ROUTE_HOLD_MARGIN ROUTING_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS DETAILED_ROUTE_ITERATIONS RCX_RULES
@@ -74,7 +78,7 @@ synth: $(SYNTH_NETLIST)
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 FLOORPLAN_ODB := $(FLOORPLAN_DIR)/floorplan.odb
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/read_libraries.tcl flow/scan_swap.tcl \
-  flow/macro_place.tcl flow/pins.tcl $(PIN_SCRIPT) flow/pdn.tcl
+  flow/macro_place.tcl flow/pins.tcl $(PIN_SCRIPT) flow/pdn.tcl $(TAP_SCRIPT)
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) $(call settings,$(FLOORPLAN_SETTINGS)) --text '$(value run_layout)'
@@ -92,7 +96,7 @@ PLACE_DIR := $(FLOW_DIR)/place
 PLACE_ODB := $(PLACE_DIR)/place.odb
 PLACE_DEF := $(PLACE_DIR)/place.def
 PLACE_SCRIPTS := flow/place.tcl flow/read_libraries.tcl flow/scan_chains.tcl flow/spares.tcl scripts/spare_sites.py \
-  flow/buffer_trees.tcl
+  flow/buffer_trees.tcl flow/quenda_corr_l64/lane_rows.tcl
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_ODB) FORCE
 	@$(STAMP) $@ $(FLOORPLAN_ODB) $(PLACE_SCRIPTS) $(CONSTRAINTS) $(call settings,$(PLACE_SETTINGS)) --text '$(value run_layout)'
@@ -371,6 +375,21 @@ FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
 SPARE_LIST := $(FINAL_DIR)/spare_cells.txt
 ADDED_LIST := $(FINAL_DIR)/added_cells.txt
 
+ifeq ($(DESIGN),quenda_corr_l64)
+
+# the derivative is a new layout: its final database is that of the ECO round
+$(FINAL_DIR)/inputs.sha: $(ECO_ODB) $(ECO_DIR)/eco.slack.txt FORCE
+	@mkdir -p $(FINAL_DIR) && $(STAMP) $@ $(ECO_ODB) flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py \
+	  $(call settings,SPARE_RADIUS SPARE_ANCHOR) --text '$(value run_layout)'
+
+$(FINAL_DEF): $(FINAL_DIR)/inputs.sha
+	@echo "finish, log in $(FINAL_DIR)/finish.log"
+	@export FINISH_INPUT=$(ECO_ODB); \
+	  $(call timed,$(FINAL_DIR),$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log),$(FINAL_DIR)/finish.log)
+	@python3 scripts/eco_lists.py --def $@ --spares $(SPARE_LIST) --radius $(SPARE_RADIUS) --anchor $(SPARE_ANCHOR)
+
+else
+
 $(FINAL_DIR)/inputs.sha: $(SPARE_ODB) $(SPARE_DIR)/spare.slack.txt $(SPARE_EQUIV_DIR)/result.txt FORCE
 	@mkdir -p $(FINAL_DIR) && $(STAMP) $@ $(SPARE_ODB) $(SPARE_DIR)/spares_used.txt flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py \
 	  $(call settings,SPARE_RADIUS SPARE_ANCHOR) --text '$(value run_layout)'
@@ -381,6 +400,8 @@ $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 	  $(call timed,$(FINAL_DIR),$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log),$(FINAL_DIR)/finish.log)
 	@python3 scripts/eco_lists.py --def $@ --base $(BASE_FINAL).def --used $(SPARE_DIR)/spares_used.txt \
 	  --spares $(SPARE_LIST) --added $(ADDED_LIST) --radius $(SPARE_RADIUS) --anchor $(SPARE_ANCHOR)
+
+endif
 
 finish: $(FINAL_DEF)
 	@grep -E "^finish:|violations" $(FINAL_DIR)/finish.log | tail -n 3
@@ -428,7 +449,10 @@ layout: gds routed-image
 # a whole sign-off run from this checkout, after the flow to GDS and the rebuild of release 1.3,
 # which the frozen check compares with; SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_FLAGS ?=
-signoff: layout base
+# the derivative is compared with no earlier layout
+SIGNOFF_NEEDS := $(if $(filter quenda_corr_l64,$(DESIGN)),,base)
+
+signoff: layout $(SIGNOFF_NEEDS)
 	@echo "sign-off, log in $(FLOW_DIR)/so_full.log"
 	@signoff run signoff/$(DESIGN_NAME).toml --out $(FLOW_DIR)/so_full $(SIGNOFF_FLAGS) > $(FLOW_DIR)/so_full.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(FLOW_DIR)/so_full.log || tail -n 30 $(FLOW_DIR)/so_full.log; \
@@ -447,6 +471,15 @@ $(IMAGE_FILE): $(PLACE_DIR)/image.sha
 	@test -s $@ || { echo "no picture written, see $(PLACE_DIR)/image.log"; exit 1; }
 
 image: $(IMAGE_FILE)
+
+# the lane array's figures at placement, for the comparison of its structured and free placement
+LANE_REPORT := $(PLACE_DIR)/lane_report.log
+
+.PHONY: lane-report
+lane-report: $(PLACE_ODB)
+	@export LANE_REPORT_DIR=$(PLACE_DIR) LANE_REPORT_NAME=$(LANE_PLACEMENT); \
+	  $(call run_layout,flow/quenda_corr_l64/lane_report.tcl,$(LANE_REPORT)) || { tail -n 30 $(LANE_REPORT); exit 1; }
+	@grep "^lane_report:" $(LANE_REPORT)
 
 # floorplan and scan targets on the placed design
 

@@ -503,7 +503,7 @@ proc build_reset_tree {root_net name} {
 
 # each reset leaves its synchronizer through the test-mode bypass mux
 foreach sync {u_core_reset_sync u_ring_reset_sync} {
-  set flop [$block findInst "$sync.stage_2\$_DFF_PN0_"]
+  set flop [$block findInst "$::env(INSTANCE_PREFIX)$sync.stage_2\$_DFF_PN0_"]
   if {$flop eq "NULL"} {
     error "no second stage of $sync"
   }

@@ -51,7 +51,7 @@ $window_region setRegionType INCLUSIVE
 odb::dbBox_create $window_region {*}[lmap value [list [expr {$pairs_east + 10.0}] [expr {$sample_bottom - 100.0}] \
   [expr {$column_west - 10.0}] $code_top] {expr {round($value * $dbu)}}]
 foreach inst [$block getInsts] {
-  if {[string match u_core.u_code_window.* [$inst getName]]} {
+  if {[string match $::env(INSTANCE_PREFIX)u_core.u_code_window.* [$inst getName]]} {
     $window_region addInst $inst
   }
 }
@@ -73,6 +73,11 @@ foreach inst [$block getInsts] {
     set edge [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keep}]]
   }
   lappend pin_edge_blockages [odb::dbBlockage_create $block {*}$edge]
+}
+
+# the derivative's lane array in rows by region, or left to the placer
+if {$::env(LANE_PLACEMENT) eq "rows"} {
+  source flow/quenda_corr_l64/lane_rows.tcl
 }
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
