@@ -38,7 +38,7 @@ FLOORPLAN_SETTINGS := $(SYNTH_SETTINGS) SDC_FILE PLACE_SITE CORE_UTILIZATION COR
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_MAP TAP_PLACES TAP_STRAPS TAP_CLEARANCE
 PLACE_SETTINGS := $(FLOORPLAN_SETTINGS) PLACE_DENSITY MOUTH_DENSITY PIN_EDGE_KEEP SETUP_SLACK_MARGIN TREE_FANOUT \
   SPARE_PITCH_X SPARE_PITCH_Y SPARE_HALO SPARE_RADIUS SPARE_COVERAGE SPARE_GROUPS SPARE_ANCHOR SPARE_ANCHOR_GROUPS SPARE_ANCHOR_RADIUS \
-  INSTANCE_PREFIX LANE_PLACEMENT LANE_SPINE_WIDTH LANE_MARGIN LANE_FILL
+  INSTANCE_PREFIX LANE_PLACEMENT LANE_SPINE_WIDTH LANE_MARGIN LANE_CLEARANCE LANE_FILL
 CTS_SETTINGS := $(PLACE_SETTINGS) TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW CTS_CELLS HOLD_SLACK_MARGIN HOLD_SETUP_MARGIN \
   HOLD_REPAIR_ARGS SRAM_CLOCK_ADVANCE SCAN_LEAF_SKEW
 ROUTE_SETTINGS := $(CTS_SETTINGS) GLOBAL_ROUTE_HOLD_MARGIN ROUTING_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS DETAILED_ROUTE_ITERATIONS RCX_RULES
@@ -481,10 +481,12 @@ lane-report: $(PLACE_ODB)
 	  $(call run_layout,flow/quenda_corr_l64/lane_report.tcl,$(LANE_REPORT)) || { tail -n 30 $(LANE_REPORT); exit 1; }
 	@grep "^lane_report:" $(LANE_REPORT)
 
-# floorplan and scan targets on the placed design
+# floorplan and scan targets on the placed design; the derivative's settings and tap rule are its own
+CHECK_FLOORPLAN_LEVEL := $(if $(filter quenda_corr_l64,$(DESIGN)),--settings flow/settings.mk \
+  --settings flow/quenda_corr_l64.mk --signoff signoff/quenda_corr_l64.toml)
 
 check_floorplan = $(call run_layout_python,scripts/check_floorplan.py) --def $(1) \
-  --taps $(FLOORPLAN_DIR)/taps.txt --outline $(FLOORPLAN_DIR)/outline.txt
+  --taps $(FLOORPLAN_DIR)/taps.txt --outline $(FLOORPLAN_DIR)/outline.txt $(CHECK_FLOORPLAN_LEVEL)
 
 check-floorplan: $(PLACE_DEF)
 	@$(call check_floorplan,$(PLACE_DEF)) > $(PLACE_DIR)/check_floorplan.log 2>&1; \

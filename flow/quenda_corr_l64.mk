@@ -32,4 +32,5 @@ export INSTANCE_PREFIX := u_corr.
 export LANE_PLACEMENT := rows
 export LANE_SPINE_WIDTH = 30
 export LANE_MARGIN = 20
+export LANE_CLEARANCE = 60
 export LANE_FILL = 0.80

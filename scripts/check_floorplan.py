@@ -365,6 +365,69 @@ def check_layers(block, settings):
            f"signals {settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}, nothing on {FORBIDDEN_LAYER}")
 
 
+def check_tap_bars(block, taps_file, settings):
+    """Taps of the derivative: bars across several straps of their rail, clear of the macros."""
+    die = microns(block, block.getDieArea())
+    strap_count = int(settings["TAP_STRAPS"])
+    clearance = float(settings["TAP_CLEARANCE"])
+    places = settings["TAP_PLACES"].split()
+    wanted = {edge: places[0::2].count(edge) for edge in ("north", "south")}
+    near_edge = {"north": [], "south": []}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = microns(block, inst.getBBox())
+            if die[3] - box[3] < clearance:
+                near_edge["north"].append((inst.getName(), box))
+            if box[1] - die[1] < clearance:
+                near_edge["south"].append((inst.getName(), box))
+    recorded = {}
+    for line in open(taps_file):
+        net, edge, *box = line.split()
+        recorded.setdefault(net, []).append((edge, tuple(float(value) for value in box)))
+    for net_name in ("VDD", "VSS"):
+        term = block.findBTerm(net_name)
+        net = block.findNet(net_name)
+        problems = []
+        pins = []
+        if term is None:
+            problems.append("no block pin")
+        else:
+            for pin in term.getBPins():
+                for box in pin.getBoxes():
+                    pins.append((box.getTechLayer().getName(), microns(block, box)))
+        if len(pins) != 5:
+            problems.append(f"{len(pins)} pins")
+        straps = [microns(block, box) for swire in net.getSWires() for box in swire.getWires()
+                  if not box.isVia() and box.getTechLayer().getName() == TAP_LAYER
+                  and box.yMax() - box.yMin() > box.xMax() - box.xMin()]
+        found = {"north": [], "south": []}
+        for layer, box in pins:
+            edge = edge_of(block, box)
+            middle = (box[0] + box[2]) / 2
+            if layer != TAP_LAYER:
+                problems.append(f"pin on {layer}")
+            if edge not in found:
+                problems.append(f"pin at x {middle:.2f} on the {edge} edge")
+                continue
+            found[edge].append(middle)
+            joined = [strap for strap in straps if overlaps(strap, box)]
+            if len(joined) != strap_count:
+                problems.append(f"pin at x {middle:.2f} joins {len(joined)} straps of its net, not {strap_count}")
+            for name, macro in near_edge[edge]:
+                if box[0] < macro[2] and box[2] > macro[0]:
+                    problems.append(f"pin at x {middle:.2f} over {name}, within {clearance:.0f} um of the {edge} edge")
+            if not any(edge == tap_edge and all(abs(a - b) < 0.01 for a, b in zip(box, tap_box))
+                       for tap_edge, tap_box in recorded.get(net_name, [])):
+                problems.append(f"pin at x {middle:.2f} not in the flow's record")
+        for edge, count in wanted.items():
+            if len(found[edge]) != count:
+                problems.append(f"{len(found[edge])} pins on the {edge} edge, {count} wanted")
+        report(not problems, f"taps {net_name}", "; ".join(problems) if problems else
+               "north at " + ", ".join(f"{x:.2f}" for x in sorted(found["north"])) +
+               ", south at " + ", ".join(f"{x:.2f}" for x in sorted(found["south"])) +
+               f", each across {strap_count} straps and clear of the macros")
+
+
 def check_taps(block, taps_file):
     die = microns(block, block.getDieArea())
     width = die[2] - die[0]
@@ -444,11 +507,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--taps", required=True, help="tap record of the floorplan")
     parser.add_argument("--outline", required=True, help="outline record of the floorplan")
-    parser.add_argument("--settings", default="flow/settings.mk")
+    parser.add_argument("--settings", action="append", help="settings files, later ones overriding (default flow/settings.mk)")
     parser.add_argument("--signoff", default="signoff/quenda_corr.toml", help="sign-off configuration")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings or ["flow/settings.mk"]:
+        settings.update(read_settings(path))
     tech = Tech()
     for lef in [os.environ["TECH_LEF"], os.environ["SC_LEF"]] + os.environ["ADDITIONAL_LEFS"].split():
         tech.readLef(lef)
@@ -466,7 +531,10 @@ def main():
     check_pins(block, keepout_box, drain_band)
     check_scan(block, settings)
     check_layers(block, settings)
-    check_taps(block, args.taps)
+    if "TAP_PLACES" in settings:
+        check_tap_bars(block, args.taps, settings)
+    else:
+        check_taps(block, args.taps)
     check_sources(block, args.taps, args.signoff)
 
     if failures:

@@ -65,9 +65,13 @@ reason = "scan chains are stitched by location after the first global placement"
 [decks]
 extra_rules = true
 
+# fed only at the five tap bars of each rail on TopMetal1, at the middle of each bar, as the
+# floorplan stage placed them (taps.txt); check_floorplan holds these points to that record
 [power]
 workload = "test=workload"
 mode = "func"
+sources.VDD = [["TopMetal1", 929.60, 1652.64], ["TopMetal1", 1479.60, 1652.64], ["TopMetal1", 2129.60, 1652.64], ["TopMetal1", 329.60, 3.00], ["TopMetal1", 829.60, 3.00]]
+sources.VSS = [["TopMetal1", 1054.60, 1652.64], ["TopMetal1", 1604.60, 1652.64], ["TopMetal1", 2254.60, 1652.64], ["TopMetal1", 454.60, 3.00], ["TopMetal1", 954.60, 3.00]]
 
 # crossings between clk and ring_clk, and the asynchronous inputs; scan shift has one clock
 

@@ -18,9 +18,11 @@ lassign [macro_box *u_sample_mem1*] west sample_bottom pairs_east top
 lassign [macro_box *u_acc_c0_b0_i*] column_west bottom east top
 set core [$block getCoreArea]
 set area_west [expr {double([$core xMin]) / $dbu + $::env(LANE_MARGIN)}]
-set area_east [expr {$column_west - $::env(LANE_MARGIN)}]
+# the mouths of the accumulator channels and of the gap between the pairs, and the sample pair's
+# east end, keep LANE_CLEARANCE free for the wires that leave them
+set area_east [expr {$column_west - $::env(LANE_CLEARANCE)}]
 set area_south [expr {double([$core yMin]) / $dbu + $::env(KEEPOUT_SIZE) + $::env(LANE_MARGIN)}]
-set area_north [expr {$sample_bottom - 100.0 - $::env(LANE_MARGIN)}]
+set area_north [expr {$sample_bottom - 100.0 - $::env(LANE_CLEARANCE)}]
 
 # registers of each lane
 set lane_of [dict create]
