@@ -547,7 +547,9 @@ Latency
 ~~~~~~~
 
 The interface allows 460 cycles from an interval's last sample to the first
-beat of its profile.
+beat of its profile. Cycles are counted from the ``clk`` edge that takes the
+last sample into the input register to the edge that takes the first beat,
+which is how the testbench counts them.
 
 .. list-table::
    :header-rows: 1
@@ -555,32 +557,34 @@ beat of its profile.
    * - Step
      - Cycles
      - Running total
-   * - Input register
+   * - Last write into the sample buffer, first read of the replay requested
      - 1
      - 1
-   * - Last write into the sample buffer before the replay starts
-     - 1
-     - 2
    * - Six replays
      - 384
-     - 386
-   * - Sample read, broadcast and lane add
+     - 385
+   * - Read capture, broadcast and lane add of the last step
      - 3
-     - 389
-   * - Shadow load and 63 shifts
-     - 64
-     - 453
+     - 388
+   * - Shadow load and 47 shifts
+     - 48
+     - 436
    * - Registered read, add and write of the last bin
      - 2
-     - 455
-   * - Drain start and first beat
-     - 2
-     - 457
+     - 438
+   * - Drain read, read capture and output register
+     - 3
+     - 441
+   * - First beat taken
+     - 1
+     - 442
 
-The last bin is written 455 cycles after the last sample, and the first beat
-follows at 457, three cycles inside the limit. The testbench measures the
-latency at the ports, up to the first beat, which bounds the latency to the
-last bin written because the drain starts only after that write.
+The last bin is written 438 cycles after the last sample, and the first beat
+is taken at 442, 18 cycles inside the limit. The shadow chain term is
+``LANES`` cycles, because the chain carries one bin a cycle and stops after
+the last lane. The testbench measures the latency at
+the ports, up to the first beat, which bounds the latency to the last bin
+written because the drain starts only after that write.
 
 Context and commit timing
 -------------------------
@@ -640,8 +644,8 @@ cycles that the interface specification allows.
        a core reset or BIST
 
 One flag is enough. An interval lasts at least 1,536 cycles and its freeze
-follows its last sample by 455 cycles (`Latency`_), so a last sample never
-meets an owed profile that has not been frozen. The flag asks only whether any
+follows its last sample by less than 460 cycles (`Latency`_), so a last
+sample never meets an owed profile that has not been frozen. The flag asks only whether any
 accumulator buffer is marked as taking an interval, and at a last sample that
 can only be the interval's own buffer. The previous interval's mark was cleared
 at its freeze, more than 1,000 cycles earlier, and the next interval is chosen
@@ -661,7 +665,7 @@ delays the moment at which firmware sees that state but cannot make it false,
 so the stop sequence of the interface specification (Stopping before BIST or a
 core reset) needs no timed wait.
 
-Releases 1.2 and 1.3 showed the drain state alone. For the 455 cycles from the
+Releases 1.2 and 1.3 showed the drain state alone. For the 438 cycles from the
 last sample to the freeze a copy could then show ``RUNNING`` 0 and
 ``PROFILE_BUSY`` 0 with a profile owed, so firmware for those parts still waits
 before it polls, as the same section of the interface specification gives.
