@@ -11,7 +11,8 @@ AXI4-Stream. The block ``quenda_corr`` is hardened flat in IHP SG13G2 at
 48-lane RTL that the lane trial chose (run record ``r00``) gives 31,634 cells
 after synthesis at its freeze (run r15), and the clock tree, repair buffers and
 tie cells bring that to about 39,900 placed. The plan's estimate of 31,000
-placed cells counted logic alone.
+placed cells counted logic alone. The same design at 64 lanes is hardened as
+a block of its own, ``quenda_corr_l64`` (`Derivative quenda_corr_l64`_).
 
 The ports, the registers, the profile arithmetic and the stream format are
 specified in "Quenda-CORR interface", and the reference model
@@ -804,3 +805,294 @@ Measured figures
        with the memory test's start rule)
    * - Outline and tap positions
      - Set at RTL freeze
+
+Derivative quenda_corr_l64
+--------------------------
+
+``quenda_corr_l64`` is the release 1.4 design at 64 lanes, hardened as a block
+of its own with its own outline, floorplan, grid and sign-off. ``quenda_corr``
+stays as released, and none of its files change. The derivative has the ports
+and registers of ``quenda_corr``. Its top module instantiates ``quenda_corr``
+with ``LANES`` 64 as ``u_corr``, so every hierarchical name of the block
+carries that prefix (``u_corr.u_core.u_lane_array``, for example). The RTL is
+parameterized throughout, and no constant in it is tied to 48 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Name
+   * - Top module and GDS cell
+     - ``quenda_corr_l64``
+   * - Top-level RTL
+     - ``rtl/derivatives/quenda_corr_l64.sv``
+   * - Design file
+     - ``designs/quenda_corr_l64.json``
+   * - Sign-off configuration
+     - ``signoff/quenda_corr_l64.toml``
+   * - Locked limits
+     - ``signoff/quenda_corr_l64.limits.toml``
+   * - Constraints
+     - ``constraints/quenda_corr_l64/``, one file for each mode
+   * - Build folder
+     - ``build/quenda_corr_l64``, built with ``make DESIGN=quenda_corr_l64``
+   * - Modes, clocks, ports and bench figures
+     - As for ``quenda_corr``
+
+Changes at 64 lanes
+~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 0x51430440 (``REVISION`` 0x04, ``LANES`` 64). A profile has 384
+bins in each channel and 768 beats, and the accumulators use words 0 to 383 of
+their 512. The window is 64 chips wide, and the sample and the window fan out
+to 64 lanes. Segments, replays, macros and word widths are those of
+``quenda_corr``. The range of a bin and the sign term of `Arithmetic and word
+widths`_ were sized for 384 bins and do not change.
+
+The shadow chain now carries 64 bins in its 64 cycles. The load of one group
+follows the last shift of the group before it in the next cycle, so the chain
+has no idle cycle. The shadow chain, the four accumulate loops and the
+accumulator macros therefore work in every cycle of a replay instead of 48
+cycles in 64, and a cycle lost between groups would make them fall behind the
+replay.
+
+Latency at 64 lanes
+~~~~~~~~~~~~~~~~~~~
+
+Cycles are counted as in `Latency`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Running total
+   * - Last write into the sample buffer, first read of the replay requested
+     - 1
+     - 1
+   * - Six replays
+     - 384
+     - 385
+   * - Read capture, broadcast and lane add of the last step
+     - 3
+     - 388
+   * - Shadow load and 63 shifts
+     - 64
+     - 452
+   * - Registered read, add and write of the last bin
+     - 2
+     - 454
+   * - Drain read, read capture and output register
+     - 3
+     - 457
+   * - First beat taken
+     - 1
+     - 458
+
+The first beat is taken 458 cycles after the last sample, release 1.4's 442
+plus 16 more shadow cycles, against the limit of 460. Two cycles of margin
+remain, so no pipeline stage may be added anywhere on this path, from the input
+register to the stream output.
+
+Stall budget
+~~~~~~~~~~~~
+
+A profile of 768 beats leaves about 630 cycles in which ``m_axis_tready`` may
+be low before an interval is dropped, at the shortest interval (``L*M`` = 256,
+1,536 cycles):
+
+- The buffer of interval ``i`` is frozen about 454 cycles after its last
+  sample, and its first beat is taken at 458. With ``m_axis_tready`` high the
+  768 beats take the stream until about 1,225.
+- The buffer is needed again by interval ``i+2``, which chooses its buffer at
+  the start of the last group of the replay of interval ``i+1``'s last
+  segment. That segment's last sample comes 1,536 cycles after interval
+  ``i``'s, its replay starts two cycles later and its last group 320 cycles
+  after that, about 1,858 cycles after interval ``i``'s last sample.
+- The last beat must be taken before that choice, which leaves
+  1,858 - 458 - 768 = 632 cycles, about 630, in which the stream may be held
+  off.
+
+Longer intervals leave more. About 630 cycles keeps the interface's promise of
+600, and a stall of about 700 cycles drops interval ``i+2``.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The trial synthesis of the derivative (run l64-r01, commit ec86d1c) gave these
+counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Count
+   * - Cells after synthesis
+     - 38,283
+   * - Logic cells, without buffers and ties
+     - 35,638
+   * - Buffers
+     - 2,635
+   * - Ties
+     - 10
+   * - Registers
+     - 8,218
+   * - Macros
+     - 12
+
+The plan counted 38,000 cells after synthesis, so the planned figure stands.
+The registers make eight scan chains of about 1,030 flops on the same scan
+ports (estimate until scan insertion). Memory BIST is unchanged, since the
+macros are.
+
+The outline is computed as for ``quenda_corr`` (`Outline`_), from the
+derivative's own netlist after scan insertion: a ratio of 1.6 and a starting
+utilization of 52% over the core less the 150 x 150 um keep-out. The outline
+and the tap positions that go with it are fixed at the derivative's first full
+pass and given in its run record (``runs/l64_r01_first_pass.rst``). The
+keep-out, the pin edges, the layers and the regions are those of
+``quenda_corr``, and the taps follow the grid rule below.
+
+The locked limits of the derivative hold a cell count of 76,000, twice the
+planned 38,000 after synthesis, and no goal on the die area, since the outline
+is not yet fixed. The clocks, the port budgets (`Budgets`_), the static drop
+(`Power`_) and the testbench's goals on latency and sample spacing are those
+of ``quenda_corr``.
+
+Power and grid
+~~~~~~~~~~~~~~
+
+The power at the workload is estimated by unit from release 1.3's split by
+module group (``runs/power_split_1_3.txt``, run r24), each unit scaled by how
+often its flops and macros are clocked at 64 lanes. A lane has 42 flops for
+its sums, clocked in every replay cycle, and 38 shadow flops, clocked while the
+chain moves. That is 48 x 42 + 48 x 38 x 48/64 = 3,384 flop-clocks a cycle at
+48 lanes and 64 x 80 = 5,120 at 64 lanes, so the lane array, which holds the
+shadow registers, is scaled by 5,120/3,384. The accumulate loops, the
+accumulator macros and the profile drain handle 384 bins where they handled
+288 and are scaled by 4/3. The other units are taken as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.3 (mW)
+     - Scale
+     - 64 lanes, estimate (mW)
+   * - Lane array
+     - 28.654
+     - 1.513
+     - 43.35
+   * - Accumulate loops
+     - 0.978
+     - 4/3
+     - 1.30
+   * - Accumulator memories
+     - 30.320
+     - 4/3
+     - 40.43
+   * - Code store and window
+     - 2.951
+     - 1
+     - 2.95
+   * - Sample input and buffer
+     - 4.842
+     - 1
+     - 4.84
+   * - Replay sequencer
+     - 4.070
+     - 1
+     - 4.07
+   * - Profile drain
+     - 0.979
+     - 4/3
+     - 1.31
+   * - Ring node, bridge and registers
+     - 0.266
+     - 1
+     - 0.27
+   * - Memory BIST
+     - 0.286
+     - 1
+     - 0.29
+   * - Clock, reset and test
+     - 0.013
+     - 1
+     - 0.01
+   * - Clock network
+     - 8.886
+     - 1
+     - 8.89
+   * - Other
+     - 0.154
+     - 1
+     - 0.15
+   * - Workload
+     - 82.401
+     - 1.31
+     - 107.86
+   * - 1.25 times the workload
+     - 103.00
+     - 1.31
+     - 134.82
+
+The derivative's workload is therefore estimated at about 108 mW, and 1.25
+times that at about 135 mW. The clock network is kept at release 1.3's figure
+although the derivative has about a fifth more registers, so the first placed
+database's power is the check on it. The estimate is replaced by the power
+from the 64-lane workload's activity on the first placed netlist.
+
+Current density and static drop scale with the current. Release 1.3's worst
+current density at 1.25 times its workload, 63.5% of the DC limit on VSS
+Metal4 beside the north-west tap, would reach about 83% at 1.31 times that
+current, and VSS Metal5 about 72%. Both are over the 70% limit. Release 1.3's
+worst static drop, 0.74% of the supply on VSS at 1.25 times, would reach about
+1.0% against 2%. The Metal4 segment is a macro supply pin or a via landing
+under the tap, not a strap, so wider straps alone do not cure it.
+
+The derivative's grid is therefore designed for at least 135 mW:
+
+- No tap stands over the supply pins of a macro.
+- Each tap feeds several TopMetal1 and Metal5 straps through via arrays sized
+  for its share of the current.
+- The west taps are weighted toward the lane array, which draws about 40% of
+  the estimate.
+
+The current density and the static drop are checked on the derivative's first
+placed database (``runs/l64_r01_first_pass.rst``) before its first sign-off,
+and both are held to the limits of `Power`_ at sign-off.
+
+Verification at 64 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench selects its design under test and the expected ``LANES`` at
+build time, from the bench defines of the design file (``DUT`` and
+``EXPECTED_LANES``), and a run fails when ``ID`` reads another ``LANES``. With
+no define it builds ``quenda_corr`` and expects 48. The derivative's
+testbench has the runs of ``quenda_corr`` and these checks of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run or target
+     - Check
+   * - ``model_case``
+     - Case files made for 64 lanes by ``model/make_case.py``, so that bins
+       288 to 383 are compared word for word with the reference model
+   * - ``stall_budget_below``
+     - The shortest interval with ``m_axis_tready`` low for about 600
+       cycles. No interval is dropped, and every profile is whole and matches
+       the model.
+   * - ``stall_budget_above``
+     - The same with about 700 cycles. Exactly one interval is dropped and
+       counted in ``DROP_COUNT`` and ``DROPPED``, and the later profiles
+       match the model.
+   * - ``make bench-lanes-bad``
+     - Builds the testbench against the 48-lane top while it expects 64 lanes,
+       and passes only if the run fails on ``ID``
+
+The scan shift, memory BIST and four-state reset benches are built for the
+level that ``DESIGN`` selects, from its own final netlist. The results are in
+"Quenda-CORR verification".
