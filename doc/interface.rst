@@ -1,8 +1,9 @@
 Quenda-CORR interface
 =====================
 
-This document specifies what is seen at the ports and registers of ``quenda_corr``.
-It is written so that the block can be verified from it alone. The arithmetic
+This document specifies what is seen at the ports and registers of
+``quenda_corr`` and of its 64-lane derivative ``quenda_corr_l64``. It is
+written so that either block can be verified from it alone. The arithmetic
 of the correlation is given in `Profile arithmetic`_ and is computed in the same
 way by the reference model.
 
@@ -95,8 +96,46 @@ sampled on the rising edge.
      - ``clk``
      - Memory BIST result
 
-The lane count is the parameter ``LANES``. A profile has ``BINS = 6*LANES`` bins
-in each channel, 384 at the planned ``LANES`` of 64.
+Lane count
+----------
+
+The lane count ``LANES`` sets the number of range bins, ``BINS = 6*LANES``, in
+each channel. ``LANES`` is 48 in ``quenda_corr`` and 64 in ``quenda_corr_l64``.
+The two blocks have the same ports, registers, clocks and timing, and differ
+only in the figures below. Firmware reads ``LANES`` from bits 7:0 of ``ID`` and
+takes the bin count, and with it the length of the profile, from that field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``quenda_corr``
+     - ``quenda_corr_l64``
+   * - ``ID``
+     - 0x51430430
+     - 0x51430440
+   * - ``LANES``
+     - 48
+     - 64
+   * - ``BINS``, bins in each channel
+     - 288
+     - 384
+   * - Beats in a profile
+     - 576
+     - 768
+   * - Bin that carries ``tlast``
+     - 287
+     - 383
+   * - Bytes in a channel's packet
+     - 2,304
+     - 3,072
+   * - ``m_axis_tready`` low before a drop, shortest interval
+     - at least 600 cycles
+     - at least 600 cycles (about 630)
+
+``quenda_corr_l64`` draws more supply current than ``quenda_corr`` and has its
+own outline, supply taps and scan chain lengths, which the design
+specification gives (Derivative quenda_corr_l64).
 
 Operation
 ---------
@@ -211,8 +250,10 @@ the code phase is kept, but nothing is accumulated and no profile is sent. The
 sticky flag ``DROPPED`` is set and ``DROP_COUNT`` counts the interval. No
 profile ever mixes two intervals.
 
-The shortest interval, ``L*M`` = 256 chips, lasts 1,536 cycles and leaves about
-600 cycles for ``m_axis_tready`` to be low in each interval before a drop.
+The shortest interval, ``L*M`` = 256 chips, lasts 1,536 cycles. In each such
+interval ``m_axis_tready`` may be low for the number of cycles given in `Lane
+count`_ before the interval after next finds no free buffer and is dropped.
+Longer intervals allow longer stalls.
 
 Overrun
 -------
