@@ -9,8 +9,14 @@ RTL was written. The changes that followed, the interface and its sign rule
 among them, were reviewed again in the same way, and those cases are the rows
 R2-1 to R2-6.
 
+The plan of the 64-lane derivative ``quenda_corr_l64`` was reviewed in the
+same way, looking for what breaks when the lane count goes from 48 to 64 with
+everything else kept, against the budgets and at mode changes. The review
+searched the RTL for constants tied to 48 lanes and found none. Its cases are
+the rows DR-14 to DR-16, and the plan carries every fix.
+
 Run names refer to the testbench runs and project scripts listed under
-Verification in the design specification.
+Verification and Verification at 64 lanes in the design specification.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +138,47 @@ Verification in the design specification.
      - Capture registers sit beside the output pins with nothing in between,
        and the clock slew at the SRAM clock pins is held to about 0.2 ns.
      - Routed slow-corner timing of the capture paths
+   * - DR-14
+     - ``quenda_corr_l64`` at the workload. The plan scaled only the lane
+       registers and expected about 90 mW, but at 64 lanes the shadow chain,
+       the accumulate loops and the accumulator macros work every cycle
+       instead of 48 in 64, which gives about 108 mW and 135 mW at 1.25
+       times. Release 1.3's worst current density, VSS Metal4 beside the
+       north-west tap, then scales to about 83% of the DC limit and VSS
+       Metal5 to about 72%, over 70%, and that Metal4 segment is a macro pin
+       or via landing that wider straps do not reach.
+     - serious
+     - Power is estimated by unit and clocked duty. The grid is designed for
+       at least 135 mW, with no tap over a macro's supply pins, via arrays
+       sized for each tap's share and the west taps weighted toward the lane
+       array, and it is checked on the first placed database.
+     - Power estimate by unit in the design specification, current density
+       and drop of the first placed database
+       (``runs/l64_r01_first_pass.rst``), sign-off power and drop checks
+   * - DR-15
+     - The released testbench instantiated ``quenda_corr`` at its 48 lanes,
+       accepted any ``LANES`` from 48 to 64 in ``ID`` and skipped the model
+       case on another lane count, and the case generator and netlist benches
+       were fixed at 48. A derivative configuration that reused them passed
+       while it simulated 288 bins.
+     - serious
+     - The testbench selects its design under test and expected ``LANES`` at
+       build time and fails on another ``ID``. The model case is made for 64
+       lanes, and the netlist benches are built for the derivative.
+     - ``make bench-lanes-bad`` (the testbench built against the 48-lane top
+       while expecting 64 fails), ``model_case`` at 64 lanes comparing bins
+       288 to 383
+   * - DR-16
+     - ``L`` = 64, ``M`` = 4 in ``quenda_corr_l64``. The buffer is frozen
+       about 454 cycles after the last sample and needed again by the
+       interval after next about 1,858 cycles after it, so 768 beats leave
+       about 630 stall cycles, not 768. A stall of 700 cycles drops an
+       interval.
+     - minor
+     - The specification states about 630 cycles, which keeps the
+       interface's promise of 600.
+     - ``stall_budget_below`` (about 600 cycles, no drop),
+       ``stall_budget_above`` (about 700 cycles, one counted drop)
    * - R2-1
      - ``L`` = 512, alternating sign row on channel 1, target at bin 256. The
        first 256 samples of each repetition carry chips sent with the
