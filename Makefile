@@ -481,6 +481,28 @@ lane-report: $(PLACE_ODB)
 	  $(call run_layout,flow/quenda_corr_l64/lane_report.tcl,$(LANE_REPORT)) || { tail -n 30 $(LANE_REPORT); exit 1; }
 	@grep "^lane_report:" $(LANE_REPORT)
 
+# Power, static drop and current density of the placed database, before the clock tree and routing:
+# sign-off's power and drop checks on the placed DEF, whose netlist runs the workload, and the grid's
+# current density with the currents scaled to GRID_DESIGN_MW, the power that the grid is designed for
+PLACED_POWER_DIR := $(FLOW_DIR)/placed_power
+GRID_DESIGN_MW ?= 135
+
+.PHONY: placed-power
+placed-power: $(PLACE_DEF)
+	@rm -rf $(PLACED_POWER_DIR) && mkdir -p $(PLACED_POWER_DIR)/layout
+	@cp $(PLACE_DEF) $(PLACED_POWER_DIR)/layout/$(DESIGN_NAME).def
+	@echo "power and drop of the placed database, log in $(PLACED_POWER_DIR)/signoff.log"
+	@signoff run signoff/$(DESIGN_NAME).toml --only power,ir -D layout=$(PLACED_POWER_DIR)/layout \
+	  --out $(PLACED_POWER_DIR)/signoff > $(PLACED_POWER_DIR)/signoff.log 2>&1; \
+	  grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(PLACED_POWER_DIR)/signoff.log || { tail -n 30 $(PLACED_POWER_DIR)/signoff.log; exit 1; }
+	@python3 -c "import json, sys; figures = json.load(open(sys.argv[1]))['figures']; \
+	  power = figures['power_mw']; print(f'placed-power: {power:.3f} mW at the workload, drop {figures[\"ir_drop_pct\"]}%'); \
+	  open(sys.argv[2], 'w').write(f'{$(GRID_DESIGN_MW) / power:.4f}')" $(PLACED_POWER_DIR)/signoff/report.json $(PLACED_POWER_DIR)/scale.txt
+	@$(check_current_density) --ir-dir $(PLACED_POWER_DIR)/signoff/ir --def $(PLACE_DEF) --scale $$(cat $(PLACED_POWER_DIR)/scale.txt) \
+	  > $(PLACED_POWER_DIR)/current_density.log 2>&1; status=$$?; \
+	  echo "current density at $(GRID_DESIGN_MW) mW (currents times $$(cat $(PLACED_POWER_DIR)/scale.txt)):"; \
+	  grep -E "^(PASS|FAIL|note:)|^check_current_density" $(PLACED_POWER_DIR)/current_density.log || tail -n 20 $(PLACED_POWER_DIR)/current_density.log; exit $$status
+
 # floorplan and scan targets on the placed design; the derivative's settings and tap rule are its own
 CHECK_FLOORPLAN_LEVEL := $(if $(filter quenda_corr_l64,$(DESIGN)),--settings flow/settings.mk \
   --settings flow/quenda_corr_l64.mk --signoff signoff/quenda_corr_l64.toml)

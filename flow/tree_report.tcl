@@ -27,7 +27,7 @@ proc tree_root {kind} {
   } else {
     # the bypass mux behind the second stage, past any buffers between them
     set inst ""
-    set nets [list [[$block findInst "u_${kind}_sync.stage_2\$_DFF_PN0_"] findITerm Q]]
+    set nets [list [[$block findInst "$::env(INSTANCE_PREFIX)u_${kind}_sync.stage_2\$_DFF_PN0_"] findITerm Q]]
     set nets [list [[lindex $nets 0] getNet]]
     while {$inst eq "" && [llength $nets]} {
       set nets [lassign $nets net]

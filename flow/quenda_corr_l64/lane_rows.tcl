@@ -28,7 +28,8 @@ set area_north [expr {$sample_bottom - 100.0 - $::env(LANE_CLEARANCE)}]
 set lane_of [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {\.u_lane_array\.g_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> lane]} {
-    dict set lane_of [$inst getName] $lane
+    dict set lane_of [$inst getName] $lane  } elseif {[string match $::env(INSTANCE_PREFIX)u_core.u_code_window.* [$inst getName]]} {
+    dict set lane_of [$inst getName] window
   }
 }
 
@@ -36,7 +37,9 @@ proc is_register {inst} {
   string match sg13g2_*df* [[$inst getMaster] getName]
 }
 
-# input cones: a cell that one lane alone reaches joins that lane
+# Input cones: a cell that one lane alone reaches joins that lane. The code window's registers stand
+# in a region of their own (flow/place.tcl), and the logic that they alone reach joins them there, so
+# that the funnel stays in its corridor.
 set claims [dict create]
 dict for {name lane} $lane_of {
   set front [list [$block findInst $name]]
@@ -72,6 +75,9 @@ dict for {name lanes_reached} $claims {
 # area of each lane
 set lane_area [dict create]
 dict for {name lane} $lane_of {
+  if {$lane eq "window"} {
+    continue
+  }
   set master [[$block findInst $name] getMaster]
   set area [expr {[dict exists $lane_area $lane] ? [dict get $lane_area $lane] : 0.0}]
   dict set lane_area $lane [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -105,8 +111,15 @@ for {set position 0} {$position < $lanes} {incr position} {
     {expr {round($value * $dbu)}}]
   set lane_region($lane) $region
 }
+set window_cells 0
 dict for {name lane} $lane_of {
-  $lane_region($lane) addInst [$block findInst $name]
+  set inst [$block findInst $name]
+  if {$lane ne "window"} {
+    $lane_region($lane) addInst $inst
+  } elseif {![is_register $inst]} {
+    [$block findRegion code_window] addInst $inst
+    incr window_cells
+  }
 }
 
 set shared 0
@@ -115,5 +128,6 @@ dict for {name lanes_reached} $claims {
     incr shared
   }
 }
+puts [format "lane_rows: %d window logic cells joined the code window's registers" $window_cells]
 puts [format "lane_rows: %d cells in %d lane boxes of %.1f x %.1f um, spine %.1f um, largest lane %.0f um2 (%.0f%% of its box), %d cells shared" \
   [dict size $lane_of] $lanes $box_width $box_height $spine_width $largest [expr {100.0 * $largest / $box_width / $box_height}] $shared]
