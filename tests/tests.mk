@@ -10,6 +10,7 @@ model-test:
 	@mkdir -p $(TESTS_DIR)/model
 	$(PYTHON_TEST) -m pytest -q -p no:cacheprovider tests/test_model.py
 	$(PYTHON_TEST) model/make_case.py --check
+	$(PYTHON_TEST) model/make_case.py --lanes 64 --check
 
 # the sign-off bench (design.json's bench) in the four-state simulator, run_bench of tools/sim.mk
 BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
