@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// the level under test and its lane count, from the bench defines of its design file
+`ifndef DUT
+`define DUT quenda_corr
+`endif
+`ifndef EXPECTED_LANES
+`define EXPECTED_LANES 48
+`endif
+
 module quenda_corr_tb;
 
   // register map
@@ -41,6 +49,8 @@ module quenda_corr_tb;
   localparam bit [31:0] DROPPED         = 32'h2;
   localparam bit [31:0] CORE_RESET_SEEN = 32'h4;
   localparam bit [31:0] REFUSED         = 32'h8;
+
+  localparam int EXPECTED_LANES = `EXPECTED_LANES;
 
   localparam real RING_PERIOD = 40.0;
   localparam int LATENCY_LIMIT = 460;
@@ -102,7 +112,7 @@ module quenda_corr_tb;
   wire mbist_done;
   wire mbist_fail;
 
-  quenda_corr dut (
+  `DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -133,8 +143,8 @@ module quenda_corr_tb;
   real period_ns = 8.333;
   longint cycle = 0;
   bit [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
-  int lanes = 64;
-  int bin_count = 384;
+  int lanes = EXPECTED_LANES;
+  int bin_count = 6 * EXPECTED_LANES;
 
   // a variable loop bound, because Verilator copies a constant 64-step loop into every caller
   int word_count = 64;
@@ -1180,9 +1190,10 @@ module quenda_corr_tb;
     reg_read(ID, value);
     if (value[31:16] != 16'h5143)
       fail($sformatf("ID reads 0x%08h, expected 0x5143 in bits 31:16 (Registers)", value));
+    if (value[7:0] != 8'(EXPECTED_LANES))
+      fail($sformatf("ID reads 0x%08h, whose LANES (bits 7:0) is %0d, expected %0d for the level that the bench was built for (Registers)",
+                     value, value[7:0], EXPECTED_LANES));
     lanes = value[7:0];
-    if (lanes < 48 || lanes > 64)
-      fail($sformatf("ID gives LANES = %0d, outside 48 to 64", lanes));
     bin_count = 6 * lanes;
   endtask
 
@@ -2269,7 +2280,9 @@ module quenda_corr_tb;
     bit [63:0] code_words [0:63];
     int handle;
     int length;
+    // the 48-lane case in the folder itself, any other lane count's in a folder of its own
     if (!$value$plusargs("model_case_dir=%s", folder)) folder = "tests/cases";
+    if (lanes != 48) folder = $sformatf("%s/lanes_%0d", folder, lanes);
     foreach (names[n]) begin
       handle = $fopen({folder, "/model_case_", names[n], ".hex"}, "r");
       if (handle == 0) fail($sformatf("the model case file %s/model_case_%s.hex cannot be read", folder, names[n]));
@@ -2283,9 +2296,10 @@ module quenda_corr_tb;
     $readmemh({folder, "/model_case_code.hex"}, code_words);
     $readmemh({folder, "/model_case_samples.hex"}, case_samples);
     $readmemh({folder, "/model_case_profile.hex"}, case_profile);
-    if (config_words[5] == {64{1'b1}} || config_words[0] > 63 || config_words[1] > 63 || config_words[2] > 4095
-        || config_words[5] < 48 || config_words[5] > 64)
+    if (config_words[5] == {64{1'b1}} || config_words[0] > 63 || config_words[1] > 63 || config_words[2] > 4095)
       fail("the model case configuration file does not hold six valid lines");
+    if (config_words[5] != 64'(lanes))
+      fail($sformatf("the model case in %s was made for %0d lanes, and ID gives LANES %0d", folder, config_words[5], lanes));
     setting = new();
     setting.copy_from(pending_config);
     setting.length = 64 * (int'(config_words[0]) + 1);
@@ -2303,8 +2317,8 @@ module quenda_corr_tb;
     if (case_profile[6 * config_words[5] - 1][66:64] != 3'b100 || case_profile[12 * config_words[5] - 1][66:64] != 3'b101)
       fail("the model case profile file does not end each channel's packet with tlast (give each line tlast and tuser in its first digit)");
     $display("note: model case L %0d M %0d offset %0d", setting.length, setting.repetitions, setting.offset);
-    if (lanes == int'(config_words[5])) case_check = 1'b1;
-    else $display("note: LANES is %0d and the model case was made for %0d, so the profiles are checked against the bench's own reference only", lanes, int'(config_words[5]));
+    $display("note: model case of %0d lanes from %s", lanes, folder);
+    case_check = 1'b1;
     setup_setting(setting);
     pattern = 2;
     start_core(2 * length);
@@ -2501,7 +2515,9 @@ module quenda_corr_tb;
     int owed_reads;
     int across_before;
     latency_rule = 1'b0;
-    ready_percent = 60;
+    // about 960 cycles a profile (60 % at 48 lanes), so that it has gone before the next interval's
+    // last sample whatever the lane count
+    ready_percent = 2 * bin_count * 100 / 960;
     ready_mode = 4;
     for (int round = 0; round < 2; round++) begin
       string what;
