@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=alignment,alignment:2",
       "+test=reconfig,reconfig:2",
-      "+test=stalls,stalls:2",
+      "+test=stalls,stall_budget_below,stall_budget_above,stalls:2,stall_budget_below:2,stall_budget_above:2",
       "+test=ring,ring:2",
       "+test=core_reset,drain_stop,stop_wait,stop_single,core_reset:2,drain_stop:2,stop_wait:2,stop_single:2",
       "+test=ring_reset,ring_reset:2",

@@ -60,6 +60,10 @@ module quenda_corr_tb;
   localparam int GUARD_BEFORE = 140;
   localparam int GUARD_AFTER = 10;
 
+  // An interval's accumulator buffer is chosen at the start of the last group of the replay of the
+  // segment before it, and that replay starts two cycles after the segment's last sample.
+  localparam int CHOICE_AFTER_LAST = 2 + 5 * 64;
+
   class Setting;
     int length;
     int repetitions;
@@ -250,6 +254,7 @@ module quenda_corr_tb;
   int session_floor = 0;
   int profiles_done = 0;
   int drops_seen = 0;
+  int dropped[$];
   bit drops_allowed = 1'b0;
   bit no_more_profiles = 1'b1;
   bit latency_rule = 1'b1;
@@ -407,8 +412,13 @@ module quenda_corr_tb;
 
   // stream sink
   // 0 ready, 1 random, 2 low, 3 low for three cycles on the last beat of each channel's packet,
-  // 4 random with no limit
+  // 4 random with no limit, 5 low from the first beat of a profile for its stall budget and
+  // stall_offset more cycles, stall_profiles times
   int ready_mode = 0;
+  int stall_profiles = 0;
+  int stall_offset = 0;
+  int stall_left = 0;
+  int stall_lengths[$];
   int last_wait = 0;
   int last_held[2] = '{0, 0};
   int ready_percent = 60;
@@ -665,6 +675,7 @@ module quenda_corr_tb;
       fail($sformatf("interval %0d has no profile", next_interval));
     if (interval >= profile_limit)
       fail($sformatf("a profile arrived for interval %0d, which DROP_COUNT counts as dropped (Accumulator buffers and dropped intervals)", interval));
+    for (int skipped = next_interval; skipped < interval; skipped++) dropped.push_back(skipped);
     drops_seen = drops_seen + interval - next_interval;
     total_drops = total_drops + interval - next_interval;
 
@@ -800,6 +811,16 @@ module quenda_corr_tb;
     previous_last = m_axis_tlast;
   endfunction
 
+  // The profile of an interval must have left its buffer before the buffer of the interval after
+  // next is chosen, at the choice that follows the next interval's last sample. The budget is the
+  // number of cycles that m_axis_tready can be low from the first beat, with the beats back to back
+  // after it. Samples come every spacing cycles.
+  function automatic int stall_budget(int interval);
+    longint choice;
+    choice = sample_edge[(interval + 1) * interval_samples - 1] + interval_samples * spacing + CHOICE_AFTER_LAST;
+    return int'(choice - (cycle + 1) - 2 * bin_count);
+  endfunction
+
   always @(negedge clk) begin
     bit ready;
     ready = 1'b1;
@@ -813,6 +834,16 @@ module quenda_corr_tb;
       ready = 1'b0;
     end else if (ready_mode == 4) begin
       ready = random_below(100) < ready_percent;
+    end else if (ready_mode == 5) begin
+      if (sink_armed && m_axis_tvalid && got.size() == 0 && !first_seen && stall_profiles > 0) begin
+        stall_left = stall_budget(next_interval) + stall_offset;
+        stall_lengths.push_back(stall_left);
+        stall_profiles = stall_profiles - 1;
+      end
+      if (stall_left > 0) begin
+        ready = 1'b0;
+        stall_left = stall_left - 1;
+      end
     end else if (ready_mode == 3) begin
       if (m_axis_tvalid && got.size() % bin_count == bin_count - 1 && last_wait < 3) begin
         ready = 1'b0;
@@ -1144,6 +1175,7 @@ module quenda_corr_tb;
     session_floor = history.size() - 1;
     profiles_done = 0;
     drops_seen = 0;
+    dropped = {};
     no_more_profiles = 1'b0;
     previous_profile_end = 0;
     kept = {};
@@ -1454,6 +1486,79 @@ module quenda_corr_tb;
     read_status_until($realtime + 50.0 * RING_PERIOD, "a STOP in a dropped interval");
     ready_mode = 0;
   endtask
+
+  // Stalls at the shortest interval against the buffer choice. Below the budget, four profiles in a
+  // row are each held from their first beat for 30 cycles less than their budget, and every
+  // interval must have its profile. Above it, one profile is held 70 cycles past its budget, so the
+  // interval after next finds its buffer still draining and must be dropped alone, counted in
+  // DROP_COUNT and DROPPED, with the code phase kept for the profiles after it.
+  localparam string STALL_RULE = "Accumulator buffers and dropped intervals";
+
+  task automatic run_stall_budget(input bit above);
+    Setting setting;
+    int length;
+    int stalled;
+    int wanted;
+    longint choice;
+    bit [31:0] drop_count;
+    bit [31:0] value;
+    string side;
+    length = 64 << random_below(3);
+    setting = random_setting(length, 256 / length);
+    setup_setting(setting);
+    expect_register(DROP_COUNT, 32'hFFFF, 32'h0, "DROP_COUNT is 0 after a core reset");
+    start_core(100000);
+    wait_intervals(2, 2 * 1536 + 3000, "stall budget, m_axis_tready high");
+
+    wanted = above ? 1 : 4;
+    stalled = next_interval;
+    stall_lengths = {};
+    stall_offset = above ? 70 : -30;
+    stall_profiles = wanted;
+    drops_allowed = above;
+    ready_mode = 5;
+    while (!first_seen) @(negedge clk);
+    expect_register(STICKY, DROPPED | OVERRUN, 32'h0, "no drop before the stalled profile's buffer is chosen again");
+    expect_register(DROP_COUNT, 32'hFFFF, 32'h0, "no drop before the stalled profile's buffer is chosen again");
+
+    // STATUS read through the stalls, and the drop seen in the registers within 20 ring_clk cycles of the choice
+    while (samples.size() < (stalled + 2) * 256) reg_read(STATUS, value);
+    choice = sample_edge[(stalled + 2) * 256 - 1] + CHOICE_AFTER_LAST;
+    while (cycle < choice + 40) reg_read(STATUS, value);
+    if (above) begin
+      repeat (20) @(negedge ring_clk);
+      reg_read(DROP_COUNT, drop_count);
+      if (drop_count[15:0] != 16'd1)
+        fail($sformatf("DROP_COUNT reads %0d after interval %0d's profile was held %0d cycles from its first beat, %0d past its budget, expected 1 (%s)",
+                       drop_count[15:0], stalled, stall_lengths[0], stall_offset, STALL_RULE));
+      expect_register(STICKY, DROPPED | OVERRUN, DROPPED, {"a dropped interval sets DROPPED (", STALL_RULE, ")"});
+      reg_write(STICKY, DROPPED);
+      expect_register(STICKY, DROPPED, 32'h0, "DROPPED clears when written with 1");
+      expect_register(DROP_COUNT, 32'hFFFF, 32'h1, "DROP_COUNT is not cleared with STICKY");
+    end
+
+    wait_intervals(stalled + 6, 6 * 1536 + 3000, "stall budget, after the stalls");
+    samples_wanted = (samples.size() / 256 + 1) * 256;
+    wait_intervals(samples_wanted / 256, 2 * 1536 + 3000, "stall budget, the last interval");
+    if (stall_lengths.size() != wanted)
+      fail($sformatf("%0d of %0d profiles were held", stall_lengths.size(), wanted));
+    side = above ? "past" : "within";
+    foreach (stall_lengths[index])
+      $display("note: the profile of interval %0d was held %0d cycles from its first beat, %0d cycles %s its budget",
+               stalled + index, stall_lengths[index], above ? stall_offset : -stall_offset, side);
+
+    if (above) begin
+      if (dropped.size() != 1 || dropped[0] != stalled + 2)
+        fail($sformatf("interval %0d's profile was held past its budget, and %0d intervals had no profile (the first %0d), expected interval %0d alone (%s)",
+                       stalled, dropped.size(), dropped.size() > 0 ? dropped[0] : -1, stalled + 2, STALL_RULE));
+      expect_register(DROP_COUNT, 32'hFFFF, 32'h1, {"one interval dropped since the core reset (", STALL_RULE, ")"});
+    end else begin
+      expect_register(DROP_COUNT, 32'hFFFF, 32'h0, {"stalls within the budget drop no interval (", STALL_RULE, ")"});
+    end
+    expect_register(STICKY, DROPPED | OVERRUN, 32'h0, "no drop or overrun after the stalls");
+    ready_mode = 0;
+  endtask
+
 
   task automatic check_reset_values(input bit running);
     wait_status(~(ACTIVE_BUFFER | PROFILE_BUSY), running ? RUNNING : 32'h0, 30, "Register reset values, with the core status copied in");
@@ -2578,6 +2683,8 @@ module quenda_corr_tb;
     release_core_reset();
     junk = 1'b0;
     ready_mode = 0;
+    stall_profiles = 0;
+    stall_left = 0;
     ready_percent = 60;
     latency_rule = 1'b1;
     drops_allowed = 1'b0;
@@ -2597,6 +2704,8 @@ module quenda_corr_tb;
     ring_rst_n = 1'b0;
     junk = 1'b0;
     ready_mode = 0;
+    stall_profiles = 0;
+    stall_left = 0;
     ready_percent = 60;
     latency_rule = 1'b1;
     drops_allowed = 1'b0;
@@ -2684,6 +2793,8 @@ module quenda_corr_tb;
       "drain_stop": run_drain_stop();
       "stop_single": run_stop_single(1'b0);
       "stop_wait": run_stop_single(1'b1);
+      "stall_budget_below": run_stall_budget(1'b0);
+      "stall_budget_above": run_stall_budget(1'b1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
