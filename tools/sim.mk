@@ -12,21 +12,24 @@ KIT_MODELS := $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
 
 SIM_VERSION := $(shell poppy --version 2>&1 | head -1)
 
+# the level's bench defines (NAME=VALUE, from its design file), given to every bench
+sim_defines = $(addprefix -D,$(BENCH_DEFINES))
+
 # $(call run_four_state,OUT_DIR,TOP,SOURCES): four-state run from unknown registers and memories,
 # with the kit's models and no specify blocks; exit 1 on $error or a failed assertion
-run_four_state = (cd $(1) && poppy sim --top $(2) --seed 1 -DFUNCTIONAL -nospecify \
+run_four_state = (cd $(1) && poppy sim --top $(2) --seed 1 -DFUNCTIONAL $(sim_defines) -nospecify \
   $(KIT_MODELS) $(3) > run.log 2>&1)
 
 # $(call run_gate_level,OUT_DIR,TOP,SOURCES AND PLUSARGS,MODELS): the same on a netlist, with the
 # models given, on SIM_THREADS threads, stopped after SIM_SECONDS of wall time (exit 124)
 SIM_SECONDS ?= 900
 SIM_THREADS ?= 2
-run_gate_level = (cd $(1) && timeout $(SIM_SECONDS) poppy sim --threads $(SIM_THREADS) --top $(2) --seed 1 -DFUNCTIONAL -nospecify \
+run_gate_level = (cd $(1) && timeout $(SIM_SECONDS) poppy sim --threads $(SIM_THREADS) --top $(2) --seed 1 -DFUNCTIONAL $(sim_defines) -nospecify \
   $(4) $(3) > run.log 2>&1)
 
 # $(call run_bench,OUT_DIR,TREE,TEST,SEED): one run of the sign-off bench, in four states, on the RTL
-# files of design.json under TREE (the project's root, or a folder holding another rtl/, such as an
-# export of a commit's rtl/ or a copy with a planted fault); its log is OUT_DIR/TEST.SEED.log
-run_bench = (cd $(1) && poppy sim --threads 1 --build-threads 1 --top $(BENCH_TOP) --seed 1 -DFUNCTIONAL -nospecify \
+# files of the level's design file under TREE (the project's root, or a folder holding another rtl/,
+# such as an export of a commit's rtl/ or a copy with a planted fault); its log is OUT_DIR/TEST.SEED.log
+run_bench = (cd $(1) && poppy sim --threads 1 --build-threads 1 --top $(BENCH_TOP) --seed 1 -DFUNCTIONAL $(sim_defines) -nospecify \
   $(KIT_MODELS) $(addprefix $(abspath $(2))/,$(DESIGN_FILES)) $(abspath $(BENCH_FILES)) \
   +test=$(3) +seed=$(4) +model_case_dir=$(abspath tests/cases) > $(3).$(4).log 2>&1)
