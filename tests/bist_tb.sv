@@ -1,8 +1,17 @@
 `timescale 1ns/1ps
 
+// the level under test and its lane count, from the bench defines of its design file
+`ifndef DUT
+`define DUT quenda_corr
+`endif
+`ifndef EXPECTED_LANES
+`define EXPECTED_LANES 48
+`endif
+
 module bist_tb;
 
   localparam int TIMEOUT_CYCLES = 20000;
+  localparam int EXPECTED_LANES = `EXPECTED_LANES;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -24,7 +33,7 @@ module bist_tb;
   always #4.1665 clk = ~clk;
   always #20 ring_clk = ~ring_clk;
 
-  quenda_corr dut (
+  `DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -101,6 +110,7 @@ module bist_tb;
     logic [31:0] expected_map;
     logic [31:0] status;
     logic [31:0] fail_map;
+    logic [31:0] id;
     int cycles;
 
     // BIST_FAIL_MAP that the test must leave, one bit a macro
@@ -143,6 +153,10 @@ module bist_tb;
     check(mbist_done === 1'b0, $sformatf("mbist_done = %b after mbist_en fell", mbist_done));
     ring_read(16'h0014, fail_map);
     check(fail_map === expected_map, $sformatf("BIST_FAIL_MAP after the test read 0x%08h, expected 0x%08h", fail_map, expected_map));
+
+    ring_read(16'h0000, id);
+    check(id[31:16] === 16'h5143 && id[7:0] === 8'(EXPECTED_LANES),
+          $sformatf("ID read 0x%08h, expected 0x5143 in bits 31:16 and LANES %0d in bits 7:0", id, EXPECTED_LANES));
 
     if (errors == 0) begin
       $display("BIST PASS: march over all twelve macros in %0d clk cycles, fail map 0x%03h", cycles, expected_map);

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the level under test, from the bench defines of its design file
+`ifndef DUT
+`define DUT quenda_corr
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -21,7 +26,7 @@ module scan_shift_tb;
   always #20 clk = ~clk;
 
   // ring_clk stays low: in test mode the ring side runs on clk
-  quenda_corr dut (
+  `DUT dut (
     .clk            (clk),
     .rst_n          (1'b1),
     .ring_clk       (1'b0),

@@ -1,6 +1,13 @@
 TESTS_DIR := $(BUILD_DIR)/tests
-DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 PYTHON_TEST := /usr/bin/python3
+
+# the design file of the level that DESIGN selects, whose RTL files and bench defines (DUT and
+# EXPECTED_LANES) every bench below is built with
+DESIGN_JSON := $(if $(filter quenda_corr,$(DESIGN)),design.json,designs/$(DESIGN).json)
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+DESIGN_FILES := $(call design_files,$(DESIGN_JSON))
+BENCH_DEFINES := $(shell python3 -c "import json; defines = json.load(open('$(DESIGN_JSON)'))['bench'].get('defines') or {}; \
+  print(' '.join(f'{name}={value}' for name, value in defines.items()))")
 
 .PHONY: model-test xcheck xcheck-bad bench-tree bist-start bist-start-bad
 
@@ -12,10 +19,10 @@ model-test:
 	$(PYTHON_TEST) model/make_case.py --check
 	$(PYTHON_TEST) model/make_case.py --lanes 64 --check
 
-# the sign-off bench (design.json's bench) in the four-state simulator, run_bench of tools/sim.mk
-BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
-BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(p.split('=', 1)[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
+# the sign-off bench (the design file's bench) in the four-state simulator, run_bench of tools/sim.mk
+BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['bench']['top'])")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(p.split('=', 1)[1] for p in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
 
 # every run of the bench on another tree of RTL, each passing with BENCH PASS:
 # make bench-tree BENCH_TREE=DIR [BENCH_TESTS="ring bist"] [BENCH_SEEDS="1 2"]
@@ -34,6 +41,41 @@ bench-tree:
 	    echo "$$test seed $$seed: BENCH PASS"; \
 	  else echo "$$test seed $$seed: $$(grep -m 1 -h '^BENCH FAIL' $$log || echo "no verdict, see $$log")"; failed="$$failed $$test/$$seed"; fi; \
 	done; done; test -z "$$failed" || { echo "bench-tree: failed:$$failed"; exit 1; }
+
+# The bench compares LANES in ID with the lane count that it was built for (EXPECTED_LANES). Each
+# level's bench must pass its model case, the 64-lane one from tests/cases/lanes_64, and the 48-lane
+# top built with EXPECTED_LANES=64 must fail on ID at power-up.
+
+LANES_DIR := $(TESTS_DIR)/bench_lanes
+LANES_BAD_DIR := $(TESTS_DIR)/bench_lanes_bad
+LANES_MESSAGE := whose LANES (bits 7:0) is 48, expected 64
+
+.PHONY: bench-lanes bench-lanes-level bench-lanes-bad
+
+bench-lanes:
+	@rm -rf $(LANES_DIR) && mkdir -p $(LANES_DIR)
+	@failed=""; for level in quenda_corr quenda_corr_l64; do \
+	  $(MAKE) --no-print-directory bench-lanes-level DESIGN=$$level LANES_LEVEL_DIR=$(LANES_DIR)/$$level || failed="$$failed $$level"; \
+	done; test -z "$$failed" || { echo "bench-lanes: failed:$$failed"; exit 1; }
+	@echo "bench-lanes: each level's bench passed model_case on its own lane count"
+
+bench-lanes-level:
+	@mkdir -p $(LANES_LEVEL_DIR)
+	@log=$(LANES_LEVEL_DIR)/model_case.1.log; \
+	  if $(call run_bench,$(LANES_LEVEL_DIR),.,model_case,1) && grep -q "^BENCH PASS" $$log; then \
+	    echo "$(DESIGN) ($(or $(BENCH_DEFINES),no defines)): $$(grep -m 1 -o 'LANES [0-9]*, [0-9]* profiles checked' $$log), BENCH PASS"; \
+	  else echo "$(DESIGN): $$(grep -m 1 -h '^BENCH FAIL' $$log || echo "no verdict, see $$log")"; exit 1; fi
+
+bench-lanes-bad: DESIGN_FILES := $(call design_files,design.json)
+bench-lanes-bad: BENCH_DEFINES := EXPECTED_LANES=64
+bench-lanes-bad:
+	@rm -rf $(LANES_BAD_DIR) && mkdir -p $(LANES_BAD_DIR)
+	@if $(call run_bench,$(LANES_BAD_DIR),.,workload,1); then \
+	  echo "bench-lanes-bad: quenda_corr passed the bench built for 64 lanes"; exit 1; fi
+	@grep "^BENCH FAIL workload: " $(LANES_BAD_DIR)/workload.1.log | grep -qF '$(LANES_MESSAGE)' \
+	  || { echo "bench-lanes-bad: failed for another reason: $$(grep -m 1 -h '^BENCH FAIL' $(LANES_BAD_DIR)/workload.1.log || tail -n 1 $(LANES_BAD_DIR)/workload.1.log)"; exit 1; }
+	@echo "bench-lanes-bad: $$(grep -m 1 '^BENCH FAIL' $(LANES_BAD_DIR)/workload.1.log | cut -c 1-160)"
+	@echo "bench-lanes-bad: the 48-lane top failed the bench built for 64 lanes on ID, as expected"
 
 # The memory test's start rule (interface specification, Memory BIST): the bist run on seeds 1 to 8
 # must pass on the RTL, and must fail on every seed, for a START after a request that ran, on a copy
@@ -168,7 +210,7 @@ stop-single-old:
 	done; test -z "$$wrong" || { echo "stop-single-old: seeds$$wrong did not lose the profile as expected"; exit 1; }
 	@echo "stop-single-old: on the RTL of $(STOP_SINGLE_OLD_COMMIT) the stopped interval's profile was lost on every seed of $(PROFILE_BUSY_SEEDS), as expected"
 
-ci: profile-busy profile-busy-bad stop-single stop-single-old
+ci: profile-busy profile-busy-bad stop-single stop-single-old bench-lanes bench-lanes-bad
 
 .PHONY: release-1-3-patch
 release-1-3-patch:
@@ -284,13 +326,21 @@ bist-faults:
 	  test -z "$$wrong" || { echo "bist-faults: not as expected:$$wrong"; exit 1; }
 	@echo "bist-faults: the stuck-at-0 cell and the address fault failed the march on the RTL and passed it on mutant 95, and the stuck-at-1 cell failed it on both, as expected"
 
-# gate-level checks on GATE_NETLIST, by default the routed netlist; the placed one is
-# $(FLOW_DIR)/place/place.v. The chains of the final netlist are those of the base release's
-# stitching record with the new flip-flops of the metal-only change, as its planner writes them.
-# The placed netlist goes with $(FLOW_DIR)/place/scan_chains.txt.
+# gate-level checks on GATE_NETLIST, by default the level's routed netlist; the placed one is
+# $(FLOW_DIR)/place/place.v. The chains of quenda_corr's final netlist are those of the base
+# release's stitching record with the new flip-flops of the metal-only change, as its planner writes
+# them. The derivative is a layout of its own, whose chains are those that the clock tree stage
+# orders. The placed netlist goes with $(FLOW_DIR)/place/scan_chains.txt. Inside the derivative the
+# core stands under u_corr.
 
 GATE_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_NAME).v
+ifeq ($(DESIGN),quenda_corr_l64)
+SCAN_RECORD ?= $(FLOW_DIR)/cts/scan_chains.txt
+TOP_PATH := u_corr.
+else
 SCAN_RECORD ?= $(FLOW_DIR)/spare/scan_chains.txt
+TOP_PATH :=
+endif
 CHECKS_DIR := $(BUILD_DIR)/checks
 
 .PHONY: scan-shift scan-shift-bad bist-netlist bist-netlist-bad xcheck-netlist xcheck-netlist-bad \
@@ -409,7 +459,7 @@ xcheck-netlist:
 # the same on a copy whose stream valid flop has its reset tied off
 
 XCHECK_NETLIST_BAD_DIR := $(CHECKS_DIR)/xcheck_netlist_bad
-XCHECK_FAULT_FLOP := u_core.u_profile_drain.m_axis_tvalid$$_DFF_PP0_
+XCHECK_FAULT_FLOP := $(TOP_PATH)u_core.u_profile_drain.m_axis_tvalid$$_DFF_PP0_
 
 xcheck-netlist-bad:
 	@$(call need_file,$(GATE_NETLIST),four-state reset check)

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the level under test, from the bench defines of its design file
+`ifndef DUT
+`define DUT quenda_corr
+`endif
+
 module xcheck_tb;
 
   logic        clk = 1'b0;
@@ -32,7 +37,7 @@ module xcheck_tb;
   always #4.1665 clk = ~clk;
   always #20 ring_clk = ~ring_clk;
 
-  quenda_corr dut (
+  `DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
