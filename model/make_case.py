@@ -33,25 +33,35 @@ def case_folder(lanes):
     return CASES if lanes == LANES else CASES / f"lanes_{lanes}"
 
 
+def case_shape(lanes):
+    # L, M and OFFSET. Above 48 lanes the bins span more than 256 chips, and with L = 256 every bin
+    # from 256 on would repeat one below it, so L is 512 there, and the offset takes the upper bins
+    # past L.
+    if lanes == LANES:
+        return LENGTH, REPETITIONS, OFFSET
+    return 512, 2, 200
+
+
 def build_case(lanes=LANES):
+    length, repetitions, offset = case_shape(lanes)
     rng = random.Random(SEED)
-    code = tuple(rng.getrandbits(1) for _ in range(LENGTH))
+    code = tuple(rng.getrandbits(1) for _ in range(length))
     sign0 = rng.getrandbits(64)
     sign1 = rng.getrandbits(64)
-    config = model.IntervalConfig(code, REPETITIONS, OFFSET, sign0, sign1)
+    config = model.IntervalConfig(code, repetitions, offset, sign0, sign1)
 
     # full-scale noise plus the echoes, each sent on its channel's sign row, clipped to 12 bits
     echoes = [echo for echo in ECHOES if echo[0] < 6 * lanes]
-    count = INTERVALS * LENGTH * REPETITIONS
+    count = INTERVALS * length * repetitions
     samples = np.zeros((count, 2), dtype=np.int64)
     for t in range(count):
         received = [0, 0]
         for echo_bin, channel, amplitude in echoes:
-            sent = t - (OFFSET + echo_bin)
-            repetition = (sent // LENGTH) % REPETITIONS
+            sent = t - (offset + echo_bin)
+            repetition = (sent // length) % repetitions
             row = sign1 if channel else sign0
             sign = -1 if (row >> repetition) & 1 else 1
-            if code[sent % LENGTH]:
+            if code[sent % length]:
                 sign = -sign
             for half in (0, 1):
                 received[half] += sign * amplitude[half]
@@ -67,9 +77,9 @@ def case_files(lanes=LANES):
     config, samples, stream = build_case(lanes)
 
     lines = [
-        f"{LENGTH // 64 - 1:02x}",
-        f"{REPETITIONS - 1:02x}",
-        f"{OFFSET:03x}",
+        f"{config.length // 64 - 1:02x}",
+        f"{config.repetitions - 1:02x}",
+        f"{config.offset:03x}",
         f"{config.sign0:016x}",
         f"{config.sign1:016x}",
         f"{lanes:02x}",

@@ -617,9 +617,12 @@ def test_case_of_64_lanes_has_an_echo_in_the_upper_bins():
     assert len(stream) == 2 * 2 * bins
     assert [n for n, beat in enumerate(stream) if beat.tlast] == [bins - 1, 2 * bins - 1, 3 * bins - 1, 4 * bins - 1]
 
-    # the second echo sits at bin 330 of channel 1, beyond the 288 bins of 48 lanes, where the
-    # range exceeds L
-    channel1 = [model.wrap30(beat.tdata & 0x3FFFFFFF) for beat in stream[bins:2 * bins]]
-    peak = max(range(288, bins), key=lambda b: abs(channel1[b]))
-    assert peak == 330 and config.offset + peak > config.length
-    assert abs(channel1[peak]) > 2 * max(abs(channel1[b]) for b in range(288, bins) if b != peak)
+    # The second echo sits at bin 330 of channel 1, beyond the 288 bins of 48 lanes, where the range
+    # exceeds L. L spans every bin, so no bin repeats the one 256 below it as at L = 256.
+    channel0 = [int(model.wrap30(beat.tdata & 0x3FFFFFFF)) for beat in stream[:bins]]
+    channel1 = [int(model.wrap30(beat.tdata & 0x3FFFFFFF)) for beat in stream[bins:2 * bins]]
+    peak = max(range(bins), key=lambda b: abs(channel1[b]))
+    assert peak == 330 and config.offset + peak > config.length >= bins
+    assert abs(channel1[peak]) > 2 * max(abs(channel1[b]) for b in range(bins) if b != peak)
+    for channel in (channel0, channel1):
+        assert all(channel[b] != channel[b - 256] for b in range(256, bins))
