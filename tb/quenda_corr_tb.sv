@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// the level under test and its lane count, from the bench defines of its design file
+`ifndef DUT
+`define DUT quenda_corr
+`endif
+`ifndef EXPECTED_LANES
+`define EXPECTED_LANES 48
+`endif
+
 module quenda_corr_tb;
 
   // register map
@@ -42,6 +50,8 @@ module quenda_corr_tb;
   localparam bit [31:0] CORE_RESET_SEEN = 32'h4;
   localparam bit [31:0] REFUSED         = 32'h8;
 
+  localparam int EXPECTED_LANES = `EXPECTED_LANES;
+
   localparam real RING_PERIOD = 40.0;
   localparam int LATENCY_LIMIT = 460;
 
@@ -49,6 +59,10 @@ module quenda_corr_tb;
   // and one accepted later than the second guard must not be
   localparam int GUARD_BEFORE = 140;
   localparam int GUARD_AFTER = 10;
+
+  // An interval's accumulator buffer is chosen at the start of the last group of the replay of the
+  // segment before it, and that replay starts two cycles after the segment's last sample.
+  localparam int CHOICE_AFTER_LAST = 2 + 5 * 64;
 
   class Setting;
     int length;
@@ -102,7 +116,7 @@ module quenda_corr_tb;
   wire mbist_done;
   wire mbist_fail;
 
-  quenda_corr dut (
+  `DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -133,8 +147,8 @@ module quenda_corr_tb;
   real period_ns = 8.333;
   longint cycle = 0;
   bit [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
-  int lanes = 64;
-  int bin_count = 384;
+  int lanes = EXPECTED_LANES;
+  int bin_count = 6 * EXPECTED_LANES;
 
   // a variable loop bound, because Verilator copies a constant 64-step loop into every caller
   int word_count = 64;
@@ -240,6 +254,7 @@ module quenda_corr_tb;
   int session_floor = 0;
   int profiles_done = 0;
   int drops_seen = 0;
+  int dropped[$];
   bit drops_allowed = 1'b0;
   bit no_more_profiles = 1'b1;
   bit latency_rule = 1'b1;
@@ -397,8 +412,13 @@ module quenda_corr_tb;
 
   // stream sink
   // 0 ready, 1 random, 2 low, 3 low for three cycles on the last beat of each channel's packet,
-  // 4 random with no limit
+  // 4 random with no limit, 5 low from the first beat of a profile for its stall budget and
+  // stall_offset more cycles, stall_profiles times
   int ready_mode = 0;
+  int stall_profiles = 0;
+  int stall_offset = 0;
+  int stall_left = 0;
+  int stall_lengths[$];
   int last_wait = 0;
   int last_held[2] = '{0, 0};
   int ready_percent = 60;
@@ -655,6 +675,7 @@ module quenda_corr_tb;
       fail($sformatf("interval %0d has no profile", next_interval));
     if (interval >= profile_limit)
       fail($sformatf("a profile arrived for interval %0d, which DROP_COUNT counts as dropped (Accumulator buffers and dropped intervals)", interval));
+    for (int skipped = next_interval; skipped < interval; skipped++) dropped.push_back(skipped);
     drops_seen = drops_seen + interval - next_interval;
     total_drops = total_drops + interval - next_interval;
 
@@ -790,6 +811,16 @@ module quenda_corr_tb;
     previous_last = m_axis_tlast;
   endfunction
 
+  // The profile of an interval must have left its buffer before the buffer of the interval after
+  // next is chosen, at the choice that follows the next interval's last sample. The budget is the
+  // number of cycles that m_axis_tready can be low from the first beat, with the beats back to back
+  // after it. Samples come every spacing cycles.
+  function automatic int stall_budget(int interval);
+    longint choice;
+    choice = sample_edge[(interval + 1) * interval_samples - 1] + interval_samples * spacing + CHOICE_AFTER_LAST;
+    return int'(choice - (cycle + 1) - 2 * bin_count);
+  endfunction
+
   always @(negedge clk) begin
     bit ready;
     ready = 1'b1;
@@ -803,6 +834,16 @@ module quenda_corr_tb;
       ready = 1'b0;
     end else if (ready_mode == 4) begin
       ready = random_below(100) < ready_percent;
+    end else if (ready_mode == 5) begin
+      if (sink_armed && m_axis_tvalid && got.size() == 0 && !first_seen && stall_profiles > 0) begin
+        stall_left = stall_budget(next_interval) + stall_offset;
+        stall_lengths.push_back(stall_left);
+        stall_profiles = stall_profiles - 1;
+      end
+      if (stall_left > 0) begin
+        ready = 1'b0;
+        stall_left = stall_left - 1;
+      end
     end else if (ready_mode == 3) begin
       if (m_axis_tvalid && got.size() % bin_count == bin_count - 1 && last_wait < 3) begin
         ready = 1'b0;
@@ -1134,6 +1175,7 @@ module quenda_corr_tb;
     session_floor = history.size() - 1;
     profiles_done = 0;
     drops_seen = 0;
+    dropped = {};
     no_more_profiles = 1'b0;
     previous_profile_end = 0;
     kept = {};
@@ -1180,9 +1222,10 @@ module quenda_corr_tb;
     reg_read(ID, value);
     if (value[31:16] != 16'h5143)
       fail($sformatf("ID reads 0x%08h, expected 0x5143 in bits 31:16 (Registers)", value));
+    if (value[7:0] != 8'(EXPECTED_LANES))
+      fail($sformatf("ID reads 0x%08h, whose LANES (bits 7:0) is %0d, expected %0d for the level that the bench was built for (Registers)",
+                     value, value[7:0], EXPECTED_LANES));
     lanes = value[7:0];
-    if (lanes < 48 || lanes > 64)
-      fail($sformatf("ID gives LANES = %0d, outside 48 to 64", lanes));
     bin_count = 6 * lanes;
   endtask
 
@@ -1443,6 +1486,79 @@ module quenda_corr_tb;
     read_status_until($realtime + 50.0 * RING_PERIOD, "a STOP in a dropped interval");
     ready_mode = 0;
   endtask
+
+  // Stalls at the shortest interval against the buffer choice. Below the budget, four profiles in a
+  // row are each held from their first beat for 30 cycles less than their budget, and every
+  // interval must have its profile. Above it, one profile is held 70 cycles past its budget, so the
+  // interval after next finds its buffer still draining and must be dropped alone, counted in
+  // DROP_COUNT and DROPPED, with the code phase kept for the profiles after it.
+  localparam string STALL_RULE = "Accumulator buffers and dropped intervals";
+
+  task automatic run_stall_budget(input bit above);
+    Setting setting;
+    int length;
+    int stalled;
+    int wanted;
+    longint choice;
+    bit [31:0] drop_count;
+    bit [31:0] value;
+    string side;
+    length = 64 << random_below(3);
+    setting = random_setting(length, 256 / length);
+    setup_setting(setting);
+    expect_register(DROP_COUNT, 32'hFFFF, 32'h0, "DROP_COUNT is 0 after a core reset");
+    start_core(100000);
+    wait_intervals(2, 2 * 1536 + 3000, "stall budget, m_axis_tready high");
+
+    wanted = above ? 1 : 4;
+    stalled = next_interval;
+    stall_lengths = {};
+    stall_offset = above ? 70 : -30;
+    stall_profiles = wanted;
+    drops_allowed = above;
+    ready_mode = 5;
+    while (!first_seen) @(negedge clk);
+    expect_register(STICKY, DROPPED | OVERRUN, 32'h0, "no drop before the stalled profile's buffer is chosen again");
+    expect_register(DROP_COUNT, 32'hFFFF, 32'h0, "no drop before the stalled profile's buffer is chosen again");
+
+    // STATUS read through the stalls, and the drop seen in the registers within 20 ring_clk cycles of the choice
+    while (samples.size() < (stalled + 2) * 256) reg_read(STATUS, value);
+    choice = sample_edge[(stalled + 2) * 256 - 1] + CHOICE_AFTER_LAST;
+    while (cycle < choice + 40) reg_read(STATUS, value);
+    if (above) begin
+      repeat (20) @(negedge ring_clk);
+      reg_read(DROP_COUNT, drop_count);
+      if (drop_count[15:0] != 16'd1)
+        fail($sformatf("DROP_COUNT reads %0d after interval %0d's profile was held %0d cycles from its first beat, %0d past its budget, expected 1 (%s)",
+                       drop_count[15:0], stalled, stall_lengths[0], stall_offset, STALL_RULE));
+      expect_register(STICKY, DROPPED | OVERRUN, DROPPED, {"a dropped interval sets DROPPED (", STALL_RULE, ")"});
+      reg_write(STICKY, DROPPED);
+      expect_register(STICKY, DROPPED, 32'h0, "DROPPED clears when written with 1");
+      expect_register(DROP_COUNT, 32'hFFFF, 32'h1, "DROP_COUNT is not cleared with STICKY");
+    end
+
+    wait_intervals(stalled + 6, 6 * 1536 + 3000, "stall budget, after the stalls");
+    samples_wanted = (samples.size() / 256 + 1) * 256;
+    wait_intervals(samples_wanted / 256, 2 * 1536 + 3000, "stall budget, the last interval");
+    if (stall_lengths.size() != wanted)
+      fail($sformatf("%0d of %0d profiles were held", stall_lengths.size(), wanted));
+    side = above ? "past" : "within";
+    foreach (stall_lengths[index])
+      $display("note: the profile of interval %0d was held %0d cycles from its first beat, %0d cycles %s its budget",
+               stalled + index, stall_lengths[index], above ? stall_offset : -stall_offset, side);
+
+    if (above) begin
+      if (dropped.size() != 1 || dropped[0] != stalled + 2)
+        fail($sformatf("interval %0d's profile was held past its budget, and %0d intervals had no profile (the first %0d), expected interval %0d alone (%s)",
+                       stalled, dropped.size(), dropped.size() > 0 ? dropped[0] : -1, stalled + 2, STALL_RULE));
+      expect_register(DROP_COUNT, 32'hFFFF, 32'h1, {"one interval dropped since the core reset (", STALL_RULE, ")"});
+    end else begin
+      expect_register(DROP_COUNT, 32'hFFFF, 32'h0, {"stalls within the budget drop no interval (", STALL_RULE, ")"});
+    end
+    expect_register(STICKY, DROPPED | OVERRUN, 32'h0, "no drop or overrun after the stalls");
+    ready_mode = 0;
+  endtask
+
 
   task automatic check_reset_values(input bit running);
     wait_status(~(ACTIVE_BUFFER | PROFILE_BUSY), running ? RUNNING : 32'h0, 30, "Register reset values, with the core status copied in");
@@ -2269,7 +2385,9 @@ module quenda_corr_tb;
     bit [63:0] code_words [0:63];
     int handle;
     int length;
+    // the 48-lane case in the folder itself, any other lane count's in a folder of its own
     if (!$value$plusargs("model_case_dir=%s", folder)) folder = "tests/cases";
+    if (lanes != 48) folder = $sformatf("%s/lanes_%0d", folder, lanes);
     foreach (names[n]) begin
       handle = $fopen({folder, "/model_case_", names[n], ".hex"}, "r");
       if (handle == 0) fail($sformatf("the model case file %s/model_case_%s.hex cannot be read", folder, names[n]));
@@ -2283,9 +2401,10 @@ module quenda_corr_tb;
     $readmemh({folder, "/model_case_code.hex"}, code_words);
     $readmemh({folder, "/model_case_samples.hex"}, case_samples);
     $readmemh({folder, "/model_case_profile.hex"}, case_profile);
-    if (config_words[5] == {64{1'b1}} || config_words[0] > 63 || config_words[1] > 63 || config_words[2] > 4095
-        || config_words[5] < 48 || config_words[5] > 64)
+    if (config_words[5] == {64{1'b1}} || config_words[0] > 63 || config_words[1] > 63 || config_words[2] > 4095)
       fail("the model case configuration file does not hold six valid lines");
+    if (config_words[5] != 64'(lanes))
+      fail($sformatf("the model case in %s was made for %0d lanes, and ID gives LANES %0d", folder, config_words[5], lanes));
     setting = new();
     setting.copy_from(pending_config);
     setting.length = 64 * (int'(config_words[0]) + 1);
@@ -2303,8 +2422,8 @@ module quenda_corr_tb;
     if (case_profile[6 * config_words[5] - 1][66:64] != 3'b100 || case_profile[12 * config_words[5] - 1][66:64] != 3'b101)
       fail("the model case profile file does not end each channel's packet with tlast (give each line tlast and tuser in its first digit)");
     $display("note: model case L %0d M %0d offset %0d", setting.length, setting.repetitions, setting.offset);
-    if (lanes == int'(config_words[5])) case_check = 1'b1;
-    else $display("note: LANES is %0d and the model case was made for %0d, so the profiles are checked against the bench's own reference only", lanes, int'(config_words[5]));
+    $display("note: model case of %0d lanes from %s", lanes, folder);
+    case_check = 1'b1;
     setup_setting(setting);
     pattern = 2;
     start_core(2 * length);
@@ -2501,7 +2620,9 @@ module quenda_corr_tb;
     int owed_reads;
     int across_before;
     latency_rule = 1'b0;
-    ready_percent = 60;
+    // about 960 cycles a profile (60 % at 48 lanes), so that it has gone before the next interval's
+    // last sample whatever the lane count
+    ready_percent = 2 * bin_count * 100 / 960;
     ready_mode = 4;
     for (int round = 0; round < 2; round++) begin
       string what;
@@ -2562,6 +2683,8 @@ module quenda_corr_tb;
     release_core_reset();
     junk = 1'b0;
     ready_mode = 0;
+    stall_profiles = 0;
+    stall_left = 0;
     ready_percent = 60;
     latency_rule = 1'b1;
     drops_allowed = 1'b0;
@@ -2581,6 +2704,8 @@ module quenda_corr_tb;
     ring_rst_n = 1'b0;
     junk = 1'b0;
     ready_mode = 0;
+    stall_profiles = 0;
+    stall_left = 0;
     ready_percent = 60;
     latency_rule = 1'b1;
     drops_allowed = 1'b0;
@@ -2668,6 +2793,8 @@ module quenda_corr_tb;
       "drain_stop": run_drain_stop();
       "stop_single": run_stop_single(1'b0);
       "stop_wait": run_stop_single(1'b1);
+      "stall_budget_below": run_stall_budget(1'b0);
+      "stall_budget_above": run_stall_budget(1'b1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
