@@ -112,3 +112,9 @@ scheme = "qualified"
 from = ["u_corr.u_ring_bridge.status_hold"]
 reason = "the status snapshot is loaded in clk only while no status request is out, held until its acknowledge, and read on the ring side only when the synchronized status request captures it"
 
+
+# the hold slack that the block keeps for the integrator beyond the 0.05 ns uncertainty, in every
+# mode and corner, as quenda_corr keeps it
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
