@@ -537,7 +537,7 @@ check-floorplan-bad: $(PLACE_DEF)
 check_flow = export CHECK_DEF=$(1) CHECK_SDC_DIR=$(2); $(call run_layout,flow/check_flow.tcl,$(3))
 
 check-flow: $(PLACE_DEF)
-	@$(call check_flow,$(PLACE_DEF),constraints,$(PLACE_DIR)/check_flow.log); \
+	@$(call check_flow,$(PLACE_DEF),$(CONSTRAINTS_DIR),$(PLACE_DIR)/check_flow.log); \
 	  status=$$?; grep -E "^(PASS|FAIL)|^check_flow" $(PLACE_DIR)/check_flow.log || tail -n 30 $(PLACE_DIR)/check_flow.log; exit $$status
 
 # each planted fault must fail its own check: $(call expect_failure,NAME,DEF,SDC_DIR,FAIL LINE); the
@@ -550,21 +550,21 @@ expect_failure = if TIMING_MODES=func $(call check_flow,$(2),$(3),$(BAD_DIR)/$(1
 
 check-flow-bad: $(PLACE_DEF)
 	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)/unconstrained $(BAD_DIR)/unmatched
-	@cp constraints/*.sdc $(BAD_DIR)/unconstrained/ && cp constraints/*.sdc $(BAD_DIR)/unmatched/
-	@sed -i '/set_output_delay.*m_axis_tdata/d' $(BAD_DIR)/unconstrained/mission.sdc
-	@sed -i 's/get_ports m_axis_tready/get_ports m_axis_tready_n/' $(BAD_DIR)/unmatched/mission.sdc
+	@cp -r constraints $(BAD_DIR)/unconstrained/ && cp -r constraints $(BAD_DIR)/unmatched/
+	@sed -i '/set_output_delay.*m_axis_tdata/d' $(BAD_DIR)/unconstrained/constraints/mission.sdc
+	@sed -i 's/get_ports m_axis_tready/get_ports m_axis_tready_n/' $(BAD_DIR)/unmatched/constraints/mission.sdc
 	@sed -E '/u_code_mem1\.u_macro RM_/ s/\( [0-9]+ [0-9]+ \)/( 0 0 )/' $(PLACE_DEF) > $(BAD_DIR)/macro.def
 	@sed -E 's/ \( \* VDDARRAY! \)//' $(PLACE_DEF) > $(BAD_DIR)/supply.def
-	@sed -E 's/ \( u_mbist_sync\.stage_2\$$_DFF_PP0_ CLK \)//' $(PLACE_DEF) > $(BAD_DIR)/clock.def
+	@sed -E 's/ \( $(subst .,\.,$(INSTANCE_PREFIX))u_mbist_sync\.stage_2\$$_DFF_PP0_ CLK \)//' $(PLACE_DEF) > $(BAD_DIR)/clock.def
 	@! cmp -s $(PLACE_DEF) $(BAD_DIR)/macro.def && ! cmp -s $(PLACE_DEF) $(BAD_DIR)/supply.def \
 	  && ! cmp -s $(PLACE_DEF) $(BAD_DIR)/clock.def \
-	  && ! cmp -s constraints/mission.sdc $(BAD_DIR)/unconstrained/mission.sdc \
-	  && ! cmp -s constraints/mission.sdc $(BAD_DIR)/unmatched/mission.sdc || { echo "a fault was not planted"; exit 1; }
-	@$(call expect_failure,unconstrained,$(PLACE_DEF),$(BAD_DIR)/unconstrained,endpoints func)
-	@$(call expect_failure,unmatched,$(PLACE_DEF),$(BAD_DIR)/unmatched,constraints func)
-	@$(call expect_failure,macro,$(BAD_DIR)/macro.def,constraints,macros)
-	@$(call expect_failure,supply,$(BAD_DIR)/supply.def,constraints,supply pins)
-	@$(call expect_failure,clock,$(BAD_DIR)/clock.def,constraints,clocks func)
+	  && ! cmp -s constraints/mission.sdc $(BAD_DIR)/unconstrained/constraints/mission.sdc \
+	  && ! cmp -s constraints/mission.sdc $(BAD_DIR)/unmatched/constraints/mission.sdc || { echo "a fault was not planted"; exit 1; }
+	@$(call expect_failure,unconstrained,$(PLACE_DEF),$(BAD_DIR)/unconstrained/$(CONSTRAINTS_DIR),endpoints func)
+	@$(call expect_failure,unmatched,$(PLACE_DEF),$(BAD_DIR)/unmatched/$(CONSTRAINTS_DIR),constraints func)
+	@$(call expect_failure,macro,$(BAD_DIR)/macro.def,$(CONSTRAINTS_DIR),macros)
+	@$(call expect_failure,supply,$(BAD_DIR)/supply.def,$(CONSTRAINTS_DIR),supply pins)
+	@$(call expect_failure,clock,$(BAD_DIR)/clock.def,$(CONSTRAINTS_DIR),clocks func)
 
 # sign-off's early run on the placed design: constraints of every mode against the limits
 EARLY_DIR := $(FLOW_DIR)/early
