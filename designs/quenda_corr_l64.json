@@ -71,7 +71,7 @@
       "+test=bist,bist:2",
       "+test=overrun,overrun:2",
       "+test=hadamard,hadamard:2",
-      "+test=long_range,long_range:2",
+      "+test=long_range,commit_at_start,long_range:2,commit_at_start:2",
       "+test=model_case,workload:2"
     ],
     "timescale": "1ns/1ps",

@@ -2324,6 +2324,65 @@ module quenda_corr_tb;
     end
   endtask
 
+  // A commit that is free when a START reaches the core, while the stopped interval's last segment
+  // is still replayed, so that the first interval of the new start is chosen with it. No sample comes
+  // until a ring reset has cleared COMMIT_PENDING and a second commit, with the other channel 0 sign
+  // row, has been accepted. The documents do not say which of the two the first interval takes,
+  // since its replay is more than 64 cycles away, but it must take one of them whole. With kept the
+  // second must then be used by the next interval, which the RTL of release 1.4 does not do: it
+  // clears COMMIT_PENDING and keeps the first.
+  task automatic run_commit_at_start(input bit kept);
+    Setting first;
+    Setting second;
+    Setting third;
+    bit [31:0] value;
+    bit lost;
+    int length;
+    length = 64 << random_below(3);
+    first = random_setting(length, 256 / length);
+    setup_setting(first);
+    start_core(3 * 256);
+    wait_samples(2 * 256 + 60 + random_below(60));
+    second = random_setting(length, 256 / length);
+    write_config(second);
+    commit(1'b0);
+    reg_write(COMMAND, STOP);
+    wait_samples(3 * 256);
+    wait_status(RUNNING, 32'h0, 30, "STOP: RUNNING clears after the last sample of the interval");
+    reg_write(COMMAND, START);
+    wait_intervals(3, 3000, "commit at start, the stopped interval");
+    wait_status(RUNNING, RUNNING, 30, "Commands: START sets RUNNING");
+    reg_read(STATUS, value);
+    if (!(value & COMMIT_PENDING))
+      fail($sformatf("STATUS reads 0x%03h after the START with no sample taken, so the commit was taken before the START and the case missed its window (Commit and code swap)",
+                     value));
+    begin_session(256);
+
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    release_ring_reset();
+    third = random_setting(length, 256 / length);
+    third.sign0 = ~second.sign0;
+    write_config(third);
+    commit(1'b0);
+    history[history.size() - 1].uncertain = 1'b1;
+    repeat (20 + random_below(100)) @(negedge ring_clk);
+
+    report_takes = 1'b1;
+    samples_wanted = 2 * 256;
+    feeding = 1'b1;
+    wait_intervals(2, 2 * 1536 + 3000, "commit at start");
+    reg_read(STATUS, value);
+    lost = history[session_floor].offset != third.offset || history[session_floor].sign0 != third.sign0;
+    $display("note: interval 0 took the commit %s, and the commit accepted after the ring reset was %s, with COMMIT_PENDING %0d",
+             session_floor == history.size() - 1 ? "accepted after the ring reset" : "free at the START",
+             lost ? "not used by interval 1" : "used by interval 1", value[2]);
+    if (kept && lost)
+      fail($sformatf("STATUS reads 0x%03h, and interval 1 did not use the commit accepted after the ring reset (Commit and code swap)", value));
+    expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
+  endtask
+
   task automatic run_long_range();
     Setting setting;
     int gap;
@@ -2789,6 +2848,8 @@ module quenda_corr_tb;
       "overrun": run_overrun();
       "hadamard": run_hadamard();
       "long_range": run_long_range();
+      "commit_at_start": run_commit_at_start(1'b0);
+      "commit_at_start_kept": run_commit_at_start(1'b1);
       "model_case": run_model_case();
       "drain_stop": run_drain_stop();
       "stop_single": run_stop_single(1'b0);
