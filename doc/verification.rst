@@ -10,12 +10,16 @@ others take ``+seed`` (1 if not given), and a case whose seed differs from that
 of the case before it starts from both resets, as at power-up. The runs are
 listed under Verification in the design specification. Sign-off builds the same bench on
 the RTL, measures line and branch coverage over all runs, and draws mutants of
-the RTL that the runs must catch.
+the RTL that the runs must catch. The 64-lane derivative ``quenda_corr_l64`` is
+verified by the same bench, built for it through two defines (`The 64-lane
+derivative`_).
 
 The bench also runs in the four-state simulator on any tree of RTL:
 ``make bench-tree BENCH_TREE=DIR`` runs every run of ``design.json`` on the
 files of ``DIR/rtl`` (``BENCH_TESTS`` and ``BENCH_SEEDS`` choose runs and
 seeds), for an export of a commit's ``rtl/`` or a copy with a planted fault.
+With ``DESIGN=quenda_corr_l64`` this and every other bench target reads
+``designs/quenda_corr_l64.json`` instead.
 
 Release 1.1: packets and revision
 ---------------------------------
@@ -854,3 +858,367 @@ in control logic, the survivors were 1, 2 and 17, and 95 and 102, and mutant
 101 was set aside by rule and redrawn, as in the record run of release 1.3.
 The mutants of the new logic are covered under `Release 1.4: PROFILE_BUSY from
 the last sample`_.
+
+The 64-lane derivative
+----------------------
+
+``quenda_corr_l64`` (``rtl/derivatives/quenda_corr_l64.sv``) instantiates
+``quenda_corr`` with ``LANES`` 64 and the same ports. A profile has 384 bins a
+channel, 768 beats in all, and ``ID`` reads 0x51430440. The testbench and the
+benches of ``tests/`` are built for one level at a time, selected by two
+defines that the bench of each design file gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Define
+     - ``design.json`` (none given)
+     - ``designs/quenda_corr_l64.json``
+   * - ``DUT``
+     - ``quenda_corr``
+     - ``quenda_corr_l64``
+   * - ``EXPECTED_LANES``
+     - 48
+     - 64
+
+The make targets of ``tests/tests.mk`` read the design file of the level that
+``DESIGN`` selects and pass its defines to the simulator (``BENCH_DEFINES``).
+For ``quenda_corr`` they give no define, and every command line is the one of
+release 1.4 (compared with ``make -n`` for every bench and gate-level target).
+
+Lane count
+~~~~~~~~~~
+
+Every run reads ``ID`` at power-up, and again when a case with another seed
+starts from both resets, and fails unless ``LANES`` equals ``EXPECTED_LANES``,
+with ``ID reads 0x51430430, whose LANES (bits 7:0) is 48, expected 64 for the
+level that the bench was built for``. The bench of release 1.4 took any count
+from 48 to 64, and ``model_case`` fell back to the bench's own reference when
+its case was made for another count. Neither is left.
+
+``make bench-lanes-bad`` builds the bench on the RTL files of ``design.json``
+with ``EXPECTED_LANES=64`` in the four-state simulator, runs ``workload`` and
+passes only if the run fails with that message. ``make bench-lanes`` builds the
+bench of each level from its design file and runs ``model_case``, which must
+pass. CI runs both, about 4 seconds together.
+
+Model case
+~~~~~~~~~~
+
+``model/make_case.py --lanes 64`` writes the case of 64 lanes into
+``tests/cases/lanes_64``, and the first line of each file names that command.
+``model_case`` reads the case of its lane count, ``tests/cases`` at 48 lanes
+and ``tests/cases/lanes_N`` otherwise, and fails if the configuration file
+gives another count. The files of the 48-lane case are unchanged, and ``make
+model-test`` checks both cases against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 48 lanes
+     - 64 lanes
+   * - ``L``, ``M``, ``OFFSET``
+     - 256, 2, 37
+     - 512, 2, 200
+   * - Echoes (bin, sign row)
+     - 200, channel 0
+     - 200, channel 0; 330, channel 1
+   * - Beats compared
+     - 1,152
+     - 1,536
+
+At 64 lanes the bins span 384 chips. With a code of 256 chips each bin from 256
+on has the partial sums of the bin 256 below it and differs from it only by
+the sign of the neighbouring repetition, and with the rows of the 48-lane case
+the two were equal, so bins 288 to 383 would only have repeated bins 32 to 127.
+The 64-lane case therefore uses a code of 512 chips. Its offset takes bins 312
+to 383 past ``L``, and the echo at bin 330 (``r`` = 530) shows in the upper
+bins alone. ``tests/test_model.py`` holds the files to the model, the echo of
+channel 1 to bin 330, and every bin from 256 on apart from the one 256 below
+it.
+
+Seen to fail, on copies of the case folder: one bit of bin 330 of channel 1
+changed in the profile file failed with ``model case interval 0, beat 714
+(channel 1 bin 330)``, and the 48-lane configuration file in the 64-lane
+folder failed with ``the model case ... was made for 48 lanes, and ID gives
+LANES 64``.
+
+Stall budget
+~~~~~~~~~~~~
+
+The interface specification (Accumulator buffers and dropped intervals) drops
+an interval whose buffer, chosen with its context, is still draining. The
+buffer of interval ``i + 2`` is the one that interval ``i`` filled, and it is
+chosen at the start of the last group of the replay of interval ``i + 1``'s
+last segment. At the shortest interval, with ``m_axis_tready`` high from the
+profile's first beat on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Step, from the last sample of interval ``i``
+     - 48 lanes
+     - 64 lanes
+   * - Last sample of interval ``i + 1`` (256 samples, six cycles each)
+     - 1,536
+     - 1,536
+   * - Buffer choice of interval ``i + 2``: replay start 2, five groups 320
+     - 1,858
+     - 1,858
+   * - First beat of interval ``i``'s profile (measured)
+     - 442
+     - 458
+   * - Profile (``2*BINS`` beats)
+     - 576
+     - 768
+   * - Cycles that ``m_axis_tready`` may be low from the first beat
+     - 840
+     - 632
+
+The bench works out the budget of each stalled profile at its first beat,
+from the times of its samples, the choice rule and the profile length, so it
+follows the lane count and the measured latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - Stimulus and checks
+   * - ``stall_budget_below``
+     - ``L*M`` = 256, with ``L`` of 64, 128 or 256 from the seed. After two
+       profiles with ``m_axis_tready`` high, four profiles in a row are each
+       held from their first beat for 30 cycles less than the budget (602
+       cycles at 64 lanes), with ``STATUS`` read back to back through the
+       first two. The run allows no drop: every interval must have its
+       profile, whole and equal to the reference, and ``DROP_COUNT``,
+       ``DROPPED`` and ``OVERRUN`` read 0 before the first stall and at the
+       end.
+   * - ``stall_budget_above``
+     - The same with one profile held 70 cycles past the budget (702 cycles).
+       ``DROP_COUNT`` and ``STICKY`` read 0 at the start of the stall. 40
+       ``clk`` and then 20 ``ring_clk`` cycles after the choice,
+       ``DROP_COUNT`` must read 1 and ``DROPPED`` be set, and after a write
+       of 1 ``DROPPED`` reads 0 while ``DROP_COUNT`` keeps 1. Interval
+       ``i + 2`` must be the only one without a profile, the profiles after
+       it must match the reference on their own samples, so the code phase
+       is kept, and at the end ``DROP_COUNT`` still reads 1 with ``DROPPED``
+       and ``OVERRUN`` clear.
+
+A copy of the bench that took the offset from a plusarg placed the RTL's limit
+exactly at the budget on seeds 1 and 2: a profile held 631 cycles kept every
+interval, and one held 632 cycles dropped interval ``i + 2``. At those offsets
+``stall_budget_below`` failed on the first profile after the drop (``profile
+mismatch``) and ``stall_budget_above`` failed with ``DROP_COUNT reads 0``.
+Both tests pass at 48 lanes as well, where the budget is 840 cycles, but
+``design.json`` keeps its runs.
+
+Commit at a START
+~~~~~~~~~~~~~~~~~
+
+``commit_at_start`` was written for mutant 108 of the derivative's draw
+(`Mutants of the derivative`_). A commit with new settings is written in the
+last interval of a session, after that interval's context was chosen, and a
+``STOP`` ends the session there. A ``START`` follows as soon as ``RUNNING``
+reads 0, while the stopped interval's last segment is still replayed, so the
+commit is still free when the ``START`` reaches the core and the first
+interval of the new start is chosen with it. ``STATUS`` must then show
+``COMMIT_PENDING``, since no replay has started, or the case missed its
+window. No sample is sent until a ring reset has cleared ``COMMIT_PENDING``
+and a second commit, with every bit of the channel 0 sign row inverted, has
+been accepted. The first interval's replay is then more than 64 cycles away,
+and the documents do not say which of the two commits it takes, so the run
+accepts either, but only whole: the profile must match the reference of one
+of them.
+
+``commit_at_start_kept``, in no run, also demands that the second commit be
+used by the next interval. It fails on every seed from 1 to 8 at both levels
+(``make DESIGN=quenda_corr_l64 bench-tree BENCH_TESTS=commit_at_start_kept
+BENCH_SEEDS="1 2 3 4 5 6 7 8"``) with ``interval 1 did not use the commit
+accepted after the ring reset``. The first interval took the first commit on
+every seed, ``COMMIT_PENDING`` reads 0 from the replay of that interval on,
+and in a longer copy of the case none of six intervals used the second commit.
+The ring side thus shows the second commit taken once the core takes the
+first, and the second is lost. The interface
+specification (Commit and code swap) does not allow this, and the RTL is that
+of release 1.4 as well. It is left open for the RTL (`Known weaknesses`_).
+
+Runs
+~~~~
+
+``designs/quenda_corr_l64.json`` runs the twelve entries of ``design.json``,
+with the two stall tests and their seed 2 in the entry of ``stalls``
+(``+test=stalls,stall_budget_below,stall_budget_above,stalls:2,stall_budget_below:2,stall_budget_above:2``)
+and ``commit_at_start`` (`Commit at a START`_) in that of ``long_range``
+(``+test=long_range,commit_at_start,long_range:2,commit_at_start:2``).
+
+``stop_single`` and ``stop_wait`` hold ``m_axis_tready`` random at
+``2*BINS*100/960`` percent, 60 % at 48 lanes as before and 80 % at 64, so that
+the profile before the stopped interval is sent in about 960 cycles, before
+that interval's last sample. At 60 % the 768 beats were still on the stream at
+that sample, and ``stop_single`` failed its own demand for a read judged
+across it.
+
+Results at commit 4128e82, by the sign-off command in Verilator, on a machine
+shared with layout runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/quenda_corr_l64.toml --only lock,design,bench``
+     - PASS, 16 of 16 bench items, 13.7 s of simulation for the twelve runs
+       (latency 458 cycles, 6 cycles a sample); 10.4 s before
+       ``commit_at_start`` was added, on a quieter machine
+   * - ``signoff run signoff/quenda_corr.toml --only lock,design,bench``
+     - PASS, 10.3 s of simulation, with the summary lines and beat checksums
+       of the bench of release 1.4 in every run
+   * - ``signoff run signoff/quenda_corr_l64.toml --only coverage,mutants``
+     - PASS in 640 s: lines 98.7 % (1,180 of 1,195), branches 97.4 % (447
+       of 459), mutants 28 of 30 over all modules and 20 of 20 in control
+       logic
+   * - ``make model-test``
+     - 74 passed, both cases unchanged
+   * - ``make bench-lanes``, ``make bench-lanes-bad``
+     - Pass (model case at both levels, and the ID failure)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Run of ``designs/quenda_corr_l64.json``
+     - Seconds
+   * - ``workload``
+     - 0.27
+   * - ``alignment``
+     - 2.34
+   * - ``reconfig``
+     - 1.75
+   * - ``stalls`` with the stall budget tests
+     - 1.90
+   * - ``ring``
+     - 0.56
+   * - ``core_reset``, ``drain_stop``, ``stop_wait``, ``stop_single``
+     - 2.01
+   * - ``ring_reset``
+     - 0.64
+   * - ``bist``
+     - 1.02
+   * - ``overrun``
+     - 0.33
+   * - ``hadamard``
+     - 0.60
+   * - ``long_range`` with ``commit_at_start``
+     - 1.85
+   * - ``model_case``, ``workload:2``
+     - 0.46
+   * - All twelve
+     - 13.7 of 40
+
+Mutants of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw over the derivative differs from that of ``quenda_corr``, because
+every instance path starts with ``u_corr``. Fifteen mutants were set aside by
+rule and redrawn, and two in control logic were proved to change no output.
+The first run, before ``commit_at_start``, left three survivors; mutant 108 is
+now caught by that case on both seeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Port effect and test
+   * - 0
+     - ``ring_node.sv:146``: bit 3 of the 0 that ``ring_out_data`` takes
+       while no byte is sent is inverted, so it reads 0x08.
+     - Only ``ring_out_data`` while ``ring_out_valid`` is low. The interface
+       specification gives no value for it, so the bench does not judge it.
+   * - 19
+     - ``lane_array.sv:33``: the shadow chain's clock gate is enabled in every
+       cycle.
+     - None. At 64 lanes the chain shifts in every cycle of a replay, and a
+       shift outside a replay moves bins that have already left, which the
+       next load overwrites. The sign-off command's proof did not finish.
+   * - 108
+     - ``replay_sequencer.sv:739``: the channel 0 sign row is copied from the
+       bridge in every cycle instead of at the choice.
+     - Caught by ``commit_at_start``: the first interval takes the other
+       commit's channel 0 sign row with the rest of the first commit.
+
+Gate-level benches
+~~~~~~~~~~~~~~~~~~
+
+``tests/scan_shift_tb.sv``, ``tests/bist_tb.sv`` and ``tests/xcheck_tb.sv``
+instantiate ``DUT``, and ``bist_tb`` also reads ``ID`` and fails unless
+``LANES`` is ``EXPECTED_LANES``. With ``DESIGN=quenda_corr_l64`` the targets
+take:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``quenda_corr_l64``
+   * - ``GATE_NETLIST``
+     - ``$(FLOW_DIR)/final/quenda_corr_l64.v``, in
+       ``build/quenda_corr_l64/flow``
+   * - ``SCAN_RECORD``
+     - ``$(FLOW_DIR)/cts/scan_chains.txt``, the chains as the clock tree stage
+       orders them, since the derivative is a layout of its own and has no
+       metal-only change
+   * - Flop of ``xcheck-netlist-bad``
+     - ``u_corr.u_core.u_profile_drain.m_axis_tvalid$_DFF_PP0_``
+   * - RTL targets (``xcheck``, ``sram-rule``, ``bist-faults``)
+     - The files of ``designs/quenda_corr_l64.json``
+
+The derivative has no final netlist yet. A copy of its synthesized netlist
+passed ``bist-netlist`` (march in 5,136 cycles, ``ID`` 0x51430440),
+``bist-netlist-faults`` and ``xcheck-netlist``, and ``bist-netlist-bad`` and
+``xcheck-netlist-bad`` failed it as expected. The placed netlist of a
+derivative build, with its ``place/scan_chains.txt`` and spare list, passed
+``scan-shift`` on eight chains of 1,027 and 1,028 flip-flops (8,218 in all,
+107 spare flip-flops), and ``scan-shift-bad`` failed chains 0 and 1 for the
+swapped inputs and chain 6 alone for the cut. The RTL targets pass on the
+derivative's files. On ``quenda_corr``'s synthesized netlist the gate-level
+targets gave the output of release 1.4 with one line more, ``bist_tb``'s
+``PASS ID read 0x51430430``, and built with ``EXPECTED_LANES=64`` that bench
+failed on it with ``FAIL ID read 0x51430430``.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The budget rests on the design specification's moment of the buffer choice
+  (Context and commit timing), which the interface gives only as "about 600
+  cycles" a shortest interval. A later choice would leave
+  ``stall_budget_below`` passing with more margin, and the read of
+  ``DROP_COUNT`` in ``stall_budget_above`` is timed from it.
+- Each test holds ``m_axis_tready`` low in one block from a profile's first
+  beat. Stalls split over a profile, or that begin before the profile, take
+  the same time from the budget but are not run.
+- The margins are 30 and 70 cycles. The limit measured on this RTL is exactly
+  at the budget, so a change of a few cycles in the latency or the drain is
+  followed, but not one of more than 30 cycles in the choice.
+- A drop in ``stall_budget_below`` fails as a profile mismatch of the next
+  interval, not with a message that names the drop.
+- The second commit of ``commit_at_start`` is lost by the RTL, at both
+  levels, while ``COMMIT_PENDING`` reads 0 (`Commit at a START`_). The run
+  accepts it, because the RTL is frozen, and ``commit_at_start_kept`` shows
+  it. It needs a ring reset between a ``START`` and the first sample of the
+  new start, with a commit chosen but not yet taken.
+- Sign-off runs seeds 1 and 2 of the derivative's bench, and no make target
+  runs its stop cases, ``ring`` or the planted faults of ``profile-busy-bad``
+  on more seeds at 64 lanes.
+- The model case of 64 lanes compares one configuration (``L`` 512, ``M`` 2,
+  offset 200). The other runs compare every bin with the bench's own
+  reference, which follows the interface formula as the model does.
+- ``SCAN_RECORD`` of the derivative assumes that its final netlist keeps the
+  chains of its clock tree stage; it has not been run on a final netlist.
