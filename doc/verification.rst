@@ -1087,6 +1087,13 @@ shared with layout runs:
      - 74 passed, both cases unchanged
    * - ``make bench-lanes``, ``make bench-lanes-bad``
      - Pass (model case at both levels, and the ID failure)
+   * - ``make DESIGN=quenda_corr_l64 bench-tree``, four-state
+     - 12 of 12 pass, 19 s; the two stall tests and ``commit_at_start`` pass
+       on seeds 1 to 8
+   * - ``make DESIGN=quenda_corr_l64 profile-busy profile-busy-bad stop-single
+       stop-single-old bist-start bist-start-bad``
+     - All pass at 64 lanes, each planted fault failing with its message on
+       every seed, 91 s
 
 .. list-table::
    :header-rows: 1
@@ -1214,9 +1221,9 @@ Known weaknesses
   accepts it, because the RTL is frozen, and ``commit_at_start_kept`` shows
   it. It needs a ring reset between a ``START`` and the first sample of the
   new start, with a commit chosen but not yet taken.
-- Sign-off runs seeds 1 and 2 of the derivative's bench, and no make target
-  runs its stop cases, ``ring`` or the planted faults of ``profile-busy-bad``
-  on more seeds at 64 lanes.
+- Sign-off runs seeds 1 and 2 of the derivative's bench. The targets with
+  seeds 1 to 8 pass at 64 lanes when run by hand, but CI runs them for
+  ``quenda_corr`` alone.
 - The model case of 64 lanes compares one configuration (``L`` 512, ``M`` 2,
   offset 200). The other runs compare every bin with the bench's own
   reference, which follows the interface formula as the model does.
