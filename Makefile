@@ -622,13 +622,20 @@ include flow/masks.mk
 
 # the sign-off command's function checks on the sources
 
-FUNCTION_DIR := $(BUILD_DIR)/signoff/function
+FUNCTION_DIR := $(if $(filter quenda_corr_l64,$(DESIGN)),$(BUILD_DIR)/quenda_corr_l64/signoff/function,$(BUILD_DIR)/signoff/function)
 
 signoff-function:
-	@signoff run signoff/quenda_corr.toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
+	@signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
 
-# what CI runs, the test command of the README
+# what CI runs for the derivative: its four-state reset check, its sign-off function checks, its
+# flow through placement with the flow and floorplan checks, equivalence and the early run, and the
+# gate-level checks on its placed netlist
+.PHONY: ci-l64
+ci-l64:
+	@$(MAKE) --no-print-directory DESIGN=quenda_corr_l64 xcheck signoff-function ci-flow ci-gates
+
+# what CI runs, the test command of the README: both levels
 
 .PHONY: ci signoff-function
-ci: model-test xcheck xcheck-bad sram-rule sram-rule-bad bist-start bist-start-bad bist-faults signoff-function ci-flow ci-gates
-	@echo "ci: model tests, four-state checks, sign-off function checks, the flow through placement and the gate-level checks passed"
+ci: model-test xcheck xcheck-bad sram-rule sram-rule-bad bist-start bist-start-bad bist-faults signoff-function ci-flow ci-gates ci-l64
+	@echo "ci: model tests, four-state checks, sign-off function checks, the flow through placement and the gate-level checks passed for quenda_corr and quenda_corr_l64"
