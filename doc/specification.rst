@@ -948,15 +948,18 @@ macros are.
 
 The outline is computed as for ``quenda_corr`` (`Outline`_), from the
 derivative's own netlist after scan insertion: a ratio of 1.6 and a starting
-utilization of 52% over the core less the 150 x 150 um keep-out. The outline
-and the tap positions that go with it are fixed at the derivative's first full
-pass and given in its run record (``runs/l64_r01_first_pass.rst``). The
-keep-out, the pin edges, the layers and the regions are those of
-``quenda_corr``, and the taps follow the grid rule below.
+utilization of 52% over the core less the 150 x 150 um keep-out. At the first
+full pass (run l64-r01) the netlist after the scan swap held 802,797.6 um2 of
+standard cells beside 1,407,157.6 um2 of macros, which gives a core of
+2,614.56 x 1,632.96 um and a die of 2,633.76 x 1,655.64 um (4,360,558 um2),
+fixed from then on (``CORE_SIZE`` in ``flow/quenda_corr_l64.mk``, derivation in
+``runs/l64_r01_first_pass.rst``). The keep-out, the pin edges, the layers and
+the regions are those of ``quenda_corr``, and the taps follow the grid rule
+below.
 
 The locked limits of the derivative hold a cell count of 76,000, twice the
-planned 38,000 after synthesis, and no goal on the die area, since the outline
-is not yet fixed. The clocks, the port budgets (`Budgets`_), the static drop
+planned 38,000 after synthesis, and no goal on the die area yet; the outline
+above is to be locked as that goal. The clocks, the port budgets (`Budgets`_), the static drop
 (`Power`_) and the testbench's goals on latency and sample spacing are those
 of ``quenda_corr``.
 
@@ -1059,9 +1062,11 @@ The derivative's grid is therefore designed for at least 135 mW:
 - The west taps are weighted toward the lane array, which draws about 40% of
   the estimate.
 
-The current density and the static drop are checked on the derivative's first
-placed database (``runs/l64_r01_first_pass.rst``) before its first sign-off,
-and both are held to the limits of `Power`_ at sign-off.
+Each tap is a TopMetal1 bar along the die's edge across three straps of its
+rail, and it stands where no macro lies under it within 300 um of its edge.
+The current density and the static drop of the derivative's placed and routed
+databases are given in ``runs/l64_r01_first_pass.rst``, and both are held to
+the limits of `Power`_ at sign-off.
 
 Verification at 64 lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~
