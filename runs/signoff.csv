@@ -14,3 +14,18 @@ quenda_corr,setup_slack_ns,0.530536
 quenda_corr,synth_cells,31548
 quenda_corr,timed_endpoints,55504
 quenda_corr,wire_length_um,2.4003e+06
+quenda_corr_l64,bench_cycles_per_sample,6
+quenda_corr_l64,bench_latency_cycles,458
+quenda_corr_l64,cell_area_um2,901662
+quenda_corr_l64,core_area_um2,4.26947e+06
+quenda_corr_l64,die_area_um2,4.36056e+06
+quenda_corr_l64,excepted_endpoints,1240
+quenda_corr_l64,exceptions,13
+quenda_corr_l64,hold_slack_ns,0.064087
+quenda_corr_l64,max_delays_ns,8.333
+quenda_corr_l64,period_ns,8.333
+quenda_corr_l64,power_mw,110.58
+quenda_corr_l64,setup_slack_ns,0.502397
+quenda_corr_l64,synth_cells,38271
+quenda_corr_l64,timed_endpoints,64688
+quenda_corr_l64,wire_length_um,3.35075e+06
