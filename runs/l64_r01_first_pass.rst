@@ -319,6 +319,25 @@ The own checks that follow the run passed: scan shift through the eight chains (
 flops), memory BIST on the final netlist (``mbist_done`` after 5,136 cycles, ``ID`` 0x51430440),
 the two planted BIST faults, the four-state reset check, and current density (above).
 
+Record run
+----------
+
+The record check fails until a run with ``--record`` writes the level's figures into
+``runs/signoff.csv``. ``make DESIGN=quenda_corr_l64 signoff SIGNOFF_FLAGS=--record`` at commit
+c5a0d9d, on the same layout files (no stage was rebuilt) and with the bench's ``commit_at_start``
+run added, took about 27 minutes:
+
+::
+
+  PASS  bench        16 of 16 items passed
+  PASS  mutants      2 of 2 items passed, 361 s
+  PASS  drc          3 of 3 items passed, 1604 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS quenda_corr_l64: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every slack, power and drop figure equalled the first run's, and the own checks passed again.
+The figures it wrote were committed as the quenda_corr_l64 rows of ``runs/signoff.csv``.
+
 Not done or open
 ----------------
 
