@@ -27,6 +27,11 @@ SIM_THREADS ?= 2
 run_gate_level = (cd $(1) && timeout $(SIM_SECONDS) poppy sim --threads $(SIM_THREADS) --top $(2) --seed 1 -DFUNCTIONAL $(sim_defines) -nospecify \
   $(4) $(3) > run.log 2>&1)
 
+# $(call run_activity,OUT_DIR,TOP,SOURCES AND PLUSARGS,VCD): run_gate_level with the kit's models,
+# every signal of the run dumped to VCD
+run_activity = (cd $(1) && timeout $(SIM_SECONDS) poppy sim --threads $(SIM_THREADS) --top $(2) --seed 1 -DFUNCTIONAL $(sim_defines) -nospecify \
+  -vcd $(4) $(KIT_MODELS) $(3) > run.log 2>&1)
+
 # $(call run_bench,OUT_DIR,TREE,TEST,SEED): one run of the sign-off bench, in four states, on the RTL
 # files of the level's design file under TREE (the project's root, or a folder holding another rtl/,
 # such as an export of a commit's rtl/ or a copy with a planted fault); its log is OUT_DIR/TEST.SEED.log
