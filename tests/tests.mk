@@ -504,6 +504,29 @@ current-density-bad:
 	@test "$$(grep -c '^FAIL' $(CURRENT_BAD_DIR)/over_limit.log)" -eq 1 || { echo "current-density-bad: more than the raised segment failed"; exit 1; }
 	@echo "current-density-bad: the sample grid passed, and its Metal5 segment at 5 mA failed, as expected"
 
+# the static drop check of placed-power on a small sample of the solver's voltage files must pass,
+# and the same with one VDD pin at 1.175 V, 31 mV (2.6%) at 1.25 times the current, must fail there
+
+STATIC_DROP_BAD_DIR := $(CHECKS_DIR)/static_drop_bad
+STATIC_DROP_SAMPLE := tests/static_drop
+check_static_drop = python3 scripts/check_static_drop.py
+
+.PHONY: static-drop-bad
+
+static-drop-bad:
+	@rm -rf $(STATIC_DROP_BAD_DIR) && mkdir -p $(STATIC_DROP_BAD_DIR)
+	@$(check_static_drop) --voltage-dir $(STATIC_DROP_SAMPLE) --scale 1.25 > $(STATIC_DROP_BAD_DIR)/sample.log 2>&1 \
+	  || { cat $(STATIC_DROP_BAD_DIR)/sample.log; echo "static-drop-bad: the sample did not pass"; exit 1; }
+	@cp $(STATIC_DROP_SAMPLE)/VSS.voltage.csv $(STATIC_DROP_BAD_DIR)/
+	@sed '/^acc_0,VDD,/ s/,[^,]*$$/,1.175000/' $(STATIC_DROP_SAMPLE)/VDD.voltage.csv > $(STATIC_DROP_BAD_DIR)/VDD.voltage.csv
+	@! cmp -s $(STATIC_DROP_SAMPLE)/VDD.voltage.csv $(STATIC_DROP_BAD_DIR)/VDD.voltage.csv || { echo "static-drop-bad: no voltage was lowered"; exit 1; }
+	@if $(check_static_drop) --voltage-dir $(STATIC_DROP_BAD_DIR) --scale 1.25 > $(STATIC_DROP_BAD_DIR)/over_limit.log 2>&1; then \
+	  echo "static-drop-bad: a drop over the limit was passed"; exit 1; fi
+	@grep "^FAIL static drop VDD: .* at acc_0 " $(STATIC_DROP_BAD_DIR)/over_limit.log \
+	  || { cat $(STATIC_DROP_BAD_DIR)/over_limit.log; echo "static-drop-bad: failed for another reason"; exit 1; }
+	@test "$$(grep -c '^FAIL' $(STATIC_DROP_BAD_DIR)/over_limit.log)" -eq 1 || { echo "static-drop-bad: more than the lowered pin failed"; exit 1; }
+	@echo "static-drop-bad: the sample passed, and its VDD pin at 1.175 V failed, as expected"
+
 # the gate-level checks on the placed netlist and the planted faults, for CI
 
 ci-gates: $(PLACE_SPARE_LIST)
