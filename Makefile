@@ -481,27 +481,50 @@ lane-report: $(PLACE_ODB)
 	  $(call run_layout,flow/quenda_corr_l64/lane_report.tcl,$(LANE_REPORT)) || { tail -n 30 $(LANE_REPORT); exit 1; }
 	@grep "^lane_report:" $(LANE_REPORT)
 
-# Power, static drop and current density of the placed database, before the clock tree and routing:
-# sign-off's power and drop checks on the placed DEF, whose netlist runs the workload, and the grid's
-# current density with the currents scaled to GRID_DESIGN_MW, the power that the grid is designed for
+# Power, static drop and current density of the placed database, which has no clock tree and no
+# routed wires. The workload runs on the placed netlist, and its activity gives the power at the
+# typical corner on wires estimated from placement. Each rail is solved from sources at its taps, as
+# sign-off feeds them, and its drop and current density are judged with the currents scaled to
+# GRID_DESIGN_MW, the power that the grid is designed for. The dump takes about 4.7 GB and is deleted
+# once it is read.
 PLACED_POWER_DIR := $(FLOW_DIR)/placed_power
+PLACED_VCD := $(PLACED_POWER_DIR)/activity/workload.vcd
 GRID_DESIGN_MW ?= 135
+SUPPLY_VOLTAGE ?= 1.2
+STATIC_DROP_LIMIT ?= 2
+placed_scale = $$(cat $(PLACED_POWER_DIR)/scale.txt)
 
 .PHONY: placed-power
 placed-power: $(PLACE_DEF)
-	@rm -rf $(PLACED_POWER_DIR) && mkdir -p $(PLACED_POWER_DIR)/layout
-	@cp $(PLACE_DEF) $(PLACED_POWER_DIR)/layout/$(DESIGN_NAME).def
-	@echo "power and drop of the placed database, log in $(PLACED_POWER_DIR)/signoff.log"
-	@signoff run signoff/$(DESIGN_NAME).toml --only power,ir -D layout=$(PLACED_POWER_DIR)/layout \
-	  --out $(PLACED_POWER_DIR)/signoff > $(PLACED_POWER_DIR)/signoff.log 2>&1; \
-	  grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(PLACED_POWER_DIR)/signoff.log || { tail -n 30 $(PLACED_POWER_DIR)/signoff.log; exit 1; }
-	@python3 -c "import json, sys; figures = json.load(open(sys.argv[1]))['figures']; \
-	  power = figures['power_mw']; print(f'placed-power: {power:.3f} mW at the workload, drop {figures[\"ir_drop_pct\"]}%'); \
-	  open(sys.argv[2], 'w').write(f'{$(GRID_DESIGN_MW) / power:.4f}')" $(PLACED_POWER_DIR)/signoff/report.json $(PLACED_POWER_DIR)/scale.txt
-	@$(check_current_density) --ir-dir $(PLACED_POWER_DIR)/signoff/ir --def $(PLACE_DEF) --scale $$(cat $(PLACED_POWER_DIR)/scale.txt) \
-	  > $(PLACED_POWER_DIR)/current_density.log 2>&1; status=$$?; \
-	  echo "current density at $(GRID_DESIGN_MW) mW (currents times $$(cat $(PLACED_POWER_DIR)/scale.txt)):"; \
-	  grep -E "^(PASS|FAIL|note:)|^check_current_density" $(PLACED_POWER_DIR)/current_density.log || tail -n 20 $(PLACED_POWER_DIR)/current_density.log; exit $$status
+	@rm -rf $(PLACED_POWER_DIR) && mkdir -p $(PLACED_POWER_DIR)/activity
+	@echo "workload on the placed netlist, log in $(PLACED_POWER_DIR)/activity/run.log"
+	@$(call run_activity,$(PLACED_POWER_DIR)/activity,$(BENCH_TOP),$(abspath $(PLACE_DIR)/place.v $(BENCH_FILES)) \
+	  +test=workload +seed=1 +model_case_dir=$(abspath tests/cases),$(abspath $(PLACED_VCD))); status=$$?; \
+	  grep -q "^BENCH PASS" $(PLACED_POWER_DIR)/activity/run.log && test $$status -eq 0 \
+	  || { rm -f $(PLACED_VCD); tail -n 20 $(PLACED_POWER_DIR)/activity/run.log; echo "placed-power: the workload failed"; exit 1; }
+	@echo "power and grid of the placed database, log in $(PLACED_POWER_DIR)/placed_power.log"
+	@export PLACED_POWER_DIR=$(PLACED_POWER_DIR) POWER_VCD=$(PLACED_VCD) POWER_SCOPE=$(BENCH_TOP)/dut \
+	  TYP_LIB_FILES="$(TYP_LIB_FILES)" SUPPLY_VOLTAGE=$(SUPPLY_VOLTAGE); \
+	  $(call run_layout,flow/placed_power.tcl,$(PLACED_POWER_DIR)/placed_power.log); status=$$?; \
+	  rm -f $(PLACED_VCD); test $$status -eq 0 || { tail -n 30 $(PLACED_POWER_DIR)/placed_power.log; exit 1; }
+	@awk -F'\t' 'NR > 1 {total += $$6} END {printf "%.6f\n", 1e3 * total}' $(PLACED_POWER_DIR)/instances.tsv > $(PLACED_POWER_DIR)/placed_mw.txt
+	@awk '{printf "%.6f\n", $(GRID_DESIGN_MW) / $$1}' $(PLACED_POWER_DIR)/placed_mw.txt > $(PLACED_POWER_DIR)/scale.txt
+	@$(check_static_drop) --voltage-dir $(PLACED_POWER_DIR) --supply $(SUPPLY_VOLTAGE) --scale $(placed_scale) \
+	  --limit $(STATIC_DROP_LIMIT) > $(PLACED_POWER_DIR)/static_drop.log 2>&1; \
+	  $(check_current_density) --ir-dir $(PLACED_POWER_DIR) --def $(PLACE_DEF) --scale $(placed_scale) \
+	  > $(PLACED_POWER_DIR)/current_density.log 2>&1; true
+	@python3 scripts/power_split.py --instances $(PLACED_POWER_DIR)/instances.tsv --netlist $(PLACE_DIR)/place.v \
+	  --synthesis $(SYNTH_NETLIST) --def $(PLACE_DEF) --liberty $(TYP_LIB_FILES) --prefix "$(INSTANCE_PREFIX)" \
+	  --table "the power table of the workload" --layout "the placed database of $(DESIGN_NAME), without clock tree and routed wires" \
+	  --command "make placed-power DESIGN=$(DESIGN)" --out $(PLACED_POWER_DIR)/power_split.txt
+	@python3 scripts/placed_power_summary.py --split $(PLACED_POWER_DIR)/power_split.txt --drop-log $(PLACED_POWER_DIR)/static_drop.log \
+	  --density-log $(PLACED_POWER_DIR)/current_density.log --layout-log $(PLACED_POWER_DIR)/placed_power.log \
+	  --placed-mw $$(cat $(PLACED_POWER_DIR)/placed_mw.txt) --design-mw $(GRID_DESIGN_MW) --design $(DESIGN_NAME) \
+	  --database $(PLACE_ODB) --out $(PLACED_POWER_DIR)/summary.txt
+	@cat $(PLACED_POWER_DIR)/summary.txt
+	@grep -q "^check_static_drop PASS" $(PLACED_POWER_DIR)/static_drop.log \
+	  && grep -q "^check_current_density PASS" $(PLACED_POWER_DIR)/current_density.log \
+	  || { echo "placed-power: the grid does not carry $(GRID_DESIGN_MW) mW, see $(PLACED_POWER_DIR)/summary.txt"; exit 1; }
 
 # floorplan and scan targets on the placed design; the derivative's settings and tap rule are its own
 CHECK_FLOORPLAN_LEVEL := $(if $(filter quenda_corr_l64,$(DESIGN)),--settings flow/settings.mk \
