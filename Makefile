@@ -652,10 +652,11 @@ signoff-function:
 
 # what CI runs for the derivative: its four-state reset check, its sign-off function checks, its
 # flow through placement with the flow and floorplan checks, equivalence and the early run, and the
-# gate-level checks on its placed netlist
+# gate-level checks on its placed netlist, and the static drop check of placed-power on its planted
+# fault
 .PHONY: ci-l64
 ci-l64:
-	@$(MAKE) --no-print-directory DESIGN=quenda_corr_l64 xcheck signoff-function ci-flow ci-gates
+	@$(MAKE) --no-print-directory DESIGN=quenda_corr_l64 xcheck signoff-function ci-flow ci-gates static-drop-bad
 
 # what CI runs, the test command of the README: both levels
 
