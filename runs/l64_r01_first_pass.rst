@@ -273,6 +273,69 @@ run, worst of each rail: VDD 39.8% of the DC limit in a Metal1 rail, 28.9% on Me
 Metal1 rail, 27.6% on Metal5; TopMetal1 8.1% and 9.3%, Metal4 10.4% and 7.2% (release 1.3: 63.5% on
 VSS Metal4 under the north-west tap).
 
+The placed database
+~~~~~~~~~~~~~~~~~~~
+
+The grid was first to be judged on the placed database. The sign-off command's power check could
+not serve there ("extraction found no routed net"), so ``make placed-power`` was written: the
+workload runs on the placed netlist in the simulator, its dump gives the activity (every one of
+169,462 pins annotated), the layout tool reports the typical corner's power on wires estimated from
+placement and solves each rail from the ten tap bars with the technology LEF's resistances, and
+``check_static_drop.py`` and ``check_current_density.py`` judge the result with the currents scaled
+to 135 mW. It was ready only after the first sign-off run. Its figures come from a second build
+of the same flow, whose placed DEF is the same file byte for byte
+(``build/quenda_corr_l64/flow/placed_power/summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate at the workload, specification (mW)
+     - Placed netlist at the workload (mW)
+   * - Lane array
+     - 43.35
+     - 34.72
+   * - Accumulator memories
+     - 40.43
+     - 38.52
+   * - Sample input and buffer
+     - 4.84
+     - 4.34
+   * - Code store and window
+     - 2.95
+     - 2.01
+   * - Replay sequencer
+     - 4.07
+     - 2.29
+   * - Accumulate loops
+     - 1.30
+     - 1.07
+   * - Profile drain
+     - 1.31
+     - 0.96
+   * - Clock network
+     - 8.89 (release 1.3's)
+     - 2.65 (no tree: 18 cells)
+   * - Ring, memory BIST, clock, reset and test, other
+     - 0.72
+     - 0.59
+   * - Total
+     - 107.86
+     - 87.15
+
+The placed figure is 21 mW under the estimate and 23 mW under the routed layout's 110.6 mW, because
+it has no clock tree and no routed wire. At 135 mW (the placed figures times 1.549) the static drop
+passes on both rails: VDD 1.82%, VSS 1.88%, against 2%. The current density passes on every via
+layer (37.5% at most), TopMetal1 (9.3%) and Metal4 (1.8%), and fails on Metal1 (VDD 103.6%, VSS
+99.4%) and Metal5 (VDD 111.8%, VSS 107.2%). Every failing segment and the worst drop lie on the
+rails beside the two clock gates of the lane array, each of which drives all of its flops' clock
+pins on the placed database with no tree, 1.2 mW at one place; more than 100 um from them the
+check passes (Metal1 46.5%, Metal5 28.5%) and the drop is 1.00% at most. The routed layout, with
+its clock trees, carries 138 mW with no segment over 44.9% (below), so the grid was kept. The Metal5
+figures are those of a 0.20 um landing of a Via4 array that lies inside the 0.62 um pad of a
+TopVia1 array; the check judges each shape alone, which reads such a place about three times worse
+than the two shapes together. It was left as it is, on the pessimistic side.
+
 First sign-off
 --------------
 
@@ -346,3 +409,6 @@ Not done or open
   check is not applicable; the planted faults run in CI instead (``make ci-l64``).
 - The testbench run ``commit_at_start_kept`` fails on both levels (``tb/pending``).
 - No hand-off views were written for the derivative.
+- ``make placed-power`` fails its current density on the placed database at the lane array's two
+  clock gates (above); it is a study of the database before the tree and is not in CI.
+- The grid was judged on the placed database after the first sign-off run, not before it.
