@@ -28,7 +28,8 @@ set area_north [expr {$sample_bottom - 100.0 - $::env(LANE_CLEARANCE)}]
 set lane_of [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {\.u_lane_array\.g_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> lane]} {
-    dict set lane_of [$inst getName] $lane  } elseif {[string match $::env(INSTANCE_PREFIX)u_core.u_code_window.* [$inst getName]]} {
+    dict set lane_of [$inst getName] $lane
+  } elseif {[string match $::env(INSTANCE_PREFIX)u_core.u_code_window.* [$inst getName]]} {
     dict set lane_of [$inst getName] window
   }
 }
