@@ -412,3 +412,9 @@ Not done or open
 - ``make placed-power`` fails its current density on the placed database at the lane array's two
   clock gates (above); it is a study of the database before the tree and is not in CI.
 - The grid was judged on the placed database after the first sign-off run, not before it.
+- The via arrays are the grid generator's, each filling its crossing; they were not sized for each
+  tap by hand. At 1.25 times the workload no via layer reads over 12.3% of its limit.
+
+``quenda_corr`` still builds as released: ``make signoff`` from clean clones at commits ec86d1c and
+2ceb678 (in 36 minutes, release 1.3 rebuilt first) gave SIGNOFF PASS with 32 checks, every figure
+equal to its rows of ``runs/signoff.csv``.
