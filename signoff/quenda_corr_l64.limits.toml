@@ -68,3 +68,10 @@ max = 460
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 6
+
+# the outline fixed at the first full pass: die 2,633.76 x 1,655.64 um, core 2,614.56 x 1,632.96 um
+# (1.6:1) at 52% utilization of the 64-lane netlist after the scan swap, keep-out added
+[[goal]]
+figure = "die_area_um2"
+min = 4360450
+max = 4360650
