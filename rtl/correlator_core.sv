@@ -223,7 +223,7 @@ module correlator_core #(
     .commit_sign_0           (commit_sign_0),
     .commit_sign_1           (commit_sign_1),
     .commit_swap             (commit_swap),
-    .commit_taken            (commit_taken),
+    .commit_take             (commit_taken),
     .active_code_buffer      (active_code_buffer),
     .buffer_draining         (buffer_draining),
     .bin_read_request        (bin_read_request),

@@ -48,7 +48,7 @@ module replay_sequencer #(
   input  logic [63:0] commit_sign_0,
   input  logic [63:0] commit_sign_1,
   input  logic        commit_swap,
-  output logic        commit_taken,
+  output logic        commit_take,
   output logic        active_code_buffer,
 
   // accumulate loops
@@ -129,6 +129,7 @@ module replay_sequencer #(
 
   logic        start_choice_pending;
   logic        commit_used;
+  logic        commit_taken;
   logic [1:0]  accumulating;
   logic [5:0]  prepared_word;
   logic [5:0]  prepared_offset;
@@ -492,6 +493,12 @@ module replay_sequencer #(
       end
     end
   end
+
+  // A ring reset withdraws the offer (commit_valid low for at least one clk cycle, which clears
+  // commit_used) but not the choice already staged for an interval whose replay has not started.
+  // The commit offered after that reset is then not the one chosen, so the start of that replay
+  // takes it only if it has been chosen itself: it stays pending for the next interval's choice.
+  assign commit_take = commit_taken && commit_used;
 
   assign active_code_buffer = applied_buffer;
   assign interval_accumulates = accumulating[0] || accumulating[1];
