@@ -45,9 +45,13 @@ def main():
             sys.exit('changed_points: the list of differences was cut short')
         for difference in comparison['differences']:
             take(difference['golden'], difference['candidate'])
-    elif verdict in ('NOT-EQUIVALENT', 'INCONCLUSIVE') and unmatched:
+    elif verdict in ('NOT-EQUIVALENT', 'INCONCLUSIVE') and (unmatched or diagnosis.get('failing')):
         # New registers have no partner, so the run lists the points that differ in one sweep;
-        # points that rest on a new register are left to the patch, which must name them.
+        # points that rest on a new register are left to the patch, which must name them. The
+        # layout's unused spare flip-flops have no partner either, and nothing may rest on them.
+        for entry in diagnosis.get('unmatched', []):
+            if entry.get('design') == 'candidate' and not (entry['register'].startswith('spare_') and entry.get('cause') in ('no partner', 'dead')):
+                sys.exit(f'changed_points: the routed netlist has the register {entry["register"]} unpaired ({entry.get("cause")})')
         if diagnosis.get('undecided') != 0 or diagnosis.get('failing_found') != len(diagnosis.get('failing', [])):
             sys.exit(f'changed_points: the sweep left points undecided or unlisted ({verdict}: {report.get("why")})')
         for entry in diagnosis['failing']:
