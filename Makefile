@@ -3,7 +3,7 @@ BUILD_DIR ?= build
 export FLOW_DIR := $(BUILD_DIR)/flow
 export THREADS
 
-# the level that make builds: quenda_corr (release 1.4) or its 64-lane derivative, which builds in
+# the level that make builds: quenda_corr (release 1.5) or its 64-lane derivative, which builds in
 # a folder of its own
 DESIGN ?= quenda_corr
 export CONSTRAINTS_DIR := constraints
@@ -245,27 +245,29 @@ $(eval $(call routed_timing,$(ECO_DIR),eco))
 eco: $(ECO_DIR)/eco.slack.txt
 	@cat $<
 
-# Release 1.4 is a metal-only change on the routed database of release 1.3, whose cells, fill
-# included, it keeps where they are. That database is rebuilt first, by the flow of the 1.3 release
+# Release 1.5 is a metal-only change on the routed database of release 1.4, whose cells, fill
+# included, it keeps where they are. That database is rebuilt first, by the flow of the 1.4 release
 # commit from its own files, in a copy of that commit (git archive, so the checkout needs its
-# history). Release 1.3 was a new layout that needs no earlier database, so its copy builds 1.3
-# alone; make base there rebuilds 1.2, and 1.1 and 1.0 within it, the same way. GIT_DIR lets their
-# git archive read this checkout's history. The inner make is called by name, so that make -n does
-# not start it.
+# history). Release 1.4 was itself a metal-only change on release 1.3, so make base there rebuilds
+# 1.3 first from 1.3's release commit (a new layout, which builds alone), and then 1.4's spare
+# stages. GIT_DIR lets their git archive read this checkout's history. The inner make is called by
+# name, so that make -n does not start it.
 
-BASE_COMMIT := 09f6405
+BASE_COMMIT := 0d04b04
 BASE_DIR := $(BUILD_DIR)/base
 BASE_FLOW := $(BASE_DIR)/source/build/flow
 BASE_FINAL := $(BASE_FLOW)/final/$(DESIGN_NAME)
 BASE_ODB := $(BASE_FINAL).odb
+# release 1.3 inside the copy of 1.4: its floorplan's tap list
+BASE_FIRST_FLOW := $(BASE_DIR)/source/build/base/source/build/flow
 GIT_DIR_ABS := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 
 $(BASE_DIR)/inputs.sha: FORCE
 	@mkdir -p $(BASE_DIR) && $(STAMP) $@ --text "$(BASE_COMMIT) THREADS=$(THREADS)"
 
 $(BASE_ODB): $(BASE_DIR)/inputs.sha
-	@echo "release 1.3 rebuilt from commit $(BASE_COMMIT), log in $(BASE_DIR)/base.log"
-	@test -n "$(GIT_DIR_ABS)" || { echo "base: this checkout has no git history to rebuild release 1.3 from"; exit 1; }
+	@echo "release 1.4 rebuilt from commit $(BASE_COMMIT), log in $(BASE_DIR)/base.log"
+	@test -n "$(GIT_DIR_ABS)" || { echo "base: this checkout has no git history to rebuild release 1.4 from"; exit 1; }
 	@rm -rf $(BASE_DIR)/source && mkdir -p $(BASE_DIR)/source
 	@git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
 	@$(call timed,$(BASE_DIR),env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(GIT_DIR_ABS) make -C $(BASE_DIR)/source finish gds THREADS=$(THREADS) > $(BASE_DIR)/base.log 2>&1,$(BASE_DIR)/base.log)
@@ -279,60 +281,62 @@ PIN_PLACES := flow/pin_places.tcl
 
 .PHONY: pin-places
 pin-places: $(BASE_ODB)
-	@python3 scripts/pin_places.py --def $(BASE_FINAL).def --source "release 1.3's final DEF (make base)" --out $(PIN_PLACES)
+	@python3 scripts/pin_places.py --def $(BASE_FINAL).def --source "release 1.4's final DEF (make base)" --out $(PIN_PLACES)
 
-# the changed points: equivalence of the new synthesis with the routed netlist of release 1.3
+# the changed points: equivalence of the new synthesis with the routed netlist of release 1.4
 
 SPARE_DIR := $(FLOW_DIR)/spare
 CHANGED_POINTS := $(SPARE_DIR)/changed_points.txt
 SPARE_PATCH := $(SPARE_DIR)/spare_patch.tcl
 SPARE_ODB := $(SPARE_DIR)/spare.odb
-BASE_SCAN_RECORD := $(BASE_FLOW)/cts/scan_chains.txt
+BASE_SCAN_RECORD := $(BASE_FLOW)/spare/scan_chains.txt
+# 1.4's spare flip-flop and the register it stands for, so that both netlists pair it by name
+BASE_REGISTER_NAMES := $(BASE_FLOW)/spare/register_names.txt
 
 $(SPARE_DIR)/points.sha: $(SYNTH_NETLIST) $(BASE_ODB) FORCE
-	@mkdir -p $(SPARE_DIR) && $(STAMP) $@ $(SYNTH_NETLIST) $(BASE_FINAL).v tools/changed.yaml.in tools/changed_points.py \
+	@mkdir -p $(SPARE_DIR) && $(STAMP) $@ $(SYNTH_NETLIST) $(BASE_FINAL).v $(BASE_REGISTER_NAMES) scripts/rename_instances.py tools/changed.yaml.in tools/changed_points.py \
 	  $(LIB_FILES) --text '$(value run_changed_points)'
 
 $(CHANGED_POINTS): $(SPARE_DIR)/points.sha
 	@rm -rf $(SPARE_DIR)/equivalence && mkdir -p $(SPARE_DIR)/equivalence/inputs
 	@cp $(SYNTH_NETLIST) $(SPARE_DIR)/equivalence/inputs/synthesis.v
-	@cp $(BASE_FINAL).v $(SPARE_DIR)/equivalence/inputs/layout.v
+	@python3 scripts/rename_instances.py $(BASE_FINAL).v $(BASE_REGISTER_NAMES) $(SPARE_DIR)/equivalence/inputs/layout.v
 	@sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' \
 	  -e "s|@LIBERTY@|$(foreach lib,$(LIB_FILES),'$(lib)',)|" -e 's|,\]|]|' tools/changed.yaml.in > $(SPARE_DIR)/equivalence/job.yaml
 	@$(call run_changed_points,$$(realpath $(SPARE_DIR)/equivalence),$@) \
 	  || { tail -n 20 $(SPARE_DIR)/equivalence/equivalence.log; rm -f $@; exit 1; }
 
-# clock arrival at each leaf of 1.3's trees, on its extracted wires, for the new flip-flops' leaves
+# clock arrival at each leaf of 1.4's trees, on its extracted wires, for the new flip-flops' leaves
 
 LEAF_ARRIVAL := $(SPARE_DIR)/leaf_arrival.txt
-BASE_PARASITICS := $(BASE_FLOW)/eco
+BASE_PARASITICS := $(BASE_FLOW)/spare
 
 $(SPARE_DIR)/leaves.sha: $(BASE_ODB) FORCE
 	@mkdir -p $(SPARE_DIR) && $(STAMP) $@ $(BASE_ODB) $(BASE_PARASITICS)/slow.spef $(BASE_PARASITICS)/fast.spef \
 	  flow/clock_leaves.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) --text '$(value run_layout)'
 
 $(LEAF_ARRIVAL): $(SPARE_DIR)/leaves.sha
-	@echo "clock arrival at the leaves of release 1.3, log in $(SPARE_DIR)/leaves.log"
+	@echo "clock arrival at the leaves of release 1.4, log in $(SPARE_DIR)/leaves.log"
 	@export LEAF_ODB=$(BASE_ODB) LEAF_PARASITICS=$(BASE_PARASITICS) LEAF_ARRIVAL=$@; \
 	  $(call run_layout,flow/clock_leaves.tcl,$(SPARE_DIR)/leaves.log) || { tail -n 20 $(SPARE_DIR)/leaves.log; rm -f $@; exit 1; }
 
 # the patch mapped onto the spare cells: pin moves only, the new flip-flops joined to the scan chains
 
 $(SPARE_DIR)/plan.sha: $(CHANGED_POINTS) $(LEAF_ARRIVAL) FORCE
-	@$(STAMP) $@ $(CHANGED_POINTS) $(LEAF_ARRIVAL) $(SYNTH_NETLIST) $(BASE_FINAL).v $(BASE_FINAL).def $(BASE_SCAN_RECORD) \
+	@$(STAMP) $@ $(CHANGED_POINTS) $(LEAF_ARRIVAL) $(SYNTH_NETLIST) $(BASE_FINAL).v $(BASE_FINAL).def $(BASE_SCAN_RECORD) $(BASE_REGISTER_NAMES) \
 	  flow/spare_patch.txt scripts/spare_eco.py scripts/eco_patch.py $(LIB_FILES) $(call settings,SPARE_LEAF_SKEW)
 
 $(SPARE_PATCH): $(SPARE_DIR)/plan.sha
 	@python3 scripts/spare_eco.py --netlist $(BASE_FINAL).v --def $(BASE_FINAL).def --synthesis $(SYNTH_NETLIST) \
 	  --points $(CHANGED_POINTS) --patch flow/spare_patch.txt --liberty $(LIB_FILES) --scan-record $(BASE_SCAN_RECORD) \
-	  --leaf-arrival $(LEAF_ARRIVAL) --leaf-skew $(SPARE_LEAF_SKEW) --out-dir $(SPARE_DIR) > $(SPARE_DIR)/plan.txt 2>&1 \
+	  --leaf-arrival $(LEAF_ARRIVAL) --leaf-skew $(SPARE_LEAF_SKEW) --base-names $(BASE_REGISTER_NAMES) --out-dir $(SPARE_DIR) > $(SPARE_DIR)/plan.txt 2>&1 \
 	  || { cat $(SPARE_DIR)/plan.txt; rm -f $@; exit 1; }
 	@cat $(SPARE_DIR)/plan.txt
 
 .PHONY: spare-plan
 spare-plan: $(SPARE_PATCH)
 
-# the moves on the routed database of 1.3, and the nets whose pins changed routed again
+# the moves on the routed database of 1.4, and the nets whose pins changed routed again
 
 $(SPARE_DIR)/inputs.sha: $(SPARE_PATCH) FORCE
 	@$(STAMP) $@ $(BASE_ODB) $(SPARE_PATCH) flow/spare_eco.tcl flow/read_libraries.tcl flow/routing_layers.tcl \
@@ -446,7 +450,7 @@ include flow/images.mk
 
 layout: gds routed-image
 
-# a whole sign-off run from this checkout, after the flow to GDS and the rebuild of release 1.3,
+# a whole sign-off run from this checkout, after the flow to GDS and the rebuild of release 1.4,
 # which the frozen check compares with; SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_FLAGS ?=
 # the derivative is compared with no earlier layout

@@ -9,11 +9,11 @@ HANDOFF_DEF ?= $(FINAL_DEF)
 HANDOFF_GDS ?= $(FINAL_GDS)
 # A metal-only release keeps the taps of the release that it changes, whose floorplan the base
 # build holds.
-HANDOFF_TAPS ?= $(BASE_FLOW)/floorplan/taps.txt
+HANDOFF_TAPS ?= $(BASE_FIRST_FLOW)/floorplan/taps.txt
 HANDOFF_SPARES ?= $(SPARE_LIST)
 
 # the run that the layout comes from, named in every report and in doc/pins.rst
-HANDOFF_RUN ?= r25
+HANDOFF_RUN ?= r26
 
 # the whole sign-off run of that layout: its slacks and parasitics, its static IR run, and the
 # current density check on that IR run

@@ -222,6 +222,7 @@ def main():
     parser.add_argument('--out-dir', required=True)
     parser.add_argument('--leaf-arrival', required=True, help='clock arrival at each leaf of the trees (flow/clock_leaves.tcl)')
     parser.add_argument('--leaf-skew', type=float, default=0.05, help='largest arrival difference, in ns, between a new flop and its chain neighbours')
+    parser.add_argument('--base-names', help='spare flip-flops of earlier changes and the registers they stand for')
     parser.add_argument('--seed', type=int, default=1)
     arguments = parser.parse_args()
 
@@ -233,9 +234,17 @@ def main():
 
     # changed points against what the patch covers
     synthesis_ports, synthesis = eco_patch.read_netlist(arguments.synthesis)
+    base_names = {}
+    if arguments.base_names:
+        for line in open(arguments.base_names):
+            words = line.split('#', 1)[0].split()
+            if words:
+                if words[0] not in layout.instances:
+                    fail(f'{arguments.base_names} names {words[0]}, which the routed netlist lacks')
+                base_names[words[0]] = words[1]
     new_registers = [name for name, (cell, _) in synthesis.items()
                      if cells.get(cell, {}).get('sequential') and name not in layout.instances
-                     and cell.startswith('sg13g2_')]
+                     and name not in base_names.values() and cell.startswith('sg13g2_')]
     points = set()
     listed_new = set()
     for line in open(arguments.points):
@@ -272,11 +281,39 @@ def main():
                                    if cells[synthesis[source][0]]['pins'].get(p, ('input',))[0] != 'output')
     if listed_new != set(new_registers):
         fail(f'the equivalence run lists the new registers {sorted(listed_new)}, the new synthesis has {sorted(new_registers)}')
-    covered = {f'{target}' for target, _ in drives}
     if set(flops) != set(new_registers):
         fail(f'the patch makes the registers {sorted(flops)}, the new synthesis adds {sorted(new_registers)}')
+
+    # A drive on a register pin covers that point. A drive on a gate's input covers every register
+    # pin that the gate reaches through logic, and must reach at least one changed point.
+    covered = set()
+    for target, _ in drives:
+        instance = target.rsplit('/', 1)[0]
+        if instance not in layout.instances:
+            fail(f'the patch drives {target}, which the routed netlist lacks')
+        if layout.sequential(instance):
+            covered.add(target)
+            continue
+        reached, seen, pending = set(), set(), [instance]
+        while pending:
+            name = pending.pop()
+            if name in seen:
+                continue
+            seen.add(name)
+            cell, pins = layout.instances[name]
+            for pin, net in pins.items():
+                if cells[cell]['pins'].get(pin, ('input', None))[0] != 'output':
+                    continue
+                for load, load_pin in layout.loads.get(net, []):
+                    if layout.sequential(load):
+                        reached.add(f'{load}/{load_pin}')
+                    else:
+                        pending.append(load)
+        if not reached & points or reached - points:
+            fail(f'the patch drives {target}, which reaches {sorted(reached)}; the changed points are {sorted(points)}')
+        covered |= reached & points
     if covered != points:
-        fail(f'the patch drives {sorted(covered)}, the changed points are {sorted(points)}')
+        fail(f'the patch covers {sorted(covered)}, the changed points are {sorted(points)}')
 
     # spare groups of the routed netlist
     groups = defaultdict(dict)
@@ -439,7 +476,7 @@ def main():
     for flop, pins in flops.items():
         clusters.append((flop, cluster_of(pins['D'])))
     for target, signal in drives:
-        clusters.append((target, cluster_of(signal)))
+        clusters.append((target, [] if signal in nodes else cluster_of(signal)))
     for node in nodes:
         clusters.append((node, cluster_of(node)))
     claimed = defaultdict(set)
@@ -539,6 +576,8 @@ def main():
                     cost += distance(where, places[target.rsplit('/', 1)[0]])
         elif root not in nodes:
             cost += distance(where, places[root.rsplit('/', 1)[0]])
+            if not members and dict(drives)[root] == 'one':
+                inverters += 1
         need['inv'] += inverters
         for kind, count in need.items():
             free = [slot for slot in GROUP_SLOTS[kind] if slot in groups[group] and slot not in used[group]]
@@ -674,7 +713,7 @@ def main():
     hops = []
     all_hops = []
     for name, (cell, pins) in layout.instances.items():
-        if cells[cell]['sequential'] and 'SCD' in pins and not name.startswith('spare_'):
+        if cells[cell]['sequential'] and 'SCD' in pins and (not name.startswith('spare_') or name in base_names):
             source = scan_source(name)
             if source and 'SCD' in layout.instances[source][1]:
                 all_hops.append((source, name))
@@ -811,6 +850,8 @@ def main():
             scan.write(' '.join(words) + '\n')
     with open(f'{out}/register_names.txt', 'w') as names:
         names.write('# generated by scripts/spare_eco.py: spare flip-flop, register of the new synthesis\n')
+        for instance, register in base_names.items():
+            names.write(f'{instance} {register}\n')
         for flop, (group, instance) in mapped.items():
             if flop in flops:
                 names.write(f'{instance} {flop}\n')

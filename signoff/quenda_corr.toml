@@ -166,12 +166,11 @@ figure = "hold_slack_ns"
 min = 0.05
 
 
-# Release 1.4 is a metal-only change on release 1.3's routed database, rebuilt by `make base`:
-# every cell, fill included, stays where it was, and only the spare cells that the change takes
-# into use change their connections. The spare flip-flop joins clk's tree as a new sink, the one
-# change that a kept item sees.
+# Release 1.5 is a metal-only change on release 1.4's routed database, rebuilt by `make base`:
+# every cell, fill included, stays where it was, and only the spare cells that the change takes into
+# use change their connections. They are gates alone, so no kept item sees them and the check names
+# no exception.
 [frozen]
 start = "build/base/source/build/flow/final/quenda_corr.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_06_07_flop"]
-reason = "the spare flip-flop that the metal-only change takes in as the owed flag (profile_owed), a new sink of clk's tree and of scan chain 6. The 18 spare gates that the change also uses (flow/spare_patch.txt, mapped by scripts/spare_eco.py; listed in the final spare list) change only their connections, which no kept item covers, so the check names none of them"
+reason = "the spare gates that the metal-only change uses (flow/spare_patch.txt, mapped by scripts/spare_eco.py; listed in the final spare list) change only their connections, which no kept item covers"
