@@ -395,14 +395,14 @@ $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 else
 
 $(FINAL_DIR)/inputs.sha: $(SPARE_ODB) $(SPARE_DIR)/spare.slack.txt $(SPARE_EQUIV_DIR)/result.txt FORCE
-	@mkdir -p $(FINAL_DIR) && $(STAMP) $@ $(SPARE_ODB) $(SPARE_DIR)/spares_used.txt flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py \
+	@mkdir -p $(FINAL_DIR) && $(STAMP) $@ $(SPARE_ODB) $(BASE_FLOW)/spare/spares_used.txt $(SPARE_DIR)/spares_used.txt flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py \
 	  $(call settings,SPARE_RADIUS SPARE_ANCHOR) --text '$(value run_layout)'
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 	@echo "finish, log in $(FINAL_DIR)/finish.log"
 	@export FINISH_INPUT=$(SPARE_ODB); \
 	  $(call timed,$(FINAL_DIR),$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log),$(FINAL_DIR)/finish.log)
-	@python3 scripts/eco_lists.py --def $@ --base $(BASE_FINAL).def --used $(SPARE_DIR)/spares_used.txt \
+	@python3 scripts/eco_lists.py --def $@ --base $(BASE_FINAL).def --used $(BASE_FLOW)/spare/spares_used.txt $(SPARE_DIR)/spares_used.txt \
 	  --spares $(SPARE_LIST) --added $(ADDED_LIST) --radius $(SPARE_RADIUS) --anchor $(SPARE_ANCHOR)
 
 endif

@@ -675,6 +675,13 @@ def main():
             instance, pin = root.rsplit('/', 1)
             connections.append((instance, pin, net_of[members[0]] if members else input_net(dict(drives)[root], group, root)))
 
+    # a spare cell of an earlier change whose pin a drive moves
+    for target, signal in drives:
+        instance, pin = target.rsplit('/', 1)
+        match = re.match(r'(spare_\d\d_\d\d)_', instance)
+        if match:
+            report.append((instance, f'{pin} moved to {signal}', match.group(1)))
+
     # scan: each new flip-flop into the hop of a chain that passes nearest
     chain_of = {}
     record = [line.split() for line in open(arguments.scan_record) if line.startswith('chain')]
