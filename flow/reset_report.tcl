@@ -72,20 +72,40 @@ foreach kind {core_reset ring_reset} {
     [llength $sinks] [llength $reset_pins] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] \
     $buffer_count [join [lmap {cell count} [lsort -stride 2 $buffers] {format "%s %d" [string map {sg13g2_ {}} $cell] $count}] ", "]]
 
+  set spare_lines {}
   foreach scene {func_slow func_fast mbist_slow mbist_fast} {
     set late {}
+    set spare_arrivals {}
     foreach sink $sinks {
       with_output_to_variable text {report_arrival -scene $scene -digits 4 [get_pins [lindex $sink 0]]}
       if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early arrival]} {
         error "$kind: no rising arrival at [lindex $sink 0] in $scene"
       }
       lappend late $arrival
+      if {[string match spare_* [lindex $sink 0]]} {
+        lappend spare_arrivals [lindex $sink 0] [lindex $sink 1] $arrival
+      }
     }
     set first [tcl::mathfunc::min {*}$late]
     set last [tcl::mathfunc::max {*}$late]
     lappend lines [format "  %-10s arrival %6.3f to %6.3f ns, spread %5.3f ns, worst recovery %6.3f, removal %6.3f" \
       $scene $first $last [expr {$last - $first}] [worst_check $scene max $reset_pins] [worst_check $scene min $reset_pins]]
+
+    # spare flip-flops in use against the spread of the tree's other sinks
+    foreach {pin depth arrival} $spare_arrivals {
+      set rank 0
+      foreach value $late {
+        if {$value < $arrival} {
+          incr rank
+        }
+      }
+      set recovery [worst_check $scene max [get_pins $pin]]
+      set removal [worst_check $scene min [get_pins $pin]]
+      lappend spare_lines [format "  spare %s in %s: %d buffers deep, arrival %6.3f ns (%.0f%% of the sinks earlier, %+.3f from the first, %+.3f to the last), recovery %6.3f, removal %6.3f" \
+        $pin $scene $depth $arrival [expr {100.0 * $rank / [llength $late]}] [expr {$arrival - $first}] [expr {$last - $arrival}] $recovery $removal]
+    }
   }
+  lappend lines {*}$spare_lines
 
   # electrical limits and repair guard on the tree's own nets
   set over {}
