@@ -272,7 +272,24 @@ $(BASE_ODB): $(BASE_DIR)/inputs.sha
 	@git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
 	@$(call timed,$(BASE_DIR),env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(GIT_DIR_ABS) make -C $(BASE_DIR)/source finish gds THREADS=$(THREADS) > $(BASE_DIR)/base.log 2>&1,$(BASE_DIR)/base.log)
 
+# the rebuilt final DEF and netlist of 1.4 against the checksums of its earlier rebuilds
+BASE_SUMS := flow/base_files.sha256
+
 base: $(BASE_ODB)
+	@cd $(BASE_FLOW) && sha256sum --quiet -c $(abspath $(BASE_SUMS)) \
+	  && echo "base: release 1.4's final DEF and netlist rebuilt equal to $(BASE_SUMS)"
+
+# the same comparison on a copy of the DEF with one spare cell moved by 5 nm, which must fail
+.PHONY: base-bad
+base-bad: $(BASE_ODB)
+	@rm -rf $(BASE_DIR)/bad && mkdir -p $(BASE_DIR)/bad/final
+	@cp $(BASE_FLOW)/final/$(DESIGN_NAME).v $(BASE_DIR)/bad/final/
+	@sed '/^ *- spare_00_00_buf /s/PLACED ( \([0-9]*\)0 /PLACED ( \15 /' $(BASE_FLOW)/final/$(DESIGN_NAME).def > $(BASE_DIR)/bad/final/$(DESIGN_NAME).def
+	@! cmp -s $(BASE_FLOW)/final/$(DESIGN_NAME).def $(BASE_DIR)/bad/final/$(DESIGN_NAME).def \
+	  || { echo "base-bad: the planted move did not change the DEF"; exit 1; }
+	@if cd $(BASE_DIR)/bad && sha256sum --quiet -c $(abspath $(BASE_SUMS)) 2>/dev/null; then \
+	  echo "base-bad: a changed DEF passed the comparison"; exit 1; fi
+	@echo "base-bad: a DEF with one cell moved failed the comparison, as it must"
 
 # The signal pins stand where release 1.0 placed them and every later release kept them. Their
 # places were taken from 1.2's final DEF into flow/pin_places.tcl, which the floorplan stage reads;
