@@ -112,8 +112,8 @@ takes the bin count, and with it the length of the profile, from that field.
      - ``quenda_corr``
      - ``quenda_corr_l64``
    * - ``ID``
-     - 0x51430430
-     - 0x51430440
+     - 0x51430530
+     - 0x51430540
    * - ``LANES``
      - 48
      - 64
@@ -342,8 +342,8 @@ as 0 and are ignored on write.
      - ``ID``
      - RO
      - bits 31:16 0x5143, bits 15:8 ``REVISION``, bits 7:0 ``LANES``;
-       ``REVISION`` is 0x04 (0x01 in release 1.0, 0x02 in release 1.1,
-       0x03 in releases 1.2 and 1.3)
+       ``REVISION`` is 0x05 (0x01 in release 1.0, 0x02 in release 1.1,
+       0x03 in releases 1.2 and 1.3, 0x04 in release 1.4)
    * - 0x0004
      - ``COMMAND``
      - WO
@@ -521,6 +521,18 @@ the interval that uses it starts its replay, so that the old code buffer is
 never written while it is read. After that the buffer that was active becomes
 the loadable one.
 
+A ring reset clears ``COMMIT_PENDING`` and withdraws a commit that the core has
+not yet chosen for an interval, which is then lost. A commit that the core has
+already chosen is used by that interval even if a ring reset follows before
+its replay starts. A commit accepted after the ring reset is never taken by
+that start: it stays pending, with ``COMMIT_PENDING`` set, until the next
+interval chooses it and starts its replay, or until a core that is not running
+takes it. So every interval uses one whole
+configuration, and a commit that ``STATUS`` shows as pending is used. Parts
+with ``REVISION`` 0x04 or lower acknowledge such a later commit at the start
+of the interval that uses the earlier one, so it is lost while
+``COMMIT_PENDING`` reads 0.
+
 Code loading
 ~~~~~~~~~~~~
 
@@ -554,8 +566,9 @@ Resets
        ``START``, ``COMMIT`` and ``CODE_HI`` writes are refused while the core
        is in reset.
    * - ``ring_rst_n`` low alone
-     - Keeps running with the context that it last took. A commit, start,
-       stop or code word that had not reached the core is lost.
+     - Keeps running with the context that it last took, and uses a commit
+       that it has already chosen for an interval. A commit, start, stop or
+       code word that had not reached the core is lost.
      - Stops forwarding (``ring_out_valid`` low), returns every register to
        its reset value, and after release ignores ``ring_in_*`` until
        ``ring_in_valid`` has been low for one cycle.
@@ -679,6 +692,8 @@ Ordering where requests meet
        ring side reports the core reset.
    * - A ring reset and a handshake
      - The handshake is cleared on both sides. The core keeps its last
-       context.
+       context and a commit that it has chosen. A commit accepted after the
+       reset is used by the next interval that is chosen after it, as in
+       `Commit and code swap`_.
    * - Drain and a new interval
      - Independent. An interval that finds no free buffer is dropped.

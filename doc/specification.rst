@@ -609,6 +609,45 @@ then the old code buffer has been read for the last time (its last window is
 prepared during group 4 of the previous segment), so it can be opened to code
 writes.
 
+Release 1.5 changes how the core side of the commit handshake is raised. The
+reason is the testbench run ``commit_at_start_kept`` of release 1.4, which
+failed on every seed at both levels: a ring reset between a ``START``'s choice
+and its interval's first replay withdrew the chosen commit, the firmware
+committed again, and the replay's start acknowledged the new commit while the
+core applied the staged one. The new commit was lost and ``COMMIT_PENDING``
+read 0. The core now acknowledges a commit at an interval start only while
+``commit_used`` is set, that is while the commit offered is the one the
+interval chose. ``commit_used`` falls in the cycle after ``commit_valid`` is
+low, and a ring reset holds ``commit_valid`` low for at least one ``clk``
+cycle, so a commit offered after the reset is never confused with the one
+chosen before it. It stays offered, and the next interval's choice takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Crossing
+     - At a ring reset
+   * - ``commit_request_ring`` (``ring_clk``), unchanged
+     - Four-phase request, two-flop ``bit_sync`` into ``clk``
+       (``commit_valid`` follows it)
+     - Cleared asynchronously on the ring side. The core side sees the
+       reset through its own ``bit_sync`` and clears ``commit_valid`` and
+       ``commit_acknowledge`` synchronously.
+   * - ``commit_acknowledge`` (``clk``), now raised by the gated take
+     - Four-phase acknowledge, two-flop ``bit_sync`` into ``ring_clk``
+     - Cleared synchronously in ``clk`` while the ring reset is seen, and
+       its ``bit_sync`` stages are reset by ``ring_rst_n``. The gated take
+       is ``clk`` logic alone (``commit_taken`` and ``commit_used``), so no
+       new signal crosses.
+   * - ``commit_code_length`` to ``commit_swap_core`` (``ring_clk``),
+       unchanged
+     - Held in ``ring_clk`` from the request to its acknowledge, read in
+       ``clk`` only while ``commit_valid`` is set
+     - Not reset. A new commit reloads them before its request rises, and
+       the core copies a chosen commit into its staging registers at the
+       choice, so a reload after the reset never reaches a chosen interval.
+
 The sign of each bin and segment is taken at the repetition that sent the chip
 under the middle of the segment, ``h(b, k, s)`` of the interface. The
 accumulate loops compute ``h`` from the repetition ``k`` and segment ``s`` in
