@@ -71,6 +71,74 @@ interface", and its construction in "Quenda-CORR design specification".
 
 Every measured figure in this document names the run that it comes from.
 
+Release 1.5
+-----------
+
+Release 1.5 is the layout of run r26, a change in metal and via layers only on
+the routed layout of release 1.4 (run r25), for the RTL of commit aed7151. A
+commit accepted after a ring reset is now used by the next interval that is
+chosen after it, and ``COMMIT_PENDING`` stays set until then, also when the
+reset falls between a ``START`` and the first replay of its interval.
+``REVISION`` reads 0x05, so ``ID`` reads 0x51430530. Every cell, fill
+included, stands where 1.4 placed it, and 2 more of the spare cells take the
+new logic (`Spare cells`_). The base layers, Metal1 and Metal5 are 1.4's, and
+only the masks of Via1, Metal2, Via2, Metal3, Via3 and Metal4 change
+(``runs/mask_list_1_5.txt``, ``make mask-list``). Sign-off's ``frozen`` check
+holds 1.4's base layers, placement, pins, pin order, outline and clock tree
+against 1.4's final DEF with no exception, since only spare gates are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.4
+   * - GDS
+     - Via1 to Metal4 change; every other layer unchanged
+   * - LEF
+     - Unchanged: same size, pins, pin order and obstructions
+   * - Netlist
+     - New: 2 more spare cells connected, one pin of a spare in use moved;
+       same ports, same scan chains
+   * - SPEF
+     - New for the 8 nets that were routed again
+   * - Liberty
+     - New, from the new netlist and SPEF; same ports and arcs
+   * - Constraints
+     - Unchanged
+   * - Spare list
+     - The 21 spares in use are marked ``used`` with their role
+   * - Taps and grid
+     - Unchanged
+
+Firmware sees the change in ``REVISION`` and after a ring reset while the core
+runs. On every release the ring reset clears ``COMMIT_PENDING`` and
+``CODE_VALID`` and withdraws a commit that the core has not chosen yet, and the
+core keeps running on its context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - ``REVISION``
+     - Releases
+     - A commit written after a ring reset while the core runs
+   * - 0x05
+     - 1.5
+     - Used whole by the next interval chosen after it. ``COMMIT_PENDING``
+       reads 1 until that interval starts its replay, and no configuration
+       write, code write or further commit is accepted until then.
+   * - 0x04 to 0x01
+     - 1.4 and earlier
+     - Lost without a sign when the reset fell between a ``START`` (or an
+       interval's choice) and the first replay of that interval: the replay
+       clears ``COMMIT_PENDING`` but runs on the commit chosen before the
+       reset. Firmware for such a part stops the core after a ring reset
+       before it commits again: write ``STOP``, read ``STATUS`` until
+       ``RUNNING`` reads 0 (and, on 0x04, ``PROFILE_BUSY`` 0, or the wait
+       that 0x03 needs), then load the code, commit with ``SWAP``, wait for
+       ``COMMIT_PENDING`` 0 and write ``START``. A core that is not running
+       takes the commit at once.
+
 Release 1.4
 -----------
 
@@ -798,14 +866,15 @@ delivered as ``spare_cells.txt``).
    :header-rows: 1
 
    * - Figure
-     - Value (run r25)
+     - Value (run r26)
    * - Groups, spare logic cells, tie cells
      - 103, 824, 309
    * - Spare logic cells against the layout's logic cells
      - 2.2% of 37,196
    * - Spare cells in use
-     - 19 in 7 groups (release 1.4): 1 flip-flop, 5 NAND, 2 NOR, 5
-       multiplexers, 6 inverters; 96 groups untouched
+     - 21 in 7 groups: 19 of release 1.4 (1 flip-flop, 5 NAND, 2 NOR, 5
+       multiplexers, 6 inverters) and 2 of release 1.5 (1 multiplexer, 1
+       inverter); 96 groups untouched
    * - Distance from a logic cell to the middle of the nearest group
      - median 65 um, 91.2% within 100 um, at most 186 um
    * - Groups from the middle of the ring node's cells
@@ -813,8 +882,8 @@ delivered as ``spare_cells.txt``).
 
 A metal-only change uses a spare by cutting its input from the tie net and
 joining it to the nets it needs, and routes again only the nets whose pins
-changed, as releases 1.2 and 1.4 did (``runs/r19_spare_eco.rst``,
-``runs/r25_spare_eco.rst``). A spare flip-flop takes its clock from the
+changed, as releases 1.2, 1.4 and 1.5 did (``runs/r19_spare_eco.rst``,
+``runs/r25_spare_eco.rst``, ``runs/r26_spare_eco.rst``). A spare flip-flop takes its clock from the
 nearest leaf of its own clock's tree with fewer than eight sinks, since the
 library allows eight, whose clock arrival lies within 0.05 ns of its scan
 chain neighbours'. Its ``RESET_B`` goes to the reset tree of its
