@@ -11,9 +11,9 @@ quenda_corr,max_delays_ns,8.333
 quenda_corr,period_ns,8.333
 quenda_corr,power_mw,82.4079
 quenda_corr,setup_slack_ns,0.530536
-quenda_corr,synth_cells,31548
+quenda_corr,synth_cells,31586
 quenda_corr,timed_endpoints,55504
-quenda_corr,wire_length_um,2.4003e+06
+quenda_corr,wire_length_um,2.40055e+06
 quenda_corr_l64,bench_cycles_per_sample,6
 quenda_corr_l64,bench_latency_cycles,458
 quenda_corr_l64,cell_area_um2,901662
