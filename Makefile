@@ -502,50 +502,74 @@ lane-report: $(PLACE_ODB)
 	  $(call run_layout,flow/quenda_corr_l64/lane_report.tcl,$(LANE_REPORT)) || { tail -n 30 $(LANE_REPORT); exit 1; }
 	@grep "^lane_report:" $(LANE_REPORT)
 
-# Power, static drop and current density of the placed database, which has no clock tree and no
-# routed wires. The workload runs on the placed netlist, and its activity gives the power at the
-# typical corner on wires estimated from placement. Each rail is solved from sources at its taps, as
-# sign-off feeds them, and its drop and current density are judged with the currents scaled to
-# GRID_DESIGN_MW, the power that the grid is designed for. The dump takes about 4.7 GB and is deleted
-# once it is read.
-PLACED_POWER_DIR := $(FLOW_DIR)/placed_power
-PLACED_VCD := $(PLACED_POWER_DIR)/activity/workload.vcd
+# Power, static drop and current density of a database before routing: the placed one, which has no
+# clock tree, and that of the clock tree. The workload runs on the stage's netlist, and its activity
+# gives the power at the typical corner on wires estimated from placement. Each rail is solved from
+# sources at its taps, as sign-off feeds them, and its drop and current density are judged with the
+# currents scaled to GRID_DESIGN_MW, the power that the grid is designed for. The dump takes about
+# 4.7 GB and is deleted once it is read. The checks are redone alone when only a limit changes.
 GRID_DESIGN_MW ?= 135
 SUPPLY_VOLTAGE ?= 1.2
 STATIC_DROP_LIMIT ?= 2
-placed_scale = $$(cat $(PLACED_POWER_DIR)/scale.txt)
+CURRENT_DENSITY_SHARE ?= 70
+GRID_CHECK_SETTINGS := GRID_DESIGN_MW SUPPLY_VOLTAGE STATIC_DROP_LIMIT CURRENT_DENSITY_SHARE INSTANCE_PREFIX
 
-.PHONY: placed-power
-placed-power: $(PLACE_DEF)
-	@rm -rf $(PLACED_POWER_DIR) && mkdir -p $(PLACED_POWER_DIR)/activity
-	@echo "workload on the placed netlist, log in $(PLACED_POWER_DIR)/activity/run.log"
-	@$(call run_activity,$(PLACED_POWER_DIR)/activity,$(BENCH_TOP),$(abspath $(PLACE_DIR)/place.v $(BENCH_FILES)) \
-	  +test=workload +seed=1 +model_case_dir=$(abspath tests/cases),$(abspath $(PLACED_VCD))); status=$$?; \
-	  grep -q "^BENCH PASS" $(PLACED_POWER_DIR)/activity/run.log && test $$status -eq 0 \
-	  || { rm -f $(PLACED_VCD); tail -n 20 $(PLACED_POWER_DIR)/activity/run.log; echo "placed-power: the workload failed"; exit 1; }
-	@echo "power and grid of the placed database, log in $(PLACED_POWER_DIR)/placed_power.log"
-	@export PLACED_POWER_DIR=$(PLACED_POWER_DIR) POWER_VCD=$(PLACED_VCD) POWER_SCOPE=$(BENCH_TOP)/dut \
-	  TYP_LIB_FILES="$(TYP_LIB_FILES)" SUPPLY_VOLTAGE=$(SUPPLY_VOLTAGE); \
-	  $(call run_layout,flow/placed_power.tcl,$(PLACED_POWER_DIR)/placed_power.log); status=$$?; \
-	  rm -f $(PLACED_VCD); test $$status -eq 0 || { tail -n 30 $(PLACED_POWER_DIR)/placed_power.log; exit 1; }
-	@awk -F'\t' 'NR > 1 {total += $$6} END {printf "%.6f\n", 1e3 * total}' $(PLACED_POWER_DIR)/instances.tsv > $(PLACED_POWER_DIR)/placed_mw.txt
-	@awk '{printf "%.6f\n", $(GRID_DESIGN_MW) / $$1}' $(PLACED_POWER_DIR)/placed_mw.txt > $(PLACED_POWER_DIR)/scale.txt
-	@$(check_static_drop) --voltage-dir $(PLACED_POWER_DIR) --supply $(SUPPLY_VOLTAGE) --scale $(placed_scale) \
-	  --limit $(STATIC_DROP_LIMIT) > $(PLACED_POWER_DIR)/static_drop.log 2>&1; \
-	  $(check_current_density) --ir-dir $(PLACED_POWER_DIR) --def $(PLACE_DEF) --scale $(placed_scale) \
-	  > $(PLACED_POWER_DIR)/current_density.log 2>&1; true
-	@python3 scripts/power_split.py --instances $(PLACED_POWER_DIR)/instances.tsv --netlist $(PLACE_DIR)/place.v \
-	  --synthesis $(SYNTH_NETLIST) --def $(PLACE_DEF) --liberty $(TYP_LIB_FILES) --prefix "$(INSTANCE_PREFIX)" \
-	  --table "the power table of the workload" --layout "the placed database of $(DESIGN_NAME), without clock tree and routed wires" \
-	  --command "make placed-power DESIGN=$(DESIGN)" --out $(PLACED_POWER_DIR)/power_split.txt
-	@python3 scripts/placed_power_summary.py --split $(PLACED_POWER_DIR)/power_split.txt --drop-log $(PLACED_POWER_DIR)/static_drop.log \
-	  --density-log $(PLACED_POWER_DIR)/current_density.log --layout-log $(PLACED_POWER_DIR)/placed_power.log \
-	  --placed-mw $$(cat $(PLACED_POWER_DIR)/placed_mw.txt) --design-mw $(GRID_DESIGN_MW) --design $(DESIGN_NAME) \
-	  --database $(PLACE_ODB) --out $(PLACED_POWER_DIR)/summary.txt
-	@cat $(PLACED_POWER_DIR)/summary.txt
-	@grep -q "^check_static_drop PASS" $(PLACED_POWER_DIR)/static_drop.log \
-	  && grep -q "^check_current_density PASS" $(PLACED_POWER_DIR)/current_density.log \
-	  || { echo "placed-power: the grid does not carry $(GRID_DESIGN_MW) mW, see $(PLACED_POWER_DIR)/summary.txt"; exit 1; }
+# $(eval $(call grid_power,TARGET,DIR,STAGE,ODB,DEF,NETLIST)): STAGE is place or cts, whose clocks
+# are propagated
+grid_database = $(if $(filter cts,$(1)),clock-tree,placed) database
+
+define grid_power
+$(2)/inputs.sha: $(4) $(5) $(6) FORCE
+	@mkdir -p $(2) && $$(STAMP) $$@ $(4) $(6) $$(BENCH_FILES) $$(shell find tests/cases -type f) $$(KIT_MODELS) \
+	  flow/grid_power.tcl $$(FLOORPLAN_DIR)/taps.txt $$(CONSTRAINTS) $$(TYP_LIB_FILES) $$(call settings,SUPPLY_VOLTAGE BENCH_DEFINES) \
+	  --text "$$(SIM_VERSION)" --text '$$(value run_activity)' --text '$$(value run_layout)'
+
+$(2)/instances.tsv: $(2)/inputs.sha
+	@rm -rf $(2)/activity && mkdir -p $(2)/activity
+	@echo "workload on the netlist of the $(call grid_database,$(3)), log in $(2)/activity/run.log"
+	@$$(call run_activity,$(2)/activity,$$(BENCH_TOP),$$(abspath $(6) $$(BENCH_FILES)) \
+	  +test=workload +seed=1 +model_case_dir=$$(abspath tests/cases),$$(abspath $(2)/activity/workload.vcd)); status=$$$$?; \
+	  grep -q "^BENCH PASS" $(2)/activity/run.log && test $$$$status -eq 0 \
+	  || { rm -f $(2)/activity/workload.vcd; tail -n 20 $(2)/activity/run.log; echo "$(1): the workload failed"; exit 1; }
+	@echo "power and grid of the $(call grid_database,$(3)), log in $(2)/grid_power.log"
+	@export POWER_ODB=$(4) POWER_DIR=$(2) POWER_VCD=$(2)/activity/workload.vcd POWER_SCOPE=$$(BENCH_TOP)/dut \
+	  CLOCK_TREE_BUILT=$(if $(filter cts,$(3)),1,0) TYP_LIB_FILES="$$(TYP_LIB_FILES)" SUPPLY_VOLTAGE=$$(SUPPLY_VOLTAGE); \
+	  $$(call run_layout,flow/grid_power.tcl,$(2)/grid_power.log); status=$$$$?; \
+	  rm -f $(2)/activity/workload.vcd; test $$$$status -eq 0 || { tail -n 30 $(2)/grid_power.log; exit 1; }
+
+$(2)/checks.sha: $(2)/instances.tsv FORCE
+	@$$(STAMP) $$@ $(2)/instances.tsv $(2)/grid_power.log $$(foreach net,VDD VSS,$(2)/$$(net).voltage.csv $(2)/$$(net).current.csv) \
+	  $(5) $(6) $$(SYNTH_NETLIST) $$(FLOORPLAN_DIR)/taps.txt scripts/check_static_drop.py scripts/check_current_density.py \
+	  scripts/power_split.py scripts/grid_power_summary.py $$(TYP_LIB_FILES) $$(call settings,$$(GRID_CHECK_SETTINGS))
+
+$(2)/summary.txt: $(2)/checks.sha
+	@awk -F'\t' 'NR > 1 {total += $$$$6} END {printf "%.6f\n", 1e3 * total}' $(2)/instances.tsv > $(2)/stage_mw.txt
+	@awk '{printf "%.6f\n", $$(GRID_DESIGN_MW) / $$$$1}' $(2)/stage_mw.txt > $(2)/scale.txt
+	@$$(check_static_drop) --voltage-dir $(2) --supply $$(SUPPLY_VOLTAGE) --scale $$$$(cat $(2)/scale.txt) \
+	  --limit $$(STATIC_DROP_LIMIT) > $(2)/static_drop.log 2>&1; \
+	  $$(check_current_density) --ir-dir $(2) --def $(5) --scale $$$$(cat $(2)/scale.txt) --share $$(CURRENT_DENSITY_SHARE) \
+	  > $(2)/current_density.log 2>&1; true
+	@python3 scripts/power_split.py --instances $(2)/instances.tsv --netlist $(6) \
+	  --synthesis $$(SYNTH_NETLIST) --def $(5) --liberty $$(TYP_LIB_FILES) --prefix "$$(INSTANCE_PREFIX)" \
+	  --table "the power table of the workload" --layout "the $(call grid_database,$(3)) of $$(DESIGN_NAME), wires estimated from placement" \
+	  --command "make $(1) DESIGN=$$(DESIGN)" --out $(2)/power_split.txt
+	@python3 scripts/grid_power_summary.py --stage $(3) --split $(2)/power_split.txt --drop-log $(2)/static_drop.log \
+	  --density-log $(2)/current_density.log --layout-log $(2)/grid_power.log --instances $(2)/instances.tsv \
+	  --def $(5) --lef $$(SC_LEF) $$(ADDITIONAL_LEFS) --taps $$(FLOORPLAN_DIR)/taps.txt \
+	  --stage-mw $$$$(cat $(2)/stage_mw.txt) --design-mw $$(GRID_DESIGN_MW) --design $$(DESIGN_NAME) \
+	  --database $(4) --out $$@
+
+.PHONY: $(1)
+$(1): $(2)/summary.txt
+	@cat $$<
+	@grep -q "^check_static_drop PASS" $(2)/static_drop.log \
+	  && grep -q "^check_current_density PASS" $(2)/current_density.log \
+	  || { echo "$(1): the grid does not carry $$(GRID_DESIGN_MW) mW on the $(call grid_database,$(3)), see $$<"; exit 1; }
+endef
+
+$(PLACE_DIR)/place.v: $(PLACE_ODB)
+
+$(eval $(call grid_power,placed-power,$(FLOW_DIR)/placed_power,place,$(PLACE_ODB),$(PLACE_DEF),$(PLACE_DIR)/place.v))
 
 # floorplan and scan targets on the placed design; the derivative's settings and tap rule are its own
 CHECK_FLOORPLAN_LEVEL := $(if $(filter quenda_corr_l64,$(DESIGN)),--settings flow/settings.mk \

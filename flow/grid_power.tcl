@@ -6,11 +6,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 foreach lib $::env(TYP_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(FLOW_DIR)/place/place.odb
+read_db $::env(POWER_ODB)
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 source $::env(SETRC_FILE)
 estimate_parasitics -placement
-set out $::env(PLACED_POWER_DIR)
+set out $::env(POWER_DIR)
 
 # workload activity
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
@@ -23,7 +24,7 @@ foreach pin $pins {
     lappend missed [get_full_name $pin]
   }
 }
-puts "placed_power: [expr {[llength $pins] - [llength $missed]}] of [llength $pins] pins annotated"
+puts "grid_power: [expr {[llength $pins] - [llength $missed]}] of [llength $pins] pins annotated"
 set stream [open $out/unannotated.txt w]
 puts $stream [join $missed \n]
 close $stream
