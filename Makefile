@@ -470,10 +470,12 @@ layout: gds routed-image
 # a whole sign-off run from this checkout, after the flow to GDS and the rebuild of release 1.4,
 # which the frozen check compares with; SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_FLAGS ?=
-# the derivative is compared with no earlier layout
+# the derivative is compared with no earlier layout, and its grid is judged on the clock-tree
+# database first, so that a grid that fails there stops the run
 SIGNOFF_NEEDS := $(if $(filter quenda_corr_l64,$(DESIGN)),,base)
+SIGNOFF_GRID := $(if $(filter quenda_corr_l64,$(DESIGN)),tree-power)
 
-signoff: layout $(SIGNOFF_NEEDS)
+signoff: $(SIGNOFF_GRID) layout $(SIGNOFF_NEEDS)
 	@echo "sign-off, log in $(FLOW_DIR)/so_full.log"
 	@signoff run signoff/$(DESIGN_NAME).toml --out $(FLOW_DIR)/so_full $(SIGNOFF_FLAGS) > $(FLOW_DIR)/so_full.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(FLOW_DIR)/so_full.log || tail -n 30 $(FLOW_DIR)/so_full.log; \
@@ -570,6 +572,21 @@ endef
 $(PLACE_DIR)/place.v: $(PLACE_ODB)
 
 $(eval $(call grid_power,placed-power,$(FLOW_DIR)/placed_power,place,$(PLACE_ODB),$(PLACE_DEF),$(PLACE_DIR)/place.v))
+
+# the clock tree's netlist, which the tree stage does not write
+TREE_POWER_DIR := $(FLOW_DIR)/tree_power
+TREE_NETLIST := $(TREE_POWER_DIR)/cts.v
+
+$(CTS_DIR)/cts.def: $(CTS_ODB)
+
+$(TREE_POWER_DIR)/netlist.sha: $(CTS_ODB) FORCE
+	@mkdir -p $(TREE_POWER_DIR) && $(STAMP) $@ $(CTS_ODB) flow/stage_netlist.tcl --text '$(value run_layout)'
+
+$(TREE_NETLIST): $(TREE_POWER_DIR)/netlist.sha
+	@export NETLIST_ODB=$(CTS_ODB) NETLIST_FILE=$@; $(call run_layout,flow/stage_netlist.tcl,$(TREE_POWER_DIR)/netlist.log) \
+	  || { tail -n 30 $(TREE_POWER_DIR)/netlist.log; exit 1; }
+
+$(eval $(call grid_power,tree-power,$(TREE_POWER_DIR),cts,$(CTS_ODB),$(CTS_DIR)/cts.def,$(TREE_NETLIST)))
 
 # floorplan and scan targets on the placed design; the derivative's settings and tap rule are its own
 CHECK_FLOORPLAN_LEVEL := $(if $(filter quenda_corr_l64,$(DESIGN)),--settings flow/settings.mk \
