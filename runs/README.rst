@@ -318,6 +318,16 @@ runs build an export of committed RTL (``RTL_DIR``), never the work tree.
      - 0
      - 901,662 (sign-off, 48,572 cells)
      - 95b8769
+   * - l64-r04
+     - quenda_corr_l64, the RTL of aed7151 (release 1.5) at 64 lanes
+     - clock tree, its grid judged (``make tree-power``, 0 of 20 figures over their limit)
+     - +0.684
+     - 0
+     - +0.002
+     -
+     -
+     -
+     - ab53bf2
 
 Records
 -------
@@ -360,6 +370,8 @@ Records
 - ``l64_r01_first_pass.rst``: the derivative ``quenda_corr_l64``, runs l64-r01 to l64-r03: its
   trial synthesis, outline, tap bars, the lane array placed in rows against free, global route,
   timing by stage, power, drop and current density, and its first whole sign-off run.
+- ``l64_r04_tree_grid.rst``: run l64-r04, the derivative's grid judged on its clock-tree database
+  by ``make tree-power``, beside the placed database's figures.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by ``signoff run
 --record``; a later run fails its ``record`` check when a figure moves by more than 2%, and the
