@@ -74,6 +74,8 @@ module quenda_corr_tb;
     bit [63:0] code [64];
     realtime accepted;
     bit uncertain;
+    bit withdrawn;
+    int first_use;
     realtime pending_seen;
     realtime clear_seen;
 
@@ -86,6 +88,8 @@ module quenda_corr_tb;
       for (int w = 0; w < 64; w++) code[w] = other.code[w];
       accepted = 0.0;
       uncertain = 1'b0;
+      withdrawn = 1'b0;
+      first_use = 0;
       pending_seen = -1.0;
       clear_seen = -1.0;
     endfunction
@@ -241,6 +245,8 @@ module quenda_corr_tb;
     for (int w = 0; w < word_count; w++) setting.code[w] = random64();
     setting.accepted = 0.0;
     setting.uncertain = 1'b0;
+    setting.withdrawn = 1'b0;
+    setting.first_use = 0;
     setting.pending_seen = -1.0;
     setting.clear_seen = -1.0;
     return setting;
@@ -607,7 +613,8 @@ module quenda_corr_tb;
     moment = sample_time[interval * interval_samples + 63];
     low = session_floor;
     for (int j = session_floor + 1; j < history.size(); j++) begin
-      if (!history[j].uncertain && history[j].accepted < moment - GUARD_BEFORE * period_ns) low = j;
+      if (!history[j].uncertain && !history[j].withdrawn && interval >= history[j].first_use
+          && history[j].accepted < moment - GUARD_BEFORE * period_ns) low = j;
     end
     high = low;
     for (int j = low + 1; j < history.size(); j++) begin
@@ -655,6 +662,7 @@ module quenda_corr_tb;
                        miss == "" ? "no earlier interval is waiting" : {"the interval before it did not match: ", miss}));
       candidate_range(interval, low, high);
       for (int j = high; j >= low; j--) begin
+        if (history[j].withdrawn || interval < history[j].first_use) continue;
         predict(history[j], interval * interval_samples, bin_count, word_count, samples, expected);
         if (same_beats(expected)) begin
           chosen = j;
@@ -667,6 +675,17 @@ module quenda_corr_tb;
           interval = interval + 1;
           tries = tries + 1;
         end else begin
+          // a commit that this interval must not use
+          for (int j = session_floor + 1; j < history.size(); j++) begin
+            if (!history[j].withdrawn && interval >= history[j].first_use) continue;
+            predict(history[j], interval * interval_samples, bin_count, word_count, samples, expected);
+            if (same_beats(expected) && history[j].withdrawn)
+              fail($sformatf("interval %0d used the commit of %0.1f ns, which the ring reset withdrew before any interval chose it (Commit and code swap, Resets)",
+                             interval, history[j].accepted));
+            if (same_beats(expected))
+              fail($sformatf("interval %0d used the commit of %0.1f ns, which came after the interval's context was chosen; interval %0d is the first that may use it (Commit and code swap)",
+                             interval, history[j].accepted, history[j].first_use));
+          end
           fail({"profile mismatch (Profile arithmetic), ", miss, high > low ? " (an older or newer setting did not match either)" : ""});
         end
       end
@@ -2331,22 +2350,30 @@ module quenda_corr_tb;
   // row, has been accepted. The documents do not say which of the two the first interval takes,
   // since its replay is more than 64 cycles away, but it must take one of them whole. With kept the
   // second must then be used by the next interval, which the RTL of release 1.4 does not do: it
-  // clears COMMIT_PENDING and keeps the first.
-  task automatic run_commit_at_start(input bit kept);
+  // clears COMMIT_PENDING and keeps the first. With swap both commits swap the code buffers and the
+  // code of the second is loaded after the ring reset, which the RTL of release 1.5 writes into the
+  // buffer that the first interval is about to read.
+  task automatic run_commit_at_start(input bit kept, input bit swap);
     Setting first;
     Setting second;
     Setting third;
     bit [31:0] value;
     bit lost;
     int length;
+    int first_choice;
+    int third_index;
     length = 64 << random_below(3);
     first = random_setting(length, 256 / length);
     setup_setting(first);
     start_core(3 * 256);
+    if (swap) begin
+      second = random_setting(length, 256 / length);
+      load_code(second);
+    end
     wait_samples(2 * 256 + 60 + random_below(60));
-    second = random_setting(length, 256 / length);
+    if (!swap) second = random_setting(length, 256 / length);
     write_config(second);
-    commit(1'b0);
+    commit(swap);
     reg_write(COMMAND, STOP);
     wait_samples(3 * 256);
     wait_status(RUNNING, 32'h0, 30, "STOP: RUNNING clears after the last sample of the interval");
@@ -2365,22 +2392,210 @@ module quenda_corr_tb;
     release_ring_reset();
     third = random_setting(length, 256 / length);
     third.sign0 = ~second.sign0;
+    if (swap) load_code(third);
     write_config(third);
-    commit(1'b0);
-    history[history.size() - 1].uncertain = 1'b1;
+    commit(swap);
+    third_index = history.size() - 1;
+    history[third_index].uncertain = 1'b1;
     repeat (20 + random_below(100)) @(negedge ring_clk);
 
     report_takes = 1'b1;
     samples_wanted = 2 * 256;
     feeding = 1'b1;
-    wait_intervals(2, 2 * 1536 + 3000, "commit at start");
+    wait_intervals(1, 1536 + 3000, "commit at start, interval 0");
+    first_choice = session_floor;
+    wait_intervals(2, 1536 + 3000, "commit at start");
     reg_read(STATUS, value);
-    lost = history[session_floor].offset != third.offset || history[session_floor].sign0 != third.sign0;
+    lost = session_floor != third_index;
     $display("note: interval 0 took the commit %s, and the commit accepted after the ring reset was %s, with COMMIT_PENDING %0d",
-             session_floor == history.size() - 1 ? "accepted after the ring reset" : "free at the START",
+             first_choice == third_index ? "accepted after the ring reset" : "free at the START",
              lost ? "not used by interval 1" : "used by interval 1", value[2]);
     if (kept && lost)
       fail($sformatf("STATUS reads 0x%03h, and interval 1 did not use the commit accepted after the ring reset (Commit and code swap)", value));
+    expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
+  endtask
+
+  // A ring reset in each phase of a commit with SWAP, on a core that runs at L*M 256 throughout:
+  // (a) before the accept, in byte 5 of the COMMIT frame, and then between the configuration writes
+  // and the COMMIT, which is refused because the registers are back at their reset values;
+  // (b1) after the accept and before the choice of the next interval's context; (b2) between that
+  // choice and the start of the interval's replay, held back by a pause in the samples; (c) after
+  // COMMIT_PENDING has read 0. The commit of (a) and (b1) must never be used, because the handshake
+  // is cleared before any choice. That of (b2) may be used whole by the interval that chose it, and
+  // never later, and that of (c) stays in use. After each reset a new commit is accepted, which the
+  // next interval to choose must use; in (b2) it comes during the pause, while the chosen interval
+  // still waits for its replay. A reset that misses its window fails the run.
+  localparam string PHASE_RULE = "Commit and code swap, Resets";
+  // the core sees ring_rst_n through a two-stage synchronizer
+  localparam int RESET_MARGIN = 8;
+
+  task automatic reset_in_commit(input int phase);
+    Setting setting;
+    Setting after;
+    Setting previous;
+    string name;
+    bit [31:0] value;
+    int length;
+    int interval;
+    int index;
+    int after_index;
+    int after_interval;
+    int used_by;
+    realtime fall;
+    realtime choice;
+    realtime replay;
+    realtime accepted;
+    realtime cut_byte7;
+    name = phase == 0 ? "a, before the accept" : phase == 1 ? "b1, before the choice"
+         : phase == 2 ? "b2, between the choice and the replay" : "c, after the take-up";
+    length = 64 << random_below(3);
+    setting = random_setting(length, 256 / length);
+    load_code(setting);
+    write_config(setting);
+
+    // written once the interval in progress has started its replay, so that the next one is the
+    // first that can choose it
+    interval = (samples.size() + interval_samples - 70) / interval_samples;
+    wait_samples(interval * interval_samples + 70 + random_below(40));
+    previous = active_code;
+
+    if (phase == 0) begin
+      fork
+        send_raw(1, COMMAND, COMMIT | SWAP);
+        begin
+          repeat (6) @(negedge ring_clk);
+          #(5.0 + random_below(10));
+          ring_rst_n = 1'b0;
+          fall = $realtime;
+          repeat (3) @(negedge ring_clk);
+        end
+      join
+      release_ring_reset();
+      cut_byte7 = byte7_time;
+      if (fall >= cut_byte7)
+        fail($sformatf("phase %s: the ring reset fell %0.1f ns after the edge that took byte 7 of the COMMIT frame, so the case missed its window (%s)",
+                       name, fall - cut_byte7, PHASE_RULE));
+      history.push_back(committed(1'b1));
+      index = history.size() - 1;
+      history[index].accepted = fall;
+      history[index].withdrawn = 1'b1;
+      expect_register(STATUS, COMMIT_PENDING | CODE_VALID, 32'h0, "Resets: a ring reset clears COMMIT_PENDING and CODE_VALID");
+
+      // the configuration written before a reset is lost with it, and L*M of the reset values is 64
+      write_config(setting);
+      ring_rst_n = 1'b0;
+      repeat (3) @(negedge ring_clk);
+      release_ring_reset();
+      reg_refused(1, COMMAND, COMMIT | SWAP);
+      expect_register(STATUS, COMMIT_PENDING, 32'h0, "a refused commit sets no COMMIT_PENDING");
+    end else begin
+      commit(1'b1);
+      index = history.size() - 1;
+      accepted = history[index].accepted;
+      history[index].uncertain = phase != 3;
+      expect_register(STATUS, COMMIT_PENDING, COMMIT_PENDING, "Commit and code swap: COMMIT_PENDING until the core takes the commit");
+      if (phase == 1) begin
+        while ($realtime < accepted + (GUARD_BEFORE + 40 + random_below(300)) * period_ns) @(negedge clk);
+      end else if (phase == 2) begin
+        samples_wanted = (interval + 1) * interval_samples;
+        wait_samples(samples_wanted);
+        while ($realtime < sample_time[samples_wanted - 1] + (CHOICE_AFTER_LAST + 30) * period_ns) @(negedge clk);
+      end else begin
+        wait_taken(2 * 320);
+        repeat (random_below(40)) @(negedge ring_clk);
+      end
+      ring_rst_n = 1'b0;
+      fall = $realtime;
+      if (phase == 3 && !(history[index].clear_seen > 0.0 && history[index].clear_seen < fall))
+        fail($sformatf("phase %s: no STATUS read showed COMMIT_PENDING 0 before the ring reset (%s)", name, PHASE_RULE));
+      repeat (3) @(negedge ring_clk);
+      release_ring_reset();
+      if (phase == 1) begin
+        history[index].withdrawn = 1'b1;
+        active_code = previous;
+      end
+    end
+
+    // the ring side reports no commit pending after the reset
+    expect_register(STATUS, COMMIT_PENDING | CODE_VALID, 32'h0, "Resets: a ring reset clears COMMIT_PENDING and CODE_VALID");
+
+    // A new commit after the reset, in (a) and (b1) once interval + 1 has started its replay, so
+    // that its context shows the withdrawn commit unused. In (b2) it changes the configuration
+    // alone, because a code written now would go to the buffer that the chosen interval is about to
+    // read, and its code length is one that both of the possible code buffers hold whole.
+    if (phase < 2) wait_samples((interval + 1) * interval_samples + 64 + 10);
+    length = 64 << random_below(3);
+    if (phase == 2 && length > setting.length) length = setting.length;
+    if (phase == 2 && length > previous.length) length = previous.length;
+    after = random_setting(length, 256 / length);
+    if (phase == 2) after.sign0 = ~setting.sign0;
+    if (phase != 2) load_code(after);
+    write_config(after);
+    commit(phase != 2);
+    after_index = history.size() - 1;
+    expect_register(STATUS, COMMIT_PENDING, COMMIT_PENDING, "Commit and code swap: COMMIT_PENDING until the core takes the commit");
+    if (phase == 2) begin
+      history[after_index].uncertain = 1'b1;
+      history[after_index].first_use = interval + 2;
+      repeat (20 + random_below(100)) @(negedge ring_clk);
+      samples_wanted = 1000000;
+      feeding = 1'b1;
+      wait_samples((interval + 1) * interval_samples + 64 + 60);
+      reg_read(STATUS, value);
+      if (!(value & COMMIT_PENDING))
+        fail($sformatf("phase %s: STATUS reads 0x%03h after interval %0d started its replay, so the commit accepted after the ring reset was taken by an interval whose context was chosen before it (%s)",
+                       name, value, interval + 1, PHASE_RULE));
+    end
+
+    // the outcome of the commit in the reset, from the interval after the one it was written in
+    wait_intervals(interval + 2, 3 * 1536 + 3000, {"phase ", name});
+    used_by = session_floor == index ? interval + 1 : -1;
+    if (phase == 2 && used_by < 0) begin
+      history[index].withdrawn = 1'b1;
+      active_code = previous;
+    end
+    if (phase == 2) begin
+      for (int w = 0; w < word_count; w++) history[after_index].code[w] = active_code.code[w];
+      active_code = history[after_index];
+    end
+
+    // the commit after the reset must be used by the next interval to choose, in (b2) the one after
+    // the chosen interval, otherwise the one whose replay takes it
+    wait_taken(2 * 320);
+    after_interval = phase == 2 ? interval + 2 : samples.size() / interval_samples;
+    wait_intervals(after_interval + 1, 2 * 1536 + 3000, {"phase ", name, ", the commit after the reset"});
+    if (session_floor != after_index)
+      fail($sformatf("phase %s: interval %0d did not use the commit accepted after the ring reset, which COMMIT_PENDING showed pending until its replay (%s)",
+                     name, after_interval, PHASE_RULE));
+
+    // the reset against the moments of interval + 1, from its samples
+    choice = sample_time[(interval + 1) * interval_samples - 1] + CHOICE_AFTER_LAST * period_ns;
+    replay = sample_time[(interval + 1) * interval_samples + 63] + 2.0 * period_ns;
+    if (phase == 1 && (fall < accepted + GUARD_BEFORE * period_ns || fall > choice - RESET_MARGIN * period_ns))
+      fail($sformatf("phase %s: the ring reset fell %0d cycles after the accept and %0d before the choice of interval %0d, so the case missed its window (%s)",
+                     name, int'((fall - accepted) / period_ns), int'((choice - fall) / period_ns), interval + 1, PHASE_RULE));
+    if (phase == 2 && (fall < choice + RESET_MARGIN * period_ns || fall > replay - RESET_MARGIN * period_ns))
+      fail($sformatf("phase %s: the ring reset fell %0d cycles after the choice of interval %0d and %0d before its replay, so the case missed its window (%s)",
+                     name, int'((fall - choice) / period_ns), interval + 1, int'((replay - fall) / period_ns), PHASE_RULE));
+    if (phase == 0)
+      $display("note: phase %s, the COMMIT frame cut %0.1f ns before the edge that would take byte 7, then a COMMIT refused after a reset; the commit was never used, and the one after the resets was used from interval %0d",
+               name, cut_byte7 - fall, after_interval);
+    else
+      $display("note: phase %s, ring reset %0d cycles from the choice of interval %0d and %0d from its replay; the commit %s, and the one after the reset was used from interval %0d",
+               name, int'((fall - choice) / period_ns), interval + 1, int'((fall - replay) / period_ns),
+               used_by >= 0 ? $sformatf("was used from interval %0d on", used_by) : "was never used", after_interval);
+  endtask
+
+  task automatic run_commit_ring_reset();
+    Setting setting;
+    int length;
+    length = 64 << random_below(3);
+    setting = random_setting(length, 256 / length);
+    setup_setting(setting);
+    start_core(1000000);
+    for (int phase = 0; phase < 4; phase++) reset_in_commit(phase);
+    samples_wanted = (samples.size() / interval_samples + 1) * interval_samples;
+    wait_intervals(samples_wanted / interval_samples, 2 * 1536 + 3000, "commit and ring reset, the last interval");
     expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
   endtask
 
@@ -2849,8 +3064,10 @@ module quenda_corr_tb;
       "overrun": run_overrun();
       "hadamard": run_hadamard();
       "long_range": run_long_range();
-      "commit_at_start": run_commit_at_start(1'b0);
-      "commit_at_start_kept": run_commit_at_start(1'b1);
+      "commit_at_start": run_commit_at_start(1'b0, 1'b0);
+      "commit_at_start_kept": run_commit_at_start(1'b1, 1'b0);
+      "commit_at_start_swap": run_commit_at_start(1'b1, 1'b1);
+      "commit_ring_reset": run_commit_ring_reset();
       "model_case": run_model_case();
       "drain_stop": run_drain_stop();
       "stop_single": run_stop_single(1'b0);
