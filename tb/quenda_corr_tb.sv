@@ -2429,6 +2429,14 @@ module quenda_corr_tb;
   // the core sees ring_rst_n through a two-stage synchronizer
   localparam int RESET_MARGIN = 8;
 
+  // The reset falls a little after the edge at which the caller resumed, which may be the
+  // ring_clk edge at which the monitor judges ring_out_valid against ring_rst_n.
+  task automatic fall_ring_reset(output realtime fall);
+    #2.0;
+    ring_rst_n = 1'b0;
+    fall = $realtime;
+  endtask
+
   task automatic reset_in_commit(input int phase);
     Setting setting;
     Setting after;
@@ -2446,6 +2454,7 @@ module quenda_corr_tb;
     realtime replay;
     realtime accepted;
     realtime cut_byte7;
+    realtime refused_fall;
     name = phase == 0 ? "a, before the accept" : phase == 1 ? "b1, before the choice"
          : phase == 2 ? "b2, between the choice and the replay" : "c, after the take-up";
     length = 64 << random_below(3);
@@ -2483,7 +2492,7 @@ module quenda_corr_tb;
 
       // the configuration written before a reset is lost with it, and L*M of the reset values is 64
       write_config(setting);
-      ring_rst_n = 1'b0;
+      fall_ring_reset(refused_fall);
       repeat (3) @(negedge ring_clk);
       release_ring_reset();
       reg_refused(1, COMMAND, COMMIT | SWAP);
@@ -2504,8 +2513,7 @@ module quenda_corr_tb;
         wait_taken(2 * 320);
         repeat (random_below(40)) @(negedge ring_clk);
       end
-      ring_rst_n = 1'b0;
-      fall = $realtime;
+      fall_ring_reset(fall);
       if (phase == 3 && !(history[index].clear_seen > 0.0 && history[index].clear_seen < fall))
         fail($sformatf("phase %s: no STATUS read showed COMMIT_PENDING 0 before the ring reset (%s)", name, PHASE_RULE));
       repeat (3) @(negedge ring_clk);
