@@ -1,0 +1,140 @@
+Release 1.5
+===========
+
+Release 1.5 of ``quenda_corr`` is the layout of run r26: release 1.4's routed layout (run r25)
+with 2 more of its spare cells connected in metal for the RTL of commit aed7151, which keeps a
+commit accepted after a ring reset for the next interval, where release 1.4 acknowledged it at the
+start of an interval that ran on an earlier commit, and sets ``REVISION`` to 0x05
+(``runs/r26_spare_eco.rst``). Only the masks of Via1 to Metal4 change.
+
+The derivative ``quenda_corr_l64`` was rebuilt from the same RTL at its fixed outline (runs
+l64-r04 and l64-r05, below).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Wall time
+     - Result
+   * - ``make signoff SIGNOFF_FLAGS=--record``, working checkout
+     - 7d95294 (flow and RTL as the release; bench before its release 1.5 runs were added)
+     - about 30 min for the sign-off run (the layout was built), own checks after it
+     - SIGNOFF PASS, 31 checks, the kit's extra DRC rules included (drc 1,734 s, no marker);
+       own checks passed; ``runs/signoff.csv`` written and committed
+   * - ``make signoff SIGNOFF_FLAGS=--release``, clean clone, empty ``build/``
+     - RELEASE_COMMIT
+     - RELEASE_TIME
+     - RELEASE_RESULT
+   * - ``make base``, ``make base-bad``
+     - 7d95294
+     - 443 s (1.3 and 1.4 rebuilt), seconds for the check
+     - 1.4's final DEF and netlist equal to ``flow/base_files.sha256``; a DEF with one cell moved
+       failed the comparison
+   * - ``make mask-list``
+     - 95be947
+     - 45 s
+     - PASS: 6 of 34 layers differ from 1.4's, Via1 to Metal4 (``runs/mask_list_1_5.txt``)
+   * - ``make antenna-strict``
+     - ANTENNA_COMMIT
+     - ANTENNA_TIME
+     - ANTENNA_RESULT
+
+The record run was made in the working checkout on the layout of the flow that the release run
+rebuilt, before the bench's release 1.5 runs (``commit_at_start_kept`` and ``commit_ring_reset``)
+joined the sign-off bench; the release run judged the bench with them.
+
+Summary of the record run
+-------------------------
+
+::
+
+  PASS  bench        16 of 16 items passed, 154 s
+  PASS  crossings    13 of 13 items passed, 156 s
+  PASS  equiv        6 of 6 items passed, 202 s
+  PASS  frozen       6 of 6 items passed, 221 s
+  PASS  slack        63 of 63 items passed, 226 s
+  PASS  power        4 of 4 items passed, 444 s
+  PASS  mutants      2 of 2 items passed, 493 s
+  PASS  ir           2 of 2 items passed, 514 s
+  PASS  lvs          11 of 11 items passed, 665 s
+  PASS  drc          3 of 3 items passed, 1734 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 4 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS quenda_corr: 31 passed; not applicable: rebuilt, levels, record
+
+(an excerpt; the other 19 checks passed too.) ``frozen``: 0 cells added, removed, resized or
+moved against 1.4's final DEF, 9 nets rerouted, no exception. The mutant draw caught 29 of 30 over
+all modules and 18 of 20 in control logic; survivors 17, 95 and 102, as before. Own checks: scan
+shift of all eight chains (863 and 864 flops, as 1.4), memory BIST, the four-state reset check and
+the current density of the sign-off IR run.
+
+Release 1.4 against 1.5
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (r25)
+     - 1.5 (r26)
+   * - Setup func and mbist, slow / typ / fast (ns)
+     - +0.531 / +1.817 / +2.425
+     - +0.531 / +1.817 / +2.425
+   * - Setup shift, slow / typ / fast (ns)
+     - +24.288 / +26.444 / +27.706
+     - +24.288 / +26.444 / +27.706
+   * - Hold, every mode, slow / typ / fast (ns)
+     - +0.132 / +0.098 / +0.061
+     - +0.132 / +0.098 / +0.061
+   * - Power at the workload, clock
+     - 82.408 mW, 8.888 mW
+     - 82.408 mW, 8.888 mW
+   * - Cells after synthesis, placed cells, standard-cell area
+     - 31,548, 40,559, 755,445 um2
+     - 31,586, 40,559, 755,445 um2
+   * - Wire length
+     - 2,400,299 um
+     - 2,400,553 um
+   * - Static drop at the workload, VDD / VSS
+     - 0.579% / 0.591%
+     - 0.579% / 0.591%
+   * - Current density at 1.25 times, worst, VDD / VSS / vias
+     - 50.1% / 63.5% / 36.4%
+     - 50.1% / 63.5% / 36.4%
+   * - DRC main / extra, LVS, antennas
+     - 0 / 0, clean, 0
+     - 0 / 0, clean, 0
+   * - Spares: cells in use, groups untouched, within 100 um
+     - 19 in 7 groups, 96, 91.2%
+     - 21 in 7 groups, 96, 91.2%
+
+Power moved by less than 0.001 mW: the multiplexer switches with ``commit_taken``, a few times a
+session.
+
+Function
+--------
+
+``make commit-kept`` runs ``commit_at_start_kept`` and ``commit_ring_reset`` on seeds 1 to 8 and
+passes at both levels; ``make commit-kept-old`` runs ``commit_at_start_kept`` on release 1.4's RTL
+(commit bfe4c34, built from ``tests/faults/release_1_4_rtl.patch``), where it fails on every seed
+with "did not use the commit accepted after the ring reset". The runs and their phases are in
+``doc/verification.rst`` (Release 1.5).
+
+Left open
+---------
+
+- ``commit_at_start_swap`` (``tb/pending``): a code loaded after a ring reset, while an interval
+  chosen with a ``SWAP`` commit waits for its replay, is written into the buffer that interval
+  reads. A defect of the 1.4 and 1.5 RTL, found by the release 1.5 runs and left for an RTL change;
+  the integration notes give firmware's rule.
+- The release run leaves out the kit's extra DRC rules; they passed in the record run.
+- The density rules are not checked, since the GDS holds no metal fill.
+- The release run of 1.4 kept no checksum of its files; the rebuilt 1.4 is compared with the
+  rebuilds of 1.4 at ec86d1c and 2ceb678.
+- Release 1.4's open items stand: 294 hold cells on SRAM inputs, the SRAM advance's tap steps, the
+  models' fast hold 0.008 ns below sign-off's, one decap cell from antenna repair, no clock gating.
