@@ -708,7 +708,7 @@ simulation together in Verilator, within the 40 allowed.
      - Register and code loading through the ring, hop counts 0, 1 and 2 and
        served frames, and every refusal, including code and configuration
        writes and commits while ``COMMIT_PENDING``. ``ID`` reads 0x5143,
-       ``REVISION`` 0x04 and ``LANES``, and ``STATUS`` is read between an
+       ``REVISION`` 0x05 and ``LANES``, and ``STATUS`` is read between an
        interval's last sample and its profile.
    * - ``core_reset,drain_stop,stop_wait,stop_single``
      - Four cases in one run, each from a core reset. ``core_reset``: core
@@ -724,11 +724,16 @@ simulation together in Verilator, within the 40 allowed.
        ``REVISION`` 0x03 need, and with no wait. Every profile arrives whole
        and matches the reference, and no packet is cut. BIST and a core reset
        between a last sample and the drain leave ``PROFILE_BUSY`` at 0.
-   * - ``ring_reset``
+   * - ``ring_reset,commit_ring_reset``
      - Ring reset alone in mid-traffic, during a code write and a commit, and
        released in mid-frame. The core keeps running on its context, no
        register changes from the partial frame, and an access in the first
-       cycle after release is served.
+       cycle after release is served. ``commit_ring_reset``: a ring reset in
+       each phase of a commit on a running core, before the accept, before
+       the next context is chosen, between that choice and the replay, and
+       after the take-up. Every profile uses one whole configuration, a
+       withdrawn commit is never used, and the commit accepted after each
+       reset is used by the next interval to choose.
    * - ``bist``
      - Memory BIST entered and left during traffic, with the wrapper
        assertions on. After the test both code buffers read as cleared:
@@ -745,9 +750,13 @@ simulation together in Verilator, within the 40 allowed.
    * - ``hadamard``
      - Echoes that straddle a repetition boundary, including a target at bin
        256 with ``L`` = 512 and an alternating row on channel 1
-   * - ``long_range``
+   * - ``long_range,commit_at_start_kept``
      - ``OFFSET`` near 4,095, so that ``r`` exceeds ``L``, and a ``STOP``
-       followed by a ``START`` while the stopped interval is still replayed
+       followed by a ``START`` while the stopped interval is still replayed.
+       ``commit_at_start_kept``: a commit chosen at such a ``START``, a ring
+       reset before the first sample and a second commit, which the interval
+       after the first must use. At 64 lanes ``commit_at_start`` runs before
+       it.
    * - ``model_case``
      - The committed case files in ``tests/cases`` (``L`` = 256, ``M`` = 2,
        ``OFFSET`` = 37, two intervals), profile compared word for word with
