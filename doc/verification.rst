@@ -240,7 +240,10 @@ patches act on the flag itself.
      - ``stalls``: read set with no profile owed
    * - ``revision_left_at_3``
      - ``REVISION`` 0x03
-     - ``ring``: ``REVISION`` 0x03, expected 0x04
+     - ``ring``: ``REVISION`` 0x03, expected 0x05 (0x04 up to release 1.4)
+   * - ``revision_left_at_4``
+     - ``REVISION`` 0x04, added at release 1.5
+     - ``ring``: ``REVISION`` 0x04, expected 0x05
 
 Every fault failed on every seed as expected, 112 runs in 77 seconds. Two
 messages differ from release 1.2, because the bench now judges earlier reads.
@@ -1035,17 +1038,18 @@ and the documents do not say which of the two commits it takes, so the run
 accepts either, but only whole: the profile must match the reference of one
 of them.
 
-``commit_at_start_kept``, in no run, also demands that the second commit be
-used by the next interval. It fails on every seed from 1 to 8 at both levels
-(``make DESIGN=quenda_corr_l64 bench-tree BENCH_TESTS=commit_at_start_kept
-BENCH_SEEDS="1 2 3 4 5 6 7 8"``) with ``interval 1 did not use the commit
-accepted after the ring reset``. The first interval took the first commit on
-every seed, ``COMMIT_PENDING`` reads 0 from the replay of that interval on,
-and in a longer copy of the case none of six intervals used the second commit.
-The ring side thus shows the second commit taken once the core takes the
-first, and the second is lost. The interface
-specification (Commit and code swap) does not allow this, and the RTL is that
-of release 1.4 as well. It is left open for the RTL (`Known weaknesses`_).
+``commit_at_start_kept`` also demands that the second commit be used by the
+next interval, as the interface specification (Commit and code swap) requires
+of a commit that ``COMMIT_PENDING`` still shows. Up to release 1.4 it failed on
+every seed from 1 to 8 at both levels with ``interval 1 did not use the commit
+accepted after the ring reset``: the start of the first interval's replay,
+chosen with the first commit, also acknowledged the second, which was lost
+with ``COMMIT_PENDING`` at 0. From release 1.5 the core acknowledges a commit
+at the start of a replay only if that interval chose it, so the second commit
+stays pending until interval 1 takes it. On every seed from 1 to 8 at both
+levels the first interval now takes the first commit whole and interval 1 the
+second, and ``commit_at_start_kept`` is in the sign-off bench of both levels
+(`Release 1.5: a commit after a ring reset`_).
 
 Runs
 ~~~~
@@ -1053,8 +1057,10 @@ Runs
 ``designs/quenda_corr_l64.json`` runs the twelve entries of ``design.json``,
 with the two stall tests and their seed 2 in the entry of ``stalls``
 (``+test=stalls,stall_budget_below,stall_budget_above,stalls:2,stall_budget_below:2,stall_budget_above:2``)
-and ``commit_at_start`` (`Commit at a START`_) in that of ``long_range``
-(``+test=long_range,commit_at_start,long_range:2,commit_at_start:2``).
+and ``commit_at_start`` (`Commit at a START`_) in that of ``long_range``,
+before ``commit_at_start_kept`` of release 1.5
+(``+test=long_range,commit_at_start,commit_at_start_kept,long_range:2,commit_at_start:2,commit_at_start_kept:2``).
+The results below are those of commit 4128e82, before release 1.5.
 
 ``stop_single`` and ``stop_wait`` hold ``m_axis_tready`` random at
 ``2*BINS*100/960`` percent, 60 % at 48 lanes as before and 80 % at 64, so that
@@ -1216,11 +1222,12 @@ Known weaknesses
   followed, but not one of more than 30 cycles in the choice.
 - A drop in ``stall_budget_below`` fails as a profile mismatch of the next
   interval, not with a message that names the drop.
-- The second commit of ``commit_at_start`` is lost by the RTL, at both
-  levels, while ``COMMIT_PENDING`` reads 0 (`Commit at a START`_). The run
-  accepts it, because the RTL is frozen, and ``commit_at_start_kept`` shows
-  it. It needs a ring reset between a ``START`` and the first sample of the
-  new start, with a commit chosen but not yet taken.
+- A code loaded after a ring reset, while an interval chosen with a commit
+  with ``SWAP`` waits for its replay, is written into the code buffer that the
+  interval reads, at both levels (`A code loaded after a ring reset`_).
+  ``commit_at_start_swap`` shows it and stands in ``tb/pending`` as a miss of
+  the RTL of release 1.5. The commit that release 1.4 lost in the same
+  situation, without a code load, is used from release 1.5 on.
 - Sign-off runs seeds 1 and 2 of the derivative's bench. The targets with
   seeds 1 to 8 pass at 64 lanes when run by hand, but CI runs them for
   ``quenda_corr`` alone.
@@ -1229,3 +1236,409 @@ Known weaknesses
   reference, which follows the interface formula as the model does.
 - ``SCAN_RECORD`` of the derivative assumes that its final netlist keeps the
   chains of its clock tree stage; it has not been run on a final netlist.
+
+Release 1.5: a commit after a ring reset
+----------------------------------------
+
+Release 1.5 (RTL of commit aed7151) changes when the core acknowledges a
+commit. The start of an interval's replay takes the commit that the ring side
+offers only if that interval chose it. A ring reset between an interval's
+choice and its replay withdraws the chosen commit on the ring side, and a
+commit accepted after the reset is then not acknowledged by that replay. It
+stays pending, with ``COMMIT_PENDING`` at 1, and the next interval to choose
+takes it. ``REVISION`` is 0x05, so ``ID`` reads 0x51430530 at 48 lanes and
+0x51430540 at 64. The bench, the reference model (``REVISION`` and
+``id_register``) and its tests expect 0x05, and ``make profile-busy-bad`` holds
+``revision_left_at_4`` beside ``revision_left_at_3``.
+
+The bench changes with it, and no check is removed:
+
+- ``commit_at_start_kept`` joins the sign-off bench of both levels (`Commit
+  at a START`_).
+- A new run, ``commit_ring_reset``, drives a ring reset into each phase of a
+  commit on a running core (`Phases of a commit against a ring reset`_).
+- The stream checker compares each profile only with the commits that its
+  interval may use. A commit is barred from an interval when a ring reset
+  withdrew it before any choice, or when it reached the core after the
+  interval's context was chosen, and a profile that matches a barred commit
+  fails with a message that names it.
+- ``commit_at_start_swap`` stands in ``tb/pending`` as a miss of this RTL
+  (`A code loaded after a ring reset`_).
+
+Phases of a commit against a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``commit_ring_reset`` runs one session at ``L*M`` = 256, with a sample every
+sixth cycle, and takes a commit through each phase in turn. Each commit swaps
+the code buffers, with a code and configuration of its own (``L`` of 64, 128
+or 256 from the seed). It is written 70 to 110 samples into an interval ``i``,
+after that interval's replay has started, so that interval ``i + 1`` is the
+first that can choose it. ``ring_rst_n`` is held low for three ``ring_clk``
+cycles. The bench takes the moments of interval ``i + 1`` from its own
+samples. The context is chosen 2 + 5*64 cycles after the last sample of
+interval ``i`` (design specification, Context and commit timing), the moment
+that the stall budget tests measured at both levels (`Stall budget`_), and the
+replay starts two cycles after the 64th sample of interval ``i + 1``. A reset
+that misses its window fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 38
+
+   * - Phase
+     - Reset, and how the bench knows that it hit the phase
+     - Demand
+   * - (a) before the accept
+     - ``ring_rst_n`` falls 5 to 15 ns after the ``ring_clk`` edge that
+       presents byte 5 of the ``COMMIT`` frame. The run fails unless it fell
+       before the edge that would take byte 7. The configuration is then
+       written again, a second reset follows, and the ``COMMIT`` after it must
+       be refused, because ``L*M`` of the reset values is 64.
+     - ``COMMIT_PENDING`` and ``CODE_VALID`` read 0 after the reset, the
+       refused ``COMMIT`` sets no ``COMMIT_PENDING``, and no interval ever
+       uses the commit.
+   * - (b1) after the accept, before the choice
+     - ``STATUS`` must show ``COMMIT_PENDING`` after the accept. The reset
+       falls 180 to 480 cycles after the accept. The run fails unless that is
+       at least 140 cycles, the margin within which every run allows a commit
+       to miss an interval (``GUARD_BEFORE``), so that the commit has reached
+       the core, and unless the reset fell at least 8 cycles before the choice
+       of interval ``i + 1``.
+     - The handshake is cleared before any choice, so no interval may use the
+       commit: interval ``i + 1`` and those after it keep the configuration in
+       use.
+   * - (b2) after the choice, before the replay
+     - The samples stop at the last sample of interval ``i``, and the reset
+       falls 30 cycles after the choice. The run fails unless that is at least
+       8 cycles after the choice and 8 before the replay of interval ``i + 1``,
+       which waits for its samples. A new commit, which changes the
+       configuration alone, is accepted during the pause, and the samples
+       resume 20 to 120 ``ring_clk`` cycles later.
+     - Interval ``i + 1`` uses the commit whole or not at all, and if not, no
+       later interval uses it. ``STATUS`` must still show ``COMMIT_PENDING``
+       60 samples into the replay of interval ``i + 1``, and interval
+       ``i + 2`` must use the new commit.
+   * - (c) after the take-up
+     - ``STATUS`` is polled until ``COMMIT_PENDING`` reads 0, at the replay of
+       interval ``i + 1``, and the reset falls 0 to 40 ``ring_clk`` cycles
+       after that read. The run fails unless a read showed 0 before the
+       reset.
+     - Interval ``i + 1`` uses the commit, and the intervals after the reset
+       keep it, since the core keeps the context that it last took.
+
+After each reset a new commit is accepted, in (a) and (b1) once interval
+``i + 1`` has started its replay, so that its profile shows the withdrawn
+commit unused. The interval whose replay takes it, ``i + 2`` in (b2), must use
+it, and the bench holds the read that first shows ``COMMIT_PENDING`` at 0 to
+the start of that replay, as in every run. The interface specification does
+not settle whether a chosen interval keeps its commit over a ring reset: the
+commit reached the core before the choice (Commit and code swap), but the core
+keeps the context that it last took (Resets). So (b2) accepts either outcome,
+but never a mix and never a later use.
+
+At six cycles a sample the window of (b2) lasts 64 cycles, too short for a
+ring reset and a new commit, which needs the configuration written again
+after the reset. The pause in the samples, which the interface allows
+(Operation: the spacing of two samples may vary), holds the window open on a
+running core, as ``commit_at_start`` holds it open with a ``START`` that
+waits for its first sample.
+
+On seeds 1 to 8 at both levels in the four-state simulator (``make
+commit-kept``, and the same with ``DESIGN=quenda_corr_l64``) the resets fell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Phase
+     - Position of the reset
+     - Outcome
+   * - (a)
+     - 86 to 93 ns before the edge that would take byte 7
+     - never used
+   * - (b1)
+     - 969 to 1,131 cycles before the choice
+     - never used
+   * - (b2)
+     - 31 cycles after the choice, 1,025 to 1,457 before the replay
+     - used whole by interval ``i + 1``
+   * - (c)
+     - 94 to 305 cycles after the replay
+     - used and kept
+
+In every phase the commit accepted after the reset was used by the next
+interval. The sample times are exact, so the positions of (b2) are the same on
+every seed. The seeds change the configurations and the moments of (b1) and
+(c).
+
+A code loaded after a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``commit_at_start_swap`` is ``commit_at_start_kept`` with both commits
+swapping the code buffers. The first code is loaded during the session, and
+the second after the ring reset, before the second ``COMMIT``. On seeds 1 to 8
+at both levels the first profile of the new start matches neither commit
+(``profile mismatch``, interval 0, beat 0).
+
+The first interval's context, chosen at the ``START`` with the first commit,
+names the loadable code buffer, which becomes active only when the interval's
+replay starts. The ring reset clears ``COMMIT_PENDING``, which until then
+refused code writes, and the core writes the second code into that same
+buffer before the replay reads it. A copy of the bench that printed the
+sequencer's choices showed, on seed 1 at 48 lanes, interval 0 replaying that buffer with the first
+commit's configuration, and interval 1 swapping to the other buffer, which
+held the code of the session before. With a second commit that changes the
+configuration alone, and no code load after the reset, the same case passed on
+seeds 1 to 4 at both levels. A copy of ``commit_ring_reset`` whose new commit
+in (b2) loads a code and swaps failed the same way on seeds 1 and 2, in the
+profile of interval ``i + 1``, so a pause in the samples is enough, without a
+``START``.
+
+The interface specification (Commit and code swap) requires that the old code
+buffer is never written while it is read, and every interval must use one
+whole context. The run is left in ``tb/pending`` as a miss of the RTL of
+release 1.5. The RTL of release 1.4 fails it in the same way (seeds 1 and 2).
+``commit_ring_reset`` keeps the
+new commit of (b2) to the configuration, so that it judges the rest of that
+phase on this RTL.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each new check was seen to fail on a bad input, in the four-state simulator at
+48 lanes on seeds 1 and 2 unless the table gives more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Bad input and message
+   * - Commit after the reset still pending in (b2)
+     - The RTL of release 1.4 (``make commit-kept-old``, seeds 1 to 8):
+       ``STATUS reads 0x001 after interval 10 started its replay, so the commit
+       accepted after the ring reset was taken by an interval whose context was
+       chosen before it``
+   * - Commit after the reset used by the next interval
+     - The same RTL with a copy of the bench that leaves out the read above:
+       ``interval 11 did not use the commit accepted after the ring reset``.
+       ``commit_at_start_kept`` fails on it with ``interval 1 did not use the
+       commit accepted after the ring reset`` (seeds 1 to 8)
+   * - Withdrawn commit never used
+     - A copy of the RTL whose bridge keeps offering a commit over a ring
+       reset, in (b1): ``interval 6 used the commit of 79103.0 ns, which the
+       ring reset withdrew before any interval chose it`` (seed 1)
+   * - Commit barred before its first interval
+     - A copy of the bench that stops the samples 64 before the end of
+       interval ``i`` in (b2), so that the choice follows the new commit, with
+       a commit of (b2) that does not swap: ``interval 10 used the commit of
+       141343.0 ns, which came after the interval's context was chosen;
+       interval 11 is the first that may use it``
+   * - One whole configuration in (b2)
+     - A copy of the RTL that copies the channel 0 sign row into the staged
+       context in every cycle, and one whose replay applies the bridge's offer
+       in place of the staged context: ``profile mismatch`` at interval 10 on
+       both. The first passed on seed 1 while the new commit's sign row was
+       random, so that commit now takes the inverse of the reset commit's row
+   * - Window of (a)
+     - A copy of the bench that pulls the reset after byte 7: ``the ring reset
+       fell 11.0 ns after the edge that took byte 7 of the COMMIT frame, so the
+       case missed its window`` (seed 1)
+   * - Window of (b1)
+     - The reset 20 to 50 cycles after the read of ``COMMIT_PENDING`` that
+       follows the accept: ``the ring reset fell 55 cycles after the accept
+       and 1168 before the choice of interval 6`` (seed 1)
+   * - Window of (b2)
+     - The reset 30 cycles before the choice: ``the ring reset fell -29 cycles
+       after the choice of interval 10``
+   * - Take-up before (c)
+     - No poll of ``COMMIT_PENDING`` before the reset: ``no STATUS read showed
+       COMMIT_PENDING 0 before the ring reset``
+   * - ``REVISION`` 0x05
+     - ``revision_left_at_3`` and ``revision_left_at_4``: ``ring`` reads
+       ``REVISION`` 0x03 and 0x04, on seeds 1 to 8
+
+No mutant of either sign-off draw falls in the new term, ``commit_take`` in
+``replay_sequencer.sv``, so six were built by hand in copies of ``rtl/`` and
+run through the twelve runs of ``design.json`` on seed 1 in the four-state
+simulator. Each was caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Runs that fail
+   * - ``commit_take`` from ``commit_taken`` alone (release 1.4)
+     - 2 of 12: ``ring_reset`` with ``commit_ring_reset``, whose commit after
+       the reset is taken in (b2), and ``long_range`` with
+       ``commit_at_start_kept``
+   * - ``commit_used`` inverted in the term
+     - 12 of 12, no commit is ever taken (``COMMIT_PENDING still set``)
+   * - Stuck at 0
+     - 12 of 12, the same
+   * - Stuck at 1
+     - 6 of 12, profile mismatches and refused writes accepted
+   * - ``commit_taken`` stuck at 1 in the term, so that the choice takes the
+       commit
+     - 2 of 12: ``reconfig`` (``COMMIT_PENDING read as 0`` before the replay
+       of the interval that uses the commit) and ``long_range``, where
+       ``commit_at_start_kept`` finds its commit taken before the ``START``
+       and its window missed. ``commit_ring_reset`` passes on it.
+   * - OR in place of AND
+     - 3 of 12: ``reconfig``, ``ring_reset`` with ``commit_ring_reset`` (b2),
+       and ``long_range``
+
+The RTL of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make commit-kept`` passes only if ``commit_at_start_kept`` and
+``commit_ring_reset`` pass on every seed from 1 to 8. ``make commit-kept-old``
+builds ``rtl/`` of commit bfe4c34 (release 1.4) by taking release 1.5's change
+back from a copy of the RTL (``tests/faults/release_1_4_rtl.patch``, written by
+``make release-1-4-patch``, which shows the patched copy equal to the commit's
+``rtl/``). It passes only if both runs fail on every seed, ``commit_at_start_kept``
+with ``did not use the commit accepted after the ring reset`` and
+``commit_ring_reset`` with ``was taken by an interval whose context was chosen
+before it``. With ``tests/faults/revision_left_at_4.patch`` in place of the
+patch both runs passed on seed 1 and the target failed, and with the patch of
+release 1.3 it failed on the revision. CI runs both targets for
+``quenda_corr``. Only ``make release-1-4-patch`` needs the history of the
+repository.
+
+``make release-1-3-patch`` rewrote ``tests/faults/release_1_3_rtl.patch``,
+which no longer applied to an RTL with ``REVISION`` 0x05. The patched copy
+equals ``rtl/`` of commit c1b459a, which has no derivative, so the patch also
+removes the derivative's top and ``make stop-single-old`` now builds
+``quenda_corr`` alone.
+
+Runs
+~~~~
+
+Both design files keep twelve runs. ``commit_ring_reset`` follows
+``ring_reset`` and ``commit_at_start_kept`` follows ``long_range``, each with
+its seed 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Design file
+     - Entries
+   * - ``design.json``
+     - ``+test=ring_reset,commit_ring_reset,ring_reset:2,commit_ring_reset:2``,
+       ``+test=long_range,commit_at_start_kept,long_range:2,commit_at_start_kept:2``
+   * - ``designs/quenda_corr_l64.json``
+     - ``+test=ring_reset,commit_ring_reset,ring_reset:2,commit_ring_reset:2``,
+       ``+test=long_range,commit_at_start,commit_at_start_kept,long_range:2,commit_at_start:2,commit_at_start_kept:2``
+
+Results of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run at commit f91827e in the four-state simulator, and by the sign-off command
+in Verilator (``--out build/so_fn48`` and ``build/so_fn64``, one after the
+other, each held to four cores), on a machine shared with layout runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Command
+     - Result
+   * - ``make model-test stop-single stop-single-old commit-kept
+       commit-kept-old bench-lanes``
+     - All pass in 22 s: 74 model tests with both cases unchanged,
+       ``stop_single`` on 8 of 8 seeds and the lost profile on 8 of 8 on the
+       RTL of commit c1b459a, 16 of 16 runs of ``commit-kept``, 16 of 16 runs
+       failing as expected on the RTL of commit bfe4c34, and the model case at
+       both levels
+   * - ``make commit-kept commit-kept-old DESIGN=quenda_corr_l64``
+     - The same 16 and 16 runs at 64 lanes
+   * - ``make bench-lanes-bad profile-busy profile-busy-bad``
+     - All pass in 63 s: the 48-lane top failing the 64-lane bench on ``ID``
+       0x51430530, 32 of 32 runs, and 120 of 120 runs failing as expected with
+       the two ``REVISION`` faults
+   * - ``make bench-tree``, seed 1, both levels
+     - 12 of 12 pass at each level
+   * - ``make bench-tree BENCH_TESTS=commit_at_start_kept BENCH_SEEDS="1 2 3 4 5 6 7 8"``,
+       both levels
+     - 8 of 8 pass at each level
+   * - The same with ``BENCH_TESTS=commit_at_start_swap``
+     - 8 of 8 fail at each level with ``profile mismatch`` at interval 0
+       (``tb/pending``)
+   * - ``signoff run signoff/quenda_corr.toml --only lock,design,bench,coverage,mutants``
+     - PASS for all five checks in 9 min 21 s, with 9.8 s of simulation for
+       the twelve runs of 40 allowed, lines 98.8 % (1,181 of 1,195), branches
+       97.6 % (448 of 459), mutants 29 of 30 and 18 of 20
+   * - ``signoff run signoff/quenda_corr_l64.toml --only lock,design,bench,coverage,mutants``
+     - PASS for all five checks in 10 min 5 s, with 14.6 s of simulation,
+       lines 98.7 % (1,180 of 1,195), branches 97.4 % (447 of 459), mutants 28
+       of 30 and 20 of 20
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Run, seconds in Verilator
+     - 48 lanes
+     - 64 lanes
+   * - ``ring_reset``, ``commit_ring_reset``
+     - 1.04
+     - 1.33
+   * - ``long_range``, ``commit_at_start_kept`` (and ``commit_at_start`` at 64
+       lanes)
+     - 1.46
+     - 1.74
+   * - All twelve
+     - 9.8 of 40
+     - 14.6 of 40
+
+In a Verilator build of the 48-lane bench ``ring_reset`` alone took 0.53 s,
+``commit_ring_reset`` alone 0.47 s and ``long_range`` alone 1.07 s, each with
+both seeds.
+
+Line and branch coverage are those of release 1.4 at both levels, with the
+same counts at 64 lanes. The draw over the RTL of release 1.5
+holds the mutants of release 1.4, one line later in ``replay_sequencer.sv``
+from line 132 and seven lines later after line 494, and none in the new term.
+
+At 48 lanes 29 of 30 mutants were caught over all modules and 18 of 20 in
+control logic. Mutant 1 was proved to change no output in this run and
+replaced, mutant 2 was set aside by rule and redrawn, and mutant 17 survives.
+In control logic mutants 95 and 102 survive and 101 was set aside by rule.
+The reasons under `Surviving mutants`_ stand for all three. Mutant 108 is
+caught by the run of ``long_range`` and ``commit_at_start_kept``.
+
+At 64 lanes 28 of 30 were caught over all modules and 20 of 20 in control
+logic, with mutants 97 and 106 proved to change no output and 15 set aside by
+rule and redrawn. Mutants 0 and 19 survive for the reasons under `Mutants of
+the derivative`_. Mutant 108 (``replay_sequencer.sv:746``, the commit copied
+into the staged context in every cycle) is now caught first by the run of
+``ring_reset`` and ``commit_ring_reset``. Rebuilt by hand, it failed
+``commit_ring_reset`` in (b2), ``commit_at_start`` and ``commit_at_start_kept``
+on seeds 1 and 2 at 64 lanes.
+
+Known weaknesses of these checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The interface specification gives ``REVISION`` 0x04 and the ``ID`` values
+  of release 1.4 (Registers, Lane count), and the design specification the
+  derivative's ``ID`` of release 1.4. The bench follows the RTL's 0x05.
+- The windows rest on the design specification's moment of the choice. At
+  six cycles a sample the margins of (b2) would be 31 and 34 cycles, so the
+  pause carries the phase, and (b1) keeps about a thousand cycles from the
+  choice.
+- (b2) accepts either outcome for the chosen interval, because the documents
+  do not say which. The RTL uses the commit on every seed.
+- The new commit of (b2) changes the configuration alone, because a code
+  loaded in that window is written into the chosen interval's buffer on this
+  RTL (`A code loaded after a ring reset`_). The hazard is shown only by
+  ``commit_at_start_swap``, which is not in the sign-off bench.
+- The position of (b2) is the same on every seed, and (a) cuts the frame in
+  byte 5 alone. Other cut points are not run; ``ring_reset`` cuts a
+  ``COMMIT`` frame next to byte 7, where either outcome is allowed.
+- ``commit_ring_reset`` passes on the hand-built mutant whose choice takes the
+  commit; ``reconfig`` and ``commit_at_start_kept`` catch it.
+- Sign-off runs seeds 1 and 2. ``make commit-kept`` and ``make
+  commit-kept-old`` run seeds 1 to 8, in CI for ``quenda_corr`` alone; the
+  64-lane results above were run by hand.
