@@ -857,9 +857,9 @@ Measured figures
 Derivative quenda_corr_l64
 --------------------------
 
-``quenda_corr_l64`` is the release 1.4 design at 64 lanes, hardened as a block
-of its own with its own outline, floorplan, grid and sign-off. ``quenda_corr``
-stays as released, and none of its files change. The derivative has the ports
+``quenda_corr_l64`` is the release 1.5 design at 64 lanes, hardened as a block
+of its own with its own outline, floorplan, grid and sign-off. It takes the
+RTL of ``quenda_corr`` unchanged. The derivative has the ports
 and registers of ``quenda_corr``. Its top module instantiates ``quenda_corr``
 with ``LANES`` 64 as ``u_corr``, so every hierarchical name of the block
 carries that prefix (``u_corr.u_core.u_lane_array``, for example). The RTL is
@@ -891,7 +891,7 @@ parameterized throughout, and no constant in it is tied to 48 lanes.
 Changes at 64 lanes
 ~~~~~~~~~~~~~~~~~~~
 
-``ID`` reads 0x51430440 (``REVISION`` 0x04, ``LANES`` 64). A profile has 384
+``ID`` reads 0x51430540 (``REVISION`` 0x05, ``LANES`` 64). A profile has 384
 bins in each channel and 768 beats, and the accumulators use words 0 to 383 of
 their 512. The window is 64 chips wide, and the sample and the window fan out
 to 64 lanes. Segments, replays, macros and word widths are those of
