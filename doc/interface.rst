@@ -74,7 +74,8 @@ sampled on the rising edge.
    * - ``ring_out_valid``, ``ring_out_data[7:0]``
      - out
      - ``ring_clk``
-     - Ring bytes to the downstream node
+     - Ring bytes to the downstream node; ``ring_out_data`` is 0 while
+       ``ring_out_valid`` is low
    * - ``test_mode``
      - in
      - static
@@ -292,7 +293,10 @@ with ``ring_in_valid`` low.
      - bit 0 ``ERROR``, set by the serving node; bits 7:1 zero
 
 Every byte passes through the node in exactly one ``ring_clk`` cycle, so
-``ring_out_valid`` is ``ring_in_valid`` delayed by one cycle. The node changes a
+``ring_out_valid`` is ``ring_in_valid`` delayed by one cycle.
+``ring_out_data`` is 0 in every cycle in which ``ring_out_valid`` is low,
+after reset too, so a downstream node or a daisy chain that ORs or samples the
+bus sees no stale byte between frames. The node changes a
 frame as follows.
 
 .. list-table::
