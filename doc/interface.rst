@@ -295,8 +295,8 @@ with ``ring_in_valid`` low.
 Every byte passes through the node in exactly one ``ring_clk`` cycle, so
 ``ring_out_valid`` is ``ring_in_valid`` delayed by one cycle.
 ``ring_out_data`` is 0 in every cycle in which ``ring_out_valid`` is low,
-after reset too, so a downstream node or a daisy chain that ORs or samples the
-bus sees no stale byte between frames. The node changes a
+after reset too, so the next node of the daisy chain sees no stale byte
+between frames. The node changes a
 frame as follows.
 
 .. list-table::
