@@ -271,12 +271,56 @@ from 2.65 to 13.33 mW, so the total rises from 87.2 to 97.4 mW and the scale to 
 nearest tap of its rail, and falls from 1.80 and 1.68% to 0.87 and 1.12%. The grid therefore carries 135 mW on the clock-tree
 database with at least 33 points of margin on every layer, and needs no change.
 
+Against the routed sign-off
+---------------------------
+
+Run l64-r05 is the whole layout of the same RTL at ``THREADS=8``. Its ``make tree-power`` gave
+every figure of this record again (97.385 mW, the same drop and current density, place for place),
+and its routed sign-off run gives the figures below: sign-off's static drop at the workload
+(110.89 mW) scaled to 1.25 times, and ``make current-density`` at 1.25 times (138.6 mW), against
+the clock-tree stage at 135 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree, 135 mW
+     - Routed l64-r05, 138.6 mW
+   * - Drop VDD
+     - 0.87% (west of the lane array)
+     - 0.89% (0.71% at the workload, at ``clkbuf_6_38__f__00786_``, 856 / 273 um)
+   * - Drop VSS
+     - 1.12% (west of the lane array)
+     - 0.98% (0.78% at the workload, at ``clkbuf_3_4_0__00787_``, 343 / 994 um)
+   * - Current density VDD, Metal1 / Metal5
+     - 24.2% / 36.7%
+     - 32.6% / 29.7%
+   * - Current density VSS, Metal1 / Metal5
+     - 27.6% / 35.6%
+     - 48.0% / 28.1%
+   * - Current density TopMetal1, VDD / VSS
+     - 8.5% / 10.0%
+     - 8.3% / 9.5%
+
+The drop agrees within 0.14 points, at the same places west of the lane array, where the lane
+trees' root buffers sit far from the taps. The current density differs in where the two solves put
+their nodes, not in the current. Sign-off's IR run makes every cell's supply pin part of the net,
+so the Metal1 rail has a node at each pin, and the current that one strong cell draws shows in the
+0.26 um piece of rail beside its pin: the routed VSS Metal1 worst, 0.169 mA at the workload, is the
+rail beside ``clkbuf_6_17__f_clk``, a ``sg13g2_buf_8`` leaf driver of clk's tree in the top row at
+x 997 um. The clock-tree stage solves the grid with nodes at the vias only, and at the same place
+carries 0.054 mA in the 50 um of rail between two vias. On Metal5 it is the other way round: the
+Via4 landing at (829.2, 272.2) carries 0.149 mA in the routed solve and 0.142 mA in the tree
+solve, but the routed solve joins the landing to the strap in a 2.52 um piece, and the tree solve
+keeps the 0.20 um landing as a piece of its own, which reads three times worse. The tree stage
+therefore reads Metal5 pessimistically and a rail beside one strong cell optimistically; both stay
+under 50% of the DC limit, so the 70% limit holds on either solve.
+
 Not checked
 -----------
 
 - The build is not l64-r03's layout (``THREADS=4``, release 1.5's RTL), so the placed and tree
   figures are compared on this build, and l64-r01's placed figures are given beside them only.
-- The comparison with the routed sign-off figures is not made here.
 - The figures scale the whole design's current by one factor to 135 mW. A unit that grows more
   than the rest at 1.25 times the workload is not modelled.
 - ``tree-power`` needs the clock tree, so CI does not run it. Its failure was shown only with the
