@@ -302,8 +302,9 @@ the clock-tree stage at 135 mW.
      - 8.5% / 10.0%
      - 8.3% / 9.5%
 
-The drop agrees within 0.14 points, at the same places west of the lane array, where the lane
-trees' root buffers sit far from the taps. The current density differs in where the two solves put
+The drop agrees within 0.25 points. The VSS worst lies at the same place, west of the lane array
+beside the lane trees' root buffers; the routed VDD worst is a leaf buffer of clk's tree at
+(856, 273), where the tree stage reads less than at its own worst. The current density differs in where the two solves put
 their nodes, not in the current. Sign-off's IR run makes every cell's supply pin part of the net,
 so the Metal1 rail has a node at each pin, and the current that one strong cell draws shows in the
 0.26 um piece of rail beside its pin: the routed VSS Metal1 worst, 0.169 mA at the workload, is the
