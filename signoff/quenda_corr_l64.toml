@@ -112,6 +112,62 @@ scheme = "qualified"
 from = ["u_corr.u_ring_bridge.status_hold"]
 reason = "the status snapshot is loaded in clk only while no status request is out, held until its acknowledge, and read on the ring side only when the synchronized status request captures it"
 
+# Faults of the project's own checks on the final netlist, its scan record and the sample grids,
+# with the targets built for the derivative. None is kept for release runs, which run no check
+# alone, so that --only faults plants them all.
+[[fault]]
+name = "scan_chain_cut"
+build = "make DESIGN=quenda_corr_l64 plant-scan-cut"
+command = "make DESIGN=quenda_corr_l64 scan-shift"
+says = "FAIL scan shift chain"
+needs = ["build/quenda_corr_l64/flow/final/quenda_corr_l64.v", "build/quenda_corr_l64/flow/cts/scan_chains.txt"]
+
+[[fault]]
+name = "scan_inputs_swapped"
+build = "make DESIGN=quenda_corr_l64 plant-scan-swap"
+command = "make DESIGN=quenda_corr_l64 scan-shift"
+says = "FAIL scan shift chain"
+needs = ["build/quenda_corr_l64/flow/final/quenda_corr_l64.v", "build/quenda_corr_l64/flow/cts/scan_chains.txt"]
+
+[[fault]]
+name = "stuck_sram_cell"
+patch = "tests/faults/stuck_sram_cell_l64.patch"
+build = "make DESIGN=quenda_corr_l64 plant-stuck-sram"
+command = "make DESIGN=quenda_corr_l64 bist-netlist"
+says = "FAIL mbist_fail = 1"
+needs = ["build/quenda_corr_l64/flow/final/quenda_corr_l64.v"]
+
+[[fault]]
+name = "bist_data_held_at_zero"
+build = "make DESIGN=quenda_corr_l64 plant-bist-data"
+command = "make DESIGN=quenda_corr_l64 bist-netlist-faults"
+says = "stuck_0: expected fail map 0x200"
+needs = ["build/quenda_corr_l64/flow/final/quenda_corr_l64.v"]
+
+[[fault]]
+name = "stream_valid_without_reset"
+build = "make DESIGN=quenda_corr_l64 plant-valid-reset"
+command = "make DESIGN=quenda_corr_l64 xcheck-netlist"
+says = "FAIL four-state reset check"
+needs = ["build/quenda_corr_l64/flow/final/quenda_corr_l64.v"]
+
+[[fault]]
+name = "start_after_bist_taken"
+patch = "tests/faults/start_after_bist_taken.patch"
+command = "make DESIGN=quenda_corr_l64 bist-start"
+says = "a START after a request must not run"
+
+[[fault]]
+name = "grid_current_over_limit"
+build = "make DESIGN=quenda_corr_l64 plant-current-over"
+command = "make DESIGN=quenda_corr_l64 current-density-sample"
+says = "FAIL current density VDD"
+
+[[fault]]
+name = "grid_drop_over_limit"
+build = "make DESIGN=quenda_corr_l64 plant-drop-over"
+command = "make DESIGN=quenda_corr_l64 static-drop-sample"
+says = "FAIL static drop VDD"
 
 # the hold slack that the block keeps for the integrator beyond the 0.05 ns uncertainty, in every
 # mode and corner, as quenda_corr keeps it

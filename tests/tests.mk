@@ -387,17 +387,19 @@ bist-faults:
 # release's stitching record with the new flip-flops of the metal-only change, as its planner writes
 # them. The derivative is a layout of its own, whose chains are those that the clock tree stage
 # orders. The placed netlist goes with $(FLOW_DIR)/place/scan_chains.txt. Inside the derivative the
-# core stands under u_corr.
+# core stands under u_corr. Each level keeps its results in a folder of its own, so that the
+# hand-off of one never reads the current density log of the other.
 
 GATE_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_NAME).v
 ifeq ($(DESIGN),quenda_corr_l64)
 SCAN_RECORD ?= $(FLOW_DIR)/cts/scan_chains.txt
 TOP_PATH := u_corr.
+CHECKS_DIR := $(BUILD_DIR)/quenda_corr_l64/checks
 else
 SCAN_RECORD ?= $(FLOW_DIR)/spare/scan_chains.txt
 TOP_PATH :=
-endif
 CHECKS_DIR := $(BUILD_DIR)/checks
+endif
 
 .PHONY: scan-shift scan-shift-bad bist-netlist bist-netlist-bad xcheck-netlist xcheck-netlist-bad \
   current-density current-density-bad
@@ -599,7 +601,8 @@ own-checks: scan-shift bist-netlist bist-netlist-faults xcheck-netlist current-d
 # Faults that sign-off plants in a copy of the project, each of which one of the checks above must
 # refuse: the built files are damaged in place, which is only ever done in that copy.
 
-.PHONY: plant-scan-cut plant-scan-swap plant-stuck-sram plant-valid-reset plant-current-over current-density-sample
+.PHONY: plant-scan-cut plant-scan-swap plant-stuck-sram plant-valid-reset plant-current-over current-density-sample \
+  plant-bist-data plant-drop-over static-drop-sample
 
 plant-scan-cut:
 	@flop=$$($(first_chained_flop)); test -n "$$flop" || { echo "no chained scan flop in $(GATE_NETLIST)"; exit 1; }; \
@@ -610,7 +613,8 @@ plant-scan-swap:
 	@$(PYTHON_TEST) scripts/plant_netlist_fault.py $(GATE_NETLIST) $(GATE_NETLIST).planted --swap-nets 'scan_in[0]' 'scan_in[1]'
 	@mv $(GATE_NETLIST).planted $(GATE_NETLIST)
 
-# the stuck copy of the two-port model that tests/faults/stuck_sram_cell.patch gives the simulator
+# the stuck copy of the two-port model that tests/faults/stuck_sram_cell.patch gives the simulator,
+# or stuck_sram_cell_l64.patch for the derivative, whose checks folder is its own
 plant-stuck-sram:
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON_TEST) scripts/make_stuck_sram.py --model $(SRAM_2P_CORE) --output $(CHECKS_DIR)/stuck_sram_2p.sv \
@@ -618,6 +622,14 @@ plant-stuck-sram:
 
 plant-valid-reset:
 	@$(PYTHON_TEST) scripts/plant_netlist_fault.py $(GATE_NETLIST) $(GATE_NETLIST).planted --tie RESET_B '$(XCHECK_FAULT_FLOP)' 1
+	@mv $(GATE_NETLIST).planted $(GATE_NETLIST)
+
+# sign-off's mutant 95 on the netlist: the BIST data register keeps its reset value, so the march
+# writes and expects 0 alone, which hides the stuck-at-0 cell and the address fault of bist-netlist-faults
+BIST_DATA_FLOP := $(TOP_PATH)u_core.u_memory_bist.bist_data$$_DFFE_PP0P_
+
+plant-bist-data:
+	@$(PYTHON_TEST) scripts/plant_netlist_fault.py $(GATE_NETLIST) $(GATE_NETLIST).planted --tie D '$(BIST_DATA_FLOP)' 0
 	@mv $(GATE_NETLIST).planted $(GATE_NETLIST)
 
 # the sample grid's check, and its VDD currents raised tenfold, which takes the worst segment over
@@ -632,3 +644,15 @@ plant-current-over:
 	  $(CURRENT_SAMPLE)/VDD.current.csv > $(CURRENT_SAMPLE)/VDD.current.csv.planted
 	@! cmp -s $(CURRENT_SAMPLE)/VDD.current.csv $(CURRENT_SAMPLE)/VDD.current.csv.planted
 	@mv $(CURRENT_SAMPLE)/VDD.current.csv.planted $(CURRENT_SAMPLE)/VDD.current.csv
+
+# the static drop check of the grid stages on its sample, at 1.25 times the current and the limit of
+# placed-power and tree-power, and the sample with one VDD pin lowered to 1.175 V
+static-drop-sample:
+	@rm -rf $(STATIC_DROP_BAD_DIR) && mkdir -p $(STATIC_DROP_BAD_DIR)
+	@$(check_static_drop) --voltage-dir $(STATIC_DROP_SAMPLE) --scale 1.25 --limit $(STATIC_DROP_LIMIT) > $(STATIC_DROP_BAD_DIR)/sample.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|^check_static_drop" $(STATIC_DROP_BAD_DIR)/sample.log || tail -n 20 $(STATIC_DROP_BAD_DIR)/sample.log; exit $$status
+
+plant-drop-over:
+	@sed '/^acc_0,VDD,/ s/,[^,]*$$/,1.175000/' $(STATIC_DROP_SAMPLE)/VDD.voltage.csv > $(STATIC_DROP_SAMPLE)/VDD.voltage.csv.planted
+	@! cmp -s $(STATIC_DROP_SAMPLE)/VDD.voltage.csv $(STATIC_DROP_SAMPLE)/VDD.voltage.csv.planted
+	@mv $(STATIC_DROP_SAMPLE)/VDD.voltage.csv.planted $(STATIC_DROP_SAMPLE)/VDD.voltage.csv
