@@ -1,19 +1,30 @@
 # views for the chip integrator, from the final layout
 
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-HANDOFF_WORK := $(HANDOFF_DIR)/work
-
 # Another layout can be handed off in place of the final one, such as the best routed one while
 # sign-off is still open: make handoff HANDOFF_DEF=... HANDOFF_GDS=...
 HANDOFF_DEF ?= $(FINAL_DEF)
 HANDOFF_GDS ?= $(FINAL_GDS)
+HANDOFF_SPARES ?= $(SPARE_LIST)
+
+# HANDOFF_RUN is the run that the layout comes from, named in every report and in the pin table.
+# The derivative hands off into its own build, with the taps of its own floorplan and a pin table
+# of its own.
+ifeq ($(DESIGN),quenda_corr_l64)
+HANDOFF_DIR := $(BUILD_DIR)/quenda_corr_l64/handoff
+HANDOFF_TAPS ?= $(FLOORPLAN_DIR)/taps.txt
+HANDOFF_RUN ?= l64-r05
+HANDOFF_PINS := doc/pins_l64.rst
+PIN_TABLE_COMMAND := make DESIGN=quenda_corr_l64 pin-table
+else
+HANDOFF_DIR := $(BUILD_DIR)/handoff
 # A metal-only release keeps the taps of the release that it changes, whose floorplan the base
 # build holds.
 HANDOFF_TAPS ?= $(BASE_FIRST_FLOW)/floorplan/taps.txt
-HANDOFF_SPARES ?= $(SPARE_LIST)
-
-# the run that the layout comes from, named in every report and in doc/pins.rst
 HANDOFF_RUN ?= r26
+HANDOFF_PINS := doc/pins.rst
+PIN_TABLE_COMMAND := make pin-table
+endif
+HANDOFF_WORK := $(HANDOFF_DIR)/work
 
 # the whole sign-off run of that layout: its slacks and parasitics, its static IR run, and the
 # current density check on that IR run
@@ -79,11 +90,15 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_WORK)/inputs.sha
 	@$(call run_handoff,abstract,$(HANDOFF_WORK)/abstract.log)
 
 # The timing models are written from a copy of the functional constraints without the driving
-# cells, which write_timing_model would count into every arc.
-$(HANDOFF_WORK)/constraints/func.sdc: $(HANDOFF_WORK)/inputs.sha
-	@rm -rf $(@D) && mkdir -p $(@D)
-	@for file in $(CONSTRAINTS); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
-	@! grep -n set_driving_cell $(@D)/*.sdc || { echo "set_driving_cell left in $(@D)"; rm -f $@; exit 1; }
+# cells, which write_timing_model would count into every arc. The copy keeps the folders of the
+# constraints, since the derivative's files source quenda_corr's from the folder above.
+HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/$(CONSTRAINTS_DIR)/$(firstword $(TIMING_MODES)).sdc
+
+$(HANDOFF_MODEL_SDC): $(HANDOFF_WORK)/inputs.sha
+	@rm -rf $(HANDOFF_WORK)/constraints
+	@for file in $(CONSTRAINTS); do mkdir -p $(HANDOFF_WORK)/$$(dirname $$file) \
+	  && sed '/^[[:space:]]*set_driving_cell/d' $$file > $(HANDOFF_WORK)/$$file; done
+	@! grep -rn set_driving_cell $(HANDOFF_WORK)/constraints || { echo "set_driving_cell left in $(HANDOFF_WORK)/constraints"; rm -f $@; exit 1; }
 
 # Parasitics of every corner from one extraction by the extractor of the flow's routed stages, which
 # is sign-off's. The router's own gave a median of 4.8% more capacitance a net, and setup up to
@@ -97,7 +112,7 @@ $(HANDOFF_SPEF) &: $(HANDOFF_WORK)/inputs.sha
 	  HANDOFF_CAPACITANCE_$(corner)=$(HANDOFF_CAPACITANCE_$(corner))),run_extraction)
 
 # timing model of one corner, in a session with only that corner's libraries
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_WORK)/inputs.sha $(HANDOFF_WORK)/constraints/func.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_WORK)/inputs.sha $(HANDOFF_MODEL_SDC) $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef
 	@echo "hand-off $* corner, log in $(HANDOFF_WORK)/$*.log"
 	@rm -f $@
 	@$(call run_handoff,$*,$(HANDOFF_WORK)/$*.log,HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$*)")
@@ -117,10 +132,11 @@ $(HANDOFF_DIR)/clock_arrival.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_
 
 # pin tables of the integration notes
 HANDOFF_PIN_TABLE = python3 scripts/pin_table.py --def $(HANDOFF_DEF) --run $(HANDOFF_RUN) \
-  $(foreach mode,$(TIMING_MODES),--mode $(mode)=constraints/$(mode).sdc)
+  $(foreach mode,$(TIMING_MODES),--mode $(mode)=$(CONSTRAINTS_DIR)/$(mode).sdc) \
+  $(if $(filter quenda_corr_l64,$(DESIGN)),--command "$(PIN_TABLE_COMMAND)")
 
 pin-table:
-	@$(HANDOFF_PIN_TABLE) -o doc/pins.rst
+	@$(HANDOFF_PIN_TABLE) -o $(HANDOFF_PINS)
 
 # the GDS holds one top cell, the design, over exactly the abstract's outline
 define handoff_gds_check
@@ -296,10 +312,10 @@ export handoff_spare_check
 
 # $(call handoff_pins_check,FILE): FILE is the pin table of the layout handed off
 handoff_pins_check = cmp -s $(1) $(HANDOFF_WORK)/pins.rst \
-  || { diff $(1) $(HANDOFF_WORK)/pins.rst | head -n 10; echo "$(1) is not the pin table of $(HANDOFF_DEF): make pin-table"; exit 1; }
+  || { diff $(1) $(HANDOFF_WORK)/pins.rst | head -n 10; echo "$(1) is not the pin table of $(HANDOFF_DEF): $(PIN_TABLE_COMMAND)"; exit 1; }
 
 # every view is read back
-$(HANDOFF_WORK)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/clock_arrival.txt $(HANDOFF_SIGNOFF_DIR)/report.json doc/pins.rst scripts/pin_table.py FORCE
+$(HANDOFF_WORK)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/clock_arrival.txt $(HANDOFF_SIGNOFF_DIR)/report.json $(HANDOFF_PINS) scripts/pin_table.py FORCE
 	@rm -f $@
 	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "$$view is empty"; exit 1; }; done
 	@cmp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds && cmp $(HANDOFF_TAPS) $(HANDOFF_DIR)/taps.txt
@@ -312,8 +328,8 @@ $(HANDOFF_WORK)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/clock_arrival.txt $(H
 	  || { echo "no connected grid of $$net in $(HANDOFF_DIR)/grid.txt"; exit 1; }; done
 	@python3 -c "$$handoff_sdc_check" $(HANDOFF_SDC) > $(HANDOFF_WORK)/sdc_check.log 2>&1 || { cat $(HANDOFF_WORK)/sdc_check.log; exit 1; }
 	@$(HANDOFF_PIN_TABLE) -o $(HANDOFF_WORK)/pins.rst > $(HANDOFF_WORK)/pins.log
-	@$(call handoff_pins_check,doc/pins.rst)
-	@echo "check: doc/pins.rst is the pin table of $(notdir $(HANDOFF_DEF)), run $(HANDOFF_RUN)" > $(HANDOFF_WORK)/pins_check.log
+	@$(call handoff_pins_check,$(HANDOFF_PINS))
+	@echo "check: $(HANDOFF_PINS) is the pin table of $(notdir $(HANDOFF_DEF)), run $(HANDOFF_RUN)" > $(HANDOFF_WORK)/pins_check.log
 	@python3 -c "$$handoff_power_report" $(HANDOFF_IR_DIR) $(HANDOFF_CURRENT_LOG) $(HANDOFF_SIGNOFF_DIR)/report.json $(HANDOFF_RUN) \
 	  $(HANDOFF_DIR)/power.txt > $(HANDOFF_WORK)/power_check.log 2>&1 || { cat $(HANDOFF_WORK)/power_check.log; exit 1; }
 	@$(call run_handoff,check,$(HANDOFF_WORK)/check.log)
@@ -346,8 +362,8 @@ handoff-bad: $(HANDOFF_WORK)/check.txt
 	@grep -q "path /opt/signoff/sdc.tcl" $(HANDOFF_BAD_DIR)/sdc.log && grep -q "command at_mean_arrival\|command set" $(HANDOFF_BAD_DIR)/sdc.log \
 	  || { cat $(HANDOFF_BAD_DIR)/sdc.log; echo "handoff-bad: the helper was refused for another reason"; exit 1; }
 	@echo "handoff-bad: constraints that source a helper were refused"
-	@sed '0,/ in  *Metal3/ s// in   Metal4/' doc/pins.rst > $(HANDOFF_BAD_DIR)/pins.rst
-	@! cmp -s doc/pins.rst $(HANDOFF_BAD_DIR)/pins.rst || { echo "handoff-bad: no pin was moved"; exit 1; }
+	@sed '0,/ in  *Metal3/ s// in   Metal4/' $(HANDOFF_PINS) > $(HANDOFF_BAD_DIR)/pins.rst
+	@! cmp -s $(HANDOFF_PINS) $(HANDOFF_BAD_DIR)/pins.rst || { echo "handoff-bad: no pin was moved"; exit 1; }
 	@if ($(call handoff_pins_check,$(HANDOFF_BAD_DIR)/pins.rst)) > $(HANDOFF_BAD_DIR)/pins.log 2>&1; then \
 	  echo "handoff-bad: a pin table with a pin on another layer was passed"; exit 1; fi
 	@grep -q "Metal4" $(HANDOFF_BAD_DIR)/pins.log || { cat $(HANDOFF_BAD_DIR)/pins.log; echo "handoff-bad: failed for another reason"; exit 1; }

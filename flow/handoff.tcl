@@ -4,6 +4,7 @@ set work $out/work
 set step $::env(HANDOFF_STEP)
 set corners {slow typ fast}
 set modes $::env(TIMING_MODES)
+set constraints $::env(CONSTRAINTS_DIR)
 
 proc read_cell_views {} {
   read_lef $::env(TECH_LEF)
@@ -289,7 +290,7 @@ if {$step eq "abstract"} {
   # set_driving_cell, so that no model counts the clock port's driving cell into its arcs.
   read_spef $spef
   set ::clock_tree_built 1
-  read_sdc $work/constraints/[lindex $modes 0].sdc
+  read_sdc $work/$constraints/[lindex $modes 0].sdc
   read_spef $spef
   puts "$step: [check_annotation $spef] drivers without load and parasitics"
 
@@ -304,7 +305,7 @@ if {$step eq "abstract"} {
 
   # The functional constraints as given, read over the model's copy, put the driving cells back,
   # so that the slack shows what leaving them out moves.
-  read_sdc constraints/[lindex $modes 0].sdc
+  read_sdc $constraints/[lindex $modes 0].sdc
   lappend slacks [slack_line "$step given" [$scene name]]
   puts [join $slacks \n]
   set file [open $work/$step.slack.txt w]
@@ -336,7 +337,7 @@ if {$step eq "abstract"} {
   # shift clocks from clk
   set ::clock_tree_built 1
   foreach mode [concat [lsearch -all -inline -not -exact $modes shift] shift] {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode $constraints/$mode.sdc
   }
 
   foreach mode $modes {
