@@ -118,12 +118,20 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_WORK)/inputs.sha $(HANDOFF_MODEL_
 	@$(call run_handoff,$*,$(HANDOFF_WORK)/$*.log,HANDOFF_LIB_FILES="$(HANDOFF_LIBS_$*)")
 	@cat $(HANDOFF_WORK)/$*.slack.txt
 
-# constraints of every mode, with the port budgets counted from a register that the parasitics of
-# all corners place near the mean clock arrival
+# Constraints of every mode, with the port budgets counted from a register that the parasitics of
+# all corners place near the mean clock arrival. The register is chosen over every mode loaded in
+# the session. With all three loaded, the derivative's shift budgets counted from one 6 ps off the
+# shift mean at the slow corner, past the tolerance below, so the derivative writes each mode in a
+# session of its own (1.4 ps at most). quenda_corr keeps the one session of its released views.
+HANDOFF_SDC_SESSIONS := $(if $(filter quenda_corr_l64,$(DESIGN)),$(TIMING_MODES),all)
+handoff_sdc_log = $(HANDOFF_WORK)/constraints$(if $(filter-out all,$(1)),_$(1)).log
+
 $(HANDOFF_SDC) &: $(HANDOFF_WORK)/inputs.sha $(HANDOFF_SPEF)
-	@echo "hand-off constraints, log in $(HANDOFF_WORK)/constraints.log"
+	@echo "hand-off constraints, log in $(foreach session,$(HANDOFF_SDC_SESSIONS),$(call handoff_sdc_log,$(session)))"
 	@rm -f $(HANDOFF_SDC)
-	@$(call run_handoff,constraints,$(HANDOFF_WORK)/constraints.log,$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))"))
+	@$(foreach session,$(HANDOFF_SDC_SESSIONS),$(call run_handoff,constraints,$(call handoff_sdc_log,$(session)),\
+	  $(if $(filter-out all,$(session)),HANDOFF_MODES=$(session)) \
+	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))"));)
 
 $(HANDOFF_DIR)/clock_arrival.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
 	@{ echo "clock arrival at the register and macro clock pins of run $(HANDOFF_RUN), functional mode,"; \

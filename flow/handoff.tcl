@@ -313,8 +313,12 @@ if {$step eq "abstract"} {
   close $file
 
 } elseif {$step eq "constraints"} {
-  # every mode at every corner with its own parasitics, so that each port budget counts from the
-  # register whose clock arrival is nearest the mean at all three corners
+  # every mode of the session at every corner with its own parasitics, so that each port budget
+  # counts from the register whose clock arrival is nearest the mean at all three corners
+  set session $modes
+  if {[info exists ::env(HANDOFF_MODES)]} {
+    set session $::env(HANDOFF_MODES)
+  }
   read_cell_views
   foreach corner $corners {
     foreach lib $::env(HANDOFF_LIBS_$corner) {
@@ -325,10 +329,10 @@ if {$step eq "abstract"} {
   foreach corner $corners {
     read_spef -name $corner $out/${name}_$corner.spef
   }
-  foreach mode $modes {
+  foreach mode $session {
     set_mode $mode
   }
-  foreach mode $modes {
+  foreach mode $session {
     foreach corner $corners {
       define_scene ${mode}_$corner -mode $mode -liberty $::env(HANDOFF_LIBS_$corner) -spef $corner
     }
@@ -336,11 +340,11 @@ if {$step eq "abstract"} {
   # shift last, as in the flow, so that no other mode's budgets count from a register that only
   # shift clocks from clk
   set ::clock_tree_built 1
-  foreach mode [concat [lsearch -all -inline -not -exact $modes shift] shift] {
+  foreach mode [concat [lsearch -all -inline -not -exact $session shift] [lsearch -all -inline -exact $session shift]] {
     read_sdc -mode $mode $constraints/$mode.sdc
   }
 
-  foreach mode $modes {
+  foreach mode $session {
     set file_name [sdc_file $mode]
     write_sdc -mode $mode $file_name
 
