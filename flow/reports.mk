@@ -23,7 +23,8 @@ hold-buffers:
 	  $(addprefix --stage ,$(HOLD_STAGES)) --margin $(HOLD_MARGIN) --out $(REPORTS_DIR)/hold_buffers.txt
 
 # power of a signed-off layout by class and by module group, from the per-instance table of its
-# sign-off run; POWER_LAYOUT names the layout in the first line of the table
+# sign-off run; POWER_LAYOUT names the layout in the first line of the table. The derivative's module
+# groups stand under its core's instance (INSTANCE_PREFIX).
 
 POWER_INSTANCES ?= $(FLOW_DIR)/so_full/power/instances.tsv
 POWER_REPORT ?= $(dir $(POWER_INSTANCES))../report.json
@@ -41,8 +42,8 @@ power-split:
 	  test -f $$file || { echo "power-split: $$file is missing"; exit 1; }; done
 	@mkdir -p $(dir $(POWER_SPLIT))
 	@python3 scripts/power_split.py --instances $(POWER_INSTANCES) --report $(POWER_REPORT) --netlist $(POWER_NETLIST) \
-	  --synthesis $(POWER_SYNTH) --def $(POWER_DEF) --liberty $(POWER_LIBERTY) --layout "$(POWER_LAYOUT)" \
-	  --command "make power-split $(foreach name,$(POWER_NAMES),$(name)=$($(name))) POWER_LAYOUT='$(POWER_LAYOUT)'" --out $(POWER_SPLIT)
+	  --synthesis $(POWER_SYNTH) --def $(POWER_DEF) --liberty $(POWER_LIBERTY) --layout "$(POWER_LAYOUT)" --prefix "$(INSTANCE_PREFIX)" \
+	  --command "make $(if $(filter quenda_corr_l64,$(DESIGN)),DESIGN=$(DESIGN) )power-split $(foreach name,$(POWER_NAMES),$(name)=$($(name))) POWER_LAYOUT='$(POWER_LAYOUT)'" --out $(POWER_SPLIT)
 
 # each SRAM's clock arrival against the registers', and the setup and hold left at its inputs and
 # outputs, in func at the slow and fast corners; the inputs default to the final layout
