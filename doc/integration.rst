@@ -956,8 +956,8 @@ clocks, modes, port budgets, hold margin, keep-out, layers and test access are
 those of ``quenda_corr`` given above, and this part gives what differs.
 
 The views of the derivative's release 2.0 are written from run l64-r05, the
-layout of release 1.5's RTL (commit aed7151) built with
-``make DESIGN=quenda_corr_l64``. Its record sign-off run passed 29 checks,
+layout of release 1.5's RTL (commit aed7151) built at commit 2de9f28 with
+``make DESIGN=quenda_corr_l64 signoff``. Its record sign-off run passed 29 checks,
 with the kit's extra DRC rules (drc 1,739 s), and the project's own checks
 after it passed on its final netlist. ``make DESIGN=quenda_corr_l64 handoff``
 writes the files of the table at the top of these notes, with
