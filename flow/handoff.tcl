@@ -4,6 +4,7 @@ set work $out/work
 set step $::env(HANDOFF_STEP)
 set corners {slow typ fast}
 set modes $::env(TIMING_MODES)
+set constraints $::env(CONSTRAINTS_DIR)
 
 proc read_cell_views {} {
   read_lef $::env(TECH_LEF)
@@ -289,7 +290,7 @@ if {$step eq "abstract"} {
   # set_driving_cell, so that no model counts the clock port's driving cell into its arcs.
   read_spef $spef
   set ::clock_tree_built 1
-  read_sdc $work/constraints/[lindex $modes 0].sdc
+  read_sdc $work/$constraints/[lindex $modes 0].sdc
   read_spef $spef
   puts "$step: [check_annotation $spef] drivers without load and parasitics"
 
@@ -304,7 +305,7 @@ if {$step eq "abstract"} {
 
   # The functional constraints as given, read over the model's copy, put the driving cells back,
   # so that the slack shows what leaving them out moves.
-  read_sdc constraints/[lindex $modes 0].sdc
+  read_sdc $constraints/[lindex $modes 0].sdc
   lappend slacks [slack_line "$step given" [$scene name]]
   puts [join $slacks \n]
   set file [open $work/$step.slack.txt w]
@@ -312,8 +313,12 @@ if {$step eq "abstract"} {
   close $file
 
 } elseif {$step eq "constraints"} {
-  # every mode at every corner with its own parasitics, so that each port budget counts from the
-  # register whose clock arrival is nearest the mean at all three corners
+  # every mode of the session at every corner with its own parasitics, so that each port budget
+  # counts from the register whose clock arrival is nearest the mean at all three corners
+  set session $modes
+  if {[info exists ::env(HANDOFF_MODES)]} {
+    set session $::env(HANDOFF_MODES)
+  }
   read_cell_views
   foreach corner $corners {
     foreach lib $::env(HANDOFF_LIBS_$corner) {
@@ -324,10 +329,10 @@ if {$step eq "abstract"} {
   foreach corner $corners {
     read_spef -name $corner $out/${name}_$corner.spef
   }
-  foreach mode $modes {
+  foreach mode $session {
     set_mode $mode
   }
-  foreach mode $modes {
+  foreach mode $session {
     foreach corner $corners {
       define_scene ${mode}_$corner -mode $mode -liberty $::env(HANDOFF_LIBS_$corner) -spef $corner
     }
@@ -335,11 +340,11 @@ if {$step eq "abstract"} {
   # shift last, as in the flow, so that no other mode's budgets count from a register that only
   # shift clocks from clk
   set ::clock_tree_built 1
-  foreach mode [concat [lsearch -all -inline -not -exact $modes shift] shift] {
-    read_sdc -mode $mode constraints/$mode.sdc
+  foreach mode [concat [lsearch -all -inline -not -exact $session shift] [lsearch -all -inline -exact $session shift]] {
+    read_sdc -mode $mode $constraints/$mode.sdc
   }
 
-  foreach mode $modes {
+  foreach mode $session {
     set file_name [sdc_file $mode]
     write_sdc -mode $mode $file_name
 
