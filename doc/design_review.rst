@@ -151,10 +151,14 @@ Verification and Verification at 64 lanes in the design specification.
      - Power is estimated by unit and clocked duty. The grid is designed for
        at least 135 mW, with no tap over a macro's supply pins, via arrays
        sized for each tap's share and the west taps weighted toward the lane
-       array, and it is checked on the first placed database.
+       array. It is judged on the clock-tree database at 135 mW, as a stage
+       that runs before every sign-off run of the derivative, since the placed
+       database has no clock tree and charges the lane array's clock to its
+       two clock gates.
      - Power estimate by unit in the design specification, current density
        and drop of the first placed database
-       (``runs/l64_r01_first_pass.rst``), sign-off power and drop checks
+       (``runs/l64_r01_first_pass.rst``), ``make tree-power``
+       (``runs/l64_r04_tree_grid.rst``), sign-off power and drop checks
    * - DR-15
      - The released testbench instantiated ``quenda_corr`` at its 48 lanes,
        accepted any ``LANES`` from 48 to 64 in ``ID`` and skipped the model
