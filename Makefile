@@ -590,17 +590,18 @@ $(eval $(call grid_power,tree-power,$(TREE_POWER_DIR),cts,$(CTS_ODB),$(CTS_DIR)/
 
 # floorplan and scan targets on the placed design; the derivative's settings and tap rule are its own
 CHECK_FLOORPLAN_LEVEL := $(if $(filter quenda_corr_l64,$(DESIGN)),--settings flow/settings.mk \
-  --settings flow/quenda_corr_l64.mk --signoff signoff/quenda_corr_l64.toml)
+  --settings flow/quenda_corr_l64.mk --signoff signoff/quenda_corr_l64.toml --pending flow/quenda_corr_l64/floorplan_pending)
 
 check_floorplan = $(call run_layout_python,scripts/check_floorplan.py) --def $(1) \
   --taps $(FLOORPLAN_DIR)/taps.txt --outline $(FLOORPLAN_DIR)/outline.txt $(CHECK_FLOORPLAN_LEVEL)
 
 check-floorplan: $(PLACE_DEF)
 	@$(call check_floorplan,$(PLACE_DEF)) > $(PLACE_DIR)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL)|^check_floorplan" $(PLACE_DIR)/check_floorplan.log; exit $$status
+	  status=$$?; grep -E "^(PASS|FAIL|MISS)|^check_floorplan" $(PLACE_DIR)/check_floorplan.log; exit $$status
 
-# the same check on a copy with the macro u_acc_c0_b0_i flipped, and on a sign-off configuration
-# with a power source moved off its tap, which it must both refuse
+# the same check on a copy with the macro u_acc_c0_b0_i flipped, on a sign-off configuration with a
+# power source moved off its tap, and with a pending row for an item that passes, which it must all
+# refuse
 check-floorplan-bad: $(PLACE_DEF)
 	@sed -E '/u_acc_c0_b0_i\.u_macro .*\+ (FIXED|PLACED|FIRM)/ s/\) N ;/) FS ;/' $(PLACE_DEF) > $(PLACE_DIR)/flipped.def
 	@! cmp -s $(PLACE_DEF) $(PLACE_DIR)/flipped.def || { echo "no macro was flipped"; exit 1; }
@@ -616,6 +617,12 @@ check-floorplan-bad: $(PLACE_DEF)
 	@grep "^FAIL sign-off sources VDD" $(PLACE_DIR)/check_moved_source.log \
 	  || { echo "check_floorplan failed for another reason, see $(PLACE_DIR)/check_moved_source.log"; exit 1; }
 	@echo "check-floorplan-bad: the power source off its tap was refused"
+	@printf 'aspect ratio: a planted row for an item that passes\n' > $(PLACE_DIR)/stale_pending
+	@if $(call check_floorplan,$(PLACE_DEF)) --pending $(PLACE_DIR)/stale_pending > $(PLACE_DIR)/check_stale_pending.log 2>&1; then \
+	  echo "check_floorplan passed a pending row for an item that passes"; exit 1; fi
+	@grep "^FAIL aspect ratio: .*its row in the pending list must go" $(PLACE_DIR)/check_stale_pending.log \
+	  || { echo "check_floorplan failed for another reason, see $(PLACE_DIR)/check_stale_pending.log"; exit 1; }
+	@echo "check-floorplan-bad: a pending row for an item that passes was refused"
 
 # flow checks on the placed design: constraints that match nothing, unconstrained endpoints,
 # illegal macros and unconnected supplies, in every mode

@@ -20,12 +20,33 @@ SCAN_ENABLE_FANOUT = 16
 TAP_TOLERANCE = 25.0
 
 failures = []
+# listed misses: item name and reason, from --pending
+pending = {}
+judged = set()
 
 
 def report(ok, name, detail):
+    judged.add(name)
+    if name in pending:
+        if ok:
+            print(f"FAIL {name}: {detail}; it passes, so its row in the pending list must go")
+            failures.append(name)
+        else:
+            print(f"MISS {name}: {detail} (listed: {pending[name]})")
+        return
     print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
     if not ok:
         failures.append(name)
+
+
+def read_pending(path):
+    for line in open(path):
+        line = line.split("#", 1)[0].strip()
+        if line:
+            name, _, reason = line.partition(":")
+            if not reason.strip():
+                raise RuntimeError(f"{path}: the row for {name.strip()} gives no reason")
+            pending[name.strip()] = reason.strip()
 
 
 def read_settings(path):
@@ -509,7 +530,10 @@ def main():
     parser.add_argument("--outline", required=True, help="outline record of the floorplan")
     parser.add_argument("--settings", action="append", help="settings files, later ones overriding (default flow/settings.mk)")
     parser.add_argument("--signoff", default="signoff/quenda_corr.toml", help="sign-off configuration")
+    parser.add_argument("--pending", help="listed misses, one 'item: reason' a line")
     args = parser.parse_args()
+    if args.pending:
+        read_pending(args.pending)
 
     settings = {}
     for path in args.settings or ["flow/settings.mk"]:
@@ -537,10 +561,14 @@ def main():
         check_taps(block, args.taps)
     check_sources(block, args.taps, args.signoff)
 
+    for name in sorted(set(pending) - judged):
+        print(f"FAIL {name}: listed as a miss, but no such item was judged")
+        failures.append(name)
     if failures:
         print(f"check_floorplan: FAIL ({len(failures)}: {', '.join(failures)})")
         sys.exit(1)
-    print("check_floorplan: PASS")
+    misses = sorted(set(pending) & judged)
+    print(f"check_floorplan: PASS{f' with listed misses: {chr(44).join(misses)}' if misses else ''}")
 
 
 if __name__ == "__main__":
