@@ -6,7 +6,7 @@ radar SoC. It takes one complex 12-bit sample every sixth cycle of its 120 MHz
 core clock ``clk``, sends each finished range profile on a 64-bit AXI4-Stream,
 and is configured over a register ring on its own 25 MHz clock ``ring_clk``.
 The block is hardened flat in IHP SG13G2 with 12 SRAM macros, about 39,900
-placed standard cells (40,559 in run r25, 1,133 of them spare cells and their
+placed standard cells (40,559 in run r26, 1,133 of them spare cells and their
 ties, 19 in use), eight scan chains and a March C-
 memory BIST. Its function, ports and registers are specified in "Quenda-CORR
 interface", and its construction in "Quenda-CORR design specification".
@@ -463,7 +463,7 @@ Clock insertion delay
 
 The SoC's clock tree balances the clock at its own port registers against the
 mean clock arrival at the block's registers. The figures below are from
-``clock_arrival.txt`` of the hand-off of run r25, on the delivered SPEF of each
+``clock_arrival.txt`` of the hand-off of run r26, on the delivered SPEF of each
 corner, in the ``func`` mode. Each arrival is taken midway between early and
 late, and clock gates are left out.
 
@@ -483,9 +483,9 @@ late, and clock gates are left out.
      - 0.845 ns (0.601 to 0.951)
      - 0.566 ns (0.409 to 0.634)
    * - ``ring_clk``, 539 registers
-     - 1.101 ns (0.969 to 1.165)
+     - 1.101 ns (0.969 to 1.166)
      - 0.703 ns (0.621 to 0.746)
-     - 0.475 ns (0.421 to 0.507)
+     - 0.475 ns (0.421 to 0.508)
 
 The SRAMs are clocked earlier than the registers on purpose, by 0.25 to
 0.82 ns at the slow corner (``runs/r20_r24_new_layout.rst``, SRAM clocks), so
@@ -548,7 +548,7 @@ layout at the slow and fast corners and repair hold to 0.06 ns, since their
 slack lies within 0.003 ns of sign-off's (``runs/r20_r24_new_layout.rst``,
 Hold margin).
 
-In run r25 sign-off reads a worst hold slack of +0.061 ns at the fast corner in
+In run r26 sign-off reads a worst hold slack of +0.061 ns at the fast corner in
 every mode, and a worst setup slack of +0.531 ns (``func`` and ``mbist``, slow
 corner).
 
@@ -584,7 +584,7 @@ stops if a slack differs from sign-off's by more than the tolerance, and
 Sign-off and the flow's routed stages extract the layout with OpenROAD's
 extractor and the platform's nominal rules, and the delivered SPEF is extracted
 the same way. Each corner's file is the nominal extraction with the corner's
-capacitance factor in its capacitance unit. In the hand-off of run r25 every
+capacitance factor in its capacitance unit. In the hand-off of run r26 every
 slack on the delivered files lies within 0.003 ns of sign-off's in every mode
 and corner. That
 difference is the same on sign-off's own parasitics, and comes from the
@@ -603,7 +603,7 @@ The timing models differ from sign-off for these reasons:
   ``mbist`` modes are not in them.
 - Their constraints have no driving cell, since the model would count it into
   every arc, clock ports included. Sign-off drives every input from
-  ``sg13g2_buf_4``, and at the SoC the real driver takes its place. In run r25
+  ``sg13g2_buf_4``, and at the SoC the real driver takes its place. In run r26
   the sessions that wrote the models read the worst setup slack 0.003 ns below
   sign-off's at the slow corner, 0.042 ns above at the typical corner and
   0.035 ns above at the fast corner, and the worst hold slack at the fast
@@ -710,7 +710,7 @@ Static drop and current density scale with current, so the figures at 1.25
 times are scaled from the run at the workload's power. Glitch power is not
 counted.
 
-The figures are those of run r25: its sign-off run's static IR analysis at the
+The figures are those of run r26: its sign-off run's static IR analysis at the
 workload's power, scaled to 1.25 times, and ``make current-density`` on the
 currents of that analysis, both written to ``power.txt`` of the hand-off.
 
@@ -719,7 +719,7 @@ currents of that analysis, both written to ``power.txt`` of the hand-off.
    :widths: 44 28 28
 
    * - Figure
-     - Value (run r25)
+     - Value (run r26)
      - Limit
    * - Power at the workload
      - 82.40 mW, of which macros 30.95 mW and clock 8.89 mW
@@ -843,7 +843,7 @@ request that ends early and for commands during the test are given in
    :header-rows: 1
 
    * - Figure
-     - Value (run r25)
+     - Value (run r26)
    * - Test duration, ``mbist_en`` rising to ``mbist_done`` rising
      - 5,136 ``clk`` cycles
    * - Result on the final netlist
@@ -913,9 +913,9 @@ were not checked on the block, and the SoC must add metal fill over the block
 and check density at the chip level.
 
 The block's sign-off runs the kit's whole DRC deck, the extra rules included.
-On the GDS of run r25 it found no marker, and the DRC check took 41 minutes
-(2,476 s) in the record run of release 1.4 (46 minutes on r24). The sign-off command leaves the extra rules out of a release run of a
-block over 10,000 cells, so for releases 1.1 to 1.4 they count from the whole
+On the GDS of run r26 it found no marker, and the DRC check took 29 minutes
+(1,734 s) in the record run of release 1.5 (41 minutes on r25, 46 on r24). The sign-off command leaves the extra rules out of a release run of a
+block over 10,000 cells, so for releases 1.1 to 1.5 they count from the whole
 run before it, on the same GDS file.
 
 The insides of the SRAM macros are the kit's black boxes and were not checked

@@ -26,9 +26,12 @@ Runs
      - SIGNOFF PASS, 31 checks, the kit's extra DRC rules included (drc 1,734 s, no marker);
        own checks passed; ``runs/signoff.csv`` written and committed
    * - ``make signoff SIGNOFF_FLAGS=--release``, clean clone, empty ``build/``
-     - RELEASE_COMMIT
-     - RELEASE_TIME
-     - RELEASE_RESULT
+     - 2e58a1f
+     - 18 min 43 s (synthesis, the rebuild of 1.3 and 1.4, the spare stages, GDS, the whole
+       sign-off run, own checks)
+     - SIGNOFF PASS, 32 checks, ``frozen``, the six planted faults, ``record`` and the hold goal
+       included; own checks passed; final DEF and netlist the record run's files byte for byte
+       (sha256 b98fd976... and 12c3fbdc...), every figure equal
    * - ``make base``, ``make base-bad``
      - 7d95294
      - 443 s (1.3 and 1.4 rebuilt), seconds for the check
@@ -39,9 +42,9 @@ Runs
      - 45 s
      - PASS: 6 of 34 layers differ from 1.4's, Via1 to Metal4 (``runs/mask_list_1_5.txt``)
    * - ``make antenna-strict``
-     - ANTENNA_COMMIT
-     - ANTENNA_TIME
-     - ANTENNA_RESULT
+     - 7d95294, the record run's build
+     - about 12 min
+     - 0 markers
 
 The record run was made in the working checkout on the layout of the flow that the release run
 rebuilt, before the bench's release 1.5 runs (``commit_at_start_kept`` and ``commit_ring_reset``)
@@ -72,6 +75,47 @@ moved against 1.4's final DEF, 9 nets rerouted, no exception. The mutant draw ca
 all modules and 18 of 20 in control logic; survivors 17, 95 and 102, as before. Own checks: scan
 shift of all eight chains (863 and 864 flops, as 1.4), memory BIST, the four-state reset check and
 the current density of the sign-off IR run.
+
+Summary of the release run
+--------------------------
+
+::
+
+  PASS  frozen       6 of 6 items passed, 195 s
+  PASS  bench        16 of 16 items passed, 246 s
+  PASS  slack        63 of 63 items passed, 276 s
+  PASS  mutants      2 of 2 items passed, 455 s
+  PASS  lvs          11 of 11 items passed, 537 s
+  PASS  drc          3 of 3 items passed, 582 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       6 of 6 items passed, 49 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS quenda_corr: 32 passed; not applicable: rebuilt, levels
+
+(an excerpt; the other 23 checks passed too.) The sign-off command leaves the kit's extra DRC rules
+out of a release run over 10,000 cells, so the release run's DRC check ran the main rules alone;
+the record run ran the whole deck on the same GDS.
+
+Hand-off
+--------
+
+``make pin-table``, ``make handoff`` and ``make handoff-bad`` in the record run's build (commit
+4c2c5c3 for the pin table, the same layout files as the release run) wrote every view again and
+read each back; every check of the hand-off refused its doctored input. Excerpt of
+``timing.txt`` (ns)::
+
+  mode   corner check  sign-off    on its    diff   on SPEF    diff
+  func   slow   setup     0.531     0.528  -0.003     0.528  -0.003
+  func   fast   hold      0.061     0.061  +0.000     0.061  +0.000
+  shift  slow   setup    24.288    24.288  -0.000    24.288  -0.000
+  mbist  fast   setup     2.425     2.424  -0.001     2.424  -0.001
+
+Excerpt of ``power.txt``::
+
+  workload power 82.41 mW, 1.25 times 103.01 mW
+  rail  ir run mW  worst mV  worst %  at 1.25x mV  at 1.25x %  cells mV  macros mV  mean mV
+  VDD       82.40      6.95    0.579         8.69       0.724      8.69       8.00     6.51
+  VSS       82.40      7.09    0.591         8.86       0.739      8.86       8.43     7.11
 
 Release 1.4 against 1.5
 -----------------------
