@@ -910,6 +910,18 @@ module quenda_corr_tb;
     end
   end
 
+  // idle ring_out_data, judged from the first ring_clk edge in reset on
+  bit ring_idle_on = 1'b0;
+
+  always @(posedge ring_clk) if (!ring_rst_n) ring_idle_on = 1'b1;
+
+  always @(negedge ring_clk) begin
+    if (ring_idle_on && !ring_out_valid && ring_out_data !== 8'h00)
+      fail($sformatf("ring_out_data is 0x%02h while ring_out_valid is low, %s (Register ring)", ring_out_data,
+                     ring_rst_n ? $sformatf("on the ring_clk edge %0d after ring_rst_n rose", ring_edges_since_reset)
+                                : "with ring_rst_n low"));
+  end
+
   // ring controller
   realtime byte4_time = 0.0;
   realtime byte7_time = 0.0;
