@@ -266,7 +266,33 @@ release-1-4-patch:
 	@diff -r $(COMMIT_KEPT_OLD_DIR)/check/patched/rtl $(COMMIT_KEPT_OLD_DIR)/check/commit/rtl \
 	  && echo "release-1-4-patch: $(RELEASE_1_4_PATCH) turns rtl/ into the rtl/ of $(COMMIT_KEPT_OLD_COMMIT)"
 
-ci: profile-busy profile-busy-bad stop-single stop-single-old commit-kept commit-kept-old bench-lanes bench-lanes-bad
+# ring_out_data is 0 in every ring_clk cycle with ring_out_valid low, from reset on (interface
+# specification, Register ring). The ring run must fail on each seed with that rule's message on a
+# copy of the RTL whose idle value is 0x08, sign-off's mutant 0 of the derivative.
+
+RING_IDLE_SEEDS ?= 1 2
+RING_IDLE_BAD_DIR := $(TESTS_DIR)/ring_idle_bad
+RING_IDLE_MESSAGE := while ring_out_valid is low
+RING_IDLE_RULE := (Register ring)
+
+.PHONY: ring-idle-bad
+
+ring-idle-bad:
+	@rm -rf $(RING_IDLE_BAD_DIR) && mkdir -p $(RING_IDLE_BAD_DIR)/tree
+	@cp -r rtl $(RING_IDLE_BAD_DIR)/tree/
+	@cd $(RING_IDLE_BAD_DIR)/tree && patch -p1 -s < $(abspath tests/faults/ring_idle_data.patch)
+	@! diff -rq rtl $(RING_IDLE_BAD_DIR)/tree/rtl > /dev/null || { echo "ring-idle-bad: the patch changed nothing"; exit 1; }
+	@wrong=""; for seed in $(RING_IDLE_SEEDS); do \
+	  log=$(RING_IDLE_BAD_DIR)/ring.$$seed.log; \
+	  if $(call run_bench,$(RING_IDLE_BAD_DIR),$(RING_IDLE_BAD_DIR)/tree,ring,$$seed); then \
+	    echo "ring seed $$seed: passed on the planted fault"; wrong="$$wrong $$seed"; \
+	  elif grep "^BENCH FAIL ring: ring_out_data is 0x08 " $$log | grep -F '$(RING_IDLE_MESSAGE)' | grep -qF '$(RING_IDLE_RULE)'; then \
+	    echo "ring seed $$seed: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+	  else echo "ring seed $$seed: failed for another reason: $$(grep -m 1 -h '^BENCH FAIL' $$log || tail -n 1 $$log)"; wrong="$$wrong $$seed"; fi; \
+	done; test -z "$$wrong" || { echo "ring-idle-bad: seeds$$wrong did not fail on the idle value"; exit 1; }
+	@echo "ring-idle-bad: ring_out_data 0x08 between frames failed the ring run on seeds $(RING_IDLE_SEEDS), as expected"
+
+ci: profile-busy profile-busy-bad stop-single stop-single-old commit-kept commit-kept-old bench-lanes bench-lanes-bad ring-idle-bad
 
 .PHONY: release-1-3-patch
 release-1-3-patch:
