@@ -701,6 +701,10 @@ include flow/handoff.mk
 
 include flow/reports.mk
 
+# the power cost of a mutant that no port shows
+
+include flow/mutant_power.mk
+
 # the masks that the metal-only change alters, and the check that no base layer is among them
 
 include flow/masks.mk
