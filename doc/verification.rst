@@ -1141,7 +1141,8 @@ The draw over the derivative differs from that of ``quenda_corr``, because
 every instance path starts with ``u_corr``. Fifteen mutants were set aside by
 rule and redrawn, and two in control logic were proved to change no output.
 The first run, before ``commit_at_start``, left three survivors; mutant 108 is
-now caught by that case on both seeds.
+now caught by that case on both seeds, and mutant 0 by the check of the idle
+``ring_out_data``. Mutant 19 is the one survivor.
 
 .. list-table::
    :header-rows: 1
@@ -1153,14 +1154,18 @@ now caught by that case on both seeds.
    * - 0
      - ``ring_node.sv:146``: bit 3 of the 0 that ``ring_out_data`` takes
        while no byte is sent is inverted, so it reads 0x08.
-     - Only ``ring_out_data`` while ``ring_out_valid`` is low. The interface
-       specification gives no value for it, so the bench does not judge it.
+     - Only ``ring_out_data`` while ``ring_out_valid`` is low, which the
+       interface specification now requires to be 0. Since the bench judges
+       that value (`Idle ring bytes`_), every run fails on it in the first
+       cycle after the ring reset, and sign-off counts it caught by
+       ``workload``.
    * - 19
      - ``lane_array.sv:33``: the shadow chain's clock gate is enabled in every
        cycle.
      - None. At 64 lanes the chain shifts in every cycle of a replay, and a
        shift outside a replay moves bins that have already left, which the
-       next load overwrites. The sign-off command's proof did not finish.
+       next load overwrites. The sign-off command's proof did not finish. It
+       costs 1.0 mW at the workload (`Mutant 19 and its power`_).
    * - 108
      - ``replay_sequencer.sv:739``: the channel 0 sign row is copied from the
        bridge in every cycle instead of at the choice.
@@ -1236,6 +1241,13 @@ Known weaknesses
   reference, which follows the interface formula as the model does.
 - ``SCAN_RECORD`` of the derivative assumes that its final netlist keeps the
   chains of its clock tree stage; it has not been run on a final netlist.
+- The idle ``ring_out_data`` is judged once a cycle, at the falling
+  ``ring_clk`` edge, and only with ``test_mode`` low (`Idle ring bytes`_).
+  Scan shift, which clocks the ring domain on ``clk``, is not judged.
+- Mutant 19 survives, because the shadow chain's clock gate changes no port.
+  No run of the bench can catch a clock gate that is open too often, and its
+  cost (1.0 mW at the workload) is measured only by ``make mutant-power``,
+  which CI does not run.
 
 Release 1.5: a commit after a ring reset
 ----------------------------------------
@@ -1642,3 +1654,150 @@ Known weaknesses of these checks
 - Sign-off runs seeds 1 and 2. ``make commit-kept`` and ``make
   commit-kept-old`` run seeds 1 to 8, in CI for ``quenda_corr`` alone; the
   64-lane results above were run by hand.
+
+Idle ring bytes
+---------------
+
+The interface specification (Register ring, Frames) requires
+``ring_out_data`` to be 0 in every ``ring_clk`` cycle in which
+``ring_out_valid`` is low, after reset too, so that the next node of a daisy
+chain sees no stale byte between frames. The node's output register is
+cleared by the ring reset and loads 0 in every cycle without a byte.
+
+The bench judges the value at every falling ``ring_clk`` edge, in every run and
+at both levels. The check is armed by the first rising edge with ``ring_rst_n``
+low, at which the synchronized reset clears the register, and is never
+disarmed, so it holds through every later ring reset and every case of a list.
+It does not wait for the ring monitor, which starts only after power-up. An
+unknown value fails too in the four-state simulator. The message names the
+rule and the moment, for example::
+
+   ring_out_data is 0x08 while ring_out_valid is low, on the ring_clk edge 3 after ring_rst_n rose (Register ring)
+
+or ``with ring_rst_n low`` in place of the edge when the reset is held.
+
+Planted fault
+~~~~~~~~~~~~~
+
+``tests/faults/ring_idle_data.patch`` is mutant 0 of the derivative's draw
+(`Mutants of the derivative`_): bit 3 of the constant in ``byte_valid ?
+byte_out : 8'd0`` inverted, so ``ring_out_data`` reads 0x08 between frames.
+``make ring-idle-bad`` applies it to a copy of ``rtl/`` and passes only if the
+``ring`` run fails on seeds 1 and 2 with the message above. The fault shows at
+the third edge after ``ring_rst_n`` rises, the first cycle after the node
+leaves reset. CI runs the target for ``quenda_corr`` in ``make ci`` and for the
+derivative in ``make ci-l64``. A copy of the RTL whose reset value of
+``ring_out_data`` is 0x08 failed ``ring_reset`` at 43 ns at 48 lanes, ``with
+ring_rst_n low``.
+
+Results
+~~~~~~~
+
+Run at commit 9060479, the sign-off command held to four cores:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Command
+     - Result
+   * - ``make ring-idle-bad``, both levels
+     - Pass: ``ring`` failed on seeds 1 and 2 at 603 ns with the message of
+       the rule
+   * - ``make bench-tree``, seed 1, both levels
+     - 12 of 12 pass at each level
+   * - The same on a copy of ``rtl/`` with the patch
+     - 12 of 12 fail at each level with the message of the rule
+   * - ``make profile-busy profile-busy-bad stop-single stop-single-old
+       commit-kept commit-kept-old bench-lanes bench-lanes-bad``
+     - All pass in 1 min 42 s, as at release 1.5
+   * - ``make commit-kept commit-kept-old DESIGN=quenda_corr_l64``
+     - Both pass, 16 and 16 runs
+   * - ``signoff run signoff/quenda_corr.toml --only
+       lock,design,bench,coverage,mutants --out build/so_fn48``
+     - PASS for all five checks in 9 min 1 s, with 9.2 s of simulation, lines
+       98.8 % (1,181 of 1,195), branches 97.6 % (448 of 459), mutants 29 of
+       30 and 18 of 20
+   * - ``signoff run signoff/quenda_corr_l64.toml --only
+       lock,design,bench,coverage,mutants --out build/so_fn64``
+     - PASS for all five checks in 8 min 54 s, with 11.9 s of simulation,
+       lines 98.7 % (1,180 of 1,195), branches 97.4 % (447 of 459), mutants 29
+       of 30 and 20 of 20
+
+Coverage is unchanged at both levels, because the check adds no stimulus. At
+64 lanes mutant 0 is now caught, first by ``workload``, and mutant 19 is the
+one survivor over all modules. Fifteen mutants were set aside by rule and
+redrawn, and in control logic mutants 97 and 106 were proved to change no
+output, as in the release 1.5 run. The 48-lane draw holds no mutant of the
+idle value and gave the result of release 1.5: mutant 1 proved and replaced,
+2 and 101 set aside by rule, and 17, 95 and 102 surviving for the reasons under
+`Surviving mutants`_.
+
+Mutant 19 and its power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 19 of the derivative's draw holds the enable of the shadow chain's
+clock gate (``shadow_dump || shadow_shift`` in ``lane_array.sv:33``) at 1. It
+stays a survivor, because it changes no output (`Mutants of the
+derivative`_). Its cost was measured on the routed derivative by::
+
+   make mutant-power DESIGN=quenda_corr_l64 THREADS=4 \
+     MUTANT_POWER_ODB=.../quenda_corr_l64/flow/final/quenda_corr_l64.odb \
+     MUTANT_POWER_SPEF=.../quenda_corr_l64/flow/so_full/parasitics/typ_1p20V_25C.spef
+
+at commit c6fa6d4, on the final database of the derivative's build and the
+typical parasitics of its whole sign-off run (SIGNOFF PASS). The target writes
+two netlists from the database with one script: the layout as built, which
+equals the final netlist byte for byte, and a copy in which the ``GATE`` pin of
+``u_corr.u_core.u_lane_array.u_shadow_clock_gate.u_cell`` is moved onto the
+net of the nearest tie-high cell (a tie of sample buffer 1's macro, 591 um
+away), so that no cell is added. Each netlist runs the workload on seed 1 in
+the four-state simulator with the kit's models, and its dump (5.0 GB) gives
+the activity. The layout tool then reads the matching database, the
+functional constraints, the same parasitics and the dump, and reports power at
+the typical corner. Both runs passed the workload with the same stream
+checksum, all 175,532 pins were annotated, and only the moved pin was missing
+from the parasitics of its old net. The whole target took 13 min 30 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Group
+     - As built, mW
+     - Enable tied high, mW
+     - Difference, mW
+   * - Sequential
+     - 30.623
+     - 31.242
+     - +0.619
+   * - Combinational
+     - 13.896
+     - 13.897
+     - +0.001
+   * - Clock
+     - 12.470
+     - 12.848
+     - +0.378
+   * - Macro
+     - 39.309
+     - 39.309
+     - 0
+   * - Total
+     - 96.299
+     - 97.297
+     - +0.998
+
+The mutant costs 0.998 mW, 1.04 % of the workload's power. The sequential
+part is internal power of the 2,432 shadow registers (38 a lane), whose clock
+pins now toggle in every cycle (9.911 mW as built, 10.530 mW with the mutant).
+Their data switching does not change, because the extra shifts only move
+zeros in behind the last bin. The clock part is the gated clock's own tree of
+405 buffers and inverters (net ``_00786_``, 3.377 to 3.755 mW), 0.335 mW of it
+the switching of its wires. The rise is small because the gate is already
+open in most cycles of the workload: the 64-lane chain shifts in every cycle
+of a replay.
+
+The figures are measured one way on both designs and are not comparable with
+the sign-off run's power of the same layout, 110.889 mW, whose activity comes
+from its own run of the workload (45.140 mW sequential, 12.470 mW clock).
