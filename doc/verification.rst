@@ -1240,7 +1240,13 @@ Known weaknesses
   offset 200). The other runs compare every bin with the bench's own
   reference, which follows the interface formula as the model does.
 - ``SCAN_RECORD`` of the derivative assumes that its final netlist keeps the
-  chains of its clock tree stage; it has not been run on a final netlist.
+  chains of its clock tree stage. The own checks of run l64-r05 ran the scan
+  shift on its final netlist with that record, and every chain passed.
+- ``make bench-tree BENCH_SEEDS=2`` fails the entry ``ring,ring:2`` at both
+  levels (``CODE_LENGTH`` reads 0x00000003): with seed 2 on the command line the
+  entry runs ``ring`` twice on one seed, with no ring reset between them. The
+  sign-off runs and the targets with seeds 1 to 8 run each test on its own and
+  are not affected; the case was not looked into further.
 - The idle ``ring_out_data`` is judged once a cycle, at the falling
   ``ring_clk`` edge, and only with ``test_mode`` low (`Idle ring bytes`_).
   Scan shift, which clocks the ring domain on ``clk``, is not judged.
