@@ -24,9 +24,11 @@ Runs
        run with the kit's extra DRC rules, drc 1,739 s)
      - SIGNOFF PASS, 29 checks, the die-area goal included; own checks passed; record rows written
    * - ``make DESIGN=quenda_corr_l64 signoff SIGNOFF_FLAGS=--release``, clean clone, empty ``build/``
-     - RELEASE_COMMIT
-     - RELEASE_TIME
-     - RELEASE_RESULT
+     - ca55067
+     - 26 min 25 s (synthesis to GDS, the grid stage, the whole sign-off run, own checks)
+     - SIGNOFF PASS, 31 checks, the die-area goal, the hold goal, the eight planted faults and
+       ``record`` included; own checks passed; final DEF and netlist the record run's files byte
+       for byte (sha256 4909aa92... and 96296e56...), every figure equal
    * - ``signoff run signoff/quenda_corr_l64.toml --only faults``
      - 2e3afaf, a rebuild of the same layout at ``THREADS=4``
      - 30 s
@@ -37,9 +39,10 @@ Runs
      - every view written and read back; every planted fault of the read-back refused
        (``runs/l64_r05_handoff.rst``)
    * - ``make signoff SIGNOFF_FLAGS=--release`` of ``quenda_corr``, clean clone
-     - QC_COMMIT
-     - QC_TIME
-     - QC_RESULT
+     - 3e8fcd2
+     - 21 min 15 s
+     - SIGNOFF PASS, 32 checks, ``frozen`` against 1.4, the six planted faults and ``record``
+       included; own checks passed; release 1.5's final DEF and netlist byte for byte
 
 The record run was made before the planted faults and the idle-data check of the bench joined the
 derivative's configuration; its layout, and so its DRC with the kit's extra rules, is the release
@@ -48,7 +51,28 @@ run's (same final DEF, below). The release run judged the faults and the bench a
 Summary of the release run
 --------------------------
 
-RELEASE_SUMMARY
+::
+
+  PASS  equiv        6 of 6 items passed, 116 s
+  PASS  crossings    13 of 13 items passed, 151 s
+  PASS  bench        16 of 16 items passed, 280 s
+  PASS  slack        63 of 63 items passed, 303 s
+  PASS  coverage     3 of 3 items passed, 333 s
+  PASS  ir           2 of 2 items passed, 516 s
+  PASS  mutants      2 of 2 items passed, 537 s
+  PASS  lvs          11 of 11 items passed, 584 s
+  PASS  drc          3 of 3 items passed, 692 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       8 of 8 items passed, 44 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS quenda_corr_l64: 31 passed; not applicable: frozen, rebuilt, levels
+
+(an excerpt; the other 19 checks passed too.) ``goals`` holds the die area at 4,360,558.4 um2
+(4,360,450 to 4,360,650), the latency (458 cycles, at most 460), the sample spacing (6) and the hold
+goal (+0.061 ns, at least 0.05). ``faults`` planted each of the eight faults of
+``runs/l64_r05_handoff.rst`` and saw each caught with its message. The sign-off command leaves the
+kit's extra DRC rules out of a release run over 10,000 cells; the record run ran them on the same
+GDS.
 
 Margins
 -------
@@ -93,7 +117,16 @@ nodes (the record of l64-r04).
 Mutants
 -------
 
-MUTANTS
+The release run's draw caught 29 of 30 mutants over all modules and 20 of 20 in control logic;
+coverage was 98.7% of lines and 97.4% of branches. Mutant 0 (``ring_out_data`` while
+``ring_out_valid`` is low) is now caught: the interface specification (Register ring) gives the idle
+value 0, the bench judges it on every ``ring_clk`` cycle at both levels, and ``make ring-idle-bad``
+shows the ``ring`` run failing on a copy of the RTL with the mutant. Mutant 19, the shadow chain's
+clock gate enabled always, survives: it changes no port. ``make DESIGN=quenda_corr_l64
+mutant-power`` measures its cost on the routed layout with the workload's activity at 96.299 mW
+as built and 97.297 mW with the gate's enable tied high, +0.998 mW (1.04%), of which 0.619 mW is the
+clock pins of the 2,432 shadow registers and 0.378 mW the gated clock's tree
+(``doc/verification.rst``, Idle ring bytes).
 
 Left open
 ---------
