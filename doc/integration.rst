@@ -141,10 +141,11 @@ core keeps running on its context.
        ``COMMIT_PENDING`` 0 and write ``START``. A core that is not running
        takes the commit at once.
 
-On every release, a code word written after a ring reset, while an interval
-whose context was chosen with a ``SWAP`` commit before the reset waits for its
-replay, goes into the code buffer that this interval reads, and its profile
-matches no configuration (``tb/pending``, ``commit_at_start_swap``). Firmware
+On releases 1.4 and 1.5, whose RTL the bench ran for it, a code word written
+after a ring reset, while an interval whose context was chosen with a ``SWAP``
+commit before the reset waits for its replay, goes into the code buffer that
+this interval reads, and its profile matches no configuration (``tb/pending``,
+``commit_at_start_swap``). Earlier releases were not run. Firmware
 that resets the ring while the core runs therefore stops the core, as for
 parts of 0x04 and lower above, before it loads a code; a commit without
 ``SWAP`` needs no stop on 0x05.
