@@ -346,8 +346,9 @@ as 0 and are ignored on write.
      - ``ID``
      - RO
      - bits 31:16 0x5143, bits 15:8 ``REVISION``, bits 7:0 ``LANES``;
-       ``REVISION`` is 0x05 (0x01 in release 1.0, 0x02 in release 1.1,
-       0x03 in releases 1.2 and 1.3, 0x04 in release 1.4)
+       ``REVISION`` is 0x06 (0x01 in release 1.0, 0x02 in release 1.1,
+       0x03 in releases 1.2 and 1.3, 0x04 in release 1.4, 0x05 in
+       release 1.5)
    * - 0x0004
      - ``COMMAND``
      - WO
@@ -419,7 +420,9 @@ Status fields
    * - ``CORE_IN_RESET``
      - ``rst_n`` is low, or was released less than a few cycles ago
    * - ``COMMIT_PENDING``
-     - A commit was accepted and the core has not yet taken it
+     - A commit was accepted and the core has not yet taken it, or the core
+       has chosen a commit with ``SWAP`` for an interval whose replay has not
+       started (see `Commit and code swap`_)
    * - ``CODE_VALID``
      - A commit with ``SWAP`` was accepted since the last core reset, ring
        reset or BIST
@@ -537,14 +540,43 @@ with ``REVISION`` 0x04 or lower acknowledge such a later commit at the start
 of the interval that uses the earlier one, so it is lost while
 ``COMMIT_PENDING`` reads 0.
 
+A commit with ``SWAP`` that the core has chosen for an interval keeps
+``COMMIT_PENDING`` set from the core's side until that interval starts its
+replay, also when a ring reset has cleared the ring side's record of the
+commit. Until then that interval reads the buffer that code words would be
+written into, so no code word, configuration write or commit is accepted:
+each is refused as while any commit is pending, and ``REFUSED`` is set. Once
+the replay has started, ``COMMIT_PENDING`` clears, the buffer that was active
+is the loadable one, and code words go there. A context is chosen only
+while the core runs, and a stop still takes the samples of the interval in
+progress, so the interval starts its replay once its first segment of samples
+has arrived; an overrun that discards the interval, a core reset and BIST
+clear the choice at once. A code word offered with no such interval waiting
+goes into the loadable buffer as before, so firmware that loads a code after
+a ring reset only has to wait for ``COMMIT_PENDING`` to read 0, as after any
+commit, and needs no stop. When ``COMMIT_PENDING`` clears this way after a
+ring reset, ``ACTIVE_BUFFER`` can still read the old buffer for up to 20
+``ring_clk`` cycles. The reason for holding the refusal in the core is
+that the core alone knows whether a chosen interval still has to read the
+loadable buffer: a ring reset clears every ring-side record of the commit,
+and a flag kept on the ring side would be lost with it.
+
+Parts with ``REVISION`` 0x05 or lower clear ``COMMIT_PENDING`` at a ring
+reset even while such an interval waits, and accept the next code word into
+the buffer that interval reads, so its profile matches no whole configuration
+and ``STATUS`` shows nothing of it. Firmware for those parts stops the core
+and waits for ``RUNNING`` 0 and ``PROFILE_BUSY`` 0 before it loads a code
+after a ring reset (integration notes).
+
 Code loading
 ~~~~~~~~~~~~
 
 A ``CODE_LO[w]`` write stores 32 chips on the ring side. A ``CODE_HI[w]`` write
 sends the whole 64-chip word ``w`` to the loadable buffer of the core, and
 ``CODE_BUSY`` is set until the core has written it. A ``CODE_HI`` write while
-``CODE_BUSY`` is set, while the core is in reset or in BIST, or while a commit
-is pending is refused. A frame of the ring takes ten ``ring_clk`` cycles, which
+``CODE_BUSY`` is set, while the core is in reset or in BIST, or while
+``COMMIT_PENDING`` is set (a commit pending, or an interval chosen with
+``SWAP`` waiting for its replay) is refused. A frame of the ring takes ten ``ring_clk`` cycles, which
 is longer than a word's transfer, so a controller that sends one write a frame
 is never refused for ``CODE_BUSY``.
 
@@ -572,7 +604,9 @@ Resets
    * - ``ring_rst_n`` low alone
      - Keeps running with the context that it last took, and uses a commit
        that it has already chosen for an interval. A commit, start, stop or
-       code word that had not reached the core is lost.
+       code word that had not reached the core is lost. An interval chosen
+       with ``SWAP`` that waits for its replay keeps ``COMMIT_PENDING`` set
+       after the release.
      - Stops forwarding (``ring_out_valid`` low), returns every register to
        its reset value, and after release ignores ``ring_in_*`` until
        ``ring_in_valid`` has been low for one cycle.
@@ -581,7 +615,9 @@ After a core reset the core waits for a start, and a start is refused until a
 code has been written and committed with ``SWAP`` again. The pending
 configuration registers keep their values over a core reset. After a ring reset
 ``CODE_VALID`` is 0, so a core that has stopped needs a new code and commit
-before it can start again.
+before it can start again. Firmware that loads a code after a ring reset
+first reads ``STATUS`` until ``COMMIT_PENDING`` reads 0, as after any commit
+(`Commit and code swap`_).
 
 Each reset is synchronized into the other domain, in its assertion and its
 release, and clears that domain's half of every crossing synchronously, so a
@@ -698,6 +734,8 @@ Ordering where requests meet
      - The handshake is cleared on both sides. The core keeps its last
        context and a commit that it has chosen. A commit accepted after the
        reset is used by the next interval that is chosen after it, as in
-       `Commit and code swap`_.
+       `Commit and code swap`_. A commit with ``SWAP`` that the core has
+       chosen keeps ``COMMIT_PENDING`` set until its interval's replay
+       starts, so code writes after the reset are refused until then.
    * - Drain and a new interval
      - Independent. An interval that finds no free buffer is dropped.

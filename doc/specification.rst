@@ -622,6 +622,62 @@ low, and a ring reset holds ``commit_valid`` low for at least one ``clk``
 cycle, so a commit offered after the reset is never confused with the one
 chosen before it. It stays offered, and the next interval's choice takes it.
 
+Release 1.6 keeps ``COMMIT_PENDING`` set from the core's side while an
+interval chosen with a ``SWAP`` commit waits for its replay. The reason is the
+testbench run ``commit_at_start_swap`` of release 1.5, which failed on seeds 1
+to 8 at both levels: a ring reset cleared ``COMMIT_PENDING``, the firmware
+loaded a code, and the words went into the buffer that the waiting interval
+was chosen to read (the one that is not ``applied_buffer``), so its profile
+matched no whole configuration. Only the core knows that such an interval
+waits, and a ring reset clears every ring-side record of the commit, so the
+state lives in ``clk``: ``replay_sequencer`` registers ``swap_waiting``, set
+while ``next_valid`` holds a context whose code buffer differs from
+``applied_buffer``. That is true from the choice of a ``SWAP`` commit until
+the replay starts (which copies the context's buffer into
+``applied_buffer``), an overrun discards the context, or a core reset or BIST
+clears it (``clear`` drops ``next_valid``); a ring reset does not touch it.
+The flag follows that state one ``clk`` cycle late. Its set needs no earlier
+edge, since the ring side's own handshake still shows the commit pending at
+the choice unless a ring reset cleared it, and a code word sent after that
+reset needs a whole frame (ten ``ring_clk`` cycles) before it is offered. Its
+clear is late by a cycle, which only refuses a word longer. The ring bridge
+synchronizes the flag with a two-flop ``bit_sync`` and ORs it into
+``commit_pending``, which already refuses code, configuration and commit
+writes and is ``STATUS`` bit 2. A code word with no such interval waiting is
+written into the loadable buffer as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Crossing
+     - At a ring reset
+     - At a core reset
+   * - ``swap_waiting`` (``clk``), new
+     - Level, two-flop ``bit_sync`` ``u_swap_waiting_sync`` into
+       ``ring_clk``, ORed into ``commit_pending``
+     - The flag keeps its value. The ``bit_sync`` stages are reset to 0 by
+       ``ring_rst_n`` and show the flag again at the second ``ring_clk`` edge
+       after the ring side leaves reset, the fourth after ``ring_rst_n``
+       rises. The ring node serves no frame before that edge, and a write in
+       the first frame acts ten cycles later, so no write is judged against
+       the reset value.
+     - The flag is reset to 0 with ``rst_n``, and the ring side refuses
+       every code and commit write while ``CORE_IN_RESET`` is set, which its
+       own ``bit_sync`` of the core reset raises as fast as this one falls.
+   * - ``code_request_ring``, ``code_acknowledge``, unchanged
+     - Four-phase handshake, a two-flop ``bit_sync`` each way
+     - Unchanged: no code word is sent while ``COMMIT_PENDING`` is set, so
+       the handshake never carries a word into the buffer that a waiting
+       interval reads.
+     - Unchanged.
+
+``COMMIT_PENDING`` cleared by the flag does not wait for a status copy, as
+the handshake's clear does (``commit_settle``), so after a ring reset
+``ACTIVE_BUFFER`` can read the old buffer for up to 20 ``ring_clk`` cycles
+after ``COMMIT_PENDING`` has cleared. Code words go to the buffer that the
+core has not applied when they arrive, so no word is misplaced by that.
+
 .. list-table::
    :header-rows: 1
 
@@ -891,7 +947,7 @@ parameterized throughout, and no constant in it is tied to 48 lanes.
 Changes at 64 lanes
 ~~~~~~~~~~~~~~~~~~~
 
-``ID`` reads 0x51430540 (``REVISION`` 0x05, ``LANES`` 64). A profile has 384
+``ID`` reads 0x51430640 (``REVISION`` 0x06, ``LANES`` 64). A profile has 384
 bins in each channel and 768 beats, and the accumulators use words 0 to 383 of
 their 512. The window is 64 chips wide, and the sample and the window fan out
 to 64 lanes. Segments, replays, macros and word widths are those of

@@ -31,6 +31,7 @@ module correlator_core #(
   input  logic [63:0] commit_sign_1,
   input  logic        commit_swap,
   output logic        commit_taken,
+  output logic        swap_waiting,
 
   // code word offer, held stable while code_write_valid is high
   input  logic        code_write_valid,
@@ -225,6 +226,7 @@ module correlator_core #(
     .commit_swap             (commit_swap),
     .commit_take             (commit_taken),
     .active_code_buffer      (active_code_buffer),
+    .swap_waiting            (swap_waiting),
     .buffer_draining         (buffer_draining),
     .bin_read_request        (bin_read_request),
     .bin_read_address        (bin_read_address),

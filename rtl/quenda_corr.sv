@@ -85,6 +85,7 @@ module quenda_corr #(
   logic [63:0] commit_sign_1;
   logic        commit_swap_core;
   logic        commit_taken;
+  logic        swap_waiting;
   logic        code_write_valid;
   logic [5:0]  code_write_address;
   logic [63:0] code_write_data;
@@ -230,6 +231,7 @@ module quenda_corr #(
     .commit_sign_1        (commit_sign_1),
     .commit_swap_core     (commit_swap_core),
     .commit_taken         (commit_taken),
+    .swap_waiting         (swap_waiting),
     .code_write_valid     (code_write_valid),
     .code_write_address   (code_write_address),
     .code_write_data      (code_write_data),
@@ -271,6 +273,7 @@ module quenda_corr #(
     .commit_sign_1        (commit_sign_1),
     .commit_swap          (commit_swap_core),
     .commit_taken         (commit_taken),
+    .swap_waiting         (swap_waiting),
     .code_write_valid     (code_write_valid),
     .code_write_address   (code_write_address),
     .code_write_data      (code_write_data),

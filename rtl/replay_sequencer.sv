@@ -50,6 +50,7 @@ module replay_sequencer #(
   input  logic        commit_swap,
   output logic        commit_take,
   output logic        active_code_buffer,
+  output logic        swap_waiting,
 
   // accumulate loops
   input  logic [1:0]  buffer_draining,
@@ -501,6 +502,20 @@ module replay_sequencer #(
   assign commit_take = commit_taken && commit_used;
 
   assign active_code_buffer = applied_buffer;
+
+  // A context chosen with a SWAP commit reads the buffer that code words are written into (the one
+  // that is not applied_buffer) from its choice until its replay starts. The ring side refuses code
+  // writes over that time as long as its commit handshake is pending, but a ring reset clears that
+  // handshake and not this choice. This flag, registered so that it can cross, keeps COMMIT_PENDING
+  // set from the core's side until the replay starts, an overrun discards the context, or a core
+  // reset or BIST clears it; a ring reset leaves it alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_waiting <= 1'b0;
+    end else begin
+      swap_waiting <= next_valid && (next.code_buffer != applied_buffer);
+    end
+  end
   assign interval_accumulates = accumulating[0] || accumulating[1];
 
   // interval setup: q = (offset+31)/64 = a*D+c, then k*D+s-q for k = s = 0 is

@@ -48,6 +48,7 @@ module ring_bridge (
   output logic [63:0] commit_sign_1,
   output logic        commit_swap_core,
   input  logic        commit_taken,
+  input  logic        swap_waiting,
   output logic        code_write_valid,
   output logic [5:0]  code_write_address,
   output logic [63:0] code_write_data,
@@ -84,6 +85,7 @@ module ring_bridge (
   logic         commit_request_sync;
   logic         commit_acknowledge;
   logic         commit_clk;
+  logic         swap_waiting_ring;
 
   logic         code_wait;
   logic         code_request_ring;
@@ -259,7 +261,19 @@ module ring_bridge (
     end
   end
 
-  assign commit_pending = commit_wait || (commit_settle != 2'd0);
+  // A context that the core chose with a SWAP commit reads the loadable code buffer until its replay
+  // starts. A ring reset clears the handshake above but not that choice, so the core's flag keeps the
+  // commit pending, and code writes refused, from the core's side. Its bit_sync is reset by
+  // ring_rst_n and shows the core's flag again two ring_clk edges after the release, before the ring
+  // node can serve its first frame.
+  bit_sync u_swap_waiting_sync (
+    .clk      (ring_clock),
+    .reset_n  (ring_reset_n),
+    .data_in  (swap_waiting),
+    .data_out (swap_waiting_ring)
+  );
+
+  assign commit_pending = commit_wait || (commit_settle != 2'd0) || swap_waiting_ring;
 
   bit_sync u_commit_request_sync (
     .clk      (clk),

@@ -59,7 +59,7 @@ module ring_registers #(
   localparam logic [15:0] ADDRESS_SIGN_1_LOW = 16'h0038;
   localparam logic [15:0] ADDRESS_SIGN_1_HIGH = 16'h003C;
 
-  localparam logic [7:0] REVISION = 8'h05;
+  localparam logic [7:0] REVISION = 8'h06;
   localparam logic [31:0] ID_VALUE = {16'h5143, REVISION, 8'(LANES)};
 
   logic        select_id;

@@ -87,6 +87,12 @@ from = ["u_corr.u_ring_bridge.code_acknowledge", "u_corr.u_ring_bridge.code_requ
 reason = "request and acknowledge of the four-phase handshakes of the ring bridge, each through a two-flop bit_sync of the receiving domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_corr.u_core.u_replay_sequencer.swap_waiting"]
+to = ["u_corr.u_ring_bridge.u_swap_waiting_sync.stage_1"]
+reason = "the core's flag that an interval chosen with a SWAP commit waits for its replay, a clk register synchronized into ring_clk by a two-flop bit_sync, which ORs it into COMMIT_PENDING (design specification, Context and commit timing)"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func", "mbist"]
 from = ["rst_n", "ring_rst_n"]
