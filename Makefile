@@ -245,39 +245,51 @@ $(eval $(call routed_timing,$(ECO_DIR),eco))
 eco: $(ECO_DIR)/eco.slack.txt
 	@cat $<
 
-# Release 1.5 is a metal-only change on the routed database of release 1.4, whose cells, fill
-# included, it keeps where they are. That database is rebuilt first, by the flow of the 1.4 release
-# commit from its own files, in a copy of that commit (git archive, so the checkout needs its
-# history). Release 1.4 was itself a metal-only change on release 1.3, so make base there rebuilds
-# 1.3 first from 1.3's release commit (a new layout, which builds alone), and then 1.4's spare
-# stages. GIT_DIR lets their git archive read this checkout's history. The inner make is called by
-# name, so that make -n does not start it.
+# Release 1.6 is a metal-only change on the routed database of release 1.5, and release 2.1 of the
+# derivative one on the routed database of release 2.0; each keeps every cell, fill included, where
+# it is. That database is rebuilt first, by the flow of the commit of those releases from its own
+# files, in a copy of that commit (git archive, so the checkout needs its history). Release 1.5 was
+# itself a metal-only change on 1.4, and 1.4 one on 1.3, so make base there rebuilds 1.3 (a new
+# layout, which builds alone), then 1.4's and 1.5's spare stages. Release 2.0 is a new layout, which
+# that commit builds from synthesis. GIT_DIR lets their git archive read this checkout's history. The
+# inner make is called by name, so that make -n does not start it.
 
-BASE_COMMIT := 0d04b04
+BASE_COMMIT := a5ed42c
+ifeq ($(DESIGN),quenda_corr_l64)
+BASE_RELEASE := 2.0
+BASE_DIR := $(BUILD_DIR)/quenda_corr_l64/base
+BASE_FLOW := $(BASE_DIR)/source/build/quenda_corr_l64/flow
+# 2.0 is a new layout: its scan chains as the clock-tree stage ordered them
+BASE_SCAN_RECORD := $(BASE_FLOW)/cts/scan_chains.txt
+BASE_SUMS := flow/quenda_corr_l64/base_files.sha256
+else
+BASE_RELEASE := 1.5
 BASE_DIR := $(BUILD_DIR)/base
 BASE_FLOW := $(BASE_DIR)/source/build/flow
+BASE_SCAN_RECORD := $(BASE_FLOW)/spare/scan_chains.txt
+BASE_SUMS := flow/base_files.sha256
+endif
 BASE_FINAL := $(BASE_FLOW)/final/$(DESIGN_NAME)
 BASE_ODB := $(BASE_FINAL).odb
-# release 1.3 inside the copy of 1.4: its floorplan's tap list
-BASE_FIRST_FLOW := $(BASE_DIR)/source/build/base/source/build/flow
+# release 1.3 inside the copies of 1.5 and 1.4: its floorplan's tap list
+BASE_FIRST_FLOW := $(BASE_DIR)/source/build/base/source/build/base/source/build/flow
 GIT_DIR_ABS := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 
 $(BASE_DIR)/inputs.sha: FORCE
-	@mkdir -p $(BASE_DIR) && $(STAMP) $@ --text "$(BASE_COMMIT) THREADS=$(THREADS)"
+	@mkdir -p $(BASE_DIR) && $(STAMP) $@ --text "$(BASE_COMMIT) DESIGN=$(DESIGN) THREADS=$(THREADS)"
 
 $(BASE_ODB): $(BASE_DIR)/inputs.sha
-	@echo "release 1.4 rebuilt from commit $(BASE_COMMIT), log in $(BASE_DIR)/base.log"
-	@test -n "$(GIT_DIR_ABS)" || { echo "base: this checkout has no git history to rebuild release 1.4 from"; exit 1; }
+	@echo "release $(BASE_RELEASE) rebuilt from commit $(BASE_COMMIT), log in $(BASE_DIR)/base.log"
+	@test -n "$(GIT_DIR_ABS)" || { echo "base: this checkout has no git history to rebuild release $(BASE_RELEASE) from"; exit 1; }
 	@rm -rf $(BASE_DIR)/source && mkdir -p $(BASE_DIR)/source
 	@git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
-	@$(call timed,$(BASE_DIR),env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(GIT_DIR_ABS) make -C $(BASE_DIR)/source finish gds THREADS=$(THREADS) > $(BASE_DIR)/base.log 2>&1,$(BASE_DIR)/base.log)
+	@$(call timed,$(BASE_DIR),env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL GIT_DIR=$(GIT_DIR_ABS) make -C $(BASE_DIR)/source finish gds DESIGN=$(DESIGN) THREADS=$(THREADS) > $(BASE_DIR)/base.log 2>&1,$(BASE_DIR)/base.log)
 
-# the rebuilt final DEF and netlist of 1.4 against the checksums of its earlier rebuilds
-BASE_SUMS := flow/base_files.sha256
+# the rebuilt final DEF and netlist of the base release against the checksums of the released files
 
 base: $(BASE_ODB)
 	@cd $(BASE_FLOW) && sha256sum --quiet -c $(abspath $(BASE_SUMS)) \
-	  && echo "base: release 1.4's final DEF and netlist rebuilt equal to $(BASE_SUMS)"
+	  && echo "base: release $(BASE_RELEASE)'s final DEF and netlist rebuilt equal to $(BASE_SUMS)"
 
 # the same comparison on a copy of the DEF with one spare cell moved by 5 nm, which must fail
 .PHONY: base-bad
@@ -306,7 +318,6 @@ SPARE_DIR := $(FLOW_DIR)/spare
 CHANGED_POINTS := $(SPARE_DIR)/changed_points.txt
 SPARE_PATCH := $(SPARE_DIR)/spare_patch.tcl
 SPARE_ODB := $(SPARE_DIR)/spare.odb
-BASE_SCAN_RECORD := $(BASE_FLOW)/spare/scan_chains.txt
 # 1.4's spare flip-flop and the register it stands for, so that both netlists pair it by name
 BASE_REGISTER_NAMES := $(BASE_FLOW)/spare/register_names.txt
 
