@@ -2964,6 +2964,117 @@ module quenda_corr_tb;
     ready_mode = 0;
   endtask
 
+  // interval chosen with SWAP, held by the core
+  localparam bit [7:0] REVISION_16 = 8'h06;
+  localparam string WAIT_RULE = "Commit and code swap";
+
+  task automatic check_revision_16();
+    bit [31:0] value;
+    reg_read(ID, value);
+    if (value != {16'h5143, REVISION_16, 8'(lanes)})
+      fail($sformatf("ID reads 0x%08h, expected 0x%08h (Registers)", value, {16'h5143, REVISION_16, 8'(lanes)}));
+  endtask
+
+  task automatic pulse_ring_reset(input realtime width);
+    @(negedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b0;
+    #(width);
+    ring_rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  // An overrun ends interval 1's run while its last segment replays, and leaves the sample input on
+  // that buffer. A START in that replay finds a commit with SWAP free, so the first interval of the
+  // new run chooses it at once, and the first sample then overruns before any segment is complete.
+  // The interface says that an overrun that discards the interval clears the choice, so after a
+  // ring reset nothing may stay pending: START needs a new code, and its commit must be accepted.
+  task automatic run_swap_overrun();
+    Setting first;
+    Setting second;
+    Setting third;
+    bit [31:0] stopped_status;
+    bit [31:0] value;
+    bit start_refused;
+    bit length_refused;
+    bit code_refused;
+    realtime replay_end;
+    realtime arrival;
+    realtime limit;
+    int length;
+    check_revision_16();
+    length = 64 << random_below(3);
+    first = random_setting(length, 256 / length);
+    setup_setting(first);
+    start_core(2 * 256);
+    second = random_setting(length, 256 / length);
+    load_code(second);
+    write_config(second);
+
+    // after interval 1 has chosen its context, so that the commit waits for interval 2
+    wait_samples(256 + 70 + random_below(40));
+    commit(1'b1);
+    expect_register(STATUS, COMMIT_PENDING, COMMIT_PENDING, "Commit and code swap: COMMIT_PENDING until the core takes the commit");
+
+    // interval 2 fills one buffer at a sample a cycle, and its 65th sample finds the other one
+    // still replaying the last segment of interval 1
+    wait_samples(2 * 256);
+    replay_end = sample_time[2 * 256 - 1] + (2 + 6 * 64) * period_ns;
+    spacing = 1;
+    samples_wanted = 2 * 256 + 65;
+    feeding = 1'b1;
+    wait_status(RUNNING, 32'h0, 60, "Overrun clears RUNNING");
+    spacing = 6;
+    junk = 1'b1;
+    reg_write(COMMAND, START);
+    arrival = byte7_time + 3.0 * RING_PERIOD + 3.0 * period_ns;
+    if (arrival > replay_end - 20.0 * period_ns)
+      fail($sformatf("the START reached the core about %0d clk cycles after the last replay of interval 1 ended, so the case missed its window",
+                     int'((arrival - replay_end) / period_ns)));
+
+    // the next sample overruns, and the stream stops as after any overrun
+    wait_intervals(2, 3000, "overrun after a START, interval 1");
+    repeat (100) @(negedge ring_clk);
+    junk = 1'b0;
+    reg_read(STATUS, stopped_status);
+    if (stopped_status & RUNNING)
+      fail($sformatf("STATUS reads 0x%03h, RUNNING set after the START, so the START came after the replay and the case missed its window", stopped_status));
+    expect_register(STICKY, OVERRUN, OVERRUN, "Overrun sets OVERRUN");
+    $display("note: after the second overrun STATUS reads 0x%03h, RUNNING 0 and COMMIT_PENDING %0d", stopped_status, stopped_status[2]);
+
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    release_ring_reset();
+    expect_register(STATUS, CODE_VALID, 32'h0, "Resets: a ring reset clears CODE_VALID");
+    limit = $realtime + 200.0 * RING_PERIOD;
+    forever begin
+      reg_read(STATUS, value);
+      if (!(value & COMMIT_PENDING)) break;
+      if ($realtime > limit) begin
+        reg_try(COMMAND, START, start_refused);
+        reg_try(CODE_LENGTH, 32'(length / 64 - 1), length_refused);
+        reg_try(CODE_BASE + 4, 32'h0, code_refused);
+        fail($sformatf("STATUS reads 0x%03h 200 ring_clk cycles after a ring reset, COMMIT_PENDING set with RUNNING 0, after an overrun abandoned the interval that had chosen the commit with SWAP (0x%03h before the reset); START was %s, CODE_LENGTH %s and CODE_HI %s, so only a core reset or BIST can bring the block back (%s, Overrun)",
+                       value, stopped_status, start_refused ? "refused" : "accepted", length_refused ? "refused" : "accepted",
+                       code_refused ? "refused" : "accepted", WAIT_RULE));
+      end
+    end
+
+    // a new code, commit and start after the reset
+    third = random_setting(length, 256 / length);
+    load_code(third);
+    write_config(third);
+    commit(1'b1);
+    wait_taken(60);
+    clear_sticky();
+    start_core(2 * 256);
+    wait_intervals(2, 2 * 1536 + 3000, "overrun after a START, the run after the ring reset");
+    if (session_floor != history.size() - 1)
+      fail($sformatf("the run after the ring reset did not use the code and commit written after it (%s)", WAIT_RULE));
+    expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
+  endtask
+
   function automatic void seed_random(string name);
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed), 32'(seed) * 32'h0101_0101};
     for (int c = 0; c < name.len(); c++) rng_state = (rng_state ^ 64'(name[c])) * 64'h0000_0100_0000_01B3;
@@ -3094,6 +3205,7 @@ module quenda_corr_tb;
       "stop_wait": run_stop_single(1'b1);
       "stall_budget_below": run_stall_budget(1'b0);
       "stall_budget_above": run_stall_budget(1'b1);
+      "swap_overrun": run_swap_overrun();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
