@@ -3075,6 +3075,188 @@ module quenda_corr_tb;
     expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
   endtask
 
+  // A ring reset in each phase of a commit with SWAP, on a core that runs at L*M 256: (0) just after
+  // the edge that accepts the COMMIT, before its request reaches the core; (1) offered and not yet
+  // chosen; (2) chosen, with the samples of the chosen interval held back, first a short reset
+  // between two clk edges that the core misses and then two in a row; (3) in the first cycles of
+  // the replay, before the ring has seen the acknowledge; (4) after COMMIT_PENDING has read 0.
+  // Each is followed by a whole new code and a commit with SWAP, the first word written in the
+  // frame after the read that finds COMMIT_PENDING 0, and the next interval to choose must use it.
+  task automatic swap_reset_phase(input int phase);
+    Setting setting;
+    Setting after;
+    Setting previous;
+    string name;
+    bit [31:0] value;
+    bit old_buffer;
+    int length;
+    int interval;
+    int index;
+    int after_index;
+    int after_interval;
+    realtime fall;
+    realtime choice;
+    realtime replay;
+    realtime cleared;
+    realtime limit;
+    realtime mark;
+    name = phase == 0 ? "accepted, not offered" : phase == 1 ? "offered, not chosen"
+         : phase == 2 ? "chosen, waiting for its replay" : phase == 3 ? "taken, acknowledge not seen" : "after COMMIT_PENDING read 0";
+    reg_read(STATUS, value);
+    old_buffer = value[5];
+    length = 64 << random_below(3);
+    setting = random_setting(length, 256 / length);
+    load_code(setting);
+    write_config(setting);
+    interval = (samples.size() + interval_samples - 70) / interval_samples;
+    wait_samples(interval * interval_samples + 70 + random_below(40));
+    previous = active_code;
+
+    if (phase == 0) begin
+      mark = byte7_time;
+      fork
+        send_raw(1, COMMAND, COMMIT | SWAP);
+        begin
+          wait (byte7_time != mark);
+          #(RING_PERIOD / 2.0 + 2.0);
+          ring_rst_n = 1'b0;
+          fall = $realtime;
+          repeat (3) @(negedge ring_clk);
+        end
+      join
+      release_ring_reset();
+      history.push_back(committed(1'b1));
+      index = history.size() - 1;
+      history[index].accepted = fall;
+      history[index].withdrawn = 1'b1;
+      active_code = previous;
+    end else begin
+      commit(1'b1);
+      index = history.size() - 1;
+      if (phase == 1) begin
+        while ($realtime < history[index].accepted + (GUARD_BEFORE + random_below(200)) * period_ns) @(negedge clk);
+        fall_ring_reset(fall);
+        repeat (3) @(negedge ring_clk);
+        release_ring_reset();
+        history[index].withdrawn = 1'b1;
+        active_code = previous;
+      end else if (phase == 2) begin
+        samples_wanted = (interval + 1) * interval_samples;
+        wait_samples(samples_wanted);
+        while ($realtime < sample_time[samples_wanted - 1] + (CHOICE_AFTER_LAST + 30) * period_ns) @(negedge clk);
+        @(posedge clk);
+        #1.0;
+        ring_rst_n = 1'b0;
+        fall = $realtime;
+        #3.0;
+        ring_rst_n = 1'b1;
+        ring_reset_seen = $realtime;
+        repeat (4) @(negedge ring_clk);
+        expect_register(STATUS, COMMIT_PENDING | CODE_VALID, COMMIT_PENDING,
+                        "Resets: a chosen interval with SWAP keeps COMMIT_PENDING after a ring reset that the core missed");
+        fall_ring_reset(mark);
+        repeat (3) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        @(negedge ring_clk);
+        fall_ring_reset(mark);
+        repeat (3) @(negedge ring_clk);
+        release_ring_reset();
+        expect_register(STATUS, COMMIT_PENDING | CODE_VALID, COMMIT_PENDING,
+                        "Resets: a chosen interval with SWAP keeps COMMIT_PENDING after two ring resets in a row");
+
+        // refused as while any commit is pending
+        clear_sticky();
+        reg_refused(1, CODE_BASE, 32'h0);
+        reg_refused(1, CODE_BASE + 4, 32'h0);
+        reg_refused(1, OFFSET, 32'h0);
+        expect_register(STICKY, REFUSED, REFUSED, "a refused write sets REFUSED");
+        clear_sticky();
+      end else if (phase == 3) begin
+        wait_samples((interval + 1) * interval_samples + 64);
+        replay = sample_time[(interval + 1) * interval_samples + 63] + 2.0 * period_ns;
+        while ($realtime < replay + random_below(3) * period_ns) @(posedge clk);
+        #1.0;
+        ring_rst_n = 1'b0;
+        fall = $realtime;
+        repeat (3) @(negedge ring_clk);
+        release_ring_reset();
+      end else begin
+        wait_taken(2 * 320);
+        repeat (random_below(40)) @(negedge ring_clk);
+        fall_ring_reset(fall);
+        repeat (3) @(negedge ring_clk);
+        release_ring_reset();
+      end
+    end
+
+    if (phase != 2) begin
+      reg_read(STATUS, value);
+      cleared = $realtime - 30.0 * RING_PERIOD;
+      if (value & (COMMIT_PENDING | CODE_VALID))
+        fail($sformatf("phase %s: STATUS reads 0x%03h after the ring reset, with COMMIT_PENDING or CODE_VALID set (%s, Resets)",
+                       name, value, WAIT_RULE));
+    end else begin
+      samples_wanted = 1000000;
+      feeding = 1'b1;
+      limit = $realtime + 200.0 * RING_PERIOD;
+      forever begin
+        reg_read(STATUS, value);
+        if (!(value & COMMIT_PENDING)) break;
+        if ($realtime > limit)
+          fail($sformatf("phase %s: COMMIT_PENDING still set 200 ring_clk cycles after the samples resumed (%s)", name, WAIT_RULE));
+      end
+      cleared = byte4_time;
+      if (samples.size() < (interval + 1) * interval_samples + 64
+          || cleared < sample_time[(interval + 1) * interval_samples + 63] + 2.0 * period_ns)
+        fail($sformatf("phase %s: STATUS reads 0x%03h before interval %0d started its replay, so code words could reach the buffer that it reads (%s)",
+                       name, value, interval + 1, WAIT_RULE));
+    end
+
+    // the whole new code, its first word at once
+    length = 64 << random_below(3);
+    after = random_setting(length, 256 / length);
+    load_words(after, 0, 0);
+    reg_read(STATUS, value);
+    if (byte4_time <= cleared + 20.0 * RING_PERIOD)
+      fail($sformatf("phase %s: the STATUS read after the first code word came %0d ring_clk cycles after COMMIT_PENDING cleared, too early to judge ACTIVE_BUFFER",
+                     name, int'((byte4_time - cleared) / RING_PERIOD)));
+    if (value[5] == (phase < 2 ? !old_buffer : old_buffer))
+      fail($sformatf("phase %s: STATUS reads 0x%03h %0d ring_clk cycles after COMMIT_PENDING cleared, ACTIVE_BUFFER still %0d (%s, Status fields)",
+                     name, value, int'((byte4_time - cleared) / RING_PERIOD), value[5], WAIT_RULE));
+    load_words(after, 1, length / 64 - 1);
+    write_config(after);
+    commit(1'b1);
+    after_index = history.size() - 1;
+    wait_taken(2 * 320);
+    after_interval = samples.size() / interval_samples;
+    wait_intervals(after_interval + 1, 2 * 1536 + 3000, {"phase ", name, ", the commit after the reset"});
+    if (session_floor != after_index)
+      fail($sformatf("phase %s: interval %0d did not use the code and commit written after the ring reset (%s)", name, after_interval, WAIT_RULE));
+
+    choice = sample_time[(interval + 1) * interval_samples - 1] + CHOICE_AFTER_LAST * period_ns;
+    replay = sample_time[(interval + 1) * interval_samples + 63] + 2.0 * period_ns;
+    if ((phase == 1 && fall > choice - RESET_MARGIN * period_ns) || (phase == 2 && (fall < choice + RESET_MARGIN * period_ns || fall > replay))
+        || (phase == 3 && (fall < replay || fall > replay + 4.0 * period_ns)))
+      fail($sformatf("phase %s: the ring reset fell %0d cycles from the choice of interval %0d and %0d from its replay, so the case missed its window (%s)",
+                     name, int'((fall - choice) / period_ns), interval + 1, int'((fall - replay) / period_ns), WAIT_RULE));
+    $display("note: phase %s, ring reset %0d cycles from the choice of interval %0d and %0d from its replay; the code written after it was used from interval %0d",
+             name, int'((fall - choice) / period_ns), interval + 1, int'((fall - replay) / period_ns), after_interval);
+  endtask
+
+  task automatic run_swap_reset();
+    Setting setting;
+    int length;
+    check_revision_16();
+    length = 64 << random_below(3);
+    setting = random_setting(length, 256 / length);
+    setup_setting(setting);
+    start_core(1000000);
+    for (int phase = 0; phase < 5; phase++) swap_reset_phase(phase);
+    samples_wanted = (samples.size() / interval_samples + 1) * interval_samples;
+    wait_intervals(samples_wanted / interval_samples, 2 * 1536 + 3000, "swap and ring reset, the last interval");
+    expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
+  endtask
+
   function automatic void seed_random(string name);
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed), 32'(seed) * 32'h0101_0101};
     for (int c = 0; c < name.len(); c++) rng_state = (rng_state ^ 64'(name[c])) * 64'h0000_0100_0000_01B3;
@@ -3206,6 +3388,7 @@ module quenda_corr_tb;
       "stall_budget_below": run_stall_budget(1'b0);
       "stall_budget_above": run_stall_budget(1'b1);
       "swap_overrun": run_swap_overrun();
+      "swap_reset": run_swap_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
