@@ -3257,6 +3257,125 @@ module quenda_corr_tb;
     expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
   endtask
 
+  // A commit with SWAP chosen for interval + 1, whose samples are held back, and a ring reset in the
+  // wait, so that only the core's flag keeps COMMIT_PENDING. Then (0) a STOP, after which the chosen
+  // interval is still sampled and sent; (1) BIST; (2) a core reset; (3) with no pause, the reset a
+  // cycle after the choice and samples at one a cycle, so that an overrun discards the chosen
+  // interval with one segment taken. BIST, the core reset and the overrun clear the choice, so
+  // COMMIT_PENDING must read 0 at once. After each the core stops, and a new code, its commit and
+  // a START must run.
+  task automatic run_swap_hold(input int kind);
+    Setting setting;
+    Setting after;
+    bit [31:0] value;
+    string name;
+    int length;
+    int interval;
+    int index;
+    realtime choice;
+    realtime fall;
+    realtime limit;
+    name = kind == 0 ? "STOP" : kind == 1 ? "BIST" : kind == 2 ? "core reset" : "overrun";
+    check_revision_16();
+    length = 64 << random_below(3);
+    setting = random_setting(length, 256 / length);
+    setup_setting(setting);
+    start_core(1000000);
+    length = 64 << random_below(3);
+    setting = random_setting(length, 256 / length);
+    load_code(setting);
+    write_config(setting);
+    interval = (samples.size() + interval_samples - 70) / interval_samples;
+    wait_samples(interval * interval_samples + 70 + random_below(40));
+    commit(1'b1);
+    index = history.size() - 1;
+    if (kind < 3) begin
+      samples_wanted = (interval + 1) * interval_samples;
+      wait_samples(samples_wanted);
+      choice = sample_time[samples_wanted - 1] + CHOICE_AFTER_LAST * period_ns;
+      while ($realtime < choice + 30.0 * period_ns) @(negedge clk);
+      fall_ring_reset(fall);
+      repeat (3) @(negedge ring_clk);
+      release_ring_reset();
+      expect_register(STATUS, COMMIT_PENDING | CODE_VALID, COMMIT_PENDING,
+                      "Commit and code swap: a chosen interval with SWAP keeps COMMIT_PENDING after a ring reset");
+      wait_intervals(interval + 1, 3000, {"hold, ", name, ", the interval before the chosen one"});
+    end else begin
+      wait_samples((interval + 1) * interval_samples);
+      choice = sample_time[(interval + 1) * interval_samples - 1] + CHOICE_AFTER_LAST * period_ns;
+      while ($realtime < choice) @(posedge clk);
+      #1.0;
+      ring_rst_n = 1'b0;
+      fall = $realtime;
+      spacing = 1;
+      samples_wanted = (interval + 1) * interval_samples + 65;
+      repeat (3) @(negedge ring_clk);
+      release_ring_reset();
+      if (sample_time[samples_wanted - 1] < choice + 4.0 * period_ns
+          || sample_time[samples_wanted - 1] > sample_time[(interval + 1) * interval_samples - 1] + (2 + 6 * 64 - 4) * period_ns)
+        fail($sformatf("hold, %s: the 65th sample of interval %0d came %0d cycles after its choice, so the case missed its window",
+                       name, interval + 1, int'((sample_time[samples_wanted - 1] - choice) / period_ns)));
+      spacing = 6;
+      wait_intervals(interval + 1, 3000, {"hold, ", name, ", the interval before the chosen one"});
+    end
+
+    if (kind == 0) begin
+      reg_write(COMMAND, STOP);
+      reg_refused(1, COMMAND, START);
+      samples_wanted = (interval + 2) * interval_samples;
+      feeding = 1'b1;
+      wait_status(COMMIT_PENDING, 32'h0, 200, "Commit and code swap: COMMIT_PENDING clears when the chosen interval starts its replay");
+      wait_intervals(interval + 2, 2 * 1536 + 3000, "hold, STOP, the chosen interval");
+      wait_status(RUNNING | COMMIT_PENDING | CODE_VALID, 32'h0, 30, "STOP: RUNNING clears after the last sample of the interval");
+      if (session_floor != index)
+        fail($sformatf("hold, %s: interval %0d did not use the commit that it chose before the ring reset (%s)", name, interval + 1, WAIT_RULE));
+    end else if (kind == 1) begin
+      raise_bist();
+      bist_cut = 1'b1;
+      limit = $realtime + 60.0 * RING_PERIOD;
+      forever begin
+        read_bist_status(value);
+        if ((value & (BIST_ACTIVE | COMMIT_PENDING)) == BIST_ACTIVE) break;
+        if ($realtime > limit)
+          fail($sformatf("hold, %s: STATUS reads 0x%03h 60 ring_clk cycles after mbist_en rose, expected BIST_ACTIVE with COMMIT_PENDING 0 (%s, Memory BIST)",
+                         name, value, WAIT_RULE));
+      end
+      repeat (300) @(negedge clk);
+      drop_bist();
+      wait_bist_clear("Memory BIST: BIST_ACTIVE clears when mbist_en falls during the test");
+    end else if (kind == 2) begin
+      assert_core_reset();
+      wait_status(RUNNING | CORE_IN_RESET | COMMIT_PENDING | CODE_VALID | CODE_BUSY, CORE_IN_RESET, 30,
+                  "Resets: rst_n low alone clears COMMIT_PENDING");
+      repeat (4) @(negedge ring_clk);
+      release_core_reset();
+      junk = 1'b0;
+      wait_status(CORE_IN_RESET | RUNNING | COMMIT_PENDING, 32'h0, 30, "CORE_IN_RESET clears a few cycles after rst_n rises");
+    end else begin
+      // the overrun falls in the ring reset, so the first status copy after it takes the count
+      // without setting OVERRUN, and RUNNING 0 alone shows it
+      history[index].withdrawn = 1'b1;
+      wait_status(RUNNING | COMMIT_PENDING | CODE_VALID, 32'h0, 30,
+                  "Commit and code swap: an overrun that discards the chosen interval clears the choice");
+    end
+
+    // the stopped core takes a new code and commit at once, and runs from a START
+    reg_refused(1, COMMAND, START);
+    clear_sticky();
+    length = 64 << random_below(3);
+    after = random_setting(length, 256 / length);
+    load_code(after);
+    write_config(after);
+    commit(1'b1);
+    wait_taken(60);
+    start_core(2 * 256);
+    wait_intervals(2, 2 * 1536 + 3000, {"hold, ", name, ", the run after it"});
+    if (session_floor != history.size() - 1)
+      fail($sformatf("hold, %s: the run after it did not use the code and commit written after it (%s)", name, WAIT_RULE));
+    expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
+    $display("note: hold, %s, ring reset %0d cycles after the choice of interval %0d", name, int'((fall - choice) / period_ns), interval + 1);
+  endtask
+
   function automatic void seed_random(string name);
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed), 32'(seed) * 32'h0101_0101};
     for (int c = 0; c < name.len(); c++) rng_state = (rng_state ^ 64'(name[c])) * 64'h0000_0100_0000_01B3;
@@ -3389,6 +3508,10 @@ module quenda_corr_tb;
       "stall_budget_above": run_stall_budget(1'b1);
       "swap_overrun": run_swap_overrun();
       "swap_reset": run_swap_reset();
+      "swap_hold_stop": run_swap_hold(0);
+      "swap_hold_bist": run_swap_hold(1);
+      "swap_hold_core_reset": run_swap_hold(2);
+      "swap_hold_overrun": run_swap_hold(3);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
