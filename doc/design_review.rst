@@ -15,6 +15,22 @@ everything else kept, against the budgets and at mode changes. The review
 searched the RTL for constants tied to 48 lanes and found none. Its cases are
 the rows DR-14 to DR-16, and the plan carries every fix.
 
+The RTL change of release 1.6, the core's flag ``swap_waiting`` that keeps
+``COMMIT_PENDING`` set while an interval chosen with a ``SWAP`` commit waits
+for its replay, was read against the interface specification (Commit and code
+swap, Code loading, Resets, Ordering where requests meet, Status fields) and
+the design specification (Context and commit timing), together with the replay
+sequencer, ring bridge, ring registers, code store and sample input. Cases
+were worked cycle by cycle for a ring reset in each phase of a commit with
+``SWAP``, code writes in each phase, two ring resets in a row and a short one
+that the core misses, and a stop, an overrun, BIST, a core reset and scan
+entry while the chosen interval waits, as well as the lag of the flag at its
+set and clear. Every case that could fail was run as a directed testbench run
+at both levels on seeds 1 and 2. Each check of those runs was seen to fail on
+the release 1.5 RTL (with ``ID`` set to ``REVISION`` 0x06) or on a planted
+fault. Rows R6-1 to R6-11 give the cases, and rows marked as settled by
+reasoning were not run. The runs are not yet part of the sign-off bench.
+
 Run names refer to the testbench runs and project scripts listed under
 Verification and Verification at 64 lanes in the design specification.
 
@@ -228,3 +244,132 @@ Verification and Verification at 64 lanes in the design specification.
      - The shift mode holds only ``test_mode``, so shift and capture are both
        timed.
      - Shift-mode timing at both corners
+   * - R6-1
+     - An overrun ends a run while the last segment of interval 1 replays,
+       with one segment of interval 2 taken, so the sample input stays on the
+       buffer being replayed. A ``START`` in that replay finds a commit with
+       ``SWAP`` free, and the first interval chooses it at once. Its first
+       sample finds the buffer still replaying, and because no segment of the
+       interval has been taken, ``overrun_discard_waiting`` is low and the
+       chosen context stays. The core stops with ``swap_waiting`` set, so
+       ``COMMIT_PENDING`` reads 1 with ``RUNNING`` 0. After a ring reset
+       ``CODE_VALID`` is 0 and ``START`` is refused, while ``COMMIT``,
+       configuration and code writes are refused for ``COMMIT_PENDING``. Only
+       a core reset or BIST brings the block back. Release 1.5 accepts the new
+       code after the ring reset into the buffer that the stale context reads
+       and never takes the new commit while the core is stopped.
+     - serious
+     - Not fixed, listed in the testbench's pending list. The core should
+       discard a waiting context at an overrun whenever it is the first
+       segment of the interval being sampled (``next.first`` with no segment
+       taken), which the sample input's segment count alone cannot tell. This
+       change has not been tried.
+     - ``swap_overrun`` (fails on seeds 1 to 8 at both levels)
+   * - R6-2
+     - Phase b2 of the run ``commit_ring_reset`` resets the ring between the
+       choice of a ``SWAP`` commit and its replay, and expects
+       ``COMMIT_PENDING`` 0 and a configuration write and commit to be
+       accepted at once, which is the behaviour of release 1.5. Run alone on
+       the 1.6 RTL it fails at that read at both levels, so the sign-off bench
+       list that holds it fails even once its ``ID`` check expects 0x06.
+     - serious
+     - The RTL follows the 1.6 interface. The run must expect
+       ``COMMIT_PENDING`` set after that reset and write its configuration
+       once the chosen interval has started its replay. Left to the update of
+       the bench for ``REVISION`` 0x06.
+     - ``commit_ring_reset`` (fails on seeds 1 and 2 at both levels)
+   * - R6-3
+     - An overrun that falls inside a ring reset, or before the first status
+       copy after it, never sets ``OVERRUN``. The first copy after the reset
+       only takes the overrun count, so firmware finds ``RUNNING`` 0 with no
+       cause shown. ``DROPPED`` is copied in the same way.
+     - minor
+     - None in 1.6, since the behaviour predates it. The Resets section could
+       state that events during a ring reset are not flagged.
+     - Seen in ``swap_hold_overrun``, which judges the overrun by ``RUNNING``
+   * - R6-4
+     - A ring reset just after the edge that accepts a ``COMMIT`` with
+       ``SWAP``, before its request reaches the core, and one while the commit
+       is offered and not yet chosen. Both lose the commit, and
+       ``COMMIT_PENDING`` and ``CODE_VALID`` read 0 after the release. A
+       whole code loaded at once goes to the loadable buffer, which no chosen
+       interval reads, and its commit is used by the next interval.
+     - none
+     - The flag is set only by a choice, and neither reset leaves one.
+     - ``swap_reset`` phases 0 and 1
+   * - R6-5
+     - A ``SWAP`` commit chosen for an interval whose samples are held back,
+       then a 3 ns ring reset between two ``clk`` edges that the core misses,
+       then two ring resets in a row. ``COMMIT_PENDING`` reads 1 in the first
+       frame after each, and ``CODE_LO``, ``CODE_HI`` and configuration
+       writes are refused with ``REFUSED`` set. Once the samples resume,
+       ``COMMIT_PENDING`` reads 0 only after the interval starts its replay,
+       the first code word is written in the next frame, and the interval
+       uses the chosen commit whole.
+     - none
+     - The flag lives in ``clk`` and is reset only by ``rst_n``. The
+       ``bit_sync`` stages show it again before the node serves a frame.
+     - ``swap_reset`` phase 2
+   * - R6-6
+     - A ring reset one or two cycles after the replay takes the commit,
+       before the ring has seen the acknowledge, and one after
+       ``COMMIT_PENDING`` has read 0. ``COMMIT_PENDING`` reads 0 after the
+       release, ``ACTIVE_BUFFER`` shows the new buffer in the read after the
+       first code word, and code words go to the buffer that was active.
+     - none
+     - The flag has cleared with the take, and ``applied_buffer`` changed at
+       the same edge.
+     - ``swap_reset`` phases 3 and 4
+   * - R6-7
+     - A code word on its way to the core when the phase changes.
+     - none
+     - Settled by reasoning. A commit is refused while ``CODE_BUSY``, which
+       holds until the core has written the word and dropped its acknowledge,
+       and no word is accepted while a chosen interval waits. So no word is in
+       flight at a choice, and a word accepted after the flag clears is
+       written into the buffer that ``applied_buffer`` already excludes.
+     - None
+   * - R6-8
+     - A ``STOP`` while the chosen interval waits after a ring reset, and a
+       ``START`` right after it. The interval is still sampled, replayed with
+       the chosen commit and sent, and ``RUNNING`` clears at its last sample.
+       The ``START`` is refused, and after it the stopped core takes a new
+       code and commit at once.
+     - none
+     - A context is chosen only while the core runs, and a stop completes the
+       interval in progress.
+     - ``swap_hold_stop``, ``commit_at_start_kept``
+   * - R6-9
+     - BIST, a core reset, or an overrun with one segment of the chosen
+       interval taken, while only the flag holds ``COMMIT_PENDING``.
+       ``COMMIT_PENDING`` reads 0 with ``BIST_ACTIVE``, with
+       ``CORE_IN_RESET`` or after the overrun, and a new code, commit and
+       ``START`` run.
+     - none
+     - ``clear`` and ``rst_n`` drop ``next_valid``, and the overrun discards
+       the context. Settled by reasoning and not run, a ``CODE_HI`` can be
+       accepted between the flag's clear and the first copy that shows
+       ``BIST_ACTIVE``. That word waits for the end of the test and goes to
+       the loadable buffer, which a new code overwrites, as in release 1.5.
+     - ``swap_hold_bist``, ``swap_hold_core_reset``, ``swap_hold_overrun``
+   * - R6-10
+     - Scan entry with the refusal set.
+     - minor
+     - Settled by reasoning. Scan loads every flop, ``swap_waiting`` among
+       them, and the flag is cleared by ``rst_n`` and its ``bit_sync`` by
+       ``ring_rst_n``, which reach the flops directly in test mode. A return
+       to functional use after a scan test needs both resets, as the rest of
+       the state does, but no document says so. The Test section could state
+       it.
+     - None
+   * - R6-11
+     - The lag of the flag, one ``clk`` cycle behind ``next_valid`` at its set
+       and clear.
+     - none
+     - Settled by reasoning for the set. A choice with ``SWAP`` needs
+       ``commit_valid``, so the ring's handshake still shows the commit
+       pending, and after a ring reset no frame is served for at least four
+       ``ring_clk`` cycles. The clear follows the edge that copies the
+       context's buffer into ``applied_buffer``, so it only refuses a word
+       longer.
+     - ``swap_reset`` phase 2 for the clear

@@ -2987,8 +2987,8 @@ module quenda_corr_tb;
   // An overrun ends interval 1's run while its last segment replays, and leaves the sample input on
   // that buffer. A START in that replay finds a commit with SWAP free, so the first interval of the
   // new run chooses it at once, and the first sample then overruns before any segment is complete.
-  // The interface says that an overrun that discards the interval clears the choice, so after a
-  // ring reset nothing may stay pending: START needs a new code, and its commit must be accepted.
+  // An overrun that discards the interval clears its choice, so after a ring reset nothing may stay
+  // pending, since START then needs a new code and a commit.
   task automatic run_swap_overrun();
     Setting first;
     Setting second;
