@@ -259,12 +259,12 @@ Verification and Verification at 64 lanes in the design specification.
        code after the ring reset into the buffer that the stale context reads
        and never takes the new commit while the core is stopped.
      - serious
-     - Not fixed, listed in the testbench's pending list. The core should
-       discard a waiting context at an overrun whenever it is the first
-       segment of the interval being sampled (``next.first`` with no segment
-       taken), which the sample input's segment count alone cannot tell. This
-       change has not been tried.
-     - ``swap_overrun`` (fails on seeds 1 to 8 at both levels)
+     - Fixed in the release 1.6 RTL: an overrun also discards a waiting
+       context whose segment is the first of its interval (``next_valid``
+       with ``next.first``), which the sample input's segment count alone
+       cannot tell. The commit stays offered and the next choice takes it.
+     - ``swap_overrun`` (failed on seeds 1 to 8 at both levels before the
+       fix, passes on seeds 1 to 8 at both levels with it)
    * - R6-2
      - Phase b2 of the run ``commit_ring_reset`` resets the ring between the
        choice of a ``SWAP`` commit and its replay, and expects

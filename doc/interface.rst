@@ -550,8 +550,8 @@ the replay has started, ``COMMIT_PENDING`` clears, the buffer that was active
 is the loadable one, and code words go there. A context is chosen only
 while the core runs, and a stop still takes the samples of the interval in
 progress, so the interval starts its replay once its first segment of samples
-has arrived; an overrun that discards the interval, a core reset and BIST
-clear the choice at once. A code word offered with no such interval waiting
+has arrived. An overrun, which gives up the interval being sampled, a core
+reset and BIST clear the choice at once. A code word offered with no such interval waiting
 goes into the loadable buffer as before, so firmware that loads a code after
 a ring reset only has to wait for ``COMMIT_PENDING`` to read 0, as after any
 commit, and needs no stop. When ``COMMIT_PENDING`` clears this way after a

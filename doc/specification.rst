@@ -646,6 +646,21 @@ synchronizes the flag with a two-flop ``bit_sync`` and ORs it into
 writes and is ``STATUS`` bit 2. A code word with no such interval waiting is
 written into the loadable buffer as before.
 
+The same release discards a chosen context at every overrun that gives up its
+interval. The reason is the review row R6-1 and its run ``swap_overrun``,
+which failed on seeds 1 to 8 at both levels with the flag above: a ``START``
+while the stopped run's last segment still replayed chose its first interval
+at once, that interval's first sample overran the buffer being replayed, and
+``overrun_discard_waiting`` was low because no segment of the interval had
+been taken. The chosen context stayed with the core stopped, so
+``COMMIT_PENDING`` stayed set, and after a ring reset ``START`` (no
+``CODE_VALID``), ``COMMIT`` and code writes were all refused until a core
+reset. Release 1.5 instead took the new code into the buffer that the stale
+context reads. ``discard_next`` now also holds at an overrun while
+``next_valid`` holds a context with ``first`` set, which can only be the
+context of the interval being sampled; the commit it used stays offered for
+the next choice.
+
 .. list-table::
    :header-rows: 1
 

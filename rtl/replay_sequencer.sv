@@ -243,7 +243,9 @@ module replay_sequencer #(
   assign group_end = active && (step == 6'd63);
   assign enter_last_group = active && (group == 3'd4) && (step == 6'd63);
   assign abandon = overrun && overrun_abort_replay;
-  assign discard_next = overrun && overrun_discard_waiting;
+  // An overrun gives up the interval being sampled. Its context may already be chosen before its
+  // first segment is taken, by a START while an earlier replay still runs, and is discarded too.
+  assign discard_next = overrun && (overrun_discard_waiting || (next_valid && next.first));
 
   assign buffer_busy[0] = full[0] || (active && !replay_buffer && !segment_end);
   assign buffer_busy[1] = full[1] || (active && replay_buffer && !segment_end);
