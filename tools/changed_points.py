@@ -3,7 +3,8 @@
 
 The equivalence checker compares the new synthesis with the routed netlist, registers paired by
 name, and lists every point that differs: a register input as INSTANCE:data, or an output port.
-Registers of the new synthesis without a partner are listed as new registers.
+Registers of the new synthesis without a partner are listed as new registers, and so are those
+that stand on an unused spare flip-flop of the layout in the run's copy (--stand-ins).
 """
 
 import argparse
@@ -16,6 +17,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('report')
     parser.add_argument('--ignore', nargs='*', default=[], help='outputs left out, such as inserted ports')
+    parser.add_argument('--stand-ins', help='spare flip-flops renamed to new registers in the layout copy (OLD NEW a line)')
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
 
@@ -23,14 +25,27 @@ def main():
     verdict = report.get('verdict')
     if verdict == 'EQUIVALENT':
         sys.exit('changed_points: the layout already matches the new synthesis')
-    pins = {'data': 'D'}
+    # a register's data input, and the enable of a clock gate (the kit's sg13g2_slgcp_1, pin GATE)
+    pins = {'data': 'D', 'input': 'GATE'}
     lines = []
+    stand_ins = set()
+    if arguments.stand_ins:
+        for line in open(arguments.stand_ins):
+            words = line.split('#', 1)[0].split()
+            if words:
+                stand_ins.add(words[1])
+    new_seen = set()
 
     def take(golden, candidate):
         if golden != candidate:
             sys.exit(f'changed_points: {golden} was paired with {candidate}')
         if ':' in golden:
             instance, kind = golden.rsplit(':', 1)
+            if instance in stand_ins:
+                if instance not in new_seen:
+                    new_seen.add(instance)
+                    lines.append(f'new_register {instance}')
+                return
             if kind not in pins:
                 sys.exit(f'changed_points: a change at the {kind} pin of {instance} is not taken')
             lines.append(f'register {instance} {pins[kind]}')
@@ -52,8 +67,17 @@ def main():
         for entry in diagnosis.get('unmatched', []):
             if entry.get('design') == 'candidate' and not (entry['register'].startswith('spare_') and entry.get('cause') in ('no partner', 'dead')):
                 sys.exit(f'changed_points: the routed netlist has the register {entry["register"]} unpaired ({entry.get("cause")})')
-        if diagnosis.get('undecided') != 0 or diagnosis.get('failing_found') != len(diagnosis.get('failing', [])):
-            sys.exit(f'changed_points: the sweep left points undecided or unlisted ({verdict}: {report.get("why")})')
+        if diagnosis.get('undecided') != 0:
+            sys.exit(f'changed_points: the sweep left points undecided ({verdict}: {report.get("why")})')
+        # The checker lists at most about 170 points. A longer change is listed in part, and says so
+        # in its first line: the plan then checks the listed points, and only the proof of the
+        # changed netlist judges the rest.
+        found, listed = diagnosis.get('failing_found'), len(diagnosis.get('failing', []))
+        if found is None or found < listed:
+            sys.exit(f'changed_points: the sweep counts {found} points and lists {listed}')
+        if found != listed:
+            lines.append(f'partial {found} {listed}')
+            print(f'changed_points: the equivalence run lists {listed} of the {found} points that differ')
         for entry in diagnosis['failing']:
             take(entry['golden'], entry['candidate'])
         for entry in unmatched:
@@ -64,6 +88,8 @@ def main():
             print(f'changed_points: note: {note}')
     else:
         sys.exit(f'changed_points: no answer from the equivalence run ({verdict}: {report.get("why")})')
+    for instance in sorted(stand_ins - new_seen):
+        lines.append(f'new_register {instance}')
     if not lines:
         sys.exit('changed_points: only ignored outputs differ')
     with open(arguments.out, 'w') as out:

@@ -33,9 +33,9 @@ run_gds = klayout -zz -r flow/def_to_gds.py -rd def_file=$(1) -rd gds_file=$(2) 
 # sign-off runs; the router's own extraction gave 4.8% more capacitance a net (median)
 run_extraction = openroad -no_splash -threads 1 -exit $(1) > $(2) 2>&1
 
-# $(call run_changed_points,DIR,OUT): registers and outputs of the routed netlist that differ from
-# the new synthesis, registers paired by name, and the new registers; exit 2 (no full answer) is read
+# $(call run_changed_points,DIR,OUT,STAND_INS): registers and outputs of the routed netlist that differ
+# from the new synthesis, registers paired by name, and the new registers (on their stand-ins); exit 2 (no full answer) is read
 # by changed_points.py, which takes only a sweep with every point decided; the job file and its
 # inputs lie in DIR
 run_changed_points = (cd $(1) && eqcheck --config job.yaml > equivalence.log 2>&1; test $$? -le 2) \
-  && python3 tools/changed_points.py $(1)/report.json --ignore 'scan_out*' --out $(2)
+  && python3 tools/changed_points.py $(1)/report.json --ignore 'scan_out*' --stand-ins $(3) --out $(2)
