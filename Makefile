@@ -317,27 +317,41 @@ pin-places: $(BASE_ODB)
 SPARE_DIR := $(FLOW_DIR)/spare
 CHANGED_POINTS := $(SPARE_DIR)/changed_points.txt
 SPARE_PATCH := $(SPARE_DIR)/spare_patch.tcl
+SPARE_PATCH_SOURCE := $(if $(filter quenda_corr_l64,$(DESIGN)),flow/quenda_corr_l64/spare_patch.txt,flow/spare_patch.txt)
 SPARE_ODB := $(SPARE_DIR)/spare.odb
-# 1.4's spare flip-flop and the register it stands for, so that both netlists pair it by name
+# the earlier spare flip-flops and the registers they stand for, so that both netlists pair them by
+# name (1.4's spare_06_07_flop for profile_owed); 2.0 is a new layout with none
+ifeq ($(DESIGN),quenda_corr_l64)
+BASE_REGISTER_NAMES := flow/quenda_corr_l64/register_names.txt
+else
 BASE_REGISTER_NAMES := $(BASE_FLOW)/spare/register_names.txt
+endif
+
+# the registers that the new synthesis adds stand on unused spare flip-flops of the layout in the
+# copy that the run reads, so that every point resting on them is compared
+STAND_INS := $(SPARE_DIR)/stand_ins.txt
 
 $(SPARE_DIR)/points.sha: $(SYNTH_NETLIST) $(BASE_ODB) FORCE
-	@mkdir -p $(SPARE_DIR) && $(STAMP) $@ $(SYNTH_NETLIST) $(BASE_FINAL).v $(BASE_REGISTER_NAMES) scripts/rename_instances.py tools/changed.yaml.in tools/changed_points.py \
+	@mkdir -p $(SPARE_DIR) && $(STAMP) $@ $(SYNTH_NETLIST) $(BASE_FINAL).v $(BASE_REGISTER_NAMES) scripts/rename_instances.py \
+	  scripts/stand_in_registers.py scripts/eco_patch.py tools/changed.yaml.in tools/changed_points.py \
 	  $(LIB_FILES) --text '$(value run_changed_points)'
 
 $(CHANGED_POINTS): $(SPARE_DIR)/points.sha
 	@rm -rf $(SPARE_DIR)/equivalence && mkdir -p $(SPARE_DIR)/equivalence/inputs
 	@cp $(SYNTH_NETLIST) $(SPARE_DIR)/equivalence/inputs/synthesis.v
-	@python3 scripts/rename_instances.py $(BASE_FINAL).v $(BASE_REGISTER_NAMES) $(SPARE_DIR)/equivalence/inputs/layout.v
+	@python3 scripts/stand_in_registers.py --synthesis $(SYNTH_NETLIST) --layout $(BASE_FINAL).v --names $(BASE_REGISTER_NAMES) \
+	  --liberty $(LIB_FILES) --out $(STAND_INS)
+	@cat $(BASE_REGISTER_NAMES) $(STAND_INS) > $(SPARE_DIR)/equivalence/names.txt
+	@python3 scripts/rename_instances.py $(BASE_FINAL).v $(SPARE_DIR)/equivalence/names.txt $(SPARE_DIR)/equivalence/inputs/layout.v
 	@sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' \
 	  -e "s|@LIBERTY@|$(foreach lib,$(LIB_FILES),'$(lib)',)|" -e 's|,\]|]|' tools/changed.yaml.in > $(SPARE_DIR)/equivalence/job.yaml
-	@$(call run_changed_points,$$(realpath $(SPARE_DIR)/equivalence),$@) \
+	@$(call run_changed_points,$$(realpath $(SPARE_DIR)/equivalence),$@,$(STAND_INS)) \
 	  || { tail -n 20 $(SPARE_DIR)/equivalence/equivalence.log; rm -f $@; exit 1; }
 
 # clock arrival at each leaf of 1.4's trees, on its extracted wires, for the new flip-flops' leaves
 
 LEAF_ARRIVAL := $(SPARE_DIR)/leaf_arrival.txt
-BASE_PARASITICS := $(BASE_FLOW)/spare
+BASE_PARASITICS := $(if $(filter quenda_corr_l64,$(DESIGN)),$(BASE_FLOW)/eco,$(BASE_FLOW)/spare)
 
 $(SPARE_DIR)/leaves.sha: $(BASE_ODB) FORCE
 	@mkdir -p $(SPARE_DIR) && $(STAMP) $@ $(BASE_ODB) $(BASE_PARASITICS)/slow.spef $(BASE_PARASITICS)/fast.spef \
@@ -352,11 +366,11 @@ $(LEAF_ARRIVAL): $(SPARE_DIR)/leaves.sha
 
 $(SPARE_DIR)/plan.sha: $(CHANGED_POINTS) $(LEAF_ARRIVAL) FORCE
 	@$(STAMP) $@ $(CHANGED_POINTS) $(LEAF_ARRIVAL) $(SYNTH_NETLIST) $(BASE_FINAL).v $(BASE_FINAL).def $(BASE_SCAN_RECORD) $(BASE_REGISTER_NAMES) \
-	  flow/spare_patch.txt scripts/spare_eco.py scripts/eco_patch.py $(LIB_FILES) $(call settings,SPARE_LEAF_SKEW)
+	  $(SPARE_PATCH_SOURCE) scripts/spare_eco.py scripts/eco_patch.py $(LIB_FILES) $(call settings,SPARE_LEAF_SKEW)
 
 $(SPARE_PATCH): $(SPARE_DIR)/plan.sha
 	@python3 scripts/spare_eco.py --netlist $(BASE_FINAL).v --def $(BASE_FINAL).def --synthesis $(SYNTH_NETLIST) \
-	  --points $(CHANGED_POINTS) --patch flow/spare_patch.txt --liberty $(LIB_FILES) --scan-record $(BASE_SCAN_RECORD) \
+	  --points $(CHANGED_POINTS) --patch $(SPARE_PATCH_SOURCE) --liberty $(LIB_FILES) --scan-record $(BASE_SCAN_RECORD) \
 	  --leaf-arrival $(LEAF_ARRIVAL) --leaf-skew $(SPARE_LEAF_SKEW) --base-names $(BASE_REGISTER_NAMES) --out-dir $(SPARE_DIR) > $(SPARE_DIR)/plan.txt 2>&1 \
 	  || { cat $(SPARE_DIR)/plan.txt; rm -f $@; exit 1; }
 	@cat $(SPARE_DIR)/plan.txt
@@ -407,33 +421,28 @@ FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
 SPARE_LIST := $(FINAL_DIR)/spare_cells.txt
 ADDED_LIST := $(FINAL_DIR)/added_cells.txt
 
+# the spare lists of the earlier metal-only changes, oldest first, with the release of each: 1.4's
+# inside the copy of 1.5, then 1.5's
 ifeq ($(DESIGN),quenda_corr_l64)
-
-# the derivative is a new layout: its final database is that of the ECO round
-$(FINAL_DIR)/inputs.sha: $(ECO_ODB) $(ECO_DIR)/eco.slack.txt FORCE
-	@mkdir -p $(FINAL_DIR) && $(STAMP) $@ $(ECO_ODB) flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py \
-	  $(call settings,SPARE_RADIUS SPARE_ANCHOR) --text '$(value run_layout)'
-
-$(FINAL_DEF): $(FINAL_DIR)/inputs.sha
-	@echo "finish, log in $(FINAL_DIR)/finish.log"
-	@export FINISH_INPUT=$(ECO_ODB); \
-	  $(call timed,$(FINAL_DIR),$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log),$(FINAL_DIR)/finish.log)
-	@python3 scripts/eco_lists.py --def $@ --spares $(SPARE_LIST) --radius $(SPARE_RADIUS) --anchor $(SPARE_ANCHOR)
-
+EARLIER_SPARES_USED :=
+EARLIER_RELEASES :=
+RELEASE := 2.1
 else
+EARLIER_SPARES_USED := $(BASE_DIR)/source/build/base/source/build/flow/spare/spares_used.txt $(BASE_FLOW)/spare/spares_used.txt
+EARLIER_RELEASES := 1.4 1.5
+RELEASE := 1.6
+endif
 
 $(FINAL_DIR)/inputs.sha: $(SPARE_ODB) $(SPARE_DIR)/spare.slack.txt $(SPARE_EQUIV_DIR)/result.txt FORCE
-	@mkdir -p $(FINAL_DIR) && $(STAMP) $@ $(SPARE_ODB) $(BASE_FLOW)/spare/spares_used.txt $(SPARE_DIR)/spares_used.txt flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py \
-	  $(call settings,SPARE_RADIUS SPARE_ANCHOR) --text '$(value run_layout)'
+	@mkdir -p $(FINAL_DIR) && $(STAMP) $@ $(SPARE_ODB) $(EARLIER_SPARES_USED) $(SPARE_DIR)/spares_used.txt flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py \
+	  $(call settings,SPARE_RADIUS SPARE_ANCHOR EARLIER_RELEASES RELEASE) --text '$(value run_layout)'
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 	@echo "finish, log in $(FINAL_DIR)/finish.log"
 	@export FINISH_INPUT=$(SPARE_ODB); \
 	  $(call timed,$(FINAL_DIR),$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log),$(FINAL_DIR)/finish.log)
-	@python3 scripts/eco_lists.py --def $@ --base $(BASE_FINAL).def --used $(BASE_FLOW)/spare/spares_used.txt $(SPARE_DIR)/spares_used.txt \
-	  --spares $(SPARE_LIST) --added $(ADDED_LIST) --radius $(SPARE_RADIUS) --anchor $(SPARE_ANCHOR)
-
-endif
+	@python3 scripts/eco_lists.py --def $@ --base $(BASE_FINAL).def --used $(EARLIER_SPARES_USED) $(SPARE_DIR)/spares_used.txt \
+	  --releases $(EARLIER_RELEASES) $(RELEASE) --spares $(SPARE_LIST) --added $(ADDED_LIST) --radius $(SPARE_RADIUS) --anchor $(SPARE_ANCHOR)
 
 finish: $(FINAL_DEF)
 	@grep -E "^finish:|violations" $(FINAL_DIR)/finish.log | tail -n 3
@@ -478,15 +487,13 @@ include flow/images.mk
 
 layout: gds routed-image
 
-# a whole sign-off run from this checkout, after the flow to GDS and the rebuild of release 1.4,
-# which the frozen check compares with; SIGNOFF_FLAGS may add --record or --release
+# a whole sign-off run from this checkout, after the flow to GDS and the rebuild of the base
+# release, which the frozen check compares with; SIGNOFF_FLAGS may add --record or --release. The
+# grid of a metal-only release is its base's, judged with that release (make tree-power judged 2.0's
+# on its clock-tree database).
 SIGNOFF_FLAGS ?=
-# the derivative is compared with no earlier layout, and its grid is judged on the clock-tree
-# database first, so that a grid that fails there stops the run
-SIGNOFF_NEEDS := $(if $(filter quenda_corr_l64,$(DESIGN)),,base)
-SIGNOFF_GRID := $(if $(filter quenda_corr_l64,$(DESIGN)),tree-power)
 
-signoff: $(SIGNOFF_GRID) layout $(SIGNOFF_NEEDS)
+signoff: layout base
 	@echo "sign-off, log in $(FLOW_DIR)/so_full.log"
 	@signoff run signoff/$(DESIGN_NAME).toml --out $(FLOW_DIR)/so_full $(SIGNOFF_FLAGS) > $(FLOW_DIR)/so_full.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(FLOW_DIR)/so_full.log || tail -n 30 $(FLOW_DIR)/so_full.log; \

@@ -2,6 +2,7 @@
 #   -rd image_file=PNG [-rd width=PIXELS] [-rd threads=N] [-rd marked_list="FILE ..."]
 # with TECH_LEF, SC_LEF and ADDITIONAL_LEFS in the environment
 import os
+import re
 import sys
 
 import pya
@@ -18,10 +19,11 @@ threads = int(globals().get("threads", 2))
 lefs = [os.environ["TECH_LEF"], os.environ["SC_LEF"]] + os.environ["ADDITIONAL_LEFS"].split()
 
 # marked instances, the first word of each line of one or more lists; a spare list's line with
-# "used" in its fifth word marks a spare in use
+# "used" in its fifth word marks a spare in use, and "R.N:" in its role the release that last used it
 marked_lists = globals().get("marked_list", "").split()
 marked = {}
 in_use = set()
+release_of = {}
 for path in marked_lists:
     if not os.path.isfile(path):
         fail(f"no list {path}")
@@ -31,6 +33,10 @@ for path in marked_lists:
         fail(f"no instance in {path}")
     marked.update(dict.fromkeys(words[0] for words in lines))
     in_use.update(words[0] for words in lines if len(words) > 4 and words[4] == "used")
+    for words in lines:
+        releases = re.findall(r"\b(\d+\.\d+):", " ".join(words[5:])) if len(words) > 4 and words[4] == "used" else []
+        if releases:
+            release_of[words[0]] = releases[-1]
 marked = list(marked)
 
 # macro classes and supply pins from the LEF files
@@ -221,6 +227,12 @@ for box in block_pins:
 
 # marked cells: spare cells (spare_<row>_<col>_<cell>) by group, the others one by one
 eco_colour = pya.QColor(0xff, 0x3c, 0xf0)
+release_colours = [pya.QColor(0xff, 0xa0, 0x20), pya.QColor(0x60, 0xff, 0x60), pya.QColor(0xff, 0x3c, 0xf0),
+                   pya.QColor(0xff, 0xff, 0x40)]
+release_names = sorted(set(release_of.values()), key=lambda name: [int(part) for part in name.split(".")])
+if len(release_names) > len(release_colours):
+    fail(f"{len(release_names)} releases to colour, {len(release_colours)} colours")
+colour_of_release = dict(zip(release_names, release_colours[-len(release_names):] if release_names else []))
 spare_colour = pya.QColor(0x28, 0xe8, 0xff)
 groups = {}
 eco = []
@@ -262,9 +274,10 @@ for group, members in groups.items():
     painter.drawText(label, int(pya.Qt.AlignCenter), group)
 
 for name in eco:
+    colour = colour_of_release.get(release_of.get(name), eco_colour)
     rectangle = cell_rectangle(name)
-    painter.fillRect(rectangle, eco_colour)
-    painter.setPen(pen(eco_colour, 2))
+    painter.fillRect(rectangle, colour)
+    painter.setPen(pen(colour, 2))
     painter.setBrush(pya.QBrush())
     painter.drawEllipse(rectangle.center(), 9, 9)
 
@@ -276,11 +289,15 @@ if marked:
     metrics = pya.QFontMetrics(font(22))
     x = 30
     changed = f"spare cells in use: {len(eco)}" if in_use else f"cells added by the ECO: {len(eco)}"
-    for colour, text in ((eco_colour, changed),
-                         (spare_colour, f"spare groups: {len(groups)}, with {spare_cells} {'unused ' if in_use else ''}cells")):
+    entries = [(eco_colour, changed)]
+    if colour_of_release:
+        counts = {release: sum(1 for name in eco if release_of.get(name) == release) for release in release_names}
+        entries = [(colour_of_release[release], f"spares last used by {release}: {counts[release]}") for release in release_names]
+    entries.append((spare_colour, f"spare groups: {len(groups)}, with {spare_cells} {'unused ' if in_use else ''}cells"))
+    for colour, text in entries:
         painter.setPen(pen(colour))
         painter.setBrush(pya.QBrush())
-        if colour == eco_colour:
+        if colour != spare_colour:
             painter.setPen(pen(colour, 2))
             painter.drawEllipse(pya.QPointF(x + 10, middle), 9, 9)
         else:

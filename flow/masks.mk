@@ -1,9 +1,10 @@
-# mask list of a metal-only change: the layers where the final GDS differs from the base release's (1.4)
+# mask list of a metal-only change: the layers where the final GDS differs from the base release's
+# (1.5, or 2.0 for the derivative)
 
 PYTHON_EXE ?= /opt/eda/bin/python3
 MASK_DIR := $(FLOW_DIR)/masks
 MASK_LIST := $(MASK_DIR)/mask_list.txt
-MASK_RECORD ?= runs/mask_list_1_5.txt
+MASK_RECORD ?= $(if $(filter quenda_corr_l64,$(DESIGN)),runs/mask_list_2_1.txt,runs/mask_list_1_6.txt)
 
 # Other files can be compared in place of these, such as copies kept outside the build:
 # make mask-list MASK_BASE_GDS=... MASK_NEW_GDS=...
@@ -15,7 +16,7 @@ mask_list = $(PYTHON_EXE) scripts/mask_list.py --base $(1) --new $(2) --top $(DE
 
 .PHONY: mask-list mask-list-bad mask-list-record
 
-# the rebuild of release 1.4 writes its GDS beside its database
+# the rebuild of the base release writes its GDS beside its database
 $(BASE_FINAL).gds: $(BASE_ODB)
 
 mask-list: $(MASK_BASE_GDS) $(MASK_NEW_GDS)

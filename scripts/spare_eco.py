@@ -247,9 +247,12 @@ def main():
                      and name not in base_names.values() and cell.startswith('sg13g2_')]
     points = set()
     listed_new = set()
+    partial = None
     for line in open(arguments.points):
         line = line.split('#', 1)[0].split()
-        if line and line[0] == 'register':
+        if line and line[0] == 'partial':
+            partial = (int(line[1]), int(line[2]))
+        elif line and line[0] == 'register':
             points.add(f'{line[1]}/{line[2]}')
         elif line and line[0] == 'new_register':
             listed_new.add(line[1])
@@ -287,6 +290,7 @@ def main():
     # A drive on a register pin covers that point. A drive on a gate's input covers every register
     # pin that the gate reaches through logic, and must reach at least one changed point.
     covered = set()
+    unlisted = set()
     for target, _ in drives:
         instance = target.rsplit('/', 1)[0]
         if instance not in layout.instances:
@@ -309,11 +313,15 @@ def main():
                         reached.add(f'{load}/{load_pin}')
                     else:
                         pending.append(load)
-        if not reached & points or reached - points:
+        if not reached or (not partial and (not reached & points or reached - points)):
             fail(f'the patch drives {target}, which reaches {sorted(reached)}; the changed points are {sorted(points)}')
         covered |= reached & points
-    if covered != points:
+        unlisted |= reached - points
+    if points - covered or (covered != points and not partial):
         fail(f'the patch covers {sorted(covered)}, the changed points are {sorted(points)}')
+    if partial:
+        print(f'spare_eco: the equivalence run listed {partial[1]} of {partial[0]} points that differ; the drives reach '
+              f'the {len(points)} listed register pins and {len(unlisted)} more, which only the proof of the changed netlist judges')
 
     # spare groups of the routed netlist
     groups = defaultdict(dict)

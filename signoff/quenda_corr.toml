@@ -172,11 +172,12 @@ figure = "hold_slack_ns"
 min = 0.05
 
 
-# Release 1.5 is a metal-only change on release 1.4's routed database, rebuilt by `make base`:
+# Release 1.6 is a metal-only change on release 1.5's routed database, rebuilt by `make base`:
 # every cell, fill included, stays where it was, and only the spare cells that the change takes into
-# use change their connections. They are gates alone, so no kept item sees them and the check names
-# no exception.
+# use change their connections. Its three spare flip-flops join the clock trees as new sinks (one of
+# clk, two of ring_clk) and the scan chains, the one change that a kept item sees.
 [frozen]
 start = "build/base/source/build/flow/final/quenda_corr.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the spare gates that the metal-only change uses (flow/spare_patch.txt, mapped by scripts/spare_eco.py; listed in the final spare list) change only their connections, which no kept item covers"
+except = ["spare_08_05_flop", "spare_07_07_flop", "spare_08_07_flop"]
+reason = "the spare flip-flops that the metal-only change takes in as swap_waiting (a new sink of clk's tree and of scan chain 5) and the two stages of its synchronizer u_swap_waiting_sync (new sinks of ring_clk's tree and of scan chain 6). The 11 spare gates that the change also uses (flow/spare_patch.txt, mapped by scripts/spare_eco.py; listed in the final spare list) change only their connections, which no kept item covers, so the check names none of them"
