@@ -7,9 +7,9 @@ ACC_BITS = 30
 SAMPLE_MIN = -2048
 SAMPLE_MAX = 2047
 
-# register ID: bits 31:16 0x5143, bits 15:8 REVISION (0x05 from release 1.5), bits 7:0 LANES
+# register ID: bits 31:16 0x5143, bits 15:8 REVISION (0x06 from release 1.6), bits 7:0 LANES
 ID_TAG = 0x5143
-REVISION = 0x05
+REVISION = 0x06
 
 # register STATUS, bit 9 from release 1.2
 PROFILE_BUSY = 1 << 9

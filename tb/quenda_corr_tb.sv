@@ -26,9 +26,9 @@ module quenda_corr_tb;
   localparam int SIGN1_HI      = 'h003C;
   localparam int CODE_BASE     = 'h0100;
 
-  // ID bits 15:8, 0x05 from release 1.5 (0x04 in release 1.4, 0x03 in release 1.2, 0x02 in release 1.1,
-  // 0x01 in release 1.0)
-  localparam bit [7:0] REVISION = 8'h05;
+  // ID bits 15:8, 0x06 from release 1.6 (0x05 in release 1.5, 0x04 in release 1.4, 0x03 in release 1.2,
+  // 0x02 in release 1.1, 0x01 in release 1.0)
+  localparam bit [7:0] REVISION = 8'h06;
 
   localparam bit [31:0] START  = 32'h1;
   localparam bit [31:0] STOP   = 32'h2;
@@ -1636,7 +1636,7 @@ module quenda_corr_tb;
     Setting second;
 
     // reset values, except the core's ACTIVE_BUFFER and a core reset seen at power-up
-    check_id("ID with REVISION 0x05");
+    check_id("ID with REVISION 0x06");
     expect_register(STATUS, ~ACTIVE_BUFFER, 32'h0, "Register reset values");
     expect_register(STICKY, ~CORE_RESET_SEEN, 32'h0, "Register reset values");
     expect_register(DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "Register reset values");

@@ -342,11 +342,11 @@ def test_stream_of_two_intervals_has_four_packets():
 
 # register ID
 
-@pytest.mark.parametrize("lanes, value", [(48, 0x5143_0530), (64, 0x5143_0540)])
-def test_id_register_holds_revision_5(lanes, value):
-    assert model.REVISION == 0x05
+@pytest.mark.parametrize("lanes, value", [(48, 0x5143_0630), (64, 0x5143_0640)])
+def test_id_register_holds_revision_6(lanes, value):
+    assert model.REVISION == 0x06
     assert model.id_register(lanes) == value
-    assert (model.id_register(lanes) >> 8) & 0xFF == 0x05
+    assert (model.id_register(lanes) >> 8) & 0xFF == 0x06
 
 
 @pytest.mark.parametrize("lanes", [47, 65])

@@ -108,7 +108,7 @@ bist-start-bad:
 	done; test -z "$$wrong" || { echo "bist-start-bad: seeds$$wrong did not fail on the START that ran"; exit 1; }
 	@echo "bist-start-bad: every seed of $(BIST_START_SEEDS) failed on the START that the core no longer drops, as expected"
 
-# PROFILE_BUSY (STATUS bit 9) and REVISION 0x05: drain_stop, stop_wait, stalls and ring on seeds 1 to
+# PROFILE_BUSY (STATUS bit 9) and REVISION 0x06: drain_stop, stop_wait, stalls and ring on seeds 1 to
 # 8 must pass on the RTL, and each planted fault must fail its run on every seed with its own message
 
 PROFILE_BUSY_SEEDS ?= 1 2 3 4 5 6 7 8
@@ -119,8 +119,9 @@ BUSY_MESSAGE_owed := with PROFILE_BUSY clear, but a profile was owed to the stre
 BUSY_MESSAGE_idle := with PROFILE_BUSY set, but no profile was owed to the stream in the 20 ring_clk cycles before the read (Status fields: PROFILE_BUSY)
 BUSY_MESSAGE_engaged := with RUNNING and PROFILE_BUSY clear, but throughout the 20 ring_clk cycles before the read the core was running or a profile was owed to the stream
 BUSY_MESSAGE_lost := PROFILE_BUSY read 0 with 1 of the 2 profiles of the stopped session sent
-BUSY_MESSAGE_revision := whose REVISION (bits 15:8) is 0x03, expected 0x05
-BUSY_MESSAGE_revision_4 := whose REVISION (bits 15:8) is 0x04, expected 0x05
+BUSY_MESSAGE_revision := whose REVISION (bits 15:8) is 0x03, expected 0x06
+BUSY_MESSAGE_revision_4 := whose REVISION (bits 15:8) is 0x04, expected 0x06
+BUSY_MESSAGE_revision_5 := whose REVISION (bits 15:8) is 0x05, expected 0x06
 
 # fault:run:message
 PROFILE_BUSY_FAULTS := \
@@ -138,7 +139,8 @@ PROFILE_BUSY_FAULTS := \
   profile_owed_kept_by_reset:drain_stop:idle \
   profile_owed_by_dropped_interval:stalls:idle \
   revision_left_at_3:ring:revision \
-  revision_left_at_4:ring:revision_4
+  revision_left_at_4:ring:revision_4 \
+  revision_left_at_5:ring:revision_5
 
 .PHONY: profile-busy profile-busy-bad
 
