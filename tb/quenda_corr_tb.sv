@@ -2358,13 +2358,17 @@ module quenda_corr_tb;
 
   // A commit that is free when a START reaches the core, while the stopped interval's last segment
   // is still replayed, so that the first interval of the new start is chosen with it. No sample comes
-  // until a ring reset has cleared COMMIT_PENDING and a second commit, with the other channel 0 sign
-  // row, has been accepted. The documents do not say which of the two the first interval takes,
-  // since its replay is more than 64 cycles away, but it must take one of them whole. With kept the
-  // second must then be used by the next interval, which the RTL of release 1.4 does not do: it
-  // clears COMMIT_PENDING and keeps the first. With swap both commits swap the code buffers and the
-  // code of the second is loaded after the ring reset, which the RTL of release 1.5 writes into the
-  // buffer that the first interval is about to read.
+  // until a ring reset has cleared the ring side's record of the commit. Without swap a second commit,
+  // with the other channel 0 sign row, is then accepted. The documents do not say which of the two
+  // the first interval takes, since its replay is more than 64 cycles away, but it must take one of
+  // them whole. With kept the second must then be used by the next interval, which the RTL of release
+  // 1.4 does not do: it clears COMMIT_PENDING and keeps the first.
+  // With swap the first interval has chosen a SWAP commit, so it reads the buffer that code words
+  // would go to. COMMIT_PENDING must stay set after the reset and every write be refused until its
+  // replay starts, and only then is the next code loaded, as firmware does after a ring reset. The
+  // RTL of release 1.5 clears COMMIT_PENDING at the reset.
+  localparam string SWAP_WAIT_RULE = "Commit and code swap, Resets: an interval chosen with a SWAP commit keeps COMMIT_PENDING set until its replay starts";
+
   task automatic run_commit_at_start(input bit kept, input bit swap);
     Setting first;
     Setting second;
@@ -2373,7 +2377,10 @@ module quenda_corr_tb;
     bit lost;
     int length;
     int first_choice;
+    int second_index;
     int third_index;
+    int word;
+    int taken_by;
     length = 64 << random_below(3);
     first = random_setting(length, 256 / length);
     setup_setting(first);
@@ -2386,6 +2393,7 @@ module quenda_corr_tb;
     if (!swap) second = random_setting(length, 256 / length);
     write_config(second);
     commit(swap);
+    second_index = history.size() - 1;
     reg_write(COMMAND, STOP);
     wait_samples(3 * 256);
     wait_status(RUNNING, 32'h0, 30, "STOP: RUNNING clears after the last sample of the interval");
@@ -2404,39 +2412,78 @@ module quenda_corr_tb;
     release_ring_reset();
     third = random_setting(length, 256 / length);
     third.sign0 = ~second.sign0;
-    if (swap) load_code(third);
-    write_config(third);
-    commit(swap);
-    third_index = history.size() - 1;
-    history[third_index].uncertain = 1'b1;
-    repeat (20 + random_below(100)) @(negedge ring_clk);
 
-    report_takes = 1'b1;
-    samples_wanted = 2 * 256;
-    feeding = 1'b1;
-    wait_intervals(1, 1536 + 3000, "commit at start, interval 0");
-    first_choice = session_floor;
-    wait_intervals(2, 1536 + 3000, "commit at start");
-    reg_read(STATUS, value);
-    lost = session_floor != third_index;
-    $display("note: interval 0 took the commit %s, and the commit accepted after the ring reset was %s, with COMMIT_PENDING %0d",
-             first_choice == third_index ? "accepted after the ring reset" : "free at the START",
-             lost ? "not used by interval 1" : "used by interval 1", value[2]);
-    if (kept && lost)
-      fail($sformatf("STATUS reads 0x%03h, and interval 1 did not use the commit accepted after the ring reset (Commit and code swap)", value));
+    if (swap) begin
+      // refused while interval 0 waits, and a word written now would change its profile
+      expect_register(STATUS, COMMIT_PENDING | CODE_VALID, COMMIT_PENDING, SWAP_WAIT_RULE);
+      word = random_below(length / 64);
+      reg_refused(1, CODE_BASE + 8 * word, ~second.code[word][31:0]);
+      reg_refused(1, CODE_BASE + 8 * word + 4, ~second.code[word][63:32]);
+      reg_refused(1, OFFSET, 32'(1 + random_below(4095)));
+      expect_register(OFFSET, 32'hFFFF_FFFF, 32'h0, "a refused write has no effect");
+      expect_register(STICKY, 32'hFFFF_FFFF, REFUSED, "REFUSED is set when an access is refused");
+      clear_sticky();
+      repeat (20 + random_below(100)) @(negedge ring_clk);
+      expect_register(STATUS, COMMIT_PENDING, COMMIT_PENDING, SWAP_WAIT_RULE);
+
+      // the firmware's sequence after a ring reset, with samples coming and no stop
+      report_takes = 1'b1;
+      samples_wanted = 1000000;
+      feeding = 1'b1;
+      wait_taken(400);
+      if (samples.size() < 64 || history[second_index].clear_seen + 2.0 * period_ns < sample_time[63])
+        fail($sformatf("COMMIT_PENDING read 0 at %0.1f ns with %0d samples of interval 0 sent, before the interval chosen with the SWAP commit started its replay (%s)",
+                       history[second_index].clear_seen, samples.size(), SWAP_WAIT_RULE));
+      load_code(third);
+      write_config(third);
+      commit(1'b1);
+      third_index = history.size() - 1;
+      wait_taken(2 * 320);
+      taken_by = samples.size() / 256;
+      samples_wanted = (taken_by + 1) * 256;
+      wait_intervals(taken_by + 1, (taken_by + 1) * 1536 + 3000, "commit at start with SWAP, the code loaded after the ring reset");
+      $display("note: COMMIT_PENDING read 0 %0d cycles after the 64th sample of interval 0; the code loaded after that was used from interval %0d",
+               int'((history[second_index].clear_seen - sample_time[63]) / period_ns), taken_by);
+      if (session_floor != third_index)
+        fail($sformatf("interval %0d, whose replay cleared COMMIT_PENDING, did not use the code and commit accepted after the ring reset (Commit and code swap)",
+                       taken_by));
+    end else begin
+      write_config(third);
+      commit(1'b0);
+      third_index = history.size() - 1;
+      history[third_index].uncertain = 1'b1;
+      repeat (20 + random_below(100)) @(negedge ring_clk);
+
+      report_takes = 1'b1;
+      samples_wanted = 2 * 256;
+      feeding = 1'b1;
+      wait_intervals(1, 1536 + 3000, "commit at start, interval 0");
+      first_choice = session_floor;
+      wait_intervals(2, 1536 + 3000, "commit at start");
+      reg_read(STATUS, value);
+      lost = session_floor != third_index;
+      $display("note: interval 0 took the commit %s, and the commit accepted after the ring reset was %s, with COMMIT_PENDING %0d",
+               first_choice == third_index ? "accepted after the ring reset" : "free at the START",
+               lost ? "not used by interval 1" : "used by interval 1", value[2]);
+      if (kept && lost)
+        fail($sformatf("STATUS reads 0x%03h, and interval 1 did not use the commit accepted after the ring reset (Commit and code swap)", value));
+    end
     expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
   endtask
 
-  // A ring reset in each phase of a commit with SWAP, on a core that runs at L*M 256 throughout:
+  // A ring reset in each phase of a commit, on a core that runs at L*M 256 throughout:
   // (a) before the accept, in byte 5 of the COMMIT frame, and then between the configuration writes
   // and the COMMIT, which is refused because the registers are back at their reset values;
   // (b1) after the accept and before the choice of the next interval's context; (b2) between that
-  // choice and the start of the interval's replay, held back by a pause in the samples; (c) after
-  // COMMIT_PENDING has read 0. The commit of (a) and (b1) must never be used, because the handshake
-  // is cleared before any choice. That of (b2) may be used whole by the interval that chose it, and
-  // never later, and that of (c) stays in use. After each reset a new commit is accepted, which the
-  // next interval to choose must use; in (b2) it comes during the pause, while the chosen interval
-  // still waits for its replay. A reset that misses its window fails the run.
+  // choice and the start of the interval's replay, held back by a pause in the samples, for a commit
+  // without SWAP; (b3) the same for a commit with SWAP; (c) after COMMIT_PENDING has read 0. Every
+  // commit but that of (b2) has SWAP. The commit of (a) and (b1) must never be used, because the
+  // handshake is cleared before any choice. That of (b2) may be used whole by the interval that chose
+  // it, and never later. That of (b3) must be used by it, and keeps COMMIT_PENDING set, with every
+  // write refused, until its replay starts. That of (c) stays in use. After each reset a new commit is
+  // accepted, which the next interval to choose must use. In (b2) it comes during the pause, while the
+  // chosen interval still waits for its replay, and in (b3) once COMMIT_PENDING has read 0. A reset
+  // that misses its window fails the run.
   localparam string PHASE_RULE = "Commit and code swap, Resets";
   // the core sees ring_rst_n through a two-stage synchronizer
   localparam int RESET_MARGIN = 8;
@@ -2461,6 +2508,7 @@ module quenda_corr_tb;
     int after_index;
     int after_interval;
     int used_by;
+    int word;
     realtime fall;
     realtime choice;
     realtime replay;
@@ -2468,8 +2516,11 @@ module quenda_corr_tb;
     realtime cut_byte7;
     realtime refused_fall;
     name = phase == 0 ? "a, before the accept" : phase == 1 ? "b1, before the choice"
-         : phase == 2 ? "b2, between the choice and the replay" : "c, after the take-up";
+         : phase == 2 ? "b2, between the choice and the replay" : phase == 3 ? "b3, between the choice and the replay, with SWAP"
+         : "c, after the take-up";
+    // the commit of (b2) keeps the code in use, so its length must be one that the code holds whole
     length = 64 << random_below(3);
+    if (phase == 2 && length > active_code.length) length = active_code.length;
     setting = random_setting(length, 256 / length);
     load_code(setting);
     write_config(setting);
@@ -2510,14 +2561,14 @@ module quenda_corr_tb;
       reg_refused(1, COMMAND, COMMIT | SWAP);
       expect_register(STATUS, COMMIT_PENDING, 32'h0, "a refused commit sets no COMMIT_PENDING");
     end else begin
-      commit(1'b1);
+      commit(phase != 2);
       index = history.size() - 1;
       accepted = history[index].accepted;
-      history[index].uncertain = phase != 3;
+      history[index].uncertain = phase != 4;
       expect_register(STATUS, COMMIT_PENDING, COMMIT_PENDING, "Commit and code swap: COMMIT_PENDING until the core takes the commit");
       if (phase == 1) begin
         while ($realtime < accepted + (GUARD_BEFORE + 40 + random_below(300)) * period_ns) @(negedge clk);
-      end else if (phase == 2) begin
+      end else if (phase == 2 || phase == 3) begin
         samples_wanted = (interval + 1) * interval_samples;
         wait_samples(samples_wanted);
         while ($realtime < sample_time[samples_wanted - 1] + (CHOICE_AFTER_LAST + 30) * period_ns) @(negedge clk);
@@ -2526,7 +2577,7 @@ module quenda_corr_tb;
         repeat (random_below(40)) @(negedge ring_clk);
       end
       fall_ring_reset(fall);
-      if (phase == 3 && !(history[index].clear_seen > 0.0 && history[index].clear_seen < fall))
+      if (phase == 4 && !(history[index].clear_seen > 0.0 && history[index].clear_seen < fall))
         fail($sformatf("phase %s: no STATUS read showed COMMIT_PENDING 0 before the ring reset (%s)", name, PHASE_RULE));
       repeat (3) @(negedge ring_clk);
       release_ring_reset();
@@ -2536,16 +2587,36 @@ module quenda_corr_tb;
       end
     end
 
-    // the ring side reports no commit pending after the reset
-    expect_register(STATUS, COMMIT_PENDING | CODE_VALID, 32'h0, "Resets: a ring reset clears COMMIT_PENDING and CODE_VALID");
+    // the ring side reports no commit pending after the reset, unless an interval chosen with SWAP
+    // waits, which refuses every write until its replay
+    if (phase != 3) begin
+      expect_register(STATUS, COMMIT_PENDING | CODE_VALID, 32'h0, "Resets: a ring reset clears COMMIT_PENDING and CODE_VALID");
+    end else begin
+      expect_register(STATUS, COMMIT_PENDING | CODE_VALID, COMMIT_PENDING, SWAP_WAIT_RULE);
+      word = random_below(setting.length / 64);
+      reg_refused(1, CODE_BASE + 8 * word, ~setting.code[word][31:0]);
+      reg_refused(1, CODE_BASE + 8 * word + 4, ~setting.code[word][63:32]);
+      reg_refused(1, SIGN0_LO, 32'(1 + random_below(1000)));
+      expect_register(SIGN0_LO, 32'hFFFF_FFFF, 32'h0, "a refused write has no effect");
+      expect_register(STICKY, 32'hFFFF_FFFF, REFUSED, "REFUSED is set when an access is refused");
+      clear_sticky();
+      repeat (20 + random_below(100)) @(negedge ring_clk);
+      expect_register(STATUS, COMMIT_PENDING, COMMIT_PENDING, SWAP_WAIT_RULE);
+      samples_wanted = 1000000;
+      feeding = 1'b1;
+      wait_taken(400);
+      if (samples.size() < (interval + 1) * interval_samples + 64
+          || history[index].clear_seen + 2.0 * period_ns < sample_time[(interval + 1) * interval_samples + 63])
+        fail($sformatf("phase %s: COMMIT_PENDING read 0 at %0.1f ns, before interval %0d, chosen with the SWAP commit, started its replay (%s)",
+                       name, history[index].clear_seen, interval + 1, SWAP_WAIT_RULE));
+    end
 
     // A new commit after the reset, in (a) and (b1) once interval + 1 has started its replay, so
     // that its context shows the withdrawn commit unused. In (b2) it changes the configuration
-    // alone, because a code written now would go to the buffer that the chosen interval is about to
-    // read, and its code length is one that both of the possible code buffers hold whole.
+    // alone, with a code length that the code in use holds whole, and the code_after_ring_reset run
+    // loads a code at that point.
     if (phase < 2) wait_samples((interval + 1) * interval_samples + 64 + 10);
     length = 64 << random_below(3);
-    if (phase == 2 && length > setting.length) length = setting.length;
     if (phase == 2 && length > previous.length) length = previous.length;
     after = random_setting(length, 256 / length);
     if (phase == 2) after.sign0 = ~setting.sign0;
@@ -2570,6 +2641,9 @@ module quenda_corr_tb;
     // the outcome of the commit in the reset, from the interval after the one it was written in
     wait_intervals(interval + 2, 3 * 1536 + 3000, {"phase ", name});
     used_by = session_floor == index ? interval + 1 : -1;
+    if (phase == 3 && used_by < 0)
+      fail($sformatf("phase %s: interval %0d did not use the commit with SWAP that it had chosen before the ring reset (%s)",
+                     name, interval + 1, PHASE_RULE));
     if (phase == 2 && used_by < 0) begin
       history[index].withdrawn = 1'b1;
       active_code = previous;
@@ -2594,7 +2668,7 @@ module quenda_corr_tb;
     if (phase == 1 && (fall < accepted + GUARD_BEFORE * period_ns || fall > choice - RESET_MARGIN * period_ns))
       fail($sformatf("phase %s: the ring reset fell %0d cycles after the accept and %0d before the choice of interval %0d, so the case missed its window (%s)",
                      name, int'((fall - accepted) / period_ns), int'((choice - fall) / period_ns), interval + 1, PHASE_RULE));
-    if (phase == 2 && (fall < choice + RESET_MARGIN * period_ns || fall > replay - RESET_MARGIN * period_ns))
+    if ((phase == 2 || phase == 3) && (fall < choice + RESET_MARGIN * period_ns || fall > replay - RESET_MARGIN * period_ns))
       fail($sformatf("phase %s: the ring reset fell %0d cycles after the choice of interval %0d and %0d before its replay, so the case missed its window (%s)",
                      name, int'((fall - choice) / period_ns), interval + 1, int'((replay - fall) / period_ns), PHASE_RULE));
     if (phase == 0)
@@ -2613,7 +2687,7 @@ module quenda_corr_tb;
     setting = random_setting(length, 256 / length);
     setup_setting(setting);
     start_core(1000000);
-    for (int phase = 0; phase < 4; phase++) reset_in_commit(phase);
+    for (int phase = 0; phase < 5; phase++) reset_in_commit(phase);
     samples_wanted = (samples.size() / interval_samples + 1) * interval_samples;
     wait_intervals(samples_wanted / interval_samples, 2 * 1536 + 3000, "commit and ring reset, the last interval");
     expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
