@@ -2693,6 +2693,113 @@ module quenda_corr_tb;
     expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
   endtask
 
+  // A ring reset with no interval chosen with a SWAP commit waiting: (0) at a random point of an
+  // interval, long after the last commit was taken, and (1) between the choice and the replay of an
+  // interval chosen with a commit without SWAP, its replay held back by a pause in the samples. Each
+  // time COMMIT_PENDING reads 0 right after the reset, and a code loaded at once is accepted into the
+  // loadable buffer. The commit with SWAP that follows is used whole by the next interval to choose,
+  // and in (1) the waiting interval keeps the code in use.
+  localparam string LOAD_RULE = "Commit and code swap: with no interval chosen with a SWAP commit waiting, code and configuration writes after a ring reset are accepted at once";
+
+  task automatic load_at_once(Setting setting, int part);
+    int address[$];
+    bit [31:0] data[$];
+    bit error;
+    for (int w = 0; w < setting.length / 64; w++) begin
+      address.push_back(CODE_BASE + 8 * w);
+      data.push_back(setting.code[w][31:0]);
+      address.push_back(CODE_BASE + 8 * w + 4);
+      data.push_back(setting.code[w][63:32]);
+    end
+    address = {address, CODE_LENGTH, REPETITIONS, OFFSET, SIGN0_LO, SIGN0_HI, SIGN1_LO, SIGN1_HI};
+    data = {data, 32'(setting.length / 64 - 1), 32'(setting.repetitions - 1), 32'(setting.offset),
+            setting.sign0[31:0], setting.sign0[63:32], setting.sign1[31:0], setting.sign1[63:32]};
+    foreach (address[a]) begin
+      reg_try(address[a], data[a], error);
+      if (error)
+        fail($sformatf("part %0d: the write of %s right after the ring reset was refused (%s)", part, register_name(address[a]), LOAD_RULE));
+    end
+    for (int w = 0; w < setting.length / 64; w++) loadable_code[w] = setting.code[w];
+    pending_config = new();
+    pending_config.copy_from(setting);
+  endtask
+
+  task automatic run_code_after_ring_reset();
+    Setting setting;
+    Setting plain;
+    Setting loaded;
+    int length;
+    int interval;
+    int index;
+    int loaded_index;
+    int taken_by;
+    realtime fall;
+    realtime choice;
+    realtime replay;
+    length = 64 << random_below(3);
+    setting = random_setting(length, 256 / length);
+    setup_setting(setting);
+    start_core(1000000);
+
+    for (int part = 0; part < 2; part++) begin
+      interval = (samples.size() + 256 - 70) / 256;
+      wait_samples(interval * 256 + 70 + random_below(40));
+      if (part == 0) begin
+        wait_samples(interval * 256 + 110 + random_below(140));
+      end else begin
+        length = 64 << random_below(3);
+        if (length > active_code.length) length = active_code.length;
+        plain = random_setting(length, 256 / length);
+        write_config(plain);
+        commit(1'b0);
+        index = history.size() - 1;
+        samples_wanted = (interval + 1) * 256;
+        wait_samples(samples_wanted);
+        while ($realtime < sample_time[samples_wanted - 1] + (CHOICE_AFTER_LAST + 30) * period_ns) @(negedge clk);
+      end
+      fall_ring_reset(fall);
+      repeat (3) @(negedge ring_clk);
+      release_ring_reset();
+      expect_register(STATUS, COMMIT_PENDING | CODE_VALID, 32'h0, {"Resets: a ring reset clears COMMIT_PENDING and CODE_VALID, ", LOAD_RULE});
+
+      // no wait before the code
+      length = 64 << random_below(3);
+      loaded = random_setting(length, 256 / length);
+      if (part == 1) loaded.sign0 = ~plain.sign0;
+      load_at_once(loaded, part);
+      commit(1'b1);
+      loaded_index = history.size() - 1;
+      expect_register(STICKY, REFUSED, 32'h0, "no access was refused");
+
+      if (part == 1) begin
+        history[loaded_index].first_use = interval + 2;
+        repeat (20 + random_below(100)) @(negedge ring_clk);
+        samples_wanted = 1000000;
+        feeding = 1'b1;
+        wait_intervals(interval + 2, 2 * 1536 + 3000, "code after a ring reset, the interval chosen without SWAP");
+        if (session_floor != index)
+          fail($sformatf("part 1: interval %0d did not use the commit without SWAP that it had chosen before the ring reset (Commit and code swap, Resets)",
+                         interval + 1));
+        choice = sample_time[(interval + 1) * 256 - 1] + CHOICE_AFTER_LAST * period_ns;
+        replay = sample_time[(interval + 1) * 256 + 63] + 2.0 * period_ns;
+        if (fall < choice + RESET_MARGIN * period_ns || fall > replay - RESET_MARGIN * period_ns)
+          fail($sformatf("part 1: the ring reset fell %0d cycles after the choice of interval %0d and %0d before its replay, so the case missed its window (%s)",
+                         int'((fall - choice) / period_ns), interval + 1, int'((replay - fall) / period_ns), PHASE_RULE));
+      end
+      wait_taken(2 * 320);
+      taken_by = samples.size() / 256;
+      wait_intervals(taken_by + 1, 2 * 1536 + 3000, "code after a ring reset");
+      if (session_floor != loaded_index)
+        fail($sformatf("part %0d: interval %0d, whose replay cleared COMMIT_PENDING, did not use the code loaded right after the ring reset (%s)",
+                       part, taken_by, LOAD_RULE));
+      $display("note: part %0d, ring reset %0d cycles after the 64th sample of interval %0d; the code loaded at once was used from interval %0d",
+               part, int'((fall - sample_time[interval * 256 + 63]) / period_ns), interval, taken_by);
+    end
+    samples_wanted = (samples.size() / 256 + 1) * 256;
+    wait_intervals(samples_wanted / 256, 2 * 1536 + 3000, "code after a ring reset, the last interval");
+    expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
+  endtask
+
   task automatic run_long_range();
     Setting setting;
     int gap;
@@ -3162,6 +3269,7 @@ module quenda_corr_tb;
       "commit_at_start_kept": run_commit_at_start(1'b1, 1'b0);
       "commit_at_start_swap": run_commit_at_start(1'b1, 1'b1);
       "commit_ring_reset": run_commit_ring_reset();
+      "code_after_ring_reset": run_code_after_ring_reset();
       "model_case": run_model_case();
       "drain_stop": run_drain_stop();
       "stop_single": run_stop_single(1'b0);
