@@ -735,12 +735,14 @@ signoff-function:
 	@signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
 
 # what CI runs for the derivative: its four-state reset check, the idle value of ring_out_data on
-# its planted fault, its sign-off function checks, its flow through placement with the flow and
+# its planted fault, the code loaded after a ring reset on its RTL, on release 2.0's and on a planted
+# fault, its sign-off function checks, its flow through placement with the flow and
 # floorplan checks, equivalence and the early run, and the gate-level checks on its placed netlist,
 # and the static drop check of placed-power on its planted fault
 .PHONY: ci-l64
 ci-l64:
-	@$(MAKE) --no-print-directory DESIGN=quenda_corr_l64 xcheck ring-idle-bad signoff-function ci-flow ci-gates static-drop-bad
+	@$(MAKE) --no-print-directory DESIGN=quenda_corr_l64 xcheck ring-idle-bad commit-swap commit-swap-old commit-swap-bad \
+	  signoff-function ci-flow ci-gates static-drop-bad
 
 # what CI runs, the test command of the README: both levels
 

@@ -46,11 +46,11 @@
       "+test=stalls,stalls:2",
       "+test=ring,ring:2",
       "+test=core_reset,drain_stop,stop_wait,stop_single,core_reset:2,drain_stop:2,stop_wait:2,stop_single:2",
-      "+test=ring_reset,commit_ring_reset,ring_reset:2,commit_ring_reset:2",
+      "+test=ring_reset,commit_ring_reset,code_after_ring_reset,ring_reset:2,commit_ring_reset:2,code_after_ring_reset:2",
       "+test=bist,bist:2",
       "+test=overrun,overrun:2",
       "+test=hadamard,hadamard:2",
-      "+test=long_range,commit_at_start_kept,long_range:2,commit_at_start_kept:2",
+      "+test=long_range,commit_at_start_kept,commit_at_start_swap,long_range:2,commit_at_start_kept:2,commit_at_start_swap:2",
       "+test=model_case,workload:2"
     ],
     "timescale": "1ns/1ps"

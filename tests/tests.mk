@@ -268,6 +268,74 @@ release-1-4-patch:
 	@diff -r $(COMMIT_KEPT_OLD_DIR)/check/patched/rtl $(COMMIT_KEPT_OLD_DIR)/check/commit/rtl \
 	  && echo "release-1-4-patch: $(RELEASE_1_4_PATCH) turns rtl/ into the rtl/ of $(COMMIT_KEPT_OLD_COMMIT)"
 
+# A code loaded after a ring reset (interface specification, Commit and code swap, Resets):
+# commit_at_start_swap and code_after_ring_reset must pass on every seed from 1 to 8 on the RTL of the
+# level that DESIGN selects. commit_at_start_swap must fail on every seed, with the rule's message, on
+# the RTL of release 1.5 (rtl/ of commit a5ed42c), which clears COMMIT_PENDING at a ring reset while an
+# interval chosen with a SWAP commit waits for its replay. code_after_ring_reset must fail on every
+# seed on a copy of the RTL that holds COMMIT_PENDING for a context chosen without SWAP as well.
+
+COMMIT_SWAP_SEEDS ?= 1 2 3 4 5 6 7 8
+COMMIT_SWAP_RUNS := commit_at_start_swap code_after_ring_reset
+COMMIT_SWAP_DIR := $(TESTS_DIR)/commit_swap
+COMMIT_SWAP_OLD_DIR := $(TESTS_DIR)/commit_swap_old
+COMMIT_SWAP_BAD_DIR := $(TESTS_DIR)/commit_swap_bad
+COMMIT_SWAP_OLD_COMMIT := a5ed42c
+SWAP_MESSAGE := an interval chosen with a SWAP commit keeps COMMIT_PENDING set until its replay starts
+LOAD_MESSAGE := right after the ring reset was refused (Commit and code swap
+# written by make release-1-5-patch as for the releases before it
+RELEASE_1_5_PATCH := tests/faults/release_1_5_rtl.patch
+
+.PHONY: commit-swap commit-swap-old commit-swap-bad release-1-5-patch
+
+commit-swap:
+	@rm -rf $(COMMIT_SWAP_DIR) && mkdir -p $(COMMIT_SWAP_DIR)
+	@failed=""; for test in $(COMMIT_SWAP_RUNS); do for seed in $(COMMIT_SWAP_SEEDS); do \
+	  log=$(COMMIT_SWAP_DIR)/$$test.$$seed.log; \
+	  if $(call run_bench,$(COMMIT_SWAP_DIR),.,$$test,$$seed) && grep -q "^BENCH PASS" $$log; then \
+	    echo "$$test seed $$seed: BENCH PASS"; \
+	  else echo "$$test seed $$seed: $$(grep -m 1 -h '^BENCH FAIL' $$log || echo "no verdict, see $$log")"; failed="$$failed $$test/$$seed"; fi; \
+	done; done; test -z "$$failed" || { echo "commit-swap: failed:$$failed"; exit 1; }
+	@echo "commit-swap: $(COMMIT_SWAP_RUNS) passed on seeds $(COMMIT_SWAP_SEEDS) ($(DESIGN))"
+
+commit-swap-old:
+	@rm -rf $(COMMIT_SWAP_OLD_DIR) && mkdir -p $(COMMIT_SWAP_OLD_DIR)/tree
+	@cp -r rtl $(COMMIT_SWAP_OLD_DIR)/tree/ && (cd $(COMMIT_SWAP_OLD_DIR)/tree && patch -p1 -s < $(abspath $(RELEASE_1_5_PATCH))) \
+	  && grep -q "REVISION = 8'h05" $(COMMIT_SWAP_OLD_DIR)/tree/rtl/ring_registers.sv \
+	  || { echo "commit-swap-old: $(RELEASE_1_5_PATCH) does not give the RTL of $(COMMIT_SWAP_OLD_COMMIT)"; exit 1; }
+	@wrong=""; for seed in $(COMMIT_SWAP_SEEDS); do \
+	  log=$(COMMIT_SWAP_OLD_DIR)/commit_at_start_swap.$$seed.log; \
+	  if $(call run_bench,$(COMMIT_SWAP_OLD_DIR),$(COMMIT_SWAP_OLD_DIR)/tree,commit_at_start_swap,$$seed); then \
+	    echo "commit_at_start_swap seed $$seed: passed on the RTL of $(COMMIT_SWAP_OLD_COMMIT)"; wrong="$$wrong $$seed"; \
+	  elif grep "^BENCH FAIL commit_at_start_swap: " $$log | grep -qF '$(SWAP_MESSAGE)'; then \
+	    echo "commit_at_start_swap seed $$seed: $$(grep -m 1 '^BENCH FAIL' $$log | cut -c 1-200)"; \
+	  else echo "commit_at_start_swap seed $$seed: failed for another reason: $$(grep -m 1 -h '^BENCH FAIL' $$log || tail -n 1 $$log)"; wrong="$$wrong $$seed"; fi; \
+	done; test -z "$$wrong" || { echo "commit-swap-old: seeds$$wrong did not fail as expected"; exit 1; }
+	@echo "commit-swap-old: on the RTL of $(COMMIT_SWAP_OLD_COMMIT) ($(DESIGN)) COMMIT_PENDING read 0 after the ring reset while the interval chosen with SWAP waited, on every seed of $(COMMIT_SWAP_SEEDS), as expected"
+
+commit-swap-bad:
+	@rm -rf $(COMMIT_SWAP_BAD_DIR) && mkdir -p $(COMMIT_SWAP_BAD_DIR)/tree
+	@cp -r rtl $(COMMIT_SWAP_BAD_DIR)/tree/
+	@cd $(COMMIT_SWAP_BAD_DIR)/tree && patch -p1 -s < $(abspath tests/faults/swap_waiting_without_swap.patch)
+	@! diff -rq rtl $(COMMIT_SWAP_BAD_DIR)/tree/rtl > /dev/null || { echo "commit-swap-bad: the patch changed nothing"; exit 1; }
+	@wrong=""; for seed in $(COMMIT_SWAP_SEEDS); do \
+	  log=$(COMMIT_SWAP_BAD_DIR)/code_after_ring_reset.$$seed.log; \
+	  if $(call run_bench,$(COMMIT_SWAP_BAD_DIR),$(COMMIT_SWAP_BAD_DIR)/tree,code_after_ring_reset,$$seed); then \
+	    echo "code_after_ring_reset seed $$seed: passed on the planted fault"; wrong="$$wrong $$seed"; \
+	  elif grep "^BENCH FAIL code_after_ring_reset: " $$log | grep -qF '$(LOAD_MESSAGE)'; then \
+	    echo "code_after_ring_reset seed $$seed: $$(grep -m 1 '^BENCH FAIL' $$log | cut -c 1-200)"; \
+	  else echo "code_after_ring_reset seed $$seed: failed for another reason: $$(grep -m 1 -h '^BENCH FAIL' $$log || tail -n 1 $$log)"; wrong="$$wrong $$seed"; fi; \
+	done; test -z "$$wrong" || { echo "commit-swap-bad: seeds$$wrong did not fail as expected"; exit 1; }
+	@echo "commit-swap-bad: a code write after a ring reset with no SWAP context waiting was refused on every seed of $(COMMIT_SWAP_SEEDS) ($(DESIGN)), as expected"
+
+release-1-5-patch:
+	@git diff HEAD $(COMMIT_SWAP_OLD_COMMIT) -- rtl > $(RELEASE_1_5_PATCH)
+	@rm -rf $(COMMIT_SWAP_OLD_DIR)/check && mkdir -p $(COMMIT_SWAP_OLD_DIR)/check/patched $(COMMIT_SWAP_OLD_DIR)/check/commit
+	@cp -r rtl $(COMMIT_SWAP_OLD_DIR)/check/patched/ && (cd $(COMMIT_SWAP_OLD_DIR)/check/patched && patch -p1 -s < $(abspath $(RELEASE_1_5_PATCH)))
+	@git archive $(COMMIT_SWAP_OLD_COMMIT) rtl | tar -x -C $(COMMIT_SWAP_OLD_DIR)/check/commit
+	@diff -r $(COMMIT_SWAP_OLD_DIR)/check/patched/rtl $(COMMIT_SWAP_OLD_DIR)/check/commit/rtl \
+	  && echo "release-1-5-patch: $(RELEASE_1_5_PATCH) turns rtl/ into the rtl/ of $(COMMIT_SWAP_OLD_COMMIT)"
+
 # ring_out_data is 0 in every ring_clk cycle with ring_out_valid low, from reset on (interface
 # specification, Register ring). The ring run must fail on each seed with that rule's message on a
 # copy of the RTL whose idle value is 0x08, sign-off's mutant 0 of the derivative.
@@ -294,7 +362,8 @@ ring-idle-bad:
 	done; test -z "$$wrong" || { echo "ring-idle-bad: seeds$$wrong did not fail on the idle value"; exit 1; }
 	@echo "ring-idle-bad: ring_out_data 0x08 between frames failed the ring run on seeds $(RING_IDLE_SEEDS), as expected"
 
-ci: profile-busy profile-busy-bad stop-single stop-single-old commit-kept commit-kept-old bench-lanes bench-lanes-bad ring-idle-bad
+ci: profile-busy profile-busy-bad stop-single stop-single-old commit-kept commit-kept-old commit-swap commit-swap-old commit-swap-bad \
+  bench-lanes bench-lanes-bad ring-idle-bad
 
 .PHONY: release-1-3-patch
 release-1-3-patch:
