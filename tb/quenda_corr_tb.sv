@@ -3151,30 +3151,10 @@ module quenda_corr_tb;
     if (rng_state == 64'h0) rng_state = 64'h1;
   endfunction
 
-  // the next run of a list starts from a core reset, with the bench's modes as at power-up
-  task automatic next_run();
-    quiet(200);
-    assert_core_reset();
-    repeat (4) @(negedge ring_clk);
-    release_core_reset();
-    junk = 1'b0;
-    ready_mode = 0;
-    stall_profiles = 0;
-    stall_left = 0;
-    ready_percent = 60;
-    latency_rule = 1'b1;
-    drops_allowed = 1'b0;
-    keep_profiles = 1'b0;
-    report_takes = 1'b0;
-    case_check = 1'b0;
-    pattern = 0;
-    spacing = 6;
-    wait_status(CORE_IN_RESET | RUNNING, 32'h0, 30, "CORE_IN_RESET clears a few cycles after rst_n rises");
-    clear_sticky();
-  endtask
-
-  // a case with another seed starts from both resets, as at power-up
-  task automatic next_seed();
+  // Every case after the first starts from both resets, as at power-up, whether or not its seed
+  // differs. A core reset alone would leave the ring registers that the case before wrote, since the
+  // pending configuration keeps its values over it.
+  task automatic next_case();
     quiet(200);
     assert_core_reset();
     ring_rst_n = 1'b0;
@@ -3192,6 +3172,7 @@ module quenda_corr_tb;
     spacing = 6;
     repeat (4) @(negedge ring_clk);
     power_up();
+    wait_status(CORE_IN_RESET | RUNNING, 32'h0, 30, "CORE_IN_RESET clears a few cycles after rst_n rises");
   endtask
 
   // +test=NAME[:SEED],... runs the cases in turn, each with its own seed or that of +seed
@@ -3238,13 +3219,9 @@ module quenda_corr_tb;
     foreach (runs[index]) begin
       if (index > 0) begin
         test_name = runs[index];
-        if (seeds[index] != seed) begin
-          seed = seeds[index];
-          next_seed();
-          if (test_name != "ring") clear_sticky();
-        end else begin
-          next_run();
-        end
+        seed = seeds[index];
+        next_case();
+        if (test_name != "ring") clear_sticky();
         seed_random(test_name);
       end
       run_one();
