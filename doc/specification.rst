@@ -803,10 +803,10 @@ simulation together in Verilator, within the 40 allowed.
      - Register and code loading through the ring, hop counts 0, 1 and 2 and
        served frames, and every refusal, including code and configuration
        writes and commits while ``COMMIT_PENDING``. ``ID`` reads 0x5143,
-       ``REVISION`` 0x05 and ``LANES``, and ``STATUS`` is read between an
+       ``REVISION`` 0x06 and ``LANES``, and ``STATUS`` is read between an
        interval's last sample and its profile.
    * - ``core_reset,drain_stop,stop_wait,stop_single``
-     - Four cases in one run, each from a core reset. ``core_reset``: core
+     - Four cases in one run, each from both resets. ``core_reset``: core
        reset alone in mid-traffic, during a code write, a commit and a
        drain, with a ring access in the first cycle after release.
        ``CODE_VALID`` clears, ``START`` is refused until a code is committed
@@ -819,16 +819,24 @@ simulation together in Verilator, within the 40 allowed.
        ``REVISION`` 0x03 need, and with no wait. Every profile arrives whole
        and matches the reference, and no packet is cut. BIST and a core reset
        between a last sample and the drain leave ``PROFILE_BUSY`` at 0.
-   * - ``ring_reset,commit_ring_reset``
+   * - ``ring_reset,commit_ring_reset,code_after_ring_reset``
      - Ring reset alone in mid-traffic, during a code write and a commit, and
        released in mid-frame. The core keeps running on its context, no
        register changes from the partial frame, and an access in the first
        cycle after release is served. ``commit_ring_reset``: a ring reset in
        each phase of a commit on a running core, before the accept, before
-       the next context is chosen, between that choice and the replay, and
-       after the take-up. Every profile uses one whole configuration, a
-       withdrawn commit is never used, and the commit accepted after each
-       reset is used by the next interval to choose.
+       the next context is chosen, between that choice and the replay (for a
+       commit without and with ``SWAP``), and after the take-up. Every profile
+       uses one whole configuration, a withdrawn commit is never used, and the
+       commit accepted after each reset is used by the next interval to
+       choose. A chosen ``SWAP`` commit keeps ``COMMIT_PENDING`` at 1 after
+       the reset, with code and configuration writes refused, until its
+       interval's replay starts, and that interval uses it.
+       ``code_after_ring_reset``: a ring reset with no interval chosen with
+       ``SWAP`` waiting, at a random point and between the choice and the
+       replay of an interval chosen without ``SWAP``. ``COMMIT_PENDING``
+       reads 0, a code and configuration written at once are accepted, and
+       the next commit with ``SWAP`` uses that code.
    * - ``bist``
      - Memory BIST entered and left during traffic, with the wrapper
        assertions on. After the test both code buffers read as cleared:
@@ -845,13 +853,18 @@ simulation together in Verilator, within the 40 allowed.
    * - ``hadamard``
      - Echoes that straddle a repetition boundary, including a target at bin
        256 with ``L`` = 512 and an alternating row on channel 1
-   * - ``long_range,commit_at_start_kept``
+   * - ``long_range,commit_at_start_kept,commit_at_start_swap``
      - ``OFFSET`` near 4,095, so that ``r`` exceeds ``L``, and a ``STOP``
        followed by a ``START`` while the stopped interval is still replayed.
        ``commit_at_start_kept``: a commit chosen at such a ``START``, a ring
        reset before the first sample and a second commit, which the interval
        after the first must use. At 64 lanes ``commit_at_start`` runs before
-       it.
+       it. ``commit_at_start_swap``: the same with commits that swap the code
+       buffers. After the ring reset ``COMMIT_PENDING`` reads 1 and a code
+       word and a configuration write are refused until the first interval's
+       replay starts, and that interval matches the chosen commit whole. The
+       next code is loaded once ``COMMIT_PENDING`` reads 0, with no stop, and
+       the interval whose replay takes its commit uses it.
    * - ``model_case``
      - The committed case files in ``tests/cases`` (``L`` = 256, ``M`` = 2,
        ``OFFSET`` = 37, two intervals), profile compared word for word with
@@ -1201,6 +1214,12 @@ testbench has the runs of ``quenda_corr`` and these checks of its own:
    * - ``make bench-lanes-bad``
      - Builds the testbench against the 48-lane top while it expects 64 lanes,
        and passes only if the run fails on ``ID``
+   * - ``make commit-swap``, ``commit-swap-old`` and ``commit-swap-bad``, with
+       ``DESIGN=quenda_corr_l64``
+     - ``commit_at_start_swap`` and ``code_after_ring_reset`` pass on seeds 1
+       to 8. ``commit_at_start_swap`` fails on every seed on the RTL of
+       release 2.0, and ``code_after_ring_reset`` on a copy of the RTL that
+       holds ``COMMIT_PENDING`` for a context chosen without ``SWAP``
 
 The scan shift, memory BIST and four-state reset benches are built for the
 level that ``DESIGN`` selects, from its own final netlist. The results are in

@@ -4,10 +4,9 @@ Quenda-CORR verification
 ``quenda_corr`` is verified at its ports by the self-checking testbench
 ``tb/quenda_corr_tb.sv``, which is written from the interface specification
 and runs twelve times with ``+test=NAME``. A comma-separated list of names
-runs the cases in turn in one simulation, each after a core reset and with a
-seed of its own name. A name may carry its own seed as ``NAME:SEED``, the
-others take ``+seed`` (1 if not given), and a case whose seed differs from that
-of the case before it starts from both resets, as at power-up. The runs are
+runs the cases in turn in one simulation, each from both resets, as at
+power-up, and with a seed of its own name. A name may carry its own seed as
+``NAME:SEED``, and the others take ``+seed`` (1 if not given). The runs are
 listed under Verification in the design specification. Sign-off builds the same bench on
 the RTL, measures line and branch coverage over all runs, and draws mutants of
 the RTL that the runs must catch. The 64-lane derivative ``quenda_corr_l64`` is
@@ -1807,3 +1806,336 @@ of a replay.
 The figures are measured one way on both designs and are not comparable with
 the sign-off run's power of the same layout, 110.889 mW, whose activity comes
 from its own run of the workload (45.140 mW sequential, 12.470 mW clock).
+
+Release 1.6: a code loaded after a ring reset
+---------------------------------------------
+
+Release 1.6 (RTL of commit f966e9d) keeps ``COMMIT_PENDING`` set from the
+core's side while an interval chosen with a ``SWAP`` commit waits for its
+replay, also after a ring reset has cleared the ring side's record of the
+commit. Code, configuration and commit writes are refused over that time, as
+while any commit is pending. ``REVISION`` is 0x06, so ``ID`` reads 0x51430630
+at 48 lanes and 0x51430640 at 64. The bench, the reference model
+(``REVISION`` and ``id_register``) and its tests expect 0x06, and ``make
+profile-busy-bad`` adds ``revision_left_at_5``. The patches of releases 1.3 and
+1.4 no longer applied to the new RTL and were written again by ``make
+release-1-3-patch`` and ``make release-1-4-patch``.
+
+The bench changes with it, and no check is removed:
+
+- ``commit_at_start_swap`` follows the firmware's sequence after a ring reset
+  and joins the sign-off bench of both levels (`The sequence after a ring
+  reset`_). ``tb/pending`` is empty.
+- ``commit_ring_reset`` gains phase (b3), a chosen ``SWAP`` commit against a
+  ring reset (`Phase (b3)`_).
+- A new run, ``code_after_ring_reset``, shows that a code loaded after a ring
+  reset with no such interval waiting is taken at once (`A code loaded at
+  once`_).
+- Every case of a list starts from both resets (`Each case from both
+  resets`_).
+
+The sequence after a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``commit_at_start_swap`` runs as before up to the ring reset. A second code is
+loaded during a session, a commit with ``SWAP`` is accepted 60 to 120 samples
+before the end of its third interval, and a ``STOP`` and a ``START`` follow,
+the ``START`` while the stopped interval is still replayed. ``COMMIT_PENDING``
+must still read 1, so interval 0 of the new start has chosen the commit and
+waits for its first sample. ``ring_rst_n`` is then held low for three
+``ring_clk`` cycles, and the run takes these steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Step
+     - Demand
+   * - First ``STATUS`` read after the release
+     - ``COMMIT_PENDING`` 1 and ``CODE_VALID`` 0
+   * - ``CODE_LO[w]`` and ``CODE_HI[w]``, ``w`` a random word of the chosen
+       code, written with the inverse of that word, and ``OFFSET`` written
+       with 1 to 4,095
+     - Each refused. ``OFFSET`` reads 0 and ``STICKY`` reads ``REFUSED``
+       alone.
+   * - A read 20 to 120 ``ring_clk`` cycles later
+     - ``COMMIT_PENDING`` still 1
+   * - Samples resume, and ``STATUS`` is read until ``COMMIT_PENDING`` reads
+       0, within 400 ``ring_clk`` cycles
+     - The read with 0 comes no earlier than two cycles before the 64th sample
+       of interval 0, the start of its replay
+   * - A third code, configuration and commit with ``SWAP``, loaded after
+       that read
+     - The interval whose replay clears ``COMMIT_PENDING`` uses it
+
+Interval 0 must match the chosen commit whole. A refused word that had been
+written would change its profile, because the word is the inverse of the one
+the interval reads. No ``STOP`` is written after the reset, and no overrun or
+drop may be flagged. On seeds 1 to 8 at both levels ``COMMIT_PENDING`` read 0
+31 or 32 cycles after the 64th sample of interval 0, and the third commit was
+used from interval 1.
+
+Phase (b3)
+~~~~~~~~~~
+
+The phase of ``commit_ring_reset`` between the choice and the replay (`Phases
+of a commit against a ring reset`_) is now run twice. In (b2) the reset
+commit has no ``SWAP``, and it keeps the code in use, so its ``L`` is held to
+that code's. The new commit after the reset is accepted during the pause, as
+before, and ``STATUS`` must still show it pending 60 samples into the replay of
+interval ``i + 1``. This is the check that fails on the RTL of release 1.4. In
+(b3) the reset commit has ``SWAP``, and the window is the same:
+
+- The first read after the reset must show ``COMMIT_PENDING`` 1 and
+  ``CODE_VALID`` 0. ``CODE_LO[w]`` and ``CODE_HI[w]`` of a word of the reset
+  commit's code and a write of ``SIGN0_LO`` must be refused, ``SIGN0_LO``
+  must read 0, and ``COMMIT_PENDING`` must read 1 again 20 to 120
+  ``ring_clk`` cycles later.
+- The samples resume, and ``STATUS`` is read until ``COMMIT_PENDING`` reads 0,
+  which must not come before the replay of interval ``i + 1``.
+- Interval ``i + 1`` must use the reset commit. The interface specification
+  now states it (Commit and code swap: a commit that the core has already
+  chosen is used by that interval even if a ring reset follows), and (b2)
+  still accepts either outcome.
+- A new code and commit with ``SWAP`` follow, and the interval whose replay
+  takes the commit must use it.
+
+On seeds 1 to 8 at both levels (``make commit-kept``, and the same with
+``DESIGN=quenda_corr_l64``) the resets fell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Phase
+     - Position of the reset, 48 lanes and 64 lanes
+     - Outcome
+   * - (a)
+     - 86 to 93 ns before the edge that would take byte 7, at both
+     - never used
+   * - (b1)
+     - 977 to 1,131 and 969 to 1,110 cycles before the choice
+     - never used
+   * - (b2)
+     - 31 cycles after the choice, 1,049 to 1,457 and 1,063 to 1,394 before
+       the replay
+     - used whole by interval ``i + 1``
+   * - (b3)
+     - 31 cycles after the choice, 944 to 1,362 and 892 to 1,343 before the
+       replay
+     - used whole by interval ``i + 1``
+   * - (c)
+     - 142 to 310 and 152 to 248 cycles after the replay
+     - used and kept
+
+A code loaded at once
+~~~~~~~~~~~~~~~~~~~~~
+
+``code_after_ring_reset`` shows that the change refuses no more than it must.
+One session runs at ``L*M`` = 256 with a sample every sixth cycle, and the
+ring is reset twice:
+
+- Part 0, 110 to 250 samples into an interval, long after the last commit was
+  taken.
+- Part 1, 31 cycles after the choice of interval ``i + 1``, which chose a
+  commit without ``SWAP`` and waits for its samples, as in (b2).
+
+After each reset the first ``STATUS`` read must show ``COMMIT_PENDING`` and
+``CODE_VALID`` 0. A new code and configuration are written at once, and every
+write must be accepted (``STICKY`` shows no ``REFUSED``), followed by a commit
+with ``SWAP``. That commit must be used whole by the next interval to choose,
+``i + 2`` in part 1. In part 1 interval ``i + 1`` must still use its own
+commit with the code in use, so a word that went into the active buffer would
+show in its profile. On seeds 1 to 8 at both levels the code of part 0 was used
+from interval 1 or 2, and that of part 1 from interval ``i + 2``.
+
+Each case from both resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-tree BENCH_SEEDS=2`` failed the entry ``ring,ring:2``:
+
+.. code-block:: text
+
+   BENCH FAIL ring: CODE_LENGTH reads 0x00000003, expected 0x00000000 under mask 0xffffffff (Register reset values)
+
+With one seed on the command line both cases had seed 2, and a case with the
+same seed as the case before it started from a core reset alone. A core reset
+keeps the pending configuration (interface specification, Resets), so the
+first case's last configuration write (``L`` = 256) was still in
+``CODE_LENGTH`` when the second case checked the reset values. The RTL was
+right, and the bench carried the state from one case into the next. Sign-off
+runs the entry without ``+seed``, so its second case had seed 2 against seed 1
+and started from both resets, which hid the fault. Every case after the first
+now starts from both resets, as at power-up, and still waits for
+``CORE_IN_RESET`` and ``RUNNING`` to read 0 after the release. ``make
+bench-tree`` passes every entry at both levels on seeds 1, 2 and 3.
+
+Seen to fail
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Bad input and message
+   * - ``COMMIT_PENDING`` held after the reset, ``commit_at_start_swap``
+     - The RTL of release 1.5 and 2.0 (``make commit-swap-old``, both levels,
+       seeds 1 to 8): ``STATUS reads 0x00000021, expected 0x00000004 under
+       mask 0x0000000c (Commit and code swap, Resets: an interval chosen with
+       a SWAP commit keeps COMMIT_PENDING set until its replay starts)``
+   * - The same in (b3) of ``commit_ring_reset``
+     - The same RTL, seeds 1 to 8 at 48 lanes and 1 and 2 at 64: ``STATUS
+       reads 0x00000221``, with the same rule
+   * - Writes refused while the interval waits
+     - The same RTL with a copy of the bench that leaves out the first read:
+       ``the write of CODE_LO[0] was accepted but must be refused`` (seeds 1
+       and 2)
+   * - ``COMMIT_PENDING`` read 0 no earlier than the replay
+     - The same with the refusals left out as well: ``COMMIT_PENDING read 0
+       at 59543.0 ns with 8 samples of interval 0 sent, before the interval
+       chosen with the SWAP commit started its replay`` (seeds 1 and 2)
+   * - Interval 0 whole, nothing written into its buffer
+     - The same with the poll left out as well, so that the third code is
+       written at once: ``profile mismatch``, interval 0, beat 0 (seeds 1 and
+       2), the failure of release 1.5
+   * - Writes accepted at once, ``code_after_ring_reset``
+     - ``tests/faults/swap_waiting_without_swap.patch``, which holds
+       ``COMMIT_PENDING`` for every chosen context (``make commit-swap-bad``,
+       both levels, seeds 1 to 8): ``part 0: the write of CODE_HI[1] right
+       after the ring reset was refused (Commit and code swap: ...)``, on
+       other seeds ``CODE_LO``, ``CODE_LENGTH``, ``REPETITIONS``, ``OFFSET``
+       or ``SIGN0_LO``
+   * - ``REVISION`` 0x06
+     - ``revision_left_at_5`` (``make profile-busy-bad``): ``ring`` reads
+       ``REVISION`` 0x05, on seeds 1 to 8
+   * - Each case from both resets
+     - The bench before the change: the ``CODE_LENGTH`` failure above
+
+The check that interval ``i + 1`` uses the reset commit in (b3), and the
+check that the waiting interval of part 1 keeps its code, were not seen to
+fail on a fault of their own. Both rest on the profile comparison, which fails
+on a mix in the cases above.
+
+Targets
+~~~~~~~
+
+``make commit-swap`` passes only if ``commit_at_start_swap`` and
+``code_after_ring_reset`` pass on every seed from 1 to 8, at the level that
+``DESIGN`` selects. ``make commit-swap-old`` builds ``rtl/`` of commit a5ed42c
+(release 1.5, and 2.0 of the derivative) by taking release 1.6's change back
+from a copy of the RTL (``tests/faults/release_1_5_rtl.patch``, written by
+``make release-1-5-patch`` as ``git diff HEAD a5ed42c -- rtl``, which shows
+the patched copy equal to the commit's ``rtl/``). It passes only if
+``commit_at_start_swap`` fails on every seed with the rule's message. ``make
+commit-swap-bad`` passes only if ``code_after_ring_reset`` fails on every
+seed on the planted fault with its rule. CI runs the three targets in ``make
+ci`` for ``quenda_corr`` and in ``make ci-l64`` for the derivative.
+
+Both design files keep twelve runs. ``code_after_ring_reset`` joins the entry
+of ``ring_reset`` and ``commit_ring_reset``, and ``commit_at_start_swap`` that
+of ``long_range``, each with its seed 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Design file
+     - Entries
+   * - ``design.json``
+     - ``+test=ring_reset,commit_ring_reset,code_after_ring_reset,ring_reset:2,commit_ring_reset:2,code_after_ring_reset:2``,
+       ``+test=long_range,commit_at_start_kept,commit_at_start_swap,long_range:2,commit_at_start_kept:2,commit_at_start_swap:2``
+   * - ``designs/quenda_corr_l64.json``
+     - The same entry of ``ring_reset``, and
+       ``+test=long_range,commit_at_start,commit_at_start_kept,commit_at_start_swap,long_range:2,commit_at_start:2,commit_at_start_kept:2,commit_at_start_swap:2``
+
+Results of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run at commit 90964ba in the four-state simulator, and by the sign-off command
+in Verilator (``--only function``, out folders ``so_function48`` and
+``so_function64`` of the build, one after the other). The synthesis netlists
+that gate-level simulation reads were built first by ``make synth`` at each
+level with ``THREADS=8``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Command
+     - Result
+   * - ``make model-test``
+     - 74 tests pass, the case files unchanged at both lane counts
+   * - ``make profile-busy profile-busy-bad``
+     - Both pass in 76 s: 32 of 32 runs, and 128 of 128 runs failing as
+       expected with the three ``REVISION`` faults
+   * - ``make stop-single stop-single-old commit-kept commit-kept-old``
+     - All pass, 8, 8, 16 and 16 runs, and the last two also at 64 lanes
+   * - ``make commit-swap commit-swap-old commit-swap-bad``, both levels
+     - All pass, 16, 8 and 8 runs at each level, in 15 s at 48 lanes and 12 s
+       at 64
+   * - ``make bench-lanes bench-lanes-bad ring-idle-bad``
+     - All pass, ``ID`` read as 0x51430630 by the bench built for 64 lanes;
+       ``ring-idle-bad`` also at 64 lanes
+   * - ``make bench-tree BENCH_SEEDS="1 2 3"``, both levels
+     - 36 of 36 pass at each level
+   * - ``signoff run signoff/quenda_corr.toml --only function``
+     - ``design``, ``bench``, ``coverage`` and ``mutants`` PASS in 5 min 0 s,
+       with 10.2 s of simulation for the twelve runs of 40 allowed, lines
+       98.8 % (1,186 of 1,200), branches 97.6 % (450 of 461), mutants 29 of
+       30 (bar 85 %) and 18 of 20 (bar 70 %). ``gatesim`` ERROR: the twelve
+       runs pass on the synthesis netlist from three random starts and from
+       all ones, and the final netlist does not exist in this build
+   * - ``signoff run signoff/quenda_corr_l64.toml --only function``
+     - The same four PASS in 4 min 55 s, with 13.0 s of simulation, lines
+       98.8 % (1,185 of 1,200), branches 97.4 % (449 of 461), mutants 29 of
+       30 and 20 of 20. ``gatesim`` the same as at 48 lanes
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Run, seconds in Verilator
+     - 48 lanes
+     - 64 lanes
+   * - ``ring_reset``, ``commit_ring_reset``, ``code_after_ring_reset``
+     - 1.37
+     - 1.61
+   * - ``long_range``, ``commit_at_start_kept``, ``commit_at_start_swap`` (and
+       ``commit_at_start`` at 64 lanes)
+     - 1.41
+     - 1.90
+   * - All twelve
+     - 10.2 of 40
+     - 13.0 of 40
+
+The new RTL adds five lines and two branches, all reached, so the lines and
+branches left out are those of release 1.5 at both levels. At 48 lanes 29 of 30
+mutants were caught over all modules, with mutant 1 proved to change no output
+and 2 set aside by rule, and mutant 17 survives. In control logic mutants 101
+and 102 were set aside by rule and redrawn, and 95 and 111 survive. Mutant 102
+survived at release 1.5, and its redraw brought in 111
+(``replay_sequencer.sv:772``, the sign rows of the leaving bins loaded at every
+group token of an interval's first segment), which is mutant 110 of release
+1.0. It changes no output, for the reason given under `Surviving mutants`_,
+and a copy of the RTL with it passed all twelve runs on seeds 1 and 2 at 48
+lanes, so no test was added. The 48-lane draw holds no mutant of the new
+logic. At 64 lanes mutant 28 inverts the synchronized flag in
+``commit_pending`` and is caught by ``workload``. Mutant 15 was set aside by
+rule, 97 and 106 were proved in control logic, and 19 survives, as at release
+1.5.
+
+Known weaknesses of these checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``gatesim`` was run on the synthesis netlists only. The final netlists of
+  release 1.6 were not built here.
+- ``commit_at_start_swap`` and (b3) hold the chosen interval's replay back
+  with a pause in the samples. The window between a choice and a replay
+  without a pause (64 cycles) is too short for a ring reset and a read, so the
+  refusal is judged only with the samples held.
+- The first read after the reset comes one frame after the node can serve,
+  about 14 ``ring_clk`` cycles after ``ring_rst_n`` rises, so a flag that
+  came back a little later than the design specification gives would not be
+  seen.
+- Part 0 of ``code_after_ring_reset`` lands in interval 0 on every seed.
