@@ -2109,8 +2109,8 @@ level with ``THREADS=8``.
      - 10.2 of 40
      - 13.0 of 40
 
-The new RTL adds five lines and two branches, all reached, so the lines and
-branches left out are those of release 1.5 at both levels. At 48 lanes 29 of 30
+The new RTL adds five lines and two branches, all reached, and as many lines
+and branches are left out as at release 1.5 at both levels. At 48 lanes 29 of 30
 mutants were caught over all modules, with mutant 1 proved to change no output
 and 2 set aside by rule, and mutant 17 survives. In control logic mutants 101
 and 102 were set aside by rule and redrawn, and 95 and 111 survive. Mutant 102
