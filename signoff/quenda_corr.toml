@@ -88,9 +88,9 @@ reason = "request and acknowledge of the four-phase handshakes of the ring bridg
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_replay_sequencer.swap_waiting"]
-to = ["u_ring_bridge.u_swap_waiting_sync.stage_1"]
-reason = "the core's flag that an interval chosen with a SWAP commit waits for its replay, a clk register synchronized into ring_clk by a two-flop bit_sync, which ORs it into COMMIT_PENDING (design specification, Context and commit timing)"
+from = ["spare_08_05_flop"]
+to = ["spare_07_07_flop"]
+reason = "the core's flag that an interval chosen with a SWAP commit waits for its replay (swap_waiting, a clk register), synchronized into ring_clk by a two-flop bit_sync (u_swap_waiting_sync) and ORed into COMMIT_PENDING (design specification, Context and commit timing); the metal-only change builds them on the spare flip-flops named here, spare_08_05_flop for swap_waiting and spare_07_07_flop for the first stage"
 
 [[crossing]]
 scheme = "reset"
