@@ -33,6 +33,10 @@ run_gds = klayout -zz -r flow/def_to_gds.py -rd def_file=$(1) -rd gds_file=$(2) 
 # sign-off runs; the router's own extraction gave 4.8% more capacitance a net (median)
 run_extraction = openroad -no_splash -threads 1 -exit $(1) > $(2) 2>&1
 
+# $(call run_openroad,SCRIPT,LOG): a layout script in the OpenROAD that sign-off runs, for power
+# compared with the router's own
+run_openroad = openroad -no_splash -no_init -threads 1 -exit $(1) > $(2) 2>&1
+
 # $(call run_changed_points,DIR,OUT): registers and outputs of the routed netlist that differ from
 # the new synthesis, registers paired by name, and the new registers; exit 2 (no full answer) is read
 # by changed_points.py, which takes only a sweep with every point decided; the job file and its
