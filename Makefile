@@ -723,6 +723,10 @@ include flow/reports.mk
 
 include flow/mutant_power.mk
 
+# the workload's power in the flow's and sign-off's power engines, with either activity
+
+include flow/power_compare.mk
+
 # the masks that the metal-only change alters, and the check that no base layer is among them
 
 include flow/masks.mk
