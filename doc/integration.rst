@@ -771,6 +771,16 @@ gives the drop of each rail at 1.25 times, split into the worst drop at
 standard-cell and at macro supply pins, and the worst current density of each
 rail.
 
+The flow's own power run of the same layout, on the same parasitics and with
+the same workload, gives 71.03 mW. Nearly all of the 11.4 mW between the two is
+register clock power. Sign-off's power engine adds the Liberty default
+``internal_power`` group of each register's clock pin in every state, on top of
+the group whose ``when`` condition holds, while the flow's engine uses the
+default only for states that no condition covers. An integrator should budget
+the sign-off figure, 82.41 mW, which bounds the other from above. The grid was
+judged at 1.25 times that figure and need not be judged again. The comparison
+and its runs are in ``runs/power_reconciliation.rst``.
+
 Test
 ----
 
@@ -1131,7 +1141,15 @@ corner, the workload's activity on the final netlist). By unit, from
 
 By class, the macros draw 39.31 mW, the registers 45.14 mW, the clock network
 12.47 mW, combinational logic 8.59 mW, timing repair 5.19 mW and hold cells
-0.19 mW. The grid was designed for 135 mW, 1.25 times the specification's
+0.19 mW. The flow's own power run of the same layout (``make DESIGN=quenda_corr_l64
+mutant-power``, as built) gives 96.30 mW, with 30.62 mW in the registers. The
+14.6 mW between the two is register clock power. Sign-off's power engine adds
+the Liberty default ``internal_power`` group of each register's clock pin in
+every state, on top of the group whose ``when`` condition holds, while the
+flow's engine uses the default only for states that no condition covers
+(``runs/power_reconciliation.rst``). An integrator should budget the sign-off
+figure, 110.89 mW, which bounds the other from above. The grid was judged at
+1.25 times that figure, so it need not be judged again. The grid was designed for 135 mW, 1.25 times the specification's
 estimate. 1.25 times the routed workload is 138.61 mW, and the figures below
 are taken at that power, from ``power.txt`` of the hand-off.
 

@@ -402,6 +402,9 @@ Records
   margins, the grid stage and the mutants.
 - ``l64_r04_tree_grid.rst``: run l64-r04, the derivative's grid judged on its clock-tree database
   by ``make tree-power``, beside the placed database's figures.
+- ``power_reconciliation.rst``: the flow's routed power against sign-off's at both levels (96.30
+  against 110.89 mW, 71.03 against 82.41 mW), traced to the power engines' use of Liberty's default
+  clock-pin power, with ``make power-compare``.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by ``signoff run
 --record``; a later run fails its ``record`` check when a figure moves by more than 2%, and the
