@@ -73,6 +73,83 @@ The 64-lane derivative ``quenda_corr_l64`` has views of its own
 
 Every measured figure in this document names the run that it comes from.
 
+Release 1.6 and release 2.1
+---------------------------
+
+Release 1.6 of ``quenda_corr`` is the layout of run r27 and release 2.1 of
+``quenda_corr_l64`` that of run l64-r06, each a change in metal and via layers
+only on the routed layout of the release before it (1.5, run r26, and 2.0, run
+l64-r05), for the RTL of commits f966e9d and 808e487. ``REVISION`` reads 0x06,
+so ``ID`` reads 0x51430630 and 0x51430640. Every cell, fill included, stands
+where the earlier release placed it, and 14 (``quenda_corr``) and 15
+(``quenda_corr_l64``) spare cells take the new logic, three spare flip-flops
+among them (`Spare cells`_). Only the masks of Metal2 to Metal5 and Via1 to
+Via4 change at both levels (``runs/mask_list_1_6.txt``,
+``runs/mask_list_2_1.txt``). Sign-off's ``frozen`` check holds the base layers,
+placement, pins, pin order, outline and clock tree against the earlier
+release's final DEF, the three spare flip-flops, new sinks of the clock trees,
+being its only exceptions. The record is ``runs/release_1.6.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.5 (2.0 for the derivative)
+   * - GDS
+     - Metal2 to Metal5 and Via1 to Via4 change; every other layer unchanged
+   * - LEF
+     - Unchanged: same size, pins, pin order and obstructions
+   * - Netlist
+     - New: the spares connected, three spare flip-flops in the scan chains;
+       same ports and chain count
+   * - SPEF
+     - New for the nets that were routed again (53 and 62)
+   * - Liberty
+     - New, from the new netlist and SPEF; same ports and arcs
+   * - Constraints
+     - Unchanged
+   * - Spare list
+     - The spares in use are marked ``used`` with the release and their role
+   * - Taps and grid
+     - Unchanged
+
+Firmware sees the change in ``REVISION`` and when it loads a code after a ring
+reset while the core runs. A commit with ``SWAP`` that the core has chosen for
+an interval whose replay has not started now keeps ``COMMIT_PENDING`` set,
+also after a ring reset, until that replay starts. Code words, configuration
+writes and commits are refused meanwhile (``REFUSED`` is set), and a code
+written once ``COMMIT_PENDING`` reads 0 goes into the loadable buffer. After
+a ring reset firmware therefore reads ``STATUS`` until ``COMMIT_PENDING``
+reads 0, then loads the code, writes the configuration and commits, with no
+stop. An overrun also gives up such a context when it falls on the first
+samples after a ``START``, so ``COMMIT_PENDING`` never stays set with the core
+stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - ``REVISION``
+     - Releases
+     - A code loaded after a ring reset while the core runs
+   * - 0x06
+     - 1.6, 2.1
+     - Wait for ``COMMIT_PENDING`` 0 after the reset, then load. No stop is
+       needed. A code written while no ``SWAP`` interval waits is accepted at
+       once.
+   * - 0x05, 0x04
+     - 1.5, 2.0, 1.4
+     - ``COMMIT_PENDING`` reads 0 after the reset even while an interval
+       chosen with ``SWAP`` waits, and a code word written then goes into the
+       buffer that interval reads. Firmware stops the core first: write
+       ``STOP``, read ``STATUS`` until ``RUNNING`` and ``PROFILE_BUSY`` read
+       0, then load the code, commit with ``SWAP``, wait for
+       ``COMMIT_PENDING`` 0 and write ``START``.
+   * - 0x03 and lower
+     - 1.3 and earlier
+     - As for 0x04, with the wait that 0x03 needs before ``PROFILE_BUSY`` is
+       read (`Release 1.4`_); these releases were not run for this case.
+
 Release 1.5
 -----------
 
