@@ -66,10 +66,10 @@
       "+test=reconfig,reconfig:2",
       "+test=stalls,stall_budget_below,stall_budget_above,stalls:2,stall_budget_below:2,stall_budget_above:2",
       "+test=ring,ring:2",
-      "+test=core_reset,drain_stop,stop_wait,stop_single,core_reset:2,drain_stop:2,stop_wait:2,stop_single:2",
-      "+test=ring_reset,commit_ring_reset,code_after_ring_reset,ring_reset:2,commit_ring_reset:2,code_after_ring_reset:2",
-      "+test=bist,bist:2",
-      "+test=overrun,overrun:2",
+      "+test=core_reset,drain_stop,stop_wait,stop_single,swap_hold_core_reset,swap_hold_stop,core_reset:2,drain_stop:2,stop_wait:2,stop_single:2",
+      "+test=ring_reset,commit_ring_reset,code_after_ring_reset,swap_reset,ring_reset:2,commit_ring_reset:2,code_after_ring_reset:2,swap_reset:2",
+      "+test=bist,swap_hold_bist,bist:2",
+      "+test=overrun,swap_overrun,swap_hold_overrun,overrun:2,swap_overrun:2",
       "+test=hadamard,hadamard:2",
       "+test=long_range,commit_at_start,commit_at_start_kept,commit_at_start_swap,long_range:2,commit_at_start:2,commit_at_start_kept:2,commit_at_start_swap:2",
       "+test=model_case,workload:2"
