@@ -788,8 +788,9 @@ The testbench is self-checking and written from the interface specification.
 It compares every profile beat with the reference model, computed from the
 same stimulus. Every run except ``workload`` and ``model_case`` repeats its
 cases with seed 2 (``NAME:2``), starting from both resets, and the seed 2 case
-of ``workload`` runs after ``model_case``. The twelve runs take 16 seconds of
-simulation together in Verilator, within the 40 allowed.
+of ``workload`` runs after ``model_case``. The twelve runs take about 12
+seconds of simulation together in Verilator at 48 lanes, and about 15 at 64,
+within the 40 allowed (``runs/release_1.6.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -820,8 +821,8 @@ simulation together in Verilator, within the 40 allowed.
        writes and commits while ``COMMIT_PENDING``. ``ID`` reads 0x5143,
        ``REVISION`` 0x06 and ``LANES``, and ``STATUS`` is read between an
        interval's last sample and its profile.
-   * - ``core_reset,drain_stop,stop_wait,stop_single``
-     - Four cases in one run, each from both resets. ``core_reset``: core
+   * - ``core_reset,drain_stop,stop_wait,stop_single,swap_hold_core_reset,swap_hold_stop``
+     - Six cases in one run, each from both resets. ``core_reset``: core
        reset alone in mid-traffic, during a code write, a commit and a
        drain, with a ring access in the first cycle after release.
        ``CODE_VALID`` clears, ``START`` is refused until a code is committed
@@ -834,7 +835,12 @@ simulation together in Verilator, within the 40 allowed.
        ``REVISION`` 0x03 need, and with no wait. Every profile arrives whole
        and matches the reference, and no packet is cut. BIST and a core reset
        between a last sample and the drain leave ``PROFILE_BUSY`` at 0.
-   * - ``ring_reset,commit_ring_reset,code_after_ring_reset``
+       ``swap_hold_core_reset`` and ``swap_hold_stop``: a core reset while an
+       interval chosen with ``SWAP`` waits after a ring reset clears
+       ``COMMIT_PENDING`` at once, and a ``STOP`` then still sends the
+       interval and clears it at its replay; a new code, commit and
+       ``START`` follow.
+   * - ``ring_reset,commit_ring_reset,code_after_ring_reset,swap_reset``
      - Ring reset alone in mid-traffic, during a code write and a commit, and
        released in mid-frame. The core keeps running on its context, no
        register changes from the partial frame, and an access in the first
@@ -851,8 +857,12 @@ simulation together in Verilator, within the 40 allowed.
        ``SWAP`` waiting, at a random point and between the choice and the
        replay of an interval chosen without ``SWAP``. ``COMMIT_PENDING``
        reads 0, a code and configuration written at once are accepted, and
-       the next commit with ``SWAP`` uses that code.
-   * - ``bist``
+       the next commit with ``SWAP`` uses that code. ``swap_reset``: a ring
+       reset in each phase of a commit with ``SWAP``, with a reset that the
+       core misses and two in a row, code writes refused while its interval
+       waits and taken once ``COMMIT_PENDING`` clears, and ``ACTIVE_BUFFER``
+       read then.
+   * - ``bist,swap_hold_bist``
      - Memory BIST entered and left during traffic, with the wrapper
        assertions on. After the test both code buffers read as cleared:
        commits with ``SWAP`` and no code words give profiles of an all-zero
@@ -862,9 +872,16 @@ simulation together in Verilator, within the 40 allowed.
        specification (Memory BIST): a dropped ``START`` leaves ``RUNNING``
        at 0, no beat on the stream while samples arrive, ``CODE_VALID``
        clear and ``STICKY`` clear, and a taken one gives a profile.
-   * - ``overrun``
+       ``swap_hold_bist``: BIST while an interval chosen with ``SWAP`` waits
+       after a ring reset clears ``COMMIT_PENDING`` at once.
+   * - ``overrun,swap_overrun,swap_hold_overrun``
      - Samples arriving faster than the replay. ``OVERRUN`` is set,
        ``RUNNING`` clears and no profile of the abandoned interval is sent.
+       ``swap_overrun``: an overrun on the first sample after a ``START``
+       written while the stopped run's last segment still replayed gives up
+       the interval chosen with ``SWAP``, so after a ring reset a new code,
+       commit and ``START`` run. ``swap_hold_overrun``: the same with one
+       segment of the interval taken.
    * - ``hadamard``
      - Echoes that straddle a repetition boundary, including a target at bin
        256 with ``L`` = 512 and an alternating row on channel 1

@@ -1810,7 +1810,7 @@ from its own run of the workload (45.140 mW sequential, 12.470 mW clock).
 Release 1.6: a code loaded after a ring reset
 ---------------------------------------------
 
-Release 1.6 (RTL of commit f966e9d) keeps ``COMMIT_PENDING`` set from the
+Release 1.6 (RTL of commits f966e9d and 808e487) keeps ``COMMIT_PENDING`` set from the
 core's side while an interval chosen with a ``SWAP`` commit waits for its
 replay, also after a ring reset has cleared the ring side's record of the
 commit. Code, configuration and commit writes are refused over that time, as
@@ -1833,6 +1833,9 @@ The bench changes with it, and no check is removed:
   once`_).
 - Every case of a list starts from both resets (`Each case from both
   resets`_).
+- The review runs of the change join the sign-off bench, and the RTL of
+  commit 808e487 discards a chosen context at an overrun on the first samples
+  after a ``START`` (`Review runs and the overrun's discard`_).
 
 The sequence after a ring reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1969,6 +1972,57 @@ and started from both resets, which hid the fault. Every case after the first
 now starts from both resets, as at power-up, and still waits for
 ``CORE_IN_RESET`` and ``RUNNING`` to read 0 after the release. ``make
 bench-tree`` passes every entry at both levels on seeds 1, 2 and 3.
+
+Review runs and the overrun's discard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fault hunt on the change (design review, rows R6-1 to R6-11) wrote six
+directed runs, each with a ``REVISION`` 0x06 check of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Case
+   * - ``swap_reset``
+     - A ring reset in each phase of a commit with ``SWAP``: accepted and not
+       offered, offered and not chosen, chosen and waiting (with a three
+       nanosecond reset that the core misses and two resets in a row), taken
+       before the ring saw the acknowledge, and after. Code and configuration
+       writes are refused while the chosen interval waits, the first word is
+       written in the frame after ``COMMIT_PENDING`` clears, and
+       ``ACTIVE_BUFFER`` names the new buffer.
+   * - ``swap_hold_stop``
+     - A ``STOP`` while the chosen interval waits: the interval is still sent
+       and ``COMMIT_PENDING`` clears at its replay.
+   * - ``swap_hold_overrun``
+     - An overrun that discards the chosen interval (one segment taken)
+       clears the hold at once; a new code, commit and ``START`` run.
+   * - ``swap_hold_bist``, ``swap_hold_core_reset``
+     - BIST and a core reset with the hold set clear it at once.
+   * - ``swap_overrun``
+     - An overrun on the first sample after a ``START`` that was written while
+       the stopped run's last segment still replayed, so that the interval
+       chosen with ``SWAP`` has no segment taken. After a ring reset a new
+       code, commit and ``START`` must run.
+
+``swap_overrun`` failed on seeds 1 to 8 at both levels on the RTL of commit
+f966e9d: ``overrun_discard_waiting`` was low with no segment taken, the
+chosen context stayed with the core stopped, and every ``START``,
+``COMMIT`` and code write after the ring reset was refused (R6-1). The RTL of
+commit 808e487 discards the context at such an overrun too, and the run passes
+on seeds 1 to 8 at both levels. The other runs passed on both RTLs, and each
+failed on the RTL of release 1.5 and on planted faults of its own (early
+clears of the flag, a stale ``ACTIVE_BUFFER``, no discard at an overrun, a flag
+kept through BIST or a core reset), as the design review's rows give. All six
+joined the sign-off bench of both levels in existing entries, ``swap_reset``
+and ``swap_overrun`` with their seed 2 cases as well: ``swap_reset`` with
+``ring_reset``, ``swap_overrun`` and ``swap_hold_overrun`` with ``overrun``,
+``swap_hold_bist`` with ``bist``, and ``swap_hold_core_reset`` and
+``swap_hold_stop`` with ``core_reset``. Their bench, coverage and mutant
+figures at both levels are those of the record runs (``runs/release_1.6.rst``);
+the figures below were taken before they joined and before commit 808e487.
 
 Seen to fail
 ~~~~~~~~~~~~
