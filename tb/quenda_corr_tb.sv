@@ -1787,9 +1787,25 @@ module quenda_corr_tb;
     Setting next;
     bit error;
     bit [31:0] value;
+    int interval;
     setting = random_setting(256, 2);
     setup_setting(setting);
     start_core(100000);
+
+    // mid-interval, with a segment other than the last one in the replay
+    interval = (samples.size() + interval_samples - 72) / interval_samples;
+    wait_samples(interval * interval_samples + 72 + random_below(interval_samples - 136));
+    assert_core_reset();
+    wait_status(RUNNING | CORE_IN_RESET | COMMIT_PENDING | CODE_VALID | CODE_BUSY, CORE_IN_RESET, 30,
+                "Resets: rst_n low alone, in the middle of an interval");
+    repeat (10) @(negedge ring_clk);
+    release_core_reset();
+    wait_status(CORE_IN_RESET | CODE_BUSY, 32'h0, 30, "CORE_IN_RESET clears a few cycles after rst_n rises");
+    reg_refused(1, COMMAND, START);
+    setting = random_setting(256, 2);
+    setup_setting(setting);
+    start_core(100000);
+    wait_intervals(2, 2 * 3072 + 3000, "Resets: a start after a core reset in the middle of an interval and a SWAP commit");
 
     // mid-traffic, while a profile drains
     wait_intervals(1, 6000, "core reset, first interval");
