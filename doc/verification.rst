@@ -2024,6 +2024,58 @@ and ``swap_overrun`` with their seed 2 cases as well: ``swap_reset`` with
 figures at both levels are those of the record runs (``runs/release_1.6.rst``);
 the figures below were taken before they joined and before commit 808e487.
 
+The surviving reset mutant
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 1 of the "all" draw survived the record run of ``quenda_corr``:
+``replay is never reset`` in the reset branch of ``replay_sequencer``. The
+register is split into one flip-flop group per field of the context, and the
+mutant takes the reset away from one group, ``replay.sign_quotient``. That
+field is read only by the continuation of a segment that is not the last one
+and by the sign tracker at a group 0 token. Both follow a replay start, which
+loads the whole context, so the stale value never reaches an output and no
+bench can catch the mutant. The equivalence proof stopped at eight frames,
+which leaves it a survivor rather than a proved equivalent.
+
+The wider fault, the whole context kept over a core reset, can be seen.
+``replay.last`` then stays 0 when the reset falls while a segment other than
+the last one replays, so no context is chosen after the release and no
+profile comes. Mutants start with every register at 1, which sets
+``replay.last`` at power-up. ``core_reset`` now begins with such a reset, 72 to
+447 samples into interval 0 of a setting with ``L`` = 256 and ``M`` = 2. A
+code, a commit with ``SWAP`` and a ``START`` follow, and two profiles must
+match the model. The fault was planted in a copy of ``rtl/`` by removing
+``replay <= '0`` and ``replay.last <= 1'b1`` from the reset branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Run
+     - RTL
+     - Result
+   * - ``core_reset`` entry, Verilator from all ones, both levels, seeds
+       1 and 2
+     - Planted fault
+     - Fails in the new check: ``Resets: a start after a core reset in the
+       middle of an interval and a SWAP commit: 0 of 2 profiles after 9144
+       cycles``
+   * - ``core_reset`` entry, four-state simulator, both levels, seeds 1
+       and 2
+     - Planted fault
+     - Fails at the later reset in mid-traffic (``core reset, after
+       restart: 0 of 2 profiles``). The unknown context at power-up leaves
+       interval 0 unreplayed, so the new reset falls with no segment in the
+       replay.
+   * - Every sign-off bench entry, four-state simulator, both levels, seeds
+       1 and 2
+     - 808e487
+     - Pass
+   * - Mutant draw of the sign-off command, 48 lanes, with the new bench
+     - 808e487
+     - Every run passes with no mutant. Mutant 1 survives again, as
+       expected, and the other survivors are 17, 95 and 102.
+
 Seen to fail
 ~~~~~~~~~~~~
 
