@@ -824,7 +824,10 @@ within the 40 allowed (``runs/release_1.6.rst``).
    * - ``core_reset,drain_stop,stop_wait,stop_single,swap_hold_core_reset,swap_hold_stop``
      - Six cases in one run, each from both resets. ``core_reset``: core
        reset alone in mid-traffic, during a code write, a commit and a
-       drain, with a ring access in the first cycle after release.
+       drain, with a ring access in the first cycle after release. The
+       first falls while a segment other than the last one of an interval
+       replays, so the restart fails if the replay context outlives the
+       reset.
        ``CODE_VALID`` clears, ``START`` is refused until a code is committed
        with ``SWAP``, and after the restart the next profile starts with
        ``tuser[1]`` and matches the model. ``drain_stop``, ``stop_wait`` and
