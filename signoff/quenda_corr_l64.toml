@@ -126,14 +126,14 @@ name = "scan_chain_cut"
 build = "make DESIGN=quenda_corr_l64 plant-scan-cut"
 command = "make DESIGN=quenda_corr_l64 scan-shift"
 says = "FAIL scan shift chain"
-needs = ["build/quenda_corr_l64/flow/final/quenda_corr_l64.v", "build/quenda_corr_l64/flow/cts/scan_chains.txt"]
+needs = ["build/quenda_corr_l64/flow/final/quenda_corr_l64.v", "build/quenda_corr_l64/flow/spare/scan_chains.txt"]
 
 [[fault]]
 name = "scan_inputs_swapped"
 build = "make DESIGN=quenda_corr_l64 plant-scan-swap"
 command = "make DESIGN=quenda_corr_l64 scan-shift"
 says = "FAIL scan shift chain"
-needs = ["build/quenda_corr_l64/flow/final/quenda_corr_l64.v", "build/quenda_corr_l64/flow/cts/scan_chains.txt"]
+needs = ["build/quenda_corr_l64/flow/final/quenda_corr_l64.v", "build/quenda_corr_l64/flow/spare/scan_chains.txt"]
 
 [[fault]]
 name = "stuck_sram_cell"

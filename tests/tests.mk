@@ -480,20 +480,18 @@ bist-faults:
 	@echo "bist-faults: the stuck-at-0 cell and the address fault failed the march on the RTL and passed it on mutant 95, and the stuck-at-1 cell failed it on both, as expected"
 
 # gate-level checks on GATE_NETLIST, by default the level's routed netlist; the placed one is
-# $(FLOW_DIR)/place/place.v. The chains of quenda_corr's final netlist are those of the base
-# release's stitching record with the new flip-flops of the metal-only change, as its planner writes
-# them. The derivative is a layout of its own, whose chains are those that the clock tree stage
-# orders. The placed netlist goes with $(FLOW_DIR)/place/scan_chains.txt. Inside the derivative the
+# $(FLOW_DIR)/place/place.v. The chains of each level's final netlist are those of the base
+# release's record with the new flip-flops of the metal-only change, as its planner writes them.
+# The placed netlist goes with $(FLOW_DIR)/place/scan_chains.txt. Inside the derivative the
 # core stands under u_corr. Each level keeps its results in a folder of its own, so that the
 # hand-off of one never reads the current density log of the other.
 
 GATE_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_NAME).v
+SCAN_RECORD ?= $(FLOW_DIR)/spare/scan_chains.txt
 ifeq ($(DESIGN),quenda_corr_l64)
-SCAN_RECORD ?= $(FLOW_DIR)/cts/scan_chains.txt
 TOP_PATH := u_corr.
 CHECKS_DIR := $(BUILD_DIR)/quenda_corr_l64/checks
 else
-SCAN_RECORD ?= $(FLOW_DIR)/spare/scan_chains.txt
 TOP_PATH :=
 CHECKS_DIR := $(BUILD_DIR)/checks
 endif
