@@ -964,15 +964,18 @@ delivered as ``spare_cells.txt``).
    :header-rows: 1
 
    * - Figure
-     - Value (run r26)
+     - Value (run r27)
    * - Groups, spare logic cells, tie cells
      - 103, 824, 309
    * - Spare logic cells against the layout's logic cells
      - 2.2% of 37,196
    * - Spare cells in use
-     - 21 in 7 groups: 19 of release 1.4 (1 flip-flop, 5 NAND, 2 NOR, 5
-       multiplexers, 6 inverters) and 2 of release 1.5 (1 multiplexer, 1
-       inverter); 96 groups untouched
+     - 33 in 10 groups: 19 of release 1.4 (1 flip-flop, 5 NAND, 2 NOR, 5
+       multiplexers, 6 inverters), 2 of release 1.5 (1 multiplexer, 1
+       inverter) and 14 of release 1.6 (3 flip-flops, 1 buffer, 1 XOR, 4
+       multiplexers, 1 NAND, 2 inverters, and two of 1.4's multiplexers with
+       a pin moved); 1.5's inverter ``spare_09_12_inv_a`` drives nothing
+       since 1.6; 93 groups untouched
    * - Distance from a logic cell to the middle of the nearest group
      - median 65 um, 91.2% within 100 um, at most 186 um
    * - Groups from the middle of the ring node's cells
@@ -980,8 +983,10 @@ delivered as ``spare_cells.txt``).
 
 A metal-only change uses a spare by cutting its input from the tie net and
 joining it to the nets it needs, and routes again only the nets whose pins
-changed, as releases 1.2, 1.4 and 1.5 did (``runs/r19_spare_eco.rst``,
-``runs/r25_spare_eco.rst``, ``runs/r26_spare_eco.rst``). A spare flip-flop takes its clock from the
+changed, as releases 1.2, 1.4, 1.5 and 1.6 did (``runs/r19_spare_eco.rst``,
+``runs/r25_spare_eco.rst``, ``runs/r26_spare_eco.rst``,
+``runs/release_1.6.rst``). The spare list names the release that used each
+spare. A spare flip-flop takes its clock from the
 nearest leaf of its own clock's tree with fewer than eight sinks, since the
 library allows eight, whose clock arrival lies within 0.05 ns of its scan
 chain neighbours'. Its ``RESET_B`` goes to the reset tree of its
@@ -1051,11 +1056,13 @@ hierarchical name in its views carries that prefix. The ports, registers,
 clocks, modes, port budgets, hold margin, keep-out, layers and test access are
 those of ``quenda_corr`` given above, and this part gives what differs.
 
-The views of the derivative's release 2.0 are written from run l64-r05, the
-layout of release 1.5's RTL (commit aed7151) built at commit 2de9f28 with
-``make DESIGN=quenda_corr_l64 signoff``. Its record sign-off run passed 29 checks,
-with the kit's extra DRC rules (drc 1,739 s), and the project's own checks
-after it passed on its final netlist. ``make DESIGN=quenda_corr_l64 handoff``
+The views of the derivative's release 2.1 are written from run l64-r06, release
+2.0's layout (run l64-r05, the RTL of commit aed7151 built at commit 2de9f28)
+with 15 spare cells connected in metal for the release 1.6 RTL (`Release 1.6
+and release 2.1`_, ``runs/release_1.6.rst``). The outline, pins, keep-out,
+taps, grid, clock trees and placement are 2.0's, so the figures below that
+name run l64-r05 hold for 2.1 too, except where `Release 1.6 and release 2.1`_
+and its record give l64-r06's (``ID``, slacks, power, spares). ``make DESIGN=quenda_corr_l64 handoff``
 writes the files of the table at the top of these notes, with
 ``quenda_corr_l64`` in place of ``quenda_corr`` in their names, into
 ``build/quenda_corr_l64/handoff/`` and reads each one back. The corners are
@@ -1066,18 +1073,19 @@ Firmware at 64 lanes
 
 Firmware reads ``LANES`` from bits 7:0 of ``ID`` and takes the profile's length
 from it. Every register, command and sequence is that of a ``quenda_corr`` part
-whose ``REVISION`` reads 0x05, including the commit rule after a ring reset of
-`Release 1.5`_. What differs is the size of a profile and the time it takes:
+whose ``REVISION`` reads 0x06 (0x05 on release 2.0), including the rules after
+a ring reset of `Release 1.6 and release 2.1`_ and `Release 1.5`_. What differs
+is the size of a profile and the time it takes:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``quenda_corr`` (run r26)
-     - ``quenda_corr_l64`` (run l64-r05)
+     - ``quenda_corr`` (run r27)
+     - ``quenda_corr_l64`` (run l64-r06)
    * - ``ID``
-     - 0x51430530
-     - 0x51430540
+     - 0x51430630 (0x51430530 on 1.5)
+     - 0x51430640 (0x51430540 on 2.0)
    * - Bins in each channel
      - 288
      - 384
@@ -1347,8 +1355,10 @@ two inverters (``sg13g2_inv_1``), a NAND (``sg13g2_nand2_1``), a NOR
 (``sg13g2_xor2_1``), a buffer (``sg13g2_buf_1``) and a scan flip-flop with reset
 (``sg13g2_sdfrbpq_1``), with its three tie cells, named
 ``spare_<row>_<column>_<kind>`` and tied, open and marked ``dont_touch`` in the
-same way. None is in use. The hand-off delivers each cell with its place in
-``spare_cells.txt``.
+same way. Release 2.1 uses 15 of them in 8 groups (3 flip-flops, 1 XOR, 6
+multiplexers, 2 NAND, 3 inverters), and 99 groups are untouched
+(``runs/release_1.6.rst``). The hand-off delivers each cell with its place in
+``spare_cells.txt``, the cells in use marked with their role.
 
 Rows 00 to 08 are the lattice of 220 by 170 um, with each point moved off the
 macros, their halo and the keep-out. Row 09 holds the groups added where logic
