@@ -19,13 +19,13 @@ quenda_corr_l64,bench_latency_cycles,458
 quenda_corr_l64,cell_area_um2,909577
 quenda_corr_l64,core_area_um2,4.26947e+06
 quenda_corr_l64,die_area_um2,4.36056e+06
-quenda_corr_l64,excepted_endpoints,1240
+quenda_corr_l64,excepted_endpoints,1244
 quenda_corr_l64,exceptions,13
-quenda_corr_l64,hold_slack_ns,0.061057
+quenda_corr_l64,hold_slack_ns,0.061056
 quenda_corr_l64,max_delays_ns,8.333
 quenda_corr_l64,period_ns,8.333
-quenda_corr_l64,power_mw,110.889
-quenda_corr_l64,setup_slack_ns,0.473833
-quenda_corr_l64,synth_cells,38329
-quenda_corr_l64,timed_endpoints,64688
-quenda_corr_l64,wire_length_um,3.50624e+06
+quenda_corr_l64,power_mw,110.901
+quenda_corr_l64,setup_slack_ns,0.473269
+quenda_corr_l64,synth_cells,38339
+quenda_corr_l64,timed_endpoints,64718
+quenda_corr_l64,wire_length_um,3.50993e+06
