@@ -1324,6 +1324,15 @@ budgets is chosen over the arrivals of every mode, and in run l64-r05 it stood
 6 ps from the ``shift`` mean at the slow corner. With ``shift`` alone the
 register chosen lies within 1.4 ps of the mean at every corner.
 
+In run l64-r06 (release 2.1) the delivered netlist and constraints give the
+slacks of sign-off within 0.005 ns everywhere but one figure: ``mbist`` setup
+at the fast corner reads 2.297 ns against sign-off's 2.304 (a path from
+``m_axis_tready``), 0.007 ns off. The register whose arrival lies nearest the
+mean at all three corners moved when the three spare flip-flops joined the
+tree, and at the fast corner it now stands 7 ps from that corner's mean. The
+difference is on the pessimistic side and on a path with 2.3 ns of slack;
+``timing.txt`` of the hand-off lists every figure.
+
 Test of quenda_corr_l64
 ~~~~~~~~~~~~~~~~~~~~~~~
 
