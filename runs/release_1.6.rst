@@ -287,7 +287,16 @@ Runs
        ``record`` and the hold goal included; own checks passed; final DEF and
        netlist the record run's files byte for byte (sha256 c1dbaa94... and
        8dfd42c0...)
-   * - DERIVATIVE_RELEASE
+   * - ``make DESIGN=quenda_corr_l64 signoff SIGNOFF_FLAGS=--release``, clean
+       clone, empty ``build/``
+     - 1c327dc
+     - 22 min 53 s (synthesis, the rebuild of 2.0 from synthesis, the spare
+       stages, GDS, the whole sign-off run, own checks), beside quenda_corr's
+       hand-off and CI
+     - SIGNOFF PASS, 32 checks, ``frozen``, the eight planted faults, the
+       die-area goal and ``record`` included; own checks passed; final DEF and
+       netlist the record run's files byte for byte (sha256 aefb4e6c... and
+       3111aa43...)
    * - ``make handoff``, ``make handoff-bad``, ``make pin-table``
      - 72382eb, the record run's build
      - about 8 minutes
