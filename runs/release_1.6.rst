@@ -255,7 +255,9 @@ Runs
      - about 11 minutes each, side by side
      - 1.5's and 2.0's final DEF and netlist rebuilt equal to
        ``flow/base_files.sha256`` and ``flow/quenda_corr_l64/base_files.sha256``
-       (b98fd976... and 12c3fbdc...; 4909aa92... and 96296e56...)
+       (b98fd976... and 12c3fbdc...; 4909aa92... and 96296e56...); ``make
+       base-bad`` at both levels failed the comparison on a DEF with one
+       spare cell moved, as it must (at c2f454b)
    * - ``make signoff SIGNOFF_FLAGS=--record``, working checkout
      - 3e1cada
      - 26 minutes for the sign-off run (the layout was built), own checks after it
