@@ -3,8 +3,8 @@ BUILD_DIR ?= build
 export FLOW_DIR := $(BUILD_DIR)/flow
 export THREADS
 
-# the level that make builds: quenda_corr (release 1.5) or its 64-lane derivative, which builds in
-# a folder of its own
+# the level that make builds: quenda_corr (release 1.6), its 64-lane derivative or its 144 MHz speed
+# grade, each of the last two in a folder of its own
 DESIGN ?= quenda_corr
 export CONSTRAINTS_DIR := constraints
 export PIN_SCRIPT := flow/pin_places.tcl
@@ -15,9 +15,14 @@ export LANE_PLACEMENT := free
 include flow/settings.mk
 ifeq ($(DESIGN),quenda_corr_l64)
 include flow/quenda_corr_l64.mk
+else ifeq ($(DESIGN),quenda_corr_f144)
+include flow/quenda_corr_f144.mk
 else ifneq ($(DESIGN),quenda_corr)
-$(error DESIGN is quenda_corr or quenda_corr_l64, not $(DESIGN))
+$(error DESIGN is quenda_corr, quenda_corr_l64 or quenda_corr_f144, not $(DESIGN))
 endif
+# the speed grade is a new layout, whose final database is that of its ECO round; the released
+# levels are metal-only changes on their base release
+NEW_LAYOUT := $(filter quenda_corr_f144,$(DESIGN))
 include tools/tools.mk
 
 # RTL_DIR may point at an export of a given commit's rtl/, so that a run builds committed RTL
@@ -35,7 +40,8 @@ STAMP = python3 scripts/content_stamp.py --text "$(TOOL_VERSIONS)" --text "$(LIB
 SYNTH_SETTINGS := DESIGN_NAME DONT_USE_CELLS THREADS SYNTH_EFFORT
 FLOORPLAN_SETTINGS := $(SYNTH_SETTINGS) SDC_FILE PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE \
   CORE_MARGIN_X CORE_MARGIN_Y KEEPOUT_SIZE MACRO_CHANNEL COLUMN_GAP EDGE_CHANNEL \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_MAP TAP_PLACES TAP_STRAPS TAP_CLEARANCE
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_MAP TAP_PLACES TAP_STRAPS TAP_CLEARANCE \
+  ACCUMULATOR_RAISE SMALL_MACRO_DROP
 PLACE_SETTINGS := $(FLOORPLAN_SETTINGS) PLACE_DENSITY MOUTH_DENSITY PIN_EDGE_KEEP SETUP_SLACK_MARGIN TREE_FANOUT \
   SPARE_PITCH_X SPARE_PITCH_Y SPARE_HALO SPARE_RADIUS SPARE_COVERAGE SPARE_GROUPS SPARE_ANCHOR SPARE_ANCHOR_GROUPS SPARE_ANCHOR_RADIUS \
   INSTANCE_PREFIX LANE_PLACEMENT LANE_SPINE_WIDTH LANE_MARGIN LANE_CLEARANCE LANE_FILL
@@ -433,6 +439,20 @@ EARLIER_RELEASES := 1.4 1.5
 RELEASE := 1.6
 endif
 
+ifneq ($(NEW_LAYOUT),)
+
+$(FINAL_DIR)/inputs.sha: $(ECO_ODB) $(ECO_DIR)/eco.slack.txt FORCE
+	@mkdir -p $(FINAL_DIR) && $(STAMP) $@ $(ECO_ODB) flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py \
+	  $(call settings,SPARE_RADIUS SPARE_ANCHOR) --text '$(value run_layout)'
+
+$(FINAL_DEF): $(FINAL_DIR)/inputs.sha
+	@echo "finish, log in $(FINAL_DIR)/finish.log"
+	@export FINISH_INPUT=$(ECO_ODB); \
+	  $(call timed,$(FINAL_DIR),$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log),$(FINAL_DIR)/finish.log)
+	@python3 scripts/eco_lists.py --def $@ --spares $(SPARE_LIST) --radius $(SPARE_RADIUS) --anchor $(SPARE_ANCHOR)
+
+else
+
 $(FINAL_DIR)/inputs.sha: $(SPARE_ODB) $(SPARE_DIR)/spare.slack.txt $(SPARE_EQUIV_DIR)/result.txt FORCE
 	@mkdir -p $(FINAL_DIR) && $(STAMP) $@ $(SPARE_ODB) $(EARLIER_SPARES_USED) $(SPARE_DIR)/spares_used.txt flow/finish.tcl flow/read_libraries.tcl scripts/eco_lists.py \
 	  $(call settings,SPARE_RADIUS SPARE_ANCHOR EARLIER_RELEASES RELEASE) --text '$(value run_layout)'
@@ -443,6 +463,8 @@ $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 	  $(call timed,$(FINAL_DIR),$(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log),$(FINAL_DIR)/finish.log)
 	@python3 scripts/eco_lists.py --def $@ --base $(BASE_FINAL).def --used $(EARLIER_SPARES_USED) $(SPARE_DIR)/spares_used.txt \
 	  --releases $(EARLIER_RELEASES) $(RELEASE) --spares $(SPARE_LIST) --added $(ADDED_LIST) --radius $(SPARE_RADIUS) --anchor $(SPARE_ANCHOR)
+
+endif
 
 finish: $(FINAL_DEF)
 	@grep -E "^finish:|violations" $(FINAL_DIR)/finish.log | tail -n 3

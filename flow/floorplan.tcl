@@ -113,12 +113,12 @@ proc cut_rows_around {box} {
 cut_rows_around [list $x0 $y0 $keepout_x $keepout_y]
 
 # the gap between the accumulator columns is left to routing
-set column_gap_box [list [expr {$west_column + $acc_width}] $y0 $east_column $east_block_top]
+set column_gap_box [list [expr {$west_column + $acc_width}] $south_row $east_column $east_block_top]
 create_blockage -region $column_gap_box
 cut_rows_around $column_gap_box
 
 # and so is the channel between the east column and the core's edge
-set edge_channel_box [list [expr {$east_column + $acc_width}] $y0 $x1 $east_block_top]
+set edge_channel_box [list [expr {$east_column + $acc_width}] $south_row $x1 $east_block_top]
 create_blockage -region $edge_channel_box
 cut_rows_around $edge_channel_box
 

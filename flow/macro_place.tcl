@@ -35,7 +35,8 @@ set row_gap 80.0
 set edge_channel $::env(EDGE_CHANNEL)
 set east_column [snap [expr {$x1 - $edge_channel - $acc_width}] $x0 $site_width]
 set west_column [snap [expr {$east_column - $column_gap - $acc_width}] $x0 $site_width]
-set south_row $y0
+set accumulator_raise [expr {[info exists ::env(ACCUMULATOR_RAISE)] ? $::env(ACCUMULATOR_RAISE) : 0}]
+set south_row [snap [expr {$y0 + $accumulator_raise}] $y0 $row_height]
 set north_row [snap [expr {$south_row + $acc_pitch + $acc_height + $row_gap}] $y0 $row_height]
 foreach {channel_index row_y} [list 0 $north_row 1 $south_row] {
   foreach {half column_x} [list i $west_column q $east_column] {
@@ -57,7 +58,8 @@ set small_master [[ord::get_db] findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
 set small_height [expr {double([$small_master getHeight]) / $dbu}]
 set small_pitch [expr {ceil(($small_height + $channel) / $row_height) * $row_height}]
 set pair_gap [expr {3 * $row_height}]
-set code_upper [snap [expr {$y1 - $small_height}] $y0 $row_height]
+set small_drop [expr {[info exists ::env(SMALL_MACRO_DROP)] ? $::env(SMALL_MACRO_DROP) : 0}]
+set code_upper [snap [expr {$y1 - $small_drop - $small_height}] $y0 $row_height]
 set code_lower [expr {$code_upper - $small_pitch}]
 set sample_upper [snap [expr {$code_lower - $pair_gap - $small_height}] $y0 $row_height]
 set sample_lower [expr {$sample_upper - $small_pitch}]

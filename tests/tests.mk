@@ -22,6 +22,7 @@ model-test:
 # the sign-off bench (the design file's bench) in the four-state simulator, run_bench of tools/sim.mk
 BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['bench']['top'])")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
+BENCH_PERIOD := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(p.split('=', 1)[1] for p in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
 
 # every run of the bench on another tree of RTL, each passing with BENCH PASS:
@@ -487,10 +488,11 @@ bist-faults:
 # hand-off of one never reads the current density log of the other.
 
 GATE_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_NAME).v
-SCAN_RECORD ?= $(FLOW_DIR)/spare/scan_chains.txt
-ifeq ($(DESIGN),quenda_corr_l64)
+# a new layout's chains are those that the clock tree stage ordered
+SCAN_RECORD ?= $(FLOW_DIR)/$(if $(NEW_LAYOUT),cts,spare)/scan_chains.txt
+ifneq ($(filter quenda_corr_l64 quenda_corr_f144,$(DESIGN)),)
 TOP_PATH := u_corr.
-CHECKS_DIR := $(BUILD_DIR)/quenda_corr_l64/checks
+CHECKS_DIR := $(BUILD_DIR)/$(DESIGN)/checks
 else
 TOP_PATH :=
 CHECKS_DIR := $(BUILD_DIR)/checks
