@@ -34,7 +34,8 @@ run_activity = (cd $(1) && timeout $(SIM_SECONDS) poppy sim --threads $(SIM_THRE
 
 # $(call run_bench,OUT_DIR,TREE,TEST,SEED): one run of the sign-off bench, in four states, on the RTL
 # files of the level's design file under TREE (the project's root, or a folder holding another rtl/,
-# such as an export of a commit's rtl/ or a copy with a planted fault); its log is OUT_DIR/TEST.SEED.log
+# such as an export of a commit's rtl/ or a copy with a planted fault), at the level's clock period as
+# sign-off runs it; its log is OUT_DIR/TEST.SEED.log
 run_bench = (cd $(1) && poppy sim --threads 1 --build-threads 1 --top $(BENCH_TOP) --seed 1 -DFUNCTIONAL $(sim_defines) -nospecify \
   $(KIT_MODELS) $(addprefix $(abspath $(2))/,$(DESIGN_FILES)) $(abspath $(BENCH_FILES)) \
-  +test=$(3) +seed=$(4) +model_case_dir=$(abspath tests/cases) > $(3).$(4).log 2>&1)
+  +test=$(3) +seed=$(4) +model_case_dir=$(abspath tests/cases) +period_ns=$(BENCH_PERIOD) > $(3).$(4).log 2>&1)
