@@ -41,12 +41,12 @@ SYNTH_SETTINGS := DESIGN_NAME DONT_USE_CELLS THREADS SYNTH_EFFORT
 FLOORPLAN_SETTINGS := $(SYNTH_SETTINGS) SDC_FILE PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE \
   CORE_MARGIN_X CORE_MARGIN_Y KEEPOUT_SIZE MACRO_CHANNEL COLUMN_GAP EDGE_CHANNEL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FLOP_MAP TAP_PLACES TAP_STRAPS TAP_CLEARANCE \
-  ACCUMULATOR_RAISE SMALL_MACRO_DROP
+  ACCUMULATOR_RAISE SMALL_MACRO_DROP SMALL_PAIR_ORDER
 PLACE_SETTINGS := $(FLOORPLAN_SETTINGS) PLACE_DENSITY MOUTH_DENSITY PIN_EDGE_KEEP SETUP_SLACK_MARGIN TREE_FANOUT \
   SPARE_PITCH_X SPARE_PITCH_Y SPARE_HALO SPARE_RADIUS SPARE_COVERAGE SPARE_GROUPS SPARE_ANCHOR SPARE_ANCHOR_GROUPS SPARE_ANCHOR_RADIUS \
   INSTANCE_PREFIX LANE_PLACEMENT LANE_SPINE_WIDTH LANE_MARGIN LANE_CLEARANCE LANE_FILL
 CTS_SETTINGS := $(PLACE_SETTINGS) TIMING_MODES CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW CTS_CELLS HOLD_SLACK_MARGIN HOLD_SETUP_MARGIN \
-  HOLD_REPAIR_ARGS SRAM_CLOCK_ADVANCE SCAN_LEAF_SKEW
+  HOLD_REPAIR_ARGS SRAM_CLOCK_ADVANCE SCAN_LEAF_SKEW MACRO_BRANCH_CELL MACRO_BRANCH_ADVANCE MACRO_BRANCH_PATH MACRO_BRANCH_STEP
 ROUTE_SETTINGS := $(CTS_SETTINGS) GLOBAL_ROUTE_HOLD_MARGIN ROUTING_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS DETAILED_ROUTE_ITERATIONS RCX_RULES
 settings = --text "$(foreach name,$(1),$(name)=$($(name)))"
 
@@ -147,7 +147,7 @@ CTS_ODB := $(CTS_DIR)/cts.odb
 SCENE_SCRIPTS := flow/read_libraries.tcl flow/read_scenes.tcl
 
 $(CTS_DIR)/inputs.sha: $(PLACE_ODB) FORCE
-	@mkdir -p $(CTS_DIR) && $(STAMP) $@ $(PLACE_ODB) flow/cts.tcl flow/sram_clocks.tcl flow/cts_repair.tcl flow/scan_order.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) \
+	@mkdir -p $(CTS_DIR) && $(STAMP) $@ $(PLACE_ODB) flow/cts.tcl flow/macro_branch.tcl flow/sram_clocks.tcl flow/cts_repair.tcl flow/scan_order.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) \
 	  $(call settings,$(CTS_SETTINGS)) --text '$(value run_layout)'
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha
@@ -629,8 +629,8 @@ $(TREE_NETLIST): $(TREE_POWER_DIR)/netlist.sha
 $(eval $(call grid_power,tree-power,$(TREE_POWER_DIR),cts,$(CTS_ODB),$(CTS_DIR)/cts.def,$(TREE_NETLIST)))
 
 # floorplan and scan targets on the placed design; the derivative's settings and tap rule are its own
-CHECK_FLOORPLAN_LEVEL := $(if $(filter quenda_corr_l64,$(DESIGN)),--settings flow/settings.mk \
-  --settings flow/quenda_corr_l64.mk --signoff signoff/quenda_corr_l64.toml --pending flow/quenda_corr_l64/floorplan_pending)
+CHECK_FLOORPLAN_LEVEL := $(if $(filter quenda_corr_l64 quenda_corr_f144,$(DESIGN)),--settings flow/settings.mk \
+  --settings flow/$(DESIGN).mk --signoff signoff/$(DESIGN).toml $(if $(filter quenda_corr_l64,$(DESIGN)),--pending flow/quenda_corr_l64/floorplan_pending))
 
 check_floorplan = $(call run_layout_python,scripts/check_floorplan.py) --def $(1) \
   --taps $(FLOORPLAN_DIR)/taps.txt --outline $(FLOORPLAN_DIR)/outline.txt $(CHECK_FLOORPLAN_LEVEL)

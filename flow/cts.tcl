@@ -12,6 +12,11 @@ set stage_dir $::env(FLOW_DIR)/cts
 # The cells are named, inverters among them. Left to choose, the tree builder kept to buffers on
 # the placement with 1.2's pins, and the tree's power read 4.97 mW at the slow corner against
 # 4.16 mW with inverters; trees with inverters passed sign-off's clock checks in runs r21 and r22.
+set macro_branch [expr {[info exists ::env(MACRO_BRANCH_CELL)] && $::env(MACRO_BRANCH_CELL) ne ""}]
+if {$macro_branch} {
+  source flow/macro_branch.tcl
+  branch_detach
+}
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -buf_list $::env(CTS_CELLS)
 
@@ -22,5 +27,8 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
 # slow corner (about 0.3 ns at the fast). The accumulator SRAMs have about 0.6 ns of setup in at
 # the slow corner, and take 0.30 ns (about 0.12 ns at the fast), so that their paths keep the
 # 0.40 ns that the block keeps at the slow corner with room for recovery.
+if {$macro_branch} {
+  branch_build
+}
 source flow/sram_clocks.tcl
 write_db $stage_dir/tree.odb

@@ -53,23 +53,24 @@ set drain_high $north_row
 # code and sample pairs, northwest
 # The code pair takes the north edge, next to the ring writes and the funnel corridor; the sample
 # pair sits below it, next to the lanes that its replay is broadcast to. The input register stands
-# at the west end of the sample channel.
+# at the west end of the sample channel. A level may drop both pairs from the north edge and put
+# the sample pair on top (SMALL_PAIR_ORDER), so that the sample channel still faces the input pins.
 set small_master [[ord::get_db] findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
 set small_height [expr {double([$small_master getHeight]) / $dbu}]
 set small_pitch [expr {ceil(($small_height + $channel) / $row_height) * $row_height}]
 set pair_gap [expr {3 * $row_height}]
 set small_drop [expr {[info exists ::env(SMALL_MACRO_DROP)] ? $::env(SMALL_MACRO_DROP) : 0}]
-set code_upper [snap [expr {$y1 - $small_drop - $small_height}] $y0 $row_height]
-set code_lower [expr {$code_upper - $small_pitch}]
-set sample_upper [snap [expr {$code_lower - $pair_gap - $small_height}] $y0 $row_height]
-set sample_lower [expr {$sample_upper - $small_pitch}]
+set first_upper [snap [expr {$y1 - $small_drop - $small_height}] $y0 $row_height]
+set first_lower [expr {$first_upper - $small_pitch}]
+set second_upper [snap [expr {$first_lower - $pair_gap - $small_height}] $y0 $row_height]
+set second_lower [expr {$second_upper - $small_pitch}]
 set pairs_west [snap [expr {$x0 + $edge_channel}] $x0 $site_width]
-place_macro -macro_name [find_macro "*u_code_mem0*"] -location [list $pairs_west $code_upper] -orientation R0
-place_macro -macro_name [find_macro "*u_code_mem1*"] -location [list $pairs_west $code_lower] -orientation MX
-place_macro -macro_name [find_macro "*u_sample_mem0*"] -location [list $pairs_west $sample_upper] -orientation R0
-place_macro -macro_name [find_macro "*u_sample_mem1*"] -location [list $pairs_west $sample_lower] -orientation MX
-set sample_channel [expr {$sample_lower + $small_height + 0.5 * ($sample_upper - $sample_lower - $small_height)}]
-set northwest_bottom $sample_lower
+set pair_order [expr {[info exists ::env(SMALL_PAIR_ORDER)] ? $::env(SMALL_PAIR_ORDER) : "code sample"}]
+foreach pair $pair_order upper [list $first_upper $second_upper] lower [list $first_lower $second_lower] {
+  place_macro -macro_name [find_macro "*u_${pair}_mem0*"] -location [list $pairs_west $upper] -orientation R0
+  place_macro -macro_name [find_macro "*u_${pair}_mem1*"] -location [list $pairs_west $lower] -orientation MX
+}
+set northwest_bottom $second_lower
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -43,13 +43,18 @@ foreach {upper lower} {
 # channel, which feeds its funnel, and the lanes. Left free, the placer puts it under the sample pair
 # for the shorter straight line, and the funnel's wires then crowd the sample channel, since nothing
 # crosses a macro pair north to south.
-lassign [macro_box *u_code_mem0*] west code_top east top
-lassign [macro_box *u_sample_mem1*] west sample_bottom pairs_east top
+set pairs_top {}
+set pairs_bottom {}
+foreach pattern {*u_code_mem0* *u_code_mem1* *u_sample_mem0* *u_sample_mem1*} {
+  lassign [macro_box $pattern] west bottom pairs_east top
+  lappend pairs_top $top
+  lappend pairs_bottom $bottom
+}
 lassign [macro_box *u_acc_c0_b0_i*] column_west bottom east top
 set window_region [odb::dbRegion_create $block code_window]
 $window_region setRegionType INCLUSIVE
-odb::dbBox_create $window_region {*}[lmap value [list [expr {$pairs_east + 10.0}] [expr {$sample_bottom - 100.0}] \
-  [expr {$column_west - 10.0}] $code_top] {expr {round($value * $dbu)}}]
+odb::dbBox_create $window_region {*}[lmap value [list [expr {$pairs_east + 10.0}] [expr {[tcl::mathfunc::min {*}$pairs_bottom] - 100.0}] \
+  [expr {$column_west - 10.0}] [tcl::mathfunc::max {*}$pairs_top]] {expr {round($value * $dbu)}}]
 foreach inst [$block getInsts] {
   if {[string match $::env(INSTANCE_PREFIX)u_core.u_code_window.* [$inst getName]]} {
     $window_region addInst $inst

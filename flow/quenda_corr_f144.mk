@@ -8,13 +8,32 @@ DERIVATIVE_RTL_FILES = rtl/derivatives/quenda_corr_f144.sv
 export CONSTRAINTS_DIR := constraints/quenda_corr_f144
 export SDC_FILE = $(CONSTRAINTS_DIR)/func.sdc
 
-# floorplan: release 1.6's outline and pins. The accumulator block stands off the south edge and
-# the code and sample pairs off the north edge, so that no tap stands over a macro.
-export ACCUMULATOR_RAISE = 200
-export SMALL_MACRO_DROP = 200
+# floorplan: release 1.6's outline, pins and taps. The accumulator block stands 150 um off the south
+# edge and the northwest pairs 256 um off the north edge, so that no tap stands over a macro. The
+# sample pair goes on top, where its channel faces the clk, rst_n and adc_* pins as in release 1.6,
+# and the code pair below it.
+export ACCUMULATOR_RAISE = 150
+export SMALL_MACRO_DROP = 256
+export SMALL_PAIR_ORDER = sample code
 
 # spares
 export SPARE_ANCHOR = u_corr.u_ring_node.
 
 # place
 export INSTANCE_PREFIX := u_corr.
+
+# clock tree: the accumulator SRAMs take their read from an early clock (design specification,
+# speed grade budget), the code and sample SRAMs as in release 1.6
+export SRAM_CLOCK_ADVANCE = RM_IHPSG13_1P_64x64_c2_bm_bist=0.75
+export MACRO_BRANCH_CELL = RM_IHPSG13_2P_512x32_c2_bm_bist
+export MACRO_BRANCH_ADVANCE = 1.10
+# the trunk from the clk pin along the sample channel, past the pairs, down the corridor and east
+# along the gap between the accumulator rows to the gap between the columns (um)
+export MACRO_BRANCH_PATH = 25 1200 860 1200 1000 747 1782 747
+export MACRO_BRANCH_STEP = 350
+
+# floorplan check: the grade's own utilization at placement (release 1.6's cells with the grade's
+# pipeline registers and repair at 6.944 ns, at release 1.6's outline), and no macro within
+# TAP_CLEARANCE of the edge under a tap
+export PLANNED_UTILIZATION = 55
+export TAP_CLEARANCE = 150

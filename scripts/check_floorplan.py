@@ -117,9 +117,10 @@ def check_utilization(block, settings, outline, keepout):
     report(target == UTILIZATION_TARGET, "utilization target", f"{target}% in the settings")
     report(floorplan is not None and abs(floorplan - target) <= UTILIZATION_TOLERANCE,
            "utilization at the floorplan", f"{floorplan}% after the scan swap")
-    report(abs(placed - target) <= UTILIZATION_TOLERANCE, "utilization at placement",
+    planned = float(settings.get("PLANNED_UTILIZATION", target))
+    report(abs(placed - planned) <= UTILIZATION_TOLERANCE, "utilization at placement",
            f"{placed:.2f}% = ({cells:.0f} um2 cells + {macros:.0f} um2 macros) / "
-           f"({core_area:.0f} um2 core - {keepout:.0f}^2 keep-out)")
+           f"({core_area:.0f} um2 core - {keepout:.0f}^2 keep-out), band {planned:g} +/- {UTILIZATION_TOLERANCE:g}")
     die = microns(block, block.getDieArea())
     ratio = (die[2] - die[0]) / (die[3] - die[1])
     report(1.5 <= ratio <= 1.7, "aspect ratio", f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {ratio:.3f}:1")
@@ -206,7 +207,7 @@ def check_pins(block, keepout_box, drain_band):
     report(not wrong, "port edges", f"{count} ports" + (f", {len(wrong)} wrong, such as {wrong[0]}" if wrong else ""))
 
 
-def check_macros(block):
+def check_macros(block, settings):
     pairs = {}
     for channel in (0, 1):
         for half in ("i", "q"):
@@ -244,13 +245,16 @@ def check_macros(block):
     for half in ("i", "q"):
         if not boxes[f"c1 {half}"][3] <= boxes[f"c0 {half}"][1]:
             order.append(f"{half} channel 0 not north of channel 1")
-    if not boxes["sample"][3] <= boxes["code"][1]:
-        order.append("code pair not above the sample pair")
+    upper, lower = settings.get("SMALL_PAIR_ORDER", "code sample").split()
+    if not boxes[lower][3] <= boxes[upper][1]:
+        order.append(f"{upper} pair not above the {lower} pair")
     for name in ("code", "sample"):
         if not boxes[name][2] <= boxes["c0 i"][0]:
             order.append(f"{name} pair not west of the accumulators")
-    report(not order, "macro regions", "; ".join(order) if order else "accumulators east, code and sample pairs northwest")
-    return (boxes["c1 i"][3], boxes["c0 i"][1])
+    report(not order, "macro regions", "; ".join(order) if order else f"accumulators east, {upper} and {lower} pairs northwest")
+    # a raised accumulator block leaves the stream pins where release 1.6 has them, below its row gap
+    raise_um = float(settings.get("ACCUMULATOR_RAISE", 0))
+    return (boxes["c1 i"][3] - raise_um, boxes["c0 i"][1])
 
 
 def fanout_through_buffers(net, seen, inverted=False):
@@ -449,6 +453,28 @@ def check_tap_bars(block, taps_file, settings):
                f", each across {strap_count} straps and clear of the macros")
 
 
+def check_tap_clearance(block, taps_file, clearance):
+    """No macro lies under a tap's span within the clearance of its edge."""
+    die = microns(block, block.getDieArea())
+    problems = []
+    count = 0
+    for line in open(taps_file):
+        net, edge, *box = line.split()
+        west, south, east, north = (float(value) for value in box)
+        count += 1
+        for inst in block.getInsts():
+            if not inst.getMaster().isBlock():
+                continue
+            macro = microns(block, inst.getBBox())
+            if macro[2] <= west or macro[0] >= east:
+                continue
+            distance = macro[1] - die[1] if edge == "south" else die[3] - macro[3]
+            if distance < clearance:
+                problems.append(f"{net} {edge} tap at x {(west + east) / 2:.2f} over {inst.getName()}, {distance:.1f} um from the edge")
+    report(not problems, "taps clear of macros",
+           "; ".join(problems[:3]) if problems else f"{count} taps, no macro under a tap within {clearance:g} um of its edge")
+
+
 def check_taps(block, taps_file):
     die = microns(block, block.getDieArea())
     width = die[2] - die[0]
@@ -551,7 +577,7 @@ def main():
 
     check_utilization(block, settings, args.outline, keepout)
     check_keepout(block, keepout_box)
-    drain_band = check_macros(block)
+    drain_band = check_macros(block, settings)
     check_pins(block, keepout_box, drain_band)
     check_scan(block, settings)
     check_layers(block, settings)
@@ -559,6 +585,8 @@ def main():
         check_tap_bars(block, args.taps, settings)
     else:
         check_taps(block, args.taps)
+        if "TAP_CLEARANCE" in settings:
+            check_tap_clearance(block, args.taps, float(settings["TAP_CLEARANCE"]))
     check_sources(block, args.taps, args.signoff)
 
     for name in sorted(set(pending) - judged):
