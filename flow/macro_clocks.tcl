@@ -1,8 +1,14 @@
 source flow/read_libraries.tcl
 read_db $::env(MACRO_ODB)
-set ::clock_tree_built 1
-set ::parasitics_dir $::env(MACRO_PARASITICS)
+set ::clock_tree_built $::env(MACRO_TREE_BUILT)
+if {$::env(MACRO_PARASITICS) ne ""} {
+  set ::parasitics_dir $::env(MACRO_PARASITICS)
+}
 source flow/read_scenes.tcl
+if {$::env(MACRO_PARASITICS) eq ""} {
+  source $::env(SETRC_FILE)
+  estimate_parasitics -placement
+}
 
 # mean clock arrival at the registers of clk, every register counted
 proc register_mean {scene} {

@@ -33,7 +33,8 @@ set row_gap 80.0
 # the east column stands back from the core's edge, and the northwest pairs from the west edge, so
 # that wires can pass the ends of the macro rows on their way north and south
 set edge_channel $::env(EDGE_CHANNEL)
-set east_column [snap [expr {$x1 - $edge_channel - $acc_width}] $x0 $site_width]
+set east_edge_channel [expr {[info exists ::env(EAST_EDGE_CHANNEL)] ? $::env(EAST_EDGE_CHANNEL) : $edge_channel}]
+set east_column [snap [expr {$x1 - $east_edge_channel - $acc_width}] $x0 $site_width]
 set west_column [snap [expr {$east_column - $column_gap - $acc_width}] $x0 $site_width]
 set accumulator_raise [expr {[info exists ::env(ACCUMULATOR_RAISE)] ? $::env(ACCUMULATOR_RAISE) : 0}]
 set south_row [snap [expr {$y0 + $accumulator_raise}] $y0 $row_height]

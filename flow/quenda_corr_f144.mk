@@ -9,12 +9,14 @@ export CONSTRAINTS_DIR := constraints/quenda_corr_f144
 export SDC_FILE = $(CONSTRAINTS_DIR)/func.sdc
 
 # floorplan: release 1.6's outline, pins and taps. The accumulator block stands 150 um off the south
-# edge and the northwest pairs 256 um off the north edge, so that no tap stands over a macro. The
-# sample pair goes on top, where its channel faces the clk, rst_n and adc_* pins as in release 1.6,
-# and the code pair below it.
+# edge and the northwest pairs 256 um off the north edge, so that no tap stands over a macro; the
+# code channel then faces the clk, rst_n and adc_* pins. The stream pins stay where release 1.6 has
+# them, now beside the south accumulator row: their wires rise to the row gap in the east edge
+# channel, which at 35 um overflowed on 95 gcell edges in the first global route (trial of release
+# 1.6's RTL), so it is 70 um wide here.
 export ACCUMULATOR_RAISE = 150
 export SMALL_MACRO_DROP = 256
-export SMALL_PAIR_ORDER = sample code
+export EAST_EDGE_CHANNEL = 70
 
 # spares
 export SPARE_ANCHOR = u_corr.u_ring_node.

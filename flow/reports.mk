@@ -48,16 +48,26 @@ power-split:
 # each SRAM's clock arrival against the registers', and the setup and hold left at its inputs and
 # outputs, in func at the slow and fast corners; the inputs default to the final layout
 
+# MACRO_STAGE=place or cts judges that stage's database on wires estimated from placement, the
+# placed one with ideal clocks
+MACRO_STAGE ?= final
+ifeq ($(MACRO_STAGE),final)
 MACRO_ODB ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
 MACRO_PARASITICS ?= $(ECO_DIR)
 MACRO_REPORT ?= $(REPORTS_DIR)/macro_clocks.txt
+else
+MACRO_ODB ?= $(FLOW_DIR)/$(MACRO_STAGE)/$(MACRO_STAGE).odb
+MACRO_PARASITICS ?=
+MACRO_REPORT ?= $(REPORTS_DIR)/macro_clocks_$(MACRO_STAGE).txt
+endif
 
 .PHONY: macro-clocks
 macro-clocks:
-	@for file in $(MACRO_ODB) $(MACRO_PARASITICS)/slow.spef $(MACRO_PARASITICS)/fast.spef; do \
+	@for file in $(MACRO_ODB) $(if $(MACRO_PARASITICS),$(MACRO_PARASITICS)/slow.spef $(MACRO_PARASITICS)/fast.spef); do \
 	  test -f $$file || { echo "macro-clocks: $$file is missing"; exit 1; }; done
 	@mkdir -p $(dir $(MACRO_REPORT))
-	@export MACRO_ODB=$(MACRO_ODB) MACRO_PARASITICS=$(MACRO_PARASITICS) MACRO_REPORT=$(MACRO_REPORT); \
+	@export MACRO_ODB=$(MACRO_ODB) MACRO_PARASITICS=$(MACRO_PARASITICS) MACRO_REPORT=$(MACRO_REPORT) \
+	  MACRO_TREE_BUILT=$(if $(filter place,$(MACRO_STAGE)),0,1); \
 	  $(call run_layout,flow/macro_clocks.tcl,$(dir $(MACRO_REPORT))macro_clocks.log) \
 	  || { tail -n 30 $(dir $(MACRO_REPORT))macro_clocks.log; exit 1; }
 	@cat $(MACRO_REPORT)
