@@ -30,7 +30,12 @@ module bist_tb;
   logic        mbist_done;
   logic        mbist_fail;
 
-  always #4.1665 clk = ~clk;
+  // the level's core clock period, 8.333 ns unless the run gives another
+  real period_ns = 8.333;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
   always #20 ring_clk = ~ring_clk;
 
   `DUT dut (

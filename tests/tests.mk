@@ -408,7 +408,7 @@ SRAM_RULE_MESSAGE := access within a cycle of a BIST_EN change
 
 sram-rule:
 	@rm -rf $(SRAM_RULE_DIR) && mkdir -p $(SRAM_RULE_DIR)
-	@$(call run_gate_level,$(SRAM_RULE_DIR),bist_tb,$(abspath $(DESIGN_FILES) tests/bist_tb.sv),$(KIT_MODELS)); \
+	@$(call run_gate_level,$(SRAM_RULE_DIR),bist_tb,$(abspath $(DESIGN_FILES) tests/bist_tb.sv) +period_ns=$(BENCH_PERIOD),$(KIT_MODELS)); \
 	  status=$$?; tail -n 1 $(SRAM_RULE_DIR)/run.log; \
 	  if grep "$(SRAM_RULE_MESSAGE)" $(SRAM_RULE_DIR)/run.log; then echo "sram-rule: an access next to a BIST_EN change"; exit 1; fi; \
 	  grep -q "^BIST PASS" $(SRAM_RULE_DIR)/run.log && test $$status -eq 0
@@ -417,7 +417,7 @@ sram-rule-bad:
 	@rm -rf $(SRAM_RULE_BAD_DIR) && mkdir -p $(SRAM_RULE_BAD_DIR)/tree
 	@cp -r rtl $(SRAM_RULE_BAD_DIR)/tree/
 	@cd $(SRAM_RULE_BAD_DIR)/tree && patch -p1 -s < $(abspath tests/faults/bist_enable_with_access.patch)
-	@if $(call run_gate_level,$(SRAM_RULE_BAD_DIR),bist_tb,$(addprefix $(abspath $(SRAM_RULE_BAD_DIR)/tree)/,$(DESIGN_FILES)) $(abspath tests/bist_tb.sv),$(KIT_MODELS)); then \
+	@if $(call run_gate_level,$(SRAM_RULE_BAD_DIR),bist_tb,$(addprefix $(abspath $(SRAM_RULE_BAD_DIR)/tree)/,$(DESIGN_FILES)) $(abspath tests/bist_tb.sv) +period_ns=$(BENCH_PERIOD),$(KIT_MODELS)); then \
 	  echo "sram-rule-bad: the planted access was not found"; exit 1; fi
 	@grep -q "$(SRAM_RULE_MESSAGE)" $(SRAM_RULE_BAD_DIR)/run.log && grep -q "^BIST PASS" $(SRAM_RULE_BAD_DIR)/run.log \
 	  || { tail -n 20 $(SRAM_RULE_BAD_DIR)/run.log; echo "sram-rule-bad: failed for another reason"; exit 1; }
@@ -458,8 +458,8 @@ BIST_FAULTS_DIR := $(TESTS_DIR)/bist_faults
 BIST_FAULTS_TREE ?= .
 MUTANT_95_PATCH ?= tests/faults/mutant_95.patch
 MUTANT_95_TREE := $(BIST_FAULTS_DIR)/mutant_95/tree
-bist_faults_design = $(addprefix $(abspath $(BIST_FAULTS_TREE))/,$(DESIGN_FILES)) $(abspath tests/bist_tb.sv)
-bist_faults_mutant = $(addprefix $(abspath $(MUTANT_95_TREE))/,$(DESIGN_FILES)) $(abspath tests/bist_tb.sv)
+bist_faults_design = $(addprefix $(abspath $(BIST_FAULTS_TREE))/,$(DESIGN_FILES)) $(abspath tests/bist_tb.sv) +period_ns=$(BENCH_PERIOD)
+bist_faults_mutant = $(addprefix $(abspath $(MUTANT_95_TREE))/,$(DESIGN_FILES)) $(abspath tests/bist_tb.sv) +period_ns=$(BENCH_PERIOD)
 
 .PHONY: bist-faults bist-netlist-faults
 
@@ -560,7 +560,7 @@ bist-netlist:
 	@$(call need_file,$(GATE_NETLIST),memory BIST)
 	@rm -rf $(BIST_DIR) && mkdir -p $(BIST_DIR)
 	@echo "bist-netlist: $(GATE_NETLIST)"
-	@$(call run_gate_level,$(BIST_DIR),bist_tb,$(abspath $(GATE_NETLIST) tests/bist_tb.sv),$(KIT_MODELS)); \
+	@$(call run_gate_level,$(BIST_DIR),bist_tb,$(abspath $(GATE_NETLIST) tests/bist_tb.sv) +period_ns=$(BENCH_PERIOD),$(KIT_MODELS)); \
 	  status=$$?; grep -E "^(PASS|FAIL|BIST)|BIST FAIL" $(BIST_DIR)/run.log || tail -n 20 $(BIST_DIR)/run.log; \
 	  grep -q "^BIST PASS" $(BIST_DIR)/run.log && test $$status -eq 0 \
 	  || { echo "FAIL memory BIST: the simulator ended with exit $$status, see $(BIST_DIR)/run.log"; exit 1; }
@@ -576,7 +576,7 @@ bist-netlist-bad:
 	@rm -rf $(BIST_BAD_DIR) && mkdir -p $(BIST_BAD_DIR)
 	@$(PYTHON_TEST) scripts/make_stuck_sram.py --model $(SRAM_2P_CORE) --output $(STUCK_MODEL) \
 	  --instance u_acc_c1_b0_q --address 100 --bit 7 --value 1
-	@if $(call run_gate_level,$(BIST_BAD_DIR),bist_tb,$(abspath $(GATE_NETLIST) tests/bist_tb.sv),$(filter-out $(SRAM_2P_CORE),$(KIT_MODELS)) $(abspath $(STUCK_MODEL))); then \
+	@if $(call run_gate_level,$(BIST_BAD_DIR),bist_tb,$(abspath $(GATE_NETLIST) tests/bist_tb.sv) +period_ns=$(BENCH_PERIOD),$(filter-out $(SRAM_2P_CORE),$(KIT_MODELS)) $(abspath $(STUCK_MODEL))); then \
 	  echo "bist-netlist-bad: the stuck cell was not found"; exit 1; fi
 	@grep -q "^stuck cell: .*u_acc_c1_b0_q" $(BIST_BAD_DIR)/run.log || { echo "bist-netlist-bad: no macro took the stuck cell"; exit 1; }
 	@grep "^FAIL" $(BIST_BAD_DIR)/run.log || { tail -n 20 $(BIST_BAD_DIR)/run.log; exit 1; }
@@ -593,8 +593,8 @@ bist-netlist-faults:
 	@rm -rf $(BIST_NETLIST_FAULTS_DIR) && mkdir -p $(BIST_NETLIST_FAULTS_DIR)
 	@echo "bist-netlist-faults: $(GATE_NETLIST)"
 	@wrong=""; \
-	  $(call sram_fault,$(BIST_NETLIST_FAULTS_DIR)/stuck_0,$(abspath $(GATE_NETLIST) tests/bist_tb.sv),stuck_0,200,stuck_0) \
-	  $(call sram_fault,$(BIST_NETLIST_FAULTS_DIR)/address,$(abspath $(GATE_NETLIST) tests/bist_tb.sv),address,040,address) \
+	  $(call sram_fault,$(BIST_NETLIST_FAULTS_DIR)/stuck_0,$(abspath $(GATE_NETLIST) tests/bist_tb.sv) +period_ns=$(BENCH_PERIOD),stuck_0,200,stuck_0) \
+	  $(call sram_fault,$(BIST_NETLIST_FAULTS_DIR)/address,$(abspath $(GATE_NETLIST) tests/bist_tb.sv) +period_ns=$(BENCH_PERIOD),address,040,address) \
 	  test -z "$$wrong" || { echo "bist-netlist-faults: not as expected:$$wrong"; exit 1; }
 	@echo "bist-netlist-faults: the stuck-at-0 cell gave bit 9 and the address fault bit 6 alone in BIST_FAIL_MAP, with mbist_fail = 1, as expected"
 
