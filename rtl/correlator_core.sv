@@ -1,5 +1,6 @@
 module correlator_core #(
-  parameter int LANES = 64
+  parameter int LANES = 64,
+  parameter bit ADC_VALID_REGISTER = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -136,7 +137,9 @@ module correlator_core #(
   logic             bist_expect;
   logic [11:0]      bist_mismatch;
 
-  sample_input u_sample_input (
+  sample_input #(
+    .VALID_REGISTER (ADC_VALID_REGISTER)
+  ) u_sample_input (
     .clk                     (clk),
     .rst_n                   (rst_n),
     .clear                   (core_hold),

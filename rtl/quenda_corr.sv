@@ -1,5 +1,6 @@
 module quenda_corr #(
-  parameter int LANES = 48
+  parameter int LANES = 48,
+  parameter bit ADC_VALID_REGISTER = 1'b0
 ) (
   // clocks and resets
   input  logic        clk,
@@ -249,7 +250,8 @@ module quenda_corr #(
 
   // correlator
   correlator_core #(
-    .LANES (LANES)
+    .LANES              (LANES),
+    .ADC_VALID_REGISTER (ADC_VALID_REGISTER)
   ) u_core (
     .clk                  (clk),
     .rst_n                (core_reset_n),

@@ -1,4 +1,6 @@
-module sample_input (
+module sample_input #(
+  parameter bit VALID_REGISTER = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
@@ -44,8 +46,32 @@ module sample_input (
   logic        segment_complete;
   logic        interval_complete;
   logic        start_accepted;
+  logic        sample_valid;
+  logic [11:0] sample_i;
+  logic [11:0] sample_q;
 
-  assign take = adc_valid && running && !clear;
+  // The option registers adc_valid with the sample, so that no counter sees the pin. Every sample
+  // then reaches the counters and the buffer one cycle later.
+  if (VALID_REGISTER) begin : g_valid_register
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sample_valid <= 1'b0;
+      end else begin
+        sample_valid <= adc_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      sample_i <= adc_i;
+      sample_q <= adc_q;
+    end
+  end else begin : g_valid_direct
+    assign sample_valid = adc_valid;
+    assign sample_i = adc_i;
+    assign sample_q = adc_q;
+  end
+
+  assign take = sample_valid && running && !clear;
   assign collide = take && buffer_busy[write_buffer];
   assign accept = take && !collide;
   assign segment_complete = accept && (write_address == 6'd63);
@@ -58,7 +84,7 @@ module sample_input (
 
   // input register
   always_ff @(posedge clk) begin
-    write_data <= {adc_q, adc_i};
+    write_data <= {sample_q, sample_i};
   end
 
   // sample and segment counting
