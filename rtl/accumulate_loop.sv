@@ -1,4 +1,6 @@
-module accumulate_loop (
+module accumulate_loop #(
+  parameter bit WRITE_REGISTER = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
@@ -17,9 +19,9 @@ module accumulate_loop (
   input  logic [31:0] read_data_1,
 
   // port b of both buffers
-  output logic [1:0]  write_enable,
-  output logic [8:0]  write_address,
-  output logic [29:0] write_data
+  output logic [1:0]  macro_write_enable,
+  output logic [8:0]  macro_write_address,
+  output logic [29:0] macro_write_data
 );
 
   logic        gated_clk;
@@ -31,6 +33,9 @@ module accumulate_loop (
   logic [10:0] high_up;
   logic [10:0] high_down;
   logic [10:0] high_sum;
+  logic [1:0]  write_enable;
+  logic [8:0]  write_address;
+  logic [29:0] write_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,5 +79,39 @@ module accumulate_loop (
   end
 
   assign write_data = {high_sum, low_sum[18:0]};
+
+  // The option writes the sum one cycle later from registers, so that the add has a whole cycle
+  // and the macro's B_* pins start at a flop. The next read of a bin comes a segment later, so no
+  // forwarding is needed. The enables clear with the loop, so that no write is left over a clear
+  // or into the quiet cycles around a BIST_EN change.
+  if (WRITE_REGISTER) begin : g_write_register
+    logic sum_gated_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        macro_write_enable <= '0;
+      end else if (clear) begin
+        macro_write_enable <= '0;
+      end else begin
+        macro_write_enable <= write_enable;
+      end
+    end
+
+    clock_gate u_sum_clock_gate (
+      .clk         (clk),
+      .enable      (write_enable != 2'b00),
+      .test_enable (scan_en),
+      .gated_clk   (sum_gated_clk)
+    );
+
+    always_ff @(posedge sum_gated_clk) begin
+      macro_write_address <= write_address;
+      macro_write_data <= write_data;
+    end
+  end else begin : g_write_direct
+    assign macro_write_enable = write_enable;
+    assign macro_write_address = write_address;
+    assign macro_write_data = write_data;
+  end
 
 endmodule

@@ -1,4 +1,6 @@
-module accumulator_memories (
+module accumulator_memories #(
+  parameter bit WRITE_REGISTER = 1'b0
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  clear,
@@ -268,6 +270,27 @@ module accumulator_memories (
     .bist_b_write_data    ({32{bist_data}}),
     .bist_b_bit_mask      ({32{1'b1}})
   );
+
+  // A registered write is done three edges after the loop's own read of the word. A read of that
+  // word on the same macro at the write's edge or at either of the two edges before it would miss
+  // the sum.
+  if (WRITE_REGISTER) begin : g_write_in_flight
+    for (genvar m = 0; m < 8; m++) begin : g_macro
+      logic       macro_write;
+      logic [8:0] macro_address;
+
+      assign macro_write = write_enable[2*(m/4) + m%2][(m/2)%2];
+      assign macro_address = write_address[2*(m/4) + m%2];
+
+      read_meets_write_in_flight : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        $past(rst_n, 2) && macro_write |->
+        !(read_enable[m] && (read_address[m] == macro_address))
+        && !($past(read_enable[m]) && ($past(read_address[m]) == macro_address))
+        && !($past(read_enable[m], 2) && ($past(read_address[m], 2) == macro_address))
+      ) else $error("%m: accumulator read of address %0d meets its write in flight", macro_address);
+    end
+  end
 
   // bist compare
   always_ff @(posedge clk or negedge rst_n) begin

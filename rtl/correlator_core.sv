@@ -1,6 +1,7 @@
 module correlator_core #(
   parameter int LANES = 64,
-  parameter bit ADC_VALID_REGISTER = 1'b0
+  parameter bit ADC_VALID_REGISTER = 1'b0,
+  parameter bit ACCUMULATOR_WRITE_REGISTER = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -312,79 +313,89 @@ module correlator_core #(
     .partial_q    (partial_q)
   );
 
-  accumulate_loop u_accumulate_loop_c0_i (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .clear         (core_hold),
-    .scan_en       (scan_en),
-    .bin_write     (bin_write),
-    .bin_buffer    (bin_buffer),
-    .bin_first     (bin_first),
-    .bin_address   (bin_address),
-    .bin_negate    (bin_negate_0),
-    .partial       (partial_i),
-    .read_data_0   (accumulator_read_data[0]),
-    .read_data_1   (accumulator_read_data[2]),
-    .write_enable  (accumulator_write_enable[0]),
-    .write_address (accumulator_write_address[0]),
-    .write_data    (accumulator_write_data[0])
+  accumulate_loop #(
+    .WRITE_REGISTER (ACCUMULATOR_WRITE_REGISTER)
+  ) u_accumulate_loop_c0_i (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .clear               (core_hold),
+    .scan_en             (scan_en),
+    .bin_write           (bin_write),
+    .bin_buffer          (bin_buffer),
+    .bin_first           (bin_first),
+    .bin_address         (bin_address),
+    .bin_negate          (bin_negate_0),
+    .partial             (partial_i),
+    .read_data_0         (accumulator_read_data[0]),
+    .read_data_1         (accumulator_read_data[2]),
+    .macro_write_enable  (accumulator_write_enable[0]),
+    .macro_write_address (accumulator_write_address[0]),
+    .macro_write_data    (accumulator_write_data[0])
   );
 
-  accumulate_loop u_accumulate_loop_c0_q (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .clear         (core_hold),
-    .scan_en       (scan_en),
-    .bin_write     (bin_write),
-    .bin_buffer    (bin_buffer),
-    .bin_first     (bin_first),
-    .bin_address   (bin_address),
-    .bin_negate    (bin_negate_0),
-    .partial       (partial_q),
-    .read_data_0   (accumulator_read_data[1]),
-    .read_data_1   (accumulator_read_data[3]),
-    .write_enable  (accumulator_write_enable[1]),
-    .write_address (accumulator_write_address[1]),
-    .write_data    (accumulator_write_data[1])
+  accumulate_loop #(
+    .WRITE_REGISTER (ACCUMULATOR_WRITE_REGISTER)
+  ) u_accumulate_loop_c0_q (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .clear               (core_hold),
+    .scan_en             (scan_en),
+    .bin_write           (bin_write),
+    .bin_buffer          (bin_buffer),
+    .bin_first           (bin_first),
+    .bin_address         (bin_address),
+    .bin_negate          (bin_negate_0),
+    .partial             (partial_q),
+    .read_data_0         (accumulator_read_data[1]),
+    .read_data_1         (accumulator_read_data[3]),
+    .macro_write_enable  (accumulator_write_enable[1]),
+    .macro_write_address (accumulator_write_address[1]),
+    .macro_write_data    (accumulator_write_data[1])
   );
 
-  accumulate_loop u_accumulate_loop_c1_i (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .clear         (core_hold),
-    .scan_en       (scan_en),
-    .bin_write     (bin_write),
-    .bin_buffer    (bin_buffer),
-    .bin_first     (bin_first),
-    .bin_address   (bin_address),
-    .bin_negate    (bin_negate_1),
-    .partial       (partial_i),
-    .read_data_0   (accumulator_read_data[4]),
-    .read_data_1   (accumulator_read_data[6]),
-    .write_enable  (accumulator_write_enable[2]),
-    .write_address (accumulator_write_address[2]),
-    .write_data    (accumulator_write_data[2])
+  accumulate_loop #(
+    .WRITE_REGISTER (ACCUMULATOR_WRITE_REGISTER)
+  ) u_accumulate_loop_c1_i (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .clear               (core_hold),
+    .scan_en             (scan_en),
+    .bin_write           (bin_write),
+    .bin_buffer          (bin_buffer),
+    .bin_first           (bin_first),
+    .bin_address         (bin_address),
+    .bin_negate          (bin_negate_1),
+    .partial             (partial_i),
+    .read_data_0         (accumulator_read_data[4]),
+    .read_data_1         (accumulator_read_data[6]),
+    .macro_write_enable  (accumulator_write_enable[2]),
+    .macro_write_address (accumulator_write_address[2]),
+    .macro_write_data    (accumulator_write_data[2])
   );
 
-  accumulate_loop u_accumulate_loop_c1_q (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .clear         (core_hold),
-    .scan_en       (scan_en),
-    .bin_write     (bin_write),
-    .bin_buffer    (bin_buffer),
-    .bin_first     (bin_first),
-    .bin_address   (bin_address),
-    .bin_negate    (bin_negate_1),
-    .partial       (partial_q),
-    .read_data_0   (accumulator_read_data[5]),
-    .read_data_1   (accumulator_read_data[7]),
-    .write_enable  (accumulator_write_enable[3]),
-    .write_address (accumulator_write_address[3]),
-    .write_data    (accumulator_write_data[3])
+  accumulate_loop #(
+    .WRITE_REGISTER (ACCUMULATOR_WRITE_REGISTER)
+  ) u_accumulate_loop_c1_q (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .clear               (core_hold),
+    .scan_en             (scan_en),
+    .bin_write           (bin_write),
+    .bin_buffer          (bin_buffer),
+    .bin_first           (bin_first),
+    .bin_address         (bin_address),
+    .bin_negate          (bin_negate_1),
+    .partial             (partial_q),
+    .read_data_0         (accumulator_read_data[5]),
+    .read_data_1         (accumulator_read_data[7]),
+    .macro_write_enable  (accumulator_write_enable[3]),
+    .macro_write_address (accumulator_write_address[3]),
+    .macro_write_data    (accumulator_write_data[3])
   );
 
-  accumulator_memories u_accumulator_memories (
+  accumulator_memories #(
+    .WRITE_REGISTER (ACCUMULATOR_WRITE_REGISTER)
+  ) u_accumulator_memories (
     .clk                (clk),
     .rst_n              (rst_n),
     .clear              (core_hold),

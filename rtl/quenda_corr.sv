@@ -1,6 +1,7 @@
 module quenda_corr #(
   parameter int LANES = 48,
-  parameter bit ADC_VALID_REGISTER = 1'b0
+  parameter bit ADC_VALID_REGISTER = 1'b0,
+  parameter bit ACCUMULATOR_WRITE_REGISTER = 1'b0
 ) (
   // clocks and resets
   input  logic        clk,
@@ -250,8 +251,9 @@ module quenda_corr #(
 
   // correlator
   correlator_core #(
-    .LANES              (LANES),
-    .ADC_VALID_REGISTER (ADC_VALID_REGISTER)
+    .LANES                      (LANES),
+    .ADC_VALID_REGISTER         (ADC_VALID_REGISTER),
+    .ACCUMULATOR_WRITE_REGISTER (ACCUMULATOR_WRITE_REGISTER)
   ) u_core (
     .clk                  (clk),
     .rst_n                (core_reset_n),
