@@ -1,5 +1,6 @@
 module quenda_corr #(
   parameter int LANES = 48,
+  parameter bit STREAM_SLICE = 1'b0,
   parameter bit ADC_VALID_REGISTER = 1'b0,
   parameter bit ACCUMULATOR_WRITE_REGISTER = 1'b0
 ) (
@@ -100,6 +101,13 @@ module quenda_corr #(
   logic        copy_profile_busy;
   logic        mbist_active;
   logic [11:0] mbist_fail_map;
+
+  logic [63:0] stream_tdata;
+  logic        stream_tvalid;
+  logic        stream_tready;
+  logic        stream_tlast;
+  logic [1:0]  stream_tuser;
+  logic        core_profile_busy;
 
   // clocks and resets
   reset_sync u_core_reset_sync (
@@ -262,11 +270,11 @@ module quenda_corr #(
     .adc_valid            (adc_valid),
     .adc_i                (adc_i),
     .adc_q                (adc_q),
-    .m_axis_tdata         (m_axis_tdata),
-    .m_axis_tvalid        (m_axis_tvalid),
-    .m_axis_tready        (m_axis_tready),
-    .m_axis_tlast         (m_axis_tlast),
-    .m_axis_tuser         (m_axis_tuser),
+    .m_axis_tdata         (stream_tdata),
+    .m_axis_tvalid        (stream_tvalid),
+    .m_axis_tready        (stream_tready),
+    .m_axis_tlast         (stream_tlast),
+    .m_axis_tuser         (stream_tuser),
     .start_pulse          (start_pulse),
     .stop_pulse           (stop_pulse),
     .commit_valid         (commit_valid),
@@ -286,13 +294,99 @@ module quenda_corr #(
     .status_active_buffer (status_active_buffer),
     .status_overrun_count (status_overrun_count),
     .status_drop_count    (status_drop_count),
-    .status_profile_busy  (status_profile_busy),
+    .status_profile_busy  (core_profile_busy),
     .mbist_request        (mbist_request),
     .mbist_active         (mbist_active),
     .mbist_done           (mbist_done),
     .mbist_fail           (mbist_fail),
     .mbist_fail_map       (mbist_fail_map)
   );
+
+  // profile stream
+  if (STREAM_SLICE) begin : g_stream_slice
+    // The output register and a skid register take m_axis_tready off the drain, which sees only
+    // the registered room. The skid takes every beat that enters and holds one only when room
+    // falls, so that m_axis_tready reaches the output register alone. A held beat still counts as
+    // owed in PROFILE_BUSY.
+    logic        room;
+    logic        output_load;
+    logic        beat_in;
+    logic [66:0] stream_beat;
+    logic [66:0] skid_beat;
+    logic [66:0] output_beat;
+
+    assign stream_tready = room;
+    assign beat_in = stream_tvalid && room;
+    assign output_load = !m_axis_tvalid || m_axis_tready;
+    assign stream_beat = {stream_tlast, stream_tuser, stream_tdata};
+    assign output_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+    assign status_profile_busy = core_profile_busy || m_axis_tvalid;
+
+    always_ff @(posedge clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        m_axis_tvalid <= 1'b0;
+        room <= 1'b1;
+      end else if (mbist_active) begin
+        m_axis_tvalid <= 1'b0;
+        room <= 1'b1;
+      end else if (output_load) begin
+        m_axis_tvalid <= beat_in || !room;
+        room <= 1'b1;
+      end else if (beat_in) begin
+        room <= 1'b0;
+      end
+    end
+
+    // the output is reset so that the port is never unknown
+    always_ff @(posedge clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= '0;
+      end else if (output_load) begin
+        {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= room ? stream_beat : skid_beat;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (beat_in) begin
+        skid_beat <= stream_beat;
+      end
+    end
+
+    // checks
+    slice_beat_held : assert property (
+      @(posedge clk) disable iff (!core_reset_n)
+      m_axis_tvalid && !m_axis_tready && !mbist_active |->
+      !output_load ##1 (m_axis_tvalid && (output_beat == $past(output_beat)))
+    ) else $error("%m: stream slice changed or dropped a beat that waited for m_axis_tready");
+
+    slice_skid_when_stalled : assert property (
+      @(posedge clk) disable iff (!core_reset_n)
+      $past(core_reset_n) && $past(room) && !room |->
+      $past(m_axis_tvalid && !m_axis_tready && stream_tvalid && !mbist_active)
+    ) else $error("%m: stream slice skid took a beat while the output was not stalled");
+
+    slice_enter_with_room : assert property (
+      @(posedge clk) disable iff (!core_reset_n)
+      (!(stream_tvalid && stream_tready) || room) && (room || m_axis_tvalid)
+    ) else $error("%m: stream slice took a beat without room");
+
+    slice_beat_order : assert property (
+      @(posedge clk) disable iff (!core_reset_n)
+      $past(core_reset_n) && !$past(mbist_active) |->
+      ($past(!room && output_load) ? (m_axis_tvalid && room && (output_beat == $past(skid_beat))) : 1'b1)
+      && ($past(beat_in && output_load) ? (m_axis_tvalid && (output_beat == $past(stream_beat))) : 1'b1)
+      && ($past(beat_in && !output_load) ? (!room && (skid_beat == $past(stream_beat))) : 1'b1)
+      && ($past(!room && !output_load) ? (!room && (skid_beat == $past(skid_beat))) : 1'b1)
+      && ((m_axis_tvalid && !$past(m_axis_tvalid && !m_axis_tready)) ? $past(beat_in || !room) : 1'b1)
+    ) else $error("%m: stream slice lost, repeated or reordered a beat");
+  end else begin : g_stream_direct
+    assign m_axis_tdata = stream_tdata;
+    assign m_axis_tvalid = stream_tvalid;
+    assign m_axis_tlast = stream_tlast;
+    assign m_axis_tuser = stream_tuser;
+    assign stream_tready = m_axis_tready;
+    assign status_profile_busy = core_profile_busy;
+  end
 
   // chains are stitched in the layout
   assign scan_out = 8'd0;
