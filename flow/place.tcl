@@ -23,6 +23,7 @@ proc macro_box {pattern} {
   }
   error "no macro matches $pattern"
 }
+set mouth_outside [expr {[info exists ::env(MOUTH_OUTSIDE)] ? $::env(MOUTH_OUTSIDE) : 40.0}]
 set core_box [lmap value [list [[$block getCoreArea] xMin] [[$block getCoreArea] xMax]] {expr {double($value) / $dbu}}]
 foreach {upper lower} {
   *u_code_mem0* *u_code_mem1* *u_sample_mem0* *u_sample_mem1*
@@ -31,7 +32,7 @@ foreach {upper lower} {
 } {
   lassign [macro_box $upper] west channel_top east top
   lassign [macro_box $lower] west bottom east channel_bottom
-  foreach {from to} [list [expr {$west - 40.0}] [expr {$west + 80.0}] [expr {$east - 80.0}] [expr {$east + 40.0}]] {
+  foreach {from to} [list [expr {$west - $mouth_outside}] [expr {$west + 80.0}] [expr {$east - 80.0}] [expr {$east + $mouth_outside}]] {
     set from [expr {max($from, [lindex $core_box 0])}]
     set to [expr {min($to, [lindex $core_box 1])}]
     create_blockage -region [list $from [expr {$channel_bottom + $::env(PIN_EDGE_KEEP)}] $to \

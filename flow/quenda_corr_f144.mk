@@ -18,6 +18,11 @@ export ACCUMULATOR_RAISE = 150
 export SMALL_MACRO_DROP = 256
 export EAST_EDGE_CHANNEL = 70
 
+# place: at the code channel's east mouth the corridor is 193 um wide, closed to the east by the
+# raised accumulator block, and the trial's global route overflowed on 39 gcell edges there; the zone
+# of low density reaches 80 um beyond each channel's end
+export MOUTH_OUTSIDE = 80
+
 # spares
 export SPARE_ANCHOR = u_corr.u_ring_node.
 
