@@ -39,3 +39,8 @@ run_activity = (cd $(1) && timeout $(SIM_SECONDS) poppy sim --threads $(SIM_THRE
 run_bench = (cd $(1) && poppy sim --threads 1 --build-threads 1 --top $(BENCH_TOP) --seed 1 -DFUNCTIONAL $(sim_defines) -nospecify \
   $(KIT_MODELS) $(addprefix $(abspath $(2))/,$(DESIGN_FILES)) $(abspath $(BENCH_FILES)) \
   +test=$(3) +seed=$(4) +model_case_dir=$(abspath tests/cases) +period_ns=$(BENCH_PERIOD) > $(3).$(4).log 2>&1)
+
+# $(call run_own_bench,OUT_DIR,TOP,SOURCES,PLUSARGS,LOG): a bench of the project's own in four states
+# with the kit's models, on one thread; its log is OUT_DIR/LOG
+run_own_bench = (cd $(1) && poppy sim --threads 1 --build-threads 1 --top $(2) --seed 1 -DFUNCTIONAL -nospecify \
+  $(KIT_MODELS) $(3) $(4) > $(5) 2>&1)
