@@ -739,6 +739,7 @@ run-layout:
 
 include tools/sim.mk
 include tests/tests.mk
+include tests/f144_bench.mk
 
 # the views for chip integration
 
