@@ -740,6 +740,7 @@ run-layout:
 include tools/sim.mk
 include tests/tests.mk
 include tests/f144.mk
+include tests/f144_bench.mk
 
 # the views for chip integration
 
