@@ -3,7 +3,7 @@
 # them no such lead: at the east edge of the block they sit at the far end of the tree. Their clock
 # pins are therefore taken off the clock before the tree is built and fed afterwards by a branch of
 # their own: a trunk of repeaters from the clk port along MACRO_BRANCH_PATH, a buffer for each macro
-# column and a leaf in each pair's channel between the pins. The registers' tree is then held back
+# column between its pairs and a leaf in each pair's channel between the pins. The registers' tree is then held back
 # by buffers at its root until the mean advance reaches the aim, and a leaf that comes out earlier
 # than the aim gets buffers of its own.
 set branch_tolerance 0.05
@@ -115,7 +115,8 @@ proc branch_build {} {
   set column_index 0
   set ::branch_leaves [dict create]
   dict for {column column_pairs} $columns {
-    set column_net [branch_cell sg13g2_buf_8 clkbuf_branch_column_$column_index $column $hub_y $net]
+    set column_y [mean_of [lmap leaf [dict values $column_pairs] {lindex $leaf 1}]]
+    set column_net [branch_cell sg13g2_buf_8 clkbuf_branch_column_$column_index $column $column_y $net]
     set leaf_index 0
     dict for {pair leaf} $column_pairs {
       lassign $leaf x y iterms

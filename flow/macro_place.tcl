@@ -36,20 +36,23 @@ set edge_channel $::env(EDGE_CHANNEL)
 set east_edge_channel [expr {[info exists ::env(EAST_EDGE_CHANNEL)] ? $::env(EAST_EDGE_CHANNEL) : $edge_channel}]
 set east_column [snap [expr {$x1 - $east_edge_channel - $acc_width}] $x0 $site_width]
 set west_column [snap [expr {$east_column - $column_gap - $acc_width}] $x0 $site_width]
+# a level may raise the whole block off the south edge, and the east column further
 set accumulator_raise [expr {[info exists ::env(ACCUMULATOR_RAISE)] ? $::env(ACCUMULATOR_RAISE) : 0}]
+set east_raise [expr {[info exists ::env(EAST_COLUMN_RAISE)] ? $::env(EAST_COLUMN_RAISE) : 0}]
 set south_row [snap [expr {$y0 + $accumulator_raise}] $y0 $row_height]
-set north_row [snap [expr {$south_row + $acc_pitch + $acc_height + $row_gap}] $y0 $row_height]
-foreach {channel_index row_y} [list 0 $north_row 1 $south_row] {
-  foreach {half column_x} [list i $west_column q $east_column] {
+set east_top 0
+foreach {half column_x raise} [list i $west_column 0 q $east_column $east_raise] {
+  set column_south [snap [expr {$south_row + $raise}] $y0 $row_height]
+  set column_north [snap [expr {$column_south + $acc_pitch + $acc_height + $row_gap}] $y0 $row_height]
+  foreach {channel_index row_y} [list 0 $column_north 1 $column_south] {
     place_macro -macro_name [find_macro "*u_acc_c${channel_index}_b1_${half}*"] \
       -location [list $column_x $row_y] -orientation MX
     place_macro -macro_name [find_macro "*u_acc_c${channel_index}_b0_${half}*"] \
       -location [list $column_x [expr {$row_y + $acc_pitch}]] -orientation R0
   }
+  set east_top [expr {max($east_top, $column_north + $acc_pitch + $acc_height)}]
 }
-set east_block_top [expr {$north_row + $acc_pitch + $acc_height}]
-set drain_low [expr {$south_row + $acc_pitch + $acc_height}]
-set drain_high $north_row
+set east_block_top $east_top
 
 # code and sample pairs, northwest
 # The code pair takes the north edge, next to the ring writes and the funnel corridor; the sample

@@ -8,13 +8,14 @@ DERIVATIVE_RTL_FILES = rtl/derivatives/quenda_corr_f144.sv
 export CONSTRAINTS_DIR := constraints/quenda_corr_f144
 export SDC_FILE = $(CONSTRAINTS_DIR)/func.sdc
 
-# floorplan: release 1.6's outline, pins and taps. The accumulator block stands 150 um off the south
-# edge and the northwest pairs 256 um off the north edge, so that no tap stands over a macro; the
-# code channel then faces the clk, rst_n and adc_* pins. The stream pins stay where release 1.6 has
-# them, now beside the south accumulator row: their wires rise to the row gap in the east edge
-# channel, which at 35 um overflowed on 95 gcell edges in the first global route (trial of release
-# 1.6's RTL), so it is 70 um wide here.
-export ACCUMULATOR_RAISE = 150
+# floorplan: release 1.6's outline, pins and taps. The east accumulator column stands 150 um off the
+# south edge, clear of the south tap at 3/4 of the width, and the northwest pairs 256 um off the north
+# edge, clear of the tap at 1/6; the code channel then faces the clk, rst_n and adc_* pins. The
+# west column stays on the south edge, so that above it the code channel's mouth opens east as in
+# release 1.6: with both columns raised it faced the west column 193 um away and overflowed on 48
+# gcell edges. The stream pins face the east column's south pair and reach the row gaps through the
+# east edge channel, which at 35 um overflowed on 95 gcell edges in the trial, so it is 70 um wide.
+export EAST_COLUMN_RAISE = 150
 export SMALL_MACRO_DROP = 256
 export EAST_EDGE_CHANNEL = 70
 
@@ -34,9 +35,9 @@ export INSTANCE_PREFIX := u_corr.
 export SRAM_CLOCK_ADVANCE = RM_IHPSG13_1P_64x64_c2_bm_bist=0.75
 export MACRO_BRANCH_CELL = RM_IHPSG13_2P_512x32_c2_bm_bist
 export MACRO_BRANCH_ADVANCE = 1.10
-# the trunk from the clk pin along the sample channel, past the pairs, down the corridor and east
-# along the gap between the accumulator rows to the gap between the columns (um)
-export MACRO_BRANCH_PATH = 25 1200 860 1200 1000 747 1782 747
+# the trunk from the clk pin along the code channel, past the pairs, down the corridor and east
+# along the west column's row gap to the gap between the columns (um)
+export MACRO_BRANCH_PATH = 25 1220 860 1220 960 600 1690 600
 export MACRO_BRANCH_STEP = 350
 
 # floorplan check: the grade's own utilization at placement (release 1.6's cells with the grade's
@@ -44,3 +45,6 @@ export MACRO_BRANCH_STEP = 350
 # TAP_CLEARANCE of the edge under a tap
 export PLANNED_UTILIZATION = 55
 export TAP_CLEARANCE = 150
+
+# grid: designed for 130 mW, over the about 127 mW of the workload at 1.25 times at 144 MHz
+GRID_DESIGN_MW = 130

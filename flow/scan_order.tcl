@@ -629,11 +629,36 @@ proc scan_net {inst chain toward} {
       set best_length $length
     }
   }
-  if {$best eq ""} {
-    error "Q of [$inst getName] is at the fanout limit with no buffer to take a scan input"
+  if {$best ne ""} {
+    return $best
   }
-  return $best
+
+  # A Q at the fanout limit with no buffer that has room hands its nearest load to a new buffer
+  # beside it, which then takes the scan input as well.
+  set block [ord::get_db_block]
+  set moved ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set length [distance [location [$iterm getInst]] [location $inst]]
+    if {$moved eq "" || $length < $moved_length} {
+      set moved $iterm
+      set moved_length $length
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "scan_split_[$inst getId]"]
+  set buffered [odb::dbNet_create $block "scan_split_[$inst getId]_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $moved disconnect
+  $moved connect $buffered
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr ::scan_split_buffers
+  return $buffered
 }
+set scan_split_buffers 0
 
 set report [open $::env(FLOW_DIR)/cts/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -649,6 +674,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts $report "chain $chain length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
 }
 close $report
+puts "scan_order: $scan_split_buffers buffers split a load off a Q at the fanout limit"
 
 set removed_cells 0
 set removed_nets 0

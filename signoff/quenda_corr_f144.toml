@@ -12,6 +12,13 @@ synth = "build/quenda_corr_f144/flow/synth/quenda_corr_f144.v"
 def = "$layout/quenda_corr_f144.def"
 gds = "$layout/quenda_corr_f144.gds"
 
+# the grade's own bench: back-pressure patterns on the register slice of the stream, and BIST, core
+# reset, overrun and ring reset around the new stages, every beat checked against the expected profile
+[[extra_bench]]
+top = "quenda_corr_f144_tb"
+files = ["tb/quenda_corr_f144_tb.sv"]
+plusargs = ["+test=toggle", "+test=gaps", "+test=ready_after_valid", "+test=stall_long", "+test=random", "+test=bist_in_flight", "+test=reset_stalled", "+test=overrun_stalled", "+test=ring_reset_stream", "+test=toggle:2,gaps:2,ready_after_valid:2", "+test=stall_long:2,random:2,bist_in_flight:2", "+test=reset_stalled:2,overrun_stalled:2,ring_reset_stream:2"]
+
 # The views of the PDK's SRAM library, which the flow reads too. The platform's copy of the 64x64
 # Liberty gives the output load limit in farads in a file counted in pF.
 [[macro]]
