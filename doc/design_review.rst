@@ -373,3 +373,185 @@ Verification and Verification at 64 lanes in the design specification.
        context's buffer into ``applied_buffer``, so it only refuses a word
        longer.
      - ``swap_reset`` phase 2 for the clear
+
+Speed grade quenda_corr_f144
+----------------------------
+
+The RTL change of the 144 MHz speed grade ``quenda_corr_f144``, the options
+``STREAM_SLICE``, ``ADC_VALID_REGISTER`` and ``ACCUMULATOR_WRITE_REGISTER`` of
+``quenda_corr``, was read against the interface specification (Profile stream,
+Overrun, Status fields, Stopping before BIST or a core reset, Resets, Memory
+BIST, Test, Ordering where requests meet) and the design specification (Clocks,
+resets and modes, Latency, Status copy), together with the sample input, the
+accumulate loops, the accumulator memories, the drain, the memory BIST
+controller, the replay sequencer and the ring bridge's status copy. With every
+option at 0 the RTL reads as release 1.6's logic, which was judged from the
+diff and not checked for equivalence. Cases were worked cycle by cycle for BIST
+entry and exit, core and ring resets, overruns and stops with the slice holding
+one or two beats or a registered write in flight, scan entry, and ``START``,
+``STOP`` and overruns against the registered input. Each case that could fail
+was run in the four-state simulator with the testbench
+``tests/f144_review_tb.sv`` (``make f144-review``, seeds 1 to 4). It drives
+``quenda_corr`` at release 1.6's logic and ``quenda_corr_f144`` from the same
+pins, each with its own ``m_axis_tready``, checks the stream and
+``PROFILE_BUSY`` rules of both at every edge and compares their whole profiles.
+Two planted faults fail their cases (``make f144-review-bad``). Because both
+levels are built from one RTL tree, a fault common to both is seen only by the
+RTL assertions, which were active in these runs, and by the sign-off bench,
+whose twelve runs passed on seeds 1 and 2 on the speed grade's RTL with every
+assertion quiet. No case breaks a rule of the interface. Rows F1-7 and F1-8
+differ from release 1.6 at the pins by one sample, and F1-12 is a gap in the
+documents. Rows marked as settled by reasoning were not run. The runs are not
+yet part of the sign-off bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1-1
+     - ``mbist_en`` rises while the loops write and ``m_axis_tready`` has been
+       low for 30 cycles, so the slice holds two beats. In the first cycle of
+       the core hold the register writes the previous bin at the edge that
+       ends it, and the clear drops the bin in the loop stage, which release
+       1.6 writes at that same edge. Cycles 1 and 2 have no access and
+       ``BIST_EN`` rises in cycle 3 at both levels. ``m_axis_tvalid`` falls at
+       the first edge of the hold, the test passes, and the first beat after
+       it is bin 0 of channel 0.
+     - none
+     - ``BIST_ENTER`` keeps one spare cycle ahead of the two quiet ones. The
+       register's clear is not what keeps the rule: with the clear removed the
+       last write moves into cycle 1 and the run still passes, so that spare
+       cycle is then used up. Settled by reasoning for the exit: the loops,
+       slice and drain stay held until ``BIST_LEAVE`` ends, and no bin is
+       written before a ``START`` after a new ``SWAP`` commit.
+     - ``f144_review`` case ``bist_write``, planted fault
+       ``slice_kept_in_bist``
+   * - F1-2
+     - A core reset with two beats in the slice and a registered write in
+       flight. ``m_axis_tvalid`` is low 0.5 ns after ``rst_n`` falls, before
+       the next ``clk`` edge, at both levels. The cut profile has 101 beats
+       (103 in release 1.6), the stream resumes at bin 0 of channel 0, and the
+       later profiles match.
+     - none
+     - The slice's valid and room flags and the registered enables have the
+       asynchronous core reset. The skid, sum and address registers have none
+       and are read only after a beat or a write has loaded them.
+     - ``reset_two``
+   * - F1-3
+     - The last beat of a profile alone in the slice, held by
+       ``m_axis_tready`` low. The drain has finished, so the core's own
+       ``PROFILE_BUSY`` is 0, and a ``STATUS`` read 25 ``ring_clk`` cycles
+       later shows 0x229 with ``PROFILE_BUSY`` set, as release 1.6 shows with
+       its last beat in the drain. A core reset then cuts 575 beats at both
+       levels.
+     - none
+     - The slice's ``m_axis_tvalid`` is part of ``PROFILE_BUSY``. Without it
+       the read shows 0x029.
+     - ``reset_one``, planted fault ``busy_no_slice``
+   * - F1-4
+     - Samples in every cycle during a 20-cycle stall of a drain, so both
+       levels overrun while the slice holds two beats. The draining profile is
+       sent whole, ``OVERRUN`` is set, and a new ``START`` runs. Four whole
+       profiles, equal at both levels.
+     - none
+     - An overrun does not reach the drain or the slice.
+     - ``overrun``
+   * - F1-5
+     - A ring reset of three ``ring_clk`` cycles while the slice holds two
+       beats, then random back-pressure. No profile is cut, and at every edge
+       ``PROFILE_BUSY`` falls only with the handshake of ``tlast`` of channel
+       1 and no beat follows a cycle in which ``RUNNING`` and
+       ``PROFILE_BUSY`` are both 0.
+     - none
+     - The ring reset reaches no ``clk`` flop of the stream.
+     - ``ring_reset``
+   * - F1-6
+     - ``STOP`` in the second interval with ``m_axis_tready`` random at 50%,
+       ``STATUS`` polled until one read shows ``RUNNING`` 0 and
+       ``PROFILE_BUSY`` 0 (40 or 41 reads), and ``mbist_en`` raised at once.
+       1,728 beats, three whole profiles and no cut at both levels.
+     - none
+     - The stop sequence of the interface holds, because a beat in the slice
+       keeps ``PROFILE_BUSY`` set.
+     - ``stop_stall``
+   * - F1-7
+     - Samples in every cycle before the ``START``, ``adc_i`` counting. Both
+       cores accept it at the same edge. Release 1.6 takes the next sample
+       (``adc_i`` 583) as chip 0, and the speed grade the one presented in
+       the cycle that ends at the accepting edge (582), which its input
+       register holds when ``RUNNING`` rises. The interface makes chip 0 the
+       first valid sample after the start has been accepted.
+     - minor
+     - Harmless in an SoC that starts the samples after it has seen
+       ``RUNNING``, as the interface requires, and a ``START`` crosses from
+       ``ring_clk`` with a cycle of uncertainty anyway. Proposed: in the
+       option, register ``start_pulse`` and ``stop_pulse`` beside
+       ``adc_valid`` for the sample input and the replay sequencer, so that
+       commands and samples keep release 1.6's relation at the pins. Otherwise
+       the interface should state the grade's chip 0.
+     - ``start_edge`` (reports both samples)
+   * - F1-8
+     - The last sample of interval 2 presented in the cycle before
+       ``stop_pulse``. Release 1.6 has taken it, so interval 3 is in progress
+       and sent (three profiles). The speed grade still holds it in the input
+       register, so interval 2 is in progress and ``RUNNING`` clears at its
+       last sample (two profiles). Each level meets the stop rule at its own
+       take edge.
+     - minor
+     - Same cause and fix as F1-7.
+     - ``stop_edge`` (reports both counts)
+   * - F1-9
+     - A sample presented in step 62 and in step 63 of group 5 of release
+       1.6's replay of the buffer it goes to. Both levels overrun at step 62
+       and neither at step 63.
+     - none
+     - The input register delays every step that samples drive (buffer
+       writes, replay start, ``buffer_busy``) by the same cycle, so overruns
+       are decided as in release 1.6. Only the ring's commands, ``rst_n`` and
+       ``mbist_en`` see the shift (F1-7, F1-8).
+     - ``overrun_edge``
+   * - F1-10
+     - The freeze keeps release 1.6's timing while the last write comes one
+       edge later, so the drain reads bin 0 at the edge at which the register
+       writes bin 287 (seen one cycle after the freeze: read of address 0,
+       write of address 287). Bin ``b`` is read ``b`` edges later, long after
+       its last write.
+     - none
+     - No read meets its write, but the order now rests on the drain reading
+       from bin 0 upwards while the last group writes up to bin
+       ``BINS-1``, and the design specification's statement that the drain
+       starts only after the last write no longer holds. The assertion
+       ``read_meets_write_in_flight`` guards the order. If either order
+       changes, the option must delay ``freeze`` by one cycle.
+     - ``read_meets_write_in_flight`` in every run, ``ring_reset`` note
+   * - F1-11
+     - Scan entry with ``test_mode`` 1 and no write. The sum register's clock
+       gate gives 20 edges in 20 cycles with ``scan_en`` 1 and none with
+       ``scan_en`` 0.
+     - none
+     - Settled by reasoning for the rest. The slice and the input registers
+       run on ``clk`` without a gate, and their resets come from
+       ``core_reset_n``, which is ``rst_n`` in test mode. A return to
+       functional use needs ``rst_n``, as in R6-10, and the registers without
+       reset are loaded before use.
+     - ``scan_gate``
+   * - F1-12
+     - Neither specification describes ``quenda_corr_f144``. Both give
+       ``clk`` as 120 MHz, the Latency table gives 442 cycles (444 in the
+       grade, a cycle each for the input register and the slice, while the
+       last bin is written a cycle later without delaying the first beat),
+       the Status copy table makes
+       ``PROFILE_BUSY`` the OR of two drain states and clears the owed flag at
+       "the edge that writes the interval's last bin", and the clock-gating
+       list lacks the sum register's gate.
+     - minor
+     - A section on the speed grade in the design specification with its
+       clock, options, latency table and the slice's term of
+       ``PROFILE_BUSY``, and a line in the interface for its clock and
+       chip 0 (F1-7).
+     - None
