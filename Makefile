@@ -741,6 +741,7 @@ include tools/sim.mk
 include tests/tests.mk
 include tests/f144.mk
 include tests/f144_bench.mk
+include tests/f144_review.mk
 
 # the views for chip integration
 
