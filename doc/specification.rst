@@ -1259,3 +1259,376 @@ testbench has the runs of ``quenda_corr`` and these checks of its own:
 The scan shift, memory BIST and four-state reset benches are built for the
 level that ``DESIGN`` selects, from its own final netlist. The results are in
 "Quenda-CORR verification".
+
+Speed grade quenda_corr_f144
+----------------------------
+
+``quenda_corr_f144`` is release 1.6 clocked at 144 MHz. ``clk`` has a period
+of 6.944 ns instead of 8.333 ns, and the function, the outline (die 2,553.12 x
+1,606.50 um), the pins and the taps are those of release 1.6. Its top module
+instantiates ``quenda_corr`` with ``LANES`` 48 as ``u_corr``, and the ring
+clock, the ports and the registers are unchanged. The port budgets outside the
+block stay at the same absolute values (`Budgets`_), so the share of the
+period that is left inside the block shrinks on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Name
+   * - Top module and GDS cell
+     - ``quenda_corr_f144``
+   * - Top-level RTL
+     - ``rtl/derivatives/quenda_corr_f144.sv``
+   * - Design file
+     - ``designs/quenda_corr_f144.json``
+   * - Sign-off configuration
+     - ``signoff/quenda_corr_f144.toml``
+   * - Locked limits
+     - ``signoff/quenda_corr_f144.limits.toml``
+   * - Constraints
+     - ``constraints/quenda_corr_f144/``, one file for each mode
+   * - Build folder
+     - ``build/quenda_corr_f144``, built with ``make DESIGN=quenda_corr_f144``
+
+Setup is timed at the slow corner and hold at the fast and the slow corner,
+with the OCV and uncertainties of `Timing`_. The grade keeps +0.33 ns of setup
+slack in ``func`` and ``mbist`` at the slow corner (4.8% of the period) and
+0.05 ns of hold slack beyond the uncertainty at both corners (`Hold margin`_).
+No layout of the grade has been made yet. The figures below are taken from the
+Liberty of the macros and cells and from the RTL, and they leave wire, clock
+tree and logic delays as budgets.
+
+Macro timing
+~~~~~~~~~~~~
+
+The figures are made by ``make liberty-budget DESIGN=quenda_corr_f144``, which
+runs ``scripts/liberty_budget.py`` on the Liberty files of both sign-off
+corners (the flow's ``SLOW_LIB_FILES`` and ``FAST_LIB_FILES``) and writes
+``build/quenda_corr_f144/flow/budget/liberty_budget.txt``. Every table is read
+at one operating point:
+
+- 0.2 ns slew at every clock pin, the clock tree's slew limit (``CTS_MAX_SLEW``)
+- 0.1 ns slew at every data pin
+- 0.010 pF on every output, a capture flop's D pin (2.6 fF) and a short wire
+
+Each library's slew is taken in its own thresholds (30% to 70% for the macros,
+20% to 80% for the cells). Clock to output is the later of the rising and
+falling output at the slow corner and the earlier one at the fast corner,
+which are the figures that setup and hold use. Setup and hold are the larger of
+the rising and falling constraint over every conditional arc of the pin. The
+fast views of the macros are characterized at -55 C and those of the cells at
+-40 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Arc
+     - Slow, late (ns)
+     - Fast, early (ns)
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``A_CLK`` to ``A_DOUT``
+     - 6.636
+     - 2.406
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - ``A_CLK`` to ``A_DOUT``
+     - 5.244
+     - 1.900
+   * - ``sg13g2_sdfrbpq_1``
+     - ``CLK`` to ``Q``, ``SCE`` low
+     - 0.413
+     - 0.190
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 11 11 11 11
+
+   * - Cell
+     - Pins
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Setup, fast (ns)
+     - Hold, fast (ns)
+   * - 512x32
+     - ``A_ADDR``, ``B_ADDR``, ``A_BIST_ADDR``, ``B_BIST_ADDR``
+     - -0.688
+     - 0.937
+     - -0.264
+     - 0.420
+   * - 512x32
+     - ``B_DIN``, ``B_BIST_DIN``
+     - -0.833
+     - 1.008
+     - -0.228
+     - 0.357
+   * - 512x32
+     - ``A_MEN``, ``B_MEN``, ``A_BIST_MEN``, ``B_BIST_MEN``
+     - 0.351
+     - 0.468
+     - 0.122
+     - 0.257
+   * - 64x64
+     - ``A_ADDR``, ``A_BIST_ADDR``
+     - -0.688
+     - 0.937
+     - -0.264
+     - 0.420
+   * - 64x64
+     - ``A_DIN``, ``A_BIST_DIN``
+     - -0.800
+     - 1.023
+     - -0.222
+     - 0.371
+   * - 64x64
+     - ``A_MEN``, ``A_BIST_MEN``
+     - 0.351
+     - 0.468
+     - 0.122
+     - 0.257
+   * - 64x64
+     - ``A_WEN``, ``A_BIST_WEN``
+     - 0.347
+     - 0.468
+     - 0.118
+     - 0.253
+   * - 64x64
+     - ``A_REN``, ``A_BIST_REN``
+     - 0.030
+     - 0.503
+     - 0.000
+     - 0.265
+   * - ``sg13g2_sdfrbpq_1``
+     - ``D``, ``SCE`` low
+     - 0.311
+     - -0.205
+     - 0.127
+     - -0.080
+
+The functional and BIST pins of a macro have the same tables. The pins that the
+wrappers tie to constants (the accumulators' ``A_DIN``, ``A_WEN``, ``A_REN``,
+``B_WEN``, ``B_REN`` and bit masks, for example) are not listed. The macros
+take their addresses and data late: setup is negative and hold is about 1 ns
+at the slow corner, so the paths into the macros are limited by hold and the
+paths out of them by the read.
+
+Two gaps in the Liberty affect the constraints. ``A_BIST_EN`` and
+``B_BIST_EN`` have no timing arc, so no check covers them, and the quiet cycle
+on each side of a ``BIST_EN`` change (`Clocks, resets and modes`_) is what makes
+them safe. No arc leads from ``A_BIST_CLK`` to ``A_DOUT`` either, so the BIST
+read is timed from ``A_CLK``. The wrappers put all four clock pins of a macro
+on ``clk``, and they must stay on one net with one arrival, or the BIST pins'
+checks would refer to another edge than the read.
+
+Setup at 6.944 ns
+~~~~~~~~~~~~~~~~~
+
+The macro branch ``Lm`` is the clock delay from the point that a macro's clock
+shares with its registers down to the macro's clock pins. The advance ``a`` is
+how much earlier the macro is clocked than those registers, so the registers'
+branch is ``Lm + a``. Every branch below the common point is derated 5% late at
+the launch and 5% early at the capture. ``Lm`` is taken as 0.93 ns at the slow
+corner, the earliest macro clock pin of release 1.6 (integration notes, Clock
+insertion delay), measured from the port, which bounds the part below the
+common point.
+
+The accumulator read into its capture register beside the output pins sets the
+advance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Clock period
+     - 6.944
+   * - Read, slow corner, late (1.05 x 6.636)
+     - -6.968
+   * - Capture flop setup
+     - -0.311
+   * - Setup uncertainty
+     - -0.25
+   * - Without advance
+     - -0.585
+   * - OCV, 5% of the macro branch (0.93) and of the registers' branch (0.93 +
+       1.061)
+     - -0.146
+   * - Advance of the accumulator clock
+     - +1.061
+   * - Slack
+     - +0.330
+
+The read needs an advance of ``(0.33 + 0.585 + 0.10 Lm) / 0.95``, that is
+0.963 ns plus 0.105 ns for each ns of the macro branch, 1.061 ns at 0.93 ns. The
+wire from the pins to the capture flop counts only as its share of the
+0.010 pF load. Release 1.6's advance of 0.30 ns for the 512x32 leaves the read
+at -0.393 ns at 6.944 ns.
+
+With the accumulators advanced by 1.061 ns and the code and sample macros by
+release 1.6's 0.75 ns (``SRAM_CLOCK_ADVANCE``), the bare paths (a register at
+the pin, no logic, no wire) keep these slacks. What is left after the
++0.33 ns margin goes to logic and wire, which are derated by 1.05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - Slack, bare (ns)
+     - Left after the margin (ns)
+   * - Accumulator write, register to ``B_ADDR``
+     - 5.741
+     - 5.41
+   * - Accumulator write, register to ``B_MEN``
+     - 4.702
+     - 4.37
+   * - Accumulator write data, capture register to ``B_DIN`` through the
+       select and the 30-bit add of the loop
+     - 5.886
+     - 5.56
+   * - Accumulator read address, register to ``A_ADDR`` and ``A_MEN``
+     - 5.741 and 4.702
+     - 5.41 and 4.37
+   * - Accumulator BIST pins, memory BIST registers to ``*_BIST_ADDR``,
+       ``B_BIST_DIN`` and ``*_BIST_MEN``
+     - 5.741, 5.886 and 4.702
+     - 5.41, 5.56 and 4.37
+   * - Code and sample read into the capture register, advance 0.75 ns
+     - 1.496
+     - 1.17
+   * - Code and sample read, no advance
+     - 0.784
+     - 0.45
+   * - Register to a code or sample input, advance 0.75 ns (worst pin,
+       ``A_MEN``)
+     - 5.028
+     - 4.70
+   * - BIST compare, capture register to ``bist_mismatch`` through the
+       compare with ``bist_expect``, the OR of 32 or 64 bits and
+       ``bist_check``, before clock OCV
+     - 5.949
+     - 5.62
+
+The loop's write data is the captured read data, selected and added to the
+signed partial sum, so the whole ``B_DIN`` budget goes to that logic and to
+the wire across the macro width. The BIST pins and ``bist_expect`` are driven
+by the memory BIST controller's registers to all twelve macros, so those
+paths cross the die. Their clocks part high in the tree, and every ns of clock
+below the common point costs them 0.10 ns more than the table shows.
+
+The ports count from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Port
+     - Inside the block (ns)
+     - After the margin (ns)
+   * - ``adc_*``, 6.944 - 3.7 - 0.25
+     - 2.994
+     - 2.664
+   * - ``adc_*`` pin to its register, less the flop setup
+     - 2.683
+     - 2.353
+   * - ``m_axis_*``, 6.944 - 4.6 - 0.25
+     - 2.094
+     - 1.764
+   * - ``m_axis_tready`` pin to its register, less the flop setup
+     - 1.783
+     - 1.453
+   * - Register to an ``m_axis_*`` output, less the late clock to output
+     - 1.660
+     - 1.330
+   * - ``ring_in_*`` and ``ring_out_*``, 40 - 20 - 0.25 on ``ring_clk``
+     - 19.75
+     - 19.42
+
+The stream is the tightest port. About 1.3 ns is left for the wire and the
+port buffer from an output register to its pin, so the stream's registers must
+stand beside their pins on the east edge, and ``m_axis_tready`` may pass only
+a few cells before its first register. The OCV of a port register's clock against the reference register
+comes out of these figures too, and is known only from the clock tree.
+
+Hold
+~~~~
+
+Hold is given for the bare paths with the 0.05 ns uncertainty taken off, so
+each figure must be at least 0.05 ns. At the fast corner the clock branches
+and the advances are scaled by the fast-to-slow delay of a tree stage
+(``sg13g2_buf_4`` at 0.040 pF, 0.537), which makes the advances 0.570 ns for
+the accumulators and 0.403 ns for the code and sample macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path
+     - Slow (ns)
+     - Fast (ns)
+   * - Accumulator ``A_DOUT`` to its capture register
+     - 5.143
+     - 1.668
+   * - Code or sample ``A_DOUT`` to its capture register
+     - 4.147
+     - 1.363
+   * - Register to an accumulator ``*_ADDR``
+     - 0.314
+     - 0.202
+   * - Register to an accumulator ``B_DIN`` or ``B_BIST_DIN``
+     - 0.243
+     - 0.265
+   * - Register to an accumulator ``*_MEN``
+     - 0.783
+     - 0.365
+   * - Register to a code or sample ``A_ADDR`` or ``A_BIST_ADDR``
+     - 0.018
+     - 0.043
+   * - Register to a code or sample ``A_DIN`` or ``A_BIST_DIN``
+     - -0.068
+     - 0.092
+   * - Register to a code or sample ``A_MEN``, ``A_WEN`` or ``A_REN``
+     - 0.452
+     - 0.199
+   * - Register to register, no logic and no skew
+     - 0.541
+     - 0.211
+
+The paths out of the macros hold by more than 1.3 ns even with the early
+clock. Into the accumulators the advance pays for the macros' hold, and every
+bare path keeps at least 0.20 ns. The code and sample address and data pins
+miss at the slow corner and come close at the fast one, so they need the delay
+cells that `Memories`_ expects. Release 1.6's clock tree had a
+fast-to-slow ratio of 0.44 (1.752 ns against 0.763 ns at the registers,
+integration notes). At that ratio the fast figures into the accumulators drop
+by about 0.09 ns, to 0.113 ns on ``*_ADDR``, and the code and sample address
+reaches -0.017 ns (``make liberty-budget BUDGET_ARGS="--fast-scale 0.44"``).
+
+Early accumulator clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade clocks the eight accumulator macros early from a short branch of the
+clock tree, with all four clock pins of each macro (``A_CLK``, ``B_CLK``,
+``A_BIST_CLK`` and ``B_BIST_CLK``) on that branch, and balances the registers'
+tree later. The advance is 1.061 ns at the slow corner against the macro's
+capture registers, which the tree balances to the registers' mean, and about
+0.57 ns at the fast corner. That is the figure for ``SRAM_CLOCK_ADVANCE`` of
+the 512x32, where release 1.6 used 0.30 ns. The code and sample macros keep
+their 0.75 ns, which already leaves their reads 1.17 ns over the margin.
+
+The advance is paid for in OCV in three places:
+
+- Of the 1.061 ns, the read gains 1.008 ns at the early derate, and the write
+  into the macro loses 1.114 ns at the late one.
+- The registers' branch is longer than the macro branch by the advance. At
+  0.93 ns for the macro branch the registers are clocked about 2.0 ns after
+  the port, against a mean of 1.75 ns in release 1.6. Where that delay lies
+  below the common point of a path (across the die, through the BIST
+  broadcast and on the ports against the reference register), it costs
+  0.10 ns for each ns, about 0.20 ns at 2.0 ns.
+- The paths out of the accumulators lose 1.05 times the fast advance of hold,
+  0.60 ns, which their 2.4 ns read covers.
+
+A shorter macro branch lowers the advance by 0.105 ns for each ns that it is
+shortened, and the registers' insertion delay and its OCV with it.
