@@ -70,9 +70,13 @@ set second_upper [snap [expr {$first_lower - $pair_gap - $small_height}] $y0 $ro
 set second_lower [expr {$second_upper - $small_pitch}]
 set pairs_west [snap [expr {$x0 + $edge_channel}] $x0 $site_width]
 set pair_order [expr {[info exists ::env(SMALL_PAIR_ORDER)] ? $::env(SMALL_PAIR_ORDER) : "code sample"}]
-foreach pair $pair_order upper [list $first_upper $second_upper] lower [list $first_lower $second_lower] {
-  place_macro -macro_name [find_macro "*u_${pair}_mem0*"] -location [list $pairs_west $upper] -orientation R0
-  place_macro -macro_name [find_macro "*u_${pair}_mem1*"] -location [list $pairs_west $lower] -orientation MX
+# a level may move the upper pair east along the north edge, past a tap
+set upper_shift [expr {[info exists ::env(UPPER_PAIR_SHIFT)] ? $::env(UPPER_PAIR_SHIFT) : 0}]
+foreach pair $pair_order upper [list $first_upper $second_upper] lower [list $first_lower $second_lower] \
+  shift [list $upper_shift 0] {
+  set pair_x [snap [expr {$pairs_west + $shift}] $x0 $site_width]
+  place_macro -macro_name [find_macro "*u_${pair}_mem0*"] -location [list $pair_x $upper] -orientation R0
+  place_macro -macro_name [find_macro "*u_${pair}_mem1*"] -location [list $pair_x $lower] -orientation MX
 }
 set northwest_bottom $second_lower
 

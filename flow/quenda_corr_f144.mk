@@ -8,21 +8,25 @@ DERIVATIVE_RTL_FILES = rtl/derivatives/quenda_corr_f144.sv
 export CONSTRAINTS_DIR := constraints/quenda_corr_f144
 export SDC_FILE = $(CONSTRAINTS_DIR)/func.sdc
 
-# floorplan: release 1.6's outline, pins and taps. The east accumulator column stands 150 um off the
-# south edge, clear of the south tap at 3/4 of the width, and the northwest pairs 256 um off the north
-# edge, clear of the tap at 1/6; the code channel then faces the clk, rst_n and adc_* pins. The
-# west column stays on the south edge, so that above it the code channel's mouth opens east as in
-# release 1.6: with both columns raised it faced the west column 193 um away and overflowed on 48
-# gcell edges. The stream pins face the east column's south pair and reach the row gaps through the
-# east edge channel, which at 35 um overflowed on 95 gcell edges in the trial, so it is 70 um wide.
+# floorplan: release 1.6's outline, pins and taps, and its macro arrangement with three moves, so that
+# no tap stands over a macro. The east accumulator column stands 150 um off the south edge, clear of
+# the south tap at 3/4 of the width, while the west column stays on it. The code pair moves 405 um
+# east along the north edge, between the taps at 1/6 and 1/2 of the width, and the sample pair stays
+# below the code pair's old place, its channel facing the clk, rst_n and adc_* pins. With both pairs
+# dropped 256 um from the north edge instead, the code channel's mouth faced the accumulator block
+# and overflowed on 48 gcell edges, and the placer filled the strip above the pairs (312 edges over
+# once the west column was lowered). The stream pins face the east column's south pair and reach the
+# row gaps through the east edge channel, which at 35 um overflowed on 95 gcell edges in the trial, so
+# it is 70 um wide.
 export EAST_COLUMN_RAISE = 150
-export SMALL_MACRO_DROP = 256
+export UPPER_PAIR_SHIFT = 405
 export EAST_EDGE_CHANNEL = 70
 
 # place: at the code channel's east mouth the corridor is 193 um wide, closed to the east by the
 # raised accumulator block, and the trial's global route overflowed on 39 gcell edges there; the zone
 # of low density reaches 80 um beyond each channel's end
 export MOUTH_OUTSIDE = 80
+export CORNER_DEPTH = 60
 
 # spares
 export SPARE_ANCHOR = u_corr.u_ring_node.

@@ -248,9 +248,10 @@ def check_macros(block, settings):
     upper, lower = settings.get("SMALL_PAIR_ORDER", "code sample").split()
     if not boxes[lower][3] <= boxes[upper][1]:
         order.append(f"{upper} pair not above the {lower} pair")
+    accumulators_top = max(boxes[f"c0 {half}"][3] for half in ("i", "q"))
     for name in ("code", "sample"):
-        if not boxes[name][2] <= boxes["c0 i"][0]:
-            order.append(f"{name} pair not west of the accumulators")
+        if not (boxes[name][2] <= boxes["c0 i"][0] or boxes[name][1] >= accumulators_top):
+            order.append(f"{name} pair neither west of nor above the accumulators")
     report(not order, "macro regions", "; ".join(order) if order else f"accumulators east, {upper} and {lower} pairs northwest")
     # a raised accumulator block leaves the stream pins where release 1.6 has them, below its row gap
     raise_um = float(settings.get("ACCUMULATOR_RAISE", 0))
