@@ -8,10 +8,16 @@ unset_dont_use sg13g2_dlygate*
 source flow/routing_layers.tcl
 set stage_dir $::env(FLOW_DIR)/global_route
 
+# A level may give the router more rounds to take out the last overflow.
+set route_options {}
+if {[info exists ::env(GLOBAL_ROUTE_ITERATIONS)] && $::env(GLOBAL_ROUTE_ITERATIONS) ne ""} {
+  set route_options [list -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS)]
+}
+
 # The router writes no report where nothing overflows, so an old one is removed first.
 proc route_globally {stage_dir name} {
   file delete $stage_dir/$name.congestion.rpt
-  global_route -allow_congestion -congestion_report_file $stage_dir/$name.congestion.rpt
+  global_route -allow_congestion -congestion_report_file $stage_dir/$name.congestion.rpt {*}$::route_options
   set overflow 0
   if {[file exists $stage_dir/$name.congestion.rpt]} {
     set report [open $stage_dir/$name.congestion.rpt]

@@ -40,6 +40,16 @@ foreach {upper lower} {
   }
 }
 
+# The speed grade's funnel passes under the sample pair's east end on its way from the code window to
+# the lanes, where the rows below the macro filled and one gcell edge overflowed at global route; a
+# level may hold CORNER_DEPTH um below that end to the mouths' density.
+set corner_depth [expr {[info exists ::env(CORNER_DEPTH)] ? $::env(CORNER_DEPTH) : 0}]
+if {$corner_depth > 0} {
+  lassign [macro_box *u_sample_mem1*] west bottom east top
+  create_blockage -region [list [expr {$east - 80.0}] [expr {$bottom - $corner_depth}] [expr {$east + $mouth_outside}] $bottom] \
+    -max_density $::env(MOUTH_DENSITY)
+}
+
 # The code window stands in the corridor east of the northwest pairs, between the mouth of the code
 # channel, which feeds its funnel, and the lanes. Left free, the placer puts it under the sample pair
 # for the shorter straight line, and the funnel's wires then crowd the sample channel, since nothing

@@ -19,6 +19,9 @@ export SDC_FILE = $(CONSTRAINTS_DIR)/func.sdc
 # row gaps through the east edge channel, which at 35 um overflowed on 95 gcell edges in the trial, so
 # it is 70 um wide.
 export EAST_COLUMN_RAISE = 150
+# The raised east column puts its row gap 150 um above the west column's, and the wires between
+# them climb the column gap, where two gcell edges stayed one track over at 80 um.
+export COLUMN_GAP = 100
 export UPPER_PAIR_SHIFT = 405
 export EAST_EDGE_CHANNEL = 70
 
@@ -27,6 +30,16 @@ export EAST_EDGE_CHANNEL = 70
 # of low density reaches 80 um beyond each channel's end
 export MOUTH_OUTSIDE = 80
 export CORNER_DEPTH = 60
+
+# Global route: one to three gcell edges stayed one track over after every floorplan change, each
+# time elsewhere (the corridor, the column gap, the corner of the west column), also with 100 rounds
+# of the router. The grade leaves a little less of Metal3 and Metal4 to the detailed router.
+export GLOBAL_ROUTE_ITERATIONS = 100
+export ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0.15
+# The first full pass goes on with the two edges that still stood one and two tracks over at the
+# north-west corner of the west accumulator column, where the corridor meets the area above the
+# block; the detailed router and sign-off's DRC judge them.
+export OVERFLOW_LIMIT = 2
 
 # spares
 export SPARE_ANCHOR = u_corr.u_ring_node.
@@ -49,6 +62,10 @@ export MACRO_BRANCH_STEP = 350
 # TAP_CLEARANCE of the edge under a tap
 export PLANNED_UTILIZATION = 55
 export TAP_CLEARANCE = 150
+
+# taps: release 1.6's pins, each over a bar across three straps of its rail
+export TAP_SCRIPT := flow/quenda_corr_f144/taps.tcl
+export TAP_STRAPS = 3
 
 # grid: designed for 130 mW, over the about 127 mW of the workload at 1.25 times at 144 MHz
 GRID_DESIGN_MW = 130
