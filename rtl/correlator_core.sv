@@ -1,7 +1,8 @@
 module correlator_core #(
   parameter int LANES = 64,
   parameter bit ADC_VALID_REGISTER = 1'b0,
-  parameter bit ACCUMULATOR_WRITE_REGISTER = 1'b0
+  parameter bit ACCUMULATOR_WRITE_REGISTER = 1'b0,
+  parameter bit MBIST_RESULT_REGISTER = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -440,7 +441,9 @@ module correlator_core #(
     .m_axis_tuser    (m_axis_tuser)
   );
 
-  memory_bist u_memory_bist (
+  memory_bist #(
+    .RESULT_REGISTER (MBIST_RESULT_REGISTER)
+  ) u_memory_bist (
     .clk               (clk),
     .rst_n             (rst_n),
     .mbist_request     (mbist_request),

@@ -1,4 +1,6 @@
-module memory_bist (
+module memory_bist #(
+  parameter bit RESULT_REGISTER = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -209,7 +211,26 @@ module memory_bist (
 
   assign mbist_active = core_hold;
   assign mbist_fail_map = fail_bits;
-  assign mbist_fail = mbist_done && (fail_bits != 12'd0);
+  // The result pin from a flop of its own: it takes the fail map's OR at the edge that raises
+  // mbist_done and clears with it. No compare strobe runs once the march has left, so the map holds
+  // meanwhile and the pin reads as the OR would.
+  if (RESULT_REGISTER) begin : g_result_register
+    logic fail_result;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fail_result <= 1'b0;
+      end else if (state == BIST_LEAVE && wait_count == 3'd0 && mbist_request) begin
+        fail_result <= (fail_bits | bist_mismatch) != 12'd0;
+      end else if (!mbist_done || !mbist_request) begin
+        fail_result <= 1'b0;
+      end
+    end
+
+    assign mbist_fail = fail_result;
+  end else begin : g_result_logic
+    assign mbist_fail = mbist_done && (fail_bits != 12'd0);
+  end
   assign core_hold = mbist_request || ((state != BIST_IDLE) && (state != BIST_DONE));
 
 endmodule

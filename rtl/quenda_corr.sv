@@ -2,7 +2,8 @@ module quenda_corr #(
   parameter int LANES = 48,
   parameter bit STREAM_SLICE = 1'b0,
   parameter bit ADC_VALID_REGISTER = 1'b0,
-  parameter bit ACCUMULATOR_WRITE_REGISTER = 1'b0
+  parameter bit ACCUMULATOR_WRITE_REGISTER = 1'b0,
+  parameter bit MBIST_RESULT_REGISTER = 1'b0
 ) (
   // clocks and resets
   input  logic        clk,
@@ -261,7 +262,8 @@ module quenda_corr #(
   correlator_core #(
     .LANES                      (LANES),
     .ADC_VALID_REGISTER         (ADC_VALID_REGISTER),
-    .ACCUMULATOR_WRITE_REGISTER (ACCUMULATOR_WRITE_REGISTER)
+    .ACCUMULATOR_WRITE_REGISTER (ACCUMULATOR_WRITE_REGISTER),
+    .MBIST_RESULT_REGISTER      (MBIST_RESULT_REGISTER)
   ) u_core (
     .clk                  (clk),
     .rst_n                (core_reset_n),

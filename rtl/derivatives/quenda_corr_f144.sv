@@ -37,7 +37,8 @@ module quenda_corr_f144 (
     .LANES                      (48),
     .STREAM_SLICE               (1'b1),
     .ADC_VALID_REGISTER         (1'b1),
-    .ACCUMULATOR_WRITE_REGISTER (1'b1)
+    .ACCUMULATOR_WRITE_REGISTER (1'b1),
+    .MBIST_RESULT_REGISTER      (1'b1)
   ) u_corr (
     .clk            (clk),
     .rst_n          (rst_n),
