@@ -784,8 +784,23 @@ ci-l64:
 	@$(MAKE) --no-print-directory DESIGN=quenda_corr_l64 xcheck ring-idle-bad commit-swap commit-swap-old commit-swap-bad \
 	  signoff-function ci-flow ci-gates static-drop-bad
 
-# what CI runs, the test command of the README: both levels
+# what CI runs for the speed grade: its four-state reset check, its own bench with its planted faults,
+# the assertions of its speed options with their planted faults, the side-by-side bench against
+# release 1.6's logic with its planted faults, the memory test's START rule and faults, its sign-off
+# function checks at 6.944 ns, its flow through placement with the flow and floorplan checks,
+# equivalence and the early run, and the gate-level checks on its placed netlist
+.PHONY: ci-f144
+ci-f144:
+	@$(MAKE) --no-print-directory DESIGN=quenda_corr_f144 xcheck f144-bench f144-bench-bad f144-assertions f144-assertions-bad \
+	  f144-review f144-review-bad bist-start bist-faults signoff-function ci-flow ci-gates
+
+# what CI runs for quenda_corr
+.PHONY: ci-main
+ci-main: model-test xcheck xcheck-bad sram-rule sram-rule-bad bist-start bist-start-bad bist-faults signoff-function ci-flow ci-gates
+
+# what CI runs, the test command of the README: the three levels side by side, each in its own folders
 
 .PHONY: ci signoff-function
-ci: model-test xcheck xcheck-bad sram-rule sram-rule-bad bist-start bist-start-bad bist-faults signoff-function ci-flow ci-gates ci-l64
-	@echo "ci: model tests, four-state checks, sign-off function checks, the flow through placement and the gate-level checks passed for quenda_corr and quenda_corr_l64"
+ci:
+	@$(MAKE) --no-print-directory -j3 --output-sync=target ci-main ci-l64 ci-f144
+	@echo "ci: model tests, four-state checks, sign-off function checks, the flow through placement and the gate-level checks passed for quenda_corr, quenda_corr_l64 and quenda_corr_f144"

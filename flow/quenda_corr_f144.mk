@@ -47,11 +47,13 @@ export SPARE_ANCHOR = u_corr.u_ring_node.
 # place
 export INSTANCE_PREFIX := u_corr.
 
-# clock tree: the accumulator SRAMs take their read from an early clock (design specification,
-# speed grade budget), the code and sample SRAMs as in release 1.6
+# Clock tree: the accumulator SRAMs take their read from an early clock (design specification,
+# speed grade budget), the code and sample SRAMs as in release 1.6. The budget's 1.06 ns counted
+# no wire from A_DOUT to the capture flop; with 1.1 ns the reads kept +0.10 ns on extracted wires
+# (first routed pass), 0.23 ns short of the grade's margin.
 export SRAM_CLOCK_ADVANCE = RM_IHPSG13_1P_64x64_c2_bm_bist=0.75
 export MACRO_BRANCH_CELL = RM_IHPSG13_2P_512x32_c2_bm_bist
-export MACRO_BRANCH_ADVANCE = 1.10
+export MACRO_BRANCH_ADVANCE = 1.40
 # the trunk from the clk pin along the code channel, past the pairs, down the corridor and east
 # along the west column's row gap to the gap between the columns (um)
 export MACRO_BRANCH_PATH = 25 1220 860 1220 960 600 1690 600

@@ -93,17 +93,22 @@ reset-report:
 	  $(call run_layout,flow/reset_report.tcl,$(basename $(RESET_REPORT)).log) || { tail -n 30 $(basename $(RESET_REPORT)).log; exit 1; }
 	@cat $(RESET_REPORT)
 
-# Failing setup endpoints by path class at the slow corner, on the placed database (ideal clocks) or
-# that of the clock tree: make timing-classes [CLASSES_STAGE=cts]
+# Setup endpoints below CLASSES_SLACK_MAX (ns) by path class at the slow corner, on the placed
+# database (ideal clocks), that of the clock tree, or a routed stage on its extracted wires:
+# make timing-classes [CLASSES_STAGE=cts|route|recover|eco] [CLASSES_SLACK_MAX=0.33]
 CLASSES_STAGE ?= place
 CLASSES_DIR := $(FLOW_DIR)/$(CLASSES_STAGE)
 CLASSES_MODES ?= func mbist
+CLASSES_SLACK_MAX ?= 0
+CLASSES_SPEF := $(if $(filter place cts,$(CLASSES_STAGE)),,$(CLASSES_DIR)/slow.spef)
 
 .PHONY: timing-classes
 timing-classes:
 	@test -s $(CLASSES_DIR)/$(CLASSES_STAGE).odb || { echo "timing-classes: no $(CLASSES_DIR)/$(CLASSES_STAGE).odb"; exit 1; }
 	@export CLASSES_ODB=$(CLASSES_DIR)/$(CLASSES_STAGE).odb CLASSES_PATHS=$(CLASSES_DIR)/failing_paths.tsv \
-	  CLASSES_MODES="$(CLASSES_MODES)" CLASSES_TREE_BUILT=$(if $(filter cts,$(CLASSES_STAGE)),1,0); \
+	  CLASSES_MODES="$(CLASSES_MODES)" CLASSES_TREE_BUILT=$(if $(filter place,$(CLASSES_STAGE)),0,1) \
+	  CLASSES_SPEF=$(CLASSES_SPEF) CLASSES_SLACK_MAX=$(CLASSES_SLACK_MAX); \
 	  $(call run_layout,flow/timing_classes.tcl,$(CLASSES_DIR)/timing_classes.log) || { tail -n 20 $(CLASSES_DIR)/timing_classes.log; exit 1; }
+	@grep "worst slack from" $(CLASSES_DIR)/timing_classes.log
 	@python3 scripts/timing_classes.py $(CLASSES_DIR)/failing_paths.tsv --out $(CLASSES_DIR)/timing_classes.txt \
-	  --title "$(DESIGN_NAME): failing setup endpoints by class, $(CLASSES_STAGE) stage, slow corner (make DESIGN=$(DESIGN) timing-classes CLASSES_STAGE=$(CLASSES_STAGE))"
+	  --title "$(DESIGN_NAME): setup endpoints below $(CLASSES_SLACK_MAX) ns by class, $(CLASSES_STAGE) stage, slow corner (make DESIGN=$(DESIGN) timing-classes CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_SLACK_MAX=$(CLASSES_SLACK_MAX))"

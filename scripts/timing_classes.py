@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Failing setup endpoints of a placed or clock-tree database by path class, worst slack and count."""
+"""Setup endpoints of a stage below a slack by path class, with the worst slack and count of each."""
 import argparse
 import re
 import sys

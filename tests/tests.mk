@@ -1,4 +1,5 @@
-TESTS_DIR := $(BUILD_DIR)/tests
+# each level's benches in a folder of their own, so that the levels' parts of CI can run side by side
+TESTS_DIR := $(if $(filter quenda_corr,$(DESIGN)),$(BUILD_DIR)/tests,$(BUILD_DIR)/$(DESIGN)/tests)
 PYTHON_TEST := /usr/bin/python3
 
 # the design file of the level that DESIGN selects, whose RTL files and bench defines (DUT and
@@ -363,7 +364,7 @@ ring-idle-bad:
 	done; test -z "$$wrong" || { echo "ring-idle-bad: seeds$$wrong did not fail on the idle value"; exit 1; }
 	@echo "ring-idle-bad: ring_out_data 0x08 between frames failed the ring run on seeds $(RING_IDLE_SEEDS), as expected"
 
-ci: profile-busy profile-busy-bad stop-single stop-single-old commit-kept commit-kept-old commit-swap commit-swap-old commit-swap-bad \
+ci-main: profile-busy profile-busy-bad stop-single stop-single-old commit-kept commit-kept-old commit-swap commit-swap-old commit-swap-bad \
   bench-lanes bench-lanes-bad ring-idle-bad
 
 .PHONY: release-1-3-patch
