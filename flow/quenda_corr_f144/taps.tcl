@@ -1,7 +1,7 @@
 # Tap pins of release 1.6, five for each rail on TopMetal1 at the same places: the north taps
 # split the north edge in thirds and the south taps split the south edge in halves, each over the
 # last 10 um of the strap of its rail nearest the middle of its part. Under each pin a bar along the
-# die's edge joins TAP_STRAPS straps of its rail, VDD's running east and VSS's west, so that a tap
+# die's edge joins TAP_STRAPS straps of its rail, running away from the other rail's pin, so that a tap
 # feeds several TopMetal1 straps at once and through them the Metal5 straps that they cross. The
 # other rail's straps within a bar's span stop short of it.
 set tap_length 10.0
@@ -25,21 +25,24 @@ foreach net_name {VDD VSS} {
   set strap_middles($net_name) [lsort -real -unique $middles]
 }
 
-# the pin places, and the bar of each
+# the pin places, and the bar of each, which runs away from the other rail's pin of the same place
 set taps {}
-foreach net_name {VDD VSS} {
-  set direction [expr {$net_name eq "VDD" ? 1 : -1}]
-  foreach {edge wanted} $tap_places {
+foreach {edge wanted} $tap_places {
+  foreach net_name {VDD VSS} {
     set best [lindex $strap_middles($net_name) 0]
     foreach middle $strap_middles($net_name) {
       if {abs($middle - $wanted) < abs($best - $wanted)} {
         set best $middle
       }
     }
-    set far [expr {$best + $direction * ($strap_count - 1) * $top_pitch}]
-    set bar_west [expr {min($best, $far) - $top_width / 2}]
-    set bar_east [expr {max($best, $far) + $top_width / 2}]
-    lappend taps $net_name $edge $best $bar_west $bar_east
+    set place($net_name) $best
+  }
+  foreach net_name {VDD VSS} other {VSS VDD} {
+    set direction [expr {$place($net_name) > $place($other) ? 1 : -1}]
+    set far [expr {$place($net_name) + $direction * ($strap_count - 1) * $top_pitch}]
+    set bar_west [expr {min($place($net_name), $far) - $top_width / 2}]
+    set bar_east [expr {max($place($net_name), $far) + $top_width / 2}]
+    lappend taps $net_name $edge $place($net_name) $bar_west $bar_east
   }
 }
 
