@@ -510,16 +510,22 @@ include flow/images.mk
 layout: gds routed-image
 
 # a whole sign-off run from this checkout, after the flow to GDS and the rebuild of the base
-# release, which the frozen check compares with; SIGNOFF_FLAGS may add --record or --release. The
-# grid of a metal-only release is its base's, judged with that release (make tree-power judged 2.0's
-# on its clock-tree database).
+# release, which the frozen check compares with (for the speed grade, after release 1.6's layout);
+# SIGNOFF_FLAGS may add --record or --release. The grid of a metal-only release is its base's,
+# judged with that release (make tree-power judged 2.0's on its clock-tree database).
 SIGNOFF_FLAGS ?=
 
-signoff: layout base
+signoff: layout $(if $(NEW_LAYOUT),frozen-start,base)
 	@echo "sign-off, log in $(FLOW_DIR)/so_full.log"
 	@signoff run signoff/$(DESIGN_NAME).toml --out $(FLOW_DIR)/so_full $(SIGNOFF_FLAGS) > $(FLOW_DIR)/so_full.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(FLOW_DIR)/so_full.log || tail -n 30 $(FLOW_DIR)/so_full.log; \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# The speed grade's frozen check holds the pins and outline of release 1.6's final DEF, which the
+# layout of quenda_corr builds.
+.PHONY: frozen-start
+frozen-start:
+	@$(MAKE) --no-print-directory DESIGN=quenda_corr finish
 
 # picture of the placed design
 
