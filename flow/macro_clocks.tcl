@@ -51,7 +51,11 @@ set out [open $::env(MACRO_REPORT) w]
 puts $out [format "%-52s %-9s %8s %9s %9s %9s %9s" macro scene advance setup_in hold_in setup_out hold_out]
 foreach scene {func_slow func_fast} {
   set mean [register_mean $scene]
-  puts $out "# $scene: mean register clock arrival [format %.4f $mean] ns"
+  if {$::clock_tree_built} {
+    puts $out "# $scene: mean register clock arrival [format %.4f $mean] ns"
+  } else {
+    puts $out "# $scene: ideal clocks, before the tree"
+  }
   foreach cell [get_cells -quiet -hierarchical *u_macro] {
     set name [get_full_name $cell]
     set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
@@ -72,7 +76,8 @@ foreach scene {func_slow func_fast} {
       set slack [worst_slack $delay $scene $options]
       lappend values [expr {$slack eq "" ? "-" : $slack}]
     }
-    puts $out [format "%-52s %-9s %+8.4f %9s %9s %9s %9s" $name $scene $advance {*}$values]
+    set advance_text [expr {$::clock_tree_built ? [format %+.4f $advance] : "ideal"}]
+    puts $out [format "%-52s %-9s %8s %9s %9s %9s %9s" $name $scene $advance_text {*}$values]
   }
 }
 close $out
