@@ -112,3 +112,29 @@ timing-classes:
 	@grep "worst slack from" $(CLASSES_DIR)/timing_classes.log
 	@python3 scripts/timing_classes.py $(CLASSES_DIR)/failing_paths.tsv --out $(CLASSES_DIR)/timing_classes.txt \
 	  --title "$(DESIGN_NAME): setup endpoints below $(CLASSES_SLACK_MAX) ns by class, $(CLASSES_STAGE) stage, slow corner (make DESIGN=$(DESIGN) timing-classes CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_SLACK_MAX=$(CLASSES_SLACK_MAX))"
+
+# Current of each tap in a sign-off run's static IR analysis, at the run's power and at 1.25 times;
+# the taps' sum must give the run's power. TAP_REPORT_TAPS defaults to the level's floorplan record.
+TAP_IR_DIR ?= $(FLOW_DIR)/so_full/ir
+TAP_REPORT_TAPS ?= $(FLOORPLAN_DIR)/taps.txt
+TAP_POWER_REPORT ?= $(FLOW_DIR)/so_full/report.json
+TAP_CURRENTS := $(REPORTS_DIR)/tap_currents.txt
+tap_power = $$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" $(1))
+
+.PHONY: tap-currents tap-currents-bad
+tap-currents:
+	@mkdir -p $(REPORTS_DIR)
+	@python3 scripts/tap_currents.py --ir-dir $(TAP_IR_DIR) --taps $(TAP_REPORT_TAPS) \
+	  --power-mw $(call tap_power,$(TAP_POWER_REPORT)) > $(TAP_CURRENTS); status=$$?; cat $(TAP_CURRENTS); exit $$status
+
+# the same with one VDD tap moved 50 um along its edge, where no strap's end lies, which must fail
+tap-currents-bad:
+	@mkdir -p $(REPORTS_DIR)
+	@awk '$$1 == "VDD" && !done {$$3 += 50; $$5 += 50; done = 1} {print}' $(TAP_REPORT_TAPS) > $(REPORTS_DIR)/moved_taps.txt
+	@! cmp -s $(TAP_REPORT_TAPS) $(REPORTS_DIR)/moved_taps.txt || { echo "tap-currents-bad: no tap was moved"; exit 1; }
+	@if python3 scripts/tap_currents.py --ir-dir $(TAP_IR_DIR) --taps $(REPORTS_DIR)/moved_taps.txt \
+	  --power-mw $(call tap_power,$(TAP_POWER_REPORT)) > $(REPORTS_DIR)/tap_currents_bad.txt; then \
+	  echo "tap-currents-bad: a moved tap passed"; exit 1; fi
+	@grep "^FAIL tap currents: no current leaves the VDD tap" $(REPORTS_DIR)/tap_currents_bad.txt \
+	  || { cat $(REPORTS_DIR)/tap_currents_bad.txt; echo "tap-currents-bad: failed for another reason"; exit 1; }
+	@echo "tap-currents-bad: the moved tap was refused"
