@@ -59,3 +59,25 @@ f144-%-bad:
 	@$(MAKE) --no-print-directory DESIGN=quenda_corr_f144 $@
 
 endif
+
+# The grade drops into release 1.6's place: the same die, pins and pin order as 1.6's final DEF,
+# which quenda_corr's layout builds. A copy with one pin moved by 0.84 um must fail.
+DROP_IN_DEF ?= $(BUILD_DIR)/quenda_corr_f144/flow/final/quenda_corr_f144.def
+DROP_IN_REFERENCE ?= $(BUILD_DIR)/flow/final/quenda_corr.def
+DROP_IN_DIR := $(BUILD_DIR)/quenda_corr_f144/checks/drop_in
+
+.PHONY: drop-in drop-in-bad
+drop-in:
+	@mkdir -p $(DROP_IN_DIR)
+	@python3 scripts/check_drop_in.py --def $(DROP_IN_DEF) --reference $(DROP_IN_REFERENCE) > $(DROP_IN_DIR)/check.log; \
+	  status=$$?; cat $(DROP_IN_DIR)/check.log; exit $$status
+
+drop-in-bad:
+	@mkdir -p $(DROP_IN_DIR)
+	@awk '/^    - adc_i\[0\] / {pin = 1} pin && /FIXED \(/ {$$5 = $$5 + 840; pin = 0} {print}' $(DROP_IN_DEF) > $(DROP_IN_DIR)/moved.def
+	@! cmp -s $(DROP_IN_DEF) $(DROP_IN_DIR)/moved.def || { echo "drop-in-bad: no pin was moved"; exit 1; }
+	@if python3 scripts/check_drop_in.py --def $(DROP_IN_DIR)/moved.def --reference $(DROP_IN_REFERENCE) > $(DROP_IN_DIR)/moved.log; then \
+	  echo "drop-in-bad: a moved pin passed"; exit 1; fi
+	@grep "^FAIL pins: 0 missing, 0 added, 1 with another layer, shape or place, such as adc_i\[0\]" $(DROP_IN_DIR)/moved.log \
+	  || { cat $(DROP_IN_DIR)/moved.log; echo "drop-in-bad: failed for another reason"; exit 1; }
+	@echo "drop-in-bad: the moved pin was refused"

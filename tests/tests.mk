@@ -692,7 +692,7 @@ ci-gates: $(PLACE_SPARE_LIST)
 
 # the project's own checks that follow a whole sign-off run on the final layout
 
-own-checks: scan-shift bist-netlist bist-netlist-faults xcheck-netlist current-density
+own-checks: scan-shift bist-netlist bist-netlist-faults xcheck-netlist current-density $(if $(NEW_LAYOUT),drop-in)
 
 .PHONY: ci-gates own-checks
 
