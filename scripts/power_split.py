@@ -9,7 +9,7 @@ from collections import Counter, defaultdict
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|[()\[\]{},;.:=#]")
 
 HOLD_NAME = re.compile(r"^hold\d+$")
-TREE_NAME = re.compile(r"^\w+_tree_\d+_\d+$|^\w+_tree_root$|^\w+_repeater_\d+_\d+$|^\w+_port\d*$|^scan_out_(port|gate)_\d+$|^scan_hop\w*$")
+TREE_NAME = re.compile(r"^\w+_tree_\d+_\d+$|^\w+_tree_root$|^\w+_repeater_\d+_\d+$|^\w+_port\d*$|^scan_out_(port|gate)_\d+$|^scan_hop\w*$|^scan_split_\d+$")
 CHANGE_NAME = re.compile(r"^eco_cell_\d+$")
 PREFIX = re.compile(r"^([A-Za-z_]+?)_?\d+$")
 
@@ -32,6 +32,7 @@ GROUPS = [
     ("sample input and buffer", ["u_core.u_sample_input.", "u_core.u_sample_buffer."]),
     ("replay sequencer", ["u_core.u_replay_sequencer."]),
     ("profile drain", ["u_core.u_profile_drain."]),
+    ("stream slice", ["g_stream_slice.", "m_axis_"]),
     ("ring node, bridge and registers", ["u_ring_node.", "u_ring_bridge.", "u_ring_registers."]),
     ("memory BIST", ["u_core.u_memory_bist.", "u_mbist_sync."]),
     ("clock, reset and test", ["u_core_reset_sync.", "u_ring_reset_sync."]),
@@ -53,7 +54,8 @@ Classes, in the order they are applied:
 - registers: cells with a flip-flop or latch in Liberty, with the power of their clock pins.
 - scan enable, reset and test ports: the placement's buffer trees (*_tree_<level>_<index>),
   with their roots and repeaters (*_tree_root, *_repeater_<level>_<index>), the test port
-  buffers (*_port), the scan output gates and buffers (scan_out_*) and scan hop buffers.
+  buffers (*_port), the scan output gates and buffers (scan_out_*), scan hop buffers, and the
+  buffers that take a load off a scan flop's Q at the fanout limit (scan_split_*).
 - combinational logic: instances of the synthesis netlist at the cell that synthesis gave them,
   and the cells eco_cell_<N> that the functional change of release 1.1 added.
 - timing repair: synthesis instances at another cell (resized; their whole power, since the
