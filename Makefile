@@ -686,18 +686,21 @@ expect_failure = if TIMING_MODES=func $(call check_flow,$(2),$(3),$(BAD_DIR)/$(1
   grep -q "^FAIL $(4):" $(BAD_DIR)/$(1).log || { echo "check_flow did not fail on $(1) as expected, see $(BAD_DIR)/$(1).log"; exit 1; }; \
   echo "check-flow-bad: $(1) refused ($$(grep -m1 "^FAIL $(4):" $(BAD_DIR)/$(1).log))"
 
+# the level's mission constraints: its own, or quenda_corr's that its modes source
+MISSION_SDC := $(firstword $(wildcard $(CONSTRAINTS_DIR)/mission.sdc) constraints/mission.sdc)
+
 check-flow-bad: $(PLACE_DEF)
 	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)/unconstrained $(BAD_DIR)/unmatched
 	@cp -r constraints $(BAD_DIR)/unconstrained/ && cp -r constraints $(BAD_DIR)/unmatched/
-	@sed -i '/set_output_delay.*m_axis_tdata/d' $(BAD_DIR)/unconstrained/constraints/mission.sdc
-	@sed -i 's/get_ports m_axis_tready/get_ports m_axis_tready_n/' $(BAD_DIR)/unmatched/constraints/mission.sdc
+	@sed -i '/set_output_delay.*m_axis_tdata/d' $(BAD_DIR)/unconstrained/$(MISSION_SDC)
+	@sed -i 's/get_ports m_axis_tready/get_ports m_axis_tready_n/' $(BAD_DIR)/unmatched/$(MISSION_SDC)
 	@sed -E '/u_code_mem1\.u_macro RM_/ s/\( [0-9]+ [0-9]+ \)/( 0 0 )/' $(PLACE_DEF) > $(BAD_DIR)/macro.def
 	@sed -E 's/ \( \* VDDARRAY! \)//' $(PLACE_DEF) > $(BAD_DIR)/supply.def
 	@sed -E 's/ \( $(subst .,\.,$(INSTANCE_PREFIX))u_mbist_sync\.stage_2\$$_DFF_PP0_ CLK \)//' $(PLACE_DEF) > $(BAD_DIR)/clock.def
 	@! cmp -s $(PLACE_DEF) $(BAD_DIR)/macro.def && ! cmp -s $(PLACE_DEF) $(BAD_DIR)/supply.def \
 	  && ! cmp -s $(PLACE_DEF) $(BAD_DIR)/clock.def \
-	  && ! cmp -s constraints/mission.sdc $(BAD_DIR)/unconstrained/constraints/mission.sdc \
-	  && ! cmp -s constraints/mission.sdc $(BAD_DIR)/unmatched/constraints/mission.sdc || { echo "a fault was not planted"; exit 1; }
+	  && ! cmp -s $(MISSION_SDC) $(BAD_DIR)/unconstrained/$(MISSION_SDC) \
+	  && ! cmp -s $(MISSION_SDC) $(BAD_DIR)/unmatched/$(MISSION_SDC) || { echo "a fault was not planted"; exit 1; }
 	@$(call expect_failure,unconstrained,$(PLACE_DEF),$(BAD_DIR)/unconstrained/$(CONSTRAINTS_DIR),endpoints func)
 	@$(call expect_failure,unmatched,$(PLACE_DEF),$(BAD_DIR)/unmatched/$(CONSTRAINTS_DIR),constraints func)
 	@$(call expect_failure,macro,$(BAD_DIR)/macro.def,$(CONSTRAINTS_DIR),macros)
