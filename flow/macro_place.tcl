@@ -51,6 +51,11 @@ foreach {half column_x raise} [list i $west_column 0 q $east_column $east_raise]
       -location [list $column_x [expr {$row_y + $acc_pitch}]] -orientation R0
   }
   set east_top [expr {max($east_top, $column_north + $acc_pitch + $acc_height)}]
+  # the row gap of the west column, where the drain stands
+  if {$half eq "i"} {
+    set drain_low [expr {$column_south + $acc_pitch + $acc_height}]
+    set drain_high $column_north
+  }
 }
 set east_block_top $east_top
 
@@ -77,6 +82,8 @@ foreach pair $pair_order upper [list $first_upper $second_upper] lower [list $fi
   set pair_x [snap [expr {$pairs_west + $shift}] $x0 $site_width]
   place_macro -macro_name [find_macro "*u_${pair}_mem0*"] -location [list $pair_x $upper] -orientation R0
   place_macro -macro_name [find_macro "*u_${pair}_mem1*"] -location [list $pair_x $lower] -orientation MX
+  set ${pair}_upper $upper
+  set ${pair}_lower $lower
 }
 set northwest_bottom $second_lower
 

@@ -45,12 +45,12 @@ f144_fault = dir=$(F144_BENCH_BAD_DIR)/$(1); mkdir -p $$dir/tree && cp -r rtl $$
     wrong="$$wrong $(1)"; fi;
 
 F144_REPEAT_MESSAGE := ^BENCH FAIL gaps: interval 0, beat [0-9]* (channel 0 bin [0-9]*): got tdata 0x[0-9a-f]*, expected 0x[0-9a-f]*, which is beat [0-9]* again
-F144_LOST_MESSAGE := ^BENCH FAIL ready_after_valid: beat 1 (channel 0 bin 1) of interval 0 changed while m_axis_tready was low
+F144_LOST_MESSAGE := ^BENCH FAIL gaps: interval 0, beat [0-9]* (channel 0 bin [0-9]*): got tdata 0x[0-9a-f]*, expected 0x[0-9a-f]*, which is beat [0-9]*, so a beat was lost
 
 f144-bench-bad:
 	@rm -rf $(F144_BENCH_BAD_DIR) && mkdir -p $(F144_BENCH_BAD_DIR)
 	@wrong=""; \
 	  $(call f144_fault,drain_repeat_after_stall,gaps,F144_REPEAT_MESSAGE) \
-	  $(call f144_fault,drain_lost_after_first_beat,ready_after_valid,F144_LOST_MESSAGE) \
+	  $(call f144_fault,f144_slice_drop,gaps,F144_LOST_MESSAGE) \
 	  test -z "$$wrong" || { echo "f144-bench-bad: not as expected:$$wrong"; exit 1; }
 	@echo "f144-bench-bad: every planted fault failed its run with its own message, as expected"
