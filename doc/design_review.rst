@@ -15,6 +15,13 @@ everything else kept, against the budgets and at mode changes. The review
 searched the RTL for constants tied to 48 lanes and found none. Its cases are
 the rows DR-14 to DR-16, and the plan carries every fix.
 
+The plan of the 144 MHz speed grade ``quenda_corr_f144`` was reviewed in the
+same way, hunting what breaks at the shorter period in ordinary operation, at
+mode changes and against the budgets, with the macros' slow and fast Liberty
+and the run records of releases 1.3 and 2.0 at hand. Its cases are the rows
+DR-17 to DR-20, and the plan carries every fix. Each row names the run or
+check of the grade's first full pass that covers it.
+
 The RTL change of release 1.6, the core's flag ``swap_waiting`` that keeps
 ``COMMIT_PENDING`` set while an interval chosen with a ``SWAP`` commit waits
 for its replay, was read against the interface specification (Commit and code
@@ -199,6 +206,66 @@ Verification and Verification at 64 lanes in the design specification.
        interface's promise of 600.
      - ``stall_budget_below`` (about 600 cycles, no drop),
        ``stall_budget_above`` (about 700 cycles, one counted drop)
+   * - DR-17
+     - At 6.944 ns with the stream's budget of 4.6 ns outside the block, 2.09
+       ns is left between ``m_axis_tready`` and its registers, 1.76 ns with
+       the grade's margin. In release 1.6 the ready reaches the drain's pop,
+       occupancy counters, FIFO slot selects and clock-gate enable, about
+       3.0 ns. ``adc_valid`` also feeds the input counters unregistered.
+     - serious
+     - A two-entry register slice at the east pins whose load enables are the
+       only loads of ``m_axis_tready`` (``STREAM_SLICE``), and ``adc_valid``
+       registered with the samples (``ADC_VALID_REGISTER``); one cycle more
+       each to the first beat (444 cycles).
+     - Slow-corner slack from ``m_axis_tready``: -0.199 ns placed in the
+       trial on release 1.6's RTL (f144-t01), +0.024 ns placed and +0.346 ns
+       on the routed wires with the slice (f144-r10); from ``adc_valid``
+       +0.295 ns in the trial, +1.727 ns placed with the register. The
+       locked bench's stall runs (``stalls``, ``stalls:2``) and the grade's
+       own back-pressure runs pass at 6.944 ns
+   * - DR-18
+     - The accumulators need about 1.1 ns of early clock for their read at
+       6.944 ns, while release 1.6's write path into ``B_DIN`` ends at the
+       macro and would lose that advance; release 1.6's tree reaches at most
+       0.82 ns of advance.
+     - serious
+     - The sum is registered beside the macro and written one cycle later
+       (``ACCUMULATOR_WRITE_REGISTER``), and the whole macro takes its clock
+       from a branch of its own built after the registers' tree, which its
+       root holds back (``flow/macro_branch.tcl``). The trial showed the
+       unregistered write keeping +0.19 ns with 1.11 ns of advance, since the
+       macro's ``B_DIN`` setup is -0.833 ns at the slow corner, and the read
+       needing more than 1.1 ns once its wire counts, so the grade aims at
+       1.40 ns.
+     - ``make macro-clocks`` with ``MACRO_STAGE=place`` and ``cts`` and on
+       the final layout (f144-r10: +1.398 to +1.442 ns slow, +0.627 to
+       +0.652 ns fast, reads +0.567 ns or more); the assertion
+       ``read_meets_write_in_flight``, quiet on the benches and raised by
+       ``make f144-write-forwarding-bad``
+   * - DR-19
+     - Release 1.6 fills 54.2% of the core less the keep-out, and the grade's
+       cells more, outside the band that the floorplan check holds for
+       ``quenda_corr``.
+     - minor
+     - The floorplan check takes the grade's own planned figure, 55% +/- 2 at
+       placement, and the departure from the 52% starting utilization is
+       listed in the design specification (Floorplan of the grade), since the
+       grade drops in at release 1.6's outline.
+     - ``make DESIGN=quenda_corr_f144 check-floorplan``: 52.61% after scan
+       insertion, 54.56% placed (f144-r10)
+   * - DR-20
+     - The grade's workload was scaled by the clock ratio alone; the added
+       pipeline registers bring about 3 mW more, about 102 mW at the workload
+       and 127 mW at 1.25 times, and each tap carries over a fifth more
+       current into the SoC's grid.
+     - minor
+     - The grid is designed for 130 mW, no tap stands over a macro, and each
+       tap feeds three straps of its rail through a bar; each tap's current
+       at 1.25 times is given in the integration notes.
+     - ``make DESIGN=quenda_corr_f144 tree-power`` (drop 0.84% and 0.94%,
+       current density 35.8% at 130 mW), sign-off's drop and the project's
+       current density check on the first full pass, and ``make
+       tap-currents`` on its static IR run
    * - R2-1
      - ``L`` = 512, alternating sign row on channel 1, target at bin 256. The
        first 256 samples of each repetition carry chips sent with the
@@ -493,7 +560,9 @@ yet part of the sign-off bench.
        option, register ``start_pulse`` and ``stop_pulse`` beside
        ``adc_valid`` for the sample input and the replay sequencer, so that
        commands and samples keep release 1.6's relation at the pins. Otherwise
-       the interface should state the grade's chip 0.
+       the interface should state the grade's chip 0. Taken: the grade's RTL
+       keeps the shift, and the design specification (Speed options) and the
+       integration notes state it; not changed in the RTL.
      - ``start_edge`` (reports both samples)
    * - F1-8
      - The last sample of interval 2 presented in the cycle before
@@ -503,7 +572,8 @@ yet part of the sign-off bench.
        last sample (two profiles). Each level meets the stop rule at its own
        take edge.
      - minor
-     - Same cause and fix as F1-7.
+     - Same cause as F1-7, and stated in the same places; not changed in the
+       RTL.
      - ``stop_edge`` (reports both counts)
    * - F1-9
      - A sample presented in step 62 and in step 63 of group 5 of release
@@ -553,5 +623,8 @@ yet part of the sign-off bench.
      - A section on the speed grade in the design specification with its
        clock, options, latency table and the slice's term of
        ``PROFILE_BUSY``, and a line in the interface for its clock and
-       chip 0 (F1-7).
+       chip 0 (F1-7). The design specification now has that section (Speed
+       grade quenda_corr_f144) with the latency table of the grade and the
+       order of F1-10; the interface line is added with the integration
+       notes of the grade.
      - None

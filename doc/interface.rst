@@ -2,8 +2,9 @@ Quenda-CORR interface
 =====================
 
 This document specifies what is seen at the ports and registers of
-``quenda_corr`` and of its 64-lane derivative ``quenda_corr_l64``. It is
-written so that either block can be verified from it alone. The arithmetic
+``quenda_corr``, of its 64-lane derivative ``quenda_corr_l64`` and of its 144
+MHz speed grade ``quenda_corr_f144``. It is written so that each block can be
+verified from it alone. The arithmetic
 of the correlation is given in `Profile arithmetic`_ and is computed in the same
 way by the reference model.
 
@@ -24,7 +25,7 @@ sampled on the rising edge.
    * - ``clk``
      - in
      -
-     - Core clock, 120 MHz
+     - Core clock, 120 MHz (144 MHz on ``quenda_corr_f144``)
    * - ``rst_n``
      - in
      -
@@ -739,3 +740,26 @@ Ordering where requests meet
        starts, so code writes after the reset are refused until then.
    * - Drain and a new interval
      - Independent. An interval that finds no free buffer is dropped.
+
+Speed grade quenda_corr_f144
+----------------------------
+
+``quenda_corr_f144`` has the ports, registers and function of ``quenda_corr``
+at 48 lanes, with ``clk`` at 144 MHz (six cycles a sample at 24 MS/s), and
+``ID`` reads 0x51430630 as on release 1.6. What differs at the ports:
+
+- The first beat of a profile comes at most 444 cycles after the interval's
+  last sample, against 442, within the same limit of 460.
+- ``m_axis_tvalid`` and the stream's data come from flops at the pins, and a
+  beat offered keeps to the rules of `Profile stream`_. ``PROFILE_BUSY``
+  stays set until the handshake of the last beat at the pins, as above.
+- The samples are taken one cycle later than on ``quenda_corr``, while
+  ``START`` and ``STOP`` reach the core at the same edge. A sample presented in
+  the cycle that ends at the edge accepting a ``START`` is chip 0 on the grade
+  and is not taken on ``quenda_corr``. A ``STOP`` that reaches the core one
+  cycle after an interval's last sample was presented ends the run after that
+  interval on the grade and after the next one on ``quenda_corr``. Both
+  commands cross from ``ring_clk`` with a cycle of uncertainty on either block,
+  and firmware that starts the samples after it has seen ``RUNNING``, as
+  required above, sees no difference.
+

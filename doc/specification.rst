@@ -1296,9 +1296,10 @@ Setup is timed at the slow corner and hold at the fast and the slow corner,
 with the OCV and uncertainties of `Timing`_. The grade keeps +0.33 ns of setup
 slack in ``func`` and ``mbist`` at the slow corner (4.8% of the period) and
 0.05 ns of hold slack beyond the uncertainty at both corners (`Hold margin`_).
-No layout of the grade has been made yet. The figures below are taken from the
-Liberty of the macros and cells and from the RTL, and they leave wire, clock
-tree and logic delays as budgets.
+The budget below is taken from the Liberty of the macros and cells and from
+the RTL (``make DESIGN=quenda_corr_f144 liberty-budget``), and it leaves wire,
+clock tree and logic delays open. The figures of the layout follow it, from
+the trial (run f144-t01) and the first full pass (run f144-r10).
 
 Macro timing
 ~~~~~~~~~~~~
@@ -1611,24 +1612,292 @@ Early accumulator clock
 The grade clocks the eight accumulator macros early from a short branch of the
 clock tree, with all four clock pins of each macro (``A_CLK``, ``B_CLK``,
 ``A_BIST_CLK`` and ``B_BIST_CLK``) on that branch, and balances the registers'
-tree later. The advance is 1.061 ns at the slow corner against the macro's
-capture registers, which the tree balances to the registers' mean, and about
-0.57 ns at the fast corner. That is the figure for ``SRAM_CLOCK_ADVANCE`` of
-the 512x32, where release 1.6 used 0.30 ns. The code and sample macros keep
-their 0.75 ns, which already leaves their reads 1.17 ns over the margin.
+tree later. The read alone needs 1.061 ns at the slow corner, counting no wire
+from ``A_DOUT`` to the capture flop. On the routed wires of run f144-r09 an
+advance of 1.10 ns left the reads at +0.10 ns, 0.23 ns short of the margin, so
+the grade aims at 1.40 ns (``MACRO_BRANCH_ADVANCE``). The code and sample
+macros keep release 1.6's aim of 0.75 ns (``SRAM_CLOCK_ADVANCE``), which
+leaves their reads over 1 ns above the margin.
 
 The advance is paid for in OCV in three places:
 
-- Of the 1.061 ns, the read gains 1.008 ns at the early derate, and the write
-  into the macro loses 1.114 ns at the late one.
-- The registers' branch is longer than the macro branch by the advance. At
-  0.93 ns for the macro branch the registers are clocked about 2.0 ns after
-  the port, against a mean of 1.75 ns in release 1.6. Where that delay lies
-  below the common point of a path (across the die, through the BIST
-  broadcast and on the ports against the reference register), it costs
-  0.10 ns for each ns, about 0.20 ns at 2.0 ns.
+- Of the advance, the read gains 0.95 of it at the early derate, and the paths
+  into the macro lose 1.05 of it at the late one. The registered write leaves
+  those paths a register and a wire to the pins, and they keep over 1.5 ns.
+- The registers' branch is longer than the macro branch by the advance. Where
+  that delay lies below the common point of a path (across the die, through
+  the BIST broadcast and on the ports against the reference register), it
+  costs 0.10 ns for each ns.
 - The paths out of the accumulators lose 1.05 times the fast advance of hold,
-  0.60 ns, which their 2.4 ns read covers.
+  which their 2.4 ns read at the fast corner covers.
 
-A shorter macro branch lowers the advance by 0.105 ns for each ns that it is
-shortened, and the registers' insertion delay and its OCV with it.
+The branch is built after the registers' tree by the clock tree stage
+(``flow/macro_branch.tcl``): the macros' clock pins are taken off the clock
+before the tree is built, and afterwards fed by a trunk of ``sg13g2_buf_16``
+repeaters every 350 um from the ``clk`` pin along the code channel, the
+corridor and the west column's row gap to the column gap, a buffer for each
+column between its pairs, and a leaf in each pair's channel between the
+clock pins of its two macros. Buffers at the root of the registers' tree then
+hold it back until the mean advance reaches the aim within 0.05 ns, and a
+leaf that comes out earlier gets buffers of its own. In run f144-r10 ten root
+stages gave a mean of +1.379 ns at the tree. The macro clock report
+(``make DESIGN=quenda_corr_f144 macro-clocks``, with ``MACRO_STAGE=place`` or
+``cts`` for the earlier databases) gives on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros (run f144-r10, final, extracted)
+     - Advance slow / fast (ns)
+     - Setup in / out, slow (ns)
+     - Hold in / out, fast (ns)
+   * - Accumulators, eight
+     - +1.398 to +1.442 / +0.627 to +0.652
+     - +1.526 or more / +0.567 or more
+     - +0.258 or more / +1.425 or more
+   * - Code pair
+     - +0.999 and +1.023 / +0.482 and +0.486
+     - +0.960 or more / +0.971 or more
+     - +0.284 or more / +1.243 or more
+   * - Sample pair
+     - +0.844 and +0.695 / +0.426 and +0.309
+     - +2.941 or more / +1.426 or more
+     - +0.070 or more / +1.314 or more
+
+The macro report counts each macro's setup and hold without the 0.05 and
+0.25 ns uncertainties of sign-off, and its reads (setup out) end at the
+capture flops beside the pins.
+
+Speed options
+~~~~~~~~~~~~~
+
+Each change for speed is a parameter of ``quenda_corr`` whose default 0 gives
+release 1.6's logic. The grade's wrapper sets all four; ``quenda_corr`` and
+``quenda_corr_l64`` keep the defaults, and their synthesized netlists are
+byte for byte those of release 1.6's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 26 20
+
+   * - Parameter
+     - Paths it serves (trial f144-t01, placed / after the tree)
+     - Registers and cells
+     - Latency
+   * - ``STREAM_SLICE``
+     - ``m_axis_tready`` into the drain's pop, occupancy counters, FIFO slot
+       selects and clock gate, -0.199 / -0.028 ns. A two-entry register slice
+       (output and skid register) at the east pins, whose load enables are
+       the only loads of ``m_axis_tready``; the drain sees the slice's
+       registered room, and ``PROFILE_BUSY`` stays set while the slice holds
+       a beat
+     - 136 flip-flops, +712 cells
+     - +1 cycle to the first beat
+   * - ``ADC_VALID_REGISTER``
+     - ``adc_valid`` into the sample input's take, accept and counter logic
+       (+0.295 / +0.237 ns); registered with ``adc_i`` and ``adc_q``, so that
+       the samples reach the counters from flops
+     - 25 flip-flops, +182 cells
+     - +1 cycle
+   * - ``ACCUMULATOR_WRITE_REGISTER``
+     - the accumulate loop from the captured read through the add to
+       ``B_DIN`` (+0.510 / +0.188 ns with the macro 1.11 ns early). The sum,
+       address and enables are registered beside the macros and written one
+       cycle later, so the add has a whole cycle and the macro can take the
+       early clock
+     - 164 flip-flops and 4 clock gates, +452 cells
+     - none (the drain starts from the same freeze)
+   * - ``MBIST_RESULT_REGISTER``
+     - ``mbist_fail``, the fail map's OR to the south pin (-0.209 / +0.024 ns;
+       +0.273 ns on the routed wires of run f144-r09). The pin comes from a
+       flop that takes the OR at the edge that raises ``mbist_done``
+     - 1 flip-flop
+     - none
+
+The BIST compare already starts from the capture registers of the read data in
+release 1.6 (every compare of the twelve macros reads its wrapper's capture
+register), so no option was added for it. No broadcast or lane path failed in
+the trial (+0.583 / +0.432 ns), so no register stage was added to the
+broadcast. With the four options synthesis gives 32,290 cells (1,831 buffers,
+10 ties, 7,235 registers, 12 macros), against release 1.6's RTL's 31,480 at
+6.944 ns and the plan's 33,000, which stands. Run f144-r10 places 40,261
+instances and holds 41,869 on the final layout besides fill, against the
+plan's 42,000. The lane count stays 48.
+
+The options are checked by assertions in the RTL, each of which fails on its
+planted fault (``make DESIGN=quenda_corr_f144 f144-assertions-bad``): no
+accumulator read meets a registered write in flight to the same word
+(``read_meets_write_in_flight``), and the slice holds a stalled beat, fills
+its skid only under a stall, takes a beat only with room and passes beats in
+order (``slice_beat_held``, ``slice_skid_when_stalled``,
+``slice_enter_with_room``, ``slice_beat_order``).
+
+With ``ADC_VALID_REGISTER`` the sample input sees each sample one cycle later
+than release 1.6, while ``START`` and ``STOP`` reach it at the same edge, so a
+sample that is presented in the cycle that ends at the edge accepting a
+``START``, or one cycle before a ``STOP`` reaches the core, falls one sample
+differently from release 1.6 (design review, F1-7 and F1-8; interface
+specification, Speed grade quenda_corr_f144). Both commands cross from the ring
+clock, so their edge is not fixed against the samples to better than a cycle
+on either grade.
+
+Latency of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Counted as in `Latency`_, from the edge that takes the last sample into the
+input register (now the register that ``ADC_VALID_REGISTER`` adds) to the edge
+that takes the first beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Running total
+   * - Input register of ``adc_valid``, ``adc_i`` and ``adc_q``
+     - 1
+     - 1
+   * - Last write into the sample buffer, first read of the replay requested
+     - 1
+     - 2
+   * - Six replays
+     - 384
+     - 386
+   * - Read capture, broadcast and lane add of the last step
+     - 3
+     - 389
+   * - Shadow load and 47 shifts
+     - 48
+     - 437
+   * - Registered read, add and write of the last bin, and the drain's start
+     - 2
+     - 439
+   * - Drain read, read capture and output register
+     - 3
+     - 442
+   * - Stream slice's output register
+     - 1
+     - 443
+   * - First beat taken
+     - 1
+     - 444
+
+The registered write of the last bin lands one cycle after the drain's first
+read, at another bin, so it adds no cycle to the first beat; the assertion
+``read_meets_write_in_flight`` guards that order. The bench measures 444
+cycles, against the limit of 460.
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the keep-out, the signal pins (shape, edge and order) and the
+five taps of each rail are release 1.6's (die 2,553.12 x 1,606.50 um), and
+the macros keep release 1.6's arrangement with three moves, so that no tap
+stands over a macro (none within 150 um of the edge under a tap,
+``TAP_CLEARANCE``):
+
+- The east accumulator column stands 150 um off the south edge, clear of the
+  south tap at three quarters of the width; the west column stays on it. The
+  two columns' row gaps then lie 150 um apart, and the column gap is 100 um
+  wide for the wires between them. The east edge channel is 70 um wide, for
+  the stream pins' wires, which face the east column's south pair and rise
+  to the row gaps.
+- The code pair moves 405 um east along the north edge, between the taps at a
+  sixth and at half the width.
+- The sample pair stays where release 1.6 has it, its channel facing the
+  ``clk``, ``rst_n`` and ``adc_*`` pins; the input register stands at its west
+  end.
+
+Each tap is release 1.6's 10 um square on TopMetal1 over a bar along the die's
+edge across three straps of its rail, which runs away from the other rail's
+tap; the other rail's straps stop short of the bar. The runs that led to this
+floorplan are in ``runs/f144_r01_r09_floorplan.rst``.
+
+The lane array is left to the placer, as in release 1.6. The derivative's
+lane rows serve a 64-lane array on an outline of its own, and the grade's
+floorplan routed with the free array; the rows were not tried at this
+outline.
+
+The grade fills more of release 1.6's outline than the 52% starting
+utilization by which the requirements size an outline, since it is a drop-in
+at 1.6's outline with 1.6's cells, the speed options and the repair of a
+shorter period. The floorplan check holds the grade to its own planned figure,
+55% +/- 2 at placement (``PLANNED_UTILIZATION``), and its starting
+utilization after scan insertion, 52.61%, to 52% +/- 2. Run f144-r10 places
+54.56% (770,113 um2 of cells and 1,407,158 um2 of macros over the core less
+the keep-out), 0.56 points above the band of 52% +/- 2 that
+``quenda_corr`` keeps; the departure is listed here (design review, DR-19).
+
+Power and grid of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is designed for 130 mW (``GRID_DESIGN_MW``), over the about 127 mW
+of the plan's workload at 1.25 times. On the clock-tree database of run
+f144-r10, with the workload's activity on its netlist and the typical corner
+in the flow's power engine (``make DESIGN=quenda_corr_f144 tree-power``), the
+workload draws 83.69 mW, split by unit as follows, and at 130 mW the drop and
+the current density stay within their limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - mW at the workload
+     - Share
+   * - Accumulator memories
+     - 34.94
+     - 41.8%
+   * - Lane array
+     - 22.56
+     - 27.0%
+   * - Clock network
+     - 12.46
+     - 14.9%
+   * - Sample input and buffer
+     - 5.09
+     - 6.1%
+   * - Replay sequencer
+     - 2.59
+     - 3.1%
+   * - Code store and window
+     - 2.08
+     - 2.5%
+   * - Accumulate loops
+     - 1.91
+     - 2.3%
+   * - Profile drain
+     - 0.83
+     - 1.0%
+   * - Stream slice
+     - 0.58
+     - 0.7%
+   * - The rest
+     - 0.65
+     - 0.8%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 130 mW, clock-tree database
+     - Worst
+     - Limit
+   * - Static drop, VDD / VSS
+     - 0.84% / 0.94%
+     - 2%
+   * - Current density, worst layer (Metal5, VSS)
+     - 35.8%
+     - 70%
+   * - Current density on Metal4 (macro supply pins)
+     - 2.1%
+     - 70%
+   * - Current density on TopMetal1
+     - 13.3%
+     - 70%
+
+Release 1.6's worst segment, 63.5% on a macro's Metal4 supply pin under the
+north-west tap, is gone with the code pair moved from under that tap. The
+sign-off figures of the grade's power, drop, current density and the current
+that each tap carries are in the run record of f144-r10 and the integration
+notes; sign-off's power engine adds the Liberty default clock-pin table on top
+of the conditional ones of the scan flops (``runs/power_reconciliation.rst``),
+so its figure lies above the flow's.
