@@ -1,5 +1,8 @@
 THREADS ?= 8
 BUILD_DIR ?= build
+# The sign-off command runs make of its own for its benches; it must not inherit the job server of
+# a parallel make, on which its builds stood until they failed.
+SIGNOFF := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 export FLOW_DIR := $(BUILD_DIR)/flow
 export THREADS
 
@@ -517,7 +520,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: layout $(if $(NEW_LAYOUT),frozen-start,base)
 	@echo "sign-off, log in $(FLOW_DIR)/so_full.log"
-	@signoff run signoff/$(DESIGN_NAME).toml --out $(FLOW_DIR)/so_full $(SIGNOFF_FLAGS) > $(FLOW_DIR)/so_full.log 2>&1; \
+	@$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --out $(FLOW_DIR)/so_full $(SIGNOFF_FLAGS) > $(FLOW_DIR)/so_full.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(FLOW_DIR)/so_full.log || tail -n 30 $(FLOW_DIR)/so_full.log; \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
@@ -712,7 +715,7 @@ EARLY_DIR := $(FLOW_DIR)/early
 
 early: $(PLACE_DEF)
 	@echo "early sign-off, log in $(EARLY_DIR).log"
-	@signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE_DEF) --out $(EARLY_DIR) > $(EARLY_DIR).log 2>&1; \
+	@$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --early $(PLACE_DEF) --out $(EARLY_DIR) > $(EARLY_DIR).log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|N/A|SIGNOFF)" $(EARLY_DIR).log || tail -n 30 $(EARLY_DIR).log; exit $$status
 
 # what CI runs: the flow through placement, its checks and their planted faults, and equivalence
@@ -781,7 +784,7 @@ include flow/budget.mk
 FUNCTION_DIR := $(if $(filter quenda_corr,$(DESIGN)),$(BUILD_DIR)/signoff/function,$(BUILD_DIR)/$(DESIGN)/signoff/function)
 
 signoff-function:
-	@signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
+	@$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
 
 # what CI runs for the derivative: its four-state reset check, the idle value of ring_out_data on
 # its planted fault, the code loaded after a ring reset on its RTL, on release 2.0's and on a planted

@@ -369,6 +369,126 @@ runs build an export of committed RTL (``RTL_DIR``), never the work tree.
      - 0
      - 909,577 (sign-off, 49,555 cells)
      - 922fea2
+   * - f144-t01
+     - quenda_corr_f144 with every speed option at 0 (release 1.6's RTL at 6.944 ns), trial
+     - clock tree (floorplan of f144-r09)
+     - -0.538 placed, +0.024 after the tree
+     - 
+     - +0.001 (fast, after the tree)
+     - 
+     - 
+     - 
+     - 6046e0f, wrapper without options
+   * - f144-p01
+     - quenda_corr_f144 with every speed option at 0
+     - global route
+     - +0.238
+     - 0
+     - +0.004
+     - 182
+     - 
+     - 
+     - 201d155
+   * - f144-p02
+     - the same
+     - global route
+     - +0.120
+     - 0
+     - +0.007
+     - 39
+     - 
+     - 
+     - 0de26a7
+   * - f144-r01
+     - quenda_corr_f144 with the speed options of a2a71c8
+     - global route
+     - +0.083
+     - 0
+     - +0.017
+     - 48
+     - 
+     - 
+     - 78211b4
+   * - f144-r02
+     - the same
+     - global route
+     - +0.252
+     - 0
+     - +0.043
+     - 312
+     - 
+     - 
+     - 5b5b50d
+   * - f144-r03
+     - the same
+     - global route
+     - +0.092
+     - 0
+     - +0.008
+     - 1
+     - 
+     - 
+     - a068d7a
+   * - f144-r04
+     - the same
+     - global route
+     - +0.117
+     - 0
+     - +0.037
+     - 2
+     - 
+     - 
+     - a068d7a
+   * - f144-r05
+     - the same
+     - global route
+     - +0.102
+     - 0
+     - +0.003
+     - 2
+     - 
+     - 
+     - a068d7a
+   * - f144-r06
+     - the same
+     - global route
+     - +0.084
+     - 0
+     - +0.038
+     - 3
+     - 
+     - 
+     - a068d7a
+   * - f144-r07
+     - the same
+     - global route
+     - +0.092
+     - 0
+     - +0.060
+     - 2
+     - 
+     - 
+     - a068d7a
+   * - f144-r08
+     - the same, with 3da4eda's assertions
+     - detailed route
+     - +0.099 (flow, extracted)
+     - 0
+     - -0.032 (before recovery)
+     - 2
+     - 3
+     - 
+     - a068d7a
+   * - f144-r09
+     - the same
+     - GDS
+     - +0.100 (flow, extracted)
+     - 0
+     - +0.061 (flow, extracted)
+     - 2
+     - 0
+     - 
+     - 6046e0f
 
 Records
 -------

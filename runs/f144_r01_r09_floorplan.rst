@@ -8,8 +8,9 @@ under the south tap at three quarters, and both under the 150 um clearance that
 the floorplan check holds for the grade (``TAP_CLEARANCE``). These runs found a
 floorplan that clears the taps and routes, each judged at global route, and
 took the first to the GDS. Runs p01 and p02 built release 1.6's RTL, the rest
-the RTL with the speed options. Each ran in the working checkout with the
-settings of the commit named, which took in the change once it was judged.
+the RTL with the speed options. Each ran in the working checkout, and the
+change it judged was committed after it (p01 in 201d155, p02 in 0de26a7, r01
+in 78211b4, r02 in 5b5b50d, r03 to r08 in a068d7a, r09 in 6046e0f).
 
 .. list-table::
    :header-rows: 1
@@ -19,14 +20,15 @@ settings of the commit named, which took in the change once it was judged.
      - Overflow at global route
      - Setup at global route (func, slow)
    * - p01
-     - accumulator block 150 um off the south edge, northwest pairs 150 um off
-       the north edge, 35 um east edge channel
-     - 182 edges: 87 at the mouth of the northwest pairs' corridor, 95 in the
-       east edge channel (the stream pins' wires beside the raised block)
+     - accumulator block 150 um off the south edge; northwest pairs 256 um off
+       the north edge with the sample pair on top; 35 um east edge channel
+     - 182 edges: 87 at the code channel's east mouth, which faced the lanes,
+       95 in the east edge channel (the stream pins' wires beside the raised
+       block)
      - +0.238
    * - p02
-     - northwest pairs 256 um off the north edge, code channel facing the clk
-       and adc pins; 70 um east edge channel
+     - the code pair on top again, its channel facing the clk and adc pins;
+       70 um east edge channel
      - 39 edges, at the code channel's east mouth and the pair's north-east
        corner (the funnel and the code writes)
      - +0.120
