@@ -127,14 +127,14 @@ tap-currents:
 	@python3 scripts/tap_currents.py --ir-dir $(TAP_IR_DIR) --taps $(TAP_REPORT_TAPS) \
 	  --power-mw $(call tap_power,$(TAP_POWER_REPORT)) > $(TAP_CURRENTS); status=$$?; cat $(TAP_CURRENTS); exit $$status
 
-# the same with one VDD tap moved 50 um along its edge, where no strap's end lies, which must fail
+# the same with one VDD tap moved 300 um into the die, onto its strap, which must fail
 tap-currents-bad:
 	@mkdir -p $(REPORTS_DIR)
-	@awk '$$1 == "VDD" && !done {$$3 += 50; $$5 += 50; done = 1} {print}' $(TAP_REPORT_TAPS) > $(REPORTS_DIR)/moved_taps.txt
+	@awk '$$1 == "VDD" && !done {$$4 -= 300; $$6 -= 300; done = 1} {print}' $(TAP_REPORT_TAPS) > $(REPORTS_DIR)/moved_taps.txt
 	@! cmp -s $(TAP_REPORT_TAPS) $(REPORTS_DIR)/moved_taps.txt || { echo "tap-currents-bad: no tap was moved"; exit 1; }
 	@if python3 scripts/tap_currents.py --ir-dir $(TAP_IR_DIR) --taps $(REPORTS_DIR)/moved_taps.txt \
 	  --power-mw $(call tap_power,$(TAP_POWER_REPORT)) > $(REPORTS_DIR)/tap_currents_bad.txt; then \
 	  echo "tap-currents-bad: a moved tap passed"; exit 1; fi
-	@grep "^FAIL tap currents: no current leaves the VDD tap" $(REPORTS_DIR)/tap_currents_bad.txt \
+	@grep "^FAIL tap currents: the VDD taps carry" $(REPORTS_DIR)/tap_currents_bad.txt \
 	  || { cat $(REPORTS_DIR)/tap_currents_bad.txt; echo "tap-currents-bad: failed for another reason"; exit 1; }
 	@echo "tap-currents-bad: the moved tap was refused"

@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.05, help="share by which the taps' sum may differ")
     args = parser.parse_args()
 
+    # a tap's current is what leaves its pad: every segment of the solved grid with one node on the
+    # pad and the other off it, along TopMetal1 or down a via
     taps = []
     for line in open(args.taps):
         words = line.split()
@@ -22,15 +24,25 @@ def main():
             sys.exit(f"FAIL tap currents: unreadable tap line '{line.strip()}'")
         net, edge = words[:2]
         x0, y0, x1, y1 = (float(word) for word in words[2:])
-        taps.append((net, edge, (x0 + x1) / 2, (y0 + y1) / 2))
+        taps.append((net, edge, (x0, y0, x1, y1)))
 
     expected = args.power_mw / args.supply
     failed = False
     print(f"tap currents at {args.power_mw:.2f} mW and at {args.scale:g} times, {args.supply} V supply")
     for net in ("VDD", "VSS"):
-        points = {(round(x, 2), round(y, 2)): 0.0 for tap_net, _, x, y in taps if tap_net == net}
-        if not points:
+        pads = [(edge, box) for tap_net, edge, box in taps if tap_net == net]
+        if not pads:
             sys.exit(f"FAIL tap currents: no {net} tap in {args.taps}")
+        currents = [0.0] * len(pads)
+
+        def pad_of(layer, x, y):
+            if layer != "TopMetal1":
+                return None
+            for index, (_, (x0, y0, x1, y1)) in enumerate(pads):
+                if x0 - 1e-3 <= x <= x1 + 1e-3 and y0 - 1e-3 <= y <= y1 + 1e-3:
+                    return index
+            return None
+
         rows = 0
         with open(f"{args.ir_dir}/{net}.current.csv") as handle:
             reader = csv.reader(handle)
@@ -39,15 +51,15 @@ def main():
                 rows += 1
                 if len(row) != 7:
                     sys.exit(f"FAIL tap currents: unreadable row {rows + 1} of {net}.current.csv")
-                if row[0] != "TopMetal1" or row[3] != "TopMetal1":
-                    continue
-                for x, y in ((row[1], row[2]), (row[4], row[5])):
-                    key = (round(float(x), 2), round(float(y), 2))
-                    if key in points:
-                        points[key] += abs(float(row[6]))
-        total = 1e3 * sum(points.values())
-        for (x, y), amperes in sorted(points.items()):
-            edge = next(edge for tap_net, edge, tx, ty in taps if tap_net == net and (round(tx, 2), round(ty, 2)) == (x, y))
+                first = pad_of(row[0], float(row[1]), float(row[2]))
+                second = pad_of(row[3], float(row[4]), float(row[5]))
+                if first != second:
+                    for index in (first, second):
+                        if index is not None:
+                            currents[index] += abs(float(row[6]))
+        total = 1e3 * sum(currents)
+        for (edge, (x0, y0, x1, y1)), amperes in sorted(zip(pads, currents), key=lambda item: item[0][1][0]):
+            x = (x0 + x1) / 2
             milliamperes = 1e3 * amperes
             print(f"{net} {edge:<5} x {x:8.2f}  {milliamperes:7.2f} mA  {args.scale * milliamperes:7.2f} mA"
                   f"  {100.0 * milliamperes / total if total else 0.0:5.1f}%")
