@@ -1046,6 +1046,42 @@ What each view leaves out
        the clock arrival calculation, which is replaced by the reference
        register of each clock
 
+Speed grade quenda_corr_f144
+----------------------------
+
+``quenda_corr_f144`` is ``quenda_corr`` at 48 lanes with ``clk`` at 144 MHz
+(6.944 ns), a drop-in for release 1.6 in the SoC. Its top module instantiates
+``quenda_corr`` with the speed options of the design specification (Speed
+grade quenda_corr_f144) as ``u_corr``, so every hierarchical name in its views
+carries that prefix. Its layout is new, inside release 1.6's outline.
+
+What stays as release 1.6 has it, so that the SoC's floorplan and TopMetal2
+grid do not change: the die (2,553.12 x 1,606.50 um), the keep-out, the
+layers, the 137 signal pins with their layer, shape, place and order on each
+edge, and the five tap pads of each rail on TopMetal1 at the same places
+(``make drop-in`` compares the final DEF with release 1.6's). The register
+map, ``ID`` (0x51430630), the ring clock at 25 MHz, scan shift at 25 MHz, the
+memory BIST at the core clock, the modes and the absolute port budgets (3.7
+ns on the samples, 4.6 ns on the stream, 20 ns on the ring) are those of
+release 1.6.
+
+What differs for the SoC:
+
+- ``clk`` runs at 144 MHz in ``func`` and ``mbist``. The samples come every
+  sixth cycle, at 24 MS/s.
+- The first beat of a profile comes at most 444 cycles after the interval's
+  last sample (442 on release 1.6), within the same 460. The stream's
+  outputs come from the flops of a register slice at the east pins.
+- A sample presented in the cycle that ends at the edge accepting a
+  ``START`` is chip 0, where release 1.6 takes the next one; a ``STOP`` that
+  reaches the core one cycle after an interval's last sample was presented
+  ends the run after that interval. Firmware that starts the samples after it
+  has seen ``RUNNING`` sees no difference (interface specification, Speed
+  grade quenda_corr_f144).
+- The power is higher, and each tap carries more current into the SoC's
+  TopMetal2 grid, by the figures of the first full pass below.
+- The hand-off views (``make handoff``) are not yet written for the grade.
+
 Derivative quenda_corr_l64
 --------------------------
 
