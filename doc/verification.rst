@@ -2245,3 +2245,138 @@ Known weaknesses of these checks
   came back a little later than the design specification gives would not be
   seen.
 - Part 0 of ``code_after_ring_reset`` lands in interval 0 on every seed.
+
+Speed grade quenda_corr_f144
+----------------------------
+
+The grade is verified with the sign-off bench at its own period and with a
+bench of its own, both judged by the sign-off command, and with assertions in
+the RTL of its speed options. Results below are of the RTL of commit c582c1a,
+the grade's frozen RTL.
+
+Sign-off bench at 6.944 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``designs/quenda_corr_f144.json`` runs the locked bench with every entry of
+``quenda_corr``'s run list, and the sign-off command adds ``+period_ns=6.944``.
+``make DESIGN=quenda_corr_f144 bench-tree`` runs the same entries in the
+four-state simulator at that period; all twelve passed on seed 1, and on seeds
+1 and 2 on the grade's first three options. The bench measures 444 cycles from
+an interval's last sample to the first beat and six cycles a sample. In the
+sign-off run of f144-r10 the bench passed in Verilator on the RTL and the
+gate-level runs on the synthesized and the final netlists passed from three
+random starts and from all ones (24 of 24).
+
+The grade's own bench
+~~~~~~~~~~~~~~~~~~~~~
+
+``tb/quenda_corr_f144_tb.sv`` judges the grade by its ports, each beat of each
+profile checked against the profile computed from the samples sent (value,
+``tuser``, ``tlast``, order and count), with these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - What it drives
+   * - ``toggle``
+     - ``m_axis_tready`` toggling every cycle, in both phases
+   * - ``gaps``
+     - ready low for exactly one and two cycles at every beat index
+   * - ``ready_after_valid``
+     - ready falling in the cycle ``m_axis_tvalid`` rises and one or two
+       cycles after, for 1, 2, 3 or 8 cycles
+   * - ``stall_long``
+     - 2,000-cycle stalls before the first beat and at beats 0, 1, 2, 287,
+       288 and 575
+   * - ``random``
+     - random ready at 85, 60 and 40%, then random bursts
+   * - ``bist_in_flight``
+     - ``mbist_en`` at 29 points, from 0 to 300 cycles after an interval's
+       last sample and from 100 cycles before its first beat to that beat;
+       each test passes, and the next session's first interval is whole
+   * - ``reset_stalled``
+     - a core reset with beats 0 to 3, 287, 288 or 575 waiting under a stall;
+       no beat of the old profile appears and the next profile is whole
+   * - ``overrun_stalled``
+     - an overrun while beats wait; the stalled profile completes, the
+       abandoned interval sends nothing, and the restart is whole
+   * - ``ring_reset_stream``
+     - ``ring_rst_n`` pulses at five beat positions under random ready; the
+       stream is undisturbed
+
+The last three entries repeat the runs on seed 2. ``make DESIGN=quenda_corr_f144
+f144-bench`` runs all twelve in the four-state simulator (about 20 s), and
+``make f144-bench-bad`` passes only if the bench fails with its own message on
+a drain that repeats a beat after a stall (``gaps``: "which is beat 2 again")
+and on a slice that loses one in its skid (``gaps``: "so a beat was lost").
+A drain that takes a beat without ready in the cycle after ``m_axis_tvalid``
+rose is masked at the grade's pins by the slice, so it is not among the faults.
+
+The sign-off configuration names the bench under ``[[extra_bench]]``, so it
+counts for coverage and mutants, and not at a release.
+
+Assertions of the speed options
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 38 30
+
+   * - Assertion
+     - Property
+     - Planted fault that raises it
+   * - ``read_meets_write_in_flight``
+     - no accumulator read of a macro meets that macro's registered write in
+       flight to the same address
+     - ``f144_write_forwarding.patch`` (``workload``)
+   * - ``slice_beat_held``
+     - a beat that waits for ``m_axis_tready`` is not reloaded
+     - ``f144_slice_held_beat.patch`` (``stalls``)
+   * - ``slice_skid_when_stalled``
+     - the skid fills only while the output is stalled
+     - ``f144_slice_skid_unstalled.patch`` (``stalls``)
+   * - ``slice_enter_with_room``
+     - a beat enters only when the slice has room
+     - ``f144_slice_ready_pin.patch`` (``stalls``)
+   * - ``slice_beat_order``
+     - beats leave in order, none lost or repeated
+     - ``f144_slice_drop.patch`` (``stalls``)
+
+``make DESIGN=quenda_corr_f144 f144-assertions`` runs ``workload`` and
+``stalls`` of the sign-off bench with every assertion quiet, and
+``f144-assertions-bad`` passes only if each fault raises its own assertion.
+An assertion that the slice's waiting beat keeps its value a cycle later was
+dropped, since the bench ends the run on such a changed beat before it can
+fire, so no fault showed it.
+
+Review runs
+~~~~~~~~~~~
+
+``tests/f144_review_tb.sv`` runs ``quenda_corr`` with every option at 0 beside
+``quenda_corr_f144``, both from one RTL tree and driven from the same pins,
+and compares their profiles and status at each mode change of the design
+review's rows F1-1 to F1-12 (``make f144-review``, seeds 1 and 2;
+``f144-review-bad`` plants two faults, each of which fails its case). Faults
+common to both levels are invisible to this comparison, since both come from
+one tree.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+In the sign-off run of f144-r10, the locked bench and the grade's own bench
+reach 99.5% of the RTL's lines and 98.3% of its branches (by the design's own
+bench alone, which binds at a release). Of the mutants drawn, 29 of 30 over
+all modules and 20 of 20 in control logic are caught. The survivor, 20, holds
+``shadow_shift`` at 1 in the enable of the shadow chain's clock gate, which
+clocks the chain in idle cycles and changes only power, as mutant 19 of the
+derivative.
+
+Released levels
+~~~~~~~~~~~~~~~
+
+Every option defaults to release 1.6's logic. With the grade's RTL the
+synthesis netlists of ``quenda_corr`` and ``quenda_corr_l64`` are those of
+release 1.6's RTL byte for byte, ``signoff run --only equiv,rtl`` passes at
+r27 and l64-r06, and both levels' benches pass in CI.
