@@ -816,18 +816,19 @@ ci-f144:
 .PHONY: ci-main
 ci-main: model-test xcheck xcheck-bad sram-rule sram-rule-bad bist-start bist-start-bad bist-faults ci-flow ci-gates
 
-# The sign-off command's function checks of the levels, one after the other: three side by side
-# with the rest of CI took the bench builds past the command's time limit. The speed grade's bench
-# runs at 6.944 ns.
+# Two lanes, each one step after the other: three function checks side by side with the rest of CI
+# took the bench builds past the sign-off command's time limit. The function checks of quenda_corr
+# and the speed grade's bench at 6.944 ns in one lane, the levels' other parts and the derivative's
+# function checks in the other.
 .PHONY: ci-functions ci-levels
 ci-functions:
 	@$(MAKE) --no-print-directory DESIGN=quenda_corr signoff-function
-	@$(MAKE) --no-print-directory DESIGN=quenda_corr_l64 signoff-function
 	@$(MAKE) --no-print-directory DESIGN=quenda_corr_f144 signoff-bench
 
 ci-levels:
 	@$(MAKE) --no-print-directory ci-main
 	@$(MAKE) --no-print-directory ci-l64
+	@$(MAKE) --no-print-directory DESIGN=quenda_corr_l64 signoff-function
 	@$(MAKE) --no-print-directory ci-f144
 
 # what CI runs, the test command of the README: the function checks beside the rest, each level in

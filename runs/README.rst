@@ -489,6 +489,16 @@ runs build an export of committed RTL (``RTL_DIR``), never the work tree.
      - 0
      - 
      - 6046e0f
+   * - f144-r10
+     - quenda_corr_f144, the RTL of c582c1a (four speed options)
+     - GDS, whole sign-off (first full pass: frozen and record open)
+     - +0.419 (sign-off; +0.399 flow, extracted)
+     - 0
+     - +0.068 (sign-off and flow, extracted)
+     - 4
+     - 0
+     - 789,598 (sign-off, 41,857 cells)
+     - db9327e
 
 Records
 -------
@@ -552,6 +562,14 @@ Records
   against 110.89 mW, 71.03 against 82.41 mW), traced to the power engines' use of Liberty's default
   clock-pin power, with ``make power-compare``.
 
+- ``f144_t01_trial.rst``: run f144-t01, release 1.6's RTL at 6.944 ns on the speed grade's
+  floorplan, and its failing endpoints by path class at placement and after the clock tree.
+- ``f144_r01_r09_floorplan.rst``: runs f144-p01 to f144-r09, the speed grade's floorplan judged
+  at global route, its taps, and the first routed layout's classes under the margin.
+- ``f144_r10_first_pass.rst``: run f144-r10, the speed grade's first full pass: the flow's
+  stages, the whole sign-off run, timing by class, macro clocks, hold cells, tap currents and the
+  own checks.
+
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by ``signoff run
 --record``; a later run fails its ``record`` check when a figure moves by more than 2%, and the
 file is then written and committed again.
@@ -562,6 +580,8 @@ layers Metal2 to Metal5, supply wires and fill hidden, macros named), and
 marked in the colour of the release that last used them (1.4, 1.5, 1.6; ``make routed-image
 marked-image``). ``quenda_corr_l64_routed.png`` and ``quenda_corr_l64_marked.png`` are the same
 pictures of run l64-r06 (release 2.1), with its 15 spare cells in use.
+``quenda_corr_f144_routed.png`` and ``quenda_corr_f144_marked.png`` are those of run f144-r10,
+the speed grade's first full pass, with its 103 spare groups, none in use.
 
 r16 was built again from a clean checkout of commit 4619517 with ``make layout``, to GDS in
 5 min 40 s; its final DEF was the same file, byte for byte.
