@@ -469,7 +469,13 @@ whose twelve runs passed on seeds 1 and 2 on the speed grade's RTL with every
 assertion quiet. No case breaks a rule of the interface. Rows F1-7 and F1-8
 differ from release 1.6 at the pins by one sample, and F1-12 is a gap in the
 documents. Rows marked as settled by reasoning were not run. The runs are not
-yet part of the sign-off bench.
+yet part of the sign-off bench; CI runs them (``make ci-f144``). The
+equivalence of the options at 0 with release 1.6 was checked after this
+reading: both released levels synthesize to release 1.6's netlists byte for
+byte, and sign-off's ``equiv`` and ``rtl`` pass on their routed netlists. The
+fourth option, ``MBIST_RESULT_REGISTER``, came after this reading and was not
+part of it; the sign-off bench's BIST runs, the grade's ``bist_in_flight`` and
+the memory BIST on the final netlist with its planted faults cover it.
 
 .. list-table::
    :header-rows: 1
