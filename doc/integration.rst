@@ -1078,9 +1078,40 @@ What differs for the SoC:
   ends the run after that interval. Firmware that starts the samples after it
   has seen ``RUNNING`` sees no difference (interface specification, Speed
   grade quenda_corr_f144).
-- The power is higher, and each tap carries more current into the SoC's
-  TopMetal2 grid, by the figures of the first full pass below.
+- The power is higher: 101.90 mW at the workload in the sign-off run of the
+  first full pass (run f144-r10), against release 1.6's 82.42 mW. Each tap
+  carries the current of the table below into the SoC's TopMetal2 grid, from
+  the sign-off run's static IR analysis (``make DESIGN=quenda_corr_f144
+  tap-currents``); the rails carry 23.6% more than release 1.6's in all.
 - The hand-off views (``make handoff``) are not yet written for the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap (pad middle on the die's edge)
+     - VDD at the workload / at 1.25 times (mA)
+     - VSS at the workload / at 1.25 times (mA)
+     - Release 1.6, VDD / VSS at the workload (mA)
+   * - North, VDD x 429.60, VSS x 404.60
+     - 23.89 / 29.86
+     - 17.42 / 21.77
+     - 20.60 / 18.92
+   * - North, VDD x 1279.60, VSS x 1254.60
+     - 16.30 / 20.37
+     - 22.38 / 27.97
+     - 12.90 / 14.64
+   * - North, VDD x 2129.60, VSS x 2104.60
+     - 11.99 / 14.99
+     - 13.31 / 16.63
+     - 8.83 / 10.31
+   * - South, VDD x 629.60, VSS x 654.60
+     - 19.51 / 24.38
+     - 18.68 / 23.35
+     - 13.52 / 13.74
+   * - South, VDD x 1929.60, VSS x 1904.60
+     - 13.23 / 16.53
+     - 13.13 / 16.41
+     - 12.82 / 11.08
 
 Derivative quenda_corr_l64
 --------------------------
