@@ -1818,9 +1818,32 @@ tap; the other rail's straps stop short of the bar. The runs that led to this
 floorplan are in ``runs/f144_r01_r09_floorplan.rst``.
 
 The lane array is left to the placer, as in release 1.6. The derivative's
-lane rows serve a 64-lane array on an outline of its own, and the grade's
-floorplan routed with the free array; the rows were not tried at this
-outline.
+designed structure (48 lane boxes in six rows of eight in shadow-chain order
+with a broadcast spine, ``LANE_PLACEMENT=rows``) was placed on the grade's
+floorplan beside the free array, both from the RTL of run f144-r10 at four
+threads (``make DESIGN=quenda_corr_f144 lane-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Wire (HPWL, um)
+     - Lane wire (um)
+     - Repair cells
+     - Worst into / out of the lanes (ns)
+   * - Free cluster
+     - 1,965,266
+     - 260,399
+     - 5,144
+     - +0.210 / +0.427
+   * - Lane rows
+     - 2,358,616
+     - 415,619
+     - 5,095
+     - +0.028 / +0.322
+
+The rows cost 20% more wire, 60% more within the lanes, and 0.18 ns into the
+lanes, for 49 fewer repair cells, so the grade keeps the free cluster.
 
 The grade fills more of release 1.6's outline than the 52% starting
 utilization by which the requirements size an outline, since it is a drop-in

@@ -155,3 +155,11 @@ in and passes), and ``record``, which wants rows of the grade in
 ``runs/signoff.csv`` that only a run with ``--record`` writes. The stream's
 ready path keeps +0.42 ns, 0.09 ns above the margin, as the closest class to
 it. The hand-off views of the grade are not written.
+
+The lane array was placed free. The derivative's lane rows, placed on the
+same floorplan from the same RTL in a scratch build at four threads, gave
+2,358,616 um of wire against 1,965,266, 415,619 um within the lanes against
+260,399, 5,095 repair cells against 5,144, and +0.028 ns into the lanes
+against +0.210 (``make DESIGN=quenda_corr_f144 lane-report``, with
+``LANE_PLACEMENT=rows`` and the derivative's lane settings), so the free
+cluster stays.

@@ -7,9 +7,7 @@
 # The synthesized netlist names only the registers of a lane, so each lane takes the logic in the
 # input cone of its registers that no other lane's registers reach; shared logic, such as the
 # broadcast's buffers, stays free.
-set lanes 64
 set lane_columns 8
-set lane_rows [expr {$lanes / $lane_columns}]
 set spine_width $::env(LANE_SPINE_WIDTH)
 
 # the lane area: west of the accumulator block, north of the keep-out, south of the sample pair and
@@ -33,6 +31,10 @@ foreach inst [$block getInsts] {
     dict set lane_of [$inst getName] window
   }
 }
+
+# the lane count of the netlist, eight lanes a row
+set lanes [expr {[tcl::mathfunc::max {*}[lsearch -all -inline -not [dict values $lane_of] window]] + 1}]
+set lane_rows [expr {$lanes / $lane_columns}]
 
 proc is_register {inst} {
   string match sg13g2_*df* [[$inst getMaster] getName]
