@@ -491,7 +491,7 @@ runs build an export of committed RTL (``RTL_DIR``), never the work tree.
      - 6046e0f
    * - f144-r10
      - quenda_corr_f144, the RTL of c582c1a (four speed options)
-     - GDS, whole sign-off (first full pass: frozen and record open)
+     - GDS, whole sign-off and its record run (SIGNOFF OPEN: frozen, a 'tool:' row)
      - +0.419 (sign-off; +0.399 flow, extracted)
      - 0
      - +0.068 (sign-off and flow, extracted)

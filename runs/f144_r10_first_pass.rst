@@ -148,11 +148,21 @@ fail map 0) with its stuck-at-0 and address faults, the four-state reset
 check, the current density check, and the drop-in check against release 1.6's
 final DEF (die, 139 pins with layer, shape and place, pin order).
 
-Open after this pass, each listed in ``tb/pending`` under the grade's row:
-``frozen``, which elaborates the start layout under the grade's own top name
-and so can't read release 1.6's DEF (a 'tool:' row; ``make drop-in`` stands
-in and passes), and ``record``, which wants rows of the grade in
-``runs/signoff.csv`` that only a run with ``--record`` writes. The stream's
+The second failure, ``record``, wanted rows of the grade in
+``runs/signoff.csv``, which only a run with ``--record`` writes. ``make
+DESIGN=quenda_corr_f144 signoff SIGNOFF_FLAGS=--record`` at commit dfe6984, on
+the same layout (final DEF b5ee82f4 by sha256; the flow's stages were up to
+date), wrote them with the same figures and ended::
+
+   PASS  drc          3 of 3 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  faults       8 of 8 items passed
+   SIGNOFF OPEN quenda_corr_f144 (not signed off): 30 passed; open: frozen; not applicable: rebuilt, levels, record
+
+The own checks passed again after it. Open after this pass is ``frozen``,
+listed in ``tb/pending`` under the grade's row as a 'tool:' row: the check
+elaborates the start layout under the grade's own top name and so can't read
+release 1.6's DEF; ``make drop-in`` stands in and passes. The stream's
 ready path keeps +0.42 ns, 0.09 ns above the margin, as the closest class to
 it. The hand-off views of the grade are not written.
 
