@@ -48,7 +48,7 @@
       "+test=core_reset,drain_stop,stop_wait,stop_single,swap_hold_core_reset,swap_hold_stop,core_reset:2,drain_stop:2,stop_wait:2,stop_single:2",
       "+test=ring_reset,commit_ring_reset,code_after_ring_reset,swap_reset,ring_reset:2,commit_ring_reset:2,code_after_ring_reset:2,swap_reset:2",
       "+test=bist,swap_hold_bist,bist:2",
-      "+test=overrun,swap_overrun,swap_hold_overrun,overrun:2,swap_overrun:2",
+      "+test=overrun,swap_overrun,swap_hold_overrun,overrun_last_group,overrun:2,swap_overrun:2",
       "+test=hadamard,hadamard:2",
       "+test=long_range,commit_at_start_kept,commit_at_start_swap,long_range:2,commit_at_start_kept:2,commit_at_start_swap:2",
       "+test=model_case,workload:2"

@@ -349,7 +349,9 @@ module replay_sequencer #(
     chosen.use_commit = commit_free;
   end
 
-  assign continue_interval = enter_last_group && !replay.last && !next_valid;
+  // An overrun in the cycle that would choose the next segment of the interval gives that interval up:
+  // its continuation is not chosen, as no context is chosen in a cycle of discard_next.
+  assign continue_interval = enter_last_group && !replay.last && !next_valid && !discard_next;
   assign choose = running && !next_valid && replay.last && (enter_last_group || start_choice_pending)
     && !start_segment && !discard_next && !clear;
   assign idle_take = commit_free && !running && !active && !next_valid && !have_segment && !start_choice_pending

@@ -3272,6 +3272,77 @@ module quenda_corr_tb;
     expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop");
   endtask
 
+  // An overrun whose sample meets the start of the last group of the replay of a segment that is
+  // not the last of its interval, while the next segment waits whole for its replay. The core must
+  // give up the interval at once: a commit written to the stopped core is taken, and the first
+  // profile after the next START is made of that run's samples alone. The window is one cycle wide,
+  // so the overrunning sample is swept over the cycles around that group start, one run each.
+  task automatic run_overrun_last_group();
+    Setting setting;
+    Setting after;
+    longint last_edge;
+    longint target;
+    int segment;
+    int offset;
+    bit [31:0] value;
+    realtime limit;
+    for (int step = 0; step < 14; step++) begin
+      if (step > 0) next_case();
+      setting = random_setting(256, 2);
+      setup_setting(setting);
+
+      // segments 0 to q at a sample every sixth cycle, q from 2 to 4 of the interval's 8
+      segment = 2 + random_below(3);
+      start_core((segment + 1) * 64);
+      wait_samples((segment + 1) * 64);
+      last_edge = sample_edge[(segment + 1) * 64 - 1];
+
+      // segment q+1 at a sample a cycle, once the replay of the buffer that it takes has ended
+      while (cycle < last_edge + 10) @(negedge clk);
+      spacing = 1;
+      samples_wanted = (segment + 2) * 64;
+      feeding = 1'b1;
+      wait_samples((segment + 2) * 64);
+
+      // the first sample of segment q+2 into the buffer of q, whose replay is in its fifth or sixth group
+      target = last_edge + 313 + step;
+      while (cycle < target - 1) @(negedge clk);
+      samples_wanted = (segment + 2) * 64 + 1;
+      feeding = 1'b1;
+      wait_samples((segment + 2) * 64 + 1);
+      offset = int'(sample_edge[(segment + 2) * 64] - last_edge);
+      spacing = 6;
+      junk = 1'b1;
+      wait_status(RUNNING, 32'h0, 60, "Overrun clears RUNNING");
+      expect_register(STICKY, OVERRUN, OVERRUN, "Overrun sets OVERRUN");
+      quiet(600);
+
+      // the stopped core takes a commit at once
+      after = random_setting(256, 2);
+      load_code(after);
+      write_config(after);
+      commit(1'b1);
+      limit = $realtime + 60.0 * RING_PERIOD;
+      forever begin
+        reg_read(STATUS, value);
+        if (!value[2]) begin
+          history[history.size() - 1].clear_seen = byte4_time;
+          break;
+        end
+        if ($realtime > limit)
+          fail($sformatf("STATUS reads 0x%03h 60 ring_clk cycles after a COMMIT to the core that an overrun stopped, COMMIT_PENDING set with RUNNING 0; the overrun sample came %0d cycles after the last sample of segment %0d, whose replay it met (Overrun; Commit and code swap: a core that is not running takes a commit at once)",
+                         value, offset, segment));
+      end
+
+      // the next run counts from chip 0 of its own first interval
+      clear_sticky();
+      junk = 1'b0;
+      start_core(512);
+      wait_intervals(1, 3072 + 3000, $sformatf("overrun %0d cycles after the last sample of segment %0d, the run after it", offset, segment));
+      expect_register(STICKY, OVERRUN | DROPPED, 32'h0, "no overrun or drop at one sample every sixth cycle");
+    end
+  endtask
+
   // A ring reset in each phase of a commit with SWAP, on a core that runs at L*M 256: (0) just after
   // the edge that accepts the COMMIT, before its request reaches the core; (1) offered and not yet
   // chosen; (2) chosen, with the samples of the chosen interval held back, first a short reset
@@ -3682,6 +3753,7 @@ module quenda_corr_tb;
       "stall_budget_below": run_stall_budget(1'b0);
       "stall_budget_above": run_stall_budget(1'b1);
       "swap_overrun": run_swap_overrun();
+      "overrun_last_group": run_overrun_last_group();
       "swap_reset": run_swap_reset();
       "swap_hold_stop": run_swap_hold(0);
       "swap_hold_bist": run_swap_hold(1);
