@@ -800,7 +800,7 @@ signoff-bench:
 .PHONY: ci-l64
 ci-l64:
 	@$(MAKE) --no-print-directory DESIGN=quenda_corr_l64 xcheck ring-idle-bad commit-swap commit-swap-old commit-swap-bad \
-	  ci-flow ci-gates static-drop-bad
+	  overrun-last overrun-last-old ci-flow ci-gates static-drop-bad
 
 # what CI runs for the speed grade besides its bench: its four-state reset check, its own bench with
 # its planted faults, the assertions of its speed options with their planted faults, the side-by-side
@@ -810,7 +810,7 @@ ci-l64:
 .PHONY: ci-f144
 ci-f144:
 	@$(MAKE) --no-print-directory DESIGN=quenda_corr_f144 xcheck f144-bench f144-bench-bad f144-assertions f144-assertions-bad \
-	  f144-review f144-review-bad bist-start bist-faults ci-flow ci-gates
+	  f144-review f144-review-bad overrun-last overrun-last-old bist-start bist-faults ci-flow ci-gates
 
 # what CI runs for quenda_corr besides its function checks
 .PHONY: ci-main

@@ -338,6 +338,55 @@ release-1-5-patch:
 	@diff -r $(COMMIT_SWAP_OLD_DIR)/check/patched/rtl $(COMMIT_SWAP_OLD_DIR)/check/commit/rtl \
 	  && echo "release-1-5-patch: $(RELEASE_1_5_PATCH) turns rtl/ into the rtl/ of $(COMMIT_SWAP_OLD_COMMIT)"
 
+# An overrun that meets the start of the last group of a replay (interface specification, Overrun;
+# Commit and code swap): overrun_last_group must pass on every seed from 1 to 8 on the RTL of the
+# level that DESIGN selects, and must fail on every seed, with the rule's message, on the RTL of commit
+# c582c1a (release 1.6's logic with the speed options), which chose the abandoned interval's next
+# segment in that cycle, so that the stopped core never took a commit.
+
+OVERRUN_LAST_SEEDS ?= 1 2 3 4 5 6 7 8
+OVERRUN_LAST_DIR := $(TESTS_DIR)/overrun_last
+OVERRUN_LAST_OLD_DIR := $(TESTS_DIR)/overrun_last_old
+OVERRUN_LAST_OLD_COMMIT := c582c1a
+OVERRUN_LAST_MESSAGE := COMMIT_PENDING set with RUNNING 0
+# written by make release-1-6-patch as for the releases before it
+RELEASE_1_6_PATCH := tests/faults/release_1_6_rtl.patch
+
+.PHONY: overrun-last overrun-last-old release-1-6-patch
+
+overrun-last:
+	@rm -rf $(OVERRUN_LAST_DIR) && mkdir -p $(OVERRUN_LAST_DIR)
+	@failed=""; for seed in $(OVERRUN_LAST_SEEDS); do \
+	  log=$(OVERRUN_LAST_DIR)/overrun_last_group.$$seed.log; \
+	  if $(call run_bench,$(OVERRUN_LAST_DIR),.,overrun_last_group,$$seed) && grep -q "^BENCH PASS" $$log; then \
+	    echo "overrun_last_group seed $$seed: BENCH PASS"; \
+	  else echo "overrun_last_group seed $$seed: $$(grep -m 1 -h '^BENCH FAIL' $$log || echo "no verdict, see $$log")"; failed="$$failed $$seed"; fi; \
+	done; test -z "$$failed" || { echo "overrun-last: seeds$$failed failed"; exit 1; }
+	@echo "overrun-last: overrun_last_group passed on seeds $(OVERRUN_LAST_SEEDS) ($(DESIGN))"
+
+overrun-last-old:
+	@rm -rf $(OVERRUN_LAST_OLD_DIR) && mkdir -p $(OVERRUN_LAST_OLD_DIR)/tree
+	@cp -r rtl $(OVERRUN_LAST_OLD_DIR)/tree/ && (cd $(OVERRUN_LAST_OLD_DIR)/tree && patch -p1 -s < $(abspath $(RELEASE_1_6_PATCH))) \
+	  && grep -q "assign continue_interval = enter_last_group && !replay.last && !next_valid;" $(OVERRUN_LAST_OLD_DIR)/tree/rtl/replay_sequencer.sv \
+	  || { echo "overrun-last-old: $(RELEASE_1_6_PATCH) does not give the RTL of $(OVERRUN_LAST_OLD_COMMIT)"; exit 1; }
+	@wrong=""; for seed in $(OVERRUN_LAST_SEEDS); do \
+	  log=$(OVERRUN_LAST_OLD_DIR)/overrun_last_group.$$seed.log; \
+	  if $(call run_bench,$(OVERRUN_LAST_OLD_DIR),$(OVERRUN_LAST_OLD_DIR)/tree,overrun_last_group,$$seed); then \
+	    echo "overrun_last_group seed $$seed: passed on the RTL of $(OVERRUN_LAST_OLD_COMMIT)"; wrong="$$wrong $$seed"; \
+	  elif grep "^BENCH FAIL overrun_last_group: " $$log | grep -qF '$(OVERRUN_LAST_MESSAGE)'; then \
+	    echo "overrun_last_group seed $$seed: $$(grep -m 1 '^BENCH FAIL' $$log | cut -c 1-250)"; \
+	  else echo "overrun_last_group seed $$seed: failed for another reason: $$(grep -m 1 -h '^BENCH FAIL' $$log || tail -n 1 $$log)"; wrong="$$wrong $$seed"; fi; \
+	done; test -z "$$wrong" || { echo "overrun-last-old: seeds$$wrong did not fail as expected"; exit 1; }
+	@echo "overrun-last-old: on the RTL of $(OVERRUN_LAST_OLD_COMMIT) ($(DESIGN)) the core stopped by the overrun kept COMMIT_PENDING set, on every seed of $(OVERRUN_LAST_SEEDS), as expected"
+
+release-1-6-patch:
+	@git diff HEAD $(OVERRUN_LAST_OLD_COMMIT) -- rtl > $(RELEASE_1_6_PATCH)
+	@rm -rf $(OVERRUN_LAST_OLD_DIR)/check && mkdir -p $(OVERRUN_LAST_OLD_DIR)/check/patched $(OVERRUN_LAST_OLD_DIR)/check/commit
+	@cp -r rtl $(OVERRUN_LAST_OLD_DIR)/check/patched/ && (cd $(OVERRUN_LAST_OLD_DIR)/check/patched && patch -p1 -s < $(abspath $(RELEASE_1_6_PATCH)))
+	@git archive $(OVERRUN_LAST_OLD_COMMIT) rtl | tar -x -C $(OVERRUN_LAST_OLD_DIR)/check/commit
+	@diff -r $(OVERRUN_LAST_OLD_DIR)/check/patched/rtl $(OVERRUN_LAST_OLD_DIR)/check/commit/rtl \
+	  && echo "release-1-6-patch: $(RELEASE_1_6_PATCH) turns rtl/ into the rtl/ of $(OVERRUN_LAST_OLD_COMMIT)"
+
 # ring_out_data is 0 in every ring_clk cycle with ring_out_valid low, from reset on (interface
 # specification, Register ring). The ring run must fail on each seed with that rule's message on a
 # copy of the RTL whose idle value is 0x08, sign-off's mutant 0 of the derivative.
@@ -365,6 +414,7 @@ ring-idle-bad:
 	@echo "ring-idle-bad: ring_out_data 0x08 between frames failed the ring run on seeds $(RING_IDLE_SEEDS), as expected"
 
 ci-main: profile-busy profile-busy-bad stop-single stop-single-old commit-kept commit-kept-old commit-swap commit-swap-old commit-swap-bad \
+  overrun-last overrun-last-old \
   bench-lanes bench-lanes-bad ring-idle-bad
 
 .PHONY: release-1-3-patch
