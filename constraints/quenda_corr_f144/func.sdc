@@ -2,7 +2,7 @@
 set_case_analysis 0 [get_ports test_mode]
 # no scan shift in functional use
 set_case_analysis 0 [get_ports scan_en]
-# memory test off, set behind the synchronizer so that the path from mbist_en stays timed
-set_case_analysis 0 [get_pins {u_corr.u_mbist_sync.stage_2*/Q}]
+# the memory test's request (the synchronizer's output) is left free, so that the entry into the
+# test and the release from it, with the core running, are timed at the core clock
 
 source [file join [file dirname [info script]] mission.sdc]
