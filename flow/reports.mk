@@ -138,3 +138,35 @@ tap-currents-bad:
 	@grep "^FAIL tap currents: the VDD taps carry" $(REPORTS_DIR)/tap_currents_bad.txt \
 	  || { cat $(REPORTS_DIR)/tap_currents_bad.txt; echo "tap-currents-bad: failed for another reason"; exit 1; }
 	@echo "tap-currents-bad: the moved tap was refused"
+
+# Setup and hold of the paths from the memory test's request flop in func, slow and fast corners, on
+# the final routed stage's extracted wires (the spare stage of a metal-only release, the ECO round of
+# a new layout): make request-timing. request-timing-bad runs it with the request held at 0 again in
+# a copy of the constraints, where no path is timed, and must fail.
+REQUEST_DIR := $(if $(NEW_LAYOUT),$(FLOW_DIR)/eco,$(FLOW_DIR)/spare)
+REQUEST_ODB := $(REQUEST_DIR)/$(if $(NEW_LAYOUT),eco,spare).odb
+REQUEST_PINS := $(INSTANCE_PREFIX)u_mbist_sync.stage_2*/CLK
+REQUEST_REPORT := $(REPORTS_DIR)/request_timing.txt
+
+# $(call request_timing,CONSTRAINTS_DIR,REPORT)
+request_timing = export CONSTRAINTS_DIR=$(1) REQUEST_ODB=$(REQUEST_ODB) REQUEST_PARASITICS=$(REQUEST_DIR) \
+  REQUEST_PINS='$(REQUEST_PINS)' REQUEST_REPORT=$(2); $(call run_layout,flow/request_timing.tcl,$(basename $(2)).log) \
+  || { tail -n 20 $(basename $(2)).log; exit 1; }
+
+.PHONY: request-timing request-timing-bad
+request-timing:
+	@test -s $(REQUEST_ODB) -a -s $(REQUEST_DIR)/slow.spef -a -s $(REQUEST_DIR)/fast.spef \
+	  || { echo "request-timing: no $(REQUEST_ODB) with its extracted wires"; exit 1; }
+	@mkdir -p $(REPORTS_DIR)
+	@$(call request_timing,$(CONSTRAINTS_DIR),$(REQUEST_REPORT))
+	@cat $(REQUEST_REPORT); grep -q "^PASS request timing" $(REQUEST_REPORT)
+
+request-timing-bad:
+	@test -s $(REQUEST_ODB) || { echo "request-timing-bad: no $(REQUEST_ODB)"; exit 1; }
+	@rm -rf $(REPORTS_DIR)/request_bad && mkdir -p $(REPORTS_DIR)/request_bad && cp -r constraints $(REPORTS_DIR)/request_bad/
+	@echo "set_case_analysis 0 [get_pins {$(REQUEST_PINS:/CLK=/Q)}]" >> $(REPORTS_DIR)/request_bad/$(CONSTRAINTS_DIR)/func.sdc
+	@$(call request_timing,$(REPORTS_DIR)/request_bad/$(CONSTRAINTS_DIR),$(REPORTS_DIR)/request_bad/request_timing.txt)
+	@cat $(REPORTS_DIR)/request_bad/request_timing.txt
+	@! grep -q "^PASS" $(REPORTS_DIR)/request_bad/request_timing.txt && grep -q "no timed path" $(REPORTS_DIR)/request_bad/request_timing.txt \
+	  || { echo "request-timing-bad: the request held at 0 was not refused"; exit 1; }
+	@echo "request-timing-bad: with the request held at 0 no path was timed, and the report failed, as it must"
