@@ -6,7 +6,7 @@ SIGNOFF := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 export FLOW_DIR := $(BUILD_DIR)/flow
 export THREADS
 
-# the level that make builds: quenda_corr (release 1.6), its 64-lane derivative or its 144 MHz speed
+# the level that make builds: quenda_corr (release 1.7), its 64-lane derivative or its 144 MHz speed
 # grade, each of the last two in a folder of its own
 DESIGN ?= quenda_corr
 export CONSTRAINTS_DIR := constraints
@@ -254,34 +254,37 @@ $(eval $(call routed_timing,$(ECO_DIR),eco))
 eco: $(ECO_DIR)/eco.slack.txt
 	@cat $<
 
-# Release 1.6 is a metal-only change on the routed database of release 1.5, and release 2.1 of the
-# derivative one on the routed database of release 2.0; each keeps every cell, fill included, where
-# it is. That database is rebuilt first, by the flow of the commit of those releases from its own
-# files, in a copy of that commit (git archive, so the checkout needs its history). Release 1.5 was
-# itself a metal-only change on 1.4, and 1.4 one on 1.3, so make base there rebuilds 1.3 (a new
-# layout, which builds alone), then 1.4's and 1.5's spare stages. Release 2.0 is a new layout, which
-# that commit builds from synthesis. GIT_DIR lets their git archive read this checkout's history. The
-# inner make is called by name, so that make -n does not start it.
+# Release 1.7 is a metal-only change on the routed database of release 1.6, and release 2.2 of the
+# derivative one on the routed database of release 2.1; each keeps every cell, fill included, where
+# it is. That database is rebuilt first, by the flow of the commit of its release run from its own
+# files, in a copy of that commit (git archive, so the checkout needs its history): 50a0700 for 1.6,
+# 1c327dc for 2.1. Release 1.6 was itself a metal-only change on 1.5, 1.5 one on 1.4 and 1.4 one on
+# 1.3, so make base there rebuilds 1.3 (a new layout, which builds alone), then the spare stages of
+# 1.4, 1.5 and 1.6. Release 2.1 was a metal-only change on 2.0, a new layout, which its commit builds
+# from synthesis. GIT_DIR lets their git archive read this checkout's history. The inner make is
+# called by name, so that make -n does not start it.
 
-BASE_COMMIT := a5ed42c
 ifeq ($(DESIGN),quenda_corr_l64)
-BASE_RELEASE := 2.0
+BASE_COMMIT := 1c327dc
+BASE_RELEASE := 2.1
 BASE_DIR := $(BUILD_DIR)/quenda_corr_l64/base
 BASE_FLOW := $(BASE_DIR)/source/build/quenda_corr_l64/flow
-# 2.0 is a new layout: its scan chains as the clock-tree stage ordered them
-BASE_SCAN_RECORD := $(BASE_FLOW)/cts/scan_chains.txt
 BASE_SUMS := flow/quenda_corr_l64/base_files.sha256
+# release 2.0 inside the copy of 2.1: its floorplan's tap list
+BASE_FIRST_FLOW := $(BASE_DIR)/source/build/quenda_corr_l64/base/source/build/quenda_corr_l64/flow
 else
-BASE_RELEASE := 1.5
+BASE_COMMIT := 50a0700
+BASE_RELEASE := 1.6
 BASE_DIR := $(BUILD_DIR)/base
 BASE_FLOW := $(BASE_DIR)/source/build/flow
-BASE_SCAN_RECORD := $(BASE_FLOW)/spare/scan_chains.txt
 BASE_SUMS := flow/base_files.sha256
+# release 1.3 inside the copies of 1.6, 1.5 and 1.4: its floorplan's tap list
+BASE_FIRST_FLOW := $(BASE_DIR)/source/build/base/source/build/base/source/build/base/source/build/flow
 endif
+# the base release's scan chains as its spare stage joined the spare flip-flops to them
+BASE_SCAN_RECORD := $(BASE_FLOW)/spare/scan_chains.txt
 BASE_FINAL := $(BASE_FLOW)/final/$(DESIGN_NAME)
 BASE_ODB := $(BASE_FINAL).odb
-# release 1.3 inside the copies of 1.5 and 1.4: its floorplan's tap list
-BASE_FIRST_FLOW := $(BASE_DIR)/source/build/base/source/build/base/source/build/flow
 GIT_DIR_ABS := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 
 $(BASE_DIR)/inputs.sha: FORCE
@@ -319,22 +322,18 @@ PIN_PLACES := flow/pin_places.tcl
 
 .PHONY: pin-places
 pin-places: $(BASE_ODB)
-	@python3 scripts/pin_places.py --def $(BASE_FINAL).def --source "release 1.4's final DEF (make base)" --out $(PIN_PLACES)
+	@python3 scripts/pin_places.py --def $(BASE_FINAL).def --source "release $(BASE_RELEASE)'s final DEF (make base)" --out $(PIN_PLACES)
 
-# the changed points: equivalence of the new synthesis with the routed netlist of release 1.4
+# the changed points: equivalence of the new synthesis with the routed netlist of the base release
 
 SPARE_DIR := $(FLOW_DIR)/spare
 CHANGED_POINTS := $(SPARE_DIR)/changed_points.txt
 SPARE_PATCH := $(SPARE_DIR)/spare_patch.tcl
 SPARE_PATCH_SOURCE := $(if $(filter quenda_corr_l64,$(DESIGN)),flow/quenda_corr_l64/spare_patch.txt,flow/spare_patch.txt)
 SPARE_ODB := $(SPARE_DIR)/spare.odb
-# the earlier spare flip-flops and the registers they stand for, so that both netlists pair them by
-# name (1.4's spare_06_07_flop for profile_owed); 2.0 is a new layout with none
-ifeq ($(DESIGN),quenda_corr_l64)
-BASE_REGISTER_NAMES := flow/quenda_corr_l64/register_names.txt
-else
+# the earlier spare flip-flops and the registers they stand for, as the base release's spare stage
+# wrote them, so that both netlists pair them by name (such as 1.6's spare_08_05_flop for swap_waiting)
 BASE_REGISTER_NAMES := $(BASE_FLOW)/spare/register_names.txt
-endif
 
 # the registers that the new synthesis adds stand on unused spare flip-flops of the layout in the
 # copy that the run reads, so that every point resting on them is compared
@@ -357,17 +356,18 @@ $(CHANGED_POINTS): $(SPARE_DIR)/points.sha
 	@$(call run_changed_points,$$(realpath $(SPARE_DIR)/equivalence),$@,$(STAND_INS)) \
 	  || { tail -n 20 $(SPARE_DIR)/equivalence/equivalence.log; rm -f $@; exit 1; }
 
-# clock arrival at each leaf of 1.4's trees, on its extracted wires, for the new flip-flops' leaves
+# clock arrival at each leaf of the base release's trees, on its extracted wires, for the new
+# flip-flops' leaves
 
 LEAF_ARRIVAL := $(SPARE_DIR)/leaf_arrival.txt
-BASE_PARASITICS := $(if $(filter quenda_corr_l64,$(DESIGN)),$(BASE_FLOW)/eco,$(BASE_FLOW)/spare)
+BASE_PARASITICS := $(BASE_FLOW)/spare
 
 $(SPARE_DIR)/leaves.sha: $(BASE_ODB) FORCE
 	@mkdir -p $(SPARE_DIR) && $(STAMP) $@ $(BASE_ODB) $(BASE_PARASITICS)/slow.spef $(BASE_PARASITICS)/fast.spef \
 	  flow/clock_leaves.tcl $(SCENE_SCRIPTS) $(CONSTRAINTS) --text '$(value run_layout)'
 
 $(LEAF_ARRIVAL): $(SPARE_DIR)/leaves.sha
-	@echo "clock arrival at the leaves of release 1.4, log in $(SPARE_DIR)/leaves.log"
+	@echo "clock arrival at the leaves of release $(BASE_RELEASE), log in $(SPARE_DIR)/leaves.log"
 	@export LEAF_ODB=$(BASE_ODB) LEAF_PARASITICS=$(BASE_PARASITICS) LEAF_ARRIVAL=$@; \
 	  $(call run_layout,flow/clock_leaves.tcl,$(SPARE_DIR)/leaves.log) || { tail -n 20 $(SPARE_DIR)/leaves.log; rm -f $@; exit 1; }
 
@@ -387,7 +387,7 @@ $(SPARE_PATCH): $(SPARE_DIR)/plan.sha
 .PHONY: spare-plan
 spare-plan: $(SPARE_PATCH)
 
-# the moves on the routed database of 1.4, and the nets whose pins changed routed again
+# the moves on the base release's routed database, and the nets whose pins changed routed again
 
 $(SPARE_DIR)/inputs.sha: $(SPARE_PATCH) FORCE
 	@$(STAMP) $@ $(BASE_ODB) $(SPARE_PATCH) flow/spare_eco.tcl flow/read_libraries.tcl flow/routing_layers.tcl \
@@ -431,15 +431,16 @@ SPARE_LIST := $(FINAL_DIR)/spare_cells.txt
 ADDED_LIST := $(FINAL_DIR)/added_cells.txt
 
 # the spare lists of the earlier metal-only changes, oldest first, with the release of each: 1.4's
-# inside the copy of 1.5, then 1.5's
+# inside the copies of 1.6 and 1.5, 1.5's inside the copy of 1.6, then 1.6's (2.1's for the derivative)
 ifeq ($(DESIGN),quenda_corr_l64)
-EARLIER_SPARES_USED :=
-EARLIER_RELEASES :=
-RELEASE := 2.1
+EARLIER_SPARES_USED := $(BASE_FLOW)/spare/spares_used.txt
+EARLIER_RELEASES := 2.1
+RELEASE := 2.2
 else
-EARLIER_SPARES_USED := $(BASE_DIR)/source/build/base/source/build/flow/spare/spares_used.txt $(BASE_FLOW)/spare/spares_used.txt
-EARLIER_RELEASES := 1.4 1.5
-RELEASE := 1.6
+EARLIER_SPARES_USED := $(BASE_DIR)/source/build/base/source/build/base/source/build/flow/spare/spares_used.txt \
+  $(BASE_DIR)/source/build/base/source/build/flow/spare/spares_used.txt $(BASE_FLOW)/spare/spares_used.txt
+EARLIER_RELEASES := 1.4 1.5 1.6
+RELEASE := 1.7
 endif
 
 ifneq ($(NEW_LAYOUT),)
@@ -513,9 +514,10 @@ include flow/images.mk
 layout: gds routed-image
 
 # a whole sign-off run from this checkout, after the flow to GDS and the rebuild of the base
-# release, which the frozen check compares with (for the speed grade, after release 1.6's layout);
-# SIGNOFF_FLAGS may add --record or --release. The grid of a metal-only release is its base's,
-# judged with that release (make tree-power judged 2.0's on its clock-tree database).
+# release, which the frozen check compares with (for the speed grade, after quenda_corr's layout);
+# SIGNOFF_FLAGS may add --record or --release. The grid of a metal-only release is that of the new
+# layout it goes back to, judged with that release (make tree-power judged 2.0's on its clock-tree
+# database).
 SIGNOFF_FLAGS ?=
 
 signoff: layout $(if $(NEW_LAYOUT),frozen-start,base)
@@ -524,8 +526,8 @@ signoff: layout $(if $(NEW_LAYOUT),frozen-start,base)
 	  status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" $(FLOW_DIR)/so_full.log || tail -n 30 $(FLOW_DIR)/so_full.log; \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-# The speed grade's frozen check holds the pins and outline of release 1.6's final DEF, which the
-# layout of quenda_corr builds.
+# The speed grade's frozen check holds the pins and outline of quenda_corr's final DEF (release 1.7),
+# which the layout of quenda_corr builds.
 .PHONY: frozen-start
 frozen-start:
 	@$(MAKE) --no-print-directory DESIGN=quenda_corr finish

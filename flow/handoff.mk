@@ -8,18 +8,18 @@ HANDOFF_SPARES ?= $(SPARE_LIST)
 
 # HANDOFF_RUN is the run that the layout comes from, named in every report and in the pin table.
 # The derivative hands off into its own build, with a pin table of its own. A metal-only release
-# keeps the taps of the release that it changes, whose floorplan the base build holds (2.0's, or
-# 1.3's inside the copies of 1.5 and 1.4).
+# keeps the taps of the new layout that it goes back to, whose floorplan the base build holds (2.0's
+# inside the copy of 2.1, or 1.3's inside the copies of 1.6, 1.5 and 1.4).
 ifeq ($(DESIGN),quenda_corr_l64)
 HANDOFF_DIR := $(BUILD_DIR)/quenda_corr_l64/handoff
-HANDOFF_TAPS ?= $(BASE_FLOW)/floorplan/taps.txt
-HANDOFF_RUN ?= l64-r06
+HANDOFF_TAPS ?= $(BASE_FIRST_FLOW)/floorplan/taps.txt
+HANDOFF_RUN ?= l64-r07
 HANDOFF_PINS := doc/pins_l64.rst
 PIN_TABLE_COMMAND := make DESIGN=quenda_corr_l64 pin-table
 else
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_TAPS ?= $(BASE_FIRST_FLOW)/floorplan/taps.txt
-HANDOFF_RUN ?= r27
+HANDOFF_RUN ?= r28
 HANDOFF_PINS := doc/pins.rst
 PIN_TABLE_COMMAND := make pin-table
 endif

@@ -1,10 +1,10 @@
 # mask list of a metal-only change: the layers where the final GDS differs from the base release's
-# (1.5, or 2.0 for the derivative)
+# (1.6, or 2.1 for the derivative)
 
 PYTHON_EXE ?= /opt/eda/bin/python3
 MASK_DIR := $(FLOW_DIR)/masks
 MASK_LIST := $(MASK_DIR)/mask_list.txt
-MASK_RECORD ?= $(if $(filter quenda_corr_l64,$(DESIGN)),runs/mask_list_2_1.txt,runs/mask_list_1_6.txt)
+MASK_RECORD ?= $(if $(filter quenda_corr_l64,$(DESIGN)),runs/mask_list_2_2.txt,runs/mask_list_1_7.txt)
 
 # Other files can be compared in place of these, such as copies kept outside the build:
 # make mask-list MASK_BASE_GDS=... MASK_NEW_GDS=...

@@ -172,12 +172,12 @@ figure = "hold_slack_ns"
 min = 0.05
 
 
-# Release 1.6 is a metal-only change on release 1.5's routed database, rebuilt by `make base`:
-# every cell, fill included, stays where it was, and only the spare cells that the change takes into
-# use change their connections. Its three spare flip-flops join the clock trees as new sinks (one of
-# clk, two of ring_clk) and the scan chains, the one change that a kept item sees.
+# Release 1.7 is a metal-only change on release 1.6's routed database, rebuilt by `make base`:
+# every cell, fill included, stays where it was, and only the spare cell that the change takes into
+# use (a multiplexer, flow/spare_patch.txt, mapped by scripts/spare_eco.py; listed in the final spare
+# list) changes its connections, which no kept item covers. No flip-flop joins a clock tree or a scan
+# chain, so the check holds every kept item of release 1.6 with no exception.
 [frozen]
 start = "build/base/source/build/flow/final/quenda_corr.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_08_05_flop", "spare_07_07_flop", "spare_08_07_flop"]
-reason = "the spare flip-flops that the metal-only change takes in as swap_waiting (a new sink of clk's tree and of scan chain 5) and the two stages of its synchronizer u_swap_waiting_sync (new sinks of ring_clk's tree and of scan chain 6). The 11 spare gates that the change also uses (flow/spare_patch.txt, mapped by scripts/spare_eco.py; listed in the final spare list) change only their connections, which no kept item covers, so the check names none of them"
+reason = "release 1.7 changes only metal and vias: one spare multiplexer of release 1.6 takes new connections, and no cell is added, removed, resized or moved"

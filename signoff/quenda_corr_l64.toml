@@ -181,12 +181,13 @@ says = "FAIL static drop VDD"
 figure = "hold_slack_ns"
 min = 0.05
 
-# Release 2.1 is a metal-only change on release 2.0's routed database, rebuilt by `make DESIGN=
-# quenda_corr_l64 base`: every cell, fill included, stays where it was, and only the spare cells that
-# the change takes into use change their connections. Its three spare flip-flops join the clock trees
-# as new sinks (one of clk, two of ring_clk) and the scan chains, the one change that a kept item sees.
+# Release 2.2 is a metal-only change on release 2.1's routed database, rebuilt by `make DESIGN=
+# quenda_corr_l64 base`: every cell, fill included, stays where it was, and only the spare cell that
+# the change takes into use (a multiplexer, flow/quenda_corr_l64/spare_patch.txt, mapped by
+# scripts/spare_eco.py; listed in the final spare list) changes its connections, which no kept item
+# covers. No flip-flop joins a clock tree or a scan chain, so the check holds every kept item of
+# release 2.1 with no exception.
 [frozen]
 start = "build/quenda_corr_l64/base/source/build/quenda_corr_l64/flow/final/quenda_corr_l64.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_08_05_flop", "spare_09_02_flop", "spare_07_05_flop"]
-reason = "the spare flip-flops that the metal-only change takes in as swap_waiting (a new sink of clk's tree and of scan chain 6) and the two stages of its synchronizer u_swap_waiting_sync (new sinks of ring_clk's tree and of scan chains 5 and 6). The 12 spare gates that the change also uses (flow/quenda_corr_l64/spare_patch.txt, mapped by scripts/spare_eco.py; listed in the final spare list) change only their connections, which no kept item covers, so the check names none of them"
+reason = "release 2.2 changes only metal and vias: one spare multiplexer of release 2.1 takes new connections, and no cell is added, removed, resized or moved"
