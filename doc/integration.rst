@@ -1070,7 +1070,8 @@ What differs for the SoC:
 - ``clk`` runs at 144 MHz in ``func`` and ``mbist``. The samples come every
   sixth cycle, at 24 MS/s.
 - The first beat of a profile comes at most 444 cycles after the interval's
-  last sample (442 on release 1.6), within the same 460. The stream's
+  last sample when the samples come every sixth cycle (442 on quenda_corr),
+  within the same 460. The stream's
   outputs come from the flops of a register slice at the east pins.
 - A sample presented in the cycle that ends at the edge accepting a
   ``START`` is chip 0, where release 1.6 takes the next one; a ``STOP`` that
@@ -1162,7 +1163,7 @@ is the size of a profile and the time it takes:
    * - Bytes in a channel's packet
      - 2,304
      - 3,072
-   * - First beat after the interval's last sample
+   * - First beat after the interval's last sample, samples every sixth cycle
      - 442 ``clk`` cycles
      - 458 ``clk`` cycles
    * - ``m_axis_tready`` low before an interval is dropped, shortest

@@ -114,8 +114,8 @@ takes the bin count, and with it the length of the profile, from that field.
      - ``quenda_corr``
      - ``quenda_corr_l64``
    * - ``ID``
-     - 0x51430530
-     - 0x51430540
+     - 0x51430630
+     - 0x51430640
    * - ``LANES``
      - 48
      - 64
@@ -155,7 +155,8 @@ and the next interval is already being accumulated.
 
 Samples are expected every sixth ``clk`` cycle on average. The spacing of two
 samples may vary, but a sample must never arrive for a sample buffer that the
-core has not yet finished replaying (see `Overrun`_).
+core has not yet finished replaying (see `Overrun`_). Samples every sixth cycle
+from the first one after ``RUNNING`` reads 1 never do.
 
 Profile arithmetic
 ------------------
@@ -237,25 +238,30 @@ waits for ``m_axis_tready`` before asserting ``m_axis_tvalid``.
 
 Profiles leave in the order of their intervals. A profile starts only after the
 last bin of its interval has been written. From an interval's last sample to
-the first beat of its profile there are at most 460 ``clk`` cycles when
-``m_axis_tready`` is high and the previous profile has been sent.
+the first beat of its profile there are at most 460 ``clk`` cycles when the
+samples come every sixth cycle, ``m_axis_tready`` is high and the previous
+profile has been sent. Samples that come early delay the first beat by the
+cycles they gain.
 
 Accumulator buffers and dropped intervals
 -----------------------------------------
 
 There are two accumulator buffers. An interval accumulates into one buffer
 while the previous interval's profile drains from the other. The buffer of an
-interval is chosen when its context is chosen (see `Commit and code swap`_). If
-the other buffer is still draining at that moment, because ``m_axis_tready``
-was low for long, the interval is dropped whole. Its samples are counted, so
+interval is chosen when its context is chosen (see `Commit and code swap`_). An
+interval takes a buffer that neither accumulates nor drains, and is dropped
+whole when there is none, because ``m_axis_tready`` was low for long. A buffer
+drains until its last beat leaves the drain: at that beat's handshake, on
+``quenda_corr_f144`` when it enters the register slice at the pins. Its samples
+are counted, so
 the code phase is kept, but nothing is accumulated and no profile is sent. The
 sticky flag ``DROPPED`` is set and ``DROP_COUNT`` counts the interval. No
 profile ever mixes two intervals.
 
-The shortest interval, ``L*M`` = 256 chips, lasts 1,536 cycles. In each such
-interval ``m_axis_tready`` may be low for the number of cycles given in `Lane
-count`_ before the interval after next finds no free buffer and is dropped.
-Longer intervals allow longer stalls.
+The shortest interval, ``L*M`` = 256 chips, lasts 1,536 cycles. At that length
+``m_axis_tready`` may be low for the number of cycles given in `Lane count`_ in
+any 1,536 consecutive cycles before an interval is dropped. Longer intervals
+allow longer stalls.
 
 Overrun
 -------
@@ -319,13 +325,15 @@ A controller therefore addresses the ``n``-th node downstream with hop count
 
 A write takes effect on the ``ring_clk`` edge that receives byte 7. A read
 returns the register's value at the edge that receives byte 4. A frame that
-ends before byte 7 performs no operation and is forwarded as received, with
-byte 0 changed as above. Bytes after byte 8 are forwarded unchanged.
+ends before byte 7 performs no operation and sets no ``REFUSED``; it is
+forwarded with byte 0 changed as above and, for a read, the read data in bytes
+4 to 6. Bytes after byte 8 are forwarded unchanged.
 
 An access is refused, with ``ERROR`` set and no effect, when the address is not
 in the register map, its two low bits are not zero, the operation is not a read
 or write, a read-only register is written or a write-only register is read, or
-the rules below refuse it.
+the rules below refuse it. A refused read returns 0 in bytes 4 to 7; a refused
+operation 2 or 3 forwards them as received.
 
 Registers
 ~~~~~~~~~
@@ -508,16 +516,22 @@ A ``COMMAND`` write must set exactly one of ``START``, ``STOP`` and ``COMMIT``.
        until the core has taken it.
 
 ``START`` and ``STOP`` travel to the core on one handshake, and either is
-refused while the previous one is still on its way. ``COMMIT`` has a handshake
-of its own. Every other ``COMMAND`` write is refused.
+refused while the previous one is still on its way: until a status copy taken
+after the core acted on it has arrived, 11 to 16 ``ring_clk`` cycles after the
+edge that takes its byte 7 (up to 23 where the synchronizers resolve late). So
+a ``START`` or ``STOP`` in the frame right after another is refused, and no
+``START`` is judged on a ``RUNNING`` that predates the last command.
+``COMMIT`` has a handshake of its own. Every other ``COMMAND`` write is refused.
 
 Commit and code swap
 ~~~~~~~~~~~~~~~~~~~~
 
 Each interval is processed with one context: ``L``, ``M``, ``OFFSET``, the sign
 rows, the code buffer and the accumulator buffer. The context of an interval is
-chosen once, 64 cycles before the replay of its first segment starts, which is
-before the first code word of that interval is read. A commit that reaches the
+chosen once, 64 cycles before the replay of its first segment starts, and the
+context of a run's first interval when the ``START`` reaches the core (once the
+stopped run's last segment has started its replay, if it still waits); both
+are before the first code word of that interval is read. A commit that reaches the
 core before that moment is used by that interval. A commit that reaches it
 later waits for the following interval. A core that is not running takes a
 commit at once, once the replay of its last segment has ended.
@@ -573,7 +587,8 @@ Code loading
 ~~~~~~~~~~~~
 
 A ``CODE_LO[w]`` write stores 32 chips on the ring side. A ``CODE_HI[w]`` write
-sends the whole 64-chip word ``w`` to the loadable buffer of the core, and
+sends word ``w`` with the 32 chips of the last ``CODE_LO`` write, whatever its
+``w``, to the loadable buffer of the core, and
 ``CODE_BUSY`` is set until the core has written it. A ``CODE_HI`` write while
 ``CODE_BUSY`` is set, while the core is in reset or in BIST, or while
 ``COMMIT_PENDING`` is set (a commit pending, or an interval chosen with
@@ -601,7 +616,8 @@ Resets
        reset, ``CORE_RESET_SEEN`` is set, ``CODE_VALID`` and
        ``COMMIT_PENDING`` clear, and a code word in flight is lost.
        ``START``, ``COMMIT`` and ``CODE_HI`` writes are refused while the core
-       is in reset.
+       is in reset. A drop or overrun in the 20 ``ring_clk`` cycles before the
+       reset may set no ``STICKY`` flag.
    * - ``ring_rst_n`` low alone
      - Keeps running with the context that it last took, and uses a commit
        that it has already chosen for an interval. A commit, start, stop or
@@ -610,7 +626,9 @@ Resets
        after the release.
      - Stops forwarding (``ring_out_valid`` low), returns every register to
        its reset value, and after release ignores ``ring_in_*`` until
-       ``ring_in_valid`` has been low for one cycle.
+       ``ring_in_valid`` has been low for one cycle. ``DROP_COUNT`` reads 0
+       until the first status copy after the release; an overrun or drop
+       before that copy sets no ``STICKY`` flag.
 
 After a core reset the core waits for a start, and a start is refused until a
 code has been written and committed with ``SWAP`` again. The pending
@@ -640,7 +658,8 @@ Register reset values
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``CODE_LENGTH``, ``REPETITIONS``, ``OFFSET`` and the sign rows reset to 0.
-``STICKY`` resets to 0 and ``DROP_COUNT`` to 0.
+``STICKY`` resets to 0 and ``DROP_COUNT`` to 0. After both resets together
+``CORE_RESET_SEEN`` may read 1.
 
 Memory BIST
 -----------
@@ -651,7 +670,7 @@ as in a core reset: ``RUNNING`` clears, ``m_axis_tvalid`` drops and samples are
 ignored. ``mbist_done`` rises when the test ends and stays high until
 ``mbist_en`` falls; ``mbist_fail`` is valid while ``mbist_done`` is high. The
 test leaves every macro cleared. ``BIST_FAIL_MAP`` keeps the result of the last
-test until the next one starts.
+test until the next one starts or a core reset clears it to 0.
 
 .. list-table::
    :header-rows: 1
@@ -677,7 +696,8 @@ and reads 0 again within 30 ``ring_clk`` cycles after ``mbist_en`` falls.
 
 While ``BIST_ACTIVE`` reads 1, ``START``, ``STOP``, ``COMMIT`` and ``CODE_HI``
 writes are refused as described in `Frames`_, and ``CODE_VALID`` clears. A
-``START`` after any test is therefore refused until a code has been loaded and
+commit pending at the request stays pending and is taken once the core is
+released. A ``START`` after any test is therefore refused until a code has been loaded and
 committed with ``SWAP`` again.
 
 A ``START`` written within a few ``ring_clk`` cycles after a short request, before
@@ -749,7 +769,8 @@ at 48 lanes, with ``clk`` at 144 MHz (six cycles a sample at 24 MS/s), and
 ``ID`` reads 0x51430630 as on release 1.6. What differs at the ports:
 
 - The first beat of a profile comes at most 444 cycles after the interval's
-  last sample, against 442, within the same limit of 460.
+  last sample when the samples come every sixth cycle, against 442, within the
+  same limit of 460.
 - ``m_axis_tvalid`` and the stream's data come from flops at the pins, and a
   beat offered keeps to the rules of `Profile stream`_. ``PROFILE_BUSY``
   stays set until the handshake of the last beat at the pins, as above.

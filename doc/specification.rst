@@ -548,7 +548,9 @@ Latency
 ~~~~~~~
 
 The interface allows 460 cycles from an interval's last sample to the first
-beat of its profile. Cycles are counted from the ``clk`` edge that takes the
+beat of its profile when the samples come every sixth cycle; samples that come
+early delay the first beat by the cycles they gain, since the replays run back
+to back. Cycles are counted from the ``clk`` edge that takes the
 last sample into the input register to the edge that takes the first beat,
 which is how the testbench counts them.
 
@@ -598,12 +600,15 @@ The tail of one interval and the head of the next overlap by about 450 cycles
 and never share a setting.
 
 The context of an interval is chosen once, at the start of the last group of
-the replay of the previous segment. That is 64 cycles before the replay of the
+the replay of the previous segment, and the context of a run's first interval
+when the ``START`` reaches the core (once the stopped run's last segment has
+started its replay, if it still waits). The first is 64 cycles before the replay of the
 interval's first segment starts, and before any code read for the window of
 its group 0, which is prepared during that last group. A commit that reaches
 the core before that cycle is used by the interval, and a later commit waits
-for the next one. The accumulator buffer is chosen at the same moment, and the
-interval is dropped if the other buffer is still draining. The core takes the
+for the next one. The accumulator buffer is chosen at the same moment: a buffer
+that neither accumulates nor drains, and the interval is dropped if there is
+none. The core takes the
 commit and clears ``COMMIT_PENDING`` when the interval starts its replay. By
 then the old code buffer has been read for the last time (its last window is
 prepared during group 4 of the previous segment), so it can be opened to code
@@ -1789,7 +1794,7 @@ that takes the first beat:
 The registered write of the last bin lands one cycle after the drain's first
 read, at another bin, so it adds no cycle to the first beat; the assertion
 ``read_meets_write_in_flight`` guards that order. The bench measures 444
-cycles, against the limit of 460.
+cycles at a sample every sixth cycle, against the limit of 460.
 
 Floorplan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
