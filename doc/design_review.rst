@@ -351,8 +351,8 @@ Verification and Verification at 64 lanes in the design specification.
        only takes the overrun count, so firmware finds ``RUNNING`` 0 with no
        cause shown. ``DROPPED`` is copied in the same way.
      - minor
-     - None in 1.6, since the behaviour predates it. The Resets section could
-       state that events during a ring reset are not flagged.
+     - None in the RTL, since the behaviour predates 1.6. The interface
+       specification's Resets table states it (``ring_rst_n`` row).
      - Seen in ``swap_hold_overrun``, which judges the overrun by ``RUNNING``
    * - R6-4
      - A ring reset just after the edge that accepts a ``COMMIT`` with
@@ -634,3 +634,45 @@ the memory BIST on the final netlist with its planted faults cover it.
        order of F1-10; the interface line is added with the integration
        notes of the grade.
      - None
+
+Release 1.7 and release 2.2
+---------------------------
+
+Two faults of the released RTL and constraints were found against the
+interface specification (Overrun, Commit and code swap, Memory BIST) and the
+integration notes (Memory BIST), and both are mended at all three levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R7-1
+     - An overrun whose registered flag is high in the cycle of group 4, step
+       63 of the replay of a segment that is not its interval's last, while
+       the next segment waits whole. ``continue_interval`` loads that
+       segment's context as the waiting one in the same cycle in which
+       ``discard_next`` clears only a context already waiting, and
+       ``abandon`` ends the replay. The stopped core then never takes a
+       commit (``idle_take`` needs no context waiting), and the next
+       ``START`` replays its samples under the abandoned interval's
+       continuation, so its first profile mixes two runs.
+     - serious
+     - ``continue_interval`` carries ``!discard_next``, as ``choose`` does.
+       The other assignments that set ``next``, ``next_valid`` or ``full`` in
+       such a cycle already hold off or clear.
+     - ``overrun_last_group`` (failed on seeds 1 to 8 at all three levels
+       before the fix, passes with it; ``make overrun-last``,
+       ``overrun-last-old``)
+   * - R7-2
+     - ``func`` and ``mbist`` both held the memory test's request
+       (``u_mbist_sync.stage_2``) constant, so no functional-rate mode timed
+       the paths from it, though ``mbist_en`` may rise and fall with ``clk``
+       at its rated period; only ``shift`` timed them, at 40 ns.
+     - serious
+     - ``func`` leaves the request free, and ``mbist`` holds it at 1.
+     - ``make request-timing`` and sign-off's timing at every level

@@ -431,7 +431,9 @@ Clocks and modes
      - Held constant
    * - ``func``
      - ``clk`` 8.333 ns, ``ring_clk`` 40 ns
-     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` synchronizer output 0
+     - ``test_mode`` 0, ``scan_en`` 0; the ``mbist_en`` synchronizer's output
+       is timed as a register, so the entry into the test and the release
+       from it are timed at ``clk``
    * - ``mbist``
      - ``clk`` 8.333 ns, ``ring_clk`` 40 ns
      - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` synchronizer output 1
@@ -925,7 +927,8 @@ request that ends early and for commands during the test are given in
      - As on ``mbist_done`` and ``mbist_fail``
    * - ``BIST_FAIL_MAP``
      - 0x0014, bits 11:0
-     - One fail bit a macro, kept until the next test starts
+     - One fail bit a macro, kept until the next test starts or a core reset
+       clears it
 
 .. list-table::
    :header-rows: 1

@@ -261,13 +261,23 @@ wrappers assert that rule in simulation.
      - Held by case analysis
    * - ``func``
      - ``clk`` 8.333 ns, ``ring_clk`` 40 ns
-     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
+     - ``test_mode`` 0, ``scan_en`` 0
    * - ``shift``
      - ``clk`` 40 ns, ring domain through ``clock_mux``
      - ``test_mode`` 1
    * - ``mbist``
      - ``clk`` 8.333 ns, ``ring_clk`` 40 ns
-     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
+     - ``test_mode`` 0, ``scan_en`` 0, the memory test's request 1 behind its
+       synchronizer (``u_mbist_sync.stage_2``)
+
+``func`` leaves the memory test's request free, so the paths from its
+synchronizer's output flop (``core_hold`` and the synchronous clears of the
+core's units, ``mbist_active`` into the ring bridge and the stream slice) are
+timed at the core clock there: the entry into the test and the release from it
+with the core running, as the integration notes allow. ``mbist`` holds the
+request at 1 behind the synchronizer, so the path from ``mbist_en`` into it
+stays timed in both modes. ``make request-timing`` reports the worst setup and
+hold of the paths from that flop at both corners on the final layout.
 
 The ``shift`` mode holds only ``test_mode`` and leaves ``scan_en`` free, so the
 shift paths and the capture paths are both timed at 40 ns. This includes the
@@ -666,6 +676,14 @@ context reads. ``discard_next`` now also holds at an overrun while
 context of the interval being sampled; the commit it used stays offered for
 the next choice.
 
+No context is chosen in a cycle of ``discard_next``: neither a new interval's
+(``choose``) nor the next segment of the interval being given up
+(``continue_interval``), which would otherwise load that continuation as the
+waiting context when the overrun meets the start of the last group of its
+replay. The replay then ends (``abandon``) with nothing waiting, so a core
+stopped by the overrun takes a commit at once (``idle_take``) and the next
+``START`` counts from chip 0 of a new interval.
+
 .. list-table::
    :header-rows: 1
 
@@ -882,14 +900,18 @@ within the 40 allowed (``runs/release_1.6.rst``).
        clear and ``STICKY`` clear, and a taken one gives a profile.
        ``swap_hold_bist``: BIST while an interval chosen with ``SWAP`` waits
        after a ring reset clears ``COMMIT_PENDING`` at once.
-   * - ``overrun,swap_overrun,swap_hold_overrun``
+   * - ``overrun,swap_overrun,swap_hold_overrun,overrun_last_group``
      - Samples arriving faster than the replay. ``OVERRUN`` is set,
        ``RUNNING`` clears and no profile of the abandoned interval is sent.
        ``swap_overrun``: an overrun on the first sample after a ``START``
        written while the stopped run's last segment still replayed gives up
        the interval chosen with ``SWAP``, so after a ring reset a new code,
        commit and ``START`` run. ``swap_hold_overrun``: the same with one
-       segment of the interval taken.
+       segment of the interval taken. ``overrun_last_group``: the overrunning
+       sample swept over the 14 edges round the start of the last group of a
+       replay that is not its interval's last, while the next segment waits
+       whole; the stopped core takes a commit at once, and the next run's
+       first profile holds that run's samples alone.
    * - ``hadamard``
      - Echoes that straddle a repetition boundary, including a target at bin
        256 with ``L`` = 512 and an alternating row on channel 1
