@@ -73,6 +73,58 @@ The 64-lane derivative ``quenda_corr_l64`` has views of its own
 
 Every measured figure in this document names the run that it comes from.
 
+Release 1.7 and release 2.2
+---------------------------
+
+Release 1.7 of ``quenda_corr`` is the layout of run r28 and release 2.2 of
+``quenda_corr_l64`` that of run l64-r07, each a change in metal and via layers
+only on the routed layout of the release before it (1.6, run r27, and 2.1, run
+l64-r06), for the RTL of commit 6d25a79 and the constraints of commit 5debb8b.
+One spare multiplexer takes the new logic at each level, and no cell is added,
+removed, resized or moved. Only the masks of Metal2 to Metal5 and Via1 to Via4
+change (``runs/mask_list_1_7.txt``, ``runs/mask_list_2_2.txt``), and
+sign-off's ``frozen`` check holds every kept item of the earlier release with
+no exception. The record is ``runs/release_1.7.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.6 (2.1 for the derivative)
+   * - GDS
+     - Metal2 to Metal5 and Via1 to Via4 change; every other layer unchanged
+   * - LEF
+     - Unchanged
+   * - Netlist
+     - New: one spare multiplexer connected; same ports, scan chains and
+       flip-flops
+   * - SPEF
+     - New for the six nets that were routed again at each level
+   * - Liberty
+     - New, from the new netlist and SPEF; same ports and arcs
+   * - Constraints
+     - ``func`` new: the output of ``mbist_en``'s synchronizer is no longer
+       held at 0, so the paths from it are timed at ``clk``; ``shift`` and
+       ``mbist`` unchanged
+   * - Spare list
+     - The multiplexer is marked ``used`` by 1.7 (2.2)
+   * - Taps and grid
+     - Unchanged
+
+Firmware sees one change. An overrun whose sample meets the start of the
+last group of a replay, while the next segment waits, now gives up the whole
+interval, as every other overrun does: the stopped core takes a commit at
+once, and the next ``START`` counts from chip 0 of a new interval. Releases
+1.6 and 2.1 chose that segment as the interval's continuation, so
+``COMMIT_PENDING`` stayed set with ``RUNNING`` 0 until a core reset or BIST,
+and a ``START`` written without waiting for ``COMMIT_PENDING`` gave a first
+profile that held the abandoned interval's samples. ``REVISION`` reads 0x06 on
+both, so firmware cannot tell them apart: firmware that must run on 1.6 and
+2.1 parts pulls ``rst_n`` low (or runs BIST) after an ``OVERRUN`` before it
+loads a code, commits with ``SWAP`` and starts again, which is also right on
+1.7 and 2.2. One sample every sixth cycle from the first after ``RUNNING``
+reads 1 never overruns.
+
 Release 1.6 and release 2.1
 ---------------------------
 

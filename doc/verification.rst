@@ -2246,6 +2246,79 @@ Known weaknesses of these checks
   seen.
 - Part 0 of ``code_after_ring_reset`` lands in interval 0 on every seed.
 
+Release 1.7: an overrun at the start of a replay's last group
+-------------------------------------------------------------
+
+The locked bench holds the run ``overrun_last_group``. Each of its 14 steps
+starts a run with ``L`` 256 and ``M`` 2, sends the first three to five
+segments of an interval at one sample every sixth cycle, the next segment at
+one sample a cycle once the buffer it takes has been replayed, and then the
+first sample of the segment after it into the buffer whose replay is still
+running, at an edge from 313 to 326 cycles after the last sample of the
+replayed segment, one edge a step. The step at 320 puts the registered
+overrun flag on group 4, step 63 of that replay. Each step checks that
+``RUNNING`` clears and ``OVERRUN`` is set, that a commit with ``SWAP`` written
+to the stopped core clears ``COMMIT_PENDING`` within 60 ``ring_clk`` cycles,
+and that the next run's first profile matches the model for that run's
+samples alone, with no ``OVERRUN`` or ``DROPPED``.
+
+The run joins the overrun entry of each level's design file
+(``+test=overrun,swap_overrun,swap_hold_overrun,overrun_last_group,overrun:2,swap_overrun:2``),
+so every design file keeps twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Bad input and message
+   * - The stopped core takes the commit
+     - The RTL of commit c582c1a, release 1.6's logic (``make
+       overrun-last-old``, all three levels, seeds 1 to 8): ``STATUS reads
+       0x02c 60 ring_clk cycles after a COMMIT to the core that an overrun
+       stopped, COMMIT_PENDING set with RUNNING 0; the overrun sample came
+       320 cycles after the last sample of segment N`` (N from 2 to 4)
+
+The profile check of the next run was not seen to fail on a fault of its own:
+on the old RTL every seed stops at the commit check first. It is the model
+comparison that every run uses.
+
+``make overrun-last`` passes only if ``overrun_last_group`` passes on every
+seed from 1 to 8 at the level that ``DESIGN`` selects. ``make
+overrun-last-old`` builds ``rtl/`` of commit c582c1a by taking the mend back
+from a copy of the RTL (``tests/faults/release_1_6_rtl.patch``, written by
+``make release-1-6-patch`` as ``git diff HEAD c582c1a -- rtl``, which shows the
+patched copy equal to the commit's ``rtl/``), and passes only if the run fails
+on every seed with the rule's message. CI runs both at all three levels. The
+patches back to releases 1.3, 1.4 and 1.5 were written again on the mended
+RTL, and the targets that use them still fail as expected.
+
+The memory test's request is timed in ``func`` since the same release. ``make
+request-timing`` reports the worst setup and hold of the paths from its flop
+at both corners on the final routed stage and fails on a scene with no timed
+path or a negative slack; ``make request-timing-bad`` holds the request at 0
+in a copy of the constraints, and the report then finds no timed path in any
+scene and fails, as it must.
+
+Results of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Command
+     - Result
+   * - ``make overrun-last overrun-last-old``, each level
+     - All pass, 8 and 8 runs at each level
+   * - ``make bench-tree BENCH_SEEDS=1``, each level, RTL of 6d25a79
+     - 12 of 12 entries pass at each level
+   * - Sign-off of r28 (``quenda_corr``), whole run
+     - ``design``, ``bench``, ``coverage``, ``mutants`` and ``gatesim``
+       PASS: lines 99.5% (1,194 of 1,200), branches 98.7% (455 of 461),
+       mutants 28 of 30 and 18 of 20, the survivors 1, 17, 95 and 102 as at
+       release 1.6; ``gatesim`` 24 of 24 on the final netlist
+
 Speed grade quenda_corr_f144
 ----------------------------
 
