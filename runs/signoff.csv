@@ -35,12 +35,12 @@ quenda_corr_l64,cell_area_um2,909577
 quenda_corr_l64,core_area_um2,4.26947e+06
 quenda_corr_l64,die_area_um2,4.36056e+06
 quenda_corr_l64,excepted_endpoints,1244
-quenda_corr_l64,exceptions,13
+quenda_corr_l64,exceptions,12
 quenda_corr_l64,hold_slack_ns,0.061056
 quenda_corr_l64,max_delays_ns,8.333
 quenda_corr_l64,period_ns,8.333
 quenda_corr_l64,power_mw,110.901
-quenda_corr_l64,setup_slack_ns,0.473269
+quenda_corr_l64,setup_slack_ns,0.473244
 quenda_corr_l64,synth_cells,38339
-quenda_corr_l64,timed_endpoints,64718
-quenda_corr_l64,wire_length_um,3.50993e+06
+quenda_corr_l64,timed_endpoints,64719
+quenda_corr_l64,wire_length_um,3.5109e+06
