@@ -2318,6 +2318,21 @@ Results of release 1.7
        PASS: lines 99.5% (1,194 of 1,200), branches 98.7% (455 of 461),
        mutants 28 of 30 and 18 of 20, the survivors 1, 17, 95 and 102 as at
        release 1.6; ``gatesim`` 24 of 24 on the final netlist
+   * - Sign-off of l64-r07 (``quenda_corr_l64``), whole run
+     - The same PASS: lines 99.4%, branches 98.5%, mutants 29 of 30 and 19
+       of 20; ``gatesim`` 24 of 24
+   * - ``make DESIGN=quenda_corr_l64 bench-tree BENCH_SEEDS="1 2"`` on a copy
+       of the RTL with the derivative's mutant 105
+     - 24 of 24 pass, as the reasoning below expects
+
+Mutant 105 of the derivative's draw, new with the changed RTL, inverts bit 5
+of ``tracker_remainder`` in the cycles in which ``clear`` holds. The tracker
+feeds only the emission of bins, which starts at a group token, and the group
+0 token of every segment loads the whole tracker from the replay context
+before any emission reads it. After a ``clear`` the replay starts at group 0,
+so the first token is of group 0 and the corrupted bit is overwritten before
+use. No run can see the mutant; sign-off's proof did not decide it, and no
+proof of ours was made. It stays a listed survivor, and no test was added.
 
 Speed grade quenda_corr_f144
 ----------------------------
