@@ -240,7 +240,7 @@ ECO_DIR := $(FLOW_DIR)/eco
 ECO_ODB := $(ECO_DIR)/eco.odb
 
 $(ECO_DIR)/inputs.sha: $(RECOVER_ODB) $(RECOVER_DIR)/slow.spef $(RECOVER_DIR)/recover.slack.txt FORCE
-	@mkdir -p $(ECO_DIR) && $(STAMP) $@ $(RECOVER_ODB) $(RECOVER_DIR)/slow.spef $(RECOVER_DIR)/fast.spef flow/eco.tcl flow/eco_route.tcl \
+	@mkdir -p $(ECO_DIR) && $(STAMP) $@ $(RECOVER_ODB) $(RECOVER_DIR)/slow.spef $(RECOVER_DIR)/fast.spef flow/eco.tcl flow/eco_route.tcl flow/clock_pin_slew.tcl \
 	  flow/keep_fill.tcl $(SCENE_SCRIPTS) flow/routing_layers.tcl $(CONSTRAINTS) \
 	  $(call settings,$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN HOLD_REPAIR_ARGS) --text '$(value run_layout)'
 
