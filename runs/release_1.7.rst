@@ -208,6 +208,16 @@ Runs
      - about 2 min
      - r28's views written and read back, every slack within its tolerance;
        the five planted faults refused
+   * - ``make layout base``, then ``make signoff SIGNOFF_FLAGS=--release``,
+       clean clone, empty ``build/``
+     - 079ec59
+     - 11 min 22 s (synthesis, the rebuild of 1.3 to 1.6, the spare stage,
+       GDS), then 16 min 10 s (the whole sign-off run and the own checks)
+     - SIGNOFF PASS, 32 checks, ``frozen``, the six planted faults,
+       ``record`` and the hold goal included (the kit's extra DRC rules left
+       out by the command at a release); own checks passed; final DEF and
+       netlist the record run's files byte for byte (sha256 dc99f1f4... and
+       c43cd1e3...)
    * - ``make DESIGN=quenda_corr_l64 signoff SIGNOFF_FLAGS=--record``,
        working checkout
      - 1d06685
@@ -216,10 +226,18 @@ Runs
      - l64-r07: SIGNOFF PASS, 31 checks passed, ``frozen`` against 2.1 with no
        exception, the kit's extra DRC rules, the eight planted faults and the
        die-area goal included; ``runs/signoff.csv`` written; own checks passed
-   * - ``make antenna-strict``
-     - 3f15c32
-     - 10 min 17 s
-     - r28: 0 markers
+   * - ``make antenna-strict``, both levels
+     - 3f15c32, 6f38eaa
+     - 10 min 17 s, about 12 min
+     - r28 and l64-r07: 0 markers
+   * - ``make DESIGN=quenda_corr_l64 pin-table handoff handoff-bad``
+     - 6f38eaa, the record run's build
+     - about 3 min
+     - the views written and read back, but, as at 2.1, the agreement check
+       failed on mbist fast setup on sign-off's parasitics: 2.297 ns against
+       sign-off's 2.304, 0.007 ns off against the tolerance of 0.005. With
+       ``HANDOFF_SDC_TOLERANCE=0.008`` on the command line the hand-off passed
+       and ``handoff-bad`` refused its five planted faults
    * - ``make mask-list-record``, both levels
      - 3f15c32
      - 44 s, 55 s
@@ -267,6 +285,8 @@ What stays open
 ---------------
 
 - ``REVISION`` does not tell 1.7 from 1.6 (nor 2.2 from 2.1).
+- The derivative's hand-off misses its own agreement tolerance by 2 ps at
+  mbist fast setup, as at 2.1 (``release_1.6.rst`` gives the cause).
 - Mutant 105 of the derivative's draw survives, reasoned unobservable and
   not proved.
 - The changes of 1.6 and 2.1 listed as open in ``release_1.6.rst`` stand.
