@@ -1105,7 +1105,8 @@ Speed grade quenda_corr_f144
 ----------------------------
 
 ``quenda_corr_f144`` is ``quenda_corr`` at 48 lanes with ``clk`` at 144 MHz
-(6.944 ns), a drop-in for release 1.6 in the SoC. Its top module instantiates
+(6.944 ns), a drop-in for ``quenda_corr`` (release 1.7, whose outline, pins
+and taps are release 1.6's) in the SoC. Its top module instantiates
 ``quenda_corr`` with the speed options of the design specification (Speed
 grade quenda_corr_f144) as ``u_corr``, so every hierarchical name in its views
 carries that prefix. Its layout is new, inside release 1.6's outline.

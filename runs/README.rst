@@ -521,6 +521,28 @@ runs build an export of committed RTL (``RTL_DIR``), never the work tree.
      - 0
      - 909,577 (sign-off, 49,555 cells)
      - 1d06685
+   * - f144-r11
+     - quenda_corr_f144, the RTL of 6d25a79 (release 1.7 with the four speed options), constraints
+       of 5debb8b
+     - GDS, whole sign-off with ``--record`` (SIGNOFF FAIL: electrical, a macro clock pin's slew)
+     - +0.294 (flow, extracted)
+     - 0
+     - +0.083 (flow, extracted)
+     - 6
+     - 0
+     -
+     - ca026fa
+   * - f144-r12
+     - as f144-r11
+     - f144-r11's recovery through the ECO round with the clock-pin slew repair; GDS, whole
+       sign-off with ``--record`` (SIGNOFF OPEN: frozen, a 'tool:' row)
+     - +0.289 (sign-off; +0.294 flow, extracted)
+     - 0
+     - +0.064 (sign-off; +0.082 flow, extracted)
+     - 6 (f144-r11's)
+     - 0
+     - 792,552 (sign-off, 42,159 cells)
+     - 2b8e05a
 
 Records
 -------
@@ -595,6 +617,9 @@ Records
 - ``f144_r10_first_pass.rst``: run f144-r10, the speed grade's first full pass: the flow's
   stages, the whole sign-off run, timing by class, macro clocks, hold cells, tap currents and the
   own checks.
+- ``f144_r11_r12_mend.rst``: runs f144-r11 and f144-r12, the speed grade on the release 1.7 RTL
+  and constraints: the flow's stages, the sign-off failure on a macro clock pin's slew and its
+  repair in the ECO round, the record run, timing by class and the request's timing.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by ``signoff run
 --record``; a later run fails its ``record`` check when a figure moves by more than 2%, and the
@@ -606,7 +631,7 @@ GDS, r28 (signal layers Metal2 to Metal5, supply wires and fill hidden, macros n
 marked in the colour of the release that last used them (1.4, 1.5, 1.6, 1.7; ``make routed-image
 marked-image``). ``quenda_corr_l64_routed.png`` and ``quenda_corr_l64_marked.png`` are the same
 pictures of run l64-r07 (release 2.2), with its 16 spare cells in use.
-``quenda_corr_f144_routed.png`` and ``quenda_corr_f144_marked.png`` are those of run f144-r11,
+``quenda_corr_f144_routed.png`` and ``quenda_corr_f144_marked.png`` are those of run f144-r12,
 the speed grade's layout of the release 1.7 RTL, with its 102 spare groups, none in use.
 
 r16 was built again from a clean checkout of commit 4619517 with ``make layout``, to GDS in

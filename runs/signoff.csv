@@ -16,19 +16,19 @@ quenda_corr,timed_endpoints,55535
 quenda_corr,wire_length_um,2.40392e+06
 quenda_corr_f144,bench_cycles_per_sample,6
 quenda_corr_f144,bench_latency_cycles,444
-quenda_corr_f144,cell_area_um2,789598
+quenda_corr_f144,cell_area_um2,792552
 quenda_corr_f144,core_area_um2,4.01327e+06
 quenda_corr_f144,die_area_um2,4.10159e+06
-quenda_corr_f144,excepted_endpoints,1372
-quenda_corr_f144,exceptions,13
-quenda_corr_f144,hold_slack_ns,0.06838
+quenda_corr_f144,excepted_endpoints,1268
+quenda_corr_f144,exceptions,12
+quenda_corr_f144,hold_slack_ns,0.064219
 quenda_corr_f144,max_delays_ns,6.944
 quenda_corr_f144,period_ns,6.944
-quenda_corr_f144,power_mw,101.903
-quenda_corr_f144,setup_slack_ns,0.419334
-quenda_corr_f144,synth_cells,32278
-quenda_corr_f144,timed_endpoints,58058
-quenda_corr_f144,wire_length_um,2.71411e+06
+quenda_corr_f144,power_mw,101.147
+quenda_corr_f144,setup_slack_ns,0.289382
+quenda_corr_f144,synth_cells,32366
+quenda_corr_f144,timed_endpoints,58060
+quenda_corr_f144,wire_length_um,2.65483e+06
 quenda_corr_l64,bench_cycles_per_sample,6
 quenda_corr_l64,bench_latency_cycles,458
 quenda_corr_l64,cell_area_um2,909577
