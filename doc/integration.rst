@@ -1135,11 +1135,11 @@ What differs for the SoC:
   ends the run after that interval. Firmware that starts the samples after it
   has seen ``RUNNING`` sees no difference (interface specification, Speed
   grade quenda_corr_f144).
-- The power is higher: 101.90 mW at the workload in the sign-off run of the
-  first full pass (run f144-r10), against release 1.6's 82.42 mW. Each tap
-  carries the current of the table below into the SoC's TopMetal2 grid, from
-  the sign-off run's static IR analysis (``make DESIGN=quenda_corr_f144
-  tap-currents``); the rails carry 23.6% more than release 1.6's in all.
+- The power is higher: 101.15 mW at the workload in the sign-off run of run
+  f144-r12, against 82.42 mW of ``quenda_corr`` (release 1.7, as 1.6). Each
+  tap carries the current of the table below into the SoC's TopMetal2 grid,
+  from the sign-off run's static IR analysis (``make DESIGN=quenda_corr_f144
+  tap-currents``); the rails carry 22.7% more than ``quenda_corr``'s in all.
 - The hand-off views (``make handoff``) are not yet written for the grade.
 
 .. list-table::
@@ -1150,24 +1150,24 @@ What differs for the SoC:
      - VSS at the workload / at 1.25 times (mA)
      - Release 1.6, VDD / VSS at the workload (mA)
    * - North, VDD x 429.60, VSS x 404.60
-     - 23.89 / 29.86
-     - 17.42 / 21.77
+     - 23.91 / 29.89
+     - 17.40 / 21.75
      - 20.60 / 18.92
    * - North, VDD x 1279.60, VSS x 1254.60
-     - 16.30 / 20.37
-     - 22.38 / 27.97
+     - 16.37 / 20.46
+     - 22.46 / 28.08
      - 12.90 / 14.64
    * - North, VDD x 2129.60, VSS x 2104.60
-     - 11.99 / 14.99
-     - 13.31 / 16.63
+     - 11.81 / 14.76
+     - 13.06 / 16.32
      - 8.83 / 10.31
    * - South, VDD x 629.60, VSS x 654.60
-     - 19.51 / 24.38
-     - 18.68 / 23.35
+     - 19.15 / 23.93
+     - 18.38 / 22.98
      - 13.52 / 13.74
    * - South, VDD x 1929.60, VSS x 1904.60
-     - 13.23 / 16.53
-     - 13.13 / 16.41
+     - 13.06 / 16.32
+     - 12.99 / 16.24
      - 12.82 / 11.08
 
 Derivative quenda_corr_l64
@@ -1180,13 +1180,15 @@ hierarchical name in its views carries that prefix. The ports, registers,
 clocks, modes, port budgets, hold margin, keep-out, layers and test access are
 those of ``quenda_corr`` given above, and this part gives what differs.
 
-The views of the derivative's release 2.1 are written from run l64-r06, release
+The views of the derivative's release 2.2 are written from run l64-r07, release
 2.0's layout (run l64-r05, the RTL of commit aed7151 built at commit 2de9f28)
 with 15 spare cells connected in metal for the release 1.6 RTL (`Release 1.6
-and release 2.1`_, ``runs/release_1.6.rst``). The outline, pins, keep-out,
-taps, grid, clock trees and placement are 2.0's, so the figures below that
-name run l64-r05 hold for 2.1 too, except where `Release 1.6 and release 2.1`_
-and its record give l64-r06's (``ID``, slacks, power, spares). ``make DESIGN=quenda_corr_l64 handoff``
+and release 2.1`_, ``runs/release_1.6.rst``) and one more for the release 1.7
+RTL (`Release 1.7 and release 2.2`_, ``runs/release_1.7.rst``). The outline,
+pins, keep-out, taps, grid, clock trees and placement are 2.0's, so the
+figures below that name run l64-r05 hold for 2.2 too, except where those
+sections and their records give l64-r06's or l64-r07's (``ID``, slacks,
+power, spares). ``make DESIGN=quenda_corr_l64 handoff``
 writes the files of the table at the top of these notes, with
 ``quenda_corr_l64`` in place of ``quenda_corr`` in their names, into
 ``build/quenda_corr_l64/handoff/`` and reads each one back. The corners are
