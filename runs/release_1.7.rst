@@ -226,6 +226,16 @@ Runs
      - l64-r07: SIGNOFF PASS, 31 checks passed, ``frozen`` against 2.1 with no
        exception, the kit's extra DRC rules, the eight planted faults and the
        die-area goal included; ``runs/signoff.csv`` written; own checks passed
+   * - ``make DESIGN=quenda_corr_l64 layout base``, then ``make
+       DESIGN=quenda_corr_l64 signoff SIGNOFF_FLAGS=--release``, clean clone,
+       empty ``build/``
+     - 079ec59
+     - 10 min 25 s (synthesis, the rebuild of 2.0 from synthesis and of 2.1,
+       the spare stage, GDS), then 15 min 59 s
+     - SIGNOFF PASS, 32 checks, ``frozen``, the eight planted faults, the
+       die-area goal and ``record`` included; own checks passed; final DEF and
+       netlist the record run's files byte for byte (sha256 2091a938... and
+       76425893...)
    * - ``make antenna-strict``, both levels
      - 3f15c32, 6f38eaa
      - 10 min 17 s, about 12 min
