@@ -2459,7 +2459,9 @@ bench alone, which binds at a release). Of the mutants drawn, 29 of 30 over
 all modules and 20 of 20 in control logic are caught. The survivor, 20, holds
 ``shadow_shift`` at 1 in the enable of the shadow chain's clock gate, which
 clocks the chain in idle cycles and changes only power, as mutant 19 of the
-derivative.
+derivative. In the sign-off run of f144-r12, on the RTL of 6d25a79 (release
+1.7's mend), the same benches reach 99.5% of lines and 98.8% of branches, and
+29 of 30 and 20 of 20 mutants are caught, with the same survivor.
 
 Released levels
 ~~~~~~~~~~~~~~~
