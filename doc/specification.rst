@@ -1320,9 +1320,10 @@ period that is left inside the block shrinks on every port.
      - ``build/quenda_corr_f144``, built with ``make DESIGN=quenda_corr_f144``
 
 Setup is timed at the slow corner and hold at the fast and the slow corner,
-with the OCV and uncertainties of `Timing`_. The grade keeps +0.33 ns of setup
-slack in ``func`` and ``mbist`` at the slow corner (4.8% of the period) and
-0.05 ns of hold slack beyond the uncertainty at both corners (`Hold margin`_).
+with the OCV and uncertainties of `Timing`_. The grade aims at +0.33 ns of
+setup slack in ``func`` and ``mbist`` at the slow corner (4.8% of the period)
+and keeps 0.05 ns of hold slack beyond the uncertainty at both corners
+(`Hold margin`_).
 The grade's RTL was frozen at commit c582c1a, the RTL of its first full pass
 (run f144-r10); its one change since is the mend of release 1.7 (commit
 6d25a79, laid out in runs f144-r11 and f144-r12), and a later change needs a
